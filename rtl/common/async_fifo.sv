@@ -1,0 +1,108 @@
+// Dual-clock FIFO with Gray-coded pointers
+//
+// Either side's reset clears both pointers: rst_any is the OR of both domain
+// resets, and each side synchronizes its release. The storage is inferred as
+// distributed or block RAM depending on DEPTH.
+
+module async_fifo #(
+  parameter int WIDTH      = 8,
+  parameter int ADDR_BITS  = 4
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst_async,
+  input  logic             wr_en,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_full,
+  output logic [ADDR_BITS:0] wr_level,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst_async,
+  input  logic             rd_en,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_empty,
+  output logic [ADDR_BITS:0] rd_level
+);
+
+  localparam int DEPTH = 1 << ADDR_BITS;
+
+  logic rst_any;
+  logic wr_rst;
+  logic rd_rst;
+
+  assign rst_any = wr_rst_async | rd_rst_async;
+
+  reset_sync wr_reset (.clk(wr_clk), .rst_in(rst_any), .rst_out(wr_rst));
+  reset_sync rd_reset (.clk(rd_clk), .rst_in(rst_any), .rst_out(rd_rst));
+
+  function automatic logic [ADDR_BITS:0] to_gray(input logic [ADDR_BITS:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] gray);
+    logic [ADDR_BITS:0] value;
+    value[ADDR_BITS] = gray[ADDR_BITS];
+    for (int i = ADDR_BITS - 1; i >= 0; i--)
+      value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  logic [WIDTH-1:0] storage [DEPTH];
+
+  // write side
+  logic [ADDR_BITS:0] wr_ptr;
+  logic [ADDR_BITS:0] wr_ptr_gray;
+  logic [ADDR_BITS:0] rd_ptr_gray_sync;
+  logic [ADDR_BITS:0] rd_ptr_at_wr;
+
+  bit_sync #(.WIDTH(ADDR_BITS + 1)) rd_ptr_sync (
+    .clk (wr_clk),
+    .rst (wr_rst),
+    .in  (rd_ptr_gray),
+    .out (rd_ptr_gray_sync)
+  );
+
+  assign rd_ptr_at_wr = from_gray(rd_ptr_gray_sync);
+  assign wr_level     = wr_ptr - rd_ptr_at_wr;
+  assign wr_full      = wr_level[ADDR_BITS];
+
+  always_ff @(posedge wr_clk)
+    if (wr_en && !wr_full)
+      storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) begin
+      wr_ptr      <= '0;
+      wr_ptr_gray <= '0;
+    end else if (wr_en && !wr_full) begin
+      wr_ptr      <= wr_ptr + 1'b1;
+      wr_ptr_gray <= to_gray(wr_ptr + 1'b1);
+    end
+
+  // read side
+  logic [ADDR_BITS:0] rd_ptr;
+  logic [ADDR_BITS:0] rd_ptr_gray;
+  logic [ADDR_BITS:0] wr_ptr_gray_sync;
+  logic [ADDR_BITS:0] wr_ptr_at_rd;
+
+  bit_sync #(.WIDTH(ADDR_BITS + 1)) wr_ptr_sync (
+    .clk (rd_clk),
+    .rst (rd_rst),
+    .in  (wr_ptr_gray),
+    .out (wr_ptr_gray_sync)
+  );
+
+  assign wr_ptr_at_rd = from_gray(wr_ptr_gray_sync);
+  assign rd_level     = wr_ptr_at_rd - rd_ptr;
+  assign rd_empty     = (rd_level == '0);
+  assign rd_data      = storage[rd_ptr[ADDR_BITS-1:0]];
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) begin
+      rd_ptr      <= '0;
+      rd_ptr_gray <= '0;
+    end else if (rd_en && !rd_empty) begin
+      rd_ptr      <= rd_ptr + 1'b1;
+      rd_ptr_gray <= to_gray(rd_ptr + 1'b1);
+    end
+
+endmodule
