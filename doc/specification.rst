@@ -1,8 +1,37 @@
 Node specification
 ==================
 
+The node takes the subbands of its own six dual-polarization antennas from the
+digitizer, keeps the 32 subbands that the subband table gives it, and trades
+the rest with its three peers over the mesh. Each of the four reorder buffers
+lines up one source by block sequence number, and the beamformer then forms
+10 beams per polarization from all 24 station antennas. Beamlets leave as UDP
+packets on three gigabit ports, and the host controls the node through
+registers reached over UDP on port 0.
+
 This is the node as designed. Where it departs from the architecture it says
 so and why. Sizes used by the RTL are in ``rtl/common/node_pkg.sv``.
+
+.. list-table:: Streams per 6.4 us block
+   :header-rows: 1
+   :widths: 34 30 14 12
+
+   * - Stream
+     - Contents per block
+     - Bits
+     - Rate
+   * - One digitizer port
+     - 6 inputs x 128 subbands
+     - 12,288
+     - 1.92 Gb/s
+   * - Node share of one source
+     - 12 inputs x 32 subbands
+     - 6,144
+     - 0.96 Gb/s
+   * - Beamlets of the node
+     - 10 beams x 2 pol x 32 subbands
+     - 10,240
+     - 1.60 Gb/s
 
 Numbering
 ---------
@@ -13,7 +42,10 @@ and port 1 antennas 3 to 5. The station antenna number of antenna ``a`` of
 node ``m`` is ``6m + a`` (0 to 23). Polarization 0 is X and 1 is Y.
 
 Mesh link ``k`` (0 to 2) of node ``n`` connects to node ``(n + k + 1) mod 4``,
-where it arrives on that node's link ``2 - k``.
+where it arrives on that node's link ``2 - k``. For example link 0 of node 3
+goes to node 0 and arrives there on link 2. The source of a block is the node
+that digitized it, and reorder buffer ``m`` holds source ``m``, including the
+node's own.
 
 Samples
 -------
@@ -30,12 +62,43 @@ wide inside the node. Digitizer frames, mesh frames and the reorder tags carry
 only its low 32 bits, and every comparison is made modulo the width in use
 (a difference taken modulo 2^32 and read as a signed number).
 
+The width follows from the date. At 156,250 blocks a second, 2^48 blocks last
+1,801,439,851 s, so a 48-bit BSN wraps on 2027-01-31 at 23:57:31 UTC. In
+December 2026 the BSN is already above 0xFF7B_0000_0000. A 64-bit count lasts about
+3.7 million years. The low 32 bits wrap every 27,488 s (7.6 hours), so every
+unit meets that wrap in normal running, and a window of 2^31 blocks (3.8
+hours) is the limit for any comparison of 32-bit values.
+
 The host writes the BSN of the next sync into the timing registers. It is
 taken at the next PPS, and every later PPS adds ``blocks_per_sync``. A block
 is a sync block when it is the first block of an interval.
 
-Digitizer frame
----------------
+Block timing
+------------
+
+Block timing runs in ``link_clk`` and is carried to ``bf_clk`` (see Clock
+crossings). A block is exactly 480 ``link_clk`` cycles, and the PPS edge
+starts the first block of an interval. After a load, the timing runs on its
+own count and uses the PPS only as a check. A PPS within one ``link_clk`` cycle
+of its expected time is regular, and any other PPS is counted and ignored. A
+missing PPS is counted too. ``timing_valid`` is set at the first PPS after a
+load and cleared by a stop command, by a reset of the ``link_clk`` domain, or
+when three PPS in a row are missing or misplaced. Because all four nodes load
+the same sync BSN at the same PPS and their clocks all derive from the 10 MHz
+station reference, they number every block alike.
+
+A node whose timing is not valid takes its timing from a peer instead of the
+host (see Training message). This is how a node that has been reset rejoins
+without host action.
+
+``blocks_per_sync`` is 156,250 for a 1 s PPS. Simulation uses small values
+(16 is typical), with a PPS every ``16 x 6.4 us``.
+
+Digitizer port
+--------------
+
+Frame
+~~~~~
 
 The digitizer frame format is assumed, because the digitizer is outside this
 design. Each of the five lanes runs 8b/10b at 600 Mb/s, which gives 384
@@ -48,16 +111,16 @@ as its character ``1 + j div 5``. After the last byte every lane sends K29.7.
 A frame is 1,550 bytes, so 312 characters per lane including K27.7 and K29.7,
 and at least 72 idle characters follow in every block.
 
-=========  =======  ===============================================
-Bytes      Field    Contents
-=========  =======  ===============================================
-0 to 3     bsn      BSN bits 31:0, least significant byte first
-4          flags    bit 0 sync, others zero
-5          port     digitizer port number (0 or 1)
-6 to 9     spare    zero
-10 to 1545 payload  128 subbands x 6 inputs x 2 bytes
-1546-1549  crc      CRC-32 of bytes 0 to 1545
-=========  =======  ===============================================
+===========  =======  ===============================================
+Bytes        Field    Contents
+===========  =======  ===============================================
+0 to 3       bsn      BSN bits 31:0, least significant byte first
+4            flags    bit 0 sync, others zero
+5            port     digitizer port number (0 or 1)
+6 to 9       spare    zero
+10 to 1545   payload  128 subbands x 6 inputs x 2 bytes
+1546-1549    crc      CRC-32 of bytes 0 to 1545
+===========  =======  ===============================================
 
 The payload is ordered by subband, and within a subband by input: antenna 0
 X, antenna 0 Y, antenna 1 X, and so on, each sample real byte first. The CRC
@@ -65,21 +128,51 @@ is the Ethernet CRC-32 (polynomial 0x04C11DB7, reflected, initial value and
 final XOR 0xFFFFFFFF), sent least significant byte first, so a receiver that
 runs the CRC over bytes 0 to 1549 ends on the residue 0xDEBB20E3.
 
-A port restores the 64-bit BSN at each sync block: it takes the 64-bit value
-nearest the local BSN whose low 32 bits equal the frame's ``bsn`` field. Between
-syncs it adds one per block and checks the frame's field against the low 32
-bits.
+A lane is loaded to 312 / 384 = 81 % with delimiters, or 80 % counting
+payload alone (12,288 bits against 5 x 384 x 8 = 15,360).
 
-Reorder slot word
------------------
+Alignment
+~~~~~~~~~
 
-A reorder slot holds 64 words of 96 bits. Word ``w = 2k + p`` holds subband
-list entry ``k`` (0 to 31) of polarization ``p`` for the six antennas of the
-source node. Bits ``16a + 15 : 16a`` hold antenna ``a``. The subband in entry
-``k`` is ``table[source][k]`` of the table version that filled the block.
+Each lane passes a DELAYF whose tap the host sets through ``lane_delay``
+(tap 0 at reset). The tap moves toward the written value one step every four
+``link_clk`` cycles, all lanes together, so the host can scan the eye on the
+idle pattern by stepping the tap and reading ``code_errors``. Character
+alignment is a comma search: the gearbox tries
+every bit offset until the K28.5 comma appears at the same offset four times in
+a row. A lane loses character alignment on more than 8 code or disparity
+errors in 1,024 characters. The lanes are deskewed on the K27.7 that opens
+every frame, and the deskew absorbs up to 4 character times between lanes.
 
-Subband table
--------------
+Block count and BSN
+~~~~~~~~~~~~~~~~~~~
+
+The port counts frames between sync frames. It becomes aligned (``dig_aligned``)
+at a sync frame whose previous interval, if it saw one, held exactly
+``blocks_per_sync`` frames. A bad count at a sync drops alignment, and the
+port is aligned again only at the end of the next complete interval, so a bad
+count costs one interval. A frame with a CRC error is counted at its place
+under the BSN and the sync flag expected there. A frame that has not started
+1.1 block times after the previous one is counted as missing at its expected
+time. After 16 missing frames in a row the port drops alignment. A good frame
+whose BSN does not follow the previous one also drops alignment.
+
+The port restores the 64-bit BSN at each sync block: it takes the 64-bit value
+nearest the local BSN whose low 32 bits equal the frame's ``bsn`` field.
+Between syncs it adds one per block and checks the frame's field against the
+low 32 bits. After the 32-bit wrap the restored value carries into bit 32 at
+the first sync, and not before.
+
+The block count and the BSN restore at the sync follow the reference document
+"reorder_transpose" VHDL source, section Description, parts "SYNC Period" and
+"SYNC and BSN". Ours restores from the frame's own low bits rather than from a
+FIFO of BSNs captured at the input.
+
+Subband table and scatter
+-------------------------
+
+Table
+~~~~~
 
 The table holds, for each node, a list of exactly 32 subband numbers (0 to
 127). At reset the active table has version 0 and gives node ``m`` subbands
@@ -88,8 +181,349 @@ switch BSN, then arms the switch. Blocks whose BSN is at or after the switch
 BSN use the new table. Arming with a switch BSN that is not in the future is
 refused.
 
-Beamformer arithmetic
----------------------
+Because every node holds exactly 32 entries per list, no node can get more or
+fewer subbands than a slot holds. A subband may appear in more than one list,
+and a list may repeat a subband. Version 0 is kept for the reset table, so a
+host-loaded table has a version from 1 to 255.
+
+An arm is decided in ``link_clk`` in the cycle it arrives there. It is
+refused unless all of these hold:
+
+* ``timing_valid`` is set;
+* the switch BSN ``S`` is later than the local BSN ``L`` and ``S - L < 2^31``;
+* the shadow version is not 0 and differs from the active version;
+* no switch is armed.
+
+The host should choose ``S`` as a sync BSN and arm the weight switch for the
+same block (see Weight switch). Every node must be loaded with the same shadow
+table, version and ``S``. A node that missed its arm keeps the old version,
+so its peers flag its blocks and it flags theirs, and frequencies never mix.
+
+The old table stays in use by BSN. Scatter fills block ``n`` from the old
+table while ``n < S`` and from the new one from ``S`` on, whatever the local
+time, so a block in flight at the switch is never mixed. The reorder write
+side expects the old version for ``n < S`` and the new one from ``S`` on. The
+node keeps both versions until local BSN ``S + D``, when the last old block
+has passed its deadline. The switch is then done, and only then will the
+table accept new shadow writes.
+
+Scatter
+~~~~~~~
+
+Scatter joins the two port halves of a block by BSN and writes, for each node
+``m``, a 6,144-bit block: word ``w = 2k + p`` holds the six antennas of this
+node for subband ``table[m][k]``, polarization ``p`` (see Reorder slot word).
+The local block goes to the node's own reorder buffer, and the three others
+go to the mesh transmitters.
+
+Scatter starts at the first sync block at which both ports are aligned, and
+from then on it hands on exactly one block or one void block per destination
+for every BSN. It sends a void block whenever either port ends that BSN with
+``dig_block_good`` low, so a digitizer error flags this source for one block
+at every node and costs nothing else. When either port drops alignment,
+scatter stops, and the receivers see the gap and start afresh at the next
+sync block that scatter sends.
+
+Mesh link
+---------
+
+Every mesh link is full duplex with three data lanes and a forwarded clock in
+each direction, at 600 Mb/s a lane with 8b/10b, which is 384 character times
+per lane per block. The same character time carries one character on each of
+the three lanes, so the link moves 3 bytes per character time. Byte ``j`` of
+any frame or message goes to lane ``j mod 3`` as its character
+``1 + j div 3``, after the opening control character.
+
+Characters
+~~~~~~~~~~
+
+========  ==============  ===================================================
+Code      Name            Use
+========  ==============  ===================================================
+K28.5     idle            between frames, comma for character alignment
+K27.7     start of frame  opens a block or void frame on all three lanes
+K29.7     end             closes a frame or training message on all lanes
+K28.1     credit          opens a credit set on all three lanes
+K23.7     training        opens a training message on all three lanes
+========  ==============  ===================================================
+
+The forwarded clock is sent as the data pattern 1010 on its own ODDRX2F, so it
+is a 300 MHz clock in phase with the data lanes.
+
+Block frame
+~~~~~~~~~~~
+
+=========  ========  ======================================================
+Bytes      Field     Contents
+=========  ========  ======================================================
+0          source    node number of the sender in bits 1:0, others zero
+1          flags     bit 0 sync, bit 1 void, others zero
+2          version   subband table version that filled the block
+3          spare     zero
+4 to 7     bsn       BSN bits 31:0, least significant byte first
+8 to 775   payload   words 0 to 63 of the reorder slot, 12 bytes each,
+                     least significant byte first
+776-779    crc       CRC-32 of bytes 0 to 775, as in the digitizer frame
+=========  ========  ======================================================
+
+A void block has the void flag set and no payload, so its CRC covers bytes 0
+to 7 and sits in bytes 8 to 11. Its version byte is ignored. The frame uses
+characters as follows.
+
+==============  ===========  ===========  ===========
+Character time  Lane 0       Lane 1       Lane 2
+==============  ===========  ===========  ===========
+0               K27.7        K27.7        K27.7
+1               source       flags        version
+2               spare        bsn 7:0      bsn 15:8
+3               bsn 23:16    bsn 31:24    payload 0
+4 to 258        payload      payload      payload
+259             payload 766  payload 767  crc 7:0
+260             crc 15:8     crc 23:16    crc 31:24
+261             K29.7        K29.7        K29.7
+==============  ===========  ===========  ===========
+
+Payload byte ``i`` is frame byte ``8 + i``. A block frame takes 262 character
+times, and a void frame 6 (its CRC in character times 3 and 4, K29.7 in 5).
+
+Credit set
+~~~~~~~~~~
+
+A credit set is K28.1 on all lanes followed by six bytes in two character
+times: the credit limit (bits 31:0 of a BSN, least significant byte first),
+the sender's node number, and a CRC-8 of the first five bytes (polynomial
+0x07, initial value 0, no reflection and no final XOR, which gives 0xF4 for
+the ASCII string "123456789"). A set with a bad CRC-8 or the wrong node
+number is ignored. A credit set takes 3 character times and is sent only
+between frames, once in every gap between frames and at least once in every
+64 character times of idle.
+
+The credit limit is absolute. It is the top of the receiver's window, the
+highest BSN that its reorder buffer for this source will take now, which is
+``L - D + 31`` at local BSN ``L`` (``L - 1`` with the default deadline). A
+lost, repeated or late credit set therefore does no harm, and a peer that
+restarts needs no credit resynchronization.
+
+Training message
+~~~~~~~~~~~~~~~~
+
+While a link is not running, each end sends a training message at least twice
+per block, separated by idle. The message carries the sender's timing and
+both of its subband tables, so that a node that has lost them (after a
+reboot, or a reset of its ``link_clk`` domain) can take them over.
+
+==========  ===============  ================================================
+Bytes       Field            Contents
+==========  ===============  ================================================
+0           source           node number in bits 1:0
+1           flags            bit 0 timing valid, bit 1 receiver aligned,
+                             bit 2 switch armed
+2           active_version   version of the active table
+3           pending_version  shadow version while armed, else zero
+4 to 11     next_sync_bsn    64-bit BSN of the sender's next sync block
+12 to 19    switch_bsn       64-bit switch BSN while armed, else zero
+20          deadline         D in blocks
+21 to 23    blocks_per_sync  24 bits, least significant byte first
+24          spare            zero
+25 to 152   active table     byte ``25 + 32m + k`` is entry ``k`` of node ``m``
+153 to 280  pending table    same layout, zero unless armed
+281-284     crc              CRC-32 of bytes 0 to 280
+==========  ===============  ================================================
+
+The message opens with K23.7 and closes with K29.7, 97 character times in all.
+All multi-byte fields are least significant byte first. A sender starts no
+message in the last two blocks of an interval, so that ``next_sync_bsn``
+arrives before the PPS that would make it stale.
+
+A node takes over a peer's values only from a good message (CRC correct,
+source equal to the expected peer) with the timing valid flag set, and only
+while its own timing is not valid and the host has written no timing register
+since the last reset or stop. It then loads ``next_sync_bsn``,
+``blocks_per_sync`` and ``deadline`` as if the host had written them, so its
+timing becomes valid at the next PPS. If in addition its active table has
+version 0 and the host has written nothing to the table since reset, it
+copies both tables, their versions and the armed switch into its own table
+before its timing becomes valid. Scatter is idle until then, so the copy
+never meets a block in flight. The first good message wins, and later
+messages that disagree are counted as mismatches.
+
+Lane load
+~~~~~~~~~
+
+In running, each block takes one block frame (262 character times) plus one
+credit set before it (3) and about two more credit sets in the idle that
+follows (6). That is 271 of 384 character times, or 71 % of each lane, and
+67 % for the payload alone (256 of 384).
+
+Link states
+~~~~~~~~~~~
+
+Each link end runs one state machine.
+
+==========  ===============================  ==================================
+State       Transmitter sends                Receiver
+==========  ===============================  ==================================
+down        training messages and idle       waits for transitions on the
+                                             forwarded clock lane for 256
+                                             character times
+training    training messages and idle       eye scan of each lane, comma
+                                             search and deskew, then waits for
+                                             a good training message
+aligned     training messages with the       tracks the forwarded clock,
+            receiver aligned flag, and       passes frames to the reorder
+            credit sets                      buffer
+running     block and void frames from the   as aligned
+            next sync block, credit sets
+==========  ===============================  ==================================
+
+The link goes from aligned to running when the peer's latest good training
+message has the receiver aligned flag set and agrees with this node on
+``next_sync_bsn``, ``deadline`` and ``blocks_per_sync``, and this node's timing
+is valid. The transmitter then starts at the next sync block, so the source
+rejoins every peer at the next complete sync interval with no host action.
+Table versions need not agree for the link to run, because a version mismatch
+is handled per block by the reorder buffer.
+
+Tracking is not a state of its own. In aligned and running, the receiver
+follows the forwarded clock lane: when its transitions move by two taps, every
+data lane of the link steps one DELAYF tap the same way, at most once every 64
+character times. If the correction reaches 16 taps from the eye-scan centre,
+the link goes down and trains again.
+
+A link goes down from any state on a reset of ``link_clk`` or ``link_io_clk``,
+while PLL0 is unlocked, when disabled by the host, on more than 8 code errors
+in 1,024 characters, or, in running, when no good credit set has arrived for
+two blocks. In running or aligned, a training message without the receiver
+aligned flag means the peer has restarted, and the link returns to aligned.
+
+Transmitting with credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmitter stores a whole block before it sends it, and sends block ``n``
+only when ``n`` is at or below the last credit limit received. It holds up to
+two blocks. For every BSN without usable data or without credit, it sends a
+void block, so that the receiver always sees one frame per BSN. In detail, it
+sends a void block for ``n`` when scatter hands it a void block, or when block
+``n + 1`` is complete and ``n`` still has no credit. In the second case the
+data of block ``n`` are dropped and counted. Blocks before the first sync
+block after the link starts running are not sent at all.
+
+Because every node numbers blocks from the same PPS, the credit for block
+``n`` is issued when the receiver reaches local BSN ``n + 1``, which is no
+later than a digitizer frame for ``n`` can be complete. Credit therefore stalls a
+transmitter only when the peer's timing is behind.
+
+Link model findings
+~~~~~~~~~~~~~~~~~~~
+
+The messages of the link protocol (training, credit and rejoin) are checked
+by the link model in "Protocol models". Its findings, the choices its writer
+made, and what it leaves out are entered here.
+
+*Not yet entered.*
+
+Reorder buffer
+--------------
+
+Slot word
+~~~~~~~~~
+
+A reorder slot holds 64 words of 96 bits. Word ``w = 2k + p`` holds subband
+list entry ``k`` (0 to 31) of polarization ``p`` for the six antennas of the
+source node. Bits ``16a + 15 : 16a`` hold antenna ``a``. The subband in entry
+``k`` is ``table[source][k]`` of the table version that filled the block.
+
+Each source has 32 slots, which is 2,048 words of 96 bits. That is 11 EBRs in
+2048 x 9 mode (99 bits, 3 unused) per source and 44 for the four sources.
+Block ``n`` goes to slot ``n mod 32``.
+
+Window and deadline
+~~~~~~~~~~~~~~~~~~~
+
+Block ``n`` is read when the local BSN reaches ``n + D``. The deadline ``D``
+is 32 blocks (204.8 us) by default, a register from 4 to 32 that must be
+equal on every node. It cannot exceed the 32 slots, because the slot of block
+``n`` is reused by block ``n + 32``. The slot of block ``n`` is free once block ``n - 32``
+has been read, and it closes one block before block ``n`` is read, so that
+the close can cross to ``bf_clk`` in time. With ``D = 32`` the slot opens at
+the start of local block ``n + 1`` and closes at the start of local block
+``n + 31``. At local BSN ``L`` the buffer therefore takes blocks ``L - D + 2``
+to ``L - D + 31``, a window of 30 blocks, and the credit limit is its top.
+
+No block ``n`` can be complete anywhere before local BSN ``n + 1``, because
+every node numbers blocks from the same PPS, so the whole window is usable.
+The skew margin follows. With ``Ld`` the digitizer's own latency in blocks,
+the latest source finishes writing block ``n`` at
+
+    ``n + 1 + Ld + 23.4 + 0.7 = n + 25.1 + Ld``
+
+where 23.4 blocks is the 150 us of skew between sources (150 / 6.4) and 0.7
+block is the store-and-forward of a mesh frame (262 / 384 character times).
+Against a close at ``n + 31`` that leaves ``5.9 - Ld`` blocks (37.8 us minus
+the digitizer latency). A smaller ``D`` lowers the latency and takes the same
+number of blocks from this margin.
+
+Writing a block
+~~~~~~~~~~~~~~~
+
+The write side handles each source on its own, in ``link_clk``, with these
+rules.
+
+* A block becomes visible only if it ends good (``blk_end`` with ``blk_good``)
+  while its window is open, its source is aligned, and its ``blk_version``
+  equals the version expected for its BSN. Its slot then holds a valid tag for
+  ``n``.
+* A good block outside the window is dropped and counted as late.
+* A block with a version mismatch is dropped and counted, and reads as
+  missing.
+* A void block writes nothing and is counted. Its slot reads as missing.
+* A block that ends with ``blk_good`` low (a CRC error or the wrong source
+  number in the frame) is dropped and counted under the BSN and the sync flag
+  expected at its place. Alignment is kept, so one bit error costs one block.
+
+The expected version comes from the block's own BSN: the old version for
+``n < S`` and the new one from ``S`` on, with both held from the arm until
+local BSN ``S + D``. Without this rule a switch would throw away every old
+block that arrives after the local switch, which is up to 23 good blocks of a
+source skewed by 150 us.
+
+Alignment of a source
+~~~~~~~~~~~~~~~~~~~~~
+
+The write side counts every frame of a source (data, void or CRC error, in
+the window or not) between sync blocks, and checks that each good block's BSN
+follows the previous one. A source becomes aligned at a sync block whose BSN
+lies inside the window and whose previous interval, if one was seen, held
+exactly ``blocks_per_sync`` frames. It loses alignment on a bad count or a BSN
+that does not follow, and is then aligned again at the end of the next
+complete interval. When no frame of a source has arrived for four block
+times, its count starts afresh with no previous interval, so a link that
+comes back is aligned at the first sync block it delivers. This is the rejoin
+at the next complete sync interval.
+
+Reading a block
+~~~~~~~~~~~~~~~
+
+At every local block strobe ``L`` the read side, in ``bf_clk``, reads block
+``n = L - D`` from all four buffers. A source whose slot holds no valid tag
+for ``n`` is missing. Its words read as zeros and its bit is set in
+``in_missing``, which the packet carries as ``app_missing``. The read takes
+640 of the 768 ``bf_clk`` cycles of a block (64 words, one every 10 cycles).
+
+Reorder model findings
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slot pipeline (open, write, close, read and the version rule) is checked
+cycle by cycle by the reorder model in "Protocol models". Its findings, the
+choices its writer made, and what it leaves out are entered here.
+
+*Not yet entered.*
+
+Beamformer
+----------
+
+Arithmetic
+~~~~~~~~~~
 
 For block ``n``, word ``w = 2k + p`` and beam ``b``, with ``x[s]`` the
 sample of station antenna ``s`` and ``c[s]`` the weight (16-bit real in bits
@@ -104,6 +538,59 @@ sample of station antenna ``s`` and ``c[s]`` the weight (16-bit real in bits
 A missing source contributes zeros. The weight row for ``(k, p, b)`` is row
 ``r = 20k + 10p + b`` of a bank (0 to 639) and holds 24 weights, antenna
 ``s`` in bits ``32s + 31 : 32s``.
+
+The widths are exact bounds. ``pr`` lies in -8,388,480..+8,388,480 and fits
+24 bits. ``pi`` reaches +8,388,608 (all four operands at their most negative
+value), so it needs 25. A sum of 24 such terms is below 2^28 in magnitude, so
+29 bits would do, and the 30-bit sum has one bit to spare.
+
+For ``shift > 0`` the requantized part is
+
+    ``q = sign(y) * floor((|y| + 2^(shift-1)) / 2^shift)``
+
+clipped to -127..+127, and for ``shift = 0`` it is ``y`` clipped. For example
+with ``shift = 4``, ``y = 24`` gives 2, ``y = -24`` gives -2, and ``y = 23``
+gives 1. The value -128 is never produced.
+
+Each block is formed with one ``shift``, the value held in the cycle of its
+``in_block_start``.
+
+Weight memory
+~~~~~~~~~~~~~
+
+Weights are 16+16 bits per beam, polarization, station antenna and subband,
+15,360 in all (491,520 bits). Two banks double that to 983,040 bits, which is
+at least 54 EBRs. The memory is 1,280 rows of 768 bits, bank ``B`` in rows
+``640B`` to ``640B + 639``, and one row is read per ``bf_clk`` cycle.
+
+Built plainly from 512 x 36 EBRs, 768 bits need 22 columns and 1,280 rows need
+3 EBRs per column, 66 in all. Instead, each pair of columns shares its third
+EBR: column A keeps rows 1,024 to 1,279 in one half of it and column B keeps
+rows 0 to 255 in the other half, with rows 256 to 1,279 of column B in its own
+two EBRs. No row needs both halves, so each EBR is still read once per cycle,
+and the memory takes 11 x 5 = 55 EBRs.
+
+Lane fields then straddle EBR byte lanes, so the bus writes whole rows. The
+host fills a 768-bit staging register and then writes it to a row of the
+shadow bank. The row write is one cycle on all 22 columns, so a row is either
+written whole or not at all.
+
+Weight switch
+~~~~~~~~~~~~~
+
+The host writes the shadow bank and then arms a switch. The active bank
+changes at the first block of the next sync interval, as seen by the
+beamformer (the first ``in_block_start`` with ``in_sync`` after the arm
+reaches ``bf_clk``), so every packet is formed with one weight set. Row writes
+are refused while a switch is armed. The switch is done when the beamformer
+has finished its last read of the old bank, and it records the BSN of the
+first block formed with the new bank. The bus side takes its idea of the
+active bank, and so of which bank is the shadow, only from this acknowledged
+switch, so a row write can never land in the active bank.
+
+To switch weights together with a table switch at ``S``, the host arms the
+weight switch while the beamformer works on the interval before ``S``, that
+is, at a local BSN between ``S - blocks_per_sync + D`` and ``S + D - 1``.
 
 Beamlet packet
 --------------
@@ -146,6 +633,58 @@ payload is 1,280 bytes: beamlet ``j = 32b + k`` (0 to 319) at byte ``4j``,
 holding X real, X imaginary, Y real, Y imaginary. The Ethernet frame is then
 1,338 bytes plus the FCS.
 
+The header is a list of named fields, each fed from the datapath or from a
+register, as in the reference document "dp_offload_tx_v3" patch, section
+Description. The reset values of the address fields are given under Default
+addresses. ``ip_identification`` counts the packets of its port from 0 and
+wraps. ``ip_header_checksum`` is the ones' complement of the ones' complement
+sum of the ten 16-bit header words with the checksum word taken as zero. For
+example, a packet from 10.99.1.12 to 10.99.255.1 with identification 5 and
+the other fields at their reset values has checksum 0x20E9.
+
+Beamformer output comes word by word, beams 0 to 9 within a word, and the
+packetizer places each beamlet at its payload position, so it holds a whole
+block. A packet goes out only while its port is enabled, and a packet is
+formed for every block read while ``timing_valid`` is set, even when every
+source is missing.
+
+Each port carries one packet every 19.2 us. On the wire that is 1,338 + 4
+(FCS) + 8 (preamble) + 12 (gap) = 1,362 bytes, or 10.9 us, so 57 % of the
+port. The payload rate is 1,280 x 8 / 19.2 us = 533 Mb/s per port.
+
+Because ``2^2 = 1 (mod 3)``, ``n mod 3`` is the sum of the 32 base-4 digits
+of ``n`` modulo 3. The packetizer computes it when the BSN is loaded and then
+steps it with every block.
+
+Default addresses
+~~~~~~~~~~~~~~~~~
+
+Every port has its own MAC and IPv4 address, derived from the node number
+``m`` (straps) and the port number ``k`` at reset. The MAC is locally
+administered.
+
+================  ========================  ==============================
+Item              Reset value               Example, node 2 port 1
+================  ========================  ==============================
+port MAC          02:79:63:74:0m:0k         02:79:63:74:02:01
+port IPv4         10.99.m.(10 + k)          10.99.2.11
+eth_src_mac       port MAC
+ip_src_addr       port IPv4
+eth_dst_mac       00:00:00:00:00:00
+ip_dst_addr       0.0.0.0
+register UDP      4000 on port 0
+================  ========================  ==============================
+
+Beamlet output is disabled at reset, so no packet leaves until the host has
+set the destination and enabled the port. The port address registers are
+used by ARP and by the register protocol. The header fields ``eth_src_mac``
+and ``ip_src_addr`` are separate registers with the same reset values, and
+the host keeps them equal to the port address if it changes either.
+
+Every port answers ARP requests for its own IPv4 address and counts received
+frames and FCS errors. Received frames that are neither ARP requests for the
+port nor register requests on port 0 are counted and dropped.
+
 Register protocol
 -----------------
 
@@ -173,7 +712,7 @@ Status  Meaning
 ======  ==========================================================
 0       done
 1       target domain in reset, nothing done
-2       target did not answer within the timeout, nothing done
+2       target did not answer within the timeout, outcome unknown
 3       no register at this address
 4       refused by the target (for example a weight write while a
         switch is armed)
@@ -200,6 +739,8 @@ Region  Domain       Contents
 0x09    bf_clk       beamformer
 0x0A    bus_clk      weights and weight switch
 0x0B    bf_clk       packetizer 0 (1 and 2 at 0x0C, 0x0D)
+0x0E    eth_tx_clk   MAC transmit, all three ports
+0x0F    eth_rx_clk   MAC receive port 0 (1 and 2 at 0x10, 0x11)
 ======  ===========  ==========================================
 
 Registers that the testbench needs to load the node:
@@ -224,6 +765,593 @@ Address    Name                Use
 0x0A088    weight_switch_low   BSN at which the last switch took effect
 0x0A08C    weight_switch_high
 =========  ==================  ==============================================
+
+
+Every register is 32 bits wide. Unused bits read as zero and are ignored on
+write. The rules below hold for the whole map.
+
+* A write to a read-only register is refused (status 4). An address with no
+  register, or not 32-bit aligned, gets status 3.
+* Of a ``_low`` and ``_high`` pair, the write to ``_high`` loads both, and a
+  read of ``_low`` latches ``_high`` for the reads that follow.
+* Counters are 32 bits and wrap. A read returns the value at the time of the
+  access. They are cleared only by a reset of their own domain or a node
+  reset.
+* A register written by the host keeps its value through a reset of its own
+  domain. Only a node reset returns it to its reset value.
+* "cmd" marks a register whose write starts an action. Its read returns the
+  last value written.
+
+Domain bits, used by ``domain_reset`` and ``domain_state``:
+
+===  ===========  ===  ===========  ===  ===========
+Bit  Domain       Bit  Domain       Bit  Domain
+===  ===========  ===  ===========  ===  ===========
+0    ref          4    bus          8    eth_rx[0]
+1    link_io      5    eth_tx       9    eth_rx[1]
+2    link         6    dig[0]       10   eth_rx[2]
+3    bf           7    dig[1]
+===  ===========  ===  ===========  ===  ===========
+
+Control (0x00, bus_clk)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ==============  ======  ==========  ===================================
+Offset   Name            Access  Reset       Contents
+=======  ==============  ======  ==========  ===================================
+0x000    design_id       RO      0x59435400  fixed
+0x004    design_version  RO      0x00010000  major in 31:16, minor in 15:0
+0x008    build_info      RO                  7:0 ``bf_clk`` in MHz, 11:8 speed
+                                             grade
+0x00C    straps          RO                  1:0 node number taken at node
+                                             reset, 5:4 strap pins now
+0x010    clock_status    RO                  bits as in clock_sticky, 1 for
+                                             present, locked or running
+0x014    clock_sticky    W1C     0           0 reference lost, 1 PLL0 lock
+                                             lost, 2 PLL1 lock lost, 3 PLL2
+                                             lock lost, 5:4 ``dig_clk[p]``
+                                             stopped, 8:6 ``eth_rx_clk[k]``
+                                             stopped, 9 ``bus_clk`` stopped
+0x018    domain_reset    RW      0           10:0 hold domain in reset, 31
+                                             node reset (bits 4 and 31 pulse)
+0x01C    domain_state    RO                  10:0 domain in reset for any
+                                             cause, 26:16 domain without clock
+0x020    scratch         RW      0           free for the host
+0x030    mdio_command    cmd     0           15:0 data, 20:16 register,
+                                             25:21 PHY address, 28 write
+0x034    mdio_status     RO                  0 busy, 31:16 data of last read
+0x038    phy_reset       RW      0           bit k asserts the reset of PHY k
+0x03C    leds            RW      0           3:0 value, 7:4 host control of
+                                             each LED
+0x080    port_mac_low    RW      see text    port k at ``0x080 + 0x10k``
+0x084    port_mac_high   RW      see text    MAC bits 47:32
+0x088    port_ip         RW      see text    IPv4 address
+=======  ==============  ======  ==========  ===================================
+
+An LED not under host control shows, in order from LED 0: timing valid, every
+mesh link running, both digitizer ports aligned, and any ``clock_sticky`` bit
+set.
+
+Timing (0x01, link_clk)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ==================  ======  =======  ==================================
+Offset   Name                Access  Reset    Contents
+=======  ==================  ======  =======  ==================================
+0x000    blocks_per_sync     RW      156,250  23:0, 2 or more, refused while
+                                              timing is valid
+0x004    next_sync_bsn_low   RW      0        BSN bits 31:0
+0x008    next_sync_bsn_high  RW      0        bits 63:32, loads at the next PPS
+0x00C    timing_status       RO               0 timing valid, 1 load pending,
+                                              2 timing taken from a peer, 3
+                                              last PPS regular
+0x010    current_bsn_low     RO               local BSN now, bits 31:0
+0x014    current_bsn_high    RO               bits 63:32
+0x018    deadline            RW      32       5:0, 4 to 32, refused while
+                                              timing is valid
+0x01C    timing_control      cmd     0        write 1 to bit 0: stop, timing
+                                              invalid at once
+0x020    pps_missing         RO               counter
+0x024    pps_misplaced       RO               counter
+=======  ==================  ======  =======  ==================================
+
+Digitizer port (0x02 and 0x03, link_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ================  ======  =====  ======================================
+Offset   Name              Access  Reset  Contents
+=======  ================  ======  =====  ======================================
+0x000    dig_status        RO             4:0 lane locked, 8 deskewed, 9
+                                          aligned, 10 clock running
+0x004    dig_control       RW      p      0 expected port number
+0x008    counter_clear     cmd            write 1 to clear every counter below
+0x010    frames            RO             counter
+0x014    crc_errors        RO             15:0, saturating
+0x018    code_errors       RO             15:0, saturating
+0x01C    count_errors      RO             15:0, saturating, bad block count
+0x020    bsn_errors        RO             15:0, saturating, BSN did not follow
+0x024    overflows         RO             15:0, saturating, character FIFO
+0x028    port_mismatches   RO             15:0, saturating
+0x02C    deskew_errors     RO             15:0, saturating
+0x040    lane_delay        RW      0      +4i for lane i: 6:0 target tap,
+                                          14:8 present tap, 16 moving, 17 at
+                                          the DELAYF limit
+=======  ================  ======  =====  ======================================
+
+The digitizer counters are the exception to the counter rule above. The
+error counters stop at 0xFFFF, and ``counter_clear`` clears them all.
+
+Subband table (0x04, bus_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ==================  ======  ========  =================================
+Offset   Name                Access  Reset     Contents
+=======  ==================  ======  ========  =================================
+0x000    table_entry         RW      32m + k   +4(32m + k), 6:0, shadow copy
+0x200    table_version       RW      0         7:0, shadow version
+0x204    table_switch_low    RW      0         switch BSN bits 31:0
+0x208    table_switch_high   RW      0         bits 63:32
+0x20C    table_control       cmd     0         write 1 to arm; read 0 armed,
+                                               1 done, 2 taken from a peer
+0x210    active_version      RO      0         version for the current local
+                                               BSN
+0x218    active_since_low    RO      0         BSN from which it applies
+0x21C    active_since_high   RO      0
+0x400    active_entry        RO      32m + k   +4(32m + k), active copy
+=======  ==================  ======  ========  =================================
+
+Writes to offsets 0x000 to 0x20C are refused while a switch is armed.
+
+Mesh link (0x05 to 0x07, link_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ======================  ======  =====  ================================
+Offset   Name                    Access  Reset  Contents
+=======  ======================  ======  =====  ================================
+0x000    link_status             RO             2:0 state (0 down, 1 training,
+                                                2 aligned, 3 running), 4 peer
+                                                receiver aligned, 9:8 peer node
+0x004    link_control            RW      1      0 enable, 1 retrain (pulse)
+0x008    credit_limit            RO             last good credit limit
+0x00C    lane_delay              RO             DELAYF taps: 6:0 lane 0, 14:8
+                                                lane 1, 22:16 lane 2, 30:24
+                                                clock lane
+0x010    link_downs              RO             counter
+0x014    tx_frames               RO             counter, block frames
+0x018    tx_voids                RO             counter
+0x01C    tx_no_credit            RO             counter, blocks dropped for
+                                                lack of credit
+0x020    rx_frames               RO             counter, all frames
+0x024    rx_crc_errors           RO             counter
+0x028    rx_code_errors          RO             counter
+0x02C    training_mismatches     RO             counter
+=======  ======================  ======  =====  ================================
+
+Reorder buffer (0x08, link_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Source ``m`` has its counters at ``0x08000 + 0x20m``, and 0x08080 holds the
+deadline in use (5:0) and the missing flags held for the block being read
+(11:8).
+
+=======  ======================  ======  =====  ================================
+Offset   Name                    Access  Reset  Contents
+=======  ======================  ======  =====  ================================
+0x000    source_status           RO             0 aligned
+0x004    blocks_accepted         RO             counter
+0x008    blocks_void             RO             counter
+0x00C    blocks_late             RO             counter, outside the window
+0x010    blocks_bad              RO             counter, ended with blk_good low
+0x014    version_mismatches      RO             counter
+0x018    alignment_drops         RO             counter
+=======  ======================  ======  =====  ================================
+
+Beamformer (0x09, bf_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ===============  ======  =====  =======================================
+Offset   Name             Access  Reset  Contents
+=======  ===============  ======  =====  =======================================
+0x000    requant_shift    RW      16     4:0, 0 to 23
+0x004    bf_status        RO             0 active weight bank
+0x008    blocks_formed    RO             counter
+0x00C    saturations      RO             counter, beamlet parts clipped
+0x010    missing_blocks   RO             +4m, counter per source
+=======  ===============  ======  =====  =======================================
+
+Weights (0x0A, bus_clk)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ==================  ======  =====  ====================================
+Offset   Name                Access  Reset  Contents
+=======  ==================  ======  =====  ====================================
+0x000    weight_staging      RW             +4s, weight of station antenna s
+0x080    weight_row_write    cmd            9:0 row r, staging into shadow
+                                            row r
+0x084    weight_control      cmd            write 1 to arm; read 0 armed,
+                                            1 done, 2 active bank
+0x088    weight_switch_low   RO      0      BSN of the first block formed
+                                            after the last switch
+0x08C    weight_switch_high  RO      0
+0x090    weight_row_read     cmd            9:0 row r, 16 active bank; row r
+                                            into staging
+=======  ==================  ======  =====  ====================================
+
+``weight_row_write`` is refused while a switch is armed and for ``r > 639``.
+The staging register has no reset (see Resets).
+
+Packetizer (0x0B to 0x0D, bf_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each header field of Beamlet packet has a register, in table order, one word
+per field and two for the 48-bit and 64-bit fields (``_low`` then ``_high``).
+The reset values are those of the table and of Default addresses, and the
+register of a datapath field resets to zero.
+
+=======  ==================  ======  =====  ====================================
+Offset   Name                Access  Reset  Contents
+=======  ==================  ======  =====  ====================================
+0x000    eth_dst_mac_low     RW             and 0x004 ``_high``
+0x008    eth_src_mac_low     RW             and 0x00C ``_high``
+0x010    eth_type            RW
+0x014    ip_version_ihl      RW
+0x018    ip_tos              RW
+0x01C    ip_total_length     RW
+0x020    ip_identification   RW
+0x024    ip_flags_fragment   RW
+0x028    ip_ttl              RW
+0x02C    ip_protocol         RW
+0x030    ip_header_checksum  RW
+0x034    ip_src_addr         RW
+0x038    ip_dst_addr         RW
+0x03C    udp_src_port        RW
+0x040    udp_dst_port        RW
+0x044    udp_length          RW
+0x048    udp_checksum        RW
+0x04C    app_marker          RW
+0x050    app_version         RW
+0x054    app_station_id      RW
+0x058    app_node            RW
+0x05C    app_flags           RW
+0x060    app_missing         RW
+0x064    app_spare           RW
+0x068    app_bsn_low         RW             and 0x06C ``_high``
+0x080    field_select        RW      0      1 takes the register: 0
+                                            ip_total_length, 1
+                                            ip_identification, 2
+                                            ip_header_checksum, 3 udp_length,
+                                            4 app_node, 5 app_flags, 6
+                                            app_missing, 7 app_bsn
+0x084    packet_enable       RW      0      0 enable
+0x088    packets_formed      RO             counter
+0x08C    packets_dropped     RO             counter, packet FIFO full
+=======  ==================  ======  =====  ====================================
+
+MAC transmit (0x0E, eth_tx_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port ``k`` has its counters at ``0x0E000 + 0x20k``.
+
+=======  ==================  ======  =====  ====================================
+Offset   Name                Access  Reset  Contents
+=======  ==================  ======  =====  ====================================
+0x000    frames_sent         RO             counter, all frames
+0x004    beamlet_frames      RO             counter
+0x008    arp_replies         RO             counter
+0x00C    register_replies    RO             counter, port 0 only
+0x010    frames_cut          RO             counter, ended early by a reset
+=======  ==================  ======  =====  ====================================
+
+MAC receive (0x0F to 0x11, eth_rx_clk[k])
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ===================  ======  =====  ===================================
+Offset   Name                 Access  Reset  Contents
+=======  ===================  ======  =====  ===================================
+0x000    frames_received      RO             counter, all frames
+0x004    fcs_errors           RO             counter
+0x008    arp_requests         RO             counter, for this port
+0x00C    arp_dropped          RO             counter, a reply was still pending
+0x010    register_requests    RO             counter, port 0 only
+0x014    requests_dropped     RO             counter, bad length or FIFO full
+0x018    requests_discarded   RO             counter, ``bus_clk`` stopped
+0x01C    frames_ignored       RO             counter
+=======  ===================  ======  =====  ===================================
+
+Clocks
+------
+
+All fabric clocks but the receive clocks derive from the 10 MHz station
+reference. PLL0 runs its VCO at 600 MHz, PLL1 at 750 MHz after an input
+divider of 2.
+
+==================  =========  ============================  =================
+Clock               MHz        Source                        Contents
+==================  =========  ============================  =================
+``ref_clk``         10         pin C18 into PLL0 (PLL_UR)    PLL references,
+                                                             activity divider
+``link_eclk``       300        PLL0 CLKOP, ECLKSYNCB on      mesh IDDRX2F and
+                               banks 2 and 3                 ODDRX2F
+``link_io_clk``     150        CLKDIVF /2 of ``link_eclk``   mesh gearboxes
+``link_clk``        75         PLL0 CLKOS3 (600 / 8)         framing, credits,
+                                                             decoding, scatter,
+                                                             reorder write,
+                                                             timing
+``bf_clk``          120        PLL0 CLKOS (600 / 5)          reorder read,
+                                                             beamformer,
+                                                             packetizer
+``bus_clk``         50         PLL0 CLKOS2 (600 / 12)        register bus
+``eth_tx_clk``      125        PLL1 CLKOP, and CLKOS at 90   MAC transmit
+                               degrees for TXC
+``dig_eclk[p]``     300        forwarded clock of port p,    digitizer IDDRX2F
+                               PCLKT7_0 and PCLKT7_1
+``dig_clk[p]``      150        CLKDIVF /2 of the above       capture, gearbox
+``eth_rx_clk[k]``   125        RXC of PHY k (H2, G2, L19)    MAC receive
+``osc_clk``         about 2.4  OSCG, divider 128             clock supervisor
+==================  =========  ============================  =================
+
+The derived figures are these.
+
+* ``bf_clk``: a block has 15,360 complex multiply-accumulates (32 subbands x
+  2 polarizations x 10 beams x 24 antennas). With 24 lanes that is 640
+  cycles, against 768 cycles per block at 120 MHz, which leaves 128 cycles
+  for pipeline drain and slot change.
+* ``link_clk``: a block is 480 cycles. A lane delivers 60 M characters a
+  second, 0.8 per cycle, so the 75 MHz logic keeps up with 20 % to spare on
+  every lane, on either speed grade.
+* Lanes: the digitizer lanes run at 81 % (312 of 384 character times) and the
+  mesh lanes at 71 % (271 of 384).
+* ``eth_tx_clk``: a beamlet frame occupies 10.9 us of every 19.2 us on its
+  port (57 %).
+
+The 150 MHz domains hold only the I/O cells, bit alignment and the gearbox to
+10-bit characters. The mesh receivers sample with the local ``link_eclk``,
+because the mesh is mesochronous and the right side has too few CLKDIVF
+dividers for a receive domain per link. Every port on a divided clock
+(``link_io_clk``, ``dig_clk[p]``) gets that clock, and the IDDRX2F and
+ODDRX2F get the matching edge clock. After each start of an edge clock the
+ECLKSYNCB is stopped and the CLKDIVF reset so that the two start in a known
+phase.
+
+Clock supervisor
+----------------
+
+The supervisor runs on ``osc_clk``, so it keeps working without the
+reference. It watches the reference, the lock of every PLL, and the activity
+of every receive clock, and it drives every domain reset.
+
+* Activity is seen through a toggle divider in the watched domain (ref by 32,
+  receive clocks by 16). A clock with no toggle for 32 ``osc_clk`` cycles is
+  stopped.
+* While PLL0 is unlocked or the reference has stopped, the supervisor holds
+  ``link_io``, ``link``, ``bf`` and ``bus`` in reset and stops ``bus_clk`` at
+  the PLL0 output enable. Register requests that arrive meanwhile are
+  discarded at the port 0 receiver and counted.
+* Lock is stable when PLL0 has reported lock, with the reference present, for
+  2,048 ``osc_clk`` cycles in a row (about 0.85 ms). The supervisor then
+  restarts the mesh edge clocks, enables ``bus_clk``, and 16 ``bus_clk``
+  cycles later releases the four resets. The links then train again and
+  rejoin at the next complete sync interval.
+* PLL1 unlocked holds ``eth_tx`` in reset. On the 110 MHz build, PLL2
+  unlocked holds ``bf`` in reset.
+* When a receive clock starts again, its domain is reset for 16 of its own
+  cycles.
+* Every event above sets its bit in ``clock_sticky`` until the host clears it.
+
+Stopping ``bus_clk`` keeps the register bus from running at whatever the
+relocking VCO gives. At 800 MHz, the top of the VCO range, CLKOS2 would give
+66.7 MHz, and writes would go on executing out of timing. The detection takes
+up to 32 ``osc_clk`` cycles (about 13 us), and during that time the bus can
+still run off frequency.
+
+Resets
+------
+
+Every domain has a reset that is asserted asynchronously and released
+synchronously by a ``reset_sync`` in that domain. Its sources are the
+supervisor, a ``domain_reset`` bit, and the node reset. Three rules hold
+everywhere.
+
+* No port accepts a transfer while the logic behind it is in reset.
+* A reset on either side of a crossing resets both ends of it, and the reader
+  resumes at the next frame header or block start, so a reset never replays
+  or tears data.
+* A register access to a domain in reset, or without a clock, ends at once
+  with status 1 or 5. A timeout of 256 ``bus_clk`` cycles (5.12 us) backs
+  this up.
+
+Flops that drive EBR or LUT RAM write enables, addresses and data have no
+asynchronous reset. The domain reset, after a synchronizer, clears the write
+enables at a clock edge, and address and data hold their values until the
+enable is low. Without this rule an asynchronous reset in mid-write can clear
+the upper address bits while the enable is still high, so that a weight row
+meant for row 900 of the shadow bank is written to row 4 of the active bank.
+A weight row and a table entry are each written in one cycle, so they are
+written whole or not at all. EBR contents survive every reset and are set
+only at configuration.
+
+A node reset (bit 31 of ``domain_reset``, or configuration) resets the
+supervisor and so every domain, and returns every register to its reset value.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 10 48 42
+
+   * - Domain
+     - Cleared, and what is seen
+     - Survives
+   * - ``ref``
+     - The reference activity divider. The supervisor ignores the reference
+       during the reset and for 64 ``osc_clk`` cycles after, so no loss is
+       reported. The PLLs are not touched.
+     - Everything else.
+   * - ``link_io``
+     - Gearboxes, bit alignment and DELAYF taps of all three links, and
+       both ends of their character FIFOs. All links go down, train again and
+       rejoin at the next complete sync interval. Peers flag this node, and
+       this node flags its peers, until then.
+     - Timing, digitizer ports, scatter and the local source, every reorder
+       slot, ``bf`` and all registers.
+   * - ``link``
+     - Block timing (``timing_valid`` low), both digitizer decoders, scatter,
+       the framing, credits and state of every link (down), the reorder write
+       side (every slot invalid, every source unaligned), the version state
+       of the table, and the link ends of every crossing. ``bf`` sees timing
+       invalid and sends no packets. Timing returns at the PPS after a peer's
+       training message or a host load, and the links rejoin at the next
+       complete interval.
+     - Registers written by the host, the subband tables (``bus``), weights
+       and active bank, ``bf`` registers.
+   * - ``bf``
+     - Reorder read side, beamformer pipeline, packet builder, packet
+       counters and ``ip_identification``, and both ends of the packet FIFOs,
+       the timing crossing and the weight switch handshake. Blocks whose read
+       would start during the reset, and the first after it, give no packet.
+       An armed weight switch stays armed and is taken at the first sync
+       block after the reset.
+     - Active weight bank (its flop is cleared only by a node reset),
+       weights, reorder slots and tags, ``requant_shift`` and header
+       registers.
+   * - ``bus``
+     - Register bridge, both ends of the command and reply FIFOs (the request
+       in progress gets no reply, but its commands already executed stay
+       done), the MDIO engine (MDC stops, MDIO released), arm handshakes not
+       yet acknowledged (those arms are cancelled), and ``domain_reset``, so
+       every domain held in reset by the host is released. The bit of the
+       bus itself lasts 16 ``osc_clk`` cycles.
+     - Registers written by the host, shadow and active tables, weight
+       staging (no reset), every switch already acknowledged, all other
+       domains, ``clock_sticky``.
+   * - ``eth_tx``
+     - MAC transmit on all ports (a frame on the wire is cut short, so its
+       receiver sees an FCS error), both ends of the packet FIFOs, the reply
+       FIFO and the ARP handoffs, and the transmit counters. Packets resume
+       with the first whose writing starts after the reset.
+     - Port addresses, header registers, all other domains.
+   * - ``dig[p]``
+     - Capture, bit and character alignment of port ``p`` and both ends of
+       its character FIFO. The decoder counts the frames it misses as
+       missing, so if the port realigns within 16 block times the interval
+       survives with those blocks flagged. Otherwise the port drops
+       alignment and returns at the end of the next complete interval.
+     - Port ``p`` counters in ``link``, everything else.
+   * - ``eth_rx[k]``
+     - MAC receive of port ``k`` (the frame in progress is dropped), both
+       ends of its ARP handoff, its counters, and for port 0 both ends of the
+       command FIFO (a request partly taken gets no reply, and its commands
+       already executed stay done).
+     - Everything else.
+   * - ``osc``
+     - Only by a node reset. The supervisor restarts, holds every other
+       domain in reset with ``bus_clk`` stopped until lock is stable, and
+       clears ``clock_sticky``.
+     - EBR contents.
+
+Clock crossings
+---------------
+
+Every crossing has one of the structures below. A two-flop synchronizer
+carries only single bits or values held stable for the whole crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - From
+     - To
+     - Structure
+   * - ``dig_clk[p]``
+     - ``link_clk``
+     - asynchronous FIFO of 5 x 10-bit characters, Gray pointers
+   * - ``link_io_clk``
+     - ``link_clk``
+     - asynchronous FIFO of received characters, one per link
+   * - ``link_clk``
+     - ``link_io_clk``
+     - asynchronous FIFO of transmit characters, one per link
+   * - ``link_clk``
+     - ``bf_clk``
+     - reorder EBRs written and read on separate ports, and the slot tag
+       passed by a handshake that closes the slot one block before its read
+   * - ``link_clk``
+     - ``bf_clk``
+     - block strobe through a pulse synchronizer, BSN and sync flag held for
+       the whole block, ``timing_valid`` by two flops
+   * - ``bf_clk``
+     - ``eth_tx_clk``
+     - one packet FIFO per port in EBR
+   * - ``eth_rx_clk[0]``
+     - ``bus_clk``
+     - command FIFO
+   * - ``bus_clk``
+     - ``eth_tx_clk``
+     - reply FIFO
+   * - ``eth_rx_clk[k]``
+     - ``eth_tx_clk``
+     - ARP request handoff by toggle, with held fields
+   * - ``bus_clk``
+     - ``link_clk``, ``bf_clk``, ``eth_tx_clk``, ``eth_rx_clk[k]``
+     - register access by request and acknowledge with held address and
+       data, read data and status back the same way
+   * - ``bus_clk``
+     - ``link_clk``
+     - subband table in dual-clock EBR (written on the bus port, read by
+       scatter), arm by request and acknowledge
+   * - ``link_clk``
+     - ``bus_clk``
+     - a training message buffer written in ``link_clk`` and copied into the
+       table after a request and acknowledge
+   * - ``bus_clk``
+     - ``bf_clk``
+     - weights in dual-clock EBR, arm by request and acknowledge, active bank
+       and switch BSN back with the acknowledge
+   * - ``bus_clk``
+     - ``eth_tx_clk``, ``eth_rx_clk[k]``
+     - port addresses held stable and copied after a request and acknowledge
+   * - every domain
+     - ``bus_clk``
+     - status and counters by a snapshot request and acknowledge (the
+       register read path)
+   * - ``osc_clk``
+     - every domain
+     - reset asserted asynchronously, released by ``reset_sync``
+   * - ``ref_clk``, receive clocks
+     - ``osc_clk``
+     - toggle dividers sampled by two flops
+   * - ``osc_clk``
+     - ``eth_rx_clk[0]``
+     - bus stopped flag by two flops
+   * - ``bus_clk``
+     - ``osc_clk``
+     - ``domain_reset`` bits by two flops
+   * - ``osc_clk``
+     - PLL0
+     - output enable of CLKOS2 (stops ``bus_clk``)
+   * - pins (PPS, straps)
+     - ``link_clk``, ``bus_clk``
+     - two flops, PPS with edge detection
+
+MDIO is driven and sampled in ``bus_clk``, which also makes MDC, so it has no
+crossing.
+
+Speed grade 7
+-------------
+
+The grade-7 node keeps the pinout, the line rate, the frame formats, the
+credit rules, the deadline and the beamlets bit for bit, so it works in a
+station with grade-8 nodes. Every unit may grow by a tenth at most, and every
+clock must close again.
+
+The link and digitizer logic already runs at 75 MHz behind thin 150 MHz front
+ends, so ``bf_clk`` is the clock at risk. The first answer is deeper
+pipelining of the 120 MHz paths. If that is not enough, ``bf_clk`` moves to
+110 MHz from a third PLL (VCO 660 MHz, from ``ref_clk`` over the primary
+clock network), which gives 704 cycles per block, 64 more than the 640 needed
+with the same 24 lanes. Nothing else changes, because ``bf_clk`` meets the
+other domains only through crossings that take any ratio. Three-multiplier
+lanes were costed and rejected, because their pre-adders, lane multiplexers
+and schedule need about 20 % more beamformer logic against the allowance of
+10 %. An out-of-context run of the beamformer on grade 7 decides the choice.
 
 Unit interfaces
 ---------------
@@ -325,7 +1453,7 @@ Signal             Dir  Bits  Meaning
 =================  ===  ====  ===============================================
 block_strobe       out  1     strobe, local block L begins
 block_bsn          out  64    L, held
-block_sync         out  1    L is a sync block, held
+block_sync         out  1     L is a sync block, held
 timing_valid       out  1     the BSN has been loaded and PPS is regular
 =================  ===  ====  ===============================================
 

@@ -48,9 +48,12 @@ module async_fifo #(
 
   logic [WIDTH-1:0] storage [DEPTH];
 
-  // write side
   logic [ADDR_BITS:0] wr_ptr;
   logic [ADDR_BITS:0] wr_ptr_gray;
+  logic [ADDR_BITS:0] rd_ptr;
+  logic [ADDR_BITS:0] rd_ptr_gray;
+
+  // write side
   logic [ADDR_BITS:0] rd_ptr_gray_sync;
   logic [ADDR_BITS:0] rd_ptr_at_wr;
 
@@ -79,8 +82,6 @@ module async_fifo #(
     end
 
   // read side
-  logic [ADDR_BITS:0] rd_ptr;
-  logic [ADDR_BITS:0] rd_ptr_gray;
   logic [ADDR_BITS:0] wr_ptr_gray_sync;
   logic [ADDR_BITS:0] wr_ptr_at_rd;
 

@@ -1,0 +1,210 @@
+Design review
+=============
+
+The architecture was reviewed before design work began, by working concrete
+cases through it, and the changes made to it since then were reviewed the
+same way. Each row gives a failing case that was shown, how serious it is,
+what was changed (or why nothing was), and the test or run that covers it.
+The state is updated as tests and runs land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 15 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - R1
+     - With D = 28 the slot of block ``n`` opened at local BSN ``n - 3``,
+       before any node can have finished the block, so 4 of 30 slots were
+       dead. A source 150 us late then finished at ``n + 25.1 + Ld`` against
+       a close at ``n + 27``, under 2 blocks for digitizer latency.
+     - Serious
+     - D = 32 by default, window from ``n + 1`` to ``n + 31``, margin
+       ``5.9 - Ld`` blocks.
+     - ``top_skew_window``: one source 150 us late plus digitizer and mesh
+       latency, arrivals on both window edges
+     - planned
+   * - R2
+     - A table written during traffic gave one node 33 subbands and another
+       31, overrunning or under-filling 64-word slots. Nodes with different
+       tables summed different frequencies unflagged, and a rebooted peer came
+       back with its power-on table.
+     - Serious
+     - Lists of exactly 32 per node, shadow copy switched at a host-written
+       sync BSN, version in every mesh block, mismatch treated as missing.
+     - ``top_table_switch``: switch in mid-run, a peer on another version, a
+       rebooted peer
+     - planned
+   * - R3
+     - A reset of one domain alone broke its crossings: a ``dig_clk`` reset
+       left the FIFO reader with a stale pointer, so the FIFO looked 1,358
+       entries full and replayed old frames. A ``bus_clk`` reset left
+       handshakes half done, and a ``bf_clk`` reset lost the active weight
+       bank mid-interval.
+     - Serious
+     - A reset on either side clears both ends of a crossing, the reader
+       resumes at the next frame header, and the specification gives what
+       each reset clears and what survives.
+     - ``top_domain_resets``: each domain alone in mid-traffic, with an
+       access in the first cycle after the reset ends
+     - planned
+   * - R4
+     - With the digitizer unplugged, a write to a register in its domain
+       never got its acknowledge, and every later request timed out,
+       including the status read that would explain why.
+     - Serious
+     - Status 5 (no clock) or 1 (in reset) at once, backed by a 5.12 us
+       timeout.
+     - ``top_dead_domain``: a stopped digitizer clock and PHY receive
+       clock and a domain held in reset, accessed along with a healthy one
+     - planned
+   * - R5
+     - A 48-bit BSN from the Unix epoch wraps on 2027-01-31, after which
+       ``n + D`` wrapped and blocks were read 28 blocks early.
+     - Serious
+     - 64-bit BSN in the node, epoch fixed, every comparison modulo its
+       width, BSN restored at each sync.
+     - ``top_bsn_wrap``: the 32-bit wrap on the links, a start near a large
+       64-bit BSN, the restore at a sync after the wrap
+     - planned
+   * - R6
+     - About 15,000 LUTs at 150 MHz would not close on grade 7, which is
+       expected to miss even 120 MHz, and CLKDIVF offers only /2 and /3.5.
+     - Serious
+     - The 150 MHz domains keep only I/O cells, bit alignment and gearbox.
+       Everything else on the links runs at 75 MHz from PLL0.
+     - ``ooc_digitizer_port`` and ``ooc_mesh_link`` at 150 and 75 MHz on
+       both grades
+     - planned
+   * - R7
+     - The grade-7 fallback of three-multiplier lanes did not fit: 240
+       products per word do not divide into 32 lanes, and the extra logic is
+       about 20 % against an allowance of 10 %.
+     - Serious
+     - Keep 24 lanes, pipeline first, then ``bf_clk`` at 110 MHz from a
+       third PLL (704 cycles per block).
+     - ``ooc_beamformer_grade7``
+     - planned
+   * - R8
+     - One CRC error dropped alignment, the interval came up one block short,
+       and the source returned only at the second sync after, losing one to
+       two seconds.
+     - Moderate
+     - The bad block is dropped and flagged but counts towards the interval
+       under the expected BSN.
+     - ``top_mesh_crc``: one CRC error, source stays aligned, one block
+       flagged
+     - planned
+   * - R9
+     - 1,280 rows of 768 bits from 512 x 36 EBRs needs 22 columns of 3, 66
+       EBRs against a budget of 56.
+     - Moderate
+     - Column pairs share their third EBR, 55 in all, with whole-row writes
+       through a staging register.
+     - ``synth_beamformer``: EBR count in the synthesis report
+     - planned
+   * - R10
+     - Weights for the interval after next overwrote the armed bank, an arm
+       near a sync slipped a whole interval unseen, and a write just after
+       the switch landed in the active bank.
+     - Moderate
+     - Armed and done states with the switch BSN, row writes refused while
+       armed, bus-side bank taken from the acknowledged switch.
+     - ``top_weight_switch``: arm just before and just after a sync, write
+       while armed
+     - planned
+   * - R11
+     - Every fabric clock came from a PLL on ``ref_clk``, so a lost reference
+       could not be seen, counted or reported, and nothing restarted the
+       links after relock.
+     - Moderate
+     - Supervisor on OSCG, domain resets held while unlocked, training
+       restarted after relock, sticky status.
+     - ``top_reference_loss``: reference stopped and restarted
+     - planned
+   * - R12
+     - Register replies, ARP replies, counter read-back and the BSN used by
+       the digitizer port crossed domains with no listed structure.
+     - Moderate
+     - Reply FIFO, ARP handoff, counter snapshots, BSN restore moved into
+       ``link_clk``.
+     - ``crossing_check``: crossings drawn from the synthesized netlist,
+       compared with the specification
+     - planned
+   * - R13
+     - Every PCLK pin of banks 3 and 6 is in ball rows G to L, so RGMII
+       receive clocks cannot sit in the lowest rows.
+     - Moderate
+     - RXC on H2, G2 and L19, other RGMII pins low, mesh link 2 placed
+       around them.
+     - ``pnr_pins``: full pin constraints through place and route
+     - planned
+   * - R14
+     - Right-side edge clocks can only be fed by a right-corner PLL, and one
+       PLL output driving the ECLKSYNCB of two banks was unproven.
+     - Moderate
+     - ``ref_clk`` on C18 into PLL_UR. Sharing is settled by a small test
+       before the pin plan is frozen.
+     - ``pnr_io_clocking``
+     - planned
+   * - R15
+     - A node rebooted in mid-run comes back without its BSN (the epoch
+       seconds came from the host) and with the reset table, so its links
+       train but its blocks never fit its peers' windows or versions until
+       the host reloads it.
+     - Serious
+     - Training messages carry the next sync BSN, deadline, blocks per sync
+       and the active and pending tables. A node without valid timing takes
+       them over and rejoins at the next complete interval.
+     - ``top_reboot_rejoin``: a peer and the node itself reset in mid-run,
+       no host writes after
+     - planned
+   * - R16
+     - One bit error in a digitizer frame made scatter send nothing for that
+       BSN, so each peer counted one block short at the next sync and dropped
+       the source until a complete interval had passed, about a second.
+     - Moderate
+     - Scatter and the mesh transmitter send a header-only void block for
+       every BSN without usable data or credit. It counts towards the
+       interval and flags that block only.
+     - ``top_digitizer_crc``: one bad digitizer frame, source stays aligned
+       at every peer, one block flagged
+     - planned
+   * - R17
+     - A receiver that checked each block against its current table version
+       dropped, after a switch at ``S``, every block ``n < S`` arriving after
+       local BSN ``S``, which is up to 23 good blocks of a source skewed by
+       150 us.
+     - Moderate
+     - The write side takes the expected version from the block's BSN and
+       keeps both versions until local BSN ``S + D``.
+     - ``top_table_switch_skewed``: switch with one source 150 us late
+     - planned
+   * - R18
+     - An asynchronous reset during a weight row write cleared the upper
+       address bits while the enable was still high, so the row meant for row
+       900 (shadow bank) was written to row 4 of the active bank, corrupting
+       beams without a flag.
+     - Serious
+     - No asynchronous reset on flops that drive EBR or LUT RAM enables,
+       addresses and data. Enables are cleared synchronously, and address
+       and data hold until the enable is low.
+     - ``top_reset_in_write``: each domain reset during table and weight
+       writes, both banks compared; ``lint_ram_reset`` on the netlist
+     - planned
+   * - R19
+     - While PLL0 relocks its VCO can reach 800 MHz, so ``bus_clk`` runs at
+       up to 66.7 MHz and the bus keeps executing register writes out of
+       timing.
+     - Serious
+     - The supervisor stops ``bus_clk`` while PLL0 is unlocked, requests
+       that arrive meanwhile are discarded and counted, and the bus restarts
+       after stable lock. The up to 13 us before the loss is detected
+       remains exposed.
+     - ``top_reference_loss``: requests sent during relock are discarded
+       and none is executed
+     - planned

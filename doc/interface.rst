@@ -1,0 +1,409 @@
+Node interfaces
+===============
+
+This is what the node shows at its pins and its registers. Formats, rates and
+the register map are in the Node specification, and this document says how
+they behave at the boundary, with the outcome wherever two requests can meet
+on one address or resource. Figures marked *assumed* come from no data sheet
+of the parts on the other side and must be confirmed before the timing
+budgets are signed off.
+
+Pins
+----
+
+Banks 2, 3, 6 and 7 run at 2.5 V, and banks 0 and 1 at 3.3 V. Balls fixed by
+the board are given here, and every other pin is in the pin constraint file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 8 16 44
+
+   * - Port
+     - Pins
+     - Dir
+     - Standard
+     - Placement
+   * - Digitizer port p, data
+     - 5 pairs
+     - in
+     - LVDS25
+     - bank 7
+   * - Digitizer port p, clock
+     - 1 pair
+     - in
+     - LVDS25
+     - PCLKT7_0 (port 0), PCLKT7_1 (port 1)
+   * - Mesh link k, transmit
+     - 4 pairs
+     - out
+     - LVDS25
+     - A/B pairs, links 0 and 1 in bank 2, link 2 in bank 3
+   * - Mesh link k, receive
+     - 4 pairs
+     - in
+     - LVDS25
+     - C/D pairs, links 0 and 1 in bank 2, link 2 in bank 3
+   * - ``ref_clk``
+     - 1
+     - in
+     - LVCMOS25
+     - C18 (bank 2), *assumed* single-ended
+   * - RGMII k, transmit
+     - 6
+     - out
+     - LVCMOS25
+     - TXC, TX_CTL, TXD[3:0], ports 0 and 1 in bank 6, port 2 in bank 3
+   * - RGMII k, receive
+     - 6
+     - in
+     - LVCMOS25
+     - RXC on H2, G2 and L19, RX_CTL and RXD[3:0] in the lowest rows
+   * - MDC, MDIO
+     - 2
+     - out, bidir
+     - LVCMOS25
+     - bank 6, MDIO pulled up on the board
+   * - PHY reset k
+     - 3
+     - out
+     - LVCMOS25
+     - bank 6, active low
+   * - PPS
+     - 1
+     - in
+     - LVCMOS33
+     - bank 0 or 1
+   * - Straps
+     - 2
+     - in
+     - LVCMOS33
+     - bank 0 or 1, pulled on the board
+   * - LEDs
+     - 4
+     - out
+     - LVCMOS33
+     - bank 0 or 1, *assumed* active high
+
+Digitizer ports
+---------------
+
+Each port receives five lanes and a forwarded 300 MHz clock, data at 600 Mb/s
+(1.667 ns unit interval) in both edges. The node expects idle (K28.5) between
+frames and the frame of the specification once per block. The lanes may be
+skewed against the clock and each other by up to 0.3 unit interval at the
+pins (*assumed*), which the per-lane DELAYF set by the host absorbs. A tap is
+about 25 ps (*assumed*), so the 128 taps span about two unit intervals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Seen at the port
+     - What the node does
+   * - Power-up, or the clock starts
+     - Resets the port's capture domain for 16 of its cycles, runs the
+       comma search on idle with the lane delays set by the host, then
+       deskews on the next K27.7.
+   * - Good frames, one per block
+     - Port aligned at the first sync frame after a start, and after a bad
+       count at the sync frame that closes the next complete interval.
+   * - CRC error in one frame
+     - That block is void at every node, and the port stays aligned.
+   * - Frame missing
+     - Counted as missing at its expected time, the block is void.
+   * - 16 frames missing, or a bad count at a sync, or a BSN that does not
+       follow
+     - Port drops alignment, scatter stops sending this node's blocks, and
+       the port is aligned again at the end of the next complete interval.
+   * - Clock stopped
+     - ``clock_sticky`` bit set and frames counted as missing. The port's
+       registers, in ``link_clk``, still answer.
+
+Mesh links
+----------
+
+Each link sends three data lanes and a clock lane at 600 Mb/s from ODDRX2F on
+``link_eclk``, so the transmitted clock lane is the pattern 1010 in phase with
+the data. Skew between the four transmit pairs of one link is within 100 ps
+at the pins (*assumed*, same edge clock and matched board traces). The
+receiver makes no assumption about the static phase of the incoming lanes,
+because the eye scan finds it, and it follows drift of up to 16 taps (about
+400 ps, *assumed* tap size) from the eye-scan centre before it retrains.
+
+What is sent depends on the link state (see Link states in the Node
+specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Outcome at the pins and in the status
+   * - Reset, relock, or link enabled
+     - Training messages and idle. The link reports down, then training.
+   * - Peer's training message good and compatible
+     - Training messages with the receiver aligned flag, and credit sets.
+   * - Both receivers aligned, timing equal
+     - Running. Credit sets go on. Block and void frames start at the next
+       sync block, one per BSN.
+   * - Link cut in mid-run
+     - The receiving end goes down after more than 8 code errors, and its
+       reorder
+       source goes unaligned four block times after the last frame. Both
+       ends send training messages until the link comes back, then rejoin at
+       the next complete sync interval.
+   * - Peer restarts (training message without receiver aligned)
+     - Link returns to aligned and sends training messages again.
+   * - Peer has other ``deadline``, ``blocks_per_sync`` or sync BSN
+     - Link stays aligned and counts ``training_mismatches``. No frames are
+       sent.
+   * - Link disabled by the host
+     - Idle only, link reports down.
+
+RGMII ports
+-----------
+
+Every port runs at 1000 Mb/s full duplex only, and the host sets the PHY to
+that mode through MDIO. Frames carry a preamble of seven 0x55 bytes and the
+SFD, at least 12 bytes of gap, and are padded to 60 bytes before the FCS.
+
+Transmit uses ODDRX1F on ``eth_tx_clk``, and TXC is the 90-degree copy from
+PLL1, so TXC edges fall in the middle of the data. The PHY must add no
+transmit delay. At the PHY pins the data is valid from 1.2 ns before to 1.2
+ns after each TXC edge (*assumed* 0.8 ns of output and board skew against the
+2 ns offset). Receive uses IDDRX1F clocked by RXC, and the PHY must add its
+receive delay, so that RX_CTL and RXD are valid from 1.0 ns before to 1.0 ns
+after each RXC edge at the node's pins (*assumed*, the usual delayed-clock
+figures).
+
+.. list-table:: Frames sent and received
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Frame
+     - Rule
+   * - Beamlet packet
+     - Block ``n`` on port ``n mod 3``, while the port is enabled and timing
+       is valid, at most one every 19.2 us per port.
+   * - ARP request for the port's IPv4 address
+     - Answered from that port with the port's MAC. A request that arrives
+       while the previous reply of that port is still pending is dropped and
+       counted.
+   * - Register request on port 0
+     - Executed and answered as in Register protocol below.
+   * - Anything else, or a register request on port 1 or 2
+     - Counted in ``frames_ignored`` and dropped.
+   * - Frame with a bad FCS
+     - Counted in ``fcs_errors`` and dropped.
+
+A port sends one frame at a time and never interrupts a frame. When the wire
+is free, a waiting beamlet packet goes first, then an ARP reply, then a
+register reply. A beamlet frame takes 1,362 byte times (10.9 us) of every
+19.2 us on its port, which leaves 8.3 us. The longest register reply (64
+entries) takes 838 byte times (6.7 us) and an ARP reply 84 (0.7 us), so both
+fit into one gap. A reply therefore waits at most one beamlet frame, and a
+beamlet packet waits at most one reply plus one ARP reply (7.4 us), which the
+packet FIFO absorbs.
+
+MDIO and PHY resets
+-------------------
+
+MDC runs at 2.5 MHz (``bus_clk`` / 20) only during a transaction. The node
+sends a clause 22 frame with a preamble of 32 ones, drives MDIO on the
+falling edge of MDC and samples it on the rising edge. A transaction takes 64
+MDC cycles (25.6 us). The PHY reset pins follow ``phy_reset`` and are
+released at reset.
+
+PPS, reference and straps
+-------------------------
+
+The 10 MHz reference enters PLL0 and, over the primary clock network, PLL1
+(and PLL2 on the 110 MHz build). The PPS is sampled in ``link_clk`` by two
+flops, and its rising edge starts the first block of an interval two cycles
+later. It must be high for at least 1 us (*assumed*). The straps are sampled
+continuously, and the node number is taken from them at the end of a node
+reset. A strap change while running shows in ``straps`` and has no other
+effect.
+
+LEDs
+----
+
+Four LEDs show, from LED 0, timing valid, every mesh link running, both
+digitizer ports aligned, and any ``clock_sticky`` bit set, unless the host
+takes them over through ``leds``.
+
+Register protocol
+-----------------
+
+A request is an IPv4 UDP datagram with IHL 5 and no fragmentation, to port
+0's MAC and IPv4 address and UDP port 4000. The UDP checksum of a request is
+not checked. A request whose payload length is wrong, or that arrives when
+the command FIFO lacks room for all of its commands, is dropped whole and
+counted in ``requests_dropped``. While ``bus_clk`` is stopped, requests are
+discarded and counted in ``requests_discarded``.
+
+Requests are executed one after the other, and each request's commands in
+order. A command starts only after the previous one has ended, so every
+command sees the effect of all commands before it. An access to a domain
+that is running ends within 64 ``bus_clk`` cycles (1.28 us). The reply goes
+out from port 0 once all its entries are in, with port 0's MAC and IPv4
+address as source, UDP source port 4000, TTL 64, identification 0, the DF
+flag, and a UDP checksum of zero. Replies leave in the order of the requests.
+
+The status of a command is decided in this order:
+
+1. an opcode other than 1 or 2, or an address that is not 32-bit aligned or
+   lies in no region, gives status 3;
+2. a target domain without a clock gives status 5;
+3. a target domain in reset gives status 1;
+4. otherwise the access goes to the target, which answers 0, 3 or 4, or the
+   timeout gives status 2.
+
+The first three are decided on the bus side and need no answer from the
+target, so they end within 4 ``bus_clk`` cycles. An offset with no register
+inside a region gets status 3 from the target.
+
+Register behaviour
+------------------
+
+The register map of the Node specification gives addresses, fields and
+reset values. The table below gives, for every register with more than a
+plain read and write, when a write takes effect and when it is refused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Register
+     - Behaviour
+   * - ``domain_reset``
+     - Setting a bit holds that domain in reset. The write ends once the
+       domain is in reset, so a later command of the same request to that
+       domain gets status 1. Clearing a bit ends once the release has reached
+       the domain, or at once if the domain has no clock, so a later command
+       gets status 0 (or 5). A request that sets bit 4 (bus) or bit 31
+       (node) gets no reply.
+   * - ``clock_sticky``
+     - Writing 1 clears a bit. An event in the same cycle as the clear
+       leaves the bit set.
+   * - ``mdio_command``
+     - Starts a transaction. Refused (4) while ``mdio_status`` shows busy.
+   * - ``port_mac_*``, ``port_ip``
+     - Used for every frame whose reception or transmission starts after the
+       new value has been copied to the MAC domains, which takes at most 16
+       cycles of the slower clock.
+   * - ``next_sync_bsn_high``
+     - Loads the pair and sets load pending. The BSN is taken at the first
+       PPS at least one ``link_clk`` cycle after the write reaches
+       ``link_clk``, and timing is valid from that PPS. A load while timing
+       is valid changes the numbering at that PPS, and every source then
+       realigns.
+   * - ``timing_control``
+     - Stop clears ``timing_valid`` at once, clears a pending load, and
+       allows the node to take timing from a peer again. Every link that is
+       running returns to aligned.
+   * - ``current_bsn_low``
+     - Latches ``current_bsn_high``, so reading low then high gives one BSN.
+   * - ``link_control``
+     - Clearing enable takes the link down at once. Retrain takes it down
+       once and lets it train again.
+   * - ``table_entry``, ``table_version``, ``table_switch_*``
+     - Refused (4) while a switch is armed, or while the node copies a
+       peer's tables (about 10 us after the first good training message).
+   * - ``table_control``
+     - Writing 1 arms. The arm is refused (4) in the cases listed under
+       Table in the Node specification. Armed is cleared and done set when
+       both versions are no longer needed, at local BSN ``S + D``.
+   * - ``weight_row_write``
+     - Copies staging into shadow row ``r`` in one cycle. Refused (4) while a
+       switch is armed or for ``r > 639``.
+   * - ``weight_row_read``
+     - Copies row ``r`` of the shadow (bit 16 clear) or active bank into
+       staging. Allowed while armed.
+   * - ``weight_control``
+     - Writing 1 arms, and is refused (4) while armed. Done is cleared by the
+       arm and set with the switch, together with ``weight_switch_*`` and the
+       new active bank.
+   * - ``requant_shift``
+     - A block uses the value held in the cycle of its ``in_block_start``.
+   * - Packetizer fields, ``field_select``, ``packet_enable``
+     - A packet uses the values held in the cycle of its
+       ``out_block_start``, so each packet has one consistent header. A
+       48-bit or 64-bit field changes only with its ``_high`` write.
+   * - Counters
+     - A read returns the count at the time of the access. An event in the
+       same cycle may or may not be included.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Weight arm against the sync block
+     - The switch happens at the first sync block whose ``in_block_start``
+       comes at least one ``bf_clk`` cycle after the arm reaches ``bf_clk``.
+       An arm in the same cycle waits for the next sync. Either way
+       ``weight_switch_*`` gives the BSN, and no packet mixes banks.
+   * - Table arm against the switch BSN
+     - Decided in ``link_clk`` in the cycle the arm arrives. If ``L`` has
+       reached ``S`` by then, the arm is refused and the host sees status 4.
+   * - ``requant_shift`` or a header field written at a block start
+     - A write that ends in the cycle of the block start applies from the
+       next block. Each block or packet uses one value.
+   * - ``next_sync_bsn_high`` against the PPS
+     - A write that reaches ``link_clk`` in the cycle of the PPS, or later,
+       is taken at the following PPS. ``timing_status`` bit 1 shows it
+       pending.
+   * - Two accesses to one register in one request
+     - Executed in order. A read after a write returns the written value,
+       two writes leave the second, and each entry of the reply shows the
+       data of its own access. This includes ``_low`` and ``_high`` pairs
+       and command registers (two row writes write twice).
+   * - Weight row write while a switch is armed
+     - Refused (4), the row is unchanged. Staging writes and row reads are
+       allowed.
+   * - Table switch against a block in flight
+     - Each block is handled by its own BSN. Scatter fills block ``n`` from
+       the old table while ``n < S``, whatever the local time, and the
+       reorder buffer expects the old version for ``n < S`` until local BSN
+       ``S + D``. No block mixes tables, and a block from a skewed source is
+       never dropped for arriving after the local switch.
+   * - Table adoption against a host table write
+     - The first to reach the table wins. A host write to the table before
+       the copy starts cancels the copy for good (until a reset). A host
+       write during the copy is refused (4).
+   * - Access to a domain in reset
+     - Status 1 within 4 ``bus_clk`` cycles, nothing done.
+   * - Access to a domain without a clock
+     - Status 5 within 4 ``bus_clk`` cycles, nothing done.
+   * - Access in the first cycle after a reset ends
+     - The bus learns of the release through a synchronizer. An access it
+       starts before then gets status 1, and one after is performed. A unit
+       answers a register access in the first cycle its reset is low. After
+       a ``domain_reset`` release in the same request, the access is always
+       performed.
+   * - Domain reset while an access to it is under way
+     - The access ends with status 2, at once or by the timeout, and a write
+       may have been done.
+   * - Register reply while a beamlet packet is sent on port 0
+     - The reply starts after that frame and its gap. The beamlet frame is
+       never delayed by a reply that has not yet started.
+   * - ARP request arriving during a register request
+     - The two are handled apart, and the order of the two replies on port
+       0 is free. Usually the ARP reply goes first, because the register
+       reply waits for all its entries.
+   * - Request arriving while another executes
+     - Queued in the command FIFO if all its commands fit, else dropped
+       whole. Replies keep the order of the requests.
+   * - Request arriving while ``bus_clk`` is stopped
+     - Discarded, no reply.
+   * - Bus reset during a request
+     - No reply. Commands already executed stay done, the rest are lost.
+   * - Credit set against a frame
+     - Never meet: credit sets are sent only between frames.
+   * - Frame from a peer that starts running while this end is aligned
+     - Passed to the reorder buffer, so no sync block is lost.
