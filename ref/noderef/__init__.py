@@ -1,0 +1,1 @@
+"""Bit-exact reference model of one node of the station beamformer."""
