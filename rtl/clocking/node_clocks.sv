@@ -1,0 +1,179 @@
+// Clock generation for one node.
+//
+// PLL0 sits at the upper-right corner and takes the 10 MHz station reference
+// straight from its dedicated input pin. Its VCO runs at 600 MHz and gives the
+// 300 MHz edge clock, shared by banks 2 and 3, and the 120, 75 and 50 MHz fabric
+// clocks. PLL1 takes the same reference over a primary clock and makes the
+// 125 MHz Ethernet transmit clock and its 90 degree copy. Each digitizer port has
+// its own edge clock and divider, fed by its forwarded clock on a PCLK pin.
+module node_clocks (
+    input  logic       ref_clk,
+    input  logic [1:0] dig_clk_pad,
+    input  logic [1:0] dig_div_reset,
+
+    output logic       link_clk,
+    output logic       bf_clk,
+    output logic       bus_clk,
+    output logic       link_eclk,
+    output logic       link_io_clk,
+    output logic       eth_tx_clk,
+    output logic       eth_txc_clk,
+    output logic [1:0] dig_eclk,
+    output logic [1:0] dig_clk,
+    output logic       osc_clk,
+    output logic       pll0_lock,
+    output logic       pll1_lock
+);
+
+    logic link_pll_clk;
+    logic ref_clk_global;
+
+    // Reference onto a primary clock
+    // PLL1 is not at the corner of the reference pin. Without this buffer the
+    // placer feeds its input through general routing.
+    DCCA ref_buffer (
+        .CLKI (ref_clk),
+        .CE   (1'b1),
+        .CLKO (ref_clk_global)
+    );
+
+    // PLL0: 10 MHz in, VCO 600 MHz
+    EHXPLLL #(
+        .CLKI_DIV        (1),
+        .CLKFB_DIV       (30),
+        .FEEDBK_PATH     ("CLKOP"),
+        .CLKOP_ENABLE    ("ENABLED"),
+        .CLKOP_DIV       (2),
+        .CLKOP_CPHASE    (1),
+        .CLKOP_FPHASE    (0),
+        .CLKOS_ENABLE    ("ENABLED"),
+        .CLKOS_DIV       (5),
+        .CLKOS_CPHASE    (1),
+        .CLKOS_FPHASE    (0),
+        .CLKOS2_ENABLE   ("ENABLED"),
+        .CLKOS2_DIV      (12),
+        .CLKOS2_CPHASE   (1),
+        .CLKOS2_FPHASE   (0),
+        .CLKOS3_ENABLE   ("ENABLED"),
+        .CLKOS3_DIV      (8),
+        .CLKOS3_CPHASE   (1),
+        .CLKOS3_FPHASE   (0),
+        .PLLRST_ENA      ("DISABLED"),
+        .STDBY_ENABLE    ("DISABLED"),
+        .DPHASE_SOURCE   ("DISABLED"),
+        .INTFB_WAKE      ("DISABLED")
+    ) pll0 (
+        .CLKI         (ref_clk),
+        .CLKFB        (link_pll_clk),
+        .PHASESEL1    (1'b0),
+        .PHASESEL0    (1'b0),
+        .PHASEDIR     (1'b0),
+        .PHASESTEP    (1'b0),
+        .PHASELOADREG (1'b0),
+        .STDBY        (1'b0),
+        .PLLWAKESYNC  (1'b0),
+        .RST          (1'b0),
+        .ENCLKOP      (1'b0),
+        .ENCLKOS      (1'b0),
+        .ENCLKOS2     (1'b0),
+        .ENCLKOS3     (1'b0),
+        .CLKOP        (link_pll_clk),
+        .CLKOS        (bf_clk),
+        .CLKOS2       (bus_clk),
+        .CLKOS3       (link_clk),
+        .LOCK         (pll0_lock),
+        .INTLOCK      (),
+        .REFCLK       (),
+        .CLKINTFB     ()
+    );
+
+    // PLL1: 10 MHz in, input divider 2, VCO 750 MHz
+    // The TXC copy is 1.5 VCO cycles (2 ns) behind eth_tx_clk, which is
+    // CLKOS_CPHASE 4 and CLKOS_FPHASE 4 against CLKOP_CPHASE 3.
+    EHXPLLL #(
+        .CLKI_DIV        (2),
+        .CLKFB_DIV       (25),
+        .FEEDBK_PATH     ("CLKOP"),
+        .CLKOP_ENABLE    ("ENABLED"),
+        .CLKOP_DIV       (6),
+        .CLKOP_CPHASE    (3),
+        .CLKOP_FPHASE    (0),
+        .CLKOS_ENABLE    ("ENABLED"),
+        .CLKOS_DIV       (6),
+        .CLKOS_CPHASE    (4),
+        .CLKOS_FPHASE    (4),
+        .PLLRST_ENA      ("DISABLED"),
+        .STDBY_ENABLE    ("DISABLED"),
+        .DPHASE_SOURCE   ("DISABLED"),
+        .INTFB_WAKE      ("DISABLED")
+    ) pll1 (
+        .CLKI         (ref_clk_global),
+        .CLKFB        (eth_tx_clk),
+        .PHASESEL1    (1'b0),
+        .PHASESEL0    (1'b0),
+        .PHASEDIR     (1'b0),
+        .PHASESTEP    (1'b0),
+        .PHASELOADREG (1'b0),
+        .STDBY        (1'b0),
+        .PLLWAKESYNC  (1'b0),
+        .RST          (1'b0),
+        .ENCLKOP      (1'b0),
+        .ENCLKOS      (1'b0),
+        .ENCLKOS2     (1'b0),
+        .ENCLKOS3     (1'b0),
+        .CLKOP        (eth_tx_clk),
+        .CLKOS        (eth_txc_clk),
+        .CLKOS2       (),
+        .CLKOS3       (),
+        .LOCK         (pll1_lock),
+        .INTLOCK      (),
+        .REFCLK       (),
+        .CLKINTFB     ()
+    );
+
+    // Right-side edge clock
+    // One ECLKSYNCB drives ECLK0 of both bank 2 and bank 3, and one CLKDIVF
+    // makes link_io_clk for all three links. The right side has two dividers,
+    // but the first is reachable only from ECLK0 and the second only from
+    // ECLK1, and the placer puts each bank's first edge clock on ECLK0.
+    ECLKSYNCB link_sync (
+        .ECLKI (link_pll_clk),
+        .STOP  (1'b0),
+        .ECLKO (link_eclk)
+    );
+
+    CLKDIVF #(
+        .DIV ("2.0")
+    ) link_div (
+        .CLKI    (link_eclk),
+        .RST     (~pll0_lock),
+        .ALIGNWD (1'b0),
+        .CDIVX   (link_io_clk)
+    );
+
+    // Digitizer edge clocks
+    for (genvar port = 0; port < 2; port++) begin : g_dig_edge
+        ECLKSYNCB dig_sync (
+            .ECLKI (dig_clk_pad[port]),
+            .STOP  (1'b0),
+            .ECLKO (dig_eclk[port])
+        );
+
+        CLKDIVF #(
+            .DIV ("2.0")
+        ) dig_div (
+            .CLKI    (dig_eclk[port]),
+            .RST     (dig_div_reset[port]),
+            .ALIGNWD (1'b0),
+            .CDIVX   (dig_clk[port])
+        );
+    end
+
+    // Supervisor clock
+    OSCG #(
+        .DIV (128)
+    ) oscillator (
+        .OSC (osc_clk)
+    );
+
+endmodule

@@ -1,0 +1,56 @@
+# Self-checking testbenches of the ECP5 simulation models, on Icarus and Verilator,
+# and the pin table check against a good and a bad table.
+
+ROOT      := $(abspath ../..)
+BUILD     := $(ROOT)/build/primitives
+MODELS    := EHXPLLL ECLKSYNCB CLKDIVF IDDRX2F ODDRX2F DELAYF IDDRX1F ODDRX1F OSCG DCCA
+TESTS     := $(foreach m,$(MODELS),$(m).icarus $(m).verilator) pins.good pins.bad
+IODB      ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+
+.PHONY: all clean pins.good pins.bad
+
+all:
+	@rm -rf $(BUILD)/results && mkdir -p $(BUILD)/results
+	-@$(MAKE) --no-print-directory -k $(TESTS)
+	@cd $(BUILD)/results && passed=$$(grep -l '^PASS' * 2>/dev/null | wc -l); \
+	  failed=$$(( $(words $(TESTS)) - passed )); \
+	  for test in $(TESTS); do grep -qs '^PASS' $$test || echo "FAIL $$test"; done; \
+	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# A test passes only when its own PASS line is printed
+%.icarus:
+	@mkdir -p $(BUILD)/results
+	@iverilog -g2012 -o $(BUILD)/$*.vvp $(ROOT)/sim/ecp5/$*.sv tb_$*.sv > $(BUILD)/$*.icarus.log 2>&1 \
+	  && timeout 300 vvp -n $(BUILD)/$*.vvp >> $(BUILD)/$*.icarus.log 2>&1; \
+	  if grep -q '^PASS $*$$' $(BUILD)/$*.icarus.log && ! grep -q '^FAIL' $(BUILD)/$*.icarus.log; \
+	  then echo "PASS $*.icarus" | tee $(BUILD)/results/$@; \
+	  else echo "FAIL $*.icarus (see $(BUILD)/$*.icarus.log)" | tee $(BUILD)/results/$@; fi
+
+%.verilator:
+	@mkdir -p $(BUILD)/results
+	@verilator --binary --timing --top-module tb_$* -Mdir $(BUILD)/vl_$* -o tb \
+	  $(ROOT)/sim/ecp5/$*.sv tb_$*.sv > $(BUILD)/$*.verilator.log 2>&1 \
+	  && timeout 300 $(BUILD)/vl_$*/tb >> $(BUILD)/$*.verilator.log 2>&1; \
+	  if grep -q '^PASS $*$$' $(BUILD)/$*.verilator.log && ! grep -q '^FAIL' $(BUILD)/$*.verilator.log; \
+	  then echo "PASS $*.verilator" | tee $(BUILD)/results/$@; \
+	  else echo "FAIL $*.verilator (see $(BUILD)/$*.verilator.log)" | tee $(BUILD)/results/$@; fi
+
+pins.good:
+	@mkdir -p $(BUILD)/results
+	@if python3 $(ROOT)/scripts/check_pins.py --iodb $(IODB) $(ROOT)/constraints/pins.csv > $(BUILD)/pins.good.log 2>&1; \
+	  then echo "PASS $@" | tee $(BUILD)/results/$@; \
+	  else echo "FAIL $@ (see $(BUILD)/pins.good.log)" | tee $(BUILD)/results/$@; fi
+
+# The bad table must be rejected with exactly the expected findings
+pins.bad:
+	@mkdir -p $(BUILD)/results
+	@python3 $(ROOT)/scripts/check_pins.py --iodb $(IODB) $(ROOT)/tests/cases/pins_bad.csv > $(BUILD)/pins.bad.log 2>&1; \
+	  status=$$?; missing=0; \
+	  while IFS= read -r line; do grep -qF -- "$$line" $(BUILD)/pins.bad.log || { echo "missing: $$line"; missing=1; }; done \
+	    < $(ROOT)/tests/cases/pins_bad.expect; \
+	  if [ $$status -eq 1 ] && [ $$missing -eq 0 ]; \
+	  then echo "PASS $@" | tee $(BUILD)/results/$@; \
+	  else echo "FAIL $@ (exit $$status, see $(BUILD)/pins.bad.log)" | tee $(BUILD)/results/$@; fi
+
+clean:
+	rm -rf $(BUILD)
