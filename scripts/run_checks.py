@@ -14,6 +14,14 @@ ROOT = Path(__file__).resolve().parent.parent
 CHECKS = [
     ("lint", "make -s lint", 600, "ci"),
     ("reference-model", "make -s test-ref", 600, "ci"),
+    ("primitive-models", "make -s -C tests/primitives -j3", 900, "ci"),
+    ("io-clocking-pnr", "bash syn/io_test/run.sh", 900, "ci"),
+    ("control-unit", "make -s -C tests/control test", 900, "ci"),
+    ("control-planted-faults", "make -s -C tests/control planted", 1200, "full"),
+    ("reorder-unit", "make -s -C tests/reorder test", 900, "ci"),
+    ("reorder-planted-faults", "make -s -C tests/reorder planted", 1800, "full"),
+    ("scatter-unit", "make -s -C tests/scatter test", 900, "ci"),
+    ("scatter-planted-faults", "make -s -C tests/scatter planted", 1800, "full"),
 ]
 
 

@@ -1,0 +1,312 @@
+// Block timing and the timing registers, region 0x01 (link_clk)
+//
+// A free-running count cuts link_clk into 480-cycle blocks and the blocks into
+// sync intervals of blocks_per_sync. The host (or a peer's training message)
+// sets the BSN of the next sync block, which is taken at the next PPS, and
+// timing is valid from then on. After that the PPS is only a check: a PPS
+// within PPS_TOLERANCE cycles either side of the interval start is regular and moves the
+// next block boundary to 480 cycles after it, any other is counted as
+// misplaced and ignored, and an interval start with no regular PPS is counted
+// as missing. Three missing in a row clear timing_valid.
+
+module block_timing
+  import node_pkg::*;
+#(
+  parameter int PPS_TOLERANCE = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        node_rst,
+  input  logic        pps,
+
+  // register port
+  input  logic        cfg_valid,
+  input  logic        cfg_write,
+  input  logic [11:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_done,
+  output logic [31:0] cfg_rdata,
+  output logic [7:0]  cfg_status,
+
+  // timing from a peer's training message
+  input  logic        peer_load,
+  input  logic [63:0] peer_next_sync_bsn,
+  input  logic [23:0] peer_blocks_per_sync,
+  input  logic [5:0]  peer_deadline,
+
+  output logic        block_strobe,
+  output logic [63:0] block_bsn,
+  output logic        block_sync,
+  output logic        timing_valid,
+  output logic [5:0]  deadline,
+  output logic [23:0] blocks_per_sync,
+  output logic [63:0] next_sync_bsn
+);
+
+  localparam int BLOCK_CYCLES = LINK_BLOCK_CYCLES;
+  localparam logic [23:0] BLOCKS_PER_SYNC_RESET = 24'd156_250;
+
+  // PPS edge
+  logic pps_level;
+  logic pps_seen;
+  logic pps_edge;
+
+  bit_sync pps_sync (.clk(clk), .rst(rst), .in(pps), .out(pps_level));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pps_seen <= 1'b0;
+    else     pps_seen <= pps_level;
+
+  assign pps_edge = pps_level && !pps_seen;
+
+  // position in the interval
+  logic [8:0]  cycle;
+  logic [23:0] block_index;
+  logic        last_cycle;
+  logic        last_block;
+  logic        early_window;
+  logic        late_window;
+  logic        pps_due;
+
+  assign last_cycle   = (cycle == 9'(BLOCK_CYCLES - 1));
+  assign last_block   = (block_index == blocks_per_sync - 1'b1);
+  assign early_window = last_block && cycle >= 9'(BLOCK_CYCLES - 1 - PPS_TOLERANCE);
+  assign late_window  = pps_due && cycle < 9'(PPS_TOLERANCE);
+
+  // register access
+  logic        write_access;
+  logic        read_access;
+  logic        stop;
+  logic        load_write;
+  logic        pending;
+  logic        from_peer;
+  logic        host_written;
+  logic        last_regular;
+  logic [31:0] pps_missing;
+  logic [31:0] pps_misplaced;
+  logic [31:0] low_stage;
+  logic        low_written;
+  logic [31:0] next_high_latch;
+  logic [31:0] current_high_latch;
+  logic        control_value;
+  logic        peer_accept;
+
+  assign write_access = cfg_valid && cfg_write;
+  assign read_access  = cfg_valid && !cfg_write;
+  assign stop         = write_access && cfg_addr == 12'h01C && cfg_wdata[0];
+  assign load_write   = write_access && cfg_addr == 12'h008;
+  assign peer_accept  = peer_load && !timing_valid && !host_written && !pending && !write_access;
+
+  // events
+  logic take_load;
+  logic regular_early;
+  logic regular_late;
+  logic misplaced;
+  logic missing;
+  logic next_block;
+  logic interval_start;
+
+  assign take_load      = pps_edge && pending;
+  assign regular_early  = pps_edge && !pending && timing_valid && early_window;
+  assign regular_late   = pps_edge && !pending && timing_valid && late_window;
+  assign misplaced      = pps_edge && !pending && timing_valid && !early_window && !late_window;
+  assign missing        = timing_valid && pps_due && cycle == 9'(PPS_TOLERANCE);
+  assign next_block     = take_load || regular_early || last_cycle;
+  assign interval_start = take_load || regular_early || (last_cycle && last_block);
+
+  // block count
+  logic [1:0]  bad_run;
+  logic [63:0] bsn_next;
+
+  assign bsn_next = take_load ? next_sync_bsn : block_bsn + 1'b1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cycle        <= '0;
+      block_index  <= '0;
+      block_bsn    <= '0;
+      block_sync   <= 1'b0;
+      block_strobe <= 1'b0;
+      timing_valid <= 1'b0;
+      pending      <= 1'b0;
+      from_peer    <= 1'b0;
+      host_written <= 1'b0;
+      pps_due      <= 1'b0;
+      bad_run      <= '0;
+      last_regular <= 1'b0;
+    end else begin
+      block_strobe <= 1'b0;
+
+      if (regular_late)
+        cycle <= '0;
+      else if (next_block)
+        cycle <= '0;
+      else
+        cycle <= cycle + 1'b1;
+
+      if (next_block) begin
+        block_strobe <= 1'b1;
+        block_bsn    <= bsn_next;
+        block_index  <= interval_start ? '0 : block_index + 1'b1;
+        block_sync   <= interval_start;
+      end
+
+      // PPS check
+      if (take_load || regular_early || regular_late) begin
+        pps_due      <= 1'b0;
+        bad_run      <= '0;
+        last_regular <= 1'b1;
+      end else if (missing) begin
+        pps_due      <= 1'b0;
+        bad_run      <= bad_run + 1'b1;
+        last_regular <= 1'b0;
+      end else if (interval_start) begin
+        pps_due <= timing_valid;
+      end
+
+      if (misplaced)
+        last_regular <= 1'b0;
+
+      // validity
+      if (stop) begin
+        timing_valid <= 1'b0;
+        pending      <= 1'b0;
+        from_peer    <= 1'b0;
+        host_written <= 1'b0;
+        pps_due      <= 1'b0;
+      end else begin
+        if (take_load) begin
+          timing_valid <= 1'b1;
+          pending      <= 1'b0;
+        end else if (missing && bad_run == 2'd2) begin
+          timing_valid <= 1'b0;
+          pps_due      <= 1'b0;
+        end
+
+        if (load_write) begin
+          pending   <= 1'b1;
+          from_peer <= 1'b0;
+        end else if (peer_accept) begin
+          pending   <= 1'b1;
+          from_peer <= 1'b1;
+        end
+
+        if (write_access && (cfg_addr == 12'h000 || cfg_addr == 12'h004 ||
+                             cfg_addr == 12'h008 || cfg_addr == 12'h018))
+          host_written <= 1'b1;
+      end
+    end
+
+  // counters
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pps_missing   <= '0;
+      pps_misplaced <= '0;
+    end else begin
+      if (missing)   pps_missing   <= pps_missing + 1'b1;
+      if (misplaced) pps_misplaced <= pps_misplaced + 1'b1;
+    end
+
+  // host registers
+  logic bps_ok;
+  logic deadline_ok;
+
+  assign bps_ok      = !timing_valid && cfg_wdata[23:0] >= 24'd2;
+  assign deadline_ok = !timing_valid && cfg_wdata[5:0] >= 6'd4 && cfg_wdata[5:0] <= 6'd32;
+
+  always_ff @(posedge clk or posedge node_rst)
+    if (node_rst) begin
+      blocks_per_sync    <= BLOCKS_PER_SYNC_RESET;
+      deadline           <= 6'(DEADLINE_RESET);
+      next_sync_bsn      <= '0;
+      low_stage          <= '0;
+      low_written        <= 1'b0;
+      next_high_latch    <= '0;
+      current_high_latch <= '0;
+      control_value      <= 1'b0;
+    end else begin
+      if (write_access)
+        case (cfg_addr)
+          12'h000: if (bps_ok) blocks_per_sync <= cfg_wdata[23:0];
+          12'h004: begin
+            low_stage   <= cfg_wdata;
+            low_written <= 1'b1;
+          end
+          12'h008: begin
+            next_sync_bsn   <= {cfg_wdata, low_stage};
+            next_high_latch <= cfg_wdata;
+            low_written     <= 1'b0;
+          end
+          12'h018: if (deadline_ok) deadline <= cfg_wdata[5:0];
+          12'h01C: control_value <= cfg_wdata[0];
+          default: ;
+        endcase
+      else if (read_access)
+        case (cfg_addr)
+          12'h004: next_high_latch    <= next_sync_bsn[63:32];
+          12'h010: current_high_latch <= block_bsn[63:32];
+          default: ;
+        endcase
+
+      if (peer_accept) begin
+        next_sync_bsn <= peer_next_sync_bsn;
+        if (peer_blocks_per_sync >= 24'd2)
+          blocks_per_sync <= peer_blocks_per_sync;
+        if (peer_deadline >= 6'd4 && peer_deadline <= 6'd32)
+          deadline <= peer_deadline;
+      end
+
+      // The next sync moves on at every interval start, unless the host has
+      // loaded a new one that waits for its PPS.
+      if (interval_start && !pending && !load_write)
+        if (timing_valid || take_load)
+          next_sync_bsn <= bsn_next + 64'(blocks_per_sync);
+      if (take_load && !load_write)
+        next_sync_bsn <= next_sync_bsn + 64'(blocks_per_sync);
+    end
+
+  // read back
+  logic [31:0] read_value;
+  logic        readable;
+  logic        writable;
+  logic        refused;
+
+  always_comb begin
+    read_value = '0;
+    readable   = 1'b1;
+    writable   = 1'b1;
+    refused    = 1'b0;
+
+    case (cfg_addr)
+      12'h000: begin read_value = {8'd0, blocks_per_sync}; refused = !bps_ok; end
+      12'h004: read_value = low_written ? low_stage : next_sync_bsn[31:0];
+      12'h008: read_value = next_high_latch;
+      12'h00C: begin
+        read_value = {28'd0, last_regular, from_peer, pending, timing_valid};
+        writable   = 1'b0;
+      end
+      12'h010: begin read_value = block_bsn[31:0];    writable = 1'b0; end
+      12'h014: begin read_value = current_high_latch; writable = 1'b0; end
+      12'h018: begin read_value = {26'd0, deadline}; refused = !deadline_ok; end
+      12'h01C: read_value = {31'd0, control_value};
+      12'h020: begin read_value = pps_missing;   writable = 1'b0; end
+      12'h024: begin read_value = pps_misplaced; writable = 1'b0; end
+      default: readable = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cfg_done   <= 1'b0;
+      cfg_rdata  <= '0;
+      cfg_status <= STATUS_OK;
+    end else begin
+      cfg_done <= cfg_valid;
+      if (cfg_valid) begin
+        cfg_rdata  <= cfg_write ? cfg_wdata : read_value;
+        cfg_status <= !readable                           ? STATUS_BAD_ADDR :
+                      (cfg_write && (!writable || refused)) ? STATUS_REFUSED  : STATUS_OK;
+      end
+    end
+
+endmodule

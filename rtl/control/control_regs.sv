@@ -1,0 +1,290 @@
+// Control registers, region 0x00
+//
+// Plain registers answer in one cycle. A domain_reset write ends only when
+// every domain shows the new state, so the next command of the request sees
+// it. A clock_sticky clear is posted to osc_clk, and until it has landed the
+// bits being cleared read as zero.
+
+module control_regs
+  import node_pkg::*;
+#(
+  parameter logic [7:0] BF_CLK_MHZ  = 8'd120,
+  parameter logic [3:0] SPEED_GRADE = 4'd8
+) (
+  input  logic              clk,
+  input  logic              rst,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic              node_rst,
+  /* verilator lint_on SYNCASYNCNET */
+
+  // register port
+  input  logic              cfg_valid,
+  input  logic              cfg_cancel,
+  input  logic              cfg_write,
+  input  logic [11:0]       cfg_addr,
+  input  logic [31:0]       cfg_wdata,
+  output logic              cfg_done,
+  output logic [31:0]       cfg_rdata,
+  output logic [7:0]        cfg_status,
+
+  // straps, synchronized
+  input  logic [1:0]        straps,
+  output logic [1:0]        node_id,
+
+  // clock supervisor, synchronized
+  input  logic [9:0]        clock_live,
+  input  logic [9:0]        clock_sticky,
+  output logic              sticky_clear_toggle,
+  output logic [9:0]        sticky_clear_mask,
+  input  logic              sticky_clear_ack,
+
+  // domain resets
+  output logic [10:0]       domain_hold,
+  output logic              node_reset_request,
+  input  logic [10:0]       domain_in_reset,
+  input  logic [10:0]       domain_no_clock,
+  input  logic [10:0]       domain_other_hold,
+
+  // MDIO and PHY resets
+  output logic              mdc,
+  output logic              mdio_out,
+  output logic              mdio_oe,
+  input  logic              mdio_in,
+  output logic [2:0]        phy_reset_n,
+
+  // LEDs
+  output logic [3:0]        led_value,
+  output logic [3:0]        led_host,
+
+  // port addresses
+  output logic [2:0][47:0]  port_mac,
+  output logic [2:0][31:0]  port_ip,
+  output logic              port_address_toggle
+);
+
+  localparam logic [31:0] DESIGN_ID      = 32'h5943_5400;
+  localparam logic [31:0] DESIGN_VERSION = 32'h0001_0000;
+
+  // clock_sticky clear handshake
+  logic ack_seen;
+  logic ack_settled;
+  logic clear_idle;
+
+  always_ff @(posedge clk) begin
+    ack_seen    <= sticky_clear_ack;
+    ack_settled <= ack_seen;
+  end
+
+  assign clear_idle = (sticky_clear_toggle == ack_seen) && (ack_seen == ack_settled);
+
+  // MDIO engine
+  logic        mdio_busy;
+  logic [15:0] mdio_read_data;
+  logic        mdio_start;
+  logic [31:0] mdio_command;
+
+  mdio_master mdio (
+    .clk       (clk),
+    .rst       (rst),
+    .start     (mdio_start),
+    .write     (cfg_wdata[28]),
+    .phy       (cfg_wdata[25:21]),
+    .register  (cfg_wdata[20:16]),
+    .data      (cfg_wdata[15:0]),
+    .busy      (mdio_busy),
+    .read_data (mdio_read_data),
+    .mdc       (mdc),
+    .mdio_out  (mdio_out),
+    .mdio_oe   (mdio_oe),
+    .mdio_in   (mdio_in)
+  );
+
+  // decode
+  logic [31:0] scratch;
+  logic [2:0]  phy_reset;
+  logic [31:0] read_value;
+  logic        readable;
+  logic        writable;
+  logic [1:0]  port_index;
+  logic [10:0] settled;
+
+  assign port_index = cfg_addr[5:4];
+
+  always_comb begin
+    read_value = '0;
+    readable   = 1'b1;
+    writable   = 1'b0;
+
+    case (cfg_addr)
+      12'h000: read_value = DESIGN_ID;
+      12'h004: read_value = DESIGN_VERSION;
+      12'h008: read_value = {20'd0, SPEED_GRADE, BF_CLK_MHZ};
+      12'h00C: read_value = {26'd0, straps, 2'd0, node_id};
+      12'h010: read_value = {22'd0, clock_live};
+      12'h014: begin
+        read_value = {22'd0, clock_sticky & ~(clear_idle ? 10'd0 : sticky_clear_mask)};
+        writable   = 1'b1;
+      end
+      12'h018: begin
+        read_value = {node_reset_request, 20'd0, domain_hold};
+        writable   = 1'b1;
+      end
+      12'h01C: read_value = {5'd0, domain_no_clock, 5'd0, domain_in_reset};
+      12'h020: begin read_value = scratch;                    writable = 1'b1; end
+      12'h030: begin read_value = mdio_command;               writable = 1'b1; end
+      12'h034: read_value = {mdio_read_data, 15'd0, mdio_busy};
+      12'h038: begin read_value = {29'd0, phy_reset};         writable = 1'b1; end
+      12'h03C: begin read_value = {24'd0, led_host, led_value}; writable = 1'b1; end
+      12'h080, 12'h090, 12'h0A0: begin
+        read_value = port_mac[port_index][31:0];
+        writable   = 1'b1;
+      end
+      12'h084, 12'h094, 12'h0A4: begin
+        read_value = {16'd0, port_mac[port_index][47:32]};
+        writable   = 1'b1;
+      end
+      12'h088, 12'h098, 12'h0A8: begin
+        read_value = port_ip[port_index];
+        writable   = 1'b1;
+      end
+      default: readable = 1'b0;
+    endcase
+  end
+
+  // Bus and node bits never settle here: the reset they start ends the wait.
+  always_comb
+    for (int d = 0; d < 11; d++)
+      if (node_reset_request)
+        settled[d] = 1'b0;
+      else if (d == 4)
+        settled[d] = !domain_hold[4];
+      else if (domain_hold[d])
+        settled[d] = domain_in_reset[d];
+      else
+        settled[d] = !domain_in_reset[d] || domain_no_clock[d] || domain_other_hold[d];
+
+  // access sequence
+  typedef enum logic [1:0] {
+    READY,
+    RESET_WAIT,
+    CLEAR_WAIT
+  } phase_t;
+
+  phase_t      phase;
+  logic        accept;
+
+  assign accept     = cfg_valid && phase == READY;
+  assign mdio_start = accept && cfg_write && cfg_addr == 12'h030 && !mdio_busy;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      phase               <= READY;
+      cfg_done            <= 1'b0;
+      cfg_rdata           <= '0;
+      cfg_status          <= STATUS_OK;
+      domain_hold         <= '0;
+      node_reset_request  <= 1'b0;
+      sticky_clear_toggle <= 1'b0;
+      sticky_clear_mask   <= '0;
+      mdio_command        <= '0;
+    end else begin
+      cfg_done <= 1'b0;
+
+      case (phase)
+        READY:
+          if (cfg_valid) begin
+            cfg_rdata  <= cfg_write ? cfg_wdata : read_value;
+            cfg_status <= !readable              ? STATUS_BAD_ADDR :
+                          (cfg_write && !writable) ? STATUS_REFUSED  : STATUS_OK;
+            cfg_done   <= 1'b1;
+
+            if (cfg_write && writable)
+              case (cfg_addr)
+                12'h014: begin
+                  cfg_done <= 1'b0;
+                  phase    <= CLEAR_WAIT;
+                end
+                12'h018: begin
+                  domain_hold        <= cfg_wdata[10:0];
+                  node_reset_request <= cfg_wdata[31];
+                  cfg_done           <= 1'b0;
+                  phase              <= RESET_WAIT;
+                end
+                12'h030:
+                  if (mdio_busy)
+                    cfg_status <= STATUS_REFUSED;
+                  else
+                    mdio_command <= cfg_wdata;
+                default: ;
+              endcase
+          end
+
+        RESET_WAIT:
+          if (cfg_cancel)
+            phase <= READY;
+          else if (&settled) begin
+            cfg_done <= 1'b1;
+            phase    <= READY;
+          end
+
+        CLEAR_WAIT:
+          if (cfg_cancel)
+            phase <= READY;
+          else if (clear_idle) begin
+            sticky_clear_mask   <= cfg_wdata[9:0];
+            sticky_clear_toggle <= ~sticky_clear_toggle;
+            cfg_done            <= 1'b1;
+            phase               <= READY;
+          end
+
+        default:
+          phase <= READY;
+      endcase
+    end
+
+  // Host registers survive a bus reset and return to their reset values only
+  // at a node reset.
+  always_ff @(posedge clk or posedge node_rst)
+    if (node_rst) begin
+      scratch   <= '0;
+      phy_reset <= '0;
+      led_value <= '0;
+      led_host  <= '0;
+    end else if (accept && cfg_write)
+      case (cfg_addr)
+        12'h020: scratch   <= cfg_wdata;
+        12'h038: phy_reset <= cfg_wdata[2:0];
+        12'h03C: {led_host, led_value} <= cfg_wdata[7:0];
+        default: ;
+      endcase
+
+  assign phy_reset_n = ~phy_reset;
+
+  // Node number and default addresses follow the straps while the node reset
+  // is held. bus_clk runs for some 40 cycles before that reset ends.
+  always_ff @(posedge clk)
+    if (node_rst) begin
+      node_id             <= straps;
+      port_address_toggle <= 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        port_mac[k] <= {40'h02_79_63_74_00, 8'(k)} | (48'(straps) << 8);
+        port_ip[k]  <= {8'd10, 8'd99, 6'd0, straps, 8'(10 + k)};
+      end
+    end else if (accept && cfg_write)
+      case (cfg_addr)
+        12'h080, 12'h090, 12'h0A0: begin
+          port_mac[port_index][31:0] <= cfg_wdata;
+          port_address_toggle        <= ~port_address_toggle;
+        end
+        12'h084, 12'h094, 12'h0A4: begin
+          port_mac[port_index][47:32] <= cfg_wdata[15:0];
+          port_address_toggle         <= ~port_address_toggle;
+        end
+        12'h088, 12'h098, 12'h0A8: begin
+          port_ip[port_index]  <= cfg_wdata;
+          port_address_toggle  <= ~port_address_toggle;
+        end
+        default: ;
+      endcase
+
+endmodule

@@ -1,0 +1,408 @@
+// Subband select and scatter
+//
+// The two digitizer halves of block n are written into ring slot n mod 8 of
+// two frame buffers. Blocks leave in BSN order, one emission at a time, as
+// data once both halves ended good and the local BSN is past n, as a void once
+// either half ended bad, or as a void when the local BSN reaches n + 4. A data
+// emission sends the local quarter and then each peer's quarter, 66 items per
+// destination, through a three-stage pipeline (table lookup, frame buffer
+// read, word assembly) that stalls as a whole on the transmitter's tx_ready.
+
+module scatter
+  import node_pkg::*;
+(
+  input  logic                  link_clk,
+  input  logic                  link_rst,
+  input  logic [1:0]            node_id,
+
+  // block timing (link_clk)
+  input  logic                  block_strobe,
+  input  logic [63:0]           block_bsn,
+  input  logic                  block_sync,
+  input  logic                  timing_valid,
+  input  logic [31:0]           deadline,
+
+  // digitizer port outputs (link_clk)
+  input  logic [1:0]            dig_block_start,
+  input  logic [1:0][63:0]      dig_bsn,
+  input  logic [1:0]            dig_word_valid,
+  input  logic [1:0][6:0]       dig_word_index,
+  input  logic [1:0][95:0]      dig_word,
+  input  logic [1:0]            dig_block_end,
+  input  logic [1:0]            dig_block_good,
+
+  // local reorder buffer write port (link_clk)
+  output logic                  loc_blk_start,
+  output logic [31:0]           loc_blk_bsn,
+  output logic                  loc_blk_sync,
+  output logic [7:0]            loc_blk_version,
+  output logic                  loc_blk_word_valid,
+  output logic [5:0]            loc_blk_word_index,
+  output logic [95:0]           loc_blk_word,
+  output logic                  loc_blk_end,
+  output logic                  loc_blk_good,
+  output logic                  loc_blk_void,
+
+  // mesh transmit inputs, link k to node (node_id + k + 1) mod 4 (link_clk)
+  output logic [2:0]            tx_blk_start,
+  output logic [2:0][31:0]      tx_blk_bsn,
+  output logic [2:0]            tx_blk_sync,
+  output logic [2:0][7:0]       tx_blk_version,
+  output logic [2:0]            tx_blk_word_valid,
+  output logic [2:0][5:0]       tx_blk_word_index,
+  output logic [2:0][95:0]      tx_blk_word,
+  output logic [2:0]            tx_blk_end,
+  output logic [2:0]            tx_blk_good,
+  output logic [2:0]            tx_blk_void,
+  input  logic [2:0]            tx_ready,
+
+  // table version by BSN for the reorder write sides (link_clk)
+  output logic [7:0]            version_old,
+  output logic [7:0]            version_new,
+  output logic [31:0]           version_switch_bsn,
+
+  // subband table register port, region 0x04 (bus_clk)
+  input  logic                  bus_clk,
+  input  logic                  bus_rst,
+  input  logic                  cfg_valid,
+  input  logic                  cfg_write,
+  input  logic [11:0]           cfg_addr,
+  input  logic [31:0]           cfg_wdata,
+  output logic                  cfg_done,
+  output logic [31:0]           cfg_rdata,
+  output logic [7:0]            cfg_status
+);
+
+  localparam logic [1:0] EMPTY   = 2'd0;
+  localparam logic [1:0] FILLING = 2'd1;
+  localparam logic [1:0] GOOD    = 2'd2;
+  localparam logic [1:0] BAD     = 2'd3;
+
+  localparam logic [1:0] ITEM_START = 2'd0;
+  localparam logic [1:0] ITEM_WORD  = 2'd1;
+  localparam logic [1:0] ITEM_END   = 2'd2;
+  localparam logic [1:0] ITEM_VOID  = 2'd3;
+
+  // local timing and sync history
+  logic        bsn_valid;
+  logic [31:0] local_bsn;
+  logic [15:0] sync_history;
+
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst) begin
+      bsn_valid    <= 1'b0;
+      local_bsn    <= '0;
+      sync_history <= '0;
+    end else if (!timing_valid) begin
+      bsn_valid    <= 1'b0;
+      sync_history <= '0;
+    end else if (block_strobe) begin
+      bsn_valid    <= 1'b1;
+      local_bsn    <= block_bsn[31:0];
+      sync_history[block_bsn[3:0]] <= block_sync;
+    end
+
+  // subband table
+  logic       lookup_enable;
+  logic       bank_old;
+  logic       bank_new;
+  logic [1:0] lookup_node;
+  logic [4:0] lookup_entry;
+  logic [6:0] lookup_subband;
+  logic       emit_bank;
+
+  subband_table subband_table (
+    .bus_clk            (bus_clk),
+    .bus_rst            (bus_rst),
+    .cfg_valid          (cfg_valid),
+    .cfg_write          (cfg_write),
+    .cfg_addr           (cfg_addr),
+    .cfg_wdata          (cfg_wdata),
+    .cfg_done           (cfg_done),
+    .cfg_rdata          (cfg_rdata),
+    .cfg_status         (cfg_status),
+    .link_clk           (link_clk),
+    .link_rst           (link_rst),
+    .block_bsn          (block_bsn),
+    .timing_valid       (timing_valid),
+    .deadline           (deadline),
+    .lookup_enable      (lookup_enable),
+    .lookup_bank        (emit_bank),
+    .lookup_node        (lookup_node),
+    .lookup_entry       (lookup_entry),
+    .lookup_subband     (lookup_subband),
+    .version_old        (version_old),
+    .version_new        (version_new),
+    .bank_old           (bank_old),
+    .bank_new           (bank_new),
+    .version_switch_bsn (version_switch_bsn)
+  );
+
+  // emission state, next_bsn is the next BSN to emit
+  logic        next_valid;
+  logic [31:0] next_bsn;
+  logic [2:0]  next_slot;
+  logic        emitting;
+  logic        emit_void;
+  logic        emit_sync;
+  logic [7:0]  emit_version;
+  logic        emission_end;
+
+  logic [1:0]  slot_state [2][8];
+
+  assign next_slot = next_bsn[2:0];
+
+  // Scheduler. The age of the next BSN is registered, so the scheduler rests
+  // for the cycle after either BSN changes.
+  logic [31:0] age;
+  logic        settle;
+  logic        age_past;
+  logic        age_due;
+  logic        age_lost;
+  logic        halves_good;
+  logic        half_bad;
+  logic        resync;
+  logic        start_data;
+  logic        start_void;
+  logic        start_emission;
+  logic        use_old;
+
+  always_ff @(posedge link_clk)
+    age <= local_bsn - next_bsn;
+
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst) settle <= 1'b1;
+    else          settle <= block_strobe || resync || emission_end;
+
+  assign age_past    = !age[31] && age != '0;
+  assign age_due     = !age[31] && age >= 32'd4;
+  assign age_lost    = age[31] || age > 32'd31;
+  assign halves_good = slot_state[0][next_slot] == GOOD && slot_state[1][next_slot] == GOOD;
+  assign half_bad    = slot_state[0][next_slot] == BAD  || slot_state[1][next_slot] == BAD;
+
+  assign resync         = bsn_valid && !emitting && (!next_valid || (!settle && age_lost));
+  assign start_data     = bsn_valid && next_valid && !emitting && !settle && !age_lost &&
+                          age_past && halves_good;
+  assign start_void     = bsn_valid && next_valid && !emitting && !settle && !age_lost &&
+                          !halves_good && ((age_past && half_bad) || age_due);
+  assign start_emission = start_data || start_void;
+  assign use_old        = $signed(next_bsn - version_switch_bsn) < 0;
+
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst) begin
+      next_valid   <= 1'b0;
+      next_bsn     <= '0;
+      emitting     <= 1'b0;
+      emit_void    <= 1'b0;
+      emit_sync    <= 1'b0;
+      emit_version <= '0;
+      emit_bank    <= 1'b0;
+    end else if (!timing_valid) begin
+      next_valid <= emitting && next_valid;
+      if (emission_end) begin
+        emitting <= 1'b0;
+        next_bsn <= next_bsn + 1'b1;
+      end
+    end else if (resync) begin
+      next_valid <= 1'b1;
+      next_bsn   <= local_bsn;
+    end else if (start_emission) begin
+      emitting     <= 1'b1;
+      emit_void    <= start_void;
+      emit_sync    <= sync_history[next_bsn[3:0]];
+      emit_version <= use_old ? version_old : version_new;
+      emit_bank    <= use_old ? bank_old : bank_new;
+    end else if (emission_end) begin
+      emitting <= 1'b0;
+      next_bsn <= next_bsn + 1'b1;
+    end
+
+  // digitizer halves into the ring
+  logic [1:0]       frame_active;
+  logic [1:0][2:0]  frame_slot;
+  logic [1:0]       frame_accept;
+  logic [1:0]       word_write;
+  logic [1:0][31:0] frame_ahead;
+
+  for (genvar p = 0; p < DIG_PORTS; p++) begin : half
+    assign frame_ahead[p]  = dig_bsn[p][31:0] - next_bsn;
+    assign frame_accept[p] = next_valid && !resync && frame_ahead[p][31:3] == '0 &&
+                             !(frame_ahead[p] == '0 && (emitting || start_emission));
+    assign word_write[p]   = dig_word_valid[p] && frame_active[p] &&
+                             slot_state[p][frame_slot[p]] == FILLING;
+
+    always_ff @(posedge link_clk or posedge link_rst)
+      if (link_rst) begin
+        frame_active[p] <= 1'b0;
+        frame_slot[p]   <= '0;
+      end else if (dig_block_start[p]) begin
+        frame_active[p] <= frame_accept[p];
+        frame_slot[p]   <= dig_bsn[p][2:0];
+      end else if (dig_block_end[p]) begin
+        frame_active[p] <= 1'b0;
+      end
+  end
+
+  // A ring slot is emptied when its block has been emitted, and the whole ring
+  // when the emission pointer is reloaded. Those clears come last, so a half
+  // still arriving for an emitted block cannot mark its slot again.
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst) begin
+      for (int p = 0; p < DIG_PORTS; p++)
+        for (int s = 0; s < 8; s++)
+          slot_state[p][s] <= EMPTY;
+    end else begin
+      for (int p = 0; p < DIG_PORTS; p++) begin
+        if (dig_block_start[p] && frame_accept[p])
+          slot_state[p][dig_bsn[p][2:0]] <= FILLING;
+        else if (dig_block_end[p] && frame_active[p] && slot_state[p][frame_slot[p]] == FILLING)
+          slot_state[p][frame_slot[p]] <= dig_block_good[p] ? GOOD : BAD;
+      end
+      if (resync || !timing_valid) begin
+        for (int p = 0; p < DIG_PORTS; p++)
+          for (int s = 0; s < 8; s++)
+            slot_state[p][s] <= EMPTY;
+      end else if (emission_end) begin
+        slot_state[0][next_slot] <= EMPTY;
+        slot_state[1][next_slot] <= EMPTY;
+      end
+    end
+
+  // frame buffer write stage, no reset on address and data
+  logic [1:0]       buffer_write;
+  logic [1:0][9:0]  buffer_write_addr;
+  logic [1:0][95:0] buffer_write_data;
+
+  always_ff @(posedge link_clk)
+    if (link_rst) buffer_write <= '0;
+    else          buffer_write <= word_write;
+
+  for (genvar p = 0; p < DIG_PORTS; p++) begin : write_stage
+    always_ff @(posedge link_clk)
+      if (word_write[p]) begin
+        buffer_write_addr[p] <= {frame_slot[p], dig_word_index[p]};
+        buffer_write_data[p] <= dig_word[p];
+      end
+  end
+
+  // item sequencer
+  logic       advance;
+  logic       sequence_done;
+  logic [1:0] sequence_dest;
+  logic [6:0] sequence_step;
+  logic       item_valid;
+  logic [1:0] item_kind;
+  logic [5:0] item_word;
+
+  assign item_valid = emitting && !sequence_done;
+  assign item_word  = 6'(sequence_step - 7'd1);
+
+  always_comb
+    if (emit_void)                 item_kind = ITEM_VOID;
+    else if (sequence_step == '0)  item_kind = ITEM_START;
+    else if (sequence_step == 7'd65) item_kind = ITEM_END;
+    else                           item_kind = ITEM_WORD;
+
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst) begin
+      sequence_done <= 1'b0;
+      sequence_dest <= '0;
+      sequence_step <= '0;
+    end else if (start_emission) begin
+      sequence_done <= 1'b0;
+      sequence_dest <= '0;
+      sequence_step <= '0;
+    end else if (item_valid && advance) begin
+      if (item_kind == ITEM_VOID || item_kind == ITEM_END) begin
+        sequence_step <= '0;
+        sequence_dest <= sequence_dest + 1'b1;
+        if (sequence_dest == 2'd3) sequence_done <= 1'b1;
+      end else begin
+        sequence_step <= sequence_step + 1'b1;
+      end
+    end
+
+  // pipeline: lookup, buffer read, assembly
+  logic [3:1]      stage_valid;
+  logic [1:0]      stage_kind [3:1];
+  logic [1:0]      stage_dest [3:1];
+  logic [5:0]      stage_word [3:1];
+  logic [95:0]     out_word;
+  logic            out_taken;
+  logic [1:0][95:0] buffer_data;
+  logic [3:0]      dest_taken;
+
+  assign lookup_enable = advance;
+  assign lookup_node   = 2'(node_id + sequence_dest);
+  assign lookup_entry  = item_word[5:1];
+
+  assign out_taken    = |dest_taken;
+  assign advance      = !stage_valid[3] || out_taken;
+  assign emission_end = emitting && sequence_done && stage_valid == '0;
+
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst) stage_valid <= '0;
+    else if (advance) stage_valid <= {stage_valid[2:1], item_valid};
+
+  always_ff @(posedge link_clk)
+    if (advance) begin
+      stage_kind[1] <= item_kind;
+      stage_dest[1] <= sequence_dest;
+      stage_word[1] <= item_word;
+      for (int i = 2; i <= 3; i++) begin
+        stage_kind[i] <= stage_kind[i-1];
+        stage_dest[i] <= stage_dest[i-1];
+        stage_word[i] <= stage_word[i-1];
+      end
+    end
+
+  for (genvar p = 0; p < DIG_PORTS; p++) begin : frame_buffer
+    logic [95:0] memory [1024];
+
+    always_ff @(posedge link_clk)
+      if (buffer_write[p]) memory[buffer_write_addr[p]] <= buffer_write_data[p];
+
+    always_ff @(posedge link_clk)
+      if (advance) buffer_data[p] <= memory[{next_slot, lookup_subband}];
+  end
+
+  // Word 2k + p of the slot takes polarization p of antennas 0 to 2 from
+  // port 0 and of antennas 3 to 5 from port 1.
+  always_ff @(posedge link_clk)
+    if (advance)
+      for (int a = 0; a < 3; a++) begin
+        out_word[16*a +: 16]     <= buffer_data[0][16*(2*a + stage_word[2][0]) +: 16];
+        out_word[16*(a+3) +: 16] <= buffer_data[1][16*(2*a + stage_word[2][0]) +: 16];
+      end
+
+  // outputs
+  always_comb
+    for (int d = 0; d < 4; d++)
+      dest_taken[d] = stage_valid[3] && stage_dest[3] == 2'(d) &&
+                      (d == 0 || tx_ready[(d + 2) % 3]);
+
+  assign loc_blk_start      = dest_taken[0] && stage_kind[3] == ITEM_START;
+  assign loc_blk_word_valid = dest_taken[0] && stage_kind[3] == ITEM_WORD;
+  assign loc_blk_end        = dest_taken[0] && stage_kind[3] == ITEM_END;
+  assign loc_blk_void       = dest_taken[0] && stage_kind[3] == ITEM_VOID;
+  assign loc_blk_good       = 1'b1;
+  assign loc_blk_bsn        = next_bsn;
+  assign loc_blk_sync       = emit_sync;
+  assign loc_blk_version    = emit_version;
+  assign loc_blk_word_index = stage_word[3];
+  assign loc_blk_word       = out_word;
+
+  for (genvar k = 0; k < PEERS; k++) begin : link
+    assign tx_blk_start[k]      = dest_taken[k+1] && stage_kind[3] == ITEM_START;
+    assign tx_blk_word_valid[k] = dest_taken[k+1] && stage_kind[3] == ITEM_WORD;
+    assign tx_blk_end[k]        = dest_taken[k+1] && stage_kind[3] == ITEM_END;
+    assign tx_blk_void[k]       = dest_taken[k+1] && stage_kind[3] == ITEM_VOID;
+    assign tx_blk_good[k]       = 1'b1;
+    assign tx_blk_bsn[k]        = next_bsn;
+    assign tx_blk_sync[k]       = emit_sync;
+    assign tx_blk_version[k]    = emit_version;
+    assign tx_blk_word_index[k] = stage_word[3];
+    assign tx_blk_word[k]       = out_word;
+  end
+
+endmodule

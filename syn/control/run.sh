@@ -1,0 +1,17 @@
+#!/bin/bash
+# Out-of-context synthesis, place and route of the control unit on grade 8
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+export TMPDIR=/tmp
+
+seed=${1:-1}
+build=build/control/pnr
+mkdir -p "$build"
+
+yosys -q -l "$build/synth.log" -s syn/control/synth.ys
+
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --threads 2 --seed "$seed" \
+  --json "$build/control.json" --pre-pack syn/control/clocks.py \
+  --report "$build/report_seed$seed.json" --log "$build/pnr_seed$seed.log"
+
+/usr/bin/python3 syn/control/report.py "$build/report_seed$seed.json" "$build/synth_stat.txt"

@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+"""Plant known faults in copies of the control unit and check that the testbench fails on each."""
+
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+
+# name, file, original text, planted text
+FAULTS = [
+    ("command_taken_in_reset", "reg_executor.sv",
+     "assign cmd_ready   = (state == IDLE) && !rst;",
+     "assign cmd_ready   = (state == IDLE);"),
+    ("bsn_carry_lost", "block_timing.sv",
+     "assign bsn_next = take_load ? next_sync_bsn : block_bsn + 1'b1;",
+     "assign bsn_next = take_load ? next_sync_bsn : {block_bsn[63:32], block_bsn[31:0] + 32'd1};"),
+    ("late_acknowledge_taken", "reg_bridge.sv",
+     "assign idle = !pending && !target_in_reset && (req_toggle == ack_at_bus);",
+     "assign idle = !pending && !target_in_reset;"),
+    ("lock_not_waited_for", "clock_supervisor.sv",
+     "          if (pll_stable[0]) begin",
+     "          if (pll_ok[0]) begin"),
+    ("no_early_pps_tolerance", "block_timing.sv",
+     "assign early_window = last_block && cycle >= 9'(BLOCK_CYCLES - 1 - PPS_TOLERANCE);",
+     "assign early_window = last_block && cycle >= 9'(BLOCK_CYCLES - 1);"),
+]
+
+
+def run_fault(name, file_name, original, planted, build):
+    work = build / name
+    shutil.rmtree(work, ignore_errors=True)
+    rtl = work / "rtl"
+    shutil.copytree(ROOT / "rtl" / "common", rtl / "common")
+    shutil.copytree(ROOT / "rtl" / "control", rtl / "control")
+
+    target = rtl / "control" / file_name
+    text = target.read_text()
+    if text.count(original) != 1:
+        return "fault site not found once"
+    target.write_text(text.replace(original, planted))
+
+    result = subprocess.run(
+        ["make", "-s", "-C", str(ROOT / "tests" / "control"), "test",
+         f"RTL={rtl}", f"BUILD={work / 'build'}"],
+        stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    (work / "log.txt").write_text(result.stdout)
+
+    found = re.findall(r"^(\d+) passed, (\d+) failed$", result.stdout, re.MULTILINE)
+    if not found:
+        return "no result line (build failed?)"
+    failed = int(found[-1][1])
+    if result.returncode != 0 and failed > 0:
+        return f"caught ({failed} checks failed)"
+    return "MISSED"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default=str(ROOT / "build" / "control" / "planted"))
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    build = Path(args.build)
+    build.mkdir(parents=True, exist_ok=True)
+
+    caught = 0
+    for name, file_name, original, planted in FAULTS:
+        if args.only and name not in args.only:
+            continue
+        verdict = run_fault(name, file_name, original, planted, build)
+        print(f"{name:28s} {verdict}", flush=True)
+        caught += verdict.startswith("caught")
+
+    total = len(args.only) if args.only else len(FAULTS)
+    print(f"{caught} passed, {total - caught} failed")
+    return 0 if caught == total else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

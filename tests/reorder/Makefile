@@ -1,0 +1,23 @@
+# Reorder buffer testbench
+
+ROOT  := $(abspath ../..)
+BUILD ?= $(ROOT)/build/reorder/sim
+RTL   ?= $(ROOT)/rtl
+JOBS  ?= 2
+
+SOURCES := $(RTL)/common/node_pkg.sv $(RTL)/common/bit_sync.sv $(RTL)/common/reset_sync.sv \
+           $(RTL)/common/pulse_sync.sv $(RTL)/reorder/reorder_write.sv \
+           $(RTL)/reorder/reorder_store.sv $(RTL)/reorder/reorder.sv $(ROOT)/sim/ecp5/DP16KD.v tb_reorder.sv
+
+.PHONY: test planted
+
+test:
+	mkdir -p $(BUILD)
+	python3 gen_replay.py $(BUILD)/replay.svh
+	verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module tb_reorder \
+	  -I$(BUILD) --Mdir $(BUILD)/obj $(SOURCES) > $(BUILD)/verilator.log 2>&1 || (tail -30 $(BUILD)/verilator.log; false)
+	$(BUILD)/obj/Vtb_reorder | tee $(BUILD)/run.log
+	python3 $(ROOT)/tests/reorder/summary.py $(BUILD)/run.log
+
+planted:
+	python3 planted.py reorder

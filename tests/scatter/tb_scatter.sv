@@ -1,0 +1,614 @@
+// Scatter and subband table testbench
+
+`timescale 1ps/1ps
+
+module tb_scatter;
+  import node_pkg::*;
+
+  localparam int LINK_HALF    = 6667;
+  localparam int BUS_HALF     = 10000;
+  localparam int BLOCK_CYCLES = LINK_BLOCK_CYCLES;
+  localparam logic [1:0] NODE = 2'd2;
+
+  logic link_clk = 1'b0;
+  logic bus_clk  = 1'b0;
+  logic link_rst = 1'b1;
+  logic bus_rst  = 1'b1;
+
+  always #LINK_HALF link_clk = ~link_clk;
+  always #BUS_HALF  bus_clk  = ~bus_clk;
+
+  logic        block_strobe = 1'b0;
+  logic [63:0] block_bsn    = '0;
+  logic        block_sync   = 1'b0;
+  logic        timing_valid = 1'b0;
+
+  logic [1:0]       dig_block_start = '0;
+  logic [1:0][63:0] dig_bsn         = '0;
+  logic [1:0]       dig_word_valid  = '0;
+  logic [1:0][6:0]  dig_word_index  = '0;
+  logic [1:0][95:0] dig_word        = '0;
+  logic [1:0]       dig_block_end   = '0;
+  logic [1:0]       dig_block_good  = '0;
+
+  // destination 0 is the local buffer, 1 to 3 are mesh links 0 to 2
+  logic [3:0]       out_start;
+  logic [3:0][31:0] out_bsn;
+  logic [3:0]       out_sync;
+  logic [3:0][7:0]  out_version;
+  logic [3:0]       out_word_valid;
+  logic [3:0][5:0]  out_word_index;
+  logic [3:0][95:0] out_word;
+  logic [3:0]       out_end;
+  logic [3:0]       out_good;
+  logic [3:0]       out_void;
+  logic [2:0]       tx_ready = '1;
+
+  logic [7:0]  version_old;
+  logic [7:0]  version_new;
+  logic [31:0] version_switch_bsn;
+
+  logic        cfg_valid = 1'b0;
+  logic        cfg_write = 1'b0;
+  logic [11:0] cfg_addr  = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic        cfg_done;
+  logic [31:0] cfg_rdata;
+  logic [7:0]  cfg_status;
+
+  scatter dut (
+    .link_clk, .link_rst, .node_id(NODE),
+    .block_strobe, .block_bsn, .block_sync, .timing_valid, .deadline(32'd32),
+    .dig_block_start, .dig_bsn, .dig_word_valid, .dig_word_index, .dig_word,
+    .dig_block_end, .dig_block_good,
+    .loc_blk_start      (out_start[0]),
+    .loc_blk_bsn        (out_bsn[0]),
+    .loc_blk_sync       (out_sync[0]),
+    .loc_blk_version    (out_version[0]),
+    .loc_blk_word_valid (out_word_valid[0]),
+    .loc_blk_word_index (out_word_index[0]),
+    .loc_blk_word       (out_word[0]),
+    .loc_blk_end        (out_end[0]),
+    .loc_blk_good       (out_good[0]),
+    .loc_blk_void       (out_void[0]),
+    .tx_blk_start       (out_start[3:1]),
+    .tx_blk_bsn         (out_bsn[3:1]),
+    .tx_blk_sync        (out_sync[3:1]),
+    .tx_blk_version     (out_version[3:1]),
+    .tx_blk_word_valid  (out_word_valid[3:1]),
+    .tx_blk_word_index  (out_word_index[3:1]),
+    .tx_blk_word        (out_word[3:1]),
+    .tx_blk_end         (out_end[3:1]),
+    .tx_blk_good        (out_good[3:1]),
+    .tx_blk_void        (out_void[3:1]),
+    .tx_ready,
+    .version_old, .version_new, .version_switch_bsn,
+    .bus_clk, .bus_rst, .cfg_valid, .cfg_write, .cfg_addr, .cfg_wdata,
+    .cfg_done, .cfg_rdata, .cfg_status
+  );
+
+  // test bookkeeping
+  string test_name = "setup";
+  string test_order [$];
+  int    test_errors [string];
+  int    test_checks [string];
+
+  function automatic void start_test(string name);
+    $display("%0t start %s at BSN %0d", $time, name, model_bsn);
+    test_name = name;
+    test_order.push_back(name);
+    test_errors[name] = 0;
+    test_checks[name] = 0;
+  endfunction
+
+  function automatic void fail(string name, string message);
+    if (!test_errors.exists(name)) begin
+      test_order.push_back(name);
+      test_errors[name] = 0;
+      test_checks[name] = 0;
+    end
+    test_errors[name]++;
+    if (test_errors[name] <= 5) $display("%0t ERROR [%s] %s", $time, name, message);
+  endfunction
+
+  function automatic void passed_check(string name);
+    if (test_checks.exists(name)) test_checks[name]++;
+  endfunction
+
+  // samples and tables
+  function automatic logic [15:0] sample(int port, longint bsn, int subband, int input_index);
+    return 16'(bsn * 131 + subband * 7 + input_index * 3 + port * 1001);
+  endfunction
+
+  int table_of [int][4][32];
+
+  function automatic void default_table(int version);
+    for (int m = 0; m < 4; m++)
+      for (int k = 0; k < 32; k++)
+        table_of[version][m][k] = 32 * m + k;
+  endfunction
+
+  function automatic void shuffled_table(int version);
+    for (int m = 0; m < 4; m++)
+      for (int k = 0; k < 32; k++)
+        table_of[version][m][k] = (37 * (32 * m + k) + 11 + version) % 128;
+  endfunction
+
+  // version by BSN, as the host scheduled it
+  int     plan_version_old = 0;
+  int     plan_version_new = 0;
+  longint plan_switch = 0;
+
+  function automatic int plan_version(longint n);
+    return n < plan_switch ? plan_version_old : plan_version_new;
+  endfunction
+
+  function automatic logic [95:0] expected_word(int version, int node, longint n, int word);
+    logic [95:0] value;
+    int subband = table_of[version][node][word / 2];
+    int pol = word % 2;
+    for (int a = 0; a < 3; a++) begin
+      value[16*a +: 16]     = sample(0, n, subband, 2 * a + pol);
+      value[16*(a+3) +: 16] = sample(1, n, subband, 2 * a + pol);
+    end
+    return value;
+  endfunction
+
+  // timing generator and its mirror
+  longint unsigned next_bsn;
+  longint unsigned model_bsn;
+  bit              model_valid;
+  bit              timing_on;
+  int              block_cycle;
+
+  initial forever begin
+    @(posedge link_clk);
+    #1;
+    block_strobe = 1'b0;
+    if (timing_on) begin
+      if (block_cycle == BLOCK_CYCLES - 1) begin
+        block_cycle  = 0;
+        block_strobe = 1'b1;
+        block_bsn    = next_bsn;
+        block_sync   = (next_bsn % 16) == 0;
+        next_bsn++;
+      end else begin
+        block_cycle++;
+      end
+    end
+  end
+
+  always @(posedge link_clk)
+    if (link_rst || !timing_valid) model_valid = 0;
+    else if (block_strobe) begin
+      model_valid = 1;
+      model_bsn   = block_bsn;
+    end
+
+  task automatic wait_bsn(longint unsigned target, int offset = 4);
+    while (!(model_valid && model_bsn == target)) @(posedge link_clk);
+    while (block_cycle < offset) @(posedge link_clk);
+  endtask
+
+  // digitizer halves
+  typedef enum {PLAN_NONE, PLAN_DATA, PLAN_VOID} plan_t;
+  plan_t plan [longint];
+
+  task automatic port_idle(int p);
+    @(posedge link_clk);
+    #1;
+    dig_block_start[p] = 1'b0;
+    dig_word_valid[p]  = 1'b0;
+    dig_block_end[p]   = 1'b0;
+  endtask
+
+  task automatic send_half(int p, longint n, bit good = 1, int words = 128);
+    port_idle(p);
+    dig_block_start[p] = 1'b1;
+    dig_bsn[p]         = n;
+    for (int s = 0; s < words; s++) begin
+      port_idle(p);
+      if (s % 3 == 2) port_idle(p);
+      dig_word_valid[p] = 1'b1;
+      dig_word_index[p] = 7'(s);
+      for (int i = 0; i < 6; i++) dig_word[p][16*i +: 16] = sample(p, n, s, i);
+    end
+    port_idle(p);
+    dig_block_end[p]  = 1'b1;
+    dig_block_good[p] = good;
+    port_idle(p);
+  endtask
+
+  // one block, port 1 a little behind port 0, sent at L = n + 1
+  task automatic send_block(longint n, bit good0 = 1, bit good1 = 1);
+    plan[n] = (good0 && good1) ? PLAN_DATA : PLAN_VOID;
+    fork
+      send_half(0, n, good0);
+      begin
+        repeat (37) @(posedge link_clk);
+        send_half(1, n, good1);
+      end
+    join
+  endtask
+
+  // destination monitors
+  longint last_bsn [4];
+  bit     have_last [4];
+  bit     in_block [4];
+  longint block_n [4];
+  int     block_words [4];
+  string  block_test [4];
+  int     emitted [4];
+
+  function automatic longint full_bsn(logic [31:0] low);
+    longint candidate = {model_bsn[63:32], low};
+    if (candidate > longint'(model_bsn) + 64'h8000_0000) candidate -= 64'h1_0000_0000;
+    if (candidate + 64'h8000_0000 < longint'(model_bsn)) candidate += 64'h1_0000_0000;
+    return candidate;
+  endfunction
+
+  task automatic check_emission(int d, longint n, bit is_void);
+    longint age = longint'(model_bsn) - n;
+    if (have_last[d] && n != last_bsn[d] + 1)
+      fail(test_name, $sformatf("destination %0d emitted %0d after %0d", d, n, last_bsn[d]));
+    have_last[d] = 1;
+    last_bsn[d]  = n;
+    emitted[d]++;
+    if (age < 1 || age > 4)
+      fail(test_name, $sformatf("destination %0d emitted %0d at local BSN %0d", d, n, model_bsn));
+    if (out_sync[d] != (n % 16 == 0))
+      fail(test_name, $sformatf("destination %0d block %0d sync %b", d, n, out_sync[d]));
+    if (plan.exists(n) && plan[n] == PLAN_DATA && is_void)
+      fail(test_name, $sformatf("destination %0d block %0d void, expected data", d, n));
+    else if ((!plan.exists(n) || plan[n] != PLAN_DATA) && !is_void)
+      fail(test_name, $sformatf("destination %0d block %0d data, expected void", d, n));
+    else
+      passed_check(test_name);
+    if (!is_void && out_version[d] != 8'(plan_version(n)))
+      fail(test_name, $sformatf("destination %0d block %0d version %0d, expected %0d",
+                                d, n, out_version[d], plan_version(n)));
+  endtask
+
+  always @(posedge link_clk) begin
+    #2;
+    for (int d = 0; d < 4; d++) begin
+      if (d > 0 && (out_start[d] || out_word_valid[d] || out_end[d] || out_void[d]) && !tx_ready[d-1])
+        fail(test_name, $sformatf("strobe to link %0d without tx_ready", d - 1));
+      if (out_void[d]) begin
+        if (in_block[d]) fail(test_name, $sformatf("void inside a block on destination %0d", d));
+        check_emission(d, full_bsn(out_bsn[d]), 1);
+      end
+      if (out_start[d]) begin
+        if (in_block[d]) fail(test_name, $sformatf("start inside a block on destination %0d", d));
+        block_n[d]     = full_bsn(out_bsn[d]);
+        in_block[d]    = 1;
+        block_words[d] = 0;
+        check_emission(d, block_n[d], 0);
+      end
+      if (out_word_valid[d]) begin
+        logic [95:0] want;
+        want = expected_word(plan_version(block_n[d]), (NODE + d) % 4, block_n[d], block_words[d]);
+        if (!in_block[d] || out_word_index[d] != 6'(block_words[d]) || out_word[d] !== want)
+          fail(test_name, $sformatf("destination %0d block %0d word %0d index %0d data %h, expected %h",
+                                    d, block_n[d], block_words[d], out_word_index[d], out_word[d], want));
+        block_words[d]++;
+      end
+      if (out_end[d]) begin
+        if (!in_block[d] || block_words[d] != 64 || !out_good[d])
+          fail(test_name, $sformatf("destination %0d block %0d ended after %0d words",
+                                    d, block_n[d], block_words[d]));
+        in_block[d] = 0;
+      end
+    end
+  end
+
+  // transmitters that stall now and then
+  bit stall_links;
+
+  always @(posedge link_clk) begin
+    #1;
+    if (stall_links) tx_ready = 3'($urandom);
+    else             tx_ready = '1;
+  end
+
+  // register access, answer within 8 bus cycles
+  task automatic cfg_access(bit write, logic [11:0] addr, logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic [7:0] status,
+                            input bit at_once = 0);
+    int wait_cycles;
+    if (!at_once) begin
+      @(posedge bus_clk);
+      #1;
+    end
+    cfg_valid = 1;
+    cfg_write = write;
+    cfg_addr  = addr;
+    cfg_wdata = wdata;
+    @(posedge bus_clk);
+    #1;
+    cfg_valid = 0;
+    wait_cycles = 1;
+    while (!cfg_done && wait_cycles < 8) begin
+      @(posedge bus_clk);
+      #1;
+      wait_cycles++;
+    end
+    if (!cfg_done) begin
+      fail(test_name, $sformatf("no answer at 0x%03x", addr));
+      status = 8'hFF;
+      rdata  = '0;
+    end else begin
+      status = cfg_status;
+      rdata  = cfg_rdata;
+    end
+  endtask
+
+  task automatic expect_register(logic [11:0] addr, logic [31:0] value, string what);
+    logic [31:0] rdata;
+    logic [7:0]  status;
+    cfg_access(0, addr, 0, rdata, status);
+    if (status != 0 || rdata != value)
+      fail(test_name, $sformatf("%s: 0x%03x reads %h status %0d, expected %h", what, addr, rdata, status, value));
+    else
+      passed_check(test_name);
+  endtask
+
+  task automatic expect_write(logic [11:0] addr, logic [31:0] value, logic [7:0] want, string what);
+    logic [31:0] rdata;
+    logic [7:0]  status;
+    cfg_access(1, addr, value, rdata, status);
+    if (status != want)
+      fail(test_name, $sformatf("%s: write 0x%03x status %0d, expected %0d", what, addr, status, want));
+    else
+      passed_check(test_name);
+  endtask
+
+  task automatic load_table(int version, longint switch_bsn);
+    for (int m = 0; m < 4; m++)
+      for (int k = 0; k < 32; k++)
+        expect_write(12'(4 * (32 * m + k)), table_of[version][m][k], 0, "entry");
+    expect_write(12'h200, version, 0, "version");
+    expect_write(12'h204, switch_bsn[31:0], 0, "switch low");
+    expect_write(12'h208, switch_bsn[63:32], 0, "switch high");
+  endtask
+
+  task automatic pulse_link_reset();
+    logic [31:0] value;
+    logic [7:0]  status;
+    repeat (150) @(posedge link_clk);
+    #1;
+    link_rst = 1;
+    repeat (10) @(posedge link_clk);
+    #1;
+    link_rst = 0;
+    // emission starts afresh after the reset
+    for (int d = 0; d < 4; d++) begin
+      have_last[d] = 0;
+      in_block[d]  = 0;
+    end
+    cfg_access(0, 12'h20C, 0, value, status, 1);
+    if (status != 0) fail("link_reset", $sformatf("access after reset status %0d", status));
+  endtask
+
+  task automatic start_timing(longint unsigned first_bsn);
+    timing_valid = 0;
+    repeat (2 * BLOCK_CYCLES) @(posedge link_clk);
+    #1;
+    next_bsn     = first_bsn;
+    block_cycle  = BLOCK_CYCLES - 2;
+    timing_on    = 1;
+    timing_valid = 1;
+  endtask
+
+  task automatic drain(int blocks);
+    repeat (blocks * BLOCK_CYCLES) @(posedge link_clk);
+  endtask
+
+  // register port before the timing starts
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [7:0]  status;
+
+    start_test("registers");
+    expect_register(12'h000, 0, "default entry");
+    expect_register(12'h1FC, 127, "default entry");
+    expect_register(12'h20C, 0, "control");
+    cfg_access(0, 12'h300, 0, value, status);
+    if (status != STATUS_BAD_ADDR) fail(test_name, $sformatf("unmapped status %0d", status));
+    expect_write(12'h004, 128, STATUS_REFUSED, "entry above 127");
+  endtask
+
+  // both halves joined, links stalling now and then
+  task automatic run_join();
+    start_timing(64'd5000);
+    start_test("join");
+    stall_links = 1;
+    wait_bsn(5000);
+    for (longint n = 5000; n < 5010; n++) begin
+      wait_bsn(n + 1, 10);
+      send_block(n);
+    end
+    drain(5);
+    for (int d = 0; d < 4; d++)
+      if (emitted[d] < 10) fail("join", $sformatf("destination %0d emitted %0d blocks", d, emitted[d]));
+  endtask
+
+  // table switch at a BSN, version by BSN
+  task automatic run_table_switch();
+    longint base;
+    longint switch_bsn;
+
+    start_test("table_switch");
+    load_table(5, 0);
+    wait_bsn(model_bsn + 1, 10);
+    base = model_bsn;
+    expect_write(12'h204, 32'(base), 0, "switch low");
+    expect_write(12'h208, 32'(base >> 32), 0, "switch high");
+    expect_write(12'h20C, 1, 0, "arm in the past");
+    repeat (20) @(posedge bus_clk);
+    expect_register(12'h20C, 8, "refused arm");
+    switch_bsn = model_bsn + 6;
+    expect_write(12'h204, 32'(switch_bsn), 0, "switch low");
+    expect_write(12'h200, 0, 0, "version 0");
+    expect_write(12'h20C, 1, 0, "arm with version 0");
+    repeat (20) @(posedge bus_clk);
+    expect_register(12'h20C, 8, "refused arm with version 0");
+    expect_write(12'h200, 5, 0, "version");
+    plan_version_old = 0;
+    plan_version_new = 5;
+    plan_switch      = switch_bsn;
+    expect_write(12'h20C, 1, 0, "arm");
+    expect_register(12'h20C, 1, "armed");
+    expect_write(12'h008, 3, STATUS_REFUSED, "entry while armed");
+    expect_write(12'h200, 9, STATUS_REFUSED, "version while armed");
+    expect_write(12'h20C, 1, STATUS_REFUSED, "second arm");
+    for (longint n = model_bsn; n < switch_bsn + 6; n++) begin
+      wait_bsn(n + 1, 10);
+      send_block(n);
+    end
+    if (version_new != 5 || version_old != 0 || version_switch_bsn != 32'(switch_bsn))
+      fail(test_name, $sformatf("versions %0d %0d at %0d", version_old, version_new, version_switch_bsn));
+    wait_bsn(switch_bsn + 33, 10);
+    expect_register(12'h20C, 2, "done");
+    if (version_old != 5) fail(test_name, "old version not retired");
+    plan_version_old = 5;
+  endtask
+
+  // void when either half is bad or missing
+  task automatic run_void_bad_half();
+    longint base;
+
+    start_test("void_bad_half");
+    base = model_bsn;
+    for (longint n = base; n < base + 8; n++) begin
+      wait_bsn(n + 1, 10);
+      if (n == base + 2)      send_block(n, 0, 1);
+      else if (n == base + 4) send_block(n, 1, 0);
+      else if (n == base + 6) begin
+        plan[n] = PLAN_VOID;
+        send_half(0, n);
+      end else send_block(n);
+    end
+    drain(5);
+  endtask
+
+  // silent digitizer: a void for every BSN at L = n + 4
+  task automatic run_silent_digitizer();
+    int earlier [4];
+
+    start_test("silent_digitizer");
+    earlier = emitted;
+    drain(12);
+    for (int d = 0; d < 4; d++)
+      if (emitted[d] - earlier[d] < 11)
+        fail("silent_digitizer", $sformatf("destination %0d emitted %0d voids", d, emitted[d] - earlier[d]));
+  endtask
+
+  // link_clk reset alone in mid-traffic, table kept
+  task automatic run_link_reset();
+    longint base;
+
+    start_test("link_reset");
+    base = model_bsn;
+    for (longint n = base; n < base + 3; n++) begin
+      wait_bsn(n + 1, 10);
+      send_block(n);
+    end
+    wait_bsn(base + 3, 10);
+    fork
+      send_block(base + 3);
+      pulse_link_reset();
+    join
+    for (int d = 0; d < 4; d++) in_block[d] = 0;
+    drain(2);
+    base = model_bsn;
+    for (longint n = base; n < base + 4; n++) begin
+      wait_bsn(n + 1, 10);
+      send_block(n);
+    end
+    drain(5);
+    if (version_old != 5 || version_new != 5) fail("link_reset", "table lost in reset");
+  endtask
+
+  // bus_clk reset alone, then an access in its first cycle; switch again
+  task automatic run_bus_reset();
+    logic [31:0] value;
+    logic [7:0]  status;
+    longint base;
+    longint switch_bsn;
+
+    start_test("bus_reset");
+    @(posedge bus_clk);
+    #1;
+    bus_rst = 1;
+    repeat (4) @(posedge bus_clk);
+    #1;
+    bus_rst = 0;
+    cfg_access(0, 12'h200, 0, value, status, 1);
+    if (status != 0 || value != 5) fail("bus_reset", $sformatf("version after reset %0d status %0d", value, status));
+    else passed_check("bus_reset");
+    expect_register(12'h20C, 0, "control after reset");
+    load_table(6, 0);
+    switch_bsn = model_bsn + 5;
+    expect_write(12'h204, 32'(switch_bsn), 0, "switch low");
+    expect_write(12'h208, 32'(switch_bsn >> 32), 0, "switch high");
+    plan_version_old = 5;
+    plan_version_new = 6;
+    plan_switch      = switch_bsn;
+    expect_write(12'h20C, 1, 0, "arm");
+    base = model_bsn;
+    for (longint n = base; n < switch_bsn + 4; n++) begin
+      wait_bsn(n + 1, 10);
+      send_block(n);
+    end
+    drain(5);
+  endtask
+
+  initial begin
+
+    default_table(0);
+    shuffled_table(5);
+    shuffled_table(6);
+    repeat (10) @(posedge bus_clk);
+    #1;
+    link_rst = 0;
+    bus_rst  = 0;
+    repeat (10) @(posedge bus_clk);
+
+    run_registers();
+    run_join();
+    run_table_switch();
+    run_void_bad_half();
+    run_silent_digitizer();
+    run_link_reset();
+    run_bus_reset();
+    finish_report();
+  end
+
+
+
+  task automatic finish_report();
+    int passed = 0;
+    int failed = 0;
+    foreach (test_order[i]) begin
+      string name = test_order[i];
+      if (test_errors[name] == 0 && test_checks[name] > 0) begin
+        passed++;
+        $display("PASS %s (%0d checks)", name, test_checks[name]);
+      end else begin
+        failed++;
+        $display("FAIL %s (%0d errors, %0d checks)", name, test_errors[name], test_checks[name]);
+      end
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  endtask
+
+  initial begin
+    #20_000_000_000;
+    $display("ERROR time-out");
+    $display("0 passed, 1 failed");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,107 @@
+# Reorder buffers and scatter: unit runs
+
+These are the out-of-context place and route runs of the four reorder buffers
+with their read side (`reorder`) and of subband select and scatter with the
+subband table (`scatter`), and the unit testbenches with their planted bugs.
+Out of context, each clock is set a third above its nominal frequency:
+`bf_clk` 160 MHz (120), `link_clk` 100 MHz (75) and `bus_clk` 67 MHz (50).
+
+## Commands
+
+```
+syn/reorder/run.sh 8        # grade 8, then the same with 7
+make -C tests/reorder test
+make -C tests/scatter test
+python3 tests/reorder/planted.py
+```
+
+`run.sh` synthesizes each unit with `synth_ecp5` and runs
+`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --threads 1 --seed 1`
+with the clocks of `syn/reorder/*_clocks.py`, and without any allow-fail
+option. Its summary fails on a missing report, a missing clock or a missed
+target. Only seed 1 was run.
+
+## Results
+
+| Unit | Grade | LUT4 (budget) | FF | EBR (budget) | `link_clk` | `bf_clk` | `bus_clk` |
+|---|---|---|---|---|---|---|---|
+| reorder | 8 | 4,879 (6,400) | 2,819 | 44 (44) | 121.1 MHz | 248.4 MHz | |
+| reorder | 7 | 4,879 | 2,819 | 44 | 99.7 MHz, missed | 190.2 MHz | |
+| scatter | 8 | 1,398 (3,200) | 1,161 | 13 (16) | 125.9 MHz | | 174.8 MHz |
+| scatter | 7 | 1,398 | 1,161 | 13 | 104.4 MHz | | 148.4 MHz |
+
+LUT4 is nextpnr's `TRELLIS_COMB` count, which includes carry cells and the 64
+LUT RAMs of the slot tags. From the grade-8 reports:
+
+```
+Info: Max frequency for clock 'link_clk': 121.07 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock   'bf_clk': 248.39 MHz (PASS at 160.00 MHz)
+Info: Max delay posedge link_clk -> posedge bf_clk: 1.66 ns
+Info: Max frequency for clock 'link_clk': 125.91 MHz (PASS at 100.00 MHz)
+Info: Max delay posedge bus_clk  -> posedge link_clk: 7.18 ns
+```
+
+The `link_clk` to `bf_clk` paths are the held fields of the block strobe
+crossing, sampled at least two `bf_clk` periods (16.7 ns) after they change.
+The `bus_clk` to `link_clk` paths are the held fields of the table arm,
+sampled at least two `link_clk` periods (26.7 ns) after they change.
+
+## What changed between runs
+
+| Run | Change | reorder `bf_clk` | scatter `link_clk` |
+|---|---|---|---|
+| 1 | first version, inferred EBRs | 147.3 MHz | 102.1 MHz |
+| 2 | extra register after the slot memories, with enables | 143.4 MHz | 128.1 MHz |
+| 3 | the same registers without enables | 158.4 MHz | 125.9 MHz |
+| 4 | EBR output register (`REGMODE_B` `OUTREG`) | 248.4 MHz | 125.9 MHz |
+
+The `bf_clk` miss came from the EBR read output. Without its output register
+an EBR has 4.26 ns clock to output, and the placer put the first fabric
+register 2 to 2.7 ns of routing away (for example from (69,46) to (43,17)),
+so the path took 6.3 to 7.0 ns against 6.25 ns. A second register did not help
+because the placer did not pull the first one to its EBR. The slot memories
+now instantiate DP16KD in 2048 x 9 mode with the output register, whose
+behavioural model for simulation is `tests/reorder/ecp5/DP16KD.v`. The read
+side already had the latency to spare, because a word is read only every 10
+cycles.
+
+In scatter the first critical path ran from the 64-bit emission BSN through
+a 64-bit subtractor and the scheduler into every emission register. The age
+of the next BSN is now 32 bits wide and registered, and the scheduler rests
+for the cycle after either BSN changes.
+
+## Misses and what was not run
+
+* Grade 7, reorder `link_clk`: 99.7 MHz against 100 MHz. The path starts at
+  the local BSN register, which feeds the four 32-bit window subtractors, and
+  ends in the commit decision (3.22 ns logic, 5.04 ns routing). The nominal
+  75 MHz is met with a third to spare. Registering the window result per
+  source is the next step. Not yet done.
+* Only seed 1 was placed and routed, and no hold check was read from the
+  reports.
+* The replay of the reorder model cases fails, because no
+  `tests/cases/reorder_*.txt` exist yet. The reorder testbench therefore
+  reports `13 passed, 1 failed`.
+
+## Testbenches and planted bugs
+
+| Testbench | Result |
+|---|---|
+| reorder | 13 passed, 1 failed (`model_cases`: no case files) |
+| scatter | 7 passed, 0 failed |
+
+`planted.py` copies the RTL, plants one bug, reruns the testbench and counts
+the bug as caught only if a test that passes on the clean copy fails.
+
+| Unit | Bug | Newly failing tests |
+|---|---|---|
+| reorder | window closes one block late | window_edges, late_commit, stall_across_close, counters, slot_read_assertion |
+| reorder | version-by-BSN select inverted | version_switch |
+| reorder | no zero fill of missing sources | most block tests |
+| reorder | slot check one cycle early | basic, window_edges, slot_read_assertion and others |
+| reorder | window compare not modulo 2^32 | bsn_wrap |
+| scatter | void deadline at n + 5 | silent_digitizer and others |
+| scatter | bad half taken as good | void_bad_half |
+| scatter | polarizations swapped | join and others |
+| scatter | switch BSN uses the old table | table_switch, bus_reset |
+| scatter | arm with S = L accepted | table_switch |
