@@ -22,6 +22,8 @@ CHECKS = [
     ("reorder-planted-faults", "make -s -C tests/reorder planted", 1800, "full"),
     ("scatter-unit", "make -s -C tests/scatter test", 900, "ci"),
     ("scatter-planted-faults", "make -s -C tests/scatter planted", 1800, "full"),
+    ("digitizer-unit", "make -s -C tests/digitizer test", 900, "ci"),
+    ("digitizer-planted-faults", "make -s -C tests/digitizer mutants", 1800, "full"),
 ]
 
 

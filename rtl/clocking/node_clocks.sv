@@ -10,6 +10,7 @@ module node_clocks (
     input  logic       ref_clk,
     input  logic [1:0] dig_clk_pad,
     input  logic [1:0] dig_div_reset,
+    input  logic       bus_clk_enable,
 
     output logic       link_clk,
     output logic       bf_clk,
@@ -21,12 +22,14 @@ module node_clocks (
     output logic [1:0] dig_eclk,
     output logic [1:0] dig_clk,
     output logic       osc_clk,
+    output logic       ref_clk_fabric,
     output logic       pll0_lock,
     output logic       pll1_lock
 );
 
     logic link_pll_clk;
     logic ref_clk_global;
+    logic bus_pll_clk;
 
     // Reference onto a primary clock
     // PLL1 is not at the corner of the reference pin. Without this buffer the
@@ -79,12 +82,23 @@ module node_clocks (
         .ENCLKOS3     (1'b0),
         .CLKOP        (link_pll_clk),
         .CLKOS        (bf_clk),
-        .CLKOS2       (bus_clk),
+        .CLKOS2       (bus_pll_clk),
         .CLKOS3       (link_clk),
         .LOCK         (pll0_lock),
         .INTLOCK      (),
         .REFCLK       (),
         .CLKINTFB     ()
+    );
+
+    assign ref_clk_fabric = ref_clk_global;
+
+    // bus_clk gate
+    // The supervisor stops bus_clk while PLL0 is unlocked, so no register
+    // write runs on an overshooting VCO during relock.
+    DCCA bus_gate (
+        .CLKI (bus_pll_clk),
+        .CE   (bus_clk_enable),
+        .CLKO (bus_clk)
     );
 
     // PLL1: 10 MHz in, input divider 2, VCO 750 MHz

@@ -1,8 +1,10 @@
 // Dual-clock FIFO with Gray-coded pointers
 //
 // Either side's reset clears both pointers: rst_any is the OR of both domain
-// resets, and each side synchronizes its release. The storage is inferred as
-// distributed or block RAM depending on DEPTH.
+// resets, and each side synchronizes its release. Full and empty are
+// registered, and the storage address comes from a copy of the pointer with
+// no asynchronous reset, so a reset in mid-write never moves the address of
+// a write that is still enabled.
 
 module async_fifo #(
   parameter int WIDTH      = 8,
@@ -54,8 +56,11 @@ module async_fifo #(
   logic [ADDR_BITS:0] rd_ptr_gray;
 
   // write side
-  logic [ADDR_BITS:0] rd_ptr_gray_sync;
-  logic [ADDR_BITS:0] rd_ptr_at_wr;
+  logic [ADDR_BITS:0]   rd_ptr_gray_sync;
+  logic [ADDR_BITS:0]   wr_ptr_next;
+  logic [ADDR_BITS:0]   wr_gray_next;
+  logic [ADDR_BITS-1:0] wr_addr;
+  logic                 wr_push;
 
   bit_sync #(.WIDTH(ADDR_BITS + 1)) rd_ptr_sync (
     .clk (wr_clk),
@@ -64,26 +69,35 @@ module async_fifo #(
     .out (rd_ptr_gray_sync)
   );
 
-  assign rd_ptr_at_wr = from_gray(rd_ptr_gray_sync);
-  assign wr_level     = wr_ptr - rd_ptr_at_wr;
-  assign wr_full      = wr_level[ADDR_BITS];
+  assign wr_push      = wr_en && !wr_full;
+  assign wr_ptr_next  = wr_ptr + {{ADDR_BITS{1'b0}}, wr_push};
+  assign wr_gray_next = to_gray(wr_ptr_next);
+  assign wr_level     = wr_ptr - from_gray(rd_ptr_gray_sync);
 
   always_ff @(posedge wr_clk)
-    if (wr_en && !wr_full)
-      storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
+    if (wr_push)
+      storage[wr_addr] <= wr_data;
 
+  always_ff @(posedge wr_clk)
+    wr_addr <= wr_ptr_next[ADDR_BITS-1:0];
+
+  // full when the next pointer is one lap ahead of the synchronized read pointer
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
       wr_ptr      <= '0;
       wr_ptr_gray <= '0;
-    end else if (wr_en && !wr_full) begin
-      wr_ptr      <= wr_ptr + 1'b1;
-      wr_ptr_gray <= to_gray(wr_ptr + 1'b1);
+      wr_full     <= 1'b0;
+    end else begin
+      wr_ptr      <= wr_ptr_next;
+      wr_ptr_gray <= wr_gray_next;
+      wr_full     <= wr_gray_next == {~rd_ptr_gray_sync[ADDR_BITS:ADDR_BITS-1],
+                                      rd_ptr_gray_sync[ADDR_BITS-2:0]};
     end
 
   // read side
   logic [ADDR_BITS:0] wr_ptr_gray_sync;
-  logic [ADDR_BITS:0] wr_ptr_at_rd;
+  logic [ADDR_BITS:0] rd_ptr_next;
+  logic [ADDR_BITS:0] rd_gray_next;
 
   bit_sync #(.WIDTH(ADDR_BITS + 1)) wr_ptr_sync (
     .clk (rd_clk),
@@ -92,18 +106,20 @@ module async_fifo #(
     .out (wr_ptr_gray_sync)
   );
 
-  assign wr_ptr_at_rd = from_gray(wr_ptr_gray_sync);
-  assign rd_level     = wr_ptr_at_rd - rd_ptr;
-  assign rd_empty     = (rd_level == '0);
+  assign rd_ptr_next  = rd_ptr + {{ADDR_BITS{1'b0}}, rd_en && !rd_empty};
+  assign rd_gray_next = to_gray(rd_ptr_next);
+  assign rd_level     = from_gray(wr_ptr_gray_sync) - rd_ptr;
   assign rd_data      = storage[rd_ptr[ADDR_BITS-1:0]];
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
       rd_ptr      <= '0;
       rd_ptr_gray <= '0;
-    end else if (rd_en && !rd_empty) begin
-      rd_ptr      <= rd_ptr + 1'b1;
-      rd_ptr_gray <= to_gray(rd_ptr + 1'b1);
+      rd_empty    <= 1'b1;
+    end else begin
+      rd_ptr      <= rd_ptr_next;
+      rd_ptr_gray <= rd_gray_next;
+      rd_empty    <= rd_gray_next == wr_ptr_gray_sync;
     end
 
 endmodule

@@ -34,6 +34,7 @@ module io_test_top (
         .ref_clk       (ref_clk),
         .dig_clk_pad   (dig_clk),
         .dig_div_reset ({2{~pll0_lock}}),
+        .bus_clk_enable(1'b1),
         .link_clk      (link_clk),
         .bf_clk        (bf_clk),
         .bus_clk       (bus_clk),
@@ -44,6 +45,7 @@ module io_test_top (
         .dig_eclk      (dig_eclk),
         .dig_clk       (dig_div_clk),
         .osc_clk       (osc_clk),
+        .ref_clk_fabric(),
         .pll0_lock     (pll0_lock),
         .pll1_lock     (pll1_lock)
     );

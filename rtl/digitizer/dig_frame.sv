@@ -1,0 +1,339 @@
+// Frame check, block count and BSN restore of one digitizer port
+//
+// We take the deskewed character times of a frame, check its CRC and
+// trailer, and pass the payload on as 128 subband words while it is still
+// arriving. The block is announced once the header is in, with the BSN
+// restored against the local BSN at a sync and counted on by one between
+// syncs, and its end carries the verdict. Frames are counted per sync
+// interval, and alignment is only granted at a sync that closes an interval
+// of exactly blocks_per_sync frames.
+
+module dig_frame
+  import node_pkg::*;
+  import crc32_pkg::*;
+#(
+  parameter int LANES = DIG_LANES
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  logic                  char_valid,
+  input  logic [8:0]            char_index,
+  input  logic [LANES-1:0][7:0] char_data,
+  input  logic [LANES-1:0]      char_control,
+  input  logic [LANES-1:0]      char_error,
+  input  logic                  frame_abort,
+
+  input  logic [63:0]           block_bsn,
+  input  logic                  timing_valid,
+  input  logic [31:0]           blocks_per_sync,
+  input  logic                  expected_port,
+
+  output logic                  dig_block_start,
+  output logic [63:0]           dig_bsn,
+  output logic                  dig_sync,
+  output logic                  dig_word_valid,
+  output logic [6:0]            dig_word_index,
+  output logic [95:0]           dig_word,
+  output logic                  dig_block_end,
+  output logic                  dig_block_good,
+  output logic                  dig_aligned,
+
+  output logic                  frame_event,
+  output logic                  crc_error_event,
+  output logic                  bad_count_event,
+  output logic                  bsn_mismatch_event,
+  output logic                  port_mismatch_event
+);
+
+  localparam int LAST_INDEX    = 311;
+  localparam int LAST_DATA     = 310;
+  localparam int HEADER_INDEX  = 1;
+  localparam int PORT_INDEX    = 2;
+  localparam int PAYLOAD_INDEX = 3;
+
+  logic header_step;
+  logic port_step;
+  logic payload_step;
+  logic data_step;
+  logic last_step;
+
+  assign header_step  = char_valid && char_index == 9'(HEADER_INDEX);
+  assign port_step    = char_valid && char_index == 9'(PORT_INDEX);
+  assign payload_step = char_valid && char_index >= 9'(PAYLOAD_INDEX) && char_index <= 9'(LAST_DATA);
+  assign data_step    = char_valid && char_index >= 9'(HEADER_INDEX) && char_index <= 9'(LAST_DATA);
+  assign last_step    = char_valid && char_index == 9'(LAST_INDEX);
+
+  // CRC over bytes 0 to 1549
+  // The five-byte step is linear, so we write it as one XOR per result bit
+  // over the state and data bits that feed it, which maps into shallow trees.
+  // The data term is formed one cycle ahead and added to the state term of
+  // the next cycle.
+  localparam int DATA_BITS = 8 * LANES;
+
+  typedef logic [31:0]          state_mask_t;
+  typedef logic [DATA_BITS-1:0] data_mask_t;
+
+  function automatic logic [31:0] crc32_step(input logic [31:0] state, input logic [DATA_BITS-1:0] bytes);
+    for (int lane = 0; lane < LANES; lane++)
+      state = crc32_byte(state, bytes[8*lane +: 8]);
+    return state;
+  endfunction
+
+  function automatic state_mask_t [31:0] state_masks();
+    for (int source = 0; source < 32; source++) begin
+      logic [31:0] column;
+      column = crc32_step(32'd1 << source, '0);
+      for (int result = 0; result < 32; result++)
+        state_masks[result][source] = column[result];
+    end
+  endfunction
+
+  function automatic data_mask_t [31:0] data_masks();
+    for (int source = 0; source < DATA_BITS; source++) begin
+      logic [31:0] column;
+      column = crc32_step(32'd0, DATA_BITS'(1) << source);
+      for (int result = 0; result < 32; result++)
+        data_masks[result][source] = column[result];
+    end
+  endfunction
+
+  localparam state_mask_t [31:0] STATE_MASKS = state_masks();
+  localparam data_mask_t  [31:0] DATA_MASKS  = data_masks();
+
+  logic [31:0] crc;
+  logic [31:0] crc_data_term;
+  logic [31:0] crc_data_next;
+  logic [31:0] crc_state_term;
+  logic        crc_data_valid;
+
+  always_comb
+    for (int result = 0; result < 32; result++) begin
+      crc_data_next[result]  = ^(char_data & DATA_MASKS[result]);
+      crc_state_term[result] = ^(crc & STATE_MASKS[result]);
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      crc_data_valid <= 1'b0;
+    else
+      crc_data_valid <= data_step;
+
+  always_ff @(posedge clk) begin
+    crc_data_term <= crc_data_next;
+    if (char_valid && char_index == 9'd0)
+      crc <= CRC32_INIT;
+    else if (crc_data_valid)
+      crc <= crc_state_term ^ crc_data_term;
+  end
+
+  // character errors and trailer
+  logic frame_damaged;
+  logic trailer_ok;
+
+  always_comb begin
+    trailer_ok = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (!char_control[lane] || char_data[lane] != K29_7 || char_error[lane])
+        trailer_ok = 1'b0;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      frame_damaged <= 1'b0;
+    else if (char_valid && char_index == 9'd0)
+      frame_damaged <= 1'b0;
+    else if (data_step && |(char_control | char_error))
+      frame_damaged <= 1'b1;
+
+  // header fields and BSN restore
+  // The restore is split over two character times: the low-word difference
+  // first, then the 64-bit sum, to keep both adders off one path.
+  logic [31:0] field_bsn;
+  logic        field_sync;
+  logic        field_port;
+  logic [31:0] bsn_difference;
+  logic [63:0] local_bsn;
+  logic [63:0] restored_bsn;
+
+  always_ff @(posedge clk) begin
+    if (header_step) begin
+      field_bsn      <= {char_data[3], char_data[2], char_data[1], char_data[0]};
+      field_sync     <= char_data[4][0];
+      bsn_difference <= {char_data[3], char_data[2], char_data[1], char_data[0]} - block_bsn[31:0];
+      local_bsn      <= block_bsn;
+    end
+    if (port_step)
+      field_port <= char_data[0] == 8'(expected_port);
+  end
+
+  assign restored_bsn = local_bsn + {{32{bsn_difference[31]}}, bsn_difference};
+
+  // word assembly
+  // Five payload bytes enter the top of a byte shift register per
+  // character time. Once 12 or more are held, the oldest 12 form a word,
+  // which lies at one of five byte offsets.
+  logic [15:5][7:0] byte_shift;
+  logic [15:0][7:0] shift_next;
+  logic [4:0]       bytes_held;
+  logic [4:0]       bytes_after;
+  logic             word_complete;
+  logic [6:0]       word_count;
+
+  assign shift_next    = {char_data, byte_shift[15:LANES]};
+  assign bytes_after   = bytes_held + 5'd5;
+  assign word_complete = payload_step && bytes_after >= 5'd12;
+
+  always_ff @(posedge clk)
+    if (payload_step)
+      byte_shift <= shift_next[15:5];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      bytes_held <= '0;
+    else if (port_step)
+      bytes_held <= '0;
+    else if (payload_step)
+      bytes_held <= word_complete ? bytes_after - 5'd12 : bytes_after;
+
+  // block state
+  logic        in_block;
+  logic        aligned;
+  logic        interval_open;
+  logic [23:0] interval_count;
+  logic        bsn_match;
+  logic        frame_ok;
+  logic        block_done;
+  logic        sync_seen;
+  logic        closes_interval;
+  logic        aligned_after;
+
+  // the verdict waits one cycle for the last CRC update
+  logic last_seen;
+  logic trailer_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      last_seen    <= 1'b0;
+      trailer_seen <= 1'b0;
+    end else begin
+      last_seen    <= last_step;
+      trailer_seen <= trailer_ok;
+    end
+
+  assign block_done = in_block && (last_seen || frame_abort);
+  assign frame_ok   = last_seen && !frame_damaged && trailer_seen && crc == CRC32_RESIDUE;
+
+  // A damaged frame's flag cannot be trusted, so an aligned port keeps the
+  // sync it predicted from the count.
+  assign sync_seen       = frame_ok ? field_sync : dig_sync;
+  assign closes_interval = interval_open && 32'(interval_count) == blocks_per_sync;
+
+  always_comb begin
+    aligned_after = aligned;
+    if (sync_seen)
+      aligned_after = closes_interval && timing_valid;
+    else if (interval_open && 32'(interval_count) == blocks_per_sync)
+      aligned_after = 1'b0;
+  end
+
+  assign dig_aligned = aligned;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      in_block            <= 1'b0;
+      aligned             <= 1'b0;
+      interval_open       <= 1'b0;
+      interval_count      <= '0;
+      bsn_match           <= 1'b0;
+      dig_block_start     <= 1'b0;
+      dig_bsn             <= '0;
+      dig_sync            <= 1'b0;
+      dig_block_end       <= 1'b0;
+      dig_block_good      <= 1'b0;
+      frame_event         <= 1'b0;
+      crc_error_event     <= 1'b0;
+      bad_count_event     <= 1'b0;
+      bsn_mismatch_event  <= 1'b0;
+      port_mismatch_event <= 1'b0;
+    end else begin
+      dig_block_start     <= 1'b0;
+      dig_block_end       <= 1'b0;
+      frame_event         <= 1'b0;
+      crc_error_event     <= 1'b0;
+      bad_count_event     <= 1'b0;
+      bsn_mismatch_event  <= 1'b0;
+      port_mismatch_event <= 1'b0;
+
+      // announce once the header is in
+      if (port_step) begin
+        in_block        <= 1'b1;
+        dig_block_start <= 1'b1;
+        if (aligned) begin
+          dig_bsn   <= dig_bsn + 1'b1;
+          dig_sync  <= 32'(interval_count) == blocks_per_sync;
+          bsn_match <= field_bsn == dig_bsn[31:0] + 1'b1;
+        end else begin
+          dig_bsn   <= restored_bsn;
+          dig_sync  <= field_sync;
+          bsn_match <= 1'b1;
+        end
+      end
+
+      // verdict and count
+      if (block_done) begin
+        in_block            <= 1'b0;
+        dig_block_end       <= 1'b1;
+        dig_block_good      <= frame_ok && bsn_match && field_port && aligned_after;
+        frame_event         <= 1'b1;
+        crc_error_event     <= last_seen && crc != CRC32_RESIDUE;
+        bsn_mismatch_event  <= frame_ok && !bsn_match;
+        port_mismatch_event <= frame_ok && !field_port;
+        aligned             <= aligned_after;
+
+        if (sync_seen) begin
+          bad_count_event <= interval_open && !closes_interval;
+          interval_open   <= 1'b1;
+          interval_count  <= 24'd1;
+        end else if (interval_open) begin
+          if (32'(interval_count) == blocks_per_sync) begin
+            bad_count_event <= 1'b1;
+            interval_open   <= 1'b0;
+          end else begin
+            interval_count <= interval_count + 1'b1;
+          end
+        end
+      end
+    end
+
+  // words out
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      dig_word_valid <= 1'b0;
+      dig_word_index <= '0;
+      word_count     <= '0;
+    end else begin
+      dig_word_valid <= word_complete;
+      if (port_step)
+        word_count <= '0;
+      else if (word_complete)
+        word_count <= word_count + 1'b1;
+      if (word_complete)
+        dig_word_index <= word_count;
+    end
+
+  // AND-OR selection maps into fewer LUTs than a binary-coded mux
+  logic [95:0] word_next;
+
+  always_comb begin
+    word_next = '0;
+    for (int offset = 0; offset < 5; offset++)
+      if (bytes_held == 5'(11 - offset))
+        word_next |= shift_next[offset +: 12];
+  end
+
+  always_ff @(posedge clk)
+    if (word_complete)
+      dig_word <= word_next;
+
+endmodule

@@ -1,0 +1,109 @@
+// Bit alignment and 4:10 gearbox of one digitizer lane
+//
+// Four bits arrive per dig_clk cycle and are kept in a short history, oldest
+// bit lowest. The next character starts at history index char_start, which
+// stays between 3 and 13, so characters are only ever cut from positions 3 to
+// 6. While hunting, the cut slips by one bit whenever HUNT_CHARACTERS pass
+// without a K28.5, which is longer than a frame, so all ten positions are
+// tried in turn. LOCK_COMMAS commas in a row at the cut give lock, and lock
+// is dropped when HUNT_CHARACTERS pass without one.
+
+module dig_lane_align #(
+  parameter int LOCK_COMMAS     = 4,
+  parameter int HUNT_CHARACTERS = 511
+) (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic [3:0] bits,
+  output logic       char_valid,
+  output logic [9:0] char_code,
+  output logic       locked
+);
+
+  localparam logic [9:0] K28_5_MINUS = 10'b0101111100;
+  localparam logic [9:0] K28_5_PLUS  = 10'b1010000011;
+
+  logic [3:0]  bits_in;
+  logic [15:3] history;
+
+  always_ff @(posedge clk) begin
+    bits_in <= bits;
+    history <= {bits_in, history[15:7]};
+  end
+
+  // gearbox
+  logic [3:0] char_start;
+  logic       emit;
+  logic       slip;
+
+  assign emit = char_start < 4'd7;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      char_start <= 4'd3;
+    else
+      char_start <= (emit ? char_start + 4'd6 : char_start - 4'd4) + 4'(slip);
+
+  // The cut character is checked one cycle later, from the output register.
+  logic char_cut;
+  logic comma;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      char_cut <= 1'b0;
+    else
+      char_cut <= emit;
+
+  always_ff @(posedge clk)
+    if (emit)
+      unique case (char_start[1:0])
+        2'd3: char_code <= history[12:3];
+        2'd0: char_code <= history[13:4];
+        2'd1: char_code <= history[14:5];
+        2'd2: char_code <= history[15:6];
+      endcase
+
+  assign comma = char_cut && (char_code == K28_5_MINUS || char_code == K28_5_PLUS);
+
+  // lock
+  localparam int QUIET_BITS = $clog2(HUNT_CHARACTERS + 1);
+
+  logic [$clog2(LOCK_COMMAS+1)-1:0] good_commas;
+  logic [QUIET_BITS-1:0]            quiet_characters;
+  logic                             quiet_limit;
+
+  assign quiet_limit = quiet_characters == QUIET_BITS'(HUNT_CHARACTERS);
+  assign slip        = !locked && char_cut && !comma && quiet_limit;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      locked           <= 1'b0;
+      good_commas      <= '0;
+      quiet_characters <= '0;
+    end else if (comma) begin
+      quiet_characters <= '0;
+      if (!locked) begin
+        good_commas <= good_commas + 1'b1;
+        if (good_commas == $bits(good_commas)'(LOCK_COMMAS - 1))
+          locked <= 1'b1;
+      end
+    end else if (char_cut) begin
+      if (quiet_limit) begin
+        quiet_characters <= '0;
+        good_commas      <= '0;
+        locked           <= 1'b0;
+      end else begin
+        quiet_characters <= quiet_characters + 1'b1;
+      end
+    end
+
+  // The write enable of the character FIFO RAM is cleared synchronously.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk)
+    if (rst)
+      char_valid <= 1'b0;
+    else
+      char_valid <= emit && locked;
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule

@@ -1,0 +1,193 @@
+// Registers, counters and input delay control of one digitizer port
+//
+// Every access is answered in the cycle after cfg_valid. The lane delays are
+// stepped toward their written targets one tap every four cycles, all lanes
+// together, and the reset holds LOADN low so that every DELAYF goes back to
+// its initial tap of zero.
+
+module dig_regs
+  import node_pkg::*;
+#(
+  parameter int   LANES = DIG_LANES,
+  parameter logic PORT  = 1'b0
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  logic                  cfg_valid,
+  input  logic                  cfg_write,
+  input  logic [11:0]           cfg_addr,
+  input  logic [31:0]           cfg_wdata,
+  output logic                  cfg_done,
+  output logic [31:0]           cfg_rdata,
+  output logic [7:0]            cfg_status,
+
+  input  logic [LANES-1:0]      lanes_locked,
+  input  logic                  deskewed,
+  input  logic                  aligned,
+  input  logic                  clock_running,
+
+  input  logic                  frame_event,
+  input  logic                  crc_error_event,
+  input  logic                  code_error_event,
+  input  logic                  bad_count_event,
+  input  logic                  bsn_mismatch_event,
+  input  logic                  overflow_event,
+  input  logic                  port_mismatch_event,
+  input  logic                  deskew_error_event,
+
+  output logic                  expected_port,
+
+  output logic [LANES-1:0]      delay_loadn,
+  output logic [LANES-1:0]      delay_move,
+  output logic [LANES-1:0]      delay_direction,
+  input  logic [LANES-1:0]      delay_limit
+);
+
+  localparam logic [11:0] ADDR_STATUS     = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL    = 12'h004;
+  localparam logic [11:0] ADDR_FRAMES     = 12'h008;
+  localparam logic [11:0] ADDR_COUNTERS   = 12'h00C;
+  localparam logic [11:0] ADDR_LANE_DELAY = 12'h040;
+
+  localparam int ERROR_COUNTERS = 7;
+  localparam int COUNTER_WORDS  = (ERROR_COUNTERS + 1) / 2;
+
+  // counters
+  logic                                   clear_counters;
+  logic [31:0]                            frames;
+  logic [ERROR_COUNTERS-1:0][15:0]        error_counts;
+  logic [ERROR_COUNTERS-1:0]              error_events;
+
+  assign error_events = {deskew_error_event, port_mismatch_event, overflow_event,
+                         bsn_mismatch_event, bad_count_event, code_error_event,
+                         crc_error_event};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      frames       <= '0;
+      error_counts <= '0;
+    end else if (clear_counters) begin
+      frames       <= '0;
+      error_counts <= '0;
+    end else begin
+      if (frame_event)
+        frames <= frames + 1'b1;
+      for (int i = 0; i < ERROR_COUNTERS; i++)
+        if (error_events[i] && error_counts[i] != 16'hFFFF)
+          error_counts[i] <= error_counts[i] + 1'b1;
+    end
+
+  // lane delay targets and taps
+  logic [LANES-1:0][6:0] delay_target;
+  logic [LANES-1:0][6:0] delay_tap;
+  logic [1:0]            step_phase;
+  logic [LANES-1:0]      step_lane;
+  logic [LANES-1:0]      limit_sync;
+
+  bit_sync #(.WIDTH(LANES)) limit_sync_inst (
+    .clk (clk),
+    .rst (rst),
+    .in  (delay_limit),
+    .out (limit_sync)
+  );
+
+  // MOVE is high for two cycles, and DIRECTION changes only one cycle after
+  // MOVE has fallen, so DIRECTION is stable around both edges of MOVE.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      step_phase      <= '0;
+      step_lane       <= '0;
+      delay_tap       <= '0;
+      delay_move      <= '0;
+      delay_direction <= '0;
+      delay_loadn     <= '0;
+    end else begin
+      delay_loadn <= '1;
+      step_phase  <= step_phase + 1'b1;
+      case (step_phase)
+        2'd0:
+          for (int lane = 0; lane < LANES; lane++) begin
+            step_lane[lane]       <= delay_target[lane] != delay_tap[lane];
+            delay_direction[lane] <= delay_target[lane] < delay_tap[lane];
+          end
+        2'd1:
+          delay_move <= step_lane;
+        2'd3: begin
+          delay_move <= '0;
+          for (int lane = 0; lane < LANES; lane++)
+            if (step_lane[lane])
+              delay_tap[lane] <= delay_direction[lane] ? delay_tap[lane] - 1'b1
+                                                       : delay_tap[lane] + 1'b1;
+        end
+        default: ;
+      endcase
+    end
+
+  // register access
+  logic                              address_known;
+  logic                              address_writable;
+  logic [31:0]                       read_value;
+  logic [2:0]                        lane_select;
+  logic                              lane_address;
+  logic [2:0]                        counter_select;
+  logic                              counter_address;
+  logic [2*COUNTER_WORDS-1:0][15:0]  counter_pairs;
+
+  assign counter_pairs   = {{(2*COUNTER_WORDS-ERROR_COUNTERS)*16{1'b0}}, error_counts};
+  assign counter_select  = 3'((cfg_addr - ADDR_COUNTERS) >> 2);
+  assign counter_address = cfg_addr >= ADDR_COUNTERS && cfg_addr < ADDR_COUNTERS + 12'(4*COUNTER_WORDS) &&
+                           cfg_addr[1:0] == 2'b00;
+  assign lane_select     = 3'(cfg_addr[4:2]);
+  assign lane_address    = cfg_addr[11:5] == ADDR_LANE_DELAY[11:5] && lane_select < 3'(LANES) &&
+                           cfg_addr[1:0] == 2'b00;
+
+  always_comb begin
+    address_known    = 1'b1;
+    address_writable = 1'b0;
+    read_value       = '0;
+    if (cfg_addr == ADDR_STATUS) begin
+      read_value = {21'd0, clock_running, aligned, deskewed, 3'd0, 5'(lanes_locked)};
+    end else if (cfg_addr == ADDR_CONTROL) begin
+      read_value       = {31'd0, expected_port};
+      address_writable = 1'b1;
+    end else if (cfg_addr == ADDR_FRAMES) begin
+      read_value = frames;
+    end else if (counter_address) begin
+      read_value = {counter_pairs[2*counter_select + 1], counter_pairs[2*counter_select]};
+    end else if (lane_address) begin
+      read_value       = {14'd0, limit_sync[lane_select], delay_tap[lane_select] != delay_target[lane_select],
+                          1'b0, delay_tap[lane_select], 1'b0, delay_target[lane_select]};
+      address_writable = 1'b1;
+    end else begin
+      address_known = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cfg_done       <= 1'b0;
+      cfg_rdata      <= '0;
+      cfg_status     <= '0;
+      expected_port  <= PORT;
+      clear_counters <= 1'b0;
+      delay_target   <= '0;
+    end else begin
+      cfg_done       <= cfg_valid;
+      clear_counters <= 1'b0;
+      if (cfg_valid) begin
+        cfg_rdata  <= cfg_write ? cfg_wdata : read_value;
+        cfg_status <= !address_known                  ? STATUS_BAD_ADDR :
+                      cfg_write && !address_writable  ? STATUS_REFUSED  : STATUS_OK;
+        if (cfg_write && address_known && address_writable) begin
+          if (cfg_addr == ADDR_CONTROL) begin
+            expected_port  <= cfg_wdata[0];
+            clear_counters <= cfg_wdata[1];
+          end
+          if (lane_address)
+            delay_target[lane_select] <= cfg_wdata[6:0];
+        end
+      end
+    end
+
+endmodule

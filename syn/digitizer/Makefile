@@ -1,0 +1,31 @@
+# Out-of-context synthesis, place and route of one digitizer port
+
+ROOT    := $(abspath ../..)
+BUILD   := $(ROOT)/build/digitizer
+SEED    ?= 1
+export TMPDIR ?= /tmp
+
+.PHONY: all synth pnr-8 pnr-7 summary clean
+
+all: pnr-8 pnr-7 summary
+
+synth: $(BUILD)/digitizer_port.json
+
+$(BUILD)/digitizer_port.json: $(ROOT)/rtl/digitizer/*.sv $(ROOT)/rtl/common/*.sv
+	mkdir -p $(BUILD)
+	cd $(ROOT) && yosys -q -l $(BUILD)/synth.log \
+	  -p "read_slang -f rtl/digitizer/files.f --top digitizer_port" \
+	  -p "synth_ecp5 -top digitizer_port -nowidelut -json $(BUILD)/digitizer_port.json" \
+	  -p "tee -o $(BUILD)/synth_stat.txt stat"
+
+pnr-8 pnr-7: pnr-%: $(BUILD)/digitizer_port.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed $* --out-of-context \
+	  --json $(BUILD)/digitizer_port.json --pre-pack clocks.py \
+	  --seed $(SEED) --threads 1 \
+	  --report $(BUILD)/report_$*.json -l $(BUILD)/pnr_$*.log
+
+summary:
+	/usr/bin/python3 summary.py $(BUILD)
+
+clean:
+	rm -f $(BUILD)/digitizer_port.json $(BUILD)/report_*.json $(BUILD)/pnr_*.log $(BUILD)/synth*

@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""Plant known bugs in copies of the digitizer RTL and check that the testbench catches each."""
+
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+WORK = ROOT / "build/digitizer/mutants"
+
+# file, original text, planted text, what it breaks
+MUTANTS = [
+    ("rtl/digitizer/dig_frame.sv",
+     "{{32{bsn_difference[31]}}, bsn_difference}",
+     "{32'd0, bsn_difference}",
+     "BSN restore ignores a local BSN ahead of the frame"),
+    ("rtl/digitizer/dig_frame.sv",
+     "assign sync_seen       = frame_ok ? field_sync : dig_sync;",
+     "assign sync_seen       = field_sync;",
+     "a damaged sync flag is trusted"),
+    ("rtl/digitizer/dig_frame.sv",
+     "assign closes_interval = interval_open && ",
+     "assign closes_interval = ",
+     "alignment granted without a complete interval"),
+    ("rtl/digitizer/dig_deskew.sv",
+     "localparam logic [9:0] K27_7_PLUS  = from_table(10'b001001_0111);",
+     "localparam logic [9:0] K27_7_PLUS  = from_table(10'b001001_1000);",
+     "frame start after RD+ not recognized"),
+]
+
+
+def main():
+    jobs = sys.argv[1] if len(sys.argv) > 1 else "2"
+    caught = 0
+    for number, (path, original, planted, description) in enumerate(MUTANTS):
+        copy = WORK / str(number)
+        if copy.exists():
+            shutil.rmtree(copy)
+        for folder in ("rtl/common", "rtl/digitizer"):
+            shutil.copytree(ROOT / folder, copy / folder)
+        source = (copy / path).read_text()
+        if source.count(original) != 1:
+            print(f"mutant {number}: original text found {source.count(original)} times in {path}")
+            continue
+        (copy / path).write_text(source.replace(original, planted))
+        result = subprocess.run([sys.executable, str(ROOT / "tests/digitizer/run_tests.py"),
+                                 "--rtl-root", str(copy), "--build-dir", str(copy / "sim"), "--quiet",
+                                 "--jobs", jobs],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        summary = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else "no output"
+        if result.returncode != 0 and "passed" in summary and not summary.endswith(" 0 failed"):
+            caught += 1
+            print(f"caught  mutant {number} ({description}): {summary}")
+        else:
+            print(f"MISSED  mutant {number} ({description}): {summary}")
+    print(f"{caught} passed, {len(MUTANTS) - caught} failed")
+    return 0 if caught == len(MUTANTS) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,92 @@
+# Digitizer port: out-of-context runs
+
+One digitizer port (`digitizer_port`) was synthesized and placed out of context on the LFE5U-85F, CABGA381, with the dig_clk front end constrained to 200 MHz and the link_clk side to 100 MHz, a third above the 150 and 75 MHz they run at. Both speed grades were run on seed 1. The link_clk side now closes on both grades. The dig_clk target and the LUT budget are missed, and the reasons are below.
+
+## Commands
+
+Run from a checkout, with build outputs under build/digitizer:
+
+```
+make -C syn/digitizer synth pnr-8 pnr-7 summary
+```
+
+which runs, in order:
+
+```
+yosys -q -l build/digitizer/synth.log \
+  -p "read_slang -f rtl/digitizer/files.f --top digitizer_port" \
+  -p "synth_ecp5 -top digitizer_port -nowidelut -json build/digitizer/digitizer_port.json" \
+  -p "tee -o build/digitizer/synth_stat.txt stat"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+  --json build/digitizer/digitizer_port.json --pre-pack syn/digitizer/clocks.py \
+  --seed 1 --threads 1 --report build/digitizer/report_8.json -l build/digitizer/pnr_8.log
+nextpnr-ecp5 ... --speed 7 ... -l build/digitizer/pnr_7.log
+python3 syn/digitizer/summary.py build/digitizer
+```
+
+No allow-fail option is used, so nextpnr exits with an error while a clock misses its target, and `summary.py` exits non-zero while any clock, the LUT share or the EBR share is missed (it does so now, and also on a missing log).
+
+We synthesize with `-nowidelut`. With wide-LUT mapping the same netlist took about 250 more LUT4s (2,618 against 2,367 in an early run), and a 96-bit five-way word multiplexer alone went from 480 to 960 LUT4s.
+
+## Results
+
+Figures are per port, from the final run. LUTs are nextpnr's TRELLIS_COMB count, which includes both halves of every carry cell. The share of one port is half of the 2,800 LUTs and 4 EBRs given for the two ports.
+
+| Grade | LUTs | FFs | EBRs | LUT RAM | dig_clk fmax | link_clk fmax |
+|---|---|---|---|---|---|---|
+| 8 | 3,643 | 1,570 | 0 | 15 DPR16X4 | 163.4 MHz | 119.5 MHz |
+| 7 | 3,643 | 1,570 | 0 | 15 DPR16X4 | 150.8 MHz | 113.6 MHz |
+| Target | 1,400 | | 2 | | 200 MHz | 100 MHz |
+
+From the reports:
+
+```
+pnr_8.log: Info:         TRELLIS_COMB:    3643/  83640     4%
+pnr_8.log: Info:           TRELLIS_FF:    1570/  83640     1%
+pnr_8.log: ERROR: Max frequency for clock  'dig_clk': 163.40 MHz (FAIL at 200.00 MHz)
+pnr_8.log: Info: Max frequency for clock 'link_clk': 119.49 MHz (PASS at 100.00 MHz)
+pnr_7.log: ERROR: Max frequency for clock  'dig_clk': 150.83 MHz (FAIL at 200.00 MHz)
+pnr_7.log: Info: Max frequency for clock 'link_clk': 113.58 MHz (PASS at 100.00 MHz)
+```
+
+## Timing, run by run
+
+| Run | Change | Grade 8 dig / link (MHz) | Grade 7 dig / link (MHz) |
+|---|---|---|---|
+| 1 | first netlist | 168.4 / 84.7 | not run |
+| 2 | two-entry buffer per lane after the FIFO | 176.1 / 95.6 | 145.7 / 88.2 |
+| 3 | overflow flag registered per lane, CRC split into data and state terms | 155.9 / 100.2 | 145.0 / 93.1 |
+| 4 | CRC written as one masked XOR per result bit | 176.5 / 115.7 | 141.5 / 96.5 |
+| 5 | K27.7 flag registered as characters leave the FIFO | 163.4 / 119.5 | 150.8 / 113.6 |
+
+In run 1 the link_clk path ran from the FIFO's empty flag through the lockstep decision of all five lanes into the FIFO read enable and the decoder input register. We put a two-entry buffer behind each FIFO, whose read enable depends only on the buffer fill, so the empty flag and the lane decision no longer share a path.
+
+Run 2 then showed the five-byte CRC step mapped as a chain of ten LUT levels. Writing the step as a data term, formed one cycle ahead, plus a state term did not shorten it much (run 3), because the tools kept the byte-by-byte structure. Writing each result bit as the XOR of a constant mask over the state or data bits (the masks come from the CRC function at elaboration) gave shallow trees, and the frame verdict now waits one cycle for the last CRC update. In run 4 the grade-7 limit moved to the K27.7 compare feeding the lockstep decision, so the buffer now keeps a K27.7 flag per entry, computed as the character leaves the FIFO. Run 5 closes link_clk with 13 to 19 % margin.
+
+The dig_clk path has stayed inside `async_fifo` in every run since run 2, between the synchronized read pointer and the write pointer enable (`rtl/common/async_fifo.sv` line 68, the `wr_level` subtraction):
+
+```
+Info:  setup  0.00  6.63 Source fifos[1].characters.wr_ptr_gray_TRELLIS_FF_Q_1.CE
+Info:                    rtl/common/async_fifo.sv:68.25-68.46
+```
+
+The full flag is decoded from Gray code, subtracted and compared in the same cycle that it gates the pointer increment. In run 2 our own overflow flag added two more levels after it (an OR over the five lanes), which run 3 removed. As a trial outside the repository, a copy of the FIFO with registered full and empty flags, compared in Gray code against the next pointer, gave 160.0 MHz on grade 7 against 150.8 MHz. The remaining path was the increment, Gray conversion and compare, so 200 MHz needs a FIFO that also keeps its next Gray pointer in a register. The front end itself (gearbox, comma check, lock counters) is not on the critical path. The FIFO is shared code and is not changed here. Note that grade 7 meets the 150 MHz operating clock by less than 1 %.
+
+## Area
+
+| Block | LUT4 | Carry cells | FFs |
+|---|---|---|---|
+| Lane alignment, each of 5 | 65 | 5 | 46 |
+| Deskew with 5 decoders | 792 | 5 | 328 |
+| one decoder of those | 116 | 0 | 0 |
+| Frame check, count, BSN restore | 832 | 127 | 502 |
+| Registers and delay control | 506 | 137 | 279 |
+
+These come from synthesizing each module alone with the same options. The port is about 2.6 times its share. The largest items are the five decoders (about 580 LUT4s), the five-byte CRC (about 300), the 96-bit word selection at five byte offsets (about 290), the 64-bit BSN arithmetic and the counters (the carry cells), and the register read multiplexer. None of the tried changes (truth-table decoder, AND-OR word selection, other ABC scripts) saved more than a few percent. Meeting 1,400 LUTs will need a different structure, for example counters held in LUT RAM behind one shared incrementer, a smaller register map, decoding with don't-care terms, or an agreed change of the budget.
+
+## Not run or not met
+
+- The dig_clk target of 200 MHz is missed on both grades, limited by `async_fifo`.
+- The LUT share (1,400 per port) is missed by a factor of about 2.6. The EBR share is met (none used).
+- Only seed 1 was run, and no hold analysis or cross-domain path report was looked at beyond nextpnr's summary.
+- The I/O wrapper (DELAYF and IDDRX2F) is not part of these runs, so the input paths from the I/O cells into the first fabric register are not timed here.
