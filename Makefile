@@ -3,9 +3,14 @@
 SHELL       := /bin/bash
 BUILD       ?= build
 PYTHON      ?= /usr/bin/python3
+SEEDS       ?= 1 2 3 4
+SPEED       ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all ci test lint test-ref model synth pack pnr full clean
+STAGE       := $(PYTHON) scripts/stage.py
+NODE_INPUTS := @rtl/node.f sim/ecp5/DP16KD.v syn/node/synth.sh
+
+.PHONY: all ci test lint test-ref model synth pack pnr full full-checks clean
 
 all: ci
 
@@ -21,6 +26,32 @@ test-ref:
 
 model:
 	$(MAKE) -C model
+
+# whole-node synthesis, redone when a source changes in content
+synth:
+	$(STAGE) $(BUILD)/node/synth.stamp --inputs $(NODE_INPUTS) \
+	  --outputs $(BUILD)/node/node.json "bash syn/node/synth.sh"
+
+# packing only, for CI
+pack: synth
+	nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $(BUILD)/node/node.json \
+	  --lpf constraints/node.lpf --pack-only --log $(BUILD)/node/pack.log
+
+# place and route on every seed side by side
+pnr: synth
+	for seed in $(SEEDS); do \
+	  $(STAGE) $(BUILD)/node/grade$(SPEED)_seed$$seed.stamp \
+	    --inputs $(BUILD)/node/node.json constraints/node.lpf syn/node/pnr.sh \
+	    --outputs $(BUILD)/node/grade$(SPEED)_seed$$seed/report.json \
+	    "bash syn/node/pnr.sh $$seed $(SPEED) > $(BUILD)/node/pnr_$(SPEED)_$$seed.out 2>&1" & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	$(PYTHON) syn/node/summary.py $(BUILD)/node --speed $(SPEED) --seeds $(SEEDS)
+
+# every full-size result from committed files
+full: model pnr full-checks
+
+full-checks:
+	$(PYTHON) scripts/run_checks.py --group full
 
 clean:
 	rm -rf $(BUILD)/*

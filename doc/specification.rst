@@ -431,7 +431,8 @@ Slot word
 A reorder slot holds 64 words of 96 bits. Word ``w = 2k + p`` holds subband
 list entry ``k`` (0 to 31) of polarization ``p`` for the six antennas of the
 source node. Bits ``16a + 15 : 16a`` hold antenna ``a``. The subband in entry
-``k`` is ``table[source][k]`` of the table version that filled the block.
+``k`` is ``table[m][k]`` of the table version that filled the block, where
+``m`` is the node that owns the buffer and forms the beams.
 
 Each source has 32 slots, which is 2,048 words of 96 bits. That is 11 EBRs in
 2048 x 9 mode (99 bits, 3 unused) per source and 44 for the four sources.
@@ -1463,11 +1464,9 @@ Digitizer port output (link_clk)
 Each digitizer port hands every frame to scatter as 128 subband words while it
 is still checking it. ``dig_block_end`` comes with ``dig_block_good`` low when
 the CRC failed, the BSN did not follow, or the port is not aligned, and the
-block then counts but carries no data. A frame that never arrives is not
-reported, so the interval comes up short and the port drops alignment at the
-next sync. Scatter emits every BSN exactly once, as a block or as a void block,
-and at the latest when the local BSN reaches n + 4, so peers keep counting
-while the local digitizer is silent.
+block then counts but carries no data. A frame that has not started 1.1 block
+times after the previous one is reported in the same way, with the BSN and sync
+flag expected at its place (see Block count and BSN).
 
 =================  ===  ====  ===============================================
 Signal             Dir  Bits  Meaning

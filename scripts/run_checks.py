@@ -24,6 +24,10 @@ CHECKS = [
     ("scatter-planted-faults", "make -s -C tests/scatter planted", 1800, "full"),
     ("digitizer-unit", "make -s -C tests/digitizer test", 900, "ci"),
     ("digitizer-planted-faults", "make -s -C tests/digitizer mutants", 1800, "full"),
+    ("node-synthesis", "make -s synth", 1800, "ci"),
+    ("node-pack", "make -s pack", 900, "ci"),
+    ("protocol-models", "make -s model", 900, "full"),
+    ("protocol-model-faults", "make -s -C model check-faults", 1800, "full"),
 ]
 
 

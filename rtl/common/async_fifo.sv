@@ -56,9 +56,12 @@ module async_fifo #(
   logic [ADDR_BITS:0] rd_ptr_gray;
 
   // write side
+  // The pointer one ahead is kept in a register, so full compares registered
+  // values in parallel with the push and only a final select depends on it.
   logic [ADDR_BITS:0]   rd_ptr_gray_sync;
-  logic [ADDR_BITS:0]   wr_ptr_next;
-  logic [ADDR_BITS:0]   wr_gray_next;
+  logic [ADDR_BITS:0]   wr_ptr_ahead;
+  logic [ADDR_BITS:0]   wr_gray_ahead;
+  logic [ADDR_BITS:0]   rd_gray_lapped;
   logic [ADDR_BITS-1:0] wr_addr;
   logic                 wr_push;
 
@@ -69,35 +72,39 @@ module async_fifo #(
     .out (rd_ptr_gray_sync)
   );
 
-  assign wr_push      = wr_en && !wr_full;
-  assign wr_ptr_next  = wr_ptr + {{ADDR_BITS{1'b0}}, wr_push};
-  assign wr_gray_next = to_gray(wr_ptr_next);
-  assign wr_level     = wr_ptr - from_gray(rd_ptr_gray_sync);
+  assign wr_push        = wr_en && !wr_full;
+  assign rd_gray_lapped = {~rd_ptr_gray_sync[ADDR_BITS:ADDR_BITS-1], rd_ptr_gray_sync[ADDR_BITS-2:0]};
+  assign wr_level       = wr_ptr - from_gray(rd_ptr_gray_sync);
 
   always_ff @(posedge wr_clk)
     if (wr_push)
       storage[wr_addr] <= wr_data;
 
   always_ff @(posedge wr_clk)
-    wr_addr <= wr_ptr_next[ADDR_BITS-1:0];
+    wr_addr <= wr_push ? wr_ptr_ahead[ADDR_BITS-1:0] : wr_ptr[ADDR_BITS-1:0];
 
-  // full when the next pointer is one lap ahead of the synchronized read pointer
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
-      wr_ptr      <= '0;
-      wr_ptr_gray <= '0;
-      wr_full     <= 1'b0;
+      wr_ptr        <= '0;
+      wr_ptr_gray   <= '0;
+      wr_ptr_ahead  <= (ADDR_BITS + 1)'(1);
+      wr_gray_ahead <= to_gray((ADDR_BITS + 1)'(1));
+      wr_full       <= 1'b0;
     end else begin
-      wr_ptr      <= wr_ptr_next;
-      wr_ptr_gray <= wr_gray_next;
-      wr_full     <= wr_gray_next == {~rd_ptr_gray_sync[ADDR_BITS:ADDR_BITS-1],
-                                      rd_ptr_gray_sync[ADDR_BITS-2:0]};
+      if (wr_push) begin
+        wr_ptr        <= wr_ptr_ahead;
+        wr_ptr_gray   <= wr_gray_ahead;
+        wr_ptr_ahead  <= wr_ptr_ahead + 1'b1;
+        wr_gray_ahead <= to_gray(wr_ptr_ahead + 1'b1);
+      end
+      wr_full <= wr_push ? wr_gray_ahead == rd_gray_lapped : wr_ptr_gray == rd_gray_lapped;
     end
 
   // read side
   logic [ADDR_BITS:0] wr_ptr_gray_sync;
-  logic [ADDR_BITS:0] rd_ptr_next;
-  logic [ADDR_BITS:0] rd_gray_next;
+  logic [ADDR_BITS:0] rd_ptr_ahead;
+  logic [ADDR_BITS:0] rd_gray_ahead;
+  logic               rd_pop;
 
   bit_sync #(.WIDTH(ADDR_BITS + 1)) wr_ptr_sync (
     .clk (rd_clk),
@@ -106,20 +113,25 @@ module async_fifo #(
     .out (wr_ptr_gray_sync)
   );
 
-  assign rd_ptr_next  = rd_ptr + {{ADDR_BITS{1'b0}}, rd_en && !rd_empty};
-  assign rd_gray_next = to_gray(rd_ptr_next);
-  assign rd_level     = from_gray(wr_ptr_gray_sync) - rd_ptr;
-  assign rd_data      = storage[rd_ptr[ADDR_BITS-1:0]];
+  assign rd_pop   = rd_en && !rd_empty;
+  assign rd_level = from_gray(wr_ptr_gray_sync) - rd_ptr;
+  assign rd_data  = storage[rd_ptr[ADDR_BITS-1:0]];
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
-      rd_ptr      <= '0;
-      rd_ptr_gray <= '0;
-      rd_empty    <= 1'b1;
+      rd_ptr        <= '0;
+      rd_ptr_gray   <= '0;
+      rd_ptr_ahead  <= (ADDR_BITS + 1)'(1);
+      rd_gray_ahead <= to_gray((ADDR_BITS + 1)'(1));
+      rd_empty      <= 1'b1;
     end else begin
-      rd_ptr      <= rd_ptr_next;
-      rd_ptr_gray <= rd_gray_next;
-      rd_empty    <= rd_gray_next == wr_ptr_gray_sync;
+      if (rd_pop) begin
+        rd_ptr        <= rd_ptr_ahead;
+        rd_ptr_gray   <= rd_gray_ahead;
+        rd_ptr_ahead  <= rd_ptr_ahead + 1'b1;
+        rd_gray_ahead <= to_gray(rd_ptr_ahead + 1'b1);
+      end
+      rd_empty <= rd_pop ? rd_gray_ahead == wr_ptr_gray_sync : rd_ptr_gray == wr_ptr_gray_sync;
     end
 
 endmodule

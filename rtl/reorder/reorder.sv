@@ -103,10 +103,10 @@ module reorder
         if (window_valid && blocks_seen != 6'd31) blocks_seen <= blocks_seen + 1'b1;
         if (!window_valid)
           window_limit <= '0;
-        else if (blocks_seen + 1'b1 < deadline_clamped - 2'd2)
+        else if (blocks_seen + 1'b1 < deadline_clamped - 6'd2)
           window_limit <= blocks_seen + 1'b1;
         else
-          window_limit <= deadline_clamped - 2'd2;
+          window_limit <= deadline_clamped - 6'd2;
       end
     end
 

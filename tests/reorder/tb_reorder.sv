@@ -482,6 +482,74 @@ module tb_reorder;
     repeat (blocks * BLOCK_CYCLES) @(posedge link_clk);
   endtask
 
+  // replay helpers
+  bit model_lost [4];
+
+  // A word refused while its frame is admitted ends that admission for good.
+  // The second copy of a block carries inverted data, so it is told apart
+  // from the first in the data check.
+  task automatic replay_word(int q, longint n, int w, bit second = 0);
+    drive_word(q, n, w);
+    if (second) blk_word[q] = ~word_data(q, n, w);
+    if (model_active[q] && !model_open(model_current[q])) begin
+      model_active[q] = 0;
+      model_lost[q]   = 1;
+    end
+  endtask
+
+  task automatic replay_words(int q, longint n, int first, int last, bit second = 0);
+    for (int w = first; w <= last; w++) replay_word(q, n, w, second);
+  endtask
+
+  // A frame that lost its admission is counted like a commit after the close.
+  task automatic replay_end(int q, bit good);
+    if (model_lost[q]) model_count[q][good ? 5 : 4]++;
+    model_lost[q] = 0;
+    drive_end(q, good);
+    port_idle(q);
+  endtask
+
+  // Strobes last one cycle, so the port is released before a stall.
+  task automatic replay_stall(int q, longint unsigned target, int offset);
+    port_idle(q);
+    wait_bsn(target, offset);
+  endtask
+
+  task automatic expect_reading(string name, longint n);
+    if (!(read_active && read_n == n && read_words < 64))
+      fail(name, $sformatf("block %0d is not being read at this point", n));
+  endtask
+
+  // read length against the block strobe, in bf_clk edges
+  int strobe_edge [longint];
+  int last_word_edge [longint];
+
+  always @(posedge link_clk)
+    if (timing_valid && block_strobe) strobe_edge[block_bsn] = bf_cycle;
+
+  always @(posedge bf_clk) begin
+    #1;
+    if (!bf_rst && in_word_valid && in_word_index == 6'd63) last_word_edge[longint'(in_bsn)] = bf_cycle;
+  end
+
+  // The last word must leave within the block that starts the read, since
+  // the slot reopens for writes at the next link-side strobe.
+  task automatic expect_read_within_block(string name, longint n);
+    longint local_bsn = n + model_deadline;
+    int     length;
+    if (!strobe_edge.exists(local_bsn) || !last_word_edge.exists(n)) begin
+      fail(name, $sformatf("block %0d: no strobe at %0d or no last word", n, local_bsn));
+      return;
+    end
+    length = last_word_edge[n] - strobe_edge[local_bsn];
+    $display("%0t [%s] block %0d: last word %0d bf_clk cycles after the strobe", $time, name, n, length);
+    if (length > BF_BLOCK_CYCLES - 1)
+      fail(name, $sformatf("block %0d: last word %0d bf_clk cycles after the strobe, limit %0d",
+                           n, length, BF_BLOCK_CYCLES - 1));
+    else
+      passed_check(name);
+  endtask
+
   // case files written from the slot pipeline model
   `include "replay.svh"
 
@@ -673,8 +741,7 @@ module tb_reorder;
     drain(6);
     if (blocks_checked == 0) fail("bf_reset", "no blocks read");
 
-    // model cases
-    start_test("model_cases");
+    // model cases, one test each
     replay_cases();
 
     drain(2);

@@ -1,0 +1,661 @@
+// Station beamformer node
+//
+// Two digitizer ports feed scatter, which keeps this node's quarter of the
+// subbands in the local reorder buffer and hands the rest to the mesh. The
+// four reorder buffers feed the beamformer, whose beamlets leave as UDP
+// packets on three RGMII ports. Register requests arrive on port 0 and run
+// on the control unit's bus. The mesh link logic is not in yet, so the mesh
+// pins send idle and the three peer buffers read as missing.
+
+module node_top
+  import node_pkg::*;
+(
+  input  logic        ref_clk,
+  input  logic        pps,
+  input  logic [1:0]  node_id,
+  output logic [3:0]  led,
+
+  input  logic [1:0]  dig_clk,
+  input  logic [9:0]  dig_lane,
+
+  output logic [2:0]  mesh_tx_clk,
+  output logic [8:0]  mesh_tx_lane,
+  input  logic [2:0]  mesh_rx_clk,
+  input  logic [8:0]  mesh_rx_lane,
+
+  output logic [2:0]  rgmii_txc,
+  output logic [2:0]  rgmii_tx_ctl,
+  output logic [11:0] rgmii_txd,
+  input  logic [2:0]  rgmii_rxc,
+  input  logic [2:0]  rgmii_rx_ctl,
+  input  logic [11:0] rgmii_rxd,
+
+  output logic        phy_mdc,
+  inout  wire         phy_mdio,
+  output logic [2:0]  phy_reset_n
+);
+
+  // clocks
+  logic       link_clk;
+  logic       bf_clk;
+  logic       bus_clk;
+  logic       link_eclk;
+  logic       link_io_clk;
+  logic       eth_tx_clk;
+  logic       eth_txc_clk;
+  logic [1:0] dig_eclk;
+  logic [1:0] dig_sclk;
+  logic       osc_clk;
+  logic       ref_clk_fabric;
+  logic       pll0_lock;
+  logic       pll1_lock;
+  logic       bus_clk_enable;
+  logic [2:0] eth_rx_clk;
+
+  assign eth_rx_clk = rgmii_rxc;
+
+  node_clocks clocks (
+    .ref_clk        (ref_clk),
+    .dig_clk_pad    (dig_clk),
+    .dig_div_reset  (2'b00),
+    .bus_clk_enable (bus_clk_enable),
+    .link_clk       (link_clk),
+    .bf_clk         (bf_clk),
+    .bus_clk        (bus_clk),
+    .link_eclk      (link_eclk),
+    .link_io_clk    (link_io_clk),
+    .eth_tx_clk     (eth_tx_clk),
+    .eth_txc_clk    (eth_txc_clk),
+    .dig_eclk       (dig_eclk),
+    .dig_clk        (dig_sclk),
+    .osc_clk        (osc_clk),
+    .ref_clk_fabric (ref_clk_fabric),
+    .pll0_lock      (pll0_lock),
+    .pll1_lock      (pll1_lock)
+  );
+
+  // resets
+  logic       link_io_rst;
+  logic       link_rst;
+  logic       bf_rst;
+  logic       bus_rst;
+  logic       eth_tx_rst;
+  logic [1:0] dig_rst;
+  logic [2:0] eth_rx_rst;
+
+  // block timing
+  logic        block_strobe;
+  logic [63:0] block_bsn;
+  logic        block_sync;
+  logic        timing_valid;
+  logic [5:0]  deadline;
+  logic [23:0] blocks_per_sync;
+  logic [1:0]  node_number;
+
+  // register commands
+  logic        cmd_valid;
+  logic        cmd_ready;
+  logic        cmd_first;
+  logic        cmd_last;
+  logic [31:0] cmd_sequence;
+  logic [47:0] cmd_reply_mac;
+  logic [31:0] cmd_reply_ip;
+  logic [15:0] cmd_reply_port;
+  logic [7:0]  cmd_opcode;
+  logic [31:0] cmd_addr;
+  logic [31:0] cmd_wdata;
+  logic        reply_valid;
+  logic        reply_ready;
+  logic        reply_first;
+  logic        reply_last;
+  logic [31:0] reply_sequence;
+  logic [47:0] reply_mac;
+  logic [31:0] reply_ip;
+  logic [15:0] reply_port;
+  logic [7:0]  reply_opcode;
+  logic [7:0]  reply_status;
+  logic [31:0] reply_addr;
+  logic [31:0] reply_data;
+
+  // register ports per domain
+  logic [1:0]       bus_cfg_valid;
+  logic             bus_cfg_write;
+  logic [11:0]      bus_cfg_addr;
+  logic [31:0]      bus_cfg_wdata;
+  logic [1:0]       bus_cfg_done;
+  logic [1:0][31:0] bus_cfg_rdata;
+  logic [1:0][7:0]  bus_cfg_status;
+
+  logic [5:0]       link_cfg_valid;
+  logic             link_cfg_write;
+  logic [11:0]      link_cfg_addr;
+  logic [31:0]      link_cfg_wdata;
+  logic [5:0]       link_cfg_done;
+  logic [5:0][31:0] link_cfg_rdata;
+  logic [5:0][7:0]  link_cfg_status;
+
+  logic [3:0]       bf_cfg_valid;
+  logic             bf_cfg_write;
+  logic [11:0]      bf_cfg_addr;
+  logic [31:0]      bf_cfg_wdata;
+  logic [3:0]       bf_cfg_done;
+  logic [3:0][31:0] bf_cfg_rdata;
+  logic [3:0][7:0]  bf_cfg_status;
+
+  // mesh register regions answer in the control unit until the links exist
+  assign link_cfg_done[4:2]   = '0;
+  assign link_cfg_rdata[4:2]  = '0;
+  assign link_cfg_status[4:2] = '0;
+
+  logic       mdio_out;
+  logic       mdio_oe;
+  logic [1:0] dig_aligned;
+
+  assign phy_mdio = mdio_oe ? mdio_out : 1'bz;
+
+  control #(
+    .MESH_REGIONS (1'b0),
+    .ETH_REGIONS  (1'b0)
+  ) control (
+    .osc_clk              (osc_clk),
+    .bus_clk              (bus_clk),
+    .link_clk             (link_clk),
+    .link_io_clk          (link_io_clk),
+    .bf_clk               (bf_clk),
+    .eth_tx_clk           (eth_tx_clk),
+    .ref_clk              (ref_clk_fabric),
+    .dig_clk              (dig_sclk),
+    .eth_rx_clk           (eth_rx_clk),
+    .pll0_lock            (pll0_lock),
+    .pll1_lock            (pll1_lock),
+    .pll2_lock            (1'b0),
+    .bus_clk_enable       (bus_clk_enable),
+    .bus_stopped          (),
+    .link_io_rst          (link_io_rst),
+    .link_rst             (link_rst),
+    .bf_rst               (bf_rst),
+    .bus_rst              (bus_rst),
+    .eth_tx_rst           (eth_tx_rst),
+    .dig_rst              (dig_rst),
+    .eth_rx_rst           (eth_rx_rst),
+    .bus_node_rst         (),
+    .link_node_rst        (),
+    .bf_node_rst          (),
+    .eth_tx_node_rst      (),
+    .pps                  (pps),
+    .straps               (node_id),
+    .leds                 (led),
+    .mdc                  (phy_mdc),
+    .mdio_out             (mdio_out),
+    .mdio_oe              (mdio_oe),
+    .mdio_in              (phy_mdio),
+    .phy_reset_n          (phy_reset_n),
+    .cmd_valid            (cmd_valid),
+    .cmd_ready            (cmd_ready),
+    .cmd_first            (cmd_first),
+    .cmd_last             (cmd_last),
+    .cmd_sequence         (cmd_sequence),
+    .cmd_reply_mac        (cmd_reply_mac),
+    .cmd_reply_ip         (cmd_reply_ip),
+    .cmd_reply_port       (cmd_reply_port),
+    .cmd_opcode           (cmd_opcode),
+    .cmd_addr             (cmd_addr),
+    .cmd_wdata            (cmd_wdata),
+    .reply_valid          (reply_valid),
+    .reply_ready          (reply_ready),
+    .reply_first          (reply_first),
+    .reply_last           (reply_last),
+    .reply_sequence       (reply_sequence),
+    .reply_mac            (reply_mac),
+    .reply_ip             (reply_ip),
+    .reply_port           (reply_port),
+    .reply_opcode         (reply_opcode),
+    .reply_status         (reply_status),
+    .reply_addr           (reply_addr),
+    .reply_data           (reply_data),
+    .bus_cfg_valid        (bus_cfg_valid),
+    .bus_cfg_write        (bus_cfg_write),
+    .bus_cfg_addr         (bus_cfg_addr),
+    .bus_cfg_wdata        (bus_cfg_wdata),
+    .bus_cfg_done         (bus_cfg_done),
+    .bus_cfg_rdata        (bus_cfg_rdata),
+    .bus_cfg_status       (bus_cfg_status),
+    .link_cfg_valid       (link_cfg_valid),
+    .link_cfg_write       (link_cfg_write),
+    .link_cfg_addr        (link_cfg_addr),
+    .link_cfg_wdata       (link_cfg_wdata),
+    .link_cfg_done        (link_cfg_done),
+    .link_cfg_rdata       (link_cfg_rdata),
+    .link_cfg_status      (link_cfg_status),
+    .bf_cfg_valid         (bf_cfg_valid),
+    .bf_cfg_write         (bf_cfg_write),
+    .bf_cfg_addr          (bf_cfg_addr),
+    .bf_cfg_wdata         (bf_cfg_wdata),
+    .bf_cfg_done          (bf_cfg_done),
+    .bf_cfg_rdata         (bf_cfg_rdata),
+    .bf_cfg_status        (bf_cfg_status),
+    .eth_tx_cfg_valid     (),
+    .eth_tx_cfg_write     (),
+    .eth_tx_cfg_addr      (),
+    .eth_tx_cfg_wdata     (),
+    .eth_tx_cfg_done      (1'b0),
+    .eth_tx_cfg_rdata     ('0),
+    .eth_tx_cfg_status    ('0),
+    .eth_rx_cfg_valid     (),
+    .eth_rx_cfg_write     (),
+    .eth_rx_cfg_addr      (),
+    .eth_rx_cfg_wdata     (),
+    .eth_rx_cfg_done      ('0),
+    .eth_rx_cfg_rdata     ('0),
+    .eth_rx_cfg_status    ('0),
+    .node_id              (node_number),
+    .port_mac             (),
+    .port_ip              (),
+    .port_address_toggle  (),
+    .links_running        (3'b000),
+    .dig_aligned          (dig_aligned),
+    .peer_timing_load     (1'b0),
+    .peer_next_sync_bsn   ('0),
+    .peer_blocks_per_sync ('0),
+    .peer_deadline        ('0),
+    .block_strobe         (block_strobe),
+    .block_bsn            (block_bsn),
+    .block_sync           (block_sync),
+    .timing_valid         (timing_valid),
+    .deadline             (deadline),
+    .blocks_per_sync      (blocks_per_sync),
+    .next_sync_bsn        (),
+    .restart_training     (),
+    .bf_block_strobe      (),
+    .bf_block_bsn         (),
+    .bf_block_sync        (),
+    .bf_timing_valid      ()
+  );
+
+  // digitizer ports
+  logic [1:0]       dig_block_start;
+  logic [1:0][63:0] dig_bsn;
+  logic [1:0]       dig_sync;
+  logic [1:0]       dig_word_valid;
+  logic [1:0][6:0]  dig_word_index;
+  logic [1:0][95:0] dig_word;
+  logic [1:0]       dig_block_end;
+  logic [1:0]       dig_block_good;
+
+  for (genvar port = 0; port < DIG_PORTS; port++) begin : g_dig
+    logic [DIG_LANES-1:0][3:0] lane_bits;
+    logic [DIG_LANES-1:0]      delay_loadn;
+    logic [DIG_LANES-1:0]      delay_move;
+    logic [DIG_LANES-1:0]      delay_direction;
+    logic [DIG_LANES-1:0]      delay_limit;
+
+    for (genvar lane = 0; lane < DIG_LANES; lane++) begin : g_lane
+      lvds_rx_x2 rx (
+        .pad             (dig_lane[DIG_LANES * port + lane]),
+        .eclk            (dig_eclk[port]),
+        .sclk            (dig_sclk[port]),
+        .reset           (dig_rst[port]),
+        .delay_loadn     (delay_loadn[lane]),
+        .delay_move      (delay_move[lane]),
+        .delay_direction (delay_direction[lane]),
+        .delay_limit     (delay_limit[lane]),
+        .alignwd         (1'b0),
+        .q               (lane_bits[lane])
+      );
+    end
+
+    digitizer_port #(
+      .PORT (1'(port))
+    ) port_unit (
+      .dig_clk         (dig_sclk[port]),
+      .dig_rst         (dig_rst[port]),
+      .lane_bits       (lane_bits),
+      .delay_loadn     (delay_loadn),
+      .delay_move      (delay_move),
+      .delay_direction (delay_direction),
+      .delay_limit     (delay_limit),
+      .link_clk        (link_clk),
+      .link_rst        (link_rst),
+      .block_bsn       (block_bsn),
+      .timing_valid    (timing_valid),
+      .blocks_per_sync ({8'd0, blocks_per_sync}),
+      .cfg_valid       (link_cfg_valid[port]),
+      .cfg_write       (link_cfg_write),
+      .cfg_addr        (link_cfg_addr),
+      .cfg_wdata       (link_cfg_wdata),
+      .cfg_done        (link_cfg_done[port]),
+      .cfg_rdata       (link_cfg_rdata[port]),
+      .cfg_status      (link_cfg_status[port]),
+      .dig_block_start (dig_block_start[port]),
+      .dig_bsn         (dig_bsn[port]),
+      .dig_sync        (dig_sync[port]),
+      .dig_word_valid  (dig_word_valid[port]),
+      .dig_word_index  (dig_word_index[port]),
+      .dig_word        (dig_word[port]),
+      .dig_block_end   (dig_block_end[port]),
+      .dig_block_good  (dig_block_good[port]),
+      .dig_aligned     (dig_aligned[port])
+    );
+  end
+
+  // scatter and subband table
+  logic [3:0]       blk_start;
+  logic [3:0][31:0] blk_bsn;
+  logic [3:0]       blk_sync;
+  logic [3:0][7:0]  blk_version;
+  logic [3:0]       blk_word_valid;
+  logic [3:0][5:0]  blk_word_index;
+  logic [3:0][95:0] blk_word;
+  logic [3:0]       blk_end;
+  logic [3:0]       blk_good;
+  logic [3:0]       blk_void;
+  logic [7:0]       version_old;
+  logic [7:0]       version_new;
+  logic [31:0]      version_switch_bsn;
+
+  // peer buffers stay idle until the mesh receivers write them
+  assign blk_start[3:1]      = '0;
+  assign blk_bsn[3:1]        = '0;
+  assign blk_sync[3:1]       = '0;
+  assign blk_version[3:1]    = '0;
+  assign blk_word_valid[3:1] = '0;
+  assign blk_word_index[3:1] = '0;
+  assign blk_word[3:1]       = '0;
+  assign blk_end[3:1]        = '0;
+  assign blk_good[3:1]       = '0;
+  assign blk_void[3:1]       = '0;
+
+  scatter scatter (
+    .link_clk           (link_clk),
+    .link_rst           (link_rst),
+    .node_id            (node_number),
+    .block_strobe       (block_strobe),
+    .block_bsn          (block_bsn),
+    .block_sync         (block_sync),
+    .timing_valid       (timing_valid),
+    .deadline           ({26'd0, deadline}),
+    .dig_block_start    (dig_block_start),
+    .dig_bsn            (dig_bsn),
+    .dig_word_valid     (dig_word_valid),
+    .dig_word_index     (dig_word_index),
+    .dig_word           (dig_word),
+    .dig_block_end      (dig_block_end),
+    .dig_block_good     (dig_block_good),
+    .loc_blk_start      (blk_start[0]),
+    .loc_blk_bsn        (blk_bsn[0]),
+    .loc_blk_sync       (blk_sync[0]),
+    .loc_blk_version    (blk_version[0]),
+    .loc_blk_word_valid (blk_word_valid[0]),
+    .loc_blk_word_index (blk_word_index[0]),
+    .loc_blk_word       (blk_word[0]),
+    .loc_blk_end        (blk_end[0]),
+    .loc_blk_good       (blk_good[0]),
+    .loc_blk_void       (blk_void[0]),
+    .tx_blk_start       (),
+    .tx_blk_bsn         (),
+    .tx_blk_sync        (),
+    .tx_blk_version     (),
+    .tx_blk_word_valid  (),
+    .tx_blk_word_index  (),
+    .tx_blk_word        (),
+    .tx_blk_end         (),
+    .tx_blk_good        (),
+    .tx_blk_void        (),
+    .tx_ready           (3'b111),
+    .version_old        (version_old),
+    .version_new        (version_new),
+    .version_switch_bsn (version_switch_bsn),
+    .bus_clk            (bus_clk),
+    .bus_rst            (bus_rst),
+    .cfg_valid          (bus_cfg_valid[0]),
+    .cfg_write          (bus_cfg_write),
+    .cfg_addr           (bus_cfg_addr),
+    .cfg_wdata          (bus_cfg_wdata),
+    .cfg_done           (bus_cfg_done[0]),
+    .cfg_rdata          (bus_cfg_rdata[0]),
+    .cfg_status         (bus_cfg_status[0])
+  );
+
+  // reorder buffers
+  logic                        in_block_start;
+  logic [63:0]                 in_bsn;
+  logic                        in_sync;
+  logic [3:0]                  in_missing;
+  logic                        in_word_valid;
+  logic [5:0]                  in_word_index;
+  logic [NODES*WORD_BITS-1:0]  in_word;
+
+  reorder reorder (
+    .link_clk           (link_clk),
+    .link_rst           (link_rst),
+    .bf_clk             (bf_clk),
+    .bf_rst             (bf_rst),
+    .node_id            (node_number),
+    .block_strobe       (block_strobe),
+    .block_bsn          (block_bsn),
+    .block_sync         (block_sync),
+    .timing_valid       (timing_valid),
+    .deadline           ({26'd0, deadline}),
+    .version_old        (version_old),
+    .version_new        (version_new),
+    .version_switch_bsn (version_switch_bsn),
+    .blk_start          (blk_start),
+    .blk_bsn            (blk_bsn),
+    .blk_version        (blk_version),
+    .blk_word_valid     (blk_word_valid),
+    .blk_word_index     (blk_word_index),
+    .blk_word           (blk_word),
+    .blk_end            (blk_end),
+    .blk_good           (blk_good),
+    .blk_void           (blk_void),
+    .cfg_valid          (link_cfg_valid[5]),
+    .cfg_write          (link_cfg_write),
+    .cfg_addr           (link_cfg_addr),
+    .cfg_wdata          (link_cfg_wdata),
+    .cfg_done           (link_cfg_done[5]),
+    .cfg_rdata          (link_cfg_rdata[5]),
+    .cfg_status         (link_cfg_status[5]),
+    .in_block_start     (in_block_start),
+    .in_bsn             (in_bsn),
+    .in_sync            (in_sync),
+    .in_missing         (in_missing),
+    .in_word_valid      (in_word_valid),
+    .in_word_index      (in_word_index),
+    .in_word            (in_word)
+  );
+
+  // beamformer
+  logic        out_block_start;
+  logic [63:0] out_bsn;
+  logic        out_sync;
+  logic [3:0]  out_missing;
+  logic        out_valid;
+  logic [5:0]  out_word_index;
+  logic [3:0]  out_beam;
+  logic [15:0] out_sample;
+  logic        out_block_end;
+
+  beamformer beamformer (
+    .bf_clk          (bf_clk),
+    .bf_rst          (bf_rst),
+    .bus_clk         (bus_clk),
+    .bus_rst         (bus_rst),
+    .in_block_start  (in_block_start),
+    .in_bsn          (in_bsn),
+    .in_sync         (in_sync),
+    .in_missing      (in_missing),
+    .in_word_valid   (in_word_valid),
+    .in_word_index   (in_word_index),
+    .in_word         (in_word),
+    .out_block_start (out_block_start),
+    .out_bsn         (out_bsn),
+    .out_sync        (out_sync),
+    .out_missing     (out_missing),
+    .out_valid       (out_valid),
+    .out_word_index  (out_word_index),
+    .out_beam        (out_beam),
+    .out_sample      (out_sample),
+    .out_block_end   (out_block_end),
+    .bf_cfg_valid    (bf_cfg_valid[3]),
+    .bf_cfg_write    (bf_cfg_write),
+    .bf_cfg_addr     (bf_cfg_addr),
+    .bf_cfg_wdata    (bf_cfg_wdata),
+    .bf_cfg_done     (bf_cfg_done[3]),
+    .bf_cfg_rdata    (bf_cfg_rdata[3]),
+    .bf_cfg_status   (bf_cfg_status[3]),
+    .bus_cfg_valid   (bus_cfg_valid[1]),
+    .bus_cfg_write   (bus_cfg_write),
+    .bus_cfg_addr    (bus_cfg_addr),
+    .bus_cfg_wdata   (bus_cfg_wdata),
+    .bus_cfg_done    (bus_cfg_done[1]),
+    .bus_cfg_rdata   (bus_cfg_rdata[1]),
+    .bus_cfg_status  (bus_cfg_status[1])
+  );
+
+  // packetizers, MACs and RGMII
+  logic [2:0][3:0] txd_rise;
+  logic [2:0][3:0] txd_fall;
+  logic [2:0]      tx_ctl_rise;
+  logic [2:0]      tx_ctl_fall;
+  logic [2:0][3:0] rxd_rise;
+  logic [2:0][3:0] rxd_fall;
+  logic [2:0]      rx_ctl_rise;
+  logic [2:0]      rx_ctl_fall;
+
+  for (genvar port = 0; port < ETH_PORTS; port++) begin : g_rgmii
+    rgmii_rx_io rx (
+      .rxc         (eth_rx_clk[port]),
+      .reset       (eth_rx_rst[port]),
+      .rxd         (rgmii_rxd[4 * port +: 4]),
+      .rx_ctl      (rgmii_rx_ctl[port]),
+      .rxd_rise    (rxd_rise[port]),
+      .rxd_fall    (rxd_fall[port]),
+      .rx_ctl_rise (rx_ctl_rise[port]),
+      .rx_ctl_fall (rx_ctl_fall[port])
+    );
+
+    rgmii_tx_io tx (
+      .tx_clk      (eth_tx_clk),
+      .txc_clk     (eth_txc_clk),
+      .reset       (eth_tx_rst),
+      .txd_rise    (txd_rise[port]),
+      .txd_fall    (txd_fall[port]),
+      .tx_ctl_rise (tx_ctl_rise[port]),
+      .tx_ctl_fall (tx_ctl_fall[port]),
+      .txc         (rgmii_txc[port]),
+      .txd         (rgmii_txd[4 * port +: 4]),
+      .tx_ctl      (rgmii_tx_ctl[port])
+    );
+  end
+
+  eth_ports ethernet (
+    .bf_clk          (bf_clk),
+    .bf_rst          (bf_rst),
+    .node_id         (node_number),
+    .out_block_start (out_block_start),
+    .out_bsn         (out_bsn),
+    .out_sync        (out_sync),
+    .out_missing     (out_missing),
+    .out_valid       (out_valid),
+    .out_word_index  (out_word_index),
+    .out_beam        (out_beam),
+    .out_sample      (out_sample),
+    .out_block_end   (out_block_end),
+    .cfg_valid       (bf_cfg_valid[2:0]),
+    .cfg_write       ({3{bf_cfg_write}}),
+    .cfg_addr        ({3{bf_cfg_addr}}),
+    .cfg_wdata       ({3{bf_cfg_wdata}}),
+    .cfg_done        (bf_cfg_done[2:0]),
+    .cfg_rdata       (bf_cfg_rdata[2:0]),
+    .cfg_status      (bf_cfg_status[2:0]),
+    .eth_tx_clk      (eth_tx_clk),
+    .eth_tx_rst      (eth_tx_rst),
+    .txd_rise        (txd_rise),
+    .txd_fall        (txd_fall),
+    .tx_ctl_rise     (tx_ctl_rise),
+    .tx_ctl_fall     (tx_ctl_fall),
+    .eth_rx_clk      (eth_rx_clk),
+    .eth_rx_rst      (eth_rx_rst),
+    .rxd_rise        (rxd_rise),
+    .rxd_fall        (rxd_fall),
+    .rx_ctl_rise     (rx_ctl_rise),
+    .rx_ctl_fall     (rx_ctl_fall),
+    .bus_clk         (bus_clk),
+    .bus_rst         (bus_rst),
+    .cmd_valid       (cmd_valid),
+    .cmd_ready       (cmd_ready),
+    .cmd_first       (cmd_first),
+    .cmd_last        (cmd_last),
+    .cmd_sequence    (cmd_sequence),
+    .cmd_reply_mac   (cmd_reply_mac),
+    .cmd_reply_ip    (cmd_reply_ip),
+    .cmd_reply_port  (cmd_reply_port),
+    .cmd_opcode      (cmd_opcode),
+    .cmd_addr        (cmd_addr),
+    .cmd_wdata       (cmd_wdata),
+    .reply_valid     (reply_valid),
+    .reply_ready     (reply_ready),
+    .reply_first     (reply_first),
+    .reply_last      (reply_last),
+    .reply_sequence  (reply_sequence),
+    .reply_mac       (reply_mac),
+    .reply_ip        (reply_ip),
+    .reply_port      (reply_port),
+    .reply_opcode    (reply_opcode),
+    .reply_status    (reply_status),
+    .reply_addr      (reply_addr),
+    .reply_data      (reply_data)
+  );
+
+  // mesh pins
+  for (genvar link = 0; link < PEERS; link++) begin : g_mesh
+    logic [3:0][3:0] rx_words;
+    logic [3:0]      rx_pads;
+    logic [2:0][3:0] tx_lane_words;
+    logic [3:0]      tx_clock_word;
+
+    assign rx_pads = {mesh_rx_lane[3 * link +: 3], mesh_rx_clk[link]};
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_rx
+      lvds_rx_x2 rx (
+        .pad             (rx_pads[lane]),
+        .eclk            (link_eclk),
+        .sclk            (link_io_clk),
+        .reset           (link_io_rst),
+        .delay_loadn     (1'b1),
+        .delay_move      (1'b0),
+        .delay_direction (1'b0),
+        .delay_limit     (),
+        .alignwd         (1'b0),
+        .q               (rx_words[lane])
+      );
+    end
+
+    mesh_idle pattern (
+      .link_io_clk   (link_io_clk),
+      .link_io_rst   (link_io_rst),
+      .rx_words      (rx_words),
+      .tx_lane_words (tx_lane_words),
+      .tx_clock_word (tx_clock_word)
+    );
+
+    lvds_tx_x2 tx_clock (
+      .eclk  (link_eclk),
+      .sclk  (link_io_clk),
+      .reset (link_io_rst),
+      .d     (tx_clock_word),
+      .pad   (mesh_tx_clk[link])
+    );
+
+    for (genvar lane = 0; lane < 3; lane++) begin : g_tx
+      lvds_tx_x2 tx (
+        .eclk  (link_eclk),
+        .sclk  (link_io_clk),
+        .reset (link_io_rst),
+        .d     (tx_lane_words[lane]),
+        .pad   (mesh_tx_lane[3 * link + lane])
+      );
+    end
+  end
+
+endmodule

@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+# Synthesis of the whole node for the LFE5U-85F
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${OUT:-$root/build/node}
+mkdir -p "$out"
+export TMPDIR=${TMPDIR:-/tmp}
+cd "$root"
+
+# The ECP5 cell library goes to slang as a source so that primitive
+# parameters are known. It lacks DP16KD, which Yosys keeps for its own RAM
+# mapping, so our model stands in for it as a black box.
+yosys -q -l "$out/synth.log" -p "
+    read_slang $(yosys-config --datdir)/ecp5/cells_bb.v --blackboxed-module DP16KD sim/ecp5/DP16KD.v -f rtl/node.f --top node_top;
+    synth_ecp5 -top node_top -json $out/node.json;
+    tee -q -o $out/utilization.txt stat"
+
+echo "synthesis: done, $out/node.json"
