@@ -62,6 +62,7 @@ module reorder_write (
 
   // current block
   logic        active;
+  logic        cancelled;
   logic [31:0] active_bsn;
   logic        start_open;
   logic        active_open;
@@ -96,6 +97,9 @@ module reorder_write (
         mark = 1'b1;
         if (!version_ok) increment[MISMATCH] = 1'b1;
       end
+    end else if (blk_end && cancelled) begin
+      if (!blk_good) increment[BAD_CRC]     = 1'b1;
+      else           increment[LATE_COMMIT] = 1'b1;
     end else if (blk_end && active) begin
       mark_bsn = active_bsn;
       if (!blk_good) begin
@@ -111,15 +115,28 @@ module reorder_write (
     end
   end
 
+  // A word that arrives after the window closed cancels the frame for good,
+  // so a window that opens again (after a timing reload) never commits a
+  // frame with a refused word in it.
+  logic word_refused;
+
+  assign word_refused = blk_word_valid && !blk_void && !blk_start && active && !active_open;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       active     <= 1'b0;
+      cancelled  <= 1'b0;
       active_bsn <= '0;
     end else if (blk_start && !blk_void) begin
       active     <= start_open && version_ok;
+      cancelled  <= 1'b0;
       active_bsn <= blk_bsn;
     end else if (blk_end && !blk_void) begin
-      active <= 1'b0;
+      active    <= 1'b0;
+      cancelled <= 1'b0;
+    end else if (word_refused) begin
+      active    <= 1'b0;
+      cancelled <= 1'b1;
     end
 
   // Write stage registers for the RAMs. The enables are cleared synchronously
