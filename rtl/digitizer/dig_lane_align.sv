@@ -63,7 +63,18 @@ module dig_lane_align #(
         2'd2: char_code <= history[15:6];
       endcase
 
-  assign comma = char_cut && (char_code == K28_5_MINUS || char_code == K28_5_PLUS);
+  // The comma match is registered once more to keep the compare off the
+  // path into the lock counters and the gearbox slip.
+  logic char_checked;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      comma        <= 1'b0;
+      char_checked <= 1'b0;
+    end else begin
+      comma        <= char_cut && (char_code == K28_5_MINUS || char_code == K28_5_PLUS);
+      char_checked <= char_cut;
+    end
 
   // lock
   localparam int QUIET_BITS = $clog2(HUNT_CHARACTERS + 1);
@@ -73,7 +84,7 @@ module dig_lane_align #(
   logic                             quiet_limit;
 
   assign quiet_limit = quiet_characters == QUIET_BITS'(HUNT_CHARACTERS);
-  assign slip        = !locked && char_cut && !comma && quiet_limit;
+  assign slip        = !locked && char_checked && !comma && quiet_limit;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -87,7 +98,7 @@ module dig_lane_align #(
         if (good_commas == $bits(good_commas)'(LOCK_COMMAS - 1))
           locked <= 1'b1;
       end
-    end else if (char_cut) begin
+    end else if (char_checked) begin
       if (quiet_limit) begin
         quiet_characters <= '0;
         good_commas      <= '0;
