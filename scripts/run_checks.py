@@ -24,6 +24,7 @@ CHECKS = [
     ("scatter-planted-faults", "make -s -C tests/scatter planted", 1800, "full"),
     ("digitizer-unit", "make -s -C tests/digitizer test", 900, "ci"),
     ("digitizer-planted-faults", "make -s -C tests/digitizer mutants", 1800, "full"),
+    ("planted-faults", "/usr/bin/python3 scripts/plant_faults.py run", 1200, "ci"),
     ("node-synthesis", "make -s synth", 1800, "ci"),
     ("node-pack", "make -s pack", 900, "ci"),
     ("protocol-models", "make -s model", 900, "full"),

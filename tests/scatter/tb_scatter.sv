@@ -468,6 +468,12 @@ module tb_scatter;
     end
     if (version_new != 5 || version_old != 0 || version_switch_bsn != 32'(switch_bsn))
       fail(test_name, $sformatf("versions %0d %0d at %0d", version_old, version_new, version_switch_bsn));
+
+    // both versions held until S + D
+    wait_bsn(switch_bsn + 30, 10);
+    expect_register(12'h20C, 1, "still armed before S + D");
+    if (version_old != 0) fail(test_name, "old version retired before S + D");
+
     wait_bsn(switch_bsn + 33, 10);
     expect_register(12'h20C, 2, "done");
     if (version_old != 5) fail(test_name, "old version not retired");
