@@ -88,10 +88,6 @@ def weight_control_after_switches(switches):
 # seen.
 FIRST_SYNC_ALIGNS = True
 
-# A digitizer port counts a frame that never started at its expected place,
-# and drops alignment after this many in a row.
-MISSING_FRAMES_TO_DROP = 16
-
 # A receiver that has seen no frame of a source for this many blocks starts
 # its count afresh.
 SILENCE_RESTART_BLOCKS = 4
@@ -139,30 +135,31 @@ def digitizer_port(events, bsns, is_sync, blocks_per_sync):
     """Good and aligned flags of every block of one digitizer port.
 
     events maps a BSN to [kind, sync flag] with kind 'ok', 'crc' or 'drop'.
-    A CRC-error frame and a frame that never started count at their place,
-    under the BSN after the last one and as a sync when that BSN is a sync
-    BSN. A good frame whose BSN does not follow the last one drops alignment.
+    A CRC-error frame counts at its place, under the BSN after the last one
+    and as a sync when that BSN is a sync BSN. A frame lost whole is not
+    counted, so the good frame after it does not follow and drops alignment,
+    and the short interval keeps the port unaligned until the next complete
+    interval closes.
     """
     alignment = Alignment(blocks_per_sync)
     expected = None
-    missing_run = 0
     good = {}
     aligned = {}
     for bsn in bsns:
         kind, sync_flag = events[bsn]
+        if kind == "drop":
+            good[bsn] = False
+            aligned[bsn] = alignment.aligned
+            continue
         if kind == "ok":
             sync = sync_flag
-            follows = sync or expected is None or (expected + 1 ^ bsn) & 0xFFFFFFFF == 0
+            follows = expected is None or (expected + 1 ^ bsn) & 0xFFFFFFFF == 0
             expected = bsn
-            missing_run = 0
         else:
             expected = None if expected is None else (expected + 1) & BSN_MASK
             sync = expected is not None and is_sync(expected)
             follows = True
-            missing_run = missing_run + 1 if kind == "drop" else 0
         state = alignment.block(sync, kind == "ok", follows)
-        if missing_run >= MISSING_FRAMES_TO_DROP:
-            alignment.aligned = state = False
         good[bsn] = state and kind == "ok"
         aligned[bsn] = state
     return good, aligned

@@ -207,6 +207,7 @@ module dig_frame
   logic        sync_seen;
   logic        closes_interval;
   logic        aligned_after;
+  logic        fresh;
 
   // the verdict waits one cycle for the last CRC update
   logic last_seen;
@@ -229,11 +230,17 @@ module dig_frame
   assign sync_seen       = frame_ok ? field_sync : dig_sync;
   assign closes_interval = interval_open && 32'(interval_count) == blocks_per_sync;
 
+  // After reset the first sync aligns the port, because there is no earlier
+  // interval to judge. After a bad count only a complete interval does.
   always_comb begin
     aligned_after = aligned;
     if (sync_seen)
-      aligned_after = closes_interval && timing_valid;
+      aligned_after = (closes_interval || (fresh && !interval_open)) && timing_valid;
     else if (interval_open && 32'(interval_count) == blocks_per_sync)
+      aligned_after = 1'b0;
+
+    // a frame lost whole shows as a BSN that does not follow
+    if (frame_ok && !bsn_match)
       aligned_after = 1'b0;
   end
 
@@ -243,6 +250,7 @@ module dig_frame
     if (rst) begin
       in_block            <= 1'b0;
       aligned             <= 1'b0;
+      fresh               <= 1'b1;
       interval_open       <= 1'b0;
       interval_count      <= '0;
       bsn_match           <= 1'b0;
@@ -290,6 +298,10 @@ module dig_frame
         bsn_mismatch_event  <= frame_ok && !bsn_match;
         port_mismatch_event <= frame_ok && !field_port;
         aligned             <= aligned_after;
+
+        if (sync_seen ? timing_valid || (interval_open && !closes_interval)
+                      : interval_open && 32'(interval_count) == blocks_per_sync)
+          fresh <= 1'b0;
 
         if (sync_seen) begin
           bad_count_event <= interval_open && !closes_interval;

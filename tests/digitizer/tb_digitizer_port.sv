@@ -452,6 +452,7 @@ module tb_digitizer_port;
   // model of the count and restore rules
   bit              model_aligned = 0;
   bit              model_open    = 0;
+  bit              model_fresh   = 1;
   int unsigned     model_count   = 0;
   longint unsigned model_bsn     = 0;
 
@@ -482,18 +483,21 @@ module tb_digitizer_port;
     closes        = model_open && model_count == blocks_per_sync_value;
     aligned_after = model_aligned;
     if (sync_seen) begin
-      aligned_after = closes && timing_ok;
+      aligned_after = (closes || (model_fresh && !model_open)) && timing_ok;
+      if (timing_ok || (model_open && !closes)) model_fresh = 0;
       model_open    = 1;
       model_count   = 1;
     end else if (model_open) begin
       if (model_count == blocks_per_sync_value) begin
         aligned_after = 0;
+        model_fresh   = 0;
         model_open    = 0;
       end else begin
         model_count++;
       end
     end
 
+    if (frame.frame_ok && !match) aligned_after = 0;
     model_aligned  = aligned_after;
     model_bsn      = result.bsn;
     result.good    = frame.frame_ok && match && frame.port_ok && aligned_after;
@@ -868,7 +872,20 @@ module tb_digitizer_port;
         check_counter(12'h018, 0, "deskew error");
       end
 
-      "crc_error", "crc_error_flags", "bsn_mismatch", "port_mismatch", "code_error": begin
+      // a BSN that does not follow means a frame was lost, so the port drops
+      // alignment and is aligned again after the next complete interval
+      "bsn_mismatch": begin
+        int aligned_drop = 0;
+        foreach (reported[i])
+          if (reported[i].true_bsn >= start_bsn + 12 && !reported[i].aligned) aligned_drop++;
+        expect_true(aligned_drop > 0, "alignment kept after a BSN that does not follow");
+        expect_true(reported.size() > 0 && reported[reported.size() - 1].aligned
+                    && reported[reported.size() - 1].good, "not aligned again at the end");
+        read_register(12'h010, read_back);
+        expect_true(read_back[31:16] == 1, $sformatf("BSN mismatch counter %0d", read_back[31:16]));
+      end
+
+      "crc_error", "crc_error_flags", "port_mismatch", "code_error": begin
         int bad_after = 0;
         int aligned_drop = 0;
         expect_true(sent.size() <= 1, $sformatf("%0d frames sent but not reported", sent.size()));
@@ -884,10 +901,6 @@ module tb_digitizer_port;
         if (test_name == "crc_error" || test_name == "crc_error_flags") begin
           read_register(12'h00C, read_back);
           expect_true(read_back[15:0] == 1, $sformatf("CRC error counter %0d", read_back[15:0]));
-        end
-        if (test_name == "bsn_mismatch") begin
-          read_register(12'h010, read_back);
-          expect_true(read_back[31:16] == 1, $sformatf("BSN mismatch counter %0d", read_back[31:16]));
         end
         if (test_name == "port_mismatch") begin
           read_register(12'h014, read_back);

@@ -31,14 +31,14 @@ def test_port_crc_flags_one_block():
     assert _port({8: "crc"}) == [8]
 
 
-def test_port_drop_counts_at_its_place():
-    assert _port({5: "drop"}) == [5]
-    assert _port({8: "drop"}) == [8]
+def test_port_drop_costs_until_a_complete_interval():
+    assert _port({5: "drop"}) == list(range(5, 12))
+    assert _port({8: "drop"}) == list(range(8, 16))
 
 
 def test_port_many_drops_lose_alignment():
     faults = {bsn: "drop" for bsn in range(4, 20)}
-    assert _port(faults, 40) == list(range(4, 20))
+    assert _port(faults, 40) == list(range(4, 24))
 
 
 def test_port_bsn_jump_loses_alignment():
@@ -207,7 +207,8 @@ def test_ci_scenario_flags():
     model = Station(load_scenario(os.path.join(CASES, "scenario_ci.json")))
     missing = {offset: value for offset, (_, _, _, value, _) in enumerate(model.expected_blocks()) if value}
     expected = {offset: 8 for offset in range(16)}
-    expected.update({20: 4, 22: 2, 25: 1, 70: 2})
+    expected.update({20: 4, 22: 2, 25: 1})
+    expected.update({offset: 2 for offset in range(70, 80)})
     expected.update({offset: 4 for offset in range(36, 64)})
     expected.update({offset: 2 for offset in range(80, 112)})
     expected.update({90: 3})
