@@ -1,0 +1,401 @@
+// Beamformer with double-buffered weights
+//
+// Each input word (24 samples of one subband and polarization) is held for
+// ten cycles while 24 complex lanes multiply it by the weights of beams 0 to
+// 9, one weight row per cycle. Two adder trees and two requantizers turn each
+// row into one beamlet sample, 21 cycles after the word arrived. The weight
+// bank is fixed at every block start and changes only at a sync block after
+// the host has armed a switch, so a block never mixes weight sets.
+
+module beamformer
+  import node_pkg::*;
+(
+  input  logic         bf_clk,
+  input  logic         bf_rst,
+  input  logic         bus_clk,
+  input  logic         bus_rst,
+
+  // beamformer input
+  input  logic         in_block_start,
+  input  logic [63:0]  in_bsn,
+  input  logic         in_sync,
+  input  logic [3:0]   in_missing,
+  input  logic         in_word_valid,
+  input  logic [5:0]   in_word_index,
+  input  logic [383:0] in_word,
+
+  // beamlet output
+  output logic         out_block_start,
+  output logic [63:0]  out_bsn,
+  output logic         out_sync,
+  output logic [3:0]   out_missing,
+  output logic         out_valid,
+  output logic [5:0]   out_word_index,
+  output logic [3:0]   out_beam,
+  output logic [15:0]  out_sample,
+  output logic         out_block_end,
+
+  // register port, region 0x09 in bf_clk
+  input  logic         bf_cfg_valid,
+  input  logic         bf_cfg_write,
+  input  logic [11:0]  bf_cfg_addr,
+  input  logic [31:0]  bf_cfg_wdata,
+  output logic         bf_cfg_done,
+  output logic [31:0]  bf_cfg_rdata,
+  output logic [7:0]   bf_cfg_status,
+
+  // register port, region 0x0A in bus_clk
+  input  logic         bus_cfg_valid,
+  input  logic         bus_cfg_write,
+  input  logic [11:0]  bus_cfg_addr,
+  input  logic [31:0]  bus_cfg_wdata,
+  output logic         bus_cfg_done,
+  output logic [31:0]  bus_cfg_rdata,
+  output logic [7:0]   bus_cfg_status
+);
+
+  localparam int BEAM_LAST  = BEAMS - 1;
+  localparam int WORD_LAST  = SLOT_WORDS - 1;
+  localparam int ANTENNAS   = STATION_ANTENNAS;
+
+  // pipeline depth after the sequencer
+  localparam int MEMORY_LATENCY     = 4;
+  localparam int MULTIPLIER_LATENCY = 3;
+  localparam int SUM_LATENCY        = 6;
+  localparam int REQUANT_LATENCY    = 6;
+  localparam int TAG_DEPTH          = MEMORY_LATENCY + MULTIPLIER_LATENCY + SUM_LATENCY + REQUANT_LATENCY;
+  localparam int LATENCY            = 2 + TAG_DEPTH;
+
+  localparam logic [4:0] SHIFT_RESET = 5'd16;
+
+  // input capture
+  //
+  // Strobes and data are sampled into plain registers first. The bank switch
+  // below then depends only on registers of this unit that see no
+  // asynchronous reset, so an upstream reset landing near a clock edge
+  // cannot leave the bank state half changed.
+  logic         start_seen;
+  logic         reset_seen;
+  logic [63:0]  start_bsn;
+  logic         start_sync;
+  logic [3:0]   start_missing;
+  logic         start_go;
+
+  always_ff @(posedge bf_clk) begin
+    start_seen <= in_block_start;
+    reset_seen <= bf_rst;
+    if (in_block_start) begin
+      start_bsn     <= in_bsn;
+      start_sync    <= in_sync;
+      start_missing <= in_missing;
+    end
+  end
+
+  assign start_go = start_seen && !reset_seen;
+
+  // word acceptance
+  logic         block_open;
+  logic [3:0]   busy;
+  logic         word_accept;
+  logic         word_go;
+  logic [5:0]   word_index;
+  logic [383:0] samples;
+  logic [383:0] source_mask;
+
+  assign word_accept = in_word_valid && (block_open || start_go) && (busy == 0);
+
+  for (genvar m = 0; m < NODES; m++) begin : mask_gen
+    assign source_mask[96*m +: 96] = {96{!in_missing[m]}};
+  end
+
+  always_ff @(posedge bf_clk)
+    if (word_accept) begin
+      word_index <= in_word_index;
+      samples    <= in_word & source_mask;
+    end
+
+  // block state
+  logic        requested_bank;
+  logic        requested_seen;
+  logic        active_bank = 1'b0;
+  logic [63:0] switch_bsn = '0;
+
+  bit_sync requested_sync (
+    .clk (bf_clk),
+    .rst (1'b0),
+    .in  (requested_bank),
+    .out (requested_seen)
+  );
+
+  // The bank and the switch BSN have no reset, so a bf_clk reset keeps the
+  // weight set in use and an armed switch still waits for its sync block.
+  always_ff @(posedge bf_clk)
+    if (start_go && start_sync && requested_seen != active_bank) begin
+      active_bank <= requested_seen;
+      switch_bsn  <= start_bsn;
+    end
+
+  // block context
+  logic [63:0] block_bsn;
+  logic        block_sync;
+  logic [3:0]  block_missing;
+  logic [4:0]  block_shift;
+  logic [4:0]  requant_shift;
+
+  always_ff @(posedge bf_clk)
+    if (start_go) begin
+      block_bsn     <= start_bsn;
+      block_sync    <= start_sync;
+      block_missing <= start_missing;
+      block_shift   <= requant_shift;
+    end
+
+  // beam sequencer
+  logic        sequence_valid;
+  logic [3:0]  sequence_beam;
+  logic [5:0]  sequence_word;
+  logic [10:0] sequence_row;
+  logic [10:0] word_row;
+  logic        sequence_last;
+  logic [31:0] input_errors;
+
+  assign word_row = (active_bank ? 11'(BANK_ROWS) : 11'd0) + {2'd0, word_index, 3'd0} + {4'd0, word_index, 1'd0};
+  assign sequence_last = (sequence_word == 6'(WORD_LAST)) && (sequence_beam == 4'(BEAM_LAST));
+
+  always_ff @(posedge bf_clk or posedge bf_rst)
+    if (bf_rst) begin
+      block_open     <= 1'b0;
+      busy           <= '0;
+      word_go        <= 1'b0;
+      sequence_valid <= 1'b0;
+      sequence_beam  <= '0;
+      input_errors   <= '0;
+    end else begin
+      word_go    <= word_accept;
+      block_open <= (block_open || start_go) && !(word_accept && in_word_index == 6'(WORD_LAST));
+
+      if (word_accept)
+        busy <= 4'(BEAM_LAST);
+      else if (busy != 0)
+        busy <= busy - 1'b1;
+
+      if ((in_word_valid && !word_accept) || (start_go && busy != 0))
+        input_errors <= input_errors + 1'b1;
+
+      if (word_go) begin
+        sequence_valid <= 1'b1;
+        sequence_beam  <= '0;
+      end else if (sequence_valid && sequence_beam != 4'(BEAM_LAST)) begin
+        sequence_beam  <= sequence_beam + 1'b1;
+      end else begin
+        sequence_valid <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge bf_clk)
+    if (word_go) begin
+      sequence_row  <= word_row;
+      sequence_word <= word_index;
+    end else begin
+      sequence_row  <= sequence_row + 1'b1;
+    end
+
+  // weight memory and switch control
+  logic [767:0] weights;
+  logic [4:0]   write_enable;
+  logic [8:0]   write_address_a;
+  logic [8:0]   write_address_shared;
+  logic [8:0]   write_address_b;
+  logic         write_shared_a;
+  logic [767:0] write_data;
+
+  bf_weight_control weight_control (
+    .bus_clk,
+    .bus_rst,
+    .cfg_valid            (bus_cfg_valid),
+    .cfg_write            (bus_cfg_write),
+    .cfg_addr             (bus_cfg_addr),
+    .cfg_wdata            (bus_cfg_wdata),
+    .cfg_done             (bus_cfg_done),
+    .cfg_rdata            (bus_cfg_rdata),
+    .cfg_status           (bus_cfg_status),
+    .write_enable,
+    .write_address_a,
+    .write_address_shared,
+    .write_address_b,
+    .write_shared_a,
+    .write_data,
+    .requested_bank,
+    .active_bank,
+    .switch_bsn
+  );
+
+  bf_weight_memory weight_memory (
+    .bus_clk,
+    .write_enable,
+    .write_address_a,
+    .write_address_shared,
+    .write_address_b,
+    .write_shared_a,
+    .write_data,
+    .bf_clk,
+    .read_row  (sequence_row),
+    .read_data (weights)
+  );
+
+  // lanes
+  //
+  // The sample load strobe marks beam 0 of a word as its weights reach the
+  // multipliers. One copy per lane, kept by the synthesis script, holds its
+  // fan-out at four.
+  logic [MEMORY_LATENCY-2:0] load_delay;
+  logic [ANTENNAS-1:0]       sample_load;
+
+  always_ff @(posedge bf_clk or posedge bf_rst)
+    if (bf_rst) begin
+      load_delay  <= '0;
+      sample_load <= '0;
+    end else begin
+      load_delay  <= {load_delay[MEMORY_LATENCY-3:0], sequence_valid && sequence_beam == 0};
+      sample_load <= {ANTENNAS{load_delay[MEMORY_LATENCY-2]}};
+    end
+
+  logic signed [24:0] product_real [ANTENNAS];
+  logic signed [24:0] product_imag [ANTENNAS];
+
+  for (genvar s = 0; s < ANTENNAS; s++) begin : lane_gen
+    bf_lane lane (
+      .clk          (bf_clk),
+      .sample_load  (sample_load[s]),
+      .sample       (samples[16*s +: 16]),
+      .weight       (weights[32*s +: 32]),
+      .product_real (product_real[s]),
+      .product_imag (product_imag[s])
+    );
+  end
+
+  // sums and requantization
+  logic signed [29:0] sum_real;
+  logic signed [29:0] sum_imag;
+  logic [4:0]         quant_shift;
+  logic signed [7:0]  beamlet_real;
+  logic signed [7:0]  beamlet_imag;
+
+  bf_adder_tree tree_real (.clk(bf_clk), .terms(product_real), .sum(sum_real));
+  bf_adder_tree tree_imag (.clk(bf_clk), .terms(product_imag), .sum(sum_imag));
+
+  bf_requantizer requant_real (.clk(bf_clk), .sum(sum_real), .shift(quant_shift), .sample(beamlet_real));
+  bf_requantizer requant_imag (.clk(bf_clk), .sum(sum_imag), .shift(quant_shift), .sample(beamlet_imag));
+
+  // tags and block strobes
+  logic [TAG_DEPTH-1:0] tag_valid;
+  logic [TAG_DEPTH-1:0] tag_last;
+  logic [5:0]           tag_word [TAG_DEPTH];
+  logic [3:0]           tag_beam [TAG_DEPTH];
+  logic [LATENCY-2:0]   start_delay;
+
+  always_ff @(posedge bf_clk or posedge bf_rst)
+    if (bf_rst) begin
+      tag_valid     <= '0;
+      tag_last      <= '0;
+      start_delay   <= '0;
+      out_block_end <= 1'b0;
+    end else begin
+      tag_valid     <= {tag_valid[TAG_DEPTH-2:0], sequence_valid};
+      tag_last      <= {tag_last[TAG_DEPTH-2:0], sequence_last};
+      start_delay   <= {start_delay[LATENCY-3:0], start_go};
+      out_block_end <= tag_valid[TAG_DEPTH-1] && tag_last[TAG_DEPTH-1];
+    end
+
+  always_ff @(posedge bf_clk or posedge bf_rst)
+    if (bf_rst) begin
+      for (int i = 0; i < TAG_DEPTH; i++) begin
+        tag_word[i] <= '0;
+        tag_beam[i] <= '0;
+      end
+    end else begin
+      tag_word[0] <= sequence_word;
+      tag_beam[0] <= sequence_beam;
+      for (int i = 1; i < TAG_DEPTH; i++) begin
+        tag_word[i] <= tag_word[i-1];
+        tag_beam[i] <= tag_beam[i-1];
+      end
+    end
+
+  // The shift is taken from the block context one cycle before the block
+  // start passes the requantizer input, so each block is scaled with the
+  // shift in force at its start.
+  always_ff @(posedge bf_clk)
+    if (start_delay[LATENCY-REQUANT_LATENCY-3])
+      quant_shift <= block_shift;
+
+  always_ff @(posedge bf_clk or posedge bf_rst)
+    if (bf_rst) begin
+      out_bsn     <= '0;
+      out_sync    <= 1'b0;
+      out_missing <= '0;
+    end else if (start_delay[LATENCY-3]) begin
+      out_bsn     <= block_bsn;
+      out_sync    <= block_sync;
+      out_missing <= block_missing;
+    end
+
+  assign out_block_start = start_delay[LATENCY-2];
+  assign out_valid       = tag_valid[TAG_DEPTH-1];
+  assign out_word_index  = tag_word[TAG_DEPTH-1];
+  assign out_beam        = tag_beam[TAG_DEPTH-1];
+  assign out_sample      = {beamlet_imag, beamlet_real};
+
+  // register port
+  localparam logic [11:0] SHIFT_ADDR  = 12'h000;
+  localparam logic [11:0] STATUS_ADDR = 12'h004;
+  localparam logic [11:0] BLOCKS_ADDR = 12'h008;
+  localparam logic [11:0] ERRORS_ADDR = 12'h00C;
+
+  logic [31:0] blocks_formed;
+
+  always_ff @(posedge bf_clk or posedge bf_rst)
+    if (bf_rst) begin
+      requant_shift <= SHIFT_RESET;
+      blocks_formed <= '0;
+      bf_cfg_done   <= 1'b0;
+      bf_cfg_rdata  <= '0;
+      bf_cfg_status <= STATUS_OK;
+    end else begin
+      if (out_block_end)
+        blocks_formed <= blocks_formed + 1'b1;
+
+      bf_cfg_done   <= bf_cfg_valid;
+      bf_cfg_rdata  <= '0;
+      bf_cfg_status <= STATUS_OK;
+
+      if (bf_cfg_valid)
+        case (bf_cfg_addr)
+          SHIFT_ADDR: begin
+            bf_cfg_rdata <= bf_cfg_write ? bf_cfg_wdata : 32'(requant_shift);
+            if (bf_cfg_write && bf_cfg_wdata > 32'd23)
+              bf_cfg_status <= STATUS_REFUSED;
+            else if (bf_cfg_write)
+              requant_shift <= bf_cfg_wdata[4:0];
+          end
+          STATUS_ADDR: begin
+            bf_cfg_rdata <= {29'd0, block_open, requested_seen != active_bank, active_bank};
+            if (bf_cfg_write)
+              bf_cfg_status <= STATUS_REFUSED;
+          end
+          BLOCKS_ADDR: begin
+            bf_cfg_rdata <= blocks_formed;
+            if (bf_cfg_write)
+              bf_cfg_status <= STATUS_REFUSED;
+          end
+          ERRORS_ADDR: begin
+            bf_cfg_rdata <= input_errors;
+            if (bf_cfg_write)
+              bf_cfg_status <= STATUS_REFUSED;
+          end
+          default:
+            bf_cfg_status <= STATUS_BAD_ADDR;
+        endcase
+    end
+
+endmodule

@@ -1,0 +1,38 @@
+// One complex lane: four products and the first adder level
+
+module bf_lane (
+  input  logic               clk,
+  input  logic               sample_load,
+  input  logic [15:0]        sample,
+  input  logic [31:0]        weight,
+  output logic signed [24:0] product_real,
+  output logic signed [24:0] product_imag
+);
+
+  logic [17:0] sample_real;
+  logic [17:0] sample_imag;
+  logic [17:0] weight_real;
+  logic [17:0] weight_imag;
+
+  assign sample_real = {{10{sample[7]}}, sample[7:0]};
+  assign sample_imag = {{10{sample[15]}}, sample[15:8]};
+  assign weight_real = {{2{weight[15]}}, weight[15:0]};
+  assign weight_imag = {{2{weight[31]}}, weight[31:16]};
+
+  logic [35:0] real_real;
+  logic [35:0] imag_imag;
+  logic [35:0] real_imag;
+  logic [35:0] imag_real;
+
+  bf_multiplier multiplier_rr (.clk, .a_load(sample_load), .a(sample_real), .b(weight_real), .p(real_real));
+  bf_multiplier multiplier_ii (.clk, .a_load(sample_load), .a(sample_imag), .b(weight_imag), .p(imag_imag));
+  bf_multiplier multiplier_ri (.clk, .a_load(sample_load), .a(sample_real), .b(weight_imag), .p(real_imag));
+  bf_multiplier multiplier_ir (.clk, .a_load(sample_load), .a(sample_imag), .b(weight_real), .p(imag_real));
+
+  // 8 x 16-bit products fit in 24 bits, so the upper product bits are unused
+  always_ff @(posedge clk) begin
+    product_real <= $signed(real_real[23:0]) - $signed(imag_imag[23:0]);
+    product_imag <= $signed(real_imag[23:0]) + $signed(imag_real[23:0]);
+  end
+
+endmodule
