@@ -11,8 +11,21 @@ cd "$root"
 # The ECP5 cell library goes to slang as a source so that primitive
 # parameters are known. It lacks DP16KD, which Yosys keeps for its own RAM
 # mapping, so our model stands in for it as a black box.
+# The weight memory keeps one copy of its read addresses and column selects
+# per column pair, and the lanes one sample-load strobe each, to cut fan-out.
+# Yosys would merge the identical flops, so they are marked keep, and the
+# count is checked so a rename cannot drop the mark silently.
+copies='w:beamformer.sample_load w:beamformer.weight_memory.read_address_*
+    w:beamformer.weight_memory.select_a w:beamformer.weight_memory.select_b
+    %u %u %u %ci1 t:\$dff t:\$adff t:\$aldff %u %u %i'
+
 yosys -q -l "$out/synth.log" -p "
     read_slang $(yosys-config --datdir)/ecp5/cells_bb.v --blackboxed-module DP16KD sim/ecp5/DP16KD.v -f rtl/node.f --top node_top;
+    hierarchy -top node_top;
+    proc;
+    select -set copies $(echo $copies);
+    select -assert-count 56 @copies;
+    setattr -set keep 1 @copies;
     synth_ecp5 -top node_top -json $out/node.json;
     tee -q -o $out/utilization.txt stat"
 
