@@ -101,23 +101,26 @@ about 25 ps (*assumed*), so the 128 taps span about two unit intervals.
    * - Seen at the port
      - What the node does
    * - Power-up, or the clock starts
-     - Resets the port's capture domain for 16 of its cycles, runs the
-       comma search on idle with the lane delays set by the host, then
-       deskews on the next K27.7.
+     - Resets the port's capture domain for 16 of its cycles once the
+       supervisor sees the clock run, runs the comma search on idle with the
+       lane delays set by the host, then deskews on the next K27.7.
    * - Good frames, one per block
-     - Port aligned at the first sync frame after a start, and after a bad
-       count at the sync frame that closes the next complete interval.
+     - Port aligned at the first sync frame after a ``link_clk`` reset, and
+       after a bad count at the sync frame that closes the next complete
+       interval.
    * - CRC error in one frame
      - That block is void at every node, and the port stays aligned.
-   * - Frame missing
-     - Counted as missing at its expected time, the block is void.
-   * - 16 frames missing, or a bad count at a sync, or a BSN that does not
-       follow
-     - Port drops alignment, scatter stops sending this node's blocks, and
-       the port is aligned again at the end of the next complete interval.
+   * - Frame missing whole
+     - Not counted. Scatter sends a void for its BSN, and the next good
+       frame, whose BSN does not follow, drops alignment.
+   * - A bad count at a sync, a sync missing, or a BSN that does not follow
+     - Port drops alignment, its halves go out as voids, and the port is
+       aligned again at the end of the next complete interval.
+   * - Lanes skewed by more than 12 ``link_clk`` cycles at K27.7
+     - The frame is lost whole and a deskew error counted.
    * - Clock stopped
-     - ``clock_sticky`` bit set and frames counted as missing. The port's
-       registers, in ``link_clk``, still answer.
+     - ``clock_sticky`` bit set, the domain held in reset, and the frames
+       missing whole. The port's registers, in ``link_clk``, still answer.
 
 Mesh links
 ----------
@@ -130,6 +133,8 @@ receiver makes no assumption about the static phase of the incoming lanes,
 because the eye scan finds it, and it follows drift of up to 16 taps (about
 400 ps, *assumed* tap size) from the eye-scan centre before it retrains.
 
+The links are not built yet, and each sends idle on its three lanes and the
+clock pattern on its clock lane. The table below gives what is planned.
 What is sent depends on the link state (see Link states in the Node
 specification).
 
@@ -183,8 +188,9 @@ figures).
    * - Frame
      - Rule
    * - Beamlet packet
-     - Block ``n`` on port ``n mod 3``, while the port is enabled and timing
-       is valid, at most one every 19.2 us per port.
+     - Block ``n`` on port ``n mod 3``, for every block read while timing is
+       valid, at most one every 19.2 us per port. The port enable is not
+       built yet.
    * - ARP request for the port's IPv4 address
      - Answered from that port with the port's MAC. A request that arrives
        while the previous reply of that port is still pending is dropped and
@@ -192,13 +198,14 @@ figures).
    * - Register request on port 0
      - Executed and answered as in Register protocol below.
    * - Anything else, or a register request on port 1 or 2
-     - Counted in ``frames_ignored`` and dropped.
-   * - Frame with a bad FCS
-     - Counted in ``fcs_errors`` and dropped.
+     - Counted in ``rx_frames`` and dropped.
+   * - Frame with a bad FCS or RX_ER
+     - Counted in ``rx_fcs_errors`` and dropped.
 
 A port sends one frame at a time and never interrupts a frame. When the wire
-is free, a waiting beamlet packet goes first, then an ARP reply, then a
-register reply. A beamlet frame takes 1,362 byte times (10.9 us) of every
+is free, the arbiter grants the next waiting source after the one it served
+last, among beamlet packets, ARP replies and, on port 0, register replies. A
+beamlet frame takes 1,362 byte times (10.9 us) of every
 19.2 us on its port, which leaves 8.3 us. The longest register reply (64
 entries) takes 838 byte times (6.7 us) and an ARP reply 84 (0.7 us), so both
 fit into one gap. A reply therefore waits at most one beamlet frame, and a
@@ -219,8 +226,8 @@ PPS, reference and straps
 
 The 10 MHz reference enters PLL0 and, over the primary clock network, PLL1
 (and PLL2 on the 110 MHz build). The PPS is sampled in ``link_clk`` by two
-flops, and its rising edge starts the first block of an interval two cycles
-later. It must be high for at least 1 us (*assumed*). The straps are sampled
+flops and an edge detector, and the block strobe of the first block of an
+interval follows its rising edge by about three cycles. It must be high for at least 1 us (*assumed*). The straps are sampled
 continuously, and the node number is taken from them at the end of a node
 reset. A strap change while running shows in ``straps`` and has no other
 effect.
@@ -228,36 +235,46 @@ effect.
 LEDs
 ----
 
-Four LEDs show, from LED 0, timing valid, every mesh link running, both
-digitizer ports aligned, and any ``clock_sticky`` bit set, unless the host
-takes them over through ``leds``.
+Four LEDs show, from LED 0, timing valid, every mesh link running (dark
+until the links are built), both digitizer ports aligned, and any
+``clock_sticky`` bit set, unless the host takes them over through ``leds``.
+They are driven from ``osc_clk``, so they keep their state while ``bus_clk``
+is stopped.
 
 Register protocol
 -----------------
 
-A request is an IPv4 UDP datagram with IHL 5 and no fragmentation, to port
-0's MAC and IPv4 address and UDP port 4000. The UDP checksum of a request is
-not checked. A request whose payload length is wrong, or that arrives when
-the command FIFO lacks room for all of its commands, is dropped whole and
-counted in ``requests_dropped``. While ``bus_clk`` is stopped, requests are
-discarded and counted in ``requests_discarded``.
+A request is an IPv4 UDP datagram to port 0's own MAC and IPv4 address
+(``eth_src_mac`` and ``ip_src_addr`` of region 0x0B) and UDP port 4000. It is
+well formed when the IPv4 header has IHL 5, no fragment, protocol 17 and a
+correct checksum, the IPv4 total length equals the UDP length plus 20, the
+UDP payload is 4 + 12N bytes with N from 1 to 64, and the frame holds the
+whole datagram. The UDP checksum of a request is not checked. A request that
+is not well formed is dropped and counted in ``request_malformed``. A request
+that finds the command FIFO without room for all of its commands, or ends
+while the bus side is in reset or ``bus_clk`` has been quiet for 15 receive
+cycles, is dropped whole and counted in ``request_dropped``. No request is
+ever half executed.
 
 Requests are executed one after the other, and each request's commands in
 order. A command starts only after the previous one has ended, so every
 command sees the effect of all commands before it. An access to a domain
 that is running ends within 64 ``bus_clk`` cycles (1.28 us). The reply goes
 out from port 0 once all its entries are in, with port 0's MAC and IPv4
-address as source, UDP source port 4000, TTL 64, identification 0, the DF
-flag, and a UDP checksum of zero. Replies leave in the order of the requests.
+address as source, UDP source port 4000, TTL 64, an identification that
+counts replies, the DF flag, and a UDP checksum of zero. Replies leave in the
+order of the requests.
 
 The status of a command is decided in this order:
 
-1. an opcode other than 1 or 2, or an address that is not 32-bit aligned or
-   lies in no region, gives status 3;
-2. a target domain without a clock gives status 5;
-3. a target domain in reset gives status 1;
-4. otherwise the access goes to the target, which answers 0, 3 or 4, or the
-   timeout gives status 2.
+1. an opcode other than 1 or 2, or an address that is not 32-bit aligned,
+   has any of bits 31:20 set or lies in no built region, gives status 3;
+2. a target domain behind a bridge without a clock gives status 5;
+3. a target domain behind a bridge in reset gives status 1;
+4. otherwise the access goes to the target, which answers 0, 3 or 4. The
+   far end of the bridge gives status 2 if the target has not answered in 16
+   of its cycles, and the executor gives status 2 after 256 ``bus_clk``
+   cycles.
 
 The first three are decided on the bus side and need no answer from the
 target, so they end within 4 ``bus_clk`` cycles. An offset with no register
@@ -280,56 +297,66 @@ plain read and write, when a write takes effect and when it is refused.
      - Setting a bit holds that domain in reset. The write ends once the
        domain is in reset, so a later command of the same request to that
        domain gets status 1. Clearing a bit ends once the release has reached
-       the domain, or at once if the domain has no clock, so a later command
-       gets status 0 (or 5). A request that sets bit 4 (bus) or bit 31
-       (node) gets no reply.
+       the domain, or at once if the domain has no clock or the supervisor
+       holds it, so a later command gets status 0 (or 5, or 1). A request
+       that sets bit 4 (bus) or bit 31 (node) gets no reply, and the bus
+       reset clears every bit.
    * - ``clock_sticky``
-     - Writing 1 clears a bit. An event in the same cycle as the clear
-       leaves the bit set.
+     - Writing 1 clears a bit. The clear is posted to ``osc_clk``, and until
+       it has landed the bits being cleared read as zero. An event in the
+       same cycle as the clear leaves the bit set.
    * - ``mdio_command``
      - Starts a transaction. Refused (4) while ``mdio_status`` shows busy.
    * - ``port_mac_*``, ``port_ip``
-     - Used for every frame whose reception or transmission starts after the
-       new value has been copied to the MAC domains, which takes at most 16
-       cycles of the slower clock.
+     - Stored only. The ports answer to ``eth_src_mac`` and ``ip_src_addr``
+       of their packetizer region, which reach the MAC domains a few cycles
+       after the write.
    * - ``next_sync_bsn_high``
      - Loads the pair and sets load pending. The BSN is taken at the first
-       PPS at least one ``link_clk`` cycle after the write reaches
-       ``link_clk``, and timing is valid from that PPS. A load while timing
-       is valid changes the numbering at that PPS, and every source then
-       realigns.
+       PPS edge seen in ``link_clk`` in a cycle after the write, wherever it
+       falls, and timing is valid from that PPS. A load while timing is valid
+       changes the numbering at that PPS, and every source then realigns.
+   * - ``blocks_per_sync``, ``deadline``
+     - Refused (4) while timing is valid, so the host stops the timing to
+       change them.
    * - ``timing_control``
      - Stop clears ``timing_valid`` at once, clears a pending load, and
-       allows the node to take timing from a peer again. Every link that is
-       running returns to aligned.
+       allows the node to take timing from a peer again. Scatter stops after
+       the block in progress, and no block is read or packet formed until
+       the next load.
    * - ``current_bsn_low``
      - Latches ``current_bsn_high``, so reading low then high gives one BSN.
    * - ``link_control``
-     - Clearing enable takes the link down at once. Retrain takes it down
-       once and lets it train again.
+     - Planned. Clearing enable takes the link down at once. Retrain takes it
+       down once and lets it train again.
    * - ``table_entry``, ``table_version``, ``table_switch_*``
-     - Refused (4) while a switch is armed, or while the node copies a
-       peer's tables (about 10 us after the first good training message).
+     - Refused (4) from an arm until its switch is done. An entry write with
+       a value above 127 is refused too.
    * - ``table_control``
-     - Writing 1 arms. The arm is refused (4) in the cases listed under
-       Table in the Node specification. Armed is cleared and done set when
-       both versions are no longer needed, at local BSN ``S + D``.
+     - Writing 1 arms, and the write is refused (4) only while an earlier
+       switch is armed. The arm is decided later in ``link_clk``, and a
+       refusal there (the cases listed under Table in the Node
+       specification) shows as armed cleared and refused set. Otherwise
+       armed stays set until local BSN ``S + D``, when it is cleared and done
+       set.
    * - ``weight_row_write``
      - Copies staging into shadow row ``r`` in one cycle. Refused (4) while a
        switch is armed or for ``r > 639``.
    * - ``weight_row_read``
-     - Copies row ``r`` of the shadow (bit 16 clear) or active bank into
-       staging. Allowed while armed.
+     - Not implemented yet (status 3). Planned to copy row ``r`` of the
+       shadow (bit 16 clear) or active bank into staging, allowed while
+       armed.
    * - ``weight_control``
      - Writing 1 arms, and is refused (4) while armed. Done is cleared by the
-       arm and set with the switch, together with ``weight_switch_*`` and the
-       new active bank.
+       arm and set once the bus side has seen the switch, together with
+       ``weight_switch_*`` and the new active bank.
    * - ``requant_shift``
-     - A block uses the value held in the cycle of its ``in_block_start``.
-   * - Packetizer fields, ``field_select``, ``packet_enable``
-     - A packet uses the values held in the cycle of its
-       ``out_block_start``, so each packet has one consistent header. A
-       48-bit or 64-bit field changes only with its ``_high`` write.
+     - A value above 23 is refused (4). A block uses the value held in the
+       cycle after its ``in_block_start``.
+   * - Packetizer fields, ``field_select``
+     - A packet uses the values held while its header is written, after its
+       last beamlet. The two halves of a 48-bit or 64-bit field are written
+       on their own, so a packet can carry a half-changed field.
    * - Counters
      - A read returns the count at the time of the access. An event in the
        same cycle may or may not be included.
@@ -344,16 +371,20 @@ Where requests meet
    * - Case
      - Outcome
    * - Weight arm against the sync block
-     - The switch happens at the first sync block whose ``in_block_start``
-       comes at least one ``bf_clk`` cycle after the arm reaches ``bf_clk``.
-       An arm in the same cycle waits for the next sync. Either way
+     - The switch happens at the first sync block for which the arm has
+       passed its ``bf_clk`` synchronizer by the cycle after
+       ``in_block_start``. A later arm waits for the next sync. Either way
        ``weight_switch_*`` gives the BSN, and no packet mixes banks.
    * - Table arm against the switch BSN
      - Decided in ``link_clk`` in the cycle the arm arrives. If ``L`` has
-       reached ``S`` by then, the arm is refused and the host sees status 4.
-   * - ``requant_shift`` or a header field written at a block start
-     - A write that ends in the cycle of the block start applies from the
-       next block. Each block or packet uses one value.
+       reached ``S`` by then, the arm is refused, and ``table_control`` shows
+       refused once the answer is back in ``bus_clk``.
+   * - ``requant_shift`` written at a block start
+     - A write that lands in the cycle after ``in_block_start`` or later
+       applies from the next block. Each block uses one value.
+   * - Header field written while a packet is built
+     - Free. The packet carries the old or the new value of each word
+       according to when its header is written.
    * - ``next_sync_bsn_high`` against the PPS
      - A write that reaches ``link_clk`` in the cycle of the PPS, or later,
        is taken at the following PPS. ``timing_status`` bit 1 shows it
@@ -364,8 +395,7 @@ Where requests meet
        data of its own access. This includes ``_low`` and ``_high`` pairs
        and command registers (two row writes write twice).
    * - Weight row write while a switch is armed
-     - Refused (4), the row is unchanged. Staging writes and row reads are
-       allowed.
+     - Refused (4), the row is unchanged. Staging writes are allowed.
    * - Table switch against a block in flight
      - Each block is handled by its own BSN. Scatter fills block ``n`` from
        the old table while ``n < S``, whatever the local time, and the
@@ -373,11 +403,13 @@ Where requests meet
        ``S + D``. No block mixes tables, and a block from a skewed source is
        never dropped for arriving after the local switch.
    * - Table adoption against a host table write
-     - The first to reach the table wins. A host write to the table before
-       the copy starts cancels the copy for good (until a reset). A host
-       write during the copy is refused (4).
+     - Planned with the mesh links. The first to reach the table wins. A
+       host write to the table before the copy starts cancels the copy for
+       good (until a reset). A host write during the copy is refused (4).
    * - Access to a domain in reset
-     - Status 1 within 4 ``bus_clk`` cycles, nothing done.
+     - Status 1 within 4 ``bus_clk`` cycles, nothing done, for a domain
+       behind a bridge. The ``bus_clk`` regions are never in reset while the
+       bus runs.
    * - Access to a domain without a clock
      - Status 5 within 4 ``bus_clk`` cycles, nothing done.
    * - Access in the first cycle after a reset ends
@@ -390,8 +422,9 @@ Where requests meet
      - The access ends with status 2, at once or by the timeout, and a write
        may have been done.
    * - Register reply while a beamlet packet is sent on port 0
-     - The reply starts after that frame and its gap. The beamlet frame is
-       never delayed by a reply that has not yet started.
+     - The reply starts after that frame and its gap. When both wait, the
+       arbiter serves them in turn, so a beamlet frame waits at most one
+       reply and one ARP reply.
    * - ARP request arriving during a register request
      - The two are handled apart, and the order of the two replies on port
        0 is free. Usually the ARP reply goes first, because the register
@@ -400,10 +433,11 @@ Where requests meet
      - Queued in the command FIFO if all its commands fit, else dropped
        whole. Replies keep the order of the requests.
    * - Request arriving while ``bus_clk`` is stopped
-     - Discarded, no reply.
+     - Dropped whole and counted in ``request_dropped``, no reply.
    * - Bus reset during a request
      - No reply. Commands already executed stay done, the rest are lost.
-   * - Credit set against a frame
-     - Never meet: credit sets are sent only between frames.
+   * - Credit set against a frame (planned)
+     - Never meet, because credit sets are sent only between frames.
    * - Frame from a peer that starts running while this end is aligned
+       (planned)
      - Passed to the reorder buffer, so no sync block is lost.

@@ -77,19 +77,36 @@ Block timing
 ------------
 
 Block timing runs in ``link_clk`` and is carried to ``bf_clk`` (see Clock
-crossings). A block is exactly 480 ``link_clk`` cycles, and the PPS edge
-starts the first block of an interval. After a load, the timing runs on its
-own count and uses the PPS only as a check. A PPS within one ``link_clk`` cycle
-of its expected time is regular, and any other PPS is counted and ignored. A
-missing PPS is counted too. ``timing_valid`` is set at the first PPS after a
-load and cleared by a stop command, by a reset of the ``link_clk`` domain, or
-when three PPS in a row are missing or misplaced. Because all four nodes load
-the same sync BSN at the same PPS and their clocks all derive from the 10 MHz
-station reference, they number every block alike.
+crossings). A block is exactly 480 ``link_clk`` cycles. The host writes the
+BSN of the next sync block, and the write of ``next_sync_bsn_high`` sets a
+load pending. The first PPS edge after that starts a sync block with that
+BSN, wherever it falls, and timing is valid from then on. The PPS passes a
+two-flop synchronizer and an edge detector, and the block strobe is
+registered, so the strobe follows the PPS edge at the pin by about three
+``link_clk`` cycles.
 
-A node whose timing is not valid takes its timing from a peer instead of the
-host (see Training message). This is how a node that has been reset rejoins
-without host action.
+After a load the timing runs on its own count and uses the PPS only as a
+check. A PPS edge within 4 ``link_clk`` cycles either side of the expected
+interval start is regular, and the block grid restarts from it, so a slow
+drift of the reference against the PPS never builds up. Any other PPS edge is
+counted in ``pps_misplaced`` and ignored. When no regular PPS has arrived by 4
+cycles after the interval start, the interval is counted in ``pps_missing``,
+so a misplaced PPS counts in both. After three missing in a row
+``timing_valid`` is cleared. A stop command and a reset of the ``link_clk``
+domain clear it too. The block count runs on, but no unit uses it until the
+next load.
+
+Because all four nodes load the same sync BSN at the same PPS and their
+clocks all derive from the 10 MHz station reference, they number every block
+alike. ``next_sync_bsn`` moves on by ``blocks_per_sync`` at every interval
+start, so reading it gives the BSN of the coming sync.
+
+A node whose timing is not valid can take its timing from a peer's training
+message (see Training message). Block timing takes such a load only while no
+load is pending and the host has written none of ``blocks_per_sync``,
+``next_sync_bsn`` and ``deadline`` since the last ``link_clk`` reset or stop.
+The mesh links are not built yet, so this input is tied off and the host
+loads every node.
 
 ``blocks_per_sync`` is 156,250 for a 1 s PPS. Simulation uses small values
 (16 is typical), with a PPS every ``16 x 6.4 us``.
@@ -134,39 +151,80 @@ payload alone (12,288 bits against 5 x 384 x 8 = 15,360).
 Alignment
 ~~~~~~~~~
 
-Each lane passes a DELAYF whose tap the host sets through ``lane_delay``
-(tap 0 at reset). The tap moves toward the written value one step every four
-``link_clk`` cycles, all lanes together, so the host can scan the eye on the
-idle pattern by stepping the tap and reading ``code_errors``. Character
-alignment is a comma search: the gearbox tries
-every bit offset until the K28.5 comma appears at the same offset four times in
-a row. A lane loses character alignment on more than 8 code or disparity
-errors in 1,024 characters. The lanes are deskewed on the K27.7 that opens
-every frame, and the deskew absorbs up to 4 character times between lanes.
+Each lane passes a DELAYF whose tap the host sets through ``lane_delay``.
+The tap moves toward the written target one step every four ``link_clk``
+cycles, all lanes together, so the host can scan the eye on the idle pattern
+by stepping the tap and reading ``code_errors``. A reset of the ``link_clk``
+domain returns every target and every tap to 0.
+
+Character alignment is a comma search in ``dig_clk``. The gearbox cuts
+10-bit characters at one of ten bit offsets and looks for K28.5 of either
+disparity at that offset. A lane locks after 4 commas at one offset, with
+fewer than 512 characters between one comma and the next. When 512
+characters in a row pass without a comma, a lane that is not locked slips
+its offset by one bit and starts again, and a locked lane loses lock. A frame
+(312 characters) therefore never costs lock, and idle tries every offset in
+turn. Only a locked lane writes characters into its FIFO. Code and disparity
+errors are counted in ``code_errors`` (at most one per character time over
+the five lanes) and do not affect lock.
+
+Between frames every lane discards characters up to its next K27.7, where it
+waits for the other lanes. The frame is taken in lockstep once all five
+lanes show K27.7. A lane that shows K27.7 more than 12 ``link_clk`` cycles
+(9.6 character times) after the first one is too late: the waiting K27.7s
+are discarded, ``deskew_errors`` counts one, and the frame is lost whole.
+Inside a frame, a lane that has no character for 8 ``link_clk`` cycles aborts
+the frame, which also counts a deskew error.
+
+The port reports ``dig_clk`` as stopped when its heartbeat, a divider in
+``dig_clk`` sampled by two flops, has not changed for 63 ``link_clk``
+cycles. Every lane then reads as unlocked.
 
 Block count and BSN
 ~~~~~~~~~~~~~~~~~~~
 
-The port counts frames between sync frames. It becomes aligned (``dig_aligned``)
-at a sync frame whose previous interval, if it saw one, held exactly
-``blocks_per_sync`` frames. A bad count at a sync drops alignment, and the
-port is aligned again only at the end of the next complete interval, so a bad
-count costs one interval. A frame with a CRC error is counted at its place
-under the BSN and the sync flag expected there. A frame that has not started
-1.1 block times after the previous one is counted as missing at its expected
-time. After 16 missing frames in a row the port drops alignment. A good frame
-whose BSN does not follow the previous one also drops alignment.
+A frame is announced on ``dig_block_start`` once its header is in, and
+counted when it ends, whether it ends good, with a CRC error or aborted. It
+ends good (``dig_block_good``) only if all of these hold:
 
-The port restores the 64-bit BSN at each sync block: it takes the 64-bit value
-nearest the local BSN whose low 32 bits equal the frame's ``bsn`` field.
-Between syncs it adds one per block and checks the frame's field against the
-low 32 bits. After the 32-bit wrap the restored value carries into bit 32 at
-the first sync, and not before.
+* the CRC runs to the residue, no data character is a control character or
+  a code error, and all five lanes close with K29.7;
+* its BSN follows the previous frame (always true while not aligned);
+* its ``port`` byte equals ``dig_control`` bit 0;
+* the port is aligned after the frame, by the rules below.
 
-The block count and the BSN restore at the sync follow the reference document
+The port counts frames between sync frames and aligns (``dig_aligned``) by
+these rules.
+
+* After a reset of the ``link_clk`` domain, the first sync frame aligns the
+  port, because there is no earlier interval to judge.
+* After that, a sync frame aligns the port, or keeps it aligned, only if it
+  closes an interval of exactly ``blocks_per_sync`` frames.
+* A sync frame that comes early (a bad count) drops alignment, and so does a
+  frame that is not a sync frame where the count expects one. The port is
+  aligned again at the sync frame that closes the next complete interval.
+* A good frame whose BSN does not follow the previous one drops alignment,
+  because it shows that a frame was lost whole. The port then waits for the
+  next complete interval as after a bad count.
+* No frame aligns the port while ``timing_valid`` is low.
+
+A frame with a CRC error or an abort counts at its place, and while the port
+is aligned its sync flag comes from the count rather than from its damaged
+header. One bad frame therefore costs one block. A port mismatch makes the
+frame bad but leaves alignment alone.
+
+While the port is not aligned, each frame's 64-bit BSN is restored from the
+local BSN at its header: ``dig_bsn`` is the value within -2^31 to 2^31 - 1
+blocks of the local BSN whose low 32 bits equal the frame's ``bsn`` field,
+and ``dig_sync`` is the frame's sync flag. While aligned, ``dig_bsn`` counts
+on by one per frame over all 64 bits, so it carries into bit 32 exactly at
+the 32-bit wrap, and the frame's field is only checked against the low 32
+bits.
+
+The block count and the BSN restore follow the reference document
 "reorder_transpose" VHDL source, section Description, parts "SYNC Period" and
-"SYNC and BSN". Ours restores from the frame's own low bits rather than from a
-FIFO of BSNs captured at the input.
+"SYNC and BSN". Ours restores from the local BSN rather than from a FIFO of
+BSNs captured at the input.
 
 Subband table and scatter
 -------------------------
@@ -175,24 +233,31 @@ Table
 ~~~~~
 
 The table holds, for each node, a list of exactly 32 subband numbers (0 to
-127). At reset the active table has version 0 and gives node ``m`` subbands
-``32m`` to ``32m + 31``. The host loads the shadow copy, its version and a
-switch BSN, then arms the switch. Blocks whose BSN is at or after the switch
-BSN use the new table. Arming with a switch BSN that is not in the future is
-refused.
+127), in two banks that share one EBR. At configuration both banks hold the
+default table, version 0, which gives node ``m`` subbands ``32m`` to
+``32m + 31``. The banks, the versions and the switch state have no reset at
+all, so the table in use survives every reset, a node reset included.
 
 Because every node holds exactly 32 entries per list, no node can get more or
 fewer subbands than a slot holds. A subband may appear in more than one list,
-and a list may repeat a subband. Version 0 is kept for the reset table, so a
-host-loaded table has a version from 1 to 255.
+and a list may repeat a subband. Version 0 is kept for the default table, so
+a host-loaded table has a version from 1 to 255.
 
-An arm is decided in ``link_clk`` in the cycle it arrives there. It is
-refused unless all of these hold:
+The host writes the shadow entries, the shadow version and a switch BSN
+``S``, then arms by writing 1 to ``table_control`` bit 0. The arm write ends
+at once with status 0, and the arm crosses to ``link_clk``, where it is
+decided in the cycle it arrives. It is accepted only if all of these hold:
 
 * ``timing_valid`` is set;
-* the switch BSN ``S`` is later than the local BSN ``L`` and ``S - L < 2^31``;
-* the shadow version is not 0 and differs from the active version;
-* no switch is armed.
+* ``S`` is later than the local BSN ``L`` and ``S - L < 2^31``, compared over
+  64 bits;
+* the shadow version is not 0 and differs from the newest version held;
+* no switch is pending in ``link_clk``.
+
+A refused arm shows as ``armed`` low and ``refused`` high in
+``table_control``, so the host must read it back to learn the outcome. A
+reset of the ``link_clk`` domain before the arm is taken also reports it as
+refused, and a reset of ``bus_clk`` cancels it without a trace.
 
 The host should choose ``S`` as a sync BSN and arm the weight switch for the
 same block (see Weight switch). Every node must be loaded with the same shadow
@@ -202,10 +267,13 @@ so its peers flag its blocks and it flags theirs, and frequencies never mix.
 The old table stays in use by BSN. Scatter fills block ``n`` from the old
 table while ``n < S`` and from the new one from ``S`` on, whatever the local
 time, so a block in flight at the switch is never mixed. The reorder write
-side expects the old version for ``n < S`` and the new one from ``S`` on. The
-node keeps both versions until local BSN ``S + D``, when the last old block
-has passed its deadline. The switch is then done, and only then will the
-table accept new shadow writes.
+side expects the old version for ``n < S`` and the new one from ``S`` on.
+Both versions are kept until local BSN ``S + D`` (``D`` from the timing
+registers, taken as 4 when smaller and 32 when larger), when the last old
+block has passed its deadline. The old copy is then retired and the switch
+is done. Retirement waits while timing is not valid, and happens at once if
+the local BSN has moved back from ``S`` by more than 2^31 after a new load.
+Shadow writes and arms are refused from the arm until the switch is done.
 
 Scatter
 ~~~~~~~
@@ -213,19 +281,41 @@ Scatter
 Scatter joins the two port halves of a block by BSN and writes, for each node
 ``m``, a 6,144-bit block: word ``w = 2k + p`` holds the six antennas of this
 node for subband ``table[m][k]``, polarization ``p`` (see Reorder slot word).
-The local block goes to the node's own reorder buffer, and the three others
-go to the mesh transmitters.
+Port 0 gives antennas 0 to 2 and port 1 antennas 3 to 5. The local block goes
+to the node's own reorder buffer, and the others to the mesh transmitters,
+link ``k`` taking node ``(m + k + 1) mod 4`` for a node ``m``.
 
-Scatter starts at the first sync block at which both ports are aligned, and
-from then on it hands on exactly one block or one void block per destination
-for every BSN. It sends a void block whenever either port ends that BSN with
-``dig_block_good`` low, so a digitizer error flags this source for one block
-at every node and costs nothing else. When either port drops alignment,
-scatter stops, and the receivers see the gap and start afresh at the next
-sync block that scatter sends.
+Each port writes its half of block ``n`` into slot ``n mod 8`` of its frame
+buffer, if ``n`` is from the next BSN to emit up to 7 blocks beyond it.
+Other frames are dropped without a count. Scatter emits the BSNs in order,
+each exactly once, as a block or as a void:
+
+* a block, once both halves of ``n`` have ended good and the local BSN is past
+  ``n``;
+* a void, once either half has ended bad and the local BSN is past ``n``;
+* a void, at the latest when the local BSN reaches ``n + 4``.
+
+Emission starts at the first block strobe after ``timing_valid`` rises, with
+the BSN of that strobe, and it never stops while timing is valid. A port
+that is not aligned ends its frames bad, so its node's blocks go out as voids
+and every peer keeps counting the interval. When timing is lost, scatter
+finishes the emission in progress and stops. If the next BSN to emit falls
+more than 31 blocks behind the local BSN, or ahead of it after a new load,
+scatter empties both frame buffers and starts again at the local BSN.
+
+An emission sends the local destination first and then links 0 to 2. A
+block is ``blk_start``, 64 words and ``blk_end`` with ``blk_good`` high, and
+a void is one ``blk_void``. Each carries the low 32 bits of ``n``, the table
+version chosen by ``n`` and the sync flag that local block timing gave block
+``n``. The whole emission stalls while the transmitter of the current
+destination holds ``tx_ready`` low.
 
 Mesh link
 ---------
+
+The mesh links are not built yet. Until they are, every transmit lane sends
+idle and the clock lane its 300 MHz pattern, so a peer can align on them, and
+nothing is received. This section gives the links as planned.
 
 Every mesh link is full duplex with three data lanes and a forwarded clock in
 each direction, at 600 Mb/s a lane with 8b/10b, which is 384 character times
@@ -300,7 +390,7 @@ between frames, once in every gap between frames and at least once in every
 
 The credit limit is absolute. It is the top of the receiver's window, the
 highest BSN that its reorder buffer for this source will take now, which is
-``L - D + 31`` at local BSN ``L`` (``L - 1`` with the default deadline). A
+``L - 1`` at local BSN ``L``, whatever the deadline. A
 lost, repeated or late credit set therefore does no harm, and a peer that
 restarts needs no credit resynchronization.
 
@@ -416,11 +506,49 @@ transmitter only when the peer's timing is behind.
 Link model findings
 ~~~~~~~~~~~~~~~~~~~
 
-The messages of the link protocol (training, credit and rejoin) are checked
-by the link model in "Protocol models". Its findings, the choices its writer
-made, and what it leaves out are entered here.
+The link model in "Protocol models" checks the training, credit and rejoin
+rules with one source node and one receiving node. Its writer had to decide
+the rules below, and each one is needed for the model's properties to hold.
 
-*Not yet entered.*
+* Every BSN is sent exactly once, as a block or as a header-only void frame.
+  A void frame needs no credit, takes no slot and counts towards the
+  interval, so a block left without credit when the block after it ends goes
+  out as a void frame and costs the receiver that block only.
+* A credit limit that falls more than ``D`` blocks behind the sender's own
+  BSN is forgotten, so a limit kept through many lost credit sets cannot look
+  current after the 32-bit wrap.
+* A frame with a CRC error counts under the BSN expected at its place, with
+  the sync flag expected there. A fresh alignment is made only on a good
+  frame.
+* A freshly trained receiver accepts the sync frame that aligns the source
+  from local BSN ``L - D + 1`` up to ``L`` itself, because a void sync frame
+  needs no credit and can arrive that early.
+* Training is a handshake of two flags, ``ready`` (own eye scan done and
+  timing valid) and ``ack`` (``ready`` seen from the peer). A link end aligns
+  once it has both sent and received a message with both flags set, and it
+  sends a message at least once a block and at once when it may first set
+  both.
+* The next sync BSN and the tables travel in one message and are taken at one
+  PPS. The message is sent only from the second block of an interval to three
+  blocks before its end, so neither strobe skew nor flight time can carry it
+  past that sync.
+* After training, the source starts with the block it is collecting, so a
+  cut and a retrain inside one block never send a block twice.
+* Each block is sent within the block after it was complete.
+
+The model runs at 16 BSN values, 4 slots with ``D = 4``, 4 blocks per
+interval, 2 table versions and 2 messages in flight per direction, and the
+two block strobes may be one block apart either way. Under these rules a
+rebooted source is running again by the fifth sync after the link is up,
+which in the design is the PPS at which the BSN is loaded plus one complete
+interval. The model leaves out the eye scan and lane tracking, loss or
+corruption of training messages, the other direction's frames, more than
+two nodes, a reboot while no peer holds valid timing, host table writes other
+than an armed switch, the 150 us source skew, the words within a block and the
+32-bit wrap. Each counterexample met while writing it is kept as a test case
+(see "Protocol models", section Counterexamples).
+
+None of these rules is in the RTL yet, because the mesh links are not built.
 
 Reorder buffer
 --------------
@@ -444,12 +572,17 @@ Window and deadline
 Block ``n`` is read when the local BSN reaches ``n + D``. The deadline ``D``
 is 32 blocks (204.8 us) by default, a register from 4 to 32 that must be
 equal on every node. It cannot exceed the 32 slots, because the slot of block
-``n`` is reused by block ``n + 32``. The slot of block ``n`` is free once block ``n - 32``
-has been read, and it closes one block before block ``n`` is read, so that
-the close can cross to ``bf_clk`` in time. With ``D = 32`` the slot opens at
-the start of local block ``n + 1`` and closes at the start of local block
-``n + 31``. At local BSN ``L`` the buffer therefore takes blocks ``L - D + 2``
-to ``L - D + 31``, a window of 30 blocks, and the credit limit is its top.
+``n`` is reused by block ``n + 32``. The reorder buffer takes ``D`` at every
+block strobe and uses 4 or 32 when the value is outside that range.
+
+Block ``n`` can be written while ``n + 1 <= L <= n + D - 2``. The window
+closes one block before the read, so that the close can cross to ``bf_clk``
+in time. With ``D = 32`` the slot opens at the start of local block ``n + 1``
+and closes at the start of local block ``n + 31``. At local BSN ``L`` the
+buffer therefore takes blocks ``L - D + 2`` to ``L - 1``, a window of
+``D - 2`` blocks (30 by default), and the credit limit is its top. After
+timing becomes valid, the window grows by one block per block strobe from
+nothing, so no block from before the first local block is taken.
 
 No block ``n`` can be complete anywhere before local BSN ``n + 1``, because
 every node numbers blocks from the same PPS, so the whole window is usable.
@@ -467,20 +600,28 @@ number of blocks from this margin.
 Writing a block
 ~~~~~~~~~~~~~~~
 
-The write side handles each source on its own, in ``link_clk``, with these
-rules.
+Each source has its own write side in ``link_clk``. A slot holds a tag (the
+BSN that last marked it) and a valid bit. The rules below are applied as a
+block arrives.
 
-* A block becomes visible only if it ends good (``blk_end`` with ``blk_good``)
-  while its window is open, its source is aligned, and its ``blk_version``
-  equals the version expected for its BSN. Its slot then holds a valid tag for
-  ``n``.
-* A good block outside the window is dropped and counted as late.
-* A block with a version mismatch is dropped and counted, and reads as
-  missing.
-* A void block writes nothing and is counted. Its slot reads as missing.
-* A block that ends with ``blk_good`` low (a CRC error or the wrong source
-  number in the frame) is dropped and counted under the BSN and the sync flag
-  expected at its place. Alignment is kept, so one bit error costs one block.
+* ``blk_start`` for block ``n`` is checked once against the window and the
+  version expected for ``n``. If the window is closed, the block is counted
+  as out of window and ignored. If it is open, the slot is marked with tag
+  ``n`` and not valid, which discards what it held. A version mismatch is
+  then counted and the block ignored, so the slot reads as missing.
+* Each word is checked against the window in its own cycle. A word that
+  arrives after the window has closed cancels the block for good, so a block
+  with a refused word is never committed, even if the window opens again
+  after a new load.
+* ``blk_end`` with ``blk_good`` commits the block (tag ``n``, valid) only if
+  the block was admitted, is not cancelled and its window is still open. A
+  good end after the close, or of a cancelled block, is counted as a late
+  commit.
+* ``blk_end`` with ``blk_good`` low is counted as bad, and the slot stays not
+  valid.
+* ``blk_void`` is counted. Inside the window it marks the slot with tag ``n``
+  and not valid, so the block reads as missing. Outside it is also counted as
+  out of window.
 
 The expected version comes from the block's own BSN: the old version for
 ``n < S`` and the new one from ``S`` on, with both held from the arm until
@@ -488,8 +629,18 @@ local BSN ``S + D``. Without this rule a switch would throw away every old
 block that arrives after the local switch, which is up to 23 good blocks of a
 source skewed by 150 us.
 
+Words are written to the slot memory through registers without a reset, and
+a block that is later refused may leave words in its slot. They are never
+read, because the slot is not valid.
+
 Alignment of a source
 ~~~~~~~~~~~~~~~~~~~~~
+
+*Not implemented yet.* The reorder write side keeps no alignment state and
+no interval count, so ``source_status`` and ``alignment_drops`` are not in
+the register map. The local source needs none, because the digitizer ports
+align and scatter sends a void for every block they do not deliver. For the
+mesh receivers the plan is the following.
 
 The write side counts every frame of a source (data, void or CRC error, in
 the window or not) between sync blocks, and checks that each good block's BSN
@@ -505,20 +656,57 @@ at the next complete sync interval.
 Reading a block
 ~~~~~~~~~~~~~~~
 
-At every local block strobe ``L`` the read side, in ``bf_clk``, reads block
-``n = L - D`` from all four buffers. A source whose slot holds no valid tag
-for ``n`` is missing. Its words read as zeros and its bit is set in
-``in_missing``, which the packet carries as ``app_missing``. The read takes
-640 of the 768 ``bf_clk`` cycles of a block (64 words, one every 10 cycles).
+Two ``link_clk`` cycles after every local block strobe ``L`` with timing
+valid, the link side checks which buffers hold block ``n = L - D`` committed
+(valid, with tag ``n``), clears the valid bit of that slot in every buffer,
+and passes ``n`` to ``bf_clk`` with its sync flag and the missing flags
+through a pulse synchronizer with held fields. The check comes two cycles
+late so that a commit decided in the strobe cycle has reached the tags. The
+sync flag is the one that local block timing gave block ``n``.
+
+In ``bf_clk`` the read side then reads word ``w`` of slot ``n mod 32`` from
+all four buffers, one word every 10 cycles. A source whose slot did not hold
+``n`` is missing. Its words read as zeros and its bit is set in
+``in_missing``, which the packet carries as ``app_missing``. No block is read
+while timing is not valid, so no packet is formed then.
+
+With ``D = 32`` the slot of block ``n`` opens for block ``n + 32`` at the
+next block strobe after the read of ``n`` starts, so the read must end within
+that block. The
+synchronizer takes up to 3 ``bf_clk`` cycles, the read starts one cycle
+later, and words 0 to 63 are issued over 630 cycles, so the last word is
+read at most 3 + 1 + 630 = 634 cycles after the toggle, against 767 at
+120 MHz and 703 at 110 MHz.
 
 Reorder model findings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The slot pipeline (open, write, close, read and the version rule) is checked
-cycle by cycle by the reorder model in "Protocol models". Its findings, the
-choices its writer made, and what it leaves out are entered here.
+The reorder model in "Protocol models" checks one slot of the pipeline
+cycle by cycle: admission, word writes, commit, the held snapshot, the
+strobe synchronizer and the read. Its writer decided these rules.
 
-*Not yet entered.*
+* A header is admitted only while the window of its BSN is open, and an
+  admitted header clears the slot's valid bit, so a word of an uncommitted
+  block is never read.
+* Each word write is enabled only while the window is still open in that
+  cycle, never by the admission alone.
+* A frame that has a word refused loses its admission for good, so a frame
+  stalled across the close cannot commit later.
+* A commit takes effect only if the frame is still admitted and the window
+  is open in the cycle of the commit.
+* The synchronizer delay, plus one cycle to start the read, plus the cycles
+  from the first to the last word read must not exceed the ``bf_clk`` cycles
+  per block minus one. Reading a block gives the figures for the design.
+
+The model runs at 4 slots with ``D = 4``, 3 words per block, 6 ``link_clk``
+and 9 ``bf_clk`` cycles per block, a word every 2 cycles and a synchronizer
+delay of 2 or 3 cycles. The model's window closes at ``n + D - 1``, which is
+one block later than the design's close at ``n + D - 2``. Every hazard the
+model checks (a write into a slot being read, a slot reopened before its read
+ends) is only less likely with the earlier close, so the design's window is
+covered by it. The model leaves out the other slots, the zero-fill data path,
+frequency drift beyond a bounded phase, resets of either domain and the
+counters.
 
 Beamformer
 ----------
@@ -553,8 +741,8 @@ clipped to -127..+127, and for ``shift = 0`` it is ``y`` clipped. For example
 with ``shift = 4``, ``y = 24`` gives 2, ``y = -24`` gives -2, and ``y = 23``
 gives 1. The value -128 is never produced.
 
-Each block is formed with one ``shift``, the value held in the cycle of its
-``in_block_start``.
+Each block is formed with one ``shift``, the value held in the cycle after
+its ``in_block_start``. A write of a value above 23 is refused.
 
 Weight memory
 ~~~~~~~~~~~~~
@@ -579,19 +767,47 @@ written whole or not at all.
 Weight switch
 ~~~~~~~~~~~~~
 
-The host writes the shadow bank and then arms a switch. The active bank
-changes at the first block of the next sync interval, as seen by the
-beamformer (the first ``in_block_start`` with ``in_sync`` after the arm
-reaches ``bf_clk``), so every packet is formed with one weight set. Row writes
-are refused while a switch is armed. The switch is done when the beamformer
-has finished its last read of the old bank, and it records the BSN of the
-first block formed with the new bank. The bus side takes its idea of the
-active bank, and so of which bank is the shadow, only from this acknowledged
-switch, so a row write can never land in the active bank.
+The host writes the shadow bank and then arms a switch by writing 1 to
+``weight_control`` bit 0. The arm is a level, the requested bank, and
+``bf_clk`` acknowledges it with another level, the active bank. In
+``bf_clk`` the active bank changes at the first sync block that starts with
+the request already through its two-flop synchronizer, the start being taken
+one cycle after ``in_block_start``. Every packet is therefore formed with one
+weight set. The switch
+records the BSN of that block, the first formed with the new bank.
+
+Row writes and a second arm are refused from the arm until the bus side has
+seen the acknowledge. The switch is then done. The bus side takes its idea of
+the active bank, and so of which bank is the shadow, only from this
+acknowledge, so a row write can never land in the active bank. The requested
+bank, the active bank and the switch BSN have no reset, so a reset of either
+domain can neither lose nor repeat a switch, and an armed switch survives a
+reset of ``bf_clk`` and is taken at the next sync block after it.
 
 To switch weights together with a table switch at ``S``, the host arms the
 weight switch while the beamformer works on the interval before ``S``, that
 is, at a local BSN between ``S - blocks_per_sync + D`` and ``S + D - 1``.
+
+Pipeline
+~~~~~~~~
+
+The reorder read side must present the words of a block after
+``in_block_start``, with the block fields held from it, and at least 10
+cycles apart, because each word is held for 10 cycles while the lanes work
+through the 10 beams. A word that arrives earlier, or outside a block, is
+dropped, and so is a block start while the previous word is still being
+used. Each of these counts once in ``input_errors``. A block ends with the
+word of index 63.
+
+The beamlet of beam ``b`` of a word leaves on ``out_valid`` 21 + ``b``
+cycles after the word's ``in_word_valid``. ``out_block_start`` comes 21
+cycles after ``in_block_start`` with the block fields, and
+``out_block_end`` one cycle after the last beamlet of the block.
+
+A reset of ``bf_clk`` clears the pipeline, the counters and
+``requant_shift``, and the block in progress is lost. The block start in the
+first cycle after the reset is ignored. The weights, the active bank, the
+switch BSN and an armed switch are kept.
 
 Beamlet packet
 --------------
@@ -637,17 +853,19 @@ holding X real, X imaginary, Y real, Y imaginary. The Ethernet frame is then
 The header is a list of named fields, each fed from the datapath or from a
 register, as in the reference document "dp_offload_tx_v3" patch, section
 Description. The reset values of the address fields are given under Default
-addresses. ``ip_identification`` counts the packets of its port from 0 and
-wraps. ``ip_header_checksum`` is the ones' complement of the ones' complement
+addresses. ``ip_identification`` is the low 16 bits of ``packets_sent``. ``ip_header_checksum`` is the ones' complement of the ones' complement
 sum of the ten 16-bit header words with the checksum word taken as zero. For
 example, a packet from 10.99.1.12 to 10.99.255.1 with identification 5 and
 the other fields at their reset values has checksum 0x20E9.
 
 Beamformer output comes word by word, beams 0 to 9 within a word, and the
-packetizer places each beamlet at its payload position, so it holds a whole
-block. A packet goes out only while its port is enabled, and a packet is
-formed for every block read while ``timing_valid`` is set, even when every
-source is missing.
+packetizer writes each beamlet straight to its payload position in a packet
+buffer of two slots. After the last beamlet it writes the header, taking the
+register fields as they are at that time, so a 48-bit or 64-bit field
+written in two accesses can go out half changed. A packet is formed for every
+block read while ``timing_valid`` is set, even when every source is missing.
+A block that finds no free slot, or that starts before the previous block of
+its port has ended, is dropped and counted in ``packets_dropped``.
 
 Each port carries one packet every 19.2 us. On the wire that is 1,338 + 4
 (FCS) + 8 (preamble) + 12 (gap) = 1,362 bytes, or 10.9 us, so 57 % of the
@@ -660,31 +878,32 @@ steps it with every block.
 Default addresses
 ~~~~~~~~~~~~~~~~~
 
-Every port has its own MAC and IPv4 address, derived from the node number
-``m`` (straps) and the port number ``k`` at reset. The MAC is locally
-administered.
+Every port has its own MAC and IPv4 address, derived at a reset of
+``bf_clk`` from the node number ``m`` (straps) and the port number ``k``.
+Both MACs are locally administered, and each port has a subnet of its own.
 
 ================  ========================  ==============================
-Item              Reset value               Example, node 2 port 1
+Field             Reset value               Example, node 2 port 1
 ================  ========================  ==============================
-port MAC          02:79:63:74:0m:0k         02:79:63:74:02:01
-port IPv4         10.99.m.(10 + k)          10.99.2.11
-eth_src_mac       port MAC
-ip_src_addr       port IPv4
-eth_dst_mac       00:00:00:00:00:00
-ip_dst_addr       0.0.0.0
+eth_src_mac       02:00:00:00:0m:0k         02:00:00:00:02:01
+eth_dst_mac       02:00:00:01:0m:0k         02:00:00:01:02:01
+ip_src_addr       10.m.k.1                  10.2.1.1
+ip_dst_addr       10.m.k.2                  10.2.1.2
 register UDP      4000 on port 0
 ================  ========================  ==============================
 
-Beamlet output is disabled at reset, so no packet leaves until the host has
-set the destination and enabled the port. The port address registers are
-used by ARP and by the register protocol. The header fields ``eth_src_mac``
-and ``ip_src_addr`` are separate registers with the same reset values, and
-the host keeps them equal to the port address if it changes either.
+``eth_src_mac`` and ``ip_src_addr`` are also the port's own address, to
+which ARP and the register transport answer. The control region holds a
+second set of port addresses (``port_mac_*``, ``port_ip``) with other reset
+values, which nothing uses yet.
+
+Beamlet output is not gated yet. A port sends a packet for every block that
+the beamformer forms, to the default destination until the host changes it.
+The planned ``packet_enable`` register will hold every port disabled from
+reset until the host has set the destination.
 
 Every port answers ARP requests for its own IPv4 address and counts received
-frames and FCS errors. Received frames that are neither ARP requests for the
-port nor register requests on port 0 are counted and dropped.
+frames and FCS errors.
 
 Register protocol
 -----------------
@@ -724,64 +943,46 @@ Register map
 ------------
 
 Bits 19:12 of the byte address select a region, and each region lives in one
-clock domain.
+clock domain. The node as built has no mesh links and no separate MAC
+register regions, so regions 0x05 to 0x07 and 0x0E to 0x11 answer status 3
+at once from the bus side. Their registers below are planned. The Ethernet
+unit keeps its counters in the packetizer regions.
 
-======  ===========  ==========================================
-Region  Domain       Contents
-======  ===========  ==========================================
-0x00    bus_clk      identity, straps, clock supervisor, domain
+======  ===========  ==========================================  ==========
+Region  Domain       Contents                                    State
+======  ===========  ==========================================  ==========
+0x00    bus_clk      identity, straps, clock supervisor, domain  built
                      resets, MDIO, LEDs
-0x01    link_clk     block timing, BSN, deadline
-0x02    link_clk     digitizer port 0
-0x03    link_clk     digitizer port 1
-0x04    bus_clk      subband table
-0x05    link_clk     mesh link 0 (1 and 2 at 0x06, 0x07)
-0x08    link_clk     reorder buffers
-0x09    bf_clk       beamformer
-0x0A    bus_clk      weights and weight switch
-0x0B    bf_clk       packetizer 0 (1 and 2 at 0x0C, 0x0D)
-0x0E    eth_tx_clk   MAC transmit, all three ports
-0x0F    eth_rx_clk   MAC receive port 0 (1 and 2 at 0x10, 0x11)
-======  ===========  ==========================================
+0x01    link_clk     block timing, BSN, deadline                 built
+0x02    link_clk     digitizer port 0                            built
+0x03    link_clk     digitizer port 1                            built
+0x04    bus_clk      subband table                               built
+0x05    link_clk     mesh link 0 (1 and 2 at 0x06, 0x07)         planned
+0x08    link_clk     reorder buffers                             built
+0x09    bf_clk       beamformer                                  built
+0x0A    bus_clk      weights and weight switch                   built
+0x0B    bf_clk       packetizer and counters of port 0 (1 and    built
+                     2 at 0x0C, 0x0D)
+0x0E    eth_tx_clk   MAC transmit, all three ports               planned
+0x0F    eth_rx_clk   MAC receive port 0 (1 and 2 at 0x10, 0x11)  planned
+======  ===========  ==========================================  ==========
 
-Registers that the testbench needs to load the node:
+Every register is 32 bits wide. The rules below hold for the whole map unless
+a table says otherwise.
 
-=========  ==================  ==============================================
-Address    Name                Use
-=========  ==================  ==============================================
-0x01000    blocks_per_sync     blocks per interval, reset 156,250
-0x01004    next_sync_bsn_low   BSN of the next sync, bits 31:0
-0x01008    next_sync_bsn_high  bits 63:32, the write that loads both
-0x01018    deadline            D in blocks, reset 32
-0x04000    table_entry         +4 (32m + k): subband of entry k of node m
-0x04200    table_version       shadow version (8 bits)
-0x04204    table_switch_low    switch BSN bits 31:0
-0x04208    table_switch_high   switch BSN bits 63:32
-0x0420C    table_control       write 1 to arm, read bit 0 armed, bit 1 done
-0x09000    requant_shift       0 to 23, reset 16
-0x0A000    weight_staging      +4s: weight of station antenna s (0 to 23)
-0x0A080    weight_row_write    write r (0 to 639): staging into shadow row r
-0x0A084    weight_control      write 1 to arm, read bit 0 armed, bit 1 done,
-                               bit 2 active bank
-0x0A088    weight_switch_low   BSN at which the last switch took effect
-0x0A08C    weight_switch_high
-=========  ==================  ==============================================
-
-
-Every register is 32 bits wide. Unused bits read as zero and are ignored on
-write. The rules below hold for the whole map.
-
-* A write to a read-only register is refused (status 4). An address with no
-  register, or not 32-bit aligned, gets status 3.
-* Of a ``_low`` and ``_high`` pair, the write to ``_high`` loads both, and a
-  read of ``_low`` latches ``_high`` for the reads that follow.
+* Unused bits read as zero and are ignored on write.
+* A write to a read-only register is refused (status 4). An offset with no
+  register gets status 3 from the target.
+* The reply entry of a write carries the written data. A read that does not
+  end with status 0 returns zero.
 * Counters are 32 bits and wrap. A read returns the value at the time of the
-  access. They are cleared only by a reset of their own domain or a node
-  reset.
+  access. They are cleared by a reset of their own domain.
 * A register written by the host keeps its value through a reset of its own
-  domain. Only a node reset returns it to its reset value.
-* "cmd" marks a register whose write starts an action. Its read returns the
-  last value written.
+  domain, and a node reset returns it to its reset value. The exceptions are
+  given in Resets.
+* "cmd" marks a register whose write starts an action.
+* "cfg" as a reset value means the register has no reset and takes that value
+  at configuration only.
 
 Domain bits, used by ``domain_reset`` and ``domain_state``:
 
@@ -802,7 +1003,7 @@ Offset   Name            Access  Reset       Contents
 =======  ==============  ======  ==========  ===================================
 0x000    design_id       RO      0x59435400  fixed
 0x004    design_version  RO      0x00010000  major in 31:16, minor in 15:0
-0x008    build_info      RO                  7:0 ``bf_clk`` in MHz, 11:8 speed
+0x008    build_info      RO      0x00000878  7:0 ``bf_clk`` in MHz, 11:8 speed
                                              grade
 0x00C    straps          RO                  1:0 node number taken at node
                                              reset, 5:4 strap pins now
@@ -814,24 +1015,32 @@ Offset   Name            Access  Reset       Contents
                                              stopped, 8:6 ``eth_rx_clk[k]``
                                              stopped, 9 ``bus_clk`` stopped
 0x018    domain_reset    RW      0           10:0 hold domain in reset, 31
-                                             node reset (bits 4 and 31 pulse)
+                                             node reset
 0x01C    domain_state    RO                  10:0 domain in reset for any
-                                             cause, 26:16 domain without clock
+                                             cause (bit 4 reads 0), 26:16
+                                             domain without clock
 0x020    scratch         RW      0           free for the host
 0x030    mdio_command    cmd     0           15:0 data, 20:16 register,
                                              25:21 PHY address, 28 write
-0x034    mdio_status     RO                  0 busy, 31:16 data of last read
+0x034    mdio_status     RO      0           0 busy, 31:16 data of last read
 0x038    phy_reset       RW      0           bit k asserts the reset of PHY k
 0x03C    leds            RW      0           3:0 value, 7:4 host control of
                                              each LED
-0x080    port_mac_low    RW      see text    port k at ``0x080 + 0x10k``
+0x080    port_mac_low    RW      see text    port k at ``0x080 + 0x10k``, MAC
+                                             bits 31:0
 0x084    port_mac_high   RW      see text    MAC bits 47:32
 0x088    port_ip         RW      see text    IPv4 address
 =======  ==============  ======  ==========  ===================================
 
+Bit 3 of ``clock_status`` reads 0 on builds without PLL2. The port address
+registers reset to MAC 02:79:63:74:0m:0k and IPv4 10.99.m.(10 + k) for node
+``m`` and port ``k``. Each half is written on its own, and nothing uses them
+yet (see Default addresses). ``mdio_command`` is cleared by a reset of
+``bus_clk``.
+
 An LED not under host control shows, in order from LED 0: timing valid, every
 mesh link running, both digitizer ports aligned, and any ``clock_sticky`` bit
-set.
+set. Without mesh links LED 1 stays dark.
 
 Timing (0x01, link_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -839,22 +1048,29 @@ Timing (0x01, link_clk)
 =======  ==================  ======  =======  ==================================
 Offset   Name                Access  Reset    Contents
 =======  ==================  ======  =======  ==================================
-0x000    blocks_per_sync     RW      156,250  23:0, 2 or more, refused while
-                                              timing is valid
+0x000    blocks_per_sync     RW      156,250  23:0, refused while timing is
+                                              valid or below 2
 0x004    next_sync_bsn_low   RW      0        BSN bits 31:0
-0x008    next_sync_bsn_high  RW      0        bits 63:32, loads at the next PPS
+0x008    next_sync_bsn_high  RW      0        bits 63:32, the write loads both
+                                              halves and sets a load pending
 0x00C    timing_status       RO               0 timing valid, 1 load pending,
                                               2 timing taken from a peer, 3
                                               last PPS regular
 0x010    current_bsn_low     RO               local BSN now, bits 31:0
 0x014    current_bsn_high    RO               bits 63:32
-0x018    deadline            RW      32       5:0, 4 to 32, refused while
-                                              timing is valid
+0x018    deadline            RW      32       5:0, 4 to 32, refused otherwise
+                                              and while timing is valid
 0x01C    timing_control      cmd     0        write 1 to bit 0: stop, timing
                                               invalid at once
 0x020    pps_missing         RO               counter
 0x024    pps_misplaced       RO               counter
 =======  ==================  ======  =======  ==================================
+
+A write of ``next_sync_bsn_low`` is staged, and reads of it return the
+staged value until the ``_high`` write, and otherwise the low half of the
+next sync BSN. A read of ``next_sync_bsn_low`` latches the high half for the
+next read of ``next_sync_bsn_high``, and a read of ``current_bsn_low`` does
+the same for ``current_bsn_high``.
 
 Digitizer port (0x02 and 0x03, link_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -863,24 +1079,27 @@ Digitizer port (0x02 and 0x03, link_clk)
 Offset   Name              Access  Reset  Contents
 =======  ================  ======  =====  ======================================
 0x000    dig_status        RO             4:0 lane locked, 8 deskewed, 9
-                                          aligned, 10 clock running
-0x004    dig_control       RW      p      0 expected port number
-0x008    counter_clear     cmd            write 1 to clear every counter below
-0x010    frames            RO             counter
-0x014    crc_errors        RO             15:0, saturating
-0x018    code_errors       RO             15:0, saturating
-0x01C    count_errors      RO             15:0, saturating, bad block count
-0x020    bsn_errors        RO             15:0, saturating, BSN did not follow
-0x024    overflows         RO             15:0, saturating, character FIFO
-0x028    port_mismatches   RO             15:0, saturating
-0x02C    deskew_errors     RO             15:0, saturating
-0x040    lane_delay        RW      0      +4i for lane i: 6:0 target tap,
-                                          14:8 present tap, 16 moving, 17 at
-                                          the DELAYF limit
+                                          aligned, 10 ``dig_clk`` running
+0x004    dig_control       RW      p      0 expected port number, 1 write 1
+                                          to clear every counter (reads 0)
+0x008    frames            RO             counter
+0x00C    crc_code_errors   RO             15:0 CRC errors, 31:16 code errors
+0x010    count_bsn_errors  RO             15:0 bad block counts, 31:16 BSNs
+                                          that did not follow
+0x014    overflow_port     RO             15:0 character FIFO overflows,
+                                          31:16 port mismatches
+0x018    deskew_errors     RO             15:0
+0x040    lane_delay        RW      0      +4i for lane i (0 to 4): 6:0
+                                          target tap, 14:8 present tap, 16
+                                          moving, 17 at the DELAYF limit
 =======  ================  ======  =====  ======================================
 
-The digitizer counters are the exception to the counter rule above. The
-error counters stop at 0xFFFF, and ``counter_clear`` clears them all.
+The seven error counters are 16 bits and stop at 0xFFFF. ``frames`` counts
+every frame that was announced, good or not. A CRC error is counted only for
+a frame that reached its last character. A bad block count is a sync frame
+that comes early or a sync that does not come. Code errors are counted between
+frames too. ``dig_control`` and the lane delay targets are cleared by a reset
+of ``link_clk``.
 
 Subband table (0x04, bus_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -888,23 +1107,32 @@ Subband table (0x04, bus_clk)
 =======  ==================  ======  ========  =================================
 Offset   Name                Access  Reset     Contents
 =======  ==================  ======  ========  =================================
-0x000    table_entry         RW      32m + k   +4(32m + k), 6:0, shadow copy
-0x200    table_version       RW      0         7:0, shadow version
-0x204    table_switch_low    RW      0         switch BSN bits 31:0
-0x208    table_switch_high   RW      0         bits 63:32
-0x20C    table_control       cmd     0         write 1 to arm; read 0 armed,
-                                               1 done, 2 taken from a peer
-0x210    active_version      RO      0         version for the current local
-                                               BSN
-0x218    active_since_low    RO      0         BSN from which it applies
-0x21C    active_since_high   RO      0
-0x400    active_entry        RO      32m + k   +4(32m + k), active copy
+0x000    table_entry         RW      cfg       +4(32m + k), 6:0, shadow copy
+                                     32m + k
+0x200    table_version       RW      cfg 0     7:0, shadow version
+0x204    table_switch_low    RW      cfg 0     switch BSN bits 31:0
+0x208    table_switch_high   RW      cfg 0     bits 63:32
+0x20C    table_control       cmd     0         write 1 to bit 0 to arm; read 0
+                                               armed, 1 done, 3 refused
+0x210    active_version      RO                not implemented yet
+0x218    active_since_low    RO                not implemented yet
+0x21C    active_since_high   RO                not implemented yet
+0x400    active_entry        RO                not implemented yet
 =======  ==================  ======  ========  =================================
 
-Writes to offsets 0x000 to 0x20C are refused while a switch is armed.
+Writes to offsets 0x000 to 0x20C are refused from an arm until its switch is
+done, and so is an arm. ``table_control`` bit 0 stays set over that whole
+time. A ``table_entry`` write with any of bits 31:7 set is refused. A read of
+``table_entry`` returns the shadow copy, which while a switch is armed is the
+table being switched to. It answers three cycles after the access, the other
+registers one. The two halves of the switch BSN are written on their own.
+``armed``, ``done`` and ``refused`` are cleared by a reset of ``bus_clk``.
+A planned bit 2 of ``table_control`` will show a table taken from a peer.
 
 Mesh link (0x05 to 0x07, link_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Planned. The regions answer status 3 until the links are built.
 
 =======  ======================  ======  =====  ================================
 Offset   Name                    Access  Reset  Contents
@@ -931,21 +1159,26 @@ Offset   Name                    Access  Reset  Contents
 Reorder buffer (0x08, link_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Source ``m`` has its counters at ``0x08000 + 0x20m``, and 0x08080 holds the
-deadline in use (5:0) and the missing flags held for the block being read
-(11:8).
+Source ``m`` has its counters at ``0x08000 + 0x20m``. Every register of the
+region is read-only.
 
 =======  ======================  ======  =====  ================================
 Offset   Name                    Access  Reset  Contents
 =======  ======================  ======  =====  ================================
-0x000    source_status           RO             0 aligned
-0x004    blocks_accepted         RO             counter
-0x008    blocks_void             RO             counter
-0x00C    blocks_late             RO             counter, outside the window
+0x000    source_status           RO             not implemented yet
+0x004    blocks_accepted         RO             counter, blocks committed
+0x008    blocks_void             RO             counter, void blocks
+0x00C    blocks_late             RO             counter, headers and void
+                                                blocks outside the window
 0x010    blocks_bad              RO             counter, ended with blk_good low
 0x014    version_mismatches      RO             counter
-0x018    alignment_drops         RO             counter
+0x018    alignment_drops         RO             not implemented yet
+0x01C    late_commits            RO             counter, good ends after the
+                                                close or of a cancelled block
 =======  ======================  ======  =====  ================================
+
+Offset 0x080 of the region (``read_status``) holds the deadline in use in
+5:0 and, in 11:8, the missing flags of the last block checked for reading.
 
 Beamformer (0x09, bf_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -953,11 +1186,16 @@ Beamformer (0x09, bf_clk)
 =======  ===============  ======  =====  =======================================
 Offset   Name             Access  Reset  Contents
 =======  ===============  ======  =====  =======================================
-0x000    requant_shift    RW      16     4:0, 0 to 23
-0x004    bf_status        RO             0 active weight bank
+0x000    requant_shift    RW      16     4:0, 0 to 23, a larger value is
+                                         refused
+0x004    bf_status        RO             0 active weight bank, 1 switch
+                                         requested and not yet taken, 2 block
+                                         being taken in
 0x008    blocks_formed    RO             counter
-0x00C    saturations      RO             counter, beamlet parts clipped
-0x010    missing_blocks   RO             +4m, counter per source
+0x00C    input_errors     RO             counter, words and block starts
+                                         dropped (see Pipeline)
+0x010    saturations      RO             not implemented yet
+0x020    missing_blocks   RO             +4m, not implemented yet
 =======  ===============  ======  =====  =======================================
 
 Weights (0x0A, bus_clk)
@@ -966,70 +1204,93 @@ Weights (0x0A, bus_clk)
 =======  ==================  ======  =====  ====================================
 Offset   Name                Access  Reset  Contents
 =======  ==================  ======  =====  ====================================
-0x000    weight_staging      RW             +4s, weight of station antenna s
-0x080    weight_row_write    cmd            9:0 row r, staging into shadow
+0x000    weight_staging      RW      none   +4s, weight of station antenna s
+                                            (0 to 23)
+0x080    weight_row_write    cmd     0      9:0 row r, staging into shadow
                                             row r
-0x084    weight_control      cmd            write 1 to arm; read 0 armed,
-                                            1 done, 2 active bank
-0x088    weight_switch_low   RO      0      BSN of the first block formed
+0x084    weight_control      cmd     0      write 1 to bit 0 to arm; read 0
+                                            armed, 1 done, 2 active bank
+0x088    weight_switch_low   RO      cfg 0  BSN of the first block formed
                                             after the last switch
-0x08C    weight_switch_high  RO      0
-0x090    weight_row_read     cmd            9:0 row r, 16 active bank; row r
-                                            into staging
+0x08C    weight_switch_high  RO      cfg 0
+0x090    weight_row_read     cmd            not implemented yet
 =======  ==================  ======  =====  ====================================
 
-``weight_row_write`` is refused while a switch is armed and for ``r > 639``.
-The staging register has no reset (see Resets).
+``weight_row_write`` is refused while a switch is armed and when the written
+value is above 639. A read returns the last row written. An arm is refused
+while a switch is armed, and a write of 0 to ``weight_control`` does nothing.
+``done`` is cleared by the arm and by a reset of ``bus_clk``. The staging
+registers have no reset, because they drive the EBR write data. The two
+halves of the switch BSN are read on their own and change only at a switch.
 
-Packetizer (0x0B to 0x0D, bf_clk)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Packetizer and port counters (0x0B to 0x0D, bf_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each header field of Beamlet packet has a register, in table order, one word
-per field and two for the 48-bit and 64-bit fields (``_low`` then ``_high``).
-The reset values are those of the table and of Default addresses, and the
-register of a datapath field resets to zero.
+per field and two for the 48-bit and 64-bit fields (``_low`` then ``_high``,
+each written on its own). The reset values are those of the table and of
+Default addresses. A read returns the register, whatever ``field_select``
+says. An access is answered in the second cycle.
 
-=======  ==================  ======  =====  ====================================
-Offset   Name                Access  Reset  Contents
-=======  ==================  ======  =====  ====================================
-0x000    eth_dst_mac_low     RW             and 0x004 ``_high``
-0x008    eth_src_mac_low     RW             and 0x00C ``_high``
-0x010    eth_type            RW
-0x014    ip_version_ihl      RW
-0x018    ip_tos              RW
-0x01C    ip_total_length     RW
-0x020    ip_identification   RW
-0x024    ip_flags_fragment   RW
-0x028    ip_ttl              RW
-0x02C    ip_protocol         RW
-0x030    ip_header_checksum  RW
-0x034    ip_src_addr         RW
-0x038    ip_dst_addr         RW
-0x03C    udp_src_port        RW
-0x040    udp_dst_port        RW
-0x044    udp_length          RW
-0x048    udp_checksum        RW
-0x04C    app_marker          RW
-0x050    app_version         RW
-0x054    app_station_id      RW
-0x058    app_node            RW
-0x05C    app_flags           RW
-0x060    app_missing         RW
-0x064    app_spare           RW
-0x068    app_bsn_low         RW             and 0x06C ``_high``
-0x080    field_select        RW      0      1 takes the register: 0
-                                            ip_total_length, 1
-                                            ip_identification, 2
-                                            ip_header_checksum, 3 udp_length,
-                                            4 app_node, 5 app_flags, 6
-                                            app_missing, 7 app_bsn
-0x084    packet_enable       RW      0      0 enable
-0x088    packets_formed      RO             counter
-0x08C    packets_dropped     RO             counter, packet FIFO full
-=======  ==================  ======  =====  ====================================
+=======  ===================  ======  =====  ===================================
+Offset   Name                 Access  Reset  Contents
+=======  ===================  ======  =====  ===================================
+0x000    eth_dst_mac_low      RW             and 0x004 ``_high``
+0x008    eth_src_mac_low      RW             and 0x00C ``_high``
+0x010    eth_type             RW
+0x014    ip_version_ihl       RW
+0x018    ip_tos               RW
+0x01C    ip_total_length      RW
+0x020    ip_identification    RW      0
+0x024    ip_flags_fragment    RW
+0x028    ip_ttl               RW
+0x02C    ip_protocol          RW
+0x030    ip_header_checksum   RW      0
+0x034    ip_src_addr          RW
+0x038    ip_dst_addr          RW
+0x03C    udp_src_port         RW
+0x040    udp_dst_port         RW
+0x044    udp_length           RW
+0x048    udp_checksum         RW
+0x04C    app_marker           RW
+0x050    app_version          RW
+0x054    app_station_id       RW
+0x058    app_node             RW             node number
+0x05C    app_flags            RW      0
+0x060    app_missing          RW      0
+0x064    app_spare            RW
+0x068    app_bsn_low          RW      0      and 0x06C ``_high``
+0x080    field_select         RW      0      1 takes the register: 0
+                                             ip_total_length, 1
+                                             ip_identification, 2
+                                             ip_header_checksum, 3 udp_length,
+                                             4 app_node, 5 app_flags, 6
+                                             app_missing, 7 app_bsn
+0x084    packet_enable        RW             not implemented yet
+0x100    packets_sent         RO             counter, frames handed to the MAC
+0x104    packets_dropped      RO             counter, blocks dropped
+0x108    rx_frames            RO             counter, frames with a good FCS
+0x10C    rx_fcs_errors        RO             counter, bad FCS or RX_ER
+0x110    rx_dropped           RO             counter, ARP requests and
+                                             register requests dropped
+0x114    request_malformed    RO             counter, port 0 only
+0x118    request_dropped      RO             counter, port 0 only
+=======  ===================  ======  =====  ===================================
+
+``packets_dropped`` counts blocks that found no free buffer slot or started
+before the previous block of the port had ended. ``rx_dropped`` counts ARP
+requests that arrived while an earlier one was still unanswered, and
+register requests dropped for space or because the bus side was in reset or
+stopped. ``request_dropped`` counts the latter alone, and
+``request_malformed`` counts datagrams to the register port that are not well
+formed (see Register protocol in the interface document). The receive
+counters live in ``eth_rx_clk[k]`` and are read as snapshots a few cycles
+old. They read 0 on ports 1 and 2 where they concern requests.
 
 MAC transmit (0x0E, eth_tx_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Planned. The region answers status 3.
 
 Port ``k`` has its counters at ``0x0E000 + 0x20k``.
 
@@ -1040,11 +1301,14 @@ Offset   Name                Access  Reset  Contents
 0x004    beamlet_frames      RO             counter
 0x008    arp_replies         RO             counter
 0x00C    register_replies    RO             counter, port 0 only
-0x010    frames_cut          RO             counter, ended early by a reset
+0x010    frames_cut          RO             counter, finished with a bad FCS
+                                            because of a reset
 =======  ==================  ======  =====  ====================================
 
 MAC receive (0x0F to 0x11, eth_rx_clk[k])
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Planned. The regions answer status 3.
 
 =======  ===================  ======  =====  ===================================
 Offset   Name                 Access  Reset  Contents
@@ -1121,23 +1385,25 @@ The supervisor runs on ``osc_clk``, so it keeps working without the
 reference. It watches the reference, the lock of every PLL, and the activity
 of every receive clock, and it drives every domain reset.
 
-* Activity is seen through a toggle divider in the watched domain (ref by 32,
-  receive clocks by 16). A clock with no toggle for 32 ``osc_clk`` cycles is
-  stopped.
+* Activity is seen through a toggle divider in the watched domain (the
+  reference divided by 32, the receive clocks by 256), sampled by two flops. A
+  clock whose divider has not changed for 32 ``osc_clk`` cycles is stopped.
 * While PLL0 is unlocked or the reference has stopped, the supervisor holds
   ``link_io``, ``link``, ``bf`` and ``bus`` in reset and stops ``bus_clk`` at
-  the PLL0 output enable. Register requests that arrive meanwhile are
-  discarded at the port 0 receiver and counted.
+  its DCCA clock gate, behind the PLL0 output. Register requests that end
+  meanwhile are dropped by the port 0 receiver and counted in
+  ``request_dropped``.
 * Lock is stable when PLL0 has reported lock, with the reference present, for
   2,048 ``osc_clk`` cycles in a row (about 0.85 ms). The supervisor then
-  restarts the mesh edge clocks, enables ``bus_clk``, and 16 ``bus_clk``
-  cycles later releases the four resets. The links then train again and
-  rejoin at the next complete sync interval.
-* PLL1 unlocked holds ``eth_tx`` in reset. On the 110 MHz build, PLL2
-  unlocked holds ``bf`` in reset.
-* When a receive clock starts again, its domain is reset for 16 of its own
-  cycles.
-* Every event above sets its bit in ``clock_sticky`` until the host clears it.
+  enables ``bus_clk`` and, 2 ``osc_clk`` cycles later (about 40 ``bus_clk``
+  cycles), releases the four resets. It then sends a restart strobe to
+  ``link_clk``, on which the links will train again.
+* ``eth_tx`` is held until PLL1 has been locked for the same 2,048 cycles. On
+  the 110 MHz build ``bf`` is held in the same way until PLL2 is.
+* A stopped receive clock holds its domain in reset. When it starts again,
+  the reset ends 16 of its own cycles after the supervisor has seen it run.
+* Every fall of a ``clock_status`` bit sets its bit in ``clock_sticky`` until
+  the host clears it.
 
 Stopping ``bus_clk`` keeps the register bus from running at whatever the
 relocking VCO gives. At 800 MHz, the top of the VCO range, CLKOS2 would give
@@ -1157,9 +1423,12 @@ everywhere.
 * A reset on either side of a crossing resets both ends of it, and the reader
   resumes at the next frame header or block start, so a reset never replays
   or tears data.
-* A register access to a domain in reset, or without a clock, ends at once
-  with status 1 or 5. A timeout of 256 ``bus_clk`` cycles (5.12 us) backs
-  this up.
+* A register access to a domain behind a bridge (``link``, ``bf`` and the
+  Ethernet domains) that is in reset or without a clock ends at once with
+  status 1 or 5. A domain that goes into reset during an access ends it at
+  once with status 2. The far end of the bridge answers status 2 when its
+  target has not answered within 16 cycles of the target clock, and a timeout
+  of 256 ``bus_clk`` cycles (5.12 us) covers a far side that has stopped.
 
 Flops that drive EBR or LUT RAM write enables, addresses and data have no
 asynchronous reset. The domain reset, after a synchronizer, clears the write
@@ -1171,8 +1440,18 @@ A weight row and a table entry are each written in one cycle, so they are
 written whole or not at all. EBR contents survive every reset and are set
 only at configuration.
 
+The dual-clock FIFOs meet the same rule. Their pointers have an asynchronous
+reset, taken by both ends from either domain reset, but the storage write
+address comes from a copy of the write pointer with no asynchronous reset,
+and the writer clears its enable synchronously. A reset of either end clears
+both pointers, so whatever the storage held is discarded and never read.
+
 A node reset (bit 31 of ``domain_reset``, or configuration) resets the
-supervisor and so every domain, and returns every register to its reset value.
+supervisor and so every domain, and returns every register to its reset
+value. The subband tables with their versions and switch state, the weights
+with the active bank, the requested bank and the switch BSN, and the weight
+staging registers have no reset, so they keep their values through a node
+reset too.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -1182,71 +1461,79 @@ supervisor and so every domain, and returns every register to its reset value.
      - Cleared, and what is seen
      - Survives
    * - ``ref``
-     - The reference activity divider. The supervisor ignores the reference
-       during the reset and for 64 ``osc_clk`` cycles after, so no loss is
-       reported. The PLLs are not touched.
+     - The reference activity divider. The supervisor counts the reference
+       as present during the reset and for 64 ``osc_clk`` cycles after, so no
+       loss is reported. The PLLs are not touched.
      - Everything else.
    * - ``link_io``
-     - Gearboxes, bit alignment and DELAYF taps of all three links, and
-       both ends of their character FIFOs. All links go down, train again and
-       rejoin at the next complete sync interval. Peers flag this node, and
-       this node flags its peers, until then.
-     - Timing, digitizer ports, scatter and the local source, every reorder
-       slot, ``bf`` and all registers.
-   * - ``link``
-     - Block timing (``timing_valid`` low), both digitizer decoders, scatter,
-       the framing, credits and state of every link (down), the reorder write
-       side (every slot invalid, every source unaligned), the version state
-       of the table, and the link ends of every crossing. ``bf`` sees timing
-       invalid and sends no packets. Timing returns at the PPS after a peer's
-       training message or a host load, and the links rejoin at the next
-       complete interval.
-     - Registers written by the host, the subband tables (``bus``), weights
-       and active bank, ``bf`` registers.
-   * - ``bf``
-     - Reorder read side, beamformer pipeline, packet builder, packet
-       counters and ``ip_identification``, and both ends of the packet FIFOs,
-       the timing crossing and the weight switch handshake. Blocks whose read
-       would start during the reset, and the first after it, give no packet.
-       An armed weight switch stays armed and is taken at the first sync
-       block after the reset.
-     - Active weight bank (its flop is cleared only by a node reset),
-       weights, reorder slots and tags, ``requant_shift`` and header
-       registers.
-   * - ``bus``
-     - Register bridge, both ends of the command and reply FIFOs (the request
-       in progress gets no reply, but its commands already executed stay
-       done), the MDIO engine (MDC stops, MDIO released), arm handshakes not
-       yet acknowledged (those arms are cancelled), and ``domain_reset``, so
-       every domain held in reset by the host is released. The bit of the
-       bus itself lasts 16 ``osc_clk`` cycles.
-     - Registers written by the host, shadow and active tables, weight
-       staging (no reset), every switch already acknowledged, all other
-       domains, ``clock_sticky``.
-   * - ``eth_tx``
-     - MAC transmit on all ports (a frame on the wire is cut short, so its
-       receiver sees an FCS error), both ends of the packet FIFOs, the reply
-       FIFO and the ARP handoffs, and the transmit counters. Packets resume
-       with the first whose writing starts after the reset.
-     - Port addresses, header registers, all other domains.
-   * - ``dig[p]``
-     - Capture, bit and character alignment of port ``p`` and both ends of
-       its character FIFO. The decoder counts the frames it misses as
-       missing, so if the port realigns within 16 block times the interval
-       survives with those blocks flagged. Otherwise the port drops
-       alignment and returns at the end of the next complete interval.
-     - Port ``p`` counters in ``link``, everything else.
-   * - ``eth_rx[k]``
-     - MAC receive of port ``k`` (the frame in progress is dropped), both
-       ends of its ARP handoff, its counters, and for port 0 both ends of the
-       command FIFO (a request partly taken gets no reply, and its commands
-       already executed stay done).
+     - The I/O cells and the idle pattern of the three links. When the links
+       are built, their gearboxes, bit alignment, DELAYF taps and both ends of
+       their character FIFOs, and every link then goes down and rejoins at the
+       next complete sync interval.
      - Everything else.
+   * - ``link``
+     - Block timing (``timing_valid`` low, PPS counters), the link side of
+       both digitizer ports (decoders, deskew, alignment, counters,
+       ``dig_control`` and the lane delay targets, with every DELAYF back at
+       tap 0), scatter and its frame buffers, the reorder write side (every
+       slot not valid, counters, window closed until timing is valid again),
+       the link ends of every crossing, and an arm of the table not yet taken
+       (reported as refused). No block is read and no packet formed until the
+       host loads the timing again.
+     - Timing registers written by the host, the subband tables with their
+       versions and a pending switch (retired once timing is valid again),
+       ``bf`` and all its registers.
+   * - ``bf``
+     - Reorder read side, beamformer pipeline and its counters,
+       ``requant_shift`` (back to 16), the packetizer registers (back to
+       their defaults, so the port addresses change with them),
+       ``packets_sent`` and ``packets_dropped``, the block being built, both
+       ends of the packet buffers (a frame on the wire is finished with a bad
+       FCS), the timing crossing, and the address and counter crossings (ARP
+       and register requests are ignored until the addresses have crossed
+       again). Blocks resume with the first read that starts after the reset.
+     - Weights, active bank, switch BSN and an armed weight switch (taken at
+       the first sync block after the reset), reorder slots and tags, receive
+       counters, command FIFO and reply buffer.
+   * - ``bus``
+     - Register executor (the command in progress gets no reply), every
+       bridge at both ends, the MDIO engine and ``mdio_command``,
+       ``domain_reset`` (every domain held by the host is released), the
+       ``clock_sticky`` clear handshake, the arm state of the table
+       (``armed``, ``done`` and ``refused``, an arm not yet taken is
+       cancelled), ``done`` and the last row of the weights, and both ends of
+       the command FIFO and the reply buffer (a reply on the wire is finished
+       with a bad FCS). The bus reset started by ``domain_reset`` bit 4 lasts
+       16 ``osc_clk`` cycles.
+     - Host registers of region 0x00, the table shadow registers, the weight
+       staging registers, an armed weight switch, every switch already
+       acknowledged, all other domains.
+   * - ``eth_tx``
+     - MAC transmit on all ports (a frame on the wire is finished to its
+       length with a bad FCS), both ends of the packet buffers and the reply
+       buffer with the frames queued in them, a pending ARP reply and the
+       reply identification. No frame starts while the reset lasts.
+     - Registers, all counters, command FIFO, all other domains.
+   * - ``dig[p]``
+     - Capture, bit alignment and character gearbox of port ``p``, both ends
+       of its character FIFOs and its deskew. Every lane must lock again on
+       4 commas. A frame already announced ends bad and counts at its place,
+       so the interval survives with that block flagged. A frame lost whole
+       makes the next good frame's BSN not follow, and the port is then
+       aligned again at the end of the next complete interval.
+     - Alignment state, counters and registers of port ``p`` in ``link``,
+       lane delays, everything else.
+   * - ``eth_rx[k]``
+     - MAC receive of port ``k`` (the frame in progress is dropped), its
+       receive counters, a pending ARP handoff, and for port 0 both ends of
+       the command FIFO (``cmd_valid`` drops, and the next command offered is
+       a ``cmd_first``).
+     - Registers, transmit side, reply buffer, everything else.
    * - ``osc``
      - Only by a node reset. The supervisor restarts, holds every other
        domain in reset with ``bus_clk`` stopped until lock is stable, and
        clears ``clock_sticky``.
-     - EBR contents.
+     - EBR contents and the state listed above as having no reset.
 
 Clock crossings
 ---------------
@@ -1291,24 +1578,34 @@ carries only single bits or values held stable for the whole crossing.
      - ``eth_tx_clk``
      - ARP request handoff by toggle, with held fields
    * - ``bus_clk``
-     - ``link_clk``, ``bf_clk``, ``eth_tx_clk``, ``eth_rx_clk[k]``
+     - ``link_clk``, ``bf_clk``
      - register access by request and acknowledge with held address and
-       data, read data and status back the same way
+       data, read data and status back the same way (the same bridge into
+       ``eth_tx_clk`` and ``eth_rx_clk[k]`` is planned)
    * - ``bus_clk``
      - ``link_clk``
      - subband table in dual-clock EBR (written on the bus port, read by
        scatter), arm by request and acknowledge
    * - ``link_clk``
      - ``bus_clk``
-     - a training message buffer written in ``link_clk`` and copied into the
-       table after a request and acknowledge
+     - table arm answer by toggle, switch pending and new bank by two flops
+       (planned: a training message buffer copied into the table after a
+       request and acknowledge)
    * - ``bus_clk``
      - ``bf_clk``
-     - weights in dual-clock EBR, arm by request and acknowledge, active bank
-       and switch BSN back with the acknowledge
-   * - ``bus_clk``
+     - weights in dual-clock EBR, arm as the requested bank by two flops,
+       acknowledged by the active bank by two flops, switch BSN held and
+       sampled once the acknowledge is seen
+   * - ``bf_clk``
      - ``eth_tx_clk``, ``eth_rx_clk[k]``
-     - port addresses held stable and copied after a request and acknowledge
+     - own port address held stable and copied after a request and
+       acknowledge
+   * - ``eth_rx_clk[k]``
+     - ``bf_clk``
+     - receive counters held and copied the same way
+   * - ``bus_clk``
+     - ``eth_rx_clk[0]``
+     - bus activity toggle, by two flops
    * - every domain
      - ``bus_clk``
      - status and counters by a snapshot request and acknowledge (the
@@ -1319,15 +1616,17 @@ carries only single bits or values held stable for the whole crossing.
    * - ``ref_clk``, receive clocks
      - ``osc_clk``
      - toggle dividers sampled by two flops
-   * - ``osc_clk``
-     - ``eth_rx_clk[0]``
-     - bus stopped flag by two flops
    * - ``bus_clk``
      - ``osc_clk``
-     - ``domain_reset`` bits by two flops
+     - ``domain_reset`` bits 0, 4 and 31 and the ``clock_sticky`` clear by
+       two flops (the other bits go straight into the ``reset_sync`` of
+       their domain)
    * - ``osc_clk``
-     - PLL0
-     - output enable of CLKOS2 (stops ``bus_clk``)
+     - ``bus_clk``
+     - clock status, sticky bits and holds by two flops
+   * - ``osc_clk``
+     - ``bus_clk``
+     - enable of the DCCA clock gate on PLL0 CLKOS2 (stops ``bus_clk``)
    * - pins (PPS, straps)
      - ``link_clk``, ``bus_clk``
      - two flops, PPS with edge detection
@@ -1365,8 +1664,10 @@ Register port
 ~~~~~~~~~~~~~
 
 Every unit that owns registers has one register port per domain, driven by
-the domain bridge of the control unit. The unit must answer every access with
-``cfg_done`` within 8 cycles of its own clock.
+the domain bridge of the control unit, or for a ``bus_clk`` region by the
+register executor itself. The unit must answer every access with
+``cfg_done`` within 16 cycles of its own clock, or the bridge answers status
+2 for it.
 
 =============  ===  ====  ==================================================
 Signal         Dir  Bits  Meaning
@@ -1462,11 +1763,11 @@ Digitizer port output (link_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each digitizer port hands every frame to scatter as 128 subband words while it
-is still checking it. ``dig_block_end`` comes with ``dig_block_good`` low when
-the CRC failed, the BSN did not follow, or the port is not aligned, and the
-block then counts but carries no data. A frame that has not started 1.1 block
-times after the previous one is reported in the same way, with the BSN and sync
-flag expected at its place (see Block count and BSN).
+is still checking it. ``dig_block_start`` comes once the header is in, and
+``dig_block_end`` one cycle after the last character or at an abort, with
+``dig_block_good`` set only by the rules of Block count and BSN. A bad block
+counts but carries no data, and an aborted frame may end with fewer than 128
+words. A frame lost whole is not reported at all.
 
 =================  ===  ====  ===============================================
 Signal             Dir  Bits  Meaning
