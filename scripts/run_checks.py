@@ -27,6 +27,8 @@ CHECKS = [
     ("beamformer-unit", "make -s -C tests/beamformer test", 900, "ci"),
     ("beamformer-planted-faults", "make -s -C tests/beamformer planted", 1800, "full"),
     ("beamformer-four-state", "make -s -C tests/beamformer test-icarus", 1800, "full"),
+    ("ethernet-unit", "make -s -C tests/ethernet test", 900, "ci"),
+    ("ethernet-planted-faults", "make -s -C tests/ethernet planted", 2400, "full"),
     ("planted-faults", "/usr/bin/python3 scripts/plant_faults.py run", 1200, "ci"),
     ("node-synthesis", "make -s synth", 1800, "ci"),
     ("node-pack", "make -s pack", 900, "ci"),

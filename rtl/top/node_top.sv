@@ -534,10 +534,12 @@ module node_top
       .rx_ctl_fall (rx_ctl_fall[port])
     );
 
+    // The MAC finishes a frame in flight with a bad FCS when its domain is
+    // reset, so the output cells are never reset and cut it short.
     rgmii_tx_io tx (
       .tx_clk      (eth_tx_clk),
       .txc_clk     (eth_txc_clk),
-      .reset       (eth_tx_rst),
+      .reset       (1'b0),
       .txd_rise    (txd_rise[port]),
       .txd_fall    (txd_fall[port]),
       .tx_ctl_rise (tx_ctl_rise[port]),

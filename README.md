@@ -8,8 +8,10 @@ per polarization for 32 subbands, and sends the beamlets as UDP packets on
 three RGMII ports. All RTL is SystemVerilog in `rtl/`.
 
 The design is described in `doc/specification.rst`, what is seen at the
-ports and registers in `doc/interface.rst`, and the review findings with
-their tests in `doc/design_review.rst`.
+ports and registers in `doc/interface.rst`, the review findings with their
+tests in `doc/design_review.rst`, the Murphi models in `doc/models.rst`, and
+the planted-fault check in `doc/verification.rst`. Each unit's run record is
+in `runs/`.
 
 ## Build and test
 
@@ -17,22 +19,99 @@ The test command is
 
     make ci
 
-It runs every check listed in `scripts/run_checks.py` and ends on a line
-`N passed, N failed`. `.ci/run` installs the packages it needs and runs it.
+It runs every check that `scripts/run_checks.py` lists for CI and ends on a
+line `N passed, N failed`. A check named in `tests/known_misses.txt` is a
+listed miss: it still runs, it is reported as a known miss, and the run fails
+if it passes. `.ci/run` installs the packages it needs and runs `make ci`.
 The tools come from the machine image: Yosys 0.69 with `read_slang`,
-nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13.
+nextpnr-ecp5 0.11, ecppack, Verilator 5.046 and Icarus Verilog 13. The
+Murphi models need `rumur` (Debian package), which `make model` expects on
+the path.
 
 | Target | What it does |
 |---|---|
-| `make ci` | lint, unit and reference-model tests, top-level testbench, synthesis, packing |
-| `make model` | Murphi models of the link protocol and the reorder slot pipeline (rumur) |
-| `make full` | full-size synthesis, place and route on all seeds, out-of-context unit runs |
+| `make ci` | lint, reference-model and unit tests, top-level testbench, planted faults, whole-node synthesis, packing |
+| `make model` | Murphi models of the link protocol and the reorder slot pipeline |
+| `make synth` | whole-node synthesis (redone only when a source changes in content) |
+| `make pnr` | place and route on seeds 1 to 4 side by side, with a summary table |
+| `make full` | every full-size result: models, place and route, and the checks of the `full` group (planted faults per unit, out-of-context runs, the four-state beamformer run) |
 
 `build/` holds every output and is not committed.
 
 ## Status
 
-This section is kept current with every change; each figure names the run
-and commit that made it.
+Figures name the commit and run that made them.
+
+| Item | State | Figure | Commit |
+|---|---|---|---|
+| Specification, interface, review table R1 to R19 | written | | 1fe0cc4 and earlier |
+| Murphi models (`make model`) | pass | link 22.2 M states in about 2 min, reorder 23,694 states | 88598f4 |
+| Reference model | 92 tests pass | | 3647f05 |
+| Pin and bank plan, I/O clocking (R13, R14) | met in place and route | all clocks met on seeds 1 to 3 of the I/O test | 7e327ef |
+| Digitizer port, out of context | met on grade 8 | 218 MHz front end (target 200), 122 MHz decode (target 100) | f4479e2 |
+| Reorder buffers, out of context | met on grade 8 | bf_clk 248 MHz, link_clk 121 MHz; grade 7 link_clk 99.7 MHz (miss) | 3c92e44 |
+| Scatter, out of context | met on both grades | 126 / 104 MHz link_clk | 3c92e44 |
+| Beamformer, out of context | met on both grades | 176 to 194 MHz grade 8, 167 to 177 MHz grade 7, 6,718 LUTs, 55 EBRs, 96 multipliers | ed49dc9 |
+| Control, out of context | met on grade 8 | bus 130, link 119, bf 175 MHz | 3c92e44 |
+| Whole-node synthesis | runs in CI | 19,615 LUT4, 3,195 CCU2C, 121 EBRs, 96 multipliers | 4dd73cc |
+| Whole-node place and route, grade 8 | not closed | see `runs/node.md` | |
+| Top-level testbench | see `tests/top/README.rst` | | |
+| Mesh links | not built | | |
 
 ## Known issues
+
+Every miss, part not yet built and known weakness is listed here with its
+reason.
+
+1. The mesh links are not built: no link framing, credits, training or
+   void frames on the mesh, and no per-source alignment for peers. The mesh
+   pins send idle, the three peer reorder buffers are never written and read
+   as missing, and register regions 0x05 to 0x07 answer status 3. The link
+   model's counterexamples (`tests/cases/link_*.txt`) have no RTL to run on
+   yet. Review findings R15 and the mesh half of R16 are therefore not covered.
+2. Whole-node place and route does not close yet (`runs/node.md`).
+3. The digitizer port uses 3,643 LUTs per port out of context against a
+   share of 1,400 (two ports, 2,800 in the budget table).
+4. The reorder buffers miss 100 MHz on `link_clk` on grade 7 out of context
+   (99.7 MHz); registering the window result per source is the planned fix.
+5. A `bf_clk` reset returns the packet header registers and the requantizer
+   shift to their defaults, and a `link_clk` reset returns the digitizer lane
+   delays to tap 0, so those host settings do not survive their own domain's
+   reset as a host would expect.
+6. There are two sets of port address registers: the control region's
+   (0x00080 onwards) and the packetizers' header fields. ARP and the
+   register transport answer to the packetizers'; the control region's are
+   not wired.
+7. Beamlet output cannot be disabled (`packet_enable` is not built), so a
+   node sends packets to its default destination from reset.
+8. A table arm is answered with status 0 at once; a refusal in `link_clk`
+   shows later as bit 3 of `table_control`.
+9. A digitizer port that is not aligned takes the sync flag and BSN of a
+   frame with a CRC error, so a fresh alignment can happen on a damaged frame.
+10. Scatter hands blocks to one destination at a time, so a mesh transmitter
+    that holds `tx_ready` low for long stalls all four destinations.
+11. After a table switch the shadow copy holds the previous table, so the
+    host must reload all 128 entries before the next arm.
+12. Primitive behaviour not confirmed from device documentation: the bit
+    order of IDDRX2F and ODDRX2F, the ALIGNWD slip direction, the DELAYF
+    MOVE and DIRECTION sense, the PDPW16KD half-word order and the DCCA
+    enable being glitch-free. Our simulation models read them the same way as
+    the RTL, so a misreading passes every test here.
+13. nextpnr does not time the edge-clock to divided-clock transfer inside the
+    gearing cells or the bank 3 neighbour edge clock, and no I/O timing
+    budget has been computed. nextpnr-ecp5 reports no hold analysis.
+14. The pin checks compare the pin table with the device and the bank plan,
+    not with the board: a pin moved within its bank, a changed I/O standard
+    or a changed clock frequency would pass them.
+15. `bus_clk` can still run off frequency for up to about 13 us (32 `osc_clk`
+    cycles) before the supervisor sees the lock loss and stops it (R19).
+16. `pulse_sync` gives a false pulse if only one of its ends is reset; every
+    user resets both ends together.
+17. The crossing list has not been drawn from the synthesized netlist (R12),
+    line coverage has not been measured, the testbench has not been run on
+    the synthesized netlist, and the four-state Icarus run covers only the
+    beamformer unit.
+18. Grade 7 has out-of-context unit runs only; no whole-node grade-7 run.
+19. The link model's rejoin check rests on timing bounds imposed in the
+    model (strobes at most one block apart, messages crossing at most one
+    block boundary, credits at least once per block).
