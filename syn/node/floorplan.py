@@ -2,23 +2,25 @@
 #
 # Without regions the placer draws every unit towards the digitizer and PHY
 # pins on the left and routing congests there while the right half, which
-# only the mesh pins use so far, stays empty. Each unit gets a region; the
-# beamformer and the reorder buffers take the right half, where the EBR rows
-# (Y 22, 46, 70, 82) and multiplier rows (Y 10, 34, 58) run the full width.
+# only the mesh pins use so far, stays empty. The device has EBR rows at
+# Y 22, 46, 70 and 82 and multiplier rows at Y 10, 34 and 58, 52 sites each
+# across the full width. The beamformer takes the multiplier rows 34 and 58
+# with the EBR row between them (55 of its EBRs need three more from row 70),
+# the reorder buffers row 22 above it, and scatter and Ethernet row 82.
 
 regions = [
     # prefix of the cell name, region, x0, y0, x1, y1 (inclusive)
-    ("ethernet.g_port[2]", "ethernet_port2", 70, 60, 124, 94),
-    ("ethernet", "ethernet", 1, 50, 75, 94),
-    ("g_rgmii", "ethernet", 1, 50, 75, 94),
-    ("beamformer", "beamformer", 45, 25, 124, 80),
-    ("reorder", "reorder", 45, 3, 124, 50),
-    ("scatter", "scatter", 15, 3, 60, 45),
-    ("g_dig", "digitizer", 1, 3, 40, 50),
-    ("control", "control", 20, 35, 70, 70),
+    ("ethernet", "lower", 1, 76, 124, 94),
+    ("scatter", "lower", 1, 76, 124, 94),
+    ("beamformer", "beamformer", 1, 30, 124, 72),
+    ("reorder", "reorder", 1, 15, 124, 28),
 ]
 
-constrained_types = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
+# Only the block RAMs and multipliers are placed by region. Logic cells sit in
+# clusters (carry chains, flip-flops packed with their LUTs) that can span
+# units, and a cluster with members in two regions has no legal place; the
+# logic follows its RAMs and multipliers well enough.
+constrained_types = {"DP16KD", "MULT18X18D"}
 
 made = set()
 for prefix, region, x0, y0, x1, y1 in regions:
@@ -38,5 +40,5 @@ for name, cell in ctx.cells:
 
 for region in sorted(count):
     print(f"floorplan: {count[region]} cells in {region}")
-if len(count) != len(made):
+if set(count) != made:
     raise SystemExit(f"floorplan: regions without cells: {sorted(made - set(count))}")

@@ -44,7 +44,7 @@ Figures name the commit and run that made them.
 
 | Item | State | Figure | Commit |
 |---|---|---|---|
-| Specification, interface, review table R1 to R19 | written | | 1fe0cc4 and earlier |
+| Specification, interface, review table R1 to R19 | written | | 39ba52b |
 | Murphi models (`make model`) | pass | link 22.2 M states in about 2 min, reorder 23,694 states | 88598f4 |
 | Reference model | 92 tests pass | | 3647f05 |
 | Pin and bank plan, I/O clocking (R13, R14) | met in place and route | all clocks met on seeds 1 to 3 of the I/O test | 7e327ef |
