@@ -4,7 +4,10 @@
 # The ECP5 primitive models in sim/ecp5 only give the primitives their ports,
 # so their own warnings are not counted. Any warning in rtl/ fails. Registers
 # that must survive every domain reset take their power-up value from an
-# initializer, so PROCASSINIT is off.
+# initializer, so PROCASSINIT is off. Flops that drive RAM write enables take
+# their domain reset synchronously while the rest of the domain takes it
+# asynchronously, and every domain reset is released synchronously, so
+# SYNCASYNCNET is off too.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,7 +16,7 @@ command -v verilator >/dev/null || { echo "verilator not found"; exit 1; }
 mkdir -p build/lint
 
 flags=(--lint-only -Wall -Wno-fatal -Wno-UNUSEDPARAM -Wno-DECLFILENAME
-       -Wno-PINCONNECTEMPTY -Wno-PINMISSING -Wno-UNUSEDSIGNAL -Wno-PROCASSINIT --timescale 1ns/1ps -y sim/ecp5)
+       -Wno-PINCONNECTEMPTY -Wno-PINMISSING -Wno-UNUSEDSIGNAL -Wno-PROCASSINIT -Wno-SYNCASYNCNET --timescale 1ns/1ps -y sim/ecp5)
 
 status=0
 count=0

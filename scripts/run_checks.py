@@ -2,7 +2,9 @@
 """Run the project's checks and print one result line each, then the totals."""
 
 import argparse
+import concurrent.futures
 import os
+import signal
 import subprocess
 import sys
 import time
@@ -10,30 +12,35 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# name, command, time limit in seconds, group
+# name, command, time limit in seconds, group, stage. Checks of one stage run
+# side by side; a stage starts when the one before it has finished.
+TOP_CI = "top_registers top_sync_shift top_ci top_large_bsn top_dig_crc top_planted_top_ci"
 CHECKS = [
-    ("lint", "make -s lint", 600, "ci"),
-    ("reference-model", "make -s test-ref", 600, "ci"),
-    ("primitive-models", "make -s -C tests/primitives -j3", 900, "ci"),
-    ("io-clocking-pnr", "bash syn/io_test/run.sh", 900, "ci"),
-    ("control-unit", "make -s -C tests/control test", 900, "ci"),
-    ("control-planted-faults", "make -s -C tests/control planted", 1200, "full"),
-    ("reorder-unit", "make -s -C tests/reorder test", 900, "ci"),
-    ("reorder-planted-faults", "make -s -C tests/reorder planted", 1800, "full"),
-    ("scatter-unit", "make -s -C tests/scatter test", 900, "ci"),
-    ("scatter-planted-faults", "make -s -C tests/scatter planted", 1800, "full"),
-    ("digitizer-unit", "make -s -C tests/digitizer test", 900, "ci"),
-    ("digitizer-planted-faults", "make -s -C tests/digitizer mutants", 1800, "full"),
-    ("beamformer-unit", "make -s -C tests/beamformer test", 900, "ci"),
-    ("beamformer-planted-faults", "make -s -C tests/beamformer planted", 1800, "full"),
-    ("beamformer-four-state", "make -s -C tests/beamformer test-icarus", 1800, "full"),
-    ("ethernet-unit", "make -s -C tests/ethernet test", 900, "ci"),
-    ("ethernet-planted-faults", "make -s -C tests/ethernet planted", 2400, "full"),
-    ("planted-faults", "/usr/bin/python3 scripts/plant_faults.py run", 1200, "ci"),
-    ("node-synthesis", "make -s synth", 1800, "ci"),
-    ("node-pack", "make -s pack", 900, "ci"),
-    ("protocol-models", "make -s model", 900, "full"),
-    ("protocol-model-faults", "make -s -C model check-faults", 1800, "full"),
+    ("lint", "make -s lint", 600, "ci", 1),
+    ("reference-model", "make -s test-ref", 600, "ci", 1),
+    ("primitive-models", "make -s -C tests/primitives -j3", 900, "ci", 1),
+    ("io-clocking-pnr", "bash syn/io_test/run.sh", 900, "ci", 1),
+    ("control-unit", "make -s -C tests/control test", 900, "ci", 1),
+    ("reorder-unit", "make -s -C tests/reorder test", 900, "ci", 1),
+    ("scatter-unit", "make -s -C tests/scatter test", 900, "ci", 1),
+    ("digitizer-unit", "make -s -C tests/digitizer test", 900, "ci", 1),
+    ("beamformer-unit", "make -s -C tests/beamformer test", 900, "ci", 1),
+    ("ethernet-unit", "make -s -C tests/ethernet test", 900, "ci", 1),
+    ("node-synthesis-and-pack", "make -s pack", 2400, "ci", 1),
+    ("top-testbench-build", "make -s -C tests/top sim", 1800, "ci", 1),
+    ("planted-faults", "/usr/bin/python3 scripts/plant_faults.py run", 1800, "ci", 2),
+    ("top-testbench", f'make -s -C tests/top ci TESTS="{TOP_CI}"', 3600, "ci", 2),
+    ("top-reference-loss", 'make -s -C tests/top ci TESTS="top_reference_loss"', 3600, "ci", 2),
+    ("top-testbench-long", "make -s -C tests/top long", 7200, "full", 1),
+    ("control-planted-faults", "make -s -C tests/control planted", 1200, "full", 1),
+    ("reorder-planted-faults", "make -s -C tests/reorder planted", 2400, "full", 1),
+    ("scatter-planted-faults", "make -s -C tests/scatter planted", 1800, "full", 1),
+    ("digitizer-planted-faults", "make -s -C tests/digitizer mutants", 1800, "full", 1),
+    ("beamformer-planted-faults", "make -s -C tests/beamformer planted", 1800, "full", 1),
+    ("beamformer-four-state", "make -s -C tests/beamformer test-icarus", 1800, "full", 1),
+    ("ethernet-planted-faults", "make -s -C tests/ethernet planted", 2400, "full", 1),
+    ("protocol-models", "make -s model", 900, "full", 1),
+    ("protocol-model-faults", "make -s -C model check-faults", 1800, "full", 2),
 ]
 
 
@@ -53,15 +60,31 @@ def read_known_misses():
     return misses
 
 
+def run_one(check, log_dir):
+    name, command, limit, _, _ = check
+    start = time.monotonic()
+    with open(log_dir / f"{name}.log", "w") as log:
+        process = subprocess.Popen(command, shell=True, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+                                   env=dict(os.environ, TMPDIR="/tmp"), start_new_session=True)
+        try:
+            code = process.wait(timeout=limit)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            code = "timeout"
+    return code, time.monotonic() - start
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--group", default="ci")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--log-dir", default=str(ROOT / "build" / "checks"))
+    parser.add_argument("--jobs", type=int, default=5)
     args = parser.parse_args()
 
     known = read_known_misses()
-    names = {name for name, *_ in CHECKS}
+    names = {check[0] for check in CHECKS}
     unknown = set(known) - names
     if unknown:
         raise SystemExit(f"known_misses.txt names no such check: {sorted(unknown)}")
@@ -70,44 +93,36 @@ def main():
     log_dir.mkdir(parents=True, exist_ok=True)
     passed = failed = missed = 0
 
-    for name, command, limit, group in CHECKS:
-        if group != args.group and args.group != "all":
-            continue
-        if args.only and name not in args.only:
-            continue
-        log_path = log_dir / f"{name}.log"
-        start = time.monotonic()
-        with open(log_path, "w") as log:
-            try:
-                result = subprocess.run(command, shell=True, cwd=ROOT, stdout=log,
-                                        stderr=subprocess.STDOUT, timeout=limit,
-                                        env=dict(os.environ, TMPDIR="/tmp"))
-                code = result.returncode
-            except subprocess.TimeoutExpired:
-                code = "timeout"
-        seconds = time.monotonic() - start
-        ok = code == 0
+    selected = [check for check in CHECKS
+                if (check[3] == args.group or args.group == "all") and (not args.only or check[0] in args.only)]
+    for stage in sorted({check[4] for check in selected}):
+        batch = [check for check in selected if check[4] == stage]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            results = list(pool.map(lambda check: run_one(check, log_dir), batch))
+        for (name, *_), (code, seconds) in zip(batch, results):
+            ok = code == 0
+            log_path = log_dir / f"{name}.log"
 
-        # a listed miss must still fail, or the list is stale
-        if name in known:
-            if ok:
-                verdict = "FAIL (listed as a known miss but passed)"
-                failed += 1
+            # a listed miss must still fail, or the list is stale
+            if name in known:
+                if ok:
+                    verdict = "FAIL (listed as a known miss but passed)"
+                    failed += 1
+                else:
+                    verdict = f"known miss ({known[name]})"
+                    missed += 1
+            elif ok:
+                verdict = "pass"
+                passed += 1
             else:
-                verdict = f"known miss ({known[name]})"
-                missed += 1
-        elif ok:
-            verdict = "pass"
-            passed += 1
-        else:
-            verdict = f"FAIL (exit {code})"
-            failed += 1
+                verdict = f"FAIL (exit {code})"
+                failed += 1
 
-        print(f"{name:32s} {verdict}  [{seconds:.0f} s]", flush=True)
-        if not ok and name not in known:
-            tail = log_path.read_text(errors="replace").splitlines()[-25:]
-            for line in tail:
-                print(f"    | {line}")
+            print(f"{name:32s} {verdict}  [{seconds:.0f} s]", flush=True)
+            if not ok:
+                tail = log_path.read_text(errors="replace").splitlines()[-25:]
+                for line in tail:
+                    print(f"    | {line}")
 
     if passed + failed + missed == 0:
         print("no check ran")

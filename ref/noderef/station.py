@@ -166,24 +166,16 @@ def digitizer_port(events, bsns, is_sync, blocks_per_sync):
 
 
 def scatter_output(ports_good, ports_aligned, bsns, is_sync):
-    """What scatter sends for every BSN: 'data', 'void' or 'idle'.
+    """What scatter sends for every BSN: 'data' or 'void'.
 
-    Scatter starts at a sync block at which both ports are aligned, sends a
-    void block for a BSN that either port ended bad, and stops while either
-    port is not aligned.
+    Scatter sends every BSN while the node's timing is valid: data when both
+    ports ended the block good, and a void block otherwise, including while
+    a port is not aligned, so the receivers keep counting.
     """
-    running = False
     out = {}
     for bsn in bsns:
-        both_aligned = ports_aligned[0][bsn] and ports_aligned[1][bsn]
-        if not both_aligned:
-            running = False
-        elif is_sync(bsn):
-            running = True
-        if not running:
-            out[bsn] = "idle"
-        else:
-            out[bsn] = "data" if ports_good[0][bsn] and ports_good[1][bsn] else "void"
+        good = ports_good[0][bsn] and ports_good[1][bsn]
+        out[bsn] = "data" if good and ports_aligned[0][bsn] and ports_aligned[1][bsn] else "void"
     return out
 
 
@@ -276,7 +268,7 @@ def load_scenario(path):
 
 
 def default_port_addresses(node):
-    return [{"mac": "02:79:63:74:%02x:%02x" % (node, port), "ip": "10.99.%d.%d" % (node, 10 + port)}
+    return [{"mac": "02:00:00:00:%02x:%02x" % (node, port), "ip": "10.%d.%d.1" % (node, port)}
             for port in range(3)]
 
 

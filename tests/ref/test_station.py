@@ -57,7 +57,7 @@ def test_port_moved_sync():
     assert [bsn for bsn in range(24) if not good[bsn]] == list(range(8, 16))
     other = digitizer_port({bsn: ["ok", _is_sync(bsn)] for bsn in range(24)}, range(24), _is_sync, PER_SYNC)
     sent = scatter_output([good, other[0]], [aligned, other[1]], range(24), _is_sync)
-    assert [sent[bsn] for bsn in range(6, 18)] == ["data"] * 2 + ["idle"] * 8 + ["data"] * 2
+    assert [sent[bsn] for bsn in range(6, 18)] == ["data"] * 2 + ["void"] * 8 + ["data"] * 2
 
 
 def _receive(kinds, blocks=20, delay=2, deadline=32, versions=None):
@@ -210,8 +210,9 @@ def test_ci_scenario_flags():
     expected.update({20: 4, 22: 2, 25: 1})
     expected.update({offset: 2 for offset in range(70, 80)})
     expected.update({offset: 4 for offset in range(36, 64)})
-    expected.update({offset: 2 for offset in range(80, 112)})
-    expected.update({90: 3})
+    expected.update({80: 2})
+    expected.update({offset: 2 for offset in range(96, 112)})
+    expected.update({90: 1})
     expected.update({offset: 3 for offset in range(100, 112)})
     expected.update({offset: 8 for offset in range(116, 128)})
     assert missing == expected

@@ -1,0 +1,49 @@
+# Node testbench at the pins
+
+ROOT       := $(abspath ../..)
+BUILD      ?= $(ROOT)/build/top
+PYTHON     ?= /usr/bin/python3
+FILELIST   ?= rtl/node.f
+DUT        ?= node_top
+PRIMITIVES ?= $(wildcard $(ROOT)/sim/ecp5/*.v $(ROOT)/sim/ecp5/*.sv)
+JOBS       ?= 3
+TESTS      ?=
+
+SIM     := $(BUILD)/sim/Vtb_top
+LIST    := $(if $(filter /%,$(FILELIST)),$(FILELIST),$(ROOT)/$(FILELIST))
+SOURCES := $(foreach file,$(shell cat $(LIST) 2>/dev/null),$(if $(filter /%,$(file)),$(file),$(ROOT)/$(file)))
+
+.PHONY: ci long sim trace clean
+
+# A failed build removes the simulator, so every test then fails in
+# run_top.py and the run still ends on its summary line.
+ci:
+	-@$(MAKE) --no-print-directory sim
+	$(PYTHON) run_top.py --sim $(SIM) --build $(BUILD) --group ci --jobs $(JOBS) $(TESTS)
+
+long:
+	-@$(MAKE) --no-print-directory sim
+	$(PYTHON) run_top.py --sim $(SIM) --build $(BUILD) --group long --jobs $(JOBS) $(TESTS)
+
+sim: $(SIM)
+
+# The file list holds paths relative to the repository root, so Verilator
+# runs there.
+$(SIM): $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv
+	mkdir -p $(BUILD)/sim
+	rm -f $(SIM)
+	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  -DDUT=$(DUT) --top-module tb_top -Mdir $(BUILD)/sim -o Vtb_top \
+	  -f $(LIST) $(PRIMITIVES) tests/top/tb_top.sv > $(BUILD)/sim/verilator.txt 2>&1 \
+	  || { tail -40 $(BUILD)/sim/verilator.txt; rm -f $(SIM); exit 1; }
+
+# Same testbench with VCD tracing, run with +trace_us=N
+trace: $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv
+	mkdir -p $(BUILD)/trace
+	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --trace -DTRACE -DDUT=$(DUT) --top-module tb_top -Mdir $(BUILD)/trace -o Vtb_top \
+	  -f $(LIST) $(PRIMITIVES) tests/top/tb_top.sv > $(BUILD)/trace/verilator.txt 2>&1 \
+	  || { tail -40 $(BUILD)/trace/verilator.txt; exit 1; }
+
+clean:
+	rm -rf $(BUILD)/sim $(BUILD)/trace $(BUILD)/runs

@@ -1,0 +1,623 @@
+#!/usr/bin/env python3
+"""Node tests at the pins: reference build, host script, simulation and comparison."""
+
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases"
+sys.path.insert(0, str(ROOT / "ref"))
+
+from noderef import packets  # noqa: E402
+from noderef.checksum import append_fcs  # noqa: E402
+
+# Registers of the Node specification, Register map
+DESIGN_ID = 0x00000
+DESIGN_ID_VALUE = 0x59435400
+CLOCK_STATUS = 0x00010
+CLOCK_STICKY = 0x00014
+DOMAIN_RESET = 0x00018
+DOMAIN_STATE = 0x0001C
+SCRATCH = 0x00020
+BLOCKS_PER_SYNC = 0x01000
+TIMING_STATUS = 0x0100C
+CURRENT_BSN_LOW = 0x01010
+CURRENT_BSN_HIGH = 0x01014
+DEADLINE = 0x01018
+TIMING_CONTROL = 0x0101C
+DIG_STATUS = (0x02000, 0x03000)
+DIG_CRC_CODE_ERRORS = (0x0200C, 0x0300C)
+DIG_COUNT_BSN_ERRORS = (0x02010, 0x03010)
+BLOCKS_ACCEPTED = 0x08004
+REQUANT_SHIFT = 0x09000
+BF_STATUS = 0x09004
+PACKETIZER = (0x0B000, 0x0C000, 0x0D000)
+PACKET_ENABLE = tuple(base + 0x084 for base in PACKETIZER)
+UDP_SRC_PORT = 0x03C
+RX_FRAMES = 0x108
+REQUEST_DROPPED = PACKETIZER[0] + 0x118
+PLANNED_REGION = 0x11000
+NO_REGION = 0x12000
+
+# domain_reset and domain_state bits
+LINK, BF, DIG1, ETH_RX2 = 2, 3, 7, 10
+NO_CLOCK = 16
+
+# clock_sticky and clock_status bits
+REFERENCE, PLL0, PLL1, BUS_CLOCK = 0, 1, 2, 9
+DIG_CLOCK = (4, 5)
+RX_CLOCK = (6, 7, 8)
+CLOCKS_PRESENT = 0x3F7
+
+# dig_status: lanes locked, deskewed, aligned, clock running
+DIG_HEALTHY = 0x71F
+DIG_ALIGNED = 1 << 9
+DIG_RUNNING = 1 << 10
+
+OK, IN_RESET, TIMEOUT, NO_REGISTER, REFUSED, STOPPED = range(6)
+
+# Pin settings: lane skew in unit intervals, clock offsets in ppm
+DIG_SKEW_UI = [0.0, 0.1, -0.1, 0.2, -0.2, 0.15, -0.15, 0.05, -0.2, 0.2]
+DIG_PPM = [30.0, -45.0]
+RX_PPM = [50.0, -50.0, 20.0]
+
+REPLY_TIMEOUT_US = 200
+PING_TIMEOUT_US = 50
+FIRST_SEQUENCE = 0x10000
+
+
+def read(address, status=OK, value=0, mask=0, label=None):
+    return {"opcode": packets.OPCODE_READ, "address": address, "data": 0, "status": status,
+            "value": value, "mask": mask, "label": label}
+
+
+def write(address, data, status=OK):
+    return {"opcode": packets.OPCODE_WRITE, "address": address, "data": data, "status": status,
+            "value": data, "mask": 0xFFFFFFFF if status == OK else 0, "label": None}
+
+
+def command(opcode, address, status):
+    return {"opcode": opcode, "address": address, "data": 0, "status": status, "value": 0, "mask": 0,
+            "label": None}
+
+
+def bit(number):
+    return 1 << number
+
+
+# Steps of the testbench's own host activity
+def request(purpose, *commands):
+    return ("request", purpose, list(commands))
+
+
+def ping(purpose, *commands):
+    return ("ping", purpose, list(commands))
+
+
+def discard(purpose, wait_us, *commands):
+    return ("discard", purpose, list(commands), wait_us)
+
+
+def wait_us(value):
+    return ("wait_us", value)
+
+
+def leds(mask, value):
+    return ("leds", mask, value)
+
+
+def pins(kind, *values):
+    return (kind,) + values
+
+
+def dig_healthy(*extra):
+    return request("digitizer ports healthy",
+                   read(DIG_STATUS[0], value=DIG_HEALTHY, mask=DIG_HEALTHY),
+                   read(DIG_STATUS[1], value=DIG_HEALTHY, mask=DIG_HEALTHY), *extra)
+
+
+def current_bsn_high(value):
+    return request("current BSN", read(CURRENT_BSN_LOW), read(CURRENT_BSN_HIGH, value=value, mask=0xFFFFFFFF))
+
+
+HEALTHY = read(DESIGN_ID, value=DESIGN_ID_VALUE, mask=0xFFFFFFFF)
+ALL = 0xFFFFFFFF
+
+# Mid-traffic: eth_rx[2] held in reset and its receive clock stopped. No
+# beamlet depends on that domain, and its counters are read through the
+# packetizer region of port 2 in bf_clk, so they still answer.
+RX2_TESTS = [
+    request("eth_rx[2] into reset, status 3 for planned and missing regions",
+            write(DOMAIN_RESET, bit(ETH_RX2)),
+            read(DOMAIN_STATE, value=bit(ETH_RX2), mask=bit(ETH_RX2)),
+            read(PACKETIZER[2] + RX_FRAMES),
+            HEALTHY,
+            read(PLANNED_REGION, NO_REGISTER),
+            read(NO_REGION, NO_REGISTER),
+            command(3, SCRATCH, NO_REGISTER)),
+    request("eth_rx[2] released",
+            write(DOMAIN_RESET, 0),
+            read(PACKETIZER[2] + RX_FRAMES),
+            HEALTHY),
+    request("eth_rx[2] out of reset",
+            read(DOMAIN_STATE, value=0, mask=bit(ETH_RX2))),
+    pins("rxc", 2, 0),
+    wait_us(40),
+    request("eth_rx_clk[2] stopped",
+            read(CLOCK_STATUS, value=0, mask=bit(RX_CLOCK[2])),
+            read(CLOCK_STICKY, value=bit(RX_CLOCK[2]), mask=bit(RX_CLOCK[2])),
+            read(DOMAIN_STATE, value=bit(ETH_RX2) | bit(NO_CLOCK + ETH_RX2),
+                 mask=bit(ETH_RX2) | bit(NO_CLOCK + ETH_RX2)),
+            read(PACKETIZER[2] + RX_FRAMES),
+            HEALTHY),
+    pins("rxc", 2, 1),
+    wait_us(40),
+    request("eth_rx_clk[2] running again",
+            read(CLOCK_STATUS, value=bit(RX_CLOCK[2]), mask=bit(RX_CLOCK[2])),
+            read(DOMAIN_STATE, value=0, mask=bit(ETH_RX2) | bit(NO_CLOCK + ETH_RX2)),
+            write(CLOCK_STICKY, bit(RX_CLOCK[2])),
+            read(CLOCK_STICKY, value=0, mask=bit(RX_CLOCK[2]))),
+]
+
+# Packets cannot be disabled yet, so the timing is stopped and the packets in
+# flight drain before anything that could cut a frame on the wire.
+TIMING_STOP = [
+    request("timing stopped", write(TIMING_CONTROL, 1), read(TIMING_STATUS, value=0, mask=1)),
+    wait_us(40),
+]
+
+# After the traffic: a stopped digitizer clock, then dig[1], link and bf held
+# in reset. A bf reset also resets the port addresses and their crossings, so
+# the node ignores requests while bf is held, and bf is held and released
+# within one request.
+DOMAIN_TESTS = TIMING_STOP + [
+    pins("dig", 1, 0),
+    wait_us(40),
+    request("dig_clk[1] stopped, its registers in link_clk still answer",
+            read(DIG_STATUS[1], value=0, mask=DIG_RUNNING),
+            read(CLOCK_STATUS, value=0, mask=bit(DIG_CLOCK[1])),
+            read(CLOCK_STICKY, value=bit(DIG_CLOCK[1]), mask=bit(DIG_CLOCK[1])),
+            read(DOMAIN_STATE, value=bit(DIG1) | bit(NO_CLOCK + DIG1), mask=bit(DIG1) | bit(NO_CLOCK + DIG1)),
+            HEALTHY),
+    pins("dig", 1, 1),
+    wait_us(40),
+    request("dig_clk[1] running again",
+            read(DIG_STATUS[1], value=DIG_RUNNING, mask=DIG_RUNNING),
+            read(DOMAIN_STATE, value=0, mask=bit(DIG1) | bit(NO_CLOCK + DIG1)),
+            write(CLOCK_STICKY, bit(DIG_CLOCK[1])),
+            read(CLOCK_STICKY, value=0, mask=bit(DIG_CLOCK[1]))),
+    request("dig[1] held and released",
+            write(DOMAIN_RESET, bit(DIG1)),
+            read(DOMAIN_STATE, value=bit(DIG1), mask=bit(DIG1)),
+            read(DIG_STATUS[1]),
+            write(DOMAIN_RESET, 0)),
+    request("link into reset",
+            write(DOMAIN_RESET, bit(LINK)),
+            read(BLOCKS_PER_SYNC, IN_RESET),
+            read(DIG_STATUS[0], IN_RESET),
+            read(BLOCKS_ACCEPTED, IN_RESET),
+            read(SCRATCH, value=0, mask=0)),
+    request("link held",
+            read(TIMING_STATUS, IN_RESET),
+            write(DEADLINE, 20, IN_RESET),
+            read(DOMAIN_STATE, value=bit(LINK), mask=bit(LINK)),
+            HEALTHY),
+    request("link released, access right after",
+            write(DOMAIN_RESET, 0),
+            read(BLOCKS_PER_SYNC, value=16, mask=ALL),
+            read(DEADLINE, value=32, mask=ALL),
+            read(TIMING_STATUS, value=0, mask=1)),
+    request("bf held and released, access right after",
+            write(DOMAIN_RESET, bit(BF)),
+            read(REQUANT_SHIFT, IN_RESET),
+            read(PACKETIZER[0] + UDP_SRC_PORT, IN_RESET),
+            HEALTHY,
+            read(BLOCKS_PER_SYNC, value=16, mask=ALL),
+            write(DOMAIN_RESET, 0),
+            read(REQUANT_SHIFT, value=16, mask=ALL),
+            read(PACKETIZER[0] + UDP_SRC_PORT, value=4001, mask=ALL)),
+    request("bf out of reset",
+            read(DOMAIN_STATE, value=0, mask=bit(BF)),
+            read(BF_STATUS)),
+]
+
+# After the traffic: the reference stops for 30 us and comes back
+REFERENCE_LOSS = TIMING_STOP + [
+    request("before the loss",
+            write(SCRATCH, 0x600DF00D),
+            write(CLOCK_STICKY, 0x3FF),
+            read(CLOCK_STICKY, value=0, mask=0x3FF),
+            read(REQUEST_DROPPED, label="dropped before")),
+    pins("ref", 0),
+    wait_us(30),
+    discard("write while the reference is lost", 20, write(SCRATCH, 0xBAD0BAD0)),
+    pins("ref", 1),
+    ping("first reply after relock", read(SCRATCH, value=0x600DF00D, mask=ALL)),
+    request("sticky status after relock",
+            read(CLOCK_STICKY, value=bit(REFERENCE) | bit(PLL0) | bit(PLL1) | bit(BUS_CLOCK),
+                 mask=bit(REFERENCE) | bit(PLL0) | bit(PLL1) | bit(BUS_CLOCK)),
+            read(CLOCK_STATUS, value=CLOCKS_PRESENT, mask=0x3FF),
+            read(DOMAIN_STATE, value=0, mask=0x7FF),
+            read(TIMING_STATUS, value=0, mask=1),
+            read(REQUEST_DROPPED, label="dropped after")),
+    wait_us(5),
+    leds(0x9, 0x8),
+    request("sticky status cleared",
+            write(CLOCK_STICKY, 0x3FF),
+            read(CLOCK_STICKY, value=0, mask=0x3FF)),
+    wait_us(5),
+    leds(0x9, 0x0),
+]
+
+
+def dropped_rose(values):
+    before, after = values.get("dropped before"), values.get("dropped after")
+    if before is None or after is None:
+        return False, "request_dropped not read back"
+    return (after - before) & 0xFFFFFFFF >= 1, "request_dropped %d before the loss, %d after" % (before, after)
+
+
+class Test:
+    def __init__(self, name, scenario, groups, during=(), after=(), derived=()):
+        self.name = name
+        self.scenario = scenario
+        self.groups = groups
+        self.during = during
+        self.after = after
+        self.derived = derived
+
+
+# The longest tests come first, so that three jobs finish close together
+TESTS = [
+    Test("top_registers", "top_short", ("ci", "long"), during=[(8, RX2_TESTS)], after=DOMAIN_TESTS),
+    Test("top_reference_loss", "top_short", ("ci", "long"), after=REFERENCE_LOSS, derived=[dropped_rose]),
+    Test("top_full", "top_full", ("long",), during=[(24, [leds(0x7, 0x5), dig_healthy()])]),
+    Test("top_sync_shift", "top_sync_shift", ("ci", "long"),
+         during=[(40, [request("port 1 not aligned", read(DIG_STATUS[1], value=0, mask=DIG_ALIGNED))]),
+                 (70, [dig_healthy()])]),
+    Test("top_ci", "top_ci", ("ci", "long"), during=[(24, [leds(0x7, 0x5), dig_healthy()])]),
+    Test("top_large_bsn", "top_large_bsn", ("ci", "long"), during=[(52, [current_bsn_high(0x80000000)])]),
+    Test("top_dig_crc", "top_dig_crc", ("ci", "long"),
+         during=[(28, [dig_healthy()]),
+                 (42, [dig_healthy(read(DIG_CRC_CODE_ERRORS[1], value=1, mask=0xFFFF),
+                                   read(DIG_COUNT_BSN_ERRORS[0], value=0, mask=ALL),
+                                   read(DIG_COUNT_BSN_ERRORS[1], value=0, mask=ALL))])]),
+    Test("top_wrap", "top_wrap", ("long",), during=[(52, [current_bsn_high(0x00000001)])]),
+]
+PLANTED_ON = "top_ci"
+
+
+def manifest(path):
+    values = {}
+    for line in path.read_text().splitlines():
+        if line and not line.startswith("#"):
+            key, _, value = line.partition(" ")
+            values[key] = value.strip()
+    return values
+
+
+class HostScript:
+    """Host script for the testbench and the replies that its own requests expect."""
+
+    def __init__(self, settings):
+        self.host = settings["host"]
+        self.port0 = settings["ports"][0]
+        self.sequence = FIRST_SEQUENCE
+        self.lines = []
+        self.replies = []
+        self.labels = {}
+        self.requests = 0
+        self.wait_total = 0.0
+
+    def frame(self, purpose, commands, expect_reply=True):
+        number = self.sequence
+        self.sequence += 1
+        self.requests += 1
+        wire = [(item["opcode"], item["address"], item["data"]) for item in commands]
+        frame = packets.request_frame(self.host, self.port0, number, wire, number & 0xFFFF)
+        if expect_reply:
+            entries = []
+            for index, item in enumerate(commands):
+                entries.append([item["opcode"], item["status"], item["address"], item["value"], item["mask"]])
+                if item["label"]:
+                    self.labels[item["label"]] = (number, index)
+            self.replies.append({"sequence": number, "purpose": purpose, "entries": entries})
+        return frame.hex()
+
+    def steps(self, steps, earliest=None, latest=None):
+        window = "%016x %016x" % (earliest, latest) if earliest is not None else "0 0"
+        for step in steps:
+            kind = step[0]
+            if kind == "request":
+                self.lines.append("request reply %s %d 2 %s" % (window, REPLY_TIMEOUT_US,
+                                                                 self.frame(step[1], step[2])))
+                window = "0 0"
+            elif kind == "ping":
+                self.lines.append("request ping 0 0 %d 40 %s" % (PING_TIMEOUT_US, self.frame(step[1], step[2])))
+                self.wait_total += 40 * PING_TIMEOUT_US
+            elif kind == "discard":
+                self.lines.append("request discard 0 0 %d 1 %s" % (step[3], self.frame(step[1], step[2], False)))
+                self.wait_total += step[3]
+            elif kind == "wait_us":
+                self.lines.append("wait_us %s" % step[1])
+                self.wait_total += step[1]
+            elif kind == "leds":
+                self.lines.append("leds %x %x" % (step[1], step[2]))
+            elif kind in ("rxc", "dig"):
+                self.lines.append("%s %d %d" % step)
+            elif kind == "ref":
+                self.lines.append("ref %d" % step[1])
+            else:
+                raise ValueError("unknown step %s" % kind)
+
+
+def write_host_script(test, run, reference):
+    values = manifest(reference / "manifest.txt")
+    settings = json.loads((reference / "expected" / "settings.json").read_text())
+    sync = int(values["sync_bsn"], 16)
+    run_until = int(values["run_until_bsn"], 16)
+    script = HostScript(settings)
+
+    header = ["node %s" % values["node"], "sync_bsn %s" % values["sync_bsn"],
+              "stream_start_bsn %s" % values["stream_start_bsn"],
+              "blocks_per_sync %s" % values["blocks_per_sync"]]
+    header += ["dig_ppm %d %g" % item for item in enumerate(DIG_PPM)]
+    header += ["dig_skew %d %g" % item for item in enumerate(DIG_SKEW_UI)]
+    header += ["rx_ppm %d %g" % item for item in enumerate(RX_PPM)]
+    header += ["stimulus %s" % (reference / "stimulus")]
+    for line in (reference / "stimulus" / "arp_requests.txt").read_text().splitlines():
+        if line.strip():
+            header.append("arp_request %s" % line.strip())
+
+    # power-up, then setup before the PPS
+    script.lines.append("note power-up")
+    script.steps([ping("node answers", read(DESIGN_ID, value=DESIGN_ID_VALUE, mask=0xFFFFFFFF))])
+    timed = []
+    for line in (reference / "stimulus" / "requests.txt").read_text().splitlines():
+        earliest, latest, frame = line.split()
+        if int(earliest, 16) == 0 and int(latest, 16) == 0:
+            script.lines.append("request reply 0 0 %d 2 %s" % (REPLY_TIMEOUT_US, frame))
+            script.requests += 1
+        else:
+            timed.append((int(earliest, 16), 0, "reference", (int(latest, 16), frame)))
+    script.lines.append("pps")
+    script.lines.append("arp")
+
+    # timed requests of the scenario and the test's own steps, by block
+    for order, (offset, steps) in enumerate(test.during):
+        timed.append(((sync + offset) & (2 ** 64 - 1), 1 + order, "own", steps))
+    timed.sort(key=lambda item: ((item[0] - sync) & (2 ** 64 - 1), item[1]))
+    for earliest, _, kind, item in timed:
+        if kind == "reference":
+            latest, frame = item
+            script.lines.append("request reply %016x %016x %d 2 %s" % (earliest, latest, REPLY_TIMEOUT_US, frame))
+            script.requests += 1
+        else:
+            script.lines.append("wait_bsn %016x" % earliest)
+            script.lines.append("note steps at block %d" % ((earliest - sync) & (2 ** 64 - 1)))
+            script.steps(item, earliest, earliest + 8)
+    script.lines.append("wait_bsn %016x" % run_until)
+    if test.after:
+        script.lines.append("note steps after the traffic")
+        script.steps(test.after)
+
+    # simulation time limit, generous against the time the node should need
+    blocks = (run_until - int(values["stream_start_bsn"], 16)) & (2 ** 64 - 1)
+    limit_us = 6000 + blocks * 6.4 + script.requests * 200 + script.wait_total * 1.5
+    header.append("timeout_us %d" % limit_us)
+    (run / "host.txt").write_text("\n".join(header + script.lines) + "\n")
+    return script
+
+
+def specification_addresses(node):
+    """Port addresses of the Node specification, Default addresses."""
+    return [{"mac": "02:00:00:00:%02x:%02x" % (node, port), "ip": "10.%d.%d.1" % (node, port)}
+            for port in range(3)]
+
+
+def build_reference(scenario, out):
+    """Reference build with the port addresses of the specification.
+
+    The reference model derives other default port addresses than the Node
+    specification, Default addresses, so its rule is replaced here by the
+    specification's. Returns an error text, or None.
+    """
+    from noderef import station as model
+    from noderef.stimulus import write_outputs
+    model.default_port_addresses = specification_addresses
+    try:
+        write_outputs(model.Station(model.load_scenario(str(scenario))), str(out), lanes=True)
+    except (OSError, ValueError, KeyError) as error:
+        return str(error)
+    return None
+
+
+def tb_checks(path):
+    """Failures from the testbench's check file; a missing or unfinished file is a failure."""
+    if not path.exists():
+        return ["testbench wrote no check file"], 0
+    lines = path.read_text().splitlines()
+    failures = [line[5:] for line in lines if line.startswith("fail ")]
+    passes = sum(1 for line in lines if line.startswith("pass "))
+    if not lines or not lines[-1].startswith("end "):
+        failures.append("testbench check file is unfinished (crash or kill)")
+    for line in lines:
+        if line.split(" ")[0] not in ("pass", "fail", "frames", "end"):
+            failures.append("unparsed testbench line: %s" % line)
+    return failures, passes
+
+
+def compare(expected, capture):
+    result = subprocess.run([sys.executable, "-m", "noderef", "compare", str(expected), str(capture)],
+                            cwd=ROOT, env={"PYTHONPATH": str(ROOT / "ref"), "PATH": "/usr/bin:/bin"},
+                            capture_output=True, text=True, timeout=600)
+    lines = result.stdout.splitlines()
+    last = lines[-1].split() if lines else []
+    if len(last) == 4 and last[1] == "passed," and last[3] == "failed":
+        return int(last[0]), int(last[2]), result.returncode, lines
+    return 0, 1, result.returncode or 1, lines + ["unparsed comparer output"]
+
+
+def captured_replies(capture):
+    replies = {}
+    path = capture / "port0.hex"
+    if not path.exists():
+        return replies
+    for text in path.read_text().splitlines():
+        frame = bytes.fromhex(text.strip()) if text.strip() else b""
+        if frame.startswith(bytes.fromhex("55555555555555d5")):
+            frame = frame[8:]
+        try:
+            fields = packets.parse_reply(frame)
+        except (packets.FrameError, ValueError, IndexError):
+            continue
+        if fields["src_port"] == packets.REGISTER_UDP_PORT:
+            replies[fields["sequence"]] = fields["entries"]
+    return replies
+
+
+def run_test(test, sim, build, wall_limit):
+    start = time.monotonic()
+    run = build / "runs" / test.name
+    shutil.rmtree(run, ignore_errors=True)
+    capture = run / "capture"
+    capture.mkdir(parents=True)
+    problems = []
+    notes = []
+
+    # reference model
+    reference = run / "reference"
+    error = build_reference(CASES / ("%s.json" % test.scenario), reference)
+    if error:
+        return test.name, ["reference build failed: %s" % error], notes, time.monotonic() - start
+
+    # expected replies of the testbench's own requests go next to the scenario's
+    script = write_host_script(test, run, reference)
+    expected = run / "expected"
+    shutil.copytree(reference / "expected", expected)
+    replies = [json.loads(text) for text in (expected / "replies.jsonl").read_text().splitlines() if text.strip()]
+    adjusted = 0
+    for reply in replies:
+        for entry in reply["entries"]:
+            if entry[0] == packets.OPCODE_WRITE and entry[2] in PACKET_ENABLE and entry[1] == OK:
+                entry[1] = NO_REGISTER
+                adjusted += 1
+    if adjusted:
+        notes.append("%d packet_enable writes expect status 3 (not built)" % adjusted)
+    replies += script.replies
+    (expected / "replies.jsonl").write_text("".join(json.dumps(reply) + "\n" for reply in replies))
+
+    # simulation
+    if not Path(sim).exists():
+        return test.name, ["simulator %s not built" % sim], notes, time.monotonic() - start
+    try:
+        with open(run / "sim.log", "w") as log:
+            result = subprocess.run([str(sim), "+script=%s" % (run / "host.txt"), "+capture=%s" % capture],
+                                    cwd=run, stdout=log, stderr=subprocess.STDOUT, timeout=wall_limit)
+        if result.returncode != 0:
+            problems.append("simulator exit %d" % result.returncode)
+    except subprocess.TimeoutExpired:
+        problems.append("simulator killed after %d s" % wall_limit)
+    failures, _ = tb_checks(capture / "tb_checks.txt")
+    problems += ["testbench: %s" % text for text in failures]
+
+    # comparison against the reference model
+    passed, failed, code, lines = compare(expected, capture)
+    (run / "compare.txt").write_text("\n".join(lines) + "\n")
+    if code != 0 or failed:
+        problems.append("comparer: %d passed, %d failed" % (passed, failed))
+        problems += ["  %s" % line for line in lines if line.startswith("FAIL")][:8]
+    notes += [line for line in lines if line.startswith(("beamlets:", "replies:"))]
+
+    # checks over several replies
+    if test.derived:
+        replies = captured_replies(capture)
+        values = {}
+        for label, (number, index) in script.labels.items():
+            if number in replies and index < len(replies[number]):
+                values[label] = replies[number][index][3]
+        for rule in test.derived:
+            ok, detail = rule(values)
+            notes.append(detail)
+            if not ok:
+                problems.append(detail)
+    return test.name, problems, notes, time.monotonic() - start
+
+
+def planted(build):
+    """Corrupt one expected beamlet that the clean run matched; the comparer must then fail once more."""
+    start = time.monotonic()
+    name = "top_planted_%s" % PLANTED_ON
+    run = build / "runs" / PLANTED_ON
+    capture = run / "capture"
+    clean_passed, clean_failed, _, _ = compare(run / "expected", capture)
+    if clean_passed == 0:
+        return name, ["no clean comparison of %s to plant into" % PLANTED_ON], [], time.monotonic() - start
+    index_lines = (run / "expected" / "beamlets.txt").read_text().split("\n")
+    entries = [line.split() for line in index_lines if line.strip()]
+    for position in (len(entries) // 2, len(entries) // 3, 2 * len(entries) // 3, len(entries) - 1):
+        bsn, port = entries[position][0], int(entries[position][1])
+        planted_dir = build / "runs" / name
+        shutil.rmtree(planted_dir, ignore_errors=True)
+        shutil.copytree(run / "expected", planted_dir / "expected")
+        port_file = planted_dir / "expected" / ("port%d.hex" % port)
+        frames = port_file.read_text().split("\n")
+        frame_index = sum(1 for entry in entries[:position] if int(entry[1]) == port)
+        body = bytearray(bytes.fromhex(frames[frame_index])[:-4])
+        body[100] ^= 0x01
+        frames[frame_index] = append_fcs(bytes(body)).hex()
+        port_file.write_text("\n".join(frames))
+        passed, failed, code, lines = compare(planted_dir / "expected", capture)
+        detail = "beamlet %s payload byte %d flipped in the expected file: %d failed before, %d after" % (
+            bsn, 100 - packets.BEAMLET_HEADER_BYTES, clean_failed, failed)
+        if failed == clean_failed + 1 and code != 0:
+            return name, [], [detail], time.monotonic() - start
+        if failed != clean_failed:
+            return name, ["%s, and not only that beamlet" % detail], [], time.monotonic() - start
+    return name, ["no beamlet of the clean run matched, so none could be planted"], [], time.monotonic() - start
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sim", required=True)
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--group", default="ci")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--wall", type=int, default=3600, help="wall-clock limit per simulation, seconds")
+    parser.add_argument("tests", nargs="*")
+    args = parser.parse_args()
+
+    build = Path(args.build)
+    selected = [test for test in TESTS if args.group in test.groups and (not args.tests or test.name in args.tests)]
+    if not selected:
+        print("no test selected")
+        print("0 passed, 1 failed")
+        return 1
+
+    results = []
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = [pool.submit(run_test, test, args.sim, build, args.wall) for test in selected]
+        for future in futures:
+            results.append(future.result())
+    if any(test.name == PLANTED_ON for test in selected):
+        results.append(planted(build))
+
+    for name, problems, notes, seconds in results:
+        print("%-28s %s  [%.0f s]" % (name, "FAIL" if problems else "pass", seconds), flush=True)
+        for text in notes:
+            print("    %s" % text)
+        for text in problems:
+            print("    | %s" % text)
+    failed = sum(1 for _, problems, _, _ in results if problems)
+    print("%d passed, %d failed" % (len(results) - failed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
