@@ -30,7 +30,7 @@ model:
 # whole-node synthesis, redone when a source changes in content
 synth:
 	$(STAGE) $(BUILD)/node/synth.stamp --inputs $(NODE_INPUTS) \
-	  --outputs $(BUILD)/node/node.json "bash syn/node/synth.sh"
+	  --outputs $(BUILD)/node/node.json --command "bash syn/node/synth.sh"
 
 # packing only, for CI
 pack: synth
@@ -43,7 +43,7 @@ pnr: synth
 	  $(STAGE) $(BUILD)/node/grade$(SPEED)_seed$$seed.stamp \
 	    --inputs $(BUILD)/node/node.json constraints/node.lpf syn/node/pnr.sh \
 	    --outputs $(BUILD)/node/grade$(SPEED)_seed$$seed/report.json \
-	    "bash syn/node/pnr.sh $$seed $(SPEED) > $(BUILD)/node/pnr_$(SPEED)_$$seed.out 2>&1" & \
+	    --command "bash syn/node/pnr.sh $$seed $(SPEED) > $(BUILD)/node/pnr_$(SPEED)_$$seed.out 2>&1" & \
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 	$(PYTHON) syn/node/summary.py $(BUILD)/node --speed $(SPEED) --seeds $(SEEDS)
 

@@ -25,9 +25,10 @@ The state is updated as tests and runs land.
      - Serious
      - D = 32 by default, window from ``n + 1`` to ``n + 31``, margin
        ``5.9 - Ld`` blocks.
-     - ``top_skew_window``: one source 150 us late plus digitizer and mesh
-       latency, arrivals on both window edges
-     - planned
+     - Reorder testbench ``window_edges``, ``late_commit``,
+       ``stall_across_close`` and the replayed model cases; top-level skew
+       test with a peer 150 us late
+     - unit tests pass; top level needs the mesh links, not built
    * - R2
      - A table written during traffic gave one node 33 subbands and another
        31, overrunning or under-filling 64-word slots. Nodes with different
@@ -36,9 +37,9 @@ The state is updated as tests and runs land.
      - Serious
      - Lists of exactly 32 per node, shadow copy switched at a host-written
        sync BSN, version in every mesh block, mismatch treated as missing.
-     - ``top_table_switch``: switch in mid-run, a peer on another version, a
-       rebooted peer
-     - planned
+     - Scatter testbench ``table_switch``; top-level ``top_ci`` (switch in
+       mid-run); a peer on another version and a rebooted peer
+     - switch passes; peer cases need the mesh links, not built
    * - R3
      - A reset of one domain alone broke its crossings: a ``dig_clk`` reset
        left the FIFO reader with a stale pointer, so the FIFO looked 1,358
@@ -49,9 +50,11 @@ The state is updated as tests and runs land.
      - A reset on either side clears both ends of a crossing, the reader
        resumes at the next frame header, and the specification gives what
        each reset clears and what survives.
-     - ``top_domain_resets``: each domain alone in mid-traffic, with an
-       access in the first cycle after the reset ends
-     - planned
+     - Unit testbenches (digitizer ``dig_reset`` and ``link_reset``, reorder
+       ``link_reset`` and ``bf_reset``, Ethernet resets in mid-frame,
+       control); top-level ``top_registers`` (``eth_rx[2]`` in mid-traffic,
+       ``dig[1]``, ``link`` and ``bf`` held, access after release)
+     - pass; not every domain reset alone in mid-traffic at top level yet
    * - R4
      - With the digitizer unplugged, a write to a register in its domain
        never got its acknowledge, and every later request timed out,
@@ -59,27 +62,29 @@ The state is updated as tests and runs land.
      - Serious
      - Status 5 (no clock) or 1 (in reset) at once, backed by a 5.12 us
        timeout.
-     - ``top_dead_domain``: a stopped digitizer clock and PHY receive
-       clock and a domain held in reset, accessed along with a healthy one
-     - planned
+     - Top-level ``top_registers``: domains held in reset, stopped RXC and
+       digitizer clock, healthy read alongside; control testbench for status
+       5 and 2
+     - pass; status 5 not provoked at top level
    * - R5
      - A 48-bit BSN from the Unix epoch wraps on 2027-01-31, after which
        ``n + D`` wrapped and blocks were read 28 blocks early.
      - Serious
      - 64-bit BSN in the node, epoch fixed, every comparison modulo its
        width, BSN restored at each sync.
-     - ``top_bsn_wrap``: the 32-bit wrap on the links, a start near a large
-       64-bit BSN, the restore at a sync after the wrap
-     - planned
+     - Top-level ``top_large_bsn`` (CI) and ``top_wrap`` (long run);
+       digitizer, reorder and control testbenches across the wrap
+     - pass
    * - R6
      - About 15,000 LUTs at 150 MHz would not close on grade 7, which is
        expected to miss even 120 MHz, and CLKDIVF offers only /2 and /3.5.
      - Serious
      - The 150 MHz domains keep only I/O cells, bit alignment and gearbox.
        Everything else on the links runs at 75 MHz from PLL0.
-     - ``ooc_digitizer_port`` and ``ooc_mesh_link`` at 150 and 75 MHz on
-       both grades
-     - planned
+     - Out-of-context digitizer port at 200 and 100 MHz targets on both
+       grades; mesh link not built
+     - digitizer met on grade 8 (218 and 122 MHz), grade 7 to be rerun after
+       the front-end fix; mesh link not built
    * - R7
      - The grade-7 fallback of three-multiplier lanes did not fit: 240
        products per word do not divide into 32 lanes, and the extra logic is
@@ -87,8 +92,8 @@ The state is updated as tests and runs land.
      - Serious
      - Keep 24 lanes, pipeline first, then ``bf_clk`` at 110 MHz from a
        third PLL (704 cycles per block).
-     - ``ooc_beamformer_grade7``
-     - planned
+     - Out-of-context beamformer on grade 7, seeds 1 and 2
+     - met: 167 and 177 MHz against 160
    * - R8
      - One CRC error dropped alignment, the interval came up one block short,
        and the source returned only at the second sync after, losing one to
@@ -96,17 +101,16 @@ The state is updated as tests and runs land.
      - Moderate
      - The bad block is dropped and flagged but counts towards the interval
        under the expected BSN.
-     - ``top_mesh_crc``: one CRC error, source stays aligned, one block
-       flagged
-     - planned
+     - Top-level ``top_dig_crc`` (local source); a CRC error on a mesh link
+     - local source passes; mesh half not built
    * - R9
      - 1,280 rows of 768 bits from 512 x 36 EBRs needs 22 columns of 3, 66
        EBRs against a budget of 56.
      - Moderate
      - Column pairs share their third EBR, 55 in all, with whole-row writes
        through a staging register.
-     - ``synth_beamformer``: EBR count in the synthesis report
-     - planned
+     - Beamformer synthesis report
+     - met: 55 EBRs
    * - R10
      - Weights for the interval after next overwrote the armed bank, an arm
        near a sync slipped a whole interval unseen, and a write just after
@@ -114,9 +118,9 @@ The state is updated as tests and runs land.
      - Moderate
      - Armed and done states with the switch BSN, row writes refused while
        armed, bus-side bank taken from the acknowledged switch.
-     - ``top_weight_switch``: arm just before and just after a sync, write
-       while armed
-     - planned
+     - Beamformer testbench (arm just before and after a sync block, write
+       while armed); top-level ``top_ci`` (two weight switches)
+     - pass
    * - R11
      - Every fabric clock came from a PLL on ``ref_clk``, so a lost reference
        could not be seen, counted or reported, and nothing restarted the
@@ -124,33 +128,36 @@ The state is updated as tests and runs land.
      - Moderate
      - Supervisor on OSCG, domain resets held while unlocked, training
        restarted after relock, sticky status.
-     - ``top_reference_loss``: reference stopped and restarted
-     - planned
+     - Top-level ``top_reference_loss``: reference stopped for 30 us, sticky
+       status and LEDs read back
+     - status passes; the dropped-request count fails and is a listed miss
    * - R12
      - Register replies, ARP replies, counter read-back and the BSN used by
        the digitizer port crossed domains with no listed structure.
      - Moderate
      - Reply FIFO, ARP handoff, counter snapshots, BSN restore moved into
        ``link_clk``.
-     - ``crossing_check``: crossings drawn from the synthesized netlist,
+     - ``crossing_check``: crossings drawn from the synthesized netlist and
        compared with the specification
-     - planned
+     - not built
    * - R13
      - Every PCLK pin of banks 3 and 6 is in ball rows G to L, so RGMII
        receive clocks cannot sit in the lowest rows.
      - Moderate
      - RXC on H2, G2 and L19, other RGMII pins low, mesh link 2 placed
        around them.
-     - ``pnr_pins``: full pin constraints through place and route
-     - planned
+     - ``io-clocking-pnr``: the full pin constraints through place and route,
+       placement checked ball by ball
+     - pass, in CI
    * - R14
      - Right-side edge clocks can only be fed by a right-corner PLL, and one
        PLL output driving the ECLKSYNCB of two banks was unproven.
      - Moderate
      - ``ref_clk`` on C18 into PLL_UR. Sharing is settled by a small test
        before the pin plan is frozen.
-     - ``pnr_io_clocking``
-     - planned
+     - ``io-clocking-pnr``
+     - settled: one PLL output may feed both banks, but one ECLKSYNCB and one
+       CLKDIVF serve all three links
    * - R15
      - A node rebooted in mid-run comes back without its BSN (the epoch
        seconds came from the host) and with the reset table, so its links
@@ -160,9 +167,8 @@ The state is updated as tests and runs land.
      - Training messages carry the next sync BSN, deadline, blocks per sync
        and the active and pending tables. A node without valid timing takes
        them over and rejoins at the next complete interval.
-     - ``top_reboot_rejoin``: a peer and the node itself reset in mid-run,
-       no host writes after
-     - planned
+     - Link protocol model (planted fault 3); top-level ``top_reboot_rejoin``
+     - model passes; RTL not built
    * - R16
      - One bit error in a digitizer frame made scatter send nothing for that
        BSN, so each peer counted one block short at the next sync and dropped
@@ -171,9 +177,9 @@ The state is updated as tests and runs land.
      - Scatter and the mesh transmitter send a header-only void block for
        every BSN without usable data or credit. It counts towards the
        interval and flags that block only.
-     - ``top_digitizer_crc``: one bad digitizer frame, source stays aligned
-       at every peer, one block flagged
-     - planned
+     - Link protocol model (planted fault 1); scatter testbench
+       ``void_bad_half``; top-level ``top_dig_crc``
+     - model and local source pass; mesh transmitter not built
    * - R17
      - A receiver that checked each block against its current table version
        dropped, after a switch at ``S``, every block ``n < S`` arriving after
@@ -182,8 +188,10 @@ The state is updated as tests and runs land.
      - Moderate
      - The write side takes the expected version from the block's BSN and
        keeps both versions until local BSN ``S + D``.
-     - ``top_table_switch_skewed``: switch with one source 150 us late
-     - planned
+     - Link protocol model (planted fault 2); reorder testbench
+       ``version_switch`` with a source 23 blocks behind; top-level skewed
+       switch
+     - model and unit test pass; top level needs the mesh links
    * - R18
      - An asynchronous reset during a weight row write cleared the upper
        address bits while the enable was still high, so the row meant for row
@@ -193,9 +201,9 @@ The state is updated as tests and runs land.
      - No asynchronous reset on flops that drive EBR or LUT RAM enables,
        addresses and data. Enables are cleared synchronously, and address
        and data hold until the enable is low.
-     - ``top_reset_in_write``: each domain reset during table and weight
-       writes, both banks compared; ``lint_ram_reset`` on the netlist
-     - planned
+     - Rule applied in the weight, table, reorder and FIFO write paths; top-l
+       evel ``top_reset_in_write``; ``lint_ram_reset`` on the netlist
+     - RTL follows the rule; both checks not built
    * - R19
      - While PLL0 relocks its VCO can reach 800 MHz, so ``bus_clk`` runs at
        up to 66.7 MHz and the bus keeps executing register writes out of
@@ -205,6 +213,7 @@ The state is updated as tests and runs land.
        that arrive meanwhile are discarded and counted, and the bus restarts
        after stable lock. The up to 13 us before the loss is detected
        remains exposed.
-     - ``top_reference_loss``: requests sent during relock are discarded
-       and none is executed
-     - planned
+     - Control testbench (``bus_clk_enable`` low until stable lock); top-l
+       evel ``top_reference_loss`` (a write sent during the loss is not
+       executed)
+     - pass; the dropped-request count fails (see R11)

@@ -33,7 +33,7 @@ def main():
     parser.add_argument("stamp")
     parser.add_argument("--inputs", nargs="*", default=[])
     parser.add_argument("--outputs", nargs="*", default=[])
-    parser.add_argument("command")
+    parser.add_argument("--command", required=True)
     args = parser.parse_args()
 
     inputs = expand(args.inputs)

@@ -4,7 +4,10 @@
 // toggles a request. The destination copies the holding register when it sees
 // the toggle and answers with its own toggle, after which the source loads
 // again. The holding register is stable for the whole round trip, so every
-// copy is a consistent snapshot. A reset on either side resets both ends.
+// copy is a consistent snapshot. A reset on either side resets the handshake
+// at both ends, but the values themselves have no reset: the destination
+// keeps its last copy while the source is held in reset, so a port still
+// answers requests to its own address while bf_clk is held in reset.
 
 module held_crossing #(
   parameter int WIDTH = 32,
@@ -16,8 +19,8 @@ module held_crossing #(
 
   input  logic             dest_clk,
   input  logic             dest_rst,
-  output logic [WIDTH-1:0] dest_value,
-  output logic             dest_valid
+  output logic [WIDTH-1:0] dest_value = RESET_VALUE,
+  output logic             dest_valid = 1'b0
 );
 
   logic reset_any;
@@ -30,7 +33,7 @@ module held_crossing #(
   reset_sync dest_reset_sync (.clk(dest_clk), .rst_in(reset_any), .rst_out(dest_reset));
 
   // source side
-  logic [WIDTH-1:0] held;
+  logic [WIDTH-1:0] held = RESET_VALUE;
   logic             loaded;
   logic             request;
   logic             acknowledge;
@@ -45,16 +48,18 @@ module held_crossing #(
 
   always_ff @(posedge source_clk or posedge source_reset)
     if (source_reset) begin
-      held    <= RESET_VALUE;
       loaded  <= 1'b0;
       request <= 1'b0;
     end else if (loaded) begin
       loaded  <= 1'b0;
       request <= ~request;
     end else if (request == acknowledge_sync) begin
-      held   <= source_value;
       loaded <= 1'b1;
     end
+
+  always_ff @(posedge source_clk)
+    if (!source_reset && !loaded && request == acknowledge_sync)
+      held <= source_value;
 
   // destination side
   logic request_sync;
@@ -67,14 +72,13 @@ module held_crossing #(
   );
 
   always_ff @(posedge dest_clk or posedge dest_reset)
-    if (dest_reset) begin
-      dest_value  <= RESET_VALUE;
-      dest_valid  <= 1'b0;
-      acknowledge <= 1'b0;
-    end else if (request_sync != acknowledge) begin
-      dest_value  <= held;
-      dest_valid  <= 1'b1;
-      acknowledge <= request_sync;
+    if (dest_reset)                       acknowledge <= 1'b0;
+    else if (request_sync != acknowledge) acknowledge <= request_sync;
+
+  always_ff @(posedge dest_clk)
+    if (!dest_reset && request_sync != acknowledge) begin
+      dest_value <= held;
+      dest_valid <= 1'b1;
     end
 
 endmodule

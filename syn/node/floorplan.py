@@ -1,26 +1,72 @@
 # Floorplan of the node, run by nextpnr-ecp5 before placement
 #
 # Without regions the placer draws every unit towards the digitizer and PHY
-# pins on the left and routing congests there while the right half, which
-# only the mesh pins use so far, stays empty. The device has EBR rows at
-# Y 22, 46, 70 and 82 and multiplier rows at Y 10, 34 and 58, 52 sites each
-# across the full width. The beamformer takes the multiplier rows 34 and 58
-# with the EBR row between them (55 of its EBRs need three more from row 70),
-# the reorder buffers row 22 above it, and scatter and Ethernet row 82.
+# pins on the left, and routing congests there while the right third of the
+# die, which only the mesh pins use so far, stays empty. The device has EBR
+# rows at Y 22, 46, 70 and 82 and multiplier rows at Y 10, 34 and 58, 52
+# sites each across the full width, so the beamformer and the reorder
+# buffers are given the right three quarters of the upper rows.
 
 regions = [
     # prefix of the cell name, region, x0, y0, x1, y1 (inclusive)
-    ("ethernet", "lower", 1, 76, 124, 94),
-    ("scatter", "lower", 1, 76, 124, 94),
-    ("beamformer", "beamformer", 1, 30, 124, 72),
-    ("reorder", "reorder", 1, 15, 124, 28),
+    ("ethernet.g_port[2]", "ethernet_port2", 70, 60, 124, 94),
+    ("ethernet", "ethernet", 1, 50, 75, 94),
+    ("g_rgmii", "ethernet", 1, 50, 75, 94),
+    ("beamformer", "beamformer", 25, 5, 124, 80),
+    ("reorder", "reorder", 25, 3, 124, 50),
+    ("scatter", "scatter", 1, 3, 60, 50),
+    ("g_dig", "digitizer", 1, 3, 40, 50),
+    ("control", "control", 20, 35, 70, 70),
 ]
 
-# Only the block RAMs and multipliers are placed by region. Logic cells sit in
-# clusters (carry chains, flip-flops packed with their LUTs) that can span
-# units, and a cluster with members in two regions has no legal place; the
-# logic follows its RAMs and multipliers well enough.
-constrained_types = {"DP16KD", "MULT18X18D"}
+constrained_types = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
+
+
+def region_of(name):
+    for prefix, region, *_ in regions:
+        if name.startswith(prefix):
+            return region
+    return None
+
+
+# Cells that the packer chains together (carry chains, wide multiplexers, LUT
+# RAM) must share a region, or the chain has no legal place. A chain takes
+# the region that most of its named cells have.
+parent = {}
+
+
+def find(name):
+    while parent.get(name, name) != name:
+        parent[name] = parent.get(parent[name], parent[name])
+        name = parent[name]
+    return name
+
+
+def join(first, second):
+    first, second = find(first), find(second)
+    if first != second:
+        parent[first] = second
+
+
+chain_ports = ("FCO", "OFX", "OFX0", "OFX1", "WDO", "WADO", "WCKO", "WREO")
+for name, cell in ctx.cells:
+    for port_name, port in cell.ports:
+        if port.net is None or not port_name.startswith(chain_ports):
+            continue
+        if port.net.driver.cell is None or port.net.driver.cell.name != name:
+            continue
+        for user in port.net.users:
+            join(name, user.cell.name)
+
+votes = {}
+for name, cell in ctx.cells:
+    if cell.type not in constrained_types:
+        continue
+    root = find(name)
+    region = region_of(name)
+    if region is not None:
+        votes.setdefault(root, {}).setdefault(region, 0)
+        votes[root][region] += 1
 
 made = set()
 for prefix, region, x0, y0, x1, y1 in regions:
@@ -32,11 +78,12 @@ count = {}
 for name, cell in ctx.cells:
     if cell.type not in constrained_types:
         continue
-    for prefix, region, *_ in regions:
-        if name.startswith(prefix):
-            ctx.constrainCellToRegion(name, region)
-            count[region] = count.get(region, 0) + 1
-            break
+    choice = votes.get(find(name))
+    if not choice:
+        continue
+    region = max(choice, key=choice.get)
+    ctx.constrainCellToRegion(name, region)
+    count[region] = count.get(region, 0) + 1
 
 for region in sorted(count):
     print(f"floorplan: {count[region]} cells in {region}")

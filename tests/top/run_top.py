@@ -173,9 +173,8 @@ TIMING_STOP = [
 ]
 
 # After the traffic: a stopped digitizer clock, then dig[1], link and bf held
-# in reset. A bf reset also resets the port addresses and their crossings, so
-# the node ignores requests while bf is held, and bf is held and released
-# within one request.
+# in reset. The port keeps its own addresses while bf is held in reset, so bf
+# is held both within one request and across requests.
 DOMAIN_TESTS = TIMING_STOP + [
     pins("dig", 1, 0),
     wait_us(40),
@@ -225,6 +224,15 @@ DOMAIN_TESTS = TIMING_STOP + [
     request("bf out of reset",
             read(DOMAIN_STATE, value=0, mask=bit(BF)),
             read(BF_STATUS)),
+    request("bf held, for longer than one request",
+            write(DOMAIN_RESET, bit(BF))),
+    request("bf still held, the port answers and releases it",
+            read(DOMAIN_STATE, value=bit(BF), mask=bit(BF)),
+            read(REQUANT_SHIFT, IN_RESET),
+            write(DOMAIN_RESET, 0)),
+    request("bf out of reset again",
+            read(DOMAIN_STATE, value=0, mask=bit(BF)),
+            read(REQUANT_SHIFT, value=16, mask=ALL)),
 ]
 
 # After the traffic: the reference stops for 30 us and comes back
