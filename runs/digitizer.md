@@ -90,3 +90,25 @@ These come from synthesizing each module alone with the same options. The port i
 - The LUT share (1,400 per port) is missed by a factor of about 2.6. The EBR share is met (none used).
 - Only seed 1 was run, and no hold analysis or cross-domain path report was looked at beyond nextpnr's summary.
 - The I/O wrapper (DELAYF and IDDRX2F) is not part of these runs, so the input paths from the I/O cells into the first fabric register are not timed here.
+
+## After the FIFO and comma changes
+
+Two later changes moved the dig_clk limit. The shared FIFO now keeps its
+next pointer and its Gray code in registers and compares registered values
+for full and empty (commit 7898583), and the lane alignment registers the
+comma match before the lock counters and the gearbox slip (commit f4479e2),
+which had become the limit at 183 MHz. The same commands then gave:
+
+| Grade | Netlist | LUTs | dig_clk fmax | link_clk fmax |
+|---|---|---|---|---|
+| 8 | f4479e2 | 3,633 | 218.3 MHz | 122.2 MHz |
+| 7 | 3647f05 | 3,640 | 188.6 MHz (miss) | 105.7 MHz |
+
+```
+pnr_8.log: Info: Max frequency for clock  'dig_clk': 218.29 MHz (PASS at 200.00 MHz)
+pnr_7.log: ERROR: Max frequency for clock  'dig_clk': 188.64 MHz (FAIL at 200.00 MHz)
+```
+
+Grade 8 now meets both targets. Grade 7 meets its 150 MHz operating clock with
+26 % margin but misses the 200 MHz target by 6 %. The LUT share is still
+missed by the same factor.

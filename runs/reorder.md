@@ -79,15 +79,15 @@ for the cycle after either BSN changes.
   source is the next step. Not yet done.
 * Only seed 1 was placed and routed, and no hold check was read from the
   reports.
-* The replay of the reorder model cases fails, because no
-  `tests/cases/reorder_*.txt` exist yet. The reorder testbench therefore
-  reports `13 passed, 1 failed`.
+* These runs were made with the window closing at `n + D - 1`. The window
+  now closes at `n + D - 2` (commit 7898583), one block before the read as
+  the specification says, and the place and route was not rerun.
 
 ## Testbenches and planted bugs
 
 | Testbench | Result |
 |---|---|
-| reorder | 13 passed, 1 failed (`model_cases`: no case files) |
+| reorder | 18 passed, 0 failed (commit 97898a3, with one test per replayed model case; the stalled-frame case failed on the earlier RTL and led to the fix in that commit) |
 | scatter | 7 passed, 0 failed |
 
 `planted.py` copies the RTL, plants one bug, reruns the testbench and counts
