@@ -130,7 +130,7 @@ The state is updated as tests and runs land.
        restarted after relock, sticky status.
      - Top-level ``top_reference_loss``: reference stopped for 30 us, sticky
        status and LEDs read back
-     - status passes; the dropped-request count fails and is a listed miss
+     - pass
    * - R12
      - Register replies, ARP replies, counter read-back and the BSN used by
        the digitizer port crossed domains with no listed structure.
@@ -216,4 +216,4 @@ The state is updated as tests and runs land.
      - Control testbench (``bus_clk_enable`` low until stable lock); top-l
        evel ``top_reference_loss`` (a write sent during the loss is not
        executed)
-     - pass; the dropped-request count fails (see R11)
+     - pass; the detection window of up to 13 us remains
