@@ -26,7 +26,7 @@ yosys -q -l "$out/synth.log" -p "
     select -set copies $(echo $copies);
     select -assert-count 56 @copies;
     setattr -set keep 1 @copies;
-    synth_ecp5 -top node_top -json $out/node.json;
+    synth_ecp5 -top node_top ${SYNTH_OPTIONS:-} -json $out/node.json;
     tee -q -o $out/utilization.txt stat"
 
 echo "synthesis: done, $out/node.json"

@@ -44,74 +44,98 @@ Figures name the commit and run that made them.
 
 | Item | State | Figure | Commit |
 |---|---|---|---|
-| Specification, interface, review table R1 to R19 | written | | 39ba52b |
+| Specification, interface, review table R1 to R19 | written, review states current | | 39ba52b, 94de606 |
 | Murphi models (`make model`) | pass | link 22.2 M states in about 2 min, reorder 23,694 states | 88598f4 |
-| Reference model | 92 tests pass | | 3647f05 |
-| Pin and bank plan, I/O clocking (R13, R14) | met in place and route | all clocks met on seeds 1 to 3 of the I/O test | 7e327ef |
-| Digitizer port, out of context | met on grade 8 | 218 MHz front end (target 200), 122 MHz decode (target 100) | f4479e2 |
-| Reorder buffers, out of context | met on grade 8 | bf_clk 248 MHz, link_clk 121 MHz; grade 7 link_clk 99.7 MHz (miss) | 3c92e44 |
+| Reference model | 92 tests pass | | a5452fb |
+| Pin and bank plan, I/O clocking (R13, R14) | met in place and route, in CI | every clock met on seeds 1 to 3 of the I/O test | 7e327ef |
+| Digitizer port, out of context | met on grade 8, grade 7 front end misses its target | 218 / 122 MHz grade 8 (targets 200 / 100), 189 / 106 MHz grade 7 | f4479e2, 3647f05 |
+| Reorder buffers, out of context | met on grade 8, grade 7 link_clk misses by 0.3 MHz | bf_clk 248 MHz, link_clk 121 MHz | 3c92e44 |
 | Scatter, out of context | met on both grades | 126 / 104 MHz link_clk | 3c92e44 |
-| Beamformer, out of context | met on both grades | 176 to 194 MHz grade 8, 167 to 177 MHz grade 7, 6,718 LUTs, 55 EBRs, 96 multipliers | ed49dc9 |
+| Beamformer, out of context | met on both grades (R7) | 176 to 194 MHz grade 8, 167 to 177 MHz grade 7, 6,718 LUTs, 55 EBRs, 96 multipliers | ed49dc9 |
+| Ethernet ports, out of context | met on grade 8 seed 1 only | seeds 2 and 3 miss by up to 5 %, grade 7 eth_tx_clk 146 MHz | 66972e1 |
 | Control, out of context | met on grade 8 | bus 130, link 119, bf 175 MHz | 3c92e44 |
-| Whole-node synthesis | runs in CI | 19,615 LUT4, 3,195 CCU2C, 121 EBRs, 96 multipliers | 4dd73cc |
-| Whole-node place and route, grade 8 | not closed | see `runs/node.md` | |
-| Top-level testbench | see `tests/top/README.rst` | | |
+| Whole-node synthesis and packing | pass, in CI | 19,615 LUT4, 3,195 CCU2C, 121 EBRs, 96 multipliers | 4dd73cc |
+| Whole-node place and route, grade 8 | not routed yet | `runs/node.md` | 4dd73cc |
+| Top-level testbench, 6 CI scenarios | pass | every beamlet frame byte for byte against the reference model | 94de606 |
+| Top-level testbench, long run | `top_full` and `top_wrap` | last run before the reference model's scatter rule was updated: `top_wrap` passed, `top_full` failed on that rule | a5452fb |
 | Mesh links | not built | | |
 
 ## Known issues
 
 Every miss, part not yet built and known weakness is listed here with its
-reason.
+reason. `tests/known_misses.txt` lists the CI checks that fail on the design
+as it stands; it is empty at the moment.
 
 1. The mesh links are not built: no link framing, credits, training or
    void frames on the mesh, and no per-source alignment for peers. The mesh
    pins send idle, the three peer reorder buffers are never written and read
    as missing, and register regions 0x05 to 0x07 answer status 3. The link
    model's counterexamples (`tests/cases/link_*.txt`) have no RTL to run on
-   yet. Review findings R15 and the mesh half of R16 are therefore not covered.
-2. Whole-node place and route does not close yet (`runs/node.md`).
-3. The digitizer port uses 3,643 LUTs per port out of context against a
-   share of 1,400 (two ports, 2,800 in the budget table).
+   yet, and the top-level tests that need peers (a source 150 us late, a
+   peer on another table version, a rebooted peer, a link cut, peers that
+   start out of step) are not written. R15 and the mesh halves of R8, R16
+   and R17 are therefore not covered.
+2. Whole-node place and route has not routed on any run, so no routed fmax,
+   hold figure or whole-node bitstream exists (`runs/node.md`). The placer
+   estimates `bf_clk` at 116 MHz against 120.
+3. The digitizer port uses 3,643 LUTs per port against a share of 1,400,
+   and its front end reaches 189 MHz on grade 7 against the 200 MHz target
+   (150 MHz plus a third).
 4. The reorder buffers miss 100 MHz on `link_clk` on grade 7 out of context
-   (99.7 MHz); registering the window result per source is the planned fix.
-5. A `bf_clk` reset returns the packet header registers and the requantizer
+   (99.7 MHz); those runs predate the window change and were not repeated.
+5. The Ethernet ports meet every target out of context on seed 1 only;
+   seeds 2 and 3 miss by up to 5 %, and grade 7 misses on `eth_tx_clk`
+   (146 MHz against 166) because Yosys does not use the EBR output register.
+6. A `bf_clk` reset returns the packet header registers and the requantizer
    shift to their defaults, and a `link_clk` reset returns the digitizer lane
    delays to tap 0, so those host settings do not survive their own domain's
-   reset as a host would expect.
-6. There are two sets of port address registers: the control region's
+   reset.
+7. There are two sets of port address registers: the control region's
    (0x00080 onwards) and the packetizers' header fields. ARP and the
    register transport answer to the packetizers'; the control region's are
    not wired.
-7. Beamlet output cannot be disabled (`packet_enable` is not built), so a
-   node sends packets to its default destination from reset.
-8. A table arm is answered with status 0 at once; a refusal in `link_clk`
+8. Beamlet output cannot be disabled (`packet_enable` is not built), so a
+   node sends packets to its default destination from reset. The top-level
+   harness expects status 3 for the reference model's `packet_enable` writes.
+   Other registers marked "not implemented yet" in the specification are
+   missing too (reorder `source_status` and `alignment_drops`, active table
+   read-back, `weight_row_read`, beamformer `saturations` and
+   `missing_blocks`).
+9. A table arm is answered with status 0 at once; a refusal in `link_clk`
    shows later as bit 3 of `table_control`.
-9. A digitizer port that is not aligned takes the sync flag and BSN of a
-   frame with a CRC error, so a fresh alignment can happen on a damaged frame.
-10. Scatter hands blocks to one destination at a time, so a mesh transmitter
+10. A digitizer port that is not aligned takes the sync flag and BSN of a
+    frame with a CRC error, so a fresh alignment can happen on a damaged
+    frame.
+11. Scatter hands blocks to one destination at a time, so a mesh transmitter
     that holds `tx_ready` low for long stalls all four destinations.
-11. After a table switch the shadow copy holds the previous table, so the
+12. After a table switch the shadow copy holds the previous table, so the
     host must reload all 128 entries before the next arm.
-12. Primitive behaviour not confirmed from device documentation: the bit
+13. Primitive behaviour not confirmed from device documentation: the bit
     order of IDDRX2F and ODDRX2F, the ALIGNWD slip direction, the DELAYF
     MOVE and DIRECTION sense, the PDPW16KD half-word order and the DCCA
-    enable being glitch-free. Our simulation models read them the same way as
-    the RTL, so a misreading passes every test here.
-13. nextpnr does not time the edge-clock to divided-clock transfer inside the
-    gearing cells or the bank 3 neighbour edge clock, and no I/O timing
-    budget has been computed. nextpnr-ecp5 reports no hold analysis.
-14. The pin checks compare the pin table with the device and the bank plan,
+    enable being glitch-free when driven from `osc_clk`. Our simulation
+    models read them the same way as the RTL, so a misreading passes every
+    test here.
+14. nextpnr does not time the edge-clock to divided-clock transfer inside the
+    gearing cells or the bank 3 neighbour edge clock, no I/O timing budget
+    has been computed, and nextpnr-ecp5 reports no hold analysis.
+15. The pin checks compare the pin table with the device and the bank plan,
     not with the board: a pin moved within its bank, a changed I/O standard
     or a changed clock frequency would pass them.
-15. `bus_clk` can still run off frequency for up to about 13 us (32 `osc_clk`
+16. `bus_clk` can still run off frequency for up to about 13 us (32 `osc_clk`
     cycles) before the supervisor sees the lock loss and stops it (R19).
-16. `pulse_sync` gives a false pulse if only one of its ends is reset; every
+17. `pulse_sync` gives a false pulse if only one of its ends is reset; every
     user resets both ends together.
-17. The crossing list has not been drawn from the synthesized netlist (R12),
-    line coverage has not been measured, the testbench has not been run on
-    the synthesized netlist, and the four-state Icarus run covers only the
-    beamformer unit.
-18. Grade 7 has out-of-context unit runs only; no whole-node grade-7 run.
-19. The link model's rejoin check rests on timing bounds imposed in the
+18. Not yet done for a release: the crossing list drawn from the synthesized
+    netlist (R12), line coverage, the testbench on the synthesized netlist,
+    the four-state Icarus run of the whole node (only the beamformer unit
+    has one), the RAM reset check on the netlist and the top-level reset
+    during table and weight writes (R18), and a whole-node grade-7 run.
+19. The top-level testbench drives no DELAYF or eye scan, no jitter, no bad
+    FCS or runt frames into RGMII receive, and neither MDIO nor the PHY
+    resets; it does not provoke status 2 or status 5 at the pins, and of
+    the per-domain resets in mid-traffic it covers only `eth_rx[2]`. The
+    primitive models have no delays.
+20. The link model's rejoin check rests on timing bounds imposed in the
     model (strobes at most one block apart, messages crossing at most one
     block boundary, credits at least once per block).
