@@ -37,12 +37,15 @@ per iteration.
 | 7898583 | static | router1 | 84,178 arcs left after 1,086 s, stopped |
 | 7898583 | static | router2 | overuse 49,696, 32,566, ... then 14,338, 14,571, 15,199 at iterations 8 to 10, stopped |
 | 7898583 | HeAP | router2 | overuse 50,473, 31,475, stopped |
-| 4dd73cc | static | router1 | 49,790 arcs left after 5,230 s, still running |
+| 4dd73cc | static | router1 | 49,790 arcs left after 5,230 s and 39,695 after 7,593 s, still falling by about 300 arcs a minute when the session's runs ended |
 | 4dd73cc | static | router2 | overuse 52,576 to 18,700 by iteration 6, stopped |
 | 4dd73cc | HeAP, beta 0.5 and 0.65 | router2 | identical runs (beta had no effect), overuse 41,928 at iteration 2, stopped |
 | 4dd73cc | HeAP, every unit in a region | | no legal placement for a carry-chain cell |
 | 4dd73cc | HeAP, EBRs and multipliers in rows | router2 | overuse 62,225, 53,016, stopped |
-| 4dd73cc | simulated annealing | router2 | running |
+| 4dd73cc | HeAP, every unit in a region with its carry chains and wide multiplexers kept together | router2 | overuse 51,142, 33,616, 24,555, ... 15,456 and 15,766 at iterations 8 and 9, stopped |
+| 4dd73cc | simulated annealing | | failed to place a carry chain after about an hour |
+| 4dd73cc with `-nowidelut` | static | router2 | overuse 51,736, 33,712, same course as with wide LUTs |
+| 4dd73cc with `-nowidelut` | HeAP | router2 | stopped during routing set-up, no better placement estimate |
 
 The first congestion map (router2 heat map, seed 2, static placer) had its
 worst nets in the beamformer's weight memory: the column selects and read
@@ -60,7 +63,11 @@ pins on the left, and about 5,900 tiles hold all 51,000 cells while the right
 third of the die, which only the idle mesh pins use, stays empty. Floorplan
 regions for the logic could not be placed (a carry chain whose cells fall in
 two regions has no legal place), and regions for the EBRs and multipliers
-alone did not pull the logic apart.
+alone did not pull the logic apart. With carry chains and wide multiplexers
+kept in one region each, every unit could be placed in a region of its own,
+but the placer still left the right quarter of the die empty and the
+overuse settled at about 15,000 wires, as before. Synthesis without wide
+LUTs (`-nowidelut`, no PFUMX or L6MUX cells) changed nothing either.
 
 ## Placer estimates
 
