@@ -1489,12 +1489,15 @@ reset too.
        their defaults, so the port addresses change with them),
        ``packets_sent`` and ``packets_dropped``, the block being built, both
        ends of the packet buffers (a frame on the wire is finished with a bad
-       FCS), the timing crossing, and the address and counter crossings (ARP
-       and register requests are ignored until the addresses have crossed
-       again). Blocks resume with the first read that starts after the reset.
+       FCS), the timing crossing, and the handshakes of the address and
+       counter crossings. Blocks resume with the first read that starts after
+       the reset, and the defaults of the port addresses cross once the reset
+       ends.
      - Weights, active bank, switch BSN and an armed weight switch (taken at
        the first sync block after the reset), reorder slots and tags, receive
-       counters, command FIFO and reply buffer.
+       counters, command FIFO and reply buffer, and the port addresses last
+       copied to the receive and transmit sides, so ARP and register requests
+       are still answered while ``bf`` is held in reset.
    * - ``bus``
      - Register executor (the command in progress gets no reply), every
        bridge at both ends, the MDIO engine and ``mdio_command``,

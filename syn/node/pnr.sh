@@ -14,10 +14,13 @@ cd "$root"
 # clock; a release run drops --timing-allow-fail.
 allow=${ALLOW_FAIL:---timing-allow-fail}
 
+# FLOORPLAN=1 places each unit in its region of syn/node/floorplan.py
+floorplan=${FLOORPLAN:+--pre-place syn/node/floorplan.py}
+
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --seed "$seed" \
     --json "$out/node.json" --lpf constraints/node.lpf \
-    --placer static $allow \
+    --placer static $allow $floorplan \
     --textcfg "$run/node.config" --report "$run/report.json" \
     --write "$run/node_routed.json" --log "$run/nextpnr.log"
 echo "$(( $(date +%s) - start ))" > "$run/seconds.txt"

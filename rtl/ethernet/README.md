@@ -109,7 +109,7 @@ Each domain reset is asserted asynchronously and released synchronously, as the 
 
 | Reset | Clears | Survives |
 |---|---|---|
-| `bf_rst` | packetizer registers to their defaults, `packets_sent`, `packets_dropped`, the block being built, both ends of the packet buffers (frames not yet sent are lost, a frame on the wire ends with a bad FCS), both ends of the address and counter crossings (ARP and requests are ignored until the addresses have crossed again) | receive counters, the command FIFO, the reply buffer, ARP handoffs |
+| `bf_rst` | packetizer registers to their defaults, `packets_sent`, `packets_dropped`, the block being built, both ends of the packet buffers (frames not yet sent are lost, a frame on the wire ends with a bad FCS), the handshakes of the address and counter crossings (the receive and transmit sides keep the last addresses they copied, so ARP and requests are still answered while `bf` is held in reset) | receive counters, the command FIFO, the reply buffer, ARP handoffs |
 | `eth_tx_rst` | frames queued in the packet and reply buffers, a pending ARP reply, the reply identification. The frame on the wire is finished with a bad FCS. While the reset lasts no frame starts and `reply_ready` is low | registers, all counters, the command FIFO |
 | `eth_rx_rst[k]` | the frame being received, the receive counters of port `k`, a pending ARP handoff, and on port 0 both ends of the command FIFO (`cmd_valid` drops, the next command offered is a `cmd_first`) | registers, transmit side, reply buffer |
 | `bus_rst` | both ends of the command FIFO and the reply buffer (a reply on the wire ends with a bad FCS). Requests that end meanwhile are dropped and counted. After the reset the reply writer takes and drops entries until the next `reply_first` | everything else |
