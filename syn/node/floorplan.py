@@ -4,19 +4,21 @@
 # pins on the left, and routing congests there while the right third of the
 # die, which only the mesh pins use so far, stays empty. The device has EBR
 # rows at Y 22, 46, 70 and 82 and multiplier rows at Y 10, 34 and 58, 52
-# sites each across the full width, so the beamformer and the reorder
-# buffers are given the right three quarters of the upper rows.
+# sites each across the full width. The regions split the die so that no
+# unit can stay near the left pins: the digitizer ports and Ethernet take the
+# left third, the beamformer the upper right (its 96 multipliers need the
+# three multiplier rows from X 45 on) and the reorder buffers the lower right.
 
 regions = [
     # prefix of the cell name, region, x0, y0, x1, y1 (inclusive)
-    ("ethernet.g_port[2]", "ethernet_port2", 70, 60, 124, 94),
-    ("ethernet", "ethernet", 1, 50, 75, 94),
-    ("g_rgmii", "ethernet", 1, 50, 75, 94),
-    ("beamformer", "beamformer", 25, 5, 124, 80),
-    ("reorder", "reorder", 25, 3, 124, 50),
-    ("scatter", "scatter", 1, 3, 60, 50),
-    ("g_dig", "digitizer", 1, 3, 40, 50),
-    ("control", "control", 20, 35, 70, 70),
+    ("ethernet.g_port[2]", "ethernet_port2", 70, 75, 124, 94),
+    ("ethernet", "ethernet", 1, 46, 45, 94),
+    ("g_rgmii", "ethernet", 1, 46, 45, 94),
+    ("beamformer", "beamformer", 45, 1, 124, 74),
+    ("reorder", "reorder", 45, 60, 124, 94),
+    ("scatter", "scatter", 30, 10, 60, 50),
+    ("g_dig", "digitizer", 1, 1, 45, 45),
+    ("control", "control", 30, 45, 60, 70),
 ]
 
 constrained_types = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}

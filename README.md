@@ -57,7 +57,7 @@ Figures name the commit and run that made them.
 | Whole-node synthesis and packing | pass, in CI | 19,615 LUT4, 3,195 CCU2C, 121 EBRs, 96 multipliers | 4dd73cc |
 | Whole-node place and route, grade 8 | not routed yet | `runs/node.md` | 4dd73cc |
 | Top-level testbench, 6 CI scenarios | pass | every beamlet frame byte for byte against the reference model | 94de606 |
-| Top-level testbench, long run | `top_full` and `top_wrap` | last run before the reference model's scatter rule was updated: `top_wrap` passed, `top_full` failed on that rule | a5452fb |
+| Top-level testbench, long run (`make -C tests/top long`) | pass, 9 of 9 | includes `top_full` (all 640 weight rows, every local digitizer fault) and `top_wrap` | 94de606 |
 | Mesh links | not built | | |
 
 ## Known issues
