@@ -117,3 +117,43 @@ Current table and limits
 The first draw (seed 1, five rows) has four rows caught and one missed. Row P004 halves the subband table's retire deadline (``deadline[6:1]`` for ``deadline[5:0]``), so the old copy is retired at S + 16 instead of S + 32. The scatter testbench drives a deadline of 32 and never looks at when the switch completes or which version a late block of the old copy carries, so the fault passes. The row is not equivalent and stays active until the testbench covers it.
 
 The pin checks compare the table with the device and the bank plan, and not with the board. A port moved to a free ball of its planned bank, an LVDS input changed to LVCMOS25 in a 2.5 V bank, or a halved clock frequency passes ``syn/io_test/run.sh`` once the LPF is regenerated. Rows with these faults will be missed until the checks know more of the board.
+
+Checks and where they run
+-------------------------
+
+``make ci`` runs the checks that ``scripts/run_checks.py`` lists for CI in two
+stages, up to five side by side: lint, the reference-model tests, the
+primitive models, the I/O clocking place and route, every unit testbench,
+whole-node synthesis with packing and the top-level testbench build first,
+then the planted-fault table and the top-level scenarios. ``make full`` adds
+the long top-level run, every unit's own planted faults, the four-state
+beamformer run and the protocol models. A check named in
+``tests/known_misses.txt`` still runs and is reported as a known miss, and
+the run fails if it passes, so the list cannot go stale.
+
+Each check the project writes was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input it failed on
+   * - Lint (``scripts/lint.sh``)
+     - a width mismatch and a hidden declaration in the top level, fixed
+       since
+   * - Pin check (``scripts/check_pins.py``)
+     - ``tests/cases/pins_bad.csv``, compared with its expected findings in
+       every run
+   * - Unit testbenches
+     - each unit's planted faults (``make full``)
+   * - Top-level testbench
+     - ``top_planted_top_ci`` flips one payload byte of an expected frame in
+       every CI run and must see exactly one failure
+   * - Protocol models
+     - ``make -C model check-faults``, one planted rule per property
+   * - Planted-fault runner
+     - rows that cannot be found, do not build or are missed (a hand-made
+       bad table)
+   * - Check runner
+     - a listed miss that passed (``top-reference-loss`` after its fix) was
+       reported as a failure

@@ -32,8 +32,9 @@ def region_of(name):
 
 
 # Cells that the packer chains together (carry chains, wide multiplexers, LUT
-# RAM) must share a region, or the chain has no legal place. A chain takes
-# the region that most of its named cells have.
+# RAM) are left free: the placer could not legalise a chain inside a region,
+# with or without the rest of the chain. Every other cell goes to the region
+# of its unit, and the chains follow their neighbours.
 parent = {}
 
 
@@ -60,15 +61,10 @@ for name, cell in ctx.cells:
         for user in port.net.users:
             join(name, user.cell.name)
 
-votes = {}
+group_size = {}
 for name, cell in ctx.cells:
-    if cell.type not in constrained_types:
-        continue
     root = find(name)
-    region = region_of(name)
-    if region is not None:
-        votes.setdefault(root, {}).setdefault(region, 0)
-        votes[root][region] += 1
+    group_size[root] = group_size.get(root, 0) + 1
 
 made = set()
 for prefix, region, x0, y0, x1, y1 in regions:
@@ -78,12 +74,11 @@ for prefix, region, x0, y0, x1, y1 in regions:
 
 count = {}
 for name, cell in ctx.cells:
-    if cell.type not in constrained_types:
+    if cell.type not in constrained_types or group_size[find(name)] > 1:
         continue
-    choice = votes.get(find(name))
-    if not choice:
+    region = region_of(name)
+    if region is None:
         continue
-    region = max(choice, key=choice.get)
     ctx.constrainCellToRegion(name, region)
     count[region] = count.get(region, 0) + 1
 
