@@ -43,6 +43,8 @@ per iteration.
 | 4dd73cc | HeAP, every unit in a region | | no legal placement for a carry-chain cell |
 | 4dd73cc | HeAP, EBRs and multipliers in rows | router2 | overuse 62,225, 53,016, stopped |
 | 4dd73cc | HeAP, every unit in a region with its carry chains and wide multiplexers kept together | router2 | overuse 51,142, 33,616, 24,555, ... 15,456 and 15,766 at iterations 8 and 9, stopped |
+| 4dd73cc | HeAP, the die split into unit regions (digitizer and Ethernet left, beamformer upper right, reorder lower right), carry chains constrained with their unit or left free | | no legal placement for the requantizer's 36-cell carry chain, with or without a larger placement timeout |
+| 4dd73cc | static, same regions | | did not finish legalising in 10 minutes, stopped |
 | 4dd73cc | simulated annealing | | failed to place a carry chain after about an hour |
 | 4dd73cc with `-nowidelut` | static | router2 | overuse 51,736, 33,712, same course as with wide LUTs |
 | 4dd73cc with `-nowidelut` | HeAP | router2 | stopped during routing set-up, no better placement estimate |
@@ -84,6 +86,9 @@ not sign-off figures.
 | `eth_rx_clk[0..2]` | 125 | 142.9, 177.3, 156.6 |
 | `dig_sclk[0]`, `dig_sclk[1]` | 150 | 181.3, 116.9 (miss) |
 | `osc_clk` | 2.4 | 173.4 |
+
+`FLOORPLAN=1 bash syn/node/pnr.sh SEED` runs the last floorplan
+(`syn/node/floorplan.py`), which does not place yet.
 
 ## What failed and what comes next
 
