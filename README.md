@@ -20,7 +20,8 @@ The test command is
     make ci
 
 It runs every check that `scripts/run_checks.py` lists for CI and ends on a
-line `N passed, N failed`. A check named in `tests/known_misses.txt` is a
+line `N passed, N failed`; on this machine it takes about 14 minutes
+(15 passed, 0 failed at commit 0f0692f). A check named in `tests/known_misses.txt` is a
 listed miss: it still runs, it is reported as a known miss, and the run fails
 if it passes. `.ci/run` installs the packages it needs and runs `make ci`.
 The tools come from the machine image: Yosys 0.69 with `read_slang`,
