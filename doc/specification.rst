@@ -1378,6 +1378,16 @@ ODDRX2F get the matching edge clock. After each start of an edge clock the
 ECLKSYNCB is stopped and the CLKDIVF reset so that the two start in a known
 phase.
 
+Every fabric clock in the table but the edge clocks leaves through a DCCA of
+its own onto a primary clock line: 13 of the 16 lines. Six of them
+(``bf_clk``, ``link_clk``, ``bus_clk``, ``eth_tx_clk``, ``eth_rx_clk[0]`` and
+the reference buffer for PLL1) also clock EBRs, multipliers or a PLL input,
+which only lines 0 to 7 reach. nextpnr hands out lines in its own cell order
+and leaves a clock with such inputs to general routing, without a warning,
+once lines 0 to 7 are gone, so the place-and-route flow reorders the DCCA
+cells before routing (``syn/node/globals.py``) and checks the result in the
+log (``syn/node/check_globals.py``).
+
 Clock supervisor
 ----------------
 

@@ -157,3 +157,7 @@ Each check the project writes was seen to fail on a bad input:
    * - Check runner
      - a listed miss that passed (``top-reference-loss`` after its fix) was
        reported as a failure
+   * - Primary clock check (``syn/node/check_globals.py``)
+     - the log of a whole-node run from before the DCCA reordering, where 13
+       DCCA clocks got only 8 lines, and the same log without the reordering
+       plan

@@ -6,11 +6,18 @@
 // clocks. PLL1 takes the same reference over a primary clock and makes the
 // 125 MHz Ethernet transmit clock and its 90 degree copy. Each digitizer port has
 // its own edge clock and divider, fed by its forwarded clock on a PCLK pin.
+//
+// Every fabric clock leaves through a DCCA of its own, so each one has a
+// primary clock line: 13 clocks of the 16, of which the six that clock EBRs,
+// multipliers or a PLL input need one of the eight lines that reach fabric
+// inputs. The place-and-route flow orders these buffers so that those six
+// get such lines.
 module node_clocks (
     input  logic       ref_clk,
     input  logic [1:0] dig_clk_pad,
     input  logic [1:0] dig_div_reset,
     input  logic       bus_clk_enable,
+    input  logic [2:0] rgmii_rxc,
 
     output logic       link_clk,
     output logic       bf_clk,
@@ -19,6 +26,7 @@ module node_clocks (
     output logic       link_io_clk,
     output logic       eth_tx_clk,
     output logic       eth_txc_clk,
+    output logic [2:0] eth_rx_clk,
     output logic [1:0] dig_eclk,
     output logic [1:0] dig_clk,
     output logic       osc_clk,
@@ -27,9 +35,16 @@ module node_clocks (
     output logic       pll1_lock
 );
 
-    logic link_pll_clk;
-    logic ref_clk_global;
-    logic bus_pll_clk;
+    logic       link_pll_clk;
+    logic       ref_clk_global;
+    logic       bus_pll_clk;
+    logic       bf_pll_clk;
+    logic       link_fabric_pll_clk;
+    logic       eth_tx_pll_clk;
+    logic       eth_txc_pll_clk;
+    logic       link_io_div_clk;
+    logic [1:0] dig_div_clk;
+    logic       osc_raw_clk;
 
     // Reference onto a primary clock
     // PLL1 is not at the corner of the reference pin. Without this buffer the
@@ -81,9 +96,9 @@ module node_clocks (
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
         .CLKOP        (link_pll_clk),
-        .CLKOS        (bf_clk),
+        .CLKOS        (bf_pll_clk),
         .CLKOS2       (bus_pll_clk),
-        .CLKOS3       (link_clk),
+        .CLKOS3       (link_fabric_pll_clk),
         .LOCK         (pll0_lock),
         .INTLOCK      (),
         .REFCLK       (),
@@ -122,7 +137,7 @@ module node_clocks (
         .INTFB_WAKE      ("DISABLED")
     ) pll1 (
         .CLKI         (ref_clk_global),
-        .CLKFB        (eth_tx_clk),
+        .CLKFB        (eth_tx_pll_clk),
         .PHASESEL1    (1'b0),
         .PHASESEL0    (1'b0),
         .PHASEDIR     (1'b0),
@@ -135,8 +150,8 @@ module node_clocks (
         .ENCLKOS      (1'b0),
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
-        .CLKOP        (eth_tx_clk),
-        .CLKOS        (eth_txc_clk),
+        .CLKOP        (eth_tx_pll_clk),
+        .CLKOS        (eth_txc_pll_clk),
         .CLKOS2       (),
         .CLKOS3       (),
         .LOCK         (pll1_lock),
@@ -162,7 +177,7 @@ module node_clocks (
         .CLKI    (link_eclk),
         .RST     (~pll0_lock),
         .ALIGNWD (1'b0),
-        .CDIVX   (link_io_clk)
+        .CDIVX   (link_io_div_clk)
     );
 
     // Digitizer edge clocks
@@ -179,15 +194,30 @@ module node_clocks (
             .CLKI    (dig_eclk[port]),
             .RST     (dig_div_reset[port]),
             .ALIGNWD (1'b0),
-            .CDIVX   (dig_clk[port])
+            .CDIVX   (dig_div_clk[port])
         );
+
+        DCCA dig_gbuf (.CLKI(dig_div_clk[port]), .CE(1'b1), .CLKO(dig_clk[port]));
     end
 
     // Supervisor clock
     OSCG #(
         .DIV (128)
     ) oscillator (
-        .OSC (osc_clk)
+        .OSC (osc_raw_clk)
     );
+
+    // Primary clock buffers of the clocks above
+    DCCA bf_gbuf       (.CLKI(bf_pll_clk),          .CE(1'b1), .CLKO(bf_clk));
+    DCCA link_gbuf     (.CLKI(link_fabric_pll_clk), .CE(1'b1), .CLKO(link_clk));
+    DCCA eth_tx_gbuf   (.CLKI(eth_tx_pll_clk),      .CE(1'b1), .CLKO(eth_tx_clk));
+    DCCA eth_txc_gbuf  (.CLKI(eth_txc_pll_clk),     .CE(1'b1), .CLKO(eth_txc_clk));
+    DCCA link_io_gbuf  (.CLKI(link_io_div_clk),     .CE(1'b1), .CLKO(link_io_clk));
+    DCCA osc_gbuf      (.CLKI(osc_raw_clk),         .CE(1'b1), .CLKO(osc_clk));
+
+    // RGMII receive clocks, one per port from its PHY
+    for (genvar port = 0; port < 3; port++) begin : g_rx_clock
+        DCCA rx_gbuf (.CLKI(rgmii_rxc[port]), .CE(1'b1), .CLKO(eth_rx_clk[port]));
+    end
 
 endmodule

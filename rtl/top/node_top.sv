@@ -52,13 +52,12 @@ module node_top
   logic       bus_clk_enable;
   logic [2:0] eth_rx_clk;
 
-  assign eth_rx_clk = rgmii_rxc;
-
   node_clocks clocks (
     .ref_clk        (ref_clk),
     .dig_clk_pad    (dig_clk),
     .dig_div_reset  (2'b00),
     .bus_clk_enable (bus_clk_enable),
+    .rgmii_rxc      (rgmii_rxc),
     .link_clk       (link_clk),
     .bf_clk         (bf_clk),
     .bus_clk        (bus_clk),
@@ -66,6 +65,7 @@ module node_top
     .link_io_clk    (link_io_clk),
     .eth_tx_clk     (eth_tx_clk),
     .eth_txc_clk    (eth_txc_clk),
+    .eth_rx_clk     (eth_rx_clk),
     .dig_eclk       (dig_eclk),
     .dig_clk        (dig_sclk),
     .osc_clk        (osc_clk),

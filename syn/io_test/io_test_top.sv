@@ -29,12 +29,14 @@ module io_test_top (
     logic       link_eclk, link_io_clk;
     logic [1:0] dig_eclk, dig_div_clk;
     logic       pll0_lock, pll1_lock;
+    logic [2:0] eth_rx_clk;
 
     node_clocks clocks (
         .ref_clk       (ref_clk),
         .dig_clk_pad   (dig_clk),
         .dig_div_reset ({2{~pll0_lock}}),
         .bus_clk_enable(1'b1),
+        .rgmii_rxc     (rgmii_rxc),
         .link_clk      (link_clk),
         .bf_clk        (bf_clk),
         .bus_clk       (bus_clk),
@@ -42,6 +44,7 @@ module io_test_top (
         .link_io_clk   (link_io_clk),
         .eth_tx_clk    (eth_tx_clk),
         .eth_txc_clk   (eth_txc_clk),
+        .eth_rx_clk    (eth_rx_clk),
         .dig_eclk      (dig_eclk),
         .dig_clk       (dig_div_clk),
         .osc_clk       (osc_clk),
@@ -155,7 +158,7 @@ module io_test_top (
         logic [9:0] rx_word, rx_word_q, tx_meta, tx_word;
 
         rgmii_rx_io rx (
-            .rxc         (rgmii_rxc[port]),
+            .rxc         (eth_rx_clk[port]),
             .reset       (~pll1_lock),
             .rxd         (rgmii_rxd[4 * port +: 4]),
             .rx_ctl      (rgmii_rx_ctl[port]),
@@ -167,7 +170,7 @@ module io_test_top (
 
         logic parity;
 
-        always_ff @(posedge rgmii_rxc[port]) begin
+        always_ff @(posedge eth_rx_clk[port]) begin
             rx_word_q <= rx_word;
             parity    <= ^rx_word_q;
         end

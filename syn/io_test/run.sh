@@ -25,9 +25,11 @@ yosys -q -l "$out/yosys.log" -p "
 seed=${SEED:-1}
 nextpnr-ecp5 --quiet --85k --package CABGA381 --speed 8 --seed "$seed" \
     --json "$out/io_test.json" --lpf constraints/node.lpf \
+    --pre-route syn/node/globals.py \
     --textcfg "$out/io_test.config" --report "$out/report.json" \
-    --write "$out/io_test_routed.json" --log "$out/nextpnr.log"
+    --write "$out/io_test_routed.json" --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1
 
+python3 syn/node/check_globals.py "$out/nextpnr.log" "$out/nextpnr.out" --plan-required
 python3 syn/io_test/check_placement.py "$out/io_test_routed.json" constraints/pins.csv
 
 ecppack --compress "$out/io_test.config" "$out/io_test.bit"

@@ -14,16 +14,27 @@ cd "$root"
 # clock; a release run drops --timing-allow-fail.
 allow=${ALLOW_FAIL:---timing-allow-fail}
 
+# The RTL puts every clock on a DCCA of its own, which the tool's promotion
+# marks global and places; syn/node/globals.py then orders the buffers so
+# that each gets a primary clock line.
+
+# PLACER, ROUTER and EXTRA (further nextpnr options) are for trial runs;
+# the defaults are the recorded flow.
+
 # FLOORPLAN=1 places each unit in its region of syn/node/floorplan.py
 floorplan=${FLOORPLAN:+--pre-place syn/node/floorplan.py}
 
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --seed "$seed" \
     --json "$out/node.json" --lpf constraints/node.lpf \
-    --placer static $allow $floorplan \
+    --placer "${PLACER:-static}" --router "${ROUTER:-router1}" $allow $floorplan ${EXTRA:-} \
+    --pre-route syn/node/globals.py \
     --textcfg "$run/node.config" --report "$run/report.json" \
-    --write "$run/node_routed.json" --log "$run/nextpnr.log"
+    --write "$run/node_routed.json" --log "$run/nextpnr.log" > "$run/nextpnr.out" 2>&1
 echo "$(( $(date +%s) - start ))" > "$run/seconds.txt"
+
+# Every clock buffer must have a primary clock line (syn/node/globals.py)
+python3 syn/node/check_globals.py "$run/nextpnr.log" "$run/nextpnr.out" --plan-required
 
 python3 syn/io_test/check_placement.py "$run/node_routed.json" constraints/pins.csv
 ecppack --compress "$run/node.config" "$run/node.bit"
