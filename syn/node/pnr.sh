@@ -21,14 +21,14 @@ allow=${ALLOW_FAIL:---timing-allow-fail}
 # PLACER, ROUTER and EXTRA (further nextpnr options) are for trial runs;
 # the defaults are the recorded flow.
 
-# FLOORPLAN=1 places each unit in its region of syn/node/floorplan.py
-floorplan=${FLOORPLAN:+--pre-place syn/node/floorplan.py}
+# syn/node/macro_floorplan.py fixes the sites of the beamformer's
+# multipliers and weight EBRs; without it the whole node does not route.
 
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --seed "$seed" \
     --json "$out/node.json" --lpf constraints/node.lpf \
-    --placer "${PLACER:-static}" --router "${ROUTER:-router1}" $allow $floorplan ${EXTRA:-} \
-    --pre-route syn/node/globals.py \
+    --placer "${PLACER:-static}" --router "${ROUTER:-router1}" $allow ${EXTRA:-} \
+    --pre-place syn/node/macro_floorplan.py --pre-route syn/node/globals.py \
     --textcfg "$run/node.config" --report "$run/report.json" \
     --write "$run/node_routed.json" --log "$run/nextpnr.log" > "$run/nextpnr.out" 2>&1
 echo "$(( $(date +%s) - start ))" > "$run/seconds.txt"

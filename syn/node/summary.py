@@ -1,5 +1,16 @@
 #!/usr/bin/env python3
-"""Tabulate fmax per clock and utilization from nextpnr reports of several seeds."""
+"""Tabulate a whole-node place-and-route run of several seeds.
+
+For each seed it reads the nextpnr report (fmax per clock, utilisation) and
+log (routing finished, hold listing, run time). It fails when a seed has no
+report, when its log shows that routing did not finish or that the timing
+analysis did not run, or when one of the node's clocks is not reported.
+
+Hold: nextpnr lists hold (min-delay) violations after routing only when it
+finds some, as "N Hold/min time violations". The table therefore says
+"none listed" where the log has no such line; it does not claim a hold
+slack.
+"""
 
 import argparse
 import json
@@ -7,7 +18,14 @@ import re
 import sys
 from pathlib import Path
 
-RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL", "CLKDIVF", "ECLKSYNCB"]
+RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "DCCA", "EHXPLLL",
+             "CLKDIVF", "ECLKSYNCB"]
+
+# Every clock on a primary line. eth_txc_clk drives only the TXC output
+# registers, so it has no register-to-register path of its own.
+CLOCKS = ["bf_clk", "link_clk", "link_io_clk", "bus_clk", "eth_tx_clk", "eth_rx_clk[0]", "eth_rx_clk[1]",
+          "eth_rx_clk[2]", "dig_sclk[0]", "dig_sclk[1]", "osc_clk", "ref_clk_fabric"]
+NO_PATH_CLOCKS = ["eth_txc_clk"]
 
 
 def clock_name(net):
@@ -22,31 +40,47 @@ def main():
     args = parser.parse_args()
 
     failures = []
-    reports = {}
+    runs = {}
     for seed in args.seeds:
         run = args.build / f"grade{args.speed}_seed{seed}"
-        path = run / "report.json"
-        if not path.is_file():
-            failures.append(f"seed {seed}: no report")
+        report_path, log_path = run / "report.json", run / "nextpnr.log"
+        if not report_path.is_file() or not log_path.is_file():
+            failures.append(f"seed {seed}: no report or log")
             continue
-        report = json.loads(path.read_text())
+        report = json.loads(report_path.read_text())
+        log = log_path.read_text(errors="replace")
         if not report.get("fmax") or not report.get("utilization"):
             failures.append(f"seed {seed}: report has no fmax or utilization section")
             continue
-        seconds = (run / "seconds.txt").read_text().strip() if (run / "seconds.txt").is_file() else "?"
-        reports[seed] = (report, seconds)
+        if "Routing complete." not in log:
+            failures.append(f"seed {seed}: routing did not finish")
+            continue
+        if "Max frequency for clock" not in log.split("Routing complete.")[-1]:
+            failures.append(f"seed {seed}: no timing analysis after routing")
+            continue
+        hold = re.findall(r"(\d+) Hold/min time violations", log)
+        no_path = set(re.findall(r"Clock '\$?(?:glbnet\$)?([^']+)' has no interior paths", log))
+        seconds_path = run / "seconds.txt"
+        seconds = seconds_path.read_text().strip() if seconds_path.is_file() else "not recorded"
+        fmax = {clock_name(net): value for net, value in report["fmax"].items()}
+        for clock in CLOCKS:
+            if clock not in fmax:
+                failures.append(f"seed {seed}: clock {clock} not reported")
+        for clock in NO_PATH_CLOCKS:
+            if clock not in no_path and clock not in fmax:
+                failures.append(f"seed {seed}: clock {clock} neither reported nor listed without paths")
+        runs[seed] = (report, fmax, hold, seconds)
 
-    clocks = sorted({clock_name(net) for report, _ in reports.values() for net in report["fmax"]})
-    print(f"Grade {args.speed}, seeds {' '.join(reports)}")
+    print(f"Grade {args.speed}, seeds {' '.join(runs)}")
     print()
-    print("| Clock | Target MHz | " + " | ".join(f"Seed {seed}" for seed in reports) + " |")
-    print("|---|---|" + "---|" * len(reports))
-    met_all = {seed: True for seed in reports}
-    for clock in clocks:
+    print("| Clock | Target MHz | " + " | ".join(f"Seed {seed}" for seed in runs) + " |")
+    print("|---|---|" + "---|" * len(runs))
+    met_all = {seed: True for seed in runs}
+    for clock in CLOCKS:
         target = None
         cells = []
-        for seed, (report, _) in reports.items():
-            entry = {clock_name(net): value for net, value in report["fmax"].items()}.get(clock)
+        for seed, (_, fmax, _, _) in runs.items():
+            entry = fmax.get(clock)
             if entry is None:
                 cells.append("not reported")
                 met_all[seed] = False
@@ -55,16 +89,20 @@ def main():
             met = entry["achieved"] >= entry["constraint"]
             met_all[seed] &= met
             cells.append(f"{entry['achieved']:.1f}" + ("" if met else " (miss)"))
-        print(f"| `{clock}` | {target:.1f} | " + " | ".join(cells) + " |")
+        target_text = f"{target:.1f}" if target is not None else "?"
+        print(f"| `{clock}` | {target_text} | " + " | ".join(cells) + " |")
+    for clock in NO_PATH_CLOCKS:
+        print(f"| `{clock}` | | " + " | ".join("no register paths" for _ in runs) + " |")
     print()
-    print("| Seed | All clocks met | Route time s |")
-    print("|---|---|---|")
-    for seed, (_, seconds) in reports.items():
-        print(f"| {seed} | {'yes' if met_all[seed] else 'no'} | {seconds} |")
+    print("| Seed | All clocks met | Hold violations listed | Run time s |")
+    print("|---|---|---|---|")
+    for seed, (_, _, hold, seconds) in runs.items():
+        hold_text = hold[-1] if hold else "none listed"
+        print(f"| {seed} | {'yes' if met_all[seed] else 'no'} | {hold_text} | {seconds} |")
     print()
 
-    if reports:
-        report = next(iter(reports.values()))[0]
+    if runs:
+        report = next(iter(runs.values()))[0]
         print("| Resource | Used | Available |")
         print("|---|---|---|")
         for name in RESOURCES:
@@ -76,7 +114,7 @@ def main():
 
     for failure in failures:
         print(f"summary: FAIL: {failure}")
-    return 1 if failures or not reports else 0
+    return 1 if failures or not runs else 0
 
 
 if __name__ == "__main__":
