@@ -46,6 +46,8 @@ pnr: synth
 	    --command "bash syn/node/pnr.sh $$seed $(SPEED) > $(BUILD)/node/pnr_$(SPEED)_$$seed.out 2>&1" & \
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 	$(PYTHON) syn/node/summary.py $(BUILD)/node --speed $(SPEED) --seeds $(SEEDS)
+	$(PYTHON) scripts/plot_placement.py $(BUILD)/node/grade$(SPEED)_seed$(firstword $(SEEDS))/node_routed.json \
+	  $(BUILD)/node/placement_grade$(SPEED).png --scale 3
 
 # every full-size result from committed files
 full: model pnr full-checks

@@ -84,7 +84,9 @@ The state is updated as tests and runs land.
      - Out-of-context digitizer port at 200 and 100 MHz targets on both
        grades; mesh link not built
      - digitizer met on grade 8 (218 and 122 MHz), grade 7 to be rerun after
-       the front-end fix; mesh link not built
+       the front-end fix; mesh link not built. In the whole node (no mesh
+       links yet) ``dig_sclk`` reaches 177 to 238 MHz on grade 8 and 150.5
+       to 196 MHz on grade 7 against 150, seeds 1 to 4
    * - R7
      - The grade-7 fallback of three-multiplier lanes did not fit: 240
        products per word do not divide into 32 lanes, and the extra logic is
@@ -92,8 +94,11 @@ The state is updated as tests and runs land.
      - Serious
      - Keep 24 lanes, pipeline first, then ``bf_clk`` at 110 MHz from a
        third PLL (704 cycles per block).
-     - Out-of-context beamformer on grade 7, seeds 1 and 2
-     - met: 167 and 177 MHz against 160
+     - Out-of-context beamformer on grade 7, seeds 1 and 2; whole node on
+       grade 7, seeds 1 to 4
+     - met out of context: 167 and 177 MHz against 160. Whole node (no mesh
+       links yet): ``bf_clk`` 120.0 to 135.3 MHz against 120, without the
+       third of margin
    * - R8
      - One CRC error dropped alignment, the interval came up one block short,
        and the source returned only at the second sync after, losing one to

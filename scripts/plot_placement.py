@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Draw a placed nextpnr-ecp5 netlist as a small PNG, one colour per top-level unit."""
+"""Draw a placed nextpnr-ecp5 netlist as a small PNG, one colour per top-level unit.
+
+It also prints a table of placed LUT cells (carry halves included),
+flip-flops, EBRs and multipliers per top-level unit. Cells that nextpnr made
+for carry chains and constants have no unit name and count as "other".
+"""
 
 import argparse
 import collections
@@ -22,6 +27,7 @@ COLOURS = {
     "g_mesh": (200, 120, 180),
 }
 OTHER = (130, 130, 130)
+TABLE_TYPES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D"]
 BACKGROUND = (255, 255, 255)
 GRID = (235, 235, 235)
 
@@ -44,6 +50,22 @@ def write_png(path, width, height, pixels):
                      + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
+def table_unit(name):
+    if "." not in name or name.startswith("$"):
+        return "other"
+    return re.sub(r"\[.*", "", name.split(".", 1)[0])
+
+
+def load_cells(path, tool):
+    """Cells of the one top module of a netlist written by nextpnr, or None."""
+    design = json.loads(Path(path).read_text())
+    modules = design.get("modules", {})
+    if len(modules) != 1:
+        print(f"{tool}: expected one top module")
+        return None
+    return next(iter(modules.values()))["cells"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=Path, help="JSON written by nextpnr --write")
@@ -51,19 +73,19 @@ def main():
     parser.add_argument("--scale", type=int, default=4)
     args = parser.parse_args()
 
-    design = json.loads(args.netlist.read_text())
-    modules = design.get("modules", {})
-    if len(modules) != 1:
-        print("plot_placement: expected one top module")
+    cells = load_cells(args.netlist, "plot_placement")
+    if cells is None:
         return 1
-    cells = next(iter(modules.values()))["cells"]
 
     tiles = collections.defaultdict(collections.Counter)
+    table = collections.defaultdict(collections.Counter)
     placed = 0
     for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         if not bel:
             continue
+        if cell["type"] in TABLE_TYPES:
+            table[table_unit(name)][cell["type"]] += 1
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if not match:
             print(f"plot_placement: unparsed bel {bel}")
@@ -92,6 +114,11 @@ def main():
         totals.update(counts)
     print(f"plot_placement: {placed} cells in {len(tiles)} tiles, " +
           ", ".join(f"{unit} {count}" for unit, count in totals.most_common()))
+
+    print("| Unit | LUT cells | Flip-flops | EBRs | Multipliers |")
+    print("|---|---|---|---|---|")
+    for unit in sorted(table, key=lambda u: -table[u]["TRELLIS_COMB"]):
+        print(f"| {unit} | " + " | ".join(str(table[unit][t]) for t in TABLE_TYPES) + " |")
     return 0
 
 

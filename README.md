@@ -20,8 +20,8 @@ The test command is
     make ci
 
 It runs every check that `scripts/run_checks.py` lists for CI and ends on a
-line `N passed, N failed`; on this machine it takes about 14 minutes
-(15 passed, 0 failed at commit 0f0692f). A check named in `tests/known_misses.txt` is a
+line `N passed, N failed`; `.ci/run` in a fresh clone took 9 minutes on this
+machine (15 passed, 0 failed at commit 6b4a5d0). A check named in `tests/known_misses.txt` is a
 listed miss: it still runs, it is reported as a known miss, and the run fails
 if it passes. `.ci/run` installs the packages it needs and runs `make ci`.
 The tools come from the machine image: Yosys 0.69 with `read_slang`,
@@ -34,7 +34,7 @@ the path.
 | `make ci` | lint, reference-model and unit tests, top-level testbench, planted faults, whole-node synthesis, packing |
 | `make model` | Murphi models of the link protocol and the reorder slot pipeline |
 | `make synth` | whole-node synthesis (redone only when a source changes in content) |
-| `make pnr` | place and route on seeds 1 to 4 side by side, with a summary table |
+| `make pnr` | whole-node place and route on seeds 1 to 4 side by side, with a summary table (`SPEED=7` for grade 7); about 17 minutes |
 | `make full` | every full-size result: models, place and route, and the checks of the `full` group (planted faults per unit, out-of-context runs, the four-state beamformer run) |
 
 `build/` holds every output and is not committed.
@@ -55,8 +55,9 @@ Figures name the commit and run that made them.
 | Beamformer, out of context | met on both grades (R7) | 176 to 194 MHz grade 8, 167 to 177 MHz grade 7, 6,718 LUTs, 55 EBRs, 96 multipliers | ed49dc9 |
 | Ethernet ports, out of context | met on grade 8 seed 1 only | seeds 2 and 3 miss by up to 5 %, grade 7 eth_tx_clk 146 MHz | 66972e1 |
 | Control, out of context | met on grade 8 | bus 130, link 119, bf 175 MHz | 3c92e44 |
-| Whole-node synthesis and packing | pass, in CI | 19,615 LUT4, 3,195 CCU2C, 121 EBRs, 96 multipliers | 4dd73cc |
-| Whole-node place and route, grade 8 | not routed yet | `runs/node.md` | 4dd73cc |
+| Whole-node synthesis and packing | pass, in CI | 20,147 LUT4, 3,129 CCU2C, 23,489 flip-flops, 121 EBRs, 96 multipliers, 13 DCCAs | b81d9bb |
+| Whole-node place and route, grade 8 (`make pnr`) | routed on seeds 1 to 4, every clock met, no hold violation listed | `bf_clk` 141.5 to 149.1 MHz against 120, 942 to 1,028 s per run, `runs/node.md` | 6b4a5d0 |
+| Whole-node place and route, grade 7 (`make pnr SPEED=7`) | routed on seeds 1 to 4, every clock met with little margin | `bf_clk` 120.0 to 135.3 MHz against 120, `dig_sclk[1]` from 150.5 MHz | 6b4a5d0 |
 | Top-level testbench, 6 CI scenarios | pass | every beamlet frame byte for byte against the reference model | 94de606 |
 | Top-level testbench, long run (`make -C tests/top long`) | pass, 9 of 9 | includes `top_full` (all 640 weight rows, every local digitizer fault) and `top_wrap` | 94de606 |
 | Mesh links | not built | | |
@@ -76,9 +77,15 @@ as it stands; it is empty at the moment.
    peer on another table version, a rebooted peer, a link cut, peers that
    start out of step) are not written. R15 and the mesh halves of R8, R16
    and R17 are therefore not covered.
-2. Whole-node place and route has not routed on any run, so no routed fmax,
-   hold figure or whole-node bitstream exists (`runs/node.md`). The placer
-   estimates `bf_clk` at 116 MHz against 120.
+2. The whole node meets every clock after routing, but with less margin
+   than the third the units keep out of context: 18 % on `bf_clk` at
+   grade 8 on the worst seed, and none to speak of at grade 7 (`bf_clk`
+   120.0 MHz on seed 2). The mesh links, about 11,400 LUTs by the budget,
+   still have to fit. It routes only with the beamformer's multiplier and
+   weight EBR sites fixed by `syn/node/macro_floorplan.py`, and the
+   reorder EBRs and everything else are left to the placer.
+   Clock-domain crossings appear in nextpnr's report only as unchecked
+   "Max delay" figures (up to 9.3 ns, `bus_clk` to `link_clk`).
 3. The digitizer port uses 3,643 LUTs per port against a share of 1,400,
    and its front end reaches 189 MHz on grade 7 against the 200 MHz target
    (150 MHz plus a third).
@@ -118,8 +125,11 @@ as it stands; it is empty at the moment.
     models read them the same way as the RTL, so a misreading passes every
     test here.
 14. nextpnr does not time the edge-clock to divided-clock transfer inside the
-    gearing cells or the bank 3 neighbour edge clock, no I/O timing budget
-    has been computed, and nextpnr-ecp5 reports no hold analysis.
+    gearing cells or the bank 3 neighbour edge clock, and no I/O timing
+    budget has been computed. nextpnr lists hold violations after routing
+    only when it finds some; none of the whole-node logs lists any, but
+    this was never shown on a design with a planted hold violation, so it
+    is no hold sign-off.
 15. The pin checks compare the pin table with the device and the bank plan,
     not with the board: a pin moved within its bank, a changed I/O standard
     or a changed clock frequency would pass them.
@@ -131,7 +141,7 @@ as it stands; it is empty at the moment.
     netlist (R12), line coverage, the testbench on the synthesized netlist,
     the four-state Icarus run of the whole node (only the beamformer unit
     has one), the RAM reset check on the netlist and the top-level reset
-    during table and weight writes (R18), and a whole-node grade-7 run.
+    during table and weight writes (R18).
 19. The top-level testbench drives no DELAYF or eye scan, no jitter, no bad
     FCS or runt frames into RGMII receive, and neither MDIO nor the PHY
     resets; it does not provoke status 2 or status 5 at the pins, and of
@@ -140,3 +150,13 @@ as it stands; it is empty at the moment.
 20. The link model's rejoin check rests on timing bounds imposed in the
     model (strobes at most one block apart, messages crossing at most one
     block boundary, credits at least once per block).
+21. Every clock gets a primary line only because `syn/node/globals.py`
+    reorders the DCCA cells for nextpnr's line allocation, which hands out
+    lines in cell order and silently skips a clock with EBR, multiplier or
+    PLL inputs once lines 0 to 7 are gone. Another nextpnr version may
+    allocate differently; `syn/node/check_globals.py` then fails the run
+    (it does in the I/O test in CI and in every `make pnr` run). 13 of the
+    16 lines and 6 of the 8 fabric-capable lines are used before the mesh
+    links add their receive clocks.
+22. The whole-node bitstreams packed by `make pnr` have not been on
+    hardware, and nothing here checks them beyond nextpnr's own analysis.

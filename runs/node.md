@@ -1,102 +1,198 @@
-# Whole node: synthesis and first place-and-route attempts
+# Whole node: synthesis, place and route
 
-The whole node (`rtl/node.f`, top `node_top`) was synthesized with
-`syn/node/synth.sh` and placed on the LFE5U-85F-8BG381 with the committed pin
-constraints. Routing has not converged yet on any run, so no routed fmax
-exists. This record gives the synthesis figures, what each place-and-route
-attempt did, and the placer's per-clock estimates. Tools: Yosys 0.69,
-nextpnr-ecp5 0.11.1.
+The whole node (`rtl/node.f`, top `node_top`) is synthesized by
+`syn/node/synth.sh` and placed and routed by `syn/node/pnr.sh` on the
+LFE5U-85F (CABGA381) with the committed pin constraints. `make pnr` runs
+seeds 1 to 4 side by side and prints the summary (`syn/node/summary.py`);
+`make pnr SPEED=7` does the same for speed grade 7. Tools: Yosys 0.69,
+nextpnr-ecp5 0.11.1, ecppack.
+
+Every figure below comes from `make pnr` and `make pnr SPEED=7` on commit
+6b4a5d0 (RTL as of b81d9bb), run on 2026-12-21.
+
+## Result
+
+All four seeds route on both speed grades, and on every one of them every
+clock meets its target in nextpnr's post-route analysis. Each run also packs
+a bitstream (not committed). No run has been on hardware.
+
+Grade 8 (MHz achieved against the target that nextpnr derives from the PLL
+and pin constraints):
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `bf_clk` | 120.0 | 149.1 | 141.5 | 144.7 | 148.6 |
+| `link_clk` | 75.0 | 102.2 | 106.4 | 97.2 | 103.7 |
+| `link_io_clk` | 150.0 | 189.8 | 328.4 | 192.7 | 208.5 |
+| `bus_clk` | 50.0 | 104.5 | 93.4 | 109.4 | 102.5 |
+| `eth_tx_clk` | 125.0 | 170.4 | 165.5 | 163.9 | 178.9 |
+| `eth_rx_clk[0]` | 125.0 | 160.9 | 163.2 | 163.9 | 171.3 |
+| `eth_rx_clk[1]` | 125.0 | 171.3 | 202.8 | 172.4 | 181.7 |
+| `eth_rx_clk[2]` | 125.0 | 214.7 | 205.3 | 214.6 | 195.6 |
+| `dig_sclk[0]` | 150.0 | 226.1 | 236.2 | 237.9 | 224.4 |
+| `dig_sclk[1]` | 150.0 | 180.0 | 183.9 | 195.5 | 177.5 |
+| `osc_clk` | 2.4 | 210.0 | 199.1 | 185.0 | 202.8 |
+| `ref_clk_fabric` | 10.0 | 522.2 | 397.0 | 476.6 | 472.1 |
+| `eth_txc_clk` | | no register paths | no register paths | no register paths | no register paths |
+
+| Seed | All clocks met | Hold violations listed | Run time s |
+|---|---|---|---|
+| 1 | yes | none listed | 1028 |
+| 2 | yes | none listed | 968 |
+| 3 | yes | none listed | 971 |
+| 4 | yes | none listed | 942 |
+
+Grade 7, same netlist and constraints:
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `bf_clk` | 120.0 | 126.4 | 120.0 | 135.3 | 133.3 |
+| `link_clk` | 75.0 | 89.1 | 88.4 | 92.8 | 97.7 |
+| `link_io_clk` | 150.0 | 172.0 | 172.8 | 156.9 | 174.5 |
+| `bus_clk` | 50.0 | 88.2 | 96.7 | 90.8 | 96.1 |
+| `eth_tx_clk` | 125.0 | 134.7 | 140.0 | 143.6 | 131.1 |
+| `eth_rx_clk[0]` | 125.0 | 141.4 | 142.7 | 144.7 | 155.7 |
+| `eth_rx_clk[1]` | 125.0 | 167.4 | 172.6 | 179.0 | 158.8 |
+| `eth_rx_clk[2]` | 125.0 | 172.1 | 189.3 | 177.1 | 195.8 |
+| `dig_sclk[0]` | 150.0 | 190.5 | 190.4 | 195.8 | 177.7 |
+| `dig_sclk[1]` | 150.0 | 178.1 | 150.5 | 175.6 | 176.7 |
+| `osc_clk` | 2.4 | 190.2 | 167.4 | 180.1 | 184.3 |
+| `ref_clk_fabric` | 10.0 | 410.8 | 454.3 | 407.0 | 404.4 |
+
+All grade-7 seeds meet every clock too (run times 994 to 1,069 s, no hold
+violation listed), but with little to spare: `bf_clk` reaches 120.0 MHz on
+seed 2 and `dig_sclk[1]` 150.5 MHz.
+
+What the figures do and do not say:
+
+* The run time is the whole nextpnr run (packing, placement, routing,
+  analysis) with eight runs sharing the machine.
+* The margin is far from the third that the units keep out of context:
+  on grade 8 the worst seed leaves `bf_clk` 18 % above its target, and on
+  grade 7 nothing. The mesh links, about 11,400 LUTs by the budget, are not
+  in yet and will take routing from the same die.
+* Hold: nextpnr's post-route analysis lists hold (min-delay) violations only
+  when it finds some, and none of the eight logs lists any. This was not
+  checked on a design with a planted hold violation, so it is not a hold
+  sign-off.
+* Clock-domain crossings are reported by nextpnr only as "Max delay" lines
+  between clocks and are not checked against anything; the longest on
+  grade 8 is `bus_clk` to `link_clk`, 8.6 to 9.3 ns depending on the seed.
+  The crossings rely on the synchronizers and held fields listed in the
+  specification; that each held field stays stable for longer than its
+  path delay was not checked against these figures.
+* The critical `bf_clk` path on grade 8, seed 2 (7.07 ns, 1.60 ns of logic
+  and 5.47 ns of routing) runs inside the register bridge of the `bf_clk`
+  region, from the active-region flag through five LUT levels to a
+  synchronous reset input of the response status.
+* The OOC unit records (`runs/*.md`) time each unit on its own; their
+  margins are not repeated here.
+
+Device use (grade 8, seed 1; the same netlist for every run):
+
+| Resource | Used | Available |
+|---|---|---|
+| TRELLIS_COMB (LUTs and carry halves) | 28,060 | 83,640 |
+| TRELLIS_FF | 23,489 | 83,640 |
+| DP16KD (EBRs) | 121 | 208 |
+| MULT18X18D | 96 | 156 |
+| TRELLIS_IO | 85 | 365 |
+| DCCA | 13 | 56 |
+| EHXPLLL | 2 | 4 |
+| CLKDIVF | 3 | 4 |
+| ECLKSYNCB | 3 | 10 |
+
+Per unit, counted from the routed netlist of seed 1 by the first part of each
+cell's name (`scripts/plot_placement.py`; "other" holds cells that nextpnr made
+for carry chains and constants):
+
+| Unit | LUT cells | Flip-flops | EBRs | Multipliers |
+|---|---|---|---|---|
+| beamformer | 8,327 | 6,567 | 55 | 96 |
+| digitizer ports (2) | 6,658 | 3,223 | 0 | 0 |
+| Ethernet (3 ports) | 5,977 | 8,772 | 9 | 0 |
+| reorder | 2,554 | 1,770 | 44 | 0 |
+| control | 2,202 | 1,929 | 0 | 0 |
+| other | 1,477 | 39 | 0 | 0 |
+| scatter | 864 | 1,081 | 13 | 0 |
+| mesh I/O (idle) | 0 | 108 | 0 | 0 |
+
+`node_placement.png` (a copy of `build/node/placement_grade8.png` from `make pnr`) is the placement of grade 8, seed 1, one pixel block per
+tile coloured by the unit with most cells in it: beamformer red, reorder
+blue, scatter cyan, digitizer orange, Ethernet green, control purple.
 
 ## Synthesis
 
-`make synth` (Yosys `synth_ecp5`, commit 4dd73cc, 4 minutes):
+`make synth` on the same tree (Yosys `synth_ecp5`, about 4 minutes): 20,147
+LUT4, 3,129 CCU2C, 3,026 PFUMX, 252 L6MUX21, 46 TRELLIS_DPR16X4, 23,489
+flip-flops, 66 DP16KD and 55 PDPW16KD, 96 MULT18X18D and 13 DCCA. The mesh
+links are not in yet.
 
-| Cell | Count | Device |
-|---|---|---|
-| LUT4 | 19,615 | |
-| CCU2C (two LUTs each) | 3,195 | |
-| TRELLIS_COMB after packing | 27,840 | 83,640 (33 %) |
-| TRELLIS_FF | 22,828 | 83,640 (27 %) |
-| DP16KD and PDPW16KD | 66 + 55 = 121 | 208 (58 %) |
-| MULT18X18D | 96 | 156 (62 %) |
+## What made the node route
 
-The mesh links are not in yet, so this is about 11,400 LUTs and 12 EBRs below
-the budget table. Per-unit figures are in the unit records: beamformer 6,718
-LUTs, Ethernet 6,774, digitizer 3,643 per port, reorder 4,879, scatter 1,398,
-control 3,007.
+Before commit 6b4a5d0 no whole-node run had finished routing in hours (the
+attempts are listed below). Two faults were found in the runs' own data.
 
-## Place and route attempts
+### Clocks without a primary line
 
-Each row is one run of `nextpnr-ecp5 --85k --package CABGA381 --speed 8
---lpf constraints/node.lpf --timing-allow-fail` with the options shown, on
-the netlist of the commit named. Overuse is router2's count of overused wires
-per iteration.
+nextpnr gives the 16 primary clock lines out in its own cell order, and a
+clock that also feeds EBR, multiplier or PLL inputs needs one of lines 0 to
+7. In every earlier run, eight small clocks took lines 0 to 7 first, and
+`bf_clk`, `link_clk`, `bus_clk`, `eth_tx_clk` and the PLL1 reference were
+left without a line and without any routing: the router skips nets marked
+global. Those runs would not have made a working bitstream even if the rest
+had routed. Now every clock leaves `node_clocks` through a DCCA of its own,
+`syn/node/globals.py` reorders the DCCA cells before routing so that the six
+clocks with fabric inputs come first, and `syn/node/check_globals.py` fails
+a run whose log shows a clock without a line (it fails on the log of the
+earlier runs: 13 DCCA clocks, 8 routed).
 
-| Netlist | Placer | Router | Outcome |
+### Beamformer macros placed apart
+
+Half-perimeter wire length per net group, computed from a placement of the
+whole node (static placer, seed 1) before and after fixing the macro sites:
+
+| Net group | Nets | Before | After |
+|---|---|---|---|
+| lane-internal (multipliers, product adders) | 6,505 | 106,765 | 21,654 |
+| weight memory to lanes | 768 | 50,934 | 11,835 |
+| all nets | | 404,982 | 289,156 |
+
+Left to the placer, the four multipliers of a lane landed in different
+multiplier rows, and the weight EBRs far from the lanes they feed (66 tiles
+of half perimeter per weight bit on average). `syn/node/macro_floorplan.py`
+fixes those sites before placement: lanes 0 to 11 on multiplier row 34 left
+to right and lanes 12 to 23 on row 58 right to left, four neighbouring
+sites per lane, and each weight column pair on the EBR sites of row 46
+(pairs 0 to 5) or row 70 (pairs 6 to 10) nearest the lanes that read it.
+With it, trial seeds 2 to 4 routed in about 18 minutes with every clock met,
+where the same netlist without it still had 49,000 to 91,000 arcs to route
+after 30 to 80 minutes of routing.
+
+## Earlier attempts
+
+These runs are superseded; they are kept here because each one ruled
+something out. Netlists 7898583 and 4dd73cc had the primary-line fault
+above; the runs of 2026-12-21 afternoon on commit b81d9bb did not.
+
+| Netlist | Placer and options | Router | Outcome |
 |---|---|---|---|
 | 7898583 | static | router1 | 84,178 arcs left after 1,086 s, stopped |
-| 7898583 | static | router2 | overuse 49,696, 32,566, ... then 14,338, 14,571, 15,199 at iterations 8 to 10, stopped |
-| 7898583 | HeAP | router2 | overuse 50,473, 31,475, stopped |
-| 4dd73cc | static | router1 | 49,790 arcs left after 5,230 s and 39,695 after 7,593 s, still falling by about 300 arcs a minute when the session's runs ended |
-| 4dd73cc | static | router2 | overuse 52,576 to 18,700 by iteration 6, stopped |
-| 4dd73cc | HeAP, beta 0.5 and 0.65 | router2 | identical runs (beta had no effect), overuse 41,928 at iteration 2, stopped |
-| 4dd73cc | HeAP, every unit in a region | | no legal placement for a carry-chain cell |
-| 4dd73cc | HeAP, EBRs and multipliers in rows | router2 | overuse 62,225, 53,016, stopped |
-| 4dd73cc | HeAP, every unit in a region with its carry chains and wide multiplexers kept together | router2 | overuse 51,142, 33,616, 24,555, ... 15,456 and 15,766 at iterations 8 and 9, stopped |
-| 4dd73cc | HeAP, the die split into unit regions (digitizer and Ethernet left, beamformer upper right, reorder lower right), carry chains constrained with their unit or left free | | no legal placement for the requantizer's 36-cell carry chain, with or without a larger placement timeout |
-| 4dd73cc | static, same regions | | did not finish legalising in 10 minutes, stopped |
+| 7898583 | static | router2 | overuse down to about 14,000 wires by iteration 8, then flat, stopped |
+| 4dd73cc | static | router1 | 33,500 arcs left after 9,191 s, still falling slowly, stopped |
+| 4dd73cc | HeAP, beta 0.5, 0.65 | router2 | identical runs; beta has no effect in this nextpnr |
+| 4dd73cc | HeAP or static with unit regions | | no legal placement for carry chains, or overuse as without regions |
 | 4dd73cc | simulated annealing | | failed to place a carry chain after about an hour |
-| 4dd73cc with `-nowidelut` | static | router2 | overuse 51,736, 33,712, same course as with wide LUTs |
-| 4dd73cc with `-nowidelut` | HeAP | router2 | stopped during routing set-up, no better placement estimate |
+| 4dd73cc, `-nowidelut` | static | router2 | same course as with wide LUTs |
+| b81d9bb | static, seeds 1 to 8 | router1 | 49,000 to 108,000 arcs left after 30 to 80 minutes, stopped |
+| b81d9bb | static, timing-driven placement off | router1 | slower than with it, stopped |
+| b81d9bb | HeAP | router1 | slower than static, stopped |
+| b81d9bb | HeAP, beta 0.9 and 0.4 | | identical placements again |
+| b81d9bb | static, every second or third row of logic blocked | router1 | no better than without, stopped |
+| b81d9bb | static | router2, default and alternative weights | overuse flat at 16,000 to 23,000 wires after 12 to 22 iterations, stopped |
+| b81d9bb | static, macro sites fixed, seeds 1 to 4 | router1 | routed, every clock met (trial of the committed flow) |
 
-The first congestion map (router2 heat map, seed 2, static placer) had its
-worst nets in the beamformer's weight memory: the column selects and read
-addresses, which the beamformer's own flow keeps as 56 separate copies but
-the whole-node flow had let Yosys merge. Commit 4dd73cc keeps them, and they
-left the top of the list, but the total overuse hardly changed. The overuse
-is spread over the whole placed area (local wires and H02, V02 and H06 spans
-alike), not over a few nets.
-
-The placement picture (`node_placement.png`, static placer, netlist 4dd73cc,
-one pixel block per tile coloured by the unit with most cells in it:
-beamformer red, reorder blue, scatter cyan, digitizer orange, Ethernet green,
-control purple) shows why: every unit is drawn towards the digitizer and PHY
-pins on the left, and about 5,900 tiles hold all 51,000 cells while the right
-third of the die, which only the idle mesh pins use, stays empty. Floorplan
-regions for the logic could not be placed (a carry chain whose cells fall in
-two regions has no legal place), and regions for the EBRs and multipliers
-alone did not pull the logic apart. With carry chains and wide multiplexers
-kept in one region each, every unit could be placed in a region of its own,
-but the placer still left the right quarter of the die empty and the
-overuse settled at about 15,000 wires, as before. Synthesis without wide
-LUTs (`-nowidelut`, no PFUMX or L6MUX cells) changed nothing either.
-
-## Placer estimates
-
-Static placer, netlist 4dd73cc, seed 1, before routing. These are estimates,
-not sign-off figures.
-
-| Clock | Target MHz | Estimate MHz |
-|---|---|---|
-| `bf_clk` | 120 | 116.3 (miss) |
-| `link_clk` | 75 | 84.2 |
-| `link_io_clk` | 150 | 115.2 (miss) |
-| `bus_clk` | 50 | 74.4 |
-| `eth_tx_clk` | 125 | 144.5 |
-| `eth_rx_clk[0..2]` | 125 | 142.9, 177.3, 156.6 |
-| `dig_sclk[0]`, `dig_sclk[1]` | 150 | 181.3, 116.9 (miss) |
-| `osc_clk` | 2.4 | 173.4 |
-
-`FLOORPLAN=1 bash syn/node/pnr.sh SEED` runs the last floorplan
-(`syn/node/floorplan.py`), which does not place yet.
-
-## What failed and what comes next
-
-No run has finished routing, so hold and the routed fmax of every clock are
-unchecked, and no bitstream of the whole node exists yet (`make pack` packs
-the netlist for the device in CI). The next attempts, in order: spread the
-logic by constraining whole units with their carry chains kept in one region
-each, move the beamformer and reorder logic towards the empty right side that
-the mesh links will later share, and cut the congestion at its source in the
-two largest soft units (digitizer ports and Ethernet), which are over or near
-their LUT shares.
+The placement density was the first suspect, because the static placer fills
+the tiles it uses to about 80 %. Blocking rows of logic tiles to spread the
+design did not help, and the per-net wire lengths then pointed at the
+beamformer macros instead.
