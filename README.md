@@ -50,7 +50,7 @@ Figures name the commit and run that made them.
 | Reference model | 92 tests pass | | a5452fb |
 | Pin and bank plan, I/O clocking (R13, R14) | met in place and route, in CI | every clock met on seeds 1 to 3 of the I/O test | 7e327ef |
 | Digitizer port, out of context | met on grade 8, grade 7 front end misses its target | 218 / 122 MHz grade 8 (targets 200 / 100), 189 / 106 MHz grade 7 | f4479e2, 3647f05 |
-| Reorder buffers, out of context | met on grade 8, grade 7 link_clk misses by 0.3 MHz | bf_clk 248 MHz, link_clk 121 MHz | 3c92e44 |
+| Reorder buffers, out of context | met on both grades | grade 8 bf_clk 245 MHz, link_clk 117 MHz; grade 7 231 and 104 MHz | c81ec85 |
 | Scatter, out of context | met on both grades | 126 / 104 MHz link_clk | 3c92e44 |
 | Beamformer, out of context | met on both grades (R7) | 176 to 194 MHz grade 8, 167 to 177 MHz grade 7, 6,718 LUTs, 55 EBRs, 96 multipliers | ed49dc9 |
 | Ethernet ports, out of context | met on grade 8 seed 1 only | seeds 2 and 3 miss by up to 5 %, grade 7 eth_tx_clk 146 MHz | 66972e1 |
@@ -89,8 +89,9 @@ as it stands; it is empty at the moment.
 3. The digitizer port uses 3,643 LUTs per port against a share of 1,400,
    and its front end reaches 189 MHz on grade 7 against the 200 MHz target
    (150 MHz plus a third).
-4. The reorder buffers miss 100 MHz on `link_clk` on grade 7 out of context
-   (99.7 MHz); those runs predate the window change and were not repeated.
+4. The reorder buffers meet 100 MHz on `link_clk` on grade 7 out of context
+   with 3.6 MHz to spare only (103.6 MHz, seed 1); the path from the local
+   BSN through the window subtractors was not changed.
 5. The Ethernet ports meet every target out of context on seed 1 only;
    seeds 2 and 3 miss by up to 5 %, and grade 7 misses on `eth_tx_clk`
    (146 MHz against 166) because Yosys does not use the EBR output register.

@@ -25,8 +25,8 @@ target. Only seed 1 was run.
 
 | Unit | Grade | LUT4 (budget) | FF | EBR (budget) | `link_clk` | `bf_clk` | `bus_clk` |
 |---|---|---|---|---|---|---|---|
-| reorder | 8 | 4,879 (6,400) | 2,819 | 44 (44) | 121.1 MHz | 248.4 MHz | |
-| reorder | 7 | 4,879 | 2,819 | 44 | 99.7 MHz, missed | 190.2 MHz | |
+| reorder | 8 | 4,902 (6,400) | 2,823 | 44 (44) | 116.8 MHz | 244.9 MHz | |
+| reorder | 7 | 4,902 | 2,823 | 44 | 103.6 MHz | 230.5 MHz | |
 | scatter | 8 | 1,398 (3,200) | 1,161 | 13 (16) | 125.9 MHz | | 174.8 MHz |
 | scatter | 7 | 1,398 | 1,161 | 13 | 104.4 MHz | | 148.4 MHz |
 
@@ -34,9 +34,9 @@ LUT4 is nextpnr's `TRELLIS_COMB` count, which includes carry cells and the 64
 LUT RAMs of the slot tags. From the grade-8 reports:
 
 ```
-Info: Max frequency for clock 'link_clk': 121.07 MHz (PASS at 100.00 MHz)
-Info: Max frequency for clock   'bf_clk': 248.39 MHz (PASS at 160.00 MHz)
-Info: Max delay posedge link_clk -> posedge bf_clk: 1.66 ns
+Info: Max frequency for clock 'link_clk': 116.75 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock   'bf_clk': 244.92 MHz (PASS at 160.00 MHz)
+Info: Max delay posedge link_clk -> posedge bf_clk: 1.45 ns
 Info: Max frequency for clock 'link_clk': 125.91 MHz (PASS at 100.00 MHz)
 Info: Max delay posedge bus_clk  -> posedge link_clk: 7.18 ns
 ```
@@ -72,16 +72,15 @@ for the cycle after either BSN changes.
 
 ## Misses and what was not run
 
-* Grade 7, reorder `link_clk`: 99.7 MHz against 100 MHz. The path starts at
-  the local BSN register, which feeds the four 32-bit window subtractors, and
-  ends in the commit decision (3.22 ns logic, 5.04 ns routing). The nominal
-  75 MHz is met with a third to spare. Registering the window result per
-  source is the next step. Not yet done.
-* Only seed 1 was placed and routed, and no hold check was read from the
-  reports.
-* These runs were made with the window closing at `n + D - 1`. The window
-  now closes at `n + D - 2` (commit 7898583), one block before the read as
-  the specification says, and the place and route was not rerun.
+* The reorder rows come from `syn/reorder/run.sh` on commit c81ec85, with
+  the window closing at `n + D - 2` as the specification says. An earlier
+  run of the `n + D - 1` window missed 100 MHz on grade 7 (99.7 MHz, the
+  local BSN through the four window subtractors into the commit decision);
+  the rerun meets it with 3.6 MHz to spare, which is little, and nothing
+  was changed in the path itself. The same run gave the scatter rows again,
+  unchanged from the earlier runs.
+* Only seed 1 was placed and routed, and nextpnr listed no hold violation;
+  that is not a hold sign-off (see the whole-node record).
 
 ## Testbenches and planted bugs
 
