@@ -63,6 +63,18 @@ All grade-7 seeds meet every clock too (run times 994 to 1,069 s, no hold
 violation listed), but with little to spare: `bf_clk` reaches 120.0 MHz on
 seed 2 and `dig_sclk[1]` 150.5 MHz.
 
+From the grade-8 seed 1 log and the checks that `syn/node/pnr.sh` runs on it:
+
+```
+Info:     routing clock net bf_clk using global 5
+Info: Routing complete.
+Info: Max frequency for clock       'link_clk': 102.19 MHz (PASS at 75.00 MHz)
+Info: Max frequency for clock     'eth_tx_clk': 170.39 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock         'bf_clk': 149.05 MHz (PASS at 120.00 MHz)
+check_globals: pass, 13 clocks on globals
+check_placement: PASS: 85 ports on their planned balls
+```
+
 What the figures do and do not say:
 
 * The run time is the whole nextpnr run (packing, placement, routing,
