@@ -163,10 +163,16 @@ module dig_deskew #(
   logic [8:0]            popped_index;
   logic                  popped_abort;
 
-  always_ff @(posedge clk)
-    for (int lane = 0; lane < LANES; lane++)
-      if (pop[lane])
-        popped_code[lane] <= head[lane];
+  // popped_code is reset only to keep synthesis from folding it into the
+  // decoder's 6b table as a registered ROM. That fold put the table behind
+  // the pop decision and left link_clk at about 100 MHz on grade 7.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      popped_code <= '0;
+    else
+      for (int lane = 0; lane < LANES; lane++)
+        if (pop[lane])
+          popped_code[lane] <= head[lane];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

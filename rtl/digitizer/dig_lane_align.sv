@@ -83,16 +83,20 @@ module dig_lane_align #(
   logic [QUIET_BITS-1:0]            quiet_characters;
   logic                             quiet_limit;
 
-  assign quiet_limit = quiet_characters == QUIET_BITS'(HUNT_CHARACTERS);
-  assign slip        = !locked && char_checked && !comma && quiet_limit;
+  assign slip = !locked && char_checked && !comma && quiet_limit;
 
+  // quiet_limit is a register that is set as the count steps onto
+  // HUNT_CHARACTERS, so the count's carry chain stays off the path into
+  // lock and slip.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       locked           <= 1'b0;
       good_commas      <= '0;
       quiet_characters <= '0;
+      quiet_limit      <= 1'b0;
     end else if (comma) begin
       quiet_characters <= '0;
+      quiet_limit      <= 1'b0;
       if (!locked) begin
         good_commas <= good_commas + 1'b1;
         if (good_commas == $bits(good_commas)'(LOCK_COMMAS - 1))
@@ -101,10 +105,12 @@ module dig_lane_align #(
     end else if (char_checked) begin
       if (quiet_limit) begin
         quiet_characters <= '0;
+        quiet_limit      <= 1'b0;
         good_commas      <= '0;
         locked           <= 1'b0;
       end else begin
         quiet_characters <= quiet_characters + 1'b1;
+        quiet_limit      <= quiet_characters == QUIET_BITS'(HUNT_CHARACTERS - 1);
       end
     end
 

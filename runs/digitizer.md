@@ -1,6 +1,6 @@
 # Digitizer port: out-of-context runs
 
-One digitizer port (`digitizer_port`) was synthesized and placed out of context on the LFE5U-85F, CABGA381, with the dig_clk front end constrained to 200 MHz and the link_clk side to 100 MHz, a third above the 150 and 75 MHz they run at. Both speed grades were run on seed 1. The link_clk side now closes on both grades. The dig_clk target and the LUT budget are missed, and the reasons are below.
+One digitizer port (`digitizer_port`) was synthesized and placed out of context on the LFE5U-85F, CABGA381, with the dig_clk front end constrained to 200 MHz and the link_clk side to 100 MHz, a third above the 150 and 75 MHz they run at. Both speed grades were run on seed 1. Both clocks now close on both grades (see the last section), and the LUT budget is still missed for the reasons below.
 
 ## Commands
 
@@ -86,9 +86,9 @@ These come from synthesizing each module alone with the same options. The port i
 
 ## Not run or not met
 
-- The dig_clk target of 200 MHz is missed on both grades, limited by `async_fifo`.
+- Up to run 5 the dig_clk target of 200 MHz was missed on both grades, limited by `async_fifo`. It is met now (last section).
 - The LUT share (1,400 per port) is missed by a factor of about 2.6. The EBR share is met (none used).
-- Only seed 1 was run, and no hold analysis or cross-domain path report was looked at beyond nextpnr's summary.
+- Runs 1 to 5 used seed 1 only, and no hold analysis or cross-domain path report was looked at beyond nextpnr's summary.
 - The I/O wrapper (DELAYF and IDDRX2F) is not part of these runs, so the input paths from the I/O cells into the first fabric register are not timed here.
 
 ## After the FIFO and comma changes
@@ -112,3 +112,85 @@ pnr_7.log: ERROR: Max frequency for clock  'dig_clk': 188.64 MHz (FAIL at 200.00
 Grade 8 now meets both targets. Grade 7 meets its 150 MHz operating clock with
 26 % margin but misses the 200 MHz target by 6 %. The LUT share is still
 missed by the same factor.
+
+## Registered hunt limit
+
+These figures come from the working tree on top of commit 9d4f85f, with the
+commands above and `digitizer_port.json` deleted first. At 9d4f85f itself the
+port gave 221.9 MHz on dig_clk for grade 8 and 188.6 MHz for grade 7. The
+grade-7 path ran inside the lane alignment, from the hunt counter
+`quiet_characters` through its 9-bit incrementer and the compare against
+`HUNT_CHARACTERS` into the lock and slip logic of lane 0:
+
+```
+Info:   clk-to-q  0.46  0.46 Source lanes[0].align.char_cut_TRELLIS_FF_DI_Q_CCU2C_S1_S0_LUT4_D_Z_LUT4_Z_4_D_CCU2C_S1_B0_TRELLIS_FF_Q.Q
+Info:                               rtl/digitizer/dig_lane_align.sv:107.29-107.52
+Info:      setup  0.00  5.30 Source lanes[0].align.locked_LUT4_B_Z_LUT4_D_1_Z_TRELLIS_FF_DI_1_Q_TRELLIS_FF_Q.DI
+ERROR: Max frequency for clock  'dig_clk': 188.64 MHz (FAIL at 200.00 MHz)
+```
+
+We made `quiet_limit` a register. It is set when the count steps from
+`HUNT_CHARACTERS - 1` to `HUNT_CHARACTERS` and cleared wherever the count is
+cleared, so it holds exactly the old compare in every cycle and slip and lock
+move in the same cycles as before. This alone gave 240.8 and 209.2 MHz on
+dig_clk, but link_clk on grade 7 fell from 105.7 to 96.9 MHz (FAIL), with no
+change to the link_clk logic. That path runs from the deskew buffer fill
+through the lockstep pop decision into the decoder, and it was already the
+link_clk limit at 9d4f85f. Its last five levels were the decoder's 6b table.
+Yosys had folded the `popped_code` register into that table as a ROM with
+registered outputs (flip-flops such as `decoder.six_plus_TRELLIS_FF_Q` with no
+source line of ours), which put the table lookup behind `pop`.
+
+An asynchronous reset on `popped_code` stops the fold, and the register stays
+in front of the decoder as written. The reset value never reaches the port,
+because the frame logic uses the decoded characters only with `char_valid`,
+and that follows a pop of every lane, which loads `popped_code` first. The
+table now sits between `popped_code` and the disparity and error registers,
+eight levels in all, and the grade-7 dig_clk limit has moved into the write
+side of `async_fifo`, from the registered full flag through the push and back
+into the full flag (five levels).
+
+| Grade | Netlist | LUTs | FFs | dig_clk fmax | link_clk fmax |
+|---|---|---|---|---|---|
+| 8 | 9d4f85f | 3,640 | 1,701 | 221.9 MHz | 126.5 MHz |
+| 7 | 9d4f85f | 3,640 | 1,701 | 188.6 MHz (miss) | 105.7 MHz |
+| 8 | registered `quiet_limit` only | 3,621 | 1,706 | 240.8 MHz | 136.2 MHz |
+| 7 | registered `quiet_limit` only | 3,621 | 1,706 | 209.2 MHz | 96.9 MHz (miss) |
+| 8 | both changes | 3,608 | 1,656 | 233.6 MHz | 137.3 MHz |
+| 7 | both changes | 3,608 | 1,656 | 227.0 MHz | 121.8 MHz |
+
+```
+pnr_8.log: Info: Max frequency for clock  'dig_clk': 233.59 MHz (PASS at 200.00 MHz)
+pnr_8.log: Info: Max frequency for clock 'link_clk': 137.32 MHz (PASS at 100.00 MHz)
+pnr_7.log: Info: Max frequency for clock  'dig_clk': 227.01 MHz (PASS at 200.00 MHz)
+pnr_7.log: Info: Max frequency for clock 'link_clk': 121.77 MHz (PASS at 100.00 MHz)
+```
+
+To see that the gain is not the luck of one placement, both netlists were
+also placed on seeds 2 to 4 with the same options. Every clock met on every
+seed after the change, the worst being 207.3 MHz on dig_clk for grade 7
+(seed 2). Before it, grade 7 missed dig_clk on all three seeds.
+
+| Seed | Grade 8 dig / link, before | Grade 8, after | Grade 7 dig / link, before | Grade 7, after |
+|---|---|---|---|---|
+| 2 | 204.5 / 133.1 | 249.3 / 138.8 | 194.7 / 111.5 | 207.3 / 115.5 |
+| 3 | 229.2 / 129.2 | 254.6 / 136.5 | 190.8 / 115.7 | 219.4 / 118.9 |
+| 4 | 237.6 / 123.3 | 250.1 / 123.7 | 182.9 / 102.8 | 214.3 / 118.9 |
+
+The port is 32 LUTs smaller than at 9d4f85f and still 2.6 times its share
+of 1,400. `summary.py` therefore still exits non-zero.
+
+The unit testbench passes 31 of 31 tests, the planted faults are caught 4 of
+4, and `make lint` is clean. The latency is unchanged, so the top-level
+scenarios were not rerun. As an extra check outside the repository, the
+changed port and the port of 9d4f85f were run side by side in the unit
+testbench on every test, comparing all port outputs on each link_clk cycle
+and the character writes and lock of every lane on each dig_clk cycle. They
+agreed in every cycle. The comparison was seen to fail by planting an
+off-by-one in the new hunt limit (slip after 511 characters instead of 512),
+which gave 79 to 156 mismatches per test. Note that the unit testbench alone
+passes all 31 tests with that fault, so nothing in the repository checks the
+512-character hunt limit exactly.
+
+Not run: hold analysis, the whole node, the top-level scenarios, and the I/O
+wrapper, whose input paths are still not timed here.
