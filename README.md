@@ -49,7 +49,7 @@ Figures name the commit and run that made them.
 | Murphi models (`make model`) | pass | link 22.2 M states in about 2 min, reorder 23,694 states | 88598f4 |
 | Reference model | 92 tests pass | | a5452fb |
 | Pin and bank plan, I/O clocking (R13, R14) | met in place and route, in CI | every clock met on seeds 1 to 3 of the I/O test | 7e327ef |
-| Digitizer port, out of context | met on grade 8, grade 7 front end misses its target | 218 / 122 MHz grade 8 (targets 200 / 100), 189 / 106 MHz grade 7 | f4479e2, 3647f05 |
+| Digitizer port, out of context | met on both grades, LUT share missed | 233.6 / 137.3 MHz grade 8 and 227.0 / 121.8 MHz grade 7 (targets 200 / 100), seed 1; 3,608 LUTs against 1,400 | 2b04f7e |
 | Reorder buffers, out of context | met on both grades | grade 8 bf_clk 245 MHz, link_clk 117 MHz; grade 7 231 and 104 MHz | c81ec85 |
 | Scatter, out of context | met on both grades | 126 / 104 MHz link_clk | 3c92e44 |
 | Beamformer, out of context | met on both grades (R7) | 176 to 194 MHz grade 8, 167 to 177 MHz grade 7, 6,718 LUTs, 55 EBRs, 96 multipliers | ed49dc9 |
@@ -86,9 +86,9 @@ as it stands; it is empty at the moment.
    reorder EBRs and everything else are left to the placer.
    Clock-domain crossings appear in nextpnr's report only as unchecked
    "Max delay" figures (up to 9.3 ns, `bus_clk` to `link_clk`).
-3. The digitizer port uses 3,643 LUTs per port against a share of 1,400,
-   and its front end reaches 189 MHz on grade 7 against the 200 MHz target
-   (150 MHz plus a third).
+3. The digitizer port uses 3,608 LUTs per port against a share of 1,400.
+   Its unit testbench does not check the 512-character hunt limit exactly:
+   a planted off-by-one there passes all 31 tests.
 4. The reorder buffers meet 100 MHz on `link_clk` on grade 7 out of context
    with 3.6 MHz to spare only (103.6 MHz, seed 1); the path from the local
    BSN through the window subtractors was not changed.
