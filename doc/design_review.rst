@@ -83,8 +83,9 @@ The state is updated as tests and runs land.
        Everything else on the links runs at 75 MHz from PLL0.
      - Out-of-context digitizer port at 200 and 100 MHz targets on both
        grades; mesh link not built
-     - digitizer met on grade 8 (218 and 122 MHz), grade 7 to be rerun after
-       the front-end fix; mesh link not built. In the whole node (no mesh
+     - digitizer met on both grades (233.6 and 137.3 MHz on grade 8, 227.0
+       and 121.8 MHz on grade 7, seed 1); mesh link not built. In the whole
+       node at commit 6b4a5d0, before the last front-end change (no mesh
        links yet) ``dig_sclk`` reaches 177 to 238 MHz on grade 8 and 150.5
        to 196 MHz on grade 7 against 150, seeds 1 to 4
    * - R7
