@@ -357,6 +357,9 @@ plain read and write, when a write takes effect and when it is refused.
      - A packet uses the values held while its header is written, after its
        last beamlet. The two halves of a 48-bit or 64-bit field are written
        on their own, so a packet can carry a half-changed field.
+   * - ``packet_enable``
+     - Taken when a block starts. Clearing it lets a block already started
+       finish, and setting it takes effect from the next block start.
    * - Counters
      - A read returns the count at the time of the access. An event in the
        same cycle may or may not be included.

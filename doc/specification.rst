@@ -867,6 +867,17 @@ block read while ``timing_valid`` is set, even when every source is missing.
 A block that finds no free slot, or that starts before the previous block of
 its port has ended, is dropped and counted in ``packets_dropped``.
 
+A port forms packets only while bit 0 of its ``packet_enable`` register is
+set. The bit is looked at when a block starts. A block that starts while it
+is clear is ignored: it claims no slot, sends nothing and is counted neither
+in ``packets_sent`` nor in ``packets_dropped``. A block that has started is
+finished and sent even if the bit is cleared meanwhile. A start that comes
+while an earlier block of the port is still being filled ends that block,
+which is dropped and counted, whether or not the new block is sent. The bit
+resets to 0, together with the header registers, so a port sends nothing
+from reset, or after a ``bf_clk`` reset, until the host has set its
+destination and enabled it.
+
 Each port carries one packet every 19.2 us. On the wire that is 1,338 + 4
 (FCS) + 8 (preamble) + 12 (gap) = 1,362 bytes, or 10.9 us, so 57 % of the
 port. The payload rate is 1,280 x 8 / 19.2 us = 533 Mb/s per port.
@@ -897,10 +908,9 @@ which ARP and the register transport answer. The control region holds a
 second set of port addresses (``port_mac_*``, ``port_ip``) with other reset
 values, which nothing uses yet.
 
-Beamlet output is not gated yet. A port sends a packet for every block that
-the beamformer forms, to the default destination until the host changes it.
-The planned ``packet_enable`` register will hold every port disabled from
-reset until the host has set the destination.
+Beamlet output is off from reset. Each port starts sending when the host sets
+bit 0 of its ``packet_enable`` register, normally after it has written the
+destination fields (see the packetizer registers).
 
 Every port answers ARP requests for its own IPv4 address and counts received
 frames and FCS errors.
@@ -1266,7 +1276,8 @@ Offset   Name                 Access  Reset  Contents
                                              ip_header_checksum, 3 udp_length,
                                              4 app_node, 5 app_flags, 6
                                              app_missing, 7 app_bsn
-0x084    packet_enable        RW             not implemented yet
+0x084    packet_enable        RW      0      bit 0 enables beamlet packets,
+                                             bits 31 to 1 read 0
 0x100    packets_sent         RO             counter, frames handed to the MAC
 0x104    packets_dropped      RO             counter, blocks dropped
 0x108    rx_frames            RO             counter, frames with a good FCS

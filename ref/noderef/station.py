@@ -76,6 +76,16 @@ def table_done(switch_bsn, deadline):
     return switch_bsn + deadline + 2
 
 
+def enable_write_window(first_bsn, deadline):
+    """Local BSNs in which a packet_enable write must land to take effect at block first_bsn.
+
+    The beamformer starts block n at local BSN n + deadline, and the previous
+    block of the same port three blocks earlier. The write is sent in the
+    one local block that keeps a block of margin to both starts.
+    """
+    return first_bsn + deadline - 2, first_bsn + deadline - 2
+
+
 def weight_control_after_switches(switches):
     """weight_control after a completed switch: done stays set until the next arm."""
     return reg.CONTROL_DONE | (reg.WEIGHT_ACTIVE_BANK if switches % 2 else 0)
@@ -252,6 +262,8 @@ DEFAULTS = {
     "weights": [],
     "faults": [],
     "arp_ports": [0, 1, 2],
+    "enabled_ports": [0, 1, 2],
+    "packet_enable": [],
     "readback": True,
 }
 
@@ -320,6 +332,7 @@ class Station:
         self._build_tables()
         self._build_weights()
         self._build_faults()
+        self._build_enables()
 
     def at(self, offset):
         return (self.sync_bsn + offset) & BSN_MASK
@@ -511,6 +524,42 @@ class Station:
                     return version
         return self.table_version(bsn)
 
+    # beamlet output enable
+
+    def _build_enables(self):
+        """Setup enables and later packet_enable writes, each taking effect at a block of its port.
+
+        A write with "at" n is seen by block n and every later block of its
+        port, which must be port n mod 3, so the blocks that started before
+        it are still sent.
+        """
+        self.enabled_ports = set(self.settings["enabled_ports"])
+        if not self.enabled_ports <= {0, 1, 2}:
+            raise ScenarioError("enabled_ports holds ports 0 to 2")
+        self.enable_schedule = []
+        for item in self.settings["packet_enable"]:
+            port, offset, value = item["port"], item["at"], item["value"]
+            if not 0 <= offset < self.blocks:
+                raise ScenarioError("packet_enable write outside the run")
+            if beamlet_port(self.at(offset)) != port:
+                raise ScenarioError("packet_enable write for port %d at a block of port %d"
+                                    % (port, beamlet_port(self.at(offset))))
+            if value not in (0, 1):
+                raise ScenarioError("packet_enable value must be 0 or 1")
+            self.enable_schedule.append((offset, port, value))
+        self.enable_schedule.sort()
+        if len({(offset, port) for offset, port, _ in self.enable_schedule}) != len(self.enable_schedule):
+            raise ScenarioError("two packet_enable writes for one block")
+
+    def port_enabled(self, port, bsn):
+        """Whether block bsn, which starts on port, finds packet_enable set."""
+        enabled = port in self.enabled_ports
+        offset = (bsn - self.sync_bsn) & BSN_MASK
+        for at, write_port, value in self.enable_schedule:
+            if write_port == port and offset >= at:
+                enabled = bool(value)
+        return enabled
+
     # source chain
 
     def scatter(self, node):
@@ -594,10 +643,12 @@ class Station:
         return arith.beamform(inputs, self.weights_for(bsn), self.shift)
 
     def expected_blocks(self):
-        """(bsn, port, sync, missing, payload) for every block of the run."""
+        """(bsn, port, sync, missing, payload) for every block of the run that a port sends."""
         present = self.source_present()
         out = []
         for bsn in self.bsns:
+            if not self.port_enabled(beamlet_port(bsn), bsn):
+                continue
             flags = [present[source][bsn] for source in range(NODES)]
             missing = sum(1 << source for source in range(NODES) if not flags[source])
             payload = arith.beamlet_payload(self.beamlets(bsn, flags))

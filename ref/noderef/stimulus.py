@@ -7,7 +7,8 @@ from . import arith
 from . import line
 from . import packets
 from . import registers as reg
-from .station import BSN_MASK, table_arm_latest, table_done, weight_arm_window, weight_control_after_switches
+from .station import (BSN_MASK, enable_write_window, table_arm_latest, table_done, weight_arm_window,
+                      weight_control_after_switches)
 
 SETUP = 0
 KIND_LETTERS = {"data": "D", "crc": "C", "void": "V", "lost": "L", "down": "X", "idle": "N"}
@@ -94,8 +95,22 @@ def register_schedule(station):
                      if name in station.settings["header_select"])
         if select:
             header.append(packets.write(base + reg.PACKETIZER_FIELD_SELECT, select))
-        header.append(packets.write(base + reg.PACKETIZER_ENABLE, 1))
-    requests += _requests(SETUP, SETUP, header, "packet header")
+        if port in station.enabled_ports:
+            header.append(packets.write(base + reg.PACKETIZER_ENABLE, 1))
+    results = _written(header)
+    if station.settings["readback"]:
+        for port in range(3):
+            base = reg.PACKETIZER_BASE + port * reg.PACKETIZER_STRIDE
+            header.append(packets.read(base + reg.PACKETIZER_ENABLE))
+            results.append((reg.STATUS_OK, int(port in station.enabled_ports), 0xFFFFFFFF))
+    requests += _requests(SETUP, SETUP, header, "packet header", results)
+
+    # beamlet output switched on or off in mid-run
+    for offset, port, value in station.enable_schedule:
+        earliest, latest = enable_write_window(station.at(offset), deadline)
+        address = reg.PACKETIZER_BASE + port * reg.PACKETIZER_STRIDE + reg.PACKETIZER_ENABLE
+        requests += _requests(earliest, latest, [packets.write(address, value)],
+                              "packet_enable %d port %d" % (value, port))
 
     # table switches
     earliest = station.sync_bsn + 2

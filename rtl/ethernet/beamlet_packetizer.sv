@@ -1,12 +1,13 @@
 // Beamlet frame builder of one port
 //
-// When a block for this port starts and a buffer slot is free, the samples are
-// written into the slot at the payload address of their beamlet. After the
-// block ends, the 29 header halfwords are written in an order that puts the
-// IPv4 header words first, so the header checksum is ready when its own word
-// is written, and the slot is committed to the MAC. Each datapath field has a
-// select bit that takes the register value instead. The unit also owns the
-// port's registers and counters, and answers an access on the second cycle.
+// When a block for this port starts while the port is enabled and a buffer
+// slot is free, the samples are written into the slot at the payload address
+// of their beamlet. After the block ends, the 29 header halfwords are written
+// in an order that puts the IPv4 header words first, so the header checksum
+// is ready when its own word is written, and the slot is committed to the MAC.
+// Each datapath field has a select bit that takes the register value instead.
+// The unit also owns the port's registers and counters, and answers an access
+// on the second cycle.
 
 module beamlet_packetizer #(
   parameter int PORT = 0
@@ -79,6 +80,7 @@ module beamlet_packetizer #(
   logic [7:0]  app_spare;
   logic [63:0] app_bsn;
   logic [7:0]  field_select;
+  logic        packet_enable;
 
   logic [31:0] packets_sent;
   logic [31:0] packets_dropped;
@@ -116,6 +118,7 @@ module beamlet_packetizer #(
     R_APP_BSN_LOW,
     R_APP_BSN_HIGH,
     R_FIELD_SELECT,
+    R_PACKET_ENABLE,
     R_PACKETS_SENT,
     R_PACKETS_DROPPED,
     R_RX_FRAMES,
@@ -156,6 +159,7 @@ module beamlet_packetizer #(
     12'h068,
     12'h06C,
     12'h080,
+    12'h084,
     12'h100,
     12'h104,
     12'h108,
@@ -223,6 +227,7 @@ module beamlet_packetizer #(
       app_spare          <= 8'h00;
       app_bsn            <= 64'd0;
       field_select       <= 8'h00;
+      packet_enable      <= 1'b0;
     end else begin
       if (write_select[R_DST_MAC_LOW]) eth_dst_mac[31:0]  <= access_wdata;
       if (write_select[R_DST_MAC_HIGH]) eth_dst_mac[47:32] <= access_wdata[15:0];
@@ -253,6 +258,7 @@ module beamlet_packetizer #(
       if (write_select[R_APP_BSN_LOW]) app_bsn[31:0]      <= access_wdata;
       if (write_select[R_APP_BSN_HIGH]) app_bsn[63:32]     <= access_wdata;
       if (write_select[R_FIELD_SELECT]) field_select       <= access_wdata[7:0];
+      if (write_select[R_PACKET_ENABLE]) packet_enable      <= access_wdata[0];
     end
 
   // register reads
@@ -291,6 +297,7 @@ module beamlet_packetizer #(
     register_value[R_APP_BSN_LOW] = app_bsn[31:0];
     register_value[R_APP_BSN_HIGH] = app_bsn[63:32];
     register_value[R_FIELD_SELECT] = {24'd0, field_select};
+    register_value[R_PACKET_ENABLE] = {31'd0, packet_enable};
     register_value[R_PACKETS_SENT] = packets_sent;
     register_value[R_PACKETS_DROPPED] = packets_dropped;
     register_value[R_RX_FRAMES] = rx_counters.frames;
@@ -338,7 +345,9 @@ module beamlet_packetizer #(
   logic claim;
   logic refuse;
 
-  assign start_own = route_start && route_own;
+  // A block that starts while the port is disabled is not seen at all, so it
+  // neither claims a slot nor counts as dropped.
+  assign start_own = route_start && route_own && packet_enable;
   assign abandon   = route_start && (state == FILL);
   assign claim     = start_own && (state != HEADER) && buffer_free;
   assign refuse    = start_own && !claim;

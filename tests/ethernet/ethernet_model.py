@@ -23,8 +23,10 @@ FIELDS = {
     0x058: ("app_node", 0, 8), 0x05C: ("app_flags", 0, 8),
     0x060: ("app_missing", 0, 8), 0x064: ("app_spare", 0, 8),
     0x068: ("app_bsn", 0, 32), 0x06C: ("app_bsn", 32, 32),
-    0x080: ("field_select", 0, 8),
+    0x080: ("field_select", 0, 8), 0x084: ("packet_enable", 0, 1),
 }
+
+PACKET_ENABLE = 0x084
 
 SELECT = ["ip_total_length", "ip_identification", "ip_header_checksum", "udp_length",
           "app_node", "app_flags", "app_missing", "app_bsn"]
@@ -53,7 +55,7 @@ def default_registers(port, node=NODE):
         "udp_src_port": 4001 + port, "udp_dst_port": 4100, "udp_length": 1304,
         "udp_checksum": 0, "app_marker": 0x62, "app_version": 1, "app_station_id": 0,
         "app_node": node, "app_flags": 0, "app_missing": 0, "app_spare": 0,
-        "app_bsn": 0, "field_select": 0,
+        "app_bsn": 0, "field_select": 0, "packet_enable": 0,
     }
 
 
@@ -66,6 +68,16 @@ def write_register(registers, offset, data):
         registers[name] = value
     else:
         registers[name] = (registers[name] & ~mask) | value
+
+
+def read_register(registers, offset):
+    name, shift, width = FIELDS[offset]
+    return registers[name] >> shift & ((1 << width) - 1)
+
+
+def forms_packet(registers):
+    """Whether a block starting now becomes a packet."""
+    return bool(registers["packet_enable"] & 1)
 
 
 def ip_checksum(header):

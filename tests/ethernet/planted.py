@@ -83,6 +83,10 @@ PLANTED = [
      "assign cmd_last   = (remaining == 7'd1);",
      "assign cmd_last   = (remaining == 7'd0);",
      "register request: commands out in order"),
+    ("blocks formed while packet_enable is clear", "beamlet_packetizer.sv",
+     "assign start_own = route_start && route_own && packet_enable;",
+     "assign start_own = route_start && route_own;",
+     "disabled from reset: packet_enable reads 0"),
 ]
 
 COMMON = ["rtl/common/node_pkg.sv", "rtl/common/crc32_pkg.sv", "rtl/ethernet/eth_pkg.sv",

@@ -14,7 +14,8 @@ HOST_PORT = 50123
 
 # scenario operations, as read by the testbench
 WAIT_NS, BLOCKS, WAIT_BLOCKS, SEND, CFG_WRITE, CFG_READ, STALL, BUS_RESET, BUS_CLOCK_STOP, \
-    RESET_IN_FRAME, WAIT_TX_START, WAIT_REPLIES, FINISH, SEND_WITH_RESET = range(1, 15)
+    RESET_IN_FRAME, WAIT_TX_START, WAIT_REPLIES, FINISH, SEND_WITH_RESET, WAIT_BLOCK_START, \
+    RESET = range(1, 17)
 
 
 class Scenario:
@@ -22,6 +23,7 @@ class Scenario:
         self.steps = []
         self.frames = []
         self.requests = {}
+        self.accesses = []
 
     def step(self, operation, a=0, b=0, c=0):
         self.steps.append((operation, a, b, c))
@@ -45,6 +47,18 @@ class Scenario:
     def blocks(self, bsn, count):
         self.step(BLOCKS, bsn >> 32, bsn & 0xFFFFFFFF, count)
 
+    def cfg_write(self, port, offset, value, label=""):
+        self.accesses.append(label)
+        self.step(CFG_WRITE, port, offset, value)
+
+    def cfg_read(self, port, offset, label=""):
+        self.accesses.append(label)
+        self.step(CFG_READ, port, offset)
+
+    def enable(self, value=1, label=""):
+        for port in range(3):
+            self.cfg_write(port, model.PACKET_ENABLE, value, label)
+
     def write(self, directory):
         stream = bytearray()
         index = []
@@ -63,6 +77,7 @@ def max_request(sequence):
 
 def main_scenario():
     s = Scenario()
+    s.enable()
     s.blocks(0xFFFFFFFB, 8)
     s.step(WAIT_BLOCKS)
     s.blocks(0x123456789ABCDEF0, 4)
@@ -74,10 +89,10 @@ def main_scenario():
                           (0x040, 5555), (0x01C, 0x1111), (0x020, 0x2222), (0x030, 0x3333),
                           (0x044, 0x4444), (0x058, 0x55), (0x05C, 0x66), (0x060, 0x77),
                           (0x068, 0xCCDDEEFF), (0x06C, 0x8899AABB), (0x080, 0xFF)]:
-        s.step(CFG_WRITE, 1, offset, value)
+        s.cfg_write(1, offset, value)
     s.blocks(0x100, 6)
     s.step(WAIT_BLOCKS)
-    s.step(CFG_WRITE, 1, 0x080, 0x5A)
+    s.cfg_write(1, 0x080, 0x5A)
     s.blocks(0x106, 3)
     s.step(WAIT_BLOCKS)
     s.step(WAIT_NS, 25000)
@@ -135,18 +150,22 @@ def main_scenario():
     # counters and register port answers
     for port in range(3):
         for offset in range(0x100, 0x11C, 4):
-            s.step(CFG_READ, port, offset)
-    s.step(CFG_READ, 0, 0x0FC)
-    s.step(CFG_WRITE, 0, 0x100, 1)
-    s.step(CFG_READ, 2, 0x034)
+            s.cfg_read(port, offset)
+    s.cfg_read(0, 0x0FC)
+    s.cfg_write(0, 0x100, 1)
+    s.cfg_read(2, 0x034)
     s.step(FINISH)
     return s
 
 
 def reset_scenario():
     s = Scenario()
+    s.enable()
     s.blocks(0x300, 14)
     s.step(RESET_IN_FRAME, 0, 0, 3000)
+    for port in range(3):
+        s.cfg_read(port, model.PACKET_ENABLE, "after bf reset")
+    s.enable()
     s.step(RESET_IN_FRAME, 1, 1, 3000)
     s.step(WAIT_BLOCKS)
     s.step(WAIT_NS, 25000)
@@ -175,7 +194,67 @@ def reset_scenario():
     return s
 
 
-SCENARIOS = {"main": main_scenario, "resets": reset_scenario}
+def gate_scenario():
+    s = Scenario()
+    for port in range(3):
+        s.cfg_read(port, model.PACKET_ENABLE, "from reset")
+    s.blocks(0x400, 6)
+    s.send(1, model.arp_request(HOST_MAC, HOST_IP, model.own_ip(1)), "arp while disabled")
+    s.request("request while disabled", 0x900, [(1, 0x09000, 0)])
+    s.step(WAIT_REPLIES)
+    s.step(WAIT_BLOCKS)
+    s.step(WAIT_NS, 25000)
+    read_counters(s, "disabled from reset")
+
+    # enabled 2 us into block 0x406, which stays ignored
+    s.blocks(0x406, 7)
+    s.step(WAIT_BLOCK_START, 2000)
+    s.enable(1)
+    s.step(WAIT_BLOCKS)
+    s.step(WAIT_NS, 25000)
+
+    # disabled 2 us into block 0x411, which is still sent
+    s.blocks(0x410, 6)
+    s.step(WAIT_BLOCK_START, 0)
+    s.step(WAIT_BLOCK_START, 2000)
+    s.enable(0)
+    s.step(WAIT_BLOCKS)
+    s.step(WAIT_NS, 25000)
+    read_counters(s, "after enable and disable")
+
+    # read-back
+    for value in (0xFFFFFFFF, 0xFFFFFFFE, 0xFFFFFFFF):
+        for port in range(3):
+            s.cfg_write(port, model.PACKET_ENABLE, value, "read-back")
+            s.cfg_read(port, model.PACKET_ENABLE, "read-back")
+    s.blocks(0x420, 3)
+    s.step(WAIT_BLOCKS)
+    s.step(WAIT_NS, 25000)
+
+    # bf_clk reset between blocks, blocks until the port is enabled again
+    s.step(RESET, 0, 0)
+    for port in range(3):
+        s.cfg_read(port, model.PACKET_ENABLE, "after bf reset")
+    s.blocks(0x423, 3)
+    s.step(WAIT_BLOCKS)
+    s.step(WAIT_NS, 25000)
+    read_counters(s, "disabled after bf reset")
+    s.enable(1)
+    s.blocks(0x426, 3)
+    s.step(WAIT_BLOCKS)
+    s.step(WAIT_NS, 25000)
+    read_counters(s, "enabled after bf reset")
+    s.step(FINISH)
+    return s
+
+
+def read_counters(s, label):
+    for port in range(3):
+        s.cfg_read(port, 0x100, label)
+        s.cfg_read(port, 0x104, label)
+
+
+SCENARIOS = {"main": main_scenario, "resets": reset_scenario, "gate": gate_scenario}
 
 
 # log parsing
@@ -253,7 +332,11 @@ def beamlet_frames(log, port):
 
 
 def expected_beamlets(log):
-    """Replays the log: register writes and blocks give the frame of each block."""
+    """Replays the log: register writes and blocks give the frame of each block.
+
+    A bf_clk reset drops the block in progress. Frames still queued or on the
+    wire at the reset are not modelled, so it must come between blocks.
+    """
     registers = {port: model.default_registers(port) for port in range(3)}
     count = {port: 0 for port in range(3)}
     expected = []
@@ -264,8 +347,15 @@ def expected_beamlets(log):
             if offset in model.FIELDS:
                 model.write_register(registers[port], offset, data)
         elif words[0] == "BLOCK":
-            block = (int(words[1], 16), int(words[2]), int(words[3]))
-        elif words[0] == "END":
+            bsn = int(words[1], 16)
+            block = None
+            if model.forms_packet(registers[bsn % 3]):
+                block = (bsn, int(words[2]), int(words[3]))
+        elif words[0] == "RESET" and words[1] == "0":
+            registers = {port: model.default_registers(port) for port in range(3)}
+            count = {port: 0 for port in range(3)}
+            block = None
+        elif words[0] == "END" and block is not None:
             bsn, sync, missing = block
             port = bsn % 3
             frame = model.beamlet_frame(registers[port], bsn, sync, missing, count[port])
@@ -458,6 +548,12 @@ def check_resets(log, results):
                   len(rx_reset) == 1 and all(c[2] != 0x801 for c in log.cmds)
                   and any(c[2] == 0x802 for c in log.cmds) and 0x802 in reply_sequences)
 
+    cleared = labelled(log, "resets", "after bf reset")
+    results.check("bf_clk reset in mid-frame returns packet_enable to 0 "
+                  "(read from the first cycle after it)",
+                  len(cleared) == 3 and all(c[4] == 0 and c[5] == 0 and c[6] <= 8 for c in cleared),
+                  f"{cleared}")
+
     bus_reset = [r for r in log.resets if r[0] == 3]
     cut = hit(bus_reset[0], 0) if bus_reset else []
     reply_bytes = 8 + 46 + 12 * 64 + 4
@@ -467,8 +563,123 @@ def check_resets(log, results):
                   and not fcs_good(split_frame(cut[0])[1]) and 0x804 in reply_sequences)
 
 
+def labelled(log, name, label):
+    return [c for tag, c in zip(scenario_accesses[name], log.cfg) if tag == label]
+
+
+def event_index(log, words):
+    """Position in the log of the first event that starts with these words."""
+    return next((i for i, e in enumerate(log.events) if e[:len(words)] == words), None)
+
+
+def check_gate(log, results):
+    results.check("gate: testbench reached the end", log.done)
+    results.check("gate: every log line parsed", not log.unparsed, f"{log.unparsed[:3]}")
+    check_wire(results, log, "gate")
+
+    sent = {}
+    for port in range(3):
+        for frame in beamlet_frames(log, port):
+            data = split_frame(frame)[1]
+            sent.setdefault(int.from_bytes(data[50:58], "big"), []).append(
+                (port, frame["start"], data))
+    expected = {bsn: frame for bsn, _, frame in expected_beamlets(log)}
+
+    def whole(bsn):
+        frames = sent.get(bsn, [])
+        return len(frames) == 1 and frames[0][0] == bsn % 3 and frames[0][2] == expected.get(bsn)
+
+    def none_of(first, last):
+        return not any(bsn in sent for bsn in range(first, last + 1))
+
+    def reads(label, values):
+        entries = [c for c in labelled(log, "gate", label) if c[1] == 0]
+        return len(entries) == len(values) and all(
+            c[4] == v and c[5] == 0 and c[6] <= 8 for c, v in zip(entries, values))
+
+    def counters(label, sent_counts):
+        values = []
+        for port in range(3):
+            values += [sent_counts[port], 0]
+        return reads(label, values)
+
+    def between(first, second, words):
+        # the register write fell inside the block it was meant for
+        a, b, c = (event_index(log, ["BLOCK", f"{first:016x}"]),
+                   event_index(log, words), event_index(log, ["BLOCK", f"{second:016x}"]))
+        return None not in (a, b, c) and a < b < c
+
+    results.check("disabled from reset: packet_enable reads 0, blocks 400 to 405 give no packet "
+                  "and leave packets_sent and packets_dropped at 0",
+                  reads("from reset", [0, 0, 0]) and none_of(0x400, 0x405)
+                  and counters("disabled from reset", [0, 0, 0]),
+                  f"sent {[hex(b) for b in sorted(sent) if b < 0x406]}")
+
+    results.check("enable 2 us into block 406: that block is ignored, packets from block 407 on",
+                  between(0x406, 0x407, ["CFG", "2", "1", "084", "00000001"])
+                  and none_of(0x406, 0x406) and all(whole(b) for b in range(0x407, 0x40D)),
+                  f"sent {[hex(b) for b in sorted(sent) if 0x406 <= b < 0x40D]}")
+
+    step = event_index(log, ["STEP", "5", "2", "84", "0"])
+    after_write = step is not None and bool(sent.get(0x411)) \
+        and sent[0x411][0][1] > int(log.events[step][5])
+    results.check("disable 2 us into block 411: that block is finished and sent after the write, "
+                  "blocks 412 to 415 are ignored",
+                  between(0x411, 0x412, ["CFG", "2", "1", "084", "00000000"]) and after_write
+                  and whole(0x410) and whole(0x411) and none_of(0x412, 0x415),
+                  f"sent {[hex(b) for b in sorted(sent) if 0x410 <= b < 0x416]}")
+
+    arp = [split_frame(f)[1] for f in log.tx[1] if split_frame(f)[1][12:14] == b"\x08\x06"]
+    replies = [split_frame(f)[1] for f in log.tx[0] if split_frame(f)[1][34:36] == b"\x0f\xa0"]
+    commands = [(1, 0x09000, 0)]
+    want_reply = model.reply_frame(HOST_MAC, HOST_IP, HOST_PORT, 0x900,
+                                   model.ControlModel().execute(commands), 0)
+    results.check("ARP and register replies sent while beamlet output is disabled",
+                  arp == [model.arp_reply(1, HOST_MAC, HOST_IP)] and replies == [want_reply],
+                  f"arp {len(arp)} replies {len(replies)}")
+
+    gated = list(range(0x407, 0x40D)) + [0x410, 0x411]
+    results.check("packets_sent counts only the blocks sent, packets_dropped stays 0",
+                  counters("after enable and disable",
+                           [len([b for b in gated if b % 3 == port]) for port in range(3)]),
+                  f"{labelled(log, 'gate', 'after enable and disable')}")
+
+    registers = model.default_registers(0)
+    want = []
+    for value in (0xFFFFFFFF, 0xFFFFFFFE, 0xFFFFFFFF):
+        model.write_register(registers, model.PACKET_ENABLE, value)
+        want += [model.read_register(registers, model.PACKET_ENABLE)] * 3
+    writes = [c for c in labelled(log, "gate", "read-back") if c[1] == 1]
+    results.check("packet_enable reads 1 after 0xFFFFFFFF and 0 after 0xFFFFFFFE, "
+                  "blocks 420 to 422 sent",
+                  want == [1, 1, 1, 0, 0, 0, 1, 1, 1] and reads("read-back", want)
+                  and len(writes) == 9 and all(c[5] == 0 for c in writes)
+                  and all(whole(b) for b in range(0x420, 0x423)),
+                  f"{labelled(log, 'gate', 'read-back')}")
+
+    results.check("bf_clk reset returns packet_enable to 0 (read from the first cycle after it), "
+                  "blocks 423 to 425 give no packet and no count",
+                  any(r[0] == 0 for r in log.resets) and reads("after bf reset", [0, 0, 0])
+                  and none_of(0x423, 0x425) and counters("disabled after bf reset", [0, 0, 0]),
+                  f"{labelled(log, 'gate', 'after bf reset')} "
+                  f"sent {[hex(b) for b in sorted(sent) if 0x423 <= b < 0x426]}")
+
+    results.check("enabled again after the bf_clk reset: blocks 426 to 428 sent, counted from 0",
+                  all(whole(b) for b in range(0x426, 0x429))
+                  and counters("enabled after bf reset", [1, 1, 1]),
+                  f"{labelled(log, 'gate', 'enabled after bf reset')}")
+
+    order = {port: [split_frame(f)[1] for f in beamlet_frames(log, port)] for port in range(3)}
+    model_order = {port: [f for b, p, f in expected_beamlets(log) if p == port] for port in range(3)}
+    results.check("gate: every beamlet frame byte for byte as the model expects",
+                  order == model_order and len(expected) == 14,
+                  f"frames {[len(order[p]) for p in range(3)]} "
+                  f"model {[len(model_order[p]) for p in range(3)]}")
+
+
 scenario_frames = {}
 scenario_requests = {}
+scenario_accesses = {}
 
 
 def run_testbench(sim, directory, log_path):
@@ -500,6 +711,7 @@ def main():
         scenario = SCENARIOS[name]()
         scenario_frames[name] = scenario.frames
         scenario_requests[name] = scenario.requests
+        scenario_accesses[name] = scenario.accesses
         directory = work / name
         directory.mkdir(exist_ok=True)
         scenario.write(directory)
@@ -516,7 +728,7 @@ def main():
         # a simulation that stopped early still has its log checked, so the
         # checks that its events miss fail by name
         log = Log(log_path)
-        (check_main if name == "main" else check_resets)(log, results)
+        {"main": check_main, "resets": check_resets, "gate": check_gate}[name](log, results)
     print(f"{results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0
 

@@ -320,10 +320,13 @@ module tb_eth_ports;
   endtask
 
   task automatic reset_in_frame(input int domain, input int port, input int delay_ns);
-    longint start;
     wait_frame_start(port);
     #(delay_ns * 1000);
-    start = tx_cycle;
+    reset_domain(domain, port);
+  endtask
+
+  task automatic reset_domain(input int domain, input int port);
+    longint start = tx_cycle;
     case (domain)
       0: bf_rst = 1'b1;
       1: eth_tx_rst = 1'b1;
@@ -425,6 +428,8 @@ module tb_eth_ports;
               end
             end
         14: send_with_reset(int'(a), int'(b));
+        15: begin @(posedge out_block_start); #(a * 1000); end
+        16: reset_domain(int'(a), int'(b));
         13: begin
               $fdisplay(log_file, "DONE %0d", tx_cycle);
               $fclose(log_file);

@@ -40,6 +40,8 @@ BF_STATUS = 0x09004
 PACKETIZER = (0x0B000, 0x0C000, 0x0D000)
 PACKET_ENABLE = tuple(base + 0x084 for base in PACKETIZER)
 UDP_SRC_PORT = 0x03C
+PACKETS_SENT = 0x100
+PACKETS_DROPPED = 0x104
 RX_FRAMES = 0x108
 REQUEST_DROPPED = PACKETIZER[0] + 0x118
 PLANNED_REGION = 0x11000
@@ -165,17 +167,60 @@ RX2_TESTS = [
             read(CLOCK_STICKY, value=0, mask=bit(RX_CLOCK[2]))),
 ]
 
-# Packets cannot be disabled yet, so the timing is stopped and the packets in
-# flight drain before anything that could cut a frame on the wire.
+# The timing is stopped and the packets in flight drain before anything that
+# could cut a frame on the wire.
 TIMING_STOP = [
     request("timing stopped", write(TIMING_CONTROL, 1), read(TIMING_STATUS, value=0, mask=1)),
     wait_us(40),
 ]
 
+
+def packet_counts(stage):
+    commands = []
+    for port, base in enumerate(PACKETIZER):
+        commands.append(read(base + PACKETS_SENT, label="sent %d %s" % (port, stage)))
+        commands.append(read(base + PACKETS_DROPPED, label="dropped %d %s" % (port, stage)))
+    return commands
+
+
+# After the traffic, while blocks are still formed: every port sends until
+# packet_enable is cleared and nothing after the block in progress. Port 1 is
+# cleared with bits 31 to 1 set, which must read back as 0.
+OUTPUT_OFF = [
+    request("packet counts while sending", *packet_counts("running")),
+    wait_us(40),
+    request("beamlet output disabled",
+            *packet_counts("enabled"),
+            write(PACKET_ENABLE[0], 0),
+            write(PACKET_ENABLE[1], 0xFFFFFFFE),
+            write(PACKET_ENABLE[2], 0),
+            read(PACKET_ENABLE[1], value=0, mask=ALL)),
+    wait_us(40),
+    request("packet counts after the last block", *packet_counts("disabled")),
+    wait_us(40),
+    request("packet counts later", *packet_counts("later")),
+]
+
+
+def output_stopped(values):
+    details = []
+    ok = True
+    for port in range(3):
+        counts = [values.get("%s %d %s" % (kind, port, stage)) for kind in ("sent", "dropped")
+                  for stage in ("running", "enabled", "disabled", "later")]
+        if None in counts:
+            return False, "packet counts of port %d not read back" % port
+        sent, dropped = counts[:4], counts[4:]
+        ok = ok and (sent[1] - sent[0]) & ALL >= 2 and sent[3] == sent[2] and len(set(dropped)) == 1
+        details.append("port %d sent %s dropped %d" % (port, "/".join(str(count) for count in sent), dropped[3]))
+    return ok, "packet_enable: " + ", ".join(details)
+
+
 # After the traffic: a stopped digitizer clock, then dig[1], link and bf held
 # in reset. The port keeps its own addresses while bf is held in reset, so bf
-# is held both within one request and across requests.
-DOMAIN_TESTS = TIMING_STOP + [
+# is held both within one request and across requests. A bf reset must clear
+# packet_enable as well.
+DOMAIN_TESTS = OUTPUT_OFF + TIMING_STOP + [
     pins("dig", 1, 0),
     wait_us(40),
     request("dig_clk[1] stopped, its registers in link_clk still answer",
@@ -212,6 +257,9 @@ DOMAIN_TESTS = TIMING_STOP + [
             read(BLOCKS_PER_SYNC, value=16, mask=ALL),
             read(DEADLINE, value=32, mask=ALL),
             read(TIMING_STATUS, value=0, mask=1)),
+    request("port 0 enabled while the timing is stopped",
+            write(PACKET_ENABLE[0], 1),
+            read(PACKET_ENABLE[0], value=1, mask=ALL)),
     request("bf held and released, access right after",
             write(DOMAIN_RESET, bit(BF)),
             read(REQUANT_SHIFT, IN_RESET),
@@ -220,7 +268,8 @@ DOMAIN_TESTS = TIMING_STOP + [
             read(BLOCKS_PER_SYNC, value=16, mask=ALL),
             write(DOMAIN_RESET, 0),
             read(REQUANT_SHIFT, value=16, mask=ALL),
-            read(PACKETIZER[0] + UDP_SRC_PORT, value=4001, mask=ALL)),
+            read(PACKETIZER[0] + UDP_SRC_PORT, value=4001, mask=ALL),
+            read(PACKET_ENABLE[0], value=0, mask=ALL)),
     request("bf out of reset",
             read(DOMAIN_STATE, value=0, mask=bit(BF)),
             read(BF_STATUS)),
@@ -283,9 +332,11 @@ class Test:
 
 # The longest tests come first, so that three jobs finish close together
 TESTS = [
-    Test("top_registers", "top_short", ("ci", "long"), during=[(8, RX2_TESTS)], after=DOMAIN_TESTS),
+    Test("top_registers", "top_short", ("ci", "long"), during=[(8, RX2_TESTS)], after=DOMAIN_TESTS,
+         derived=[output_stopped]),
     Test("top_reference_loss", "top_short", ("ci", "long"), after=REFERENCE_LOSS, derived=[dropped_rose]),
     Test("top_full", "top_full", ("long",), during=[(24, [leds(0x7, 0x5), dig_healthy()])]),
+    Test("top_enable", "top_enable", ("ci", "long")),
     Test("top_sync_shift", "top_sync_shift", ("ci", "long"),
          during=[(40, [request("port 1 not aligned", read(DIG_STATUS[1], value=0, mask=DIG_ALIGNED))]),
                  (70, [dig_healthy()])]),
@@ -510,14 +561,6 @@ def run_test(test, sim, build, wall_limit):
     expected = run / "expected"
     shutil.copytree(reference / "expected", expected)
     replies = [json.loads(text) for text in (expected / "replies.jsonl").read_text().splitlines() if text.strip()]
-    adjusted = 0
-    for reply in replies:
-        for entry in reply["entries"]:
-            if entry[0] == packets.OPCODE_WRITE and entry[2] in PACKET_ENABLE and entry[1] == OK:
-                entry[1] = NO_REGISTER
-                adjusted += 1
-    if adjusted:
-        notes.append("%d packet_enable writes expect status 3 (not built)" % adjusted)
     replies += script.replies
     (expected / "replies.jsonl").write_text("".join(json.dumps(reply) + "\n" for reply in replies))
 

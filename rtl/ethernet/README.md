@@ -68,6 +68,7 @@ Each port has its own register region (0x0B for port 0, 0x0C and 0x0D for ports 
 | 0x068 | app_bsn bits 31:0 | 0 |
 | 0x06C | app_bsn bits 63:32 | 0 |
 | 0x080 | field_select | 0 |
+| 0x084 | packet_enable (bit 0) | 0 |
 | 0x100 | packets_sent (read only) | 0 |
 | 0x104 | packets_dropped (read only) | 0 |
 | 0x108 | rx_frames (read only) | 0 |
@@ -77,6 +78,8 @@ Each port has its own register region (0x0B for port 0, 0x0C and 0x0D for ports 
 | 0x118 | request_dropped (read only, port 0) | 0 |
 
 Bits 0 to 7 of `field_select` take the register value for ip_total_length, ip_identification, ip_header_checksum, udp_length, app_node, app_flags, app_missing and app_bsn. The datapath values are 1,324, the count of packets the port has sent, the computed checksum, 1,304, the node number, the sync flag in bit 0, the missing flags and the BSN.
+
+A port forms packets only while bit 0 of `packet_enable` is set. The bit is looked at when a block starts, so a block that starts while it is clear is ignored and counted nowhere, and a block already started is finished and sent.
 
 The counters wrap at 2^32. `packets_sent` counts frames handed to the MAC and `packets_dropped` counts blocks that found no free slot or started before the previous block of the port was complete. `rx_frames` counts frames with a good FCS and `rx_fcs_errors` the others, including frames with RX_ER. `rx_dropped` counts ARP requests dropped while an earlier one was still unanswered and register requests dropped for space or a stopped bus side, and `request_dropped` counts the latter alone. The receive counters reach `bf_clk` as snapshots a few cycles old.
 
