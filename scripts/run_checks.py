@@ -31,6 +31,7 @@ CHECKS = [
     ("planted-faults", "/usr/bin/python3 scripts/plant_faults.py run", 1800, "ci", 2),
     ("top-testbench", f'make -s -C tests/top ci TESTS="{TOP_CI}"', 3600, "ci", 2),
     ("top-reference-loss", 'make -s -C tests/top ci TESTS="top_reference_loss"', 3600, "ci", 2),
+    ("top-enable", 'make -s -C tests/top ci TESTS="top_enable"', 3600, "ci", 2),
     ("top-testbench-long", "make -s -C tests/top long", 7200, "full", 1),
     ("control-planted-faults", "make -s -C tests/control planted", 1200, "full", 1),
     ("reorder-planted-faults", "make -s -C tests/reorder planted", 2400, "full", 1),
