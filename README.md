@@ -47,18 +47,18 @@ Figures name the commit and run that made them.
 |---|---|---|---|
 | Specification, interface, review table R1 to R19 | written, review states current | | 39ba52b, 94de606 |
 | Murphi models (`make model`) | pass | link 22.2 M states in about 2 min, reorder 23,694 states | 88598f4 |
-| Reference model | 92 tests pass | | a5452fb |
+| Reference model | 99 tests pass | | d6f424d |
 | Pin and bank plan, I/O clocking (R13, R14) | met in place and route, in CI | every clock met on seeds 1 to 3 of the I/O test | 7e327ef |
 | Digitizer port, out of context | met on both grades, LUT share missed | 233.6 / 137.3 MHz grade 8 and 227.0 / 121.8 MHz grade 7 (targets 200 / 100), seed 1; 3,608 LUTs against 1,400 | 2b04f7e |
 | Reorder buffers, out of context | met on both grades | grade 8 bf_clk 245 MHz, link_clk 117 MHz; grade 7 231 and 104 MHz | c81ec85 |
 | Scatter, out of context | met on both grades | 126 / 104 MHz link_clk | 3c92e44 |
 | Beamformer, out of context | met on both grades (R7) | 176 to 194 MHz grade 8, 167 to 177 MHz grade 7, 6,718 LUTs, 55 EBRs, 96 multipliers | ed49dc9 |
-| Ethernet ports, out of context | met on grade 8 seed 1 only | seeds 2 and 3 miss by up to 5 %, grade 7 eth_tx_clk 146 MHz | 66972e1 |
+| Ethernet ports, out of context | met on grade 8 seed 3 only | seed 1 bf_clk 134.5 and eth_tx_clk 152.1 MHz, seed 2 eth_tx_clk 164.5 MHz (targets 160, 166); grade 7 eth_tx_clk 146 MHz at 66972e1 | d6f424d |
 | Control, out of context | met on grade 8 | bus 130, link 119, bf 175 MHz | 3c92e44 |
 | Whole-node synthesis and packing | pass, in CI | 20,147 LUT4, 3,129 CCU2C, 23,489 flip-flops, 121 EBRs, 96 multipliers, 13 DCCAs | b81d9bb |
 | Whole-node place and route, grade 8 (`make pnr`) | routed on seeds 1 to 4, every clock met, no hold violation listed | `bf_clk` 141.5 to 149.1 MHz against 120, 942 to 1,028 s per run, `runs/node.md` | 6b4a5d0 |
 | Whole-node place and route, grade 7 (`make pnr SPEED=7`) | routed on seeds 1 to 4, every clock met with little margin | `bf_clk` 120.0 to 135.3 MHz against 120, `dig_sclk[1]` from 150.5 MHz | 6b4a5d0 |
-| Top-level testbench, 6 CI scenarios | pass | every beamlet frame byte for byte against the reference model | 94de606 |
+| Top-level testbench, 7 CI scenarios | pass | every beamlet frame byte for byte against the reference model, including `top_enable` (ports switched off and on during traffic) | d6f424d |
 | Top-level testbench, long run (`make -C tests/top long`) | pass, 9 of 9 | includes `top_full` (all 640 weight rows, every local digitizer fault) and `top_wrap` | 94de606 |
 | Mesh links | not built | | |
 
@@ -92,24 +92,28 @@ as it stands; it is empty at the moment.
 4. The reorder buffers meet 100 MHz on `link_clk` on grade 7 out of context
    with 3.6 MHz to spare only (103.6 MHz, seed 1); the path from the local
    BSN through the window subtractors was not changed.
-5. The Ethernet ports meet every target out of context on seed 1 only;
-   seeds 2 and 3 miss by up to 5 %, and grade 7 misses on `eth_tx_clk`
-   (146 MHz against 166) because Yosys does not use the EBR output register.
-6. A `bf_clk` reset returns the packet header registers and the requantizer
-   shift to their defaults, and a `link_clk` reset returns the digitizer lane
+5. Out of context the Ethernet ports meet every target on one seed of three
+   (seed 3, commit d6f424d, grade 8). Seed 1 misses `bf_clk` (134.5 MHz
+   against 160, a packet buffer to commit path placed far apart) and
+   `eth_tx_clk` (152.1 against 166), seed 2 `eth_tx_clk` (164.5), and grade 7
+   misses `eth_tx_clk` (146 MHz at 66972e1) because Yosys does not use the
+   EBR output register. The whole-node runs meet the real targets.
+6. A `bf_clk` reset returns the packet header registers, `packet_enable`
+   (so every port stops sending) and the requantizer shift to their
+   defaults, and a `link_clk` reset returns the digitizer lane
    delays to tap 0, so those host settings do not survive their own domain's
    reset.
 7. There are two sets of port address registers: the control region's
    (0x00080 onwards) and the packetizers' header fields. ARP and the
    register transport answer to the packetizers'; the control region's are
    not wired.
-8. Beamlet output cannot be disabled (`packet_enable` is not built), so a
-   node sends packets to its default destination from reset. The top-level
-   harness expects status 3 for the reference model's `packet_enable` writes.
-   Other registers marked "not implemented yet" in the specification are
-   missing too (reorder `source_status` and `alignment_drops`, active table
-   read-back, `weight_row_read`, beamformer `saturations` and
-   `missing_blocks`).
+8. Registers marked "not implemented yet" in the specification are missing
+   (reorder `source_status` and `alignment_drops`, active table read-back,
+   `weight_row_read`, beamformer `saturations` and `missing_blocks`).
+   `packet_enable` is built, but clearing it while a block is being written
+   is shown only by the reference model's tests and the Ethernet unit
+   testbench, not at the pins, and a write in the same cycle as a block
+   start is not tested.
 9. A table arm is answered with status 0 at once; a refusal in `link_clk`
    shows later as bit 3 of `table_control`.
 10. A digitizer port that is not aligned takes the sync flag and BSN of a

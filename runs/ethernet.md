@@ -129,3 +129,21 @@ The unit testbench (`tests/ethernet`, `make test`) runs two scenarios in Verilat
 - Grade 7 misses `eth_tx_clk` (145.7 MHz) and `eth_rx_clk[0]` (165.2 MHz) against the margin of a third, on one seed.
 - Hold time. nextpnr-ecp5 reports setup paths only, so hold is unchecked in these runs.
 - The I/O wrappers, pins and RGMII interface timing. They belong to the top-level run, where the I/O placement will also change the placement of the MACs.
+
+## Rerun after packet_enable
+
+The out-of-context flow above was run again on seeds 1 to 3 (grade 8), once
+on the tree before `packet_enable` (commit 2b04f7e's Ethernet sources) and
+once with it (d6f424d). The enable is one flop into the claim logic and is on
+none of the critical paths; the spread between seeds is placement.
+
+| Seed | Before: `bf_clk` | Before: `eth_tx_clk` | After: `bf_clk` | After: `eth_tx_clk` |
+|---|---|---|---|---|
+| 1 | 162.7 | 164.9 (miss) | 134.5 (miss) | 152.1 (miss) |
+| 2 | 163.4 | 172.7 | 171.2 | 164.5 (miss) |
+| 3 | 154.3 (miss) | 167.6 | 169.6 | 167.5 |
+
+Targets are 160 and 166 MHz. On seed 1 after the change the `bf_clk` path runs
+from the packet buffer through the commit logic back into the buffer of
+port 2, with 2.6 and 2.2 ns routing hops, because the packetizer and its
+buffer logic were placed 30 tiles apart. Grade 7 was not rerun.
