@@ -85,9 +85,8 @@ The state is updated as tests and runs land.
        grades; mesh link not built
      - digitizer met on both grades (233.6 and 137.3 MHz on grade 8, 227.0
        and 121.8 MHz on grade 7, seed 1); mesh link not built. In the whole
-       node at commit 6b4a5d0, before the last front-end change (no mesh
-       links yet) ``dig_sclk`` reaches 177 to 238 MHz on grade 8 and 150.5
-       to 196 MHz on grade 7 against 150, seeds 1 to 4
+       node (no mesh links yet) ``dig_sclk`` reaches 187.8 to 235.2 MHz on
+       grade 8 and 165.8 to 234.4 MHz on grade 7 against 150, seeds 1 to 4
    * - R7
      - The grade-7 fallback of three-multiplier lanes did not fit: 240
        products per word do not divide into 32 lanes, and the extra logic is
@@ -98,7 +97,7 @@ The state is updated as tests and runs land.
      - Out-of-context beamformer on grade 7, seeds 1 and 2; whole node on
        grade 7, seeds 1 to 4
      - met out of context: 167 and 177 MHz against 160. Whole node (no mesh
-       links yet): ``bf_clk`` 120.0 to 135.3 MHz against 120, without the
+       links yet): ``bf_clk`` 124.8 to 140.0 MHz against 120, without the
        third of margin
    * - R8
      - One CRC error dropped alignment, the interval came up one block short,

@@ -20,8 +20,9 @@ The test command is
     make ci
 
 It runs every check that `scripts/run_checks.py` lists for CI and ends on a
-line `N passed, N failed`; `.ci/run` in a fresh clone took 9 minutes on this
-machine (15 passed, 0 failed at commit 6b4a5d0). A check named in `tests/known_misses.txt` is a
+line `N passed, N failed`; `.ci/run` in a fresh clone took 9 to 13 minutes on
+this machine (16 passed, 0 failed at commit cde1294, 13 minutes while eight
+place-and-route runs shared the machine). A check named in `tests/known_misses.txt` is a
 listed miss: it still runs, it is reported as a known miss, and the run fails
 if it passes. `.ci/run` installs the packages it needs and runs `make ci`.
 The tools come from the machine image: Yosys 0.69 with `read_slang`,
@@ -34,7 +35,7 @@ the path.
 | `make ci` | lint, reference-model and unit tests, top-level testbench, planted faults, whole-node synthesis, packing |
 | `make model` | Murphi models of the link protocol and the reorder slot pipeline |
 | `make synth` | whole-node synthesis (redone only when a source changes in content) |
-| `make pnr` | whole-node place and route on seeds 1 to 4 side by side, with a summary table (`SPEED=7` for grade 7); about 17 minutes |
+| `make pnr` | whole-node place and route on seeds 1 to 4 side by side, with a summary table (`SPEED=7` for grade 7); 17 to 27 minutes |
 | `make full` | every full-size result: models, place and route, and the checks of the `full` group (planted faults per unit, out-of-context runs, the four-state beamformer run) |
 
 `build/` holds every output and is not committed.
@@ -55,9 +56,9 @@ Figures name the commit and run that made them.
 | Beamformer, out of context | met on both grades (R7) | 176 to 194 MHz grade 8, 167 to 177 MHz grade 7, 6,718 LUTs, 55 EBRs, 96 multipliers | ed49dc9 |
 | Ethernet ports, out of context | met on grade 8 seed 3 only | seed 1 bf_clk 134.5 and eth_tx_clk 152.1 MHz, seed 2 eth_tx_clk 164.5 MHz (targets 160, 166); grade 7 eth_tx_clk 146 MHz at 66972e1 | d6f424d |
 | Control, out of context | met on grade 8 | bus 130, link 119, bf 175 MHz | 3c92e44 |
-| Whole-node synthesis and packing | pass, in CI | 20,147 LUT4, 3,129 CCU2C, 23,489 flip-flops, 121 EBRs, 96 multipliers, 13 DCCAs | b81d9bb |
-| Whole-node place and route, grade 8 (`make pnr`) | routed on seeds 1 to 4, every clock met, no hold violation listed | `bf_clk` 141.5 to 149.1 MHz against 120, 942 to 1,028 s per run, `runs/node.md` | 6b4a5d0 |
-| Whole-node place and route, grade 7 (`make pnr SPEED=7`) | routed on seeds 1 to 4, every clock met with little margin | `bf_clk` 120.0 to 135.3 MHz against 120, `dig_sclk[1]` from 150.5 MHz | 6b4a5d0 |
+| Whole-node synthesis and packing | pass, in CI | 19,957 LUT4, 3,110 CCU2C, 23,405 flip-flops, 121 EBRs, 96 multipliers, 13 DCCAs | 76edf1c |
+| Whole-node place and route, grade 8 (`make pnr`) | routed on seeds 1 to 4, every clock met, no hold violation listed | `bf_clk` 145.9 to 159.0 MHz against 120, worst clock `eth_tx_clk` 130.8 MHz against 125, 23 to 27 min per run, `runs/node.md` | 103c9d3 |
+| Whole-node place and route, grade 7 (`make pnr SPEED=7`) | routed on seeds 1 to 4, every clock met on seeds 2 to 4 | seed 1 misses `eth_rx_clk[1]` (122.7 MHz against 125), `bf_clk` 124.8 to 140.0 MHz | 103c9d3 |
 | Top-level testbench, 7 CI scenarios | pass | every beamlet frame byte for byte against the reference model, including `top_enable` (ports switched off and on during traffic) | d6f424d |
 | Top-level testbench, long run (`make -C tests/top long`) | pass, 9 of 9 | includes `top_full` (all 640 weight rows, every local digitizer fault) and `top_wrap` | 94de606 |
 | Mesh links | not built | | |
@@ -77,15 +78,17 @@ as it stands; it is empty at the moment.
    peer on another table version, a rebooted peer, a link cut, peers that
    start out of step) are not written. R15 and the mesh halves of R8, R16
    and R17 are therefore not covered.
-2. The whole node meets every clock after routing, but with less margin
-   than the third the units keep out of context: 18 % on `bf_clk` at
-   grade 8 on the worst seed, and none to speak of at grade 7 (`bf_clk`
-   120.0 MHz on seed 2). The mesh links, about 11,400 LUTs by the budget,
-   still have to fit. It routes only with the beamformer's multiplier and
+2. The whole node meets every clock on grade 8, but with less margin than
+   the third the units keep out of context: `eth_tx_clk` keeps 5 % on
+   seed 3 (a reset path across the three ports) and `bf_clk` 21 %. On
+   grade 7, seed 1 misses `eth_rx_clk[1]` (122.7 MHz against 125, a
+   high-fanout enable in the counter crossing) and `bf_clk` keeps 4 % at
+   worst. The mesh links, about 11,400 LUTs by the budget, still have to
+   fit. It routes only with the beamformer's multiplier and
    weight EBR sites fixed by `syn/node/macro_floorplan.py`, and the
    reorder EBRs and everything else are left to the placer.
    Clock-domain crossings appear in nextpnr's report only as unchecked
-   "Max delay" figures (up to 9.3 ns, `bus_clk` to `link_clk`).
+   "Max delay" figures (up to 10.4 ns, `bf_clk` to `eth_tx_clk`).
 3. The digitizer port uses 3,608 LUTs per port against a share of 1,400.
    Its unit testbench does not check the 512-character hunt limit exactly:
    a planted off-by-one there passes all 31 tests.

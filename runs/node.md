@@ -8,69 +8,78 @@ seeds 1 to 4 side by side and prints the summary (`syn/node/summary.py`);
 nextpnr-ecp5 0.11.1, ecppack.
 
 Every figure below comes from `make pnr` and `make pnr SPEED=7` on commit
-6b4a5d0 (RTL as of b81d9bb), run on 2026-12-21.
+103c9d3 (RTL as of 76edf1c, which adds `packet_enable` and the digitizer
+front-end change), run on 2026-12-21 with the eight runs and a CI run sharing
+the machine. The first routed runs, on commit 6b4a5d0, met every clock on
+every seed of both grades as well (`bf_clk` 141.5 to 149.1 MHz on grade 8 and
+120.0 to 135.3 MHz on grade 7).
 
 ## Result
 
-All four seeds route on both speed grades, and on every one of them every
-clock meets its target in nextpnr's post-route analysis. Each run also packs
-a bitstream (not committed). No run has been on hardware.
+All four seeds route on both speed grades. On grade 8 every clock meets its
+target on every seed in nextpnr's post-route analysis; on grade 7 seed 1
+misses `eth_rx_clk[1]` (122.7 MHz against 125) and seeds 2 to 4 meet every
+clock. Each run also packs a bitstream (not committed). No run has been on
+hardware.
 
 Grade 8 (MHz achieved against the target that nextpnr derives from the PLL
 and pin constraints):
 
 | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| `bf_clk` | 120.0 | 149.1 | 141.5 | 144.7 | 148.6 |
-| `link_clk` | 75.0 | 102.2 | 106.4 | 97.2 | 103.7 |
-| `link_io_clk` | 150.0 | 189.8 | 328.4 | 192.7 | 208.5 |
-| `bus_clk` | 50.0 | 104.5 | 93.4 | 109.4 | 102.5 |
-| `eth_tx_clk` | 125.0 | 170.4 | 165.5 | 163.9 | 178.9 |
-| `eth_rx_clk[0]` | 125.0 | 160.9 | 163.2 | 163.9 | 171.3 |
-| `eth_rx_clk[1]` | 125.0 | 171.3 | 202.8 | 172.4 | 181.7 |
-| `eth_rx_clk[2]` | 125.0 | 214.7 | 205.3 | 214.6 | 195.6 |
-| `dig_sclk[0]` | 150.0 | 226.1 | 236.2 | 237.9 | 224.4 |
-| `dig_sclk[1]` | 150.0 | 180.0 | 183.9 | 195.5 | 177.5 |
-| `osc_clk` | 2.4 | 210.0 | 199.1 | 185.0 | 202.8 |
-| `ref_clk_fabric` | 10.0 | 522.2 | 397.0 | 476.6 | 472.1 |
+| `bf_clk` | 120.0 | 146.3 | 145.9 | 159.0 | 153.2 |
+| `link_clk` | 75.0 | 105.5 | 101.2 | 102.7 | 101.8 |
+| `link_io_clk` | 150.0 | 193.6 | 210.0 | 199.4 | 220.2 |
+| `bus_clk` | 50.0 | 103.2 | 103.2 | 105.4 | 100.0 |
+| `eth_tx_clk` | 125.0 | 168.3 | 164.6 | 130.8 | 158.6 |
+| `eth_rx_clk[0]` | 125.0 | 177.7 | 185.4 | 188.5 | 183.2 |
+| `eth_rx_clk[1]` | 125.0 | 153.4 | 138.7 | 200.7 | 171.6 |
+| `eth_rx_clk[2]` | 125.0 | 221.0 | 195.5 | 192.4 | 197.5 |
+| `dig_sclk[0]` | 150.0 | 210.1 | 235.2 | 223.6 | 226.1 |
+| `dig_sclk[1]` | 150.0 | 232.3 | 201.2 | 187.8 | 193.5 |
+| `osc_clk` | 2.4 | 209.8 | 219.3 | 206.2 | 211.6 |
+| `ref_clk_fabric` | 10.0 | 482.4 | 481.7 | 391.4 | 422.1 |
 | `eth_txc_clk` | | no register paths | no register paths | no register paths | no register paths |
 
 | Seed | All clocks met | Hold violations listed | Run time s |
 |---|---|---|---|
-| 1 | yes | none listed | 1028 |
-| 2 | yes | none listed | 968 |
-| 3 | yes | none listed | 971 |
-| 4 | yes | none listed | 942 |
+| 1 | yes | none listed | 1379 |
+| 2 | yes | none listed | 1524 |
+| 3 | yes | none listed | 1474 |
+| 4 | yes | none listed | 1613 |
 
 Grade 7, same netlist and constraints:
 
 | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| `bf_clk` | 120.0 | 126.4 | 120.0 | 135.3 | 133.3 |
-| `link_clk` | 75.0 | 89.1 | 88.4 | 92.8 | 97.7 |
-| `link_io_clk` | 150.0 | 172.0 | 172.8 | 156.9 | 174.5 |
-| `bus_clk` | 50.0 | 88.2 | 96.7 | 90.8 | 96.1 |
-| `eth_tx_clk` | 125.0 | 134.7 | 140.0 | 143.6 | 131.1 |
-| `eth_rx_clk[0]` | 125.0 | 141.4 | 142.7 | 144.7 | 155.7 |
-| `eth_rx_clk[1]` | 125.0 | 167.4 | 172.6 | 179.0 | 158.8 |
-| `eth_rx_clk[2]` | 125.0 | 172.1 | 189.3 | 177.1 | 195.8 |
-| `dig_sclk[0]` | 150.0 | 190.5 | 190.4 | 195.8 | 177.7 |
-| `dig_sclk[1]` | 150.0 | 178.1 | 150.5 | 175.6 | 176.7 |
-| `osc_clk` | 2.4 | 190.2 | 167.4 | 180.1 | 184.3 |
-| `ref_clk_fabric` | 10.0 | 410.8 | 454.3 | 407.0 | 404.4 |
+| `bf_clk` | 120.0 | 126.7 | 140.0 | 127.0 | 124.8 |
+| `link_clk` | 75.0 | 86.5 | 89.6 | 89.0 | 88.5 |
+| `link_io_clk` | 150.0 | 168.2 | 173.5 | 287.9 | 202.0 |
+| `bus_clk` | 50.0 | 91.7 | 90.3 | 92.3 | 86.4 |
+| `eth_tx_clk` | 125.0 | 133.8 | 151.0 | 147.2 | 142.4 |
+| `eth_rx_clk[0]` | 125.0 | 146.6 | 150.1 | 163.7 | 136.5 |
+| `eth_rx_clk[1]` | 125.0 | 122.7 (miss) | 166.3 | 168.2 | 162.2 |
+| `eth_rx_clk[2]` | 125.0 | 175.4 | 177.8 | 173.9 | 164.6 |
+| `dig_sclk[0]` | 150.0 | 191.2 | 234.4 | 203.0 | 211.0 |
+| `dig_sclk[1]` | 150.0 | 177.4 | 168.7 | 169.9 | 165.8 |
+| `osc_clk` | 2.4 | 179.8 | 192.8 | 166.3 | 187.5 |
+| `ref_clk_fabric` | 10.0 | 418.9 | 455.2 | 424.6 | 412.0 |
 
-All grade-7 seeds meet every clock too (run times 994 to 1,069 s, no hold
-violation listed), but with little to spare: `bf_clk` reaches 120.0 MHz on
-seed 2 and `dig_sclk[1]` 150.5 MHz.
+| Seed | All clocks met | Hold violations listed | Run time s |
+|---|---|---|---|
+| 1 | no | none listed | 1391 |
+| 2 | yes | none listed | 1655 |
+| 3 | yes | none listed | 1528 |
+| 4 | yes | none listed | 1490 |
 
 From the grade-8 seed 1 log and the checks that `syn/node/pnr.sh` runs on it:
 
 ```
 Info:     routing clock net bf_clk using global 5
 Info: Routing complete.
-Info: Max frequency for clock       'link_clk': 102.19 MHz (PASS at 75.00 MHz)
-Info: Max frequency for clock     'eth_tx_clk': 170.39 MHz (PASS at 125.00 MHz)
-Info: Max frequency for clock         'bf_clk': 149.05 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock       'link_clk': 105.53 MHz (PASS at 75.00 MHz)
+Info: Max frequency for clock     'eth_tx_clk': 168.27 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock         'bf_clk': 146.33 MHz (PASS at 120.00 MHz)
 check_globals: pass, 13 clocks on globals
 check_placement: PASS: 85 ports on their planned balls
 ```
@@ -78,34 +87,40 @@ check_placement: PASS: 85 ports on their planned balls
 What the figures do and do not say:
 
 * The run time is the whole nextpnr run (packing, placement, routing,
-  analysis) with eight runs sharing the machine.
-* The margin is far from the third that the units keep out of context:
-  on grade 8 the worst seed leaves `bf_clk` 18 % above its target, and on
-  grade 7 nothing. The mesh links, about 11,400 LUTs by the budget, are not
-  in yet and will take routing from the same die.
+  analysis), with the machine shared as said above.
+* The margin is far from the third that the units keep out of context. On
+  grade 8 the worst clock is `eth_tx_clk` on seed 3, 130.8 MHz against 125
+  (5 %), on a reset path from the `eth_tx_clk` reset synchronizer through
+  the packet buffer reset logic into the crossing synchronizers of port 2
+  (7.65 ns, 6.79 ns of it routing). `bf_clk` keeps at least 21 %. On grade 7
+  `bf_clk` keeps 4 % on seed 4, and the `eth_rx_clk[1]` miss of seed 1 is the
+  acknowledge bit of the counter crossing enabling 96 held flip-flops
+  (8.15 ns, 7.27 ns routing). The mesh links, about 11,400 LUTs by the
+  budget, are not in yet and will take routing from the same die.
 * Hold: nextpnr's post-route analysis lists hold (min-delay) violations only
   when it finds some, and none of the eight logs lists any. This was not
   checked on a design with a planted hold violation, so it is not a hold
   sign-off.
 * Clock-domain crossings are reported by nextpnr only as "Max delay" lines
   between clocks and are not checked against anything; the longest on
-  grade 8 is `bus_clk` to `link_clk`, 8.6 to 9.3 ns depending on the seed.
-  The crossings rely on the synchronizers and held fields listed in the
-  specification; that each held field stays stable for longer than its
-  path delay was not checked against these figures.
-* The critical `bf_clk` path on grade 8, seed 2 (7.07 ns, 1.60 ns of logic
-  and 5.47 ns of routing) runs inside the register bridge of the `bf_clk`
-  region, from the active-region flag through five LUT levels to a
-  synchronous reset input of the response status.
-* The OOC unit records (`runs/*.md`) time each unit on its own; their
-  margins are not repeated here.
+  grade 8 are `bf_clk` to `eth_tx_clk` (up to 10.4 ns) and `bus_clk` to
+  `link_clk` (up to 9.1 ns). The crossings rely on the synchronizers and
+  held fields listed in the specification; that each held field stays
+  stable for longer than its path delay was not checked against these
+  figures.
+* The critical `bf_clk` path on grade 8, seed 2 (6.86 ns, 1.60 ns of logic
+  and 5.26 ns of routing) runs inside the register bridge of the `bf_clk`
+  region, from the active-region flag through LUT levels to a synchronous
+  reset input of the response data.
+* The out-of-context unit records (`runs/*.md`) time each unit on its own;
+  their margins are not repeated here.
 
 Device use (grade 8, seed 1; the same netlist for every run):
 
 | Resource | Used | Available |
 |---|---|---|
-| TRELLIS_COMB (LUTs and carry halves) | 28,060 | 83,640 |
-| TRELLIS_FF | 23,489 | 83,640 |
+| TRELLIS_COMB (LUTs and carry halves) | 27,820 | 83,640 |
+| TRELLIS_FF | 23,405 | 83,640 |
 | DP16KD (EBRs) | 121 | 208 |
 | MULT18X18D | 96 | 156 |
 | TRELLIS_IO | 85 | 365 |
@@ -115,28 +130,34 @@ Device use (grade 8, seed 1; the same netlist for every run):
 | ECLKSYNCB | 3 | 10 |
 
 Per unit, counted from the routed netlist of seed 1 by the first part of each
-cell's name (`scripts/plot_placement.py`; "other" holds cells that nextpnr made
-for carry chains and constants):
+cell's name (`scripts/plot_placement.py`, which `make pnr` runs). "other"
+holds cells that nextpnr made for carry chains and constants. Yosys names
+some flattened cells after a net of a neighbouring unit, so the LUT split
+between units is rough: between the netlists of 6b4a5d0 and 76edf1c, whose
+beamformer and Ethernet logic hardly differ, about 1,900 LUT cells moved from
+the beamformer's count to Ethernet's. The EBR and multiplier counts are
+exact.
 
 | Unit | LUT cells | Flip-flops | EBRs | Multipliers |
 |---|---|---|---|---|
-| beamformer | 8,327 | 6,567 | 55 | 96 |
-| digitizer ports (2) | 6,658 | 3,223 | 0 | 0 |
-| Ethernet (3 ports) | 5,977 | 8,772 | 9 | 0 |
-| reorder | 2,554 | 1,770 | 44 | 0 |
-| control | 2,202 | 1,929 | 0 | 0 |
-| other | 1,477 | 39 | 0 | 0 |
-| scatter | 864 | 1,081 | 13 | 0 |
+| Ethernet (3 ports) | 7,758 | 9,082 | 9 | 0 |
+| digitizer ports (2) | 6,618 | 3,185 | 0 | 0 |
+| beamformer | 6,421 | 6,261 | 55 | 96 |
+| reorder | 2,674 | 1,790 | 44 | 0 |
+| control | 1,947 | 1,891 | 0 | 0 |
+| other | 1,593 | 38 | 0 | 0 |
+| scatter | 808 | 1,050 | 13 | 0 |
 | mesh I/O (idle) | 0 | 108 | 0 | 0 |
 
-`node_placement.png` (a copy of `build/node/placement_grade8.png` from `make pnr`) is the placement of grade 8, seed 1, one pixel block per
-tile coloured by the unit with most cells in it: beamformer red, reorder
-blue, scatter cyan, digitizer orange, Ethernet green, control purple.
+`node_placement.png` (a copy of `build/node/placement_grade8.png` from
+`make pnr`) is the placement of grade 8, seed 1, one pixel block per tile
+coloured by the unit with most cells in it: beamformer red, reorder blue,
+scatter cyan, digitizer orange, Ethernet green, control purple.
 
 ## Synthesis
 
-`make synth` on the same tree (Yosys `synth_ecp5`, about 4 minutes): 20,147
-LUT4, 3,129 CCU2C, 3,026 PFUMX, 252 L6MUX21, 46 TRELLIS_DPR16X4, 23,489
+`make synth` on the same tree (Yosys `synth_ecp5`, about 4 minutes): 19,957
+LUT4, 3,110 CCU2C, 2,830 PFUMX, 180 L6MUX21, 46 TRELLIS_DPR16X4, 23,405
 flip-flops, 66 DP16KD and 55 PDPW16KD, 96 MULT18X18D and 13 DCCA. The mesh
 links are not in yet.
 
