@@ -56,14 +56,19 @@ def table_unit(name):
     return re.sub(r"\[.*", "", name.split(".", 1)[0])
 
 
-def load_cells(path, tool):
-    """Cells of the one top module of a netlist written by nextpnr, or None."""
+def load_module(path, tool):
+    """The one top module of a netlist written by nextpnr, or None."""
     design = json.loads(Path(path).read_text())
     modules = design.get("modules", {})
     if len(modules) != 1:
         print(f"{tool}: expected one top module")
         return None
-    return next(iter(modules.values()))["cells"]
+    return next(iter(modules.values()))
+
+
+def load_cells(path, tool):
+    module = load_module(path, tool)
+    return None if module is None else module["cells"]
 
 
 def main():

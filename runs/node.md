@@ -182,8 +182,12 @@ earlier runs: 13 DCCA clocks, 8 routed).
 
 ### Beamformer macros placed apart
 
-Half-perimeter wire length per net group, computed from a placement of the
-whole node (static placer, seed 1) before and after fixing the macro sites:
+Half-perimeter wire length per net group, in tiles, from two placements of
+the whole node by the static placer on seed 1: before, the netlist of
+4dd73cc without fixed sites; after, the netlist of b81d9bb (the same logic
+with the clock buffers added) with the macro sites fixed. The grouping is
+that of `scripts/net_lengths.py`, which was written afterwards from the same
+computation; the placement files of these two runs were not kept.
 
 | Net group | Nets | Before | After |
 |---|---|---|---|
