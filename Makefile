@@ -51,6 +51,7 @@ pnr: synth
 
 # every full-size result from committed files
 full: model pnr full-checks
+	$(MAKE) pnr SPEED=7
 
 full-checks:
 	$(PYTHON) scripts/run_checks.py --group full

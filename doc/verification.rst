@@ -126,8 +126,10 @@ stages, up to five side by side: lint, the reference-model tests, the
 primitive models, the I/O clocking place and route, every unit testbench,
 whole-node synthesis with packing and the top-level testbench build first,
 then the planted-fault table and the top-level scenarios. ``make full`` adds
-the long top-level run, every unit's own planted faults, the four-state
-beamformer run and the protocol models. A check named in
+whole-node place and route on both grades, the long top-level run, every
+unit's own planted faults, the out-of-context runs of every unit on the
+grades they were built for, the four-state beamformer run and the protocol
+models. A check named in
 ``tests/known_misses.txt`` still runs and is reported as a known miss, and
 the run fails if it passes, so the list cannot go stale.
 

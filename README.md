@@ -36,7 +36,7 @@ the path.
 | `make model` | Murphi models of the link protocol and the reorder slot pipeline |
 | `make synth` | whole-node synthesis (redone only when a source changes in content) |
 | `make pnr` | whole-node place and route on seeds 1 to 4 side by side, with a summary table (`SPEED=7` for grade 7); 17 to 27 minutes |
-| `make full` | every full-size result: models, place and route, and the checks of the `full` group (planted faults per unit, out-of-context runs, the four-state beamformer run) |
+| `make full` | every full-size result: models, whole-node place and route on grades 8 and 7, and the checks of the `full` group (planted faults per unit, out-of-context runs, the long top-level run, the four-state beamformer run) |
 
 `build/` holds every output and is not committed.
 
@@ -54,20 +54,21 @@ Figures name the commit and run that made them.
 | Reorder buffers, out of context | met on both grades | grade 8 bf_clk 245 MHz, link_clk 117 MHz; grade 7 231 and 104 MHz | c81ec85 |
 | Scatter, out of context | met on both grades | 126 / 104 MHz link_clk | 3c92e44 |
 | Beamformer, out of context | met on both grades (R7) | 176 to 194 MHz grade 8, 167 to 177 MHz grade 7, 6,718 LUTs, 55 EBRs, 96 multipliers | ed49dc9 |
-| Ethernet ports, out of context | met on grade 8 seed 3 only | seed 1 bf_clk 134.5 and eth_tx_clk 152.1 MHz, seed 2 eth_tx_clk 164.5 MHz (targets 160, 166); grade 7 eth_tx_clk 146 MHz at 66972e1 | d6f424d |
+| Ethernet ports, out of context | met on grade 8 seed 3 only | seed 1 bf_clk 134.5 and eth_tx_clk 152.1 MHz, seed 2 eth_tx_clk 164.5 MHz (targets 160, 166); grade 7 bf_clk 126.5, eth_tx_clk 148.1 and eth_rx_clk[0] 146.1 MHz | d6f424d |
 | Control, out of context | met on grade 8 | bus 130, link 119, bf 175 MHz | 3c92e44 |
 | Whole-node synthesis and packing | pass, in CI | 19,957 LUT4, 3,110 CCU2C, 23,405 flip-flops, 121 EBRs, 96 multipliers, 13 DCCAs | 76edf1c |
 | Whole-node place and route, grade 8 (`make pnr`) | routed on seeds 1 to 4, every clock met, no hold violation listed | `bf_clk` 145.9 to 159.0 MHz against 120, worst clock `eth_tx_clk` 130.8 MHz against 125, 23 to 27 min per run, `runs/node.md` | 103c9d3 |
 | Whole-node place and route, grade 7 (`make pnr SPEED=7`) | routed on seeds 1 to 4, every clock met on seeds 2 to 4 | seed 1 misses `eth_rx_clk[1]` (122.7 MHz against 125), `bf_clk` 124.8 to 140.0 MHz | 103c9d3 |
 | Top-level testbench, 7 CI scenarios | pass | every beamlet frame byte for byte against the reference model, including `top_enable` (ports switched off and on during traffic) | d6f424d |
-| Top-level testbench, long run (`make -C tests/top long`) | pass, 9 of 9 | includes `top_full` (all 640 weight rows, every local digitizer fault) and `top_wrap` | 94de606 |
+| Top-level testbench, long run (`make -C tests/top long`) | pass, 10 of 10 | includes `top_full` (all 640 weight rows, every local digitizer fault), `top_wrap` and `top_enable`, 15 minutes | 103c9d3 |
 | Mesh links | not built | | |
 
 ## Known issues
 
 Every miss, part not yet built and known weakness is listed here with its
 reason. `tests/known_misses.txt` lists the CI checks that fail on the design
-as it stands; it is empty at the moment.
+as it stands: the digitizer's out-of-context run (LUT share) and the
+Ethernet out-of-context runs on both grades, all in the `full` group.
 
 1. The mesh links are not built: no link framing, credits, training or
    void frames on the mesh, and no per-source alignment for peers. The mesh
@@ -98,9 +99,9 @@ as it stands; it is empty at the moment.
 5. Out of context the Ethernet ports meet every target on one seed of three
    (seed 3, commit d6f424d, grade 8). Seed 1 misses `bf_clk` (134.5 MHz
    against 160, a packet buffer to commit path placed far apart) and
-   `eth_tx_clk` (152.1 against 166), seed 2 `eth_tx_clk` (164.5), and grade 7
-   misses `eth_tx_clk` (146 MHz at 66972e1) because Yosys does not use the
-   EBR output register. The whole-node runs meet the real targets.
+   `eth_tx_clk` (152.1 against 166), seed 2 `eth_tx_clk` (164.5), and on
+   grade 7 seed 1 misses `bf_clk`, `eth_tx_clk` and `eth_rx_clk[0]` (126.5,
+   148.1 and 146.1 MHz). The whole-node runs meet the real targets.
 6. A `bf_clk` reset returns the packet header registers, `packet_enable`
    (so every port stops sending) and the requantizer shift to their
    defaults, and a `link_clk` reset returns the digitizer lane
