@@ -66,9 +66,10 @@ Figures name the commit and run that made them.
 ## Known issues
 
 Every miss, part not yet built and known weakness is listed here with its
-reason. `tests/known_misses.txt` lists the CI checks that fail on the design
+reason. `tests/known_misses.txt` lists the checks that fail on the design
 as it stands: the digitizer's out-of-context run (LUT share) and the
-Ethernet out-of-context runs on both grades, all in the `full` group.
+Ethernet out-of-context runs on both grades, all in the `full` group; no CI
+check is on it.
 
 1. The mesh links are not built: no link framing, credits, training or
    void frames on the mesh, and no per-source alignment for peers. The mesh
@@ -166,6 +167,6 @@ Ethernet out-of-context runs on both grades, all in the `full` group.
     allocate differently; `syn/node/check_globals.py` then fails the run
     (it does in the I/O test in CI and in every `make pnr` run). 13 of the
     16 lines and 6 of the 8 fabric-capable lines are used before the mesh
-    links add their receive clocks.
+    link logic comes in.
 22. The whole-node bitstreams packed by `make pnr` have not been on
     hardware, and nothing here checks them beyond nextpnr's own analysis.
