@@ -3,10 +3,10 @@
 // Four bits arrive per dig_clk cycle and are kept in a short history, oldest
 // bit lowest. The next character starts at history index char_start, which
 // stays between 3 and 13, so characters are only ever cut from positions 3 to
-// 6. While hunting, the cut slips by one bit whenever HUNT_CHARACTERS pass
-// without a K28.5, which is longer than a frame, so all ten positions are
-// tried in turn. LOCK_COMMAS commas in a row at the cut give lock, and lock
-// is dropped when HUNT_CHARACTERS pass without one.
+// 6. While hunting, the cut slips by one bit at the 512th character in a row
+// without a K28.5 (HUNT_CHARACTERS + 1), which is longer than a frame, so all
+// ten positions are tried in turn. LOCK_COMMAS commas in a row at the cut give
+// lock, and lock is dropped at the 512th character without one.
 
 module dig_lane_align #(
   parameter int LOCK_COMMAS     = 4,

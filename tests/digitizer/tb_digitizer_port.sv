@@ -14,6 +14,7 @@ module tb_digitizer_port;
   localparam int BLOCK_CHARS  = 384;
   localparam int FRAME_CHARS  = 312;
   localparam int FRAME_BYTES  = DIG_FRAME_BYTES;
+  localparam int HUNT_LIMIT   = 512;
 
   // test selection and settings
   string       test_name;
@@ -303,6 +304,14 @@ module tb_digitizer_port;
   bit     frame_this_block;
   int     code_fault_char = -1;
 
+  // comma spacing for the hunt test
+  // A lane with a comma gap of n sends K28.5 and then n data characters, over
+  // and over. A quiet run sends that many data characters first.
+  int     comma_gap    [LANES] = '{-1, -1, -1, -1, -1};
+  int     gap_position [LANES] = '{0, 0, 0, 0, 0};
+  int     quiet_run    [LANES] = '{0, 0, 0, 0, 0};
+  int     filler_count [LANES] = '{0, 0, 0, 0, 0};
+
   task automatic push_char(input int lane, input logic [7:0] value, input bit control);
     logic [9:0] code;
     bit         disparity = lane_disparity[lane];
@@ -310,6 +319,11 @@ module tb_digitizer_port;
     lane_disparity[lane] = disparity;
     for (int i = 0; i < 10; i++)
       push_bit(lane, code[i]);
+  endtask
+
+  task automatic push_filler(input int lane);
+    push_char(lane, 8'(filler_count[lane] * 37 + lane * 11), 0);
+    filler_count[lane]++;
   endtask
 
   task automatic push_bit(input int lane, input bit value);
@@ -382,7 +396,16 @@ module tb_digitizer_port;
     sending = block_number >= idle_blocks && send_frames && frame_this_block;
 
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!sending || position >= FRAME_CHARS)
+      if (quiet_run[lane] > 0) begin
+        push_filler(lane);
+        quiet_run[lane]--;
+      end else if (comma_gap[lane] >= 0) begin
+        if (gap_position[lane] == 0)
+          push_char(lane, K28_5, 1);
+        else
+          push_filler(lane);
+        gap_position[lane] = (gap_position[lane] + 1) % (comma_gap[lane] + 1);
+      end else if (!sending || position >= FRAME_CHARS)
         push_char(lane, K28_5, 1);
       else if (position == 0)
         push_char(lane, K27_7, 1);
@@ -687,6 +710,21 @@ module tb_digitizer_port;
     expect_true(value[10], "dig_clk not seen running");
   endtask
 
+  // lane lock seen in dig_status, polled for a number of blocks
+  logic [LANES-1:0] seen_locked;
+  logic [LANES-1:0] seen_unlocked;
+
+  task automatic watch_locks(input int blocks);
+    longint stop_time = $time + longint'(blocks) * LINK_BLOCK_CYCLES * 2 * link_half_period;
+    seen_locked   = '0;
+    seen_unlocked = '0;
+    while ($time < stop_time) begin
+      read_register(12'h000, value);
+      seen_locked   |= value[LANES-1:0];
+      seen_unlocked |= ~value[LANES-1:0];
+    end
+  endtask
+
   task automatic check_counter(input logic [11:0] address, input int expected, input string name);
     read_register(address, value);
     expect_true(value == expected, $sformatf("%s counter %0d, expected %0d", name, value, expected));
@@ -740,6 +778,10 @@ module tb_digitizer_port;
         run_blocks = 128;
       end
       "registers": run_blocks = 8;
+      "hunt_limit": begin
+        send_frames = 0;
+        run_blocks  = 0;
+      end
       "decoder": begin
         send_frames = 0;
         run_blocks  = 0;
@@ -829,6 +871,44 @@ module tb_digitizer_port;
         wait_until_block(frame_block(40));
         while (char_in_block != 100) @(posedge dig_clk);
         slip_lane(2);
+      end
+
+      // Each lane sees runs of exactly 511 or 512 characters without a comma,
+      // and the two groups of lanes swap between the locked and the hunting
+      // half, so every lane is tried on both sides of the limit.
+      "hunt_limit": begin
+        logic [LANES-1:0] at_limit;
+
+        // locked lanes
+        at_limit = 5'b01010;
+        for (int lane = 0; lane < LANES; lane++) begin
+          quiet_run[lane]    = at_limit[lane] ? HUNT_LIMIT : HUNT_LIMIT - 1;
+          comma_gap[lane]    = 63;
+          gap_position[lane] = 0;
+        end
+        watch_locks(3);
+        expect_true(seen_unlocked == at_limit,
+                    $sformatf("lanes that lost lock %b, expected %b", seen_unlocked, at_limit));
+        comma_gap = '{-1, -1, -1, -1, -1};
+        wait_blocks(1);
+        check_status_locked();
+
+        // hunting lanes
+        at_limit = 5'b10101;
+        for (int lane = 0; lane < LANES; lane++) begin
+          comma_gap[lane]    = at_limit[lane] ? HUNT_LIMIT : HUNT_LIMIT - 1;
+          gap_position[lane] = 97 * lane + 5;
+        end
+        dig_rst = 1'b1;
+        repeat (30) @(posedge dig_clk);
+        dig_rst = 1'b0;
+        repeat (8) link_edge();
+        watch_locks(24);
+        expect_true(seen_locked == ~at_limit,
+                    $sformatf("lanes that locked while hunting %b, expected %b", seen_locked, ~at_limit));
+        watch_locks(4);
+        expect_true(seen_locked == ~at_limit && seen_unlocked == at_limit,
+                    $sformatf("lanes locked %b and unlocked %b after the hunt", seen_locked, seen_unlocked));
       end
 
       "registers": begin
@@ -937,6 +1017,10 @@ module tb_digitizer_port;
         expect_true(count_where(1, 1) == 0, "good block without timing");
       end
 
+      // Lock losses and the dig_clk reset skip characters, so the decoder can
+      // count code errors here.
+      "hunt_limit": expect_true(reported.size() == 0, "blocks without frames");
+
       "registers": ;
 
       default: begin
@@ -946,7 +1030,7 @@ module tb_digitizer_port;
       end
     endcase
 
-    if (test_name != "idle" && test_name != "decoder")
+    if (test_name != "idle" && test_name != "decoder" && test_name != "hunt_limit")
       expect_true(reported.size() > 0, "no block reported");
     if (strict)
       expect_true(sent.size() <= 1, $sformatf("%0d frames sent but not reported", sent.size()));
