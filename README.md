@@ -92,8 +92,6 @@ check is on it.
    Clock-domain crossings appear in nextpnr's report only as unchecked
    "Max delay" figures (up to 10.4 ns, `bf_clk` to `eth_tx_clk`).
 3. The digitizer port uses 3,608 LUTs per port against a share of 1,400.
-   Its unit testbench does not check the 512-character hunt limit exactly:
-   a planted off-by-one there passes all 31 tests.
 4. The reorder buffers meet 100 MHz on `link_clk` on grade 7 out of context
    with 3.6 MHz to spare only (103.6 MHz, seed 1); the path from the local
    BSN through the window subtractors was not changed.

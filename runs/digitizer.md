@@ -188,9 +188,9 @@ testbench on every test, comparing all port outputs on each link_clk cycle
 and the character writes and lock of every lane on each dig_clk cycle. They
 agreed in every cycle. The comparison was seen to fail by planting an
 off-by-one in the new hunt limit (slip after 511 characters instead of 512),
-which gave 79 to 156 mismatches per test. Note that the unit testbench alone
-passes all 31 tests with that fault, so nothing in the repository checks the
-512-character hunt limit exactly.
+which gave 79 to 156 mismatches per test. The unit testbench alone passed
+all 31 tests with that fault at the time; the `hunt_limit` test added since
+checks the 512-character limit in both directions and fails on it.
 
 Not run: hold analysis, the whole node, the top-level scenarios, and the I/O
 wrapper, whose input paths are still not timed here.
