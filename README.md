@@ -21,7 +21,7 @@ The test command is
 
 It runs every check that `scripts/run_checks.py` lists for CI and ends on a
 line `N passed, N failed`; `.ci/run` in a fresh clone took 9 to 13 minutes on
-this machine (16 passed, 0 failed at commit cde1294, 13 minutes while eight
+this machine (16 passed, 0 failed at commit 4ef30cf in 11 minutes; 13 minutes while eight
 place-and-route runs shared the machine). A check named in `tests/known_misses.txt` is a
 listed miss: it still runs, it is reported as a known miss, and the run fails
 if it passes. `.ci/run` installs the packages it needs and runs `make ci`.
