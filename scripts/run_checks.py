@@ -13,7 +13,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # name, command, time limit in seconds, group, stage. Checks of one stage run
-# side by side; a stage starts when the one before it has finished.
+# side by side, every one of them at once; a stage starts when the one before
+# it has finished. The top-level jobs share one simulator build, which the
+# first of them makes under a lock.
 TOP_CI = "top_registers top_sync_shift top_ci top_large_bsn top_dig_crc top_planted_top_ci"
 CHECKS = [
     ("lint", "make -s lint", 600, "ci", 1),
@@ -31,12 +33,12 @@ CHECKS = [
     ("mesh-link-unit", "make -s -C tests/mesh/link test", 1200, "ci", 1),
     ("station-testbench", "make -s -C tests/station ci", 3600, "ci", 1),
     ("node-synthesis-and-pack", "make -s pack", 2400, "ci", 1),
-    ("top-testbench-build", "make -s -C tests/top sim", 1800, "ci", 1),
-    ("planted-faults", "/usr/bin/python3 scripts/plant_faults.py run --jobs 3", 2400, "ci", 2),
+    ("top-testbench-build", "mkdir -p build/top && flock build/top/sim.lock make -s -C tests/top sim", 1800, "ci", 1),
+    ("planted-faults", "/usr/bin/python3 scripts/plant_faults.py run --jobs 6", 2400, "ci", 1),
     ("ram-write-drivers", "make -s -C tests/ram_drivers test node", 900, "ci", 2),
-    ("top-testbench", f'make -s -C tests/top ci TESTS="{TOP_CI}"', 3600, "ci", 2),
-    ("top-reference-loss", 'make -s -C tests/top ci TESTS="top_reference_loss"', 3600, "ci", 2),
-    ("top-enable", 'make -s -C tests/top ci TESTS="top_enable"', 3600, "ci", 2),
+    ("top-testbench", f'make -s -C tests/top ci TESTS="{TOP_CI}"', 3600, "ci", 1),
+    ("top-reference-loss", 'make -s -C tests/top ci TESTS="top_reference_loss"', 3600, "ci", 1),
+    ("top-enable", 'make -s -C tests/top ci TESTS="top_enable"', 3600, "ci", 1),
     ("top-testbench-long", "make -s -C tests/top long", 7200, "full", 1),
     ("station-testbench-long", "make -s -C tests/station long", 14400, "full", 1),
     ("control-planted-faults", "make -s -C tests/control planted", 1200, "full", 1),
@@ -99,8 +101,11 @@ def main():
     parser.add_argument("--group", default="ci")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--log-dir", default=str(ROOT / "build" / "checks"))
-    parser.add_argument("--jobs", type=int, default=5)
+    parser.add_argument("--jobs", type=int, default=None,
+                        help="checks at once (default: a whole stage for ci, 5 otherwise)")
     args = parser.parse_args()
+    if args.jobs is None:
+        args.jobs = 0 if args.group == "ci" else 5
 
     known = read_known_misses()
     names = {check[0] for check in CHECKS}
@@ -116,7 +121,7 @@ def main():
                 if (check[3] == args.group or args.group == "all") and (not args.only or check[0] in args.only)]
     for stage in sorted({check[4] for check in selected}):
         batch = [check for check in selected if check[4] == stage]
-        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs or len(batch)) as pool:
             results = list(pool.map(lambda check: run_one(check, log_dir), batch))
         for (name, *_), (code, seconds) in zip(batch, results):
             ok = code == 0

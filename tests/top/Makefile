@@ -16,13 +16,16 @@ SOURCES := $(foreach file,$(shell cat $(LIST) 2>/dev/null),$(if $(filter /%,$(fi
 .PHONY: ci long sim trace clean
 
 # A failed build removes the simulator, so every test then fails in
-# run_top.py and the run still ends on its summary line.
+# run_top.py and the run still ends on its summary line. Several runs can
+# share one build, so the build step holds a lock.
 ci:
-	-@$(MAKE) --no-print-directory sim
+	@mkdir -p $(BUILD)
+	-@flock $(BUILD)/sim.lock $(MAKE) --no-print-directory sim
 	$(PYTHON) run_top.py --sim $(SIM) --build $(BUILD) --group ci --jobs $(JOBS) $(TESTS)
 
 long:
-	-@$(MAKE) --no-print-directory sim
+	@mkdir -p $(BUILD)
+	-@flock $(BUILD)/sim.lock $(MAKE) --no-print-directory sim
 	$(PYTHON) run_top.py --sim $(SIM) --build $(BUILD) --group long --jobs $(JOBS) $(TESTS)
 
 sim: $(SIM)
