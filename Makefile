@@ -42,6 +42,7 @@ pnr: synth
 	for seed in $(SEEDS); do \
 	  $(STAGE) $(BUILD)/node/grade$(SPEED)_seed$$seed.stamp \
 	    --inputs $(BUILD)/node/node.json constraints/node.lpf syn/node/pnr.sh syn/node/globals.py syn/node/check_globals.py syn/node/macro_floorplan.py \
+	      syn/node/reset_globals.py \
 	    --outputs $(BUILD)/node/grade$(SPEED)_seed$$seed/report.json \
 	    --command "bash syn/node/pnr.sh $$seed $(SPEED) > $(BUILD)/node/pnr_$(SPEED)_$$seed.out 2>&1" & \
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status

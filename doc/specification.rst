@@ -1899,6 +1899,17 @@ once lines 0 to 7 are gone, so the place-and-route flow reorders the DCCA
 cells before routing (``syn/node/globals.py``) and checks the result in the
 log (``syn/node/check_globals.py``).
 
+Two of the three free lines carry resets. ``link_rst`` reaches about 9,200
+flop LSR pins across the die and ``bf_rst`` about 2,200, and a logic tile
+takes its LSR only from a few local wires, so the place-and-route flow puts
+a DCCA on each before packing (``syn/node/reset_globals.py``) and moves only
+the LSR pins to it; logic inputs that read a reset stay on the fabric net.
+Lines 4 to 7 are the ones that reach the LSR multiplexer of a logic tile
+directly, so the reordering places the two resets on lines 6 and 7, after the
+six clocks with fabric inputs. The reset is released by its synchronizer as
+before, and the global adds only its insertion delay, which the timing
+analysis covers.
+
 Clock supervisor
 ----------------
 

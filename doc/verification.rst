@@ -252,5 +252,6 @@ Each check the project writes was seen to fail on a bad input:
        reported as a failure
    * - Primary clock check (``syn/node/check_globals.py``)
      - the log of a whole-node run from before the DCCA reordering, where 13
-       DCCA clocks got only 8 lines, and the same log without the reordering
-       plan
+       DCCA clocks got only 8 lines, the same log without the reordering
+       plan, and a log of a run with the reset globals edited so that
+       ``link_rst`` took global 2

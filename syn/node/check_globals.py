@@ -10,8 +10,9 @@ and the general router then carries that clock. This check reads the log:
 * the plan printed by syn/node/globals.py, where present.
 
 It fails when the counts differ, when a clock the plan marks as having fabric
-inputs got a global of 8 or above, when a planned clock was not routed, or
-when any of these sections is missing from the log.
+inputs got a global of 8 or above, when a reset got a global outside 4 to 7,
+when a planned net was not routed, or when any of these sections is missing
+from the log.
 
 Usage: check_globals.py NEXTPNR_LOG [STDOUT_CAPTURE ...] [--plan-required]
 
@@ -39,7 +40,7 @@ def main(argv):
 
     dcca = re.findall(r"^Info:\s+DCCA:\s+(\d+)/\s*\d+", log_text, re.M)
     routed = re.findall(r"routing clock net (\S+) using global (\d+)", log_text)
-    plan = re.findall(r"^globals: order\s+\d+\s+\S+\s+(\S+)\s+(fabric|clock pins only)",
+    plan = re.findall(r"^globals: order\s+\d+\s+\S+\s+(\S+)\s+(fabric|reset|clock pins only)",
                       text, re.M)
     errors = []
     if not dcca:
@@ -61,6 +62,9 @@ def main(argv):
             errors.append("clock %s has no global" % net)
         elif kind == "fabric" and routed_map[net] >= 8:
             errors.append("clock %s has fabric inputs but global %d" % (net, routed_map[net]))
+        elif kind == "reset" and not 4 <= routed_map[net] <= 7:
+            errors.append("reset %s got global %d, which reaches LSR only through general routing"
+                          % (net, routed_map[net]))
 
     for net, glb in sorted(routed_map.items(), key=lambda item: item[1]):
         print("check_globals: global %2d %s" % (glb, net))

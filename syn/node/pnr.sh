@@ -23,12 +23,14 @@ allow=${ALLOW_FAIL:---timing-allow-fail}
 
 # syn/node/macro_floorplan.py fixes the sites of the beamformer's
 # multipliers and weight EBRs; without it the whole node does not route.
+# syn/node/reset_globals.py puts the link_clk and bf_clk resets on globals.
 
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --seed "$seed" \
     --json "$out/node.json" --lpf constraints/node.lpf \
     --placer "${PLACER:-static}" --router "${ROUTER:-router1}" $allow ${EXTRA:-} \
-    --pre-place syn/node/macro_floorplan.py --pre-route syn/node/globals.py \
+    --pre-pack syn/node/reset_globals.py --pre-place syn/node/macro_floorplan.py \
+    --pre-route syn/node/globals.py \
     --textcfg "$run/node.config" --report "$run/report.json" \
     --write "$run/node_routed.json" --log "$run/nextpnr.log" > "$run/nextpnr.out" 2>&1
 echo "$(( $(date +%s) - start ))" > "$run/seconds.txt"
