@@ -29,19 +29,19 @@ sim: $(SIM)
 
 # The file list holds paths relative to the repository root, so Verilator
 # runs there.
-$(SIM): $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv
+$(SIM): $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv tb_pins.svh
 	mkdir -p $(BUILD)/sim
 	rm -f $(SIM)
 	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  -DDUT=$(DUT) --top-module tb_top -Mdir $(BUILD)/sim -o Vtb_top \
+	  -Itests/top -DDUT=$(DUT) --top-module tb_top -Mdir $(BUILD)/sim -o Vtb_top \
 	  -f $(LIST) $(PRIMITIVES) tests/top/tb_top.sv > $(BUILD)/sim/verilator.txt 2>&1 \
 	  || { tail -40 $(BUILD)/sim/verilator.txt; rm -f $(SIM); exit 1; }
 
 # Same testbench with VCD tracing, run with +trace_us=N
-trace: $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv
+trace: $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv tb_pins.svh
 	mkdir -p $(BUILD)/trace
 	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  --trace -DTRACE -DDUT=$(DUT) --top-module tb_top -Mdir $(BUILD)/trace -o Vtb_top \
+	  --trace -DTRACE -Itests/top -DDUT=$(DUT) --top-module tb_top -Mdir $(BUILD)/trace -o Vtb_top \
 	  -f $(LIST) $(PRIMITIVES) tests/top/tb_top.sv > $(BUILD)/trace/verilator.txt 2>&1 \
 	  || { tail -40 $(BUILD)/trace/verilator.txt; exit 1; }
 

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import shutil
 import subprocess
 import sys
@@ -525,14 +526,290 @@ def reset_in_writes(values):
     return steps
 
 
+# Receive errors, MDIO and the beamformer counters at the pins
+#
+# Each port gets the same list of frames that it must drop, one from each
+# port in turn and a good register request on port 0 after each turn. A
+# request among them writes scratch, so the good requests show that none was
+# executed. The receive counters are read before and after, and their
+# differences must match the outcome of every frame.
+from noderef.checksum import append_fcs as with_fcs  # noqa: E402
+
+MDIO_COMMAND = 0x00030
+MDIO_STATUS = 0x00034
+PHY_RESET = 0x00038
+RX_FCS_ERRORS = 0x10C
+RX_DROPPED = 0x110
+REQUEST_MALFORMED = 0x114
+REQUEST_DROPPED_OFFSET = 0x118
+BLOCKS_FORMED = 0x09008
+SATURATIONS = 0x09010
+MISSING_BLOCKS = 0x09020
+SCRATCH_GOOD = 0x5AFE0000
+SCRATCH_POISON = 0xBAD00000
+PINS_SCENARIO = "top_pins"
+
+
+def line(text):
+    return ("line", text)
+
+
+def scenario_host(name):
+    from noderef import station as model
+    host = dict(model.DEFAULTS["host"])
+    host.update(model.load_scenario(str(CASES / ("%s.json" % name))).get("host", {}))
+    return host
+
+
+def receive_error_frames(port, node, host):
+    """Frames that port must drop: (name, frame, RX_ER byte or None, counted as)."""
+    own = specification_addresses(node)[port]
+    other_mac = "02:00:00:00:%02x:09" % node
+    other_ip = "10.%d.%d.9" % (node, port)
+    poison = [packets.write(SCRATCH, SCRATCH_POISON | port)]
+
+    def to(mac, ip, udp_port=packets.REGISTER_UDP_PORT):
+        return packets.udp_frame(mac, host["mac"], host["ip"], ip, host["port"], udp_port,
+                                 packets.request_payload(0xE000 + port, poison))
+
+    request = to(own["mac"], own["ip"])
+    arp = packets.arp_request(host, own)
+    fragment = with_fcs(bytes(range(1, 21)))
+    return [
+        ("bad FCS", request[:-1] + bytes([request[-1] ^ 0xFF]), None, "fcs"),
+        ("RX_ER in byte 20", request if port == 0 else arp, 20, "fcs"),
+        ("runt of 24 bytes with a bad FCS", fragment[:-1] + bytes([fragment[-1] ^ 0x01]), None, "fcs"),
+        ("runt ARP request cut before its target address", with_fcs(arp[:32]), None, "frame"),
+        ("runt request cut inside its command", with_fcs(request[:50]), None,
+         "malformed" if port == 0 else "frame"),
+        ("oversize frame of 1,600 bytes to another MAC",
+         with_fcs(packets.mac_bytes(other_mac) + packets.mac_bytes(host["mac"]) + b"\x08\x00" + bytes(1582)),
+         None, "frame"),
+        ("oversize request of 2,100 bytes with a good FCS", with_fcs(request[:-4] + bytes(2096 - len(request) + 4)),
+         None, "fcs"),
+        ("request to another MAC", to(other_mac, own["ip"]), None, "frame"),
+        ("request to another IPv4 address", to(own["mac"], other_ip), None, "frame"),
+        ("request to the broadcast MAC", to("ff:ff:ff:ff:ff:ff", own["ip"]), None, "frame"),
+        ("request to UDP port 4001", to(own["mac"], own["ip"], 4001), None, "frame"),
+        ("ARP request for another address", packets.arp_request(host, {"mac": own["mac"], "ip": other_ip}),
+         None, "frame"),
+        ("broadcast that is neither ARP nor IPv4",
+         with_fcs(b"\xff" * 6 + packets.mac_bytes(host["mac"]) + b"\x88\xb5" + bytes(46)), None, "frame"),
+    ]
+
+
+def receive_counter_reads(stage):
+    commands = []
+    for port, base in enumerate(PACKETIZER):
+        for name, offset in (("frames", RX_FRAMES), ("fcs", RX_FCS_ERRORS), ("dropped", RX_DROPPED),
+                             ("malformed", REQUEST_MALFORMED), ("request_dropped", REQUEST_DROPPED_OFFSET)):
+            commands.append(read(base + offset, label="rx %s %d %s" % (name, port, stage)))
+    return commands
+
+
+def receive_errors(values):
+    node = int(values["node"])
+    host = scenario_host(PINS_SCENARIO)
+    lists = [receive_error_frames(port, node, host) for port in range(3)]
+    steps = [request("receive counters before", *receive_counter_reads("before"), write(SCRATCH, SCRATCH_GOOD))]
+    for turn in range(len(lists[0])):
+        for port in range(3):
+            _, frame, error, _ = lists[port][turn]
+            if error is None:
+                steps.append(line("frame %d %s" % (port, frame.hex())))
+            else:
+                steps.append(line("frame_error %d %d %s" % (port, error, frame.hex())))
+        steps.append(request("good request after dropped frames %d" % turn,
+                             read(SCRATCH, value=SCRATCH_GOOD + turn, mask=ALL),
+                             write(SCRATCH, SCRATCH_GOOD + turn + 1)))
+    steps.append(request("receive counters after", *receive_counter_reads("after"),
+                         read(SCRATCH, value=SCRATCH_GOOD + len(lists[0]), mask=ALL)))
+    return steps
+
+
+def plant(name):
+    return os.environ.get("TOP_PLANT") == name
+
+
+def receive_counts(values, run):
+    host = scenario_host(PINS_SCENARIO)
+    node = int(manifest(run / "reference" / "manifest.txt")["node"])
+    ok = True
+    details = []
+    for port in range(3):
+        frames = receive_error_frames(port, node, host)
+        want = {"frames": sum(1 for item in frames if item[3] in ("frame", "malformed")),
+                "fcs": sum(1 for item in frames if item[3] == "fcs"),
+                "dropped": 0,
+                "malformed": sum(1 for item in frames if item[3] == "malformed"),
+                "request_dropped": 0}
+        if port == 0:
+            want["frames"] += len(frames) + 1
+        if plant("receive_count"):
+            want["fcs"] += 1
+        got = {}
+        for name in want:
+            before = values.get("rx %s %d before" % (name, port))
+            after = values.get("rx %s %d after" % (name, port))
+            if before is None or after is None:
+                return False, "receive counters of port %d not read back" % port
+            got[name] = (after - before) & ALL
+        if got != want:
+            ok = False
+        details.append("port %d %s" % (port, " ".join("%s +%d" % (name, got[name]) for name in want)))
+        if got != want:
+            details[-1] += " (expected %s)" % " ".join("+%d" % want[name] for name in want)
+    return ok, "receive counters: " + ", ".join(details)
+
+
+# MDIO through mdio_command and mdio_status against the PHY model of the
+# testbench, which answers at addresses 1 to 3 and returns its defaults after
+# a reset at its pin
+PHY_FIRST = 1
+MDIO_WAIT_US = 30
+
+
+def mdio_word(write_bit, phy, register, data=0):
+    return write_bit << 28 | phy << 21 | register << 16 | data
+
+
+def phy_default(index, register):
+    return 0x5000 | index << 10 | register << 5 | 0x000A
+
+
+def mdio_read(purpose, phy, register, data):
+    return [request(purpose, write(MDIO_COMMAND, mdio_word(0, phy, register))),
+            wait_us(MDIO_WAIT_US),
+            line("mdio_expect r %x %x %x" % (phy, register, data)),
+            request(purpose + ", data", read(MDIO_STATUS, value=data << 16, mask=ALL))]
+
+
+MDIO_STEPS = [
+    line("phy_reset_pins 7"),
+    request("MDIO read, and a second command while busy",
+            write(MDIO_COMMAND, mdio_word(0, 1, 2)),
+            write(MDIO_COMMAND, mdio_word(0, 2, 3), REFUSED),
+            read(MDIO_STATUS, value=1, mask=1)),
+    wait_us(MDIO_WAIT_US),
+    line("mdio_expect r 1 2 %x" % phy_default(0, 2)),
+    request("MDIO read data", read(MDIO_STATUS, value=phy_default(0, 2) << 16, mask=ALL)),
+    request("MDIO write", write(MDIO_COMMAND, mdio_word(1, 2, 4, 0x1234))),
+    wait_us(MDIO_WAIT_US),
+    line("mdio_expect w 2 4 1234"),
+    request("MDIO idle after the write", read(MDIO_STATUS, value=0, mask=1)),
+    *mdio_read("MDIO read back", 2, 4, 0x1234),
+    *mdio_read("MDIO read from an absent PHY", 7, 1, 0xFFFF),
+    request("PHY 1 reset", write(PHY_RESET, 2), read(PHY_RESET, value=2, mask=ALL)),
+    line("phy_reset_pins 5"),
+    *mdio_read("MDIO read from PHY 1 in reset", 2, 4, 0xFFFF),
+    request("PHY 1 released", write(PHY_RESET, 0)),
+    line("phy_reset_pins 7"),
+    *mdio_read("MDIO read after the PHY reset", 2, 4, phy_default(1, 4)),
+    request("every PHY reset", write(PHY_RESET, 7)),
+    line("phy_reset_pins 0"),
+    request("every PHY released", write(PHY_RESET, 0), read(PHY_RESET, value=0, mask=ALL)),
+    line("phy_reset_pins 7"),
+]
+
+
+# Beamformer counters and weight row read-back, after the traffic. The
+# timing is stopped first, so every counter is still when it is read.
+def counter_steps(values):
+    from noderef import arith
+    from noderef import station as model
+    station = model.Station(model.load_scenario(str(CASES / ("%s.json" % PINS_SCENARIO))))
+    active = station.weight_schedule[-1][1]
+    steps = []
+    for row in (9, 62, 140):
+        steps += row_read_back(row, True, [arith.join_weight(real, imaginary) for real, imaginary in active[row]])
+    steps += row_read_back(9, False, [0] * 24)
+    steps += TIMING_STOP
+    steps.append(request("beamformer counters",
+                         read(BLOCKS_FORMED, label="blocks_formed"),
+                         read(SATURATIONS, label="saturations"),
+                         *[read(MISSING_BLOCKS + 4 * source, label="missing %d" % source) for source in range(4)],
+                         *packet_counts("stopped")))
+    return steps
+
+
+def saturated_beamlets(station):
+    """Beamlets of the run whose rounded real or imaginary part lies outside -127..+127."""
+    from noderef import arith
+    present = station.source_present()
+    count = 0
+    for bsn in station.bsns:
+        flags = [present[source][bsn] for source in range(4)]
+        if not any(flags):
+            continue
+        bank = station.weights_for(bsn)
+        table = station.tables[station.table_version(bsn)]
+        for entry in range(arith.SUBBANDS_PER_NODE):
+            subband = table[station.node][entry]
+            for polarization in range(arith.POLARIZATIONS):
+                samples = []
+                for source in range(4):
+                    samples += station.antenna_samples(source, bsn, subband, polarization) if flags[source] \
+                        else [(0, 0)] * 6
+                for beam in range(arith.BEAMS):
+                    weights = bank.get(arith.weight_row(entry, polarization, beam))
+                    if weights is None:
+                        continue
+                    real = sum(xr * cr - xi * ci for (xr, xi), (cr, ci) in zip(samples, weights))
+                    imaginary = sum(xr * ci + xi * cr for (xr, xi), (cr, ci) in zip(samples, weights))
+                    shift = station.shift
+                    rounded = [(abs(value) + (1 << (shift - 1) if shift else 0)) >> shift
+                               for value in (real, imaginary)]
+                    count += max(rounded) > arith.BEAMLET_LIMIT
+    return count
+
+
+def beamformer_counts(values, run):
+    from noderef import station as model
+    station = model.Station(model.load_scenario(str(CASES / ("%s.json" % PINS_SCENARIO))))
+    formed = values.get("blocks_formed")
+    saturations = values.get("saturations")
+    missing = [values.get("missing %d" % source) for source in range(4)]
+    sent = [values.get("sent %d stopped" % port) for port in range(3)]
+    dropped = [values.get("dropped %d stopped" % port) for port in range(3)]
+    if None in [formed, saturations] + missing + sent + dropped:
+        return False, "beamformer counters not read back"
+    present = station.source_present()
+    present_counts = [sum(1 for bsn in station.bsns if present[source][bsn]) for source in range(4)]
+    want_saturations = saturated_beamlets(station) + (1 if plant("saturations") else 0)
+    ok = saturations == want_saturations
+    ok = ok and all(missing[source] + present_counts[source] == formed for source in range(4))
+    ok = ok and sum(sent) + sum(dropped) == formed and sum(dropped) == 0
+    return ok, ("beamformer: %d blocks formed, saturations %d (model %d), missing_blocks %s with %s present "
+                "in the model, packets sent %s dropped %s" % (
+                    formed, saturations, want_saturations, "/".join(str(count) for count in missing),
+                    "/".join(str(count) for count in present_counts), "/".join(str(count) for count in sent),
+                    "/".join(str(count) for count in dropped)))
+
+
+def pins_after(values):
+    return MDIO_STEPS + counter_steps(values)
+
+
+# Digitizer lanes skewed by more than half a unit interval, with their
+# phases within 0.2 UI of the clock edge, so that tap 0 samples several
+# lanes on their edges, and forwarded-clock jitter of +-0.1 UI that closes
+# the eye to 0.8 UI. The host finds every lane's eye with the DELAYF taps
+# before the PPS.
+SKEWED_LANES_UI = [0.55, 1.45, -0.52, 0.6, -0.58, 1.4, 0.52, -0.56, 1.58, 0.56]
+CLOCK_JITTER_UI = 0.1
+
+
 class Test:
-    def __init__(self, name, scenario, groups, during=(), after=(), derived=()):
+    def __init__(self, name, scenario, groups, during=(), after=(), derived=(), setup=(), skew=None, jitter=0.0):
         self.name = name
         self.scenario = scenario
         self.groups = groups
         self.during = during
         self.after = after
         self.derived = derived
+        self.setup = setup
+        self.skew = skew if skew is not None else DIG_SKEW_UI
+        self.jitter = jitter
 
 
 # The longest tests come first, so that three jobs finish close together
@@ -555,6 +832,12 @@ TESTS = [
                                    read(DIG_COUNT_BSN_ERRORS[1], value=0, mask=ALL))])]),
     Test("top_wrap", "top_wrap", ("long",), during=[(52, [current_bsn_high(0x00000001)])]),
     Test("top_reset_in_write", "top_r18_reset_in_write", ("long",), during=[(50, reset_in_writes)]),
+    Test("top_pins", PINS_SCENARIO, ("ci", "long"), during=[(8, receive_errors)], after=pins_after,
+         derived=[receive_counts, beamformer_counts]),
+    Test("top_dig_skew", "top_dig_skew", ("ci", "long"), setup=[line("eye_scan")],
+         during=[(20, [dig_healthy(read(DIG_CRC_CODE_ERRORS[0], value=0, mask=ALL),
+                                   read(DIG_CRC_CODE_ERRORS[1], value=0, mask=ALL))])],
+         skew=SKEWED_LANES_UI, jitter=CLOCK_JITTER_UI),
 ]
 PLANTED_ON = "top_ci"
 
@@ -619,6 +902,8 @@ class HostScript:
                 self.lines.append("%s %d %d" % step)
             elif kind == "ref":
                 self.lines.append("ref %d" % step[1])
+            elif kind == "line":
+                self.lines.append(step[1])
             else:
                 raise ValueError("unknown step %s" % kind)
 
@@ -634,7 +919,13 @@ def write_host_script(test, run, reference):
               "stream_start_bsn %s" % values["stream_start_bsn"],
               "blocks_per_sync %s" % values["blocks_per_sync"]]
     header += ["dig_ppm %d %g" % item for item in enumerate(DIG_PPM)]
-    header += ["dig_skew %d %g" % item for item in enumerate(DIG_SKEW_UI)]
+    header += ["dig_skew %d %g" % item for item in enumerate(test.skew)]
+    if test.jitter:
+        header += ["dig_jitter %d %g" % (port, test.jitter) for port in range(2)]
+    header += ["host_address %s %s %d" % (packets.mac_bytes(settings["host"]["mac"]).hex(),
+                                          packets.ip_bytes(settings["host"]["ip"]).hex(), settings["host"]["port"]),
+               "node_address %s %s" % (packets.mac_bytes(settings["ports"][0]["mac"]).hex(),
+                                       packets.ip_bytes(settings["ports"][0]["ip"]).hex())]
     header += ["rx_ppm %d %g" % item for item in enumerate(RX_PPM)]
     header += ["stimulus %s" % (reference / "stimulus")]
     for line in (reference / "stimulus" / "arp_requests.txt").read_text().splitlines():
@@ -652,6 +943,8 @@ def write_host_script(test, run, reference):
             script.requests += 1
         else:
             timed.append((int(earliest, 16), 0, "reference", (int(latest, 16), frame)))
+    if test.setup:
+        script.steps(test.setup(values) if callable(test.setup) else test.setup)
     script.lines.append("pps")
     script.lines.append("arp")
 
@@ -777,7 +1070,8 @@ def run_test(test, sim, build, wall_limit):
         return test.name, ["simulator %s not built" % sim], notes, time.monotonic() - start
     try:
         with open(run / "sim.log", "w") as log:
-            result = subprocess.run([str(sim), "+script=%s" % (run / "host.txt"), "+capture=%s" % capture],
+            plusargs = ["+mdio_plant=1"] if plant("mdio_data") else []
+            result = subprocess.run([str(sim), "+script=%s" % (run / "host.txt"), "+capture=%s" % capture] + plusargs,
                                     cwd=run, stdout=log, stderr=subprocess.STDOUT, timeout=wall_limit)
         if result.returncode != 0:
             problems.append("simulator exit %d" % result.returncode)
@@ -785,6 +1079,12 @@ def run_test(test, sim, build, wall_limit):
         problems.append("simulator killed after %d s" % wall_limit)
     failures, _ = tb_checks(capture / "tb_checks.txt")
     problems += ["testbench: %s" % text for text in failures]
+
+    # requests that the testbench built itself, with the replies it expects
+    own = capture / "own_replies.jsonl"
+    if own.exists():
+        with open(expected / "replies.jsonl", "a") as handle:
+            handle.write(own.read_text())
 
     # comparison against the reference model
     passed, failed, code, lines = compare(expected, capture)

@@ -209,7 +209,7 @@ module tb_top;
             longint edge_index = 1;
             real    edge_time;
             forever begin
-                edge_time = edge_index * unit_interval(port);
+                edge_time = edge_index * unit_interval(port) + clock_jitter(port);
                 if (edge_time > $realtime) #(edge_time - $realtime);
                 dig_clk_level[port] = dig_run[port] ? ~dig_clk_level[port] : 1'b0;
                 edge_index++;
@@ -312,8 +312,8 @@ module tb_top;
                         rx_head[port] = (rx_head[port] + 1) % RING;
                     end
                 end
-                next_ctl  = rx_run[port] && current != IDLE;
-                next_data = !next_ctl ? 4'd0 : (half % 2 == 0) ? current[3:0] : current[7:4];
+                next_ctl  = rx_run[port] && current != IDLE && !(half % 2 == 1 && current[8]);
+                next_data = !(rx_run[port] && current != IDLE) ? 4'd0 : (half % 2 == 0) ? current[3:0] : current[7:4];
 
                 // Pins change only when they must, to keep the event count down
                 if (next_ctl != rx_ctl_level[port] || next_data != rxd_level[port]) begin
@@ -397,6 +397,7 @@ module tb_top;
             number = {frame(port, start + 42), frame(port, start + 43), frame(port, start + 44), frame(port, start + 45)};
             if (replies.exists(number)) replies[number]++;
             else replies[number] = 1;
+            note_own_reply(port, start, number);
         end
     endfunction
 
@@ -443,6 +444,8 @@ module tb_top;
             txd_change_time[port] = $realtime;
         end
     end
+
+`include "tb_pins.svh"
 
     // Host
     string script [$];
@@ -564,7 +567,7 @@ module tb_top;
                                 $display("tb: %s at %0.1f us", line.substr(5, line.len() - 2), $realtime / 1000.0);
                                 $fflush();
                             end
-                default:    check(1'b0, "script", {"unknown command: ", line});
+                default:    pins_command(line);
             endcase
         end
     endtask
@@ -623,6 +626,7 @@ module tb_top;
             check(tx_gap_errors[port] == 0, $sformatf("rgmii tx port %0d gap", port),
                   $sformatf("%0d frames less than 12 byte times after the previous one", tx_gap_errors[port]));
         end
+        pins_report();
         check(request_problems == 0, "requests", $sformatf("%0d problems in %0d sends",
                                                              request_problems, requests_sent));
         check(reason == "", "run", reason);
