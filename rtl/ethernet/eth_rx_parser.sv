@@ -64,6 +64,7 @@ module eth_rx_parser #(
   logic        at_arp_sender_mac;
   logic        at_arp_sender_ip;
   logic        at_arp_target_ip;
+  logic        at_arp_target_end;
   logic        at_ip_version;
   logic        at_ip_length;
   logic        at_fragment_high;
@@ -114,7 +115,8 @@ module eth_rx_parser #(
   localparam int F_PAYLOAD_START = 23;
   localparam int F_DESCRIPTOR = 24;
   localparam int F_PAST_LENGTHS = 25;
-  localparam int FIELDS = 26;
+  localparam int F_ARP_TARGET_END = 26;
+  localparam int FIELDS = 27;
 
   function automatic logic [FIELDS-1:0] field_flags(input int index);
     logic [FIELDS-1:0] flags;
@@ -145,6 +147,7 @@ module eth_rx_parser #(
     flags[F_PAYLOAD_START]  = index == 45;
     flags[F_DESCRIPTOR]     = index == 46;
     flags[F_PAST_LENGTHS]   = index >= 41;
+    flags[F_ARP_TARGET_END] = index == 41;
     return flags;
   endfunction
 
@@ -183,6 +186,7 @@ module eth_rx_parser #(
       at_arp_sender_mac <= 1'b0;
       at_arp_sender_ip  <= 1'b0;
       at_arp_target_ip  <= 1'b0;
+      at_arp_target_end <= 1'b0;
       at_ip_version     <= 1'b0;
       at_ip_length      <= 1'b0;
       at_fragment_high  <= 1'b0;
@@ -241,6 +245,7 @@ module eth_rx_parser #(
       at_arp_sender_mac <= flags[F_ARP_SENDER_MAC];
       at_arp_sender_ip  <= flags[F_ARP_SENDER_IP];
       at_arp_target_ip  <= flags[F_ARP_TARGET_IP];
+      at_arp_target_end <= flags[F_ARP_TARGET_END];
       at_ip_version     <= flags[F_IP_VERSION];
       at_ip_length      <= flags[F_IP_LENGTH];
       at_fragment_high  <= flags[F_FRAGMENT_HIGH];
@@ -270,6 +275,7 @@ module eth_rx_parser #(
   logic        is_ip;
   logic        arp_ok;
   logic        target_match;
+  logic        target_seen;
   logic        ip_ok;
   logic        is_udp;
   logic        address_match;
@@ -316,6 +322,7 @@ module eth_rx_parser #(
       is_ip           <= 1'b0;
       arp_ok          <= 1'b0;
       target_match    <= 1'b0;
+      target_seen     <= 1'b0;
       ip_ok           <= 1'b0;
       is_udp          <= 1'b0;
       address_match   <= 1'b0;
@@ -347,6 +354,7 @@ module eth_rx_parser #(
       is_ip         <= 1'b0;
       arp_ok        <= 1'b1;
       target_match  <= 1'b1;
+      target_seen   <= 1'b0;
       ip_ok         <= 1'b1;
       is_udp        <= 1'b1;
       address_match <= 1'b1;
@@ -384,6 +392,8 @@ module eth_rx_parser #(
         peer_ip <= {peer_ip[23:0], data};
       if (at_arp_target_ip && data != own_ip_byte)
         target_match <= 1'b0;
+      if (at_arp_target_end)
+        target_seen <= 1'b1;
 
       // IPv4 and UDP
       if (at_ip_version && data != 8'h45)
@@ -458,7 +468,7 @@ module eth_rx_parser #(
       concluded      <= 1'b0;
       concluded_good <= 1'b0;
     end else begin
-      arp_request    <= own_valid && is_arp && arp_ok && target_match && (unicast || broadcast);
+      arp_request    <= own_valid && is_arp && arp_ok && target_match && target_seen && (unicast || broadcast);
       well_formed    <= ip_ok && checksum_ok && lengths_ok && long_enough && (phase == 4'd0) && !too_many;
       concluded      <= finish;
       concluded_good <= good;
