@@ -627,8 +627,14 @@ def receive_errors(values):
     return steps
 
 
+# Checks of these tests are shown to fail with TOP_PLANT set to a list of
+# the names below and receive_count or saturations (see the README).
+PLANT_PLUSARGS = [("mdio_data", "+mdio_plant=1"), ("eye_skip", "+eye_plant=1"), ("eye_centre", "+eye_plant=2"),
+                  ("edge_rule", "+edge_plant=1")]
+
+
 def plant(name):
-    return os.environ.get("TOP_PLANT") == name
+    return name in os.environ.get("TOP_PLANT", "").split(",")
 
 
 def receive_counts(values, run):
@@ -790,6 +796,48 @@ def pins_after(values):
     return MDIO_STEPS + counter_steps(values)
 
 
+# packet_enable written near a block start, after the traffic. The testbench
+# searches the time at which a write meets the start, for a clear and for a
+# set, on port 1, and every block of that port must then leave whole, as the
+# model's frame with no source, or not at all.
+def enable_edge_steps(values):
+    return [line("deadline %d" % int(values["deadline"])),
+            line("enable_edge"),
+            request("no block dropped around the enable edge",
+                    read(PACKETIZER[1] + PACKETS_DROPPED, value=0, mask=ALL),
+                    read(PACKET_ENABLE[1], value=1, mask=ALL))]
+
+
+def edge_frames(values, run):
+    settings = json.loads((run / "expected" / "settings.json").read_text())
+    last = settings["last_bsn"]
+    path = run / "capture" / "port1.hex"
+    frames = [bytes.fromhex(text.strip()) for text in path.read_text().splitlines() if text.strip()] \
+        if path.exists() else []
+    checked, wrong, previous = 0, [], None
+    for frame in frames:
+        if frame.startswith(bytes.fromhex("55555555555555d5")):
+            frame = frame[8:]
+        if len(frame) != packets.BEAMLET_FRAME_BYTES + 4:
+            continue
+        bsn = int.from_bytes(frame[BSN_FIELD:BSN_FIELD + 8], "big")
+        identification = int.from_bytes(frame[ID_FIELD:ID_FIELD + 2], "big")
+        if previous is not None and identification != (previous + 1) & 0xFFFF:
+            wrong.append("identification 0x%04x after 0x%04x" % (identification, previous))
+        previous = identification
+        if (bsn - last) & (2 ** 64 - 1) >= 2 ** 63 or bsn == last:
+            continue
+        checked += 1
+        blocks_per_sync = int(manifest(run / "reference" / "manifest.txt")["blocks_per_sync"])
+        sync = (bsn - settings["first_bsn"]) % blocks_per_sync == 0
+        want = packets.beamlet_frame(settings["header"][1], bsn, settings["node"], sync, 0xF, identification,
+                                     bytes(packets.BEAMLET_PAYLOAD_BYTES), settings["header_select"])
+        if frame != want:
+            wrong.append("BSN 0x%x differs from the frame with no source" % bsn)
+    return not wrong and checked > 0, "port 1 after the traffic: %d frames checked%s" % (
+        checked, "; " + "; ".join(wrong[:3]) if wrong else "")
+
+
 # Digitizer lanes skewed by more than half a unit interval, with their
 # phases within 0.2 UI of the clock edge, so that tap 0 samples several
 # lanes on their edges, and forwarded-clock jitter of +-0.1 UI that closes
@@ -838,6 +886,7 @@ TESTS = [
          during=[(20, [dig_healthy(read(DIG_CRC_CODE_ERRORS[0], value=0, mask=ALL),
                                    read(DIG_CRC_CODE_ERRORS[1], value=0, mask=ALL))])],
          skew=SKEWED_LANES_UI, jitter=CLOCK_JITTER_UI),
+    Test("top_enable_edge", "top_short", ("ci", "long"), after=enable_edge_steps, derived=[edge_frames]),
 ]
 PLANTED_ON = "top_ci"
 
@@ -1070,7 +1119,7 @@ def run_test(test, sim, build, wall_limit):
         return test.name, ["simulator %s not built" % sim], notes, time.monotonic() - start
     try:
         with open(run / "sim.log", "w") as log:
-            plusargs = ["+mdio_plant=1"] if plant("mdio_data") else []
+            plusargs = [argument for name, argument in PLANT_PLUSARGS if plant(name)]
             result = subprocess.run([str(sim), "+script=%s" % (run / "host.txt"), "+capture=%s" % capture] + plusargs,
                                     cwd=run, stdout=log, stderr=subprocess.STDOUT, timeout=wall_limit)
         if result.returncode != 0:

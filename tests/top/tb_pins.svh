@@ -228,6 +228,8 @@
                               end
             "dig_jitter":     dig_jitter_ui[word(line, 1).atoi()] = word(line, 2).atoreal();
             "eye_scan":       eye_scan();
+            "deadline":       edge_deadline = word(line, 1).atoi();
+            "enable_edge":    enable_edge();
             "frame":          send_raw_frame(word(line, 1).atoi(), word(line, 2), -1);
             "frame_error":    send_raw_frame(word(line, 1).atoi(), word(line, 3), word(line, 2).atoi());
             "mdio_expect":    mdio_expect(word(line, 1), word(line, 2), word(line, 3), word(line, 4));
@@ -378,11 +380,12 @@
     localparam int DIG_STATUS_BASE = 32'h02000;
     localparam int EYE_COARSE_STEP = 8;
     localparam int EYE_FINE_STEP = 4;
-    localparam int EYE_SETTLE_TRIES = 8;
+    localparam int EYE_SETTLE_TRIES = 6;
     localparam int EYE_TOLERANCE = 10;
     localparam real EYE_SETTLE_NS = 10000.0;
 
     int eye_taps [2][5];
+    int eye_written [2][5] = '{'{-1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1}};
     int eye_errors [2];
     bit eye_locked [2];
     int eye_lower [2][5];
@@ -398,7 +401,10 @@
         int     first;
         for (int port = 0; port < 2; port++)
             for (int lane = 0; lane < 5; lane++)
-                own_write(dig_register(port, 32'h040 + 4 * lane), eye_taps[port][lane]);
+                if (eye_taps[port][lane] != eye_written[port][lane]) begin
+                    own_write(dig_register(port, 32'h040 + 4 * lane), eye_taps[port][lane]);
+                    eye_written[port][lane] = eye_taps[port][lane];
+                end
         for (int port = 0; port < 2; port++) own_read(dig_register(port, 32'h040));
         for (int port = 0; port < 2; port++) own_write(dig_register(port, 32'h004), port | 2);
         for (int k = 0; k < dwell; k++)
@@ -434,12 +440,18 @@
         return int'(phase * 1.6667 / 0.025 + 0.5);
     endfunction
 
+    int eye_plant = 0;
+
+    initial void'($value$plusargs("eye_plant=%d", eye_plant));
+
     task automatic eye_scan();
         int  start [2] = '{0, 0};
         bit  found [2] = '{0, 0};
         bit  clean [2];
         int  tap [2];
         bit  done [2];
+
+        if (eye_plant == 1) return;
 
         // common clean point of each port
         while (!(found[0] && found[1])) begin
@@ -498,7 +510,7 @@
             check(eye_clean(port), $sformatf("eye scan port %0d clean at the centres", port),
                   $sformatf("%0d code errors, locked %0d", eye_errors[port], eye_locked[port]));
             for (int lane = 0; lane < 5; lane++) begin
-                int ideal = ideal_tap(5 * port + lane);
+                int ideal = ideal_tap(5 * port + lane) + (eye_plant == 2 ? 20 : 0);
                 int centre = eye_taps[port][lane];
                 int distance = centre - ideal;
                 while (distance > 33) distance -= 67;
@@ -518,3 +530,190 @@
             own_send("digitizer counters cleared after the eye scan", number);
         end
     endtask
+
+    // Beamlet frames seen, by port and BSN
+    bit captured_bsn [3][longint unsigned];
+
+    function automatic void note_beamlet(input int port, input int start, input int length);
+        longint unsigned bsn = 0;
+        if (length != start + 1338 + 4) return;
+        for (int i = 0; i < 8; i++) bsn = bsn << 8 | longint'(frame(port, start + 50 + i));
+        captured_bsn[port][bsn] = 1'b1;
+    endfunction
+
+    // packet_enable against the block start, at the pins
+    //
+    // Two binary searches run on alternate blocks of one port after the
+    // traffic, when every block is still formed. One clears packet_enable near
+    // the start of a block and looks for the block on the wire, the other sets
+    // it near the start of the next block of the port. Each moves the time at
+    // which its request leaves the host until it sits at the edge between
+    // sent and not sent, and then runs a few more trials around that time.
+    // bus_clk, link_clk and bf_clk share one VCO, so a write can reach
+    // packet_enable in only 5 of every 12 bf_clk cycles, always the same ones
+    // against the block start. The PPS is therefore moved by one link_clk
+    // cycle, which the node takes as a regular PPS and so moves its block
+    // grid, and the trials around the edge are repeated at each of four
+    // phases. Every block of the port must come out whole or not at all.
+    localparam int  EDGE_PORT = 1;
+    localparam real EDGE_WINDOW_NS = 2000.0;
+    localparam int  EDGE_SEARCH = 9;
+    localparam int  EDGE_PHASES = 4;
+    localparam real EDGE_DITHER_NS [3] = '{-6.0, 0.0, 6.0};
+    localparam real LINK_CYCLE_NS = 1000.0 / 75.0;
+
+    typedef struct {
+        bit              clear;
+        longint unsigned bsn;
+        real             offset_ns;
+        int              phase;
+    } edge_trial_t;
+
+    edge_trial_t edge_trials [$];
+    int          edge_deadline = 32;
+
+    function automatic logic [31:0] packet_enable_address(input int port);
+        return 32'h0B084 + 32'h1000 * port;
+    endfunction
+
+    // Outcome of a trial, once its block has had time to leave
+    function automatic bit edge_sent(input edge_trial_t trial);
+        return captured_bsn[EDGE_PORT].exists(trial.bsn);
+    endfunction
+
+    function automatic longint unsigned edge_first_block();
+        longint unsigned bsn = sync_bsn + longint'(local_offset()) + 4 - edge_deadline;
+        while (bsn % 3 != EDGE_PORT) bsn++;
+        return bsn;
+    endfunction
+
+    // One trial: the write leaves the host offset_ns after the local start of
+    // the block's read
+    task automatic edge_trial(input bit clear, input longint unsigned bsn, input real offset_ns, input int phase);
+        edge_trial_t trial;
+        longint      number;
+        trial.clear = clear;
+        trial.bsn = bsn;
+        trial.offset_ns = offset_ns;
+        trial.phase = phase;
+        edge_trials.push_back(trial);
+        wait_until(block_time(bsn + edge_deadline) + offset_ns);
+        own_write(packet_enable_address(EDGE_PORT), clear ? 0 : 1);
+        own_send(clear ? "packet_enable cleared near a block start" : "packet_enable set near a block start", number);
+    endtask
+
+    task automatic enable_edge();
+        real             low [2] = '{-EDGE_WINDOW_NS, -EDGE_WINDOW_NS};
+        real             high [2] = '{EDGE_WINDOW_NS, EDGE_WINDOW_NS};
+        bit              seen_sent [2] = '{0, 0};
+        bit              seen_held [2] = '{0, 0};
+        longint unsigned bsn = edge_first_block();
+        longint          number;
+
+        // the two searches, each trial judged two blocks of the port later
+        for (int trial = 0; trial < 2 * EDGE_SEARCH + 2; trial++) begin
+            int kind = trial % 2;
+            if (trial >= 2) begin
+                edge_trial_t previous = edge_trials[trial - 2];
+                bit sent = edge_sent(previous);
+                if (sent) seen_sent[kind] = 1'b1;
+                else seen_held[kind] = 1'b1;
+                // clearing: sent means the write came too late; setting: the reverse
+                if (sent == (kind == 0)) high[kind] = previous.offset_ns;
+                else low[kind] = previous.offset_ns;
+            end
+            if (trial >= 2 * EDGE_SEARCH) break;
+            edge_trial(kind == 0, bsn, (low[kind] + high[kind]) / 2.0, 0);
+            bsn += 3;
+        end
+
+        // trials around each edge, at four phases of the block grid
+        for (int phase = 0; phase < EDGE_PHASES; phase++) begin
+            if (phase > 0) begin
+                real interval = blocks_per_sync * BLOCK_NS;
+                real now = $realtime;
+                pps_origin += LINK_CYCLE_NS;
+                wait_until(pps_origin + ($floor((now - pps_origin) / interval) + 1.0) * interval + 2.0 * BLOCK_NS);
+                bsn = edge_first_block();
+            end
+            foreach (EDGE_DITHER_NS[k])
+                for (int kind = 0; kind < 2; kind++) begin
+                    edge_trial(kind == 0, bsn, (low[kind] + high[kind]) / 2.0 + EDGE_DITHER_NS[k], phase);
+                    bsn += 3;
+                end
+        end
+
+        // the last trials have left the wire
+        wait_until(block_time(bsn + edge_deadline) + 5000.0);
+        own_write(packet_enable_address(EDGE_PORT), 1);
+        own_send("packet_enable set after the trials", number);
+        #(20000.0);
+        for (int kind = 0; kind < 2; kind++)
+            check(seen_sent[kind] && seen_held[kind], $sformatf("enable edge %s searched", kind ? "set" : "clear"),
+                  $sformatf("the window of +-%0.0f ns gave only one outcome", EDGE_WINDOW_NS));
+        foreach (edge_trials[i])
+            $fdisplay(checks_fd, "pass enable trial %0d %s at %0.1f ns, phase %0d: block %0d %s", i,
+                      edge_trials[i].clear ? "clear" : "set", edge_trials[i].offset_ns, edge_trials[i].phase,
+                      edge_trials[i].bsn - sync_bsn, edge_sent(edge_trials[i]) ? "sent" : "not sent");
+        edge_probe_report();
+    endtask
+
+`ifndef NETLIST
+    // RTL only: the bf_clk cycle in which each trial's write reached
+    // packet_enable against the cycle in which its block started. This only
+    // tells which trials met the start in the same cycle; the outcome is
+    // taken at the pins.
+    longint          edge_cycle = 0;
+    int              edge_plant = 0;
+
+    initial void'($value$plusargs("edge_plant=%d", edge_plant));
+
+    longint          edge_write_cycles [$];
+    longint          edge_start_cycle [longint unsigned];
+    logic            edge_enable_last = 1'b0;
+
+    always @(negedge tb_top.dut.ethernet.g_port[EDGE_PORT].eth.packetizer.clk) begin
+        edge_cycle++;
+        if (tb_top.dut.ethernet.g_port[EDGE_PORT].eth.packetizer.packet_enable != edge_enable_last)
+            edge_write_cycles.push_back(edge_cycle);
+        edge_enable_last = tb_top.dut.ethernet.g_port[EDGE_PORT].eth.packetizer.packet_enable;
+        if (tb_top.dut.ethernet.g_port[EDGE_PORT].eth.packetizer.route_start &&
+            tb_top.dut.ethernet.g_port[EDGE_PORT].eth.packetizer.route_own)
+            edge_start_cycle[tb_top.dut.ethernet.g_port[EDGE_PORT].eth.packetizer.route_bsn] = edge_cycle + 1;
+    end
+
+    // Offset of a block start from the nearest packet_enable write, in cycles:
+    // 0 when both come at one clock edge, positive when the write came first.
+    task automatic edge_probe_report();
+        int same [2] = '{0, 0};
+        foreach (edge_trials[i]) begin
+            longint start;
+            longint nearest = 0;
+            longint distance = 64'h7FFF_FFFF;
+            bit     sent = edge_sent(edge_trials[i]);
+            bit     expected;
+            if (!edge_start_cycle.exists(edge_trials[i].bsn)) begin
+                check(1'b0, "enable probe", $sformatf("no start seen for trial %0d", i));
+                continue;
+            end
+            start = edge_start_cycle[edge_trials[i].bsn];
+            foreach (edge_write_cycles[k])
+                if ((start - edge_write_cycles[k]) * (start - edge_write_cycles[k]) < distance * distance) begin
+                    nearest = edge_write_cycles[k];
+                    distance = start - nearest;
+                end
+            expected = edge_trials[i].clear ? distance <= 0 : distance > 0;
+            if (edge_plant && distance == 0) expected = !expected;
+            if (distance == 0) same[edge_trials[i].clear ? 0 : 1]++;
+            check(sent == expected, $sformatf("enable trial %0d", i),
+                  $sformatf("%s %0d cycles before the block start, block %s", edge_trials[i].clear ? "clear" : "set",
+                            distance, sent ? "sent" : "not sent"));
+            $fdisplay(checks_fd, "pass enable probe trial %0d: write %0d cycles before the start", i, distance);
+        end
+        check(same[0] > 0 && same[1] > 0, "enable edge in the cycle of a block start",
+              $sformatf("clear met a start in its cycle %0d times, set %0d times", same[0], same[1]));
+    endtask
+`else
+    task automatic edge_probe_report();
+    endtask
+`endif

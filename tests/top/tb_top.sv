@@ -150,8 +150,12 @@ module tb_top;
         real    edge_time;
         wait (pps_armed);
         forever begin
+            // the origin may move while we wait, so look again every microsecond
             edge_time = pps_origin + count * blocks_per_sync * BLOCK_NS;
-            if (edge_time > $realtime) #(edge_time - $realtime);
+            while (edge_time - $realtime >= 0.001) begin
+                #((edge_time - $realtime) < 1000.0 ? edge_time - $realtime : 1000.0);
+                edge_time = pps_origin + count * blocks_per_sync * BLOCK_NS;
+            end
             pps = 1'b1;
             #(PPS_HIGH_NS);
             pps = 1'b0;
@@ -399,6 +403,7 @@ module tb_top;
             else replies[number] = 1;
             note_own_reply(port, start, number);
         end
+        note_beamlet(port, start, length);
     endfunction
 
     for (genvar port = 0; port < 3; port++) begin : g_tx
