@@ -263,6 +263,13 @@ figures).
      - Counted in ``rx_frames`` and dropped.
    * - Frame with a bad FCS or RX_ER
      - Counted in ``rx_fcs_errors`` and dropped.
+   * - Frame longer than 2,047 bytes
+     - Counted in ``rx_fcs_errors`` and dropped, whatever its FCS.
+   * - Frame shorter than 64 bytes with a good FCS
+     - Counted in ``rx_frames``. An ARP request that ends before the last
+       byte of its target address is dropped, and a register request that
+       ends inside its datagram is dropped and counted in
+       ``request_malformed``.
 
 A port sends one frame at a time and never interrupts a frame. When the wire
 is free, the arbiter grants the next waiting source after the one it served
@@ -449,7 +456,9 @@ plain read and write, when a write takes effect and when it is refused.
        on their own, so a packet can carry a half-changed field.
    * - ``packet_enable``
      - Taken when a block starts. Clearing it lets a block already started
-       finish, and setting it takes effect from the next block start. Kept,
+       finish, and setting it takes effect from the next block start. A
+       write that lands in the cycle of the block start applies from the
+       next block, so a clear in that cycle still lets the block be sent. Kept,
        with the header fields, through a reset of ``bf_clk``, so a port that
        was sending goes on sending after the reset or after a relock.
    * - ``lane_delay``, ``dig_control``

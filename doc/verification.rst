@@ -242,6 +242,10 @@ Each check the project writes was seen to fail on a bad input:
    * - Top-level testbench
      - ``top_planted_top_ci`` flips one payload byte of an expected frame in
        every CI run and must see exactly one failure
+   * - Top-level checks at the pins (receive counters, PHY model, eye scan,
+       ``packet_enable`` edge, beamformer counters)
+     - the bad inputs listed in the top-level testbench README, run once
+       by hand, and a receive parser that answered a cut ARP request
    * - Protocol models
      - ``make -C model check-faults``, one planted rule per property
    * - Planted-fault runner

@@ -37,6 +37,7 @@ CHECKS = [
     ("top-testbench", f'make -s -C tests/top ci TESTS="{TOP_CI}"', 3600, "ci", 2),
     ("top-reference-loss", 'make -s -C tests/top ci TESTS="top_reference_loss"', 3600, "ci", 2),
     ("top-enable", 'make -s -C tests/top ci TESTS="top_enable"', 3600, "ci", 2),
+    ("top-pins", 'make -s -C tests/top ci TESTS="top_pins top_dig_skew top_enable_edge"', 3600, "ci", 2),
     ("top-testbench-long", "make -s -C tests/top long", 7200, "full", 1),
     ("station-testbench-long", "make -s -C tests/station long", 14400, "full", 1),
     ("control-planted-faults", "make -s -C tests/control planted", 1200, "full", 1),

@@ -628,7 +628,8 @@ def receive_errors(values):
 
 
 # Checks of these tests are shown to fail with TOP_PLANT set to a list of
-# the names below and receive_count or saturations (see the README).
+# the names below and receive_count, saturations or missing_blocks (see the
+# README).
 PLANT_PLUSARGS = [("mdio_data", "+mdio_plant=1"), ("eye_skip", "+eye_plant=1"), ("eye_centre", "+eye_plant=2"),
                   ("edge_rule", "+edge_plant=1")]
 
@@ -781,6 +782,8 @@ def beamformer_counts(values, run):
         return False, "beamformer counters not read back"
     present = station.source_present()
     present_counts = [sum(1 for bsn in station.bsns if present[source][bsn]) for source in range(4)]
+    if plant("missing_blocks"):
+        present_counts[station.node] += 1
     want_saturations = saturated_beamlets(station) + (1 if plant("saturations") else 0)
     ok = saturations == want_saturations
     ok = ok and all(missing[source] + present_counts[source] == formed for source in range(4))

@@ -651,10 +651,12 @@
         for (int kind = 0; kind < 2; kind++)
             check(seen_sent[kind] && seen_held[kind], $sformatf("enable edge %s searched", kind ? "set" : "clear"),
                   $sformatf("the window of +-%0.0f ns gave only one outcome", EDGE_WINDOW_NS));
-        foreach (edge_trials[i])
-            $fdisplay(checks_fd, "pass enable trial %0d %s at %0.1f ns, phase %0d: block %0d %s", i,
-                      edge_trials[i].clear ? "clear" : "set", edge_trials[i].offset_ns, edge_trials[i].phase,
-                      edge_trials[i].bsn - sync_bsn, edge_sent(edge_trials[i]) ? "sent" : "not sent");
+        foreach (edge_trials[i]) begin
+            string kind = edge_trials[i].clear ? "clear" : "set";
+            string outcome = edge_sent(edge_trials[i]) ? "sent" : "not sent";
+            $fdisplay(checks_fd, "pass enable trial %0d %s at %0.1f ns, phase %0d: block %0d %s", i, kind,
+                      edge_trials[i].offset_ns, edge_trials[i].phase, edge_trials[i].bsn - sync_bsn, outcome);
+        end
         edge_probe_report();
     endtask
 
@@ -692,6 +694,8 @@
             longint distance = 64'h7FFF_FFFF;
             bit     sent = edge_sent(edge_trials[i]);
             bit     expected;
+            string  kind;
+            string  outcome;
             if (!edge_start_cycle.exists(edge_trials[i].bsn)) begin
                 check(1'b0, "enable probe", $sformatf("no start seen for trial %0d", i));
                 continue;
@@ -705,9 +709,10 @@
             expected = edge_trials[i].clear ? distance <= 0 : distance > 0;
             if (edge_plant && distance == 0) expected = !expected;
             if (distance == 0) same[edge_trials[i].clear ? 0 : 1]++;
+            kind = edge_trials[i].clear ? "clear" : "set";
+            outcome = sent ? "sent" : "not sent";
             check(sent == expected, $sformatf("enable trial %0d", i),
-                  $sformatf("%s %0d cycles before the block start, block %s", edge_trials[i].clear ? "clear" : "set",
-                            distance, sent ? "sent" : "not sent"));
+                  $sformatf("%s %0d cycles before the block start, block %s", kind, distance, outcome));
             $fdisplay(checks_fd, "pass enable probe trial %0d: write %0d cycles before the start", i, distance);
         end
         check(same[0] > 0 && same[1] > 0, "enable edge in the cycle of a block start",
