@@ -533,8 +533,6 @@ def reset_in_writes(values):
 # request among them writes scratch, so the good requests show that none was
 # executed. The receive counters are read before and after, and their
 # differences must match the outcome of every frame.
-from noderef.checksum import append_fcs as with_fcs  # noqa: E402
-
 MDIO_COMMAND = 0x00030
 MDIO_STATUS = 0x00034
 PHY_RESET = 0x00038
@@ -574,18 +572,18 @@ def receive_error_frames(port, node, host):
 
     request = to(own["mac"], own["ip"])
     arp = packets.arp_request(host, own)
-    fragment = with_fcs(bytes(range(1, 21)))
+    fragment = append_fcs(bytes(range(1, 21)))
     return [
         ("bad FCS", request[:-1] + bytes([request[-1] ^ 0xFF]), None, "fcs"),
         ("RX_ER in byte 20", request if port == 0 else arp, 20, "fcs"),
         ("runt of 24 bytes with a bad FCS", fragment[:-1] + bytes([fragment[-1] ^ 0x01]), None, "fcs"),
-        ("runt ARP request cut before its target address", with_fcs(arp[:32]), None, "frame"),
-        ("runt request cut inside its command", with_fcs(request[:50]), None,
+        ("runt ARP request cut before its target address", append_fcs(arp[:32]), None, "frame"),
+        ("runt request cut inside its command", append_fcs(request[:50]), None,
          "malformed" if port == 0 else "frame"),
         ("oversize frame of 1,600 bytes to another MAC",
-         with_fcs(packets.mac_bytes(other_mac) + packets.mac_bytes(host["mac"]) + b"\x08\x00" + bytes(1582)),
+         append_fcs(packets.mac_bytes(other_mac) + packets.mac_bytes(host["mac"]) + b"\x08\x00" + bytes(1582)),
          None, "frame"),
-        ("oversize request of 2,100 bytes with a good FCS", with_fcs(request[:-4] + bytes(2096 - len(request) + 4)),
+        ("oversize request of 2,100 bytes with a good FCS", append_fcs(request[:-4] + bytes(2096 - len(request) + 4)),
          None, "fcs"),
         ("request to another MAC", to(other_mac, own["ip"]), None, "frame"),
         ("request to another IPv4 address", to(own["mac"], other_ip), None, "frame"),
@@ -594,7 +592,7 @@ def receive_error_frames(port, node, host):
         ("ARP request for another address", packets.arp_request(host, {"mac": own["mac"], "ip": other_ip}),
          None, "frame"),
         ("broadcast that is neither ARP nor IPv4",
-         with_fcs(b"\xff" * 6 + packets.mac_bytes(host["mac"]) + b"\x88\xb5" + bytes(46)), None, "frame"),
+         append_fcs(b"\xff" * 6 + packets.mac_bytes(host["mac"]) + b"\x88\xb5" + bytes(46)), None, "frame"),
     ]
 
 
@@ -672,7 +670,6 @@ def receive_counts(values, run):
 # MDIO through mdio_command and mdio_status against the PHY model of the
 # testbench, which answers at addresses 1 to 3 and returns its defaults after
 # a reset at its pin
-PHY_FIRST = 1
 MDIO_WAIT_US = 30
 
 

@@ -1,5 +1,5 @@
-// Pin-level additions of tb_top: raw receive frames, the PHY model on MDIO,
-// forwarded-clock jitter and the host's digitizer eye scan
+// Pin-level additions of tb_top: raw receive frames, a PHY model, clock
+// jitter, and host steps that depend on the node's replies
 
     // Raw frames on a receive port
     //
@@ -24,7 +24,7 @@
     // answers elsewhere, so a read there returns the pull-up. Every frame is
     // checked bit by bit at rising MDC: 32 preamble ones, start 01, opcode,
     // addresses, turnaround and data. A read is answered PHY_DELAY_NS after
-    // each rising edge, the latest that the interface allows, and the first
+    // each rising edge, the end of the usual PHY output window, and the first
     // turnaround bit must read as the pull-up, because the node must have
     // released the line by then. A PHY whose reset pin is low answers nothing
     // and returns its registers to their defaults.
@@ -719,6 +719,9 @@
               $sformatf("clear met a start in its cycle %0d times, set %0d times", same[0], same[1]));
     endtask
 `else
+    // A netlist has no packetizer to look into, so the same-cycle case is not
+    // shown and the check fails rather than pass unseen.
     task automatic edge_probe_report();
+        check(1'b0, "enable edge in the cycle of a block start", "the probe needs the RTL hierarchy");
     endtask
 `endif
