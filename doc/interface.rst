@@ -458,9 +458,10 @@ plain read and write, when a write takes effect and when it is refused.
      - Taken when a block starts. Clearing it lets a block already started
        finish, and setting it takes effect from the next block start. A
        write that lands in the cycle of the block start applies from the
-       next block, so a clear in that cycle still lets the block be sent. Kept,
-       with the header fields, through a reset of ``bf_clk``, so a port that
-       was sending goes on sending after the reset or after a relock.
+       next block, so a clear in that cycle still lets the block be sent.
+       Kept, with the header fields, through a reset of ``bf_clk``, so a
+       port that was sending goes on sending after the reset or after a
+       relock.
    * - ``lane_delay``, ``dig_control``
      - The target is taken one cycle after the write, and the tap moves
        toward it one step every four ``link_clk`` cycles. A reset of
