@@ -251,8 +251,8 @@ figures).
      - Rule
    * - Beamlet packet
      - Block ``n`` on port ``n mod 3``, for every block read while timing is
-       valid, at most one every 19.2 us per port. The port enable is not
-       built yet.
+       valid and started while the port's ``packet_enable`` bit was set, at
+       most one every 19.2 us per port.
    * - ARP request for the port's IPv4 address
      - Answered from that port with the port's MAC. A request that arrives
        while the previous reply of that port is still pending is dropped and
