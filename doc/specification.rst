@@ -2279,7 +2279,9 @@ Every unit that owns registers has one register port per domain, driven by
 the domain bridge of the control unit, or for a ``bus_clk`` region by the
 register executor itself. The unit must answer every access with
 ``cfg_done`` within 16 cycles of its own clock, or the bridge answers status
-2 for it.
+2 for it. A mesh link puts one register on the way in and one on the way out
+(three cycles from ``cfg_valid`` to ``cfg_done``), because the link sits at
+the right edge of the die and the bridge near the middle.
 
 =============  ===  ====  ==================================================
 Signal         Dir  Bits  Meaning

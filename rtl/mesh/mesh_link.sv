@@ -108,6 +108,35 @@ module mesh_link
   logic [2:0][7:0] tx_char_data;
   logic            tx_enable;
 
+  // Register port, one flop stage each way. The bridge sits in control near
+  // the middle of the die, and without the stages its address decode and the
+  // read multiplexer of the counters made the longest link_clk path of the
+  // node. The bridge waits up to 16 cycles for an answer, and this adds two.
+  logic        access_valid;
+  logic        access_write;
+  logic [11:0] access_addr;
+  logic [31:0] access_wdata;
+  logic        answer_done;
+  logic [31:0] answer_rdata;
+  logic [7:0]  answer_status;
+
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst) begin
+      access_valid <= 1'b0;
+      cfg_done     <= 1'b0;
+    end else begin
+      access_valid <= cfg_valid;
+      cfg_done     <= answer_done;
+    end
+
+  always_ff @(posedge link_clk) begin
+    access_write <= cfg_write;
+    access_addr  <= cfg_addr;
+    access_wdata <= cfg_wdata;
+    cfg_rdata    <= answer_rdata;
+    cfg_status   <= answer_status;
+  end
+
   mesh_front front (
     .link_eclk       (link_eclk),
     .link_io_clk     (link_io_clk),
@@ -206,13 +235,13 @@ module mesh_link
     .copy_pending_version (copy_pending_version),
     .copy_armed           (copy_armed),
     .copy_switch_bsn      (copy_switch_bsn),
-    .cfg_valid            (cfg_valid),
-    .cfg_write            (cfg_write),
-    .cfg_addr             (cfg_addr),
-    .cfg_wdata            (cfg_wdata),
-    .cfg_done             (cfg_done),
-    .cfg_rdata            (cfg_rdata),
-    .cfg_status           (cfg_status)
+    .cfg_valid            (access_valid),
+    .cfg_write            (access_write),
+    .cfg_addr             (access_addr),
+    .cfg_wdata            (access_wdata),
+    .cfg_done             (answer_done),
+    .cfg_rdata            (answer_rdata),
+    .cfg_status           (answer_status)
   );
 
 endmodule
