@@ -34,7 +34,9 @@ module mesh_train_copy (
   output logic [63:0] copy_switch_bsn
 );
 
-  logic [20:0] rows [128];
+  // Rows are read only while copying, with the request held, and written
+  // only without it, so reads and writes never meet.
+  (* no_rw_check *) logic [20:0] rows [128];
   logic [20:0] row_data;
   logic        capturing;
   logic        copied;

@@ -209,7 +209,6 @@ module mesh_tx_frame
   logic             load_word;
   logic [31:0]      crc_ahead;
   logic [31:0]      crc_final;
-  logic [31:0]      crc_hold;
   logic [7:0]       head_byte0;
   logic [7:0]       head_byte1;
   logic             crc_head;
@@ -291,7 +290,13 @@ module mesh_tx_frame
                             : crc;
   // CRC byte 0 covers the state before the presented character and five
   // bytes. The CRC is linear, so the state part and the byte part are
-  // worked out apart and added, which halves the depth of the chain.
+  // worked out apart and added, which halves the depth of the chain. Only
+  // its low byte is built here. The character that carries it is counted
+  // into crc, and a state S stepped over its own inverted low byte becomes
+  // (S >> 8) ^ CRC_TAIL, so the other three CRC bytes come out of crc_ahead
+  // at the next character with a constant flip.
+  localparam logic [31:0] CRC_TAIL = crc32_step(32'd0, 8'hFF);
+
   logic [31:0] crc_state_part;
   logic [31:0] crc_byte_part;
 
@@ -320,9 +325,10 @@ module mesh_tx_frame
       k_next    = 3'b111;
       data_next = {3{K29_7}};
     end else if (crc_tail) begin
-      data_next = ~crc_hold[31:8];
+      data_next = ~(crc_ahead[23:0] ^ CRC_TAIL[23:0]);
     end else if (crc_head) begin
-      data_next = {~crc_final[7:0], head_byte1, head_byte0};
+      data_next   = {~crc_final[7:0], head_byte1, head_byte0};
+      counts_next = 1'b1;
     end else begin
       counts_next = unit != UNIT_CREDIT;
     end
@@ -335,7 +341,6 @@ module mesh_tx_frame
       index        <= '0;
       crc          <= CRC32_INIT;
       counts       <= 1'b0;
-      crc_hold     <= '0;
       tx_char_k    <= 3'b111;
       tx_char_data <= {3{K28_5}};
       need_credit  <= 1'b1;
@@ -367,7 +372,6 @@ module mesh_tx_frame
         counts       <= counts_next;
         tx_char_k    <= k_next;
         tx_char_data <= data_next;
-        if (crc_head) crc_hold <= crc_final;
 
         if (at_end) begin
           unit <= unit_next;

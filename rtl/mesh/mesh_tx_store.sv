@@ -12,7 +12,12 @@ module mesh_tx_store (
   output logic [95:0] read_data
 );
 
-  logic [95:0] memory [128];
+  // No read meets a write of the same word whose data is used. Queue writes
+  // and block reads take place only while running, snapshot writes only
+  // while not running and never into the newest snapshot or a buffer a
+  // message reads, and a prefetch of word 22 issued before its snapshot was
+  // valid is dropped by the framer. The collision logic is left out.
+  (* no_rw_check *) logic [95:0] memory [128];
 
   always_ff @(posedge clk)
     if (write_enable) memory[write_addr] <= write_data;

@@ -42,8 +42,9 @@ BUGS = [
      "stream <= 9'd256 && !(entry_index[7] && !meta_fill[64]);",
      "stream <= 9'd256;"),
     ("crc_bytes_swapped", "mesh/mesh_tx_frame.sv", "basic",
-     "      data_next = ~crc_hold[31:8];",
-     "      data_next = ~{crc_hold[15:8], crc_hold[23:16], crc_hold[31:24]};"),
+     "      data_next = ~(crc_ahead[23:0] ^ CRC_TAIL[23:0]);",
+     "      data_next = ~{crc_ahead[7:0] ^ CRC_TAIL[7:0], crc_ahead[15:8] ^ CRC_TAIL[15:8], "
+     "crc_ahead[23:16] ^ CRC_TAIL[23:16]};"),
     ("copy_lane_off_by_one", "mesh/mesh_train_copy.sv", "takeover",
      "        read_lane  <= 2'd1;",
      "        read_lane  <= 2'd0;"),
