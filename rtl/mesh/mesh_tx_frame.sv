@@ -196,10 +196,10 @@ module mesh_tx_frame
   end
 
   // Next character. Positions are decoded from the index of the character
-  // presented now, and the CRC-32 runs on registered characters only: crc
-  // covers every data byte before the character presented, and the CRC
-  // bytes come from it, the presented character and the two bytes that
-  // share a character with CRC byte 0.
+  // presented now. Three bytes step the reflected CRC-32 as one XOR into the
+  // low 24 bits of the state and 24 shifts, so crc holds the state before
+  // the presented character with that character's bytes already added, and
+  // the shifts run on crc alone.
   logic [8:0]       index_next;
   logic [2:0]       k_next;
   logic [2:0][7:0]  data_next;
@@ -285,16 +285,14 @@ module mesh_tx_frame
       default:    {head_byte1, head_byte0} = {word_bytes[4], word_bytes[3]};
     endcase
 
-  assign crc_ahead = counts ? crc32_step(crc32_step(crc32_step(crc, tx_char_data[0]), tx_char_data[1]),
-                                         tx_char_data[2])
-                            : crc;
-  // CRC byte 0 covers the state before the presented character and five
-  // bytes. The CRC is linear, so the state part and the byte part are
-  // worked out apart and added, which halves the depth of the chain. Only
-  // its low byte is built here. The character that carries it is counted
-  // into crc, and a state S stepped over its own inverted low byte becomes
-  // (S >> 8) ^ CRC_TAIL, so the other three CRC bytes come out of crc_ahead
-  // at the next character with a constant flip.
+  assign crc_ahead = counts ? crc32_step(crc32_step(crc32_step(crc, 8'd0), 8'd0), 8'd0) : crc;
+
+  // CRC byte 0 also covers the two bytes that share its character, added
+  // apart from the state part because the CRC is linear. Only its low byte
+  // is built. That character is counted into crc, and a state S stepped over
+  // its own inverted low byte becomes (S >> 8) ^ CRC_TAIL, so the other three
+  // CRC bytes come out of crc_ahead at the next character with a constant
+  // flip.
   localparam logic [31:0] CRC_TAIL = crc32_step(32'd0, 8'hFF);
 
   logic [31:0] crc_state_part;
@@ -302,8 +300,7 @@ module mesh_tx_frame
 
   assign crc_state_part = crc32_step(crc32_step(crc32_step(crc32_step(crc32_step(crc, 8'd0), 8'd0), 8'd0), 8'd0),
                                      8'd0);
-  assign crc_byte_part  = crc32_step(crc32_step(crc32_step(crc32_step(crc32_step(32'd0, tx_char_data[0]),
-                                     tx_char_data[1]), tx_char_data[2]), head_byte0), head_byte1);
+  assign crc_byte_part  = crc32_step(crc32_step(32'd0, head_byte0), head_byte1);
   assign crc_final      = crc_state_part ^ crc_byte_part;
 
   always_comb begin
@@ -368,7 +365,7 @@ module mesh_tx_frame
 
       if (tx_take) begin
         index        <= index_next;
-        crc          <= at_end ? CRC32_INIT : crc_ahead;
+        crc          <= at_end ? CRC32_INIT : crc_ahead ^ (counts_next ? {8'd0, data_next} : 32'd0);
         counts       <= counts_next;
         tx_char_k    <= k_next;
         tx_char_data <= data_next;
