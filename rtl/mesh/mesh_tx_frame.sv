@@ -95,32 +95,33 @@ module mesh_tx_frame
   logic        frame_slot;
   logic [47:0] credit_bytes;
   logic        message_buffer;
-  logic [80:0] message_meta;
   logic [7:0]  message_active_version;
   logic [7:0]  message_pending_version;
   logic        message_armed;
   logic [63:0] message_switch_bsn;
 
-  assign {message_active_version, message_pending_version, message_armed, message_switch_bsn} = message_meta;
-
-  // Store reads pass a fabric register before use, because the EBR output
-  // without its register is too slow for the character path on grade 7.
-  // A word is therefore usable two cycles after its read.
-  logic [95:0] fetched;
+  // The EBR output without its register is too slow for the character path
+  // on grade 7, so its low three bytes, which go out at the take that loads
+  // a word, pass a fabric register first. Whole words and the snapshot
+  // fields are loaded straight from the store output, which holds between
+  // reads. A read issued at a take is therefore usable at the third take.
+  logic [23:0] fetched;
 
   always_ff @(posedge clk)
-    fetched <= read_data;
+    fetched <= read_data[23:0];
 
   // Versions, armed flag and switch BSN of the newest snapshot (word 22),
   // read while no unit uses the store, and good for a message only while
   // the newest snapshot has not changed since.
   logic        meta_read;
-  logic [2:0]  meta_due;
-  logic [2:0]  meta_tag;
+  logic [1:0]  meta_due;
+  logic [1:0]  meta_tag;
   logic [80:0] meta;
   logic        meta_buffer;
   logic        meta_ok;
   logic        last_buffer;
+
+  assign {message_active_version, message_pending_version, message_armed, message_switch_bsn} = meta;
 
   logic        need_credit;
   logic [6:0]  idle_count;
@@ -215,7 +216,7 @@ module mesh_tx_frame
   logic             crc_tail;
   logic             end_code;
   logic [11:0][7:0] word_bytes;
-  logic [11:0][7:0] read_bytes;
+  logic [2:0][7:0]  read_bytes;
   logic [7:0]       frame_flags;
 
   assign index_next  = at_end ? 9'd0 : index + 1'b1;
@@ -336,16 +337,13 @@ module mesh_tx_frame
     if (rst) begin
       unit         <= UNIT_IDLE;
       index        <= '0;
-      crc          <= CRC32_INIT;
       counts       <= 1'b0;
       tx_char_k    <= 3'b111;
       tx_char_data <= {3{K28_5}};
       need_credit  <= 1'b1;
       idle_count   <= '0;
       message_gap  <= '0;
-      word_count   <= '0;
       read_enable  <= 1'b0;
-      read_addr    <= '0;
     end else if (!enable) begin
       // The front end sends idle while the link is disabled, so we wait at a
       // unit boundary and start clean when it is enabled again.
@@ -356,16 +354,10 @@ module mesh_tx_frame
       need_credit  <= 1'b1;
       read_enable  <= 1'b0;
     end else begin
-      read_enable <= 1'b0;
-
-      if (meta_read) begin
-        read_enable <= 1'b1;
-        read_addr   <= {snapshot_buffer, 6'd22};
-      end
+      read_enable <= meta_read;
 
       if (tx_take) begin
         index        <= index_next;
-        crc          <= at_end ? CRC32_INIT : crc_ahead ^ (counts_next ? {8'd0, data_next} : 32'd0);
         counts       <= counts_next;
         tx_char_k    <= k_next;
         tx_char_data <= data_next;
@@ -385,26 +377,39 @@ module mesh_tx_frame
           else if (message_gap != 7'd127)
             message_gap <= message_gap + 1'b1;
 
-          // first word of a block or of the table snapshot
-          if (unit_next == UNIT_BLOCK) begin
-            read_enable <= 1'b1;
-            read_addr   <= {head_slot, 6'd0};
-            word_count  <= 7'd1;
-          end else if (unit_next == UNIT_MESSAGE) begin
-            read_enable <= 1'b1;
-            read_addr   <= {snapshot_buffer, 6'd0};
-            word_count  <= 7'd1;
-          end
+          if (unit_next == UNIT_BLOCK || unit_next == UNIT_MESSAGE) read_enable <= 1'b1;
         end else if (load_word && word_count != 7'd64) begin
           read_enable <= 1'b1;
-          read_addr   <= {unit == UNIT_MESSAGE ? message_buffer : frame_slot, word_count[5:0]};
-          word_count  <= word_count + 1'b1;
+        end
+      end
+    end
+
+  // CRC state and store addressing, set before every use
+  always_ff @(posedge clk)
+    if (enable) begin
+      if (meta_read) read_addr <= {snapshot_buffer, 6'd22};
+
+      if (tx_take) begin
+        crc <= at_end ? CRC32_INIT : crc_ahead ^ (counts_next ? {8'd0, data_next} : 32'd0);
+
+        // first word of a block or of the table snapshot
+        if (at_end) begin
+          if (unit_next == UNIT_BLOCK) begin
+            read_addr  <= {head_slot, 6'd0};
+            word_count <= 7'd1;
+          end else if (unit_next == UNIT_MESSAGE) begin
+            read_addr  <= {snapshot_buffer, 6'd0};
+            word_count <= 7'd1;
+          end
+        end else if (load_word && word_count != 7'd64) begin
+          read_addr  <= {unit == UNIT_MESSAGE ? message_buffer : frame_slot, word_count[5:0]};
+          word_count <= word_count + 1'b1;
         end
       end
     end
 
   always_ff @(posedge clk)
-    if (tx_take && load_word) word <= fetched;
+    if (tx_take && load_word) word <= read_data;
 
   always_ff @(posedge clk)
     if (choose) begin
@@ -418,31 +423,34 @@ module mesh_tx_frame
         credit_bytes <= {credit_crc, credit_flags, credit_limit};
       if (unit_next == UNIT_MESSAGE) begin
         message_buffer <= snapshot_buffer;
-        message_meta   <= meta;
       end
     end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       meta_due    <= '0;
-      meta_tag    <= '0;
-      meta        <= '0;
       meta_buffer <= 1'b0;
       meta_ok     <= 1'b0;
       last_buffer <= 1'b0;
     end else begin
       // A read issued before the snapshot turned valid can meet the write
-      // of word 22 in the same cycle and return the old word, so it is
+      // of word 22 in the same cycle and return no defined word, so it is
       // dropped.
-      meta_due    <= {meta_due[1:0], meta_read && snapshot_valid && snapshot_buffer == last_buffer};
-      meta_tag    <= {meta_tag[1:0], snapshot_buffer};
+      meta_due    <= {meta_due[0], meta_read && snapshot_valid && snapshot_buffer == last_buffer};
       last_buffer <= snapshot_buffer;
-      if (meta_due[2]) begin
-        meta        <= fetched[80:0];
-        meta_buffer <= meta_tag[2];
+      // Reads that land during a message are dropped, so meta holds the
+      // message's fields. They were issued for the message's own snapshot,
+      // which does not change while it is the newest.
+      if (meta_due[1] && unit != UNIT_MESSAGE) begin
+        meta_buffer <= meta_tag[1];
         meta_ok     <= 1'b1;
       end
       if (snapshot_buffer != last_buffer || !snapshot_valid) meta_ok <= 1'b0;
     end
+
+  always_ff @(posedge clk) begin
+    meta_tag <= {meta_tag[0], snapshot_buffer};
+    if (meta_due[1] && unit != UNIT_MESSAGE) meta <= read_data[80:0];
+  end
 
 endmodule
