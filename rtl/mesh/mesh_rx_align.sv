@@ -58,7 +58,7 @@ module mesh_rx_align
   logic [23:0] count;
   logic [31:0] expected_bsn;
   logic        start_passed;
-  logic [31:0] frame_bsn;
+  logic        frame_match;
   logic        frame_sync;
   logic        frame_void;
   logic [10:0] silence;
@@ -79,7 +79,7 @@ module mesh_rx_align
   assign expected_sync   = count == blocks_per_sync;
   assign may_align       = have_sync ? count == blocks_per_sync : !need_interval;
   assign header_in_range = in_range(header_bsn);
-  assign follows         = frame_header_seen && frame_bsn == expected_bsn && frame_sync == expected_sync;
+  assign follows         = frame_header_seen && frame_match && frame_sync == expected_sync;
   assign count_next      = expected_sync ? 24'd1 : count + 1'b1;
 
   always_ff @(posedge clk or posedge rst)
@@ -92,17 +92,12 @@ module mesh_rx_align
       count              <= '0;
       expected_bsn       <= '0;
       start_passed       <= 1'b0;
-      frame_bsn          <= '0;
       frame_in_range     <= 1'b0;
       frame_sync         <= 1'b0;
       frame_void         <= 1'b0;
       silence            <= '0;
       rx_blk_start       <= 1'b0;
-      rx_blk_bsn         <= '0;
-      rx_blk_version     <= '0;
       rx_blk_word_valid  <= 1'b0;
-      rx_blk_word_index  <= '0;
-      rx_blk_word        <= '0;
       rx_blk_end         <= 1'b0;
       rx_blk_good        <= 1'b0;
       rx_blk_void        <= 1'b0;
@@ -132,7 +127,6 @@ module mesh_rx_align
 
         // header
         if (header_valid) begin
-          frame_bsn      <= header_bsn;
           frame_in_range <= header_in_range;
           frame_sync     <= header_sync;
           frame_void <= header_void;
@@ -144,15 +138,9 @@ module mesh_rx_align
             start_passed <= !header_void && header_sync && may_align && header_in_range;
             rx_blk_start <= !header_void && header_sync && may_align && header_in_range;
           end
-          rx_blk_bsn     <= header_bsn;
-          rx_blk_version <= header_version;
         end
 
-        if (word_valid && start_passed) begin
-          rx_blk_word_valid <= 1'b1;
-          rx_blk_word_index <= word_index;
-          rx_blk_word       <= word;
-        end
+        if (word_valid && start_passed) rx_blk_word_valid <= 1'b1;
 
         // end of frame
         if (frame_end) begin
@@ -173,7 +161,6 @@ module mesh_rx_align
               // in place, or a bad frame counted at its place
               expected_bsn <= expected_bsn + 1'b1;
               count        <= count_next;
-              rx_blk_bsn   <= expected_bsn;
               if (start_passed) begin
                 rx_blk_end  <= 1'b1;
                 rx_blk_good <= frame_good;
@@ -186,15 +173,14 @@ module mesh_rx_align
             need_interval  <= 1'b0;
             have_sync      <= 1'b1;
             count          <= 24'd1;
-            expected_bsn   <= frame_bsn + 1'b1;
+            expected_bsn   <= rx_blk_bsn + 1'b1;
             rx_blk_end     <= 1'b1;
             rx_blk_good    <= 1'b1;
           end else if (frame_good && frame_sync && frame_header_seen) begin
             if (may_align && frame_in_range && frame_void) begin
               source_aligned <= 1'b1;
-              expected_bsn   <= frame_bsn + 1'b1;
+              expected_bsn   <= rx_blk_bsn + 1'b1;
               rx_blk_void    <= 1'b1;
-              rx_blk_bsn     <= frame_bsn;
             end
             need_interval <= 1'b0;
             have_sync     <= 1'b1;
@@ -217,5 +203,25 @@ module mesh_rx_align
         end
       end
     end
+
+  // The parser holds a word and its index until the next word, at least
+  // four cycles later, so they pass straight through and only the valid
+  // flag is delayed.
+  assign rx_blk_word       = word;
+  assign rx_blk_word_index = word_index;
+
+  // Header fields, data qualified by the strobes. rx_blk_bsn keeps the
+  // header BSN until the frame's end and stands for the frame's BSN there,
+  // and expected_bsn changes only at frame ends, so its compare at the
+  // header still holds at the end.
+  always_ff @(posedge clk) begin
+    if (active && header_valid) begin
+      frame_match    <= header_bsn == expected_bsn;
+      rx_blk_bsn     <= header_bsn;
+      rx_blk_version <= header_version;
+    end
+    if (active && frame_end && source_aligned && !(frame_good && !follows))
+      rx_blk_bsn <= expected_bsn;
+  end
 
 endmodule

@@ -94,7 +94,6 @@ module mesh_rx_parse
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       char_valid    <= 1'b0;
-      char_data     <= '0;
       start_frame   <= 1'b0;
       start_credit  <= 1'b0;
       start_message <= 1'b0;
@@ -103,7 +102,6 @@ module mesh_rx_parse
       any_error     <= 1'b0;
     end else begin
       char_valid    <= rx_char_valid && lanes_ready;
-      char_data     <= rx_char_data;
       start_frame   <= majority(rx_char_k, rx_char_data, K27_7);
       start_credit  <= majority(rx_char_k, rx_char_data, K28_1);
       start_message <= majority(rx_char_k, rx_char_data, K23_7);
@@ -111,6 +109,9 @@ module mesh_rx_parse
       any_k         <= |rx_char_k;
       any_error     <= |rx_char_error;
     end
+
+  always_ff @(posedge clk)
+    char_data <= rx_char_data;
 
   assign code_error_event = char_valid && lanes_ready && any_error;
 
@@ -129,9 +130,13 @@ module mesh_rx_parse
   logic        char_bad;
   logic [23:0] credit_bytes;
   logic [7:0]  credit_partial;
-  logic [26:0][7:0] message_shift;
+  logic [23:0][7:0] message_shift;
+  logic        frame_closes;
+  logic        message_closes;
+  logic        credit_good;
+  logic        opens_message;
 
-  assign message_header = message_shift[24:0];
+  assign message_header = {8'd0, message_shift};
 
   assign index_next   = index + 1'b1;
   assign crc_next     = crc32_step(crc32_step(crc32_step(crc, char_data[0]), char_data[1]), char_data[2]);
@@ -142,38 +147,32 @@ module mesh_rx_parse
   assign header_sync  = flags[0];
   assign header_void  = flags[1];
 
+  assign frame_closes   = end_code || start_frame || (index_next >= 9'd3 && index_next == frame_length);
+  assign message_closes = end_code || start_frame || index_next == 9'd96;
+  assign credit_good    = !bad && !any_error &&
+                          crc8_byte(crc8_byte(credit_partial, char_data[0]), char_data[1]) == char_data[2];
+  assign opens_message  = !start_frame && (state == PARSE_IDLE || (state == PARSE_CREDIT && any_k)) &&
+                          !start_credit && start_message;
+
+  // unit state and strobes
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state             <= PARSE_IDLE;
       index             <= '0;
       bad               <= 1'b0;
-      crc               <= CRC32_INIT;
-      source            <= '0;
       flags             <= '0;
-      header_version    <= '0;
-      header_bsn        <= '0;
       header_valid      <= 1'b0;
       word_valid        <= 1'b0;
-      word_index        <= '0;
-      word              <= '0;
-      word_count        <= '0;
-      assembly          <= '0;
       frame_end         <= 1'b0;
       frame_good        <= 1'b0;
       frame_header_seen <= 1'b0;
       credit_valid      <= 1'b0;
       credit_source     <= '0;
-      credit_limit      <= '0;
       credit_flags      <= '0;
-      credit_bytes      <= '0;
       message_start     <= 1'b0;
       message_end       <= 1'b0;
       message_good      <= 1'b0;
-      message_shift     <= '0;
-      credit_partial    <= '0;
       table_write       <= 1'b0;
-      table_row         <= '0;
-      table_data        <= '0;
     end else begin
       header_valid  <= 1'b0;
       word_valid    <= 1'b0;
@@ -195,84 +194,43 @@ module mesh_rx_parse
         state <= PARSE_IDLE;
       end else if (char_valid) begin
         index <= index_next;
-        crc   <= crc_next;
         if (char_bad) bad <= 1'b1;
 
         case (state)
           PARSE_FRAME: begin
-            if (end_code || start_frame || (index_next >= 9'd3 && index_next == frame_length)) begin
+            if (frame_closes) begin
               frame_end         <= 1'b1;
               frame_good        <= end_code && index_next == frame_length && !bad &&
                                    crc == CRC32_RESIDUE && source == expected_peer;
               frame_header_seen <= index_next > 9'd3;
               state             <= PARSE_IDLE;
             end else begin
-              case (index_next)
-                9'd1: begin
-                  source         <= char_data[0][1:0];
-                  flags          <= char_data[1];
-                  header_version <= char_data[2];
-                end
-                9'd2: header_bsn[15:0] <= {char_data[2], char_data[1]};
-                9'd3: begin
-                  header_bsn[31:16] <= {char_data[1], char_data[0]};
-                  header_valid      <= 1'b1;
-                  assembly[7:0]     <= char_data[2];
-                  word_count        <= '0;
-                end
-                default: ;
-              endcase
-
-              // payload words, bytes 10 and 11 of a word arrive with byte 0 of the next
-              if (index_next > 9'd3 && !flags[1])
-                case (phase)
-                  2'd0: begin
-                    word_valid    <= 1'b1;
-                    word_index    <= word_count;
-                    word          <= {char_data[1], char_data[0], assembly};
-                    word_count    <= word_count + 1'b1;
-                    assembly[7:0] <= char_data[2];
-                  end
-                  2'd1: assembly[31:8]  <= {char_data[2], char_data[1], char_data[0]};
-                  2'd2: assembly[55:32] <= {char_data[2], char_data[1], char_data[0]};
-                  default: assembly[79:56] <= {char_data[2], char_data[1], char_data[0]};
-                endcase
+              if (index_next == 9'd1) flags <= char_data[1];
+              if (index_next == 9'd3) header_valid <= 1'b1;
+              if (index_next > 9'd3 && !flags[1] && phase == 2'd0) word_valid <= 1'b1;
             end
           end
 
           PARSE_CREDIT: begin
             if (any_k) begin
               state <= PARSE_IDLE;
-            end else if (index_next == 9'd1) begin
-              credit_bytes   <= {char_data[2], char_data[1], char_data[0]};
-              credit_partial <= crc8_byte(crc8_byte(crc8_byte(8'd0, char_data[0]), char_data[1]),
-                                          char_data[2]);
-            end else begin
+            end else if (index_next != 9'd1) begin
               state <= PARSE_IDLE;
-              if (!bad && !any_error &&
-                  crc8_byte(crc8_byte(credit_partial, char_data[0]), char_data[1]) == char_data[2]) begin
+              if (credit_good) begin
                 credit_valid  <= 1'b1;
                 credit_source <= char_data[1][1:0];
-                credit_limit  <= {char_data[0], credit_bytes[23:0]};
                 credit_flags  <= char_data[1];
               end
             end
           end
 
           PARSE_MESSAGE: begin
-            if (end_code || start_frame || index_next == 9'd96) begin
+            if (message_closes) begin
               message_end  <= 1'b1;
               message_good <= end_code && index_next == 9'd96 && !bad && crc == CRC32_RESIDUE;
               state        <= PARSE_IDLE;
-            end else begin
-              // header bytes 0 to 26 shift in from the top, 3 a character
-              if (index_next <= 9'd9)
-                message_shift <= {char_data, message_shift[26:3]};
-              if (index_next >= 9'd9 && index_next <= 9'd94) begin
-                table_write <= 1'b1;
-                table_row   <= 7'(index_next - 9'd9);
-                table_data  <= {char_data[2][6:0], char_data[1][6:0], char_data[0][6:0]};
-              end
+            end else if (index_next >= 9'd9 && index_next <= 9'd94) begin
+              table_write <= 1'b1;
             end
           end
 
@@ -284,7 +242,6 @@ module mesh_rx_parse
           state <= PARSE_FRAME;
           index <= '0;
           bad   <= 1'b0;
-          crc   <= CRC32_INIT;
           flags <= '0;
         end else if (state == PARSE_IDLE || (state == PARSE_CREDIT && any_k)) begin
           if (start_credit) begin
@@ -295,11 +252,73 @@ module mesh_rx_parse
             state         <= PARSE_MESSAGE;
             index         <= '0;
             bad           <= 1'b0;
-            crc           <= CRC32_INIT;
             message_start <= 1'b1;
           end
         end
       end
+    end
+
+  // Fields, words, CRC and table bytes. They are read only with the strobes
+  // above, so they need no reset.
+  always_ff @(posedge clk)
+    if (lanes_ready && char_valid) begin
+      crc <= crc_next;
+
+      case (state)
+        PARSE_FRAME:
+          if (!frame_closes) begin
+            case (index_next)
+              9'd1: begin
+                source         <= char_data[0][1:0];
+                header_version <= char_data[2];
+              end
+              9'd2: header_bsn[15:0] <= {char_data[2], char_data[1]};
+              9'd3: begin
+                header_bsn[31:16] <= {char_data[1], char_data[0]};
+                assembly[7:0]     <= char_data[2];
+                word_count        <= '0;
+              end
+              default: ;
+            endcase
+
+            // payload words, bytes 10 and 11 of a word arrive with byte 0 of the next
+            if (index_next > 9'd3 && !flags[1])
+              case (phase)
+                2'd0: begin
+                  word_index    <= word_count;
+                  word          <= {char_data[1], char_data[0], assembly};
+                  word_count    <= word_count + 1'b1;
+                  assembly[7:0] <= char_data[2];
+                end
+                2'd1: assembly[31:8]  <= {char_data[2], char_data[1], char_data[0]};
+                2'd2: assembly[55:32] <= {char_data[2], char_data[1], char_data[0]};
+                default: assembly[79:56] <= {char_data[2], char_data[1], char_data[0]};
+              endcase
+          end
+
+        PARSE_CREDIT:
+          if (!any_k && index_next == 9'd1) begin
+            credit_bytes   <= {char_data[2], char_data[1], char_data[0]};
+            credit_partial <= crc8_byte(crc8_byte(crc8_byte(8'd0, char_data[0]), char_data[1]), char_data[2]);
+          end else if (!any_k && credit_good) begin
+            credit_limit <= {char_data[0], credit_bytes[23:0]};
+          end
+
+        PARSE_MESSAGE:
+          if (!message_closes) begin
+            // header bytes 0 to 23 shift in from the top, 3 a character
+            if (index_next <= 9'd8)
+              message_shift <= {char_data, message_shift[23:3]};
+            if (index_next >= 9'd9 && index_next <= 9'd94) begin
+              table_row  <= 7'(index_next - 9'd9);
+              table_data <= {char_data[2][6:0], char_data[1][6:0], char_data[0][6:0]};
+            end
+          end
+
+        default: ;
+      endcase
+
+      if (start_frame || opens_message) crc <= CRC32_INIT;
     end
 
 endmodule
