@@ -332,12 +332,13 @@ module mesh_core
   logic        block_done;
   logic        sending;
   logic [1:0]  buffer_in_use;
+  logic        queue_load;
   logic        queue_write;
   logic [6:0]  queue_write_addr;
-  logic [95:0] queue_write_data;
+  logic        snapshot_shift;
+  logic [7:0]  snapshot_byte;
   logic        snapshot_write;
   logic [6:0]  snapshot_write_addr;
-  logic [95:0] snapshot_write_data;
   logic        read_enable;
   logic [6:0]  read_addr;
   logic [95:0] read_data;
@@ -359,15 +360,14 @@ module mesh_core
     .tx_blk_version    (tx_blk_version),
     .tx_blk_word_valid (tx_blk_word_valid),
     .tx_blk_word_index (tx_blk_word_index),
-    .tx_blk_word       (tx_blk_word),
     .tx_blk_end        (tx_blk_end),
     .tx_blk_good       (tx_blk_good),
     .tx_blk_void       (tx_blk_void),
     .tx_ready          (tx_ready),
     .slot_reserved     (buffer_in_use),
+    .store_load        (queue_load),
     .store_write       (queue_write),
     .store_write_addr  (queue_write_addr),
-    .store_write_data  (queue_write_data),
     .head_valid        (head_valid),
     .head_void         (head_void),
     .head_bsn          (head_bsn),
@@ -392,18 +392,22 @@ module mesh_core
     .table_pending_version    (table_pending_version),
     .table_armed              (table_armed),
     .table_switch_bsn         (table_switch_bsn),
+    .store_shift              (snapshot_shift),
+    .store_byte               (snapshot_byte),
     .store_write              (snapshot_write),
     .store_write_addr         (snapshot_write_addr),
-    .store_write_data         (snapshot_write_data),
     .snapshot_valid           (snapshot_valid),
     .snapshot_buffer          (snapshot_buffer)
   );
 
   mesh_tx_store store (
     .clk          (link_clk),
+    .load         (queue_load),
+    .load_data    (tx_blk_word),
+    .shift        (snapshot_shift),
+    .shift_byte   (snapshot_byte),
     .write_enable (queue_write || snapshot_write),
     .write_addr   (queue_write ? queue_write_addr : snapshot_write_addr),
-    .write_data   (queue_write ? queue_write_data : snapshot_write_data),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (read_data)

@@ -29,7 +29,6 @@ module mesh_tx_queue (
   input  logic [7:0]  tx_blk_version,
   input  logic        tx_blk_word_valid,
   input  logic [5:0]  tx_blk_word_index,
-  input  logic [95:0] tx_blk_word,
   input  logic        tx_blk_end,
   input  logic        tx_blk_good,
   input  logic        tx_blk_void,
@@ -38,10 +37,10 @@ module mesh_tx_queue (
   // slots held by a training message in flight
   input  logic [1:0]  slot_reserved,
 
-  // store write port
+  // store write port, data through the store's staging register
+  output logic        store_load,
   output logic        store_write,
   output logic [6:0]  store_write_addr,
-  output logic [95:0] store_write_data,
 
   // queue head for the framer
   output logic        head_valid,
@@ -237,16 +236,16 @@ module mesh_tx_queue (
       end
     end
 
-  // Store writes pass through a register without an asynchronous reset,
-  // because they drive the EBR write port.
+  // Store writes pass through registers without an asynchronous reset,
+  // because they drive the EBR write port. The word goes into the store's
+  // staging register in the same cycle.
+  assign store_load = accept_word;
+
   always_ff @(posedge clk)
     if (rst) store_write <= 1'b0;
     else     store_write <= accept_word;
 
   always_ff @(posedge clk)
-    if (accept_word) begin
-      store_write_addr <= {fill_slot, tx_blk_word_index};
-      store_write_data <= tx_blk_word;
-    end
+    if (accept_word) store_write_addr <= {fill_slot, tx_blk_word_index};
 
 endmodule

@@ -22,53 +22,66 @@ module mesh_tx_snapshot (
   input  logic        table_armed,
   input  logic [63:0] table_switch_bsn,
 
-  // store write port
+  // store write port, bytes shifted into the store's staging register
+  output logic        store_shift,
+  output logic [7:0]  store_byte,
   output logic        store_write,
   output logic [6:0]  store_write_addr,
-  output logic [95:0] store_write_data,
 
   // newest complete snapshot
   output logic        snapshot_valid,
   output logic        snapshot_buffer
 );
 
-  localparam logic [4:0] META_WORD = 5'd22;
-
   logic [80:0] meta_now;
   logic [80:0] meta_fill;
   logic [1:0]  valid;
   logic        newest;
 
-  // Pending entries and fields are sent as zero unless a switch is armed.
-  assign meta_now = {table_active_version,
-                     table_armed ? table_pending_version : 8'd0,
-                     table_armed,
-                     table_armed ? table_switch_bsn : 64'd0};
+  // Pending entries and fields are sent as zero unless a switch is armed,
+  // so they are kept raw, compared only while armed and masked on the way
+  // out.
+  logic meta_same;
+
+  assign meta_now  = {table_active_version, table_pending_version, table_armed, table_switch_bsn};
+  assign meta_same = meta_now[80:73] == meta_fill[80:73] && meta_now[64] == meta_fill[64] &&
+                     (!meta_fill[64] || (meta_now[72:65] == meta_fill[72:65] && meta_now[63:0] == meta_fill[63:0]));
 
   assign snapshot_valid  = valid[newest];
   assign snapshot_buffer = newest;
 
   // Fill sequence. Byte s of the stream is 0 for s = 0 and past 256, and
-  // entry s - 1 otherwise, whose address went out in the cycle before.
+  // entry s - 1 otherwise, whose address went out in the cycle before. Word
+  // 22 (bytes 264 to 275) carries the fields.
   logic        filling;
   logic        target;
   logic        meta_due;
   logic [8:0]  stream;
   logic [3:0]  byte_position;
   logic [4:0]  word_index;
-  logic [95:0] assembly;
   logic [7:0]  data_byte;
   logic        entry_byte;
   logic        word_full;
   logic        target_next;
   logic [7:0]  entry_index;
+  logic [87:0] meta_bytes;
 
   assign target_next     = !valid[0] ? 1'b0 : !valid[1] ? 1'b1 : !newest;
   assign table_read_addr = stream[7:0];
   assign entry_index     = 8'(stream - 1'b1);
   assign entry_byte      = stream != 9'd0 && stream <= 9'd256 && !(entry_index[7] && !meta_fill[64]);
-  assign data_byte       = entry_byte ? {1'b0, table_read_data} : 8'd0;
+  assign meta_bytes      = {7'd0, meta_fill[80:73], meta_fill[64] ? meta_fill[72:65] : 8'd0, meta_fill[64],
+                            meta_fill[64] ? meta_fill[63:0] : 64'd0};
   assign word_full       = filling && !meta_due && byte_position == 4'd11;
+
+  always_comb
+    if (word_index == 5'd22)
+      data_byte = byte_position == 4'd11 ? 8'd0 : meta_bytes[8*byte_position +: 8];
+    else
+      data_byte = entry_byte ? {1'b0, table_read_data} : 8'd0;
+
+  assign store_shift = filling && !meta_due && enable && !rst;
+  assign store_byte  = data_byte;
 
   // reset at a clock edge, because these flops steer a RAM write
   always_ff @(posedge clk)
@@ -78,41 +91,40 @@ module mesh_tx_snapshot (
       filling       <= 1'b0;
       target        <= 1'b0;
       meta_due      <= 1'b0;
-      stream        <= '0;
-      byte_position <= '0;
-      word_index    <= '0;
-      assembly      <= '0;
-      meta_fill     <= '0;
     end else if (!enable) begin
       valid    <= '0;
       filling  <= 1'b0;
       meta_due <= 1'b0;
-      stream   <= '0;
     end else if (!filling) begin
       if (!buffer_in_use[target_next]) begin
         // a buffer being refilled is no longer a snapshot
         valid[target_next] <= 1'b0;
         filling            <= 1'b1;
         target             <= target_next;
-        meta_fill          <= meta_now;
-        stream             <= '0;
-        byte_position      <= '0;
-        word_index         <= '0;
       end
     end else if (meta_due) begin
       meta_due <= 1'b0;
       filling  <= 1'b0;
-      if (meta_now == meta_fill) begin
+      if (meta_same) begin
         valid[target] <= 1'b1;
         newest        <= target;
       end
-    end else begin
-      stream   <= stream + 1'b1;
-      assembly <= {data_byte, assembly[95:8]};
+    end else if (byte_position == 4'd11 && word_index == 5'd22) begin
+      meta_due <= 1'b1;
+    end
+
+  // stream position and the fields at the start, set at every fill start
+  always_ff @(posedge clk)
+    if (enable && !filling && !buffer_in_use[target_next]) begin
+      meta_fill     <= meta_now;
+      stream        <= '0;
+      byte_position <= '0;
+      word_index    <= '0;
+    end else if (enable && filling && !meta_due) begin
+      stream <= stream + 1'b1;
       if (byte_position == 4'd11) begin
         byte_position <= '0;
         word_index    <= word_index + 1'b1;
-        if (word_index == 5'd21) meta_due <= 1'b1;
       end else begin
         byte_position <= byte_position + 1'b1;
       end
@@ -120,15 +132,9 @@ module mesh_tx_snapshot (
 
   always_ff @(posedge clk)
     if (rst || !enable) store_write <= 1'b0;
-    else                store_write <= word_full || (filling && meta_due);
+    else                store_write <= word_full;
 
   always_ff @(posedge clk)
-    if (word_full) begin
-      store_write_addr <= {target, 1'b0, word_index};
-      store_write_data <= {data_byte, assembly[95:8]};
-    end else begin
-      store_write_addr <= {target, 1'b0, META_WORD};
-      store_write_data <= {15'd0, meta_fill};
-    end
+    if (word_full) store_write_addr <= {target, 1'b0, word_index};
 
 endmodule

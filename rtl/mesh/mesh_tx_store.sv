@@ -3,9 +3,14 @@
 module mesh_tx_store (
   input  logic        clk,
 
+  // write staging, loaded whole by the queue or a byte at a time by the snapshot
+  input  logic        load,
+  input  logic [95:0] load_data,
+  input  logic        shift,
+  input  logic [7:0]  shift_byte,
+
   input  logic        write_enable,
   input  logic [6:0]  write_addr,
-  input  logic [95:0] write_data,
 
   input  logic        read_enable,
   input  logic [6:0]  read_addr,
@@ -19,8 +24,15 @@ module mesh_tx_store (
   // valid is dropped by the framer. The collision logic is left out.
   (* no_rw_check *) logic [95:0] memory [128];
 
+  // The staging register has no reset, because it drives the EBR write data.
+  logic [95:0] staging;
+
   always_ff @(posedge clk)
-    if (write_enable) memory[write_addr] <= write_data;
+    if (load)       staging <= load_data;
+    else if (shift) staging <= {shift_byte, staging[95:8]};
+
+  always_ff @(posedge clk)
+    if (write_enable) memory[write_addr] <= staging;
 
   // The output holds between reads, and the framer relies on that.
   always_ff @(posedge clk)
