@@ -84,11 +84,14 @@ module mesh_train
 
   assign message_agrees    = message_flags[0] && timing_valid && message_next_sync == next_sync_bsn &&
                              message_deadline == deadline && message_bps == blocks_per_sync;
-  // the sync after the loaded one, kept from the load
-  logic [63:0] peer_next_sync_later;
+  // The same next sync BSN as the load or the one after, found from their
+  // difference, which must be 0 or blocks_per_sync.
+  logic [63:0] sync_step;
 
+  assign sync_step         = message_next_sync - peer_next_sync_bsn;
   assign message_like_load = message_deadline == peer_deadline && message_bps == peer_blocks_per_sync &&
-                             (message_next_sync == peer_next_sync_bsn || message_next_sync == peer_next_sync_later);
+                             sync_step[63:24] == '0 &&
+                             (sync_step[23:0] == '0 || sync_step[23:0] == peer_blocks_per_sync);
 
   assign takeover_message  = message_peer && message_flags[0] && !timing_valid && !timing_from_host;
 
@@ -214,7 +217,6 @@ module mesh_train
       peer_load            <= 1'b0;
       mismatch_event       <= 1'b0;
       peer_next_sync_bsn   <= '0;
-      peer_next_sync_later <= '0;
       peer_blocks_per_sync <= '0;
       peer_deadline        <= '0;
     end else begin
@@ -232,7 +234,6 @@ module mesh_train
           load_taken           <= 1'b1;
           peer_load            <= 1'b1;
           peer_next_sync_bsn   <= message_next_sync;
-          peer_next_sync_later <= message_next_sync + 64'(message_bps);
           peer_blocks_per_sync <= message_bps;
           peer_deadline        <= message_deadline;
         end
