@@ -113,17 +113,18 @@ module mesh_regs
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       cfg_done   <= 1'b0;
-      cfg_rdata  <= '0;
       cfg_status <= STATUS_OK;
       retrain    <= 1'b0;
     end else begin
       cfg_done <= cfg_valid;
       retrain  <= cfg_valid && cfg_write && known && writable && cfg_wdata[1];
-      if (cfg_valid) begin
-        cfg_rdata  <= cfg_write ? cfg_wdata : read_value;
+      if (cfg_valid)
         cfg_status <= !known                 ? STATUS_BAD_ADDR :
                       cfg_write && !writable ? STATUS_REFUSED  : STATUS_OK;
-      end
     end
+
+  // read data, valid with cfg_done
+  always_ff @(posedge clk)
+    if (cfg_valid) cfg_rdata <= cfg_write ? cfg_wdata : read_value;
 
 endmodule

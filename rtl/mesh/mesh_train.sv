@@ -216,9 +216,7 @@ module mesh_train
       load_taken           <= 1'b0;
       peer_load            <= 1'b0;
       mismatch_event       <= 1'b0;
-      peer_next_sync_bsn   <= '0;
       peer_blocks_per_sync <= '0;
-      peer_deadline        <= '0;
     end else begin
       peer_load      <= 1'b0;
       mismatch_event <= 1'b0;
@@ -233,11 +231,17 @@ module mesh_train
         end else if (!timing_from_host) begin
           load_taken           <= 1'b1;
           peer_load            <= 1'b1;
-          peer_next_sync_bsn   <= message_next_sync;
           peer_blocks_per_sync <= message_bps;
-          peer_deadline        <= message_deadline;
         end
       end
+    end
+
+  // The other offered fields are data, read only with peer_load or load_taken.
+  always_ff @(posedge clk)
+    if (message_peer && message_flags[0] && !timing_valid && !(load_taken && !message_like_load) &&
+        !timing_from_host) begin
+      peer_next_sync_bsn <= message_next_sync;
+      peer_deadline      <= message_deadline;
     end
 
 endmodule

@@ -65,19 +65,10 @@ module mesh_train_copy (
       copying              <= 1'b0;
       reading              <= 1'b0;
       read_count           <= '0;
-      read_row             <= '0;
-      read_lane            <= '0;
-      data_lane            <= '0;
       data_due             <= 1'b0;
-      data_addr            <= '0;
       copy_write           <= 1'b0;
       copy_addr            <= '0;
-      copy_data            <= '0;
       copy_commit          <= 1'b0;
-      copy_active_version  <= '0;
-      copy_pending_version <= '0;
-      copy_armed           <= 1'b0;
-      copy_switch_bsn      <= '0;
     end else begin
       copy_write  <= 1'b0;
       copy_commit <= 1'b0;
@@ -86,13 +77,7 @@ module mesh_train_copy (
 
       if (message_end) begin
         capturing <= 1'b0;
-        if (takeover_message && capturing && !copy_request && !copied) begin
-          copy_request         <= 1'b1;
-          copy_active_version  <= message_header[2];
-          copy_pending_version <= message_header[3];
-          copy_armed           <= message_header[1][2];
-          copy_switch_bsn      <= message_header[19:12];
-        end
+        if (takeover_message && capturing && !copy_request && !copied) copy_request <= 1'b1;
       end
 
       if (copy_request && !copying && (timing_valid || !link_up)) begin
@@ -101,30 +86,18 @@ module mesh_train_copy (
         copying    <= 1'b1;
         reading    <= 1'b1;
         read_count <= '0;
-        read_row   <= '0;
-        read_lane  <= 2'd1;
       end
 
-      // entry i sits in row (i + 1) / 3, lane (i + 1) mod 3
       if (reading) begin
         read_count <= read_count + 1'b1;
-        if (read_lane == 2'd2) begin
-          read_lane <= '0;
-          read_row  <= read_row + 1'b1;
-        end else begin
-          read_lane <= read_lane + 1'b1;
-        end
         if (read_count == 8'd255) reading <= 1'b0;
       end
 
-      data_due  <= reading;
-      data_lane <= read_lane;
-      data_addr <= read_count;
+      data_due <= reading;
 
       if (data_due) begin
         copy_write <= 1'b1;
         copy_addr  <= data_addr;
-        copy_data  <= row_data[7*data_lane +: 7];
       end
 
       // one copy while our timing stays invalid
@@ -140,5 +113,32 @@ module mesh_train_copy (
         copying      <= 1'b0;
       end
     end
+
+  // Fields held with the request, row position and data, set before use
+  always_ff @(posedge clk) begin
+    if (message_end && takeover_message && capturing && !copy_request && !copied) begin
+      copy_active_version  <= message_header[2];
+      copy_pending_version <= message_header[3];
+      copy_armed           <= message_header[1][2];
+      copy_switch_bsn      <= message_header[19:12];
+    end
+
+    // entry i sits in row (i + 1) / 3, lane (i + 1) mod 3
+    if (copy_request && !copying && copy_grant && !timing_valid && link_up) begin
+      read_row  <= '0;
+      read_lane <= 2'd1;
+    end else if (reading) begin
+      if (read_lane == 2'd2) begin
+        read_lane <= '0;
+        read_row  <= read_row + 1'b1;
+      end else begin
+        read_lane <= read_lane + 1'b1;
+      end
+    end
+
+    data_lane <= read_lane;
+    data_addr <= read_count;
+    if (data_due) copy_data <= row_data[7*data_lane +: 7];
+  end
 
 endmodule

@@ -46,8 +46,8 @@ BUGS = [
      "      data_next = ~{crc_ahead[7:0] ^ CRC_TAIL[7:0], crc_ahead[15:8] ^ CRC_TAIL[15:8], "
      "crc_ahead[23:16] ^ CRC_TAIL[23:16]};"),
     ("copy_lane_off_by_one", "mesh/mesh_train_copy.sv", "takeover",
-     "        read_lane  <= 2'd1;",
-     "        read_lane  <= 2'd0;"),
+     "      read_lane <= 2'd1;",
+     "      read_lane <= 2'd0;"),
     ("source_aligned_out_of_range", "mesh/mesh_rx_align.sv", "credit",
      "return timing_valid && behind < 32'(deadline);",
      "return timing_valid;"),
