@@ -318,7 +318,7 @@ module mesh_core
     end else begin
       blocks_to_sync  <= next_sync_bsn[31:0] - block_bsn[31:0];
       message_allowed <= !timing_valid ||
-                         (blocks_to_sync >= 32'd3 && blocks_to_sync < 32'(blocks_per_sync));
+                         (blocks_to_sync >= 32'd3 && blocks_to_sync[31:24] == '0 && blocks_to_sync[23:0] < blocks_per_sync);
     end
 
   // transmitter

@@ -73,7 +73,7 @@ module mesh_rx_align
   function automatic logic in_range(input logic [31:0] bsn);
     logic [31:0] behind;
     behind = local_bsn - bsn;
-    return timing_valid && behind < 32'(deadline);
+    return timing_valid && behind[31:6] == '0 && behind[5:0] < deadline;
   endfunction
 
   assign expected_sync   = count == blocks_per_sync;

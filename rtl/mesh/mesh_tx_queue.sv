@@ -59,16 +59,19 @@ module mesh_tx_queue (
 
   localparam int DEPTH = 4;
 
-  // credit
-  logic credit_forgotten;
-  logic credit_usable;
+  // credit, forgotten once its limit is more than D blocks behind
+  logic        credit_forgotten;
+  logic        credit_usable;
+  logic [31:0] credit_behind;
+
+  assign credit_behind = local_bsn - credit_limit;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       credit_forgotten <= 1'b0;
     else if (credit_fresh)
       credit_forgotten <= 1'b0;
-    else if (credit_valid && $signed(local_bsn - credit_limit) > $signed({26'd0, deadline}))
+    else if (credit_valid && !credit_behind[31] && (credit_behind[30:6] != '0 || credit_behind[5:0] > deadline))
       credit_forgotten <= 1'b1;
 
   assign credit_usable = credit_valid && !credit_forgotten;
