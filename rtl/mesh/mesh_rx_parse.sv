@@ -128,7 +128,7 @@ module mesh_rx_parse
   logic [5:0]  word_count;
   logic [1:0]  phase;
   logic        char_bad;
-  logic [23:0] credit_bytes;
+  logic [31:0] credit_bytes;
   logic [7:0]  credit_partial;
   logic [23:0][7:0] message_shift;
   logic        frame_closes;
@@ -137,6 +137,10 @@ module mesh_rx_parse
   logic        opens_message;
 
   assign message_header = {8'd0, message_shift};
+
+  // The limit stays in place until the next credit set starts, at least two
+  // character times after credit_valid.
+  assign credit_limit = credit_bytes;
 
   assign index_next   = index + 1'b1;
   assign crc_next     = crc32_step(crc32_step(crc32_step(crc, char_data[0]), char_data[1]), char_data[2]);
@@ -298,10 +302,10 @@ module mesh_rx_parse
 
         PARSE_CREDIT:
           if (!any_k && index_next == 9'd1) begin
-            credit_bytes   <= {char_data[2], char_data[1], char_data[0]};
-            credit_partial <= crc8_byte(crc8_byte(crc8_byte(8'd0, char_data[0]), char_data[1]), char_data[2]);
-          end else if (!any_k && credit_good) begin
-            credit_limit <= {char_data[0], credit_bytes[23:0]};
+            credit_bytes[23:0] <= {char_data[2], char_data[1], char_data[0]};
+            credit_partial     <= crc8_byte(crc8_byte(crc8_byte(8'd0, char_data[0]), char_data[1]), char_data[2]);
+          end else if (!any_k) begin
+            credit_bytes[31:24] <= char_data[0];
           end
 
         PARSE_MESSAGE:
