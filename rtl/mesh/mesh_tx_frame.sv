@@ -394,19 +394,21 @@ module mesh_tx_frame
 
         // first word of a block or of the table snapshot
         if (at_end) begin
-          if (unit_next == UNIT_BLOCK) begin
-            read_addr  <= {head_slot, 6'd0};
-            word_count <= 7'd1;
-          end else if (unit_next == UNIT_MESSAGE) begin
-            read_addr  <= {snapshot_buffer, 6'd0};
-            word_count <= 7'd1;
-          end
+          if (unit_next == UNIT_BLOCK)        read_addr <= {head_slot, 6'd0};
+          else if (unit_next == UNIT_MESSAGE) read_addr <= {snapshot_buffer, 6'd0};
         end else if (load_word && word_count != 7'd64) begin
-          read_addr  <= {unit == UNIT_MESSAGE ? message_buffer : frame_slot, word_count[5:0]};
-          word_count <= word_count + 1'b1;
+          read_addr <= {unit == UNIT_MESSAGE ? message_buffer : frame_slot, word_count[5:0]};
         end
       end
     end
+
+  // A block or message always follows a credit set or idle, so the word
+  // count restarts there, from the unit register alone.
+  always_ff @(posedge clk)
+    if (unit == UNIT_IDLE || unit == UNIT_CREDIT)
+      word_count <= 7'd1;
+    else if (enable && tx_take && !at_end && load_word && word_count != 7'd64)
+      word_count <= word_count + 1'b1;
 
   always_ff @(posedge clk)
     if (tx_take && load_word) word <= read_data;

@@ -76,15 +76,18 @@ module mesh_tx_queue (
 
   assign credit_usable = credit_valid && !credit_forgotten;
 
-  // queue entries
-  logic [DEPTH-1:0][31:0] entry_bsn;
-  logic [DEPTH-1:0]       entry_sync;
-  logic [DEPTH-1:0][7:0]  entry_version;
-  logic [DEPTH-1:0]       entry_void;
-  logic [DEPTH-1:0]       entry_slot;
-  logic [1:0]             read_pointer;
-  logic [1:0]             write_pointer;
-  logic [2:0]             count;
+  // Queue entries in LUT RAM: BSN, sync flag, version, void flag and slot.
+  // The write goes through registers without an asynchronous reset and
+  // lands a cycle after the push, so an entry counts for the head only
+  // from then on.
+  (* ram_style = "distributed" *) logic [42:0] entries [DEPTH];
+  logic [42:0] write_entry;
+  logic [1:0]  write_address;
+  logic        write_due;
+  logic        head_is_void;
+  logic [1:0]  read_pointer;
+  logic [1:0]  write_pointer;
+  logic [2:0]  count;
 
   // slots
   logic [1:0]  slot_busy;
@@ -139,13 +142,10 @@ module mesh_tx_queue (
   logic push_void;
   logic pop;
 
-  assign head_bsn     = entry_bsn[read_pointer];
-  assign head_sync    = entry_sync[read_pointer];
-  assign head_version = entry_version[read_pointer];
-  assign head_slot    = entry_slot[read_pointer];
+  assign {head_bsn, head_sync, head_version, head_is_void, head_slot} = entries[read_pointer];
   assign head_credit  = credit_usable && $signed(credit_limit - head_bsn) >= 0;
-  assign head_offer   = running && count != 3'd0 &&
-                        (entry_void[read_pointer] || head_credit || count >= 3'd2);
+  assign head_offer   = running && count > 3'(write_due) &&
+                        (head_is_void || head_credit || count >= 3'd2);
   assign pop          = head_taken && head_valid;
 
   always_ff @(posedge clk or posedge rst)
@@ -154,22 +154,21 @@ module mesh_tx_queue (
       head_void  <= 1'b0;
     end else begin
       head_valid <= head_offer && !pop;
-      head_void  <= entry_void[read_pointer] || !head_credit;
+      head_void  <= head_is_void || !head_credit;
     end
 
-  assign no_credit_event = pop && !entry_void[read_pointer] && head_void;
+  assign no_credit_event = pop && !head_is_void && head_void;
 
   assign push      = (accept_end || accept_void) && count != 3'(DEPTH);
   assign push_void = accept_void || !tx_blk_good || fill_dropped;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entry_bsn[write_pointer]     <= accept_void ? tx_blk_bsn : fill_bsn;
-      entry_sync[write_pointer]    <= accept_void ? tx_blk_sync : fill_sync;
-      entry_version[write_pointer] <= accept_void ? tx_blk_version : fill_version;
-      entry_void[write_pointer]    <= push_void;
-      entry_slot[write_pointer]    <= fill_slot;
+      write_entry   <= {accept_void ? tx_blk_bsn : fill_bsn, accept_void ? tx_blk_sync : fill_sync,
+                        accept_void ? tx_blk_version : fill_version, push_void, fill_slot};
+      write_address <= write_pointer;
     end
+    if (write_due) entries[write_address] <= write_entry;
     if (accept_start) begin
       fill_bsn     <= tx_blk_bsn;
       fill_sync    <= tx_blk_sync;
@@ -232,7 +231,7 @@ module mesh_tx_queue (
           if (push_void && !fill_dropped) slot_busy[fill_slot] <= 1'b0;
         end
 
-        if (pop && head_void && !entry_void[read_pointer])
+        if (pop && head_void && !head_is_void)
           slot_busy[head_slot] <= 1'b0;
         if (block_done)
           slot_busy[sending_slot] <= 1'b0;
@@ -245,8 +244,13 @@ module mesh_tx_queue (
   assign store_load = accept_word;
 
   always_ff @(posedge clk)
-    if (rst) store_write <= 1'b0;
-    else     store_write <= accept_word;
+    if (rst) begin
+      store_write <= 1'b0;
+      write_due   <= 1'b0;
+    end else begin
+      store_write <= accept_word;
+      write_due   <= push;
+    end
 
   always_ff @(posedge clk)
     if (accept_word) store_write_addr <= {fill_slot, tx_blk_word_index};
