@@ -149,6 +149,9 @@ module mesh_core
   logic        message_end;
   logic        message_good;
   logic [24:0][7:0] message_header;
+  logic        header_char_valid;
+  logic [2:0]  header_char_index;
+  logic [2:0][7:0] header_char;
   logic        table_write;
   logic [6:0]  table_row;
   logic [20:0] table_data;
@@ -181,6 +184,9 @@ module mesh_core
     .message_end       (message_end),
     .message_good      (message_good),
     .message_header    (message_header),
+    .header_char_valid (header_char_valid),
+    .header_char_index (header_char_index),
+    .header_char       (header_char),
     .table_write       (table_write),
     .table_row         (table_row),
     .table_data        (table_data),
@@ -289,7 +295,9 @@ module mesh_core
     .message_start        (message_start),
     .message_end          (message_end),
     .takeover_message     (takeover_message),
-    .message_header       (message_header),
+    .header_char_valid    (header_char_valid),
+    .header_char_index    (header_char_index),
+    .header_char          (header_char),
     .table_write          (table_write),
     .table_row            (table_row),
     .table_data           (table_data),

@@ -47,6 +47,9 @@ module mesh_rx_parse
   output logic        message_end,
   output logic        message_good,
   output logic [24:0][7:0] message_header,
+  output logic        header_char_valid,
+  output logic [2:0]  header_char_index,
+  output logic [2:0][7:0] header_char,
   output logic        table_write,
   output logic [6:0]  table_row,
   output logic [20:0] table_data,
@@ -130,13 +133,26 @@ module mesh_rx_parse
   logic        char_bad;
   logic [31:0] credit_bytes;
   logic [7:0]  credit_partial;
-  logic [23:0][7:0] message_shift;
+  logic [1:0]  message_source;
+  logic [7:0]  message_flags;
+  logic [63:0] message_next_sync;
+  logic [7:0]  message_deadline;
+  logic [23:0] message_bps;
   logic        frame_closes;
   logic        message_closes;
   logic        credit_good;
   logic        opens_message;
 
-  assign message_header = {8'd0, message_shift};
+  // Header characters 1 to 8 of a message go out as they arrive, and only
+  // the fields that the link state machine compares at the end are kept
+  // here. The copy of the tables takes the others itself.
+  assign header_char_valid = lanes_ready && char_valid && state == PARSE_MESSAGE && !message_closes &&
+                             index_next >= 9'd1 && index_next <= 9'd8;
+  assign header_char_index = 3'(index_next - 1'b1);
+  assign header_char       = char_data;
+
+  assign message_header = {8'd0, message_bps, message_deadline, 64'd0, message_next_sync, 16'd0, message_flags,
+                           6'd0, message_source};
 
   // The limit stays in place until the next credit set starts, at least two
   // character times after credit_valid.
@@ -310,9 +326,19 @@ module mesh_rx_parse
 
         PARSE_MESSAGE:
           if (!message_closes) begin
-            // header bytes 0 to 23 shift in from the top, 3 a character
-            if (index_next <= 9'd8)
-              message_shift <= {char_data, message_shift[23:3]};
+            // header bytes 0 and 1, 4 to 11 and 20 to 23
+            case (index_next)
+              9'd1: begin
+                message_source <= char_data[0][1:0];
+                message_flags  <= char_data[1];
+              end
+              9'd2: message_next_sync[15:0]  <= {char_data[2], char_data[1]};
+              9'd3: message_next_sync[39:16] <= char_data;
+              9'd4: message_next_sync[63:40] <= char_data;
+              9'd7: message_deadline         <= char_data[2];
+              9'd8: message_bps              <= char_data;
+              default: ;
+            endcase
             if (index_next >= 9'd9 && index_next <= 9'd94) begin
               table_row  <= 7'(index_next - 9'd9);
               table_data <= {char_data[2][6:0], char_data[1][6:0], char_data[0][6:0]};

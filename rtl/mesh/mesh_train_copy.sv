@@ -16,7 +16,9 @@ module mesh_train_copy (
   input  logic        message_start,
   input  logic        message_end,
   input  logic        takeover_message,
-  input  logic [24:0][7:0] message_header,
+  input  logic        header_char_valid,
+  input  logic [2:0]  header_char_index,
+  input  logic [2:0][7:0] header_char,
   input  logic        table_write,
   input  logic [6:0]  table_row,
   input  logic [20:0] table_data,
@@ -114,14 +116,23 @@ module mesh_train_copy (
       end
     end
 
-  // Fields held with the request, row position and data, set before use
+  // Fields held with the request, taken from the header characters of every
+  // message captured while no request is held, and row position and data,
+  // all set before use. The first header character can come in the cycle of
+  // message_start, before capturing is set.
   always_ff @(posedge clk) begin
-    if (message_end && takeover_message && capturing && !copy_request && !copied) begin
-      copy_active_version  <= message_header[2];
-      copy_pending_version <= message_header[3];
-      copy_armed           <= message_header[1][2];
-      copy_switch_bsn      <= message_header[19:12];
-    end
+    if (header_char_valid && (capturing || message_start) && !copy_request)
+      case (header_char_index)
+        3'd0: begin
+          copy_armed          <= header_char[1][2];
+          copy_active_version <= header_char[2];
+        end
+        3'd1: copy_pending_version   <= header_char[0];
+        3'd4: copy_switch_bsn[23:0]  <= header_char;
+        3'd5: copy_switch_bsn[47:24] <= header_char;
+        3'd6: copy_switch_bsn[63:48] <= {header_char[1], header_char[0]};
+        default: ;
+      endcase
 
     // entry i sits in row (i + 1) / 3, lane (i + 1) mod 3
     if (copy_request && !copying && copy_grant && !timing_valid && link_up) begin
