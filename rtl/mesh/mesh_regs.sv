@@ -48,11 +48,12 @@ module mesh_regs
   // Counters 0x010 to 0x038. The 32-bit values sit in LUT RAM and are
   // brought up to date one counter a cycle in turn, while each event first
   // goes into a 4-bit pending count. A read adds the pending count, so it
-  // still returns the value at the time of the access. Until its first
-  // turn after a reset a counter reads its pending count alone.
+  // still returns the value at the time of the access. The turns restart at
+  // counter 0 after a reset, and until its first turn a counter reads its
+  // pending count alone.
   logic [COUNTERS-1:0]       events;
   logic [COUNTERS-1:0][3:0]  pending;
-  logic [COUNTERS-1:0]       written;
+  logic                      first_pass;
   logic [31:0]               memory [16];
   logic [3:0]                turn = '0;
   logic [31:0]               turn_value;
@@ -61,24 +62,27 @@ module mesh_regs
                    rx_code_error_event, rx_crc_error_event, rx_frame_event, tx_no_credit_event,
                    tx_void_event, tx_frame_event, link_down_event};
 
+  // These reset synchronously, because they feed the RAM write address and
+  // data.
   always_ff @(posedge clk)
-    turn <= (turn == 4'(COUNTERS - 1)) ? 4'd0 : turn + 1'b1;
+    if (rst) begin
+      turn       <= '0;
+      first_pass <= 1'b1;
+    end else begin
+      turn <= (turn == 4'(COUNTERS - 1)) ? 4'd0 : turn + 1'b1;
+      if (turn == 4'(COUNTERS - 1)) first_pass <= 1'b0;
+    end
 
-  assign turn_value = (written[turn] ? memory[turn] : 32'd0) + 32'(pending[turn]);
+  assign turn_value = (first_pass ? 32'd0 : memory[turn]) + 32'(pending[turn]);
 
   always_ff @(posedge clk)
     memory[turn] <= turn_value;
 
-  // These reset synchronously, because they feed the RAM write data.
   always_ff @(posedge clk)
     for (int i = 0; i < COUNTERS; i++)
       if (rst)                pending[i] <= '0;
       else if (turn == 4'(i)) pending[i] <= 4'(events[i]);
       else                    pending[i] <= pending[i] + 4'(events[i]);
-
-  always_ff @(posedge clk)
-    if (rst) written <= '0;
-    else     written[turn] <= 1'b1;
 
   // register access
   logic [31:0] read_value;
@@ -102,7 +106,8 @@ module mesh_regs
     else if (cfg_addr == 12'h00C)
       read_value = {1'b0, lane_taps[3], 1'b0, lane_taps[2], 1'b0, lane_taps[1], 1'b0, lane_taps[0]};
     else if (cfg_addr >= 12'h010 && cfg_addr < 12'h010 + 12'(4 * COUNTERS))
-      read_value = (written[counter_select] ? memory[counter_select] : 32'd0) + 32'(pending[counter_select]);
+      read_value = (first_pass && counter_select >= turn ? 32'd0 : memory[counter_select]) +
+                   32'(pending[counter_select]);
     else
       known = 1'b0;
   end
