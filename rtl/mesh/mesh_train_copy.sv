@@ -37,7 +37,8 @@ module mesh_train_copy (
 );
 
   // Rows are read only while copying, with the request held, and written
-  // only without it, so reads and writes never meet.
+  // only without it, a cycle after the table byte, so reads and writes never
+  // meet.
   (* no_rw_check *) logic [20:0] rows [128];
   logic [20:0] row_data;
   logic        capturing;
@@ -52,9 +53,22 @@ module mesh_train_copy (
   logic [7:0]  data_addr;
 
   // Writes are enabled only for a message that started while unlocked, so a
-  // held copy is never overwritten and a locked copy is always whole.
+  // held copy is never overwritten and a locked copy is always whole. They
+  // pass through registers without an asynchronous reset, because they
+  // drive the EBR write port.
+  logic        row_write;
+  logic [6:0]  row_address;
+  logic [20:0] row_input;
+
   always_ff @(posedge clk)
-    if (table_write && capturing && !copy_request) rows[table_row] <= table_data;
+    if (rst) row_write <= 1'b0;
+    else     row_write <= table_write && capturing && !copy_request;
+
+  always_ff @(posedge clk) begin
+    row_address <= table_row;
+    row_input   <= table_data;
+    if (row_write) rows[row_address] <= row_input;
+  end
 
   always_ff @(posedge clk)
     if (reading) row_data <= rows[read_row];
