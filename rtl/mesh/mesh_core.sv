@@ -319,12 +319,13 @@ module mesh_core
   logic [31:0] blocks_to_sync;
   logic        message_allowed;
 
+  always_ff @(posedge link_clk)
+    blocks_to_sync <= next_sync_bsn[31:0] - block_bsn[31:0];
+
   always_ff @(posedge link_clk or posedge link_rst)
     if (link_rst) begin
-      blocks_to_sync  <= '0;
       message_allowed <= 1'b0;
     end else begin
-      blocks_to_sync  <= next_sync_bsn[31:0] - block_bsn[31:0];
       message_allowed <= !timing_valid ||
                          (blocks_to_sync >= 32'd3 && blocks_to_sync[31:24] == '0 && blocks_to_sync[23:0] < blocks_per_sync);
     end

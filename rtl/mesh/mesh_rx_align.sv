@@ -90,7 +90,6 @@ module mesh_rx_align
       have_sync          <= 1'b0;
       need_interval      <= 1'b0;
       count              <= '0;
-      expected_bsn       <= '0;
       start_passed       <= 1'b0;
       frame_in_range     <= 1'b0;
       frame_sync         <= 1'b0;
@@ -159,7 +158,6 @@ module mesh_rx_align
               end
             end else begin
               // in place, or a bad frame counted at its place
-              expected_bsn <= expected_bsn + 1'b1;
               count        <= count_next;
               if (start_passed) begin
                 rx_blk_end  <= 1'b1;
@@ -173,13 +171,11 @@ module mesh_rx_align
             need_interval  <= 1'b0;
             have_sync      <= 1'b1;
             count          <= 24'd1;
-            expected_bsn   <= rx_blk_bsn + 1'b1;
             rx_blk_end     <= 1'b1;
             rx_blk_good    <= 1'b1;
           end else if (frame_good && frame_sync && frame_header_seen) begin
             if (may_align && frame_in_range && frame_void) begin
               source_aligned <= 1'b1;
-              expected_bsn   <= rx_blk_bsn + 1'b1;
               rx_blk_void    <= 1'b1;
             end
             need_interval <= 1'b0;
@@ -210,18 +206,28 @@ module mesh_rx_align
   assign rx_blk_word       = word;
   assign rx_blk_word_index = word_index;
 
-  // Header fields, data qualified by the strobes. rx_blk_bsn keeps the
-  // header BSN until the frame's end and stands for the frame's BSN there,
-  // and expected_bsn changes only at frame ends, so its compare at the
-  // header still holds at the end.
+  // Header fields and the expected BSN, data read only with the strobes or
+  // while the source is aligned. rx_blk_bsn keeps the header BSN until the
+  // frame's end and stands for the frame's BSN there, and expected_bsn
+  // changes only at frame ends, so its compare at the header still holds at
+  // the end.
   always_ff @(posedge clk) begin
     if (active && header_valid) begin
       frame_match    <= header_bsn == expected_bsn;
       rx_blk_bsn     <= header_bsn;
       rx_blk_version <= header_version;
     end
-    if (active && frame_end && source_aligned && !(frame_good && !follows))
-      rx_blk_bsn <= expected_bsn;
+    if (active && frame_end) begin
+      if (source_aligned) begin
+        if (!(frame_good && !follows)) begin
+          rx_blk_bsn   <= expected_bsn;
+          expected_bsn <= expected_bsn + 1'b1;
+        end
+      end else if ((start_passed && frame_good) ||
+                   (frame_good && frame_sync && frame_header_seen && may_align && frame_in_range && frame_void)) begin
+        expected_bsn <= rx_blk_bsn + 1'b1;
+      end
+    end
   end
 
 endmodule

@@ -110,13 +110,12 @@ module mesh_tx_queue (
   logic        may_start;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      was_running <= 1'b0;
-      start_bsn   <= '0;
-    end else begin
-      was_running <= running;
-      if (running && !was_running) start_bsn <= local_bsn;
-    end
+    if (rst) was_running <= 1'b0;
+    else     was_running <= running;
+
+  // read only once was_running is set
+  always_ff @(posedge clk)
+    if (running && !was_running) start_bsn <= local_bsn;
 
   assign may_start = was_running && tx_blk_sync && $signed(tx_blk_bsn - start_bsn) >= 0;
 
