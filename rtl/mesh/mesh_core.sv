@@ -103,6 +103,16 @@ module mesh_core
   output logic [7:0]  cfg_status
 );
 
+  // value >= limit for a constant limit, built from the bits so that it
+  // maps to LUTs rather than to a carry chain
+  function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 32; i++)
+      result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
+
   logic [1:0] expected_peer;
 
   assign expected_peer = 2'(node_id + 2'(LINK) + 2'd1);
@@ -327,7 +337,7 @@ module mesh_core
       message_allowed <= 1'b0;
     end else begin
       message_allowed <= !timing_valid ||
-                         (blocks_to_sync >= 32'd3 && blocks_to_sync[31:24] == '0 && blocks_to_sync[23:0] < blocks_per_sync);
+                         (at_least(blocks_to_sync, 3) && blocks_to_sync[31:24] == '0 && blocks_to_sync[23:0] < blocks_per_sync);
     end
 
   // transmitter

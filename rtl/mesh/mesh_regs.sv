@@ -39,6 +39,16 @@ module mesh_regs
   input  logic        tx_skipped_event
 );
 
+  // value >= limit for a constant limit, built from the bits so that it
+  // maps to LUTs rather than to a carry chain
+  function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 32; i++)
+      result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
+
   localparam int COUNTERS = 11;
 
   logic enable_setting = 1'b1;
@@ -105,7 +115,7 @@ module mesh_regs
       read_value = credit_limit;
     else if (cfg_addr == 12'h00C)
       read_value = {1'b0, lane_taps[3], 1'b0, lane_taps[2], 1'b0, lane_taps[1], 1'b0, lane_taps[0]};
-    else if (cfg_addr >= 12'h010 && cfg_addr < 12'h010 + 12'(4 * COUNTERS))
+    else if (at_least(32'(cfg_addr), 'h010) && !at_least(32'(cfg_addr), 'h010 + 4 * COUNTERS))
       read_value = (first_pass && counter_select >= turn ? 32'd0 : memory[counter_select]) +
                    32'(pending[counter_select]);
     else

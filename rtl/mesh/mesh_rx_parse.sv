@@ -83,6 +83,16 @@ module mesh_rx_parse
     return next;
   endfunction
 
+  // value >= limit for a constant limit, built from the bits so that it
+  // maps to LUTs rather than to a carry chain
+  function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 32; i++)
+      result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
+
   // Input stage. Each character is registered with its control decode, so
   // the parser's paths start at local flops and not at the front end's.
   logic            char_valid;
@@ -147,7 +157,7 @@ module mesh_rx_parse
   // the fields that the link state machine compares at the end are kept
   // here. The copy of the tables takes the others itself.
   assign header_char_valid = lanes_ready && char_valid && state == PARSE_MESSAGE && !message_closes &&
-                             index_next >= 9'd1 && index_next <= 9'd8;
+                             index_next != 9'd0 && !at_least(32'(index_next), 9);
   assign header_char_index = 3'(index_next - 1'b1);
   assign header_char       = char_data;
 
@@ -167,7 +177,7 @@ module mesh_rx_parse
   assign header_sync  = flags[0];
   assign header_void  = flags[1];
 
-  assign frame_closes   = end_code || start_frame || (index_next >= 9'd3 && index_next == frame_length);
+  assign frame_closes   = end_code || start_frame || index_next == frame_length;
   assign message_closes = end_code || start_frame || index_next == 9'd96;
   assign credit_good    = !bad && !any_error &&
                           crc8_byte(crc8_byte(credit_partial, char_data[0]), char_data[1]) == char_data[2];
@@ -222,12 +232,12 @@ module mesh_rx_parse
               frame_end         <= 1'b1;
               frame_good        <= end_code && index_next == frame_length && !bad &&
                                    crc == CRC32_RESIDUE && source == expected_peer;
-              frame_header_seen <= index_next > 9'd3;
+              frame_header_seen <= at_least(32'(index_next), 4);
               state             <= PARSE_IDLE;
             end else begin
               if (index_next == 9'd1) flags <= char_data[1];
               if (index_next == 9'd3) header_valid <= 1'b1;
-              if (index_next > 9'd3 && !flags[1] && phase == 2'd0) word_valid <= 1'b1;
+              if (at_least(32'(index_next), 4) && !flags[1] && phase == 2'd0) word_valid <= 1'b1;
             end
           end
 
@@ -249,7 +259,7 @@ module mesh_rx_parse
               message_end  <= 1'b1;
               message_good <= end_code && index_next == 9'd96 && !bad && crc == CRC32_RESIDUE;
               state        <= PARSE_IDLE;
-            end else if (index_next >= 9'd9 && index_next <= 9'd94) begin
+            end else if (at_least(32'(index_next), 9) && !at_least(32'(index_next), 95)) begin
               table_write <= 1'b1;
             end
           end
@@ -302,7 +312,7 @@ module mesh_rx_parse
             endcase
 
             // payload words, bytes 10 and 11 of a word arrive with byte 0 of the next
-            if (index_next > 9'd3 && !flags[1])
+            if (at_least(32'(index_next), 4) && !flags[1])
               case (phase)
                 2'd0: begin
                   word_index    <= word_count;
@@ -339,7 +349,7 @@ module mesh_rx_parse
               9'd8: message_bps              <= char_data;
               default: ;
             endcase
-            if (index_next >= 9'd9 && index_next <= 9'd94) begin
+            if (at_least(32'(index_next), 9) && !at_least(32'(index_next), 95)) begin
               table_row  <= 7'(index_next - 9'd9);
               table_data <= {char_data[2][6:0], char_data[1][6:0], char_data[0][6:0]};
             end

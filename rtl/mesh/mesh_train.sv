@@ -63,6 +63,16 @@ module mesh_train
   localparam logic [1:0] ALIGNED  = 2'd2;
   localparam logic [1:0] RUNNING  = 2'd3;
 
+  // value >= limit for a constant limit, built from the bits so that it
+  // maps to LUTs rather than to a carry chain
+  function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 32; i++)
+      result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
+
   localparam int TRAINING_CYCLES = 64 * LINK_BLOCK_CYCLES;
 
   // received message fields
@@ -121,8 +131,8 @@ module mesh_train
   logic        fault;
 
   assign code_fault   = code_errors > 4'd8;
-  assign credit_fault = (state == RUNNING && credit_silence >= 11'(2 * LINK_BLOCK_CYCLES)) ||
-                        (state == ALIGNED && credit_silence >= 11'(4 * LINK_BLOCK_CYCLES));
+  assign credit_fault = (state == RUNNING && at_least(32'(credit_silence), 2 * LINK_BLOCK_CYCLES)) ||
+                        (state == ALIGNED && at_least(32'(credit_silence), 4 * LINK_BLOCK_CYCLES));
   assign fault        = (state == ALIGNED || state == RUNNING) &&
                         (code_fault || credit_fault || track_limit || !rx_lanes_ready);
 

@@ -64,6 +64,16 @@ module mesh_tx_frame
     UNIT_IDLE, UNIT_CREDIT, UNIT_BLOCK, UNIT_VOID, UNIT_MESSAGE
   } unit_t;
 
+  // value >= limit for a constant limit, built from the bits so that it
+  // maps to LUTs rather than to a carry chain
+  function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 32; i++)
+      result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
+
   // CRC-32 of crc32_pkg written as AND and XOR only, which maps to shallower
   // logic than the package's select form when three bytes go in at once
   function automatic logic [31:0] crc32_step(input logic [31:0] crc, input logic [7:0] data);
@@ -149,12 +159,12 @@ module mesh_tx_frame
   // A credit set follows every frame and message, so one sits in every gap.
   always_comb
     if (need_credit || unit == UNIT_BLOCK || unit == UNIT_VOID || unit == UNIT_MESSAGE ||
-        idle_count >= 7'(IDLE_CREDIT))
+        at_least(32'(idle_count), IDLE_CREDIT))
       unit_next = UNIT_CREDIT;
     else if (running && head_valid)
       unit_next = head_void ? UNIT_VOID : UNIT_BLOCK;
     else if (!running && snapshot_valid && meta_ok && meta_buffer == snapshot_buffer && message_allowed &&
-             message_gap >= 7'(MESSAGE_GAP))
+             at_least(32'(message_gap), MESSAGE_GAP))
       unit_next = UNIT_MESSAGE;
     else
       unit_next = UNIT_IDLE;
@@ -252,7 +262,7 @@ module mesh_tx_frame
           endcase
 
       UNIT_MESSAGE:
-        if (index <= 9'd7) begin
+        if (index[8:3] == '0) begin
           for (int c = 1; c <= 8; c++)
             if (index[2:0] == 3'(c - 1))
               lanes = {message_header[3*c - 1], message_header[3*c - 2], message_header[3*c - 3]};

@@ -57,6 +57,16 @@ module mesh_tx_queue (
   output logic        skipped_event
 );
 
+  // value >= limit for a constant limit, built from the bits so that it
+  // maps to LUTs rather than to a carry chain
+  function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 32; i++)
+      result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
+
   localparam int DEPTH = 4;
 
   // credit, forgotten once its limit is more than D blocks behind
@@ -102,7 +112,7 @@ module mesh_tx_queue (
   logic [1:0]  slot_free;
 
   assign slot_free = ~slot_busy & ~slot_reserved;
-  assign tx_ready  = !running || !started || (slot_free != 2'b00 && count <= 3'd2);
+  assign tx_ready  = !running || !started || (slot_free != 2'b00 && !at_least(32'(count), 3));
 
   // first BSN that may be sent after entering running
   logic        was_running;
@@ -143,8 +153,8 @@ module mesh_tx_queue (
 
   assign {head_bsn, head_sync, head_version, head_is_void, head_slot} = entries[read_pointer];
   assign head_credit  = credit_usable && $signed(credit_limit - head_bsn) >= 0;
-  assign head_offer   = running && count > 3'(write_due) &&
-                        (head_is_void || head_credit || count >= 3'd2);
+  assign head_offer   = running && count != 3'd0 && !(count == 3'd1 && write_due) &&
+                        (head_is_void || head_credit || at_least(32'(count), 2));
   assign pop          = head_taken && head_valid;
 
   always_ff @(posedge clk or posedge rst)
@@ -214,11 +224,11 @@ module mesh_tx_queue (
         // slot allocation and release
         if (accept_start) begin
           filling <= 1'b1;
-          if (slot_free[0] && count <= 3'd2) begin
+          if (slot_free[0] && !at_least(32'(count), 3)) begin
             fill_slot    <= 1'b0;
             fill_dropped <= 1'b0;
             slot_busy[0] <= 1'b1;
-          end else if (slot_free[1] && count <= 3'd2) begin
+          end else if (slot_free[1] && !at_least(32'(count), 3)) begin
             fill_slot    <= 1'b1;
             fill_dropped <= 1'b0;
             slot_busy[1] <= 1'b1;

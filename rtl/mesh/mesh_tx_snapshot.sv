@@ -33,6 +33,16 @@ module mesh_tx_snapshot (
   output logic        snapshot_buffer
 );
 
+  // value >= limit for a constant limit, built from the bits so that it
+  // maps to LUTs rather than to a carry chain
+  function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 32; i++)
+      result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
+
   logic [80:0] meta_now;
   logic [80:0] meta_fill;
   logic [1:0]  valid;
@@ -69,7 +79,7 @@ module mesh_tx_snapshot (
   assign target_next     = !valid[0] ? 1'b0 : !valid[1] ? 1'b1 : !newest;
   assign table_read_addr = stream[7:0];
   assign entry_index     = 8'(stream - 1'b1);
-  assign entry_byte      = stream != 9'd0 && stream <= 9'd256 && !(entry_index[7] && !meta_fill[64]);
+  assign entry_byte      = stream != 9'd0 && !at_least(32'(stream), 257) && !(entry_index[7] && !meta_fill[64]);
   assign meta_bytes      = {7'd0, meta_fill[80:73], meta_fill[64] ? meta_fill[72:65] : 8'd0, meta_fill[64],
                             meta_fill[64] ? meta_fill[63:0] : 64'd0};
   assign word_full       = filling && !meta_due && byte_position == 4'd11;
