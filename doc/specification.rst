@@ -595,7 +595,7 @@ running, and no block frame is being sent, the transmitter copies both
 tables into a free slot of its block store, one entry a cycle, with the
 versions, the armed flag and the switch BSN. The copy becomes the snapshot
 only if those fields were the same at its end as at its start, and a message
-always reads one whole snapshot. A copy takes about 260 ``link_clk`` cycles,
+always reads one whole snapshot. A copy takes about 280 ``link_clk`` cycles,
 so the first message after a reset waits that long.
 
 A good message is one with a correct CRC whose source is the expected peer.
