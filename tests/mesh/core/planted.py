@@ -39,8 +39,8 @@ BUGS = [
      "(at_least(blocks_to_sync, 3) && blocks_to_sync[31:24] == '0 && blocks_to_sync[23:0] < blocks_per_sync);",
      "(at_least(blocks_to_sync, 1) && blocks_to_sync[31:24] == '0 && blocks_to_sync[23:0] < blocks_per_sync);"),
     ("pending_table_sent_unarmed", "mesh/mesh_tx_snapshot.sv", "basic",
-     "stream <= 9'd256 && !(entry_index[7] && !meta_fill[64]);",
-     "stream <= 9'd256;"),
+     "!at_least(32'(stream), 257) && !(entry_index[7] && !meta_fill[64]);",
+     "!at_least(32'(stream), 257);"),
     ("crc_bytes_swapped", "mesh/mesh_tx_frame.sv", "basic",
      "      data_next = ~(crc_ahead[23:0] ^ CRC_TAIL[23:0]);",
      "      data_next = ~{crc_ahead[7:0] ^ CRC_TAIL[7:0], crc_ahead[15:8] ^ CRC_TAIL[15:8], "
@@ -69,9 +69,15 @@ BUGS = [
     ("starts_before_entry", "mesh/mesh_tx_queue.sv", "retrain",
      "assign may_start = was_running && tx_blk_sync && $signed(tx_blk_bsn - start_bsn) >= 0;",
      "assign may_start = tx_blk_sync;"),
+    # Equivalent since the snapshot writes word 22 at the edge where it turns
+    # valid: no read issued after that edge can meet the write, so dropping
+    # the filter changes nothing. Kept listed, so make planted reports it.
     ("meta_read_before_snapshot", "mesh/mesh_tx_frame.sv", "reset retrain",
      "meta_read && snapshot_valid && snapshot_buffer == last_buffer};",
      "meta_read};"),
+    ("head_before_entry_written", "mesh/mesh_tx_queue.sv", "basic credit",
+     "  assign head_offer   = running && count != 3'd0 && !(count == 3'd1 && write_due) &&",
+     "  assign head_offer   = running && count != 3'd0 &&"),
     ("running_without_agreement", "mesh/mesh_train.sv", "late_peer",
      "assign own_ready       = rx_lanes_ready && message_seen && timing_valid && peer_agrees;",
      "assign own_ready       = rx_lanes_ready && message_seen && timing_valid;"),
