@@ -103,6 +103,16 @@ module mesh_core
   output logic [7:0]  cfg_status
 );
 
+  // value >= limit for a constant limit, built from the bits so that it
+  // maps to LUTs rather than to a carry chain
+  function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 32; i++)
+      result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
+
   logic [1:0] expected_peer;
 
   assign expected_peer = 2'(node_id + 2'(LINK) + 2'd1);
@@ -149,6 +159,9 @@ module mesh_core
   logic        message_end;
   logic        message_good;
   logic [24:0][7:0] message_header;
+  logic        header_char_valid;
+  logic [2:0]  header_char_index;
+  logic [2:0][7:0] header_char;
   logic        table_write;
   logic [6:0]  table_row;
   logic [20:0] table_data;
@@ -181,6 +194,9 @@ module mesh_core
     .message_end       (message_end),
     .message_good      (message_good),
     .message_header    (message_header),
+    .header_char_valid (header_char_valid),
+    .header_char_index (header_char_index),
+    .header_char       (header_char),
     .table_write       (table_write),
     .table_row         (table_row),
     .table_data        (table_data),
@@ -289,7 +305,9 @@ module mesh_core
     .message_start        (message_start),
     .message_end          (message_end),
     .takeover_message     (takeover_message),
-    .message_header       (message_header),
+    .header_char_valid    (header_char_valid),
+    .header_char_index    (header_char_index),
+    .header_char          (header_char),
     .table_write          (table_write),
     .table_row            (table_row),
     .table_data           (table_data),
@@ -311,14 +329,15 @@ module mesh_core
   logic [31:0] blocks_to_sync;
   logic        message_allowed;
 
+  always_ff @(posedge link_clk)
+    blocks_to_sync <= next_sync_bsn[31:0] - block_bsn[31:0];
+
   always_ff @(posedge link_clk or posedge link_rst)
     if (link_rst) begin
-      blocks_to_sync  <= '0;
       message_allowed <= 1'b0;
     end else begin
-      blocks_to_sync  <= next_sync_bsn[31:0] - block_bsn[31:0];
       message_allowed <= !timing_valid ||
-                         (blocks_to_sync >= 32'd3 && blocks_to_sync < 32'(blocks_per_sync));
+                         (at_least(blocks_to_sync, 3) && blocks_to_sync[31:24] == '0 && blocks_to_sync[23:0] < blocks_per_sync);
     end
 
   // transmitter
@@ -332,12 +351,13 @@ module mesh_core
   logic        block_done;
   logic        sending;
   logic [1:0]  buffer_in_use;
+  logic        queue_load;
   logic        queue_write;
   logic [6:0]  queue_write_addr;
-  logic [95:0] queue_write_data;
+  logic        snapshot_shift;
+  logic [7:0]  snapshot_byte;
   logic        snapshot_write;
   logic [6:0]  snapshot_write_addr;
-  logic [95:0] snapshot_write_data;
   logic        read_enable;
   logic [6:0]  read_addr;
   logic [95:0] read_data;
@@ -359,15 +379,14 @@ module mesh_core
     .tx_blk_version    (tx_blk_version),
     .tx_blk_word_valid (tx_blk_word_valid),
     .tx_blk_word_index (tx_blk_word_index),
-    .tx_blk_word       (tx_blk_word),
     .tx_blk_end        (tx_blk_end),
     .tx_blk_good       (tx_blk_good),
     .tx_blk_void       (tx_blk_void),
     .tx_ready          (tx_ready),
     .slot_reserved     (buffer_in_use),
+    .store_load        (queue_load),
     .store_write       (queue_write),
     .store_write_addr  (queue_write_addr),
-    .store_write_data  (queue_write_data),
     .head_valid        (head_valid),
     .head_void         (head_void),
     .head_bsn          (head_bsn),
@@ -392,18 +411,22 @@ module mesh_core
     .table_pending_version    (table_pending_version),
     .table_armed              (table_armed),
     .table_switch_bsn         (table_switch_bsn),
+    .store_shift              (snapshot_shift),
+    .store_byte               (snapshot_byte),
     .store_write              (snapshot_write),
     .store_write_addr         (snapshot_write_addr),
-    .store_write_data         (snapshot_write_data),
     .snapshot_valid           (snapshot_valid),
     .snapshot_buffer          (snapshot_buffer)
   );
 
   mesh_tx_store store (
     .clk          (link_clk),
+    .load         (queue_load),
+    .load_data    (tx_blk_word),
+    .shift        (snapshot_shift),
+    .shift_byte   (snapshot_byte),
     .write_enable (queue_write || snapshot_write),
     .write_addr   (queue_write ? queue_write_addr : snapshot_write_addr),
-    .write_data   (queue_write ? queue_write_data : snapshot_write_data),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (read_data)

@@ -39,6 +39,16 @@ module mesh_regs
   input  logic        tx_skipped_event
 );
 
+  // value >= limit for a constant limit, built from the bits so that it
+  // maps to LUTs rather than to a carry chain
+  function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 32; i++)
+      result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
+
   localparam int COUNTERS = 11;
 
   logic enable_setting = 1'b1;
@@ -48,11 +58,12 @@ module mesh_regs
   // Counters 0x010 to 0x038. The 32-bit values sit in LUT RAM and are
   // brought up to date one counter a cycle in turn, while each event first
   // goes into a 4-bit pending count. A read adds the pending count, so it
-  // still returns the value at the time of the access. Until its first
-  // turn after a reset a counter reads its pending count alone.
+  // still returns the value at the time of the access. The turns restart at
+  // counter 0 after a reset, and until its first turn a counter reads its
+  // pending count alone.
   logic [COUNTERS-1:0]       events;
   logic [COUNTERS-1:0][3:0]  pending;
-  logic [COUNTERS-1:0]       written;
+  logic                      first_pass;
   logic [31:0]               memory [16];
   logic [3:0]                turn = '0;
   logic [31:0]               turn_value;
@@ -61,24 +72,27 @@ module mesh_regs
                    rx_code_error_event, rx_crc_error_event, rx_frame_event, tx_no_credit_event,
                    tx_void_event, tx_frame_event, link_down_event};
 
+  // These reset synchronously, because they feed the RAM write address and
+  // data.
   always_ff @(posedge clk)
-    turn <= (turn == 4'(COUNTERS - 1)) ? 4'd0 : turn + 1'b1;
+    if (rst) begin
+      turn       <= '0;
+      first_pass <= 1'b1;
+    end else begin
+      turn <= (turn == 4'(COUNTERS - 1)) ? 4'd0 : turn + 1'b1;
+      if (turn == 4'(COUNTERS - 1)) first_pass <= 1'b0;
+    end
 
-  assign turn_value = (written[turn] ? memory[turn] : 32'd0) + 32'(pending[turn]);
+  assign turn_value = (first_pass ? 32'd0 : memory[turn]) + 32'(pending[turn]);
 
   always_ff @(posedge clk)
     memory[turn] <= turn_value;
 
-  // These reset synchronously, because they feed the RAM write data.
   always_ff @(posedge clk)
     for (int i = 0; i < COUNTERS; i++)
       if (rst)                pending[i] <= '0;
       else if (turn == 4'(i)) pending[i] <= 4'(events[i]);
       else                    pending[i] <= pending[i] + 4'(events[i]);
-
-  always_ff @(posedge clk)
-    if (rst) written <= '0;
-    else     written[turn] <= 1'b1;
 
   // register access
   logic [31:0] read_value;
@@ -101,8 +115,9 @@ module mesh_regs
       read_value = credit_limit;
     else if (cfg_addr == 12'h00C)
       read_value = {1'b0, lane_taps[3], 1'b0, lane_taps[2], 1'b0, lane_taps[1], 1'b0, lane_taps[0]};
-    else if (cfg_addr >= 12'h010 && cfg_addr < 12'h010 + 12'(4 * COUNTERS))
-      read_value = (written[counter_select] ? memory[counter_select] : 32'd0) + 32'(pending[counter_select]);
+    else if (at_least(32'(cfg_addr), 'h010) && !at_least(32'(cfg_addr), 'h010 + 4 * COUNTERS))
+      read_value = (first_pass && counter_select >= turn ? 32'd0 : memory[counter_select]) +
+                   32'(pending[counter_select]);
     else
       known = 1'b0;
   end
@@ -113,17 +128,18 @@ module mesh_regs
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       cfg_done   <= 1'b0;
-      cfg_rdata  <= '0;
       cfg_status <= STATUS_OK;
       retrain    <= 1'b0;
     end else begin
       cfg_done <= cfg_valid;
       retrain  <= cfg_valid && cfg_write && known && writable && cfg_wdata[1];
-      if (cfg_valid) begin
-        cfg_rdata  <= cfg_write ? cfg_wdata : read_value;
+      if (cfg_valid)
         cfg_status <= !known                 ? STATUS_BAD_ADDR :
                       cfg_write && !writable ? STATUS_REFUSED  : STATUS_OK;
-      end
     end
+
+  // read data, valid with cfg_done
+  always_ff @(posedge clk)
+    if (cfg_valid) cfg_rdata <= cfg_write ? cfg_wdata : read_value;
 
 endmodule

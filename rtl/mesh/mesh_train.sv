@@ -63,6 +63,16 @@ module mesh_train
   localparam logic [1:0] ALIGNED  = 2'd2;
   localparam logic [1:0] RUNNING  = 2'd3;
 
+  // value >= limit for a constant limit, built from the bits so that it
+  // maps to LUTs rather than to a carry chain
+  function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 32; i++)
+      result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
+
   localparam int TRAINING_CYCLES = 64 * LINK_BLOCK_CYCLES;
 
   // received message fields
@@ -84,11 +94,14 @@ module mesh_train
 
   assign message_agrees    = message_flags[0] && timing_valid && message_next_sync == next_sync_bsn &&
                              message_deadline == deadline && message_bps == blocks_per_sync;
-  // the sync after the loaded one, kept from the load
-  logic [63:0] peer_next_sync_later;
+  // The same next sync BSN as the load or the one after, found from their
+  // difference, which must be 0 or blocks_per_sync.
+  logic [63:0] sync_step;
 
+  assign sync_step         = message_next_sync - peer_next_sync_bsn;
   assign message_like_load = message_deadline == peer_deadline && message_bps == peer_blocks_per_sync &&
-                             (message_next_sync == peer_next_sync_bsn || message_next_sync == peer_next_sync_later);
+                             sync_step[63:24] == '0 &&
+                             (sync_step[23:0] == '0 || sync_step[23:0] == peer_blocks_per_sync);
 
   assign takeover_message  = message_peer && message_flags[0] && !timing_valid && !timing_from_host;
 
@@ -118,8 +131,8 @@ module mesh_train
   logic        fault;
 
   assign code_fault   = code_errors > 4'd8;
-  assign credit_fault = (state == RUNNING && credit_silence >= 11'(2 * LINK_BLOCK_CYCLES)) ||
-                        (state == ALIGNED && credit_silence >= 11'(4 * LINK_BLOCK_CYCLES));
+  assign credit_fault = (state == RUNNING && at_least(32'(credit_silence), 2 * LINK_BLOCK_CYCLES)) ||
+                        (state == ALIGNED && at_least(32'(credit_silence), 4 * LINK_BLOCK_CYCLES));
   assign fault        = (state == ALIGNED || state == RUNNING) &&
                         (code_fault || credit_fault || track_limit || !rx_lanes_ready);
 
@@ -213,10 +226,7 @@ module mesh_train
       load_taken           <= 1'b0;
       peer_load            <= 1'b0;
       mismatch_event       <= 1'b0;
-      peer_next_sync_bsn   <= '0;
-      peer_next_sync_later <= '0;
       peer_blocks_per_sync <= '0;
-      peer_deadline        <= '0;
     end else begin
       peer_load      <= 1'b0;
       mismatch_event <= 1'b0;
@@ -231,12 +241,17 @@ module mesh_train
         end else if (!timing_from_host) begin
           load_taken           <= 1'b1;
           peer_load            <= 1'b1;
-          peer_next_sync_bsn   <= message_next_sync;
-          peer_next_sync_later <= message_next_sync + 64'(message_bps);
           peer_blocks_per_sync <= message_bps;
-          peer_deadline        <= message_deadline;
         end
       end
+    end
+
+  // The other offered fields are data, read only with peer_load or load_taken.
+  always_ff @(posedge clk)
+    if (message_peer && message_flags[0] && !timing_valid && !(load_taken && !message_like_load) &&
+        !timing_from_host) begin
+      peer_next_sync_bsn <= message_next_sync;
+      peer_deadline      <= message_deadline;
     end
 
 endmodule

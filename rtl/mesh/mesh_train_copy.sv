@@ -16,7 +16,9 @@ module mesh_train_copy (
   input  logic        message_start,
   input  logic        message_end,
   input  logic        takeover_message,
-  input  logic [24:0][7:0] message_header,
+  input  logic        header_char_valid,
+  input  logic [2:0]  header_char_index,
+  input  logic [2:0][7:0] header_char,
   input  logic        table_write,
   input  logic [6:0]  table_row,
   input  logic [20:0] table_data,
@@ -34,7 +36,10 @@ module mesh_train_copy (
   output logic [63:0] copy_switch_bsn
 );
 
-  logic [20:0] rows [128];
+  // Rows are read only while copying, with the request held, and written
+  // only without it, a cycle after the table byte, so reads and writes never
+  // meet.
+  (* no_rw_check *) logic [20:0] rows [128];
   logic [20:0] row_data;
   logic        capturing;
   logic        copied;
@@ -48,9 +53,22 @@ module mesh_train_copy (
   logic [7:0]  data_addr;
 
   // Writes are enabled only for a message that started while unlocked, so a
-  // held copy is never overwritten and a locked copy is always whole.
+  // held copy is never overwritten and a locked copy is always whole. They
+  // pass through registers without an asynchronous reset, because they
+  // drive the EBR write port.
+  logic        row_write;
+  logic [6:0]  row_address;
+  logic [20:0] row_input;
+
   always_ff @(posedge clk)
-    if (table_write && capturing && !copy_request) rows[table_row] <= table_data;
+    if (rst) row_write <= 1'b0;
+    else     row_write <= table_write && capturing && !copy_request;
+
+  always_ff @(posedge clk) begin
+    row_address <= table_row;
+    row_input   <= table_data;
+    if (row_write) rows[row_address] <= row_input;
+  end
 
   always_ff @(posedge clk)
     if (reading) row_data <= rows[read_row];
@@ -63,19 +81,10 @@ module mesh_train_copy (
       copying              <= 1'b0;
       reading              <= 1'b0;
       read_count           <= '0;
-      read_row             <= '0;
-      read_lane            <= '0;
-      data_lane            <= '0;
       data_due             <= 1'b0;
-      data_addr            <= '0;
       copy_write           <= 1'b0;
       copy_addr            <= '0;
-      copy_data            <= '0;
       copy_commit          <= 1'b0;
-      copy_active_version  <= '0;
-      copy_pending_version <= '0;
-      copy_armed           <= 1'b0;
-      copy_switch_bsn      <= '0;
     end else begin
       copy_write  <= 1'b0;
       copy_commit <= 1'b0;
@@ -84,13 +93,7 @@ module mesh_train_copy (
 
       if (message_end) begin
         capturing <= 1'b0;
-        if (takeover_message && capturing && !copy_request && !copied) begin
-          copy_request         <= 1'b1;
-          copy_active_version  <= message_header[2];
-          copy_pending_version <= message_header[3];
-          copy_armed           <= message_header[1][2];
-          copy_switch_bsn      <= message_header[19:12];
-        end
+        if (takeover_message && capturing && !copy_request && !copied) copy_request <= 1'b1;
       end
 
       if (copy_request && !copying && (timing_valid || !link_up)) begin
@@ -99,30 +102,18 @@ module mesh_train_copy (
         copying    <= 1'b1;
         reading    <= 1'b1;
         read_count <= '0;
-        read_row   <= '0;
-        read_lane  <= 2'd1;
       end
 
-      // entry i sits in row (i + 1) / 3, lane (i + 1) mod 3
       if (reading) begin
         read_count <= read_count + 1'b1;
-        if (read_lane == 2'd2) begin
-          read_lane <= '0;
-          read_row  <= read_row + 1'b1;
-        end else begin
-          read_lane <= read_lane + 1'b1;
-        end
         if (read_count == 8'd255) reading <= 1'b0;
       end
 
-      data_due  <= reading;
-      data_lane <= read_lane;
-      data_addr <= read_count;
+      data_due <= reading;
 
       if (data_due) begin
         copy_write <= 1'b1;
         copy_addr  <= data_addr;
-        copy_data  <= row_data[7*data_lane +: 7];
       end
 
       // one copy while our timing stays invalid
@@ -138,5 +129,41 @@ module mesh_train_copy (
         copying      <= 1'b0;
       end
     end
+
+  // Fields held with the request, taken from the header characters of every
+  // message captured while no request is held, and row position and data,
+  // all set before use. The first header character can come in the cycle of
+  // message_start, before capturing is set.
+  always_ff @(posedge clk) begin
+    if (header_char_valid && (capturing || message_start) && !copy_request)
+      case (header_char_index)
+        3'd0: begin
+          copy_armed          <= header_char[1][2];
+          copy_active_version <= header_char[2];
+        end
+        3'd1: copy_pending_version   <= header_char[0];
+        3'd4: copy_switch_bsn[23:0]  <= header_char;
+        3'd5: copy_switch_bsn[47:24] <= header_char;
+        3'd6: copy_switch_bsn[63:48] <= {header_char[1], header_char[0]};
+        default: ;
+      endcase
+
+    // entry i sits in row (i + 1) / 3, lane (i + 1) mod 3
+    if (copy_request && !copying && copy_grant && !timing_valid && link_up) begin
+      read_row  <= '0;
+      read_lane <= 2'd1;
+    end else if (reading) begin
+      if (read_lane == 2'd2) begin
+        read_lane <= '0;
+        read_row  <= read_row + 1'b1;
+      end else begin
+        read_lane <= read_lane + 1'b1;
+      end
+    end
+
+    data_lane <= read_lane;
+    data_addr <= read_count;
+    if (data_due) copy_data <= row_data[7*data_lane +: 7];
+  end
 
 endmodule

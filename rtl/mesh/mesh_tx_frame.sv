@@ -64,6 +64,16 @@ module mesh_tx_frame
     UNIT_IDLE, UNIT_CREDIT, UNIT_BLOCK, UNIT_VOID, UNIT_MESSAGE
   } unit_t;
 
+  // value >= limit for a constant limit, built from the bits so that it
+  // maps to LUTs rather than to a carry chain
+  function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 32; i++)
+      result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
+
   // CRC-32 of crc32_pkg written as AND and XOR only, which maps to shallower
   // logic than the package's select form when three bytes go in at once
   function automatic logic [31:0] crc32_step(input logic [31:0] crc, input logic [7:0] data);
@@ -95,32 +105,33 @@ module mesh_tx_frame
   logic        frame_slot;
   logic [47:0] credit_bytes;
   logic        message_buffer;
-  logic [80:0] message_meta;
   logic [7:0]  message_active_version;
   logic [7:0]  message_pending_version;
   logic        message_armed;
   logic [63:0] message_switch_bsn;
 
-  assign {message_active_version, message_pending_version, message_armed, message_switch_bsn} = message_meta;
-
-  // Store reads pass a fabric register before use, because the EBR output
-  // without its register is too slow for the character path on grade 7.
-  // A word is therefore usable two cycles after its read.
-  logic [95:0] fetched;
+  // The EBR output without its register is too slow for the character path
+  // on grade 7, so its low three bytes, which go out at the take that loads
+  // a word, pass a fabric register first. Whole words and the snapshot
+  // fields are loaded straight from the store output, which holds between
+  // reads. A read issued at a take is therefore usable at the third take.
+  logic [23:0] fetched;
 
   always_ff @(posedge clk)
-    fetched <= read_data;
+    fetched <= read_data[23:0];
 
   // Versions, armed flag and switch BSN of the newest snapshot (word 22),
   // read while no unit uses the store, and good for a message only while
   // the newest snapshot has not changed since.
   logic        meta_read;
-  logic [2:0]  meta_due;
-  logic [2:0]  meta_tag;
+  logic [1:0]  meta_due;
+  logic [1:0]  meta_tag;
   logic [80:0] meta;
   logic        meta_buffer;
   logic        meta_ok;
   logic        last_buffer;
+
+  assign {message_active_version, message_pending_version, message_armed, message_switch_bsn} = meta;
 
   logic        need_credit;
   logic [6:0]  idle_count;
@@ -148,12 +159,12 @@ module mesh_tx_frame
   // A credit set follows every frame and message, so one sits in every gap.
   always_comb
     if (need_credit || unit == UNIT_BLOCK || unit == UNIT_VOID || unit == UNIT_MESSAGE ||
-        idle_count >= 7'(IDLE_CREDIT))
+        at_least(32'(idle_count), IDLE_CREDIT))
       unit_next = UNIT_CREDIT;
     else if (running && head_valid)
       unit_next = head_void ? UNIT_VOID : UNIT_BLOCK;
     else if (!running && snapshot_valid && meta_ok && meta_buffer == snapshot_buffer && message_allowed &&
-             message_gap >= 7'(MESSAGE_GAP))
+             at_least(32'(message_gap), MESSAGE_GAP))
       unit_next = UNIT_MESSAGE;
     else
       unit_next = UNIT_IDLE;
@@ -196,10 +207,10 @@ module mesh_tx_frame
   end
 
   // Next character. Positions are decoded from the index of the character
-  // presented now, and the CRC-32 runs on registered characters only: crc
-  // covers every data byte before the character presented, and the CRC
-  // bytes come from it, the presented character and the two bytes that
-  // share a character with CRC byte 0.
+  // presented now. Three bytes step the reflected CRC-32 as one XOR into the
+  // low 24 bits of the state and 24 shifts, so crc holds the state before
+  // the presented character with that character's bytes already added, and
+  // the shifts run on crc alone.
   logic [8:0]       index_next;
   logic [2:0]       k_next;
   logic [2:0][7:0]  data_next;
@@ -209,14 +220,13 @@ module mesh_tx_frame
   logic             load_word;
   logic [31:0]      crc_ahead;
   logic [31:0]      crc_final;
-  logic [31:0]      crc_hold;
   logic [7:0]       head_byte0;
   logic [7:0]       head_byte1;
   logic             crc_head;
   logic             crc_tail;
   logic             end_code;
   logic [11:0][7:0] word_bytes;
-  logic [11:0][7:0] read_bytes;
+  logic [2:0][7:0]  read_bytes;
   logic [7:0]       frame_flags;
 
   assign index_next  = at_end ? 9'd0 : index + 1'b1;
@@ -252,7 +262,7 @@ module mesh_tx_frame
           endcase
 
       UNIT_MESSAGE:
-        if (index <= 9'd7) begin
+        if (index[8:3] == '0) begin
           for (int c = 1; c <= 8; c++)
             if (index[2:0] == 3'(c - 1))
               lanes = {message_header[3*c - 1], message_header[3*c - 2], message_header[3*c - 3]};
@@ -286,19 +296,22 @@ module mesh_tx_frame
       default:    {head_byte1, head_byte0} = {word_bytes[4], word_bytes[3]};
     endcase
 
-  assign crc_ahead = counts ? crc32_step(crc32_step(crc32_step(crc, tx_char_data[0]), tx_char_data[1]),
-                                         tx_char_data[2])
-                            : crc;
-  // CRC byte 0 covers the state before the presented character and five
-  // bytes. The CRC is linear, so the state part and the byte part are
-  // worked out apart and added, which halves the depth of the chain.
+  assign crc_ahead = counts ? crc32_step(crc32_step(crc32_step(crc, 8'd0), 8'd0), 8'd0) : crc;
+
+  // CRC byte 0 also covers the two bytes that share its character, added
+  // apart from the state part because the CRC is linear. Only its low byte
+  // is built. That character is counted into crc, and a state S stepped over
+  // its own inverted low byte becomes (S >> 8) ^ CRC_TAIL, so the other three
+  // CRC bytes come out of crc_ahead at the next character with a constant
+  // flip.
+  localparam logic [31:0] CRC_TAIL = crc32_step(32'd0, 8'hFF);
+
   logic [31:0] crc_state_part;
   logic [31:0] crc_byte_part;
 
   assign crc_state_part = crc32_step(crc32_step(crc32_step(crc32_step(crc32_step(crc, 8'd0), 8'd0), 8'd0), 8'd0),
                                      8'd0);
-  assign crc_byte_part  = crc32_step(crc32_step(crc32_step(crc32_step(crc32_step(32'd0, tx_char_data[0]),
-                                     tx_char_data[1]), tx_char_data[2]), head_byte0), head_byte1);
+  assign crc_byte_part  = crc32_step(crc32_step(32'd0, head_byte0), head_byte1);
   assign crc_final      = crc_state_part ^ crc_byte_part;
 
   always_comb begin
@@ -320,9 +333,10 @@ module mesh_tx_frame
       k_next    = 3'b111;
       data_next = {3{K29_7}};
     end else if (crc_tail) begin
-      data_next = ~crc_hold[31:8];
+      data_next = ~(crc_ahead[23:0] ^ CRC_TAIL[23:0]);
     end else if (crc_head) begin
-      data_next = {~crc_final[7:0], head_byte1, head_byte0};
+      data_next   = {~crc_final[7:0], head_byte1, head_byte0};
+      counts_next = 1'b1;
     end else begin
       counts_next = unit != UNIT_CREDIT;
     end
@@ -333,17 +347,13 @@ module mesh_tx_frame
     if (rst) begin
       unit         <= UNIT_IDLE;
       index        <= '0;
-      crc          <= CRC32_INIT;
       counts       <= 1'b0;
-      crc_hold     <= '0;
       tx_char_k    <= 3'b111;
       tx_char_data <= {3{K28_5}};
       need_credit  <= 1'b1;
       idle_count   <= '0;
       message_gap  <= '0;
-      word_count   <= '0;
       read_enable  <= 1'b0;
-      read_addr    <= '0;
     end else if (!enable) begin
       // The front end sends idle while the link is disabled, so we wait at a
       // unit boundary and start clean when it is enabled again.
@@ -354,20 +364,13 @@ module mesh_tx_frame
       need_credit  <= 1'b1;
       read_enable  <= 1'b0;
     end else begin
-      read_enable <= 1'b0;
-
-      if (meta_read) begin
-        read_enable <= 1'b1;
-        read_addr   <= {snapshot_buffer, 6'd22};
-      end
+      read_enable <= meta_read;
 
       if (tx_take) begin
         index        <= index_next;
-        crc          <= at_end ? CRC32_INIT : crc_ahead;
         counts       <= counts_next;
         tx_char_k    <= k_next;
         tx_char_data <= data_next;
-        if (crc_head) crc_hold <= crc_final;
 
         if (at_end) begin
           unit <= unit_next;
@@ -384,26 +387,41 @@ module mesh_tx_frame
           else if (message_gap != 7'd127)
             message_gap <= message_gap + 1'b1;
 
-          // first word of a block or of the table snapshot
-          if (unit_next == UNIT_BLOCK) begin
-            read_enable <= 1'b1;
-            read_addr   <= {head_slot, 6'd0};
-            word_count  <= 7'd1;
-          end else if (unit_next == UNIT_MESSAGE) begin
-            read_enable <= 1'b1;
-            read_addr   <= {snapshot_buffer, 6'd0};
-            word_count  <= 7'd1;
-          end
+          if (unit_next == UNIT_BLOCK || unit_next == UNIT_MESSAGE) read_enable <= 1'b1;
         end else if (load_word && word_count != 7'd64) begin
           read_enable <= 1'b1;
-          read_addr   <= {unit == UNIT_MESSAGE ? message_buffer : frame_slot, word_count[5:0]};
-          word_count  <= word_count + 1'b1;
         end
       end
     end
 
+  // CRC state and store addressing, set before every use
   always_ff @(posedge clk)
-    if (tx_take && load_word) word <= fetched;
+    if (enable) begin
+      if (meta_read) read_addr <= {snapshot_buffer, 6'd22};
+
+      if (tx_take) begin
+        crc <= at_end ? CRC32_INIT : crc_ahead ^ (counts_next ? {8'd0, data_next} : 32'd0);
+
+        // first word of a block or of the table snapshot
+        if (at_end) begin
+          if (unit_next == UNIT_BLOCK)        read_addr <= {head_slot, 6'd0};
+          else if (unit_next == UNIT_MESSAGE) read_addr <= {snapshot_buffer, 6'd0};
+        end else if (load_word && word_count != 7'd64) begin
+          read_addr <= {unit == UNIT_MESSAGE ? message_buffer : frame_slot, word_count[5:0]};
+        end
+      end
+    end
+
+  // A block or message always follows a credit set or idle, so the word
+  // count restarts there, from the unit register alone.
+  always_ff @(posedge clk)
+    if (unit == UNIT_IDLE || unit == UNIT_CREDIT)
+      word_count <= 7'd1;
+    else if (enable && tx_take && !at_end && load_word && word_count != 7'd64)
+      word_count <= word_count + 1'b1;
+
+  always_ff @(posedge clk)
+    if (tx_take && load_word) word <= read_data;
 
   always_ff @(posedge clk)
     if (choose) begin
@@ -417,31 +435,34 @@ module mesh_tx_frame
         credit_bytes <= {credit_crc, credit_flags, credit_limit};
       if (unit_next == UNIT_MESSAGE) begin
         message_buffer <= snapshot_buffer;
-        message_meta   <= meta;
       end
     end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       meta_due    <= '0;
-      meta_tag    <= '0;
-      meta        <= '0;
       meta_buffer <= 1'b0;
       meta_ok     <= 1'b0;
       last_buffer <= 1'b0;
     end else begin
       // A read issued before the snapshot turned valid can meet the write
-      // of word 22 in the same cycle and return the old word, so it is
+      // of word 22 in the same cycle and return no defined word, so it is
       // dropped.
-      meta_due    <= {meta_due[1:0], meta_read && snapshot_valid && snapshot_buffer == last_buffer};
-      meta_tag    <= {meta_tag[1:0], snapshot_buffer};
+      meta_due    <= {meta_due[0], meta_read && snapshot_valid && snapshot_buffer == last_buffer};
       last_buffer <= snapshot_buffer;
-      if (meta_due[2]) begin
-        meta        <= fetched[80:0];
-        meta_buffer <= meta_tag[2];
+      // Reads that land during a message are dropped, so meta holds the
+      // message's fields. They were issued for the message's own snapshot,
+      // which does not change while it is the newest.
+      if (meta_due[1] && unit != UNIT_MESSAGE) begin
+        meta_buffer <= meta_tag[1];
         meta_ok     <= 1'b1;
       end
       if (snapshot_buffer != last_buffer || !snapshot_valid) meta_ok <= 1'b0;
     end
+
+  always_ff @(posedge clk) begin
+    meta_tag <= {meta_tag[0], snapshot_buffer};
+    if (meta_due[1] && unit != UNIT_MESSAGE) meta <= read_data[80:0];
+  end
 
 endmodule

@@ -29,7 +29,6 @@ module mesh_tx_queue (
   input  logic [7:0]  tx_blk_version,
   input  logic        tx_blk_word_valid,
   input  logic [5:0]  tx_blk_word_index,
-  input  logic [95:0] tx_blk_word,
   input  logic        tx_blk_end,
   input  logic        tx_blk_good,
   input  logic        tx_blk_void,
@@ -38,10 +37,10 @@ module mesh_tx_queue (
   // slots held by a training message in flight
   input  logic [1:0]  slot_reserved,
 
-  // store write port
+  // store write port, data through the store's staging register
+  output logic        store_load,
   output logic        store_write,
   output logic [6:0]  store_write_addr,
-  output logic [95:0] store_write_data,
 
   // queue head for the framer
   output logic        head_valid,
@@ -58,31 +57,47 @@ module mesh_tx_queue (
   output logic        skipped_event
 );
 
+  // value >= limit for a constant limit, built from the bits so that it
+  // maps to LUTs rather than to a carry chain
+  function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 32; i++)
+      result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
+
   localparam int DEPTH = 4;
 
-  // credit
-  logic credit_forgotten;
-  logic credit_usable;
+  // credit, forgotten once its limit is more than D blocks behind
+  logic        credit_forgotten;
+  logic        credit_usable;
+  logic [31:0] credit_behind;
+
+  assign credit_behind = local_bsn - credit_limit;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       credit_forgotten <= 1'b0;
     else if (credit_fresh)
       credit_forgotten <= 1'b0;
-    else if (credit_valid && $signed(local_bsn - credit_limit) > $signed({26'd0, deadline}))
+    else if (credit_valid && !credit_behind[31] && (credit_behind[30:6] != '0 || credit_behind[5:0] > deadline))
       credit_forgotten <= 1'b1;
 
   assign credit_usable = credit_valid && !credit_forgotten;
 
-  // queue entries
-  logic [DEPTH-1:0][31:0] entry_bsn;
-  logic [DEPTH-1:0]       entry_sync;
-  logic [DEPTH-1:0][7:0]  entry_version;
-  logic [DEPTH-1:0]       entry_void;
-  logic [DEPTH-1:0]       entry_slot;
-  logic [1:0]             read_pointer;
-  logic [1:0]             write_pointer;
-  logic [2:0]             count;
+  // Queue entries in LUT RAM: BSN, sync flag, version, void flag and slot.
+  // The write goes through registers without an asynchronous reset and
+  // lands a cycle after the push, so an entry counts for the head only
+  // from then on.
+  (* ram_style = "distributed" *) logic [42:0] entries [DEPTH];
+  logic [42:0] write_entry;
+  logic [1:0]  write_address;
+  logic        write_due;
+  logic        head_is_void;
+  logic [1:0]  read_pointer;
+  logic [1:0]  write_pointer;
+  logic [2:0]  count;
 
   // slots
   logic [1:0]  slot_busy;
@@ -97,7 +112,7 @@ module mesh_tx_queue (
   logic [1:0]  slot_free;
 
   assign slot_free = ~slot_busy & ~slot_reserved;
-  assign tx_ready  = !running || !started || (slot_free != 2'b00 && count <= 3'd2);
+  assign tx_ready  = !running || !started || (slot_free != 2'b00 && !at_least(32'(count), 3));
 
   // first BSN that may be sent after entering running
   logic        was_running;
@@ -105,13 +120,12 @@ module mesh_tx_queue (
   logic        may_start;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      was_running <= 1'b0;
-      start_bsn   <= '0;
-    end else begin
-      was_running <= running;
-      if (running && !was_running) start_bsn <= local_bsn;
-    end
+    if (rst) was_running <= 1'b0;
+    else     was_running <= running;
+
+  // read only once was_running is set
+  always_ff @(posedge clk)
+    if (running && !was_running) start_bsn <= local_bsn;
 
   assign may_start = was_running && tx_blk_sync && $signed(tx_blk_bsn - start_bsn) >= 0;
 
@@ -137,13 +151,10 @@ module mesh_tx_queue (
   logic push_void;
   logic pop;
 
-  assign head_bsn     = entry_bsn[read_pointer];
-  assign head_sync    = entry_sync[read_pointer];
-  assign head_version = entry_version[read_pointer];
-  assign head_slot    = entry_slot[read_pointer];
+  assign {head_bsn, head_sync, head_version, head_is_void, head_slot} = entries[read_pointer];
   assign head_credit  = credit_usable && $signed(credit_limit - head_bsn) >= 0;
-  assign head_offer   = running && count != 3'd0 &&
-                        (entry_void[read_pointer] || head_credit || count >= 3'd2);
+  assign head_offer   = running && count != 3'd0 && !(count == 3'd1 && write_due) &&
+                        (head_is_void || head_credit || at_least(32'(count), 2));
   assign pop          = head_taken && head_valid;
 
   always_ff @(posedge clk or posedge rst)
@@ -152,22 +163,21 @@ module mesh_tx_queue (
       head_void  <= 1'b0;
     end else begin
       head_valid <= head_offer && !pop;
-      head_void  <= entry_void[read_pointer] || !head_credit;
+      head_void  <= head_is_void || !head_credit;
     end
 
-  assign no_credit_event = pop && !entry_void[read_pointer] && head_void;
+  assign no_credit_event = pop && !head_is_void && head_void;
 
   assign push      = (accept_end || accept_void) && count != 3'(DEPTH);
   assign push_void = accept_void || !tx_blk_good || fill_dropped;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entry_bsn[write_pointer]     <= accept_void ? tx_blk_bsn : fill_bsn;
-      entry_sync[write_pointer]    <= accept_void ? tx_blk_sync : fill_sync;
-      entry_version[write_pointer] <= accept_void ? tx_blk_version : fill_version;
-      entry_void[write_pointer]    <= push_void;
-      entry_slot[write_pointer]    <= fill_slot;
+      write_entry   <= {accept_void ? tx_blk_bsn : fill_bsn, accept_void ? tx_blk_sync : fill_sync,
+                        accept_void ? tx_blk_version : fill_version, push_void, fill_slot};
+      write_address <= write_pointer;
     end
+    if (write_due) entries[write_address] <= write_entry;
     if (accept_start) begin
       fill_bsn     <= tx_blk_bsn;
       fill_sync    <= tx_blk_sync;
@@ -214,11 +224,11 @@ module mesh_tx_queue (
         // slot allocation and release
         if (accept_start) begin
           filling <= 1'b1;
-          if (slot_free[0] && count <= 3'd2) begin
+          if (slot_free[0] && !at_least(32'(count), 3)) begin
             fill_slot    <= 1'b0;
             fill_dropped <= 1'b0;
             slot_busy[0] <= 1'b1;
-          end else if (slot_free[1] && count <= 3'd2) begin
+          end else if (slot_free[1] && !at_least(32'(count), 3)) begin
             fill_slot    <= 1'b1;
             fill_dropped <= 1'b0;
             slot_busy[1] <= 1'b1;
@@ -230,23 +240,28 @@ module mesh_tx_queue (
           if (push_void && !fill_dropped) slot_busy[fill_slot] <= 1'b0;
         end
 
-        if (pop && head_void && !entry_void[read_pointer])
+        if (pop && head_void && !head_is_void)
           slot_busy[head_slot] <= 1'b0;
         if (block_done)
           slot_busy[sending_slot] <= 1'b0;
       end
     end
 
-  // Store writes pass through a register without an asynchronous reset,
-  // because they drive the EBR write port.
-  always_ff @(posedge clk)
-    if (rst) store_write <= 1'b0;
-    else     store_write <= accept_word;
+  // Store writes pass through registers without an asynchronous reset,
+  // because they drive the EBR write port. The word goes into the store's
+  // staging register in the same cycle.
+  assign store_load = accept_word;
 
   always_ff @(posedge clk)
-    if (accept_word) begin
-      store_write_addr <= {fill_slot, tx_blk_word_index};
-      store_write_data <= tx_blk_word;
+    if (rst) begin
+      store_write <= 1'b0;
+      write_due   <= 1'b0;
+    end else begin
+      store_write <= accept_word;
+      write_due   <= push;
     end
+
+  always_ff @(posedge clk)
+    if (accept_word) store_write_addr <= {fill_slot, tx_blk_word_index};
 
 endmodule
