@@ -57,8 +57,7 @@ module mesh_delay_control #(
   localparam int STEP_TAPS  = 2;
   localparam int STEP_BITS  = $clog2(STEPS);
   localparam int COUNT_BITS = $clog2(LEAD_CYCLES + WINDOW_CYCLES + TRACK_CYCLES + 1);
-  localparam int WORD_BITS  = $clog2(WINDOW_CYCLES + TRACK_CYCLES + 1);
-  localparam int VOTE_BITS  = WORD_BITS + 3;
+  localparam int VOTE_BITS  = $clog2(WINDOW_CYCLES + TRACK_CYCLES + 1) + 3;
   localparam int CLOCK      = 3;
 
   localparam logic signed [6:0] LIMIT_UP   = 7'(TRACK_LIMIT - 1);
@@ -94,75 +93,75 @@ module mesh_delay_control #(
   assign clock_seen = quiet != $bits(quiet)'(CLOCK_SEEN_CYCLES);
 
   // window measures
-  // The phase flags are registered, so they follow the counts by a cycle.
+  // Each vote adds to two balances, one per phase: phase A holds while at
+  // least three quarters of the votes (6 of 8 a word) agree with 0x55, phase B
+  // while at most a quarter do. The phase flags are registered, so they follow
+  // the balances by a cycle. Nothing here is read before the first clear.
   logic                 measure;
   logic                 watch;
   logic                 clear;
-  logic [WORD_BITS-1:0] words;
-  logic [VOTE_BITS-1:0] votes;
+  logic                 counted;
+  logic [VOTE_BITS-1:0] balance_a;
+  logic [VOTE_BITS-1:0] balance_b;
   logic [2:0]           lane_seen;
   logic [2:0]           lane_spoilt;
   logic                 phase_a;
   logic                 phase_b;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      words       <= '0;
-      votes       <= '0;
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      counted     <= 1'b0;
+      balance_a   <= '0;
+      balance_b   <= '0;
       lane_seen   <= '0;
       lane_spoilt <= '0;
-      phase_a     <= 1'b0;
-      phase_b     <= 1'b0;
     end else begin
-      if (clear) begin
-        words       <= '0;
-        votes       <= '0;
-        lane_seen   <= '0;
-        lane_spoilt <= '0;
-      end else begin
-        if (measure && votes_valid) begin
-          words <= words + 1'b1;
-          votes <= votes + VOTE_BITS'(votes_now);
-        end
-        if (measure)
-          lane_seen <= lane_seen | lane_char_valid;
-        lane_spoilt <= lane_spoilt | (measure ? lane_error : '0) | (watch ? lane_jump : '0);
+      if (measure && votes_valid) begin
+        counted   <= 1'b1;
+        balance_a <= balance_a + VOTE_BITS'(votes_now) - VOTE_BITS'(6);
+        balance_b <= balance_b - VOTE_BITS'(votes_now) + VOTE_BITS'(2);
       end
-      phase_a <= words != '0 && votes >= VOTE_BITS'({words, 2'b00}) + VOTE_BITS'({words, 1'b0});
-      phase_b <= words != '0 && votes <= VOTE_BITS'({words, 1'b0});
+      if (measure)
+        lane_seen <= lane_seen | lane_char_valid;
+      lane_spoilt <= lane_spoilt | (measure ? lane_error : '0) | (watch ? lane_jump : '0);
     end
+    phase_a <= counted && !balance_a[VOTE_BITS-1];
+    phase_b <= counted && !balance_b[VOTE_BITS-1];
+  end
 
   // tap moves: direction first, then a MOVE pulse, which steps on its fall
+  // Every move of the scan and of tracking takes all lanes the same way, so
+  // one direction serves all four cells.
   logic       move_start;
   logic [3:0] move_mask;
-  logic [3:0] move_down;
+  logic       move_down;
   logic [1:0] move_phase;
   logic [3:0] moving;
   logic       move_busy;
   logic       load_taps;
+  logic       direction;
 
-  assign move_busy = move_phase != 2'd0;
+  assign move_busy       = move_phase != 2'd0;
+  assign delay_direction = {4{direction}};
+
+  always_ff @(posedge clk)
+    if (move_phase == 2'd0 && move_start)
+      moving <= move_mask;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      move_phase      <= '0;
-      moving          <= '0;
-      delay_move      <= '0;
-      delay_direction <= '0;
-      taps            <= '0;
+      move_phase <= '0;
+      delay_move <= '0;
+      direction  <= 1'b0;
     end else if (load_taps) begin
       move_phase <= '0;
       delay_move <= '0;
-      taps       <= '0;
     end else
       case (move_phase)
         2'd0:
           if (move_start) begin
-            moving     <= move_mask;
             move_phase <= 2'd1;
-            for (int lane = 0; lane < 4; lane++)
-              if (move_mask[lane])
-                delay_direction[lane] <= move_down[lane];
+            direction  <= move_down;
           end
         2'd1: begin
           delay_move <= moving;
@@ -171,11 +170,18 @@ module mesh_delay_control #(
         default: begin
           delay_move <= '0;
           move_phase <= 2'd0;
-          for (int lane = 0; lane < 4; lane++)
-            if (moving[lane] && taps[lane] != (delay_direction[lane] ? 7'd0 : 7'd127))
-              taps[lane] <= taps[lane] + (delay_direction[lane] ? 7'h7F : 7'h01);
         end
       endcase
+
+  // The sequence sits in S_LOAD throughout a reset, so the taps are cleared
+  // at every clock edge of it, as the cells are by their LOADN.
+  always_ff @(posedge clk)
+    if (load_taps)
+      taps <= '0;
+    else if (move_phase == 2'd2)
+      for (int lane = 0; lane < 4; lane++)
+        if (moving[lane] && taps[lane] != (direction ? 7'd0 : 7'd127))
+          taps[lane] <= taps[lane] + (direction ? 7'h7F : 7'h01);
 
   // sequence
   typedef enum logic [3:0] {
@@ -206,10 +212,9 @@ module mesh_delay_control #(
   logic [STEP_BITS-1:0]      side_step;
   logic                      candidate;
   logic [6:0]                candidate_tap;
-  logic [5:0]                candidate_distance;
+  logic                      closer;
   logic [3:0]                have;
   logic [3:0][6:0]           targets;
-  logic [3:0][5:0]           distances;
   logic                      edge_a_low;
 
   // the shared judge of lane `lane`
@@ -220,10 +225,6 @@ module mesh_delay_control #(
   assign good  = lane_seen[lane] && !lane_spoilt[lane];
   assign first = in_run[lane] ? run_start[lane] : step;
   assign last  = good ? step : step - 1'b1;
-
-  function automatic logic [5:0] from_middle(input logic [6:0] tap);
-    return tap[6] ? 6'(tap - 7'd64) : 6'(7'd64 - tap);
-  endfunction
 
   // tracking
   logic              track_a;
@@ -244,7 +245,7 @@ module mesh_delay_control #(
   always_comb begin
     move_start = 1'b0;
     move_mask  = '0;
-    move_down  = '0;
+    move_down  = 1'b0;
     load_taps  = state == S_LOAD;
     case (state)
       S_STEP: begin
@@ -255,45 +256,27 @@ module mesh_delay_control #(
       S_CENTRE: begin
         for (int index = 0; index < 4; index++)
           move_mask[index] = taps[index] != targets[index];
-        move_down  = '1;
+        move_down  = 1'b1;
         move_start = !move_busy;
       end
       S_DONE: begin
         move_start = track_move && track_room;
         move_mask  = '1;
-        move_down  = {4{!track_up}};
+        move_down  = !track_up;
       end
       default: ;
     endcase
   end
 
+  // sequence state
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state          <= S_LOAD;
       count          <= '0;
-      step           <= '0;
-      step_moves     <= '0;
-      lane           <= '0;
       scan_requested <= 1'b0;
       scan_done      <= 1'b0;
       lane_restart   <= 1'b0;
       delay_loadn    <= '0;
-      in_run         <= '0;
-      run_start      <= '0;
-      side_known     <= 1'b0;
-      side_a         <= 1'b0;
-      side_step      <= '0;
-      candidate      <= 1'b0;
-      candidate_tap  <= '0;
-      candidate_distance <= '0;
-      have           <= '0;
-      targets        <= '0;
-      distances      <= '0;
-      edge_a_low     <= 1'b0;
-      track_a        <= 1'b0;
-      track_b        <= 1'b0;
-      window_full    <= 1'b0;
-      correction     <= '0;
       limit_hit      <= 1'b0;
       track_limit    <= 1'b0;
     end else begin
@@ -315,10 +298,6 @@ module mesh_delay_control #(
             if (count == COUNT_BITS'(3)) begin
               delay_loadn <= '1;
               count       <= '0;
-              step        <= '0;
-              in_run      <= '0;
-              have        <= '0;
-              side_known  <= 1'b0;
               state       <= scan_requested ? S_LEAD : S_IDLE;
             end
           end
@@ -345,60 +324,23 @@ module mesh_delay_control #(
             count <= count + 1'b1;
             if (count == COUNT_BITS'(WINDOW_CYCLES - 1)) begin
               count <= '0;
-              lane  <= '0;
               state <= S_JUDGE;
             end
           end
 
-          // a data lane's run that ends here, or a clock edge, is a candidate
-          S_JUDGE: begin
-            if (lane == 2'(CLOCK)) begin
-              candidate     <= side_known && ((phase_a && !side_a) || (phase_b && side_a));
-              candidate_tap <= 7'(side_step) + 7'(step);
-              if (phase_a || phase_b) begin
-                side_known <= 1'b1;
-                side_a     <= phase_a;
-                side_step  <= step;
-              end
-            end else begin
-              candidate     <= ((in_run[lane] && !good) || (good && last_step)) &&
-                               last - first >= STEP_BITS'(MIN_EYE_STEPS - 1);
-              candidate_tap <= 7'(first) + 7'(last);
-              if (good && !in_run[lane])
-                run_start[lane] <= step;
-              in_run[lane] <= good;
-            end
-            state <= S_RANK;
-          end
+          S_JUDGE: state <= S_RANK;
 
-          S_RANK: begin
-            candidate_distance <= from_middle(candidate_tap);
-            state              <= S_COMPARE;
-          end
+          S_RANK: state <= S_COMPARE;
 
-          S_COMPARE: begin
-            if (candidate && (!have[tap_index] || candidate_distance < distances[tap_index])) begin
-              have[tap_index]      <= 1'b1;
-              targets[tap_index]   <= candidate_tap;
-              distances[tap_index] <= candidate_distance;
-              if (lane == 2'(CLOCK))
-                edge_a_low <= !side_a;
-            end
-            lane       <= lane + 1'b1;
-            step_moves <= '0;
+          S_COMPARE:
             if (lane != 2'(CLOCK))
               state <= S_JUDGE;
             else
               state <= last_step ? S_FINISH : S_STEP;
-          end
 
           S_STEP:
-            if (move_start)
-              step_moves <= step_moves + 1'b1;
-            else if (!move_busy && step_moves == 2'(STEP_TAPS)) begin
-              step  <= step + 1'b1;
+            if (!move_start && !move_busy && step_moves == 2'(STEP_TAPS))
               state <= S_SETTLE;
-            end
 
           // a scan without an eye on every data lane and a clock edge starts again
           S_FINISH:
@@ -414,37 +356,99 @@ module mesh_delay_control #(
               state        <= S_DONE;
               scan_done    <= 1'b1;
               lane_restart <= 1'b1;
-              correction   <= '0;
               count        <= '0;
-              window_full  <= 1'b0;
             end
 
           // tracking windows: votes are cleared at count 0 and judged at count 1
           S_DONE: begin
             count <= count == COUNT_BITS'(TRACK_CYCLES - 1) ? '0 : count + 1'b1;
-            if (count == COUNT_BITS'(TRACK_CYCLES - 1))
-              window_full <= 1'b1;
-            if (count == '0) begin
-              track_a <= phase_a && window_full;
-              track_b <= phase_b && window_full;
-            end
-            if (track_move) begin
-              if (!track_room) begin
+            if (track_move)
+              if (!track_room || correction == (track_up ? LIMIT_UP : LIMIT_DOWN)) begin
                 limit_hit   <= 1'b1;
                 track_limit <= 1'b1;
-              end else begin
-                correction <= correction + (track_up ? 7'sd1 : -7'sd1);
-                if (correction == (track_up ? LIMIT_UP : LIMIT_DOWN)) begin
-                  limit_hit   <= 1'b1;
-                  track_limit <= 1'b1;
-                end
               end
-            end
           end
 
           default: state <= S_LOAD;
         endcase
     end
+
+  // scan and tracking data
+  // No reset: S_LOAD clears what the scan reads, S_CENTRE what tracking
+  // reads, and the rest is written before it is read.
+  always_ff @(posedge clk)
+    if (!train_start)
+      case (state)
+        S_LOAD:
+          if (count == COUNT_BITS'(3)) begin
+            step       <= '0;
+            in_run     <= '0;
+            have       <= '0;
+            side_known <= 1'b0;
+          end
+
+        S_MEASURE: lane <= '0;
+
+        // a data lane's run that ends here, or a clock edge, is a candidate
+        S_JUDGE:
+          if (lane == 2'(CLOCK)) begin
+            candidate     <= side_known && ((phase_a && !side_a) || (phase_b && side_a));
+            candidate_tap <= 7'(side_step) + 7'(step);
+            if (phase_a || phase_b) begin
+              side_known <= 1'b1;
+              side_a     <= phase_a;
+              side_step  <= step;
+            end
+          end else begin
+            candidate     <= ((in_run[lane] && !good) || (good && last_step)) &&
+                             last - first >= STEP_BITS'(MIN_EYE_STEPS - 1);
+            candidate_tap <= 7'(first) + 7'(last);
+            if (good && !in_run[lane])
+              run_start[lane] <= step;
+            in_run[lane] <= good;
+          end
+
+        // A lane's candidates come in rising tap order, so a new one is closer
+        // to tap 64 than the one kept exactly when the two add up to less
+        // than 128. A tie keeps the first.
+        S_RANK: closer <= !have[tap_index] || 8'(candidate_tap) + 8'(targets[tap_index]) < 8'd128;
+
+        S_COMPARE: begin
+          if (candidate && closer) begin
+            have[tap_index]      <= 1'b1;
+            targets[tap_index]   <= candidate_tap;
+            if (lane == 2'(CLOCK))
+              edge_a_low <= !side_a;
+          end
+          lane       <= lane + 1'b1;
+          step_moves <= '0;
+        end
+
+        S_STEP:
+          if (move_start)
+            step_moves <= step_moves + 1'b1;
+          else if (!move_busy && step_moves == 2'(STEP_TAPS))
+            step <= step + 1'b1;
+
+        S_CENTRE:
+          if (move_start && move_mask == '0) begin
+            correction  <= '0;
+            window_full <= 1'b0;
+          end
+
+        S_DONE: begin
+          if (count == COUNT_BITS'(TRACK_CYCLES - 1))
+            window_full <= 1'b1;
+          if (count == '0) begin
+            track_a <= phase_a && window_full;
+            track_b <= phase_b && window_full;
+          end
+          if (track_move && track_room)
+            correction <= correction + (track_up ? 7'sd1 : -7'sd1);
+        end
+
+        default: ;
+      endcase
 
   assign scanning = state == S_LEAD || state == S_SETTLE || state == S_MEASURE || state == S_JUDGE ||
                     state == S_RANK || state == S_COMPARE || state == S_STEP || state == S_FINISH;

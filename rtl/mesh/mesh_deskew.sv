@@ -46,23 +46,20 @@ module mesh_deskew #(
   localparam logic [7:0] K29_7 = 8'hFD;
 
   // lane FIFOs: arrival time, marker, marker number, error, control, data
-  localparam int WIDTH = 19;
+  // Outside lockstep a head leaves at the latest SKEW_WAIT + 1 cycles after
+  // its arrival: a data head leaves at once, a marker when it is old, and at
+  // most one character arrives a cycle, so the head behind it has waited no
+  // longer. Every lockstep ends with the FIFOs emptied. The arrival time is
+  // therefore kept only modulo a power of two above SKEW_WAIT + 1.
+  localparam int STAMP_BITS = $clog2(SKEW_WAIT + 2);
+  localparam int WIDTH      = STAMP_BITS + 13;
 
-  // A head is young while its arrival time is one of the last SKEW_WAIT + 1
-  // values of now, kept in registers, so the test needs no subtraction.
-  logic [5:0]                now;
-  logic [SKEW_WAIT:0][5:0]   recent;
+  // reset at a clock edge, because it is written to RAM
+  logic [STAMP_BITS-1:0] now;
 
-  assign now = recent[0];
-
-  // reset at a clock edge, because these flops steer a RAM write
   always_ff @(posedge clk)
-    if (rst)
-      for (int back = 0; back <= SKEW_WAIT; back++)
-        recent[back] <= -6'(back);
-    else
-      for (int back = 0; back <= SKEW_WAIT; back++)
-        recent[back] <= recent[back] + 6'd1;
+    if (rst) now <= '0;
+    else     now <= now + 1'b1;
 
   logic [LANES-1:0][WIDTH-1:0] entry;
   logic [LANES-1:0][WIDTH-1:0] head;
@@ -115,10 +112,7 @@ module mesh_deskew #(
     same_marker = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       head_marker[lane] = !empty[lane] && head[lane][12];
-      head_old[lane]    = 1'b1;
-      for (int back = 0; back <= SKEW_WAIT; back++)
-        if (head[lane][18:13] == recent[back])
-          head_old[lane] = 1'b0;
+      head_old[lane]    = STAMP_BITS'(now - head[lane][WIDTH-1:13]) > STAMP_BITS'(SKEW_WAIT);
       if (head[lane][11:10] != head[0][11:10])
         same_marker = 1'b0;
     end

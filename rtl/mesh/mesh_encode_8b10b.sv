@@ -65,19 +65,6 @@ module mesh_encode_8b10b (
     endcase
   endfunction
 
-  function automatic logic [3:0] k28_four(input logic [2:0] value);
-    case (value)
-      3'd0: return 4'b0100;
-      3'd1: return 4'b1001;
-      3'd2: return 4'b0101;
-      3'd3: return 4'b0011;
-      3'd4: return 4'b0010;
-      3'd5: return 4'b1010;
-      3'd6: return 4'b0110;
-      default: return 4'b1000;
-    endcase
-  endfunction
-
   // Sub-blocks with unequal ones and zeros flip the running disparity. The
   // flags are tables, which keeps a popcount adder out of the disparity loop.
   function automatic logic [31:0] six_unbalanced_table();
@@ -99,47 +86,46 @@ module mesh_encode_8b10b (
   assign k_seven   = control && high_bits == 3'd7 &&
                      (low_bits == 5'd23 || low_bits == 5'd27 || low_bits == 5'd29 || low_bits == 5'd30);
 
-  // data characters
+  // 5b/6b, K28 with its own code
   logic [5:0] six_base;
   logic [5:0] six;
   logic       six_flips;
   logic       middle;
+
+  assign six_base  = k28 ? 6'b001111 : six_minus(low_bits);
+  assign six_flips = k28 || SIX_UNBALANCED[low_bits];
+  assign six       = (disparity_in && (six_flips || low_bits == 5'd7)) ? ~six_base : six_base;
+  assign middle    = disparity_in ^ six_flips;
+
+  // 3b/4b
+  // D.x.A7 where D.x.P7 would give five equal bits in a row, and every
+  // control character ending in 7. A K28 character at positive disparity
+  // is its negative form complemented, so its balanced 3b/4b codes are
+  // complemented too.
   logic       alternate;
+  logic       four_odd;
   logic [3:0] four_base;
   logic [3:0] four;
   logic       four_flips;
 
-  assign six_base  = six_minus(low_bits);
-  assign six_flips = SIX_UNBALANCED[low_bits];
-  assign six       = (disparity_in && (six_flips || low_bits == 5'd7)) ? ~six_base : six_base;
-  assign middle    = disparity_in ^ six_flips;
-
-  // D.x.A7 where D.x.P7 would give five equal bits in a row
   assign alternate = (!middle && (low_bits == 5'd17 || low_bits == 5'd18 || low_bits == 5'd20)) ||
-                     ( middle && (low_bits == 5'd11 || low_bits == 5'd13 || low_bits == 5'd14));
+                     ( middle && (low_bits == 5'd11 || low_bits == 5'd13 || low_bits == 5'd14)) ||
+                     ((k28 || k_seven) && high_bits == 3'd7);
 
   assign four_base  = four_minus(high_bits, alternate);
   assign four_flips = FOUR_UNBALANCED[high_bits];
-  assign four       = (middle && (four_flips || high_bits == 3'd3)) ? ~four_base : four_base;
-
-  // control characters
-  logic [9:0] control_minus;
-  logic [9:0] control_code;
-
-  assign control_minus = k28 ? {6'b001111, k28_four(high_bits)} : {six_minus(low_bits), 4'b1000};
-  assign control_code  = disparity_in ? ~control_minus : control_minus;
+  assign four_odd   = four_flips || high_bits == 3'd3;
+  assign four       = (middle ? four_odd : k28 && !four_odd) ? ~four_base : four_base;
 
   // wire order
   logic [9:0] written;
 
-  assign written = (k28 || k_seven) ? control_code : {six, four};
+  assign written = {six, four};
 
   always_comb
     for (int i = 0; i < 10; i++)
       code[i] = written[9 - i];
 
-  // K28.0, K28.4, K28.7 and the K.x.7 characters are balanced
-  assign disparity_out = k28     ? disparity_in ^ !(high_bits == 3'd0 || high_bits == 3'd4 || high_bits == 3'd7) :
-                         k_seven ? disparity_in : middle ^ four_flips;
+  assign disparity_out = middle ^ four_flips;
 
 endmodule

@@ -35,8 +35,9 @@ module mesh_gear_receive (
     for (int lane = 0; lane < 4; lane++)
       pair[lane] = {bits_now[lane], bits_before[lane]};
 
-  logic [31:0] head;
-  logic        empty;
+  // The link_clk side takes the LUT RAM output as it stands, with no register
+  // of its own.
+  logic empty;
 
   async_fifo #(
     .WIDTH     (32),
@@ -51,16 +52,11 @@ module mesh_gear_receive (
     .rd_clk       (link_clk),
     .rd_rst_async (link_rst),
     .rd_en        (1'b1),
-    .rd_data      (head),
+    .rd_data      (word),
     .rd_empty     (empty),
     .rd_level     ()
   );
 
-  always_ff @(posedge link_clk or posedge link_rst)
-    if (link_rst) word_valid <= 1'b0;
-    else          word_valid <= !empty;
-
-  always_ff @(posedge link_clk)
-    word <= head;
+  assign word_valid = !empty;
 
 endmodule

@@ -41,10 +41,6 @@ module mesh_gear_transmit #(
   logic [2:0]      taken_k;
   logic [2:0][7:0] taken_data;
 
-  always_ff @(posedge link_clk or posedge link_rst)
-    if (link_rst) taken <= 1'b0;
-    else          taken <= tx_take;
-
   always_ff @(posedge link_clk)
     if (tx_take) begin
       taken_k    <= tx_enable ? tx_char_k : 3'b111;
@@ -73,11 +69,11 @@ module mesh_gear_transmit #(
   // reset at a clock edge, because these flops steer a RAM write
   always_ff @(posedge link_clk)
     if (link_rst) begin
+      taken     <= 1'b0;
       disparity <= '0;
       second    <= 1'b0;
-      write     <= 1'b0;
     end else begin
-      write <= taken && second;
+      taken <= tx_take;
       if (taken) begin
         disparity <= disparity_next;
         second    <= !second;
@@ -85,12 +81,15 @@ module mesh_gear_transmit #(
     end
 
   always_ff @(posedge link_clk)
-    if (taken) begin
-      if (!second)
-        first_code <= code;
-      for (int lane = 0; lane < 3; lane++)
-        write_data[20 * lane +: 20] <= {code[lane], first_code[lane]};
-    end
+    if (taken && !second)
+      first_code <= code;
+
+  // the second character time goes to the FIFO straight from the encoders
+  assign write = taken && second;
+
+  always_comb
+    for (int lane = 0; lane < 3; lane++)
+      write_data[20 * lane +: 20] = {code[lane], first_code[lane]};
 
   // crossing
   logic [59:0] head;

@@ -30,9 +30,6 @@ module mesh_lane_align #(
   output logic       disturbed
 );
 
-  localparam logic [6:0] COMMA_MINUS = 7'b1111100;
-  localparam logic [6:0] COMMA_PLUS  = 7'b0000011;
-
   logic [23:0] history;
   logic        fresh;
 
@@ -48,9 +45,15 @@ module mesh_lane_align #(
   logic [7:0] comma_at;
   logic [2:0] comma_position;
 
+  // The comma is two equal bits, then five equal bits of the other value, so
+  // the search looks at where neighbouring bits are equal.
+  logic [18:6] same;
+
   always_comb begin
+    for (int j = 6; j < 19; j++)
+      same[j] = history[j] == history[j + 1];
     for (int i = 0; i < 8; i++)
-      comma_at[i] = history[6 + i +: 7] == COMMA_MINUS || history[6 + i +: 7] == COMMA_PLUS;
+      comma_at[i] = same[6 + i] && !same[7 + i] && &same[8 + i +: 4];
     comma_position = 3'd0;
     for (int i = 7; i >= 0; i--)
       if (comma_at[i])
@@ -76,21 +79,23 @@ module mesh_lane_align #(
         epoch <= !epoch;
     end
 
-  logic [9:0] code;
-  logic       code_valid;
+  // The cut is picked in two steps: its lowest bit shifts the history by
+  // one, then one of five even positions is taken. Two steps of 2:1 and 5:1
+  // take fewer LUTs than one 9:1 multiplexer per bit.
+  logic [23:6] paired;
+  logic [9:0]  code;
+  logic        code_valid;
+
+  assign paired = cut[0] ? {history[23], history[23:7]} : history[23:6];
 
   always_ff @(posedge clk)
     if (fresh && emit)
-      case (cut[3:0])
-        4'd6:    code <= history[15:6];
-        4'd7:    code <= history[16:7];
-        4'd8:    code <= history[17:8];
-        4'd9:    code <= history[18:9];
-        4'd10:   code <= history[19:10];
-        4'd11:   code <= history[20:11];
-        4'd12:   code <= history[21:12];
-        4'd13:   code <= history[22:13];
-        default: code <= history[23:14];
+      case (cut[3:1])
+        3'd3:    code <= paired[15:6];
+        3'd4:    code <= paired[17:8];
+        3'd5:    code <= paired[19:10];
+        3'd6:    code <= paired[21:12];
+        default: code <= paired[23:14];
       endcase
 
   always_ff @(posedge clk or posedge rst)
@@ -140,7 +145,6 @@ module mesh_lane_align #(
       good_commas  <= '0;
       stray_commas <= '0;
       jump_pending <= 1'b0;
-      jump         <= '0;
       disturbed    <= 1'b0;
       gap          <= '0;
       gap_limit    <= 1'b0;
@@ -172,7 +176,6 @@ module mesh_lane_align #(
           good_commas  <= '0;
           stray_commas <= '0;
           jump_pending <= 1'b1;
-          jump         <= distance;
         end else begin
           stray_commas <= stray_commas + 1'b1;
         end
@@ -188,6 +191,11 @@ module mesh_lane_align #(
         end
       end
     end
+
+  // read only while jump_pending, which blocks a new judgement
+  always_ff @(posedge clk)
+    if (judged)
+      jump <= distance;
 
   // decode
   // The first character after a restart or a jump sets the disparity

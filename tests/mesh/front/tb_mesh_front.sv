@@ -379,10 +379,11 @@ module tb_mesh_front;
   for (genvar node = 0; node < 2; node++) begin : tracers
     always @(posedge link_clk[node])
       if (trace && nodes[node].front.fabric.delays.state == 4'd5)
-        $display("%t node %0d step %0d taps %0d seen %b spoilt %b votes %0d words %0d", $realtime, node,
+        $display("%t node %0d step %0d taps %0d seen %b spoilt %b balances %0d %0d", $realtime, node,
                  nodes[node].front.fabric.delays.step, lane_taps[node][1],
                  nodes[node].front.fabric.delays.lane_seen, nodes[node].front.fabric.delays.lane_spoilt,
-                 nodes[node].front.fabric.delays.votes, nodes[node].front.fabric.delays.words);
+                 $signed(nodes[node].front.fabric.delays.balance_a),
+                 $signed(nodes[node].front.fabric.delays.balance_b));
   end
 
   // tracking moves the data lanes at most once in 64 character times
