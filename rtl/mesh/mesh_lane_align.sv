@@ -3,12 +3,13 @@
 // Eight bits arrive per word and enter a 24-bit history, oldest bit lowest.
 // Each word is searched for the comma (the first seven bits of K28.5, also in
 // K28.1) at all eight new bit positions, and the next character is cut at
-// history index cut, which only ever emits from positions 6 to 14. A comma
-// off the cut gives the bit distance to it, and the cut jumps by that
-// distance at the next word: at once while hunting or while the eye scan
-// runs, and after four such commas in a row when locked. Results of a search
-// that started before the last jump are dropped, since their distance was
-// measured from the old cut.
+// history index cut. The cut starts at 8 and emits only from positions 7 to
+// 14, since it steps back by 8 only from 15 or more. A comma off the cut
+// gives the bit distance to it, and the cut jumps by that distance at the
+// next word: at once while hunting or while the eye scan runs, and after four
+// such commas in a row when locked. Results of a search that started before
+// the last jump are dropped, since their distance was measured from the old
+// cut.
 
 module mesh_lane_align #(
   parameter int LOCK_COMMAS    = 4,
@@ -71,7 +72,7 @@ module mesh_lane_align #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      cut   <= 5'd6;
+      cut   <= 5'd8;
       epoch <= 1'b0;
     end else if (fresh) begin
       cut <= cut + (emit ? 5'd2 : -5'd8) + (jump_pending ? 5'(jump) : 5'd0);
@@ -79,23 +80,24 @@ module mesh_lane_align #(
         epoch <= !epoch;
     end
 
-  // The cut is picked in two steps: its lowest bit shifts the history by
-  // one, then one of five even positions is taken. Two steps of 2:1 and 5:1
-  // take fewer LUTs than one 9:1 multiplexer per bit.
-  logic [23:6] paired;
+  // The cut is picked in two steps. An odd cut first shifts the history by
+  // one towards the older bits, and one of four even positions is then taken.
+  // Two steps of 2:1 and 4:1 take fewer LUTs than one 8:1 multiplexer per bit.
+  logic [23:8] paired;
+  logic [1:0]  position;
   logic [9:0]  code;
   logic        code_valid;
 
-  assign paired = cut[0] ? {history[23], history[23:7]} : history[23:6];
+  assign paired   = cut[0] ? history[22:7] : history[23:8];
+  assign position = cut[2:1] + 2'(cut[0]);
 
   always_ff @(posedge clk)
     if (fresh && emit)
-      case (cut[3:1])
-        3'd3:    code <= paired[15:6];
-        3'd4:    code <= paired[17:8];
-        3'd5:    code <= paired[19:10];
-        3'd6:    code <= paired[21:12];
-        default: code <= paired[23:14];
+      case (position)
+        2'd0: code <= paired[17:8];
+        2'd1: code <= paired[19:10];
+        2'd2: code <= paired[21:12];
+        2'd3: code <= paired[23:14];
       endcase
 
   always_ff @(posedge clk or posedge rst)
@@ -122,7 +124,7 @@ module mesh_lane_align #(
     found_epoch    <= epoch;
   end
 
-  // 6 + position - cut + 20 lies in 1 to 27
+  // 6 + position - cut + 20 lies in 1 to 26
   assign distance_raw = 5'd26 + 5'(found_position) - found_cut;
   assign distance     = distance_raw >= 5'd20 ? 4'(distance_raw - 5'd20) :
                         distance_raw >= 5'd10 ? 4'(distance_raw - 5'd10) : 4'(distance_raw);
