@@ -120,17 +120,24 @@ module mesh_gear_transmit #(
   logic [$clog2(PRIME_CYCLES + 1)-1:0] prime;
   logic [2:0][19:0]                    shift;
   logic                                load;
+  logic                                sending;
 
-  assign load = phase == 3'd4;
-  assign pop  = load && running;
+  // Load (phase 4) and the pop come from registers set in phase 3, which
+  // keeps the FIFO's empty flag one LUT from the shift registers. Running
+  // changes only at a load, so its phase 3 value holds in phase 4.
+  assign pop = sending;
 
   always_ff @(posedge link_io_clk or posedge link_io_rst)
     if (link_io_rst) begin
       phase   <= '0;
+      load    <= 1'b0;
+      sending <= 1'b0;
       running <= 1'b0;
       prime   <= '0;
     end else begin
-      phase <= load ? 3'd0 : phase + 3'd1;
+      phase   <= load ? 3'd0 : phase + 3'd1;
+      load    <= phase == 3'd3;
+      sending <= phase == 3'd3 && running;
       if (empty) begin
         prime <= '0;
         if (load)
