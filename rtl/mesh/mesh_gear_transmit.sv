@@ -41,10 +41,6 @@ module mesh_gear_transmit #(
   logic [2:0]      taken_k;
   logic [2:0][7:0] taken_data;
 
-  always_ff @(posedge link_clk or posedge link_rst)
-    if (link_rst) taken <= 1'b0;
-    else          taken <= tx_take;
-
   always_ff @(posedge link_clk)
     if (tx_take) begin
       taken_k    <= tx_enable ? tx_char_k : 3'b111;
@@ -73,11 +69,11 @@ module mesh_gear_transmit #(
   // reset at a clock edge, because these flops steer a RAM write
   always_ff @(posedge link_clk)
     if (link_rst) begin
+      taken     <= 1'b0;
       disparity <= '0;
       second    <= 1'b0;
-      write     <= 1'b0;
     end else begin
-      write <= taken && second;
+      taken <= tx_take;
       if (taken) begin
         disparity <= disparity_next;
         second    <= !second;
@@ -85,12 +81,15 @@ module mesh_gear_transmit #(
     end
 
   always_ff @(posedge link_clk)
-    if (taken) begin
-      if (!second)
-        first_code <= code;
-      for (int lane = 0; lane < 3; lane++)
-        write_data[20 * lane +: 20] <= {code[lane], first_code[lane]};
-    end
+    if (taken && !second)
+      first_code <= code;
+
+  // the second character time goes to the FIFO straight from the encoders
+  assign write = taken && second;
+
+  always_comb
+    for (int lane = 0; lane < 3; lane++)
+      write_data[20 * lane +: 20] = {code[lane], first_code[lane]};
 
   // crossing
   logic [59:0] head;
@@ -121,17 +120,24 @@ module mesh_gear_transmit #(
   logic [$clog2(PRIME_CYCLES + 1)-1:0] prime;
   logic [2:0][19:0]                    shift;
   logic                                load;
+  logic                                sending;
 
-  assign load = phase == 3'd4;
-  assign pop  = load && running;
+  // Load (phase 4) and the pop come from registers set in phase 3, which
+  // keeps the FIFO's empty flag one LUT from the shift registers. Running
+  // changes only at a load, so its phase 3 value holds in phase 4.
+  assign pop = sending;
 
   always_ff @(posedge link_io_clk or posedge link_io_rst)
     if (link_io_rst) begin
       phase   <= '0;
+      load    <= 1'b0;
+      sending <= 1'b0;
       running <= 1'b0;
       prime   <= '0;
     end else begin
-      phase <= load ? 3'd0 : phase + 3'd1;
+      phase   <= load ? 3'd0 : phase + 3'd1;
+      load    <= phase == 3'd3;
+      sending <= phase == 3'd3 && running;
       if (empty) begin
         prime <= '0;
         if (load)

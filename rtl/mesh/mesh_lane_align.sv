@@ -3,12 +3,13 @@
 // Eight bits arrive per word and enter a 24-bit history, oldest bit lowest.
 // Each word is searched for the comma (the first seven bits of K28.5, also in
 // K28.1) at all eight new bit positions, and the next character is cut at
-// history index cut, which only ever emits from positions 6 to 14. A comma
-// off the cut gives the bit distance to it, and the cut jumps by that
-// distance at the next word: at once while hunting or while the eye scan
-// runs, and after four such commas in a row when locked. Results of a search
-// that started before the last jump are dropped, since their distance was
-// measured from the old cut.
+// history index cut. The cut starts at 8 and emits only from positions 7 to
+// 14, since it steps back by 8 only from 15 or more. A comma off the cut
+// gives the bit distance to it, and the cut jumps by that distance at the
+// next word: at once while hunting or while the eye scan runs, and after four
+// such commas in a row when locked. Results of a search that started before
+// the last jump are dropped, since their distance was measured from the old
+// cut.
 
 module mesh_lane_align #(
   parameter int LOCK_COMMAS    = 4,
@@ -30,9 +31,6 @@ module mesh_lane_align #(
   output logic       disturbed
 );
 
-  localparam logic [6:0] COMMA_MINUS = 7'b1111100;
-  localparam logic [6:0] COMMA_PLUS  = 7'b0000011;
-
   logic [23:0] history;
   logic        fresh;
 
@@ -48,9 +46,15 @@ module mesh_lane_align #(
   logic [7:0] comma_at;
   logic [2:0] comma_position;
 
+  // The comma is two equal bits, then five equal bits of the other value, so
+  // the search looks at where neighbouring bits are equal.
+  logic [18:6] same;
+
   always_comb begin
+    for (int j = 6; j < 19; j++)
+      same[j] = history[j] == history[j + 1];
     for (int i = 0; i < 8; i++)
-      comma_at[i] = history[6 + i +: 7] == COMMA_MINUS || history[6 + i +: 7] == COMMA_PLUS;
+      comma_at[i] = same[6 + i] && !same[7 + i] && &same[8 + i +: 4];
     comma_position = 3'd0;
     for (int i = 7; i >= 0; i--)
       if (comma_at[i])
@@ -68,7 +72,7 @@ module mesh_lane_align #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      cut   <= 5'd6;
+      cut   <= 5'd8;
       epoch <= 1'b0;
     end else if (fresh) begin
       cut <= cut + (emit ? 5'd2 : -5'd8) + (jump_pending ? 5'(jump) : 5'd0);
@@ -76,21 +80,24 @@ module mesh_lane_align #(
         epoch <= !epoch;
     end
 
-  logic [9:0] code;
-  logic       code_valid;
+  // The cut is picked in two steps. An odd cut first shifts the history by
+  // one towards the older bits, and one of four even positions is then taken.
+  // Two steps of 2:1 and 4:1 take fewer LUTs than one 8:1 multiplexer per bit.
+  logic [23:8] paired;
+  logic [1:0]  position;
+  logic [9:0]  code;
+  logic        code_valid;
+
+  assign paired   = cut[0] ? history[22:7] : history[23:8];
+  assign position = cut[2:1] + 2'(cut[0]);
 
   always_ff @(posedge clk)
     if (fresh && emit)
-      case (cut[3:0])
-        4'd6:    code <= history[15:6];
-        4'd7:    code <= history[16:7];
-        4'd8:    code <= history[17:8];
-        4'd9:    code <= history[18:9];
-        4'd10:   code <= history[19:10];
-        4'd11:   code <= history[20:11];
-        4'd12:   code <= history[21:12];
-        4'd13:   code <= history[22:13];
-        default: code <= history[23:14];
+      case (position)
+        2'd0: code <= paired[17:8];
+        2'd1: code <= paired[19:10];
+        2'd2: code <= paired[21:12];
+        2'd3: code <= paired[23:14];
       endcase
 
   always_ff @(posedge clk or posedge rst)
@@ -117,7 +124,7 @@ module mesh_lane_align #(
     found_epoch    <= epoch;
   end
 
-  // 6 + position - cut + 20 lies in 1 to 27
+  // 6 + position - cut + 20 lies in 1 to 26
   assign distance_raw = 5'd26 + 5'(found_position) - found_cut;
   assign distance     = distance_raw >= 5'd20 ? 4'(distance_raw - 5'd20) :
                         distance_raw >= 5'd10 ? 4'(distance_raw - 5'd10) : 4'(distance_raw);
@@ -140,7 +147,6 @@ module mesh_lane_align #(
       good_commas  <= '0;
       stray_commas <= '0;
       jump_pending <= 1'b0;
-      jump         <= '0;
       disturbed    <= 1'b0;
       gap          <= '0;
       gap_limit    <= 1'b0;
@@ -172,7 +178,6 @@ module mesh_lane_align #(
           good_commas  <= '0;
           stray_commas <= '0;
           jump_pending <= 1'b1;
-          jump         <= distance;
         end else begin
           stray_commas <= stray_commas + 1'b1;
         end
@@ -188,6 +193,11 @@ module mesh_lane_align #(
         end
       end
     end
+
+  // read only while jump_pending, which blocks a new judgement
+  always_ff @(posedge clk)
+    if (judged)
+      jump <= distance;
 
   // decode
   // The first character after a restart or a jump sets the disparity
