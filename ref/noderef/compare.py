@@ -82,6 +82,7 @@ class Report:
         self.failed = 0
         self.lines = []
         self.observed = {}
+        self.flags = {}
 
     def check(self, ok, group, detail=None):
         if ok:
@@ -199,6 +200,7 @@ def compare(expected_dir, capture_dir):
                     continue
                 mask = frame[MISSING_OFFSET] if len(frame) > MISSING_OFFSET else None
                 observed[bsn] = mask
+                report.flags[bsn] = frame[FLAGS_OFFSET] if len(frame) > FLAGS_OFFSET else None
                 key = frame[FLAGS_OFFSET] << 8 | mask if mask is not None else None
                 if key in alternatives.get(bsn, {}):
                     want = alternatives[bsn][key]

@@ -61,7 +61,16 @@ DEFAULT_WINDOWS = {
     "reboot_syncs": 7,
     # blocks around a mesh bit error of which exactly one is flagged
     "bit_error": [4, 2],
+    # intervals after the release of a domain reset in which the node's
+    # links may rejoin, from the first sync at or after the release. A
+    # link_io reset costs a new eye scan (22 blocks) and the wait for a
+    # training message in blocks 1 to N - 3 and for the next sync. A link
+    # reset also waits for the PPS at which the peer's timing is taken.
+    "reset_syncs": {"link_io": 5, "link": 6},
 }
+
+# domain_reset bits of the domains that a station scenario may hold
+RESET_DOMAINS = {"link_io": 1, "link": 2}
 
 
 class Window:
@@ -127,6 +136,7 @@ class FourNodes:
                 self.stations[node].settings["arp_ports"] = [0] if self.configure_at[node] is None else []
         self._build_faults()
         self._build_presence()
+        self._build_resumes()
 
     # start of every node
 
@@ -161,6 +171,7 @@ class FourNodes:
         self.cuts = []
         self.bit_errors = []
         self.reboot = None
+        self.resets = []
         self.dig_delay_us = {node: 0.0 for node in range(NODES)}
         for fault in self.faults:
             kind = fault["type"]
@@ -179,6 +190,14 @@ class FourNodes:
                 if self.reboot is not None:
                     raise ScenarioError("one reboot per run")
                 self.reboot = fault
+            elif kind == "domain_reset":
+                if fault["domain"] not in RESET_DOMAINS or fault["node"] not in range(NODES):
+                    raise ScenarioError("a domain reset names a node and one of %s" % ", ".join(RESET_DOMAINS))
+                if not 0 < fault["at"] < fault["until"] < self.blocks:
+                    raise ScenarioError("a domain reset lies inside the run")
+                if any(other["node"] == fault["node"] for other in self.resets):
+                    raise ScenarioError("one domain reset per node")
+                self.resets.append(fault)
             else:
                 raise ScenarioError("unknown station fault %s" % kind)
 
@@ -217,12 +236,23 @@ class FourNodes:
                         windows += self._gap_windows(node, source, at, at + loss_after + 1,
                                                      self.windows["reboot_syncs"],
                                                      "reboot of node %d" % self.reboot["node"])
+                    for reset in self.resets:
+                        if reset["node"] in (node, source):
+                            windows += self._gap_windows(node, source, reset["at"], reset["until"],
+                                                         self.windows["reset_syncs"][reset["domain"]],
+                                                         "%s reset of node %d" % (reset["domain"], reset["node"]))
                     for error in self.bit_errors:
                         if error["from"] == source and error["to"] == node:
                             before, after = self.windows["bit_error"]
                             windows.append(Window("single", source, max(0, error["at"] - before),
                                                   min(self.blocks - 1, error["at"] + after),
                                                   "bit error on the mesh lane from node %d" % source))
+                else:
+                    for reset in self.resets:
+                        if reset["node"] == node and reset["domain"] == "link":
+                            windows += self._gap_windows(node, source, reset["at"], reset["until"],
+                                                         self.windows["reset_syncs"]["link"],
+                                                         "link reset of node %d" % node)
                 base = list(state)
                 for window in windows:
                     window.skip = [station.bsns[offset] for offset in range(window.first, window.last + 1)
@@ -234,6 +264,45 @@ class FourNodes:
                             state[offset] = EITHER
                 self.state[(node, source)] = state
                 self.window_list[node] += [window for window in windows if window.kind != "missing"]
+
+    def _build_resumes(self):
+        """Blocks that a node whose link_clk domain was reset reads again once its timing is back.
+
+        The block read when the reset bites may come out with any sources
+        missing, or not at all. No block is read while the timing is lost.
+        The timing comes back at a sync S taken from a peer's training
+        message, and the node then reads S - D onwards, so blocks from
+        S - D to S - 1 are sent with every source missing, their sync flag
+        taken from a timing that was not yet valid for them. S is left open
+        up to the end of the rejoin windows, and the resume window's shape
+        is checked on what was captured.
+        """
+        self.resumes = {}
+        for reset in self.resets:
+            if reset["domain"] != "link":
+                continue
+            node = reset["node"]
+            rejoin = first_sync_at_or_after(reset["until"], self.per_sync)
+            last = rejoin + self.windows["reset_syncs"]["link"] * self.per_sync - 1
+            if last >= self.blocks:
+                raise ScenarioError("the run ends before the rejoin window of node %d" % node)
+            read = reset["at"] - self.deadline
+            if read < 1:
+                raise ScenarioError("node %d is reset before it has read a block" % node)
+            self.resumes[node] = {"read": read, "first": read + 1, "last": last, "rejoin": rejoin}
+            self.window_list[node].append(Window("resume", node, read + 1, last,
+                                                 "link reset of node %d" % node))
+
+    def _resume_of(self, node, offset):
+        """'read' for the block read at the reset, 'span' for a block read only once timing is back."""
+        resume = self.resumes.get(node)
+        if resume is None:
+            return None
+        if offset == resume["read"]:
+            return "read"
+        if resume["first"] <= offset <= resume["last"]:
+            return "span"
+        return None
 
     def _join_windows(self, node, source):
         """Start of the run: the pair's links run only once both nodes have valid timing."""
@@ -289,7 +358,7 @@ class FourNodes:
                 continue
             if not station.port_enabled(beamlet_port(bsn), bsn):
                 continue
-            optional = offset < self.start[node] or offset >= cut_from
+            optional = offset < self.start[node] or offset >= cut_from or self._resume_of(node, offset) is not None
             out.append((offset, optional))
         return out
 
@@ -299,6 +368,11 @@ class FourNodes:
             return [(1 << NODES) - 1]
         if optional and offset < self.start[node]:
             return list(range(1 << NODES))
+        resume = self._resume_of(node, offset)
+        if resume == "read":
+            return list(range(1 << NODES))
+        if resume == "span" and offset < self.resumes[node]["rejoin"]:
+            return [(1 << NODES) - 1]
         choices = []
         for source in range(NODES):
             value = self.state[(node, source)][offset]
@@ -386,6 +460,7 @@ def write_station(four, directory):
             settings = json.load(handle)
         settings["identification"] = "sequence"
         settings["blocks_per_sync"] = four.per_sync
+        settings["deadline"] = four.deadline
         with open(os.path.join(expected, "settings.json"), "w") as handle:
             json.dump(settings, handle, indent=1)
         with open(os.path.join(expected, "windows.json"), "w") as handle:
@@ -433,7 +508,8 @@ def _write_beamlets(four, node, expected):
             masks = four.allowed_masks(node, offset, optional)
             if primary not in masks:
                 primary = masks[0]
-            syncs = [sync, not sync] if offset < four.start[node] else [sync]
+            either = offset < four.start[node] or four._resume_of(node, offset) == "span"
+            syncs = [sync, not sync] if either else [sync]
             frames = {}
             for mask in [primary] + [mask for mask in masks if mask != primary]:
                 payload = arith.beamlet_payload(station.beamlets(bsn, mask_flags(mask)))
@@ -494,5 +570,48 @@ def check_windows(expected_dir, observed):
                 ok = (joined - first_bsn & BSN_MASK) % per_sync == 0
         elif window["kind"] == "single":
             ok = text.count("0") == 1
+        elif window["kind"] == "resume":
+            ok, detail = _resume_shape(window, observed, first_bsn, per_sync, settings["deadline"])
+            results.append((ok, name, detail))
+            continue
         results.append((ok, name, "presence per block %s" % (text or "(nothing captured)")))
     return results
+
+
+def resume_start(window, observed):
+    """First block of a resume window that was captured, or None."""
+    for step in range((window["last"] - window["first"] & BSN_MASK) + 1):
+        bsn = window["first"] + step & BSN_MASK
+        if bsn in observed:
+            return bsn
+    return None
+
+
+def _resume_shape(window, observed, first_bsn, per_sync, deadline):
+    """Nothing, then every block to the end of the window, the first D of them with every source missing.
+
+    The first block read again is S - D, where S is the sync at which the
+    node's timing came back.
+    """
+    every = (1 << NODES) - 1
+    start = resume_start(window, observed)
+    if start is None:
+        return False, "no block read again up to 0x%x" % window["last"]
+    offset = start - first_bsn & BSN_MASK
+    problems = []
+    if (offset + deadline) % per_sync:
+        problems.append("block %d + D is not a sync block" % offset)
+    gaps = []
+    flagged = []
+    for step in range((window["last"] - start & BSN_MASK) + 1):
+        bsn = start + step & BSN_MASK
+        if bsn not in observed:
+            gaps.append(offset + step)
+        elif step < deadline and observed[bsn] != every:
+            flagged.append("%d (0x%x)" % (offset + step, observed[bsn]))
+    if gaps:
+        problems.append("blocks %s not sent" % ", ".join(str(item) for item in gaps[:8]))
+    if flagged:
+        problems.append("blocks before the timing came back with a source present: %s" % ", ".join(flagged[:8]))
+    detail = "read again from block %d, timing back at sync block %d" % (offset, offset + deadline)
+    return not problems, detail + ("; " + "; ".join(problems) if problems else "")

@@ -19,7 +19,7 @@ sys.path.insert(0, str(ROOT / "ref"))
 from noderef import packets  # noqa: E402
 from noderef import four_nodes  # noqa: E402
 from noderef.checksum import append_fcs  # noqa: E402
-from noderef.compare import compare  # noqa: E402
+from noderef.compare import compare, read_frames  # noqa: E402
 from noderef.station import NODES, ScenarioError, load_scenario  # noqa: E402
 
 DESIGN_ID = 0x00000
@@ -33,6 +33,30 @@ REPLY_TIMEOUT_US = 200
 PING_TIMEOUT_US = 50
 BLOCK_US = 6.4
 MESH_UI_NS = 1000.0 / 600.0
+
+# Registers of the Node specification, Register map
+DOMAIN_RESET = 0x00018
+DOMAIN_STATE = 0x0001C
+BLOCKS_PER_SYNC = 0x01000
+TIMING_STATUS = 0x0100C
+DEADLINE = 0x01018
+LINK_REGION = 0x05000
+LINK_STRIDE = 0x01000
+LINK_STATUS = 0x000
+LINK_CONTROL = 0x004
+LINK_COUNTERS = ["link_downs", "tx_frames", "tx_voids", "tx_no_credit", "rx_frames", "rx_crc_errors",
+                 "rx_code_errors", "training_mismatches", "rx_header_errors", "alignment_drops", "tx_skipped"]
+OK, IN_RESET = 0, 1
+ALL = 0xFFFFFFFF
+RESET_SEQUENCE = 0x20000
+# link_status: state in 2:0, source aligned in 7, lanes ready in 10
+STATE_MASK = 0x7
+RUNNING = 3
+SOURCE_ALIGNED = 1 << 7
+LANES_READY = 1 << 10
+# timing_status
+TIMING_VALID = 1
+TIMING_FROM_PEER = 1 << 2
 
 
 class Test:
@@ -87,6 +111,103 @@ def pin_settings(four):
     return lines
 
 
+# Host requests of the domain reset scenarios
+
+def link_address(link, offset):
+    return LINK_REGION + LINK_STRIDE * link + offset
+
+
+def read(address, status=OK, value=0, mask=0, label=None):
+    return {"opcode": packets.OPCODE_READ, "address": address, "data": 0, "status": status,
+            "value": value, "mask": mask, "label": label}
+
+
+def write(address, data, status=OK):
+    return {"opcode": packets.OPCODE_WRITE, "address": address, "data": data, "status": status,
+            "value": data, "mask": ALL if status == OK else 0, "label": None}
+
+
+def link_counters(stage, links=range(3), names=LINK_COUNTERS):
+    return [read(link_address(link, 0x010 + 4 * LINK_COUNTERS.index(name)), label=(stage, link, name))
+            for link in links for name in names]
+
+
+def link_states(status=OK, value=0, mask=0):
+    return [read(link_address(link, LINK_STATUS), status, value, mask) for link in range(3)]
+
+
+def timing_at_end(four, node):
+    """timing_status at the end: valid, and taken from a peer only after a link reset."""
+    peer = any(reset["node"] == node and reset["domain"] == "link" for reset in four.resets)
+    return read(TIMING_STATUS, value=TIMING_VALID | (TIMING_FROM_PEER if peer else 0),
+                mask=TIMING_VALID | TIMING_FROM_PEER)
+
+
+def reset_requests(four, node):
+    """(first block, last block, purpose, commands) of the host's requests around a domain reset.
+
+    Every node reads the counters of its three links once all pairs have
+    joined and again at the end of the run, which the checks compare. The
+    reset node's host holds the domain, reads while it is held, releases it
+    with accesses in the same request, and reads again in the next request.
+    """
+    if not four.resets:
+        return []
+    running = RUNNING | SOURCE_ALIGNED
+    before = 2 * four.per_sync + 4
+    after = four.blocks - 4
+    out = [(before, before + 3, "link counters before the reset",
+            [entry for link in range(3) for entry in
+             [read(link_address(link, LINK_STATUS), value=running, mask=STATE_MASK | SOURCE_ALIGNED)]
+             + link_counters("before", [link])]),
+           (after, after + 2, "link counters after the rejoin",
+            [entry for link in range(3) for entry in
+             [read(link_address(link, LINK_STATUS), value=running, mask=STATE_MASK | SOURCE_ALIGNED)]
+             + link_counters("after", [link])] + [timing_at_end(four, node)])]
+    for reset in four.resets:
+        if reset["node"] != node:
+            continue
+        bit = 1 << four_nodes.RESET_DOMAINS[reset["domain"]]
+        at, until = reset["at"], reset["until"]
+        down = dict(value=0, mask=STATE_MASK | LANES_READY)
+        if reset["domain"] == "link":
+            held = link_states(IN_RESET, 0, ALL) + [read(link_address(link, 0x010), IN_RESET, 0, ALL)
+                                                    for link in range(3)]
+            out += [
+                (at, at, "link into reset",
+                 [write(DOMAIN_RESET, bit), read(DOMAIN_STATE, value=bit, mask=bit)] + held
+                 + [read(BLOCKS_PER_SYNC, IN_RESET, 0, ALL), read(TIMING_STATUS, IN_RESET, 0, ALL)]),
+                (at + 1, at + 1, "link held",
+                 [read(DOMAIN_STATE, value=bit, mask=bit)] + held
+                 + [write(link_address(0, LINK_CONTROL), 1, IN_RESET)]),
+                (until, until, "link released, accesses in the same request",
+                 [write(DOMAIN_RESET, 0), read(DOMAIN_STATE, value=0, mask=bit)] + link_states(**down)
+                 + [read(link_address(link, 0x010 + 4 * LINK_COUNTERS.index(name)), value=0, mask=ALL)
+                    for link in range(3) for name in ("link_downs", "alignment_drops", "tx_frames")]
+                 + [read(TIMING_STATUS, value=0, mask=1),
+                    read(BLOCKS_PER_SYNC, value=four.per_sync, mask=ALL),
+                    read(DEADLINE, value=four.deadline, mask=ALL)]),
+                (until, until + 1, "first request after the link release",
+                 link_states() + [read(link_address(link, LINK_CONTROL), value=1, mask=ALL) for link in range(3)]
+                 + [read(TIMING_STATUS, value=0, mask=1)]),
+            ]
+        else:
+            out += [
+                (at, at, "link_io into reset",
+                 [write(DOMAIN_RESET, bit), read(DOMAIN_STATE, value=bit, mask=bit)]),
+                (at + 1, at + 1, "link_io held",
+                 [read(DOMAIN_STATE, value=bit, mask=bit)] + link_states(**down)
+                 + link_counters("held", names=["link_downs"]) + [read(TIMING_STATUS, value=1, mask=1)]),
+                (until, until, "link_io released, accesses in the same request",
+                 [write(DOMAIN_RESET, 0), read(DOMAIN_STATE, value=0, mask=bit)] + link_states(**down)
+                 + link_counters("released", names=["link_downs"]) + [read(TIMING_STATUS, value=1, mask=1)]),
+                (until, until + 1, "first request after the link_io release",
+                 link_states() + link_counters("next", names=["link_downs"])),
+            ]
+    return [(first, last, purpose, commands, RESET_SEQUENCE + index)
+            for index, (first, last, purpose, commands) in enumerate(out)]
+
+
 # Scripts
 
 def host_script(four, node, reference, run):
@@ -139,6 +260,16 @@ def host_script(four, node, reference, run):
         if any((earliest - sync) & four_nodes.BSN_MASK > (last - sync) & four_nodes.BSN_MASK
                for earliest, _ in timed):
             raise ScenarioError("node %d has host requests after its reboot" % node)
+    for first, last, purpose, commands, sequence in reset_requests(four, node):
+        frame = packets.request_frame(settings["host"], settings["ports"][0], sequence,
+                                      [(entry["opcode"], entry["address"], entry["data"]) for entry in commands],
+                                      sequence & 0xFFFF).hex()
+        timed.append((station.at(first), "request reply %016x %016x %d 2 %s" % (
+            station.at(first), station.at(last), REPLY_TIMEOUT_US, frame)))
+        replies.append({"sequence": sequence, "purpose": purpose,
+                        "entries": [[entry["opcode"], entry["status"], entry["address"], entry["value"],
+                                     entry["mask"]] for entry in commands]})
+        requests += 1
     lines.append("arp")
     timed.sort(key=lambda item: (item[0] - sync) & four_nodes.BSN_MASK)
     lines += [text for _, text in timed]
@@ -197,6 +328,8 @@ def check_file(path):
             extra.setdefault("slack", []).append(words[1:])
         elif words[0] == "link":
             extra.setdefault("links", []).append([int(word) for word in words[1:7]] + [float(words[7])])
+        elif words[0] == "timing":
+            extra.setdefault("timing", []).append((int(words[1]), int(words[2]), float(words[3])))
         elif words[0] == "flips":
             extra["flips"] = int(words[1])
         elif words[0] not in ("pass", "fail", "frames", "end"):
@@ -239,7 +372,7 @@ def rejoin_after_running(four, run, extra, observed):
         if not path.exists():
             continue
         for window in json.loads(path.read_text()):
-            if window["kind"] != "rejoin":
+            if window["kind"] != "rejoin" or window["source"] == node:
                 continue
             source = window["source"]
             first = (window["first"] - four.stations[0].sync_bsn) & four_nodes.BSN_MASK
@@ -286,6 +419,199 @@ def _running_starts(links):
     return starts
 
 
+def first_pps(run):
+    log = (run / "sim.log").read_text() if (run / "sim.log").exists() else ""
+    origin = None
+    for line in log.splitlines():
+        if line.startswith("tb: first PPS at "):
+            origin = float(line.split()[4])
+    return origin
+
+
+def captured_replies(node_run):
+    """Entries of every register reply captured on port 0, by sequence."""
+    replies = {}
+    path = node_run / "capture" / "port0.hex"
+    if not path.exists():
+        return replies
+    for frame in read_frames(str(path)):
+        try:
+            fields = packets.parse_udp(frame)
+            if fields["src_port"] != packets.REGISTER_UDP_PORT:
+                continue
+            fields = packets.parse_reply(frame)
+        except packets.FrameError:
+            continue
+        replies[fields["sequence"]] = fields["entries"]
+    return replies
+
+
+ERROR_COUNTERS = ["link_downs", "tx_no_credit", "rx_crc_errors", "rx_code_errors", "training_mismatches",
+                  "rx_header_errors", "alignment_drops"]
+
+
+def counter_checks(four, reset, values):
+    """Link counters before the reset and after the rejoin, as the register map and link states give them.
+
+    Links between two other nodes count no error at all. A link of the reset
+    node, and the peer's end of it, go down once and drop the source's
+    alignment once, and no training message disagrees. After a link reset
+    the reset node's counters start again from zero and count nothing until
+    the end of the run.
+    """
+    node_reset = reset["node"]
+    problems = []
+    seen = []
+    for node in range(NODES):
+        for link in range(3):
+            peer = (node + link + 1) % NODES
+            name = "node %d link %d" % (node, link)
+
+            def value(stage, counter):
+                return values.get((node, stage, link, counter))
+
+            expected = {}
+            if reset["domain"] == "link" and node == node_reset:
+                for counter in ("link_downs", "alignment_drops", "training_mismatches", "rx_header_errors"):
+                    expected[counter] = ("after", 0)
+            elif node_reset in (node, peer):
+                expected = {"link_downs": ("delta", 1), "alignment_drops": ("delta", 1),
+                            "training_mismatches": ("delta", 0), "rx_header_errors": ("delta", 0)}
+            else:
+                expected = {counter: ("delta", 0) for counter in ERROR_COUNTERS}
+            if reset["domain"] == "link_io" and node == node_reset:
+                for stage in ("held", "released", "next"):
+                    expected[(stage, "link_downs")] = ("delta", 1)
+            changes = []
+            for key, (kind, want) in expected.items():
+                stage, counter = key if isinstance(key, tuple) else ("after", key)
+                got = value(stage, counter)
+                base = value("before", counter)
+                if got is None or (kind == "delta" and base is None):
+                    problems.append("%s %s %s not read" % (name, stage, counter))
+                    continue
+                result = got if kind == "after" else (got - base) & ALL
+                if result != want:
+                    problems.append("%s %s%s %s, expected %s" % (name, counter, "" if stage == "after" else
+                                    " (%s)" % stage, ("%d" if kind == "after" else "%+d") % result, want))
+                elif stage == "after" and node_reset in (node, peer):
+                    changes.append("%s %s" % (counter, ("%d" if kind == "after" else "%+d") % result))
+            if node_reset in (node, peer):
+                for counter in ("rx_crc_errors", "rx_code_errors"):
+                    got, base = value("after", counter), value("before", counter)
+                    if got is not None and base is not None:
+                        changes.append("%s %+d" % (counter, (got - base) & ALL))
+                seen.append("%s: %s" % (name, ", ".join(changes)))
+    text = "link counters around the %s reset of node %d" % (reset["domain"], node_reset)
+    return [(not problems, "%s: %s" % (text, "; ".join(problems) if problems else "; ".join(seen)))]
+
+
+def timing_checks(four, reset, run, extra, origin, observed, flags):
+    """Timing of every node around the reset, and where the reset node reads again.
+
+    A link_io reset leaves every node's timing alone. A link reset clears the
+    reset node's timing in the block of the reset, and a peer's training
+    message gives it back at a PPS, at sync S. The node then reads from block
+    S - D on, with the right sync flags from S, and its own digitizer source
+    is aligned again at its first sync frame, which is S.
+    """
+    results = []
+    if origin is None:
+        return [(False, "timing of the %s reset: no PPS time in the log" % reset["domain"])]
+    node_reset = reset["node"]
+    for node in range(NODES):
+        events = [(value, time_us) for unit, value, time_us in extra.get("timing", [])
+                  if unit == node and time_us > origin]
+        changes = [(value, (time_us - origin) / BLOCK_US) for value, time_us in events[1:]]
+        name = "node %d timing" % node
+        if not events or events[0][0] != 1:
+            results.append((False, "%s: not valid from the first PPS" % name))
+            continue
+        if not (reset["domain"] == "link" and node == node_reset):
+            results.append((not changes, "%s: %s" % (name, "valid throughout" if not changes else
+                                                     "changes at blocks %s" % ", ".join(
+                                                         "%.2f" % block for _, block in changes))))
+            continue
+        if len(changes) != 2 or changes[0][0] != 0 or changes[1][0] != 1:
+            results.append((False, "%s: expected one loss and one return, saw %s" % (
+                name, ", ".join("%d at block %.2f" % change for change in changes) or "none")))
+            continue
+        lost, back = changes[0][1], changes[1][1]
+        sync = int(round(back))
+        problems = []
+        if not reset["at"] <= lost < reset["at"] + 1:
+            problems.append("lost in block %.2f, not in block %d" % (lost, reset["at"]))
+        if abs(back - sync) > 0.05 or sync % four.per_sync:
+            problems.append("back at block %.2f, not at a PPS" % back)
+        windows = json.loads((run / ("node%d" % node) / "expected" / "windows.json").read_text())
+        resume = [window for window in windows if window["kind"] == "resume"]
+        start = four_nodes.resume_start(resume[0], observed[node]) if resume else None
+        if start is None:
+            problems.append("no block read again")
+        else:
+            offset = (start - four.stations[0].sync_bsn) & four_nodes.BSN_MASK
+            if offset + four.deadline != sync:
+                problems.append("read again from block %d, not from %d" % (offset, sync - four.deadline))
+        wrong = []
+        local = None
+        for offset in range(sync, four.blocks):
+            bsn = four.stations[0].at(offset)
+            if bsn not in observed[node]:
+                continue
+            if flags[node].get(bsn) != int(four.is_sync(bsn)):
+                wrong.append(str(offset))
+            if local is None and not observed[node][bsn] >> node & 1:
+                local = offset
+        if wrong:
+            problems.append("sync flag wrong in blocks %s" % ", ".join(wrong[:8]))
+        if local != sync:
+            problems.append("own digitizer source back at block %s, not at %d" % (local, sync))
+        results.append((not problems, "%s: lost at block %.2f, back at block %.2f from a peer's training message, "
+                        "beamlets read again from block %d, own source back at block %s%s" % (
+                            name, lost, back, sync - four.deadline, local,
+                            "; " + "; ".join(problems) if problems else "")))
+    return results
+
+
+def flagged_spans(four, reset, observed):
+    """Blocks of each pair of the reset node in which the captured beamlets flag the other missing."""
+    notes = []
+    node_reset = reset["node"]
+    for node in range(NODES):
+        for source in range(NODES):
+            if node_reset not in (node, source) or (node == source and reset["domain"] != "link"):
+                continue
+            missing = [offset for offset in range(reset["at"] - 4, four.blocks)
+                       if four.stations[0].at(offset) in observed[node]
+                       and observed[node][four.stations[0].at(offset)] >> source & 1]
+            text = "%d to %d" % (missing[0], missing[-1]) if missing else "none"
+            notes.append("node %d source %d: flagged missing in captured blocks %s" % (node, source, text))
+    return notes
+
+
+def reset_checks(four, run, extra, observed, flags):
+    if not four.resets:
+        return [], []
+    values = {}
+    for node in range(NODES):
+        replies = captured_replies(run / ("node%d" % node))
+        for _, _, _, commands, sequence in reset_requests(four, node):
+            entries = replies.get(sequence)
+            if entries is None or len(entries) != len(commands):
+                continue
+            for command, entry in zip(commands, entries):
+                if command["label"] is not None and entry[1] == OK:
+                    values[(node,) + command["label"]] = entry[3]
+    results = []
+    notes = []
+    origin = first_pps(run)
+    for reset in four.resets:
+        results += counter_checks(four, reset, values)
+        results += timing_checks(four, reset, run, extra, origin, observed, flags)
+        notes += flagged_spans(four, reset, observed)
+    return results, notes
+
+
 def flips_done(four, extra):
     wanted = len(four.bit_errors)
     return extra.get("flips") == wanted, "mesh bit errors injected: %s of %d" % (extra.get("flips"), wanted)
@@ -298,6 +624,8 @@ TESTS = [
     Test("station_skew", ("long",), derived=[skew_slack]),
     Test("station_normal", ("long",)),
     Test("station_errors", ("ci", "long"), derived=[flips_done]),
+    Test("station_reset_link_io", ("long",)),
+    Test("station_reset_link", ("long",)),
 ]
 PLANTED_ON = "station_errors"
 
@@ -350,11 +678,13 @@ def run_test(test, sim, build, wall_limit):
 
     # every node: testbench checks, packets and windows
     observed_by_node = {}
+    flags_by_node = {}
     for node in range(NODES):
         node_run = run / ("node%d" % node)
         failures, _ = check_file(node_run / "capture" / "tb_checks.txt")
         problems += ["node %d testbench: %s" % (node, text) for text in failures]
-        passed, failed, lines, observed = compare_node(node_run)
+        flags_by_node[node] = {}
+        passed, failed, lines, observed = compare_node(node_run, flags_by_node[node])
         observed_by_node[node] = observed
         (node_run / "compare.txt").write_text("\n".join(lines) + "\n")
         if failed or not passed:
@@ -364,11 +694,19 @@ def run_test(test, sim, build, wall_limit):
         for ok, name, detail in four_nodes.check_windows(str(node_run / "expected"), observed):
             if not ok:
                 problems.append("node %d %s: %s" % (node, name, detail))
-            elif "window single" in name or "window loss" in name:
+            elif any(kind in name for kind in ("window single", "window loss", "window resume")):
                 notes.append("node %d %s: %s" % (node, name, detail))
 
 
     for ok, detail in rejoin_after_running(four, run, extra, observed_by_node):
+        if ok:
+            notes.append(detail)
+        else:
+            problems.append(detail)
+
+    results, reset_notes = reset_checks(four, run, extra, observed_by_node, flags_by_node)
+    notes += reset_notes
+    for ok, detail in results:
         if ok:
             notes.append(detail)
         else:
@@ -382,11 +720,13 @@ def run_test(test, sim, build, wall_limit):
     return test.name, problems, notes, time.monotonic() - start
 
 
-def compare_node(node_run):
+def compare_node(node_run, flags=None):
     try:
         report = compare(str(node_run / "expected"), str(node_run / "capture"))
     except (OSError, ValueError, KeyError, IndexError) as error:
         return 0, 1, ["FAIL cannot compare: %s" % error], {}
+    if flags is not None:
+        flags.update(report.flags)
     return report.passed, report.failed, report.lines, report.observed
 
 

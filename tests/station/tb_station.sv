@@ -397,6 +397,14 @@ module tb_station;
                           status[1], status[0], $realtime / 1000.0);
         end
     end
+
+    // Timing log: every change of a node's timing_valid, with the time
+    for (genvar unit = 0; unit < UNITS; unit++) begin : g_timing_log
+        logic valid;
+        assign valid = g_node[unit].dut.timing_valid;
+        always @(valid)
+            $fdisplay(checks_fd, "timing %0d %0d %0.3f", unit, valid, $realtime / 1000.0);
+    end
 `endif
 
     // Station script
