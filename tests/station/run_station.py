@@ -187,7 +187,7 @@ def reset_requests(four, node):
                  + [read(TIMING_STATUS, value=0, mask=1),
                     read(BLOCKS_PER_SYNC, value=four.per_sync, mask=ALL),
                     read(DEADLINE, value=four.deadline, mask=ALL)]),
-                (until, until + 1, "first request after the link release",
+                (until, until + 3, "first request after the link release",
                  link_states() + [read(link_address(link, LINK_CONTROL), value=1, mask=ALL) for link in range(3)]
                  + [read(TIMING_STATUS, value=0, mask=1)]),
             ]
@@ -201,7 +201,7 @@ def reset_requests(four, node):
                 (until, until, "link_io released, accesses in the same request",
                  [write(DOMAIN_RESET, 0), read(DOMAIN_STATE, value=0, mask=bit)] + link_states(**down)
                  + link_counters("released", names=["link_downs"]) + [read(TIMING_STATUS, value=1, mask=1)]),
-                (until, until + 1, "first request after the link_io release",
+                (until, until + 3, "first request after the link_io release",
                  link_states() + link_counters("next", names=["link_downs"])),
             ]
     return [(first, last, purpose, commands, RESET_SEQUENCE + index)
@@ -351,7 +351,7 @@ def skew_slack(four, extra):
     return ok, "source %d delayed %.0f us: %s" % (latest, four.dig_delay_us[latest], "; ".join(details))
 
 
-def rejoin_after_running(four, run, extra, observed):
+def rejoin_after_running(four, run, extra, observed, shift=0, reasons=""):
     """Each rejoin at the first sync block at or after the local BSN at which the sender's link runs.
 
     The link log gives the time at which the sending end of each link last
@@ -402,6 +402,9 @@ def rejoin_after_running(four, run, extra, observed):
             run_block = (running[-1] - origin) / BLOCK_US
             earliest = -(-int(math.floor(run_block - 0.05)) // four.per_sync) * four.per_sync
             latest = -(-int(math.floor(run_block + 0.05)) // four.per_sync) * four.per_sync
+            if reasons in window["reason"]:
+                earliest += shift
+                latest += shift
             ok = earliest <= joined <= latest
             results.append((ok, "%s: link ran from block %.1f, joined at block %d (allowed %d to %d)"
                             % (name, run_block, joined, earliest, latest)))
@@ -450,7 +453,7 @@ ERROR_COUNTERS = ["link_downs", "tx_no_credit", "rx_crc_errors", "rx_code_errors
                   "rx_header_errors", "alignment_drops"]
 
 
-def counter_checks(four, reset, values):
+def counter_checks(four, reset, values, downs=1):
     """Link counters before the reset and after the rejoin, as the register map and link states give them.
 
     Links between two other nodes count no error at all. A link of the reset
@@ -475,13 +478,13 @@ def counter_checks(four, reset, values):
                 for counter in ("link_downs", "alignment_drops", "training_mismatches", "rx_header_errors"):
                     expected[counter] = ("after", 0)
             elif node_reset in (node, peer):
-                expected = {"link_downs": ("delta", 1), "alignment_drops": ("delta", 1),
+                expected = {"link_downs": ("delta", downs), "alignment_drops": ("delta", 1),
                             "training_mismatches": ("delta", 0), "rx_header_errors": ("delta", 0)}
             else:
                 expected = {counter: ("delta", 0) for counter in ERROR_COUNTERS}
             if reset["domain"] == "link_io" and node == node_reset:
                 for stage in ("held", "released", "next"):
-                    expected[(stage, "link_downs")] = ("delta", 1)
+                    expected[(stage, "link_downs")] = ("delta", downs)
             changes = []
             for key, (kind, want) in expected.items():
                 stage, counter = key if isinstance(key, tuple) else ("after", key)
@@ -499,14 +502,16 @@ def counter_checks(four, reset, values):
             if node_reset in (node, peer):
                 for counter in ("rx_crc_errors", "rx_code_errors"):
                     got, base = value("after", counter), value("before", counter)
-                    if got is not None and base is not None:
+                    if reset["domain"] == "link" and node == node_reset and got is not None:
+                        changes.append("%s %d" % (counter, got))
+                    elif got is not None and base is not None:
                         changes.append("%s %+d" % (counter, (got - base) & ALL))
                 seen.append("%s: %s" % (name, ", ".join(changes)))
     text = "link counters around the %s reset of node %d" % (reset["domain"], node_reset)
     return [(not problems, "%s: %s" % (text, "; ".join(problems) if problems else "; ".join(seen)))]
 
 
-def timing_checks(four, reset, run, extra, origin, observed, flags):
+def timing_checks(four, reset, run, extra, origin, observed, flags, shift=0):
     """Timing of every node around the reset, and where the reset node reads again.
 
     A link_io reset leaves every node's timing alone. A link reset clears the
@@ -536,7 +541,7 @@ def timing_checks(four, reset, run, extra, origin, observed, flags):
             results.append((False, "%s: expected one loss and one return, saw %s" % (
                 name, ", ".join("%d at block %.2f" % change for change in changes) or "none")))
             continue
-        lost, back = changes[0][1], changes[1][1]
+        lost, back = changes[0][1] + shift, changes[1][1] + shift
         sync = int(round(back))
         problems = []
         if not reset["at"] <= lost < reset["at"] + 1:
@@ -564,12 +569,16 @@ def timing_checks(four, reset, run, extra, origin, observed, flags):
                 local = offset
         if wrong:
             problems.append("sync flag wrong in blocks %s" % ", ".join(wrong[:8]))
+        early = [offset for offset in range(sync - four.deadline, sync)
+                 if four.stations[0].at(offset) in observed[node]
+                 and flags[node].get(four.stations[0].at(offset)) != int(four.is_sync(four.stations[0].at(offset)))]
         if local != sync:
             problems.append("own digitizer source back at block %s, not at %d" % (local, sync))
         results.append((not problems, "%s: lost at block %.2f, back at block %.2f from a peer's training message, "
-                        "beamlets read again from block %d, own source back at block %s%s" % (
-                            name, lost, back, sync - four.deadline, local,
-                            "; " + "; ".join(problems) if problems else "")))
+                        "beamlets read again from block %d (sync flag unlike the station's in blocks %s), "
+                        "own source back at block %s%s" % (
+                            name, lost, back, sync - four.deadline, ", ".join(str(item) for item in early) or "none",
+                            local, "; " + "; ".join(problems) if problems else "")))
     return results
 
 
@@ -589,9 +598,8 @@ def flagged_spans(four, reset, observed):
     return notes
 
 
-def reset_checks(four, run, extra, observed, flags):
-    if not four.resets:
-        return [], []
+def counter_values(four, run):
+    """Counter values read by the hosts' reset requests, by (node, stage, link, counter)."""
     values = {}
     for node in range(NODES):
         replies = captured_replies(run / ("node%d" % node))
@@ -602,6 +610,13 @@ def reset_checks(four, run, extra, observed, flags):
             for command, entry in zip(commands, entries):
                 if command["label"] is not None and entry[1] == OK:
                     values[(node,) + command["label"]] = entry[3]
+    return values
+
+
+def reset_checks(four, run, extra, observed, flags):
+    if not four.resets:
+        return [], []
+    values = counter_values(four, run)
     results = []
     notes = []
     origin = first_pps(run)
@@ -630,13 +645,30 @@ TESTS = [
 PLANTED_ON = "station_errors"
 
 
-def run_test(test, sim, build, wall_limit):
+def simulate(sim, run, wall_limit):
+    try:
+        with open(run / "sim.log", "w") as log:
+            result = subprocess.run([str(sim), "+run=%s" % run], cwd=run, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=wall_limit)
+    except subprocess.TimeoutExpired:
+        return ["simulator killed after %d s" % wall_limit]
+    return ["simulator exit %d" % result.returncode] if result.returncode != 0 else []
+
+
+def run_test(test, sim, build, wall_limit, checks_only=False):
     start = time.monotonic()
     run = build / "runs" / test.name
-    shutil.rmtree(run, ignore_errors=True)
-    run.mkdir(parents=True)
     problems = []
     notes = []
+    if checks_only:
+        # the capture of the last run stays, everything the model writes is new
+        shutil.rmtree(run / "reference", ignore_errors=True)
+        for node in range(NODES):
+            shutil.rmtree(run / ("node%d" % node) / "expected", ignore_errors=True)
+        notes.append("checks only, on the capture of the last run")
+    else:
+        shutil.rmtree(run, ignore_errors=True)
+    run.mkdir(parents=True, exist_ok=True)
 
     # reference model of the four nodes
     reference = run / "reference"
@@ -651,7 +683,7 @@ def run_test(test, sim, build, wall_limit):
     requests = 0
     for node in range(NODES):
         node_run = run / ("node%d" % node)
-        (node_run / "capture").mkdir(parents=True)
+        (node_run / "capture").mkdir(parents=True, exist_ok=True)
         count, replies, blocks = host_script(four, node, reference / ("node%d" % node), run)
         requests = max(requests, count)
         longest = max(longest, blocks)
@@ -663,16 +695,10 @@ def run_test(test, sim, build, wall_limit):
     station_script(four, run, limit_us)
 
     # simulation
-    if not Path(sim).exists():
-        return test.name, ["simulator %s not built" % sim], notes, time.monotonic() - start
-    try:
-        with open(run / "sim.log", "w") as log:
-            result = subprocess.run([str(sim), "+run=%s" % run], cwd=run, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=wall_limit)
-        if result.returncode != 0:
-            problems.append("simulator exit %d" % result.returncode)
-    except subprocess.TimeoutExpired:
-        problems.append("simulator killed after %d s" % wall_limit)
+    if not checks_only:
+        if not Path(sim).exists():
+            return test.name, ["simulator %s not built" % sim], notes, time.monotonic() - start
+        problems += simulate(sim, run, wall_limit)
     failures, extra = check_file(run / "station_checks.txt")
     problems += ["station testbench: %s" % text for text in failures]
 
@@ -766,6 +792,55 @@ def planted(build):
     return name, ["no beamlet of the clean run matched, so none could be planted"], [], time.monotonic() - start
 
 
+def planted_resets(build, selected):
+    """Each reset run checked again with a model that expects the rejoin, or the return of the timing,
+    one interval earlier, and with one that expects no link to go down. Every rejoin window of the reset
+    node's pairs, the timing check of a link reset and the counter check must then fail, while the clean
+    checks pass."""
+    out = []
+    for test in selected:
+        start = time.monotonic()
+        run = build / "runs" / test.name
+        name = "station_planted_%s" % test.name
+        try:
+            four = four_nodes.FourNodes(load_scenario(str(CASES / ("%s.json" % test.scenario))))
+        except (OSError, ValueError, KeyError) as error:
+            out.append((name, ["reference build failed: %s" % error], [], time.monotonic() - start))
+            continue
+        if not four.resets:
+            continue
+        _, extra = check_file(run / "station_checks.txt")
+        observed, flags = {}, {}
+        for node in range(NODES):
+            flags[node] = {}
+            observed[node] = compare_node(run / ("node%d" % node), flags[node])[3]
+        origin = first_pps(run)
+        problems = []
+        notes = []
+        values = counter_values(four, run)
+        for reset in four.resets:
+            clean = all(ok for ok, _ in counter_checks(four, reset, values))
+            planted = all(ok for ok, _ in counter_checks(four, reset, values, downs=0))
+            notes.append("link counters of the %s reset: %s clean, %s with no link down expected" % (
+                reset["domain"], "pass" if clean else "fail", "pass" if planted else "fail"))
+            if not clean or planted:
+                problems.append("the counter check does not tell the clean model from the planted one")
+        for label, shift in (("clean", 0), ("one interval earlier", -four.per_sync)):
+            rejoins = [ok for ok, _ in rejoin_after_running(four, run, extra, observed, shift, "reset of node")]
+            timings = [ok for reset in four.resets if reset["domain"] == "link"
+                       for ok, _ in timing_checks(four, reset, run, extra, origin, observed, flags, shift)]
+            caught = sum(not ok for ok in rejoins + timings)
+            notes.append("%s: %d of %d rejoin checks and %d of %d timing checks fail" % (
+                label, sum(not ok for ok in rejoins), len(rejoins), sum(not ok for ok in timings), len(timings)))
+            reset_windows = 2 * (NODES - 1) * len(four.resets)
+            if shift == 0 and caught:
+                problems.append("the clean checks fail, so nothing can be planted")
+            if shift and (sum(not ok for ok in rejoins) != reset_windows or (timings and all(timings))):
+                problems.append("the model with the %s rejoin is not caught everywhere" % label)
+        out.append((name, problems, notes, time.monotonic() - start))
+    return out
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True)
@@ -773,6 +848,8 @@ def main():
     parser.add_argument("--group", default="ci")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--wall", type=int, default=3600, help="wall-clock limit per simulation, seconds")
+    parser.add_argument("--checks-only", action="store_true",
+                        help="check the capture of the last run again, without simulating")
     parser.add_argument("tests", nargs="*")
     args = parser.parse_args()
 
@@ -785,11 +862,12 @@ def main():
 
     results = []
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = [pool.submit(run_test, test, args.sim, build, args.wall) for test in selected]
+        futures = [pool.submit(run_test, test, args.sim, build, args.wall, args.checks_only) for test in selected]
         for future in futures:
             results.append(future.result())
     if any(test.name == PLANTED_ON for test in selected):
         results.append(planted(build))
+    results += planted_resets(build, selected)
 
     for name, problems, notes, seconds in results:
         print("%-28s %s  [%.0f s]" % (name, "FAIL" if problems else "pass", seconds), flush=True)
