@@ -56,6 +56,43 @@ The model now allows either flag on those blocks. A host that aligns its
 intervals on the sync flag may want such packets suppressed or flagged;
 the specification does not say.
 
+## Domain resets of one node
+
+In `station_reset_link` the host of node 2 set `domain_reset` bit 2 in
+block 40, and the reset bit at block 40.35. Node 2's timing and links fell
+at once, and its peers' ends of the three links went down at blocks 42.16
+to 42.30, after two blocks without a credit set. Node 2's links saw the
+clock again at 42.85, left training for aligned at 67.15 (the eye scan
+again dominates) and took a peer's training message, so node 2's timing
+was valid again from the PPS of block 72. The links ran from block 74.06,
+once a training message sent in block 73 had shown that both ends agree,
+and every source rejoined at sync block 80. Node 2 read blocks again from
+block 56 (72 - D), all four sources missing up to block 71, its own
+digitizer source from block 72 and its peers from block 80. Its
+`timing_status` at the end showed the timing taken from a peer.
+
+Blocks 56 and 64 are sync blocks but went out with `app_flags` 0, as the
+blocks before a late node's start do, because the node's timing did not
+exist for them when it was lost. The specification does not say which flag
+these blocks carry. The model allows either, and the check insists on the
+right flag from sync `S` on.
+
+In `station_reset_link_io` the host of node 1 held `link_io` from block 40
+to 42. Every link of node 1, and its peers' ends, went down once, and the
+links ran again from block 68.6, so the pairs rejoined at sync 72. Node 1's
+timing never fell. Source 2 was flagged at node 1 from block 37 rather than
+38, because the frame of block 37 was on the wire when the reset cut it,
+and `rx_crc_errors` of that link counted it; that is inside the loss window
+of three blocks either side.
+
+In the first run of `station_reset_link_io` the reply to the request that
+releases `link_io` came back more than 12 us after the request was sent, so
+the next request left in block 44 and missed its window of blocks 42 to 43.
+A reply on port 0 can wait behind a beamlet frame of about 10 us, and each
+access behind the `link_clk` bridge may take up to 64 `bus_clk` cycles, so
+this is within the interface. The request after a release now has a window
+of four blocks.
+
 ## Testbench limits
 
 * Verilator 5.046 did not pass value changes through an `always_comb` that
