@@ -79,7 +79,9 @@ class Window:
     kind 'loss': present, then missing from some block on. kind 'rejoin':
     missing, then present from a sync block on. kind 'single': exactly one
     block missing. kind 'any': every outcome allowed (a node that may take
-    its timing from a peer before its host loads it).
+    its timing from a peer before its host loads it). kind 'resume': after a
+    link reset, at the reset node, no block, then every block to the end,
+    the first D of them with every source missing.
     """
 
     def __init__(self, kind, source, first, last, reason):
