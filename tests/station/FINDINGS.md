@@ -66,7 +66,10 @@ clock again at 42.85, left training for aligned at 67.15 (the eye scan
 again dominates) and took a peer's training message, so node 2's timing
 was valid again from the PPS of block 72. The links ran from block 74.06,
 once a training message sent in block 73 had shown that both ends agree,
-and every source rejoined at sync block 80. Node 2 read blocks again from
+and every source rejoined at sync block 80. Block 24, which node 2 was
+reading when the reset bit, still went out whole, with every source present
+and the right sync flag, and no block after it until the timing came back.
+Node 2 read blocks again from
 block 56 (72 - D), all four sources missing up to block 71, its own
 digitizer source from block 72 and its peers from block 80. Its
 `timing_status` at the end showed the timing taken from a peer.
