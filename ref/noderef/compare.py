@@ -112,6 +112,43 @@ def classify(frame, settings, port):
     return "other"
 
 
+def _cut_allowed(cuts, port, good_bsns, number, first):
+    """A frame with a bad FCS is allowed once per count where a reset may cut a frame.
+
+    Each window names a port, the BSNs between which the reset falls and the
+    number of frames it may cut. The frame must lie between the last good
+    beamlet before the window's end and the first good one after its start.
+    """
+    before = next((bsn for bsn in reversed(good_bsns[:number]) if bsn is not None), None)
+    after = next((bsn for bsn in good_bsns[number + 1:] if bsn is not None), None)
+    for cut in cuts:
+        cut_port, low, high, count, used = cut
+        if cut_port != port or used >= count:
+            continue
+        if before is not None and _bsn_key(before, first) >= _bsn_key(high, first):
+            continue
+        if after is not None and _bsn_key(after, first) <= _bsn_key(low, first):
+            continue
+        cut[4] += 1
+        return True
+    return False
+
+
+def _break_allowed(breaks, port, previous, bsn, first):
+    """The identification may jump once per window in which a reset clears or skips the count."""
+    for item in breaks:
+        break_port, low, high, used = item
+        if break_port != port or used:
+            continue
+        if previous is not None and _bsn_key(previous, first) >= _bsn_key(high, first):
+            continue
+        if _bsn_key(bsn, first) < _bsn_key(low, first):
+            continue
+        item[3] = True
+        return True
+    return False
+
+
 def compare(expected_dir, capture_dir):
     report = Report()
     with open(os.path.join(expected_dir, "settings.json")) as handle:
@@ -148,6 +185,8 @@ def compare(expected_dir, capture_dir):
                     bsn, mask, frame = text.split()
                     alternatives.setdefault(int(bsn, 16), {})[int(mask, 16)] = bytes.fromhex(frame)
     by_sequence = settings.get("identification") == "sequence"
+    breaks = [list(item) + [False] for item in settings.get("identification_breaks", [])]
+    cuts = [list(item) + [0] for item in settings.get("cut_frames", [])]
     observed = {}
     with open(os.path.join(expected_dir, "replies.jsonl")) as handle:
         replies = [json.loads(text) for text in handle if text.strip()]
@@ -177,8 +216,14 @@ def compare(expected_dir, capture_dir):
         previous = None
         base = None
         last_id = None
+        last_bsn = None
+        kinds = [classify(frame, settings, port) for frame in frames]
+        good_bsns = [int.from_bytes(frame[BSN_OFFSET:BSN_OFFSET + 8], "big") if kind == "beamlet" else None
+                     for frame, kind in zip(frames, kinds)]
         for number, frame in enumerate(frames):
-            kind = classify(frame, settings, port)
+            kind = kinds[number]
+            if kind == "bad_fcs" and _cut_allowed(cuts, port, good_bsns, number, first):
+                continue
             if kind == "beamlet":
                 bsn = int.from_bytes(frame[BSN_OFFSET:BSN_OFFSET + 8], "big")
                 if previous is not None and not 0 < (bsn - previous) & BSN_MASK < 1 << 63:
@@ -204,9 +249,11 @@ def compare(expected_dir, capture_dir):
                     want = alternatives[bsn][key]
                 identification = int.from_bytes(frame[ID_OFFSET:ID_OFFSET + 2], "big")
                 if by_sequence:
-                    if last_id is not None and identification != (last_id + 1) & 0xFFFF:
+                    if last_id is not None and identification != (last_id + 1) & 0xFFFF \
+                            and not _break_allowed(breaks, port, last_bsn, bsn, first):
                         stray.append("frame %d: identification 0x%04x after 0x%04x" % (number, identification,
                                                                                         last_id))
+                    last_bsn = bsn
                     last_id = identification
                     seen[bsn] = _first_difference(frame, with_identification(want, identification))
                     continue

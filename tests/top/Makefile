@@ -8,9 +8,12 @@ DUT        ?= node_top
 PRIMITIVES ?= $(wildcard $(ROOT)/sim/ecp5/*.v $(ROOT)/sim/ecp5/*.sv)
 JOBS       ?= 3
 TESTS      ?=
+# Bound reset checks, left out (ASSERTIONS=) for a netlist without the RTL modules
+ASSERTIONS ?= tests/top/reset_assertions.sv
 
 SIM     := $(BUILD)/sim/Vtb_top
 LIST    := $(if $(filter /%,$(FILELIST)),$(FILELIST),$(ROOT)/$(FILELIST))
+ASSERT_FLAGS := $(if $(ASSERTIONS),-DRESET_ASSERTIONS $(ASSERTIONS))
 SOURCES := $(foreach file,$(shell cat $(LIST) 2>/dev/null),$(if $(filter /%,$(file)),$(file),$(ROOT)/$(file)))
 
 .PHONY: ci long sim trace clean
@@ -29,20 +32,20 @@ sim: $(SIM)
 
 # The file list holds paths relative to the repository root, so Verilator
 # runs there.
-$(SIM): $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv
+$(SIM): $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv $(addprefix $(ROOT)/,$(ASSERTIONS))
 	mkdir -p $(BUILD)/sim
 	rm -f $(SIM)
 	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  -DDUT=$(DUT) --top-module tb_top -Mdir $(BUILD)/sim -o Vtb_top \
-	  -f $(LIST) $(PRIMITIVES) tests/top/tb_top.sv > $(BUILD)/sim/verilator.txt 2>&1 \
+	  -f $(LIST) $(PRIMITIVES) $(ASSERT_FLAGS) tests/top/tb_top.sv > $(BUILD)/sim/verilator.txt 2>&1 \
 	  || { tail -40 $(BUILD)/sim/verilator.txt; rm -f $(SIM); exit 1; }
 
 # Same testbench with VCD tracing, run with +trace_us=N
-trace: $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv
+trace: $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv $(addprefix $(ROOT)/,$(ASSERTIONS))
 	mkdir -p $(BUILD)/trace
 	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --trace -DTRACE -DDUT=$(DUT) --top-module tb_top -Mdir $(BUILD)/trace -o Vtb_top \
-	  -f $(LIST) $(PRIMITIVES) tests/top/tb_top.sv > $(BUILD)/trace/verilator.txt 2>&1 \
+	  -f $(LIST) $(PRIMITIVES) $(ASSERT_FLAGS) tests/top/tb_top.sv > $(BUILD)/trace/verilator.txt 2>&1 \
 	  || { tail -40 $(BUILD)/trace/verilator.txt; exit 1; }
 
 clean:

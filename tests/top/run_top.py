@@ -526,13 +526,15 @@ def reset_in_writes(values):
 
 
 class Test:
-    def __init__(self, name, scenario, groups, during=(), after=(), derived=()):
+    def __init__(self, name, scenario, groups, during=(), after=(), derived=(), adjust=None, slack=8):
         self.name = name
         self.scenario = scenario
         self.groups = groups
         self.during = during
         self.after = after
         self.derived = derived
+        self.adjust = adjust
+        self.slack = slack
 
 
 # The longest tests come first, so that three jobs finish close together
@@ -557,6 +559,9 @@ TESTS = [
     Test("top_reset_in_write", "top_r18_reset_in_write", ("long",), during=[(50, reset_in_writes)]),
 ]
 PLANTED_ON = "top_ci"
+
+import top_resets  # noqa: E402
+TESTS += top_resets.tests(sys.modules[__name__])
 
 
 def manifest(path):
@@ -619,6 +624,8 @@ class HostScript:
                 self.lines.append("%s %d %d" % step)
             elif kind == "ref":
                 self.lines.append("ref %d" % step[1])
+            elif kind == "arp":
+                self.lines.append("arp")
             else:
                 raise ValueError("unknown step %s" % kind)
 
@@ -668,7 +675,7 @@ def write_host_script(test, run, reference):
         else:
             script.lines.append("wait_bsn %016x" % earliest)
             script.lines.append("note steps at block %d" % ((earliest - sync) & (2 ** 64 - 1)))
-            script.steps(item, earliest, earliest + 8)
+            script.steps(item, earliest, earliest + test.slack)
     script.lines.append("wait_bsn %016x" % run_until)
     if test.after:
         script.lines.append("note steps after the traffic")
@@ -771,6 +778,9 @@ def run_test(test, sim, build, wall_limit):
     replies = [json.loads(text) for text in (expected / "replies.jsonl").read_text().splitlines() if text.strip()]
     replies += script.replies
     (expected / "replies.jsonl").write_text("".join(json.dumps(reply) + "\n" for reply in replies))
+    if test.adjust:
+        from noderef import station as model
+        test.adjust(run, model.Station(model.load_scenario(str(CASES / ("%s.json" % test.scenario)))))
 
     # simulation
     if not Path(sim).exists():

@@ -623,6 +623,11 @@ module tb_top;
             check(tx_gap_errors[port] == 0, $sformatf("rgmii tx port %0d gap", port),
                   $sformatf("%0d frames less than 12 byte times after the previous one", tx_gap_errors[port]));
         end
+`ifdef RESET_ASSERTIONS
+        check(reset_checks::failures == 0, "reset assertions",
+              $sformatf("%0d failures (%s), first %s", reset_checks::failures, reset_checks::summary(),
+                        reset_checks::first_failure));
+`endif
         check(request_problems == 0, "requests", $sformatf("%0d problems in %0d sends",
                                                              request_problems, requests_sent));
         check(reason == "", "run", reason);

@@ -1,0 +1,384 @@
+`timescale 1ns / 1ps
+// Reset checks bound into every crossing of the node
+
+package reset_checks;
+    int    failures = 0;
+    int    fired [string];
+    string first_failure = "";
+
+    function automatic void fail(input string rule, input string where, input string detail);
+        string text = $sformatf("%s at %s: %s (%0.3f us)", rule, where, detail, $realtime / 1000.0);
+        failures++;
+        if (first_failure == "") first_failure = text;
+        if (fired.exists(rule)) fired[rule]++;
+        else fired[rule] = 1;
+        if (fired[rule] <= 3) $display("reset check: FAIL %s", text);
+        if ($test$plusargs("reset_check_stop")) $finish;
+    endfunction
+
+    function automatic string summary();
+        string text = "";
+        foreach (fired[rule]) text = {text, $sformatf(" %s:%0d", rule, fired[rule])};
+        return text;
+    endfunction
+endpackage
+
+// Dual-clock FIFO: every word read was written after the last reset of
+// either side, in order and unchanged, and a word offered in the first write
+// cycle after the reset is taken.
+module async_fifo_reset_check #(
+    parameter int WIDTH = 8
+) (
+    input logic             wr_clk,
+    input logic             rd_clk,
+    input logic             wr_rst_async,
+    input logic             rd_rst_async,
+    input logic             wr_rst,
+    input logic             rd_rst,
+    input logic             wr_en,
+    input logic             wr_push,
+    input logic [WIDTH-1:0] wr_data,
+    input logic             rd_pop,
+    input logic [WIDTH-1:0] rd_data
+);
+    logic [WIDTH-1:0] written [$];
+    logic             wr_rst_seen = 1'b1;
+
+    always @(posedge wr_rst_async or posedge rd_rst_async) written.delete();
+
+    always @(posedge wr_clk) begin
+        if (wr_push && !wr_rst && !wr_rst_async && !rd_rst_async) written.push_back(wr_data);
+        if (wr_rst_seen && !wr_rst && wr_en && !wr_push)
+            reset_checks::fail("fifo_first_write", $sformatf("%m"), "write offered in the first cycle after reset not taken");
+        wr_rst_seen <= wr_rst;
+    end
+
+    always @(posedge rd_clk)
+        if (rd_pop) begin
+            if (rd_rst || written.size() == 0)
+                reset_checks::fail("fifo_replay", $sformatf("%m"), "word read that was not written since the last reset");
+            else if (written[0] !== rd_data) begin
+                reset_checks::fail("fifo_torn", $sformatf("%m"), $sformatf("read %h, written %h", rd_data, written[0]));
+                void'(written.pop_front());
+            end else
+                void'(written.pop_front());
+        end
+endmodule
+
+// Strobe by toggle: a strobe leaves only for one that entered while neither
+// side was in reset.
+module pulse_sync_reset_check (
+    input logic src_clk,
+    input logic dst_clk,
+    input logic src_rst,
+    input logic dst_rst,
+    input logic src_pulse,
+    input logic dst_pulse
+);
+    int sent = 0;
+    int taken = 0;
+
+    always @(posedge src_rst or posedge dst_rst) begin
+        sent  = 0;
+        taken = 0;
+    end
+
+    always @(posedge src_clk)
+        if (src_pulse && !src_rst && !dst_rst) sent++;
+
+    always @(posedge dst_clk)
+        if (dst_pulse) begin
+            if (dst_rst || taken >= sent)
+                reset_checks::fail("strobe_spurious", $sformatf("%m"), "strobe out without a strobe in since the last reset");
+            taken++;
+        end
+endmodule
+
+// Register bridge: the bus side starts no access while the far side is in
+// reset, the far side takes an access only once per start since the last
+// reset of either side, and every access started is answered by the target
+// within the watchdog unless a reset cuts it.
+module reg_bridge_reset_check (
+    input logic       bus_clk,
+    input logic       dest_clk,
+    input logic       bus_rst,
+    input logic       far_rst,
+    input logic       start,
+    input logic       cancel,
+    input logic       done,
+    input logic [7:0] status,
+    input logic       target_in_reset,
+    input logic       any_cfg_valid
+);
+    int   started = 0;
+    int   taken = 0;
+    logic open = 1'b0;
+    logic cut = 1'b0;
+
+    always @(posedge bus_rst or posedge far_rst) begin
+        started = 0;
+        taken   = 0;
+        cut     = 1'b1;
+    end
+
+    always @(posedge bus_clk) begin
+        if (start && target_in_reset)
+            reset_checks::fail("bridge_start_in_reset", $sformatf("%m"), "access started while the target is in reset");
+        if (start) begin
+            started++;
+            open = 1'b1;
+            cut  = 1'b0;
+        end else if (open && done) begin
+            if (status == 8'd2 && !cut)
+                reset_checks::fail("bridge_unanswered", $sformatf("%m"), "target gave no answer within the watchdog");
+            open = 1'b0;
+        end else if (open && cancel) begin
+            if (!cut && !target_in_reset)
+                reset_checks::fail("bridge_unanswered", $sformatf("%m"), "access cancelled by the bus timeout");
+            open = 1'b0;
+        end
+    end
+
+    always @(posedge dest_clk)
+        if (any_cfg_valid) begin
+            if (far_rst || taken >= started)
+                reset_checks::fail("bridge_stale_access", $sformatf("%m"), "far side took an access not started since the last reset");
+            taken++;
+        end
+endmodule
+
+// Record handoff: the source takes a record only while neither side is in
+// reset and takes one offered in its first cycle after reset, and every
+// record delivered was taken since the last reset, unchanged.
+module handoff_reset_check #(
+    parameter int WIDTH = 80
+) (
+    input logic             source_clk,
+    input logic             dest_clk,
+    input logic             source_rst,
+    input logic             dest_rst,
+    input logic             source_reset,
+    input logic             source_send,
+    input logic             source_ready,
+    input logic [WIDTH-1:0] source_data,
+    input logic             dest_pending,
+    input logic [WIDTH-1:0] dest_data
+);
+    logic [WIDTH-1:0] records [$];
+    logic             source_reset_seen = 1'b1;
+    logic             pending_seen = 1'b0;
+
+    always @(posedge source_rst or posedge dest_rst) records.delete();
+
+    always @(posedge source_clk) begin
+        if (source_send && source_ready) begin
+            if (source_rst || dest_rst)
+                reset_checks::fail("handoff_accept_in_reset", $sformatf("%m"), "record taken while one side is in reset");
+            else
+                records.push_back(source_data);
+        end
+        if (source_reset_seen && !source_reset && source_send && !source_ready)
+            reset_checks::fail("handoff_first_send", $sformatf("%m"), "record offered in the first cycle after reset not taken");
+        source_reset_seen <= source_reset;
+    end
+
+    always @(posedge dest_clk) begin
+        if (dest_pending && !pending_seen) begin
+            if (records.size() == 0)
+                reset_checks::fail("handoff_replay", $sformatf("%m"), "record delivered that was not taken since the last reset");
+            else if (records.pop_front() !== dest_data)
+                reset_checks::fail("handoff_torn", $sformatf("%m"), "record delivered differs from the one taken");
+        end
+        pending_seen <= dest_pending;
+    end
+endmodule
+
+// Held value crossing: no copy is taken while either side is in reset, and
+// the first copy after a reset is of a value loaded after it.
+module held_crossing_reset_check #(
+    parameter int WIDTH = 32
+) (
+    input logic             source_clk,
+    input logic             dest_clk,
+    input logic             source_rst,
+    input logic             dest_rst,
+    input logic             loading,
+    input logic             taking,
+    input logic [WIDTH-1:0] held,
+    input logic [WIDTH-1:0] source_value
+);
+    logic fresh = 1'b0;
+
+    always @(posedge source_rst or posedge dest_rst) fresh = 1'b0;
+
+    always @(posedge source_clk)
+        if (loading && !source_rst && !dest_rst) fresh = 1'b1;
+
+    always @(posedge dest_clk)
+        if (taking) begin
+            if (source_rst || dest_rst)
+                reset_checks::fail("held_copy_in_reset", $sformatf("%m"), "copy taken while one side is in reset");
+            else if (!fresh)
+                reset_checks::fail("held_stale_copy", $sformatf("%m"), "copy of a value loaded before the last reset");
+        end
+endmodule
+
+// Frame buffer of two slots: every slot read was committed after the last
+// reset of either side, and the writer finds a free slot in its first cycle
+// after reset.
+module slot_buffer_reset_check (
+    input logic write_clk,
+    input logic read_clk,
+    input logic write_rst,
+    input logic read_rst,
+    input logic write_reset,
+    input logic write_free,
+    input logic write_commit,
+    input logic read_available,
+    input logic read_release
+);
+    int   committed = 0;
+    int   released = 0;
+    logic write_reset_seen = 1'b1;
+
+    always @(posedge write_rst or posedge read_rst) begin
+        committed = 0;
+        released  = 0;
+    end
+
+    always @(posedge write_clk) begin
+        if (write_commit && write_free) begin
+            if (write_rst || read_rst)
+                reset_checks::fail("slot_commit_in_reset", $sformatf("%m"), "slot committed while one side is in reset");
+            else
+                committed++;
+        end
+        if (write_reset_seen && !write_reset && !write_free)
+            reset_checks::fail("slot_first_write", $sformatf("%m"), "no free slot in the first cycle after reset");
+        write_reset_seen <= write_reset;
+    end
+
+    always @(posedge read_clk)
+        if (read_available) begin
+            if (read_rst || committed <= released)
+                reset_checks::fail("slot_replay", $sformatf("%m"), "slot offered that was not committed since the last reset");
+            if (read_release) released++;
+        end
+endmodule
+
+// Register command FIFO: the bus side reads no entry beyond those committed
+// since the last reset of either side.
+module command_fifo_reset_check (
+    input logic       write_clk,
+    input logic       read_clk,
+    input logic       write_rst,
+    input logic       read_rst,
+    input logic       commit,
+    input logic [6:0] entries,
+    input logic       advance
+);
+    int committed = 0;
+    int read_count = 0;
+
+    always @(posedge write_rst or posedge read_rst) begin
+        committed  = 0;
+        read_count = 0;
+    end
+
+    always @(posedge write_clk)
+        if (commit) begin
+            if (write_rst || read_rst)
+                reset_checks::fail("command_commit_in_reset", $sformatf("%m"), "request committed while one side is in reset");
+            else
+                committed += int'(entries);
+        end
+
+    always @(posedge read_clk)
+        if (advance) begin
+            if (read_rst || read_count >= committed)
+                reset_checks::fail("command_replay", $sformatf("%m"), "entry read that was not committed since the last reset");
+            read_count++;
+        end
+endmodule
+
+bind async_fifo async_fifo_reset_check #(.WIDTH(WIDTH)) reset_check (
+    .wr_clk       (wr_clk),
+    .rd_clk       (rd_clk),
+    .wr_rst_async (wr_rst_async),
+    .rd_rst_async (rd_rst_async),
+    .wr_rst       (wr_rst),
+    .rd_rst       (rd_rst),
+    .wr_en        (wr_en),
+    .wr_push      (wr_push),
+    .wr_data      (wr_data),
+    .rd_pop       (rd_pop),
+    .rd_data      (rd_data)
+);
+
+bind pulse_sync pulse_sync_reset_check reset_check (
+    .src_clk   (src_clk),
+    .dst_clk   (dst_clk),
+    .src_rst   (src_rst),
+    .dst_rst   (dst_rst),
+    .src_pulse (src_pulse),
+    .dst_pulse (dst_pulse)
+);
+
+bind reg_bridge reg_bridge_reset_check reset_check (
+    .bus_clk         (bus_clk),
+    .dest_clk        (dest_clk),
+    .bus_rst         (bus_rst),
+    .far_rst         (far_rst),
+    .start           (start),
+    .cancel          (cancel),
+    .done            (done),
+    .status          (status),
+    .target_in_reset (target_in_reset),
+    .any_cfg_valid   (|cfg_valid)
+);
+
+bind handoff_crossing handoff_reset_check #(.WIDTH(WIDTH)) reset_check (
+    .source_clk   (source_clk),
+    .dest_clk     (dest_clk),
+    .source_rst   (source_rst),
+    .dest_rst     (dest_rst),
+    .source_reset (source_reset),
+    .source_send  (source_send),
+    .source_ready (source_ready),
+    .source_data  (source_data),
+    .dest_pending (dest_pending),
+    .dest_data    (dest_data)
+);
+
+bind held_crossing held_crossing_reset_check #(.WIDTH(WIDTH)) reset_check (
+    .source_clk   (source_clk),
+    .dest_clk     (dest_clk),
+    .source_rst   (source_rst),
+    .dest_rst     (dest_rst),
+    .loading      (loading),
+    .taking       (taking),
+    .held         (held),
+    .source_value (source_value)
+);
+
+bind slot_buffer slot_buffer_reset_check reset_check (
+    .write_clk      (write_clk),
+    .read_clk       (read_clk),
+    .write_rst      (write_rst),
+    .read_rst       (read_rst),
+    .write_reset    (write_reset),
+    .write_free     (write_free),
+    .write_commit   (write_commit),
+    .read_available (read_available),
+    .read_release   (read_release)
+);
+
+bind command_fifo command_fifo_reset_check reset_check (
+    .write_clk (write_clk),
+    .read_clk  (read_clk),
+    .write_rst (write_rst),
+    .read_rst  (read_rst),
+    .commit    (commit),
+    .entries   (entries_in),
+    .advance   (state == HEAD0 || state == HEAD1 || (state == COMMAND && cmd_ready))
+);
