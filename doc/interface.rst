@@ -362,7 +362,10 @@ plain read and write, when a write takes effect and when it is refused.
        the domain, or at once if the domain has no clock or the supervisor
        holds it, so a later command gets status 0 (or 5, or 1). A request
        that sets bit 4 (bus) or bit 31 (node) gets no reply, and the bus
-       reset clears every bit.
+       reset clears every bit. A request that sets bit 5 (eth_tx) gets no
+       reply either, because its reply is built in the reply buffer, which
+       that reset clears. Its later commands still run, so the same request
+       can clear the bit again.
    * - ``clock_sticky``
      - Writing 1 clears a bit. The clear is posted to ``osc_clk``, and until
        it has landed the bits being cleared read as zero. An event in the

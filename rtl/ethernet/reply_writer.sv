@@ -48,8 +48,10 @@ module reply_writer (
   logic        accept;
   logic        keep;
 
-  assign reply_ready = !write_reset && (phase == 3'd0) && !closing && !write_commit
-                       && (!reply_first || write_free);
+  // While the buffer is in reset every entry is taken and dropped, so the
+  // executor goes on to the command that ends an eth_tx_clk reset.
+  assign reply_ready = write_reset || ((phase == 3'd0) && !closing && !write_commit
+                                       && (!reply_first || write_free));
   assign accept = reply_valid && reply_ready;
   assign keep   = reply_first || (open && count != 7'(eth_pkg::MAX_COMMANDS));
 
