@@ -6,6 +6,8 @@ package reset_checks;
     int    fired [string];
     string first_failure = "";
 
+    // Checks start with the first reset of their crossing, because flops
+    // without a reset value hold arbitrary state before it.
     function automatic void fail(input string rule, input string where, input string detail);
         string text = $sformatf("%s at %s: %s (%0.3f us)", rule, where, detail, $realtime / 1000.0);
         failures++;
@@ -43,18 +45,22 @@ module async_fifo_reset_check #(
 );
     logic [WIDTH-1:0] written [$];
     logic             wr_rst_seen = 1'b1;
+    logic             armed = 1'b0;
 
-    always @(posedge wr_rst_async or posedge rd_rst_async) written.delete();
+    always @(posedge wr_rst_async or posedge rd_rst_async) begin
+        written.delete();
+        armed = 1'b1;
+    end
 
     always @(posedge wr_clk) begin
         if (wr_push && !wr_rst && !wr_rst_async && !rd_rst_async) written.push_back(wr_data);
-        if (wr_rst_seen && !wr_rst && wr_en && !wr_push)
+        if (armed && wr_rst_seen && !wr_rst && wr_en && !wr_push)
             reset_checks::fail("fifo_first_write", $sformatf("%m"), "write offered in the first cycle after reset not taken");
         wr_rst_seen <= wr_rst;
     end
 
     always @(posedge rd_clk)
-        if (rd_pop) begin
+        if (armed && rd_pop) begin
             if (rd_rst || written.size() == 0)
                 reset_checks::fail("fifo_replay", $sformatf("%m"), "word read that was not written since the last reset");
             else if (written[0] !== rd_data) begin
@@ -75,19 +81,21 @@ module pulse_sync_reset_check (
     input logic src_pulse,
     input logic dst_pulse
 );
-    int sent = 0;
-    int taken = 0;
+    int   sent = 0;
+    int   taken = 0;
+    logic armed = 1'b0;
 
     always @(posedge src_rst or posedge dst_rst) begin
         sent  = 0;
         taken = 0;
+        armed = 1'b1;
     end
 
     always @(posedge src_clk)
         if (src_pulse && !src_rst && !dst_rst) sent++;
 
     always @(posedge dst_clk)
-        if (dst_pulse) begin
+        if (armed && dst_pulse) begin
             if (dst_rst || taken >= sent)
                 reset_checks::fail("strobe_spurious", $sformatf("%m"), "strobe out without a strobe in since the last reset");
             taken++;
@@ -114,14 +122,16 @@ module reg_bridge_reset_check (
     int   taken = 0;
     logic open = 1'b0;
     logic cut = 1'b0;
+    logic armed = 1'b0;
 
     always @(posedge bus_rst or posedge far_rst) begin
         started = 0;
         taken   = 0;
         cut     = 1'b1;
+        armed   = 1'b1;
     end
 
-    always @(posedge bus_clk) begin
+    always @(posedge bus_clk) if (armed) begin
         if (start && target_in_reset)
             reset_checks::fail("bridge_start_in_reset", $sformatf("%m"), "access started while the target is in reset");
         if (start) begin
@@ -140,7 +150,7 @@ module reg_bridge_reset_check (
     end
 
     always @(posedge dest_clk)
-        if (any_cfg_valid) begin
+        if (armed && any_cfg_valid) begin
             if (far_rst || taken >= started)
                 reset_checks::fail("bridge_stale_access", $sformatf("%m"), "far side took an access not started since the last reset");
             taken++;
@@ -167,23 +177,27 @@ module handoff_reset_check #(
     logic [WIDTH-1:0] records [$];
     logic             source_reset_seen = 1'b1;
     logic             pending_seen = 1'b0;
+    logic             armed = 1'b0;
 
-    always @(posedge source_rst or posedge dest_rst) records.delete();
+    always @(posedge source_rst or posedge dest_rst) begin
+        records.delete();
+        armed = 1'b1;
+    end
 
     always @(posedge source_clk) begin
-        if (source_send && source_ready) begin
+        if (armed && source_send && source_ready) begin
             if (source_rst || dest_rst)
                 reset_checks::fail("handoff_accept_in_reset", $sformatf("%m"), "record taken while one side is in reset");
             else
                 records.push_back(source_data);
         end
-        if (source_reset_seen && !source_reset && source_send && !source_ready)
+        if (armed && source_reset_seen && !source_reset && source_send && !source_ready)
             reset_checks::fail("handoff_first_send", $sformatf("%m"), "record offered in the first cycle after reset not taken");
         source_reset_seen <= source_reset;
     end
 
     always @(posedge dest_clk) begin
-        if (dest_pending && !pending_seen) begin
+        if (armed && dest_pending && !pending_seen) begin
             if (records.size() == 0)
                 reset_checks::fail("handoff_replay", $sformatf("%m"), "record delivered that was not taken since the last reset");
             else if (records.pop_front() !== dest_data)
@@ -208,14 +222,18 @@ module held_crossing_reset_check #(
     input logic [WIDTH-1:0] source_value
 );
     logic fresh = 1'b0;
+    logic armed = 1'b0;
 
-    always @(posedge source_rst or posedge dest_rst) fresh = 1'b0;
+    always @(posedge source_rst or posedge dest_rst) begin
+        fresh = 1'b0;
+        armed = 1'b1;
+    end
 
     always @(posedge source_clk)
         if (loading && !source_rst && !dest_rst) fresh = 1'b1;
 
     always @(posedge dest_clk)
-        if (taking) begin
+        if (armed && taking) begin
             if (source_rst || dest_rst)
                 reset_checks::fail("held_copy_in_reset", $sformatf("%m"), "copy taken while one side is in reset");
             else if (!fresh)
@@ -240,26 +258,28 @@ module slot_buffer_reset_check (
     int   committed = 0;
     int   released = 0;
     logic write_reset_seen = 1'b1;
+    logic armed = 1'b0;
 
     always @(posedge write_rst or posedge read_rst) begin
         committed = 0;
         released  = 0;
+        armed     = 1'b1;
     end
 
     always @(posedge write_clk) begin
-        if (write_commit && write_free) begin
+        if (armed && write_commit && write_free) begin
             if (write_rst || read_rst)
                 reset_checks::fail("slot_commit_in_reset", $sformatf("%m"), "slot committed while one side is in reset");
             else
                 committed++;
         end
-        if (write_reset_seen && !write_reset && !write_free)
+        if (armed && write_reset_seen && !write_reset && !write_free)
             reset_checks::fail("slot_first_write", $sformatf("%m"), "no free slot in the first cycle after reset");
         write_reset_seen <= write_reset;
     end
 
     always @(posedge read_clk)
-        if (read_available) begin
+        if (armed && read_available) begin
             if (read_rst || committed <= released)
                 reset_checks::fail("slot_replay", $sformatf("%m"), "slot offered that was not committed since the last reset");
             if (read_release) released++;
@@ -278,15 +298,17 @@ module command_fifo_reset_check (
     input logic       advance
 );
     int committed = 0;
-    int read_count = 0;
+    int   read_count = 0;
+    logic armed = 1'b0;
 
     always @(posedge write_rst or posedge read_rst) begin
         committed  = 0;
         read_count = 0;
+        armed      = 1'b1;
     end
 
     always @(posedge write_clk)
-        if (commit) begin
+        if (armed && commit) begin
             if (write_rst || read_rst)
                 reset_checks::fail("command_commit_in_reset", $sformatf("%m"), "request committed while one side is in reset");
             else
@@ -294,7 +316,7 @@ module command_fifo_reset_check (
         end
 
     always @(posedge read_clk)
-        if (advance) begin
+        if (armed && advance) begin
             if (read_rst || read_count >= committed)
                 reset_checks::fail("command_replay", $sformatf("%m"), "entry read that was not committed since the last reset");
             read_count++;

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import shutil
 import subprocess
 import sys
@@ -787,7 +788,10 @@ def run_test(test, sim, build, wall_limit):
         return test.name, ["simulator %s not built" % sim], notes, time.monotonic() - start
     try:
         with open(run / "sim.log", "w") as log:
-            result = subprocess.run([str(sim), "+script=%s" % (run / "host.txt"), "+capture=%s" % capture],
+            command = [str(sim), "+script=%s" % (run / "host.txt"), "+capture=%s" % capture]
+            if os.environ.get("RESET_CHECK_STOP"):
+                command.append("+reset_check_stop")
+            result = subprocess.run(command,
                                     cwd=run, stdout=log, stderr=subprocess.STDOUT, timeout=wall_limit)
         if result.returncode != 0:
             problems.append("simulator exit %d" % result.returncode)

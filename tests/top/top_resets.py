@@ -88,7 +88,7 @@ def quiet_steps(values):
              top.request("eth_rx_clk[0] restarted, first request after its reset",
                      top.read(top.CLOCK_STICKY, value=top.bit(top.RX_CLOCK[0]), mask=top.bit(top.RX_CLOCK[0])),
                      top.read(top.DOMAIN_STATE, value=0, mask=top.bit(ETH_RX0) | top.bit(NO_CLOCK + ETH_RX0)),
-                     top.read(top.PACKETIZER[0] + top.RX_FRAMES, value=1, mask=top.ALL),
+                     top.read(top.PACKETIZER[0] + top.RX_FRAMES, label="rx_frames 0 after its reset"),
                      top.write(top.CLOCK_STICKY, top.bit(top.RX_CLOCK[0])))],
         80: [top.discard("bus reset in mid-traffic, the write behind it lost", 40,
                      top.write(top.SCRATCH, 0x5EED0001),
@@ -105,6 +105,14 @@ def quiet_steps(values):
 
 
 QUIET_AT = (20, 26, 32, 38, 64, 80)
+
+
+def rx0_cleared(values, run):
+    """Port 0 counts at most the request that reads the counter after its receive reset."""
+    count = values.get("rx_frames 0 after its reset")
+    if count is None:
+        return False, "rx_frames of port 0 not read back after its reset"
+    return count <= 1, "rx_frames of port 0 after its clock stop: %d" % count
 
 
 # bf and eth_tx: blocks in flight are lost or cut, the rest as the model has them
@@ -127,14 +135,23 @@ def output_steps(values):
                 top.request("bf out of reset",
                         top.read(top.DOMAIN_STATE, value=0, mask=top.bit(BF)),
                         top.read(top.PACKETIZER[0] + top.PACKETS_DROPPED, value=0, mask=top.ALL))],
-        ETH_TX_AT: [top.request("eth_tx reset in mid-traffic",
-                            *[sent(port, "before eth_tx") for port in range(3)],
-                            top.write(top.DOMAIN_RESET, top.bit(ETH_TX)),
-                            top.read(top.DOMAIN_STATE, value=top.bit(ETH_TX), mask=top.bit(ETH_TX)),
-                            top.write(top.DOMAIN_RESET, 0),
-                            top.read(top.DOMAIN_STATE, value=0, mask=top.bit(ETH_TX)),
-                            *[sent(port, "after eth_tx") for port in range(3)],
-                            top.read(top.PACKETIZER[1] + top.RX_FRAMES, value=1, mask=top.ALL))],
+        ETH_TX_AT: [top.request("before the eth_tx reset", *[sent(port, "before eth_tx") for port in range(3)]),
+                    top.discard("eth_tx held and released in one request, its reply lost with the buffer", 20,
+                                top.write(top.DOMAIN_RESET, top.bit(ETH_TX)),
+                                top.read(top.DOMAIN_STATE, value=top.bit(ETH_TX), mask=top.bit(ETH_TX)),
+                                top.write(top.DOMAIN_RESET, 0)),
+                    top.request("first request after the eth_tx reset",
+                                top.read(top.DOMAIN_STATE, value=0, mask=top.bit(ETH_TX)),
+                                *[sent(port, "after eth_tx") for port in range(3)],
+                                top.read(top.PACKETIZER[1] + top.RX_FRAMES, value=1, mask=top.ALL)),
+                    top.discard("eth_tx held across requests", 5, top.write(top.DOMAIN_RESET, top.bit(ETH_TX))),
+                    top.pins("arp"),
+                    top.wait_us(15),
+                    top.request("eth_tx released, the reply built after the release",
+                                top.write(top.DOMAIN_RESET, 0)),
+                    top.request("eth_tx out of reset, ARP requests met by the reset dropped",
+                                top.read(top.DOMAIN_STATE, value=0, mask=top.bit(ETH_TX)),
+                                *[top.read(top.PACKETIZER[port] + 0x110, value=1, mask=top.ALL) for port in range(3)])],
     }
 
 
@@ -156,8 +173,18 @@ def counts_kept(values, run):
 
 # Digitizer ports: a domain_reset of dig[0], then dig_clk[1] stopped for 20 us
 DIG0_AT = 24
-DIG1_STOP_AT = 56
+DIG1_STOP_AT = 66
 DIG1_STOP_US = 20
+LOCAL_SOURCE = 0x08020
+RELOCK_BLOCKS = 13
+
+
+def local_source(stage):
+    return [top.read(top.DIG_STATUS[0], label="dig_status 0 %s" % stage),
+            top.read(top.DIG_COUNT_BSN_ERRORS[0], label="count_bsn_errors 0 %s" % stage),
+            top.read(LOCAL_SOURCE, label="source_status 1 %s" % stage),
+            top.read(LOCAL_SOURCE + 0x08, label="blocks_void 1 %s" % stage),
+            top.read(LOCAL_SOURCE + 0x18, label="alignment_drops 1 %s" % stage)]
 
 
 def digitizer_steps(values):
@@ -170,7 +197,11 @@ def digitizer_steps(values):
                           top.write(top.DOMAIN_RESET, 0),
                           top.read(top.DIG_CONTROL[0], value=0, mask=top.ALL),
                           top.read(DIG_FRAMES[0], label="frames 0 after"))],
-        DIG1_STOP_AT: [top.pins("dig", 1, 0),
+        40: [top.request("local source after the dig[0] reset", *local_source("at 40"))],
+        52: [top.request("local source later", *local_source("at 52"))],
+        64: [top.request("local source later still", *local_source("at 64"))],
+        DIG1_STOP_AT: [top.request("before dig_clk[1] stops", top.read(DIG_FRAMES[1], label="frames 1 before")),
+                       top.pins("dig", 1, 0),
                        top.wait_us(DIG1_STOP_US),
                        top.pins("dig", 1, 1),
                        top.wait_us(20),
@@ -179,11 +210,11 @@ def digitizer_steps(values):
                                top.read(top.DOMAIN_STATE, value=0, mask=top.bit(DIG1) | top.bit(NO_CLOCK + DIG1)),
                                top.write(top.CLOCK_STICKY, top.bit(top.DIG_CLOCK[1])),
                                top.read(DIG_FRAMES[1], label="frames 1 after"))],
-        100: [top.dig_healthy()],
+        124: [top.dig_healthy()],
     }
 
 
-DIGITIZER_AT = (DIG0_AT, DIG1_STOP_AT, 100)
+DIGITIZER_AT = (DIG0_AT, 40, 52, 64, DIG1_STOP_AT, 124)
 
 
 def frames_kept(values, run):
@@ -338,18 +369,20 @@ def write_plan(station, expected, plan, cuts=(), breaks=(), variants=()):
          for name, first, last, outcomes in variants], indent=0))
 
 
-def output_window(station, plan, issued, name):
-    """Blocks that a bf, eth_tx or node reset issued in local block `issued` may lose or cut.
+def output_window(station, plan, issued, name, ended=None):
+    """Blocks that a bf, eth_tx or node reset held from local block `issued` may lose or cut.
 
     Block n is read in local block n + D and its frame is on the wire until
-    about n + D + 1 + FRAME_BLOCKS. The reset is issued early in block
-    `issued` and has ended within SETTLE_BLOCKS, and reads resume with the
-    first block that starts after it. So blocks issued - D - FRAME_BLOCKS - 1
-    to issued - D + SETTLE_BLOCKS may be absent, and each port may carry one
-    frame ended with a bad FCS and one jump of its identification there.
+    about n + D + 1 + FRAME_BLOCKS. The reset starts early in block `issued`
+    and has ended within SETTLE_BLOCKS of block `ended`, and reads resume
+    with the first block that starts after it. So blocks issued - D -
+    FRAME_BLOCKS - 1 to ended - D + SETTLE_BLOCKS may be absent, and each
+    port may carry one frame ended with a bad FCS and one jump of its
+    identification there.
     """
+    ended = issued if ended is None else ended
     first = station.at(issued - station.deadline - FRAME_BLOCKS - 1)
-    last = station.at(issued - station.deadline + SETTLE_BLOCKS)
+    last = station.at(ended - station.deadline + SETTLE_BLOCKS)
     for bsn in list(plan):
         if (bsn - first) & model.BSN_MASK <= (last - first) & model.BSN_MASK:
             plan[bsn]["optional"] = True
@@ -451,8 +484,9 @@ def one_outcome(values, run):
 def adjust_output(run, station):
     plan = baseline_plan(station)
     cuts, breaks = [], []
-    for issued, name in ((BF_AT, "bf"), (ETH_TX_AT, "eth_tx")):
-        more_cuts, more_breaks = output_window(station, plan, issued, name)
+    for issued, ended, name in ((BF_AT, BF_AT, "bf"), (ETH_TX_AT, ETH_TX_AT, "eth_tx"),
+                                (ETH_TX_AT + 3, ETH_TX_AT + 7, "eth_tx held")):
+        more_cuts, more_breaks = output_window(station, plan, issued, name, ended)
         cuts += more_cuts
         breaks += more_breaks
     write_plan(station, run / "expected", plan, cuts, breaks)
@@ -465,9 +499,12 @@ def digitizer_window(issued, stop_us=0.0):
     The reset starts early in block `issued`, so the frame of the block
     before may be cut. The capture comes back after the clock restart, the
     supervisor's detection (at most 13 us) and the start-up sequence (5.4
-    us), and the lanes then need four commas, so one more block may be lost.
+    us). Each lane then searches its comma from whatever bit offset the
+    gearbox restarts at, slipping one bit after 512 characters without one,
+    so locking can take nine slips and four commas, 4,640 characters or
+    RELOCK_BLOCKS blocks, and every frame in that time is lost.
     """
-    return issued - 1, issued + 1 + int((stop_us + 13.0 + 5.4) / 6.4 + 0.999)
+    return issued - 1, issued + 1 + int((stop_us + 13.0 + 5.4) / 6.4 + 0.999) + RELOCK_BLOCKS
 
 
 def adjust_digitizer(run, station):
@@ -535,10 +572,11 @@ def tests(module):
     top = module
     Test = module.Test
     return [
-        Test("top_resets_quiet", "top_resets", ("ci", "long"), during=during(quiet_steps, QUIET_AT)),
+        Test("top_resets_quiet", "top_resets", ("ci", "long"), during=during(quiet_steps, QUIET_AT),
+             derived=[rx0_cleared]),
         Test("top_resets_output", "top_resets", ("ci", "long"), during=during(output_steps, OUTPUT_AT),
              derived=[counts_kept], adjust=adjust_output, slack=0),
-        Test("top_resets_digitizer", "top_resets", ("ci", "long"), during=during(digitizer_steps, DIGITIZER_AT),
+        Test("top_resets_digitizer", "top_resets_digitizer", ("ci", "long"), during=during(digitizer_steps, DIGITIZER_AT),
              derived=[frames_kept, one_outcome], adjust=adjust_digitizer, slack=0),
         Test("top_resets_link", "top_resets", ("long",), during=during(link_steps, LINK_STEPS_AT),
              derived=[one_outcome], adjust=adjust_link, slack=0),

@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+"""Planted faults for the bound reset checks: each must make its own check fire."""
+
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+
+# name, file, text, replacement, test that reaches it, check that must fire
+PLANTS = [
+    ("fifo_reader_keeps_pointer", "rtl/common/async_fifo.sv",
+     "reset_sync rd_reset (.clk(rd_clk), .rst_in(rst_any), .rst_out(rd_rst));",
+     "reset_sync rd_reset (.clk(rd_clk), .rst_in(rd_rst_async), .rst_out(rd_rst));",
+     "top_resets_digitizer", "fifo_replay"),
+    ("strobe_seen_set_by_reset", "rtl/common/pulse_sync.sv",
+     "if (dst_rst) dst_toggle_seen <= 1'b0;",
+     "if (dst_rst) dst_toggle_seen <= 1'b1;",
+     "top_resets_quiet", "strobe_spurious"),
+    ("bridge_ignores_target_reset", "rtl/control/reg_bridge.sv",
+     "assign idle = !pending && !target_in_reset && (req_toggle == ack_at_bus);\n",
+     "assign idle = !pending && (req_toggle == ack_at_bus);\n",
+     "top_resets_output", "bridge_start_in_reset"),
+    ("handoff_source_misses_dest_reset", "rtl/ethernet/handoff_crossing.sv",
+     "reset_sync source_reset_sync (.clk(source_clk), .rst_in(reset_any), .rst_out(source_reset));",
+     "reset_sync source_reset_sync (.clk(source_clk), .rst_in(source_rst), .rst_out(source_reset));",
+     "top_resets_output", "handoff_accept_in_reset"),
+    ("held_dest_misses_source_reset", "rtl/ethernet/held_crossing.sv",
+     "reset_sync dest_reset_sync (.clk(dest_clk), .rst_in(reset_any), .rst_out(dest_reset));",
+     "reset_sync dest_reset_sync (.clk(dest_clk), .rst_in(dest_rst), .rst_out(dest_reset));",
+     "top_resets_output", "held_copy_in_reset"),
+    ("slot_reader_keeps_count", "rtl/ethernet/slot_buffer.sv",
+     "reset_sync read_reset_sync (.clk(read_clk), .rst_in(reset_any), .rst_out(read_reset));",
+     "reset_sync read_reset_sync (.clk(read_clk), .rst_in(read_rst), .rst_out(read_reset));",
+     "top_resets_output", "slot_replay"),
+    ("command_reader_keeps_pointer", "rtl/ethernet/command_fifo.sv",
+     "reset_sync read_reset_sync (.clk(read_clk), .rst_in(reset_any), .rst_out(read_reset));",
+     "reset_sync read_reset_sync (.clk(read_clk), .rst_in(read_rst), .rst_out(read_reset));",
+     "top_resets_quiet", "command_replay"),
+]
+
+# The bus side must also skip its own in-reset decisions for the bridge plant
+EXTRA = {
+    "bridge_ignores_target_reset": [
+        ("rtl/control/reg_executor.sv",
+         "          else if (decode_target == TARGET_BRIDGE && bridge_in_reset[decode_index])\n"
+         "            reply_status <= STATUS_IN_RESET;\n", ""),
+        ("rtl/control/reg_executor.sv",
+         "          if (target == TARGET_BRIDGE && bridge_in_reset[target_index]) begin\n"
+         "            reply_status <= STATUS_IN_RESET;\n"
+         "            state        <= REPLY;\n"
+         "          end else if (expired) begin",
+         "          if (expired) begin"),
+    ],
+}
+
+
+def plant(name, build, jobs):
+    """Copy the RTL, plant one fault, build the testbench and run until the first check fires."""
+    entry = next(item for item in PLANTS if item[0] == name)
+    _, path, text, replacement, test, rule = entry
+    start = time.monotonic()
+    work = build / name
+    shutil.rmtree(work, ignore_errors=True)
+    shutil.copytree(ROOT / "rtl", work / "rtl")
+    for file, old, new in [(path, text, replacement)] + EXTRA.get(name, []):
+        target = work / file
+        source = target.read_text()
+        if source.count(old) != 1:
+            return name, False, "planted text not found once in %s" % file, time.monotonic() - start
+        target.write_text(source.replace(old, new))
+
+    files = []
+    for line in (ROOT / "rtl" / "node.f").read_text().split():
+        files.append(str(work / line) if line.startswith("rtl/") else str(ROOT / line))
+    (work / "node.f").write_text("\n".join(files) + "\n")
+
+    built = subprocess.run(["make", "-s", "-C", str(ROOT / "tests" / "top"), "sim", "BUILD=%s" % work,
+                            "FILELIST=%s" % (work / "node.f"), "JOBS=%d" % jobs],
+                           capture_output=True, text=True)
+    sim = work / "sim" / "Vtb_top"
+    if built.returncode != 0 or not sim.exists():
+        return name, False, "build failed", time.monotonic() - start
+
+    subprocess.run([sys.executable, str(ROOT / "tests" / "top" / "run_top.py"), "--sim", str(sim),
+                    "--build", str(work), "--group", "long", "--jobs", "1", test],
+                   cwd=ROOT / "tests" / "top", capture_output=True, text=True,
+                   env=dict(os.environ, RESET_CHECK_STOP="1"))
+    log = work / "runs" / test / "sim.log"
+    lines = [line for line in log.read_text().splitlines() if line.startswith("reset check: FAIL")] \
+        if log.exists() else []
+    first = lines[0][len("reset check: FAIL "):] if lines else "no check fired"
+    return name, bool(lines) and first.startswith(rule), first, time.monotonic() - start
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default=str(ROOT / "build" / "top_plants"))
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("plants", nargs="*")
+    args = parser.parse_args()
+    build = Path(args.build)
+    names = args.plants or [item[0] for item in PLANTS]
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        results = list(pool.map(lambda name: plant(name, build, 1), names))
+    for name, caught, first, seconds in results:
+        print("%-34s %s  [%.0f s]\n    %s" % (name, "caught" if caught else "MISSED", seconds, first), flush=True)
+    missed = sum(1 for result in results if not result[1])
+    print("%d caught, %d missed" % (len(results) - missed, missed))
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
