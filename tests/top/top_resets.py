@@ -476,8 +476,8 @@ def one_outcome(values, run):
             if all(observed.get(int(bsn, 16), mask) == mask for bsn, mask in outcome.items()):
                 matching.append(index)
         ok = ok and bool(matching)
-        details.append("%s: %s of %d outcomes match" % (group["name"], ",".join(str(index) for index in matching)
-                                                      or "none", len(group["outcomes"])))
+        details.append("%s: outcomes %s of %d match" % (group["name"], ",".join(str(index) for index in matching)
+                                                          or "none", len(group["outcomes"])))
     return ok, "reset outcomes: " + "; ".join(details)
 
 
