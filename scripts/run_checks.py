@@ -15,6 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # name, command, time limit in seconds, group, stage. Checks of one stage run
 # side by side; a stage starts when the one before it has finished.
 TOP_CI = "top_registers top_sync_shift top_ci top_large_bsn top_dig_crc top_planted_top_ci"
+TOP_RESETS = "top_resets_quiet top_resets_output top_resets_digitizer"
 CHECKS = [
     ("lint", "make -s lint", 600, "ci", 1),
     ("reference-model", "make -s test-ref", 600, "ci", 1),
@@ -37,7 +38,9 @@ CHECKS = [
     ("top-testbench", f'make -s -C tests/top ci TESTS="{TOP_CI}"', 3600, "ci", 2),
     ("top-reference-loss", 'make -s -C tests/top ci TESTS="top_reference_loss"', 3600, "ci", 2),
     ("top-enable", 'make -s -C tests/top ci TESTS="top_enable"', 3600, "ci", 2),
+    ("top-resets", f'make -s -C tests/top ci TESTS="{TOP_RESETS}"', 3600, "ci", 2),
     ("top-testbench-long", "make -s -C tests/top long", 7200, "full", 1),
+    ("top-reset-checks-planted", "make -s -C tests/top plant-resets", 3600, "full", 1),
     ("station-testbench-long", "make -s -C tests/station long", 14400, "full", 1),
     ("control-planted-faults", "make -s -C tests/control planted", 1200, "full", 1),
     ("reorder-planted-faults", "make -s -C tests/reorder planted", 2400, "full", 1),

@@ -16,7 +16,7 @@ LIST    := $(if $(filter /%,$(FILELIST)),$(FILELIST),$(ROOT)/$(FILELIST))
 ASSERT_FLAGS := $(if $(ASSERTIONS),-DRESET_ASSERTIONS $(ASSERTIONS))
 SOURCES := $(foreach file,$(shell cat $(LIST) 2>/dev/null),$(if $(filter /%,$(file)),$(file),$(ROOT)/$(file)))
 
-.PHONY: ci long sim trace clean
+.PHONY: ci long sim trace clean plant-resets
 
 # A failed build removes the simulator, so every test then fails in
 # run_top.py and the run still ends on its summary line.
@@ -29,6 +29,10 @@ long:
 	$(PYTHON) run_top.py --sim $(SIM) --build $(BUILD) --group long --jobs $(JOBS) $(TESTS)
 
 sim: $(SIM)
+
+# Every planted fault of plant_resets.py must make its own reset check fire
+plant-resets:
+	$(PYTHON) plant_resets.py --build $(BUILD)/plants --jobs 2
 
 # The file list holds paths relative to the repository root, so Verilator
 # runs there.
