@@ -614,8 +614,9 @@ class HostScript:
                 self.lines.append("request ping 0 0 %d 40 %s" % (PING_TIMEOUT_US, self.frame(step[1], step[2])))
                 self.wait_total += 40 * PING_TIMEOUT_US
             elif kind == "discard":
-                self.lines.append("request discard 0 0 %d 1 %s" % (step[3], self.frame(step[1], step[2], False)))
+                self.lines.append("request discard %s %d 1 %s" % (window, step[3], self.frame(step[1], step[2], False)))
                 self.wait_total += step[3]
+                window = "0 0"
             elif kind == "wait_us":
                 self.lines.append("wait_us %s" % step[1])
                 self.wait_total += step[1]

@@ -25,9 +25,9 @@ WEIGHT_CONTROL = 0x0A084
 TABLE_VERSION = 0x04200
 DIG_FRAMES = (0x02008, 0x03008)
 
-# Time from the start of the issuing block until a reset has ended, in
-# blocks, and the share of a block that a frame of the node takes on its
-# port (10.9 us of 6.4 us blocks, plus one reply and one ARP reply ahead).
+# Blocks from the end of a block's read until its frame has left the wire
+# (10.9 us on the wire, behind at most one reply and one ARP reply), and
+# blocks within which a reset issued early in a block has ended.
 FRAME_BLOCKS = 2
 SETTLE_BLOCKS = 1
 
