@@ -1,0 +1,59 @@
+# Domain resets at the pins of one node
+
+The reset scenarios of the node testbench (`tests/top/top_resets.py`, see
+Domain resets in `tests/top/README.rst`) were run on Verilator 5.046 with the
+reset checks of `tests/top/reset_assertions.sv` bound in. They found one RTL
+fault, in the reply path of the register port, and showed that the window of
+the digitizer model had to follow the comma search.
+
+## eth_tx reset held from domain_reset
+
+The first run of `top_resets_output` wrote bit 5 of `domain_reset` and then 0
+in one request. The node never answered that request, nor any later one, and
+sent no beamlet after block 53:
+
+    tb: FAIL request 65539 reply: no reply after 2 attempts of 200 us
+    FAIL beamlet 0x00010000fffffff6: BSN 0x10000fffffff6 not captured
+
+A trace of the transmit MACs showed `eth_tx_rst` high to the end of the run.
+The executor writes one reply entry per command, and the reply writer took
+no entry while its buffer was in reset. The `eth_tx_clk` reset holds the
+reply buffer, so the executor waited for ever on the entry of the write that
+set bit 5, and the command that would clear the bit never ran. The writer
+now takes and drops every entry while the buffer is in reset, as it already
+did with entries that arrive after a reset without a first entry. The request
+that sets bit 5 gets no reply, which the interface document now says next to
+the same rule for bits 4 and 31, and its later commands run.
+
+| Run | Beamlets failed | Replies missing |
+|---|---|---|
+| before the fix | 58 of 112 | 1, then none answered |
+| after the fix | 0 of 112 | 0 of 17 |
+
+The Ethernet unit testbench passes after the fix (44 passed, 0 failed).
+
+## Digitizer window
+
+The first model allowed one block after the capture came back. In the run,
+the `dig[0]` reset at block 24 cut the frame of block 23 and lost the frames
+of blocks 24 to 32, because every lane searched its comma from a new bit
+offset for about 60 us. The port saw block 33 not follow, counted a bad
+interval at block 48 and was aligned again at block 64. The window now
+allows the nine slips of 512 characters that the comma search can take, and
+the check that one single outcome explains every frame passes:
+
+    reset outcomes: dig[0] reset at block 24: outcomes 4 of 66 match
+
+## Results
+
+| Test | Group | Wall time | Result |
+|---|---|---|---|
+| `top_resets_quiet` | CI | 358 s | pass, 112 beamlets and 21 replies |
+| `top_resets_output` | CI | 321 s | pass, 112 beamlets and 17 replies |
+| `top_resets_digitizer` | CI | 369 s | pass, 128 beamlets and 18 replies |
+| `top_resets_link` | long | 316 s | pass, 106 beamlets and 15 replies |
+| `top_resets_node` | long | 488 s | pass, 122 beamlets and 17 replies |
+
+The wall times are of single runs on the shared machine with another
+simulation beside them. The CI stage that runs the three CI tests side by
+side was not timed as a whole.
