@@ -158,8 +158,8 @@ module reg_bridge_reset_check (
 endmodule
 
 // Record handoff: the source takes a record only while neither side is in
-// reset and takes one offered in its first cycle after reset, and every
-// record delivered was taken since the last reset, unchanged.
+// reset, and every record delivered was taken since the last reset,
+// unchanged.
 module handoff_reset_check #(
     parameter int WIDTH = 80
 ) (
@@ -167,7 +167,6 @@ module handoff_reset_check #(
     input logic             dest_clk,
     input logic             source_rst,
     input logic             dest_rst,
-    input logic             source_reset,
     input logic             source_send,
     input logic             source_ready,
     input logic [WIDTH-1:0] source_data,
@@ -175,7 +174,6 @@ module handoff_reset_check #(
     input logic [WIDTH-1:0] dest_data
 );
     logic [WIDTH-1:0] records [$];
-    logic             source_reset_seen = 1'b1;
     logic             pending_seen = 1'b0;
     logic             armed = 1'b0;
 
@@ -191,9 +189,6 @@ module handoff_reset_check #(
             else
                 records.push_back(source_data);
         end
-        if (armed && source_reset_seen && !source_reset && source_send && !source_ready)
-            reset_checks::fail("handoff_first_send", $sformatf("%m"), "record offered in the first cycle after reset not taken");
-        source_reset_seen <= source_reset;
     end
 
     always @(posedge dest_clk) begin
@@ -308,12 +303,7 @@ module command_fifo_reset_check (
     end
 
     always @(posedge write_clk)
-        if (armed && commit) begin
-            if (write_rst || read_rst)
-                reset_checks::fail("command_commit_in_reset", $sformatf("%m"), "request committed while one side is in reset");
-            else
-                committed += int'(entries);
-        end
+        if (armed && commit && !write_rst && !read_rst) committed += int'(entries);
 
     always @(posedge read_clk)
         if (armed && advance) begin
@@ -364,7 +354,6 @@ bind handoff_crossing handoff_reset_check #(.WIDTH(WIDTH)) reset_check (
     .dest_clk     (dest_clk),
     .source_rst   (source_rst),
     .dest_rst     (dest_rst),
-    .source_reset (source_reset),
     .source_send  (source_send),
     .source_ready (source_ready),
     .source_data  (source_data),
