@@ -66,7 +66,7 @@ PLANTS = [
      "    if (source_reset) begin\n      loading <= 1'b0;\n      loaded  <= 1'b0;",
      "    if (source_reset) begin\n      loading <= 1'b0;\n      loaded  <= 1'b1;",
      "top_resets_quiet", "held_stale_copy"),
-    ("slot_free_in_reset", "rtl/ethernet/slot_buffer.sv",
+    ("packet_writer_ignores_reset", "rtl/ethernet/slot_buffer.sv",
      "assign write_free = !write_reset && !write_used[1];",
      "assign write_free = !write_used[1];",
      "top_resets_output", "slot_commit_in_reset"),
@@ -80,8 +80,13 @@ PLANTS = [
      "top_resets_quiet", "command_replay"),
 ]
 
-# The bus side must also skip its own in-reset decisions for the bridge plant
+# The bus side must also skip its own in-reset decisions for the bridge plant,
+# and the packetizer its own idle in a buffer reset for the slot plant
 EXTRA = {
+    "packet_writer_ignores_reset": [
+        ("rtl/ethernet/beamlet_packetizer.sv",
+         "      if (buffer_reset)\n        state <= IDLE;\n", ""),
+    ],
     "bridge_ignores_target_reset": [
         ("rtl/control/reg_executor.sv",
          "          else if (decode_target == TARGET_BRIDGE && bridge_in_reset[decode_index])\n"
