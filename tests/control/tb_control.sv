@@ -881,6 +881,33 @@ module tb_control;
     check(result[0].replied - result[0].accepted <= 64 * 2 * BUS_HALF,
           "far-side watchdog answers within 64 cycles");
     expect_reply(1, 8'd0, stub_id(8'h0B), "next access on the same bridge");
+
+    // The beamformer domain goes into reset while an access to it waits.
+    // Its reset input is forced, because the host's own domain_reset write
+    // cannot meet an access, and the answer must come before the far
+    // watchdog's.
+    begin
+      automatic longint held_at = 0;
+      read(32'h09010);
+      read(32'h0B010);
+      fork
+        send();
+        begin
+          @(posedge bf_cfg_valid[3]);
+          @(posedge bf_clk);
+          held_at = $time;
+          force dut.bf_reset.rst_in = 1'b1;
+          #(3 * US);
+          release dut.bf_reset.rst_in;
+        end
+      join
+      expect_status(0, 8'd2, "beamformer domain reset during an access");
+      check(result[0].replied - held_at <= 4 * 2 * BUS_HALF,
+            $sformatf("status 2 %0d ns after the reset, within 4 cycles", (result[0].replied - held_at) / 1000));
+      expect_status(1, 8'd1, "next access while the domain is held");
+      #(1 * US);
+    end
+
     bf_mute = 1'b0;
     read(32'h09010);
     send();
