@@ -57,3 +57,28 @@ the check that one single outcome explains every frame passes:
 The wall times are of single runs on the shared machine with another
 simulation beside them. The CI stage that runs the three CI tests side by
 side was not timed as a whole.
+
+## Existing tests with the checks bound
+
+Every other test of the node testbench was run on the same build, with the
+reset checks bound in and the reply writer fix, and no check fired:
+
+| Test | Wall time | Result |
+|---|---|---|
+| `top_registers` | 262 s | pass |
+| `top_reference_loss` | 458 s | pass |
+| `top_enable` | 235 s | pass |
+| `top_sync_shift` | 269 s | pass |
+| `top_ci` and its planted check | 245 s | pass |
+| `top_large_bsn` | 226 s | pass |
+| `top_dig_crc` | 211 s | pass |
+| `top_reset_in_write` | 277 s | pass |
+| `top_wrap` | 290 s | pass |
+
+The Ethernet unit testbench passes (44 of 44), and so do the control unit
+testbench with its new case of a reset during an access (329 of 329) and
+its planted faults (6 of 6).
+
+The three CI reset tests were run once more on the final build, one at a
+time: `top_resets_quiet` 309 s, `top_resets_output` 306 s,
+`top_resets_digitizer` 322 s, all passing.
