@@ -242,6 +242,10 @@ Each check the project writes was seen to fail on a bad input:
    * - Top-level testbench
      - ``top_planted_top_ci`` flips one payload byte of an expected frame in
        every CI run and must see exactly one failure
+   * - Top-level checks at the pins (receive counters, PHY model, eye scan,
+       ``packet_enable`` edge, beamformer counters)
+     - the bad inputs listed in the top-level testbench README, run once
+       by hand, and a receive parser that answered a cut ARP request
    * - Protocol models
      - ``make -C model check-faults``, one planted rule per property
    * - Planted-fault runner
@@ -252,5 +256,6 @@ Each check the project writes was seen to fail on a bad input:
        reported as a failure
    * - Primary clock check (``syn/node/check_globals.py``)
      - the log of a whole-node run from before the DCCA reordering, where 13
-       DCCA clocks got only 8 lines, and the same log without the reordering
-       plan
+       DCCA clocks got only 8 lines, the same log without the reordering
+       plan, and a log of a run with the reset globals edited so that
+       ``link_rst`` took global 2

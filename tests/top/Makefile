@@ -19,13 +19,16 @@ SOURCES := $(foreach file,$(shell cat $(LIST) 2>/dev/null),$(if $(filter /%,$(fi
 .PHONY: ci long sim trace clean plant-resets
 
 # A failed build removes the simulator, so every test then fails in
-# run_top.py and the run still ends on its summary line.
+# run_top.py and the run still ends on its summary line. Several runs can
+# share one build, so the build step holds a lock.
 ci:
-	-@$(MAKE) --no-print-directory sim
+	@mkdir -p $(BUILD)
+	-@flock $(BUILD)/sim.lock $(MAKE) --no-print-directory sim
 	$(PYTHON) run_top.py --sim $(SIM) --build $(BUILD) --group ci --jobs $(JOBS) $(TESTS)
 
 long:
-	-@$(MAKE) --no-print-directory sim
+	@mkdir -p $(BUILD)
+	-@flock $(BUILD)/sim.lock $(MAKE) --no-print-directory sim
 	$(PYTHON) run_top.py --sim $(SIM) --build $(BUILD) --group long --jobs $(JOBS) $(TESTS)
 
 sim: $(SIM)
@@ -36,19 +39,19 @@ plant-resets:
 
 # The file list holds paths relative to the repository root, so Verilator
 # runs there.
-$(SIM): $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv $(addprefix $(ROOT)/,$(ASSERTIONS))
+$(SIM): $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv tb_pins.svh $(addprefix $(ROOT)/,$(ASSERTIONS))
 	mkdir -p $(BUILD)/sim
 	rm -f $(SIM)
 	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  -DDUT=$(DUT) --top-module tb_top -Mdir $(BUILD)/sim -o Vtb_top \
+	  -Itests/top -DDUT=$(DUT) --top-module tb_top -Mdir $(BUILD)/sim -o Vtb_top \
 	  -f $(LIST) $(PRIMITIVES) $(ASSERT_FLAGS) tests/top/tb_top.sv > $(BUILD)/sim/verilator.txt 2>&1 \
 	  || { tail -40 $(BUILD)/sim/verilator.txt; rm -f $(SIM); exit 1; }
 
 # Same testbench with VCD tracing, run with +trace_us=N
-trace: $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv $(addprefix $(ROOT)/,$(ASSERTIONS))
+trace: $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv tb_pins.svh $(addprefix $(ROOT)/,$(ASSERTIONS))
 	mkdir -p $(BUILD)/trace
 	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  --trace -DTRACE -DDUT=$(DUT) --top-module tb_top -Mdir $(BUILD)/trace -o Vtb_top \
+	  --trace -DTRACE -Itests/top -DDUT=$(DUT) --top-module tb_top -Mdir $(BUILD)/trace -o Vtb_top \
 	  -f $(LIST) $(PRIMITIVES) $(ASSERT_FLAGS) tests/top/tb_top.sv > $(BUILD)/trace/verilator.txt 2>&1 \
 	  || { tail -40 $(BUILD)/trace/verilator.txt; exit 1; }
 
