@@ -82,3 +82,23 @@ its planted faults (6 of 6).
 The three CI reset tests were run once more on the final build, one at a
 time: `top_resets_quiet` 309 s, `top_resets_output` 306 s,
 `top_resets_digitizer` 322 s, all passing.
+
+## After merging main
+
+Main had gained the pin tests and moved the top-level jobs to the first CI
+stage. On the merged tree, with the checks bound in, the three CI reset
+tests and the three pin tests of CI pass, two side by side, and no check
+fires:
+
+| Test | Wall time | Result |
+|---|---|---|
+| `top_pins` | 393 s | pass, 48 beamlets and 52 replies |
+| `top_dig_skew` | 532 s | pass, 32 beamlets and 117 replies |
+| `top_enable_edge` | 442 s | pass, 32 beamlets and 55 replies |
+| `top_resets_quiet` | 330 s | pass |
+| `top_resets_output` | 302 s | pass |
+| `top_resets_digitizer` | 306 s | pass |
+
+`top_resets_link`, `top_resets_node`, the other long tests and the planted
+faults were not run again on the merged tree. `top_full` was not run with
+the checks bound in (stopped during its weight setup to free the machine).
