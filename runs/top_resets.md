@@ -99,6 +99,7 @@ fires:
 | `top_resets_output` | 302 s | pass |
 | `top_resets_digitizer` | 306 s | pass |
 
-`top_resets_link`, `top_resets_node`, the other long tests and the planted
-faults were not run again on the merged tree. `top_full` was not run with
+`top_resets_link` (302 s) and `top_resets_node` (477 s) pass on the merged
+tree as well. The other long tests and the planted faults were not run again
+on it. `top_full` was not run with
 the checks bound in (stopped during its weight setup to free the machine).
