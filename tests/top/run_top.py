@@ -848,7 +848,8 @@ CLOCK_JITTER_UI = 0.1
 
 
 class Test:
-    def __init__(self, name, scenario, groups, during=(), after=(), derived=(), setup=(), skew=None, jitter=0.0):
+    def __init__(self, name, scenario, groups, during=(), after=(), derived=(), setup=(), skew=None, jitter=0.0,
+                 adjust=None, slack=8):
         self.name = name
         self.scenario = scenario
         self.groups = groups
@@ -858,6 +859,8 @@ class Test:
         self.setup = setup
         self.skew = skew if skew is not None else DIG_SKEW_UI
         self.jitter = jitter
+        self.adjust = adjust
+        self.slack = slack
 
 
 # The longest tests come first, so that three jobs finish close together
@@ -889,6 +892,9 @@ TESTS = [
     Test("top_enable_edge", "top_short", ("ci", "long"), after=enable_edge_steps, derived=[edge_frames]),
 ]
 PLANTED_ON = "top_ci"
+
+import top_resets  # noqa: E402
+TESTS += top_resets.tests(sys.modules[__name__])
 
 
 def manifest(path):
@@ -940,8 +946,9 @@ class HostScript:
                 self.lines.append("request ping 0 0 %d 40 %s" % (PING_TIMEOUT_US, self.frame(step[1], step[2])))
                 self.wait_total += 40 * PING_TIMEOUT_US
             elif kind == "discard":
-                self.lines.append("request discard 0 0 %d 1 %s" % (step[3], self.frame(step[1], step[2], False)))
+                self.lines.append("request discard %s %d 1 %s" % (window, step[3], self.frame(step[1], step[2], False)))
                 self.wait_total += step[3]
+                window = "0 0"
             elif kind == "wait_us":
                 self.lines.append("wait_us %s" % step[1])
                 self.wait_total += step[1]
@@ -951,6 +958,8 @@ class HostScript:
                 self.lines.append("%s %d %d" % step)
             elif kind == "ref":
                 self.lines.append("ref %d" % step[1])
+            elif kind == "arp":
+                self.lines.append("arp")
             elif kind == "line":
                 self.lines.append(step[1])
             else:
@@ -1010,7 +1019,7 @@ def write_host_script(test, run, reference):
         else:
             script.lines.append("wait_bsn %016x" % earliest)
             script.lines.append("note steps at block %d" % ((earliest - sync) & (2 ** 64 - 1)))
-            script.steps(item, earliest, earliest + 8)
+            script.steps(item, earliest, earliest + test.slack)
     script.lines.append("wait_bsn %016x" % run_until)
     if test.after:
         script.lines.append("note steps after the traffic")
@@ -1113,6 +1122,9 @@ def run_test(test, sim, build, wall_limit):
     replies = [json.loads(text) for text in (expected / "replies.jsonl").read_text().splitlines() if text.strip()]
     replies += script.replies
     (expected / "replies.jsonl").write_text("".join(json.dumps(reply) + "\n" for reply in replies))
+    if test.adjust:
+        from noderef import station as model
+        test.adjust(run, model.Station(model.load_scenario(str(CASES / ("%s.json" % test.scenario)))))
 
     # simulation
     if not Path(sim).exists():
@@ -1120,6 +1132,8 @@ def run_test(test, sim, build, wall_limit):
     try:
         with open(run / "sim.log", "w") as log:
             plusargs = [argument for name, argument in PLANT_PLUSARGS if plant(name)]
+            if os.environ.get("RESET_CHECK_STOP"):
+                plusargs.append("+reset_check_stop")
             result = subprocess.run([str(sim), "+script=%s" % (run / "host.txt"), "+capture=%s" % capture] + plusargs,
                                     cwd=run, stdout=log, stderr=subprocess.STDOUT, timeout=wall_limit)
         if result.returncode != 0:
