@@ -126,6 +126,7 @@ module mesh_train
   logic [10:0] credit_silence;
   logic [9:0]  code_window;
   logic [3:0]  code_errors;
+  logic        char_counted;
   logic        code_fault;
   logic        credit_fault;
   logic        fault;
@@ -151,9 +152,11 @@ module mesh_train
       peer_ready      <= 1'b0;
       peer_ack        <= 1'b0;
       peer_node_seen  <= '0;
+      char_counted    <= 1'b0;
     end else begin
       train_start     <= 1'b0;
       link_down_event <= 1'b0;
+      char_counted    <= rx_char_valid;
 
       // peer flags from credit sets and messages
       if (credit_valid) peer_node_seen <= credit_source;
@@ -175,7 +178,11 @@ module mesh_train
       if (state != ALIGNED && state != RUNNING) begin
         code_window <= '0;
         code_errors <= '0;
-      end else if (rx_char_valid) begin
+      end else if (char_counted) begin
+        // The error flag comes from the parser's input register, a cycle after
+        // its character, so the window counts characters a cycle late too.
+        // Counted in the cycle of rx_char_valid, an error was lost whenever
+        // the next character did not follow at once.
         code_window <= code_window + 1'b1;
         if (code_window == '1) code_errors <= 4'(code_error_event);
         else if (code_error_event && !code_fault) code_errors <= code_errors + 1'b1;
