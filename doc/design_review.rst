@@ -58,8 +58,15 @@ The state is updated as tests and runs land.
        ``link_reset`` and ``bf_reset``, Ethernet resets in mid-frame,
        control); top-level ``top_registers`` (``eth_rx[2]`` in mid-traffic,
        ``dig[1]``, ``link`` and ``bf`` held, access after release),
+       ``top_resets_quiet``, ``top_resets_output`` and
+       ``top_resets_digitizer`` (CI), ``top_resets_link`` and
+       ``top_resets_node`` (long run): every domain reset alone in
+       mid-traffic, with reset checks bound into every crossing port;
+       station ``station_reset_link_io`` and ``station_reset_link`` (long
+       run), where the links rejoin without host action;
        ``top_reset_in_write`` (``bus`` in mid-traffic, long run)
-     - pass; not every domain reset alone in mid-traffic at top level yet
+     - pass; ``eth_rx[0]`` is reset by stopping its clock, because a
+       ``domain_reset`` of it loses the command that would release it
    * - R4
      - With the digitizer unplugged, a write to a register in its domain
        never got its acknowledge, and every later request timed out,
@@ -69,8 +76,9 @@ The state is updated as tests and runs land.
        timeout.
      - Top-level ``top_registers``: domains held in reset, stopped RXC and
        digitizer clock, healthy read alongside; control testbench for status
-       5 and 2
-     - pass; status 5 not provoked at top level
+       5 and 2, including ``bf`` forced into reset during an access
+     - pass; statuses 2 and 5 cannot be provoked at the pins of this build
+       (the bridged domains share PLL0 with ``bus_clk``)
    * - R5
      - A 48-bit BSN from the Unix epoch wraps on 2027-01-31, after which
        ``n + D`` wrapped and blocks were read 28 blocks early.
@@ -227,8 +235,8 @@ The state is updated as tests and runs land.
        (CI); top-level ``top_reset_in_write`` (long run), with ``bus``
        resets between weight row writes and between table entry writes
      - both pass; the netlist check found the digitizer character FIFOs
-       gated by an asynchronously reset full flag, fixed; peer reorder
-       stores and table copies have no writer yet, so they are not checked
+       gated by an asynchronously reset full flag, and with the mesh links
+       in, 620 paths in the link, scatter and table RAM steering, all fixed
    * - R19
      - While PLL0 relocks its VCO can reach 800 MHz, so ``bus_clk`` runs at
        up to 66.7 MHz and the bus keeps executing register writes out of

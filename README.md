@@ -179,20 +179,28 @@ as it stands; each still runs, and the run fails if one of them passes.
     frequency would pass them.
 19. `bus_clk` can still run off frequency for up to about 13 us (32 `osc_clk`
     cycles) before the supervisor sees the lock loss and stops it (R19).
-20. `pulse_sync` gives a false pulse if only one of its ends is reset; every
+20. `pulse_sync` gives a false pulse if only one of its ends is reset. In
+    `digitizer_port` the overflow strobe resets each end from its own domain
+    only, so after an odd number of FIFO overflows a `dig` or `link` reset
+    would count one false overflow. No test makes an overflow; the bound
+    reset check of the node testbench would fire if one did. Every other
     user resets both ends together.
 21. Not yet done for a release: the crossing list drawn from the synthesized
     netlist (R12), line coverage, the testbench on the synthesized netlist,
     and the four-state Icarus run of the whole node (only the beamformer
     unit has one).
-22. Not yet done at the pins: every domain reset alone in mid-traffic with a
-    first-cycle access on every crossing port (R3, R4; the top-level
-    testbench covers `eth_rx[2]`, `bus` during writes and the reference
-    loss), status 2 and 5 provoked at the pins, RGMII frames with a bad FCS,
-    runts, oversize frames or another address, MDIO and the PHY resets,
-    digitizer lanes skewed by more than half a bit with forwarded-clock
-    jitter, `packet_enable` cleared in the same cycle as a block start, and
-    the new beamformer counters and weight row read-back at the pins.
+22. Domain resets at the pins: statuses 2 and 5 cannot be provoked at the
+    pins of this build, because the only bridged domains (`link`, `bf`) run
+    on PLL0 clocks like `bus_clk`, and the host's own reset writes never
+    meet an access; status 2 is shown in the control testbench instead.
+    `eth_rx[0]` cannot be reset through `domain_reset`, because its reset
+    clears the command FIFO with the command that would release it, so the
+    node is unreachable until power is cycled (a gap in the specification);
+    it is tested by stopping its clock. The reorder slot handshake, the
+    weight and table RAM ports and the table arm and copy handshakes have no
+    bound reset check of their own, and `top_full` has not been run with the
+    checks bound. After a timing reload the sync flag of the blocks before
+    the first sync is unspecified, and the tests accept either value.
 23. Unit testbench gaps found while reducing the digitizer: its testbench
     passes even if `cfg_rdata` stops echoing write data, and counter
     saturation at 0xFFFF is not covered.
@@ -201,8 +209,25 @@ as it stands; each still runs, and the run fails if one of them passes.
     exercised there; it lets the silence timeout fire at any time and times
     out training only for a spoilt eye scan, so the 4-block and 64-block
     margins rest on arithmetic.
-25. Every clock gets a primary line only because `syn/node/globals.py`
-    reorders the DCCA cells for nextpnr's line allocation; another nextpnr
-    version may allocate differently, and `syn/node/check_globals.py` then
-    fails the run.
+25. Every clock gets a primary line, and the two resets one of the lines
+    that reach a logic tile's LSR directly, only because
+    `syn/node/globals.py` reorders the DCCA cells for nextpnr's line
+    allocation and `syn/node/reset_globals.py` inserts the reset buffers
+    into the netlist nextpnr reads; another nextpnr version may allocate
+    differently, and `syn/node/check_globals.py` then fails the run.
 26. No bitstream has been on hardware.
+27. Node testbench pin cases: the specification was silent on runts and
+    frames over 2,047 bytes, and on which block a `packet_enable` write in
+    the block-start cycle affects; the interface now states what the RTL
+    does. A well-formed request in a frame of 1,519 to 2,047 bytes would be
+    executed (untested). The same-cycle `packet_enable` case is shown only
+    in RTL simulation, with a probe that a netlist run cannot use, and a
+    pipeline change could move the block start away from the four PPS
+    phases the test tries.
+28. Station reset scenarios: after a `link_io` release a peer's lanes-ready
+    bit (`link_status` bit 10) rises before any new eye scan; code errors
+    during training are barely visible because no characters reach the core
+    until the lanes are ready; the rejoin bounds of five and six intervals
+    rest on the eye-scan time measured in the testbench (about 22 blocks),
+    not on a limit in the specification. Each domain is reset once, on one
+    node, and no reset meets a table copy, a table arm or a weight arm.
