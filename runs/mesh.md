@@ -1,6 +1,59 @@
 # Mesh link: out-of-context runs
 
-One mesh link (`mesh_link`, the front end and `mesh_core`) was synthesized and placed out of context on the LFE5U-85F, CABGA381, with `link_io_clk` constrained to 200 MHz and `link_clk` to 100 MHz, a third above the 150 and 75 MHz they run at. Both speed grades were run on seed 1, and `mesh_core` was also placed alone so that its own paths can be told from the front end's. On grade 8 both clocks close. On grade 7 `mesh_core` alone closes, just, but in the whole link its framer's CRC path reaches only 97.7 MHz, and the link is far over its share of the LUT budget.
+One mesh link (`mesh_link`, the front end and `mesh_core`) was synthesized and placed out of context on the LFE5U-85F, CABGA381, with `link_io_clk` constrained to 200 MHz and `link_clk` to 100 MHz, a third above the 150 and 75 MHz they run at. The link was first built at 7,153 LUTs against a share of 3,800 and then cut to 5,814, mostly in `mesh_core`, because the whole node with the links did not route (see `runs/node.md`). Both clocks now close on both grades on seed 1 (commit 07ca6d0), and the LUT share is still missed.
+
+## Size reduction
+
+Nothing seen at the link's ports, registers or pins changed, except where noted under the weaknesses below. Counts are Yosys `synth_ecp5 -nowidelut` with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), one link, before (commit 1954fdf) and after (front end at cdc984b, `mesh_core` at e06bb31).
+
+| Module | LUT4 | CCU2C | Flip-flops |
+|---|---|---|---|
+| mesh_tx_frame | 1,271 to 981 | 36 to 32 | 568 to 390 |
+| mesh_train | 474 to 300 | 58 to 56 | 220 to 157 |
+| mesh_regs | 370 to 350 | 38 to 32 | 96 to 86 |
+| mesh_rx_parse | 344 to 338 | 16 to 12 | 635 to 501 |
+| mesh_rx_align | 341 to 249 | 82 to 69 | 255 to 122 |
+| mesh_tx_snapshot | 321 to 202 | 12 to 12 | 283 to 112 |
+| mesh_tx_queue | 248 to 111 | 64 to 51 | 368 to 146 |
+| other core logic, store and copy | 294 to 184 | 56 to 36 | 450 to 323 |
+| `mesh_core` | 3,663 to 2,715 | 362 to 300 | 2,875 to 1,837 |
+| mesh_delay_control | 374 to 349 | 81 to 66 | 230 to 202 |
+| mesh_lane_align (3) | 588 to 459 | 33 to 33 | 249 to 249 |
+| mesh_deskew | 184 to 115 | 18 to 3 | 73 to 46 |
+| mesh_encode_8b10b (3) | 198 to 156 | | |
+| gearing, decoders and FIFOs | 546 to 527 | 45 to 45 | 505 to 413 |
+| front end | 1,890 to 1,606 | 177 to 147 | 1,057 to 910 |
+
+The main steps in `mesh_core`: data flops lost their resets (the core's flop LSR loads on `link_rst` went from 1,789 to 333), the queue entries moved to LUT RAM, the framer takes the training message fields from the prefetched snapshot word and adds each character's bytes into the CRC state when the character is built, the receive parser passes words straight to the reorder port, and compares against constants are written out bit by bit, because Yosys otherwise spends a carry chain on each. In the front end the lane aligner picks its cut in two smaller steps, the encoder runs K28 and K.x.7 through its data path (shown equal to the old encoder by a SAT proof over every input), the deskew ages markers with 3-bit stamps, and the delay control keeps its clock-lane votes as two running balances. The front end's `link_rst` loads went from 388 to 165.
+
+While cutting `mesh_train`, a fault in the code-error rule turned up and was fixed: an error followed by a gap in the received characters was not counted, so more than eight errors in a window could leave a link up.
+
+Out of context after the cuts (`make -C syn/mesh`), LUTs as nextpnr's TRELLIS_COMB:
+
+| Tree | Grade | Seed | LUTs | link_io_clk | link_clk | Worst link_clk path |
+|---|---|---|---|---|---|---|
+| core 277ef80, front end of 1954fdf | 7 | 1 | 6,118 | 239.1 MHz | 96.8 MHz | front-end deskew |
+| core 277ef80, front end of 1954fdf | 7 | 2 | | 239.9 MHz | 99.9 MHz | front-end delay control |
+| core 277ef80, front end of 1954fdf | 7 | 3 | | 176.8 MHz | 102.9 MHz | queue start-BSN compare |
+| core 277ef80, front end of 1954fdf | 7 | 4 | | 199.0 MHz | 102.1 MHz | front-end deskew |
+| core 277ef80, front end of 1954fdf | 8 | 1 | | 284.5 MHz | 115.6 MHz | |
+| core 6769701, front end of 1954fdf | 7 | 1 | 6,144 | 209.1 MHz | 102.6 MHz | |
+| core of 1954fdf, front end cdc984b | 8 | 1 | 6,750 | 259.2 MHz | 119.2 MHz | |
+| core of 1954fdf, front end cdc984b | 7 | 1 | 6,750 | 207.3 MHz | 97.5 MHz | inside `mesh_core` |
+| core of 1954fdf, front end cdc984b | 7 | 2 | | 235.2 MHz | 99.8 MHz | |
+| `mesh_core` alone, 277ef80 | 7 | 1 to 4 | 3,541 | | 101.7 to 107.1 MHz | |
+| merged link, 07ca6d0 | 8 | 1 | 5,814 | 240.5 MHz | 114.0 MHz | |
+| merged link, 07ca6d0 | 7 | 1 | 5,814 | 219.0 MHz | 101.5 MHz | |
+
+The two cuts were made side by side, so the rows above mix one new half with the old other half; the merged link is the last two rows, with 2,854 flip-flops and 4 EBRs, and it meets both clocks on both grades on seed 1. The half-and-half trees missed grade 7 on some seeds by a few percent, with the failing paths moving between the front end's deskew and delay control and the core's queue, so seed 1 alone does not show a third of margin on every placement; the merged link was not run on other seeds. It still needs 5,814 LUTs against its share of 3,800.
+
+Weaknesses of the cuts, none of them shown by a test:
+
+* The store and copy-row RAMs are synthesized without Yosys's read-during-write logic (`no_rw_check`). The reason no used read meets a write is given in comments; there is no assertion.
+* The deskew's 3-bit stamps rely on a head never being more than five cycles old outside lockstep, and the lane aligner's smaller cut choice on the cut never going below 7 after reset. Both are argued in comments, neither is proved or asserted.
+* Data flops without reset are unknown in a four-state simulation until first written; the whole-node four-state run has not been done.
+* `rx_blk_word` and its index now change a cycle before `rx_blk_word_valid` and are valid with it, the `peer_*` and `copy_*` fields no longer return to zero on a `link_clk` reset, and the lane taps are cleared at clock edges during reset rather than at once.
+* The planted fault `meta_read_before_snapshot` of the `mesh_core` list is no longer caught, because the snapshot now writes its field word at the edge where it turns valid (listed in `tests/known_misses.txt`).
 
 ## Commands
 
@@ -14,7 +67,7 @@ make -C syn/mesh synth pnr-8 pnr-7 summary core-pnr-8 core-pnr-7
 
 nextpnr packs DELAYF, IDDRX2F and ODDRX2F only next to a top-level pad, which an out-of-context run does not have. The first run stopped in packing on `DELAYF 'front.receivers[3].receiver.delay' must be connected directly to top level input or output`. The runs therefore take `syn/mesh/io_stubs.sv` in place of `rtl/io/lvds_rx_x2.sv` and `lvds_tx_x2.sv`: the same ports, a flop in `link_io_clk` where the cell's register sits, and every delay control input used so that the logic behind it stays. The I/O cells themselves are checked by the whole-node pack and by the place-and-route of the node.
 
-## Results
+## Results before the size reduction
 
 Figures of the final run of the link on commit 4229699 with the front end of commit 3f3adfa, and of `mesh_core` alone on commit cbd9e57 (it differs from 4229699 only in the takeover sum). LUTs are nextpnr's TRELLIS_COMB count, which includes both halves of every carry cell. The share of one link is a third of the 11,400 LUTs and 12 EBRs given for the three.
 
@@ -57,7 +110,7 @@ The spread between seeds (about 10 %) is wider than the change, which is down on
 
 ## LUTs against the estimate
 
-The link takes 7,153 LUTs against a share of 3,800, and `mesh_core` alone 4,402. Counted by module in Yosys on the way, the framer was the largest part (about 1,000 LUTs after its first reduction from about 1,600), followed by the source alignment (about 500), the state machine with its 64-bit timing comparisons (about 480) and the receive parser (about 370). The CRC-32 over three bytes per character is needed in both directions, and the framer and parser also carry 96-bit words and the training message header. Two reductions were made: header bytes picked by character instead of a multiplied index (the framer and parser lost about 1,200 LUTs and both multipliers), and the eleven 32-bit counters moved into LUT RAM with one shared adder. The budget is still missed by 3,353 LUTs a link, or 10,059 for the three, and `tests/known_misses.txt` carries this.
+Before the size reduction the link took 7,153 LUTs against a share of 3,800, and `mesh_core` alone 4,402. Counted by module in Yosys on the way, the framer was the largest part (about 1,000 LUTs after its first reduction from about 1,600), followed by the source alignment (about 500), the state machine with its 64-bit timing comparisons (about 480) and the receive parser (about 370). The CRC-32 over three bytes per character is needed in both directions, and the framer and parser also carry 96-bit words and the training message header. Two reductions were made: header bytes picked by character instead of a multiplied index (the framer and parser lost about 1,200 LUTs and both multipliers), and the eleven 32-bit counters moved into LUT RAM with one shared adder. At that point the budget was missed by 3,353 LUTs a link, or 10,059 for the three.
 
 ## Whole node
 
@@ -67,4 +120,4 @@ One attempt at the grade-7 CRC path wrote CRC byte 0 as a flat XOR over a 72 x 3
 
 ## Not run
 
-The whole node was not placed and routed with the links, and seeds other than 1 were not run. The I/O cell stand-ins mean that the paths from the IDDRX2F and into the ODDRX2F are only checked in the node's own place-and-route.
+The merged link was placed out of context on seed 1 only. The I/O cell stand-ins mean that the paths from the IDDRX2F and into the ODDRX2F are only checked in the node's own place-and-route.
