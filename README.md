@@ -20,10 +20,12 @@ The test command is
     make ci
 
 It runs every check that `scripts/run_checks.py` lists for CI and ends on a
-line `N passed, N failed`. `.ci/run` in a fresh clone passed 21 of 21 at
-commit 8f87d80 in 31 minutes, above the 20 minutes aimed at: the short
-station scenario (14.5 minutes) and the planted faults (15 minutes) set the
-length of its two stages. A check named in `tests/known_misses.txt` is a
+line `N passed, N failed`. `.ci/run` in a fresh clone passed 23 of 23 at
+commit 05aff05 in 19.9 minutes, with eight place-and-route runs sharing the
+machine. Every check of a stage starts at once, the top-level jobs share one
+simulator build under a lock, and only the netlist RAM check waits for a
+second stage; the short station scenario (20 minutes on that loaded
+machine) sets the length. A check named in `tests/known_misses.txt` is a
 listed miss: it still runs, it is reported as a known miss, and the run
 fails if it passes. `.ci/run` installs the packages it
 needs and runs `make ci`. The tools come from the machine image: Yosys 0.69
@@ -33,10 +35,10 @@ Verilog 13. The Murphi models need `rumur` (Debian package), which
 
 | Target | What it does |
 |---|---|
-| `make ci` | lint, reference-model and unit tests (the mesh links among them), the top-level testbench, the short station scenario, planted faults, whole-node synthesis, packing and the RAM write driver check |
+| `make ci` | lint, reference-model and unit tests (the mesh links among them), the top-level testbench (with domain resets and the pin cases), the short station scenario, planted faults, whole-node synthesis, packing and the RAM write driver check |
 | `make model` | Murphi models of the link protocol and the reorder slot pipeline |
 | `make synth` | whole-node synthesis (redone only when a source changes in content) |
-| `make pnr` | whole-node place and route on seeds 1 to 4 side by side, with a summary table (`SPEED=7` for grade 7); with the mesh links it does not finish routing (`runs/node.md`) |
+| `make pnr` | whole-node place and route on seeds 1 to 4 side by side, with a summary table (`SPEED=7` for grade 7), about two hours with the links (`runs/node.md`) |
 | `make full` | every full-size result: models, whole-node place and route on grades 8 and 7, and the checks of the `full` group (planted faults per unit, out-of-context runs, the long top-level, two-link and station runs, the four-state beamformer run) |
 
 `build/` holds every output and is not committed.
@@ -49,27 +51,28 @@ Figures name the commit and run that made them.
 |---|---|---|---|
 | Specification, interface, review table R1 to R28 | written for the design as built, review states current | | 06f6070, 8f87d80 |
 | Murphi models (`make model`) | pass, every planted fault caught | `link` 23.5 M states, `link-states` (message loss, one-way cuts) 27.5 M states, about 2 min each; `reorder` 23,694 states | 14c6ee8 |
-| Reference model | 114 tests pass | four-node rules for the station testbench included | 5700a5f |
+| Reference model | 115 tests pass, in CI | four-node rules for the station testbench, windows for frames cut by a domain reset | 05aff05 |
 | Pin and bank plan, I/O clocking (R13, R14) | met in place and route, in CI | with ECLKSYNCB STOP and CLKDIVF RST driven by the gearing start-up | 9487e99 |
 | Gearing start-up (R25) and primitive models (R26) | pass, in CI | with the sequence skipped 3 of 8 starts corrupt a lane, with it 0 of 8 | 9487e99 |
 | Digitizer port, out of context | met on both grades, LUT share missed | 269.3 / 141.9 MHz grade 8 and 230.7 / 126.2 MHz grade 7 (targets 200 / 100), seed 1; 2,853 LUTs against 1,400 | 8fdcd66 |
 | Reorder buffers, out of context | met on both grades | grade 8 bf_clk 245 MHz, link_clk 117 MHz; grade 7 231 and 104 MHz | c81ec85 |
 | Scatter and table, out of context | met on both grades | link_clk 112.1 MHz grade 8, 101.1 MHz grade 7; 2,147 LUTs, 16 EBRs | 8ed8667 |
-| Mesh link, out of context | met on grade 8, missed on grade 7, LUT share missed | grade 8 link_io_clk 216.5 and link_clk 114.1 MHz, grade 7 202.7 and 97.7 MHz (targets 200 / 100), seed 1; 7,153 LUTs against 3,800, 4 EBRs | 1fb86e5 |
+| Mesh link, out of context | met on both grades, seed 1 only; LUT share missed | grade 8 link_io_clk 240.5 and link_clk 114.0 MHz, grade 7 219.0 and 101.5 MHz (targets 200 / 100); 5,814 LUTs against 3,800 (was 7,153), 2,854 flip-flops, 4 EBRs | 07ca6d0 |
 | Beamformer, out of context | met on both grades (R7) | 176 to 194 MHz grade 8, 167 to 177 MHz grade 7, 6,718 LUTs, 55 EBRs, 96 multipliers | ed49dc9 |
 | Ethernet ports, out of context | met on grade 8 seed 3 only | seed 1 bf_clk 134.5 and eth_tx_clk 152.1 MHz, seed 2 eth_tx_clk 164.5 MHz (targets 160, 166); grade 7 bf_clk 126.5, eth_tx_clk 148.1 and eth_rx_clk[0] 146.1 MHz | d6f424d |
 | Control, out of context | met on grade 8 | bus 130, link 119, bf 175 MHz | 3c92e44 |
-| Whole-node synthesis and packing | pass, in CI | 38,022 LUT4, 5,113 CCU2C, 37,291 flip-flops, 136 EBRs, 96 multipliers, 13 DCCAs; packed 52,181 LUTs (62 %) | 8f87d80 |
-| RAM write drivers on the netlist (R18) | pass, in CI | 0 paths from an asynchronously reset flop to a RAM write pin (620 before the fix) | 49edd52 |
-| Whole-node place and route with the mesh links, grade 8 | not routed | router1, seeds 1 to 4: 72,000 to 230,000 of 255,400 arcs left after 50 to 90 minutes of routing; router2 and a `-nowidelut` netlist no better; placed wire length 508,000 against 290,000 without the links; `runs/node.md` | 59ae462, 92fea6d |
+| Whole-node synthesis and packing | pass, in CI | 34,856 LUT4, 4,896 CCU2C, 33,894 flip-flops, 136 EBRs, 96 multipliers, 13 DCCAs (15 after the reset buffers); packed 48,571 LUTs (58 %) | 07ca6d0 |
+| RAM write drivers on the netlist (R18) | pass, in CI | 0 paths from an asynchronously reset flop to a RAM write pin | 05aff05 |
+| Whole-node place and route with the mesh links, grade 8 | routed on seeds 1, 2 and 3, every clock met | `link_clk` 79.1 to 82.1 MHz (target 75), `bf_clk` 133.8 to 139.0 (120), `eth_tx_clk` 174.2 to 178.5 (125); `link_rst` and `bf_rst` on globals; 222,046 arcs, 1.5 to 1.7 hours a run; `runs/node.md` | b29f126 |
+| Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 3 and 4, two clocks missed on each | `bf_clk` 112.4 to 119.6 MHz (target 120), `link_clk` 67.7 to 71.7 (75), every other clock met | b29f126 |
 | Whole-node place and route without the mesh links | routed, every clock met | grade 8: four seeds met every clock at 103c9d3; after the Ethernet reset fix seed 3 `eth_tx_clk` 176.4 MHz (was 130.8); grade 7: seeds 2 to 4 met, seed 1 missed `eth_rx_clk[1]` (122.7 MHz) | 103c9d3, 30b2b76 |
-| Top-level testbench, CI scenarios | pass | every beamlet frame byte for byte against the reference model | 8f87d80 |
-| Top-level testbench, long run (`make -C tests/top long`) | pass, 11 of 11 (includes `top_reset_in_write`) | | 8f87d80 |
-| Mesh front end, unit testbench | 12 of 12 pass, in CI | 8 planted faults caught | 22f1026, 99d2028 |
-| Mesh link layer, unit testbench | 217 checks pass, in CI | 18 planted faults caught at 1fb86e5; a 19th, for the training message header fault, caught at 99d2028 | 99d2028 |
-| Mesh link, two links pin to pin (written from the specification) | 32 of 32 (CI), 70 of 70 (long) pass | every link model counterexample runs as a test | b9d8def (CI set), 7cf1bc2 (long) |
-| Station testbench, four nodes at the pins | pass: six scenarios and the planted check, 7 of 7 (`make -C tests/station long`); `station_errors` in CI | every beamlet of twelve ports byte for byte; `station_skew`: least slack of the 150 us late source 3.32 to 3.59 blocks (21 to 23 us) at its peers, D = 32 | 7cf1bc2 (long), 8f87d80 (CI) |
-| Planted faults (CI table) | 11 active rows caught, 3 shown equivalent; the second draw (seed 2, with seeds 3 and 4 for the equivalent rows) took its rows from the mesh link and scatter RTL and the pin table | | 8f87d80 |
+| Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing (16 checks, each seen to fail on a planted fault), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle | 05aff05 |
+| Top-level testbench, long run (`make -C tests/top long`) | pass, 11 of 11 (includes `top_reset_in_write`) at 8f87d80; not run as a whole since; its new tests `top_resets_link` and `top_resets_node` pass alone | | 8f87d80, 0b80c33 |
+| Mesh front end, unit testbench | 12 of 12 pass, in CI | 8 planted faults caught | 05aff05, cdc984b (planted) |
+| Mesh link layer, unit testbench | 217 checks pass, in CI | 19 of 20 planted faults caught at e06bb31; `meta_read_before_snapshot` looks equivalent since the snapshot change (listed miss) | 05aff05, e06bb31 (planted) |
+| Mesh link, two links pin to pin (written from the specification) | 32 of 32 (CI), 71 of 71 (long) pass | every link model counterexample runs as a test | 05aff05 (CI set), 37f49d7 (long) |
+| Station testbench, four nodes at the pins | pass: eight scenarios and three planted checks, 11 of 11 (`make -C tests/station long JOBS=4`, 45 minutes); `station_errors` in CI | every beamlet of twelve ports byte for byte; `station_skew`: least slack of the 150 us late source 3.31 to 3.59 blocks (21 to 23 us) at its peers, D = 32; `link_io` and `link` of one node reset by its host, links rejoin at the next complete interval, timing back from a peer | 37f49d7 (long), 05aff05 (CI) |
+| Planted faults (CI table) | 11 active rows caught, 3 shown equivalent; the second draw (seed 2, with seeds 3 and 4 for the equivalent rows) took its rows from the mesh link and scatter RTL and the pin table; the mesh rows follow their lines through the size reduction | | 05aff05 |
 
 ## Known issues
 
@@ -77,28 +80,30 @@ Every miss, part not yet built and known weakness is listed here with its
 reason. `tests/known_misses.txt` lists the checks that fail on the design
 as it stands; each still runs, and the run fails if one of them passes.
 
-1. The whole node with the three mesh links has not routed. `make pnr` on
-   grade 8 placed every seed but left 72,000 to 230,000 arcs unrouted after
-   50 to 90 minutes, falling slowly; router2 diverged and a netlist without
-   wide LUTs went the same way (`runs/node.md`). The placed wire length grew from 290,000 to
-   508,000 tiles, most of it in the links and in the reorder buffers and
-   beamformer lanes that they push apart. There is therefore no whole-node
-   timing with the links on either grade, and grade 7 was not run with
-   them. The next steps are cutting each link towards its LUT share and
-   fixing the link logic beside its I/O banks as the beamformer macros are
-   fixed.
-2. The mesh links are far above their LUT share: 7,153 LUTs a link out of
-   context against 3,800 (framer about 1,000, source alignment about 500,
-   state machine with 64-bit timing compares about 480, parser about 370,
-   and a front end of about 2,600 for the three lane aligners with their
-   decoders, the delay control and the transmit gearing). The node packs to
-   52,181 LUTs (62 %) against the 48,500 of the requirements' table, 136
-   EBRs and 96 multipliers (commit 8f87d80).
-3. Out of context, one mesh link misses 100 MHz on `link_clk` on grade 7
-   (97.7 MHz at 1fb86e5, the framer's CRC path). `mesh_core` placed alone
-   reaches 99.6 to 103.4 MHz over four seeds at 9f90559, two of them just
-   under 100. The grade-8 figures meet the targets, a third above the
-   running clocks.
+1. The whole node with the three mesh links routes, but with small margins
+   on grade 8 and with misses on grade 7 (`make pnr` on commit b29f126,
+   `runs/node.md`). Grade 8, seeds 1, 2 and 3: every clock met, `link_clk`
+   79.1 to 82.1 MHz against 75 and `bf_clk` 133.8 to 139.0 against 120,
+   far from the third of margin that the units keep out of context. Grade 7,
+   seeds 1, 3 and 4: `bf_clk` 112.4 to 119.6 MHz against 120 and `link_clk`
+   67.7 to 71.7 against 75 miss on every seed, so the grade-7 node does not
+   close. The limiting paths run between units (the timing unit's
+   `block_bsn` and `deadline` into the subband table and the reorder
+   buffers, scatter's sequence compare, the `bf_clk` register bridge into
+   the beamformer); registering them at each unit was not done. When this was written grade 8 seed 4 (25,109 arcs left after 6,065 s) and grade 7 seed 2 (22,565 arcs left after 6,135 s) were still routing; a run takes
+   about 1.5 to 2 hours of routing. The routed
+   netlist predates the code-error fix in `mesh_train` and the reply writer
+   fix, which were not routed again.
+2. The mesh links are above their LUT share: 5,814 LUTs a link out of
+   context against 3,800 (`runs/mesh.md`, commit 07ca6d0; 7,153 before the
+   size reduction). The node packs to 48,571 LUTs (58 %), 136 EBRs and 96
+   multipliers, against the 48,500 LUTs of the requirements' table: the
+   links and the digitizer ports are over their shares, the other units
+   under theirs.
+3. Out of context the merged link meets 200 and 100 MHz on both grades on
+   seed 1 only (grade 7 219.0 and 101.5 MHz at 07ca6d0). Trees with only one
+   half of the size reduction missed grade 7 on some seeds by a few percent,
+   so other seeds of the merged link may miss too; they were not run.
 4. The digitizer port uses 2,853 LUTs against a share of 1,400; what is left
    follows from the frame format and register map (`runs/digitizer.md`).
 5. Out of context, the reorder buffers keep 3.6 MHz and scatter 1.1 MHz above

@@ -9,7 +9,190 @@ nextpnr-ecp5 0.11.1, ecppack.
 
 ## With the mesh links
 
-With the three mesh links in, the whole node has not routed. `make pnr`
+With the three mesh links in, the whole node routes. Grade 8 seed 4 was still routing when this record was written, with 25,109 of 222,000 arcs left after 6,065 s of routing; grade 7 seed 2 was still routing when this record was written, with 22,565 of 222,000 arcs left after 6,135 s of routing; every other seed of both grades routed. Every figure below comes from `make pnr` and
+`make pnr SPEED=7` on commit b29f126, run side by side on 2026-12-22 with a
+CI run and test runs sharing the machine. On grade 8 every clock meets its
+target on every routed seed, with `link_clk` the tightest (79.1 to 82.1 MHz against 75). On grade 7
+`bf_clk` and `link_clk` miss on every routed seed (`bf_clk` 112.4 to 119.6 MHz against 120, `link_clk` 67.7 to 71.7 MHz against 75), so the grade-7
+node does not close. Each run also packs a bitstream (not committed); none
+has been on hardware.
+
+The landed tree differs from b29f126 in `mesh_train` (every character error
+counts towards the code-error rule, one flop more) and in `reply_writer`
+(entries dropped while its buffer is in reset). These were not placed and
+routed again; the node packs to 48,571 LUTs with them, against 48,469.
+
+Grade 8 (MHz achieved against the target that nextpnr derives from the PLL
+and pin constraints):
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| `bf_clk` | 120.0 | 133.8 | 134.1 | 139.0 |
+| `link_clk` | 75.0 | 79.1 | 82.1 | 81.4 |
+| `link_io_clk` | 150.0 | 212.4 | 213.5 | 240.4 |
+| `bus_clk` | 50.0 | 92.2 | 82.9 | 86.7 |
+| `eth_tx_clk` | 125.0 | 178.5 | 176.6 | 174.2 |
+| `eth_rx_clk[0]` | 125.0 | 171.9 | 150.6 | 146.6 |
+| `eth_rx_clk[1]` | 125.0 | 202.0 | 197.7 | 179.5 |
+| `eth_rx_clk[2]` | 125.0 | 224.9 | 201.5 | 208.7 |
+| `dig_sclk[0]` | 150.0 | 256.5 | 215.7 | 243.1 |
+| `dig_sclk[1]` | 150.0 | 247.0 | 233.0 | 246.6 |
+| `osc_clk` | 2.4 | 189.8 | 155.6 | 163.8 |
+| `ref_clk_fabric` | 10.0 | 441.5 | 522.5 | 439.6 |
+| `eth_txc_clk` | | no register paths | no register paths | no register paths |
+
+| Seed | All clocks met | Hold violations listed | Run time s |
+|---|---|---|---|
+| 1 | yes | none listed | 5716 |
+| 2 | yes | none listed | 5920 |
+| 3 | yes | none listed | 5427 |
+
+| Resource | Used | Available |
+|---|---|---|
+| TRELLIS_COMB | 48469 | 83640 |
+| TRELLIS_FF | 33891 | 83640 |
+| DP16KD | 136 | 208 |
+| MULT18X18D | 96 | 156 |
+| TRELLIS_IO | 85 | 365 |
+| DCCA | 15 | 56 |
+| EHXPLLL | 2 | 4 |
+| CLKDIVF | 3 | 4 |
+| ECLKSYNCB | 3 | 10 |
+
+Grade 7, same netlist and constraints:
+
+| Clock | Target MHz | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `bf_clk` | 120.0 | 112.4 (miss) | 114.9 (miss) | 119.6 (miss) |
+| `link_clk` | 75.0 | 67.7 (miss) | 71.7 (miss) | 69.3 (miss) |
+| `link_io_clk` | 150.0 | 200.0 | 198.8 | 222.4 |
+| `bus_clk` | 50.0 | 74.5 | 72.7 | 74.1 |
+| `eth_tx_clk` | 125.0 | 147.8 | 154.3 | 148.0 |
+| `eth_rx_clk[0]` | 125.0 | 134.6 | 134.4 | 139.6 |
+| `eth_rx_clk[1]` | 125.0 | 171.0 | 176.5 | 162.0 |
+| `eth_rx_clk[2]` | 125.0 | 194.6 | 181.1 | 178.7 |
+| `dig_sclk[0]` | 150.0 | 222.6 | 178.8 | 219.3 |
+| `dig_sclk[1]` | 150.0 | 219.4 | 211.6 | 218.3 |
+| `osc_clk` | 2.4 | 171.6 | 150.2 | 160.7 |
+| `ref_clk_fabric` | 10.0 | 395.1 | 439.0 | 376.5 |
+| `eth_txc_clk` | | no register paths | no register paths | no register paths |
+
+| Seed | All clocks met | Hold violations listed | Run time s |
+|---|---|---|---|
+| 1 | no | none listed | 6039 |
+| 3 | no | none listed | 5505 |
+| 4 | no | none listed | 6368 |
+
+From the grade-8 seed 1 log and the checks that `syn/node/pnr.sh` runs on it:
+
+```
+Info:     routing clock net link_rst_global using global 6
+Info:     routing clock net bf_rst_global using global 7
+Info: Routing 222046 arcs.
+Info: Routing complete.
+Info: Max frequency for clock         'bf_clk': 133.76 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock       'link_clk': 79.11 MHz (PASS at 75.00 MHz)
+check_globals: pass, 15 clocks on globals
+check_placement: PASS: 85 ports on their planned balls
+```
+
+Per unit, counted from the routed netlist of grade 8 seed 1 by the first part
+of each cell's name (`scripts/plot_placement.py`; the LUT split between units
+is rough, as below):
+
+| Unit | LUT cells | Flip-flops | EBRs | Multipliers |
+|---|---|---|---|---|
+| mesh links (3) | 17,006 | 9,239 | 12 | 0 |
+| Ethernet (3 ports) | 7,747 | 9,122 | 9 | 0 |
+| beamformer | 7,023 | 6,966 | 55 | 96 |
+| digitizer ports (2) | 5,139 | 2,996 | 0 | 0 |
+| scatter | 3,476 | 1,758 | 16 | 0 |
+| reorder | 3,260 | 2,039 | 44 | 0 |
+| control | 2,395 | 1,647 | 0 | 0 |
+| other | 2,375 | 70 | 0 | 0 |
+
+`runs/node_placement.png` shows that placement (beamformer red, reorder
+blue, scatter cyan, digitizer orange, Ethernet green, control purple, mesh
+links pink).
+
+The `link_clk` limits are paths between units, not inside them: on grade 8
+from scatter's next BSN into its sequence-done flag (seeds 1 and 3) and from
+the timing unit's `deadline` into the reorder buffers' clamped deadline
+(seed 2), on grade 7 from the timing unit's 64-bit `block_bsn` into the
+subband table's record compare. The grade-7 `bf_clk` paths run from the
+`bf_clk` register bridge into the beamformer's active-bank logic and from
+the beamformer's sequence flag into its read issue. Out of context each of
+these units keeps a third of margin; in the node the wires between them
+take it. Registering the timing outputs at each unit and the register port
+of the beamformer, as the links' port now is, are the next steps, and the
+grade-7 runs need them before the node can close there.
+
+What the figures do not say: nextpnr lists hold violations only when it finds
+some, and this was never shown on a planted hold violation, so there is no
+hold sign-off; clock-domain crossings appear only as unchecked "Max delay"
+lines; grade-8 margins (5 % on `link_clk`) are far from the
+third that the units keep out of context.
+
+### What made it route
+
+Three changes took the node from runs that did not finish routing in 90
+minutes to runs that route.
+
+* `link_rst` and `bf_rst` ride on globals 6 and 7. `syn/node/reset_globals.py`
+  inserts a DCCA on each before packing and moves only the flop LSR pins to
+  it, and `syn/node/globals.py` puts the two after the six clocks with
+  fabric inputs, because only globals 4 to 7 reach a logic tile's LSR
+  multiplexer directly. This removed 11,300 of the router's arcs, all of them
+  into the few LSR feeds of each tile, and on the same netlist and placer
+  seed cut the routing time to completion from more than 5,400 s (72,000
+  arcs still open) to 6,034 s.
+* The links were cut from 7,153 to 5,814 LUTs each and lost about a quarter
+  of their flip-flops and most of their reset loads (`runs/mesh.md`). The
+  node now packs to 48,469 LUTs (57 %) and 33,891 flip-flops, against 52,181
+  and 37,291 at 8f87d80, and has 222,000 arcs to route against 248,000.
+* Each link registers its register port in both directions. In the first
+  routed run the worst `link_clk` path ran from the bridge in `control`
+  through the address decode into a link's counter RAM and read multiplexer
+  (78.0 MHz against 75).
+
+### Trial runs on the netlist of 59ae462
+
+The first runs with the links (the table below this one) stopped with 72,000
+to 230,000 arcs still to route. Before changing the RTL again we looked for
+the cause in those runs' own data, on the netlist of commit 59ae462 (the one
+they used), grade 8.
+
+* A congestion estimate of the placement (wire demand per tile from each
+  net's bounding box) had a mean of 75 against 41 for the routed node
+  without links, with the hottest 8 by 8 tile blocks at 150 to 160 in the
+  middle of the die, where the beamformer lanes, the reorder buffers,
+  scatter and the link cores meet. The die edges stayed cool. Router2's
+  congestion map of the same placement agreed.
+* The per-net wire did not grow: nets of one to three sinks average 3.5
+  tiles in both designs. There are simply 1.7 times as many of them.
+* `link_rst` was the largest net of the node, with 9,164 flop LSR loads over
+  the whole die, followed by `bf_rst` with 2,147. A logic tile takes its LSR
+  only from a few local wires.
+
+| Run (seed) | Change | Outcome |
+|---|---|---|
+| HeAP placer (1, 2) | placer only | 238,000 and 212,000 arcs left after 740 and 640 s of routing, far behind the static placer, stopped |
+| reset globals (1, 3) | `link_rst` and `bf_rst` on globals 6 and 7 | seed 3 routed: 6,034 s of routing, 6,887 s in all, every clock met (`link_clk` 78.0 MHz against 75, `bf_clk` 135.5, `eth_tx_clk` 177.8); seed 1 stopped at 122,000 arcs after 1,090 s to free the machine |
+| reset globals, router2 (1) | router2 with its congestion maps | overused wires fell to 22,900 by iteration 9 and rose to 38,900 by iteration 16, stopped |
+| reset globals and fixed EBR sites (1) | link, reorder and scatter EBRs placed by rows beside their lanes and banks | wire length 502,000 against 504,000 and the same routing course as without (105,000 against 106,000 arcs left at 1,200 s), stopped |
+| reset globals, two links (1, 3) | link 2 replaced by constants, about 9,000 LUTs less | seed 3 routed in 3,428 s of routing, every clock met (`link_clk` 82.9 MHz), seed 1 stopped |
+
+Unrouted arcs against routing time, seed 3 (the old run without the reset
+globals, and the same placer seed with them):
+
+| Routing time | 600 s | 1,800 s | 3,600 s | 4,800 s |
+|---|---|---|---|---|
+| without | 173,000 | 147,000 | 94,000 | 76,000 |
+| reset globals | 149,000 | 76,000 | 31,000 | 14,000 |
+
+### First runs, which did not route
+
+`make pnr`
 (grade 8, seeds 1 to 4, router1) on commit 59ae462 placed every seed, but
 after 50 to 90 minutes of routing the seeds still had 72,000 to 230,000 of
 their 255,400 arcs to route, falling by a few hundred per thousand
@@ -49,11 +232,8 @@ commit 30b2b76, routed, no mesh links):
 The wire has grown by 75 %, most of it in the links themselves and in the
 units they push apart (the reorder buffers, whose peer buffers are now
 written, and the beamformer lanes, whose logic no longer sits next to its
-fixed multipliers). Router1 converged on the earlier design at 290,000 and
-does not converge here. The cause we act on next is the size of the links:
-bringing each link towards its 3,800-LUT share, and fixing the link logic
-beside its I/O banks as the beamformer macros are fixed, so that the lanes
-keep their tiles.
+fixed multipliers). Router1 converged on the earlier design at 290,000 and did not converge
+here.
 
 While merging the links, a trial synthesis had ABC abort in its `&mfs`
 step on a flat XOR matrix of the link CRC; Yosys then wrote an unoptimized
@@ -225,7 +405,7 @@ TRELLIS_DPR16X4, 37,117 flip-flops, 81 DP16KD and 55 PDPW16KD, 96
 MULT18X18D and 13 DCCA. Without the links (commit 76edf1c): 19,957 LUT4,
 3,110 CCU2C and 23,405 flip-flops, 121 EBRs.
 
-## What made the node route
+## What first made the node route (without the links)
 
 Before commit 6b4a5d0 no whole-node run had finished routing in hours (the
 attempts are listed below). Two faults were found in the runs' own data.
