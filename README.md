@@ -63,8 +63,8 @@ Figures name the commit and run that made them.
 | Control, out of context | met on grade 8 | bus 130, link 119, bf 175 MHz | 3c92e44 |
 | Whole-node synthesis and packing | pass, in CI | 34,856 LUT4, 4,896 CCU2C, 33,894 flip-flops, 136 EBRs, 96 multipliers, 13 DCCAs (15 after the reset buffers); packed 48,571 LUTs (58 %) | 07ca6d0 |
 | RAM write drivers on the netlist (R18) | pass, in CI | 0 paths from an asynchronously reset flop to a RAM write pin | 05aff05 |
-| Whole-node place and route with the mesh links, grade 8 | routed on seeds 1, 2 and 3, every clock met | `link_clk` 79.1 to 82.1 MHz (target 75), `bf_clk` 133.8 to 139.0 (120), `eth_tx_clk` 174.2 to 178.5 (125); `link_rst` and `bf_rst` on globals; 222,046 arcs, 1.5 to 1.7 hours a run; `runs/node.md` | b29f126 |
-| Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 3 and 4, two clocks missed on each | `bf_clk` 112.4 to 119.6 MHz (target 120), `link_clk` 67.7 to 71.7 (75), every other clock met | b29f126 |
+| Whole-node place and route with the mesh links, grade 8 | routed on seeds 1, 2, 3 and 4, every clock met | `link_clk` 79.1 to 82.1 MHz (target 75), `bf_clk` 128.1 to 139.0 (120), `eth_tx_clk` 173.6 to 178.5 (125); `link_rst` and `bf_rst` on globals; 222,046 arcs, 1.5 to 2.7 hours a run; `runs/node.md` | b29f126 |
+| Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 2, 3 and 4, two clocks missed on each | `bf_clk` 112.4 to 119.6 MHz (target 120), `link_clk` 63.0 to 71.7 (75), and on seed 2 `eth_rx_clk[0]` 117.9 (125); every other clock met | b29f126 |
 | Whole-node place and route without the mesh links | routed, every clock met | grade 8: four seeds met every clock at 103c9d3; after the Ethernet reset fix seed 3 `eth_tx_clk` 176.4 MHz (was 130.8); grade 7: seeds 2 to 4 met, seed 1 missed `eth_rx_clk[1]` (122.7 MHz) | 103c9d3, 30b2b76 |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing (16 checks, each seen to fail on a planted fault), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle | 05aff05 |
 | Top-level testbench, long run (`make -C tests/top long`) | pass, 11 of 11 (includes `top_reset_in_write`) at 8f87d80; not run as a whole since; its new tests `top_resets_link` and `top_resets_node` pass alone | | 8f87d80, 0b80c33 |
@@ -82,16 +82,16 @@ as it stands; each still runs, and the run fails if one of them passes.
 
 1. The whole node with the three mesh links routes, but with small margins
    on grade 8 and with misses on grade 7 (`make pnr` on commit b29f126,
-   `runs/node.md`). Grade 8, seeds 1, 2 and 3: every clock met, `link_clk`
-   79.1 to 82.1 MHz against 75 and `bf_clk` 133.8 to 139.0 against 120,
+   `runs/node.md`). Grade 8, seeds 1, 2, 3 and 4: every clock met, `link_clk`
+   79.1 to 82.1 MHz against 75 and `bf_clk` 128.1 to 139.0 against 120,
    far from the third of margin that the units keep out of context. Grade 7,
-   seeds 1, 3 and 4: `bf_clk` 112.4 to 119.6 MHz against 120 and `link_clk`
-   67.7 to 71.7 against 75 miss on every seed, so the grade-7 node does not
+   seeds 1, 2, 3 and 4: `bf_clk` 112.4 to 119.6 MHz against 120 and `link_clk`
+   63.0 to 71.7 against 75 miss on every seed, and seed 2 also misses
+   `eth_rx_clk[0]` (117.9 MHz against 125), so the grade-7 node does not
    close. The limiting paths run between units (the timing unit's
    `block_bsn` and `deadline` into the subband table and the reorder
    buffers, scatter's sequence compare, the `bf_clk` register bridge into
-   the beamformer); registering them at each unit was not done. When this was written grade 8 seed 4 (25,109 arcs left after 6,065 s) and grade 7 seed 2 (22,565 arcs left after 6,135 s) were still routing; a run takes
-   about 1.5 to 2 hours of routing. The routed
+   the beamformer); registering them at each unit was not done. The routed
    netlist predates the code-error fix in `mesh_train` and the reply writer
    fix, which were not routed again.
 2. The mesh links are above their LUT share: 5,814 LUTs a link out of

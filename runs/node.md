@@ -9,12 +9,14 @@ nextpnr-ecp5 0.11.1, ecppack.
 
 ## With the mesh links
 
-With the three mesh links in, the whole node routes. Grade 8 seed 4 was still routing when this record was written, with 25,109 of 222,000 arcs left after 6,065 s of routing; grade 7 seed 2 was still routing when this record was written, with 22,565 of 222,000 arcs left after 6,135 s of routing; every other seed of both grades routed. Every figure below comes from `make pnr` and
+With the three mesh links in, the whole node routes on all four seeds of
+both speed grades. Every figure below comes from `make pnr` and
 `make pnr SPEED=7` on commit b29f126, run side by side on 2026-12-22 with a
 CI run and test runs sharing the machine. On grade 8 every clock meets its
-target on every routed seed, with `link_clk` the tightest (79.1 to 82.1 MHz against 75). On grade 7
-`bf_clk` and `link_clk` miss on every routed seed (`bf_clk` 112.4 to 119.6 MHz against 120, `link_clk` 67.7 to 71.7 MHz against 75), so the grade-7
-node does not close. Each run also packs a bitstream (not committed); none
+target on every seed, with `link_clk` the tightest (79.1 to 82.1 MHz against 75). On grade 7
+`bf_clk` and `link_clk` miss on every seed (`bf_clk` 112.4 to 119.6 MHz against 120, `link_clk` 63.0 to 71.7 MHz against 75), and seed 2 also
+misses `eth_rx_clk[0]` (117.9 MHz against 125), so the grade-7 node does not
+close. Each run also packs a bitstream (not committed); none
 has been on hardware.
 
 The landed tree differs from b29f126 in `mesh_train` (every character error
@@ -25,27 +27,28 @@ routed again; the node packs to 48,571 LUTs with them, against 48,469.
 Grade 8 (MHz achieved against the target that nextpnr derives from the PLL
 and pin constraints):
 
-| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 |
-|---|---|---|---|---|
-| `bf_clk` | 120.0 | 133.8 | 134.1 | 139.0 |
-| `link_clk` | 75.0 | 79.1 | 82.1 | 81.4 |
-| `link_io_clk` | 150.0 | 212.4 | 213.5 | 240.4 |
-| `bus_clk` | 50.0 | 92.2 | 82.9 | 86.7 |
-| `eth_tx_clk` | 125.0 | 178.5 | 176.6 | 174.2 |
-| `eth_rx_clk[0]` | 125.0 | 171.9 | 150.6 | 146.6 |
-| `eth_rx_clk[1]` | 125.0 | 202.0 | 197.7 | 179.5 |
-| `eth_rx_clk[2]` | 125.0 | 224.9 | 201.5 | 208.7 |
-| `dig_sclk[0]` | 150.0 | 256.5 | 215.7 | 243.1 |
-| `dig_sclk[1]` | 150.0 | 247.0 | 233.0 | 246.6 |
-| `osc_clk` | 2.4 | 189.8 | 155.6 | 163.8 |
-| `ref_clk_fabric` | 10.0 | 441.5 | 522.5 | 439.6 |
-| `eth_txc_clk` | | no register paths | no register paths | no register paths |
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `bf_clk` | 120.0 | 133.8 | 134.1 | 139.0 | 128.1 |
+| `link_clk` | 75.0 | 79.1 | 82.1 | 81.4 | 80.7 |
+| `link_io_clk` | 150.0 | 212.4 | 213.5 | 240.4 | 241.1 |
+| `bus_clk` | 50.0 | 92.2 | 82.9 | 86.7 | 87.0 |
+| `eth_tx_clk` | 125.0 | 178.5 | 176.6 | 174.2 | 173.6 |
+| `eth_rx_clk[0]` | 125.0 | 171.9 | 150.6 | 146.6 | 150.8 |
+| `eth_rx_clk[1]` | 125.0 | 202.0 | 197.7 | 179.5 | 185.3 |
+| `eth_rx_clk[2]` | 125.0 | 224.9 | 201.5 | 208.7 | 213.3 |
+| `dig_sclk[0]` | 150.0 | 256.5 | 215.7 | 243.1 | 280.8 |
+| `dig_sclk[1]` | 150.0 | 247.0 | 233.0 | 246.6 | 230.8 |
+| `osc_clk` | 2.4 | 189.8 | 155.6 | 163.8 | 183.3 |
+| `ref_clk_fabric` | 10.0 | 441.5 | 522.5 | 439.6 | 431.2 |
+| `eth_txc_clk` | | no register paths | no register paths | no register paths | no register paths |
 
 | Seed | All clocks met | Hold violations listed | Run time s |
 |---|---|---|---|
 | 1 | yes | none listed | 5716 |
 | 2 | yes | none listed | 5920 |
 | 3 | yes | none listed | 5427 |
+| 4 | yes | none listed | 9549 |
 
 | Resource | Used | Available |
 |---|---|---|
@@ -61,25 +64,26 @@ and pin constraints):
 
 Grade 7, same netlist and constraints:
 
-| Clock | Target MHz | Seed 1 | Seed 3 | Seed 4 |
-|---|---|---|---|---|
-| `bf_clk` | 120.0 | 112.4 (miss) | 114.9 (miss) | 119.6 (miss) |
-| `link_clk` | 75.0 | 67.7 (miss) | 71.7 (miss) | 69.3 (miss) |
-| `link_io_clk` | 150.0 | 200.0 | 198.8 | 222.4 |
-| `bus_clk` | 50.0 | 74.5 | 72.7 | 74.1 |
-| `eth_tx_clk` | 125.0 | 147.8 | 154.3 | 148.0 |
-| `eth_rx_clk[0]` | 125.0 | 134.6 | 134.4 | 139.6 |
-| `eth_rx_clk[1]` | 125.0 | 171.0 | 176.5 | 162.0 |
-| `eth_rx_clk[2]` | 125.0 | 194.6 | 181.1 | 178.7 |
-| `dig_sclk[0]` | 150.0 | 222.6 | 178.8 | 219.3 |
-| `dig_sclk[1]` | 150.0 | 219.4 | 211.6 | 218.3 |
-| `osc_clk` | 2.4 | 171.6 | 150.2 | 160.7 |
-| `ref_clk_fabric` | 10.0 | 395.1 | 439.0 | 376.5 |
-| `eth_txc_clk` | | no register paths | no register paths | no register paths |
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `bf_clk` | 120.0 | 112.4 (miss) | 115.3 (miss) | 114.9 (miss) | 119.6 (miss) |
+| `link_clk` | 75.0 | 67.7 (miss) | 63.0 (miss) | 71.7 (miss) | 69.3 (miss) |
+| `link_io_clk` | 150.0 | 200.0 | 200.0 | 198.8 | 222.4 |
+| `bus_clk` | 50.0 | 74.5 | 78.4 | 72.7 | 74.1 |
+| `eth_tx_clk` | 125.0 | 147.8 | 149.7 | 154.3 | 148.0 |
+| `eth_rx_clk[0]` | 125.0 | 134.6 | 117.9 (miss) | 134.4 | 139.6 |
+| `eth_rx_clk[1]` | 125.0 | 171.0 | 164.0 | 176.5 | 162.0 |
+| `eth_rx_clk[2]` | 125.0 | 194.6 | 173.7 | 181.1 | 178.7 |
+| `dig_sclk[0]` | 150.0 | 222.6 | 192.7 | 178.8 | 219.3 |
+| `dig_sclk[1]` | 150.0 | 219.4 | 217.3 | 211.6 | 218.3 |
+| `osc_clk` | 2.4 | 171.6 | 138.1 | 150.2 | 160.7 |
+| `ref_clk_fabric` | 10.0 | 395.1 | 383.3 | 439.0 | 376.5 |
+| `eth_txc_clk` | | no register paths | no register paths | no register paths | no register paths |
 
 | Seed | All clocks met | Hold violations listed | Run time s |
 |---|---|---|---|
 | 1 | no | none listed | 6039 |
+| 2 | no | none listed | 8910 |
 | 3 | no | none listed | 5505 |
 | 4 | no | none listed | 6368 |
 
