@@ -102,7 +102,7 @@ check_placement: PASS: 85 ports on their planned balls
 
 Per unit, counted from the routed netlist of grade 8 seed 1 by the first part
 of each cell's name (`scripts/plot_placement.py`; the LUT split between units
-is rough, as below):
+is rough, see Without the mesh links):
 
 | Unit | LUT cells | Flip-flops | EBRs | Multipliers |
 |---|---|---|---|---|
@@ -167,7 +167,8 @@ the cause in those runs' own data, on the netlist of commit 59ae462 (the one
 they used), grade 8.
 
 * A congestion estimate of the placement (wire demand per tile from each
-  net's bounding box) had a mean of 75 against 41 for the routed node
+  net's bounding box, from a one-off script that is not in the repository)
+  had a mean of 75 against 41 for the routed node
   without links, with the hottest 8 by 8 tile blocks at 150 to 160 in the
   middle of the die, where the beamformer lanes, the reorder buffers,
   scatter and the link cores meet. The die edges stayed cool. Router2's
