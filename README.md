@@ -118,8 +118,10 @@ as it stands; each still runs, and the run fails if one of them passes.
    a request only to some message having been sent, not to each request.
 7. A lone node needs one timing load after a reference loss or a `link_clk`
    reset, because the block count is lost with `link_clk`; with its links
-   running, a peer's training message supplies it. Every other host setting
-   survives its domain's reset (R27).
+   running, a peer's training message supplies it (shown at the station for
+   a `link` reset of one node, not for a reference loss, which no station
+   scenario makes). Every other host setting survives its domain's reset
+   (R27).
 8. Subband table: with no `link_clk` a table arm gets status 2 after 64
    cycles rather than status 5 at once; the active-table read-back lags
    `link_clk` by about 10 `bus_clk` cycles, so a read just after the switch
