@@ -22,10 +22,11 @@ The test command is
 It runs every check that `scripts/run_checks.py` lists for CI and ends on a
 line `N passed, N failed`. `.ci/run` in a fresh clone passed 23 of 23 at
 commit 05aff05 in 19.9 minutes, with eight place-and-route runs sharing the
-machine. Every check of a stage starts at once, the top-level jobs share one
-simulator build under a lock, and only the netlist RAM check waits for a
-second stage; the short station scenario (20 minutes on that loaded
-machine) sets the length. A check named in `tests/known_misses.txt` is a
+machine, and again at 5928be7 in 21.3 minutes on an otherwise idle machine,
+a little over the 20 minutes aimed at. Every check of a stage starts at
+once, the top-level jobs share one simulator build under a lock, and only
+the netlist RAM check waits for a second stage; the short station scenario
+(20 to 21 minutes) sets the length. A check named in `tests/known_misses.txt` is a
 listed miss: it still runs, it is reported as a known miss, and the run
 fails if it passes. `.ci/run` installs the packages it
 needs and runs `make ci`. The tools come from the machine image: Yosys 0.69
