@@ -2279,9 +2279,14 @@ Every unit that owns registers has one register port per domain, driven by
 the domain bridge of the control unit, or for a ``bus_clk`` region by the
 register executor itself. The unit must answer every access with
 ``cfg_done`` within 16 cycles of its own clock, or the bridge answers status
-2 for it. A mesh link puts one register on the way in and one on the way out
-(three cycles from ``cfg_valid`` to ``cfg_done``), because the link sits at
-the right edge of the die and the bridge near the middle.
+2 for it. Every ``link_clk`` and ``bf_clk`` region passes one register on the way in
+and one on the way out between the bridge and its unit, so the bridge sees
+the answer two cycles later than the unit gives it (a mesh link has these
+stages inside, the others get them at the top level). The bridges sit near
+the middle of the die and the units at its edges. The request fields of a
+stage load only with its ``cfg_valid``, so synthesis keeps one stage per
+region. A unit behind such stages therefore has 14 of the bridge's 16 cycles
+for its answer.
 
 =============  ===  ====  ==================================================
 Signal         Dir  Bits  Meaning
@@ -2303,7 +2308,9 @@ reorder buffer. A block is ``blk_start``, then up to 64 word writes, then
 ``blk_end``. The data of a block becomes visible only if ``blk_end`` comes
 with ``blk_good`` while the block's window is still open. ``blk_void``
 reports a BSN for which the sender had no data. The writer may pause between
-words.
+words. At the top level every port passes one register stage before the
+reorder buffers, so each source reaches them one cycle after it drives the
+port. The port has no back pressure, so the stage changes nothing else.
 
 =================  ===  ====  ===============================================
 Signal             Dir  Bits  Meaning
@@ -2362,7 +2369,16 @@ Block timing (link_clk and bf_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The control unit drives, in each of link_clk and bf_clk, a strobe at the start
-of every local block with the local BSN held for the whole block.
+of every local block with the local BSN held for the whole block. In
+link_clk every consumer (each digitizer port, scatter, the reorder buffers and
+each mesh link) takes these signals, with the deadline, the blocks per sync,
+the next sync BSN and the timing source, through a register stage of its own
+at the top level, so it sees them one cycle after the control unit does.
+Control is placed near the middle of the die, and without the stages the
+64-bit BSN compares at the far units set the ``link_clk`` limit of the node.
+Every consumer sees the same delay, so the units stay in step with each
+other, and nothing that the specification times against the PPS moves by more
+than that cycle.
 
 =================  ===  ====  ===============================================
 Signal             Dir  Bits  Meaning

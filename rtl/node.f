@@ -4,6 +4,7 @@ rtl/common/bit_sync.sv
 rtl/common/reset_sync.sv
 rtl/common/pulse_sync.sv
 rtl/common/async_fifo.sv
+rtl/common/cfg_stage.sv
 rtl/ethernet/eth_pkg.sv
 rtl/clocking/gear_start.sv
 rtl/clocking/node_clocks.sv
@@ -73,4 +74,5 @@ rtl/mesh/mesh_train_copy.sv
 rtl/mesh/mesh_regs.sv
 rtl/mesh/mesh_core.sv
 rtl/mesh/mesh_link.sv
+rtl/top/timing_copy.sv
 rtl/top/node_top.sv

@@ -263,14 +263,41 @@ module beamformer
   );
 
   assign read_issue = !sequence_valid && read_ready;
-  assign memory_row = read_issue ? read_row : sequence_row;
+
+  // The memory row is registered from the next state of the sequencer and of
+  // the row read, so it equals the row multiplexer one cycle later. The read
+  // address copies of every column pair then load from a flop instead of
+  // from the multiplexer, which sat two long wires from their sources.
+  logic        sequence_valid_next;
+  logic [10:0] sequence_row_next;
+  logic        read_ready_next;
+  logic        read_issue_next;
+
+  assign sequence_valid_next = !bf_rst && (word_go || (sequence_valid && sequence_beam != 4'(BEAM_LAST)));
+  assign sequence_row_next   = word_go ? word_row : sequence_row + 1'b1;
+  assign read_ready_next     = !bf_rst && read_seen != read_done && read_flight == '0 && !read_issue;
+  assign read_issue_next     = !sequence_valid_next && read_ready_next;
+
+  always_ff @(posedge bf_clk)
+    memory_row <= read_issue_next ? read_row : sequence_row_next;
+
+`ifndef SYNTHESIS
+  logic memory_row_checked = 1'b0;
+
+  always_ff @(posedge bf_clk) begin
+    memory_row_checked <= !bf_rst;
+    if (memory_row_checked && !bf_rst)
+      assert (memory_row == (read_issue ? read_row : sequence_row))
+        else $error("beamformer: registered memory row %0d differs from the row multiplexer", memory_row);
+  end
+`endif
 
   always_ff @(posedge bf_clk)
     if (bf_rst) begin
       read_ready  <= 1'b0;
       read_flight <= '0;
     end else begin
-      read_ready  <= read_seen != read_done && read_flight == '0 && !read_issue;
+      read_ready  <= read_ready_next;
       read_flight <= {read_flight[MEMORY_LATENCY-2:0], read_issue};
     end
 

@@ -127,6 +127,16 @@ module block_timing
 
   assign bsn_next = take_load ? next_sync_bsn : block_bsn + 1'b1;
 
+  // The next sync after bsn_next is summed for both choices of bsn_next
+  // before the PPS edge picks one, to keep the late PPS edge off the carry.
+  logic [63:0] sync_after_load;
+  logic [63:0] sync_after_block;
+  logic [63:0] sync_after_next;
+
+  assign sync_after_load  = next_sync_bsn + 64'(blocks_per_sync);
+  assign sync_after_block = block_bsn + 64'(blocks_per_sync) + 64'd1;
+  assign sync_after_next  = take_load ? sync_after_load : sync_after_block;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       cycle        <= '0;
@@ -267,9 +277,9 @@ module block_timing
       // loaded a new one that waits for its PPS.
       if (interval_start && !pending && !load_write)
         if (timing_valid || take_load)
-          next_sync_bsn <= bsn_next + 64'(blocks_per_sync);
+          next_sync_bsn <= sync_after_next;
       if (take_load && !load_write)
-        next_sync_bsn <= next_sync_bsn + 64'(blocks_per_sync);
+        next_sync_bsn <= sync_after_load;
     end
 
   // read back

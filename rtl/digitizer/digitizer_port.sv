@@ -128,12 +128,18 @@ module digitizer_port
     .out ({heartbeat_sync, locked_sync})
   );
 
+  // Both ends of the overflow strobe reset together, or a reset of one
+  // domain alone after an odd number of overflows would count a false one.
+  logic overflow_source_reset;
+
+  reset_sync overflow_reset_sync (.clk(dig_clk), .rst_in(dig_rst | link_rst), .rst_out(overflow_source_reset));
+
   pulse_sync overflow_sync (
     .src_clk   (dig_clk),
-    .src_rst   (dig_reset),
+    .src_rst   (overflow_source_reset),
     .src_pulse (overflow),
     .dst_clk   (link_clk),
-    .dst_rst   (link_rst),
+    .dst_rst   (datapath_reset),
     .dst_pulse (overflow_event)
   );
 

@@ -31,7 +31,10 @@ module beamlet_router (
   output logic        route_block_end
 );
 
-  localparam int DELAY = 3;
+  // Stream delay in the router. Each port adds one more stage of its own in
+  // eth_ports, so the stream reaches the packetizers three cycles after
+  // out_valid, when the port choice is ready.
+  localparam int DELAY = 2;
 
   function automatic logic [1:0] add_mod3(input logic [1:0] a, input logic [1:0] b);
     logic [2:0] sum;

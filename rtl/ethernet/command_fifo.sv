@@ -152,11 +152,20 @@ module command_fifo #(
     .out (read_gray_at_write)
   );
 
-  // The used count is registered and a cycle old, which only understates the
-  // free space, and commits never meet entry writes of the next request.
+  // The read pointer is decoded from Gray in a cycle of its own, and the used
+  // count is registered after it, so the count is two cycles old. That only
+  // understates the free space, because the read pointer never moves back,
+  // and commits never meet entry writes of the next request.
+  pointer_t read_at_write;
+
   always_ff @(posedge write_clk or posedge write_reset)
-    if (write_reset) used <= '0;
-    else             used <= committed - from_gray(read_gray_at_write);
+    if (write_reset) begin
+      read_at_write <= '0;
+      used          <= '0;
+    end else begin
+      read_at_write <= from_gray(read_gray_at_write);
+      used          <= committed - read_at_write;
+    end
 
   assign fill = used + pointer_t'(offset_in);
 

@@ -127,22 +127,49 @@ module eth_ports (
     if (eth_tx_rst) port_tx_rst <= '1;
     else            port_tx_rst <= '0;
 
+  // Last stage of the stream delay, once per port, so that each packetizer
+  // takes the stream from flops beside it. The synthesis script keeps the
+  // copies apart. The port choice and the block fields are already held.
+  logic [2:0]        stage_start;
+  logic [2:0]        stage_valid;
+  logic [2:0]        stage_block_end;
+  logic [2:0][5:0]   stage_word_index;
+  logic [2:0][3:0]   stage_beam;
+  logic [2:0][15:0]  stage_sample;
+
+  always_ff @(posedge bf_clk or posedge bf_rst)
+    if (bf_rst) begin
+      stage_start     <= '0;
+      stage_valid     <= '0;
+      stage_block_end <= '0;
+    end else begin
+      stage_start     <= {3{route_start}};
+      stage_valid     <= {3{route_valid}};
+      stage_block_end <= {3{route_block_end}};
+    end
+
+  always_ff @(posedge bf_clk) begin
+    stage_word_index <= {3{route_word_index}};
+    stage_beam       <= {3{route_beam}};
+    stage_sample     <= {3{route_sample}};
+  end
+
   for (genvar port = 0; port < 3; port++) begin : g_port
     eth_port #(.PORT(port)) eth (
       .bf_clk           (bf_clk),
       .bf_rst           (bf_rst),
       .bf_node_rst      (bf_node_rst),
       .node_id          (node_id),
-      .route_start      (route_start),
+      .route_start      (stage_start[port]),
       .route_own        (route_port[port]),
       .route_bsn        (route_bsn),
       .route_sync       (route_sync),
       .route_missing    (route_missing),
-      .route_valid      (route_valid),
-      .route_word_index (route_word_index),
-      .route_beam       (route_beam),
-      .route_sample     (route_sample),
-      .route_block_end  (route_block_end),
+      .route_valid      (stage_valid[port]),
+      .route_word_index (stage_word_index[port]),
+      .route_beam       (stage_beam[port]),
+      .route_sample     (stage_sample[port]),
+      .route_block_end  (stage_block_end[port]),
       .cfg_valid        (cfg_valid[port]),
       .cfg_write        (cfg_write[port]),
       .cfg_addr         (cfg_addr[port]),

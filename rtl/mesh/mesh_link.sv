@@ -129,12 +129,18 @@ module mesh_link
       cfg_done     <= answer_done;
     end
 
+  // The request fields load only with the strobe, so the three links' stages
+  // differ and synthesis cannot merge them into one.
+  always_ff @(posedge link_clk)
+    if (cfg_valid) begin
+      access_write <= cfg_write;
+      access_addr  <= cfg_addr;
+      access_wdata <= cfg_wdata;
+    end
+
   always_ff @(posedge link_clk) begin
-    access_write <= cfg_write;
-    access_addr  <= cfg_addr;
-    access_wdata <= cfg_wdata;
-    cfg_rdata    <= answer_rdata;
-    cfg_status   <= answer_status;
+    cfg_rdata  <= answer_rdata;
+    cfg_status <= answer_status;
   end
 
   mesh_front front (

@@ -187,6 +187,7 @@ module scatter
   // emission state, next_bsn is the next BSN to emit
   logic        next_valid;
   logic [31:0] next_bsn;
+  logic [31:0] emit_bsn;
   logic [2:0]  next_slot;
   logic        emit_void;
   logic        emit_sync;
@@ -267,6 +268,14 @@ module scatter
       if (timing_valid && resync) next_bsn <= local_bsn;
       else if (emission_end)      next_bsn <= next_bsn + 1'b1;
     end
+
+  // A second copy of the next BSN drives the block ports, which reach the
+  // links at the right edge, so the scheduler's copy stays local. The
+  // synthesis script keeps the two apart.
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst)                    emit_bsn <= '0;
+    else if (timing_valid && resync) emit_bsn <= local_bsn;
+    else if (emission_end)           emit_bsn <= emit_bsn + 1'b1;
 
   // reset at a clock edge, because these flops steer a RAM write
   always_ff @(posedge link_clk)
@@ -479,7 +488,7 @@ module scatter
   assign loc_blk_end        = at_dest[0] && stage_kind[3] == ITEM_END;
   assign loc_blk_void       = at_dest[0] && stage_kind[3] == ITEM_VOID;
   assign loc_blk_good       = 1'b1;
-  assign loc_blk_bsn        = next_bsn;
+  assign loc_blk_bsn        = emit_bsn;
   assign loc_blk_sync       = emit_sync;
   assign loc_blk_version    = emit_version;
   assign loc_blk_word_index = stage_word[3];
@@ -500,7 +509,7 @@ module scatter
     assign tx_blk_end[k]        = at_dest[k+1] && stage_kind[3] == ITEM_END && !link_skip[k];
     assign tx_blk_void[k]       = (at_dest[k+1] && stage_kind[3] == ITEM_VOID) || tx_skipped[k];
     assign tx_blk_good[k]       = 1'b1;
-    assign tx_blk_bsn[k]        = next_bsn;
+    assign tx_blk_bsn[k]        = emit_bsn;
     assign tx_blk_sync[k]       = emit_sync;
     assign tx_blk_version[k]    = emit_version;
     assign tx_blk_word_index[k] = stage_word[3];

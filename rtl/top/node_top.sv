@@ -187,6 +187,77 @@ module node_top
   logic [3:0][31:0] bf_cfg_rdata;
   logic [3:0][7:0]  bf_cfg_status;
 
+  // Register ports staged next to their units. The bridges sit in control
+  // near the middle of the die, the digitizer ports and Ethernet ports at its
+  // edges. A mesh link stages its own port.
+  logic [5:0]       link_unit_valid;
+  logic [5:0]       link_unit_write;
+  logic [5:0][11:0] link_unit_addr;
+  logic [5:0][31:0] link_unit_wdata;
+  logic [5:0]       link_unit_done;
+  logic [5:0][31:0] link_unit_rdata;
+  logic [5:0][7:0]  link_unit_status;
+
+  logic [3:0]       bf_unit_valid;
+  logic [3:0]       bf_unit_write;
+  logic [3:0][11:0] bf_unit_addr;
+  logic [3:0][31:0] bf_unit_wdata;
+  logic [3:0]       bf_unit_done;
+  logic [3:0][31:0] bf_unit_rdata;
+  logic [3:0][7:0]  bf_unit_status;
+
+  for (genvar region = 0; region < 6; region++) begin : g_link_stage
+    if (region < 2 || region == 5) begin : g_stage
+      cfg_stage stage (
+        .clk           (link_clk),
+        .rst           (link_rst),
+        .bridge_valid  (link_cfg_valid[region]),
+        .bridge_write  (link_cfg_write),
+        .bridge_addr   (link_cfg_addr),
+        .bridge_wdata  (link_cfg_wdata),
+        .bridge_done   (link_cfg_done[region]),
+        .bridge_rdata  (link_cfg_rdata[region]),
+        .bridge_status (link_cfg_status[region]),
+        .unit_valid    (link_unit_valid[region]),
+        .unit_write    (link_unit_write[region]),
+        .unit_addr     (link_unit_addr[region]),
+        .unit_wdata    (link_unit_wdata[region]),
+        .unit_done     (link_unit_done[region]),
+        .unit_rdata    (link_unit_rdata[region]),
+        .unit_status   (link_unit_status[region])
+      );
+    end else begin : g_direct
+      assign link_unit_valid[region]  = link_cfg_valid[region];
+      assign link_unit_write[region]  = link_cfg_write;
+      assign link_unit_addr[region]   = link_cfg_addr;
+      assign link_unit_wdata[region]  = link_cfg_wdata;
+      assign link_cfg_done[region]    = link_unit_done[region];
+      assign link_cfg_rdata[region]   = link_unit_rdata[region];
+      assign link_cfg_status[region]  = link_unit_status[region];
+    end
+  end
+
+  for (genvar region = 0; region < 4; region++) begin : g_bf_stage
+    cfg_stage stage (
+      .clk           (bf_clk),
+      .rst           (bf_rst),
+      .bridge_valid  (bf_cfg_valid[region]),
+      .bridge_write  (bf_cfg_write),
+      .bridge_addr   (bf_cfg_addr),
+      .bridge_wdata  (bf_cfg_wdata),
+      .bridge_done   (bf_cfg_done[region]),
+      .bridge_rdata  (bf_cfg_rdata[region]),
+      .bridge_status (bf_cfg_status[region]),
+      .unit_valid    (bf_unit_valid[region]),
+      .unit_write    (bf_unit_write[region]),
+      .unit_addr     (bf_unit_addr[region]),
+      .unit_wdata    (bf_unit_wdata[region]),
+      .unit_done     (bf_unit_done[region]),
+      .unit_rdata    (bf_unit_rdata[region]),
+      .unit_status   (bf_unit_status[region])
+    );
+  end
+
   logic       mdio_out;
   logic       mdio_oe;
   logic [1:0] dig_aligned;
@@ -343,6 +414,31 @@ module node_top
       );
     end
 
+    logic [63:0] port_block_bsn;
+    logic        port_timing_valid;
+    logic [23:0] port_blocks_per_sync;
+
+    timing_copy port_timing (
+      .clk                    (link_clk),
+      .rst                    (link_rst),
+      .source_strobe          (block_strobe),
+      .source_bsn             (block_bsn),
+      .source_sync            (block_sync),
+      .source_valid           (timing_valid),
+      .source_deadline        (deadline),
+      .source_blocks_per_sync (blocks_per_sync),
+      .source_next_sync_bsn   (next_sync_bsn),
+      .source_from_host       (timing_from_host),
+      .block_strobe           (),
+      .block_bsn              (port_block_bsn),
+      .block_sync             (),
+      .timing_valid           (port_timing_valid),
+      .deadline               (),
+      .blocks_per_sync        (port_blocks_per_sync),
+      .next_sync_bsn          (),
+      .timing_from_host       ()
+    );
+
     digitizer_port #(
       .PORT (1'(port))
     ) port_unit (
@@ -356,16 +452,16 @@ module node_top
       .link_clk        (link_clk),
       .link_rst        (link_rst),
       .link_node_rst   (link_node_rst),
-      .block_bsn       (block_bsn),
-      .timing_valid    (timing_valid),
-      .blocks_per_sync ({8'd0, blocks_per_sync}),
-      .cfg_valid       (link_cfg_valid[port]),
-      .cfg_write       (link_cfg_write),
-      .cfg_addr        (link_cfg_addr),
-      .cfg_wdata       (link_cfg_wdata),
-      .cfg_done        (link_cfg_done[port]),
-      .cfg_rdata       (link_cfg_rdata[port]),
-      .cfg_status      (link_cfg_status[port]),
+      .block_bsn       (port_block_bsn),
+      .timing_valid    (port_timing_valid),
+      .blocks_per_sync ({8'd0, port_blocks_per_sync}),
+      .cfg_valid       (link_unit_valid[port]),
+      .cfg_write       (link_unit_write[port]),
+      .cfg_addr        (link_unit_addr[port]),
+      .cfg_wdata       (link_unit_wdata[port]),
+      .cfg_done        (link_unit_done[port]),
+      .cfg_rdata       (link_unit_rdata[port]),
+      .cfg_status      (link_unit_status[port]),
       .dig_block_start (dig_block_start[port]),
       .dig_bsn         (dig_bsn[port]),
       .dig_sync        (dig_sync[port]),
@@ -379,9 +475,23 @@ module node_top
   end
 
   // scatter and subband table
+  logic [3:0]       source_blk_start;
+  logic [3:0][31:0] source_blk_bsn;
+  logic             local_blk_sync;
+  logic [3:0][7:0]  source_blk_version;
+  logic [3:0]       source_blk_word_valid;
+  logic [3:0][5:0]  source_blk_word_index;
+  logic [3:0][95:0] source_blk_word;
+  logic [3:0]       source_blk_end;
+  logic [3:0]       source_blk_good;
+  logic [3:0]       source_blk_void;
+
+  // Every block write port passes one register stage on its way into the
+  // reorder buffers. The port has no back pressure, so the stage only delays
+  // each source by one cycle, and the mesh receivers near the right edge no
+  // longer drive the window checks in the middle of the die directly.
   logic [3:0]       blk_start;
   logic [3:0][31:0] blk_bsn;
-  logic             local_blk_sync;
   logic [3:0][7:0]  blk_version;
   logic [3:0]       blk_word_valid;
   logic [3:0][5:0]  blk_word_index;
@@ -389,6 +499,27 @@ module node_top
   logic [3:0]       blk_end;
   logic [3:0]       blk_good;
   logic [3:0]       blk_void;
+
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst) begin
+      blk_start      <= '0;
+      blk_word_valid <= '0;
+      blk_end        <= '0;
+      blk_void       <= '0;
+    end else begin
+      blk_start      <= source_blk_start;
+      blk_word_valid <= source_blk_word_valid;
+      blk_end        <= source_blk_end;
+      blk_void       <= source_blk_void;
+    end
+
+  always_ff @(posedge link_clk) begin
+    blk_bsn        <= source_blk_bsn;
+    blk_version    <= source_blk_version;
+    blk_word_index <= source_blk_word_index;
+    blk_word       <= source_blk_word;
+    blk_good       <= source_blk_good;
+  end
   logic [7:0]       version_old;
   logic [7:0]       version_new;
   logic [31:0]      version_switch_bsn;
@@ -424,15 +555,46 @@ module node_top
   logic [2:0]       copy_armed;
   logic [2:0][63:0] copy_switch_bsn;
 
+  // Every consumer of the block timing takes it through its own register
+  // stage, one link_clk cycle behind control, so the wide BSN compares in
+  // each unit start from a flop placed beside it. The synthesis script keeps
+  // the copies apart.
+  logic        scatter_block_strobe;
+  logic [63:0] scatter_block_bsn;
+  logic        scatter_block_sync;
+  logic        scatter_timing_valid;
+  logic [5:0]  scatter_deadline;
+
+  timing_copy scatter_timing (
+    .clk                    (link_clk),
+    .rst                    (link_rst),
+    .source_strobe          (block_strobe),
+    .source_bsn             (block_bsn),
+    .source_sync            (block_sync),
+    .source_valid           (timing_valid),
+    .source_deadline        (deadline),
+    .source_blocks_per_sync (blocks_per_sync),
+    .source_next_sync_bsn   (next_sync_bsn),
+    .source_from_host       (timing_from_host),
+    .block_strobe           (scatter_block_strobe),
+    .block_bsn              (scatter_block_bsn),
+    .block_sync             (scatter_block_sync),
+    .timing_valid           (scatter_timing_valid),
+    .deadline               (scatter_deadline),
+    .blocks_per_sync        (),
+    .next_sync_bsn          (),
+    .timing_from_host       ()
+  );
+
   scatter scatter (
     .link_clk           (link_clk),
     .link_rst           (link_rst),
     .node_id            (node_number),
-    .block_strobe       (block_strobe),
-    .block_bsn          (block_bsn),
-    .block_sync         (block_sync),
-    .timing_valid       (timing_valid),
-    .deadline           ({26'd0, deadline}),
+    .block_strobe       (scatter_block_strobe),
+    .block_bsn          (scatter_block_bsn),
+    .block_sync         (scatter_block_sync),
+    .timing_valid       (scatter_timing_valid),
+    .deadline           ({26'd0, scatter_deadline}),
     .dig_block_start    (dig_block_start),
     .dig_bsn            (dig_bsn),
     .dig_word_valid     (dig_word_valid),
@@ -440,16 +602,16 @@ module node_top
     .dig_word           (dig_word),
     .dig_block_end      (dig_block_end),
     .dig_block_good     (dig_block_good),
-    .loc_blk_start      (blk_start[0]),
-    .loc_blk_bsn        (blk_bsn[0]),
+    .loc_blk_start      (source_blk_start[0]),
+    .loc_blk_bsn        (source_blk_bsn[0]),
     .loc_blk_sync       (local_blk_sync),
-    .loc_blk_version    (blk_version[0]),
-    .loc_blk_word_valid (blk_word_valid[0]),
-    .loc_blk_word_index (blk_word_index[0]),
-    .loc_blk_word       (blk_word[0]),
-    .loc_blk_end        (blk_end[0]),
-    .loc_blk_good       (blk_good[0]),
-    .loc_blk_void       (blk_void[0]),
+    .loc_blk_version    (source_blk_version[0]),
+    .loc_blk_word_valid (source_blk_word_valid[0]),
+    .loc_blk_word_index (source_blk_word_index[0]),
+    .loc_blk_word       (source_blk_word[0]),
+    .loc_blk_end        (source_blk_end[0]),
+    .loc_blk_good       (source_blk_good[0]),
+    .loc_blk_void       (source_blk_void[0]),
     .tx_blk_start       (tx_blk_start),
     .tx_blk_bsn         (tx_blk_bsn),
     .tx_blk_sync        (tx_blk_sync),
@@ -502,17 +664,44 @@ module node_top
   logic [5:0]                  in_word_index;
   logic [NODES*WORD_BITS-1:0]  in_word;
 
+  logic        reorder_block_strobe;
+  logic [63:0] reorder_block_bsn;
+  logic        reorder_block_sync;
+  logic        reorder_timing_valid;
+  logic [5:0]  reorder_deadline;
+
+  timing_copy reorder_timing (
+    .clk                    (link_clk),
+    .rst                    (link_rst),
+    .source_strobe          (block_strobe),
+    .source_bsn             (block_bsn),
+    .source_sync            (block_sync),
+    .source_valid           (timing_valid),
+    .source_deadline        (deadline),
+    .source_blocks_per_sync (blocks_per_sync),
+    .source_next_sync_bsn   (next_sync_bsn),
+    .source_from_host       (timing_from_host),
+    .block_strobe           (reorder_block_strobe),
+    .block_bsn              (reorder_block_bsn),
+    .block_sync             (reorder_block_sync),
+    .timing_valid           (reorder_timing_valid),
+    .deadline               (reorder_deadline),
+    .blocks_per_sync        (),
+    .next_sync_bsn          (),
+    .timing_from_host       ()
+  );
+
   reorder reorder (
     .link_clk           (link_clk),
     .link_rst           (link_rst),
     .bf_clk             (bf_clk),
     .bf_rst             (bf_rst),
     .node_id            (node_number),
-    .block_strobe       (block_strobe),
-    .block_bsn          (block_bsn),
-    .block_sync         (block_sync),
-    .timing_valid       (timing_valid),
-    .deadline           ({26'd0, deadline}),
+    .block_strobe       (reorder_block_strobe),
+    .block_bsn          (reorder_block_bsn),
+    .block_sync         (reorder_block_sync),
+    .timing_valid       (reorder_timing_valid),
+    .deadline           ({26'd0, reorder_deadline}),
     .version_old        (version_old),
     .version_new        (version_new),
     .version_switch_bsn (version_switch_bsn),
@@ -527,13 +716,13 @@ module node_top
     .blk_void           (blk_void),
     .source_aligned     (source_aligned),
     .alignment_drop     (alignment_drop),
-    .cfg_valid          (link_cfg_valid[5]),
-    .cfg_write          (link_cfg_write),
-    .cfg_addr           (link_cfg_addr),
-    .cfg_wdata          (link_cfg_wdata),
-    .cfg_done           (link_cfg_done[5]),
-    .cfg_rdata          (link_cfg_rdata[5]),
-    .cfg_status         (link_cfg_status[5]),
+    .cfg_valid          (link_unit_valid[5]),
+    .cfg_write          (link_unit_write[5]),
+    .cfg_addr           (link_unit_addr[5]),
+    .cfg_wdata          (link_unit_wdata[5]),
+    .cfg_done           (link_unit_done[5]),
+    .cfg_rdata          (link_unit_rdata[5]),
+    .cfg_status         (link_unit_status[5]),
     .in_block_start     (in_block_start),
     .in_bsn             (in_bsn),
     .in_sync            (in_sync),
@@ -576,13 +765,13 @@ module node_top
     .out_beam        (out_beam),
     .out_sample      (out_sample),
     .out_block_end   (out_block_end),
-    .bf_cfg_valid    (bf_cfg_valid[3]),
-    .bf_cfg_write    (bf_cfg_write),
-    .bf_cfg_addr     (bf_cfg_addr),
-    .bf_cfg_wdata    (bf_cfg_wdata),
-    .bf_cfg_done     (bf_cfg_done[3]),
-    .bf_cfg_rdata    (bf_cfg_rdata[3]),
-    .bf_cfg_status   (bf_cfg_status[3]),
+    .bf_cfg_valid    (bf_unit_valid[3]),
+    .bf_cfg_write    (bf_unit_write[3]),
+    .bf_cfg_addr     (bf_unit_addr[3]),
+    .bf_cfg_wdata    (bf_unit_wdata[3]),
+    .bf_cfg_done     (bf_unit_done[3]),
+    .bf_cfg_rdata    (bf_unit_rdata[3]),
+    .bf_cfg_status   (bf_unit_status[3]),
     .bus_cfg_valid   (bus_cfg_valid[1]),
     .bus_cfg_write   (bus_cfg_write),
     .bus_cfg_addr    (bus_cfg_addr),
@@ -644,13 +833,13 @@ module node_top
     .out_beam        (out_beam),
     .out_sample      (out_sample),
     .out_block_end   (out_block_end),
-    .cfg_valid       (bf_cfg_valid[2:0]),
-    .cfg_write       ({3{bf_cfg_write}}),
-    .cfg_addr        ({3{bf_cfg_addr}}),
-    .cfg_wdata       ({3{bf_cfg_wdata}}),
-    .cfg_done        (bf_cfg_done[2:0]),
-    .cfg_rdata       (bf_cfg_rdata[2:0]),
-    .cfg_status      (bf_cfg_status[2:0]),
+    .cfg_valid       (bf_unit_valid[2:0]),
+    .cfg_write       (bf_unit_write[2:0]),
+    .cfg_addr        (bf_unit_addr[2:0]),
+    .cfg_wdata       (bf_unit_wdata[2:0]),
+    .cfg_done        (bf_unit_done[2:0]),
+    .cfg_rdata       (bf_unit_rdata[2:0]),
+    .cfg_status      (bf_unit_status[2:0]),
     .eth_tx_clk      (eth_tx_clk),
     .eth_tx_rst      (eth_tx_rst),
     .txd_rise        (txd_rise),
@@ -702,6 +891,36 @@ module node_top
 
   // mesh links, link k writing reorder port k + 1
   for (genvar link = 0; link < PEERS; link++) begin : g_mesh
+    logic        link_block_strobe;
+    logic [63:0] link_block_bsn;
+    logic        link_block_sync;
+    logic        link_timing_valid;
+    logic [5:0]  link_deadline;
+    logic [23:0] link_blocks_per_sync;
+    logic [63:0] link_next_sync_bsn;
+    logic        link_timing_from_host;
+
+    timing_copy link_timing (
+      .clk                    (link_clk),
+      .rst                    (link_rst),
+      .source_strobe          (block_strobe),
+      .source_bsn             (block_bsn),
+      .source_sync            (block_sync),
+      .source_valid           (timing_valid),
+      .source_deadline        (deadline),
+      .source_blocks_per_sync (blocks_per_sync),
+      .source_next_sync_bsn   (next_sync_bsn),
+      .source_from_host       (timing_from_host),
+      .block_strobe           (link_block_strobe),
+      .block_bsn              (link_block_bsn),
+      .block_sync             (link_block_sync),
+      .timing_valid           (link_timing_valid),
+      .deadline               (link_deadline),
+      .blocks_per_sync        (link_blocks_per_sync),
+      .next_sync_bsn          (link_next_sync_bsn),
+      .timing_from_host       (link_timing_from_host)
+    );
+
     mesh_link #(
       .LINK (link)
     ) link_unit (
@@ -716,14 +935,14 @@ module node_top
       .rx_lane_pad           (mesh_rx_lane[3 * link +: 3]),
       .tx_clk_pad            (mesh_tx_clk[link]),
       .tx_lane_pad           (mesh_tx_lane[3 * link +: 3]),
-      .block_strobe          (block_strobe),
-      .block_bsn             (block_bsn),
-      .block_sync            (block_sync),
-      .timing_valid          (timing_valid),
-      .deadline              (deadline),
-      .blocks_per_sync       (blocks_per_sync),
-      .next_sync_bsn         (next_sync_bsn),
-      .timing_from_host      (timing_from_host),
+      .block_strobe          (link_block_strobe),
+      .block_bsn             (link_block_bsn),
+      .block_sync            (link_block_sync),
+      .timing_valid          (link_timing_valid),
+      .deadline              (link_deadline),
+      .blocks_per_sync       (link_blocks_per_sync),
+      .next_sync_bsn         (link_next_sync_bsn),
+      .timing_from_host      (link_timing_from_host),
       .peer_load             (peer_load[link]),
       .peer_next_sync_bsn    (peer_next_sync_bsn[link]),
       .peer_blocks_per_sync  (peer_blocks_per_sync[link]),
@@ -739,15 +958,15 @@ module node_top
       .tx_blk_good           (tx_blk_good[link]),
       .tx_blk_void           (tx_blk_void[link]),
       .tx_ready              (tx_ready[link]),
-      .rx_blk_start          (blk_start[link + 1]),
-      .rx_blk_bsn            (blk_bsn[link + 1]),
-      .rx_blk_version        (blk_version[link + 1]),
-      .rx_blk_word_valid     (blk_word_valid[link + 1]),
-      .rx_blk_word_index     (blk_word_index[link + 1]),
-      .rx_blk_word           (blk_word[link + 1]),
-      .rx_blk_end            (blk_end[link + 1]),
-      .rx_blk_good           (blk_good[link + 1]),
-      .rx_blk_void           (blk_void[link + 1]),
+      .rx_blk_start          (source_blk_start[link + 1]),
+      .rx_blk_bsn            (source_blk_bsn[link + 1]),
+      .rx_blk_version        (source_blk_version[link + 1]),
+      .rx_blk_word_valid     (source_blk_word_valid[link + 1]),
+      .rx_blk_word_index     (source_blk_word_index[link + 1]),
+      .rx_blk_word           (source_blk_word[link + 1]),
+      .rx_blk_end            (source_blk_end[link + 1]),
+      .rx_blk_good           (source_blk_good[link + 1]),
+      .rx_blk_void           (source_blk_void[link + 1]),
       .source_aligned        (source_aligned[link + 1]),
       .alignment_drop        (alignment_drop[link + 1]),
       .running               (links_running[link]),
@@ -767,13 +986,13 @@ module node_top
       .copy_pending_version  (copy_pending_version[link]),
       .copy_armed            (copy_armed[link]),
       .copy_switch_bsn       (copy_switch_bsn[link]),
-      .cfg_valid             (link_cfg_valid[link + 2]),
-      .cfg_write             (link_cfg_write),
-      .cfg_addr              (link_cfg_addr),
-      .cfg_wdata             (link_cfg_wdata),
-      .cfg_done              (link_cfg_done[link + 2]),
-      .cfg_rdata             (link_cfg_rdata[link + 2]),
-      .cfg_status            (link_cfg_status[link + 2])
+      .cfg_valid             (link_unit_valid[link + 2]),
+      .cfg_write             (link_unit_write[link + 2]),
+      .cfg_addr              (link_unit_addr[link + 2]),
+      .cfg_wdata             (link_unit_wdata[link + 2]),
+      .cfg_done              (link_unit_done[link + 2]),
+      .cfg_rdata             (link_unit_rdata[link + 2]),
+      .cfg_status            (link_unit_status[link + 2])
     );
   end
 
