@@ -405,11 +405,11 @@ module beamformer
       end
     end
 
-  // The shift is taken from the block context one cycle before the block
+  // The shift is taken from the block context two cycles before the block
   // start passes the requantizer input, so each block is scaled with the
   // shift in force at its start.
   always_ff @(posedge bf_clk)
-    if (start_delay[LATENCY-REQUANT_LATENCY-3])
+    if (start_delay[LATENCY-REQUANT_LATENCY-4])
       quant_shift <= block_shift;
 
   always_ff @(posedge bf_clk or posedge bf_rst)

@@ -1,8 +1,9 @@
 // Divide by 2^shift, round half away from zero, saturate to +-127
 //
-// The shift changes only between blocks, so its bias constants are decoded
-// into registers first. The shift must therefore be stable one cycle before
-// the first sum that it applies to.
+// The shift changes only between blocks, so it passes a register of its own
+// and its bias constants are decoded into registers after that. The shift
+// must therefore be stable two cycles before the first sum that it applies
+// to.
 
 module bf_requantizer (
   input  logic               clk,
@@ -13,15 +14,17 @@ module bf_requantizer (
 );
 
   // bias constants
+  logic [4:0]  shift_stage;
   logic [4:0]  shift_held;
   logic [22:0] half;
   logic [22:0] half_less;
 
   always_ff @(posedge clk) begin
-    shift_held <= shift;
+    shift_stage <= shift;
+    shift_held  <= shift_stage;
     for (int i = 0; i < 23; i++) begin
-      half[i]      <= (shift == 5'(i + 1));
-      half_less[i] <= (shift > 5'(i + 1));
+      half[i]      <= (shift_stage == 5'(i + 1));
+      half_less[i] <= (shift_stage > 5'(i + 1));
     end
   end
 

@@ -1,6 +1,6 @@
 // Link registers and counters, region 0x05 + link (link_clk)
 //
-// Every access is answered in the cycle after cfg_valid. link_control has no
+// Every access is answered two cycles after cfg_valid. link_control has no
 // reset at all: it takes its value at configuration and then keeps the host's
 // setting through every reset, a node reset included. The eleven counters
 // share one adder and live in LUT RAM.
@@ -98,14 +98,18 @@ module mesh_regs
   logic [31:0] read_value;
   logic        known;
   logic        writable;
+  logic        counter_read;
   logic [3:0]  counter_select;
+  logic [31:0] counter_memory;
 
   assign counter_select = 4'((cfg_addr - 12'h010) >> 2);
+  assign counter_memory = (first_pass && counter_select >= turn) ? 32'd0 : memory[counter_select];
 
   always_comb begin
-    read_value = '0;
-    known      = cfg_addr[1:0] == 2'b00;
-    writable   = 1'b0;
+    read_value   = '0;
+    known        = cfg_addr[1:0] == 2'b00;
+    writable     = 1'b0;
+    counter_read = 1'b0;
     if (cfg_addr == 12'h000)
       read_value = {20'd0, link_status};
     else if (cfg_addr == 12'h004) begin
@@ -116,8 +120,7 @@ module mesh_regs
     else if (cfg_addr == 12'h00C)
       read_value = {1'b0, lane_taps[3], 1'b0, lane_taps[2], 1'b0, lane_taps[1], 1'b0, lane_taps[0]};
     else if (at_least(32'(cfg_addr), 'h010) && !at_least(32'(cfg_addr), 'h010 + 4 * COUNTERS))
-      read_value = (first_pass && counter_select >= turn ? 32'd0 : memory[counter_select]) +
-                   32'(pending[counter_select]);
+      counter_read = 1'b1;
     else
       known = 1'b0;
   end
@@ -125,21 +128,49 @@ module mesh_regs
   always_ff @(posedge clk)
     if (!rst && cfg_valid && cfg_write && known && writable) enable_setting <= cfg_wdata[0];
 
+  // The answer takes a second cycle. A counter and its pending count are
+  // taken in the cycle of the access and summed in the next, so the read
+  // still returns the value at the time of the access, and the counter RAM
+  // read and the adder no longer share one cycle.
+  logic        answer;
+  logic [7:0]  answer_status;
+  logic        answer_write;
+  logic [31:0] answer_wdata;
+  logic        answer_counter;
+  logic [31:0] answer_memory;
+  logic [3:0]  answer_pending;
+  logic [31:0] answer_value;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      answer     <= 1'b0;
       cfg_done   <= 1'b0;
       cfg_status <= STATUS_OK;
       retrain    <= 1'b0;
     end else begin
-      cfg_done <= cfg_valid;
+      answer   <= cfg_valid;
+      cfg_done <= answer;
       retrain  <= cfg_valid && cfg_write && known && writable && cfg_wdata[1];
-      if (cfg_valid)
-        cfg_status <= !known                 ? STATUS_BAD_ADDR :
-                      cfg_write && !writable ? STATUS_REFUSED  : STATUS_OK;
+      if (answer)
+        cfg_status <= answer_status;
+    end
+
+  always_ff @(posedge clk)
+    if (cfg_valid) begin
+      answer_status  <= !known                 ? STATUS_BAD_ADDR :
+                        cfg_write && !writable ? STATUS_REFUSED  : STATUS_OK;
+      answer_write   <= cfg_write;
+      answer_wdata   <= cfg_wdata;
+      answer_counter <= counter_read;
+      answer_memory  <= counter_memory;
+      answer_pending <= pending[counter_select];
+      answer_value   <= read_value;
     end
 
   // read data, valid with cfg_done
   always_ff @(posedge clk)
-    if (cfg_valid) cfg_rdata <= cfg_write ? cfg_wdata : read_value;
+    if (answer)
+      cfg_rdata <= answer_write   ? answer_wdata :
+                   answer_counter ? answer_memory + 32'(answer_pending) : answer_value;
 
 endmodule

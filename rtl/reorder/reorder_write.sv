@@ -151,12 +151,13 @@ module reorder_write (
     if (rst) tag_write <= 1'b0;
     else     tag_write <= mark;
 
-  always_ff @(posedge clk)
-    if (mark) begin
-      tag_slot  <= mark_bsn[4:0];
-      tag_bsn   <= mark_bsn;
-      tag_valid <= mark_valid;
-    end
+  // The fields load every cycle and count only with their write strobe,
+  // which keeps the window checks off the enables of the wide registers.
+  always_ff @(posedge clk) begin
+    tag_slot  <= mark_bsn[4:0];
+    tag_bsn   <= mark_bsn;
+    tag_valid <= mark_valid;
+  end
 
   logic word_accept;
 
@@ -166,11 +167,10 @@ module reorder_write (
     if (rst) mem_write <= 1'b0;
     else     mem_write <= word_accept;
 
-  always_ff @(posedge clk)
-    if (word_accept) begin
-      mem_addr <= {active_bsn[4:0], blk_word_index};
-      mem_data <= blk_word;
-    end
+  always_ff @(posedge clk) begin
+    mem_addr <= {active_bsn[4:0], blk_word_index};
+    mem_data <= blk_word;
+  end
 
   // slot tags and valid bits
   logic [31:0] tags [32];

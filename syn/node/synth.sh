@@ -27,6 +27,7 @@ copies='w:beamformer.sample_load w:beamformer.weight_memory.read_address_* %u
     w:reorder_timing.timing_valid %u w:reorder_timing.deadline %u
     w:*link_timing.* %u
     w:ethernet.stage_* %u
+    w:beamformer.requant_*.shift_stage %u
     %ci1 t:\$dff t:\$adff t:\$aldff %u %u %i'
 
 yosys -q -l "$out/synth.log" -p "
@@ -34,7 +35,7 @@ yosys -q -l "$out/synth.log" -p "
     hierarchy -top node_top;
     proc;
     select -set copies $(echo $copies);
-    select -assert-count 109 @copies;
+    select -assert-count 111 @copies;
     setattr -set keep 1 @copies;
     synth_ecp5 -top node_top ${SYNTH_OPTIONS:-} -json $out/node.json;
     tee -q -o $out/utilization.txt stat"
