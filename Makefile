@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 STAGE       := $(PYTHON) scripts/stage.py
 NODE_INPUTS := @rtl/node.f sim/ecp5/DP16KD.v syn/node/synth.sh
 
-.PHONY: all ci test lint test-ref model synth pack pnr full full-checks clean
+.PHONY: all ci test lint test-ref model synth pack pnr paths full full-checks clean
 
 all: ci
 
@@ -50,9 +50,23 @@ pnr: synth
 	$(PYTHON) scripts/plot_placement.py $(BUILD)/node/grade$(SPEED)_seed$(firstword $(SEEDS))/node_routed.json \
 	  $(BUILD)/node/placement_grade$(SPEED).png --scale 3
 
+# worst paths of the two fabric clocks of every routed seed, from its SDF
+paths:
+	for seed in $(SEEDS); do \
+	  run=$(BUILD)/node/grade$(SPEED)_seed$$seed; \
+	  $(STAGE) $$run/paths.stamp --inputs $$run/node_routed.json scripts/timing_paths.py \
+	    --outputs $$run/paths.md \
+	    --command "nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $$run/node_routed.json \
+	      --no-pack --no-place --no-route --sdf $$run/node.sdf --log $$run/sdf.log > /dev/null 2>&1 && \
+	      $(PYTHON) scripts/timing_paths.py --sdf $$run/node.sdf --routed $$run/node_routed.json \
+	      --log $$run/nextpnr.log --clock bf_clk --clock link_clk > $$run/paths.md" & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+
 # every full-size result from committed files
 full: model pnr full-checks
 	$(MAKE) pnr SPEED=7
+	$(MAKE) paths
+	$(MAKE) paths SPEED=7
 
 full-checks:
 	$(PYTHON) scripts/run_checks.py --group full
