@@ -2108,72 +2108,104 @@ Clock crossings
 ---------------
 
 Every crossing has one of the structures below. A two-flop synchronizer
-carries only single bits or values held stable for the whole crossing.
+carries only single bits or values held stable for the whole crossing, and its
+first flop takes its input straight from a flop of the source domain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 54
+   :widths: 18 18 52 12
 
    * - From
      - To
      - Structure
+     - Netlist
+   * - ``dig_clk[p]``, ``link_clk``
+     - ``link_clk``, ``dig_clk[p]``
+     - asynchronous FIFO of 5 x 10-bit characters in LUT RAM, Gray pointers
+       both ways
+     - gray, ram
    * - ``dig_clk[p]``
      - ``link_clk``
-     - asynchronous FIFO of 5 x 10-bit characters, Gray pointers
+     - lane status by two flops, FIFO overflow by a pulse synchronizer
+     - sync
+   * - ``link_io_clk``, ``link_clk``
+     - ``link_clk``, ``link_io_clk``
+     - asynchronous FIFOs of received bits (each entry 8 bits of each of the
+       four lanes) and of transmit characters (each entry two encoded
+       character times of the three data lanes), one of each per link, in
+       LUT RAM with Gray pointers
+     - gray, ram
    * - ``link_io_clk``
-     - ``link_clk``
-     - asynchronous FIFO of received bits, one per link, each entry 8 bits
-       of each of the four lanes
-   * - ``link_clk``
-     - ``link_io_clk``
-     - asynchronous FIFO of transmit characters, one per link, each entry two
-       encoded character times of the three data lanes
-   * - ``link_io_clk`` (reset)
      - ``link_clk``
      - ``link_io_rst`` by a two-flop synchronizer, which restarts the lane
        alignment and holds the transmit side
+     - sync
    * - ``link_clk``
-     - DELAYF cells
-     - LOADN, MOVE and DIRECTION of the mesh receive delays driven from
+     - ``DELAYF``
+     - LOADN, MOVE and DIRECTION of the receive delays driven straight from
        ``link_clk`` flops, DIRECTION set a cycle before the MOVE pulse
+     - control
+   * - ``DELAYF flag``
+     - ``link_clk``
+     - CFLAG of the digitizer lane delays (tap limit reached) by two flops
+     - sync
    * - ``link_clk``
      - ``bf_clk``
      - reorder EBRs written and read on separate ports, and the slot tag
        passed by a handshake that closes the slot one block before its read
+     - ram, held
    * - ``link_clk``
      - ``bf_clk``
      - block strobe through a pulse synchronizer, BSN and sync flag held for
        the whole block, ``timing_valid`` by two flops
-   * - ``bf_clk``
-     - ``eth_tx_clk``
-     - one packet FIFO per port in EBR
-   * - ``eth_rx_clk[0]``
-     - ``bus_clk``
-     - command FIFO
-   * - ``bus_clk``
-     - ``eth_tx_clk``
-     - reply FIFO
-   * - ``eth_rx_clk[k]``
-     - ``eth_tx_clk``
-     - ARP request handoff by toggle, with held fields
+     - sync, held
+   * - ``bf_clk``, ``eth_tx_clk``
+     - ``eth_tx_clk``, ``bf_clk``
+     - one packet FIFO per port in EBR, slot counts in Gray code both ways
+     - ram, gray
+   * - ``eth_rx_clk[0]``, ``bus_clk``
+     - ``bus_clk``, ``eth_rx_clk[0]``
+     - command FIFO in EBR, published write pointer and read pointer in Gray
+       code
+     - ram, gray
+   * - ``bus_clk``, ``eth_tx_clk``
+     - ``eth_tx_clk``, ``bus_clk``
+     - reply FIFO in EBR, slot counts in Gray code, reply length and status
+       held with the slot
+     - ram, gray, held
+   * - ``eth_rx_clk[k]``, ``eth_tx_clk``
+     - ``eth_tx_clk``, ``eth_rx_clk[k]``
+     - ARP request handoff by toggle request and acknowledge, with held
+       fields
+     - sync, held
    * - ``bus_clk``
      - ``link_clk``, ``bf_clk``
      - register access by request and acknowledge with held address and
-       data, read data and status back the same way (the same bridge into
-       ``eth_tx_clk`` and ``eth_rx_clk[k]`` is planned)
-   * - ``bus_clk``
-     - ``link_clk``
-     - subband table in dual-clock EBR (written on the bus port, read by
-       scatter and the training message ports), arm by toggle with the
-       version, bank and switch BSN held until the answer
+       data (the same bridge into ``eth_tx_clk`` and ``eth_rx_clk[k]`` is
+       planned)
+     - sync, held
+   * - ``link_clk``, ``bf_clk``
+     - ``bus_clk``
+     - read data and status of a register access, back by the acknowledge
+       with held data
+     - sync, held
+   * - ``bus_clk``, ``link_clk``
+     - ``link_clk``, ``bus_clk``
+     - subband table in dual-clock EBR (written on the bus port and by a
+       peer copy, read by scatter, the training message ports and the bus),
+       arm by toggle with the version, bank and switch BSN held until the
+       answer
+     - ram, sync, held
    * - ``link_clk``
      - ``bus_clk``
      - table arm answer by toggle, switch pending by two flops, and the
        table state (pending, banks, active version and since) held in
        ``link_clk`` until ``bus_clk`` has acknowledged it by toggle
+     - sync, held
    * - ``bus_clk``
      - ``link_clk``
      - table written by the host (a flag without reset) by two flops
+     - sync
    * - ``link_clk``, ``bus_clk``
      - ``bus_clk``, ``link_clk``
      - table copy: the request to own the table by two flops into
@@ -2181,70 +2213,150 @@ carries only single bits or values held stable for the whole crossing.
        the new table state, the grant back by two flops into ``link_clk``,
        and the bus side keeps ownership until two cycles after the request
        has fallen
+     - sync
    * - ``link_clk``
      - ``bus_clk``
      - copy committed (a flag without reset) by two flops
+     - sync
    * - ``bus_clk``
      - ``bf_clk``
      - weights in dual-clock EBR, arm as the requested bank by two flops,
        acknowledged by the active bank by two flops, switch BSN held and
        sampled once the acknowledge is seen, weight row read as a request
        level by two flops with the row held
+     - ram, sync, held
    * - ``bf_clk``
      - ``bus_clk``
      - weight row read-back: the 768-bit row captured in ``bf_clk`` and held
        until the next request, answered by a done level by two flops, after
        which the bus side copies the row in one cycle
-   * - ``bf_clk``
-     - ``eth_tx_clk``, ``eth_rx_clk[k]``
-     - own port address held stable and copied after a request and
-       acknowledge
-   * - ``eth_rx_clk[k]``
-     - ``bf_clk``
-     - receive counters held and copied the same way
+     - sync, held
+   * - ``bf_clk``, ``eth_tx_clk``, ``eth_rx_clk[k]``
+     - ``eth_tx_clk``, ``eth_rx_clk[k]``, ``bf_clk``
+     - own port address held stable in ``bf_clk`` and copied into
+       ``eth_tx_clk`` and ``eth_rx_clk[k]`` after a request and acknowledge
+     - sync, held
+   * - ``eth_rx_clk[k]``, ``bf_clk``
+     - ``bf_clk``, ``eth_rx_clk[k]``
+     - receive counters held and copied into ``bf_clk`` the same way
+     - sync, held
    * - ``bus_clk``
      - ``eth_rx_clk[0]``
      - bus activity toggle, by two flops
+     - sync
    * - every domain
      - ``bus_clk``
      - status and counters by a snapshot request and acknowledge (the
-       register read path)
-   * - ``osc_clk``
+       register read path), and the reset state of each domain by two flops
+     - sync, held
+   * - ``osc_clk``, ``bus_clk``
      - every domain
-     - reset asserted asynchronously, released by ``reset_sync``
-   * - gearing domain reset
-     - ``osc_clk``
-     - reset synchronizer into the start-up sequence of ``link_io`` and each
-       ``dig[p]``
+     - domain reset asserted asynchronously, released by ``reset_sync``
+     - reset
+   * - every domain
+     - every domain
+     - reset of either end of a crossing into the ``reset_sync`` of both
+       ends
+     - reset
    * - ``osc_clk``
-     - edge clock, CLKDIVF and gearing cells
+     - ``ECLKSYNCB``, ``CLKDIVF``, ``IDDRX2F``, ``ODDRX2F``
      - ECLKSYNCB STOP (stops and restarts the edge clock without a runt
        pulse), then the CLKDIVF reset and the IDDRX2F and ODDRX2F reset,
        which change only while the edge clock is stopped
+     - control
+   * - ``dig_clk[p]``, ``link_io_clk``
+     - ``osc_clk``
+     - gearing domain reset by a reset synchronizer into the start-up
+       sequence
+     - reset
    * - ``osc_clk``
      - ``link_io_clk``, ``dig_clk[p]``
      - end of the start-up sequence by a reset synchronizer on the divided
        clock, which releases the fabric reset of the domain
-   * - ``ref_clk``, receive clocks
+     - reset
+   * - ``ref_clk``, ``dig_clk[p]``, ``eth_rx_clk[k]``
      - ``osc_clk``
      - toggle dividers sampled by two flops
+     - sync
+   * - ``PLL lock``
+     - ``osc_clk``
+     - lock of PLL0 and PLL1 by two flops
+     - sync
    * - ``bus_clk``
      - ``osc_clk``
-     - ``domain_reset`` bits 0, 4 and 31 and the ``clock_sticky`` clear by
-       two flops (the other bits go straight into the ``reset_sync`` of
-       their domain)
+     - ``domain_reset`` bits 0, 4 and 31, the ``clock_sticky`` clear and the
+       LED settings by two flops (the other ``domain_reset`` bits go straight
+       into the ``reset_sync`` of their domain)
+     - sync, held
+   * - ``link_clk``
+     - ``osc_clk``
+     - LED status (digitizer ports aligned, links running, timing valid) by
+       two flops
+     - sync
    * - ``osc_clk``
      - ``bus_clk``
      - clock status, sticky bits and holds by two flops
+     - sync
    * - ``osc_clk``
-     - ``bus_clk``
+     - ``DCCA``
      - enable of the DCCA clock gate on PLL0 CLKOS2 (stops ``bus_clk``)
-   * - pins (PPS, straps)
+     - control
+   * - pins (PPS, straps, MDIO)
      - ``link_clk``, ``bus_clk``
      - two flops, PPS with edge detection
+     - sync
 
-MDIO is driven and sampled in ``bus_clk``, which also makes MDC, so it has no
-crossing.
+MDIO is driven and sampled in ``bus_clk``, which also makes MDC, so its
+input passes a synchronizer only to keep metastability out of the bus logic.
+
+The Netlist column names the structures that the crossing check
+(``scripts/crossings.py``) finds in the synthesized netlist for each row. The
+check traces every flop, EBR port, LUT RAM and multiplier to its clock and
+sorts every path between two domains through logic alone as follows.
+
+========  ====================================================================
+Name      Structure in the netlist
+========  ====================================================================
+sync      the first flop of a synchronizer: its input comes straight from one
+          flop of the source domain, it has no enable, and its output drives
+          only flops of its own domain, without logic
+gray      a bus of such synchronizers from a register named as a Gray pointer
+held      a flop that takes source data under an enable from a synchronizer
+          of the same source domain, at most one register after it (the
+          synchronizer output itself or one flop behind it)
+ram       a LUT RAM word read through a read address at most two registers
+          behind a synchronizer of the write domain, or an EBR written in one
+          domain and read in another with such an address or enable
+reset     an asynchronous reset from another domain that ends in a reset
+          synchronizer (the flop's data is constant or the previous stage)
+control   a clock or I/O cell control pin driven straight from a flop
+========  ====================================================================
+
+Any other path between domains fails the check. A listed miss of the check
+is kept in ``tests/crossings/misses.txt`` with its reason.
+
+The routed delay of each crossing, from the source clock pin to the
+destination pin with the setup time, must stay within a bound set by its
+structure. Data held for a handshake is taken at the earliest two
+destination edges after the request has reached the first synchronizer
+flop, and the request leaves no earlier than the data, so held data and a
+LUT RAM word must settle within two destination periods. A Gray pointer
+may change one bit per source cycle, so each bit must arrive within one
+source period, and within one destination period so that no sample sees a
+bit late by more than a cycle. A single synchronized bit has no limit for
+correctness, and we bound it at one destination period so that the latency
+stays as the specification states it. Asynchronous resets, pins, PLL lock,
+DELAYF flags and clock and I/O cell controls are not bounded.
+
+=========  ==================================  ===================
+Structure  Bound                               ``bf_clk`` example
+=========  ==================================  ===================
+sync       one destination period              8.33 ns
+gray       one source or destination period,   6.67 ns from
+           whichever is shorter                ``link_io_clk``
+held       two destination periods             16.67 ns
+ram        two destination periods             16.67 ns
+=========  ==================================  ===================
 
 Speed grade 7
 -------------
