@@ -50,9 +50,11 @@ pnr: synth
 	$(PYTHON) scripts/plot_placement.py $(BUILD)/node/grade$(SPEED)_seed$(firstword $(SEEDS))/node_routed.json \
 	  $(BUILD)/node/placement_grade$(SPEED).png --scale 3
 
-# every full-size result from committed files
-full: model pnr full-checks
+# every full-size result from committed files; the checks come last because
+# the crossing delays read the routed runs of both grades
+full: model pnr
 	$(MAKE) pnr SPEED=7
+	$(MAKE) full-checks
 
 full-checks:
 	$(PYTHON) scripts/run_checks.py --group full

@@ -2346,7 +2346,9 @@ source period, and within one destination period so that no sample sees a
 bit late by more than a cycle. A single synchronized bit has no limit for
 correctness, and we bound it at one destination period so that the latency
 stays as the specification states it. Asynchronous resets, pins, PLL lock,
-DELAYF flags and clock and I/O cell controls are not bounded.
+DELAYF flags and clock and I/O cell controls are not bounded, and an EBR
+written in one domain and read in another has no routed path between its
+ports.
 
 =========  ==================================  ===================
 Structure  Bound                               ``bf_clk`` example

@@ -24,6 +24,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import crossings as crossing_check  # noqa: E402
 
+UNTIMED = {"pins", "PLL lock", "DELAYF flag"}
+
 # Bound of each structure in destination periods
 BOUNDS = {
     "sync": 1.0,
@@ -169,7 +171,15 @@ def main():
 
     netlist = crossing_check.Netlist(args.netlist)
     crossings, _ = crossing_check.analyse(netlist)
-    groups = crossing_check.group(crossings)
+    groups = crossing_check.mark_gray(crossing_check.group(crossings))
+
+    # No routed path to bound: asynchronous sources, and block RAMs, whose
+    # ports meet inside the EBR
+    unbounded = [group for group in groups if group.structure in BOUNDS
+                 and (group.source_domain in UNTIMED or all(member.port == "memory" for member in group.members))]
+    groups = [group for group in groups if group not in unbounded]
+    print("crossing delays: %d groups to bound, %d without a routed path between clocks (EBR ports, pins, "
+          "PLL lock, DELAYF flags)" % (sum(1 for group in groups if group.structure in BOUNDS), len(unbounded)))
 
     results = {}
     failures = 0
@@ -201,7 +211,8 @@ def main():
                 measured += 1
                 delay = max(values)
                 if worst is None or delay > worst[0]:
-                    worst = (delay, member.source, member.destination)
+                    worst = (delay, member.source, member.destination, member.source_key[0],
+                             member.destination_key[0])
             period = period_of(clock_periods, group.destination_domain)
             bound = BOUNDS[group.structure] * period
             if group.structure in ("sync", "gray"):
@@ -218,6 +229,7 @@ def main():
                 unmeasured += 1
             else:
                 row.update({"delay": round(worst[0], 3), "worst_source": worst[1], "worst_destination": worst[2],
+                            "cells": [worst[3], worst[4]],
                             "result": "pass" if worst[0] <= bound else "FAIL"})
                 if worst[0] > bound:
                     failures += 1
@@ -242,8 +254,9 @@ def main():
 
     if args.output:
         Path(args.output).write_text(json.dumps(results, indent=1) + "\n")
-    print("crossing delays: %d over their bound, %d groups not measured" % (failures, unmeasured))
-    return 1 if failures else 0
+    print("crossing delays: %s, %d over their bound, %d groups not measured" % (
+        "pass" if failures + unmeasured == 0 else "FAIL", failures, unmeasured))
+    return 1 if failures or unmeasured else 0
 
 
 if __name__ == "__main__":

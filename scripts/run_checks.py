@@ -37,6 +37,7 @@ CHECKS = [
     ("top-testbench-build", "mkdir -p build/top && flock build/top/sim.lock make -s -C tests/top sim", 1800, "ci", 1),
     ("planted-faults", "/usr/bin/python3 scripts/plant_faults.py run --jobs 6", 2400, "ci", 1),
     ("ram-write-drivers", "make -s -C tests/ram_drivers test node", 900, "ci", 2),
+    ("clock-crossings", "make -s -C tests/crossings test", 900, "ci", 2),
     ("top-testbench", f'make -s -C tests/top ci TESTS="{TOP_CI}"', 3600, "ci", 1),
     ("top-reference-loss", 'make -s -C tests/top ci TESTS="top_reference_loss"', 3600, "ci", 1),
     ("top-enable", 'make -s -C tests/top ci TESTS="top_enable"', 3600, "ci", 1),
@@ -64,6 +65,7 @@ CHECKS = [
     ("ethernet-ooc-grade7", "make -s -C syn/ethernet pnr7 check7", 3600, "full", 2),
     ("control-ooc", "bash syn/control/run.sh 1", 3600, "full", 1),
     ("mesh-link-ooc", "make -s -C syn/mesh all", 3600, "full", 1),
+    ("crossing-routed-delays", "make -s -C tests/crossings routed planted-routed", 3600, "full", 1),
     ("protocol-models", "make -s model", 900, "full", 1),
     ("protocol-model-faults", "make -s -C model check-faults", 1800, "full", 2),
 ]

@@ -1,0 +1,38 @@
+# Clock-domain crossing check: planted cases and the whole node
+
+ROOT   := $(abspath ../..)
+BUILD  ?= $(ROOT)/build/crossings
+PYTHON ?= /usr/bin/python3
+NODE   ?= $(ROOT)/build/node
+SPEEDS ?= 8 7
+SEEDS  ?= 1 2 3 4
+
+.PHONY: test routed planted-routed
+
+# The node netlist as make synth left it, then planted copies of it, the
+# specification and the listed misses. A missing netlist fails.
+test:
+	@test -f $(NODE)/synth.stamp || { echo "crossings: $(NODE)/synth.stamp missing, node synthesis did not finish"; exit 1; }
+	$(PYTHON) run_tests.py $(NODE)/node.json --build $(BUILD)
+
+# Routed delays of every crossing on the runs of make pnr. nextpnr loads each
+# routed netlist again without placing or routing and writes its delays.
+routed:
+	@test -f $(NODE)/synth.stamp || { echo "crossings: $(NODE)/synth.stamp missing"; exit 1; }
+	mkdir -p $(BUILD)/routed
+	runs=""; for speed in $(SPEEDS); do for seed in $(SEEDS); do \
+	  run=grade$${speed}_seed$$seed; dir=$(NODE)/$$run; \
+	  test -f $$dir/node_routed.json || { echo "crossings: $$dir/node_routed.json missing"; exit 1; }; \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed $$speed --json $$dir/node_routed.json \
+	    --no-pack --no-place --no-route --sdf $(BUILD)/routed/$$run.sdf --log $(BUILD)/routed/$$run.log > /dev/null || exit 1; \
+	  runs="$$runs $$run:$(BUILD)/routed/$$run.sdf:$$dir/report.json"; \
+	done; done; \
+	$(PYTHON) $(ROOT)/scripts/crossing_delays.py $(NODE)/node.json $$runs --output $(BUILD)/routed/delays.json
+
+# A routed delay over its bound must fail: one synchronizer input of grade 8
+# seed 1 is given 20 ns of routing.
+planted-routed:
+	$(PYTHON) plant_delay.py $(NODE)/node.json $(BUILD)/routed/grade8_seed1.sdf $(BUILD)/routed/planted.sdf
+	! $(PYTHON) $(ROOT)/scripts/crossing_delays.py $(NODE)/node.json \
+	  planted:$(BUILD)/routed/planted.sdf:$(NODE)/grade8_seed1/report.json | tee $(BUILD)/routed/planted.out
+	grep -q "^  over: sync link_clk -> bf_clk" $(BUILD)/routed/planted.out
