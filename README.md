@@ -36,11 +36,11 @@ Verilog 13. The Murphi models need `rumur` (Debian package), which
 
 | Target | What it does |
 |---|---|
-| `make ci` | lint, reference-model and unit tests (the mesh links among them), the top-level testbench (with domain resets and the pin cases), the short station scenario, planted faults, whole-node synthesis, packing and the RAM write driver check |
+| `make ci` | lint, reference-model and unit tests (the mesh links among them), the top-level testbench (with domain resets and the pin cases), the short station scenario, planted faults, whole-node synthesis, packing, the RAM write driver check and the clock-crossing check on the node netlist |
 | `make model` | Murphi models of the link protocol and the reorder slot pipeline |
 | `make synth` | whole-node synthesis (redone only when a source changes in content) |
 | `make pnr` | whole-node place and route on seeds 1 to 4 side by side, with a summary table (`SPEED=7` for grade 7), about two hours with the links (`runs/node.md`) |
-| `make full` | every full-size result: models, whole-node place and route on grades 8 and 7, and the checks of the `full` group (planted faults per unit, out-of-context runs, the long top-level, two-link and station runs, the four-state beamformer run) |
+| `make full` | every full-size result: models, whole-node place and route on grades 8 and 7, and then the checks of the `full` group (planted faults per unit, out-of-context runs, the long top-level, two-link and station runs, the four-state beamformer run, the routed delay of every clock crossing) |
 
 `build/` holds every output and is not committed.
 
@@ -63,6 +63,7 @@ Figures name the commit and run that made them.
 | Ethernet ports, out of context | met on grade 8 seed 3 only | seed 1 bf_clk 134.5 and eth_tx_clk 152.1 MHz, seed 2 eth_tx_clk 164.5 MHz (targets 160, 166); grade 7 bf_clk 126.5, eth_tx_clk 148.1 and eth_rx_clk[0] 146.1 MHz | d6f424d |
 | Control, out of context | met on grade 8 | bus 130, link 119, bf 175 MHz | 3c92e44 |
 | Whole-node synthesis and packing | pass, in CI | 34,856 LUT4, 4,896 CCU2C, 33,894 flip-flops, 136 EBRs, 96 multipliers, 13 DCCAs (15 after the reset buffers); packed 48,571 LUTs (58 %) | 07ca6d0 |
+| Clock crossings drawn from the netlist (R12) | 433 groups of 15,735 paths sorted into the specification's structures, the crossing table compared both ways, 37 groups failing (listed misses, three causes); checks in CI, each seen to fail on a planted input | sync 95, gray 42, held 51, ram 140, control 68, plus 73 reset groups; routed delays at b29f126 within their bounds on all eight runs, worst 52 % (`runs/crossings.md`) | 68467dc (netlist), b29f126 (routed) |
 | RAM write drivers on the netlist (R18) | pass, in CI | 0 paths from an asynchronously reset flop to a RAM write pin | 05aff05 |
 | Whole-node place and route with the mesh links, grade 8 | routed on seeds 1, 2, 3 and 4, every clock met | `link_clk` 79.1 to 82.1 MHz (target 75), `bf_clk` 128.1 to 139.0 (120), `eth_tx_clk` 173.6 to 178.5 (125); `link_rst` and `bf_rst` on globals; 222,046 arcs, 1.5 to 2.7 hours a run; `runs/node.md` | b29f126 |
 | Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 2, 3 and 4, two clocks missed on each | `bf_clk` 112.4 to 119.6 MHz (target 120), `link_clk` 63.0 to 71.7 (75), and on seed 2 `eth_rx_clk[0]` 117.9 (125); every other clock met | b29f126 |
@@ -174,8 +175,14 @@ as it stands; each still runs, and the run fails if one of them passes.
     gearing cells or the bank 3 neighbour edge clock, and no I/O timing
     budget has been computed. nextpnr lists hold violations only when it
     finds some, and this was never shown on a planted hold violation, so
-    there is no hold sign-off. Clock-domain crossings appear in its report
-    only as unchecked "Max delay" figures.
+    there is no hold sign-off. nextpnr's own report gives clock-domain
+    crossings only as unchecked "Max delay" figures, so the routed delay of
+    each crossing is taken from its SDF by `scripts/crossing_delays.py`
+    against a bound per structure (full group). This was run on the routed
+    netlists of b29f126 only, it leaves out clock insertion delays, and the
+    LUT RAM figures start at the RAM output, because nextpnr's model has no
+    arc from the write clock. Resets and the controls of DELAYF, ECLKSYNCB,
+    CLKDIVF, DCCA and the gearing cells are not bounded.
 16. The RAM write driver check is structural and conservative, and the
     top-level reset-during-writes test cannot place the reset inside the
     write cycle itself (a `domain_reset` write completes only once the reset
@@ -193,10 +200,19 @@ as it stands; each still runs, and the run fails if one of them passes.
     would count one false overflow. No test makes an overflow; the bound
     reset check of the node testbench would fire if one did. Every other
     user resets both ends together.
-21. Not yet done for a release: the crossing list drawn from the synthesized
-    netlist (R12), line coverage, the testbench on the synthesized netlist,
-    and the four-state Icarus run of the whole node (only the beamformer
-    unit has one).
+21. Not yet done for a release: line coverage, the testbench on the
+    synthesized netlist, and the four-state Icarus run of the whole node
+    (only the beamformer unit has one). The crossing list drawn from the
+    synthesized netlist (R12) is done, with 37 failing groups kept as listed
+    misses in `tests/crossings/misses.txt` (`runs/crossings.md`): a gate in
+    front of the far-end reset synchronizer of both register bridges and in
+    front of the LED status synchronizer, and the node number used in
+    `link_clk` and `bf_clk` without a synchronizer. The check recognizes
+    Gray pointers by their register names, accepts held data and RAM reads
+    when a synchronizer of the source domain sits one (held) or two (RAM)
+    registers behind the enable or read address without proving that the
+    data is held, and compares with the specification by clock pair and
+    structure rather than by instance.
 22. Domain resets at the pins: statuses 2 and 5 cannot be provoked at the
     pins of this build, because the only bridged domains (`link`, `bf`) run
     on PLL0 clocks like `bus_clk`, and the host's own reset writes never

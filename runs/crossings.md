@@ -1,0 +1,154 @@
+# Clock crossings drawn from the netlist
+
+`scripts/crossings.py` reads the whole-node netlist that `make synth` writes
+(`build/node/node.json`, flattened Yosys JSON after `synth_ecp5`, before
+nextpnr packs it, so every flop, EBR port, LUT RAM and multiplier still has
+its own clock pin). It traces each clock pin back through DCCA, CLKDIVF and
+ECLKSYNCB cells to a PLL output, the oscillator or a pin, follows every path
+from an element of one domain to an element of another through LUTs, carry
+cells and multiplexers alone, and sorts it into one of the structures of
+the specification's Clock crossings section. The specification's crossing
+table now has a Netlist column with those structure names, and the check
+compares the two both ways. `scripts/crossing_delays.py` then takes the
+routed delay of every crossing from nextpnr's SDF and holds it against the
+bound of its structure, which the same section derives.
+
+## Crossings at 68467dc
+
+`make synth` on commit 68467dc, then `python3 scripts/crossings.py
+build/node/node.json` (25 s on the loaded machine, 1.5 GB):
+
+```
+crossings: 13 clock domains
+crossings: 433 groups of 15735 paths: control 68, gray 42, held 51, ram 140, sync 95, unsynchronized 37
+crossings: 73 reset groups of 322 paths: reset 73
+crossings: 37 specification rows, 0 netlist groups not listed there, 0 rows not found
+crossings: pass, 0 failures
+```
+
+The 37 failing groups are listed misses in `tests/crossings/misses.txt`, so
+the check passes while it still prints each of them. They have three causes.
+
+| Cause | Groups | Paths | Where |
+|---|---|---|---|
+| OR of the far domain reset and the bus reset seen there, in front of `far_reset_seen` | 4 | 4 | `reg_bridge`, both bridges (`link_clk` and `bf_clk` into `bus_clk`) |
+| AND of the digitizer aligned and link running bits, in front of the LED status synchronizer | 6 | 8 | `control`, `link_clk` into `osc_clk` |
+| node number from the straps, a `bus_clk` register, used in `link_clk` and `bf_clk` logic without a synchronizer | 27 | 1,051 | mesh cores, scatter table copy, reorder, packetizers |
+
+The first two put a gate between the source flops and the first
+synchronizer flop, so a glitch of the gate can be caught. The two resets of
+the far end are asserted without a clock, so when one ends just as the
+other begins the OR can dip for a moment, and the bus can then see
+`target_in_reset` low for one cycle while the far end is in reset. For the
+LEDs a glitch can blink a status LED. The fix registers the gate output in its own
+domain first (one flop each). The node number is loaded from the straps
+only while the node reset is held, so it is static whenever a consumer
+runs, but no structure of the specification covers it. It needs either a
+synchronizer per domain or a specification row for a value loaded only
+under the node reset, with a check that its enable comes from that reset.
+
+Of the 73 reset groups every one ends in a reset synchronizer (the flop
+takes a constant or the stage before it) or in a synchronizer stage that is
+reset with its own source.
+
+## Planted cases
+
+`make -C tests/crossings test` runs the check on the netlist as built and on
+six planted inputs, each of which must fail with the expected line
+(1 minute 42 seconds with three at a time, 7 of 7 pass):
+
+| Planted input | Line the check printed |
+|---|---|
+| second flop of the `link_bridge` request synchronizer fed from the source, past the first | `FAIL: bus_clk -> link_clk, control.link_bridge.req_toggle -> control.link_bridge.req_sync.meta control.link_bridge.req_sync.out (2 paths)` |
+| OR of two `bus_clk` flops in front of the same synchronizer | `FAIL: bus_clk -> link_clk, control.link_bridge.req_toggle -> control.link_bridge.req_sync.meta (1 paths)` |
+| one bit of the held receive counters taken in every cycle (enable tied high) | `FAIL: eth_rx_clk[0] -> bf_clk, ethernet.g_port[0].eth.counter_crossing.held -> ethernet.g_port[0].eth.counter_crossing.dest_value (1 paths)` |
+| specification without the pins row | `FAIL: not in the specification: sync pins -> bus_clk,  -> control.straps_sync` |
+| specification with a row `bf_clk` to `dig_clk[p]` | `FAIL: specification row 37 (bf_clk to dig_clk[p], sync) has no such crossing in the netlist` |
+| a listed miss that matches nothing | `FAIL: listed miss planted.* -> planted.* matches no failing crossing, so the list is stale` |
+
+## Routed delays at b29f126
+
+The routed netlists of the last `make pnr` runs (commit b29f126, both grades,
+seeds 1 to 4) were loaded again by nextpnr without placing or routing, which
+writes the routed delays as SDF (about 2 minutes and 3 GB a run):
+
+```
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json node_routed.json \
+    --no-pack --no-place --no-route --sdf node.sdf
+```
+
+`scripts/crossing_delays.py` was run on the netlist those runs were made
+from, with the clock targets from each run's report. Each figure runs from
+the source clock pin to the destination pin with the setup time, at
+nextpnr's slow corner, and the largest share of its bound in each structure
+is shown (ns):
+
+| Run | Bounded groups | Over | sync | gray | held | ram |
+|---|---|---|---|---|---|---|
+| grade 8 seed 1 | 201 | 0 | 1.49 of 8.00 | 1.61 of 6.67 | 11.24 of 26.67 | 3.97 of 26.67 |
+| grade 8 seed 2 | 201 | 0 | 2.83 of 8.33 | 1.83 of 8.00 | 10.89 of 26.67 | 3.95 of 26.67 |
+| grade 8 seed 3 | 201 | 0 | 1.70 of 8.00 | 1.60 of 6.67 | 11.05 of 26.67 | 3.62 of 26.67 |
+| grade 8 seed 4 | 201 | 0 | 2.42 of 8.00 | 2.05 of 8.00 | 12.17 of 26.67 | 3.87 of 26.67 |
+| grade 7 seed 1 | 201 | 0 | 2.70 of 8.00 | 1.86 of 6.67 | 12.26 of 26.67 | 4.29 of 26.67 |
+| grade 7 seed 2 | 201 | 0 | 3.07 of 8.33 | 1.86 of 6.67 | 13.00 of 26.67 | 4.16 of 26.67 |
+| grade 7 seed 3 | 201 | 0 | 3.79 of 8.00 | 1.75 of 6.67 | 13.77 of 26.67 | 4.24 of 26.67 |
+| grade 7 seed 4 | 201 | 0 | 2.75 of 8.00 | 1.75 of 6.67 | 12.46 of 26.67 | 4.27 of 26.67 |
+
+Every bounded crossing is within its bound on all eight runs, the worst at
+52 % (a held switch BSN of the subband table, grade 7 seed 3). The other
+126 groups have no routed path to bound: 112 block RAMs whose write and
+read ports meet inside the EBR, and the pins, PLL lock and DELAYF flags.
+The 37 failing groups are not bounded.
+
+As a cross-check, the largest figure of each clock pair was compared with
+nextpnr's own unchecked "Max delay" line of the same run. Of 44 pairs, 14 to
+17 agree to 10 ps, and most others are lower, because nextpnr's figure also
+covers the resets and the failing paths. Four or five pairs come out higher
+than nextpnr's: `dig_clk[p]` and `link_io_clk` into `link_clk` by 0.6 to 2.1 ns,
+where we start the LUT RAM paths at the RAM output while nextpnr times
+them from the read address in `link_clk`, `bus_clk` into `link_clk` by 1.1
+to 1.8 ns on a held switch BSN through a 64-bit compare, and `bus_clk` into
+`eth_tx_clk` by up to 0.1 ns on two grade-7 runs. We did not find why
+nextpnr's pair figure is lower for these two pairs; ours is the larger one
+and is the one used.
+
+A planted copy of the grade-8 seed-1 SDF with 20 ns of routing on the input
+of the `link_clk` to `bf_clk` strobe synchronizer fails as it should:
+
+```
+planted: 201 crossings, 200 within their bound, 1 over, 0 not measured
+  over: sync link_clk -> bf_clk 20.395 ns against 8.333 ns (reorder.read_strobe_sync.toggle_sync.in -> reorder.read_strobe_sync.toggle_sync.meta)
+crossing delays: FAIL, 1 over their bound, 0 groups not measured
+```
+
+## Where it runs
+
+The netlist check and its planted cases run in CI (`clock-crossings`, stage 2
+after the node synthesis). The routed delays need routed runs of both grades
+and go to the full group (`crossing-routed-delays`, `make -C tests/crossings
+routed planted-routed`), so `make full` now runs its checks after both grades
+are routed.
+
+## What the check does not show
+
+- A bus of synchronizers counts as a Gray pointer when its source register is
+  named as one. The Gray coding itself is not proven from the netlist.
+- Held data passes when the capture enable (or, without one, the data input)
+  has a synchronizer of the same source domain at most one register back. The
+  check does not prove that the source holds the data while the destination
+  takes it.
+- LUT RAM and EBR reads pass with a synchronizer of the write domain at most
+  two registers behind the read address or enable, which shows the read is
+  paced by a pointer or handshake, not that it never overtakes the write.
+- The comparison with the specification is by clock pair and structure, not
+  by instance, so a second crossing of an already listed kind between the
+  same two domains passes unseen by it (the structure check still applies).
+- Register names come from the nets that Yosys keeps, and some flops carry
+  generated names (`..._TRELLIS_FF_Q_DI_...`) that change with any synthesis
+  change. The listed misses therefore match by name patterns.
+- The routed delays were taken at b29f126, whose routed runs exist, not at
+  68467dc. Clock insertion delays are left out, because the clocks have no
+  phase relation. nextpnr's ECP5 model has no arc from the LUT RAM write
+  clock to its output, so a LUT RAM figure starts at the RAM output.
+- Reset paths, DELAYF, ECLKSYNCB, CLKDIVF, DCCA and gearing-cell controls are
+  listed but not bounded, and nextpnr does not time them either.
