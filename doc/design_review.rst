@@ -161,9 +161,14 @@ The state is updated as tests and runs land.
      - Moderate
      - Reply FIFO, ARP handoff, counter snapshots, BSN restore moved into
        ``link_clk``.
-     - ``crossing_check``: crossings drawn from the synthesized netlist and
-       compared with the specification
-     - not built
+     - ``clock-crossings``: crossings drawn from the synthesized netlist,
+       sorted into the specification's structures and compared with its
+       crossing table; ``crossing-routed-delays`` bounds each one in the
+       routed delays
+     - runs in CI; 37 groups fail in three causes and are listed misses
+       (far-end reset and LED status synchronizers behind a gate, node
+       number without a synchronizer); routed delays within their bounds
+       at b29f126
    * - R13
      - Every PCLK pin of banks 3 and 6 is in ball rows G to L, so RGMII
        receive clocks cannot sit in the lowest rows.
