@@ -457,8 +457,6 @@ class Crossing:
         self.destination = destination
         self.structure = structure
         self.note = note
-        self.bits = 1
-        self.ok = structure not in ("unsynchronized",)
 
 
 def analyse(netlist):
@@ -522,8 +520,6 @@ def analyse(netlist):
     crossings = []
     resets = []
     for key, element in elements.items():
-        cell = netlist.cells[element.cell]
-        kind = cell["type"]
         enables = [port for port, role in element.inputs if role == "enable"]
         for port, role in element.inputs:
             if role == "io":
@@ -601,7 +597,6 @@ def forward_elements(netlist, bit, domain):
 def classify(netlist, element, port, bit, source, sources, enables, first_stage, level):
     """Structure of one crossing endpoint."""
     key = element.key
-    kind = netlist.cells[element.cell]["type"]
     source_kind = "" if source[0].startswith("<") else netlist.cells[source[0]]["type"]
 
     if key in first_stage and port == "DI":
