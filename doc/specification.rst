@@ -2151,13 +2151,12 @@ first flop takes its input straight from a flop of the source domain.
      - sync
    * - ``link_clk``
      - ``bf_clk``
-     - reorder EBRs written and read on separate ports, and the slot tag
-       passed by a handshake that closes the slot one block before its read
-     - ram, held
+     - reorder EBRs written and read on separate ports
+     - ram
    * - ``link_clk``
      - ``bf_clk``
-     - block strobe through a pulse synchronizer, BSN and sync flag held for
-       the whole block, ``timing_valid`` by two flops
+     - the block to read, its sync flag and the missing flags, held in
+       ``link_clk`` for the whole block and announced by a pulse synchronizer
      - sync, held
    * - ``bf_clk``, ``eth_tx_clk``
      - ``eth_tx_clk``, ``bf_clk``
@@ -2170,8 +2169,9 @@ first flop takes its input straight from a flop of the source domain.
      - ram, gray
    * - ``bus_clk``, ``eth_tx_clk``
      - ``eth_tx_clk``, ``bus_clk``
-     - reply FIFO in EBR, slot counts in Gray code, reply length and status
-       held with the slot
+     - reply FIFO in EBR, slot counts in Gray code, and the length,
+       destination address and port of each reply held in ``bus_clk`` with
+       its slot
      - ram, gray, held
    * - ``eth_rx_clk[k]``, ``eth_tx_clk``
      - ``eth_tx_clk``, ``eth_rx_clk[k]``
