@@ -62,6 +62,12 @@ def parameter(cell, name, default=""):
 
 
 def lut_inputs_used(cell):
+    if "used" not in cell:
+        cell["used"] = find_inputs_used(cell)
+    return cell["used"]
+
+
+def find_inputs_used(cell):
     init = int(parameter(cell, "INIT", "1" * 16), 2) & 0xFFFF
     used = []
     for position, name in enumerate("ABCD"):
@@ -259,6 +265,7 @@ class Netlist:
                     self.driver.setdefault(bit, ("<pin>", port, index))
 
         self.source_memo = {}
+        self.domain_memo = {}
         self.build_elements()
 
     # names
@@ -306,6 +313,11 @@ class Netlist:
 
     def domain_name(self, bit):
         """Clock domain of a clock net, named after the node_clocks output that carries it."""
+        if bit not in self.domain_memo:
+            self.domain_memo[bit] = self.find_domain_name(bit)
+        return self.domain_memo[bit]
+
+    def find_domain_name(self, bit):
         options = [label for hidden, label in self.labels.get(bit, []) if not hidden]
         scoped = sorted((label for label in options if label.startswith("clocks.") and depth(label) == 2),
                         key=lambda label: (len(label), label))
@@ -340,8 +352,12 @@ class Netlist:
         A flop's output has a name in every scope that the signal passes
         through. The source file of the flop tells its module, and the scope
         that is an instance of that module is found by a vote over all flops."""
+        modules = {}
+
         def module_of(element):
-            return Path(element.source_file.split(":")[0]).stem
+            if element.key not in modules:
+                modules[element.key] = Path(element.source_file.split(":")[0]).stem
+            return modules[element.key]
 
         candidates = {}
         votes = collections.defaultdict(collections.Counter)
@@ -385,6 +401,9 @@ class Netlist:
             if not isinstance(net, int) or net in seen:
                 continue
             seen.add(net)
+            if net != bit and net in self.source_memo:
+                result |= self.source_memo[net]
+                continue
             name, port, index = self.driver.get(net, (None, None, None))
             if name is None:
                 continue
@@ -526,7 +545,8 @@ def analyse(netlist):
                 continue
             for bit in netlist.pin_nets(element.cell, port):
                 sources = netlist.sources(bit)
-                foreign = [source for source in sources if netlist.source_domain(source) != element.domain]
+                foreign = sorted((source for source in sources if netlist.source_domain(source) != element.domain),
+                                 key=str)
                 if not foreign:
                     continue
                 for source in foreign:
@@ -550,7 +570,7 @@ def analyse(netlist):
         pins = CONTROL_PINS.get(cell["type"], ())
         for port in pins:
             for bit in netlist.pin_nets(name, port):
-                for source in netlist.sources(bit):
+                for source in sorted(netlist.sources(bit), key=str):
                     direct = netlist.drives_directly(source, bit)
                     structure = "control" if direct else "unsynchronized"
                     note = "" if direct else "logic between the source and an asynchronous control pin"
