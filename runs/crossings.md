@@ -16,7 +16,8 @@ bound of its structure, which the same section derives.
 ## Crossings at 68467dc
 
 `make synth` on commit 68467dc, then `python3 scripts/crossings.py
-build/node/node.json` (25 s on the loaded machine, 1.5 GB):
+build/node/node.json` (about 15 s of processor time and 1.5 GB; 24 s with a
+load of 20 on the machine):
 
 ```
 crossings: 13 clock domains
@@ -47,6 +48,13 @@ runs, but no structure of the specification covers it. It needs either a
 synchronizer per domain or a specification row for a value loaded only
 under the node reset, with a check that its enable comes from that reset.
 
+The specification also listed a `link_clk` to `bf_clk` crossing of block
+strobe, BSN and `timing_valid` in the control unit. Its outputs are left
+open in `node_top`, so synthesis removes it and the netlist has no such
+crossing. The row now describes the crossing that the reorder unit makes
+itself (block, sync flag and missing flags, held, announced by a pulse
+synchronizer). The unused logic in `control.sv` is still in the RTL.
+
 Of the 73 reset groups every one ends in a reset synchronizer (the flop
 takes a constant or the stage before it) or in a synchronizer stage that is
 reset with its own source.
@@ -54,8 +62,9 @@ reset with its own source.
 ## Planted cases
 
 `make -C tests/crossings test` runs the check on the netlist as built and on
-six planted inputs, each of which must fail with the expected line
-(1 minute 42 seconds with three at a time, 7 of 7 pass):
+six planted inputs, each of which must fail with the expected line, all
+seven at once. In `scripts/run_checks.py --only clock-crossings` it took 60 s
+with a load of 20 on the machine, and 7 of 7 pass:
 
 | Planted input | Line the check printed |
 |---|---|
