@@ -298,7 +298,8 @@ class Netlist:
                 chain.append("undriven")
                 break
             if name == "<pin>":
-                chain.append("pin %s" % port)
+                width = len(self.ports[port]["bits"])
+                chain.append("pin %s" % port if width == 1 else "pin %s[%d]" % (port, index))
                 break
             cell = self.cells[name]
             chain.append("%s %s.%s" % (cell["type"], name, port))
@@ -924,9 +925,13 @@ def main():
     groups = mark_gray(group(crossings))
     reset_groups = group(resets)
 
+    failures = 0
     print("crossings: %d clock domains" % len(netlist.domains))
     for domain, chain in sorted(netlist.domains.items()):
         print("  %-14s %s" % (doc_domain(domain), " <- ".join(chain)))
+        if not (chain[-1].startswith("pin ") or chain[-1].startswith("OSCG ")):
+            print("FAIL: clock %s does not come from a pin or the oscillator through clock cells" % domain)
+            failures += 1
 
     counts = collections.Counter(item.structure for item in groups)
     print("crossings: %d groups of %d paths: %s" % (len(groups), len(crossings), ", ".join(
@@ -938,7 +943,6 @@ def main():
     # failures, some of them listed
     misses = read_misses(args.misses)
     used = set()
-    failures = 0
     for item in groups + reset_groups:
         if item.structure != "unsynchronized":
             continue
