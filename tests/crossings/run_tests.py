@@ -38,6 +38,14 @@ def one(module, pattern):
     return found[0]
 
 
+def new_bit(module):
+    """A net number that the netlist does not use yet."""
+    used = [bit for cell in module["cells"].values() for bits in cell["connections"].values() for bit in bits]
+    used += [bit for net in module["netnames"].values() for bit in net["bits"]]
+    used += [bit for port in module["ports"].values() for bit in port["bits"]]
+    return max(bit for bit in used if isinstance(bit, int))
+
+
 def plant_bypass(module):
     """The second synchronizer flop takes the source straight, past the first."""
     first = one(module, r"control\.link_bridge\.req_sync\.meta")
@@ -50,8 +58,7 @@ def plant_logic(module):
     """An OR of two bus_clk flops in front of a synchronizer."""
     first = one(module, r"control\.link_bridge\.req_sync\.meta")
     other = one(module, r"scatter\.subband_table\.request_sync\.meta")
-    highest = max(bit for cell in module["cells"].values() for bits in cell["connections"].values()
-                  for bit in bits if isinstance(bit, int))
+    highest = new_bit(module)
     module["cells"]["planted_or"] = {
         "hide_name": 0, "type": "LUT4", "parameters": {"INIT": format(0xEEEE, "016b")}, "attributes": {},
         "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input", "Z": "output"},
@@ -71,6 +78,22 @@ def plant_enable(module):
     return "counter_crossing.dest_value"
 
 
+def plant_clock(module):
+    """A synchronizer flop clocked through a gate in the fabric."""
+    target = one(module, r"control\.link_bridge\.req_sync\.meta")
+    enable = one(module, r"scatter\.subband_table\.request_sync\.out")
+    highest = new_bit(module)
+    module["cells"]["planted_gate"] = {
+        "hide_name": 0, "type": "LUT4", "parameters": {"INIT": format(0x8888, "016b")}, "attributes": {},
+        "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input", "Z": "output"},
+        "connections": {"A": module["cells"][target]["connections"]["CLK"],
+                        "B": module["cells"][enable]["connections"]["Q"], "C": ["0"], "D": ["0"],
+                        "Z": [highest + 1]},
+    }
+    module["cells"][target]["connections"]["CLK"] = [highest + 1]
+    return "does not come from a pin or the oscillator"
+
+
 def write_netlist(data, module, plant, path):
     mark = plant(module)
     path.write_text(json.dumps(data))
@@ -87,7 +110,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="the node netlist, build/node/node.json")
     parser.add_argument("--build", default=str(ROOT / "build" / "crossings"))
-    parser.add_argument("--jobs", type=int, default=7)
+    parser.add_argument("--jobs", type=int, default=8)
     args = parser.parse_args()
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
@@ -95,7 +118,8 @@ def main():
     cases = []
 
     # planted netlists
-    for name, plant in (("bypass", plant_bypass), ("logic", plant_logic), ("enable", plant_enable)):
+    for name, plant in (("bypass", plant_bypass), ("logic", plant_logic), ("enable", plant_enable),
+                        ("clock", plant_clock)):
         data = json.loads(Path(args.netlist).read_text())
         top = [module for module in data["modules"].values()
                if str(module.get("attributes", {}).get("top", "0")).strip("0 ")][0]
