@@ -62,15 +62,17 @@ reset with its own source.
 ## Planted cases
 
 `make -C tests/crossings test` runs the check on the netlist as built and on
-six planted inputs, each of which must fail with the expected line, all
-seven at once. In `scripts/run_checks.py --only clock-crossings` it took 60 s
-with a load of 20 on the machine, and 7 of 7 pass:
+seven planted inputs, each of which must fail with the expected line, all
+eight at once. In `scripts/run_checks.py --only clock-crossings` it took 60 s
+with a load of 20 on the machine (before the clock case was added, 67 s
+for the make target after), and 8 of 8 pass:
 
 | Planted input | Line the check printed |
 |---|---|
 | second flop of the `link_bridge` request synchronizer fed from the source, past the first | `FAIL: bus_clk -> link_clk, control.link_bridge.req_toggle -> control.link_bridge.req_sync.meta control.link_bridge.req_sync.out (2 paths)` |
 | OR of two `bus_clk` flops in front of the same synchronizer | `FAIL: bus_clk -> link_clk, control.link_bridge.req_toggle -> control.link_bridge.req_sync.meta (1 paths)` |
 | one bit of the held receive counters taken in every cycle (enable tied high) | `FAIL: eth_rx_clk[0] -> bf_clk, ethernet.g_port[0].eth.counter_crossing.held -> ethernet.g_port[0].eth.counter_crossing.dest_value (1 paths)` |
+| the first flop of the same synchronizer clocked through a LUT | `FAIL: clock net 101159 does not come from a pin or the oscillator through clock cells` |
 | specification without the pins row | `FAIL: not in the specification: sync pins -> bus_clk,  -> control.straps_sync` |
 | specification with a row `bf_clk` to `dig_clk[p]` | `FAIL: specification row 37 (bf_clk to dig_clk[p], sync) has no such crossing in the netlist` |
 | a listed miss that matches nothing | `FAIL: listed miss planted.* -> planted.* matches no failing crossing, so the list is stale` |
