@@ -24,7 +24,8 @@ routed:
 	  run=grade$${speed}_seed$$seed; dir=$(NODE)/$$run; \
 	  test -f $$dir/node_routed.json || { echo "crossings: $$dir/node_routed.json missing"; exit 1; }; \
 	  nextpnr-ecp5 --85k --package CABGA381 --speed $$speed --json $$dir/node_routed.json \
-	    --no-pack --no-place --no-route --sdf $(BUILD)/routed/$$run.sdf --log $(BUILD)/routed/$$run.log > /dev/null || exit 1; \
+	    --no-pack --no-place --no-route --sdf $(BUILD)/routed/$$run.sdf --log $(BUILD)/routed/$$run.log > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/routed/$$run.log; exit 1; }; \
 	  runs="$$runs $$run:$(BUILD)/routed/$$run.sdf:$$dir/report.json"; \
 	done; done; \
 	$(PYTHON) $(ROOT)/scripts/crossing_delays.py $(NODE)/node.json $$runs --output $(BUILD)/routed/delays.json
@@ -33,6 +34,7 @@ routed:
 # seed 1 is given 20 ns of routing.
 planted-routed:
 	$(PYTHON) plant_delay.py $(NODE)/node.json $(BUILD)/routed/grade8_seed1.sdf $(BUILD)/routed/planted.sdf
-	! $(PYTHON) $(ROOT)/scripts/crossing_delays.py $(NODE)/node.json \
-	  planted:$(BUILD)/routed/planted.sdf:$(NODE)/grade8_seed1/report.json | tee $(BUILD)/routed/planted.out
-	grep -q "^  over: sync link_clk -> bf_clk" $(BUILD)/routed/planted.out
+	$(PYTHON) $(ROOT)/scripts/crossing_delays.py $(NODE)/node.json \
+	  planted:$(BUILD)/routed/planted.sdf:$(NODE)/grade8_seed1/report.json > $(BUILD)/routed/planted.out; \
+	  test $$? -eq 1 || { echo "crossings: the planted routed delay was not rejected"; exit 1; }
+	grep "^  over: sync link_clk -> bf_clk" $(BUILD)/routed/planted.out
