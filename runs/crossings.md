@@ -42,7 +42,13 @@ the far end are asserted without a clock, so when one ends just as the
 other begins the OR can dip for a moment, and the bus can then see
 `target_in_reset` low for one cycle while the far end is in reset. For the
 LEDs a glitch can blink a status LED. The fix registers the gate output in its own
-domain first (one flop each). The node number is loaded from the straps
+domain first (one flop each). We tried
+this fix on a copy of the tree, not in `rtl/` here: with it the ten groups
+of the first two causes pass as synchronizers (and their four listed-miss
+entries become stale, so the check fails until they are removed with the
+fix), `make lint` is clean, the control unit testbench passes 329 of 329,
+and the top-level tests `top_registers`, `top_resets_quiet` and
+`top_resets_output` pass. The node number is loaded from the straps
 only while the node reset is held, so it is static whenever a consumer
 runs, but no structure of the specification covers it. It needs either a
 synchronizer per domain or a specification row for a value loaded only
