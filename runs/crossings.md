@@ -44,7 +44,7 @@ other begins the OR can dip for a moment, and the bus can then see
 LEDs a glitch can blink a status LED. The fix registers the gate output in its own
 domain first (one flop each). We tried
 this fix on a copy of the tree, not in `rtl/` here: with it the ten groups
-of the first two causes pass as synchronizers (and their four listed-miss
+of the first two causes pass as synchronizers (and their five listed-miss
 entries become stale, so the check fails until they are removed with the
 fix), `make lint` is clean, the control unit testbench passes 329 of 329,
 and the top-level tests `top_registers`, `top_resets_quiet` and
