@@ -41,9 +41,9 @@ synchronizer flop, so a glitch of the gate can be caught. The two resets of
 the far end are asserted without a clock, so when one ends just as the
 other begins the OR can dip for a moment, and the bus can then see
 `target_in_reset` low for one cycle while the far end is in reset. For the
-LEDs a glitch can blink a status LED. The fix registers the gate output in its own
-domain first (one flop each). We tried
-this fix on a copy of the tree, not in `rtl/` here: with it the ten groups
+LEDs a glitch can blink a status LED. The fix registers the gate output in
+its own domain first (one flop each). We tried this fix on a copy of the
+tree, not in `rtl/` here: with it the ten groups
 of the first two causes pass as synchronizers (and their five listed-miss
 entries become stale, so the check fails until they are removed with the
 fix), `make lint` is clean, the control unit testbench passes 329 of 329,
@@ -61,9 +61,9 @@ crossing. The row now describes the crossing that the reorder unit makes
 itself (block, sync flag and missing flags, held, announced by a pulse
 synchronizer). The unused logic in `control.sv` is still in the RTL.
 
-Of the 73 reset groups every one ends in a reset synchronizer (the flop
-takes a constant or the stage before it) or in a synchronizer stage that is
-reset with its own source.
+Every one of the 322 reset paths (73 groups) ends in a reset synchronizer:
+64 at a first stage, whose data input is a constant, and 258 at a later
+stage, whose data input is the stage before it with the same reset.
 
 ## Planted cases
 
@@ -115,7 +115,9 @@ Every bounded crossing is within its bound on all eight runs, the worst at
 52 % (a held switch BSN of the subband table, grade 7 seed 3). The other
 126 groups have no routed path to bound: 112 block RAMs whose write and
 read ports meet inside the EBR, and the pins, PLL lock and DELAYF flags.
-The 37 failing groups are not bounded.
+The netlist check on the b29f126 netlist passes with the same list of
+misses (428 groups, 33 of them failing), and the failing groups are not
+bounded.
 
 As a cross-check, the largest figure of each clock pair was compared with
 nextpnr's own unchecked "Max delay" line of the same run. Of 44 pairs, 14 to
