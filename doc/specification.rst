@@ -2350,15 +2350,15 @@ DELAYF flags and clock and I/O cell controls are not bounded, and an EBR
 written in one domain and read in another has no routed path between its
 ports.
 
-=========  ==================================  ===================
-Structure  Bound                               ``bf_clk`` example
-=========  ==================================  ===================
+=========  ==================================  =======================
+Structure  Bound                               Example into ``bf_clk``
+=========  ==================================  =======================
 sync       one destination period              8.33 ns
-gray       one source or destination period,   6.67 ns from
-           whichever is shorter                ``link_io_clk``
+gray       one source or destination period,   8.00 ns from
+           whichever is shorter                ``eth_tx_clk``
 held       two destination periods             16.67 ns
 ram        two destination periods             16.67 ns
-=========  ==================================  ===================
+=========  ==================================  =======================
 
 Speed grade 7
 -------------
