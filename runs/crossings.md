@@ -27,6 +27,13 @@ crossings: 37 specification rows, 0 netlist groups not listed there, 0 rows not 
 crossings: pass, 0 failures
 ```
 
+After main's timing stages between units (7395d31) were merged in (merge
+commit d98c9b9), `make synth` and the check give 425 groups of 15,409 paths
+(control 68, gray 42, held 43, ram 140, sync 95, unsynchronized 37), the
+same 73 reset groups, no difference from the specification, and the same 37
+failing groups, all listed (the node number now reaches 1,115 paths). The
+table in `doc/crossings.rst` is generated at d98c9b9.
+
 The 37 failing groups are listed misses in `tests/crossings/misses.txt`, so
 the check passes while it still prints each of them. They have three causes.
 
