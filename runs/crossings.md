@@ -158,7 +158,9 @@ are routed.
 ## What the check does not show
 
 - A bus of synchronizers counts as a Gray pointer when its source register is
-  named as one. The Gray coding itself is not proven from the netlist.
+  named as one. The Gray coding itself is not proven from the netlist, and a
+  bus that is neither Gray nor held stable (a binary count, say) passes as
+  independent single bits.
 - Held data passes when the capture enable (or, without one, the data input)
   has a synchronizer of the same source domain at most one register back. The
   check does not prove that the source holds the data while the destination
