@@ -55,7 +55,9 @@ of the first two causes pass as synchronizers (and their five listed-miss
 entries become stale, so the check fails until they are removed with the
 fix), `make lint` is clean, the control unit testbench passes 329 of 329,
 and the top-level tests `top_registers`, `top_resets_quiet` and
-`top_resets_output` pass. The node number is loaded from the straps
+`top_resets_output` pass. On a copy of the merged tree (d98c9b9) with the
+fix and without the five entries, the check passes with 28 failing groups,
+all of them the node number. The node number is loaded from the straps
 only while the node reset is held, so it is static whenever a consumer
 runs, but no structure of the specification covers it. It needs either a
 synchronizer per domain or a specification row for a value loaded only
