@@ -62,11 +62,13 @@ paths:
 	      --log $$run/nextpnr.log --clock bf_clk --clock link_clk > $$run/paths.md" & \
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 
-# every full-size result from committed files
-full: model pnr full-checks
+# every full-size result from committed files; the checks come last because
+# the crossing delays read the routed runs of both grades
+full: model pnr
 	$(MAKE) pnr SPEED=7
 	$(MAKE) paths
 	$(MAKE) paths SPEED=7
+	$(MAKE) full-checks
 
 full-checks:
 	$(PYTHON) scripts/run_checks.py --group full
