@@ -632,10 +632,18 @@ module control
   bit_sync #(.WIDTH(8)) led_sync (
     .clk (osc_clk), .rst (osc_rst), .in ({led_host, led_value}), .out ({led_host_at_osc, led_value_at_osc})
   );
+  // The status is gathered in a link_clk flop first, so no gate sits in
+  // front of the synchronizer.
+  logic [2:0] status_at_link;
+
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst) status_at_link <= '0;
+    else          status_at_link <= {&dig_aligned, &links_running, timing_valid};
+
   bit_sync #(.WIDTH(3)) status_sync (
     .clk (osc_clk),
     .rst (osc_rst),
-    .in  ({&dig_aligned, &links_running, timing_valid}),
+    .in  (status_at_link),
     .out (status_at_osc)
   );
 

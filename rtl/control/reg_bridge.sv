@@ -50,10 +50,18 @@ module reg_bridge
   reset_sync bus_reset_at_dest (.clk(dest_clk), .rst_in(bus_rst), .rst_out(dest_bus_rst));
   assign far_rst = dest_rst | dest_bus_rst;
 
+  // The far-end reset passes a flop before it crosses, so no glitch of the
+  // OR gate reaches the synchronizer. It is set without a clock, as before.
+  logic far_rst_held;
+
+  always_ff @(posedge dest_clk or posedge far_rst)
+    if (far_rst) far_rst_held <= 1'b1;
+    else         far_rst_held <= 1'b0;
+
   bit_sync #(.RESET_VALUE(1'b1)) far_reset_seen (
     .clk (bus_clk),
     .rst (bus_rst),
-    .in  (far_rst),
+    .in  (far_rst_held),
     .out (target_in_reset)
   );
 
