@@ -1609,7 +1609,10 @@ voids because ``tx_ready`` was low, but only approximately, because the link
 cannot tell them from a real void that arrives while ``tx_ready`` is low.
 ``link_control`` has no reset at all. It takes its value at configuration,
 and a reset of ``link_clk`` and a node reset both leave it as the host wrote
-it.
+it. A counter read takes the stored value and the pending count in the cycle
+of the access and adds them in the next, so the link answers two cycles after
+the access (four after the bridge's request, with the link's own stages) and
+still returns the count at the time of the access.
 
 Code errors are counted in every state, training included, although only
 aligned and running act on them. Clearing enable takes the link down at once
