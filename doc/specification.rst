@@ -2247,6 +2247,13 @@ first flop takes its input straight from a flop of the source domain.
      - ``eth_rx_clk[0]``
      - bus activity toggle, by two flops
      - sync
+   * - ``bus_clk``
+     - ``link_clk``, ``bf_clk``
+     - node number, loaded from the straps only during the node reset, by
+       two flops without reset in each domain (the reorder read side takes
+       its ``bf_clk`` copy from the ``link_clk`` one), so each copy has
+       settled before the domain leaves the node reset
+     - sync
    * - every domain
      - ``bus_clk``
      - status and counters by a snapshot request and acknowledge (the
@@ -2403,7 +2410,8 @@ stages inside, the others get them at the top level). The bridges sit near
 the middle of the die and the units at its edges. The request fields of a
 stage load only with its ``cfg_valid``, so synthesis keeps one stage per
 region. A unit behind such stages therefore has 14 of the bridge's 16 cycles
-for its answer.
+for its answer. The beamformer registers an access and its decoded address
+before the read mux, so it answers two cycles after the access.
 
 =============  ===  ====  ==================================================
 Signal         Dir  Bits  Meaning

@@ -459,6 +459,37 @@ module beamformer
     else if (shift_write)
       requant_shift <= shift_value;
 
+  // Register reads take two cycles. The first registers the access with its
+  // decoded address next to the counters, because the address arrives from a
+  // bridge stage across the die and the read mux would not fit behind it in
+  // one bf_clk cycle.
+  logic        access_valid;
+  logic        access_write;
+  logic        access_refuse;
+  logic        access_bad;
+  logic [31:0] access_wdata;
+  logic [5:0]  access_select;
+  logic [1:0]  access_node;
+
+  always_ff @(posedge bf_clk or posedge bf_rst)
+    if (bf_rst)
+      access_valid <= 1'b0;
+    else
+      access_valid <= bf_cfg_valid;
+
+  always_ff @(posedge bf_clk) begin
+    access_write  <= bf_cfg_write;
+    access_wdata  <= bf_cfg_wdata;
+    access_node   <= bf_cfg_addr[3:2];
+    access_select <= {bf_cfg_addr[11:4] == MISSING_ADDR[11:4] && bf_cfg_addr[1:0] == 2'b00,
+                      bf_cfg_addr == SATURATIONS_ADDR, bf_cfg_addr == ERRORS_ADDR,
+                      bf_cfg_addr == BLOCKS_ADDR, bf_cfg_addr == STATUS_ADDR, bf_cfg_addr == SHIFT_ADDR};
+    access_refuse <= bf_cfg_write && (bf_cfg_addr == SHIFT_ADDR ? bf_cfg_wdata > 32'd23 : 1'b1);
+    access_bad    <= !(bf_cfg_addr inside {SHIFT_ADDR, STATUS_ADDR, BLOCKS_ADDR, ERRORS_ADDR, SATURATIONS_ADDR,
+                                           MISSING_ADDR, MISSING_ADDR + 12'h004, MISSING_ADDR + 12'h008,
+                                           MISSING_ADDR + 12'h00C});
+  end
+
   always_ff @(posedge bf_clk or posedge bf_rst)
     if (bf_rst) begin
       blocks_formed  <= '0;
@@ -476,45 +507,22 @@ module beamformer
         if (out_block_end && out_missing[m])
           missing_blocks[m] <= missing_blocks[m] + 1'b1;
 
-      bf_cfg_done   <= bf_cfg_valid;
+      bf_cfg_done   <= access_valid;
       bf_cfg_rdata  <= '0;
       bf_cfg_status <= STATUS_OK;
 
-      if (bf_cfg_valid)
-        case (bf_cfg_addr)
-          SHIFT_ADDR: begin
-            bf_cfg_rdata <= bf_cfg_write ? bf_cfg_wdata : 32'(requant_shift);
-            if (bf_cfg_write && bf_cfg_wdata > 32'd23)
-              bf_cfg_status <= STATUS_REFUSED;
-          end
-          STATUS_ADDR: begin
-            bf_cfg_rdata <= {29'd0, block_open, requested_seen != active_bank, active_bank};
-            if (bf_cfg_write)
-              bf_cfg_status <= STATUS_REFUSED;
-          end
-          BLOCKS_ADDR: begin
-            bf_cfg_rdata <= blocks_formed;
-            if (bf_cfg_write)
-              bf_cfg_status <= STATUS_REFUSED;
-          end
-          ERRORS_ADDR: begin
-            bf_cfg_rdata <= input_errors;
-            if (bf_cfg_write)
-              bf_cfg_status <= STATUS_REFUSED;
-          end
-          SATURATIONS_ADDR: begin
-            bf_cfg_rdata <= saturations;
-            if (bf_cfg_write)
-              bf_cfg_status <= STATUS_REFUSED;
-          end
-          MISSING_ADDR, MISSING_ADDR + 12'h004, MISSING_ADDR + 12'h008, MISSING_ADDR + 12'h00C: begin
-            bf_cfg_rdata <= missing_blocks[bf_cfg_addr[3:2]];
-            if (bf_cfg_write)
-              bf_cfg_status <= STATUS_REFUSED;
-          end
-          default:
-            bf_cfg_status <= STATUS_BAD_ADDR;
-        endcase
+      if (access_valid) begin
+        bf_cfg_rdata <= ({32{access_select[0]}} & (access_write ? access_wdata : 32'(requant_shift))) |
+                        ({32{access_select[1]}} & {29'd0, block_open, requested_seen != active_bank, active_bank}) |
+                        ({32{access_select[2]}} & blocks_formed) |
+                        ({32{access_select[3]}} & input_errors) |
+                        ({32{access_select[4]}} & saturations) |
+                        ({32{access_select[5]}} & missing_blocks[access_node]);
+        if (access_bad)
+          bf_cfg_status <= STATUS_BAD_ADDR;
+        else if (access_refuse)
+          bf_cfg_status <= STATUS_REFUSED;
+      end
     end
 
 endmodule

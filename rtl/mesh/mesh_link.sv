@@ -170,6 +170,22 @@ module mesh_link
     .tx_enable       (tx_enable)
   );
 
+  // Table state staged at the link, because the subband table sits next to
+  // scatter and the snapshot compares these fields in the cycle they arrive.
+  // Snapshots only check that the fields stayed the same, so a cycle of
+  // delay is harmless.
+  logic [7:0]  table_active_stage;
+  logic [7:0]  table_pending_stage;
+  logic        table_armed_stage;
+  logic [63:0] table_switch_stage;
+
+  always_ff @(posedge link_clk) begin
+    table_active_stage  <= table_active_version;
+    table_pending_stage <= table_pending_version;
+    table_armed_stage   <= table_armed;
+    table_switch_stage  <= table_switch_bsn;
+  end
+
   mesh_core #(
     .LINK (LINK)
   ) core (
@@ -225,10 +241,10 @@ module mesh_link
     .source_aligned       (source_aligned),
     .alignment_drop       (alignment_drop),
     .running              (running),
-    .table_active_version (table_active_version),
-    .table_pending_version (table_pending_version),
-    .table_armed          (table_armed),
-    .table_switch_bsn     (table_switch_bsn),
+    .table_active_version (table_active_stage),
+    .table_pending_version (table_pending_stage),
+    .table_armed          (table_armed_stage),
+    .table_switch_bsn     (table_switch_stage),
     .table_read_addr      (table_read_addr),
     .table_read_data      (table_read_data),
     .copy_request         (copy_request),

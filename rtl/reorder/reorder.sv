@@ -196,6 +196,12 @@ module reorder
   );
 
   // read sequence, one word every 10 cycles
+  // node number for the read side; it changes only while both domains are
+  // held in the node reset
+  logic [1:0] node_id_bf;
+
+  bit_sync #(.WIDTH(2)) node_id_sync (.clk(bf_clk), .rst(1'b0), .in(node_id), .out(node_id_bf));
+
   logic       reading;
   logic [5:0] read_word;
   logic [3:0] read_phase;
@@ -220,7 +226,7 @@ module reorder
         read_word  <= '0;
         read_phase <= '0;
         read_slot  <= hold_bsn[4:0];
-        rotate     <= node_id;
+        rotate     <= node_id_bf;
         in_bsn     <= hold_bsn;
         in_sync    <= hold_sync;
         in_missing <= hold_missing;

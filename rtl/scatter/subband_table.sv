@@ -270,7 +270,7 @@ module subband_table
   localparam int RECORD_BITS = 77;
 
   logic                   reached;
-  logic [RECORD_BITS-1:0] record_now;
+  logic [RECORD_BITS-1:0] record_now  = '0;
   logic [RECORD_BITS-1:0] record_held = '0;
   logic                   record_toggle;
   logic                   record_ack;
@@ -279,11 +279,15 @@ module subband_table
   logic                   record_send;
   logic                   record_settled;
 
-  assign reached    = pending && !behind[63];
-  assign record_now = {pending, active_bank_new,
-                       reached ? active_bank_new    : active_bank_old,
-                       reached ? active_version_new : active_version_old,
-                       reached ? switch_point       : since_old};
+  // The record is built a cycle ahead, so the 64-bit compare with the block
+  // BSN does not sit in front of the record compare.
+  assign reached = pending && !behind[63];
+
+  always_ff @(posedge link_clk)
+    record_now <= {pending, active_bank_new,
+                   reached ? active_bank_new    : active_bank_old,
+                   reached ? active_version_new : active_version_old,
+                   reached ? switch_point       : since_old};
 
   bit_sync record_ack_sync (.clk(link_clk), .rst(link_cross_rst), .in(record_ack), .out(record_ack_at_link));
 
@@ -334,11 +338,20 @@ module subband_table
     else if (copy_request[1]) request_first = 2'd1;
     else                      request_first = 2'd2;
 
-  // registered, because it crosses to bus_clk
+  // Registered, because it crosses to bus_clk. The record lags the table
+  // state by a cycle, so the first cycle of a release never counts as
+  // settled.
+  logic release_seen;
+
   always_ff @(posedge link_clk or posedge link_cross_rst)
-    if (link_cross_rst) copy_want <= 1'b0;
-    else                copy_want <= copy_state == COPY_LOCK || copy_state == COPY_GRANT ||
-                                     (copy_state == COPY_RELEASE && !record_settled);
+    if (link_cross_rst) begin
+      copy_want    <= 1'b0;
+      release_seen <= 1'b0;
+    end else begin
+      copy_want    <= copy_state == COPY_LOCK || copy_state == COPY_GRANT ||
+                      (copy_state == COPY_RELEASE && (!record_settled || !release_seen));
+      release_seen <= copy_state == COPY_RELEASE;
+    end
 
   always_ff @(posedge link_clk or posedge link_cross_rst)
     if (link_cross_rst) begin

@@ -113,6 +113,27 @@ module node_top
   logic        timing_from_host;
   logic [1:0]  node_number;
 
+  // The node number is a bus_clk register that changes only during the node
+  // reset, while every domain is held. Each domain takes its own copy through
+  // a synchronizer without reset, so the copy has settled when the domain's
+  // reset ends.
+  logic [1:0] node_number_link;
+  logic [1:0] node_number_bf;
+
+  bit_sync #(.WIDTH(2)) node_number_link_sync (
+    .clk (link_clk),
+    .rst (1'b0),
+    .in  (node_number),
+    .out (node_number_link)
+  );
+
+  bit_sync #(.WIDTH(2)) node_number_bf_sync (
+    .clk (bf_clk),
+    .rst (1'b0),
+    .in  (node_number),
+    .out (node_number_bf)
+  );
+
   // timing takeover, the lowest link with a load wins
   logic [2:0]       peer_load;
   logic [2:0][63:0] peer_next_sync_bsn;
@@ -124,16 +145,22 @@ module node_top
   logic [5:0]       peer_timing_deadline;
   logic [2:0]       links_running;
 
-  always_comb begin
-    peer_timing_load            = |peer_load;
-    peer_timing_next_sync_bsn   = peer_next_sync_bsn[0];
-    peer_timing_blocks_per_sync = peer_blocks_per_sync[0];
-    peer_timing_deadline        = peer_deadline[0];
+  // The offer is registered between the links at the right edge and the
+  // timing unit in the middle; the links hold its fields until timing is
+  // valid, so a cycle more is harmless.
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst) peer_timing_load <= 1'b0;
+    else          peer_timing_load <= |peer_load;
+
+  always_ff @(posedge link_clk) begin
+    peer_timing_next_sync_bsn   <= peer_next_sync_bsn[0];
+    peer_timing_blocks_per_sync <= peer_blocks_per_sync[0];
+    peer_timing_deadline        <= peer_deadline[0];
     for (int link = PEERS - 1; link >= 0; link--)
       if (peer_load[link]) begin
-        peer_timing_next_sync_bsn   = peer_next_sync_bsn[link];
-        peer_timing_blocks_per_sync = peer_blocks_per_sync[link];
-        peer_timing_deadline        = peer_deadline[link];
+        peer_timing_next_sync_bsn   <= peer_next_sync_bsn[link];
+        peer_timing_blocks_per_sync <= peer_blocks_per_sync[link];
+        peer_timing_deadline        <= peer_deadline[link];
       end
   end
 
@@ -589,7 +616,7 @@ module node_top
   scatter scatter (
     .link_clk           (link_clk),
     .link_rst           (link_rst),
-    .node_id            (node_number),
+    .node_id            (node_number_link),
     .block_strobe       (scatter_block_strobe),
     .block_bsn          (scatter_block_bsn),
     .block_sync         (scatter_block_sync),
@@ -696,7 +723,7 @@ module node_top
     .link_rst           (link_rst),
     .bf_clk             (bf_clk),
     .bf_rst             (bf_rst),
-    .node_id            (node_number),
+    .node_id            (node_number_link),
     .block_strobe       (reorder_block_strobe),
     .block_bsn          (reorder_block_bsn),
     .block_sync         (reorder_block_sync),
@@ -823,7 +850,7 @@ module node_top
     .bf_clk          (bf_clk),
     .bf_rst          (bf_rst),
     .bf_node_rst     (bf_node_rst),
-    .node_id         (node_number),
+    .node_id         (node_number_bf),
     .out_block_start (out_block_start),
     .out_bsn         (out_bsn),
     .out_sync        (out_sync),
@@ -930,7 +957,7 @@ module node_top
       .gear_rst              (link_gear_rst),
       .link_clk              (link_clk),
       .link_rst              (link_rst),
-      .node_id               (node_number),
+      .node_id               (node_number_link),
       .rx_clk_pad            (mesh_rx_clk[link]),
       .rx_lane_pad           (mesh_rx_lane[3 * link +: 3]),
       .tx_clk_pad            (mesh_tx_clk[link]),
