@@ -74,6 +74,33 @@ Every one of the 322 reset paths (73 groups) ends in a reset synchronizer:
 64 at a first stage, whose data input is a constant, and 258 at a later
 stage, whose data input is the stage before it with the same reset.
 
+## Crossings at 99bb31e
+
+Two commits removed the three causes above. 0d37e47 registers the OR of the
+far-end resets in each register bridge and the LED status gate in its own
+`link_clk` flop, which is the fix tried on the copy. 99bb31e gives `link_clk`
+and `bf_clk` their own copy of the node number through a two-flop
+synchronizer without reset (the reorder read side takes its `bf_clk` copy
+from the `link_clk` one), and the specification's table has a row for it.
+The number changes only while the node reset holds every domain, and a
+synchronizer without reset keeps following it through that reset, so each
+copy has settled when its domain starts. `make synth` and the check on
+99bb31e:
+
+```
+crossings: 13 clock domains
+crossings: 390 groups of 14364 paths: control 68, gray 42, held 38, ram 140, sync 102
+crossings: 73 reset groups of 322 paths: reset 73
+crossings: 38 specification rows, 0 netlist groups not listed there, 0 rows not found
+crossings: pass, 0 failures
+```
+
+No group fails, so `tests/crossings/misses.txt` lists nothing. With the old
+node number entry still in it the check failed as stale
+(`FAIL: listed miss control.registers.node_id* -> * matches no failing
+crossing, so the list is stale`), as it should. `doc/crossings.rst` is
+generated at 99bb31e. The routed delays below are still those of b29f126.
+
 ## Planted cases
 
 `make -C tests/crossings test` runs the check on the netlist as built and on
