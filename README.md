@@ -62,8 +62,8 @@ Figures name the commit and run that made them.
 | Beamformer, out of context | met on both grades (R7) | 176 to 194 MHz grade 8, 167 to 177 MHz grade 7, 6,718 LUTs, 55 EBRs, 96 multipliers | ed49dc9 |
 | Ethernet ports, out of context | met on grade 8 seed 3 only | seed 1 bf_clk 134.5 and eth_tx_clk 152.1 MHz, seed 2 eth_tx_clk 164.5 MHz (targets 160, 166); grade 7 bf_clk 126.5, eth_tx_clk 148.1 and eth_rx_clk[0] 146.1 MHz | d6f424d |
 | Control, out of context | met on grade 8 | bus 130, link 119, bf 175 MHz | 3c92e44 |
-| Whole-node synthesis and packing | pass, in CI | 34,856 LUT4, 4,896 CCU2C, 33,894 flip-flops, 136 EBRs, 96 multipliers, 13 DCCAs (15 after the reset buffers); packed 48,571 LUTs (58 %) | 07ca6d0 |
-| Clock crossings drawn from the netlist (R12) | 425 groups of 15,409 paths sorted into the specification's structures, the crossing table compared both ways, 37 groups failing (listed misses, three causes); checks in CI, each seen to fail on a planted input (eight cases) | sync 95, gray 42, held 43, ram 140, control 68, plus 73 reset groups; routed delays at b29f126 within their bounds on all eight runs, worst 52 % (`runs/crossings.md`) | d98c9b9 (netlist), b29f126 (routed) |
+| Whole-node synthesis and packing | pass, in CI | 35,876 LUT4, 5,093 CCU2C, 36,899 flip-flops, 136 EBRs, 96 multipliers, 13 DCCAs (15 after the reset buffers) | 99bb31e |
+| Clock crossings drawn from the netlist (R12) | 390 groups of 14,364 paths sorted into the specification's structures, the crossing table compared both ways, no group failing and no listed miss; checks in CI, each seen to fail on a planted input (eight cases) | sync 102, gray 42, held 38, ram 140, control 68, plus 73 reset groups; routed delays at b29f126 within their bounds on all eight runs, worst 52 % (`runs/crossings.md`) | 99bb31e (netlist), b29f126 (routed) |
 | RAM write drivers on the netlist (R18) | pass, in CI | 0 paths from an asynchronously reset flop to a RAM write pin | 05aff05 |
 | Whole-node place and route with the mesh links, grade 8 | routed on seeds 1, 2, 3 and 4, every clock met | `link_clk` 79.1 to 82.1 MHz (target 75), `bf_clk` 128.1 to 139.0 (120), `eth_tx_clk` 173.6 to 178.5 (125); `link_rst` and `bf_rst` on globals; 222,046 arcs, 1.5 to 2.7 hours a run; `runs/node.md` | b29f126 |
 | Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 2, 3 and 4, two clocks missed on each | `bf_clk` 112.4 to 119.6 MHz (target 120), `link_clk` 63.0 to 71.7 (75), and on seed 2 `eth_rx_clk[0]` 117.9 (125); every other clock met | b29f126 |
@@ -194,12 +194,6 @@ as it stands; each still runs, and the run fails if one of them passes.
     frequency would pass them.
 19. `bus_clk` can still run off frequency for up to about 13 us (32 `osc_clk`
     cycles) before the supervisor sees the lock loss and stops it (R19).
-20. `pulse_sync` gives a false pulse if only one of its ends is reset. In
-    `digitizer_port` the overflow strobe resets each end from its own domain
-    only, so after an odd number of FIFO overflows a `dig` or `link` reset
-    would count one false overflow. No test makes an overflow; the bound
-    reset check of the node testbench would fire if one did. Every other
-    user resets both ends together.
 21. Not yet done for a release: line coverage, the testbench on the
     synthesized netlist, and the four-state Icarus run of the whole node
     (only the beamformer unit has one). The crossing list drawn from the
