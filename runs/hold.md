@@ -12,7 +12,7 @@ finish with no hold line, and once with `--no-promote-globals`, which leaves
 the clock on general routing, so its skew exceeds the flop-to-flop delay and
 the tool must list violations and stop.
 
-Run on 2026-12-22 at the commit that added the test, 13 s:
+Run on 2026-12-22 at commit 58067f5, 13 s:
 
 ```
 global clock, grade 8, none listed           pass  exit 0, routed, hold lines []
