@@ -69,7 +69,7 @@ Figures name the commit and run that made them.
 | Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 2, 3 and 4, two clocks missed on each | `bf_clk` 112.4 to 119.6 MHz (target 120), `link_clk` 63.0 to 71.7 (75), and on seed 2 `eth_rx_clk[0]` 117.9 (125); every other clock met | b29f126 |
 | Whole-node place and route without the mesh links | routed, every clock met | grade 8: four seeds met every clock at 103c9d3; after the Ethernet reset fix seed 3 `eth_tx_clk` 176.4 MHz (was 130.8); grade 7: seeds 2 to 4 met, seed 1 missed `eth_rx_clk[1]` (122.7 MHz) | 103c9d3, 30b2b76 |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing (16 checks, each seen to fail on a planted fault), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle | 05aff05 |
-| Top-level testbench, long run (`make -C tests/top long`) | pass, 11 of 11 (includes `top_reset_in_write`) at 8f87d80; not run as a whole since; its new tests `top_resets_link` and `top_resets_node` pass alone | | 8f87d80, 0b80c33 |
+| Top-level testbench, long run (`make -C tests/top long`) | pass, 19 of 19, in 1,671 s with eight place-and-route runs sharing the machine | every CI scenario, the reset scenarios with the link and node resets, `top_full`, `top_reset_in_write` | 99bb31e |
 | Mesh front end, unit testbench | 12 of 12 pass, in CI | 8 planted faults caught | 05aff05, cdc984b (planted) |
 | Mesh link layer, unit testbench | 217 checks pass, in CI | 19 of 20 planted faults caught at e06bb31; `meta_read_before_snapshot` looks equivalent since the snapshot change (listed miss) | 05aff05, e06bb31 (planted) |
 | Mesh link, two links pin to pin (written from the specification) | 32 of 32 (CI), 71 of 71 (long) pass | every link model counterexample runs as a test | 05aff05 (CI set), 37f49d7 (long) |
@@ -173,9 +173,15 @@ as it stands; each still runs, and the run fails if one of them passes.
     simulation models but not with device data.
 15. nextpnr does not time the edge-clock to divided-clock transfer inside the
     gearing cells or the bank 3 neighbour edge clock, and no I/O timing
-    budget has been computed. nextpnr lists hold violations only when it
-    finds some, and this was never shown on a planted hold violation, so
-    there is no hold sign-off. nextpnr's own report gives clock-domain
+    budget has been computed. Hold is checked only by nextpnr's own
+    analysis, which covers register paths within one clock at one delay
+    corner per grade; `tests/hold` (CI) shows that it lists violations on a
+    planted clock skew and stays silent on a clean case (`runs/hold.md`), so
+    "none listed" on the node runs is a result within that model, but paths
+    between two PLL outputs and the pins have no hold check. The recorded
+    node runs pass `--timing-allow-fail`, because grade 7 has not closed;
+    the requirements' release runs are without it (`ALLOW_FAIL= make pnr`),
+    and none has been made. nextpnr's own report gives clock-domain
     crossings only as unchecked "Max delay" figures, so the routed delay of
     each crossing is taken from its SDF by `scripts/crossing_delays.py`
     against a bound per structure (full group). This was run on the routed
