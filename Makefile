@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 STAGE       := $(PYTHON) scripts/stage.py
 NODE_INPUTS := @rtl/node.f sim/ecp5/DP16KD.v syn/node/synth.sh
 
-.PHONY: all ci test lint test-ref model synth pack pnr paths full full-checks clean
+.PHONY: all ci test lint test-ref model synth pack pnr paths netlist-sim full full-checks clean
 
 all: ci
 
@@ -36,6 +36,16 @@ synth:
 pack: synth
 	nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $(BUILD)/node/node.json \
 	  --lpf constraints/node.lpf --pack-only --log $(BUILD)/node/pack.log
+
+# the smoke test of the node testbench on the synthesized netlist, without
+# the bound reset checks, which need the RTL modules
+NETLIST := $(abspath $(BUILD))/netlist
+
+netlist-sim: synth
+	$(STAGE) $(NETLIST)/netlist.stamp --inputs $(BUILD)/node/node.json tests/netlist/write_netlist.sh \
+	  --outputs $(NETLIST)/node_netlist.v $(NETLIST)/netlist.f --command "OUT=$(NETLIST) NODE=$(abspath $(BUILD))/node bash tests/netlist/write_netlist.sh"
+	$(MAKE) -C tests/top ci TESTS=top_ci BUILD=$(NETLIST)/top FILELIST=$(NETLIST)/netlist.f ASSERTIONS= \
+	  EXTRA_FLAGS="-DNETLIST $$(cat $(NETLIST)/cells.flags)"
 
 # place and route on every seed side by side
 pnr: synth

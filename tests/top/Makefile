@@ -10,6 +10,8 @@ JOBS       ?= 3
 TESTS      ?=
 # Bound reset checks, left out (ASSERTIONS=) for a netlist without the RTL modules
 ASSERTIONS ?= tests/top/reset_assertions.sv
+# More Verilator options, such as -DNETLIST and the cell model path for a netlist
+EXTRA_FLAGS ?=
 
 SIM     := $(BUILD)/sim/Vtb_top
 LIST    := $(if $(filter /%,$(FILELIST)),$(FILELIST),$(ROOT)/$(FILELIST))
@@ -43,7 +45,7 @@ $(SIM): $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv tb_pins.svh $(addprefix $(ROO
 	mkdir -p $(BUILD)/sim
 	rm -f $(SIM)
 	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  -Itests/top -DDUT=$(DUT) --top-module tb_top -Mdir $(BUILD)/sim -o Vtb_top \
+	  -Itests/top -DDUT=$(DUT) $(EXTRA_FLAGS) --top-module tb_top -Mdir $(BUILD)/sim -o Vtb_top \
 	  -f $(LIST) $(PRIMITIVES) $(ASSERT_FLAGS) tests/top/tb_top.sv > $(BUILD)/sim/verilator.txt 2>&1 \
 	  || { tail -40 $(BUILD)/sim/verilator.txt; rm -f $(SIM); exit 1; }
 
@@ -51,7 +53,7 @@ $(SIM): $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv tb_pins.svh $(addprefix $(ROO
 trace: $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv tb_pins.svh $(addprefix $(ROOT)/,$(ASSERTIONS))
 	mkdir -p $(BUILD)/trace
 	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  --trace -DTRACE -Itests/top -DDUT=$(DUT) --top-module tb_top -Mdir $(BUILD)/trace -o Vtb_top \
+	  --trace -DTRACE -Itests/top -DDUT=$(DUT) $(EXTRA_FLAGS) --top-module tb_top -Mdir $(BUILD)/trace -o Vtb_top \
 	  -f $(LIST) $(PRIMITIVES) $(ASSERT_FLAGS) tests/top/tb_top.sv > $(BUILD)/trace/verilator.txt 2>&1 \
 	  || { tail -40 $(BUILD)/trace/verilator.txt; exit 1; }
 
