@@ -1,0 +1,16 @@
+# Whole-node four-state run in Icarus, and the same run on a planted fault
+
+ROOT   := $(abspath ../..)
+BUILD  ?= $(ROOT)/build/netlist
+PYTHON ?= /usr/bin/python3
+
+.PHONY: test four-state planted
+
+test: four-state planted
+
+four-state:
+	$(PYTHON) four_state.py --build $(BUILD)/four_state
+
+# The planted run must fail on exactly the pins its fault reaches
+planted:
+	$(PYTHON) four_state.py --build $(BUILD)/four_state_planted --plant mdio_oe_without_reset
