@@ -11,6 +11,18 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(ROOT / "ref"))
+
+from noderef import packets  # noqa: E402
+
+# One register request on port 0 of node 1 (Node specification, Default
+# addresses): an MDIO read of PHY 1 and a read of design_id, so that MDC, the
+# MDIO direction and TX_CTL of port 0 all move while they are checked
+NODE = 1
+MDIO_COMMAND = 0x00030
+DESIGN_ID = 0x00000
+HOST = {"mac": "02:00:00:00:f0:01", "ip": "10.%d.0.2" % NODE, "port": 5000}
+NODE_PORT = {"mac": "02:00:00:00:%02x:00" % NODE, "ip": "10.%d.0.1" % NODE}
 
 # Plants: file, text that must occur exactly once, its replacement, and the
 # signals that must then be reported unknown
@@ -75,8 +87,13 @@ def main():
            [str(HERE / "tb_four_state.sv")], build / "iverilog.log", 900) != 0:
         return finish(False, ["Icarus build failed, see %s" % (build / "iverilog.log")])
 
+    request = packets.request_frame(HOST, NODE_PORT, 1, [packets.write(MDIO_COMMAND, 1 << 21 | 2 << 16),
+                                                         packets.read(DESIGN_ID)])
+    (build / "request.hex").write_text("".join("%02x\n" % value for value in request))
+
     log = build / "run.log"
-    code = run(["vvp", "-n", str(image)], log, args.limit)
+    code = run(["vvp", "-n", str(image), "+request=%s" % (build / "request.hex"),
+                "+request_bytes=%d" % len(request)], log, args.limit)
     lines = log.read_text(errors="replace").splitlines()
     results = [line.split()[1] for line in lines if line.startswith("RESULT ")]
     unknown = {match.group(1) for match in (re.match(r"FAIL (\S+) is ", line) for line in lines) if match}

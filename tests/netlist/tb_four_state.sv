@@ -63,6 +63,36 @@ module tb_four_state;
   always #3.9998 rgmii_rxc[1] = ~rgmii_rxc[1];
   always #4.0001 rgmii_rxc[2] = ~rgmii_rxc[2];
 
+  // Register request on port 0, from four_state.py. Each nibble changes a
+  // quarter period before the RXC edge that samples it, as from a PHY that
+  // adds its receive delay.
+  reg [7:0] request_bytes [0:2047];
+  integer   request_length = 0;
+
+  initial begin : request_load
+    string path;
+    if ($value$plusargs("request=%s", path) && $value$plusargs("request_bytes=%d", request_length))
+      $readmemh(path, request_bytes);
+  end
+
+  task automatic send_request();
+    reg [7:0] value;
+    for (int i = 0; i < 8 + request_length; i++) begin
+      value = i < 7 ? 8'h55 : i == 7 ? 8'hD5 : request_bytes[i - 8];
+      @(negedge rgmii_rxc[0]);
+      #2.0;
+      rgmii_rx_ctl[0] = 1'b1;
+      rgmii_rxd[3:0]  = value[3:0];
+      @(posedge rgmii_rxc[0]);
+      #2.0;
+      rgmii_rxd[3:0]  = value[7:4];
+    end
+    @(negedge rgmii_rxc[0]);
+    #2.0;
+    rgmii_rx_ctl[0] = 1'b0;
+    rgmii_rxd[3:0]  = 4'd0;
+  endtask
+
   // Checked pins, with the MDIO direction from inside the node
   localparam int WIDTH = 4 + 3 + 3 + 3 + 1 + 1 + 1 + 3;
 
@@ -105,6 +135,10 @@ module tb_four_state;
       end
   endtask
 
+  // Bits that must move in the checked time, so that the check sees them
+  // active and not only idle: every clock, and what the request drives
+  localparam logic [WIDTH-1:0] MUST_MOVE = {4'b0000, 3'b001, 3'b111, 3'b111, 1'b1, 1'b1, 1'b1, 3'b000};
+
   logic [WIDTH-1:0] previous;
 
   always @(watched) begin
@@ -139,7 +173,16 @@ module tb_four_state;
     checking = 1'b1;
     look(watched);
 
-    #(CHECK_US * 1000.0);
+    if (request_length == 0) begin
+      $display("FAIL no request given (+request, +request_bytes)");
+      failures++;
+    end else begin
+      #2000.0;
+      $display("request of %0d bytes sent from %0.3f us", request_length, $realtime / 1000.0);
+      send_request();
+    end
+
+    wait ($realtime >= released + (SETTLE_US + CHECK_US) * 1000.0);
     checking = 1'b0;
     for (int i = WIDTH - 1; i >= 0; i--) begin
       string state;
@@ -148,12 +191,16 @@ module tb_four_state;
         state = $sformatf("%0d unknown from %0.3f us", unknown_events[i], first_unknown[i] / 1000.0);
       $display("%-16s %s, %0d changes, final %b", signal_name(i), state, changes[i], watched[i]);
       if (unknown_events[i]) failures++;
+      if (MUST_MOVE[i] && changes[i] == 0) begin
+        $display("FAIL %s never changed", signal_name(i));
+        failures++;
+      end
     end
     if (resets !== 13'd0) begin
       $display("FAIL a domain went back into reset (%b)", resets);
       failures++;
     end
-    $display("checked %0d bits over %0.1f us, %0d unknown", WIDTH, CHECK_US, failures);
+    $display("checked %0d bits over %0.1f us, %0d failures", WIDTH, CHECK_US, failures);
     $display("RESULT %s", failures ? "fail" : "pass");
     $finish;
   end
