@@ -1,12 +1,13 @@
-# Whole-node four-state run in Icarus, and the same run on a planted fault
+# Whole-node four-state run in Icarus and the DP16KD model check, each also on
+# a planted fault
 
 ROOT   := $(abspath ../..)
 BUILD  ?= $(ROOT)/build/netlist
 PYTHON ?= /usr/bin/python3
 
-.PHONY: test four-state planted
+.PHONY: test four-state planted rams rams-planted
 
-test: four-state planted
+test: four-state planted rams rams-planted
 
 four-state:
 	$(PYTHON) four_state.py --build $(BUILD)/four_state
@@ -14,3 +15,9 @@ four-state:
 # The planted run must fail on exactly the pins its fault reaches
 planted:
 	$(PYTHON) four_state.py --build $(BUILD)/four_state_planted --plant mdio_oe_without_reset
+
+rams:
+	bash ram_models.sh
+
+rams-planted:
+	bash ram_models.sh planted

@@ -61,7 +61,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--plant", choices=sorted(PLANTS))
-    parser.add_argument("--limit", type=int, default=1800, help="wall-clock limit of the simulation, seconds")
+    parser.add_argument("--limit", type=int, default=900, help="wall-clock limit of the simulation, seconds")
     args = parser.parse_args()
 
     start = time.monotonic()

@@ -150,6 +150,18 @@ module tb_four_state;
     previous = watched;
   end
 
+  // A wait on $realtime would never wake, so the limit has its own process.
+  bit released_seen = 1'b0;
+
+  initial begin : release_limit
+    #(RELEASE_US * 1000.0);
+    if (!released_seen) begin
+      $display("FAIL domain resets %b still not released at %0.1f us", resets, $realtime / 1000.0);
+      $display("RESULT fail");
+      $finish;
+    end
+  end
+
   initial begin : run
     real released;
     for (int i = 0; i < WIDTH; i++) begin
@@ -158,13 +170,9 @@ module tb_four_state;
     end
 
     // every domain out of reset, each reset known and low
-    wait (resets === 13'd0 || $realtime >= RELEASE_US * 1000.0);
-    if (resets !== 13'd0) begin
-      $display("FAIL domain resets %b still not released at %0.1f us", resets, $realtime / 1000.0);
-      $display("RESULT fail");
-      $finish;
-    end
+    wait (resets === 13'd0);
     released = $realtime;
+    released_seen = 1'b1;
     $display("resets released at %0.3f us", released / 1000.0);
 
     #(SETTLE_US * 1000.0);
@@ -182,7 +190,7 @@ module tb_four_state;
       send_request();
     end
 
-    wait ($realtime >= released + (SETTLE_US + CHECK_US) * 1000.0);
+    #(released + (SETTLE_US + CHECK_US) * 1000.0 - $realtime);
     checking = 1'b0;
     for (int i = WIDTH - 1; i >= 0; i--) begin
       string state;
