@@ -204,6 +204,104 @@ select. The node check will fail on them once the mesh links drive the copy
 ports. The reorder buffers out of context, with all four stores written,
 pass.
 
+Netlist simulation
+------------------
+
+``make netlist-sim`` runs the smoke test of the node testbench (``top_ci``
+and its planted beamlet) on the netlist of ``make synth``. The JSON netlist
+is written out as Verilog by ``tests/netlist/write_netlist.sh``, and the
+testbench is built on it as on the RTL, without the bound reset checks
+(their modules are flattened away) and with the ``packet_enable`` probe
+compiled out. Every beamlet frame and register reply is compared with the
+reference model, so a pass shows that synthesis kept the function of
+everything ``top_ci`` reaches. It says nothing about timing, because the
+netlist carries no delays.
+
+Each cell type has exactly one model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Model
+   * - ``LUT4``, ``TRELLIS_FF``, ``CCU2C``, ``PFUMX``, ``L6MUX21``,
+       ``TRELLIS_DPR16X4``
+     - ``common_sim.vh`` and ``ccu2c_sim.vh`` of the installed Yosys, read
+       where they lie through ``tests/netlist/ecp5_cells.v``
+   * - ``DP16KD``, ``PDPW16KD``, ``MULT18X18D``
+     - ``sim/ecp5``
+   * - I/O and clocking cells
+     - ``sim/ecp5``
+   * - ``$_TBUF_`` (the MDIO driver)
+     - ``tests/netlist/ecp5_cells.v``
+
+Yosys's ``cells_sim.v`` is not read. Its ``DP16KD`` is an empty black box
+that would clash with ours, it has no ``PDPW16KD`` or ``MULT18X18D``, and
+its vendor flip-flop and buffer wrappers are not used by ``synth_ecp5``.
+Note that ``TRELLIS_FF`` starts every flop at its reset value, as the device
+does after configuration, so the netlist run cannot show a flop that lacks
+a reset. That is the job of the four-state run below.
+
+Yosys maps behavioural memories to ``DP16KD`` at 9, 18 and 36 bits, with
+byte enables on the low address pins and the upper half of a 36-bit word on
+port B's data pins. ``make -C tests/netlist rams`` synthesizes
+``tests/cases/netlist_rams.sv`` (one memory of each shape, all initialized,
+the 9-bit one written and read on both ports) and compares the netlist on
+our model with the RTL, first over every initial word and then over 20,000
+random cycles. The same design with one initial word changed must fail
+(``rams-planted``).
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``make -C tests/netlist four-state`` runs the whole node in Icarus and
+checks that no control output is X or Z once the node is out of reset. It
+runs on the elaborated RTL rather than on the netlist, for two reasons.
+Yosys's flop model gives every flop its reset value at time zero, which
+hides exactly the flops without a reset that we look for, and the RTL keeps
+an event-driven run short (the netlist of about 83,000 cells was not tried
+in Icarus). Icarus cannot
+read our SystemVerilog, so ``tests/netlist/rtl_verilog.sh`` has Yosys
+elaborate it (``read_slang``, ``proc``, ``memory_collect``) and write plain
+Verilog. No optimization runs, so flops without a reset and unwritten
+memories still start at X. The clock supervisor waits 64 ``osc_clk``
+cycles for a stable lock instead of 2,048, to keep the run short.
+
+The testbench starts the reference, both digitizer clocks and the three
+receive clocks at time zero and keeps the mesh inputs low. It waits until
+every domain reset at the top level (``bus``, ``link``, ``bf``, ``eth_tx``,
+``eth_rx[0..2]``, ``link_io`` and its gearing reset, ``dig[0..1]`` and their
+gearing resets) is known and low, which must happen within 400 us. After a
+settling time of 20 us it checks these bits for 60 us, at the start and at
+every change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Must also change
+   * - ``led[3:0]``
+     - no
+   * - ``rgmii_tx_ctl[2:0]``
+     - port 0
+   * - ``rgmii_txc[2:0]``, ``mesh_tx_clk[2:0]``
+     - yes
+   * - ``phy_mdc``, ``phy_mdio`` (with its pull-up), ``mdio_oe`` inside
+       ``node_top``
+     - yes
+   * - ``phy_reset_n[2:0]``
+     - no
+
+Two microseconds into the check the testbench sends one register request on
+port 0 (an MDIO read of PHY 1 and a read of ``design_id``), so that MDC,
+the MDIO direction and TX_CTL are seen active as well as idle. A bit that is
+ever X or Z, a bit of the second column that never changes, a domain that
+returns to reset, a missing request or a run without its verdict line fails
+the check. Data outputs (``rgmii_txd``, ``mesh_tx_lane``) are not checked.
+``make -C tests/netlist planted`` removes the reset of ``mdio_oe`` in a copy
+of the RTL, and the run must then report ``mdio_oe`` and ``phy_mdio``
+unknown.
+
 Checks and where they run
 -------------------------
 
@@ -216,8 +314,9 @@ build first, then the planted-fault table, the RAM write driver check on the
 node's netlist and the top-level scenarios. ``make full`` adds
 whole-node place and route on both grades, the long top-level run, every
 unit's own planted faults, the out-of-context runs of every unit on the
-grades they were built for, the four-state beamformer run and the protocol
-models. A check named in
+grades they were built for, the four-state beamformer run, the smoke test
+on the synthesized netlist, the four-state node run with the ``DP16KD``
+model check, and the protocol models. A check named in
 ``tests/known_misses.txt`` still runs and is reported as a known miss, and
 the run fails if it passes, so the list cannot go stale.
 
@@ -241,7 +340,11 @@ Each check the project writes was seen to fail on a bad input:
      - each unit's planted faults (``make full``)
    * - Top-level testbench
      - ``top_planted_top_ci`` flips one payload byte of an expected frame in
-       every CI run and must see exactly one failure
+       every CI run and must see exactly one failure, on the netlist too
+   * - ``DP16KD`` model check (``tests/netlist/ram_models.sh``)
+     - a netlist with one changed initial word, in every run
+   * - Four-state node run (``tests/netlist/four_state.py``)
+     - a copy of the RTL whose ``mdio_oe`` has no reset, in every run
    * - Top-level checks at the pins (receive counters, PHY model, eye scan,
        ``packet_enable`` edge, beamformer counters)
      - the bad inputs listed in the top-level testbench README, run once

@@ -72,7 +72,7 @@ module tb_four_state;
   initial begin : request_load
     string path;
     if ($value$plusargs("request=%s", path) && $value$plusargs("request_bytes=%d", request_length))
-      $readmemh(path, request_bytes);
+      $readmemh(path, request_bytes, 0, request_length - 1);
   end
 
   task automatic send_request();
