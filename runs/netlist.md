@@ -88,8 +88,8 @@ after 9 minutes. The limits are now delays in their own processes, and
 ## Other checks after the model change
 
 The new `DP16KD` model is also the one of every RTL simulation, and the new
-synthesis feeds the netlist checks of CI stage 2. At 20ab3bb, or 4a88c10 for
-the first two:
+synthesis feeds the netlist checks of CI stage 2. All were run at 20ab3bb
+(the model is unchanged since c8d1726):
 
 | Check | Result |
 |---|---|
