@@ -85,6 +85,14 @@ expression of `$realtime`, which never wakes, and the run had to be stopped
 after 9 minutes. The limits are now delays in their own processes, and
 `four_state.py` stops a run after 900 s and fails it.
 
+Through the check runner at 9b9e6ea, with the synthesis and the simulator
+build of the run above kept:
+
+    $ scripts/run_checks.py --group full --only netlist-top-smoke node-four-state
+    netlist-top-smoke                pass  [262 s]
+    node-four-state                  pass  [359 s]
+    2 passed, 0 failed
+
 ## Other checks after the model change
 
 The new `DP16KD` model is also the one of every RTL simulation, and the new
