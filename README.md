@@ -39,6 +39,7 @@ Verilog 13. The Murphi models need `rumur` (Debian package), which
 | `make ci` | lint, reference-model and unit tests (the mesh links among them), the top-level testbench (with domain resets and the pin cases), the short station scenario, planted faults, whole-node synthesis, packing, the RAM write driver check and the clock-crossing check on the node netlist |
 | `make model` | Murphi models of the link protocol and the reorder slot pipeline |
 | `make synth` | whole-node synthesis (redone only when a source changes in content) |
+| `make netlist-sim` | the synthesized node written as Verilog and the node testbench's `top_ci` run on it (full group) |
 | `make pnr` | whole-node place and route on seeds 1 to 4 side by side, with a summary table (`SPEED=7` for grade 7), about two hours with the links (`runs/node.md`) |
 | `make full` | every full-size result: models, whole-node place and route on grades 8 and 7, and then the checks of the `full` group (planted faults per unit, out-of-context runs, the long top-level, two-link and station runs, the four-state beamformer run, the routed delay of every clock crossing) |
 
@@ -69,6 +70,7 @@ Figures name the commit and run that made them.
 | Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 2, 3 and 4, two clocks missed on each | `bf_clk` 112.4 to 119.6 MHz (target 120), `link_clk` 63.0 to 71.7 (75), and on seed 2 `eth_rx_clk[0]` 117.9 (125); every other clock met | b29f126 |
 | Whole-node place and route without the mesh links | routed, every clock met | grade 8: four seeds met every clock at 103c9d3; after the Ethernet reset fix seed 3 `eth_tx_clk` 176.4 MHz (was 130.8); grade 7: seeds 2 to 4 met, seed 1 missed `eth_rx_clk[1]` (122.7 MHz) | 103c9d3, 30b2b76 |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing (16 checks, each seen to fail on a planted fault), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle | 05aff05 |
+| Testbench on the synthesized netlist, four-state node run | pass, full group; each seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 1,226 s on a loaded machine); 19 control pin bits never X or Z from 20 us after the last domain reset for 60 us, elaborated RTL in Icarus, with one register request (`runs/netlist.md`) | 4a88c10, 20ab3bb |
 | Top-level testbench, long run (`make -C tests/top long`) | pass, 19 of 19, in 1,671 s with eight place-and-route runs sharing the machine | every CI scenario, the reset scenarios with the link and node resets, `top_full`, `top_reset_in_write` | 99bb31e |
 | Mesh front end, unit testbench | 12 of 12 pass, in CI | 8 planted faults caught | 05aff05, cdc984b (planted) |
 | Mesh link layer, unit testbench | 217 checks pass, in CI | 19 of 20 planted faults caught at e06bb31; `meta_read_before_snapshot` looks equivalent since the snapshot change (listed miss) | 05aff05, e06bb31 (planted) |
