@@ -30,7 +30,7 @@ model:
 # whole-node synthesis, redone when a source changes in content
 synth:
 	$(STAGE) $(BUILD)/node/synth.stamp --inputs $(NODE_INPUTS) \
-	  --outputs $(BUILD)/node/node.json --command "bash syn/node/synth.sh"
+	  --outputs $(BUILD)/node/node.json --command "OUT=$(abspath $(BUILD))/node bash syn/node/synth.sh"
 
 # packing only, for CI
 pack: synth
@@ -54,7 +54,7 @@ pnr: synth
 	    --inputs $(BUILD)/node/node.json constraints/node.lpf syn/node/pnr.sh syn/node/globals.py syn/node/check_globals.py syn/node/macro_floorplan.py \
 	      syn/node/reset_globals.py \
 	    --outputs $(BUILD)/node/grade$(SPEED)_seed$$seed/report.json \
-	    --command "bash syn/node/pnr.sh $$seed $(SPEED) > $(BUILD)/node/pnr_$(SPEED)_$$seed.out 2>&1" & \
+	    --command "OUT=$(abspath $(BUILD))/node bash syn/node/pnr.sh $$seed $(SPEED) > $(BUILD)/node/pnr_$(SPEED)_$$seed.out 2>&1" & \
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 	$(PYTHON) syn/node/summary.py $(BUILD)/node --speed $(SPEED) --seeds $(SEEDS)
 	$(PYTHON) scripts/plot_placement.py $(BUILD)/node/grade$(SPEED)_seed$(firstword $(SEEDS))/node_routed.json \

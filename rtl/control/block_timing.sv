@@ -64,6 +64,10 @@ module block_timing
 
   assign pps_edge = pps_level && !pps_seen;
 
+  // The interval length has a second copy for the counting logic, because
+  // the output copy is pulled towards the timing copies at the die edges.
+  logic [23:0] interval_blocks;
+
   // position in the interval
   logic [8:0]  cycle;
   logic [23:0] block_index;
@@ -74,7 +78,7 @@ module block_timing
   logic        pps_due;
 
   assign last_cycle   = (cycle == 9'(BLOCK_CYCLES - 1));
-  assign last_block   = (block_index == blocks_per_sync - 1'b1);
+  assign last_block   = (block_index == interval_blocks - 1'b1);
   assign early_window = last_block && cycle >= 9'(BLOCK_CYCLES - 1 - PPS_TOLERANCE);
   assign late_window  = pps_due && cycle < 9'(PPS_TOLERANCE);
 
@@ -133,8 +137,8 @@ module block_timing
   logic [63:0] sync_after_block;
   logic [63:0] sync_after_next;
 
-  assign sync_after_load  = next_sync_bsn + 64'(blocks_per_sync);
-  assign sync_after_block = block_bsn + 64'(blocks_per_sync) + 64'd1;
+  assign sync_after_load  = next_sync_bsn + 64'(interval_blocks);
+  assign sync_after_block = block_bsn + 64'(interval_blocks) + 64'd1;
   assign sync_after_next  = take_load ? sync_after_load : sync_after_block;
 
   always_ff @(posedge clk or posedge rst)
@@ -234,6 +238,7 @@ module block_timing
   always_ff @(posedge clk or posedge node_rst)
     if (node_rst) begin
       blocks_per_sync    <= BLOCKS_PER_SYNC_RESET;
+      interval_blocks    <= BLOCKS_PER_SYNC_RESET;
       deadline           <= 6'(DEADLINE_RESET);
       next_sync_bsn      <= '0;
       low_stage          <= '0;
@@ -244,7 +249,11 @@ module block_timing
     end else begin
       if (write_access)
         case (cfg_addr)
-          12'h000: if (bps_ok) blocks_per_sync <= cfg_wdata[23:0];
+          12'h000:
+            if (bps_ok) begin
+              blocks_per_sync <= cfg_wdata[23:0];
+              interval_blocks <= cfg_wdata[23:0];
+            end
           12'h004: begin
             low_stage   <= cfg_wdata;
             low_written <= 1'b1;
@@ -267,8 +276,10 @@ module block_timing
 
       if (peer_accept) begin
         next_sync_bsn <= peer_next_sync_bsn;
-        if (peer_blocks_per_sync >= BLOCKS_PER_SYNC_MIN)
+        if (peer_blocks_per_sync >= BLOCKS_PER_SYNC_MIN) begin
           blocks_per_sync <= peer_blocks_per_sync;
+          interval_blocks <= peer_blocks_per_sync;
+        end
         if (peer_deadline >= 6'd4 && peer_deadline <= 6'd32)
           deadline <= peer_deadline;
       end

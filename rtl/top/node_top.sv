@@ -697,6 +697,19 @@ module node_top
   logic        reorder_timing_valid;
   logic [5:0]  reorder_deadline;
 
+  // Table versions staged at the reorder buffers like their block timing.
+  // The stage makes an arm or a copy take effect there one cycle later, and
+  // an arm is always at least a block ahead of its switch BSN.
+  logic [7:0]  reorder_version_old;
+  logic [7:0]  reorder_version_new;
+  logic [31:0] reorder_version_switch_bsn;
+
+  always_ff @(posedge link_clk) begin
+    reorder_version_old        <= version_old;
+    reorder_version_new        <= version_new;
+    reorder_version_switch_bsn <= version_switch_bsn;
+  end
+
   timing_copy reorder_timing (
     .clk                    (link_clk),
     .rst                    (link_rst),
@@ -729,9 +742,9 @@ module node_top
     .block_sync         (reorder_block_sync),
     .timing_valid       (reorder_timing_valid),
     .deadline           ({26'd0, reorder_deadline}),
-    .version_old        (version_old),
-    .version_new        (version_new),
-    .version_switch_bsn (version_switch_bsn),
+    .version_old        (reorder_version_old),
+    .version_new        (reorder_version_new),
+    .version_switch_bsn (reorder_version_switch_bsn),
     .blk_start          (blk_start),
     .blk_bsn            (blk_bsn),
     .blk_version        (blk_version),

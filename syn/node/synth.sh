@@ -13,7 +13,8 @@ cd "$root"
 # mapping, so our model stands in for it as a black box.
 # The weight memory keeps one copy of its read addresses and column selects
 # per column pair, and the lanes one sample-load strobe each, to cut fan-out.
-# Every consumer of the block timing has its own register stage, each link
+# Every consumer of the block timing has its own register stage (the timing
+# unit keeps a second interval length for its own counting), each link
 # its own copy of the table state, and scatter a second copy of its next BSN
 # for the block ports. Yosys would merge the identical flops, so they are
 # marked keep, and the count is checked so a rename cannot drop the mark
@@ -26,7 +27,7 @@ copies='w:beamformer.sample_load w:beamformer.weight_memory.read_address_* %u
     w:scatter_timing.timing_valid %u w:scatter_timing.deadline %u
     w:reorder_timing.block_strobe %u w:reorder_timing.block_bsn %u w:reorder_timing.block_sync %u
     w:reorder_timing.timing_valid %u w:reorder_timing.deadline %u
-    w:*link_timing.* %u w:*link_unit.table_*_stage %u
+    w:*link_timing.* %u w:*link_unit.table_*_stage %u w:control.timing.interval_blocks %u
     w:ethernet.stage_* %u
     w:beamformer.requant_*.shift_stage %u
     %ci1 t:\$dff t:\$adff t:\$aldff %u %u %i'
@@ -36,7 +37,7 @@ yosys -q -l "$out/synth.log" -p "
     hierarchy -top node_top;
     proc;
     select -set copies $(echo $copies);
-    select -assert-count 123 @copies;
+    select -assert-count 124 @copies;
     setattr -set keep 1 @copies;
     synth_ecp5 -top node_top ${SYNTH_OPTIONS:-} -json $out/node.json;
     tee -q -o $out/utilization.txt stat"
