@@ -65,12 +65,26 @@ DEFAULT_WINDOWS = {
     # links may rejoin, from the first sync at or after the release. A
     # link_io reset costs a new eye scan (22 blocks) and the wait for a
     # training message in blocks 1 to N - 3 and for the next sync. A link
-    # reset also waits for the PPS at which the peer's timing is taken.
-    "reset_syncs": {"link_io": 5, "link": 6},
+    # reset also waits for the PPS at which the peer's timing is taken, and a
+    # reference loss first waits for PLL0 to be stable again.
+    "reset_syncs": {"link_io": 5, "link": 6, "reference": 7},
+    # blocks formed before a reference loss that may still be lost with the
+    # packet buffers and the frame on the wire, before the block read when
+    # the loss bites
+    "reference_cut": 2,
 }
 
 # domain_reset bits of the domains that a station scenario may hold
 RESET_DOMAINS = {"link_io": 1, "link": 2}
+# A reference loss is kept with the resets, as domain "reference", because
+# it resets link_io, link and bf and, like a link reset, loses the timing.
+TIMING_LOST = ("link", "reference")
+
+
+def reset_reason(reset):
+    if reset["domain"] == "reference":
+        return "reference loss of node %d" % reset["node"]
+    return "%s reset of node %d" % (reset["domain"], reset["node"])
 
 
 class Window:
@@ -192,6 +206,16 @@ class FourNodes:
                 if self.reboot is not None:
                     raise ScenarioError("one reboot per run")
                 self.reboot = fault
+            elif kind == "reference_loss":
+                if fault["node"] not in range(NODES):
+                    raise ScenarioError("a reference loss names a node")
+                if not 0 < fault["at"] < fault["until"] < self.blocks:
+                    raise ScenarioError("a reference loss lies inside the run")
+                earlier = [other for other in self.resets if other["node"] == fault["node"]]
+                if any(other["domain"] != "reference" or fault["at"] <= other["until"] for other in earlier):
+                    raise ScenarioError("reference losses of one node come one after the other, with no "
+                                        "domain reset")
+                self.resets.append(dict(fault, domain="reference"))
             elif kind == "domain_reset":
                 if fault["domain"] not in RESET_DOMAINS or fault["node"] not in range(NODES):
                     raise ScenarioError("a domain reset names a node and one of %s" % ", ".join(RESET_DOMAINS))
@@ -242,7 +266,7 @@ class FourNodes:
                         if reset["node"] in (node, source):
                             windows += self._gap_windows(node, source, reset["at"], reset["until"],
                                                          self.windows["reset_syncs"][reset["domain"]],
-                                                         "%s reset of node %d" % (reset["domain"], reset["node"]))
+                                                         reset_reason(reset))
                     for error in self.bit_errors:
                         if error["from"] == source and error["to"] == node:
                             before, after = self.windows["bit_error"]
@@ -251,10 +275,10 @@ class FourNodes:
                                                   "bit error on the mesh lane from node %d" % source))
                 else:
                     for reset in self.resets:
-                        if reset["node"] == node and reset["domain"] == "link":
+                        if reset["node"] == node and reset["domain"] in TIMING_LOST:
                             windows += self._gap_windows(node, source, reset["at"], reset["until"],
-                                                         self.windows["reset_syncs"]["link"],
-                                                         "link reset of node %d" % node)
+                                                         self.windows["reset_syncs"][reset["domain"]],
+                                                         reset_reason(reset))
                 base = list(state)
                 for window in windows:
                     window.skip = [station.bsns[offset] for offset in range(window.first, window.last + 1)
@@ -281,30 +305,51 @@ class FourNodes:
         """
         self.resumes = {}
         for reset in self.resets:
-            if reset["domain"] != "link":
+            if reset["domain"] not in TIMING_LOST:
                 continue
             node = reset["node"]
             rejoin = first_sync_at_or_after(reset["until"], self.per_sync)
-            last = rejoin + self.windows["reset_syncs"]["link"] * self.per_sync - 1
+            last = rejoin + self.windows["reset_syncs"][reset["domain"]] * self.per_sync - 1
             if last >= self.blocks:
                 raise ScenarioError("the run ends before the rejoin window of node %d" % node)
             read = reset["at"] - self.deadline
-            if read < 1:
+            # A reference loss also resets bf and eth_tx, which drops the
+            # blocks still in the packet buffers or on the wire.
+            cut = read - self.windows["reference_cut"] if reset["domain"] == "reference" else read
+            if cut < 1:
                 raise ScenarioError("node %d is reset before it has read a block" % node)
-            self.resumes[node] = {"read": read, "first": read + 1, "last": last, "rejoin": rejoin}
-            self.window_list[node].append(Window("resume", node, read + 1, last,
-                                                 "link reset of node %d" % node))
+            for other in self.resumes.get(node, []):
+                if cut <= other["last"]:
+                    raise ScenarioError("node %d loses its timing again inside the resume window" % node)
+            self.resumes.setdefault(node, []).append({"read": read, "cut": cut, "first": read + 1, "last": last,
+                                                      "rejoin": rejoin, "domain": reset["domain"]})
+            self.window_list[node].append(Window("resume", node, read + 1, last, reset_reason(reset)))
+
+    def _resume(self, node, offset):
+        for resume in self.resumes.get(node, []):
+            if resume["cut"] <= offset <= resume["last"]:
+                return resume
+        return None
 
     def _resume_of(self, node, offset):
-        """'read' for the block read at the reset, 'span' for a block read only once timing is back."""
-        resume = self.resumes.get(node)
+        """'read' for the block read at the reset, 'cut' for a block formed before a reference loss that
+        may be lost, 'span' for a block read only once timing is back."""
+        resume = self._resume(node, offset)
         if resume is None:
             return None
         if offset == resume["read"]:
             return "read"
-        if resume["first"] <= offset <= resume["last"]:
-            return "span"
-        return None
+        if offset < resume["read"]:
+            return "cut"
+        return "span"
+
+    def identification_breaks(self, node):
+        """(port, first, last) per port where a reset of bf clears packets_sent, and so the identification."""
+        out = []
+        for resume in self.resumes.get(node, []):
+            if resume["domain"] == "reference":
+                out += [(port, self.at(resume["cut"] - 1), self.at(resume["last"])) for port in range(3)]
+        return out
 
     def _join_windows(self, node, source):
         """Start of the run: the pair's links run only once both nodes have valid timing."""
@@ -373,7 +418,7 @@ class FourNodes:
         resume = self._resume_of(node, offset)
         if resume == "read":
             return list(range(1 << NODES))
-        if resume == "span" and offset < self.resumes[node]["rejoin"]:
+        if resume == "span" and offset < self._resume(node, offset)["rejoin"]:
             return [(1 << NODES) - 1]
         choices = []
         for source in range(NODES):
@@ -463,6 +508,9 @@ def write_station(four, directory):
         settings["identification"] = "sequence"
         settings["blocks_per_sync"] = four.per_sync
         settings["deadline"] = four.deadline
+        breaks = four.identification_breaks(node)
+        if breaks:
+            settings["identification_breaks"] = [list(item) for item in breaks]
         with open(os.path.join(expected, "settings.json"), "w") as handle:
             json.dump(settings, handle, indent=1)
         with open(os.path.join(expected, "windows.json"), "w") as handle:

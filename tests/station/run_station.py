@@ -35,11 +35,16 @@ BLOCK_US = 6.4
 MESH_UI_NS = 1000.0 / 600.0
 
 # Registers of the Node specification, Register map
+CLOCK_STICKY = 0x00014
 DOMAIN_RESET = 0x00018
 DOMAIN_STATE = 0x0001C
 BLOCKS_PER_SYNC = 0x01000
 TIMING_STATUS = 0x0100C
 DEADLINE = 0x01018
+DIG_CONTROL = (0x02004, 0x03004)
+LANE_DELAY = (0x02040, 0x03040)
+REQUANT_SHIFT = 0x09000
+PACKET_ENABLE = (0x0B084, 0x0C084, 0x0D084)
 LINK_REGION = 0x05000
 LINK_STRIDE = 0x01000
 LINK_STATUS = 0x000
@@ -57,14 +62,22 @@ LANES_READY = 1 << 10
 # timing_status
 TIMING_VALID = 1
 TIMING_FROM_PEER = 1 << 2
+# clock_sticky: reference lost, PLL0 lock lost
+REFERENCE_LOST = 0x3
+# Lane delay targets that the host of a node losing its reference sets before
+# the loss (port, lane, tap). The lanes of the station have no skew, so a few
+# taps leave the sampling point in the eye.
+LANE_DELAYS = ((0, 1, 3), (0, 3, 6), (1, 0, 2), (1, 4, 5))
+TIMING_LOST = four_nodes.TIMING_LOST
 
 
 class Test:
-    def __init__(self, name, groups, derived=()):
+    def __init__(self, name, groups, derived=(), scenario=None, plant=None):
         self.name = name
-        self.scenario = name
+        self.scenario = scenario or name
         self.groups = groups
         self.derived = derived
+        self.plant = plant
 
 
 def manifest(path):
@@ -138,7 +151,7 @@ def link_states(status=OK, value=0, mask=0):
 
 def timing_at_end(four, node):
     """timing_status at the end: valid, and taken from a peer only after a link reset."""
-    peer = any(reset["node"] == node and reset["domain"] == "link" for reset in four.resets)
+    peer = any(reset["node"] == node and reset["domain"] in TIMING_LOST for reset in four.resets)
     return read(TIMING_STATUS, value=TIMING_VALID | (TIMING_FROM_PEER if peer else 0),
                 mask=TIMING_VALID | TIMING_FROM_PEER)
 
@@ -164,8 +177,24 @@ def reset_requests(four, node):
             [entry for link in range(3) for entry in
              [read(link_address(link, LINK_STATUS), value=running, mask=STATE_MASK | SOURCE_ALIGNED)]
              + link_counters("after", [link])] + [timing_at_end(four, node)])]
+    losses = [reset for reset in four.resets if reset["node"] == node and reset["domain"] == "reference"]
+    if losses:
+        # Lane delays and a clear sticky status before the first loss. After
+        # the last rejoin only reads: the settings as the host left them, the
+        # taps back at their targets, and the loss in clock_sticky.
+        out += [(four.per_sync + 2, four.per_sync + 5, "lane delays before the reference loss",
+                 [write(LANE_DELAY[port] + 4 * lane, tap) for port, lane, tap in LANE_DELAYS]
+                 + [write(CLOCK_STICKY, 0x3FF), read(CLOCK_STICKY, value=0, mask=REFERENCE_LOST)]),
+                (after - 2, after, "host settings after the reference loss, read without a write",
+                 [read(CLOCK_STICKY, value=REFERENCE_LOST, mask=REFERENCE_LOST),
+                  read(REQUANT_SHIFT, value=four.stations[node].shift, mask=ALL)]
+                 + [read(address, value=int(port in four.stations[node].enabled_ports), mask=ALL)
+                    for port, address in enumerate(PACKET_ENABLE)]
+                 + [read(DIG_CONTROL[port], value=port, mask=ALL) for port in range(2)]
+                 + [read(LANE_DELAY[port] + 4 * lane, value=tap | tap << 8, mask=0x17F7F)
+                    for port, lane, tap in LANE_DELAYS])]
     for reset in four.resets:
-        if reset["node"] != node:
+        if reset["node"] != node or reset["domain"] == "reference":
             continue
         bit = 1 << four_nodes.RESET_DOMAINS[reset["domain"]]
         at, until = reset["at"], reset["until"]
@@ -210,7 +239,7 @@ def reset_requests(four, node):
 
 # Scripts
 
-def host_script(four, node, reference, run):
+def host_script(four, node, reference, run, extra_timed=()):
     station = four.stations[node]
     values = manifest(reference / "manifest.txt")
     settings = json.loads((reference / "expected" / "settings.json").read_text())
@@ -270,6 +299,16 @@ def host_script(four, node, reference, run):
                         "entries": [[entry["opcode"], entry["status"], entry["address"], entry["value"],
                                      entry["mask"]] for entry in commands]})
         requests += 1
+    losses = [reset["at"] for reset in four.resets if reset["node"] == node and reset["domain"] == "reference"]
+    if losses:
+        header.append("no_writes_from %016x" % station.at(min(losses)))
+    for first, last, commands, sequence in extra_timed:
+        frame = packets.request_frame(settings["host"], settings["ports"][0], sequence,
+                                      [(entry["opcode"], entry["address"], entry["data"]) for entry in commands],
+                                      sequence & 0xFFFF).hex()
+        timed.append((station.at(first), "request reply %016x %016x %d 2 %s" % (
+            station.at(first), station.at(last), REPLY_TIMEOUT_US, frame)))
+        requests += 1
     lines.append("arp")
     timed.sort(key=lambda item: (item[0] - sync) & four_nodes.BSN_MASK)
     lines += [text for _, text in timed]
@@ -301,6 +340,10 @@ def station_script(four, run, limit_us):
                                                           error.get("chars", 40))))
     if four.reboot is not None:
         events.append((four.reboot["at"], "swap %d" % four.reboot["node"]))
+    for reset in four.resets:
+        if reset["domain"] == "reference":
+            events.append((reset["at"], "refloss %d 1" % reset["node"]))
+            events.append((reset["until"], "refloss %d 0" % reset["node"]))
     events.sort(key=lambda item: item[0])
     steps = []
     for offset, command in events:
@@ -332,6 +375,10 @@ def check_file(path):
             extra.setdefault("timing", []).append((int(words[1]), int(words[2]), float(words[3])))
         elif words[0] == "flips":
             extra["flips"] = int(words[1])
+        elif words[0] == "reference":
+            extra.setdefault("reference", []).append((int(words[1]), int(words[2]), float(words[3])))
+        elif words[0] == "host_writes":
+            extra["host_writes"] = (int(words[1]), int(words[2]))
         elif words[0] not in ("pass", "fail", "frames", "end"):
             failures.append("unparsed line in %s: %s" % (path.name, line))
     return failures, extra
@@ -351,7 +398,7 @@ def skew_slack(four, extra):
     return ok, "source %d delayed %.0f us: %s" % (latest, four.dig_delay_us[latest], "; ".join(details))
 
 
-def rejoin_after_running(four, run, extra, observed, shift=0, reasons=""):
+def rejoin_after_running(four, run, extra, observed, shift=0, reasons=()):
     """Each rejoin at the first sync block at or after the local BSN at which the sender's link runs.
 
     The link log gives the time at which the sending end of each link last
@@ -402,7 +449,7 @@ def rejoin_after_running(four, run, extra, observed, shift=0, reasons=""):
             run_block = (running[-1] - origin) / BLOCK_US
             earliest = -(-int(math.floor(run_block - 0.05)) // four.per_sync) * four.per_sync
             latest = -(-int(math.floor(run_block + 0.05)) // four.per_sync) * four.per_sync
-            if reasons in window["reason"]:
+            if any(reason in window["reason"] for reason in reasons):
                 earliest += shift
                 latest += shift
             ok = earliest <= joined <= latest
@@ -454,6 +501,16 @@ ERROR_COUNTERS = ["link_downs", "tx_no_credit", "rx_crc_errors", "rx_code_errors
 
 
 def counter_checks(four, reset, values, downs=1):
+    """Link counters before the first fault and after the last rejoin.
+
+    downs is the link_downs and alignment_drops of each affected link per
+    fault, so a node that loses its reference twice counts two.
+    """
+    losses = len([other for other in four.resets if other["node"] == reset["node"]])
+    return _counter_checks(four, reset, values, downs * losses, losses)
+
+
+def _counter_checks(four, reset, values, downs, drops):
     """Link counters before the reset and after the rejoin, as the register map and link states give them.
 
     Links between two other nodes count no error at all. A link of the reset
@@ -474,11 +531,11 @@ def counter_checks(four, reset, values, downs=1):
                 return values.get((node, stage, link, counter))
 
             expected = {}
-            if reset["domain"] == "link" and node == node_reset:
+            if reset["domain"] in TIMING_LOST and node == node_reset:
                 for counter in ("link_downs", "alignment_drops", "training_mismatches", "rx_header_errors"):
                     expected[counter] = ("after", 0)
             elif node_reset in (node, peer):
-                expected = {"link_downs": ("delta", downs), "alignment_drops": ("delta", 1),
+                expected = {"link_downs": ("delta", downs), "alignment_drops": ("delta", drops),
                             "training_mismatches": ("delta", 0), "rx_header_errors": ("delta", 0)}
             else:
                 expected = {counter: ("delta", 0) for counter in ERROR_COUNTERS}
@@ -502,16 +559,41 @@ def counter_checks(four, reset, values, downs=1):
             if node_reset in (node, peer):
                 for counter in ("rx_crc_errors", "rx_code_errors"):
                     got, base = value("after", counter), value("before", counter)
-                    if reset["domain"] == "link" and node == node_reset and got is not None:
+                    if reset["domain"] in TIMING_LOST and node == node_reset and got is not None:
                         changes.append("%s %d" % (counter, got))
                     elif got is not None and base is not None:
                         changes.append("%s %+d" % (counter, (got - base) & ALL))
                 seen.append("%s: %s" % (name, ", ".join(changes)))
-    text = "link counters around the %s reset of node %d" % (reset["domain"], node_reset)
+    text = "link counters around the %s" % four_nodes.reset_reason(reset)
     return [(not problems, "%s: %s" % (text, "; ".join(problems) if problems else "; ".join(seen)))]
 
 
 def timing_checks(four, reset, run, extra, origin, observed, flags, shift=0):
+    figures = {}
+    results = _timing_checks(four, reset, run, extra, origin, observed, flags, shift, figures)
+    if reset["domain"] == "reference" and shift == 0:
+        results.append((True, "figures of the %s at block %d: %s" % (
+            four_nodes.reset_reason(reset), reset["at"],
+            ", ".join("%s %s" % item for item in figures.items()) or "none")))
+    return results
+
+
+def reference_figures(four, reset, extra, origin, figures):
+    """How long the reference of the node was held, from the testbench's own log of the pin."""
+    node = reset["node"]
+    edges = [(value, time_us) for unit, value, time_us in extra.get("reference", []) if unit == node]
+    stops = [time_us for value, time_us in edges if value == 0 and
+             reset["at"] <= (time_us - origin) / BLOCK_US < reset["at"] + 1]
+    starts = [time_us for value, time_us in edges if value == 1 and
+              reset["until"] <= (time_us - origin) / BLOCK_US < reset["until"] + 1]
+    if len(stops) != 1 or len(starts) != 1:
+        return ["reference of node %d: stop and start not logged in blocks %d and %d" % (
+            node, reset["at"], reset["until"])]
+    figures["reference held (us)"] = "%.1f" % (starts[0] - stops[0])
+    return []
+
+
+def _timing_checks(four, reset, run, extra, origin, observed, flags, shift, figures):
     """Timing of every node around the reset, and where the reset node reads again.
 
     A link_io reset leaves every node's timing alone. A link reset clears the
@@ -522,8 +604,9 @@ def timing_checks(four, reset, run, extra, origin, observed, flags, shift=0):
     """
     results = []
     if origin is None:
-        return [(False, "timing of the %s reset: no PPS time in the log" % reset["domain"])]
+        return [(False, "timing of the %s: no PPS time in the log" % four_nodes.reset_reason(reset))]
     node_reset = reset["node"]
+    following = [other["at"] for other in four.resets if other["node"] == node_reset and other["at"] > reset["at"]]
     for node in range(NODES):
         events = [(value, time_us) for unit, value, time_us in extra.get("timing", [])
                   if unit == node and time_us > origin]
@@ -532,7 +615,11 @@ def timing_checks(four, reset, run, extra, origin, observed, flags, shift=0):
         if not events or events[0][0] != 1:
             results.append((False, "%s: not valid from the first PPS" % name))
             continue
-        if not (reset["domain"] == "link" and node == node_reset):
+        if node == node_reset and reset["domain"] in TIMING_LOST:
+            # changes that belong to this fault of the node
+            changes = [change for change in changes if change[1] >= reset["at"] - 1
+                       and (not following or change[1] < min(following) - 1)]
+        if not (reset["domain"] in TIMING_LOST and node == node_reset):
             results.append((not changes, "%s: %s" % (name, "valid throughout" if not changes else
                                                      "changes at blocks %s" % ", ".join(
                                                          "%.2f" % block for _, block in changes))))
@@ -549,7 +636,8 @@ def timing_checks(four, reset, run, extra, origin, observed, flags, shift=0):
         if abs(back - sync) > 0.05 or sync % four.per_sync:
             problems.append("back at block %.2f, not at a PPS" % back)
         windows = json.loads((run / ("node%d" % node) / "expected" / "windows.json").read_text())
-        resume = [window for window in windows if window["kind"] == "resume"]
+        first_read = four.stations[0].at(reset["at"] - four.deadline + 1)
+        resume = [window for window in windows if window["kind"] == "resume" and window["first"] == first_read]
         start = four_nodes.resume_start(resume[0], observed[node]) if resume else None
         if start is None:
             problems.append("no block read again")
@@ -574,6 +662,21 @@ def timing_checks(four, reset, run, extra, origin, observed, flags, shift=0):
                  and flags[node].get(four.stations[0].at(offset)) != int(four.is_sync(four.stations[0].at(offset)))]
         if local != sync:
             problems.append("own digitizer source back at block %s, not at %d" % (local, sync))
+        if reset["domain"] == "reference":
+            problems += reference_figures(four, reset, extra, origin, figures)
+            figures["timing back at the PPS of block"] = sync
+            figures["reads resumed from block"] = "%d" % (sync - four.deadline) if start is not None else "none"
+            end = min(following) if following else four.blocks
+            for peer in range(NODES):
+                if peer == node:
+                    continue
+                missing = [offset for offset in range(reset["at"] - 4, end)
+                           if four.stations[0].at(offset) in observed[peer]
+                           and observed[peer][four.stations[0].at(offset)] >> node & 1]
+                figures["node %d flags source %d in blocks" % (peer, node)] = (
+                    "%d to %d" % (missing[0], missing[-1]) if missing else "none")
+                if missing:
+                    figures["node %d takes source %d again from block" % (peer, node)] = missing[-1] + 1
         results.append((not problems, "%s: lost at block %.2f, back at block %.2f from a peer's training message, "
                         "beamlets read again from block %d (sync flag unlike the station's in blocks %s), "
                         "own source back at block %s%s" % (
@@ -586,11 +689,13 @@ def flagged_spans(four, reset, observed):
     """Blocks of each pair of the reset node in which the captured beamlets flag the other missing."""
     notes = []
     node_reset = reset["node"]
+    following = [other["at"] for other in four.resets if other["node"] == node_reset and other["at"] > reset["at"]]
+    end = min(following) if following else four.blocks
     for node in range(NODES):
         for source in range(NODES):
-            if node_reset not in (node, source) or (node == source and reset["domain"] != "link"):
+            if node_reset not in (node, source) or (node == source and reset["domain"] not in TIMING_LOST):
                 continue
-            missing = [offset for offset in range(reset["at"] - 4, four.blocks)
+            missing = [offset for offset in range(reset["at"] - 4, end)
                        if four.stations[0].at(offset) in observed[node]
                        and observed[node][four.stations[0].at(offset)] >> source & 1]
             text = "%d to %d" % (missing[0], missing[-1]) if missing else "none"
@@ -620,16 +725,60 @@ def reset_checks(four, run, extra, observed, flags):
     results = []
     notes = []
     origin = first_pps(run)
+    counted = set()
     for reset in four.resets:
-        results += counter_checks(four, reset, values)
+        if reset["node"] not in counted:
+            results += counter_checks(four, reset, values)
+            counted.add(reset["node"])
         results += timing_checks(four, reset, run, extra, origin, observed, flags)
         notes += flagged_spans(four, reset, observed)
     return results, notes
 
 
+def host_writes(node, extra):
+    """The host of a node that loses its reference writes before the loss and never after it."""
+    if "host_writes" not in extra:
+        return False, "node %d: host writes not counted by the testbench" % node
+    total, after = extra["host_writes"]
+    return total > 0 and after == 0, "node %d host: %d writes sent, %d of them after the reference loss" % (
+        node, total, after)
+
+
 def flips_done(four, extra):
     wanted = len(four.bit_errors)
     return extra.get("flips") == wanted, "mesh bit errors injected: %s of %d" % (extra.get("flips"), wanted)
+
+
+PLANTED_WRITE = 0x20100
+
+
+def plant_host_write(four):
+    """A host that loads the timing of its node after the reference loss, which the testbench must catch.
+
+    The load goes out 8 blocks after the reference returns, once bus_clk runs
+    again, and the run stops 4 blocks later, because only the host's own
+    check matters here.
+    """
+    loss = next(reset for reset in four.resets if reset["domain"] == "reference")
+    node = loss["node"]
+    sync = four.stations[node].at(four_nodes.first_sync_at_or_after(loss["until"] + 2 * four.per_sync,
+                                                                     four.per_sync))
+    commands = [write(packets_timing, value) for packets_timing, value in
+                ((0x01004, sync & 0xFFFFFFFF), (0x01008, sync >> 32))]
+    request = (loss["until"] + 8, loss["until"] + 9, commands, PLANTED_WRITE)
+
+    def judge(run, problems):
+        failures, extra = check_file(run / ("node%d" % node) / "capture" / "tb_checks.txt")
+        caught = [text for text in failures if text.startswith("no host write after the reference loss")]
+        sent = extra.get("host_writes", (0, 0))[1]
+        detail = "node %d host loads the timing in block %d: %d writes after the loss, testbench check %s" % (
+            node, loss["until"] + 8, sent, "fails: " + caught[0] if caught else "does not fail")
+        if caught and sent == 2:
+            return [], [detail]
+        return ["the planted host write is not caught: %s" % detail] + problems[:3], []
+
+    return {"requests": {node: [request]}, "limit_us": int(300 + (loss["until"] + 12) * BLOCK_US),
+            "judge": judge}
 
 
 TESTS = [
@@ -641,6 +790,9 @@ TESTS = [
     Test("station_errors", ("ci", "long"), derived=[flips_done]),
     Test("station_reset_link_io", ("long",)),
     Test("station_reset_link", ("long",)),
+    Test("station_reference_loss", ("long",)),
+    Test("station_reference_loss_twice", ("long",)),
+    Test("station_planted_reference_write", ("long",), scenario="station_reference_loss", plant=plant_host_write),
 ]
 PLANTED_ON = "station_errors"
 
@@ -681,17 +833,19 @@ def run_test(test, sim, build, wall_limit, checks_only=False):
     # scripts, and the expected replies of the testbench's own requests
     longest = 0
     requests = 0
+    planted = test.plant(four) if test.plant else {}
     for node in range(NODES):
         node_run = run / ("node%d" % node)
         (node_run / "capture").mkdir(parents=True, exist_ok=True)
-        count, replies, blocks = host_script(four, node, reference / ("node%d" % node), run)
+        count, replies, blocks = host_script(four, node, reference / ("node%d" % node), run,
+                                             planted.get("requests", {}).get(node, ()))
         requests = max(requests, count)
         longest = max(longest, blocks)
         expected = node_run / "expected"
         shutil.copytree(reference / ("node%d" % node) / "expected", expected)
         lines = [json.loads(text) for text in (expected / "replies.jsonl").read_text().splitlines() if text.strip()]
         (expected / "replies.jsonl").write_text("".join(json.dumps(reply) + "\n" for reply in lines + replies))
-    limit_us = 3000 + longest * BLOCK_US + requests * 200
+    limit_us = planted.get("limit_us", 3000 + longest * BLOCK_US + requests * 200)
     station_script(four, run, limit_us)
 
     # simulation
@@ -699,6 +853,8 @@ def run_test(test, sim, build, wall_limit, checks_only=False):
         if not Path(sim).exists():
             return test.name, ["simulator %s not built" % sim], notes, time.monotonic() - start
         problems += simulate(sim, run, wall_limit)
+    if test.plant:
+        return (test.name,) + planted["judge"](run, problems) + (time.monotonic() - start,)
     failures, extra = check_file(run / "station_checks.txt")
     problems += ["station testbench: %s" % text for text in failures]
 
@@ -707,8 +863,11 @@ def run_test(test, sim, build, wall_limit, checks_only=False):
     flags_by_node = {}
     for node in range(NODES):
         node_run = run / ("node%d" % node)
-        failures, _ = check_file(node_run / "capture" / "tb_checks.txt")
+        failures, node_extra = check_file(node_run / "capture" / "tb_checks.txt")
         problems += ["node %d testbench: %s" % (node, text) for text in failures]
+        if any(reset["node"] == node and reset["domain"] == "reference" for reset in four.resets):
+            ok, detail = host_writes(node, node_extra)
+            (notes if ok else problems).append(detail)
         flags_by_node[node] = {}
         passed, failed, lines, observed = compare_node(node_run, flags_by_node[node])
         observed_by_node[node] = observed
@@ -821,13 +980,14 @@ def planted_resets(build, selected):
         for reset in four.resets:
             clean = all(ok for ok, _ in counter_checks(four, reset, values))
             planted = all(ok for ok, _ in counter_checks(four, reset, values, downs=0))
-            notes.append("link counters of the %s reset: %s clean, %s with no link down expected" % (
-                reset["domain"], "pass" if clean else "fail", "pass" if planted else "fail"))
+            notes.append("link counters of the %s: %s clean, %s with no link down expected" % (
+                four_nodes.reset_reason(reset), "pass" if clean else "fail", "pass" if planted else "fail"))
             if not clean or planted:
                 problems.append("the counter check does not tell the clean model from the planted one")
         for label, shift in (("clean", 0), ("one interval earlier", -four.per_sync)):
-            rejoins = [ok for ok, _ in rejoin_after_running(four, run, extra, observed, shift, "reset of node")]
-            timings = [ok for reset in four.resets if reset["domain"] == "link"
+            rejoins = [ok for ok, _ in rejoin_after_running(four, run, extra, observed, shift,
+                                                            ("reset of node", "reference loss of node"))]
+            timings = [ok for reset in four.resets if reset["domain"] in TIMING_LOST
                        for ok, _ in timing_checks(four, reset, run, extra, origin, observed, flags, shift)]
             caught = sum(not ok for ok in rejoins + timings)
             notes.append("%s: %d of %d rejoin checks and %d of %d timing checks fail" % (
@@ -837,6 +997,85 @@ def planted_resets(build, selected):
                 problems.append("the clean checks fail, so nothing can be planted")
             if shift and (sum(not ok for ok in rejoins) != reset_windows or (timings and all(timings))):
                 problems.append("the model with the %s rejoin is not caught everywhere" % label)
+        out.append((name, problems, notes, time.monotonic() - start))
+    return out
+
+
+SETTING_PLANTS = (
+    ("requant_shift one lower", lambda config: config.update(requant_shift=config["requant_shift"] - 1)),
+    ("app_station_id one higher", lambda config: config.update(
+        header=dict(config.get("header", {}), app_station_id=config.get("header", {}).get("app_station_id", 0) + 1))),
+)
+
+
+def planted_settings(build, selected):
+    """The beamlets of a node that lost its reference compared, from the first block read after the loss,
+    with a model whose host had set another requantizer shift or header field. Every block read again must
+    fail for the header, and at least one for the shift, while the clean comparison passes."""
+    out = []
+    for test in selected:
+        if test.plant:
+            continue
+        start = time.monotonic()
+        name = "station_planted_settings_%s" % test.name
+        run = build / "runs" / test.name
+        try:
+            config = load_scenario(str(CASES / ("%s.json" % test.scenario)))
+            four = four_nodes.FourNodes(config)
+        except (OSError, ValueError, KeyError) as error:
+            out.append((name, ["reference build failed: %s" % error], [], time.monotonic() - start))
+            continue
+        losses = [reset for reset in four.resets if reset["domain"] == "reference"]
+        if not losses:
+            continue
+        node = losses[0]["node"]
+        node_run = run / ("node%d" % node)
+        threshold = (losses[0]["at"] - four.deadline + 1) % (1 << 64)
+        first_bsn = four.stations[node].at(threshold)
+        problems, notes = [], []
+        clean_passed, clean_failed, _, observed = compare_node(node_run)
+        resumed = [bsn for bsn in observed if (bsn - first_bsn) & four_nodes.BSN_MASK < 1 << 63]
+        present = [bsn for bsn in resumed if observed[bsn] != (1 << NODES) - 1]
+        if clean_passed == 0 or clean_failed or not resumed:
+            out.append((name, ["no clean comparison of node %d with blocks read after the loss" % node], [],
+                        time.monotonic() - start))
+            continue
+        for label, change in SETTING_PLANTS:
+            planted_dir = build / "runs" / name / label.split()[0]
+            shutil.rmtree(planted_dir, ignore_errors=True)
+            altered = json.loads(json.dumps(config))
+            change(altered)
+            try:
+                four_nodes.write_station(four_nodes.FourNodes(altered), str(planted_dir / "reference"))
+            except (OSError, ValueError, KeyError) as error:
+                problems.append("%s: reference build failed: %s" % (label, error))
+                continue
+            source = planted_dir / "reference" / ("node%d" % node) / "expected"
+            shutil.copytree(node_run / "expected", planted_dir / "expected")
+            shutil.copytree(node_run / "capture", planted_dir / "capture")
+            if (source / "beamlets.txt").read_text() != (node_run / "expected" / "beamlets.txt").read_text():
+                problems.append("%s: the altered model expects other blocks" % label)
+                continue
+            index = [line.split() for line in (source / "beamlets.txt").read_text().splitlines() if line.strip()]
+            later = [int(fields[0], 16) for fields in index
+                     if (int(fields[0], 16) - first_bsn) & four_nodes.BSN_MASK < 1 << 63]
+            for port in range(3):
+                old = (planted_dir / "expected" / ("port%d.hex" % port)).read_text().split("\n")
+                new = (source / ("port%d.hex" % port)).read_text().split("\n")
+                bsns = [int(fields[0], 16) for fields in index if int(fields[1]) == port]
+                lines = [new[position] if bsn in later else old[position] for position, bsn in enumerate(bsns)]
+                (planted_dir / "expected" / ("port%d.hex" % port)).write_text("\n".join(lines + old[len(bsns):]))
+            kept = [line for line in (planted_dir / "expected" / "alternatives.txt").read_text().splitlines()
+                    if line.strip() and int(line.split()[0], 16) not in later]
+            moved = [line for line in (source / "alternatives.txt").read_text().splitlines()
+                     if line.strip() and int(line.split()[0], 16) in later]
+            (planted_dir / "expected" / "alternatives.txt").write_text("".join(line + "\n" for line in kept + moved))
+            _, failed, _, _ = compare_node(planted_dir)
+            wanted = len(resumed) if "header" in label or "station_id" in label else len(present)
+            notes.append("%s from block %d at node %d: %d beamlets fail, of %d read again (%d with a source "
+                         "present)" % (label, threshold, node, failed, len(resumed), len(present)))
+            if failed == 0 or failed > len(resumed) or ("station_id" in label and failed != wanted):
+                problems.append("%s is not caught on every block read again" % label)
         out.append((name, problems, notes, time.monotonic() - start))
     return out
 
@@ -867,7 +1106,8 @@ def main():
             results.append(future.result())
     if any(test.name == PLANTED_ON for test in selected):
         results.append(planted(build))
-    results += planted_resets(build, selected)
+    results += planted_resets(build, [test for test in selected if not test.plant])
+    results += planted_settings(build, selected)
 
     for name, problems, notes, seconds in results:
         print("%-28s %s  [%.0f s]" % (name, "FAIL" if problems else "pass", seconds), flush=True)

@@ -404,6 +404,31 @@ module station_node #(
     int    request_problems = 0;
     int    unanswered_in_row = 0;
 
+    // Host writes, counted from the requests themselves
+    bit              writes_limited = 1'b0;
+    longint unsigned no_writes_from;
+    int              writes_sent = 0;
+    int              writes_late = 0;
+
+    function automatic int write_count(input string hex);
+        int udp_length = int'(hex64(hex.substr(76, 79)));
+        int commands = (udp_length - 12) / 12;
+        int count = 0;
+        for (int i = 0; i < commands && 2 * (46 + 12 * i) + 1 < hex.len(); i++)
+            if (hex_byte(hex, 46 + 12 * i) == 2) count++;
+        return count;
+    endfunction
+
+    function automatic void count_writes(input string hex, input longint number);
+        int count = write_count(hex);
+        writes_sent += count;
+        if (writes_limited && count > 0 && pps_armed && $realtime >= block_time(no_writes_from) + 500.0) begin
+            writes_late += count;
+            $display("tb: node %0d host sends %0d writes in request %0d at %0.1f us, after the reference loss",
+                     NODE, count, number, $realtime / 1000.0);
+        end
+    endfunction
+
     function automatic longint sequence_of(input string hex);
         return longint'(hex64(hex.substr(84, 91)));
     endfunction
@@ -438,6 +463,7 @@ module station_node #(
             int replies_before = reply_count(number);
             tries++;
             requests_sent++;
+            count_writes(hex, number);
             send_frame(0, hex);
             deadline_time = $realtime + timeout_ns;
             if (kind == "discard") begin
@@ -534,6 +560,10 @@ module station_node #(
                 "rx_quiet":         rx_run[word(line, 1).atoi()] = 1'b0;
                 "stimulus":         load_lanes(word(line, 1));
                 "arp_request":      arp_lines.push_back(line);
+                "no_writes_from":   begin
+                                        writes_limited = 1'b1;
+                                        no_writes_from = hex64(word(line, 1));
+                                    end
                 default:            begin
                                         if (command == "pps") pps_wanted = 1'b1;
                                         script.push_back(line);
@@ -571,6 +601,11 @@ module station_node #(
         check(request_problems == 0, "requests", $sformatf("%0d problems in %0d sends",
                                                              request_problems, requests_sent));
         check(abort_reason == "", "host", abort_reason);
+        if (writes_limited) begin
+            check(writes_late == 0, "no host write after the reference loss",
+                  $sformatf("%0d writes sent from block 0x%016x on", writes_late, no_writes_from));
+            $fdisplay(checks_fd, "host_writes %0d %0d", writes_sent, writes_late);
+        end
         check(reason == "", "run", reason);
         $fdisplay(checks_fd, "frames %0d %0d %0d", frames_captured[0], frames_captured[1], frames_captured[2]);
         $fdisplay(checks_fd, "end %0.1f us", $realtime / 1000.0);

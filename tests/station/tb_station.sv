@@ -47,6 +47,8 @@ module tb_station;
     real  ref_rate_ps_per_us [NODES] = '{NODES{0.0}};
     real  ref_limit_ps [NODES] = '{NODES{0.0}};
     logic ref_clk [UNITS];
+    bit   pps_run [UNITS] = '{UNITS{1'b1}};
+    logic pps_of [UNITS];
 
     // Mesh fabric settings, per direction (node, link) and pair
     real  link_delay_ns [NODES][LINKS];
@@ -152,6 +154,13 @@ module tb_station;
         end
     end
 
+    // A board that loses its station reference loses the PPS from the same
+    // distribution, so the gate of each node's PPS changes only while the
+    // pulse is low and never cuts one short.
+    for (genvar unit = 0; unit < UNITS; unit++) begin : g_pps
+        assign pps_of[unit] = pps && pps_run[unit];
+    end
+
     // Instances and their surroundings
     logic [1:0]  dig_clk [NODES];
     logic [9:0]  dig_lane [NODES];
@@ -202,7 +211,7 @@ module tb_station;
             .LOCK_STABLE_CYCLES (`LOCK_STABLE)
         ) dut (
             .ref_clk      (ref_clk[unit]),
-            .pps          (pps),
+            .pps          (pps_of[unit]),
             .node_id      (node_id),
             .led          (led_of[unit]),
             .dig_clk      (dig_clk_in),
@@ -464,6 +473,44 @@ module tb_station;
         endcase
     endtask
 
+    // Reference loss of one node
+    //
+    // The reference and the PPS stop together and return together. The
+    // node's RGMII pins rest meanwhile, because the transmit clock stops
+    // with PLL1 and may end on a runt half period; a frame on the wire is
+    // written to the capture as a comment.
+    task automatic hold_capture(input int node, input bit hold);
+        case (node)
+            0: begin g_bench[0].bench.capture_hold = hold; if (hold) g_bench[0].bench.cut_capture(); end
+            1: begin g_bench[1].bench.capture_hold = hold; if (hold) g_bench[1].bench.cut_capture(); end
+            2: begin g_bench[2].bench.capture_hold = hold; if (hold) g_bench[2].bench.cut_capture(); end
+            3: begin g_bench[3].bench.capture_hold = hold; if (hold) g_bench[3].bench.cut_capture(); end
+        endcase
+    endtask
+
+    task automatic reference_loss(input int node, input bit lost);
+        if (lost) begin
+            hold_capture(node, 1'b1);
+            ref_run[node] = 1'b0;
+        end else begin
+            ref_run[node] = 1'b1;
+        end
+        $fdisplay(checks_fd, "reference %0d %0d %0.3f", node, !lost, $realtime / 1000.0);
+        $display("tb: reference and PPS of node %0d %s at %0.3f us", node, lost ? "lost" : "back",
+                 $realtime / 1000.0);
+        fork
+            begin
+                wait (!pps);
+                pps_run[node] = !lost;
+                // PLL1 runs again within a few reference periods
+                if (!lost) begin
+                    #(2000.0);
+                    hold_capture(node, 1'b0);
+                end
+            end
+        join_none
+    endtask
+
     task automatic run_steps();
         foreach (steps[i]) begin
             string line = steps[i];
@@ -482,6 +529,7 @@ module tb_station;
                                          word(line, 4).atoi());
                             join_none
                 "swap":     swap(word(line, 1).atoi());
+                "refloss":  reference_loss(word(line, 1).atoi(), word(line, 2) == "1");
                 "note":     $display("tb: %s at %0.1f us", line.substr(5, line.len() - 2), $realtime / 1000.0);
                 default:    check(1'b0, "script", {"unknown command: ", line});
             endcase
