@@ -137,9 +137,39 @@ def test_loss_and_single_windows(tmp_path):
     assert [ok for ok, _, _ in check_windows(path, bad)] == [False, False]
 
 
+def test_reference_loss_drops_blocks_in_flight_and_resumes_like_a_link_reset():
+    windows = {"loss": [1, 1], "start_syncs": 1, "rejoin_syncs": 1, "reboot_syncs": 1, "bit_error": [1, 1],
+               "reset_syncs": {"link_io": 1, "link": 1, "reference": 2}}
+    four = FourNodes(_config(intervals=12, windows=windows,
+                             faults=[{"type": "reference_loss", "node": 2, "at": 20, "until": 22}]))
+    sent = dict(four.output_blocks(2))
+    # blocks 10 and 11 were formed before the loss, block 12 is read as it bites
+    assert not sent[9] and sent[10] and sent[11] and sent[12] and sent[13]
+    assert four._resume_of(2, 10) == "cut" and four._resume_of(2, 12) == "read" and four._resume_of(2, 13) == "span"
+    assert four.allowed_masks(2, 10, True) == [four.primary_mask(2, 10)]
+    assert four.allowed_masks(2, 13, True) == [15]
+    assert [window.kind for window in four.window_list[2] if window.kind == "resume"] == ["resume"]
+    states = _states(four, 0, 2)
+    assert states[19] is EITHER and states[23] is MISSING and states[24] is EITHER and states[32] is PRESENT
+    assert set(_states(four, 0, 1)[16:40]) == {PRESENT} and set(_states(four, 0, 0)[16:40]) == {PRESENT}
+    assert four.identification_breaks(2) == [(port, four.at(9), four.at(31)) for port in range(3)]
+    assert four.identification_breaks(0) == []
+
+
+def test_reference_losses_of_one_node_follow_each_other():
+    faults = [{"type": "reference_loss", "node": 1, "at": 20, "until": 22},
+              {"type": "reference_loss", "node": 1, "at": 21, "until": 23}]
+    with pytest.raises(ScenarioError):
+        FourNodes(_config(intervals=12, faults=faults))
+    faults = [{"type": "reference_loss", "node": 1, "at": 20, "until": 22},
+              {"type": "domain_reset", "node": 1, "domain": "link", "at": 40, "until": 41}]
+    with pytest.raises(ScenarioError):
+        FourNodes(_config(intervals=16, faults=faults))
+
+
 def test_station_scenarios_build(tmp_path):
     for name in ("station_errors", "station_cut", "station_reboot", "station_out_of_step", "station_skew",
-                 "station_normal"):
+                 "station_normal", "station_reset_link", "station_reference_loss", "station_reference_loss_twice"):
         four = FourNodes(load_scenario(os.path.join(CASES, "%s.json" % name)))
         assert four.blocks > 0
 
