@@ -343,6 +343,15 @@ class FourNodes:
             return "cut"
         return "span"
 
+    def cut_frames(self, node):
+        """(port, first, last, count) per port: the frame on the wire when PLL1 stops is finished with a
+        bad FCS once the clock runs again."""
+        out = []
+        for resume in self.resumes.get(node, []):
+            if resume["domain"] == "reference":
+                out += [(port, self.at(resume["cut"] - 1), self.at(resume["last"]), 1) for port in range(3)]
+        return out
+
     def identification_breaks(self, node):
         """(port, first, last) per port where a reset of bf clears packets_sent, and so the identification."""
         out = []
@@ -511,6 +520,7 @@ def write_station(four, directory):
         breaks = four.identification_breaks(node)
         if breaks:
             settings["identification_breaks"] = [list(item) for item in breaks]
+            settings["cut_frames"] = [list(item) for item in four.cut_frames(node)]
         with open(os.path.join(expected, "settings.json"), "w") as handle:
             json.dump(settings, handle, indent=1)
         with open(os.path.join(expected, "windows.json"), "w") as handle:

@@ -476,15 +476,27 @@ module tb_station;
     // Reference loss of one node
     //
     // The reference and the PPS stop together and return together. The
-    // node's RGMII pins rest meanwhile, because the transmit clock stops
-    // with PLL1 and may end on a runt half period; a frame on the wire is
-    // written to the capture as a comment.
+    // node's RGMII capture rests meanwhile, because the transmit clock stops
+    // with PLL1 and may end on a runt half period, and the part of a frame
+    // sent before the stop is written to the capture as a comment. Once the
+    // clock runs again the MAC finishes that frame to its length with a bad
+    // FCS, and the pin checks rest until it ends (15 us at most), because its
+    // first byte time can show a lone TX_CTL half.
     task automatic hold_capture(input int node, input bit hold);
         case (node)
             0: begin g_bench[0].bench.capture_hold = hold; if (hold) g_bench[0].bench.cut_capture(); end
             1: begin g_bench[1].bench.capture_hold = hold; if (hold) g_bench[1].bench.cut_capture(); end
             2: begin g_bench[2].bench.capture_hold = hold; if (hold) g_bench[2].bench.cut_capture(); end
             3: begin g_bench[3].bench.capture_hold = hold; if (hold) g_bench[3].bench.cut_capture(); end
+        endcase
+    endtask
+
+    task automatic rest_pins(input int node, input bit rest);
+        case (node)
+            0: g_bench[0].bench.pins_resting = rest;
+            1: g_bench[1].bench.pins_resting = rest;
+            2: g_bench[2].bench.pins_resting = rest;
+            3: g_bench[3].bench.pins_resting = rest;
         endcase
     endtask
 
@@ -505,7 +517,10 @@ module tb_station;
                 // PLL1 runs again within a few reference periods
                 if (!lost) begin
                     #(2000.0);
+                    rest_pins(node, 1'b1);
                     hold_capture(node, 1'b0);
+                    #(15000.0);
+                    rest_pins(node, 1'b0);
                 end
             end
         join_none
