@@ -647,7 +647,9 @@ def _timing_checks(four, reset, run, extra, origin, observed, flags, shift, figu
                 problems.append("read again from block %d, not from %d" % (offset, sync - four.deadline))
         wrong = []
         local = None
-        for offset in range(sync, four.blocks):
+        # up to the blocks that a following loss of the node leaves open
+        scan_end = min(following) - four.deadline - four.windows["reference_cut"] if following else four.blocks
+        for offset in range(sync, scan_end):
             bsn = four.stations[0].at(offset)
             if bsn not in observed[node]:
                 continue
@@ -670,9 +672,7 @@ def _timing_checks(four, reset, run, extra, origin, observed, flags, shift, figu
             for peer in range(NODES):
                 if peer == node:
                     continue
-                missing = [offset for offset in range(reset["at"] - 4, end)
-                           if four.stations[0].at(offset) in observed[peer]
-                           and observed[peer][four.stations[0].at(offset)] >> node & 1]
+                missing = first_flagged_run(four, observed[peer], node, reset["at"] - 4, end)
                 figures["node %d flags source %d in blocks" % (peer, node)] = (
                     "%d to %d" % (missing[0], missing[-1]) if missing else "none")
                 if missing:
@@ -685,6 +685,21 @@ def _timing_checks(four, reset, run, extra, origin, observed, flags, shift, figu
     return results
 
 
+def first_flagged_run(four, observed, source, first, end):
+    """Captured blocks from first on in which source is flagged missing, up to the first captured block
+    that has it present again."""
+    run = []
+    for offset in range(first, end):
+        bsn = four.stations[0].at(offset)
+        if bsn not in observed:
+            continue
+        if observed[bsn] >> source & 1:
+            run.append(offset)
+        elif run:
+            break
+    return run
+
+
 def flagged_spans(four, reset, observed):
     """Blocks of each pair of the reset node in which the captured beamlets flag the other missing."""
     notes = []
@@ -695,9 +710,7 @@ def flagged_spans(four, reset, observed):
         for source in range(NODES):
             if node_reset not in (node, source) or (node == source and reset["domain"] not in TIMING_LOST):
                 continue
-            missing = [offset for offset in range(reset["at"] - 4, end)
-                       if four.stations[0].at(offset) in observed[node]
-                       and observed[node][four.stations[0].at(offset)] >> source & 1]
+            missing = first_flagged_run(four, observed[node], source, reset["at"] - 4, end)
             text = "%d to %d" % (missing[0], missing[-1]) if missing else "none"
             notes.append("node %d source %d: flagged missing in captured blocks %s" % (node, source, text))
     return notes
