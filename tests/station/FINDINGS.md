@@ -98,45 +98,44 @@ of four blocks.
 
 ## Reference loss of one node
 
-In `station_reference_loss` node 2's reference and PPS stopped 500 ns into
-block 40 and came back 32.0 us later, 500 ns into block 45. Node 2's timing
-fell at block 40.35, and nothing was written to it after that. Its peers
-flagged source 2 from block 37 or 38, as after the `link` reset, because
-the frame on the wire was cut. Node 2's links trained again once PLL0 was
-stable and its `link_io` start-up had run, a peer's training message gave
-node 2 its timing at the PPS of block 80, and the links ran from block
-82.1.
-Node 2 read again from block 64 (80 - D), with every source missing up to
-block 79, and its own source came back at 80. All three peers took source 2
-again at sync block 88, so they flagged it in blocks 37 (or 38) to 87. The
-relock adds about 8 blocks to what the `link` reset of two blocks showed
-(timing back at 72, rejoin at 80): 5 blocks of loss and about 4 of lock
-wait with the shortened `LOCK_STABLE`. At the end the host read back its
-lane delays (targets and present taps), `requant_shift`, `packet_enable`
-and `dig_control` unchanged, `clock_sticky` with the reference and PLL0
-losses, and `timing_status` taken from a peer.
+In `station_reference_loss` (run at 4da587e) node 2's reference and PPS
+stopped 500 ns into block 40 and came back 32.0 us later, 500 ns into block
+45. Node 2's timing fell at block 40.35, and nothing was written to it after
+that. Its peers flagged source 2 from block 37 or 38, as after the `link`
+reset, because the frame on the wire was cut. Node 2's links trained again
+once PLL0 was stable and its `link_io` start-up had run, a peer's training
+message gave node 2 its timing at the PPS of block 80, and the links ran
+from block 82.1. Node 2 read again from block 64 (80 - D), with every source
+missing up to block 79, and its own source came back at 80. All three peers
+took source 2 again at sync block 88, so they flagged it in blocks 37 (or
+38) to 87. The relock adds about 8 blocks to what the `link` reset of two
+blocks showed (timing back at 72, rejoin at 80): 5 blocks of loss and about
+4 of lock wait with the shortened `LOCK_STABLE`. At the end the host read
+back its lane delays (targets and present taps), `requant_shift`,
+`packet_enable` and `dig_control` unchanged, `clock_sticky` with the
+reference and PLL0 losses, and `timing_status` taken from a peer.
 
 PLL1 stops with the reference, so the RGMII transmit clock stops in the
 middle of a frame on most ports. Once the clock runs again the MAC finishes
 that frame to its length with a bad FCS (port 0 had sent 106 bytes before
 the stop and sent the other 1,023 after it, port 2 906 and 223), as its
 header comment says it does for a reset, and no receiver takes it. In the
-first run of the scenario the pin checks counted one byte time with a lone
-`TX_CTL` half on each of these ports, at the restart of the clock. We did
-not trace where that half comes from. The frame is already bad, so the
-testbench now rests the node's pin checks until it ends, and the model
-accepts one bad frame per port per loss. Because the `bf` reset clears
+first run of the scenario (at c869683) the pin checks counted one byte time
+with a lone `TX_CTL` half on each of these ports, at the restart of the
+clock. We did not trace where that half comes from. The frame is already
+bad, so the testbench now rests the node's pin checks until it ends, and the
+model accepts one bad frame per port per loss. Because the `bf` reset clears
 `packets_sent`, the IPv4 identification of each port starts again from 0.
 
 Blocks 64 and 72 went out with `app_flags` 0, as after a `link` reset.
 
-In `station_reference_loss_twice` the second loss, from block 122, lasted
-only 6.4 us, less than the 32 `osc_clk` cycles after which the supervisor
-takes the reference for stopped, but the PLL lost lock after three missing
-reference periods and the recovery ran as before: timing back at the PPS
-of block 160, reads from block 144, peers flagging source 2 in blocks 119
-(or 120) to 167 and taking it again at 168. The peers' links each counted
-two `link_downs` and two `alignment_drops` over the run.
+In `station_reference_loss_twice` (also at 4da587e) the second loss, from
+block 122, lasted only 6.4 us, less than the 32 `osc_clk` cycles after which
+the supervisor takes the reference for stopped, but the PLL lost lock after
+three missing reference periods and the recovery ran as before: timing back
+at the PPS of block 160, reads from block 144, peers flagging source 2 in
+blocks 119 (or 120) to 167 and taking it again at 168. The peers' links each
+counted two `link_downs` and two `alignment_drops` over the run.
 
 ## Testbench limits
 
