@@ -39,6 +39,8 @@ CLOCK_STICKY = 0x00014
 DOMAIN_RESET = 0x00018
 DOMAIN_STATE = 0x0001C
 BLOCKS_PER_SYNC = 0x01000
+NEXT_SYNC_BSN_LOW = 0x01004
+NEXT_SYNC_BSN_HIGH = 0x01008
 TIMING_STATUS = 0x0100C
 DEADLINE = 0x01018
 DIG_CONTROL = (0x02004, 0x03004)
@@ -776,8 +778,8 @@ def plant_host_write(four):
     node = loss["node"]
     sync = four.stations[node].at(four_nodes.first_sync_at_or_after(loss["until"] + 2 * four.per_sync,
                                                                      four.per_sync))
-    commands = [write(packets_timing, value) for packets_timing, value in
-                ((0x01004, sync & 0xFFFFFFFF), (0x01008, sync >> 32))]
+    commands = [write(address, value) for address, value in
+                ((NEXT_SYNC_BSN_LOW, sync & 0xFFFFFFFF), (NEXT_SYNC_BSN_HIGH, sync >> 32))]
     request = (loss["until"] + 8, loss["until"] + 9, commands, PLANTED_WRITE)
 
     def judge(run, problems):
