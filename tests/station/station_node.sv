@@ -43,6 +43,7 @@ module station_node #(
     bit    abort = 1'b0;
     string abort_reason = "";
     bit    capture_hold = 1'b0;
+    bit    pins_resting = 1'b0;
 
     bit    dig_run [2] = '{1'b1, 1'b1};
     bit    rx_run [3] = '{1'b1, 1'b1, 1'b1};
@@ -319,6 +320,7 @@ module station_node #(
         capture_length[port] = 0;
         capture_active[port] = 1'b0;
         frames_captured[port]++;
+        pins_resting = 1'b0;
         for (int i = 0; i < length; i++) $fwrite(capture_fd[port], "%02x", capture_frame[port][i]);
         $fwrite(capture_fd[port], "\n");
 
@@ -355,8 +357,8 @@ module station_node #(
             if (!capture_hold) begin
                 rise_nibble[port] = rgmii_txd[4 * port +: 4];
                 rise_ctl[port]    = rgmii_tx_ctl[port];
-                if ($realtime - txd_change_time[port] < TX_WINDOW_NS) tx_window_errors[port]++;
-                if ($realtime - txc_edge_time[port] < RGMII_NS / 2.0 - 0.1) tx_period_errors[port]++;
+                if (!pins_resting && $realtime - txd_change_time[port] < TX_WINDOW_NS) tx_window_errors[port]++;
+                if (!pins_resting && $realtime - txc_edge_time[port] < RGMII_NS / 2.0 - 0.1) tx_period_errors[port]++;
                 txc_edge_time[port] = $realtime;
 
                 if (!rise_ctl[port]) begin
@@ -372,8 +374,8 @@ module station_node #(
             logic fall_ctl;
             if (!capture_hold) begin
                 fall_ctl = rgmii_tx_ctl[port];
-                if ($realtime - txd_change_time[port] < TX_WINDOW_NS) tx_window_errors[port]++;
-                if ($realtime - txc_edge_time[port] < RGMII_NS / 2.0 - 0.1) tx_period_errors[port]++;
+                if (!pins_resting && $realtime - txd_change_time[port] < TX_WINDOW_NS) tx_window_errors[port]++;
+                if (!pins_resting && $realtime - txc_edge_time[port] < RGMII_NS / 2.0 - 0.1) tx_period_errors[port]++;
                 txc_edge_time[port] = $realtime;
                 if (rise_ctl[port] && (capture_active[port] || !finishing)) begin
                     if (capture_length[port] < FRAME_LIMIT) begin
@@ -381,9 +383,9 @@ module station_node #(
                         capture_length[port]++;
                     end
                     capture_active[port] = 1'b1;
-                    if (!fall_ctl) tx_errors[port]++;
+                    if (!fall_ctl && !pins_resting) tx_errors[port]++;
                 end else if (!rise_ctl[port]) begin
-                    if (fall_ctl) tx_errors[port]++;
+                    if (fall_ctl && !pins_resting) tx_errors[port]++;
                     if (capture_active[port]) end_capture(port);
                 end
             end
@@ -403,6 +405,31 @@ module station_node #(
     int    requests_sent = 0;
     int    request_problems = 0;
     int    unanswered_in_row = 0;
+
+    // Host writes, counted from the requests themselves
+    bit              writes_limited = 1'b0;
+    longint unsigned no_writes_from;
+    int              writes_sent = 0;
+    int              writes_late = 0;
+
+    function automatic int write_count(input string hex);
+        int udp_length = int'(hex64(hex.substr(76, 79)));
+        int commands = (udp_length - 12) / 12;
+        int count = 0;
+        for (int i = 0; i < commands && 2 * (46 + 12 * i) + 1 < hex.len(); i++)
+            if (hex_byte(hex, 46 + 12 * i) == 2) count++;
+        return count;
+    endfunction
+
+    function automatic void count_writes(input string hex, input longint number);
+        int count = write_count(hex);
+        writes_sent += count;
+        if (writes_limited && count > 0 && pps_armed && $realtime >= block_time(no_writes_from) + 500.0) begin
+            writes_late += count;
+            $display("tb: node %0d host sends %0d writes in request %0d at %0.1f us, after the reference loss",
+                     NODE, count, number, $realtime / 1000.0);
+        end
+    endfunction
 
     function automatic longint sequence_of(input string hex);
         return longint'(hex64(hex.substr(84, 91)));
@@ -438,6 +465,7 @@ module station_node #(
             int replies_before = reply_count(number);
             tries++;
             requests_sent++;
+            count_writes(hex, number);
             send_frame(0, hex);
             deadline_time = $realtime + timeout_ns;
             if (kind == "discard") begin
@@ -534,6 +562,10 @@ module station_node #(
                 "rx_quiet":         rx_run[word(line, 1).atoi()] = 1'b0;
                 "stimulus":         load_lanes(word(line, 1));
                 "arp_request":      arp_lines.push_back(line);
+                "no_writes_from":   begin
+                                        writes_limited = 1'b1;
+                                        no_writes_from = hex64(word(line, 1));
+                                    end
                 default:            begin
                                         if (command == "pps") pps_wanted = 1'b1;
                                         script.push_back(line);
@@ -571,6 +603,11 @@ module station_node #(
         check(request_problems == 0, "requests", $sformatf("%0d problems in %0d sends",
                                                              request_problems, requests_sent));
         check(abort_reason == "", "host", abort_reason);
+        if (writes_limited) begin
+            check(writes_late == 0, "no host write after the reference loss",
+                  $sformatf("%0d writes sent from block 0x%016x on", writes_late, no_writes_from));
+            $fdisplay(checks_fd, "host_writes %0d %0d", writes_sent, writes_late);
+        end
         check(reason == "", "run", reason);
         $fdisplay(checks_fd, "frames %0d %0d %0d", frames_captured[0], frames_captured[1], frames_captured[2]);
         $fdisplay(checks_fd, "end %0.1f us", $realtime / 1000.0);
