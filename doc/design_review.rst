@@ -379,10 +379,13 @@ The state is updated as tests and runs land.
        ``link_reset`` (lane delay target kept, tap walks back); Ethernet
        testbench ``gate`` scenario (``packet_enable`` and headers through a
        ``bf_clk`` reset); beamformer testbench ``bf_clk`` reset in a block
-       (``requant_shift`` kept)
+       (``requant_shift`` kept); station ``station_reference_loss`` and
+       ``station_reference_loss_twice`` (no host write after the loss,
+       settings read back, every beamlet against the model once a peer
+       supplies the timing)
      - fixed, except that a node without a running peer needs one timing
-       load from the host after a relock. Otherwise a peer's training
-       message supplies it while the links train again
+       load from the host after a relock. With its peers running, the
+       station shows recovery without any host write
    * - R28
      - With ``blocks_per_sync`` of 2 or 3 no block of an interval may carry a
        training message, because it may go out only from block 1 to three

@@ -75,7 +75,7 @@ Figures name the commit and run that made them.
 | Mesh front end, unit testbench | 12 of 12 pass, in CI | 8 planted faults caught | 05aff05, cdc984b (planted) |
 | Mesh link layer, unit testbench | 217 checks pass, in CI | 19 of 20 planted faults caught at e06bb31; `meta_read_before_snapshot` looks equivalent since the snapshot change (listed miss) | 05aff05, e06bb31 (planted) |
 | Mesh link, two links pin to pin (written from the specification) | 32 of 32 (CI), 71 of 71 (long) pass | every link model counterexample runs as a test | 05aff05 (CI set), 37f49d7 (long) |
-| Station testbench, four nodes at the pins | pass: eight scenarios and three planted checks, 11 of 11 (`make -C tests/station long JOBS=4`, 45 minutes); `station_errors` in CI | every beamlet of twelve ports byte for byte; `station_skew`: least slack of the 150 us late source 3.31 to 3.59 blocks (21 to 23 us) at its peers, D = 32; `link_io` and `link` of one node reset by its host, links rejoin at the next complete interval, timing back from a peer | 37f49d7 (long), 05aff05 (CI) |
+| Station testbench, four nodes at the pins | pass: ten scenarios and five planted checks (`make -C tests/station long`); `station_errors` in CI | every beamlet of twelve ports byte for byte; `station_skew`: least slack of the 150 us late source 3.31 to 3.59 blocks (21 to 23 us) at its peers, D = 32; `link_io` and `link` of one node reset by its host, links rejoin at the next complete interval, timing back from a peer; reference and PPS of node 2 lost for 32 us in mid-traffic, no host write after it, timing back at the PPS of block 80, rejoin at sync 88, beamlets against the model | 37f49d7 (long), 4da587e and 96e8cb0 (reference loss), 05aff05 (CI) |
 | Planted faults (CI table) | 11 active rows caught, 3 shown equivalent; the second draw (seed 2, with seeds 3 and 4 for the equivalent rows) took its rows from the mesh link and scatter RTL and the pin table; the mesh rows follow their lines through the size reduction | | 05aff05 |
 
 ## Known issues
@@ -121,11 +121,21 @@ as it stands; each still runs, and the run fails if one of them passes.
    two-link scenario shows it. The copy-request check that catches P007 ties
    a request only to some message having been sent, not to each request.
 7. A lone node needs one timing load after a reference loss or a `link_clk`
-   reset, because the block count is lost with `link_clk`; with its links
-   running, a peer's training message supplies it (shown at the station for
-   a `link` reset of one node, not for a reference loss, which no station
-   scenario makes). Every other host setting survives its domain's reset
-   (R27).
+   reset, because the block count is lost with `link_clk`. With its links
+   running, a peer's training message supplies it, and the station shows
+   this with no host write for a `link` reset and for a reference loss of
+   one node (`station_reference_loss`, `station_reference_loss_twice`).
+   Every other host setting survives its domain's reset (R27). The station
+   runs shorten the supervisor's lock wait to 64 `osc_clk` cycles, so the
+   design's relock of about 0.85 ms is not simulated. After the relock the
+   frame cut by the loss is finished with a bad FCS, as the MAC intends, and
+   its first byte time shows a lone `TX_CTL` half whose cause is not traced;
+   the pin checks rest over it. Not covered: a reference that returns with
+   another phase or off frequency, a PPS that stays while the reference is
+   lost, losses on two nodes at once, a loss with no peer that has timing,
+   and a loss during a table or weight arm. The blocks sent just after the
+   rejoin carry sync flag 0, as after a `link` reset, and the specification
+   does not say which flag they should carry.
 8. Subband table: with no `link_clk` a table arm gets status 2 after 64
    cycles rather than status 5 at once; the active-table read-back lags
    `link_clk` by about 10 `bus_clk` cycles, so a read just after the switch
