@@ -28,7 +28,7 @@ def sources(rtl_dir):
             + [str(ROOT / f) for f in TESTBENCH])
 
 
-def build(simulator, rtl_dir, work):
+def build(simulator, rtl_dir, work, coverage=False):
     work.mkdir(parents=True, exist_ok=True)
     if simulator == "verilator":
         # Loop unrolling is capped because the testbench loops over whole
@@ -40,8 +40,10 @@ def build(simulator, rtl_dir, work):
             "--output-split", "20000", "-CFLAGS", "-O1", "-j", "2",
             "--top-module", "tb_beamformer", "--Mdir", str(work / "obj"),
             "-o", "tb_beamformer",
-        ] + sources(rtl_dir)
+        ] + (["--coverage-line"] if coverage else []) + sources(rtl_dir)
         executable = [str(work / "obj" / "tb_beamformer")]
+        if coverage:
+            executable.append(f"+verilator+coverage+file+{work}/coverage.dat")
     else:
         command = ["iverilog", "-g2012", "-s", "tb_beamformer",
                    "-o", str(work / "tb_beamformer.vvp")] + sources(rtl_dir)
@@ -79,6 +81,7 @@ def main():
     parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl" / "beamformer")
     parser.add_argument("--work", type=pathlib.Path)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--coverage", action="store_true", help="Verilator line coverage")
     args = parser.parse_args()
 
     work = args.work or ROOT / "build" / "beamformer" / args.simulator
@@ -89,7 +92,7 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    executable = build(args.simulator, args.rtl.resolve(), work)
+    executable = build(args.simulator, args.rtl.resolve(), work, args.coverage)
     if executable is None:
         print("testbench did not build")
         print("0 passed, 1 failed")

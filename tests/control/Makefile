@@ -5,6 +5,9 @@ BUILD  ?= $(ROOT)/build/control
 RTL    ?= $(ROOT)/rtl
 PYTHON ?= /usr/bin/python3
 
+# COVERAGE=1 builds with line coverage, and every run writes its own data file
+COVERAGE ?=
+
 SOURCES := $(addprefix $(RTL)/,common/node_pkg.sv common/bit_sync.sv common/reset_sync.sv \
            common/pulse_sync.sv control/clock_activity.sv control/clock_supervisor.sv \
            control/mdio_master.sv control/control_regs.sv control/reg_bridge.sv \
@@ -15,12 +18,12 @@ SIM     := $(BUILD)/sim/Vtb_control
 .PHONY: test lint planted clean
 
 test: $(SIM)
-	$(SIM) | tee $(BUILD)/run.txt
+	$(SIM) $(if $(COVERAGE),+verilator+coverage+file+$(BUILD)/coverage.dat) | tee $(BUILD)/run.txt
 	$(PYTHON) $(ROOT)/tests/control/summary.py $(BUILD)/run.txt
 
 $(SIM): $(SOURCES) $(BENCH)
 	mkdir -p $(BUILD)/sim
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_control \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style $(if $(COVERAGE),--coverage-line) --top-module tb_control \
 	  --Mdir $(BUILD)/sim $(SOURCES) $(BENCH) > $(BUILD)/verilator.txt 2>&1 \
 	  || (tail -40 $(BUILD)/verilator.txt; exit 1)
 

@@ -22,11 +22,11 @@ TESTS = (
 TIME_LIMIT = 300
 
 
-def build(rtl_root, build_dir):
+def build(rtl_root, build_dir, coverage):
     files = [rtl_root / line.strip() for line in (rtl_root / "rtl/digitizer/files.f").read_text().split()
              if line.strip()]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", *(["--coverage-line"] if coverage else []),
                "--top-module", "tb_digitizer_port", "-Mdir", str(build_dir), "-o", "tb", "-j", "2",
                *map(str, files), str(ROOT / "tests/digitizer/tb_digitizer_port.sv")]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -36,11 +36,14 @@ def build(rtl_root, build_dir):
     return True
 
 
-def run(build_dir, name):
+def run(build_dir, name, coverage):
     log = build_dir / f"{name}.log"
     try:
-        result = subprocess.run([str(build_dir / "tb"), f"+test={name}"], stdout=subprocess.PIPE,
-                                stderr=subprocess.STDOUT, text=True, timeout=TIME_LIMIT)
+        command = [str(build_dir / "tb"), f"+test={name}"]
+        if coverage:
+            command.append(f"+verilator+coverage+file+{build_dir}/coverage_{name}.dat")
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=TIME_LIMIT)
         output = result.stdout
         code = result.returncode
     except subprocess.TimeoutExpired as expired:
@@ -59,19 +62,20 @@ def main():
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--quiet", action="store_true")
+    parser.add_argument("--coverage", action="store_true", help="line coverage, one data file per test")
     args = parser.parse_args()
 
     build_dir = Path(args.build_dir)
     build_dir.mkdir(parents=True, exist_ok=True)
     names = args.only or list(TESTS)
 
-    if not build(Path(args.rtl_root), build_dir):
+    if not build(Path(args.rtl_root), build_dir, args.coverage):
         print("build failed")
         print(f"0 passed, {len(names)} failed")
         return 1
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda name: run(build_dir, name), names))
+        results = list(pool.map(lambda name: run(build_dir, name, args.coverage), names))
 
     passed = 0
     for name, ok, summary, output in results:

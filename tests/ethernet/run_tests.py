@@ -710,13 +710,14 @@ scenario_requests = {}
 scenario_accesses = {}
 
 
-def run_testbench(sim, directory, log_path):
+def run_testbench(sim, directory, log_path, coverage=False):
     if log_path.exists():
         log_path.unlink()
     try:
         run = subprocess.run(
             [sim, f"+scenario={directory / 'scenario.txt'}", f"+frames={directory / 'frames.mem'}",
-             f"+index={directory / 'index.mem'}", f"+log={log_path}"],
+             f"+index={directory / 'index.mem'}", f"+log={log_path}"]
+            + ([f"+verilator+coverage+file+{directory / 'coverage.dat'}"] if coverage else []),
             capture_output=True, text=True, timeout=900)
     except subprocess.TimeoutExpired:
         return False, "time-out"
@@ -730,6 +731,7 @@ def main():
                         help="check the logs already in the work directory")
     parser.add_argument("--work", required=True, help="directory for stimulus and logs")
     parser.add_argument("--scenario", action="append", help="scenario to run (default all)")
+    parser.add_argument("--coverage", action="store_true", help="one line coverage file per scenario")
     arguments = parser.parse_args()
 
     work = pathlib.Path(arguments.work)
@@ -749,7 +751,7 @@ def main():
         elif arguments.sim is None:
             parser.error("--sim is needed to run the testbench")
         else:
-            ran, output = run_testbench(arguments.sim, directory, log_path)
+            ran, output = run_testbench(arguments.sim, directory, log_path, arguments.coverage)
         results.check(f"{name}: simulation ran", ran, output)
         if not log_path.exists():
             continue

@@ -5,6 +5,9 @@ BUILD ?= $(ROOT)/build/reorder/sim
 RTL   ?= $(ROOT)/rtl
 JOBS  ?= 2
 
+# COVERAGE=1 builds with line coverage, and every run writes its own data file
+COVERAGE ?=
+
 SOURCES := $(RTL)/common/node_pkg.sv $(RTL)/common/bit_sync.sv $(RTL)/common/reset_sync.sv \
            $(RTL)/common/pulse_sync.sv $(RTL)/reorder/reorder_write.sv \
            $(RTL)/reorder/reorder_store.sv $(RTL)/reorder/reorder.sv $(ROOT)/sim/ecp5/DP16KD.v tb_reorder.sv
@@ -14,9 +17,9 @@ SOURCES := $(RTL)/common/node_pkg.sv $(RTL)/common/bit_sync.sv $(RTL)/common/res
 test:
 	mkdir -p $(BUILD)
 	python3 gen_replay.py $(BUILD)/replay.svh
-	verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module tb_reorder \
+	verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style $(if $(COVERAGE),--coverage-line) --top-module tb_reorder \
 	  -I$(BUILD) --Mdir $(BUILD)/obj $(SOURCES) > $(BUILD)/verilator.log 2>&1 || (tail -30 $(BUILD)/verilator.log; false)
-	$(BUILD)/obj/Vtb_reorder | tee $(BUILD)/run.log
+	$(BUILD)/obj/Vtb_reorder $(if $(COVERAGE),+verilator+coverage+file+$(BUILD)/coverage.dat) | tee $(BUILD)/run.log
 	python3 $(ROOT)/tests/reorder/summary.py $(BUILD)/run.log
 
 planted:

@@ -11,6 +11,9 @@ THREADS    ?= 1
 WALL       ?= 3600
 TESTS      ?=
 
+# COVERAGE=1 builds with line coverage, and every run writes its own data file
+COVERAGE ?=
+
 SIM     := $(BUILD)/sim/Vtb_station
 LIST    := $(if $(filter /%,$(FILELIST)),$(FILELIST),$(ROOT)/$(FILELIST))
 SOURCES := $(foreach file,$(shell cat $(LIST) 2>/dev/null),$(if $(filter /%,$(file)),$(file),$(ROOT)/$(file)))
@@ -35,7 +38,7 @@ $(SIM): $(LIST) $(SOURCES) $(PRIMITIVES) $(addprefix $(ROOT)/,$(BENCH))
 	mkdir -p $(BUILD)/sim
 	rm -f $(SIM)
 	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) --threads $(THREADS) \
-	  -Wno-fatal -Wno-lint -Wno-style -DDUT=$(DUT) --top-module tb_station -Mdir $(BUILD)/sim -o Vtb_station \
+	  -Wno-fatal -Wno-lint -Wno-style $(if $(COVERAGE),--coverage-line) -DDUT=$(DUT) --top-module tb_station -Mdir $(BUILD)/sim -o Vtb_station \
 	  -MAKEFLAGS OPT_FAST=-O2 \
 	  -f $(LIST) $(PRIMITIVES) $(BENCH) > $(BUILD)/sim/verilator.txt 2>&1 \
 	  || { tail -40 $(BUILD)/sim/verilator.txt; rm -f $(SIM); exit 1; }

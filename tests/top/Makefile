@@ -8,6 +8,9 @@ DUT        ?= node_top
 PRIMITIVES ?= $(wildcard $(ROOT)/sim/ecp5/*.v $(ROOT)/sim/ecp5/*.sv)
 JOBS       ?= 3
 TESTS      ?=
+
+# COVERAGE=1 builds with line coverage, and every run writes its own data file
+COVERAGE ?=
 # Bound reset checks, left out (ASSERTIONS=) for a netlist without the RTL modules
 ASSERTIONS ?= tests/top/reset_assertions.sv
 
@@ -42,7 +45,7 @@ plant-resets:
 $(SIM): $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv tb_pins.svh $(addprefix $(ROOT)/,$(ASSERTIONS))
 	mkdir -p $(BUILD)/sim
 	rm -f $(SIM)
-	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style $(if $(COVERAGE),--coverage-line) \
 	  -Itests/top -DDUT=$(DUT) --top-module tb_top -Mdir $(BUILD)/sim -o Vtb_top \
 	  -f $(LIST) $(PRIMITIVES) $(ASSERT_FLAGS) tests/top/tb_top.sv > $(BUILD)/sim/verilator.txt 2>&1 \
 	  || { tail -40 $(BUILD)/sim/verilator.txt; rm -f $(SIM); exit 1; }

@@ -6,6 +6,9 @@ PYTHON ?= /usr/bin/python3
 JOBS   ?= 3
 TESTS  ?=
 
+# COVERAGE=1 builds with line coverage, and every run writes its own data file
+COVERAGE ?=
+
 # mesh_link and what it instantiates are found by module name in these folders
 PACKAGES   := $(ROOT)/rtl/common/node_pkg.sv $(ROOT)/rtl/common/crc32_pkg.sv
 SEARCH     ?= rtl/mesh rtl/common rtl/io rtl/digitizer sim/ecp5
@@ -32,7 +35,7 @@ sim: $(SIM) $(LANE)
 $(SIM): $(SOURCES) $(BENCH)
 	mkdir -p $(BUILD)/sim
 	rm -f $(SIM)
-	verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style $(if $(COVERAGE),--coverage-line) \
 	  --top-module tb_link -Mdir $(BUILD)/sim -o tb_link -I$(CURDIR) \
 	  $(foreach folder,$(SEARCH),-y $(ROOT)/$(folder)) \
 	  $(PACKAGES) link_wire.sv tb_link.sv > $(BUILD)/sim/verilator.txt 2>&1 \
@@ -41,7 +44,7 @@ $(SIM): $(SOURCES) $(BENCH)
 $(LANE): $(SOURCES) tb_lane_lock.sv
 	mkdir -p $(BUILD)/lane
 	rm -f $(LANE)
-	verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style $(if $(COVERAGE),--coverage-line) \
 	  --top-module tb_lane_lock -Mdir $(BUILD)/lane -o tb_lane_lock \
 	  $(foreach folder,$(SEARCH),-y $(ROOT)/$(folder)) \
 	  $(PACKAGES) tb_lane_lock.sv > $(BUILD)/lane/verilator.txt 2>&1 \
