@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 STAGE       := $(PYTHON) scripts/stage.py
 NODE_INPUTS := @rtl/node.f sim/ecp5/DP16KD.v syn/node/synth.sh
 
-.PHONY: all ci test lint test-ref model synth pack pnr paths full full-checks clean
+.PHONY: all ci test lint test-ref model synth pack pnr paths full full-checks coverage clean
 
 all: ci
 
@@ -72,6 +72,10 @@ full: model pnr
 
 full-checks:
 	$(PYTHON) scripts/run_checks.py --group full
+
+# line coverage of rtl/ by the CI sets of every testbench, in build/coverage
+coverage:
+	$(PYTHON) scripts/coverage.py run --jobs 3
 
 clean:
 	rm -rf $(BUILD)/*

@@ -204,6 +204,83 @@ select. The node check will fail on them once the mesh links drive the copy
 ports. The reorder buffers out of context, with all four stores written,
 pass.
 
+Line coverage
+-------------
+
+``make coverage`` builds every Verilator testbench a second time with
+``--coverage-line``, each into its own folder under ``build/coverage``, so the
+normal builds are left alone. It runs the CI set of each testbench (the same
+tests as ``make ci``), merges the data of each testbench with
+``verilator_coverage`` and reports the lines of ``rtl/`` per file, per unit
+folder and per testbench. Three job slots are shared out among the
+testbenches (two for the node testbench, one for each other). Every run
+writes its own data file (``+verilator+coverage+file+``), because a Verilator
+simulation overwrites ``coverage.dat`` in its working folder when it ends.
+
+.. list-table:: Testbenches and what they run
+   :header-rows: 1
+
+   * - Testbench
+     - Runs
+   * - Node at the pins (``tests/top``)
+     - the ``ci`` group, every domain reset and the pin cases among them
+   * - Station (``tests/station``)
+     - ``station_errors``
+   * - Two links pin to pin (``tests/mesh/link``)
+     - the ``ci`` group and the single-lane test
+   * - Mesh front end and mesh core
+     - their ``test`` targets
+   * - Control, digitizer, scatter, reorder, beamformer, Ethernet
+     - their ``test`` targets
+
+A line counts when Verilator gives it a line point, which it does for every
+statement in a procedural block and every branch arm (``if``, ``else``,
+``case`` items, ``default``). Continuous assignments, declarations,
+comments and branches of a ``generate`` that is not elaborated have no
+point and do not count. A line is covered when at least one instance of its
+module executes it in at least one run. The builds name their sources by
+different paths (relative in the pin-level builds, absolute in the unit
+builds), so the paths are taken relative to the repository before the data is
+joined. Primitive models in ``sim/`` and testbench files are left out.
+
+Two figures come out of a run: the node testbench alone, and all
+testbenches together. We judge the release requirement (90 % of the RTL's
+lines) on the combined figure. The node testbench meets its three peers
+through models written from the specification, so the link error paths,
+training retries and one-way cuts of the real link RTL are only reached in
+the two-link and station testbenches, and the unit testbenches reach
+parameter settings and error cases that the node's pins cannot provoke in a
+short run. Read literally, "the testbench" would be the node testbench, so
+its figure is reported and checked on its own as well, and stays a listed
+miss while it is under 90 %.
+
+.. list-table:: Coverage checks (``make full``)
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - ``line-coverage``
+     - every testbench passes its CI set in the coverage build, every design
+       file that holds statements has data, and the combined figure is at
+       least 90 %
+   * - ``line-coverage-node-testbench``
+     - the node testbench alone covers at least 90 %
+   * - ``line-coverage-planted``
+     - the clean data passes at a minimum one point under its own figure, and
+       each planted input fails for its own reason
+
+The planted inputs are a data file naming a file under ``rtl/`` with as
+many unreached lines as the design has (written by the check itself), a
+data file with a line that does not parse (``tests/cases/coverage_unparsed.info``),
+and a minimum 0.1 point above the measured figure. A missing
+``verilator_coverage``, a testbench that leaves no data and a missing run
+all fail the report.
+
+A run leaves ``report.md`` (figures per unit, file and testbench),
+``summary.json`` and ``uncovered.txt`` in ``build/coverage``. The last lists
+every line that no testbench reaches, and every line that only the other
+testbenches reach, with its source text.
+
 Checks and where they run
 -------------------------
 
@@ -216,8 +293,8 @@ build first, then the planted-fault table, the RAM write driver check on the
 node's netlist and the top-level scenarios. ``make full`` adds
 whole-node place and route on both grades, the long top-level run, every
 unit's own planted faults, the out-of-context runs of every unit on the
-grades they were built for, the four-state beamformer run and the protocol
-models. A check named in
+grades they were built for, the four-state beamformer run, the protocol
+models and line coverage. A check named in
 ``tests/known_misses.txt`` still runs and is reported as a known miss, and
 the run fails if it passes, so the list cannot go stale.
 
@@ -251,6 +328,9 @@ Each check the project writes was seen to fail on a bad input:
    * - Planted-fault runner
      - rows that cannot be found, do not build or are missed (a hand-made
        bad table)
+   * - Line coverage (``scripts/coverage.py``)
+     - a data file of unreached lines, a data file with an unparsed line and
+       a minimum above the measured figure, in every ``make full``
    * - Check runner
      - a listed miss that passed (``top-reference-loss`` after its fix) was
        reported as a failure
