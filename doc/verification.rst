@@ -274,7 +274,9 @@ many unreached lines as the design has (written by the check itself), a
 data file with a line that does not parse (``tests/cases/coverage_unparsed.info``),
 and a minimum 0.1 point above the measured figure. A missing
 ``verilator_coverage``, a testbench that leaves no data and a missing run
-all fail the report.
+all fail the report, and so does data from testbenches that ran on different
+commits (``--only`` runs some testbenches again and keeps the data of the
+others).
 
 A run leaves ``report.md`` (figures per unit, file and testbench),
 ``summary.json`` and ``uncovered.txt`` in ``build/coverage``. The last lists

@@ -47,6 +47,7 @@ def run_testbench(entry, build):
     work.mkdir(parents=True, exist_ok=True)
     for stale in work.rglob("coverage*.dat"):
         stale.unlink()
+    commit = git_commit()
     command = ["make", "-s", "-C", str(ROOT / folder), target, f"BUILD={work}", "COVERAGE=1"]
     command += [f"{key}={value}" for key, value in variables.items()]
     start = time.monotonic()
@@ -64,7 +65,7 @@ def run_testbench(entry, build):
     seconds = time.monotonic() - start
 
     data = sorted(work.rglob("coverage*.dat"))
-    status = {"name": name, "exit": code, "seconds": round(seconds), "data_files": len(data)}
+    status = {"name": name, "exit": code, "seconds": round(seconds), "data_files": len(data), "commit": commit}
     if data:
         merged = build / f"{name}.info"
         result = subprocess.run(["verilator_coverage", "--write-info", str(merged)] + [str(path) for path in data],
@@ -219,6 +220,7 @@ def report(build, output, extra, minimum, figure):
         tables[f"extra:{Path(path).name}"] = read_info(Path(path))
 
     failed_runs = [name for name, status in statuses.items() if status["exit"] != 0]
+    commits = sorted({status.get("commit", "unknown") for status in statuses.values()})
     node = tables[NODE]
     combined = merge(tables.values())
     design = design_files()
@@ -228,7 +230,7 @@ def report(build, output, extra, minimum, figure):
     node_files, node_units, node_total = figures(node)
     all_files, all_units, all_total = figures(combined)
     summary = {
-        "commit": git_commit(),
+        "commit": " ".join(commits),
         "node": {"lines": node_total[0], "hit": node_total[1], "percent": round(percent(node_total), 2)},
         "combined": {"lines": all_total[0], "hit": all_total[1], "percent": round(percent(all_total), 2)},
         "units": {unit: {"node": round(percent(node_units.get(unit, (0, 0))), 1),
@@ -255,6 +257,9 @@ def report(build, output, extra, minimum, figure):
     problems = []
     for name in failed_runs:
         problems.append(f"testbench {name} did not pass (exit {statuses[name]['exit']}), see {build / name}.log")
+    # data of a testbench run again with --only at another commit
+    if len(commits) > 1:
+        problems.append(f"the testbenches ran on different commits: {' '.join(commits)}")
     if missing:
         problems.append(f"design files with statements but no coverage data: {' '.join(missing)}")
     value = percent(node_total if figure == "node" else all_total)
