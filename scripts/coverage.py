@@ -45,8 +45,8 @@ def run_testbench(entry, build):
     name, folder, target, variables, _ = entry
     work = build / name
     work.mkdir(parents=True, exist_ok=True)
-    for stale in work.rglob("coverage*.dat"):
-        stale.unlink()
+    for stale in [*work.rglob("coverage*.dat"), build / f"{name}.info", build / f"{name}.status.json"]:
+        stale.unlink(missing_ok=True)
     commit = git_commit()
     command = ["make", "-s", "-C", str(ROOT / folder), target, f"BUILD={work}", "COVERAGE=1"]
     command += [f"{key}={value}" for key, value in variables.items()]
@@ -213,7 +213,7 @@ def report(build, output, extra, minimum, figure):
         if not status_path.exists():
             raise CoverageError(f"{name}: no coverage run in {build}")
         statuses[name] = json.loads(status_path.read_text())
-        if not info.exists():
+        if not info.exists() or statuses[name]["data_files"] == 0:
             raise CoverageError(f"{name}: no merged coverage data ({statuses[name]['data_files']} data files)")
         tables[name] = read_info(info)
     for path in extra:
