@@ -275,8 +275,9 @@ data file with a line that does not parse (``tests/cases/coverage_unparsed.info`
 and a minimum 0.1 point above the measured figure. A missing
 ``verilator_coverage``, a testbench that leaves no data and a missing run
 all fail the report, and so does data from testbenches that ran on different
-commits (``--only`` runs some testbenches again and keeps the data of the
-others).
+trees of ``rtl/``, ``tests/`` and ``sim/`` (``--only`` runs some testbenches
+again and keeps the data of the others). A commit of scripts or documents
+alone does not count as a different tree.
 
 A run leaves ``report.md`` (figures per unit, file and testbench),
 ``summary.json`` and ``uncovered.txt`` in ``build/coverage``. The last lists

@@ -48,6 +48,7 @@ def run_testbench(entry, build):
     for stale in [*work.rglob("coverage*.dat"), build / f"{name}.info", build / f"{name}.status.json"]:
         stale.unlink(missing_ok=True)
     commit = git_commit()
+    trees = source_trees()
     command = ["make", "-s", "-C", str(ROOT / folder), target, f"BUILD={work}", "COVERAGE=1"]
     command += [f"{key}={value}" for key, value in variables.items()]
     start = time.monotonic()
@@ -65,7 +66,8 @@ def run_testbench(entry, build):
     seconds = time.monotonic() - start
 
     data = sorted(work.rglob("coverage*.dat"))
-    status = {"name": name, "exit": code, "seconds": round(seconds), "data_files": len(data), "commit": commit}
+    status = {"name": name, "exit": code, "seconds": round(seconds), "data_files": len(data), "commit": commit,
+              "trees": trees}
     if data:
         merged = build / f"{name}.info"
         result = subprocess.run(["verilator_coverage", "--write-info", str(merged)] + [str(path) for path in data],
@@ -221,6 +223,7 @@ def report(build, output, extra, minimum, figure):
 
     failed_runs = [name for name, status in statuses.items() if status["exit"] != 0]
     commits = sorted({status.get("commit", "unknown") for status in statuses.values()})
+    trees = sorted({status.get("trees", "unknown") for status in statuses.values()})
     node = tables[NODE]
     combined = merge(tables.values())
     design = design_files()
@@ -257,9 +260,10 @@ def report(build, output, extra, minimum, figure):
     problems = []
     for name in failed_runs:
         problems.append(f"testbench {name} did not pass (exit {statuses[name]['exit']}), see {build / name}.log")
-    # data of a testbench run again with --only at another commit
-    if len(commits) > 1:
-        problems.append(f"the testbenches ran on different commits: {' '.join(commits)}")
+    # data of a testbench run again with --only on another tree
+    if len(trees) > 1:
+        problems.append(f"the testbenches ran on different trees of {', '.join(SOURCES)}: {'; '.join(trees)} "
+                        f"(commits {' '.join(commits)})")
     if missing:
         problems.append(f"design files with statements but no coverage data: {' '.join(missing)}")
     value = percent(node_total if figure == "node" else all_total)
@@ -278,11 +282,25 @@ def has_statements(name):
     return re.search(r"\b(always\w*|initial|final)\b", text) is not None
 
 
+SOURCES = ["rtl", "tests", "sim"]
+
+
 def git_commit():
     result = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, stdout=subprocess.PIPE, text=True)
-    dirty = subprocess.run(["git", "status", "--porcelain", "rtl", "tests"], cwd=ROOT, stdout=subprocess.PIPE,
-                           text=True).stdout.strip()
-    return result.stdout.strip() + ("+changes" if dirty else "")
+    return result.stdout.strip() + ("+changes" if sources_dirty() else "")
+
+
+def sources_dirty():
+    return subprocess.run(["git", "status", "--porcelain"] + SOURCES, cwd=ROOT, stdout=subprocess.PIPE,
+                          text=True).stdout.strip() != ""
+
+
+# The design and testbench trees, which decide the figures, so that a
+# commit of scripts or documents alone does not part two runs
+def source_trees():
+    trees = subprocess.run(["git", "rev-parse"] + [f"HEAD:{folder}" for folder in SOURCES], cwd=ROOT,
+                           stdout=subprocess.PIPE, text=True).stdout.split()
+    return " ".join(tree[:10] for tree in trees) + (" +changes" if sources_dirty() else "")
 
 
 def write_markdown(path, summary, node_files, all_files, all_units, node_units):
