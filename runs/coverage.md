@@ -141,6 +141,36 @@ caught  threshold_above: exit 1, FAIL: combined line coverage 94.0 % is below 94
 4 passed, 0 failed
 ```
 
+## A run that failed on its own commit check
+
+A third run started at a6777f9, which added the commit of each testbench to
+its data and failed the report when they differed. Two commits of the
+coverage script (04356e9 and 606fd65) landed while it ran, so the testbenches
+that started later recorded other commits, and the report failed after
+3,224 s although `rtl/`, `tests/` and `sim/` were the same in all three:
+
+```
+FAIL: the testbenches ran on different commits: 04356e9 606fd65 a6777f9
+coverage FAIL (combined figure, minimum 90 %)
+```
+
+The report now compares the trees of `rtl/`, `tests/` and `sim/` instead,
+and a commit of scripts or documents no longer parts two runs. The same data
+passed the report at 606fd65 with the same figures and the same list of
+missed lines as the bfbec10 run. Its statuses predate the tree field, so that
+comparison was made with `git diff` and not by the script. On a copy of the
+e05e65a data with one tree changed, the report failed as it should:
+
+```
+FAIL: the testbenches ran on different trees of rtl, tests, sim: bc057f4e64 0000000000 9cc949b407; ...
+```
+
+| Run | Commit | Wall time | Node testbench | All testbenches | Report |
+|---|---|---|---|---|---|
+| 1 | e05e65a | 2,791 s | 81.4 % | 94.0 % | failed on structural files, which had no line points, then passed after that rule was fixed |
+| 2 | bfbec10 | 2,811 s | 81.4 % | 94.0 % | pass |
+| 3 | a6777f9 | 3,224 s | 81.4 % | 94.0 % | failed on the commit check, passed at 606fd65 |
+
 ## Not run or not checked
 
 Only the CI sets run, so the long top-level group, the long station
