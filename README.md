@@ -39,6 +39,7 @@ Verilog 13. The Murphi models need `rumur` (Debian package), which
 | `make ci` | lint, reference-model and unit tests (the mesh links among them), the top-level testbench (with domain resets and the pin cases), the short station scenario, planted faults, whole-node synthesis, packing, the RAM write driver check and the clock-crossing check on the node netlist |
 | `make model` | Murphi models of the link protocol and the reorder slot pipeline |
 | `make synth` | whole-node synthesis (redone only when a source changes in content) |
+| `make coverage` | line coverage of `rtl/` by the CI sets of every testbench, per file and unit (full group) |
 | `make netlist-sim` | the synthesized node written as Verilog and the node testbench's `top_ci` run on it (full group) |
 | `make pnr` | whole-node place and route on seeds 1 to 4 side by side, with a summary table (`SPEED=7` for grade 7), about two hours with the links (`runs/node.md`) |
 | `make full` | every full-size result: models, whole-node place and route on grades 8 and 7, and then the checks of the `full` group (planted faults per unit, out-of-context runs, the long top-level, two-link and station runs, the four-state beamformer run, the routed delay of every clock crossing) |
@@ -70,6 +71,7 @@ Figures name the commit and run that made them.
 | Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 2, 3 and 4, two clocks missed on each | `bf_clk` 112.4 to 119.6 MHz (target 120), `link_clk` 63.0 to 71.7 (75), and on seed 2 `eth_rx_clk[0]` 117.9 (125); every other clock met | b29f126 |
 | Whole-node place and route without the mesh links | routed, every clock met | grade 8: four seeds met every clock at 103c9d3; after the Ethernet reset fix seed 3 `eth_tx_clk` 176.4 MHz (was 130.8); grade 7: seeds 2 to 4 met, seed 1 missed `eth_rx_clk[1]` (122.7 MHz) | 103c9d3, 30b2b76 |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing (16 checks, each seen to fail on a planted fault), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle | 05aff05 |
+| Line coverage (`make coverage`, full group) | combined figure met, node testbench alone missed (listed) | 94.0 % of 4,886 `rtl/` lines with every testbench's CI set, node testbench alone 81.4 % (mesh 60.8 %); 47 minutes on three job slots; three planted inputs caught | bfbec10 |
 | Testbench on the synthesized netlist, four-state node run | pass, full group; each seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 1,226 s on a loaded machine); 19 control pin bits never X or Z from 20 us after the last domain reset for 60 us, elaborated RTL in Icarus, with one register request (`runs/netlist.md`) | 4a88c10, 20ab3bb |
 | Top-level testbench, long run (`make -C tests/top long`) | pass, 19 of 19, in 1,671 s with eight place-and-route runs sharing the machine | every CI scenario, the reset scenarios with the link and node resets, `top_full`, `top_reset_in_write` | 99bb31e |
 | Mesh front end, unit testbench | 12 of 12 pass, in CI | 8 planted faults caught | 05aff05, cdc984b (planted) |
@@ -212,16 +214,28 @@ as it stands; each still runs, and the run fails if one of them passes.
     frequency would pass them.
 19. `bus_clk` can still run off frequency for up to about 13 us (32 `osc_clk`
     cycles) before the supervisor sees the lock loss and stops it (R19).
-21. Not yet done for a release: line coverage, the testbench on the
-    synthesized netlist, and the four-state Icarus run of the whole node
-    (only the beamformer unit has one). The crossing list drawn from the
-    synthesized netlist (R12) is done, with 37 failing groups kept as listed
-    misses in `tests/crossings/misses.txt` (`runs/crossings.md`): a gate in
-    front of the far-end reset synchronizer of both register bridges and in
-    front of the LED status synchronizer, and the node number used in
-    `link_clk` and `bf_clk` without a synchronizer. The check recognizes
-    Gray pointers by their register names, accepts held data and RAM reads
-    when a synchronizer of the source domain sits one (held) or two (RAM)
+21. Release checks with limits. Line coverage (`runs/coverage.md`,
+    bfbec10): every testbench's CI set together covers 94.0 % of the 4,886
+    `rtl/` lines that Verilator counts, and the release check is judged on
+    that figure; the node testbench alone covers 81.4 %, below the 90 % that
+    a literal reading of "the testbench" asks for (listed miss
+    `line-coverage-node-testbench`). Its mesh inputs are held low, so the
+    link receive side, training and table copies run only in the two-link
+    and station testbenches. 223 missed lines are functions run at
+    elaboration or case arms that only return, which Verilator cannot mark;
+    they stay in the counts. Only line coverage is measured, and the long
+    groups are left out. The netlist smoke test (`runs/netlist.md`) runs
+    only `top_ci`, without the bound reset checks and without delays. The
+    four-state run of the whole node is on the Yosys-elaborated RTL rather
+    than the netlist (the flop model starts every flop at its reset value),
+    lasts 60 us with one register request, no PPS, idle digitizer and mesh
+    inputs and no host domain reset, and does not check data outputs. The
+    36-bit `DP16KD` model follows Yosys's mapping rather than device data,
+    and a non-zero initial value in `PDPW16KD` stops a simulation. The
+    crossing check (R12, `runs/crossings.md`) finds no failing group since
+    the node number has a synchronizer per domain; it recognizes Gray
+    pointers by their register names, accepts held data and RAM reads when
+    a synchronizer of the source domain sits one (held) or two (RAM)
     registers behind the enable or read address without proving that the
     data is held, and compares with the specification by clock pair and
     structure rather than by instance.
