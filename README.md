@@ -77,7 +77,7 @@ Figures name the commit and run that made them.
 | Mesh front end, unit testbench | 12 of 12 pass, in CI | 8 planted faults caught | 05aff05, cdc984b (planted) |
 | Mesh link layer, unit testbench | 217 checks pass, in CI | 19 of 20 planted faults caught at e06bb31; `meta_read_before_snapshot` looks equivalent since the snapshot change (listed miss) | 05aff05, e06bb31 (planted) |
 | Mesh link, two links pin to pin (written from the specification) | 32 of 32 (CI), 71 of 71 (long) pass | every link model counterexample runs as a test | 05aff05 (CI set), 37f49d7 (long) |
-| Station testbench, four nodes at the pins | pass: ten scenarios and five planted checks (`make -C tests/station long`); `station_errors` in CI | every beamlet of twelve ports byte for byte; `station_skew`: least slack of the 150 us late source 3.31 to 3.59 blocks (21 to 23 us) at its peers, D = 32; `link_io` and `link` of one node reset by its host, links rejoin at the next complete interval, timing back from a peer; reference and PPS of node 2 lost for 32 us in mid-traffic, no host write after it, timing back at the PPS of block 80, rejoin at sync 88, beamlets against the model | 37f49d7 (long), 4da587e and 96e8cb0 (reference loss), 05aff05 (CI) |
+| Station testbench, four nodes at the pins | pass: ten scenarios and five planted checks (`make -C tests/station long`); `station_errors` in CI | every beamlet of twelve ports byte for byte; `station_skew`: least slack of the 150 us late source 3.31 to 3.59 blocks (21 to 23 us) at its peers, D = 32; `link_io` and `link` of one node reset by its host, links rejoin at the next complete interval, timing back from a peer; reference and PPS of node 2 lost for 32 us in mid-traffic, no host write after it, timing back at the PPS of block 80, rejoin at sync 88, beamlets against the model | 37f49d7 (long), 4da587e and 96e8cb0 (reference loss), 2df651f (both reference-loss scenarios and their four planted checks again, 6 of 6, 2,202 s and 3,336 s), 05aff05 (CI) |
 | Planted faults (CI table) | 11 active rows caught, 3 shown equivalent; the second draw (seed 2, with seeds 3 and 4 for the equivalent rows) took its rows from the mesh link and scatter RTL and the pin table; the mesh rows follow their lines through the size reduction | | 05aff05 |
 
 ## Known issues
