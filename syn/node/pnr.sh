@@ -10,9 +10,10 @@ run=$out/grade${speed}_seed${seed}
 mkdir -p "$run"
 cd "$root"
 
-# Closure is not yet reached, so the run is told to finish and report every
-# clock; a release run drops --timing-allow-fail.
-allow=${ALLOW_FAIL:---timing-allow-fail}
+# Closure is not yet reached on every seed, so the run is told to finish and
+# report every clock. A release run sets ALLOW_FAIL empty, which drops the
+# option, so that a missed clock or a hold violation stops it.
+allow=${ALLOW_FAIL---timing-allow-fail}
 
 # The RTL puts every clock on a DCCA of its own, which the tool's promotion
 # marks global and places; syn/node/globals.py then orders the buffers so
