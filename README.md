@@ -20,13 +20,13 @@ The test command is
     make ci
 
 It runs every check that `scripts/run_checks.py` lists for CI and ends on a
-line `N passed, N failed`. `.ci/run` in a fresh clone passed 23 of 23 at
-commit 05aff05 in 19.9 minutes, with eight place-and-route runs sharing the
-machine, and again at 5928be7 in 21.3 minutes on an otherwise idle machine,
-a little over the 20 minutes aimed at. Every check of a stage starts at
-once, the top-level jobs share one simulator build under a lock, and only
-the netlist RAM check waits for a second stage; the short station scenario
-(20 to 21 minutes) sets the length. A check named in `tests/known_misses.txt` is a
+line `N passed, N failed`. `.ci/run` in a fresh clone with an empty home
+passed 25 of 25 at commit f85b425 in 932 s (15.5 minutes), with nine
+place-and-route runs and a station simulation sharing the machine. Every
+check of a stage starts at once, the top-level jobs share one simulator
+build under a lock, and only the netlist RAM and crossing checks wait for a
+second stage; the station scenario and the top-level scenarios set the
+length. A check named in `tests/known_misses.txt` is a
 listed miss: it still runs, it is reported as a known miss, and the run
 fails if it passes. `.ci/run` installs the packages it
 needs and runs `make ci`. The tools come from the machine image: Yosys 0.69
@@ -36,7 +36,7 @@ Verilog 13. The Murphi models need `rumur` (Debian package), which
 
 | Target | What it does |
 |---|---|
-| `make ci` | lint, reference-model and unit tests (the mesh links among them), the top-level testbench (with domain resets and the pin cases), the short station scenario, planted faults, whole-node synthesis, packing, the RAM write driver check and the clock-crossing check on the node netlist |
+| `make ci` | lint, reference-model and unit tests (the mesh links among them), the top-level testbench (with domain resets and the pin cases), the short station scenario, planted faults, nextpnr's hold analysis on a planted clock skew, whole-node synthesis, packing, the RAM write driver check and the clock-crossing check on the node netlist |
 | `make model` | Murphi models of the link protocol and the reorder slot pipeline |
 | `make synth` | whole-node synthesis (redone only when a source changes in content) |
 | `make coverage` | line coverage of `rtl/` by the CI sets of every testbench, per file and unit (full group) |
@@ -66,7 +66,7 @@ Figures name the commit and run that made them.
 | Control, out of context | met on grade 8 | bus 130, link 119, bf 175 MHz | 3c92e44 |
 | Whole-node synthesis and packing | pass, in CI | 35,876 LUT4, 5,093 CCU2C, 36,899 flip-flops, 136 EBRs, 96 multipliers, 13 DCCAs (15 after the reset buffers) | 99bb31e |
 | Clock crossings drawn from the netlist (R12) | 390 groups of 14,364 paths sorted into the specification's structures, the crossing table compared both ways, no group failing and no listed miss; checks in CI, each seen to fail on a planted input (eight cases) | sync 102, gray 42, held 38, ram 140, control 68, plus 73 reset groups; routed delays at b29f126 within their bounds on all eight runs, worst 52 % (`runs/crossings.md`) | 99bb31e (netlist), b29f126 (routed) |
-| RAM write drivers on the netlist (R18) | pass, in CI | 0 paths from an asynchronously reset flop to a RAM write pin | 05aff05 |
+| RAM write drivers on the netlist (R18) | pass, in CI | 0 paths from an asynchronously reset flop to a RAM write pin (416 RAM cells, 9,966 write pins) | 99bb31e |
 | Whole-node place and route with the mesh links, grade 8 | routed on seeds 1, 2, 3 and 4, every clock met, no hold violation listed | `link_clk` 82.4 to 89.4 MHz (target 75), `bf_clk` 139.5 to 153.5 (120), `eth_tx_clk` 169.3 to 182.2 (125); 1.5 to 3.6 hours a run with eight side by side; `runs/node.md` | 99bb31e |
 | Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 2, 3 and 4; every clock met on seeds 1, 3 and 4, seed 2 misses `bf_clk`; no hold violation listed | `bf_clk` 119.3 (miss) to 125.0 MHz (target 120), `link_clk` 76.7 to 80.5 (75), every other clock met with at least 5 % | 99bb31e |
 | Whole-node place and route without the mesh links | routed, every clock met | grade 8: four seeds met every clock at 103c9d3; after the Ethernet reset fix seed 3 `eth_tx_clk` 176.4 MHz (was 130.8); grade 7: seeds 2 to 4 met, seed 1 missed `eth_rx_clk[1]` (122.7 MHz) | 103c9d3, 30b2b76 |
