@@ -7,9 +7,9 @@ report, when its log shows that routing did not finish or that the timing
 analysis did not run, or when one of the node's clocks is not reported.
 
 Hold: nextpnr lists hold (min-delay) violations after routing only when it
-finds some, as "N Hold/min time violations". The table therefore says
-"none listed" where the log has no such line; it does not claim a hold
-slack.
+finds some, as "N Hold/min time violations" (tests/hold shows that it does
+on a planted clock skew). The table therefore says "none listed" where the
+log has no such line; it does not claim a hold slack.
 """
 
 import argparse
