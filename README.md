@@ -213,7 +213,7 @@ as it stands; each still runs, and the run fails if one of them passes.
     frequency would pass them.
 19. `bus_clk` can still run off frequency for up to about 13 us (32 `osc_clk`
     cycles) before the supervisor sees the lock loss and stops it (R19).
-21. Release checks with limits. Line coverage (`runs/coverage.md`,
+20. Release checks with limits. Line coverage (`runs/coverage.md`,
     bfbec10): every testbench's CI set together covers 94.0 % of the 4,886
     `rtl/` lines that Verilator counts, and the release check is judged on
     that figure; the node testbench alone covers 81.4 %, below the 90 % that
@@ -238,7 +238,7 @@ as it stands; each still runs, and the run fails if one of them passes.
     registers behind the enable or read address without proving that the
     data is held, and compares with the specification by clock pair and
     structure rather than by instance.
-22. Domain resets at the pins: statuses 2 and 5 cannot be provoked at the
+21. Domain resets at the pins: statuses 2 and 5 cannot be provoked at the
     pins of this build, because the only bridged domains (`link`, `bf`) run
     on PLL0 clocks like `bus_clk`, and the host's own reset writes never
     meet an access; status 2 is shown in the control testbench instead.
@@ -250,22 +250,22 @@ as it stands; each still runs, and the run fails if one of them passes.
     bound reset check of their own, and `top_full` has not been run with the
     checks bound. After a timing reload the sync flag of the blocks before
     the first sync is unspecified, and the tests accept either value.
-23. Unit testbench gaps found while reducing the digitizer: its testbench
+22. Unit testbench gaps found while reducing the digitizer: its testbench
     passes even if `cfg_rdata` stops echoing write data, and counter
     saturation at 0xFFFF is not covered.
-24. The link model checks two faults per trace (three exceeded five minutes),
+23. The link model checks two faults per trace (three exceeded five minutes),
     so the stale credit limit after many lost credit sets is no longer
     exercised there; it lets the silence timeout fire at any time and times
     out training only for a spoilt eye scan, so the 4-block and 64-block
     margins rest on arithmetic.
-25. Every clock gets a primary line, and the two resets one of the lines
+24. Every clock gets a primary line, and the two resets one of the lines
     that reach a logic tile's LSR directly, only because
     `syn/node/globals.py` reorders the DCCA cells for nextpnr's line
     allocation and `syn/node/reset_globals.py` inserts the reset buffers
     into the netlist nextpnr reads; another nextpnr version may allocate
     differently, and `syn/node/check_globals.py` then fails the run.
-26. No bitstream has been on hardware.
-27. Node testbench pin cases: the specification was silent on runts and
+25. No bitstream has been on hardware.
+26. Node testbench pin cases: the specification was silent on runts and
     frames over 2,047 bytes, and on which block a `packet_enable` write in
     the block-start cycle affects; the interface now states what the RTL
     does. A well-formed request in a frame of 1,519 to 2,047 bytes would be
@@ -273,7 +273,7 @@ as it stands; each still runs, and the run fails if one of them passes.
     in RTL simulation, with a probe that a netlist run cannot use, and a
     pipeline change could move the block start away from the four PPS
     phases the test tries.
-28. Station reset scenarios: after a `link_io` release a peer's lanes-ready
+27. Station reset scenarios: after a `link_io` release a peer's lanes-ready
     bit (`link_status` bit 10) rises before any new eye scan; code errors
     during training are barely visible because no characters reach the core
     until the lanes are ready; the rejoin bounds of five and six intervals
