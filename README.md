@@ -65,7 +65,7 @@ Figures name the commit and run that made them.
 | Ethernet ports, out of context | met on grade 8 seed 3 only | seed 1 bf_clk 134.5 and eth_tx_clk 152.1 MHz, seed 2 eth_tx_clk 164.5 MHz (targets 160, 166); grade 7 bf_clk 126.5, eth_tx_clk 148.1 and eth_rx_clk[0] 146.1 MHz | d6f424d |
 | Control, out of context | met on grade 8 | bus 130, link 119, bf 175 MHz | 3c92e44 |
 | Whole-node synthesis and packing | pass, in CI | 35,876 LUT4, 5,093 CCU2C, 36,899 flip-flops, 136 EBRs, 96 multipliers, 13 DCCAs (15 after the reset buffers) | 99bb31e |
-| Clock crossings drawn from the netlist (R12) | 390 groups of 14,364 paths sorted into the specification's structures, the crossing table compared both ways, no group failing and no listed miss; checks in CI, each seen to fail on a planted input (eight cases) | sync 102, gray 42, held 38, ram 140, control 68, plus 73 reset groups; routed delays at b29f126 within their bounds on all eight runs, worst 52 % (`runs/crossings.md`) | 99bb31e (netlist), b29f126 (routed) |
+| Clock crossings drawn from the netlist (R12) | 390 groups of 14,364 paths sorted into the specification's structures, the crossing table compared both ways, no group failing and no listed miss; checks in CI, each seen to fail on a planted input (eight cases) | sync 102, gray 42, held 38, ram 140, control 68, plus 73 reset groups; routed delays within their bounds on all eight runs, worst 43 % of a bound (`runs/crossings.md`) | 99bb31e |
 | RAM write drivers on the netlist (R18) | pass, in CI | 0 paths from an asynchronously reset flop to a RAM write pin (416 RAM cells, 9,966 write pins) | 99bb31e |
 | Whole-node place and route with the mesh links, grade 8 | routed on seeds 1, 2, 3 and 4, every clock met, no hold violation listed | `link_clk` 82.4 to 89.4 MHz (target 75), `bf_clk` 139.5 to 153.5 (120), `eth_tx_clk` 169.3 to 182.2 (125); 1.5 to 3.6 hours a run with eight side by side; `runs/node.md` | 99bb31e |
 | Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 2, 3 and 4; every clock met on seeds 1, 3 and 4, seed 2 misses `bf_clk`; no hold violation listed | `bf_clk` 119.3 (miss) to 125.0 MHz (target 120), `link_clk` 76.7 to 80.5 (75), every other clock met with at least 5 % | 99bb31e |
@@ -198,7 +198,7 @@ as it stands; each still runs, and the run fails if one of them passes.
     crossings only as unchecked "Max delay" figures, so the routed delay of
     each crossing is taken from its SDF by `scripts/crossing_delays.py`
     against a bound per structure (full group). This was run on the routed
-    netlists of b29f126 only, it leaves out clock insertion delays, and the
+    netlists of b29f126 and 99bb31e, it leaves out clock insertion delays, and the
     LUT RAM figures start at the RAM output, because nextpnr's model has no
     arc from the write clock. Resets and the controls of DELAYF, ECLKSYNCB,
     CLKDIVF, DCCA and the gearing cells are not bounded.

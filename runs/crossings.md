@@ -119,6 +119,25 @@ for the make target after), and 8 of 8 pass:
 | specification with a row `bf_clk` to `dig_clk[p]` | `FAIL: specification row 37 (bf_clk to dig_clk[p], sync) has no such crossing in the netlist` |
 | a listed miss that matches nothing | `FAIL: listed miss planted.* -> planted.* matches no failing crossing, so the list is stale` |
 
+## Routed delays at 99bb31e
+
+`make -C tests/crossings routed planted-routed` on the eight routed runs of
+99bb31e (grades 8 and 7, seeds 1 to 4) and the netlist they were made from:
+196 groups are bounded, 126 more have no routed path between clocks (EBR
+ports, pins, PLL lock, DELAYF flags), and every one of the 196 is within its
+bound on every run. The largest share of a bound is 0.43, in a held
+crossing of the subband table arm (`request_bsn` into the switch BSN and the
+arm decision), whose bound is two `link_clk` cycles. The planted case
+(the arc into the new reorder node number synchronizer set to 20 ns) is
+reported over its bound:
+
+```
+grade8_seed1: 196 crossings, 196 within their bound, 0 over, 0 not measured
+grade7_seed2: 196 crossings, 196 within their bound, 0 over, 0 not measured
+crossing delays: pass, 0 over their bound, 0 groups not measured
+  over: sync link_clk -> bf_clk 20.395 ns against 8.333 ns (reorder.node_id_sync.in[0] -> reorder.node_id_sync.meta[0])
+```
+
 ## Routed delays at b29f126
 
 The routed netlists of the last `make pnr` runs (commit b29f126, both grades,
