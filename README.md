@@ -68,7 +68,7 @@ Figures name the commit and run that made them.
 | Clock crossings drawn from the netlist (R12) | 390 groups of 14,364 paths sorted into the specification's structures, the crossing table compared both ways, no group failing and no listed miss; checks in CI, each seen to fail on a planted input (eight cases) | sync 102, gray 42, held 38, ram 140, control 68, plus 73 reset groups; routed delays within their bounds on all eight runs, worst 43 % of a bound (`runs/crossings.md`) | 99bb31e |
 | RAM write drivers on the netlist (R18) | pass, in CI | 0 paths from an asynchronously reset flop to a RAM write pin (416 RAM cells, 9,966 write pins) | 99bb31e |
 | Whole-node place and route with the mesh links, grade 8 | routed on seeds 1, 2, 3 and 4, every clock met, no hold violation listed | `link_clk` 82.4 to 89.4 MHz (target 75), `bf_clk` 139.5 to 153.5 (120), `eth_tx_clk` 169.3 to 182.2 (125); 1.5 to 3.6 hours a run with eight side by side; `runs/node.md` | 99bb31e |
-| Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 2, 3 and 4; every clock met on seeds 1, 3 and 4, seed 2 misses `bf_clk`; no hold violation listed | `bf_clk` 119.3 (miss) to 125.0 MHz (target 120), `link_clk` 76.7 to 80.5 (75), every other clock met with at least 5 % | 99bb31e |
+| Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 2, 3 and 4 at both commits; every clock met on seeds 1, 3 and 4, seed 2 misses `bf_clk`; no hold violation listed | 99bb31e: `bf_clk` 119.3 (miss) to 125.0 MHz (target 120), `link_clk` 76.7 to 80.5 (75); 6112434: `bf_clk` 116.0 (miss, seed 2) and 125.2 to 127.6, `link_clk` 76.9 to 81.2; every other clock met with at least 5 % | 99bb31e, 6112434 |
 | Whole-node place and route without the mesh links | routed, every clock met | grade 8: four seeds met every clock at 103c9d3; after the Ethernet reset fix seed 3 `eth_tx_clk` 176.4 MHz (was 130.8); grade 7: seeds 2 to 4 met, seed 1 missed `eth_rx_clk[1]` (122.7 MHz) | 103c9d3, 30b2b76 |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing (16 checks, each seen to fail on a planted fault), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle | 05aff05 |
 | Line coverage (`make coverage`, full group) | combined figure met, node testbench alone missed (listed) | 94.0 % of 4,886 `rtl/` lines with every testbench's CI set, node testbench alone 81.4 % (mesh 60.8 %); 47 minutes on three job slots; three planted inputs caught | bfbec10 |
@@ -86,19 +86,22 @@ Every miss, part not yet built and known weakness is listed here with its
 reason. `tests/known_misses.txt` lists the checks that fail on the design
 as it stands; each still runs, and the run fails if one of them passes.
 
-1. Timing closure of the whole node is thin (`make pnr` and
-   `make pnr SPEED=7` on 99bb31e, `runs/node.md`). Grade 8 meets every
-   clock on all four seeds, with `link_clk` 82.4 to 89.4 MHz against 75
-   (10 to 19 %) and `bf_clk` 139.5 to 153.5 against 120, short of the third
-   of margin that the units keep out of context. Grade 7 meets every clock
-   on seeds 1, 3 and 4 and misses `bf_clk` on seed 2 (119.3 MHz against
-   120); its `bf_clk` margin is 0.4 to 4 % and its `link_clk` margin 2 to
-   7 %. The remaining grade-7 paths run from the timing unit's
-   `blocks_per_sync` into its own counting, from the subband table's switch
-   BSN into the reorder buffers, through the packetizers' register read
-   multiplexers and from one lane's multiplier output. 6112434 registers the
-   first two; the packetizer reads are not yet staged. The recorded runs
-   pass `--timing-allow-fail`, and no run without it has been made.
+1. Timing closure of the whole node is thin (`runs/node.md`). Grade 8
+   meets every clock on all four seeds at 99bb31e, with `link_clk` 82.4 to
+   89.4 MHz against 75 (10 to 19 %) and `bf_clk` 139.5 to 153.5 against
+   120, short of the third of margin that the units keep out of context;
+   grade 8 was not run at 6112434. Grade 7 meets every clock on seeds 1, 3
+   and 4 at both 99bb31e and 6112434 and misses `bf_clk` on seed 2 (119.3
+   and 116.0 MHz against 120); at 6112434 the other seeds keep 4 to 6 % on
+   `bf_clk` and 3 to 6 % on `link_clk`. The limiting `bf_clk` paths are the
+   `bf_clk` side of the control unit's register bridge, the packetizers'
+   register read multiplexers and one lane's multiplier output; the
+   `link_clk` paths are inside mesh link 2's parser and from the reorder
+   tag RAMs into the missing flags. None of these is registered yet. The
+   recorded runs pass `--timing-allow-fail`, and no run without it has been
+   made. Seed 2 of the 6112434 grade-7 run lost its standard output when
+   `syn/node/pnr.sh` was edited during the run, so its clock lines were not
+   checked and no bitstream was packed for it.
 2. The mesh links are above their LUT share: 5,814 LUTs a link out of
    context against 3,800 (`runs/mesh.md`, commit 07ca6d0; 7,153 before the
    size reduction). The node packs to 48,571 LUTs (58 %), 136 EBRs and 96

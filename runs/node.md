@@ -87,8 +87,51 @@ grade 7 seed 2  bf_clk: target 8.33 ns, 25927 endpoints, 2 over the target, wors
 
 6112434 gives the timing unit a second copy of the interval length for its
 own counting and stages the table versions into the reorder buffers. Its
-grade-7 runs (`make pnr SPEED=7 BUILD=...` into a separate folder) follow
-below. The packetizer read multiplexers are not yet staged.
+grade-7 runs follow. The packetizer read multiplexers are not yet
+staged.
+
+### Grade 7 at 6112434
+
+`make pnr SPEED=7 BUILD=<separate folder>` on 6112434, started while the
+99bb31e runs were still routing (up to 13 place-and-route runs on the
+machine). Grade 8 was not run on this commit.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `bf_clk` | 120.0 | 125.2 | 116.0 (miss) | 127.1 | 127.6 |
+| `link_clk` | 75.0 | 79.2 | 81.2 | 79.4 | 76.9 |
+| `link_io_clk` | 150.0 | 231.9 | 197.0 | 219.9 | 221.0 |
+| `bus_clk` | 50.0 | 81.1 | 78.9 | 77.5 | 77.0 |
+| `eth_tx_clk` | 125.0 | 152.0 | 156.5 | 153.5 | 153.2 |
+| `eth_rx_clk[0]` | 125.0 | 160.0 | 161.5 | 156.1 | 143.3 |
+| `eth_rx_clk[1]` | 125.0 | 156.7 | 165.6 | 170.8 | 164.5 |
+| `eth_rx_clk[2]` | 125.0 | 191.2 | 185.8 | 172.3 | 179.8 |
+| `dig_sclk[0]` | 150.0 | 204.7 | 221.8 | 205.7 | 225.8 |
+| `dig_sclk[1]` | 150.0 | 226.6 | 214.3 | 211.9 | 237.6 |
+| `osc_clk` | 2.4 | 160.8 | 162.4 | 161.1 | 156.1 |
+| `ref_clk_fabric` | 10.0 | 404.4 | 274.1 | 419.3 | 405.5 |
+| all clocks met | | yes | no | yes | yes |
+| run time s | | 5,851 | 8,591 | 6,441 | 5,939 |
+
+The two registered paths are gone from the top of the list, and `bf_clk`
+gained 2 to 5 MHz on seeds 1, 3 and 4. Seed 2 misses `bf_clk` again, now in
+the `bf_clk` side of the register bridge inside the control unit:
+
+```
+grade 7 seed 2  bf_clk: target 8.33 ns, 25927 endpoints, 2 over the target, worst 8.62 ns (116.0 MHz)
+| 8.62 | 6.74 | `control.bf_bridge.active_region` | `control.bf_bridge.resp_status` |
+grade 7 seed 4  link_clk: target 13.33 ns, 40690 endpoints, 0 over the target, worst 13.03 ns (76.7 MHz)
+| 13.03 | 10.31 | `g_mesh[2].link_unit.core.parse.table_row` | `g_mesh[2].link_unit.core.parse.message_bps` |
+```
+
+The worst `link_clk` paths are now inside mesh link 2 (its parser, 10 ns of
+routing) and from the reorder tag RAMs into the missing flags. Seed 2's
+script stopped after nextpnr had finished: `syn/node/pnr.sh` was edited
+while the run was going, and bash read on from the changed file, so the
+run's standard output (with the global plan) was overwritten and no
+bitstream was packed. Its figures come from its nextpnr log and report; the
+pin check passes on it, and `check_globals` fails on it for want of the
+plan, so its clock lines are not confirmed.
 
 `runs/node_placement.png` is the placement of grade 8 seed 1 at 99bb31e
 (mesh links pink, Ethernet green, beamformer red, reorder blue, scatter
