@@ -1719,7 +1719,8 @@ each written on its own). The reset values are those of the table and of
 Default addresses. The header registers, ``field_select`` and
 ``packet_enable`` are host settings, set by a node reset and kept through a
 reset of ``bf_clk``, while the counters are cleared by it. A read returns the register, whatever ``field_select``
-says. An access is answered in the second cycle.
+says. An access is answered in the third cycle, because the read
+multiplexer has a register between its two levels.
 
 =======  ===================  ======  =====  ===================================
 Offset   Name                 Access  Reset  Contents
@@ -2409,8 +2410,10 @@ the answer two cycles later than the unit gives it (a mesh link has these
 stages inside, the others get them at the top level). The bridges sit near
 the middle of the die and the units at its edges. The request fields of a
 stage load only with its ``cfg_valid``, so synthesis keeps one stage per
-region. A unit behind such stages therefore has 14 of the bridge's 16 cycles
-for its answer. The beamformer registers an access and its decoded address
+region. The bridge itself selects the answer of the active region into a
+register before its response registers, which costs one more cycle. A unit
+behind such stages therefore has 13 of the bridge's 16 cycles for its
+answer. The beamformer registers an access and its decoded address
 before the read mux, so it answers two cycles after the access.
 
 =============  ===  ====  ==================================================

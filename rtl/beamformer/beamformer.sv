@@ -61,7 +61,7 @@ module beamformer
 
   // pipeline depth after the sequencer
   localparam int MEMORY_LATENCY     = 4;
-  localparam int MULTIPLIER_LATENCY = 3;
+  localparam int MULTIPLIER_LATENCY = 4;
   localparam int SUM_LATENCY        = 6;
   localparam int REQUANT_LATENCY    = 6;
   localparam int TAG_DEPTH          = MEMORY_LATENCY + MULTIPLIER_LATENCY + SUM_LATENCY + REQUANT_LATENCY;

@@ -29,10 +29,21 @@ module bf_lane (
   bf_multiplier multiplier_ri (.clk, .a_load(sample_load), .a(sample_real), .b(weight_imag), .p(real_imag));
   bf_multiplier multiplier_ir (.clk, .a_load(sample_load), .a(sample_imag), .b(weight_real), .p(imag_real));
 
-  // 8 x 16-bit products fit in 24 bits, so the upper product bits are unused
+  // 8 x 16-bit products fit in 24 bits, so the upper product bits are unused.
+  // The products pass a fabric register before the add, because the route
+  // out of the multiplier block takes most of a cycle.
+  logic signed [23:0] real_real_stage;
+  logic signed [23:0] imag_imag_stage;
+  logic signed [23:0] real_imag_stage;
+  logic signed [23:0] imag_real_stage;
+
   always_ff @(posedge clk) begin
-    product_real <= $signed(real_real[23:0]) - $signed(imag_imag[23:0]);
-    product_imag <= $signed(real_imag[23:0]) + $signed(imag_real[23:0]);
+    real_real_stage <= real_real[23:0];
+    imag_imag_stage <= imag_imag[23:0];
+    real_imag_stage <= real_imag[23:0];
+    imag_real_stage <= imag_real[23:0];
+    product_real    <= real_real_stage - imag_imag_stage;
+    product_imag    <= real_imag_stage + imag_real_stage;
   end
 
 endmodule

@@ -115,16 +115,36 @@ module reg_bridge
   logic                     req_at_dest;
   logic                     req_seen;
   logic                     busy;
-  logic [INDEX_BITS-1:0]    active_region;
   logic [1:0]               active_tag;
   logic [WATCHDOG_BITS-1:0] watchdog;
   logic [31:0]              resp_rdata;
   logic [7:0]               resp_status;
   logic                     finish;
+  logic [REGIONS-1:0]       active_select;
+  logic                     answer_done;
+  logic [31:0]              answer_rdata;
+  logic [7:0]               answer_status;
 
   bit_sync req_sync (.clk(dest_clk), .rst(far_rst), .in(req_toggle), .out(req_at_dest));
 
-  assign finish = busy && (cfg_done[active_region] || watchdog == WATCHDOG_BITS'(WATCHDOG_CYCLES - 1));
+  // The answer of the active region is selected into a register first, so
+  // the select and the response registers are not one path across the die.
+  // A unit's answer therefore reaches the response a cycle later.
+  always_ff @(posedge dest_clk) begin
+    answer_rdata  <= '0;
+    answer_status <= '0;
+    for (int r = 0; r < REGIONS; r++)
+      if (active_select[r]) begin
+        answer_rdata  <= cfg_rdata[r];
+        answer_status <= cfg_status[r];
+      end
+  end
+
+  always_ff @(posedge dest_clk or posedge far_rst)
+    if (far_rst) answer_done <= 1'b0;
+    else         answer_done <= busy && |(cfg_done & active_select);
+
+  assign finish = busy && (answer_done || watchdog == WATCHDOG_BITS'(WATCHDOG_CYCLES - 1));
 
   always_ff @(posedge dest_clk or posedge far_rst)
     if (far_rst) begin
@@ -156,13 +176,13 @@ module reg_bridge
       cfg_write     <= held_write;
       cfg_addr      <= held_addr;
       cfg_wdata     <= held_wdata;
-      active_region <= held_region;
+      active_select <= REGIONS'(1) << held_region;
       active_tag    <= tag;
     end
 
     if (finish) begin
-      resp_rdata  <= cfg_done[active_region] ? cfg_rdata[active_region] : '0;
-      resp_status <= cfg_done[active_region] ? cfg_status[active_region] : STATUS_TIMEOUT;
+      resp_rdata  <= answer_done ? answer_rdata : '0;
+      resp_status <= answer_done ? answer_status : STATUS_TIMEOUT;
     end
   end
 

@@ -7,7 +7,7 @@
 // is ready when its own word is written, and the slot is committed to the MAC.
 // Each datapath field has a select bit that takes the register value instead.
 // The unit also owns the port's registers and counters, and answers an access
-// on the second cycle.
+// on the third cycle.
 
 module beamlet_packetizer #(
   parameter int PORT = 0
@@ -311,25 +311,57 @@ module beamlet_packetizer #(
     register_value[R_RX_DROPPED] = rx_counters.dropped;
     register_value[R_REQUEST_MALFORMED] = rx_counters.request_malformed;
     register_value[R_REQUEST_DROPPED] = rx_counters.request_dropped;
-    read_value = '0;
-    for (int i = 0; i < REGISTERS; i++)
-      if (access_select[i]) read_value = read_value | register_value[i];
     cfg_readable = |access_select;
     cfg_writable = |access_select[FIRST_READ_ONLY-1:0];
   end
 
+  // The read multiplexer is split in two registered levels, because the
+  // registers it selects from are spread over the port. The answer comes a
+  // cycle later, on the third cycle after the access.
+  localparam int READ_GROUP  = 8;
+  localparam int READ_GROUPS = (REGISTERS + READ_GROUP - 1) / READ_GROUP;
+
+  logic [31:0] read_part [READ_GROUPS];
+  logic        answer_valid;
+  logic        answer_write;
+  logic [31:0] answer_wdata;
+  logic        answer_readable;
+  logic        answer_writable;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < READ_GROUPS; g++) begin
+      logic [31:0] part;
+      part = '0;
+      for (int i = g * READ_GROUP; i < (g + 1) * READ_GROUP && i < REGISTERS; i++)
+        if (access_select[i]) part = part | register_value[i];
+      read_part[g] <= part;
+    end
+    answer_write    <= access_write;
+    answer_wdata    <= access_wdata;
+    answer_readable <= cfg_readable;
+    answer_writable <= cfg_writable;
+  end
+
+  always_comb begin
+    read_value = '0;
+    for (int g = 0; g < READ_GROUPS; g++)
+      read_value = read_value | read_part[g];
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      cfg_done   <= 1'b0;
-      cfg_rdata  <= '0;
-      cfg_status <= node_pkg::STATUS_OK;
+      answer_valid <= 1'b0;
+      cfg_done     <= 1'b0;
+      cfg_rdata    <= '0;
+      cfg_status   <= node_pkg::STATUS_OK;
     end else begin
-      cfg_done <= access_valid;
-      if (access_valid) begin
-        cfg_rdata  <= access_write ? access_wdata : read_value;
-        cfg_status <= !cfg_readable                ? node_pkg::STATUS_BAD_ADDR :
-                      (access_write && !cfg_writable) ? node_pkg::STATUS_REFUSED  :
-                                                     node_pkg::STATUS_OK;
+      answer_valid <= access_valid;
+      cfg_done     <= answer_valid;
+      if (answer_valid) begin
+        cfg_rdata  <= answer_write ? answer_wdata : read_value;
+        cfg_status <= !answer_readable                  ? node_pkg::STATUS_BAD_ADDR :
+                      (answer_write && !answer_writable) ? node_pkg::STATUS_REFUSED  :
+                                                          node_pkg::STATUS_OK;
       end
     end
 

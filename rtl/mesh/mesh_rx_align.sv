@@ -201,10 +201,13 @@ module mesh_rx_align
     end
 
   // The parser holds a word and its index until the next word, at least
-  // four cycles later, so they pass straight through and only the valid
-  // flag is delayed.
-  assign rx_blk_word       = word;
-  assign rx_blk_word_index = word_index;
+  // four cycles later, so a copy taken every cycle is still the word when
+  // the delayed valid flag is seen. The copy lets the parser's word register
+  // stay by the parser while the copy sits with the buffers that read it.
+  always_ff @(posedge clk) begin
+    rx_blk_word       <= word;
+    rx_blk_word_index <= word_index;
+  end
 
   // Header fields and the expected BSN, data read only with the strobes or
   // while the source is aligned. rx_blk_bsn keeps the header BSN until the

@@ -148,6 +148,7 @@ module mesh_rx_parse
   logic [63:0] message_next_sync;
   logic [7:0]  message_deadline;
   logic [23:0] message_bps;
+  logic        message_char_load;
   logic        frame_closes;
   logic        message_closes;
   logic        credit_good;
@@ -336,19 +337,6 @@ module mesh_rx_parse
 
         PARSE_MESSAGE:
           if (!message_closes) begin
-            // header bytes 0 and 1, 4 to 11 and 20 to 23
-            case (index_next)
-              9'd1: begin
-                message_source <= char_data[0][1:0];
-                message_flags  <= char_data[1];
-              end
-              9'd2: message_next_sync[15:0]  <= {char_data[2], char_data[1]};
-              9'd3: message_next_sync[39:16] <= char_data;
-              9'd4: message_next_sync[63:40] <= char_data;
-              9'd7: message_deadline         <= char_data[2];
-              9'd8: message_bps              <= char_data;
-              default: ;
-            endcase
             if (at_least(32'(index_next), 9) && !at_least(32'(index_next), 95)) begin
               table_row  <= 7'(index_next - 9'd9);
               table_data <= {char_data[2][6:0], char_data[1][6:0], char_data[0][6:0]};
@@ -360,5 +348,36 @@ module mesh_rx_parse
 
       if (start_frame || opens_message) crc <= CRC32_INIT;
     end
+
+  // Message header bytes 0 and 1, 4 to 11 and 20 to 23, kept a cycle after
+  // their character. The fields are compared only at the end of the message,
+  // and the stage keeps the character decode off the path to the field
+  // registers, which sit with their readers.
+  logic [3:0]       message_char_index;
+  logic [2:0][7:0]  message_char;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) message_char_load <= 1'b0;
+    else     message_char_load <= lanes_ready && char_valid && state == PARSE_MESSAGE && !message_closes &&
+                                  !at_least(32'(index_next), 9);
+
+  always_ff @(posedge clk) begin
+    message_char_index <= index_next[3:0];
+    message_char       <= char_data;
+
+    if (message_char_load)
+      case (message_char_index)
+        4'd1: begin
+          message_source <= message_char[0][1:0];
+          message_flags  <= message_char[1];
+        end
+        4'd2: message_next_sync[15:0]  <= {message_char[2], message_char[1]};
+        4'd3: message_next_sync[39:16] <= message_char;
+        4'd4: message_next_sync[63:40] <= message_char;
+        4'd7: message_deadline         <= message_char[2];
+        4'd8: message_bps              <= message_char;
+        default: ;
+      endcase
+  end
 
 endmodule

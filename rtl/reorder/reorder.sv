@@ -165,6 +165,12 @@ module reorder
 
   assign check = strobe_delay[1] && window_valid;
 
+  logic check_done;
+
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst) check_done <= 1'b0;
+    else          check_done <= check;
+
   // Held fields of the crossing. They change only in the cycle in which the
   // toggle flips and are sampled at least two bf_clk edges after it, so they
   // pass without synchronizers.
@@ -177,7 +183,7 @@ module reorder
       hold_bsn     <= '0;
       hold_sync    <= 1'b0;
       hold_missing <= '1;
-    end else if (check) begin
+    end else if (check_done) begin
       hold_bsn  <= read_bsn;
       hold_sync <= sync_history[read_bsn[5:0]];
       for (int m = 0; m < NODES; m++)
@@ -189,7 +195,7 @@ module reorder
   pulse_sync read_strobe_sync (
     .src_clk   (link_clk),
     .src_rst   (link_cross_rst),
-    .src_pulse (check),
+    .src_pulse (check_done),
     .dst_clk   (bf_clk),
     .dst_rst   (bf_cross_rst),
     .dst_pulse (read_start)

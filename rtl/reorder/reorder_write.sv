@@ -189,7 +189,11 @@ module reorder_write (
       if (check)     slot_valid[check_bsn[4:0]] <= 1'b0;
     end
 
-  assign check_present = slot_valid[check_bsn[4:0]] && tags[check_bsn[4:0]] == check_bsn;
+  // The check result is registered next to the tags and reaches the read
+  // side a cycle after the check. The clear of the slot in the same edge does
+  // not affect it.
+  always_ff @(posedge clk)
+    if (check) check_present <= slot_valid[check_bsn[4:0]] && tags[check_bsn[4:0]] == check_bsn;
 
   // counters
   always_ff @(posedge clk or posedge rst)

@@ -7,7 +7,7 @@ module tb_beamformer;
 
   localparam int  BF_HALF         = 4167;
   localparam int  BUS_HALF        = 10000;
-  localparam int  LATENCY         = 21;
+  localparam int  LATENCY         = 22;
   localparam int  BLOCK_CYCLES    = 768;
   localparam int  BLOCKS_PER_SYNC = 4;
   localparam int  RING            = 8;
