@@ -1205,8 +1205,8 @@ dropped, and so is a block start while the previous word is still being
 used. Each of these counts once in ``input_errors``. A block ends with the
 word of index 63.
 
-The beamlet of beam ``b`` of a word leaves on ``out_valid`` 21 + ``b``
-cycles after the word's ``in_word_valid``. ``out_block_start`` comes 21
+The beamlet of beam ``b`` of a word leaves on ``out_valid`` 22 + ``b``
+cycles after the word's ``in_word_valid``. ``out_block_start`` comes 22
 cycles after ``in_block_start`` with the block fields, and
 ``out_block_end`` one cycle after the last beamlet of the block.
 
@@ -2370,6 +2370,52 @@ gray       one source or destination period,   8.00 ns from
 held       two destination periods             16.67 ns
 ram        two destination periods             16.67 ns
 =========  ==================================  =======================
+
+Floorplan
+---------
+
+The pins fix the sides of the die: the digitizer ports on the left, the mesh
+links on the right and the RGMII ports along the bottom. Inside, the placer
+is free except for three things that three scripts fix before or during
+place and route. Each was added because a run without it failed, and
+each fails the run if the netlist no longer has what it expects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Script
+     - nextpnr stage
+     - What it fixes, and why
+   * - ``syn/node/reset_globals.py``
+     - before packing
+     - Inserts a DCCA on ``link_rst`` and on ``bf_rst`` and moves only the
+       flop LSR pins to its output. The two nets reach about 9,200 and 2,200
+       LSR pins across the die, and a logic tile takes its LSR from only a
+       few local wires, so on general routing they took 11,300 arcs into the
+       busiest feeds of every tile and the node did not finish routing.
+   * - ``syn/node/macro_floorplan.py``
+     - before placement
+     - Puts the four multipliers of each beamformer lane on neighbouring
+       sites (lanes 0 to 11 on multiplier row 34 left to right, lanes 12 to
+       23 on row 58 right to left) and each weight EBR column pair on the
+       five free EBR sites of row 46 or 70 nearest the lanes it feeds. Left
+       free, the multipliers of a lane spread over rows and the weight buses
+       averaged 66 tiles of half perimeter, and the node did not route.
+   * - ``syn/node/globals.py``
+     - before routing
+     - Orders the DCCA cells so that the clocks with EBR, multiplier or PLL
+       loads (six of them) take the lowest globals, then the two reset
+       buffers, which must land in globals 4 to 7 because only those reach
+       the LSR multiplexer of a logic tile directly (6 and 7 in every run so
+       far), and then the other clocks. nextpnr gives each DCCA the lowest free global in
+       its own cell order and leaves a clock that finds no fitting line to
+       the general router without an error, so
+       ``syn/node/check_globals.py`` reads the log afterwards and fails the
+       run unless every buffer has its line.
+
+The placement of each release run is kept as a picture in the run record
+(``runs/``), with the units in colour.
 
 Speed grade 7
 -------------
