@@ -3,7 +3,9 @@
 // Plain registers answer in one cycle. A domain_reset write ends only when
 // every domain shows the new state, so the next command of the request sees
 // it. A clock_sticky clear is posted to osc_clk, and until it has landed the
-// bits being cleared read as zero.
+// bits being cleared read as zero. The eth_rx[0] bit clears itself
+// RX0_HOLD_CYCLES after its write ends, because every command reaches the
+// node through that domain and no write could release it.
 
 module control_regs
   import node_pkg::*;
@@ -59,6 +61,7 @@ module control_regs
 
   localparam logic [31:0] DESIGN_ID      = 32'h5943_5400;
   localparam logic [31:0] DESIGN_VERSION = 32'h0001_0000;
+  localparam int          RX0_HOLD_CYCLES = 16;
 
   // clock_sticky clear handshake
   logic ack_seen;
@@ -152,6 +155,7 @@ module control_regs
 
   phase_t      phase;
   logic        accept;
+  logic [4:0]  rx0_hold_left;
 
   assign accept     = cfg_valid && phase == READY;
   assign mdio_start = accept && cfg_write && cfg_addr == 12'h030 && !mdio_busy;
@@ -167,8 +171,16 @@ module control_regs
       sticky_clear_toggle <= 1'b0;
       sticky_clear_mask   <= '0;
       mdio_command        <= '0;
+      rx0_hold_left       <= '0;
     end else begin
       cfg_done <= 1'b0;
+
+      // eth_rx[0] release
+      if (rx0_hold_left != '0) begin
+        rx0_hold_left <= rx0_hold_left - 1'b1;
+        if (rx0_hold_left == 5'd1)
+          domain_hold[8] <= 1'b0;
+      end
 
       case (phase)
         READY:
@@ -187,6 +199,7 @@ module control_regs
                 12'h018: begin
                   domain_hold        <= cfg_wdata[10:0];
                   node_reset_request <= cfg_wdata[31];
+                  rx0_hold_left      <= '0;
                   cfg_done           <= 1'b0;
                   phase              <= RESET_WAIT;
                 end
@@ -199,13 +212,18 @@ module control_regs
               endcase
           end
 
-        RESET_WAIT:
+        // A cancelled write starts the release too, so that a timeout
+        // cannot leave eth_rx[0] held.
+        RESET_WAIT: begin
+          if ((cfg_cancel || &settled) && domain_hold[8])
+            rx0_hold_left <= 5'(RX0_HOLD_CYCLES);
           if (cfg_cancel)
             phase <= READY;
           else if (&settled) begin
             cfg_done <= 1'b1;
             phase    <= READY;
           end
+        end
 
         CLEAR_WAIT:
           if (cfg_cancel)

@@ -837,6 +837,36 @@ module tb_control;
     expect_reply(7, 8'd0, stub_id(8'h0E), "eth_tx access right after its release");
     expect_reply(8, 8'd0, stub_id(8'h09), "bf access right after its release");
 
+    // eth_rx[0] carries the commands, so its hold ends by itself
+    $display("-- eth_rx[0] hold ends by itself");
+    begin
+      automatic longint released_at = 0;
+      write(32'h00018, 32'h0000_0100);
+      read(32'h00018);
+      read(32'h0F010);
+      fork
+        send();
+        begin
+          @(posedge eth_rx_rst[0]);
+          @(negedge eth_rx_rst[0]);
+          released_at = $time;
+        end
+      join
+      expect_status(0, 8'd0, "eth_rx[0] hold written");
+      expect_reply(1, 8'd0, 32'h0000_0100, "eth_rx[0] hold reads back while it lasts");
+      expect_status(2, 8'd1, "MAC receive 0 while eth_rx[0] is in reset");
+      $display("   eth_rx[0] released %0d ns after the write ended", (released_at - result[0].replied) / 1000);
+      check(released_at > result[0].replied && released_at - result[0].replied <= 600_000,
+            "eth_rx[0] released within 600 ns of the write");
+      read(32'h0F010);
+      read(32'h00018);
+      read(32'h0001C);
+      send();
+      expect_reply(0, 8'd0, stub_id(8'h0F), "MAC receive 0 after its release");
+      expect_reply(1, 8'd0, 32'h0000_0000, "eth_rx[0] hold bit cleared");
+      check((result[2].data & 32'h0000_0100) == 0, "domain_state shows eth_rx[0] out of reset");
+    end
+
     // stopped clocks
     $display("-- stopped clocks");
     rx_run[1] = 1'b0;
