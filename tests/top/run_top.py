@@ -106,6 +106,10 @@ def request(purpose, *commands):
     return ("request", purpose, list(commands))
 
 
+def request_once(purpose, *commands):
+    return ("request_once", purpose, list(commands))
+
+
 def ping(purpose, *commands):
     return ("ping", purpose, list(commands))
 
@@ -940,6 +944,10 @@ class HostScript:
             kind = step[0]
             if kind == "request":
                 self.lines.append("request reply %s %d 2 %s" % (window, REPLY_TIMEOUT_US,
+                                                                 self.frame(step[1], step[2])))
+                window = "0 0"
+            elif kind == "request_once":
+                self.lines.append("request reply %s %d 1 %s" % (window, REPLY_TIMEOUT_US,
                                                                  self.frame(step[1], step[2])))
                 window = "0 0"
             elif kind == "ping":

@@ -81,6 +81,12 @@ def quiet_steps(values):
                      top.read(top.DOMAIN_STATE, value=0, mask=top.bit(ETH_RX2) | top.bit(NO_CLOCK + ETH_RX2)),
                      top.read(top.PACKETIZER[2] + top.RX_FRAMES, value=0, mask=top.ALL),
                      top.write(top.CLOCK_STICKY, top.bit(top.RX_CLOCK[2])))],
+        52: [top.request("eth_rx[0] reset by the host",
+                     top.write(top.DOMAIN_RESET, top.bit(ETH_RX0))),
+             top.request_once("first request after the eth_rx[0] reset, sent as its reply arrives",
+                     top.read(top.DOMAIN_RESET, value=0, mask=top.ALL),
+                     top.read(top.DOMAIN_STATE, value=0, mask=top.bit(ETH_RX0)),
+                     top.read(top.PACKETIZER[0] + top.RX_FRAMES, label="rx_frames 0 after its domain reset"))],
         64: [top.pins("rxc", 0, 0),
              top.wait_us(30),
              top.pins("rxc", 0, 1),
@@ -104,7 +110,7 @@ def quiet_steps(values):
     }
 
 
-QUIET_AT = (20, 26, 32, 38, 64, 80)
+QUIET_AT = (20, 26, 32, 38, 52, 64, 80)
 
 
 def rx0_cleared(values, run):
@@ -113,6 +119,14 @@ def rx0_cleared(values, run):
     if count is None:
         return False, "rx_frames of port 0 not read back after its reset"
     return count <= 1, "rx_frames of port 0 after its clock stop: %d" % count
+
+
+def rx0_domain_reset_cleared(values, run):
+    """The same after the host's own domain reset of eth_rx[0]."""
+    count = values.get("rx_frames 0 after its domain reset")
+    if count is None:
+        return False, "rx_frames of port 0 not read back after its domain reset"
+    return count <= 1, "rx_frames of port 0 after its domain reset: %d" % count
 
 
 # bf and eth_tx: blocks in flight are lost or cut, the rest as the model has them
@@ -573,7 +587,7 @@ def tests(module):
     Test = module.Test
     return [
         Test("top_resets_quiet", "top_resets", ("ci", "long"), during=during(quiet_steps, QUIET_AT),
-             derived=[rx0_cleared]),
+             derived=[rx0_cleared, rx0_domain_reset_cleared]),
         Test("top_resets_output", "top_resets", ("ci", "long"), during=during(output_steps, OUTPUT_AT),
              derived=[counts_kept], adjust=adjust_output, slack=0),
         Test("top_resets_digitizer", "top_resets_digitizer", ("ci", "long"), during=during(digitizer_steps, DIGITIZER_AT),
