@@ -65,8 +65,8 @@ The state is updated as tests and runs land.
        station ``station_reset_link_io`` and ``station_reset_link`` (long
        run), where the links rejoin without host action;
        ``top_reset_in_write`` (``bus`` in mid-traffic, long run)
-     - pass; ``eth_rx[0]`` is reset by stopping its clock, because a
-       ``domain_reset`` of it loses the command that would release it
+     - pass; a ``domain_reset`` of ``eth_rx[0]`` locked the host out
+       until R29
    * - R4
      - With the digitizer unplugged, a write to a register in its domain
        never got its acknowledge, and every later request timed out,
@@ -397,3 +397,16 @@ The state is updated as tests and runs land.
        peer load of 3 keeps the old value (fails on the old floor, planted
        fault ``blocks_per_sync_floor_two``)
      - fixed, test passes
+   * - R29
+     - A host write of ``domain_reset`` bit 8 held ``eth_rx[0]`` in reset
+       and cleared the command FIFO. Every request arrives through that
+       domain, so the write that would clear the bit could never arrive, and
+       the node answered no register request until a power cycle.
+     - Serious
+     - Bit 8 clears itself 16 ``bus_clk`` cycles after its write ends, and
+       a cancelled write starts the same release. Port 0 takes frames again
+       about 0.5 us after the write, before its reply has left the node.
+     - Control testbench (hold, status 1 during it, release within 600 ns);
+       top-level ``top_resets_quiet`` (first request after the reply is
+       answered at its single try). Both fail on the RTL before the fix
+     - fixed, tests pass (commit 57c25a4)

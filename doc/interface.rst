@@ -373,6 +373,19 @@ plain read and write, when a write takes effect and when it is refused.
        reply either, because its reply is built in the reply buffer, which
        that reset clears. Its later commands still run, so the same request
        can clear the bit again.
+
+       Bit 8 (eth_rx[0]) clears itself, because every request arrives
+       through that domain. The hold ends 16 ``bus_clk`` cycles after the
+       write ends, and port 0 takes frames again once the release has passed
+       the 16 ``eth_rx_clk[0]`` cycles of its synchronizer, about 0.5 us
+       after the write ends. The reset clears the receive side of port 0
+       and both ends of the command FIFO, so the commands after the write
+       in the same request are lost and that request gets no reply. A write
+       that is the last command of its request is answered. That reply
+       starts only after the write has ended and takes at least 0.58 us on
+       the wire (72 byte times), so a host that sends its next request after
+       the reply has arrived is answered, and the bit then reads 0. A frame
+       that arrives before the release is dropped.
    * - ``clock_sticky``
      - Writing 1 clears a bit. The clear is posted to ``osc_clk``, and until
        it has landed the bits being cleared read as zero. An event in the

@@ -1434,8 +1434,9 @@ Offset   Name            Access  Reset       Contents
                                              lock lost, 5:4 ``dig_clk[p]``
                                              stopped, 8:6 ``eth_rx_clk[k]``
                                              stopped, 9 ``bus_clk`` stopped
-0x018    domain_reset    RW      0           10:0 hold domain in reset, 31
-                                             node reset
+0x018    domain_reset    RW      0           10:0 hold domain in reset (bit
+                                             8 clears itself), 31 node
+                                             reset
 0x01C    domain_state    RO                  10:0 domain in reset for any
                                              cause (bit 4 reads 0), 26:16
                                              domain without clock
@@ -2099,7 +2100,10 @@ node without a peer whose timing is valid needs the host's load.
      - MAC receive of port ``k`` (the frame in progress is dropped), its
        receive counters, a pending ARP handoff, and for port 0 both ends of
        the command FIFO (``cmd_valid`` drops, and the next command offered is
-       a ``cmd_first``).
+       a ``cmd_first``). A ``domain_reset`` hold of ``eth_rx[0]`` ends by
+       itself shortly after its write (Node interfaces, Register
+       behaviour), because the command that would release it has to arrive
+       through that domain.
      - Registers, transmit side, reply buffer, everything else.
    * - ``osc``
      - Only by a node reset. The supervisor restarts, holds every other

@@ -245,10 +245,9 @@ as it stands; each still runs, and the run fails if one of them passes.
     pins of this build, because the only bridged domains (`link`, `bf`) run
     on PLL0 clocks like `bus_clk`, and the host's own reset writes never
     meet an access; status 2 is shown in the control testbench instead.
-    `eth_rx[0]` cannot be reset through `domain_reset`, because its reset
-    clears the command FIFO with the command that would release it, so the
-    node is unreachable until power is cycled (a gap in the specification);
-    it is tested by stopping its clock. The reorder slot handshake, the
+    The `domain_reset` bit of `eth_rx[0]` clears itself 16 `bus_clk` cycles
+    after its write ends, so a host cannot lock itself out of port 0
+    (`top_resets_quiet`). The reorder slot handshake, the
     weight and table RAM ports and the table arm and copy handshakes have no
     bound reset check of their own, and `top_full` has not been run with the
     checks bound. After a timing reload the sync flag of the blocks before
