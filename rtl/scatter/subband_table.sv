@@ -325,6 +325,9 @@ module subband_table
   logic       copy_owned;
   logic       host_touched = 1'b0;
   logic [1:0] request_first;
+  logic [2:0] request_open;
+  logic [2:0] barred;
+  logic [9:0] grant_timer;
 
   bit_sync owned_sync   (.clk(link_clk), .rst(link_cross_rst), .in(copy_owned), .out(owned_at_link));
   bit_sync touched_sync (.clk(link_clk), .rst(1'b0), .in(host_touched), .out(host_touched_at_link));
@@ -333,10 +336,21 @@ module subband_table
                            active_version_old == '0 && active_version_new == '0;
   assign copy_claim      = (copy_state == COPY_LOCK && owned_at_link) || copy_state == COPY_GRANT;
 
+  // A link whose grant ran out is passed over until it drops its request,
+  // so a link that hangs mid-copy cannot take the table again.
+  assign request_open = copy_request & ~barred;
+
   always_comb
-    if (copy_request[0])      request_first = 2'd0;
-    else if (copy_request[1]) request_first = 2'd1;
+    if (request_open[0])      request_first = 2'd0;
+    else if (request_open[1]) request_first = 2'd1;
     else                      request_first = 2'd2;
+
+  // Grant limit. A whole copy ends within 270 cycles of its grant, so a
+  // grant still held when bit 9 sets (512 cycles) is withdrawn as if dropped.
+  always_ff @(posedge link_clk or posedge link_cross_rst)
+    if (link_cross_rst)                 grant_timer <= '0;
+    else if (copy_state != COPY_GRANT)  grant_timer <= '0;
+    else if (!grant_timer[9])           grant_timer <= grant_timer + 1'b1;
 
   // Registered, because it crosses to bus_clk. The record lags the table
   // state by a cycle, so the first cycle of a release never counts as
@@ -358,12 +372,15 @@ module subband_table
       copy_state <= COPY_IDLE;
       grant_link <= '0;
       copy_grant <= '0;
+      barred     <= '0;
     end else begin
+      barred <= barred & copy_request;
+
       case (copy_state)
         COPY_IDLE:
-          if (table_adoptable && copy_request != '0) copy_state <= COPY_LOCK;
+          if (table_adoptable && request_open != '0) copy_state <= COPY_LOCK;
         COPY_LOCK:
-          if (!table_adoptable || copy_request == '0) begin
+          if (!table_adoptable || request_open == '0) begin
             copy_state <= COPY_RELEASE;
           end else if (owned_at_link && lookup_idle) begin
             copy_state             <= COPY_GRANT;
@@ -375,6 +392,10 @@ module subband_table
           if (commit_now || !copy_request[grant_link]) begin
             copy_state <= COPY_RELEASE;
             copy_grant <= '0;
+          end else if (grant_timer[9]) begin
+            copy_state         <= COPY_RELEASE;
+            copy_grant         <= '0;
+            barred[grant_link] <= 1'b1;
           end
         default:
           if (!owned_at_link) copy_state <= COPY_IDLE;
@@ -389,7 +410,7 @@ module subband_table
     end else begin
       copy_write_now <= copy_state == COPY_GRANT && copy_grant[grant_link] && copy_write[grant_link];
       commit_now     <= copy_state == COPY_GRANT && copy_grant[grant_link] && copy_commit[grant_link] &&
-                        !commit_now;
+                        !commit_now && !grant_timer[9];
     end
 
   always_ff @(posedge link_clk) begin

@@ -4,7 +4,7 @@ ROOT   := $(abspath ../..)
 BUILD  ?= $(ROOT)/build/reorder/scatter_sim
 RTL    ?= $(ROOT)/rtl
 JOBS   ?= 2
-GROUPS := main timing live_copy copy_default arm
+GROUPS := main timing live_copy copy_default arm grant_timeout
 
 # COVERAGE=1 builds with line coverage, and every run writes its own data file
 COVERAGE ?=
@@ -14,7 +14,7 @@ SOURCES := $(RTL)/common/node_pkg.sv $(RTL)/common/bit_sync.sv $(RTL)/common/res
 
 .PHONY: test build run planted
 
-# five groups, because every table copy and its cancel by a host write need
+# six groups, because every table copy and its cancel by a host write need
 # a table untouched since configuration
 test: build
 	for group in $(GROUPS); do $(MAKE) -s --no-print-directory run GROUP=$$group || exit 1; done

@@ -637,7 +637,7 @@ module tb_scatter;
   endtask
 
   // Copy from a peer before the host touches the table: links 0 and 2 ask at
-  // once, link 0 gets the grant and gives up half way, link 2 copies and
+  // once, link 0 gets the grant and gives up half way, link 2 asks again and
   // commits an armed pair (version 9 active, 10 pending, switch BSN 200).
   task automatic run_copy();
     start_test("copy");
@@ -653,11 +653,13 @@ module tb_scatter;
     expect_write(12'h200, 3, STATUS_REFUSED, "version write during the copy");
     copy_tables(0, 9, 10, 40);
     if (copy_grant != 3'b001) fail(test_name, "grant not held while requested");
-    copy_request[0] = 0;
+    copy_request = '0;
 
-    // the copy cut short leaves the table in use alone
-    wait_grant(3'b100, 100, "second grant");
+    // The copy cut short leaves the table in use alone. Link 2 asks again
+    // after the check, because a grant held idle that long would run out.
     check_messages(0, 0, 0, 0, "after a copy cut short");
+    copy_request[2] = 1;
+    wait_grant(3'b100, 100, "second grant");
     copy_tables(2, 9, 10);
     copy_active_version[2]  = 9;
     copy_pending_version[2] = 10;
@@ -1057,6 +1059,96 @@ module tb_scatter;
     expect_kinds(base, base + 11, 1);
   endtask
 
+  // A link takes the grant, writes 40 entries and then hangs with its request
+  // held. The grant is withdrawn after GRANT_LIMIT cycles, emissions go on at
+  // once, and the hung link is passed over while link 2 copies version 7.
+  localparam int GRANT_LIMIT = 512;
+
+  task automatic run_grant_timeout();
+    longint base = 70000;
+    int     held;
+    int     resumed;
+    int     oldest;
+
+    start_timing(64'(base));
+    start_test("grant_timeout");
+    wait_bsn(base);
+    fork
+      for (longint n = base; n < base + 16; n++) begin
+        wait_bsn(n + 1, 10);
+        send_block(n);
+      end
+      begin
+        int waited = 0;
+        int emissions;
+
+        // hung copy on link 1
+        wait_bsn(base + 3, 250);
+        copy_request[1] = 1;
+        while (copy_grant == '0 && waited < 2000) begin
+          @(posedge link_clk);
+          #1;
+          waited++;
+        end
+        wait_grant(3'b010, 0, "grant to the link that hangs");
+        copy_tables(1, 7, 9, 40);
+        held = 41;
+        while (copy_grant != '0 && held < 4 * BLOCK_CYCLES) begin
+          @(posedge link_clk);
+          #1;
+          held++;
+        end
+        $display("grant_timeout: grant held %0d cycles", held);
+        if (held > GRANT_LIMIT + 2)
+          fail(test_name, $sformatf("grant held %0d cycles by a link that never commits", held));
+        else
+          passed_check(test_name);
+
+        // emissions go on
+        emissions = emitted[1] + emitted[2] + emitted[3] + emitted[0];
+        resumed = 0;
+        while (emitted[1] + emitted[2] + emitted[3] + emitted[0] == emissions && resumed < 2 * BLOCK_CYCLES) begin
+          @(posedge link_clk);
+          #1;
+          resumed++;
+        end
+        $display("grant_timeout: first emission %0d cycles after the withdrawal", resumed);
+        if (resumed > 300) fail(test_name, $sformatf("no emission %0d cycles after the withdrawal", resumed));
+        else passed_check(test_name);
+
+        // the hung link keeps its request and gets no second grant
+        expect_no_grant(2 * BLOCK_CYCLES, "hung link still requesting");
+
+        // link 2 copies past it
+        copy_request[2] = 1;
+        wait_grant(3'b100, 2000, "grant to link 2 past the hung link");
+        copy_tables(2, 7, 9);
+        copy_active_version[2] = 7;
+        copy_armed[2]          = 0;
+        copy_commit[2]         = 1;
+        plan_switch            = last_bsn[0] + 1;
+        plan_version_new       = 7;
+        @(posedge link_clk);
+        #1;
+        copy_commit[2]  = 0;
+        copy_request    = '0;
+      end
+    join
+    drain(3);
+    if (version_old != 7 || version_new != 7)
+      fail(test_name, $sformatf("versions %0d %0d after the copy past the hung link", version_old, version_new));
+    expect_kinds(base, base + 15, 1);
+
+    // every block reaches every destination within 3 blocks of its own
+    oldest = 0;
+    for (longint n = base; n < base + 16; n++)
+      for (int d = 0; d < 4; d++)
+        if (age_of[d].exists(n) && age_of[d][n] > oldest) oldest = age_of[d][n];
+    $display("grant_timeout: oldest emission at age %0d", oldest);
+    if (oldest > 3) fail(test_name, $sformatf("a block left at age %0d", oldest));
+    else passed_check(test_name);
+  endtask
+
   // A copy of the default table (version 0, nothing armed) still ends
   // adoption, so a later message cannot overwrite the table again.
   task automatic run_copy_default();
@@ -1373,6 +1465,8 @@ module tb_scatter;
       run_copy_default();
     end else if (group == "live_copy") begin
       run_live_copy();
+    end else if (group == "grant_timeout") begin
+      run_grant_timeout();
     end else if (group == "arm") begin
       shuffled_table(11);
       run_arm_reply();
