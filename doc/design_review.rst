@@ -397,3 +397,22 @@ The state is updated as tests and runs land.
        peer load of 3 keeps the old value (fails on the old floor, planted
        fault ``blocks_per_sync_floor_two``)
      - fixed, test passes
+   * - R29
+     - A link that takes a copy grant and then neither commits nor drops its
+       request holds the table for good. Scatter starts no emission while a
+       copy holds the table, so the local buffer and all three links stop
+       getting blocks, and every peer flags this node's source missing.
+     - Serious
+     - The subband table withdraws a grant still held 512 ``link_clk``
+       cycles after it was given, about twice the 259 cycles from grant to
+       commit of a whole copy, and passes that link over until it lowers its
+       request. Our own link always commits or drops, so this guards against
+       a link that does neither.
+     - Scatter testbench group ``grant_timeout`` (in CI): link 1 hangs after
+       40 entries, its grant ends after 513 cycles, the next emission
+       follows 5 cycles later, link 1 gets no second grant, link 2 copies
+       past it, and all 16 blocks reach all four destinations as data, the
+       oldest at age 2. On the table without the limit the grant was still
+       held after 1,920 cycles and no destination got a block for 2,880
+       cycles.
+     - fixed, test passes

@@ -356,6 +356,21 @@ changes the table in use, so a copy cut short by a link going down or by a
 reset leaves the old table in place. Bit 2 of ``table_control`` shows that a
 copy has been committed.
 
+A grant is withdrawn if it is still held 512 ``link_clk`` cycles after it
+was given. A link raises ``copy_commit`` 259 cycles after its grant (one
+cycle to start, 256 entries at one a cycle and two register stages), so the
+limit is about twice the longest legitimate copy. The withdrawal acts like a
+drop: the entries written so far stay in the spare banks, a later commit is
+ignored and scatter may start emissions again in the next cycle. The link
+that held the grant is then passed over until it lowers ``copy_request``, so
+it cannot take the table again while it hangs, and another link can copy in
+its place. No register counts withdrawals. Our own link ends every grant by
+its commit or, through its reset, by a drop, so the limit only guards the
+other destinations against a link that does neither. Scatter starts no
+emission while a grant is held, so a withdrawn grant holds every destination
+back by 513 cycles, a little over one block (480 cycles at 75 MHz). Blocks
+are then sent late, not lost, as long as they stay within the void limit.
+
 Scatter
 ~~~~~~~
 
