@@ -22,6 +22,7 @@ module reorder
   input  logic                  block_sync,
   input  logic                  timing_valid,
   input  logic [31:0]           deadline,
+  input  logic [23:0]           blocks_per_sync,
 
   // expected table version (link_clk)
   input  logic [7:0]            version_old,
@@ -119,6 +120,54 @@ module reorder
     else if (!timing_valid) sync_history <= '0;
     else if (block_strobe) sync_history[block_bsn[5:0]] <= block_sync;
 
+  // The blocks read just after a load lie before it and have no history, so
+  // their sync flag is found from the loaded numbering. Bit k of the mask
+  // is set when k is a whole number of intervals, and a load that jumps the
+  // BSN while timing stays valid counts as a load too.
+  logic [32:1] early_sync_mask;
+  logic [63:0] expected_bsn;
+  logic [5:0]  since_load;
+  logic        load_on_sync;
+  logic        early_read;
+  logic        early_sync;
+  logic        load_strobe;
+
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst)
+      early_sync_mask <= '0;
+    else
+      for (int k = 1; k <= 32; k++) begin
+        early_sync_mask[k] <= 1'b0;
+        for (int d = 1; d <= 32; d++)
+          if (k % d == 0 && blocks_per_sync == 24'(d)) early_sync_mask[k] <= 1'b1;
+      end
+
+  assign load_strobe = !window_valid || block_bsn != expected_bsn;
+
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst) begin
+      expected_bsn <= '0;
+      since_load   <= '0;
+      load_on_sync <= 1'b0;
+      early_read   <= 1'b0;
+      early_sync   <= 1'b0;
+    end else begin
+      if (timing_valid && block_strobe) begin
+        expected_bsn <= block_bsn + 1'b1;
+        if (load_strobe) begin
+          since_load   <= '0;
+          load_on_sync <= block_sync;
+        end else if (since_load != 6'd63) begin
+          since_load <= since_load + 1'b1;
+        end
+      end
+
+      if (strobe_delay[0]) begin
+        early_read <= since_load < deadline_used;
+        early_sync <= load_on_sync && early_sync_mask[6'(deadline_used - since_load)];
+      end
+    end
+
   // write sides
   logic [3:0]            present;
   logic [3:0]            mem_write;
@@ -179,7 +228,7 @@ module reorder
       hold_missing <= '1;
     end else if (check) begin
       hold_bsn  <= read_bsn;
-      hold_sync <= sync_history[read_bsn[5:0]];
+      hold_sync <= early_read ? early_sync : sync_history[read_bsn[5:0]];
       for (int m = 0; m < NODES; m++)
         hold_missing[m] <= !present[2'(m - node_id)];
     end

@@ -696,6 +696,7 @@ module node_top
   logic        reorder_block_sync;
   logic        reorder_timing_valid;
   logic [5:0]  reorder_deadline;
+  logic [23:0] reorder_blocks_per_sync;
 
   // Table versions staged at the reorder buffers like their block timing.
   // The stage makes an arm or a copy take effect there one cycle later, and
@@ -726,7 +727,7 @@ module node_top
     .block_sync             (reorder_block_sync),
     .timing_valid           (reorder_timing_valid),
     .deadline               (reorder_deadline),
-    .blocks_per_sync        (),
+    .blocks_per_sync        (reorder_blocks_per_sync),
     .next_sync_bsn          (),
     .timing_from_host       ()
   );
@@ -742,6 +743,7 @@ module node_top
     .block_sync         (reorder_block_sync),
     .timing_valid       (reorder_timing_valid),
     .deadline           ({26'd0, reorder_deadline}),
+    .blocks_per_sync    (reorder_blocks_per_sync),
     .version_old        (reorder_version_old),
     .version_new        (reorder_version_new),
     .version_switch_bsn (reorder_version_switch_bsn),

@@ -25,6 +25,7 @@ module tb_reorder;
   logic        block_sync   = 1'b0;
   logic        timing_valid = 1'b0;
   logic [31:0] deadline     = 32'd32;
+  logic [23:0] blocks_per_sync = 24'd16;
 
   logic [7:0]  version_old        = 8'd0;
   logic [7:0]  version_new        = 8'd0;
@@ -63,7 +64,7 @@ module tb_reorder;
 
   reorder dut (
     .link_clk, .link_rst, .bf_clk, .bf_rst, .node_id(NODE),
-    .block_strobe, .block_bsn, .block_sync, .timing_valid, .deadline,
+    .block_strobe, .block_bsn, .block_sync, .timing_valid, .deadline, .blocks_per_sync,
     .version_old, .version_new, .version_switch_bsn,
     .blk_start, .blk_bsn, .blk_version, .blk_word_valid, .blk_word_index, .blk_word,
     .blk_end, .blk_good, .blk_void, .source_aligned, .alignment_drop,
@@ -116,6 +117,7 @@ module tb_reorder;
   int              model_limit;
   int              model_deadline = 32;
   longint unsigned model_start_bsn;
+  bit              model_start_sync;
   bit              model_sync [longint];
 
   bit [31:0]       model_tag   [4][32];
@@ -196,7 +198,8 @@ module tb_reorder;
     end else if (block_strobe) begin
       if (!model_valid) begin
         model_limit     = 0;
-        model_start_bsn = block_bsn;
+        model_start_bsn  = block_bsn;
+        model_start_sync = block_sync;
       end else begin
         if (model_seen != 31) model_seen++;
         model_limit = (model_seen < model_deadline - 2) ? model_seen : model_deadline - 2;
@@ -219,7 +222,12 @@ module tb_reorder;
     if (!model_valid) return;
     n = local_bsn - model_deadline;
     entry.n    = n;
-    entry.sync = (n >= longint'(model_start_bsn) && model_sync.exists(n)) ? model_sync[n] : 1'b0;
+    // Blocks before the start take their flag from the numbering loaded at
+    // the start, which only a start on a sync block defines.
+    if (n >= longint'(model_start_bsn))
+      entry.sync = model_sync.exists(n) ? model_sync[n] : 1'b0;
+    else
+      entry.sync = model_start_sync && (longint'(model_start_bsn) - n) % longint'(blocks_per_sync) == 0;
     entry.test = "";
     for (int m = 0; m < 4; m++) begin
       int q = port_of(m);

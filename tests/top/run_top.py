@@ -380,11 +380,13 @@ def beamlets_resumed(values, run):
     blocks_per_sync = int(values_of_run["blocks_per_sync"])
     first = sync - int(values_of_run["deadline"])
 
-    # The first blocks read after the load are numbered before it and carry
-    # no sync flag.
+    # The first blocks read after the load are numbered before it, and their
+    # sync flag follows the loaded numbering as every later one does.
     def is_sync(bsn):
         offset = (bsn - sync) & (2 ** 64 - 1)
-        return offset < 2 ** 63 and offset % blocks_per_sync == 0
+        if offset >= 2 ** 63:
+            offset -= 2 ** 64
+        return offset % blocks_per_sync == 0
     counts, wrong, details = [], 0, []
     for port in range(3):
         sent = values.get("sent %d resumed" % port)
