@@ -299,7 +299,7 @@ class FourNodes:
         The timing comes back at a sync S taken from a peer's training
         message, and the node then reads S - D onwards, so blocks from
         S - D to S - 1 are sent with every source missing, their sync flag
-        taken from a timing that was not yet valid for them. S is left open
+        following the station's numbering. S is left open
         up to the end of the rejoin windows, and the resume window's shape
         is checked on what was captured.
         """
@@ -402,8 +402,8 @@ class FourNodes:
             cut_from = last_sent - 4
         # A node reads block L - D at every local block L once it has timing,
         # so a node that starts late also sends the blocks before its start,
-        # with every source missing. Its own timing gave them their sync flag
-        # before it was valid, so either flag is allowed.
+        # with every source missing and the sync flag of the station's
+        # numbering.
         first = self.optional_from[node]
         if self.configure_at[node] is not None:
             first = max(0, first - self.deadline)
@@ -568,15 +568,12 @@ def _write_beamlets(four, node, expected):
             masks = four.allowed_masks(node, offset, optional)
             if primary not in masks:
                 primary = masks[0]
-            either = offset < four.start[node] or four._resume_of(node, offset) == "span"
-            syncs = [sync, not sync] if either else [sync]
             frames = {}
             for mask in [primary] + [mask for mask in masks if mask != primary]:
                 payload = arith.beamlet_payload(station.beamlets(bsn, mask_flags(mask)))
-                for flag in syncs:
-                    frames[outcome_key(flag, mask)] = packets.beamlet_frame(
-                        station.header_registers(port), bsn, node, flag, mask, counts[port], payload,
-                        station.settings["header_select"])
+                frames[outcome_key(sync, mask)] = packets.beamlet_frame(
+                    station.header_registers(port), bsn, node, sync, mask, counts[port], payload,
+                    station.settings["header_select"])
             counts[port] += 1
             key = outcome_key(sync, primary)
             port_files[port].write(frames[key].hex() + "\n")

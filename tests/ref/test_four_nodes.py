@@ -205,7 +205,7 @@ def test_alternative_outcome_is_accepted_by_the_comparer(tmp_path):
     assert all(mask == 0 for bsn, mask in report.observed.items() if (bsn - 0x1000) >= 4)
 
 
-def _capture_of(expected, capture, drop=(), identification_gap=False):
+def _capture_of(expected, capture, drop=(), identification_gap=False, flip_sync=()):
     frames = {port: (expected / ("port%d.hex" % port)).read_text().split() for port in range(3)}
     lines = [line.split() for line in (expected / "beamlets.txt").read_text().splitlines()]
     counters = [0, 0, 0]
@@ -219,8 +219,11 @@ def _capture_of(expected, capture, drop=(), identification_gap=False):
             if identification_gap:
                 identifications[port] += 1
             continue
-        from noderef.compare import with_identification
-        ports[port].append(with_identification(bytes.fromhex(frame), identifications[port]).hex())
+        from noderef.compare import FLAGS_OFFSET, with_identification
+        frame = bytearray.fromhex(frame)
+        if bsn in flip_sync:
+            frame[FLAGS_OFFSET] ^= 1
+        ports[port].append(with_identification(bytes(frame), identifications[port]).hex())
         identifications[port] += 1
     capture.mkdir(exist_ok=True)
     for port in range(3):
@@ -243,3 +246,29 @@ def test_optional_blocks_may_be_absent_and_leave_no_identification_gap(tmp_path)
     assert compare(str(expected), str(tmp_path / "b")).failed > 0
     _capture_of(expected, tmp_path / "c", drop=required[-1:])
     assert compare(str(expected), str(tmp_path / "c")).failed == 1
+
+
+def test_blocks_read_after_a_timing_load_follow_the_numbering(tmp_path):
+    windows = {"loss": [1, 1], "start_syncs": 1, "rejoin_syncs": 1, "reboot_syncs": 1, "bit_error": [1, 1],
+               "reset_syncs": {"link_io": 1, "link": 1, "reference": 2}}
+    four = FourNodes(_config(intervals=12, windows=windows, start={"3": {"power_at": 5, "configure_at": 9}},
+                             faults=[{"type": "reference_loss", "node": 2, "at": 20, "until": 22}]))
+    four_nodes.write_station(four, str(tmp_path))
+
+    # one sync flag per block, the station's
+    for node in range(4):
+        expected = tmp_path / ("node%d" % node) / "expected"
+        for line in (expected / "alternatives.txt").read_text().splitlines():
+            bsn, key, _ = line.split()
+            assert int(key, 16) >> 8 == int(four.stations[node].is_sync(int(bsn, 16)))
+
+    # Node 2 reads blocks 16 to 23 again before the sync at 24, and block 16
+    # is a sync block.
+    expected = tmp_path / "node2" / "expected"
+    (expected / "replies.jsonl").write_text("")
+    (expected / "arp.txt").write_text("")
+    assert four._resume_of(2, 16) == "span" and four.stations[2].is_sync(four.at(16))
+    _capture_of(expected, tmp_path / "a")
+    assert compare(str(expected), str(tmp_path / "a")).failed == 0
+    _capture_of(expected, tmp_path / "b", flip_sync=["%016x" % four.at(16)])
+    assert compare(str(expected), str(tmp_path / "b")).failed == 1

@@ -601,8 +601,9 @@ def _timing_checks(four, reset, run, extra, origin, observed, flags, shift, figu
     A link_io reset leaves every node's timing alone. A link reset clears the
     reset node's timing in the block of the reset, and a peer's training
     message gives it back at a PPS, at sync S. The node then reads from block
-    S - D on, with the right sync flags from S, and its own digitizer source
-    is aligned again at its first sync frame, which is S.
+    S - D on, every block with the sync flag of the station's numbering, and
+    its own digitizer source is aligned again at its first sync frame, which
+    is S.
     """
     results = []
     if origin is None:
@@ -664,6 +665,8 @@ def _timing_checks(four, reset, run, extra, origin, observed, flags, shift, figu
         early = [offset for offset in range(sync - four.deadline, sync)
                  if four.stations[0].at(offset) in observed[node]
                  and flags[node].get(four.stations[0].at(offset)) != int(four.is_sync(four.stations[0].at(offset)))]
+        if early:
+            problems.append("sync flag wrong in blocks %s read before the sync" % ", ".join(map(str, early[:8])))
         if local != sync:
             problems.append("own digitizer source back at block %s, not at %d" % (local, sync))
         if reset["domain"] == "reference":
@@ -680,7 +683,7 @@ def _timing_checks(four, reset, run, extra, origin, observed, flags, shift, figu
                 if missing:
                     figures["node %d takes source %d again from block" % (peer, node)] = missing[-1] + 1
         results.append((not problems, "%s: lost at block %.2f, back at block %.2f from a peer's training message, "
-                        "beamlets read again from block %d (sync flag unlike the station's in blocks %s), "
+                        "beamlets read again from block %d (sync flag unlike the station's before the sync in blocks %s), "
                         "own source back at block %s%s" % (
                             name, lost, back, sync - four.deadline, ", ".join(str(item) for item in early) or "none",
                             local, "; " + "; ".join(problems) if problems else "")))
