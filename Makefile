@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 STAGE       := $(PYTHON) scripts/stage.py
 NODE_INPUTS := @rtl/node.f sim/ecp5/DP16KD.v syn/node/synth.sh
 
-.PHONY: all ci test lint test-ref model synth pack pnr paths netlist-sim full full-checks coverage clean
+.PHONY: all ci test lint test-ref model synth pack pnr paths netlist-sim full full-checks coverage release clean
 
 all: ci
 
@@ -82,6 +82,48 @@ full: model pnr
 
 full-checks:
 	$(PYTHON) scripts/run_checks.py --group full
+
+# Release: every grade on four seeds without --timing-allow-fail, the checks
+# on the committed seed of each grade, and a record per grade. The committed
+# seed must meet every clock and pass every check, and one other seed must
+# meet every clock. RELEASE_SEEDS=committed runs the committed seeds only.
+RELEASE_SEED_8 := 1
+RELEASE_SEED_7 := 1
+GRADES         ?= 8 7
+RELEASE_SEEDS  ?= 1 2 3 4
+RELEASE        := $(abspath $(BUILD))/release
+COMMITTED      := $(foreach grade,$(GRADES),$(grade):$(RELEASE_SEED_$(grade)))
+RELEASE_INPUTS := $(BUILD)/node/node.json constraints/node.lpf constraints/pins.csv syn/node/pnr.sh \
+  syn/node/release_run.sh syn/node/globals.py syn/node/check_globals.py syn/node/macro_floorplan.py \
+  syn/node/reset_globals.py syn/io_test/check_placement.py
+RECORD_FLAGS   := $(if $(ALLOW_DIRTY),--allow-dirty) $(if $(filter committed,$(RELEASE_SEEDS)),--repeat)
+
+release: synth
+	$(PYTHON) scripts/release_record.py --tree-only $(RECORD_FLAGS)
+	mkdir -p $(RELEASE)
+	git rev-parse HEAD > $(RELEASE)/commit.txt
+	ln -sfn $(abspath $(BUILD))/node/node.json $(RELEASE)/node.json
+	for pair in $(COMMITTED); do \
+	  grade=$${pair%%:*}; seeds="$(RELEASE_SEEDS)"; \
+	  test -n "$${pair#*:}" || { echo "release: no committed seed for grade $$grade"; exit 1; }; \
+	  test "$$seeds" = committed && seeds=$${pair#*:}; \
+	  for seed in $$seeds; do \
+	    run=$(RELEASE)/grade$${grade}_seed$$seed; \
+	    ( $(STAGE) $$run.stamp --inputs $(RELEASE_INPUTS) --outputs $$run/status.txt \
+	      --command "OUT=$(RELEASE) bash syn/node/release_run.sh $$seed $$grade" || rm -f $$run/status.txt ) & \
+	  done; \
+	done; wait
+	{ make -s -C tests/ram_drivers node NODE=$(abspath $(BUILD))/node; echo "exit $$?"; } > $(RELEASE)/ram_drivers.out 2>&1
+	for pair in $(COMMITTED); do \
+	  grade=$${pair%%:*}; run=grade$${grade}_seed$${pair#*:}; \
+	  { make -s -C tests/crossings routed NODE=$(abspath $(BUILD))/node RUNDIR=$(RELEASE) RUNS=$$run \
+	    BUILD=$(RELEASE)/crossings_grade$$grade; echo "exit $$?"; } > $(RELEASE)/grade$${grade}_crossings.out 2>&1 & \
+	done; wait
+	status=0; for pair in $(COMMITTED); do \
+	  grade=$${pair%%:*}; seeds="$(RELEASE_SEEDS)"; test "$$seeds" = committed && seeds=$${pair#*:}; \
+	  $(PYTHON) scripts/release_record.py --release $(RELEASE) --netlist $(BUILD)/node/node.json --grade $$grade \
+	    --committed $${pair#*:} --seeds $$seeds $(RECORD_FLAGS) --output $(RELEASE)/record_grade$$grade.md || status=1; \
+	done; exit $$status
 
 # line coverage of rtl/ by the CI sets of every testbench, in build/coverage
 coverage:

@@ -28,8 +28,31 @@ CLOCKS = ["bf_clk", "link_clk", "link_io_clk", "bus_clk", "eth_tx_clk", "eth_rx_
 NO_PATH_CLOCKS = ["eth_txc_clk"]
 
 
+FMAX_LINE = re.compile(r"^(Info|Warning|ERROR): Max frequency for clock\s+'([^']+)': ([\d.]+) MHz "
+                       r"\((PASS|FAIL) at ([\d.]+) MHz\)", re.M)
+
+
 def clock_name(net):
     return re.sub(r"^\$glbnet\$", "", net)
+
+
+def hold_listed(log):
+    return re.findall(r"(\d+) Hold/min time violations", log)
+
+
+def routed_fmax(log):
+    """Clock figures of the analysis after routing, from the log, or None when routing did not finish.
+
+    A release run stops without a report when a clock misses, so its figures
+    come from the log, where nextpnr prints each one with its own verdict.
+    """
+    if "Routing complete." not in log:
+        return None
+    figures = {}
+    for level, net, achieved, verdict, target in FMAX_LINE.findall(log.split("Routing complete.")[-1]):
+        figures[clock_name(net)] = {"achieved": float(achieved), "constraint": float(target),
+                                    "met": verdict == "PASS", "level": level}
+    return figures
 
 
 def main():
@@ -58,7 +81,7 @@ def main():
         if "Max frequency for clock" not in log.split("Routing complete.")[-1]:
             failures.append(f"seed {seed}: no timing analysis after routing")
             continue
-        hold = re.findall(r"(\d+) Hold/min time violations", log)
+        hold = hold_listed(log)
         no_path = set(re.findall(r"Clock '\$?(?:glbnet\$)?([^']+)' has no interior paths", log))
         seconds_path = run / "seconds.txt"
         seconds = seconds_path.read_text().strip() if seconds_path.is_file() else "not recorded"

@@ -42,6 +42,7 @@ Verilog 13. The Murphi models need `rumur` (Debian package), which
 | `make coverage` | line coverage of `rtl/` by the CI sets of every testbench, per file and unit (full group) |
 | `make netlist-sim` | the synthesized node written as Verilog and the node testbench's `top_ci` run on it (full group) |
 | `make pnr` | whole-node place and route on seeds 1 to 4 side by side, with a summary table (`SPEED=7` for grade 7), about two hours with the links (`runs/node.md`) |
+| `make release` | the release from a clean checkout: synthesis, grades 8 and 7 on seeds 1 to 4 side by side without `--timing-allow-fail`, the pin, clock-line, RAM driver and routed crossing checks on the committed seed (`RELEASE_SEED_8`, `RELEASE_SEED_7`) and a record per grade in `BUILD/release`; it fails unless the committed seed meets every clock and check and one other seed meets every clock (`GRADES`, `RELEASE_SEEDS=committed` to restrict) |
 | `make full` | every full-size result: models, whole-node place and route on grades 8 and 7, and then the checks of the `full` group (planted faults per unit, out-of-context runs, the long top-level, two-link and station runs, the four-state beamformer run, the routed delay of every clock crossing) |
 
 `build/` holds every output and is not committed.
