@@ -60,7 +60,12 @@ def check_file(path, pattern):
     if lines and re.fullmatch(r"exit \d+", lines[-1]):
         status = int(lines[-1].split()[1])
     found = [line for line in lines if re.search(pattern, line)]
-    return (found[-1] if found else None), status
+    if found:
+        return found[-1], status
+
+    # No result line, so the last words of the check say why
+    others = [line for line in lines if line.strip() and not re.match(r"exit \d+$|make(\[\d+\])?: ", line)]
+    return (f"no result line, {others[-1].strip()}" if others else None), status
 
 
 def read_run(run):
@@ -153,13 +158,14 @@ def main():
     pnr_out = committed_dir / "pnr.out"
     checks = []
     line, _ = check_file(pnr_out, r"^check_globals: (pass|FAIL)")
-    checks.append(("Global clock lines (check_globals.py)", line, line is not None and "check_globals: pass" in line))
+    checks.append(("Global clock lines (check_globals.py)", line, line is not None and line.startswith("check_globals: pass")))
     line, _ = check_file(pnr_out, r"^check_placement: (PASS|FAIL)")
-    checks.append(("Pin placement (check_placement.py)", line, line is not None and ": PASS:" in line))
+    checks.append(("Pin placement (check_placement.py)", line, line is not None and line.startswith("check_placement: PASS")))
     line, _ = check_file(pnr_out, r"^pnr: done")
     bitstream = committed_dir / "node.bit"
-    checks.append(("Bitstream packed (ecppack)", line, line is not None and bitstream.is_file()))
-    line, status = check_file(args.release / "ram_drivers.out", r"^ram drivers: ")
+    checks.append(("Bitstream packed (ecppack)", line, line is not None and line.startswith("pnr: done")
+                   and bitstream.is_file()))
+    line, status = check_file(args.release / "ram_drivers.out", r"^ram drivers: \d+ RAM cells")
     checks.append(("RAM write drivers (check_ram_drivers.py)", line, status == 0 and line is not None))
     line, status = check_file(args.release / f"grade{args.grade}_crossings.out", r"^crossing delays: (pass|FAIL)")
     checks.append(("Routed crossing delays (crossing_delays.py)", line,
@@ -187,7 +193,8 @@ def main():
     # Record
     out = [f"# Release record, grade {args.grade}", ""]
     out += ["| Item | Value |", "|---|---|"]
-    out += [f"| Commit | {commit} ({tree}) |", f"| Grade, committed seed | {args.grade}, {args.committed} |"]
+    out += [f"| Commit | {commit} ({tree}) |", f"| Grade, committed seed | {args.grade}, {args.committed} |",
+            "| Timing failures | stop nextpnr (no `--timing-allow-fail`, syn/node/release_run.sh) |"]
     out += [f"| {name} | {version} |" for name, version in versions]
     for name, path in [("node.json", args.netlist), ("constraints/node.lpf", ROOT / "constraints" / "node.lpf"),
                        ("node.bit", bitstream)]:
@@ -227,10 +234,13 @@ def main():
     out.append("")
 
     out += ["| Resource | Used | Available |", "|---|---|---|"]
+    if report is None:
+        failures.append(f"{report_path} missing, so no resource figures")
     for name in summary.RESOURCES:
-        entry = report["utilization"].get(name) if report else None
-        if entry is None:
+        entry = report.get("utilization", {}).get(name) if report else None
+        if entry is None and report is not None:
             failures.append(f"utilization of {name} not in {report_path}")
+        if entry is None:
             out.append(f"| {name} | not reported | |")
         else:
             out.append(f"| {name} | {entry['used']} | {entry['available']} |")
