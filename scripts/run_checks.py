@@ -24,6 +24,7 @@ CHECKS = [
     ("primitive-models", "make -s -C tests/primitives -j3", 900, "ci", 1),
     ("io-clocking-pnr", "bash syn/io_test/run.sh", 900, "ci", 1),
     ("hold-analysis", "make -s -C tests/hold test", 600, "ci", 1),
+    ("flow-checks", "make -s -C tests/flow test", 300, "ci", 1),
     ("control-unit", "make -s -C tests/control test", 900, "ci", 1),
     ("reorder-unit", "make -s -C tests/reorder test", 900, "ci", 1),
     ("scatter-unit", "make -s -C tests/scatter test", 900, "ci", 1),

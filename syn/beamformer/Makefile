@@ -18,6 +18,7 @@ synth: $(BUILD)/beamformer.json
 $(BUILD)/beamformer.json: synth.ys $(SOURCES)
 	mkdir -p $(BUILD)
 	TMPDIR=/tmp yosys -q -l $(BUILD)/yosys.log synth.ys
+	/usr/bin/python3 ../../scripts/check_abc.py $(BUILD)/yosys.log --remove $@
 
 pnr: $(BUILD)/beamformer.json
 	mkdir -p $(RUN)

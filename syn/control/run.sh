@@ -9,6 +9,7 @@ build=build/control/pnr
 mkdir -p "$build"
 
 yosys -q -l "$build/synth.log" -s syn/control/synth.ys
+python3 scripts/check_abc.py "$build/synth.log" --remove "$build/control.json"
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --threads 2 --seed "$seed" \
   --json "$build/control.json" --pre-pack syn/control/clocks.py \

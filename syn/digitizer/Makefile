@@ -17,6 +17,7 @@ $(BUILD)/digitizer_port.json: $(ROOT)/rtl/digitizer/*.sv $(ROOT)/rtl/common/*.sv
 	  -p "read_slang -f rtl/digitizer/files.f --top digitizer_port" \
 	  -p "synth_ecp5 -top digitizer_port -nowidelut -json $(BUILD)/digitizer_port.json" \
 	  -p "tee -o $(BUILD)/synth_stat.txt stat"
+	/usr/bin/python3 $(ROOT)/scripts/check_abc.py $(BUILD)/synth.log --remove $@
 
 pnr-8 pnr-7: pnr-%: $(BUILD)/digitizer_port.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed $* --out-of-context \
@@ -34,6 +35,7 @@ breakdown:
 	  -p "read_slang -f rtl/digitizer/files.f --top digitizer_port --keep-hierarchy" \
 	  -p "synth_ecp5 -top digitizer_port -nowidelut -noflatten" \
 	  -p "tee -q -o $(BUILD)/breakdown_stat.txt stat"
+	/usr/bin/python3 $(ROOT)/scripts/check_abc.py $(BUILD)/breakdown.log --remove $(BUILD)/breakdown_stat.txt
 	/usr/bin/python3 breakdown.py $(BUILD)/breakdown_stat.txt
 
 clean:

@@ -13,6 +13,7 @@ synth: $(BUILD)/eth_ports.json
 $(BUILD)/eth_ports.json: eth_ports.ys $(RTL)
 	mkdir -p $(BUILD)
 	TMPDIR=/tmp yosys -q -l $(BUILD)/synth.log eth_ports.ys
+	/usr/bin/python3 $(ROOT)/scripts/check_abc.py $(BUILD)/synth.log --remove $@
 
 pnr8: $(BUILD)/eth_ports.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \

@@ -22,6 +22,7 @@ yosys -q -l "$out/yosys.log" -p "
     read_slang $(yosys-config --datdir)/ecp5/cells_bb.v $(echo $sources) --top io_test_top;
     synth_ecp5 -top io_test_top -json $out/io_test.json;
     tee -q -o $out/utilization.txt stat"
+python3 scripts/check_abc.py "$out/yosys.log" --remove "$out/io_test.json"
 
 seed=${SEED:-1}
 nextpnr-ecp5 --quiet --85k --package CABGA381 --speed 8 --seed "$seed" \

@@ -23,6 +23,7 @@ $(BUILD)/mesh_link.json: $(addprefix $(ROOT)/,$(FILES))
 	  -p "read_slang $(FILES) --top mesh_link" \
 	  -p "synth_ecp5 -top mesh_link -nowidelut -json $(BUILD)/mesh_link.json" \
 	  -p "tee -o $(BUILD)/synth_stat.txt stat"
+	/usr/bin/python3 $(ROOT)/scripts/check_abc.py $(BUILD)/synth.log --remove $@
 
 pnr-8 pnr-7: pnr-%: $(BUILD)/mesh_link.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed $* --out-of-context \
@@ -40,6 +41,7 @@ $(BUILD)/mesh_core.json: $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/mesh/core.
 	  -p "read_slang -f rtl/mesh/core.f --top mesh_core" \
 	  -p "synth_ecp5 -top mesh_core -nowidelut -json $(BUILD)/mesh_core.json" \
 	  -p "tee -o $(BUILD)/core_synth_stat.txt stat"
+	/usr/bin/python3 $(ROOT)/scripts/check_abc.py $(BUILD)/core_synth.log --remove $@
 
 core-pnr-8 core-pnr-7: core-pnr-%: $(BUILD)/mesh_core.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed $* --out-of-context \

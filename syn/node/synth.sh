@@ -42,12 +42,7 @@ yosys -q -l "$out/synth.log" -p "
     synth_ecp5 -top node_top ${SYNTH_OPTIONS:-} -json $out/node.json;
     tee -q -o $out/utilization.txt stat"
 
-# Yosys carries on with an unoptimized netlist when ABC crashes, and says so
-# only in a warning, so a crash is caught here.
-if grep -E "ABC: execution of command .* failed|^ABC: Aborted" "$out/synth.log"; then
-  echo "synthesis: ABC failed, see $out/synth.log"
-  rm -f "$out/node.json"
-  exit 1
-fi
+# Yosys goes on with an unoptimized netlist when ABC crashes
+python3 scripts/check_abc.py "$out/synth.log" --remove "$out/node.json"
 
 echo "synthesis: done, $out/node.json"

@@ -17,10 +17,12 @@ yosys -q -l "$OUT/reorder_synth.log" -p "read_slang --blackboxed-module DP16KD \
   $ROOT/sim/ecp5/DP16KD.v $COMMON $RTL/common/pulse_sync.sv \
   $RTL/reorder/reorder_write.sv $RTL/reorder/reorder_store.sv $RTL/reorder/reorder.sv --top reorder; \
   synth_ecp5 -top reorder -json $OUT/reorder.json"
+python3 "$ROOT/scripts/check_abc.py" "$OUT/reorder_synth.log" --remove "$OUT/reorder.json"
 
 yosys -q -l "$OUT/scatter_synth.log" -p "read_slang $COMMON \
   $RTL/scatter/subband_table.sv $RTL/scatter/scatter.sv --top scatter; \
   synth_ecp5 -top scatter -json $OUT/scatter.json"
+python3 "$ROOT/scripts/check_abc.py" "$OUT/scatter_synth.log" --remove "$OUT/scatter.json"
 
 status=0
 

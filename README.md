@@ -209,8 +209,9 @@ as it stands; each still runs, and the run fails if one of them passes.
     top-level reset-during-writes test cannot place the reset inside the
     write cycle itself (a `domain_reset` write completes only once the reset
     takes effect).
-17. Out-of-context flows other than the whole-node synthesis do not check
-    for an ABC crash, after which Yosys goes on with an unoptimized netlist.
+17. Every synthesis flow under `syn/` fails on an ABC crash
+    (`scripts/check_abc.py`), but the small syntheses inside the testbenches
+    (`tests/hold`, `tests/ram_drivers`, `tests/netlist`) do not check for one.
 18. The pin checks compare the pin table with the device and the bank plan,
     not with the board: a pin moved within its bank or a halved clock
     frequency would pass them.
