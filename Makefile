@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 STAGE       := $(PYTHON) scripts/stage.py
 NODE_INPUTS := @rtl/node.f sim/ecp5/DP16KD.v syn/node/synth.sh
 
-.PHONY: all ci test lint test-ref model synth pack pnr paths netlist-sim full full-checks coverage clean
+.PHONY: all ci test lint test-ref model synth pack pnr paths release-pins unit-resources netlist-sim full full-checks coverage clean
 
 all: ci
 
@@ -71,6 +71,11 @@ paths:
 	      $(PYTHON) scripts/timing_paths.py --sdf $$run/node.sdf --routed $$run/node_routed.json \
 	      --log $$run/nextpnr.log --clock bf_clk --clock link_clk > $$run/paths.md" & \
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+
+# grade 8 and grade 7 on the first seed must share pins and clock plan
+release-pins:
+	$(PYTHON) scripts/check_release_pins.py $(BUILD)/node/grade8_seed$(firstword $(SEEDS)) \
+	  $(BUILD)/node/grade7_seed$(firstword $(SEEDS))
 
 # every full-size result from committed files; the checks come last because
 # the crossing delays read the routed runs of both grades

@@ -69,6 +69,7 @@ CHECKS = [
     ("mesh-link-ooc", "make -s -C syn/mesh all", 3600, "full", 1),
     ("netlist-top-smoke", "make -s netlist-sim", 7200, "full", 1),
     ("node-four-state", "make -s -C tests/netlist test", 3600, "full", 1),
+    ("release-pins", "make -s release-pins", 300, "full", 1),
     ("crossing-routed-delays", "make -s -C tests/crossings routed planted-routed", 3600, "full", 1),
     ("protocol-models", "make -s model", 900, "full", 1),
     ("protocol-model-faults", "make -s -C model check-faults", 1800, "full", 2),

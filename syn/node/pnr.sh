@@ -26,6 +26,9 @@ allow=${ALLOW_FAIL---timing-allow-fail}
 # multipliers and weight EBRs; without it the whole node does not route.
 # syn/node/reset_globals.py puts the link_clk and bf_clk resets on globals.
 
+# The constraints go with the run, for scripts/check_release_pins.py
+cp constraints/node.lpf "$run/node.lpf"
+
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --seed "$seed" \
     --json "$out/node.json" --lpf constraints/node.lpf \

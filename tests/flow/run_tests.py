@@ -2,7 +2,9 @@
 """Planted and clean cases of the flow checks: ABC crash, release pins and unit growth."""
 
 import argparse
+import json
 import os
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -77,6 +79,75 @@ def check_abc(results, build):
                        f"netlist {'kept' if kept else 'removed'}")
 
 
+# Release pin and clock plan check
+def edit_json(path, change):
+    data = json.loads(path.read_text())
+    change(data)
+    path.write_text(json.dumps(data, indent=1))
+
+
+def move_pin(routed):
+    cell = routed["modules"]["top"]["cells"]["led[1]$tr_io"]
+    cell["attributes"]["LOC"] = "C12"
+    cell["attributes"]["NEXTPNR_BEL"] = "X76/Y0/PIOC"
+
+
+def change_pll(routed):
+    routed["modules"]["top"]["cells"]["clocks.pll0"]["parameters"]["CLKOP_DIV"] = "00000000000000000000000000000011"
+
+
+def change_io_type(routed):
+    routed["modules"]["top"]["cells"]["mesh_rx_lane[0]$tr_io"]["attributes"]["IO_TYPE"] = "LVCMOS25"
+
+
+def change_constraint(report):
+    report["fmax"]["bf_clk"]["constraint"] = 100.0
+
+
+def drop_fmax(report):
+    del report["fmax"]
+
+
+def check_release_pins(results, build):
+    build = build / "release_pins"
+    shutil.rmtree(build, ignore_errors=True)
+    original = CASES / "release_pins"
+
+    def planted(name, file_name=None, change=None, lpf_edit=None):
+        run_dir = build / name
+        shutil.copytree(original, run_dir)
+        if change:
+            edit_json(run_dir / file_name, change)
+        if lpf_edit:
+            lpf = run_dir / "node.lpf"
+            lpf.write_text(lpf_edit(lpf.read_text()))
+        return run_dir
+
+    cases = [
+        ("clean copy", planted("clean"), 0, "same pins and clock plan"),
+        ("planted pin moved", planted("pin_moved", "node_routed.json", move_pin,
+                                      lambda text: text.replace('"led[1]" SITE "B12"', '"led[1]" SITE "C12"')),
+         1, "differs: pin led[1]"),
+        ("planted PLL divider", planted("pll_divider", "node_routed.json", change_pll), 1,
+         "differs: clock cell EHXPLLL clocks.pll0"),
+        ("planted I/O standard", planted("io_type", "node_routed.json", change_io_type), 1,
+         "differs: pin mesh_rx_lane[0]"),
+        ("planted clock constraint", planted("constraint", "report.json", change_constraint), 1,
+         "differs: report clock bf_clk"),
+        ("report without fmax", planted("no_fmax", "report.json", drop_fmax), 1, "cannot read the fmax section"),
+    ]
+    for name, run_dir, expected, text in cases:
+        result = run([PYTHON, SCRIPTS / "check_release_pins.py", original, run_dir])
+        results.report(f"check_release_pins, {name}", result.returncode == expected and text in result.stdout,
+                       f"exit {result.returncode}, {last_line(result)}")
+
+    bare = planted("no_lpf")
+    (bare / "node.lpf").unlink()
+    result = run([PYTHON, SCRIPTS / "check_release_pins.py", original, bare])
+    results.report("check_release_pins, run without its constraints", result.returncode == 1,
+                   f"exit {result.returncode}, {last_line(result)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=Path, required=True)
@@ -85,6 +156,7 @@ def main():
 
     results = Results()
     check_abc(results, args.build)
+    check_release_pins(results, args.build)
     print(f"{results.passed} passed, {results.failed} failed")
     return 0 if results.failed == 0 else 1
 
