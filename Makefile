@@ -77,6 +77,12 @@ release-pins:
 	$(PYTHON) scripts/check_release_pins.py $(BUILD)/node/grade8_seed$(firstword $(SEEDS)) \
 	  $(BUILD)/node/grade7_seed$(firstword $(SEEDS))
 
+# LUTs, flip-flops, EBRs and multipliers per unit; with BASELINE set, the
+# growth of each unit from that netlist, failing above 10 %
+unit-resources: synth
+	$(PYTHON) scripts/unit_resources.py $(or $(BASELINE),$(BUILD)/node/node.json) \
+	  $(if $(BASELINE),$(BUILD)/node/node.json)
+
 # every full-size result from committed files; the checks come last because
 # the crossing delays read the routed runs of both grades
 full: model pnr

@@ -40,6 +40,7 @@ CHECKS = [
     ("planted-faults", "/usr/bin/python3 scripts/plant_faults.py run --jobs 6", 2400, "ci", 1),
     ("ram-write-drivers", "make -s -C tests/ram_drivers test node", 900, "ci", 2),
     ("clock-crossings", "make -s -C tests/crossings test", 900, "ci", 2),
+    ("unit-resources", "make -s unit-resources BASELINE=build/node/node.json", 300, "ci", 2),
     ("top-testbench", f'make -s -C tests/top ci TESTS="{TOP_CI}"', 3600, "ci", 1),
     ("top-reference-loss", 'make -s -C tests/top ci TESTS="top_reference_loss"', 3600, "ci", 1),
     ("top-enable", 'make -s -C tests/top ci TESTS="top_enable"', 3600, "ci", 1),

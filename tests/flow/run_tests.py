@@ -148,6 +148,55 @@ def check_release_pins(results, build):
                    f"exit {result.returncode}, {last_line(result)}")
 
 
+# Unit resource table
+def add_cells(netlist, cells):
+    netlist["modules"]["node_top"]["cells"].update(
+        {name: {"type": kind, "parameters": {}, "connections": {}} for name, kind in cells.items()})
+
+
+def to_routed(netlist):
+    for cell in netlist["modules"]["node_top"]["cells"].values():
+        if cell["type"] == "LUT4":
+            cell["type"] = "TRELLIS_COMB"
+
+
+def check_unit_resources(results, build):
+    build = build / "unit_resources"
+    shutil.rmtree(build, ignore_errors=True)
+    build.mkdir(parents=True)
+    original = CASES / "unit_resources.json"
+
+    def variant(name, change):
+        path = build / f"{name}.json"
+        shutil.copy(original, path)
+        edit_json(path, change)
+        return path
+
+    result = run([PYTHON, SCRIPTS / "unit_resources.py", original])
+    rows = ["| Digitizer port | 2 | 3 | 1 | 0 | 0 |", "| Reorder buffer | 4 | 6 | 0 | 1 | 0 |",
+            "| Beamformer with weights | 1 | 10 | 0 | 1 | 1 |", "| Total | | 22 | 5 | 3 | 1 |"]
+    missing = [row for row in rows if row not in result.stdout]
+    results.report("unit_resources, small case figures", result.returncode == 0 and not missing,
+                   f"exit {result.returncode}, rows missing: {missing or 'none'}")
+
+    cases = [
+        ("against itself", original, 0, "no unit grew"),
+        ("beamformer LUTs +10 %", variant("ten", lambda n: add_cells(n, {"beamformer.extra_0": "LUT4"})),
+         0, "no unit grew"),
+        ("planted beamformer LUTs +20 %", variant("twenty", lambda n: add_cells(
+            n, {"beamformer.extra_0": "LUT4", "beamformer.extra_1": "LUT4"})), 1, "Beamformer with weights LUTs +20.0 %"),
+        ("planted multiplier in control", variant("new", lambda n: add_cells(n, {"control.product": "MULT18X18D"})),
+         1, "Control and timing Multipliers new"),
+        ("unit of no known name", variant("unknown", lambda n: add_cells(n, {"mystery.logic": "LUT4"})),
+         2, "cells of no known unit: mystery"),
+        ("routed against synthesized", variant("routed", to_routed), 2, "is synthesized but"),
+    ]
+    for name, grown, expected, text in cases:
+        result = run([PYTHON, SCRIPTS / "unit_resources.py", original, grown])
+        results.report(f"unit_resources, {name}", result.returncode == expected and text in result.stdout,
+                       f"exit {result.returncode}, {last_line(result)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=Path, required=True)
@@ -157,6 +206,7 @@ def main():
     results = Results()
     check_abc(results, args.build)
     check_release_pins(results, args.build)
+    check_unit_resources(results, args.build)
     print(f"{results.passed} passed, {results.failed} failed")
     return 0 if results.failed == 0 else 1
 

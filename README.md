@@ -24,8 +24,8 @@ line `N passed, N failed`. `.ci/run` in a fresh clone with an empty home
 passed 25 of 25 at commit f85b425 in 932 s (15.5 minutes), with nine
 place-and-route runs and a station simulation sharing the machine. Every
 check of a stage starts at once, the top-level jobs share one simulator
-build under a lock, and only the netlist RAM and crossing checks wait for a
-second stage; the station scenario and the top-level scenarios set the
+build under a lock, and only the netlist RAM, crossing and unit resource
+checks wait for a second stage; the station scenario and the top-level scenarios set the
 length. A check named in `tests/known_misses.txt` is a
 listed miss: it still runs, it is reported as a known miss, and the run
 fails if it passes. `.ci/run` installs the packages it
@@ -36,12 +36,14 @@ Verilog 13. The Murphi models need `rumur` (Debian package), which
 
 | Target | What it does |
 |---|---|
-| `make ci` | lint, reference-model and unit tests (the mesh links among them), the top-level testbench (with domain resets and the pin cases), the short station scenario, planted faults, nextpnr's hold analysis on a planted clock skew, whole-node synthesis, packing, the RAM write driver check and the clock-crossing check on the node netlist |
+| `make ci` | lint, reference-model and unit tests (the mesh links among them), the top-level testbench (with domain resets and the pin cases), the short station scenario, planted faults, nextpnr's hold analysis on a planted clock skew, whole-node synthesis, packing, the RAM write driver check, the clock-crossing check and the unit resource table on the node netlist, and the planted cases of the ABC crash, release pin and unit growth checks |
 | `make model` | Murphi models of the link protocol and the reorder slot pipeline |
 | `make synth` | whole-node synthesis (redone only when a source changes in content) |
+| `make unit-resources` | LUTs (LUT4 one, CCU2C two, distributed RAM six), flip-flops, EBRs and multipliers per unit of the requirements' table from `build/node/node.json`; with `BASELINE=` another netlist, the growth of each unit, failing above 10 % |
 | `make coverage` | line coverage of `rtl/` by the CI sets of every testbench, per file and unit (full group) |
 | `make netlist-sim` | the synthesized node written as Verilog and the node testbench's `top_ci` run on it (full group) |
 | `make pnr` | whole-node place and route on seeds 1 to 4 side by side, with a summary table (`SPEED=7` for grade 7), about two hours with the links (`runs/node.md`) |
+| `make release-pins` | compares the grade-8 and grade-7 routed runs of the first seed (constraints, pin sites and I/O attributes, PLL and clock cell settings, clock constraints) and fails on any difference (full group) |
 | `make full` | every full-size result: models, whole-node place and route on grades 8 and 7, and then the checks of the `full` group (planted faults per unit, out-of-context runs, the long top-level, two-link and station runs, the four-state beamformer run, the routed delay of every clock crossing) |
 
 `build/` holds every output and is not committed.
