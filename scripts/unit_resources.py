@@ -11,6 +11,9 @@ from plot_placement import table_unit
 
 # Units of the requirements' resource table, by the first part of the
 # hierarchical cell name. The register bus stages count with control.
+# Logic that ABC merges across a unit boundary takes the name of one of
+# its nets, so a unit's figure can move between netlists without a change
+# to its own RTL.
 UNITS = [
     ("Digitizer port", 2, {"g_dig"}),
     ("Subband select and scatter", 1, {"scatter", "scatter_timing"}),
