@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 STAGE       := $(PYTHON) scripts/stage.py
 NODE_INPUTS := @rtl/node.f sim/ecp5/DP16KD.v syn/node/synth.sh
 
-.PHONY: all ci test lint test-ref model synth pack pnr paths netlist-sim full full-checks coverage clean
+.PHONY: all ci test lint test-ref test-host model synth pack pnr paths netlist-sim full full-checks coverage clean
 
 all: ci
 
@@ -23,6 +23,9 @@ lint:
 
 test-ref:
 	PYTHONPATH=ref $(PYTHON) -m pytest -q tests/ref
+
+test-host:
+	$(PYTHON) -m pytest -q tests/host
 
 model:
 	$(MAKE) -C model

@@ -21,6 +21,7 @@ TOP_RESETS = "top_resets_quiet top_resets_output top_resets_digitizer"
 CHECKS = [
     ("lint", "make -s lint", 600, "ci", 1),
     ("reference-model", "make -s test-ref", 600, "ci", 1),
+    ("host-client-unit", "make -s test-host", 300, "ci", 1),
     ("primitive-models", "make -s -C tests/primitives -j3", 900, "ci", 1),
     ("io-clocking-pnr", "bash syn/io_test/run.sh", 900, "ci", 1),
     ("hold-analysis", "make -s -C tests/hold test", 600, "ci", 1),
@@ -44,6 +45,7 @@ CHECKS = [
     ("top-enable", 'make -s -C tests/top ci TESTS="top_enable"', 3600, "ci", 1),
     ("top-pins", 'make -s -C tests/top ci TESTS="top_pins top_dig_skew top_enable_edge"', 3600, "ci", 1),
     ("top-resets", f'make -s -C tests/top ci TESTS="{TOP_RESETS}"', 3600, "ci", 1),
+    ("top-host-client", "make -s -C tests/top host-client", 1800, "ci", 1),
     ("top-testbench-long", "make -s -C tests/top long", 7200, "full", 1),
     ("top-reset-checks-planted", "make -s -C tests/top plant-resets", 3600, "full", 1),
     ("station-testbench-long", "make -s -C tests/station long", 14400, "full", 1),

@@ -21,7 +21,7 @@ LIST    := $(if $(filter /%,$(FILELIST)),$(FILELIST),$(ROOT)/$(FILELIST))
 ASSERT_FLAGS := $(if $(ASSERTIONS),-DRESET_ASSERTIONS $(ASSERTIONS))
 SOURCES := $(foreach file,$(shell cat $(LIST) 2>/dev/null),$(if $(filter /%,$(file)),$(file),$(ROOT)/$(file)))
 
-.PHONY: ci long sim trace clean plant-resets
+.PHONY: ci long sim trace clean plant-resets host-client
 
 # A failed build removes the simulator, so every test then fails in
 # run_top.py and the run still ends on its summary line. Several runs can
@@ -37,6 +37,13 @@ long:
 	$(PYTHON) run_top.py --sim $(SIM) --build $(BUILD) --group long --jobs $(JOBS) $(TESTS)
 
 sim: $(SIM)
+
+# The host client's bring-up replayed at the pins, clean and with spoilt
+# IPv4 checksums, which the node must drop
+host-client:
+	@mkdir -p $(BUILD)
+	-@flock $(BUILD)/sim.lock $(MAKE) --no-print-directory sim
+	$(PYTHON) run_host_client.py --sim $(SIM) --build $(BUILD) --jobs 2
 
 # Every planted fault of plant_resets.py must make its own reset check fire
 plant-resets:
