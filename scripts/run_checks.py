@@ -22,6 +22,8 @@ CHECKS = [
     ("lint", "make -s lint", 600, "ci", 1),
     ("reference-model", "make -s test-ref", 600, "ci", 1),
     ("host-client-unit", "make -s test-host", 300, "ci", 1),
+    ("board-pin-table", "/usr/bin/python3 scripts/gen_board_pins.py --check && "
+     "! /usr/bin/python3 scripts/gen_board_pins.py --check tests/cases/pins_bad.csv", 120, "ci", 1),
     ("primitive-models", "make -s -C tests/primitives -j3", 900, "ci", 1),
     ("io-clocking-pnr", "bash syn/io_test/run.sh", 900, "ci", 1),
     ("hold-analysis", "make -s -C tests/hold test", 600, "ci", 1),
