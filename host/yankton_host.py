@@ -391,6 +391,7 @@ DEFAULTS = {
     "host": {"mac": "02:00:00:00:10:01", "ip": "10.0.0.100", "port": 5000},
     "node": {"mac": "02:00:00:00:00:00", "ip": "10.0.0.1"},
     "node_number": None,
+    "startup_us": 5000000.0,
     "phy_addresses": [1, 2, 3],
     "phy_reset_us": 0.0,
     "phy_ready_us": 0.0,
@@ -452,7 +453,8 @@ def bringup_plan(config):
                               straps,
                               expect(ADDRESSES["clock_status"], required, required),
                               expect(ADDRESSES["domain_state"], 0, domains),
-                              write(ADDRESSES["clock_sticky"], 0x3FF)], startup=True)
+                              write(ADDRESSES["clock_sticky"], 0x3FF)],
+             poll_us=config["startup_us"], startup=True)
 
     # PHYs: reset pulse, then 1000 Mb/s full duplex only, autonegotiation restarted
     phys = [config["phy_addresses"][port] for port in config["ports"]]
@@ -670,7 +672,7 @@ def record(plan, path, first_sequence=1, plant=None):
     config = plan.config
     lines = ["# request frames of the bring-up, one step a line"]
     for index, step in enumerate(plan.steps):
-        wait = max(step.wait_us, step.poll_us)
+        wait = step.wait_us if step.startup else max(step.wait_us, step.poll_us)
         if wait:
             lines.append("wait %g" % wait)
         sequence = first_sequence + index

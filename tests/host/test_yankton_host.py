@@ -159,8 +159,10 @@ def test_plan_requests_fit_and_are_aligned():
     assert all(command.address & 3 == 0 for step in steps for command in step.commands)
 
 
-def test_healthy_replies_pass():
-    bringup = plan()
+@pytest.mark.parametrize("link", [False, True])
+def test_healthy_replies_pass(link):
+    bringup = host.bringup_plan(host.load_config(CONFIG, {"phy_link": link}))
+    assert any("link status" in step.name for step in bringup.steps) == link
     results = host.evaluate(bringup, replies_with(good_values(), bringup.steps))
     assert [name for name, problems in results if problems] == []
 
