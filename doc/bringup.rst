@@ -169,7 +169,7 @@ its IPv4 header checksum (``--plant ipv4-checksum``). The node must drop
 them, so the client's check must find the first of them without a reply and
 the testbench must report it unanswered, or the planted case fails.
 
-.. list-table:: Results at commit 3ca2386
+.. list-table:: Results at commit 172c693
    :header-rows: 1
    :widths: 28 16 56
 
@@ -177,12 +177,12 @@ the testbench must report it unanswered, or the planted case fails.
      - Result
      - Figures
    * - ``make test-host``
-     - 28 passed
+     - 29 passed
      - 0.2 s
    * - ``top_host_client``
      - pass
      - 58 requests, 107 testbench checks and 66 client checks pass, 2.56 ms
-       simulated in 90 s; 4 packets a port over 12 blocks, none dropped; 9
+       simulated in 140 s with the machine shared; 4 packets a port over 12 blocks, none dropped; 9
        beamlet frames a port checked
    * - ``top_host_client_planted``
      - caught

@@ -10,8 +10,11 @@ three RGMII ports. All RTL is SystemVerilog in `rtl/`.
 The design is described in `doc/specification.rst`, what is seen at the
 ports and registers in `doc/interface.rst`, the review findings with their
 tests in `doc/design_review.rst`, the Murphi models in `doc/models.rst`, and
-the planted-fault check in `doc/verification.rst`. Each unit's run record is
-in `runs/`.
+the planted-fault check in `doc/verification.rst`. The board designer's
+view (pins, banks, clocks, power-up and PHY settings) is in `doc/board.rst`,
+and the host's bring-up sequence in `doc/bringup.rst`, which `host/` carries
+out as a register client over UDP (Python standard library only,
+`host/yankton_cli.py`). Each unit's run record is in `runs/`.
 
 ## Build and test
 
@@ -37,6 +40,7 @@ Verilog 13. The Murphi models need `rumur` (Debian package), which
 | Target | What it does |
 |---|---|
 | `make ci` | lint, reference-model and unit tests (the mesh links among them), the top-level testbench (with domain resets and the pin cases), the short station scenario, planted faults, nextpnr's hold analysis on a planted clock skew, whole-node synthesis, packing, the RAM write driver check and the clock-crossing check on the node netlist |
+| `make test-host` | unit tests of the host register client (in CI, with its bring-up replayed at the node's pins by `make -C tests/top host-client`) |
 | `make model` | Murphi models of the link protocol and the reorder slot pipeline |
 | `make synth` | whole-node synthesis (redone only when a source changes in content) |
 | `make coverage` | line coverage of `rtl/` by the CI sets of every testbench, per file and unit (full group) |
@@ -70,6 +74,8 @@ Figures name the commit and run that made them.
 | Whole-node place and route with the mesh links, grade 8 | routed on seeds 1, 2, 3 and 4, every clock met, no hold violation listed | `link_clk` 82.4 to 89.4 MHz (target 75), `bf_clk` 139.5 to 153.5 (120), `eth_tx_clk` 169.3 to 182.2 (125); 1.5 to 3.6 hours a run with eight side by side; `runs/node.md` | 99bb31e |
 | Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 2, 3 and 4 at both commits; every clock met on seeds 1, 3 and 4, seed 2 misses `bf_clk`; no hold violation listed | 99bb31e: `bf_clk` 119.3 (miss) to 125.0 MHz (target 120), `link_clk` 76.7 to 80.5 (75); 6112434: `bf_clk` 116.0 (miss, seed 2) and 125.2 to 127.6, `link_clk` 76.9 to 81.2; every other clock met with at least 5 % | 99bb31e, 6112434 |
 | Whole-node place and route without the mesh links | routed, every clock met | grade 8: four seeds met every clock at 103c9d3; after the Ethernet reset fix seed 3 `eth_tx_clk` 176.4 MHz (was 130.8); grade 7: seeds 2 to 4 met, seed 1 missed `eth_rx_clk[1]` (122.7 MHz) | 103c9d3, 30b2b76 |
+| Board interface and host bring-up documents | written, pin table generated from `constraints/pins.csv` and compared in CI (the bad pin table seen to fail) | | 3ca2386 |
+| Host register client | 29 unit tests pass; bring-up replayed at the pins passes, planted IPv4 checksum caught; both in CI | 58 requests, 107 testbench and 66 client checks, 2.56 ms simulated in 140 s; 4 packets a port over 12 blocks | 172c693 |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing (16 checks, each seen to fail on a planted fault), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle | 05aff05 |
 | Line coverage (`make coverage`, full group) | combined figure met, node testbench alone missed (listed) | 94.0 % of 4,886 `rtl/` lines with every testbench's CI set, node testbench alone 81.4 % (mesh 60.8 %); 47 minutes on three job slots; three planted inputs caught | bfbec10 |
 | Testbench on the synthesized netlist, four-state node run | pass, full group; each seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 1,226 s on a loaded machine); 19 control pin bits never X or Z from 20 us after the last domain reset for 60 us, elaborated RTL in Icarus, with one register request (`runs/netlist.md`) | 4a88c10, 20ab3bb |
@@ -283,3 +289,17 @@ as it stands; each still runs, and the run fails if one of them passes.
     rest on the eye-scan time measured in the testbench (about 22 blocks),
     not on a limit in the specification. Each domain is reset once, on one
     node, and no reset meets a table copy, a table arm or a weight arm.
+28. Host client (`doc/bringup.rst`): the testbench's PHY model has no link
+    state, so the PHY link step (registers 1 and 10) is checked only against
+    made-up replies in the unit tests; the client has not run against a
+    real network, only against a loopback stand-in; the simulated bring-up
+    loads three of the 640 weight rows and idle digitizer lanes, so its
+    beamlets are all zero; a request resent after a lost reply is executed
+    again, so a resent arm answers refused; the RGMII delay settings are
+    vendor registers that the client writes blind from its configuration.
+29. Board interface (`doc/board.rst`): no pin sets a drive strength, so the
+    LVCMOS outputs use the tools' default, which has not been checked
+    against any board trace; series termination, the MDIO pull-up value,
+    the PHY reset pull-downs, the reference's accuracy and the PPS pulse
+    width are the board's choice or assumed; the digitizer clock is assumed
+    locked to the station reference.
