@@ -2,6 +2,7 @@
 """Write the pin table of the board document from the pin table that also makes the LPF."""
 
 import argparse
+import os
 import sys
 from pathlib import Path
 
@@ -73,11 +74,8 @@ def main():
     args = parser.parse_args()
 
     rows = read_table(args.table)
-    try:
-        source = args.table.resolve().relative_to(ROOT)
-    except ValueError:
-        source = args.table
-    text = render(rows, "constraints/pins.csv" if args.check else source)
+    source = "constraints/pins.csv" if args.check else os.path.relpath(args.table.resolve(), ROOT)
+    text = render(rows, source)
     if args.check:
         current = args.output.read_text() if args.output.exists() else ""
         if current != text:

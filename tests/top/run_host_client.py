@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from run_top import tb_checks  # noqa: E402
+from run_top import print_results, tb_checks  # noqa: E402
 from noderef import packets  # noqa: E402
 from noderef.checksum import internet_checksum  # noqa: E402
 
@@ -187,15 +187,7 @@ def main():
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = [pool.submit(run, name, args.sim, build, known[name], args.wall) for name in args.tests]
         results = [future.result() for future in futures]
-    for name, problems, notes, seconds in results:
-        print("%-28s %s  [%.0f s]" % (name, "FAIL" if problems else "pass", seconds), flush=True)
-        for text in notes:
-            print("    %s" % text)
-        for text in problems:
-            print("    | %s" % text)
-    failed = sum(1 for _, problems, _, _ in results if problems)
-    print("%d passed, %d failed" % (len(results) - failed, failed))
-    return 1 if failed else 0
+    return print_results(results)
 
 
 if __name__ == "__main__":

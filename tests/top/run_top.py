@@ -1205,6 +1205,19 @@ def planted(build):
     return name, ["no beamlet of the clean run matched, so none could be planted"], [], time.monotonic() - start
 
 
+def print_results(results):
+    """One line a test with its notes and problems, then the totals; returns the exit code."""
+    for name, problems, notes, seconds in results:
+        print("%-28s %s  [%.0f s]" % (name, "FAIL" if problems else "pass", seconds), flush=True)
+        for text in notes:
+            print("    %s" % text)
+        for text in problems:
+            print("    | %s" % text)
+    failed = sum(1 for _, problems, _, _ in results if problems)
+    print("%d passed, %d failed" % (len(results) - failed, failed))
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True)
@@ -1230,15 +1243,7 @@ def main():
     if any(test.name == PLANTED_ON for test in selected):
         results.append(planted(build))
 
-    for name, problems, notes, seconds in results:
-        print("%-28s %s  [%.0f s]" % (name, "FAIL" if problems else "pass", seconds), flush=True)
-        for text in notes:
-            print("    %s" % text)
-        for text in problems:
-            print("    | %s" % text)
-    failed = sum(1 for _, problems, _, _ in results if problems)
-    print("%d passed, %d failed" % (len(results) - failed, failed))
-    return 1 if failed else 0
+    return print_results(results)
 
 
 if __name__ == "__main__":
