@@ -8,8 +8,10 @@ SPEED ?= 8
 SEED  ?= 1
 RUN   := $(BUILD)/speed$(SPEED)_seed$(SEED)
 
-SOURCES := $(wildcard ../../rtl/beamformer/*.sv) ../../rtl/common/node_pkg.sv \
-           ../../rtl/common/bit_sync.sv ../../sim/ecp5/PDPW16KD.v ../../sim/ecp5/MULT18X18D.v
+RTL     := ../../rtl/common/node_pkg.sv ../../rtl/common/bit_sync.sv \
+           $(addprefix ../../rtl/beamformer/,bf_multiplier.sv bf_ebr.sv bf_lane.sv bf_adder_tree.sv \
+             bf_requantizer.sv bf_weight_memory.sv bf_weight_control.sv beamformer.sv)
+SOURCES := $(RTL)
 
 .PHONY: synth pnr
 
@@ -17,7 +19,8 @@ synth: $(BUILD)/beamformer.json
 
 $(BUILD)/beamformer.json: synth.ys $(SOURCES)
 	mkdir -p $(BUILD)
-	TMPDIR=/tmp yosys -q -l $(BUILD)/yosys.log synth.ys
+	TMPDIR=/tmp yosys -q -l $(BUILD)/yosys.log \
+	  -p "read_slang --top beamformer $$(yosys-config --datdir)/ecp5/cells_bb.v $(RTL); script synth.ys"
 	/usr/bin/python3 ../../scripts/check_abc.py $(BUILD)/yosys.log --remove $@
 
 pnr: $(BUILD)/beamformer.json

@@ -1,13 +1,6 @@
 # Out-of-context synthesis of the beamformer for the LFE5U-85F
 
-read_slang --top beamformer \
-  --blackboxed-module PDPW16KD --blackboxed-module MULT18X18D \
-  ../../sim/ecp5/PDPW16KD.v ../../sim/ecp5/MULT18X18D.v \
-  ../../rtl/common/node_pkg.sv ../../rtl/common/bit_sync.sv \
-  ../../rtl/beamformer/bf_multiplier.sv ../../rtl/beamformer/bf_ebr.sv \
-  ../../rtl/beamformer/bf_lane.sv ../../rtl/beamformer/bf_adder_tree.sv \
-  ../../rtl/beamformer/bf_requantizer.sv ../../rtl/beamformer/bf_weight_memory.sv \
-  ../../rtl/beamformer/bf_weight_control.sv ../../rtl/beamformer/beamformer.sv
+# sources are read by the Makefile, with Yosys's own ECP5 cell blackboxes
 
 # register copies that exist only to cut fan-out
 hierarchy -top beamformer
