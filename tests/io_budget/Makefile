@@ -1,0 +1,10 @@
+# I/O budget script on committed SDF excerpts, with a planted case
+
+ROOT   := $(abspath ../..)
+BUILD  ?= $(ROOT)/build/io_budget
+PYTHON ?= /usr/bin/python3
+
+.PHONY: test
+
+test:
+	$(PYTHON) run_cases.py --build $(BUILD)
