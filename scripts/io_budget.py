@@ -556,7 +556,8 @@ def update(document, text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("runs", nargs="+", type=Path, help="routed run folders (node_routed.json, node.sdf)")
+    parser.add_argument("runs", nargs="+", type=Path,
+                        help="routed run folders (node_routed.json, node.sdf), or a folder of grade*_seed* runs")
     parser.add_argument("--label", action="append", default=[], help="name of each run in the tables, in order")
     parser.add_argument("--speed", type=int, help="speed grade, when the folder name does not give it")
     parser.add_argument("--work", type=Path, help="folder for SDF files written here")
@@ -568,8 +569,6 @@ def main():
     args = parser.parse_args()
 
     try:
-        if args.label and len(args.label) != len(args.runs):
-            raise BudgetError("give one --label per run or none")
         iodb = args.database / "ECP5" / DEVICE / "iodb.json"
         if not iodb.exists():
             raise BudgetError(f"{iodb}: missing")
@@ -579,8 +578,16 @@ def main():
                 raise BudgetError("--excerpt takes one run")
             write_excerpt(sdf_for(args.runs[0], grade_of(args.runs[0], args.speed), args.work), args.excerpt)
             return 0
+        runs = []
+        for folder in args.runs:
+            found = sorted(folder.glob("grade*_seed*/node_routed.json"),
+                           key=lambda path: (-grade_of(path.parent, None), path.parent.name))
+            runs += [path.parent for path in found] if not (folder / "node_routed.json").exists() and found \
+                else [folder]
+        if args.label and len(args.label) != len(runs):
+            raise BudgetError("give one --label per run or none")
         results = []
-        for index, run in enumerate(args.runs):
+        for index, run in enumerate(runs):
             speed = grade_of(run, args.speed)
             routed = Routed(sdf_for(run, speed, args.work))
             device = Device(args.database, speed)

@@ -69,9 +69,7 @@ CHECKS = [
     ("mesh-link-ooc", "make -s -C syn/mesh all", 3600, "full", 1),
     ("netlist-top-smoke", "make -s netlist-sim", 7200, "full", 1),
     ("node-four-state", "make -s -C tests/netlist test", 3600, "full", 1),
-    ("io-budget-routed", "/usr/bin/python3 scripts/io_budget.py build/node/grade8_seed1 build/node/grade8_seed2 "
-     "build/node/grade8_seed3 build/node/grade8_seed4 build/node/grade7_seed1 build/node/grade7_seed2 "
-     "build/node/grade7_seed3 build/node/grade7_seed4 --work build/io_budget", 1800, "full", 1),
+    ("io-budget-routed", "/usr/bin/python3 scripts/io_budget.py build/node --work build/io_budget", 1800, "full", 1),
     ("crossing-routed-delays", "make -s -C tests/crossings routed planted-routed", 3600, "full", 1),
     ("protocol-models", "make -s model", 900, "full", 1),
     ("protocol-model-faults", "make -s -C model check-faults", 1800, "full", 2),
