@@ -114,7 +114,7 @@ def pin_settings(four):
         drawn = draw.uniform(low, high)
         return round(drawn / grid) * grid if grid else drawn
 
-    lines = []
+    lines = ["pps_on_link_edge"] if pins.get("pps_on_link_edge") else []
     for node in range(NODES):
         rate = (1.0 if node % 2 else -1.0) * drift / pins.get("drift_time_us", 600.0)
         lines.append("ref_phase %d %.1f %.4f %.1f" % (node, draw.uniform(-offset, offset), rate, drift))
@@ -379,6 +379,8 @@ def check_file(path):
             extra["flips"] = int(words[1])
         elif words[0] == "reference":
             extra.setdefault("reference", []).append((int(words[1]), int(words[2]), float(words[3])))
+        elif words[0] == "sync":
+            extra.setdefault("sync", []).append((int(words[1]), int(words[2]), float(words[3])))
         elif words[0] == "host_writes":
             extra["host_writes"] = (int(words[1]), int(words[2]))
         elif words[0] not in ("pass", "fail", "frames", "end"):
@@ -398,6 +400,32 @@ def skew_slack(four, extra):
         details.append("node %s: %s commits, least slack %s blocks (block 0x%s)" % (node, commits, slack, bsn))
         ok = ok and int(commits) > 0 and float(slack) > 0.0
     return ok, "source %d delayed %.0f us: %s" % (latest, four.dig_delay_us[latest], "; ".join(details))
+
+
+def pps_split(four, extra):
+    """Sync strobes of the four nodes when the PPS sits on a link_clk edge.
+
+    Every node must number its sync blocks alike, and the first one must
+    come a cycle later on some nodes than on others, or the case was missed.
+    """
+    cycle = 1000.0 / 75.0
+    times = {}
+    for unit, bsn, when in extra.get("sync", []):
+        # sync strobes of the free count before the load carry no BSN of the station
+        if unit < NODES and bsn >= four.stations[0].sync_bsn:
+            times.setdefault(bsn, {})[unit] = when
+    if not times:
+        return False, "pps split: no sync strobe logged"
+    complete = [bsn for bsn in sorted(times) if len(times[bsn]) == NODES]
+    partial = [bsn for bsn in sorted(times) if len(times[bsn]) != NODES]
+    if not complete or partial:
+        return False, "pps split: sync BSNs not on every node: %s" % partial
+    spreads = [(max(times[bsn].values()) - min(times[bsn].values())) / cycle for bsn in complete]
+    first = times[complete[0]]
+    late = [node for node in range(NODES) if first[node] - min(first.values()) > cycle / 2]
+    detail = ("pps split: %d sync blocks numbered alike on all nodes, first taken a cycle later on nodes %s, "
+              "spread %.2f to %.2f link_clk cycles" % (len(complete), late, min(spreads), max(spreads)))
+    return bool(late) and len(late) < NODES and max(spreads) < 1.5, detail
 
 
 def rejoin_after_running(four, run, extra, observed, shift=0, reasons=()):
@@ -802,6 +830,7 @@ TESTS = [
     Test("station_out_of_step", ("long",)),
     Test("station_skew", ("long",), derived=[skew_slack]),
     Test("station_normal", ("long",)),
+    Test("station_pps_edge", ("long",), derived=[pps_split]),
     Test("station_errors", ("ci", "long"), derived=[flips_done]),
     Test("station_reset_link_io", ("long",)),
     Test("station_reset_link", ("long",)),

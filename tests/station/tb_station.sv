@@ -31,6 +31,7 @@ module tb_station;
     bit              pps_armed = 1'b0;
     longint unsigned sync_bsn;
     int              blocks_per_sync = 16;
+    bit              pps_on_link_edge = 1'b0;
     real             timeout_us = 20000.0;
     string           run_dir;
     int              failures = 0;
@@ -407,6 +408,14 @@ module tb_station;
         end
     end
 
+    // Sync log: BSN and time of every sync block strobe
+    for (genvar unit = 0; unit < UNITS; unit++) begin : g_sync_log
+        always @(posedge g_node[unit].dut.link_clk)
+            if (g_node[unit].dut.control.timing.block_strobe && g_node[unit].dut.control.timing.block_sync)
+                $fdisplay(checks_fd, "sync %0d %0d %0.3f", unit, g_node[unit].dut.control.timing.block_bsn,
+                          $realtime);
+    end
+
     // Timing log: every change of a node's timing_valid, with the time
     for (genvar unit = 0; unit < UNITS; unit++) begin : g_timing_log
         logic valid;
@@ -434,6 +443,7 @@ module tb_station;
                 "blocks_per_sync": blocks_per_sync = word(line, 1).atoi();
                 "timeout_us":      timeout_us = word(line, 1).atoreal();
                 "spare":           spare_node = word(line, 1).atoi();
+                "pps_on_link_edge": pps_on_link_edge = 1'b1;
                 "ref_phase":       begin
                                        int node = word(line, 1).atoi();
                                        ref_base_ps[node] = word(line, 2).atoreal();
@@ -582,6 +592,26 @@ module tb_station;
         while (!hosts_ready()) #(200.0);
         now = $realtime + 20000.0;
         pps_origin = $ceil(now / (2.0 * REF_HALF_NS)) * 2.0 * REF_HALF_NS + PPS_PHASE_NS;
+`ifndef NO_PROBE
+        // PPS on a link_clk edge: between the earliest and the latest node's
+        // edge, so that some nodes take it one link_clk cycle later than others.
+        // link_clk repeats its phase against the reference every 200 ns.
+        if (pps_on_link_edge) begin
+            real edge_time;
+            real earliest;
+            real latest;
+            @(posedge g_node[0].dut.link_clk);
+            edge_time = $realtime;
+            earliest = ref_offset_ns(0, now);
+            latest = earliest;
+            for (int node = 1; node < NODES; node++) begin
+                if (ref_offset_ns(node, now) < earliest) earliest = ref_offset_ns(node, now);
+                if (ref_offset_ns(node, now) > latest) latest = ref_offset_ns(node, now);
+            end
+            pps_origin = edge_time + $ceil((now - edge_time) / 200.0) * 200.0
+                         + (earliest + latest) / 2.0 - ref_offset_ns(0, edge_time);
+        end
+`endif
         pps_armed = 1'b1;
         $display("tb: first PPS at %0.3f us", pps_origin / 1000.0);
     end
