@@ -1,0 +1,597 @@
+I/O timing budgets
+==================
+
+Every external interface of the node is timed here from its pins to the
+first capture cell, or from the last launch cell to the pins. nextpnr times
+only register paths inside the device, so none of these budgets is checked by
+place and route, and each is derived below instead.
+
+Each figure carries its source:
+
+* *routed*: the nextpnr SDF of a routed run, written with
+  ``nextpnr-ecp5 --85k --package CABGA381 --speed N --json RUN/node_routed.json
+  --no-pack --no-place --no-route --sdf RUN/node.sdf`` as ``make paths`` does;
+* *device*: the Trellis timing database of the speed grade, the same cell
+  figures that nextpnr uses (I/O buffers, IDDRX1F, IDDRX2F and ODDRX1F), and
+  the package data for balls and banks;
+* *standard*: a published specification, cited by title and section;
+* *design*: fixed by the RTL or the specification (PLL settings, dividers,
+  windows);
+* *assumed*: a figure that no file on this machine gives. Each one is in the
+  table of assumed figures below, and the budget must be rechecked when a
+  better figure is known.
+
+The routed figures come from ``scripts/io_budget.py``, which traces every I/O
+cell's clock back through the clock buffers to its pad or PLL output in the
+SDF, reads the data connections of each pin, adds the device figures and
+writes the tables at the end of this document. The runs are those of
+``runs/node.md`` at 99bb31e, grade 8 and grade 7, seeds 1 to 4. To redo the
+tables on other runs:
+
+.. code-block:: sh
+
+   python3 scripts/io_budget.py build/node --update doc/io_timing.rst
+
+The script exits with 1 when a budget has a negative margin, and with 2 when a
+file, a path or a section of the SDF is missing.
+
+What the routed model contains
+------------------------------
+
+nextpnr gives the connections of the I/O and clock cells fixed delays, so the
+routed figures are the same on all four seeds of both grades:
+
+==========================================  ==========  ========
+Connection                                  Delay, ns   Source
+==========================================  ==========  ========
+pad to a clock buffer (DCCA, ECLKSYNCB)     0.25        routed
+PLL output to a clock buffer                0.15        routed
+ECLKSYNCB to the bank's edge clock buffer   0.10        routed
+pad to its I/O logic cell                   0.05        routed
+DELAYF output to IDDRX2F                    0.10        routed
+I/O logic cell to its pad                   0.10        routed
+primary clock line, DCCA to any clock pin   0           routed
+==========================================  ==========  ========
+
+The last row matters most. The primary clock network spans the die, and its
+real delay from the DCCA to an I/O cell is certainly not zero, but neither
+nextpnr nor the Trellis database has a figure for it. The buffers' own delays
+are also missing from the SDF and are taken from the device data instead.
+Only the PPS input, which reaches a fabric flop through general routing,
+changes from seed to seed.
+
+Assumed figures
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Figure
+     - Value
+     - Basis
+   * - Primary clock network, pad buffer to an I/O cell, beyond the routed
+       0.25 ns
+     - 1.0 to 1.5 ns
+     - nextpnr's packer carries the DELAYG settings that the vendor provides
+       for inputs clocked from a primary clock (``SCLK_CENTERED`` 39,
+       ``SCLK_ALIGNED`` 50 and ``SCLK_ZEROHOLD`` 59 taps, 1.0 to 1.5 ns at
+       25 ps). They delay the data to make up for this network.
+   * - RXC against RXD and RX_CTL on the board
+     - 0.10 ns
+     - matched traces
+   * - Two primary lines of PLL1 into one bank (TXC against data)
+     - 0.15 ns
+     - same source, same kind of line
+   * - PLL1 CLKOS against CLKOP, static phase error and jitter
+     - 0.15 ns
+     -
+   * - Half period lost through ODDRX1F and the output buffer
+     - 0.10 ns
+     -
+   * - DELAYF and DELAYG step
+     - 25 ps
+     - as in the specification, 128 taps
+   * - LVDS data jitter against its forwarded clock, peak to peak
+     - 0.10 ns
+     -
+   * - LVDS clock jitter: digitizer forwarded clock, mesh ``link_eclk``
+       against the peer's
+     - 0.05, 0.10 ns
+     - the mesh receiver samples with its own PLL0
+   * - LVDS duty cycle distortion and intersymbol interference
+     - 0.05 ns
+     -
+   * - Eye centre error of a scan in steps of two taps
+     - 0.05 ns each side
+     -
+   * - Digitizer lane skew at the pins
+     - 0.3 UI
+     - as in the interface document
+   * - Mesh pair skew at the pins, drift of a link between scans
+     - 0.1 ns, 0.3 ns
+     - the station testbench uses 0.2 UI and 150 ps
+
+RGMII receive
+-------------
+
+Each PHY's RXC enters a PCLK pin (H2, G2, L19) and reaches the IDDRX1F of
+RX_CTL and RXD[3:0] through a DCCA and a primary clock line, while the data
+goes straight from its pad into the IDDRX1F. The specification and the
+interface document have the PHY add its receive delay, so that at the node's
+pins the data is valid from TsetupR before to TholdR after every RXC edge.
+The IDDRX1F samples at the moment the clock edge reaches it, which is later
+than the data by the clock path less the data path. That difference is the
+sampling point after the RXC edge at the pins. Figures are in ns.
+
+==================================  ===========  ===========  ======================
+Figure                              Grade 8      Grade 7      Source
+==================================  ===========  ===========  ======================
+TsetupR, TholdR (integrated delay)  1.0, 1.0     1.0, 1.0     standard [#rgmii]_
+TskewT, data to RXC at a PHY        ±0.5         ±0.5         standard [#rgmii]_,
+                                                              without delay
+Duty_G                              45 to 55 %   45 to 55 %   standard [#rgmii]_
+LVCMOS25 pad to PADDI               0.83 - 0.88  0.86 - 0.94  device
+IDDRX1F setup, hold                 0.31, 0.20   0.35, 0.22   device
+RXC pad to IDDRX1F                  0.25         0.25         routed, every port
+RXD and RX_CTL pad to IDDRX1F       0.05         0.05         routed, every pin
+Primary clock network               1.0 - 1.5    1.0 - 1.5    assumed
+==================================  ===========  ===========  ======================
+
+.. [#rgmii] Reduced Gigabit Media Independent Interface (RGMII), version 2.0,
+   section 3.3, timing specifics.
+
+With the routed figures alone the IDDRX1F samples 0.20 ns after the edge,
+well inside the window, with 0.90 ns of setup and 0.60 ns of hold margin
+on grade 8. With
+the primary network's assumed delay it samples 1.05 to 1.85 ns after the edge
+on grade 8 (1.02 to 1.88 ns on grade 7), past the end of the window at 1.0 ns.
+
+**The hold margin is negative on every port of every run: -1.05 ns on grade 8
+and -1.10 ns on grade 7.** It goes negative as soon as the network adds more
+than 0.45 ns (grade 8) or 0.40 ns (grade 7) to the routed figure. The node
+would take the data of the next half period on some edges, with FCS errors or
+swapped nibbles as the result. No RTL or constraint has been changed for
+this. Two fixes were budgeted on the same figures:
+
+* **Fix A, no RTL change.** Every PHY is set to add no receive delay. Its data
+  then changes within TskewT of each RXC edge and stays valid until TskewT
+  before the next edge, at least 45 % of 8 ns later, which gives a window from
+  0.5 to 3.1 ns after each edge. The primary network itself becomes the
+  clock delay. Margins are 0.24 ns setup and 1.05 ns hold on grade 8 (0.16 and
+  1.00 ns on grade 7), and the budget holds for any network delay from 0.76 to
+  2.55 ns. This changes the PHY setting that the interface document states
+  (its RGMII ports section) and the host's or the board's PHY setup.
+* **Fix B, RTL change.** The PHY keeps its receive delay, and a DELAYG of 56
+  taps (``USER_DEFINED``, 1.40 ns at the assumed step) is put on RXD[3:0] and
+  RX_CTL in ``rgmii_rx_io``. Margins are 0.34 ns setup and 0.35 ns hold on
+  grade 8 (0.26 and 0.30 ns on grade 7), and the budget holds for a network
+  delay from 0.66 to 1.85 ns. It also depends on the tap size, which is
+  assumed.
+
+Fix A tolerates the wider range of network delays and needs no change to the
+frozen RTL, so it is the one proposed. Either way the network delay must be
+confirmed first, from the vendor's timing analysis of the PCLK to I/O path
+or a measurement on the board, because both budgets rest on it.
+
+RGMII transmit
+--------------
+
+TXD and TX_CTL leave ODDRX1F cells on ``eth_tx_clk`` (PLL1 CLKOP), and TXC
+leaves an ODDRX1F that drives 1 then 0 on ``eth_txc_clk`` (PLL1 CLKOS). CLKOS
+runs 1.5 VCO cycles, 2.0 ns, behind CLKOP (*design*), so each TXC edge falls
+2.0 ns after the data changes, and the node meets the transmitter figures of
+the delayed-clock mode at its own pins. The PHY must add no transmit delay.
+
+Both clocks come from one PLL over primary lines into the same bank, so the
+network delay that upsets the receive budget cancels here except for the
+mismatch of the two lines. The ODDRX1F clock to output and the output buffer
+are the same cell types on both paths and cancel as well, except for the
+buffer's spread (0.03 ns on grade 8, below 0.01 ns on grade 7, *device*).
+
+==========================================  ============  ==========
+Figure                                      Value         Source
+==========================================  ============  ==========
+TsetupT, TholdT                             1.2, 1.2 ns   standard [#rgmii]_
+PLL1 CLKOS behind CLKOP                     2.0 ns        design
+PLL1 to the ODDRX1F of TXC, of the data     0.15, 0.15    routed
+TXC against data at the pins, routed        0.00          routed
+Line mismatch, PLL error, duty loss         see above     assumed
+TXC edge after the data change, grade 8     1.67 to 2.33  derived
+Setup margin, grade 8 and 7                 0.47, 0.50    derived
+Hold margin, grade 8 and 7                  0.37, 0.40    derived
+==========================================  ============  ==========
+
+Board skew between TXC and the data is covered by the 0.2 ns between the
+transmitter and receiver figures of the standard.
+
+Digitizer ports and mesh links
+------------------------------
+
+Each lane runs at 600 Mb/s, a unit interval (UI) of 1.667 ns, through a
+DELAYF into an IDDRX2F on a 300 MHz edge clock. A digitizer port takes its
+edge clock from its forwarded clock on a PCLK pin through an ECLKSYNCB. A
+mesh receiver samples with the local ``link_eclk`` from PLL0, because the mesh
+is mesochronous, and treats the forwarded clock lane as data.
+
+The static phase between clock and data is unknown, since neither the edge
+clock's insertion delay nor the board is known. The routed figures give the
+clock 0.35 ns (digitizer) or 0.25 ns (mesh, from the PLL output) and the data
+0.15 ns, but the edge clock buffers have no delay in the model. The DELAYF
+takes care of it. Its range of 127 steps of 25 ps is 3.18 ns, 1.9 UI, and a
+static offset only matters modulo one UI, so every lane has at least one eye
+centre within reach whatever the insertion delay. At 66.7 taps a UI, a step is
+1.5 % of a UI.
+
+The eye left for the sampling point on grade 8 is
+
+  1.667 - 0.10 (data jitter) - 0.05 or 0.10 (clock jitter) - 0.05
+  (distortion) - 0.38 (IDDRX2F setup plus hold, *device*) - 0.10 (scan error)
+  = 0.99 ns (digitizer) or 0.94 ns (mesh),
+
+which leaves ±0.49 ns and ±0.47 ns about the centre. Grade 7 has a wider
+aperture (0.42 ns) and keeps ±0.47 and ±0.45 ns.
+
+A digitizer lane is set once by the host's scan on idle and is not tracked,
+so drift between clock and data after the scan comes out of this margin.
+The clock is forwarded with the data in one cable, and the drift is assumed
+well inside 0.1 ns.
+
+A mesh lane's eye scan picks the eye centre closest to tap 64, which lies
+within half a UI (33 taps) of it, so in taps 31 to 97. Tracking then follows
+drift by up to 24 taps either way, 0.6 ns or 0.36 UI at the assumed step,
+which keeps every tap in 7 to 121. The tracking limit is therefore reached
+before the end of the DELAYF's range, with 7 and 6 taps to spare, and a link
+that drifts further trains again. Tracking moves one tap at most every 64
+character times (1.07 us), which follows up to 23 ps/us, far faster than any
+thermal drift. The assumed 0.3 ns of drift between scans is half the limit.
+
+The deskew absorbs much more lane-to-lane skew than the board and the DELAYF
+can cause:
+
+=========  ===================================  ==================================
+Port       Deskew absorbs                       Skew it must take
+=========  ===================================  ==================================
+Digitizer  12 ``link_clk`` cycles, 160 ns, 96   0.3 UI at the pins (*assumed*),
+           UI (*design*)                        up to 1.9 UI of DELAYF and a bit of
+                                                character cut, under 3 UI
+Mesh link  about 3 character times, 30 UI       0.1 ns at the pins (*assumed*),
+           (*design*)                           plus the same 1.9 UI and a bit,
+                                                under 3 UI
+=========  ===================================  ==================================
+
+Station reference and PPS
+-------------------------
+
+``ref_clk`` feeds PLL0 directly and PLL1 over a primary line, so it has no
+I/O budget of its own. The PPS enters on C6 and is sampled in ``link_clk``
+(75 MHz, 13.33 ns) by a two-flop synchronizer and an edge detector. The
+routed delay from its pad to the first flop is 3.2 to 4.5 ns on grade 8 and
+3.5 to 5.1 ns on grade 7 (*routed*, per seed below). Because ``link_clk`` is
+75 MHz and the reference 10 MHz, ``link_clk`` repeats its phase against the
+reference every 200 ns, and its edges fall anywhere against the PPS.
+
+A PPS edge that arrives within the first flop's aperture is taken at that
+``link_clk`` edge or at the next one. Which edge is near depends on each
+node's reference phase and cable delays, so some nodes take a PPS one cycle
+later than others, and a node near the boundary may move by a cycle from one
+second to the next. The nodes still number their blocks alike, because of
+two rules of the design (*design*, block timing in the specification):
+
+* The BSN of a block never comes from the PPS edge. The host loads the BSN of
+  the next sync into every node before the PPS, the PPS only starts that sync
+  block, and every later block counts on from it.
+* After the load a PPS within 4 ``link_clk`` cycles of the expected interval
+  start is regular. It restarts the block grid without adding or dropping a
+  block, so a one-cycle move only lengthens or shortens that block by one
+  cycle, and the window keeps 3 cycles beyond it.
+
+The node grids then differ by a cycle or so, far inside the 150 us of source
+skew that the reorder buffers absorb. The host must finish its loads well
+before the PPS, as the station testbench's hosts do.
+
+Two tests cover this:
+
+* ``tests/control`` (``make -C tests/control test``, in CI) takes a PPS 2.5
+  cycles early and 2.5 cycles late as regular and places the blocks after
+  them. It passed at fa2be89 with 329 checks.
+* ``station_pps_edge`` in ``tests/station`` (long group) puts the PPS between
+  the earliest and the latest node's ``link_clk`` edge, so that some nodes
+  take it a cycle later than the others, while the references drift by up to
+  150 ps. It checks that every node logs the same sync BSNs, that the first
+  sync came a cycle later on some nodes only, and every beamlet of the
+  twelve ports against the four-node model. It passed on the RTL of fa2be89:
+  nodes 0, 1 and 3 took every PPS 0.99 cycle after node 2, and 7 sync blocks
+  and every beamlet came out alike. No node drifted across the edge during
+  the run, so a node whose PPS moves by a cycle between seconds is shown
+  only by the control testbench.
+
+MDIO, PHY resets, LEDs and straps
+---------------------------------
+
+MDC is ``bus_clk`` / 20, 2.5 MHz, high and low for 200 ns each (*design*).
+The station management figures are those of IEEE 802.3, clause 22
+(subclause 22.2.2.13 for MDC and 22.3.4, MDIO timing relationship to MDC):
+MDC at least 400 ns a period and 160 ns high and low, MDIO set up 10 ns
+before and held 10 ns after the MDC rising edge when the node drives, and
+driven by the PHY 0 to 300 ns after that edge when it reads.
+
+=====================================  ===========  ============  ===========
+Figure                                 Required     Node          Margin
+=====================================  ===========  ============  ===========
+MDC period                             400 ns       400 ns        0
+MDC high, low                          160 ns       200 ns        40 ns
+Write, MDIO before MDC rises           10 ns        about 200 ns  about 190 ns
+Write, MDIO after MDC rises            10 ns        about 200 ns  about 190 ns
+Read, sample after MDC rose            after 300    340 to 360    30 ns with
+                                       ns           ns            10 ns board
+Read, hold after the sample            0 ns         40 ns or      40 ns
+                                                    more
+=====================================  ===========  ============  ===========
+
+The node drives MDIO after MDC falls and takes read data from the
+synchronized pin in the cycle that MDC rises, 40 to 60 ns after the pin was
+sampled (``mdio_master``). The period has no margin but cannot shrink,
+because ``bus_clk`` is locked to the reference and stopped during a relock.
+Pad and board delays of a few nanoseconds do not change these margins.
+
+The PHY reset pins follow the ``phy_reset`` register, so their pulse width
+and the wait after release are the host's to keep, by the PHY's own figures.
+The LEDs are registers in ``osc_clk`` that a person watches, and the straps
+are static and sampled at a node reset. None of them has a timing budget.
+
+Banks, VCCIO and simultaneous switching
+---------------------------------------
+
+The script checks every ball of the pin table against the package data of
+the device: its bank, and the bank's VCCIO in the constraints against each
+single-ended standard and each LVDS output. It finds no problem. The pins per
+bank are in the generated table below. Bank 6 carries the 12 RGMII transmit
+outputs of ports 0 and 1 with fast slew, which switch together at 125 MHz on
+both edges, and bank 3 carries the 6 of port 2.
+
+This machine has no figures for simultaneous switching outputs (outputs per
+bank, or per supply pair, for each standard, drive and slew) and none for the
+board's decoupling, so the switching outputs of banks 3 and 6 are not
+checked. The LVDS outputs of banks 2 and 3 draw a nearly constant current and
+add little. The check against the vendor's guideline, and of the drive
+strength of the RGMII outputs (the default, as no DRIVE is set), is left
+open.
+
+What is not covered
+-------------------
+
+* The primary clock network's delay, which decides the RGMII receive budget,
+  is assumed. No vendor timing analysis and no board measurement was made.
+* The routed model gives the edge clock buffers, the DCCAs and the DELAYF no
+  delay, and the I/O connections fixed delays, so the routed figures cannot
+  show a placement effect on these paths.
+* The tap size of DELAYF and DELAYG and every jitter figure are assumed.
+* Simultaneous switching and drive strength are not checked.
+* The fixes of the RGMII receive budget are budgeted, not simulated or built.
+
+Generated tables
+----------------
+
+Margins are in ns, negative where a budget fails. "Fix A" and "fix B" are the
+two fixes of the RGMII receive section.
+
+.. begin generated budget tables
+
+The tables of this section are generated by ``scripts/io_budget.py /var/cache/yankton-ct/build/node``.
+
+RGMII receive (ns, setup / hold margin at the IDDRX1F)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Runs
+     - Port
+     - RXC pad to IDDRX1F, routed
+     - Data pad to IDDRX1F, routed
+     - Margins, routed figures alone
+     - Sampling point after RXC at the pins
+     - Margins as built
+     - Margins, fix A
+     - Margins, fix B
+   * - 8
+     - grade8_seed1; grade8_seed2; grade8_seed3; grade8_seed4
+     - 0, 1, 2
+     - 0.25
+     - 0.05
+     - 0.90 / 0.60
+     - 1.05 to 1.85
+     - 1.74 / -1.05
+     - 0.24 / 1.05
+     - 0.34 / 0.35
+   * - 7
+     - grade7_seed1; grade7_seed2; grade7_seed3; grade7_seed4
+     - 0, 1, 2
+     - 0.25
+     - 0.05
+     - 0.85 / 0.59
+     - 1.02 to 1.88
+     - 1.66 / -1.10
+     - 0.16 / 1.00
+     - 0.26 / 0.30
+
+RGMII transmit (ns, at the node's pins against TsetupT and TholdT)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Runs
+     - Port
+     - PLL1 CLKOS to TXC ODDRX1F, routed
+     - PLL1 CLKOP to data ODDRX1F, routed
+     - TXC against data at the pins, routed
+     - TXC edge after data change
+     - Setup margin
+     - Hold margin
+   * - 8
+     - grade8_seed1; grade8_seed2; grade8_seed3; grade8_seed4
+     - 0, 1, 2
+     - 0.15
+     - 0.15
+     - 0.00
+     - 1.67 to 2.33
+     - 0.47
+     - 0.37
+   * - 7
+     - grade7_seed1; grade7_seed2; grade7_seed3; grade7_seed4
+     - 0, 1, 2
+     - 0.15
+     - 0.15
+     - 0.00
+     - 1.70 to 2.30
+     - 0.50
+     - 0.40
+
+LVDS receive at 600 Mb/s (ns, UI 1.67 ns)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Runs
+     - Lanes
+     - Edge clock from
+     - Clock to IDDRX2F ECLK, routed
+     - Data pad to IDDRX2F, routed
+     - Clock against data, UI
+     - IDDRX2F setup plus hold
+     - Eye left after jitter, aperture and scan error
+     - Margin each side
+   * - 8
+     - grade8_seed1; grade8_seed2; grade8_seed3; grade8_seed4
+     - digitizer port 0
+     - dig_clk[0]
+     - 0.35
+     - 0.15
+     - 0.12
+     - 0.38
+     - 0.98
+     - 0.49
+   * - 8
+     - grade8_seed1; grade8_seed2; grade8_seed3; grade8_seed4
+     - digitizer port 1
+     - dig_clk[1]
+     - 0.35
+     - 0.15
+     - 0.12
+     - 0.38
+     - 0.98
+     - 0.49
+   * - 8
+     - grade8_seed1; grade8_seed2; grade8_seed3; grade8_seed4
+     - mesh link 0, mesh link 1, mesh link 2
+     - clocks.pll0/CLKOP
+     - 0.25
+     - 0.15
+     - 0.06
+     - 0.38
+     - 0.93
+     - 0.47
+   * - 7
+     - grade7_seed1; grade7_seed2; grade7_seed3; grade7_seed4
+     - digitizer port 0
+     - dig_clk[0]
+     - 0.35
+     - 0.15
+     - 0.12
+     - 0.42
+     - 0.95
+     - 0.47
+   * - 7
+     - grade7_seed1; grade7_seed2; grade7_seed3; grade7_seed4
+     - digitizer port 1
+     - dig_clk[1]
+     - 0.35
+     - 0.15
+     - 0.12
+     - 0.42
+     - 0.95
+     - 0.47
+   * - 7
+     - grade7_seed1; grade7_seed2; grade7_seed3; grade7_seed4
+     - mesh link 0, mesh link 1, mesh link 2
+     - clocks.pll0/CLKOP
+     - 0.25
+     - 0.15
+     - 0.06
+     - 0.42
+     - 0.90
+     - 0.45
+
+PPS pad to its first cell (ns, routed)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Run
+     - Sink
+     - Delay
+   * - 8
+     - grade8_seed1
+     - ``control.timing.pps_sync.meta_TRELLIS_FF_Q/M``
+     - 3.28 to 3.61
+   * - 8
+     - grade8_seed2
+     - ``control.timing.pps_sync.meta_TRELLIS_FF_Q/M``
+     - 4.01 to 4.45
+   * - 8
+     - grade8_seed3
+     - ``control.timing.pps_sync.meta_TRELLIS_FF_Q/M``
+     - 3.75 to 4.14
+   * - 8
+     - grade8_seed4
+     - ``control.timing.pps_sync.meta_TRELLIS_FF_Q/M``
+     - 3.18 to 3.47
+   * - 7
+     - grade7_seed1
+     - ``control.timing.pps_sync.meta_TRELLIS_FF_Q/M``
+     - 3.52 to 4.14
+   * - 7
+     - grade7_seed2
+     - ``control.timing.pps_sync.meta_TRELLIS_FF_Q/M``
+     - 4.20 to 4.98
+   * - 7
+     - grade7_seed3
+     - ``control.timing.pps_sync.meta_TRELLIS_FF_Q/M``
+     - 4.22 to 5.05
+   * - 7
+     - grade7_seed4
+     - ``control.timing.pps_sync.meta_TRELLIS_FF_Q/M``
+     - 3.52 to 4.15
+
+Banks (from the pin table, checked against the device's package data)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - VCCIO V
+     - Pins
+   * - 0
+     - 3.3
+     - 3 single-ended in
+   * - 1
+     - 3.3
+     - 4 single-ended out
+   * - 2
+     - 2.5
+     - 8 LVDS pairs in, 8 LVDS pairs out, 1 single-ended in
+   * - 3
+     - 2.5
+     - 4 LVDS pairs in, 4 LVDS pairs out, 6 single-ended in, 6 single-ended out
+   * - 6
+     - 2.5
+     - 12 single-ended in, 1 single-ended inout, 16 single-ended out
+   * - 7
+     - 2.5
+     - 12 LVDS pairs in
+
+.. end generated budget tables
