@@ -464,6 +464,7 @@ LVDS receive at 600 Mb/s (ns, UI 1.67 ns)
      - IDDRX2F setup plus hold
      - Eye left after jitter, aperture and scan error
      - Margin each side
+     - DELAYF taps in use, tracking included
    * - 8
      - grade8_seed1; grade8_seed2; grade8_seed3; grade8_seed4
      - digitizer port 0
@@ -474,6 +475,7 @@ LVDS receive at 600 Mb/s (ns, UI 1.67 ns)
      - 0.38
      - 0.98
      - 0.49
+     - 31 to 97
    * - 8
      - grade8_seed1; grade8_seed2; grade8_seed3; grade8_seed4
      - digitizer port 1
@@ -484,6 +486,7 @@ LVDS receive at 600 Mb/s (ns, UI 1.67 ns)
      - 0.38
      - 0.98
      - 0.49
+     - 31 to 97
    * - 8
      - grade8_seed1; grade8_seed2; grade8_seed3; grade8_seed4
      - mesh link 0, mesh link 1, mesh link 2
@@ -494,6 +497,7 @@ LVDS receive at 600 Mb/s (ns, UI 1.67 ns)
      - 0.38
      - 0.93
      - 0.47
+     - 7 to 121
    * - 7
      - grade7_seed1; grade7_seed2; grade7_seed3; grade7_seed4
      - digitizer port 0
@@ -504,6 +508,7 @@ LVDS receive at 600 Mb/s (ns, UI 1.67 ns)
      - 0.42
      - 0.95
      - 0.47
+     - 31 to 97
    * - 7
      - grade7_seed1; grade7_seed2; grade7_seed3; grade7_seed4
      - digitizer port 1
@@ -514,6 +519,7 @@ LVDS receive at 600 Mb/s (ns, UI 1.67 ns)
      - 0.42
      - 0.95
      - 0.47
+     - 31 to 97
    * - 7
      - grade7_seed1; grade7_seed2; grade7_seed3; grade7_seed4
      - mesh link 0, mesh link 1, mesh link 2
@@ -524,6 +530,7 @@ LVDS receive at 600 Mb/s (ns, UI 1.67 ns)
      - 0.42
      - 0.90
      - 0.45
+     - 7 to 121
 
 PPS pad to its first cell (ns, routed)
 

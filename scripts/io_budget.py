@@ -48,7 +48,6 @@ TRACK_LIMIT = 24
 SCAN_CENTRE = 64
 
 
-
 class BudgetError(Exception):
     pass
 
@@ -162,18 +161,16 @@ class Routed:
         return sources[0]
 
     def clock(self, sink):
-        """Trace a clock pin back to its pad or PLL output: (origin, (min, max), hops)."""
+        """Trace a clock pin back to its pad or PLL output: (origin, (min, max))."""
         low = high = 0.0
-        hops = []
         pin = sink
         for _ in range(16):
             source, (least, most) = self.driver(pin)
             low, high = low + least, high + most
             instance, port = source.rsplit("/", 1)
             kind = self.types.get(instance)
-            hops.append(kind)
             if kind == "TRELLIS_IO" or kind == "EHXPLLL":
-                return source, (low, high), hops
+                return source, (low, high)
             if kind == "DCCA":
                 least, most = self.arcs.get((instance, "CLKI", port), (0.0, 0.0))
                 low, high = low + least, high + most
@@ -302,7 +299,7 @@ def rgmii_receive(routed, device, insertion):
         for name in data_ports:
             if routed.mode(name) != "IDDRX1F":
                 raise BudgetError(f"{name}: expected IDDRX1F, found {routed.mode(name)}")
-            origin, delay, _ = routed.clock(f"{name}$tr_io$IOL/CLK")
+            origin, delay = routed.clock(f"{name}$tr_io$IOL/CLK")
             if origin != f"rgmii_rxc[{port}]$tr_io/O":
                 raise BudgetError(f"{name}: clocked from {origin}, not RXC of port {port}")
             clock_spans.append(delay)
@@ -343,11 +340,11 @@ def rgmii_transmit(routed, device):
         for name in [clock_port] + data_ports:
             if routed.mode(name) != "ODDRX1F":
                 raise BudgetError(f"{name}: expected ODDRX1F, found {routed.mode(name)}")
-        txc_origin, txc_clock, _ = routed.clock(f"{clock_port}$tr_io$IOL/CLK")
+        txc_origin, txc_clock = routed.clock(f"{clock_port}$tr_io$IOL/CLK")
         txc_out = routed.data_out(clock_port)
         data_clock, data_out, origins = [], [], set()
         for name in data_ports:
-            origin, delay, _ = routed.clock(f"{name}$tr_io$IOL/CLK")
+            origin, delay = routed.clock(f"{name}$tr_io$IOL/CLK")
             origins.add(origin)
             data_clock.append(delay)
             data_out.append(routed.data_out(name))
@@ -381,7 +378,7 @@ def lvds_receive(routed, device):
         for port in ports:
             if routed.mode(port) != "IDDRX2F":
                 raise BudgetError(f"{port}: expected IDDRX2F, found {routed.mode(port)}")
-            origin, delay, _ = routed.clock(f"{port}$tr_io$IOL/ECLK")
+            origin, delay = routed.clock(f"{port}$tr_io$IOL/ECLK")
             origins.add(origin.split("$")[0].split("/")[0] if "$tr_io" in origin else origin)
             clocks.append(delay)
             data, delayed = routed.data_in(port)
@@ -391,11 +388,18 @@ def lvds_receive(routed, device):
         clock, data = merge(clocks), merge(datas)
         offset = (clock[0] - data[1], clock[1] - data[0])
         closed = LVDS_DATA_JITTER + LVDS_CLOCK_JITTER[kind] + LVDS_DISTORTION + tsu + th + 2 * SCAN_ERROR
+
+        # The scan takes the eye centre closest to tap 64, half a UI away at
+        # most, and tracking moves it by up to the limit. The host can pick
+        # the same centre for a digitizer lane, which is not tracked.
+        reach = UI / 2 / TAP + (TRACK_LIMIT if kind == "mesh" else 0)
+        taps = (SCAN_CENTRE - reach, SCAN_CENTRE + reach)
         rows.append({
             "kind": kind, "name": name, "origin": ", ".join(sorted(origins)),
             "clock": clock, "data": data, "offset": offset,
             "phase": ((offset[0] % UI) / UI, (offset[1] % UI) / UI),
             "aperture": tsu + th, "eye": UI - closed, "margin": (UI - closed) / 2,
+            "taps": taps, "tap_margin": min(taps[0], TAPS - 1 - taps[1]),
         })
     return rows
 
@@ -516,7 +520,7 @@ def render(results, command):
 
     # LVDS receive
     def lvds_key(rows):
-        return [[fmt_span(row["clock"]), fmt_span(row["data"]), fmt(row["margin"])] for row in rows]
+        return [[fmt_span(row["clock"]), fmt_span(row["data"]), fmt(row["margin"]), row["taps"]] for row in rows]
     lines = []
     for speed, labels, rows in group_runs([(label, speed, data["lvds"]) for label, speed, data in results],
                                           lvds_key):
@@ -525,14 +529,19 @@ def render(results, command):
                           fmt_span(row["clock"]), fmt_span(row["data"]),
                           f"{row['phase'][0]:.2f}" if abs(row["phase"][1] - row["phase"][0]) < 0.005
                           else f"{row['phase'][0]:.2f} to {row['phase'][1]:.2f}",
-                          fmt(row["aperture"]), fmt(row["eye"]), fmt(row["margin"])])
+                          fmt(row["aperture"]), fmt(row["eye"]), fmt(row["margin"]),
+                          f"{row['taps'][0]:.0f} to {row['taps'][1]:.0f}"])
+            if row["tap_margin"] < 0:
+                negative.append(f"LVDS {row['kind']} {row['name']}, grade {speed}: taps {row['taps'][0]:.0f} to "
+                                f"{row['taps'][1]:.0f} outside 0 to {TAPS - 1}")
             if row["margin"] < 0:
                 negative.append(f"LVDS {row['kind']} {row['name']}, grade {speed}: margin {row['margin']:.2f} ns")
     out += ["LVDS receive at 600 Mb/s (ns, UI 1.67 ns)", ""]
     lines = merge_ports(lines)
     out += table(["Grade", "Runs", "Lanes", "Edge clock from", "Clock to IDDRX2F ECLK, routed",
                   "Data pad to IDDRX2F, routed", "Clock against data, UI", "IDDRX2F setup plus hold",
-                  "Eye left after jitter, aperture and scan error", "Margin each side"], lines)
+                  "Eye left after jitter, aperture and scan error", "Margin each side",
+                  "DELAYF taps in use, tracking included"], lines)
 
     # PPS
     lines = []
