@@ -55,8 +55,9 @@ primary clock line, DCCA to any clock pin   0           routed
 
 The last row matters most. The primary clock network spans the die, and its
 real delay from the DCCA to an I/O cell is certainly not zero, but neither
-nextpnr nor the Trellis database has a figure for it. The buffers' own delays
-are also missing from the SDF and are taken from the device data instead.
+nextpnr nor the Trellis database has a figure for it. The delays of the pad
+buffers themselves (pad to PADDI, PADDO to pad) are missing from the SDF too
+and are taken from the device data instead.
 Only the PPS input, which reaches a fabric flop through general routing,
 changes from seed to seed.
 
@@ -73,10 +74,10 @@ Assumed figures
    * - Primary clock network, pad buffer to an I/O cell, beyond the routed
        0.25 ns
      - 1.0 to 1.5 ns
-     - nextpnr's packer carries the DELAYG settings that the vendor provides
-       for inputs clocked from a primary clock (``SCLK_CENTERED`` 39,
-       ``SCLK_ALIGNED`` 50 and ``SCLK_ZEROHOLD`` 59 taps, 1.0 to 1.5 ns at
-       25 ps). They delay the data to make up for this network.
+     - nextpnr's packer has fixed DELAYG settings for inputs clocked from a
+       primary clock (``SCLK_CENTERED`` 39, ``SCLK_ALIGNED`` 50 and
+       ``SCLK_ZEROHOLD`` 59 taps, 1.0 to 1.5 ns at 25 ps), which delay the
+       data to make up for this network.
    * - RXC against RXD and RX_CTL on the board
      - 0.10 ns
      - matched traces
@@ -117,8 +118,8 @@ RGMII receive
 
 Each PHY's RXC enters a PCLK pin (H2, G2, L19) and reaches the IDDRX1F of
 RX_CTL and RXD[3:0] through a DCCA and a primary clock line, while the data
-goes straight from its pad into the IDDRX1F. The specification and the
-interface document have the PHY add its receive delay, so that at the node's
+goes straight from its pad into the IDDRX1F. The interface document has the
+PHY add its receive delay, so that at the node's
 pins the data is valid from TsetupR before to TholdR after every RXC edge.
 The IDDRX1F samples at the moment the clock edge reaches it, which is later
 than the data by the clock path less the data path. That difference is the
