@@ -21,6 +21,8 @@ Each figure carries its source:
   table of assumed figures below, and the budget must be rechecked when a
   better figure is known.
 
+Sampling points and margins computed from these are marked *derived*.
+
 The routed figures come from ``scripts/io_budget.py``, which traces every I/O
 cell's clock back through the clock buffers to its pad or PLL output in the
 SDF, reads the data connections of each pin, adds the device figures and
@@ -119,9 +121,8 @@ RGMII receive
 Each PHY's RXC enters a PCLK pin (H2, G2, L19) and reaches the IDDRX1F of
 RX_CTL and RXD[3:0] through a DCCA and a primary clock line, while the data
 goes straight from its pad into the IDDRX1F. The interface document has the
-PHY add its receive delay, so that at the node's
-pins the data is valid from TsetupR before to TholdR after every RXC edge.
-The IDDRX1F samples at the moment the clock edge reaches it, which is later
+PHY add its receive delay, so that at the node's pins the data is valid from
+TsetupR before to TholdR after every RXC edge. The IDDRX1F samples at the moment the clock edge reaches it, which is later
 than the data by the clock path less the data path. That difference is the
 sampling point after the RXC edge at the pins. Figures are in ns.
 
@@ -197,7 +198,8 @@ TsetupT, TholdT                             1.2, 1.2 ns   standard [#rgmii]_
 PLL1 CLKOS behind CLKOP                     2.0 ns        design
 PLL1 to the ODDRX1F of TXC, of the data     0.15, 0.15    routed
 TXC against data at the pins, routed        0.00          routed
-Line mismatch, PLL error, duty loss         see above     assumed
+Line mismatch, PLL error, duty loss         0.15, 0.15,   assumed
+                                            0.10 ns
 TXC edge after the data change, grade 8     1.67 to 2.33  derived
 Setup margin, grade 8 and 7                 0.47, 0.50    derived
 Hold margin, grade 8 and 7                  0.37, 0.40    derived
