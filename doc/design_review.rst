@@ -414,5 +414,8 @@ The state is updated as tests and runs land.
        past it, and all 16 blocks reach all four destinations as data, the
        oldest at age 2. On the table without the limit the grant was still
        held after 1,920 cycles and no destination got a block for 2,880
-       cycles.
-     - fixed, test passes
+       cycles. Two-link testbench ``takeover_copy_cut``: the receive line
+       cut 100 cycles into a copy, which still commits whole, and every
+       two-link test fails on a grant held 512 cycles (seen failing with
+       the commit removed from the link).
+     - fixed, tests pass

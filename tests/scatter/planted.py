@@ -18,7 +18,7 @@ WORK = os.path.join(ROOT, "build", "scatter", "planted")
 
 SCATTER = "scatter/scatter.sv"
 TABLE = "scatter/subband_table.sv"
-GROUPS = ["main", "timing", "live_copy", "copy_default", "arm"]
+GROUPS = ["main", "timing", "live_copy", "copy_default", "arm", "grant_timeout"]
 
 BUGS = [
     # scheduler
@@ -80,6 +80,10 @@ BUGS = [
      "!age_lost && !copy_claim;", "!age_lost;"),
     ("grant_during_emission", TABLE,
      "end else if (owned_at_link && lookup_idle) begin", "end else if (owned_at_link) begin"),
+    ("grant_never_withdrawn", TABLE,
+     "end else if (grant_timer[9]) begin", "end else if (1'b0) begin"),
+    ("hung_link_granted_again", TABLE,
+     "assign request_open = copy_request & ~barred;", "assign request_open = copy_request;"),
     ("copy_not_shown", TABLE,
      "{28'd0, refused, copied_at_bus, done, arm_busy}", "{28'd0, refused, 1'b0, done, arm_busy}"),
     # arm answered with the link_clk decision
@@ -101,10 +105,10 @@ BUGS = [
      "if (arm_request) request_bank <= view_bank ^ 2'd1;", "if (arm_request) request_bank <= view_bank;"),
     # active table read-back
     ("active_from_the_arm", TABLE,
-     "assign reached    = pending && !behind[63];", "assign reached    = pending;"),
+     "assign reached = pending && !behind[63];", "assign reached = pending;"),
     ("active_one_block_late", TABLE,
-     "assign reached    = pending && !behind[63];",
-     "assign reached    = pending && !behind[63] && behind != '0;"),
+     "assign reached = pending && !behind[63];",
+     "assign reached = pending && !behind[63] && behind != '0;"),
     ("since_lost_at_retire", TABLE,
      "since_old          <= switch_point;", "since_old          <= '0;"),
     ("active_entry_reads_shadow", TABLE,

@@ -1013,6 +1013,20 @@ module tb_scatter;
     deadline_value = 32;
   endtask
 
+  // link k copies version 7, unarmed, and takes effect from the next block
+  task automatic copy_version_7(int k);
+    copy_tables(k, 7, 9);
+    copy_active_version[k] = 7;
+    copy_armed[k]          = 0;
+    copy_commit[k]         = 1;
+    plan_switch            = last_bsn[0] + 1;
+    plan_version_new       = 7;
+    @(posedge link_clk);
+    #1;
+    copy_commit[k]  = 0;
+    copy_request[k] = 0;
+  endtask
+
   // A copy from a peer while blocks flow: scatter finishes the emission in
   // progress, starts none while the copy holds the table, and emits from the
   // copied table (version 7) after the commit.
@@ -1039,16 +1053,7 @@ module tb_scatter;
         end
         if (waited < 100) fail(test_name, $sformatf("granted after %0d cycles, during an emission", waited));
         wait_grant(3'b010, 0, "grant while blocks flow");
-        copy_tables(1, 7, 9);
-        copy_active_version[1] = 7;
-        copy_armed[1]          = 0;
-        copy_commit[1]         = 1;
-        plan_switch            = last_bsn[0] + 1;
-        plan_version_new       = 7;
-        @(posedge link_clk);
-        #1;
-        copy_commit[1]  = 0;
-        copy_request[1] = 0;
+        copy_version_7(1);
       end
     join
     drain(2);
@@ -1079,18 +1084,12 @@ module tb_scatter;
         send_block(n);
       end
       begin
-        int waited = 0;
         int emissions;
 
         // hung copy on link 1
         wait_bsn(base + 3, 250);
         copy_request[1] = 1;
-        while (copy_grant == '0 && waited < 2000) begin
-          @(posedge link_clk);
-          #1;
-          waited++;
-        end
-        wait_grant(3'b010, 0, "grant to the link that hangs");
+        wait_grant(3'b010, 2000, "grant to the link that hangs");
         copy_tables(1, 7, 9, 40);
         held = 41;
         while (copy_grant != '0 && held < 4 * BLOCK_CYCLES) begin
@@ -1122,16 +1121,8 @@ module tb_scatter;
         // link 2 copies past it
         copy_request[2] = 1;
         wait_grant(3'b100, 2000, "grant to link 2 past the hung link");
-        copy_tables(2, 7, 9);
-        copy_active_version[2] = 7;
-        copy_armed[2]          = 0;
-        copy_commit[2]         = 1;
-        plan_switch            = last_bsn[0] + 1;
-        plan_version_new       = 7;
-        @(posedge link_clk);
-        #1;
-        copy_commit[2]  = 0;
-        copy_request    = '0;
+        copy_version_7(2);
+        copy_request = '0;
       end
     join
     drain(3);

@@ -313,8 +313,8 @@
                        delay_ps[0], delay_ps[1]));
 
         case (test_name)
-            "takeover", "link_no_bsn_exchange", "link_bsn_load_skew", "link_bsn_sent_any_block",
-            "link_stale_table_snapshot": begin
+            "takeover", "takeover_copy_cut", "link_no_bsn_exchange", "link_bsn_load_skew",
+            "link_bsn_sent_any_block", "link_stale_table_snapshot": begin
                 // node 1 comes up without timing and with an empty table
                 timing_valid[1] = 1'b0;
                 timing_from_host[1] = 1'b0;
@@ -658,8 +658,8 @@
                 end
             end
 
-            "takeover", "link_no_bsn_exchange", "link_bsn_load_skew", "link_bsn_sent_any_block",
-            "link_stale_table_snapshot", "link_rejoin_bound": begin
+            "takeover", "takeover_copy_cut", "link_no_bsn_exchange", "link_bsn_load_skew",
+            "link_bsn_sent_any_block", "link_stale_table_snapshot", "link_rejoin_bound": begin
                 if (test_name == "link_rejoin_bound") begin
                     // node 1 reboots mid-run: link domains reset, timing and table lost
                     allow_drops = 1'b1;
@@ -678,12 +678,26 @@
                     adoptable[1] = 1'b1;
                     reset_node(1, 1'b1, 1'b1, 200);
                 end
+                if (test_name == "takeover_copy_cut") begin
+                    // Node 1's receive side is cut 100 cycles into its copy. The
+                    // copy runs from the held message, so it still commits whole.
+                    allow_drops = 1'b1;
+                    allow_downs = 1'b1;
+                    @(posedge copy_grant[1]);
+                    repeat (100) @(posedge link_clk[1]);
+                    note("cut 0 to 1 in the middle of the copy");
+                    cut_lines(1'b1, 1'b0, 3.0 * BLOCK_NS / 1000.0);
+                    note("cut repaired");
+                    expect_true(copies[1] == 1, "node 1 did not commit the copy cut in the middle");
+                    expect_true(training_lost[0] > 0, "the cut lost no training message");
+                end
                 rejoins = '{rx_rejoins[0], rx_rejoins[1]};
                 wait (loads[1] > 0);
                 expect_true(copies[1] == 1, "node 1 took the timing without copying the tables first");
                 wait_running("after the takeover", blocks);
                 wait_rejoin("after the takeover", rejoins);
-                for (int r = 0; r < 2; r++)
+                // the retraining after a cut sets the pace, not the load
+                for (int r = 0; r < 2 && test_name != "takeover_copy_cut"; r++)
                     expect_true(!after(rejoin_bsn[r], 32'(loaded_bsn[1] + 64'(bps[0]))),
                                 $sformatf("node %0d aligned at BSN %0d, more than one interval after the load at %0d",
                                           r, rejoin_bsn[r], loaded_bsn[1]));

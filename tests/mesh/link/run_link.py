@@ -37,6 +37,7 @@ TESTS = {
     "mismatch_blocks_per_sync": ("ci", ["+bps1=16"]),
     "mismatch_deadline": ("long", ["+deadline1=24"]),
     "takeover": ("ci", []),
+    "takeover_copy_cut": ("ci", []),
     # link model counterexamples
     "link_bsn_load_skew": ("long", ["+strobe_offset=430"]),
     "link_bsn_sent_any_block": ("long", ["+strobe_offset=-430"]),

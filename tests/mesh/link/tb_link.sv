@@ -407,6 +407,7 @@ module tb_link;
     bit         adoptable [2];
     int         takeover_offers [2];
     int         copies [2];
+    int         grant_cycles [2];
 
     function automatic logic [6:0] table_value(input int n, input int address, input int version);
         return 7'((address * 37 + n * 11 + version * 5 + 3) % 128);
@@ -418,6 +419,11 @@ module tb_link;
 
             if (copy_request[n] && adoptable[n] && !copy_grant[n])
                 copy_grant[n] <= 1'b1;
+
+            // the subband table withdraws a grant held 512 cycles
+            if (copy_grant[n] && copy_request[n]) grant_cycles[n]++;
+            else grant_cycles[n] = 0;
+            if (grant_cycles[n] == 512) fail($sformatf("node %0d held its copy grant 512 cycles", n));
             if (copy_write[n]) begin
                 if (!copy_grant[n]) fail($sformatf("node %0d copy_write without copy_grant", n));
                 copied_entry[n][copy_addr[n]] = copy_data[n];

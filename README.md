@@ -174,9 +174,8 @@ as it stands; each still runs, and the run fails if one of them passes.
 12. Scatter and table: a copy grant that a link neither commits nor drops
     is withdrawn after 512 `link_clk` cycles (R29), so scatter's emissions
     pause for a little over one block and then go on, but no register
-    counts the withdrawals and the two-link testbench has no link cut in the
-    middle of a copy; a training message built while a copy writes the table
-    is unreliable; a digitizer port more than 8 blocks ahead of the other
+    counts the withdrawals; a training message built while a copy writes the
+    table is unreliable; a digitizer port more than 8 blocks ahead of the other
     can lose a frame when its ring slot is taken.
 13. Gearing start-up: for about 5 us after a `link_io` or `dig` reset ends
     the bus sees the domain as out of reset while the sequence still holds
