@@ -1,4 +1,4 @@
-# I/O budget script on committed SDF excerpts, with a planted case
+# I/O budget script on committed SDF excerpts, with planted cases
 
 ROOT   := $(abspath ../..)
 BUILD  ?= $(ROOT)/build/io_budget

@@ -12,15 +12,19 @@ ROOT = Path(__file__).resolve().parent.parent.parent
 CASES = ROOT / "tests" / "cases"
 
 # name, SDF, lines to drop, extra options, exit code, messages that must appear, messages that must not
-RECEIVE_HOLD = [f"RGMII receive port {port}, grade 8 (grade8_case): hold" for port in range(3)]
+RECEIVE = "RGMII receive port {}, grade 8 (grade8_case): {}"
 TABLE = [
-    ("routed-model-only", "io_budget_routed.sdf", None, ["--insertion", "0", "0"], 0,
+    ("assumed-insertion", "io_budget_routed.sdf", None, [], 0,
      ["pass, no negative margin"], ["NEGATIVE"]),
-    ("assumed-insertion", "io_budget_routed.sdf", None, [], 1,
-     RECEIVE_HOLD + ["FAIL, 3 negative margins"], ["RGMII transmit", "LVDS"]),
-    ("planted-txc-skew", "io_budget_txc_skew.sdf", None, ["--insertion", "0", "0"], 1,
+    ("routed-model-only", "io_budget_routed.sdf", None, ["--insertion", "0", "0"], 1,
+     [RECEIVE.format(port, "setup") for port in range(3)] + ["FAIL, 3 negative margins"],
+     ["hold", "RGMII transmit", "LVDS"]),
+    ("planted-rx-skew", "io_budget_rx_skew.sdf", None, [], 1,
+     [RECEIVE.format(1, "setup"), RECEIVE.format(2, "hold"), "FAIL, 2 negative margins"],
+     ["port 0", "RGMII transmit"]),
+    ("planted-txc-skew", "io_budget_txc_skew.sdf", None, [], 1,
      [f"RGMII transmit port {port}, grade 8 (grade8_case): hold" for port in range(3)], ["RGMII receive"]),
-    ("txc-path-missing", "io_budget_routed.sdf", "clocks.pll1/CLKOS", ["--insertion", "0", "0"], 2,
+    ("txc-path-missing", "io_budget_routed.sdf", "clocks.pll1/CLKOS", [], 2,
      ["clocks.eth_txc_gbuf/CLKI: 0 drivers in the SDF"], []),
 ]
 
