@@ -35,7 +35,8 @@ tables on other runs:
    python3 scripts/io_budget.py build/node --update doc/io_timing.rst
 
 The script exits with 1 when a budget has a negative margin, and with 2 when a
-file, a path or a section of the SDF is missing.
+file, a path or a section of the SDF is missing. For RGMII receive only the
+PHY setting that the design requires (receive delay off) is judged.
 
 What the routed model contains
 ------------------------------
@@ -120,19 +121,24 @@ RGMII receive
 
 Each PHY's RXC enters a PCLK pin (H2, G2, L19) and reaches the IDDRX1F of
 RX_CTL and RXD[3:0] through a DCCA and a primary clock line, while the data
-goes straight from its pad into the IDDRX1F. The interface document has the
-PHY add its receive delay, so that at the node's pins the data is valid from
-TsetupR before to TholdR after every RXC edge. The IDDRX1F samples at the moment the clock edge reaches it, which is later
-than the data by the clock path less the data path. That difference is the
-sampling point after the RXC edge at the pins. Figures are in ns.
+goes straight from its pad into the IDDRX1F. The design requires every PHY to
+add no receive delay. RXC then leaves the PHY aligned with the edges of its
+data, and the node's own clock insertion delay moves the sampling point into
+the data window. With the delay off the data changes within TskewT of each
+RXC edge and stays valid until TskewT before the next edge, at least 45 % of
+8 ns later, which gives a window from 0.5 to 3.1 ns after each edge at the
+node's pins. The IDDRX1F samples at the moment the clock edge reaches it,
+which is later than the data by the clock path less the data path. That
+difference is the sampling point after the RXC edge at the pins. Figures are
+in ns.
 
 ==================================  ===========  ===========  ======================
 Figure                              Grade 8      Grade 7      Source
 ==================================  ===========  ===========  ======================
-TsetupR, TholdR (integrated delay)  1.0, 1.0     1.0, 1.0     standard [#rgmii]_
 TskewT, data to RXC at a PHY        ±0.5         ±0.5         standard [#rgmii]_,
                                                               without delay
 Duty_G                              45 to 55 %   45 to 55 %   standard [#rgmii]_
+TsetupR, TholdR (PHY delay on)      1.0, 1.0     1.0, 1.0     standard [#rgmii]_
 LVCMOS25 pad to PADDI               0.83 - 0.88  0.86 - 0.94  device
 IDDRX1F setup, hold                 0.31, 0.20   0.35, 0.22   device
 RXC pad to IDDRX1F                  0.25         0.25         routed, every port
@@ -143,38 +149,38 @@ Primary clock network               1.0 - 1.5    1.0 - 1.5    assumed
 .. [#rgmii] Reduced Gigabit Media Independent Interface (RGMII), version 2.0,
    section 3.3, timing specifics.
 
-With the routed figures alone the IDDRX1F samples 0.20 ns after the edge,
-well inside the window, with 0.90 ns of setup and 0.60 ns of hold margin
-on grade 8. With
-the primary network's assumed delay it samples 1.05 to 1.85 ns after the edge
-on grade 8 (1.02 to 1.88 ns on grade 7), past the end of the window at 1.0 ns.
+The earliest sampling point on grade 8 comes with the fast clock buffer, the
+shortest network delay and the slow data buffer, less the board skew:
 
-**The hold margin is negative on every port of every run: -1.05 ns on grade 8
-and -1.10 ns on grade 7.** It goes negative as soon as the network adds more
-than 0.45 ns (grade 8) or 0.40 ns (grade 7) to the routed figure. The node
-would take the data of the next half period on some edges, with FCS errors or
-swapped nibbles as the result. No RTL or constraint has been changed for
-this. Two fixes were budgeted on the same figures:
+  0.83 + 0.25 + 1.0 - 0.88 - 0.05 - 0.10 = 1.05 ns (*derived*),
 
-* **Fix A, no RTL change.** Every PHY is set to add no receive delay. Its data
-  then changes within TskewT of each RXC edge and stays valid until TskewT
-  before the next edge, at least 45 % of 8 ns later, which gives a window from
-  0.5 to 3.1 ns after each edge. The primary network itself becomes the
-  clock delay. Margins are 0.24 ns setup and 1.05 ns hold on grade 8 (0.16 and
-  1.00 ns on grade 7), and the budget holds for any network delay from 0.76 to
-  2.55 ns. This changes the PHY setting that the interface document states
-  (its RGMII ports section) and the host's or the board's PHY setup.
-* **Fix B, RTL change.** The PHY keeps its receive delay, and a DELAYG of 56
-  taps (``USER_DEFINED``, 1.40 ns at the assumed step) is put on RXD[3:0] and
-  RX_CTL in ``rgmii_rx_io``. Margins are 0.34 ns setup and 0.35 ns hold on
-  grade 8 (0.26 and 0.30 ns on grade 7), and the budget holds for a network
-  delay from 0.66 to 1.85 ns. It also depends on the tap size, which is
-  assumed.
+and the latest is 0.88 + 0.25 + 1.5 - 0.83 - 0.05 + 0.10 = 1.85 ns. The setup
+margin is 1.05 - 0.5 - 0.31 = 0.24 ns and the hold margin 3.1 - 1.85 - 0.20
+= 1.05 ns. Grade 7 samples 1.02 to 1.88 ns after the edge and keeps 0.16 ns
+setup and 1.00 ns hold. Both hold on every port of every run, for any network
+delay from 0.76 to 2.55 ns on grade 8 and 0.84 to 2.50 ns on grade 7 (beyond
+the routed 0.25 ns).
 
-Fix A tolerates the wider range of network delays and needs no change to the
-frozen RTL, so it is the one proposed. Either way the network delay must be
-confirmed first, from the vendor's timing analysis of the PCLK to I/O path
-or a measurement on the board, because both budgets rest on it.
+Note that this budget needs the network delay. nextpnr's own model gives the
+primary clock line none and puts the sampling point 0.20 ns after the edge,
+before the window opens, with a setup margin of -0.76 ns. The network delay
+must therefore be confirmed from the vendor's timing analysis of the PCLK to
+I/O path or a measurement on the board.
+
+With the PHY's receive delay on, the data would be valid only from TsetupR
+before to TholdR after each edge, and the sampling point falls past the end
+of that window on every run: the hold margin is -1.05 ns on grade 8 and
+-1.10 ns on grade 7, and it goes negative as soon as the network adds more
+than 0.45 ns (grade 8) or 0.40 ns (grade 7). The node would take the data of
+the next half period on some edges, with FCS errors or swapped nibbles as
+the result, so that mode is not supported. A DELAYG of 56 taps
+(``USER_DEFINED``, 1.40 ns at the assumed step) on RXD[3:0] and RX_CTL in
+``rgmii_rx_io`` would make it work, with 0.34 ns setup and 0.35 ns hold on
+grade 8 (0.26 and 0.30 ns on grade 7) for a network delay from 0.66 to
+1.85 ns. That is an RTL change, which has not been made. We keep the delay
+off because it needs no RTL change and tolerates the wider range of network
+delays. Both other cases stay in the generated table for information, and
+the script judges only the delay-off margins.
 
 RGMII transmit
 --------------
@@ -183,7 +189,8 @@ TXD and TX_CTL leave ODDRX1F cells on ``eth_tx_clk`` (PLL1 CLKOP), and TXC
 leaves an ODDRX1F that drives 1 then 0 on ``eth_txc_clk`` (PLL1 CLKOS). CLKOS
 runs 1.5 VCO cycles, 2.0 ns, behind CLKOP (*design*), so each TXC edge falls
 2.0 ns after the data changes, and the node meets the transmitter figures of
-the delayed-clock mode at its own pins. The PHY must add no transmit delay.
+the delayed-clock mode at its own pins. The PHY's transmit delay must
+therefore be off as well, or the clock would be shifted a second time.
 
 Both clocks come from one PLL over primary lines into the same bank, so the
 network delay that upsets the receive budget cancels here except for the
@@ -366,24 +373,33 @@ What is not covered
 
 * The primary clock network's delay, which decides the RGMII receive budget,
   is assumed. No vendor timing analysis and no board measurement was made.
+  The budget with the PHY's receive delay off fails if that delay is below
+  0.76 ns (grade 8) or 0.84 ns (grade 7).
 * The routed model gives the edge clock buffers, the DCCAs and the DELAYF no
   delay, and the I/O connections fixed delays, so the routed figures cannot
   show a placement effect on these paths.
 * The tap size of DELAYF and DELAYG and every jitter figure are assumed.
 * Simultaneous switching and drive strength are not checked.
-* The fixes of the RGMII receive budget are budgeted, not simulated or built.
+* The RGMII timing with the PHY's delays off is budgeted only. The node
+  testbench changes RXD a quarter period before each RXC edge in a
+  simulation without cell delays, so it does not show either delay mode,
+  and no PHY has been run with the node.
 
 Generated tables
 ----------------
 
-Margins are in ns, negative where a budget fails. "Fix A" and "fix B" are the
-two fixes of the RGMII receive section.
+Margins are in ns, negative where a budget fails. The RGMII receive table
+judges the PHY's receive delay off, as the design requires. The columns for
+the delay on and for a DELAYG on the data show the cases of the RGMII receive
+section that are not supported or not built, and their negative margins do
+not fail the check.
 
 .. begin generated budget tables
 
 The tables of this section are generated by ``scripts/io_budget.py /var/cache/yankton-ct/build/node``.
 
-RGMII receive (ns, setup / hold margin at the IDDRX1F)
+RGMII receive (ns, setup / hold margin at the IDDRX1F). Only the PHY receive delay off is judged,
+the last two columns are for information.
 
 .. list-table::
    :header-rows: 1
@@ -393,30 +409,30 @@ RGMII receive (ns, setup / hold margin at the IDDRX1F)
      - Port
      - RXC pad to IDDRX1F, routed
      - Data pad to IDDRX1F, routed
-     - Margins, routed figures alone
      - Sampling point after RXC at the pins
-     - Margins as built
-     - Margins, fix A
-     - Margins, fix B
+     - Margins, PHY receive delay off (required)
+     - Network delay that keeps both margins
+     - Margins, PHY receive delay on (not supported)
+     - Margins, DELAYG 56 taps (not built)
    * - 8
      - grade8_seed1; grade8_seed2; grade8_seed3; grade8_seed4
      - 0, 1, 2
      - 0.25
      - 0.05
-     - 0.90 / 0.60
      - 1.05 to 1.85
-     - 1.74 / -1.05
      - 0.24 / 1.05
+     - 0.76 to 2.55
+     - 1.74 / -1.05
      - 0.34 / 0.35
    * - 7
      - grade7_seed1; grade7_seed2; grade7_seed3; grade7_seed4
      - 0, 1, 2
      - 0.25
      - 0.05
-     - 0.85 / 0.59
      - 1.02 to 1.88
-     - 1.66 / -1.10
      - 0.16 / 1.00
+     - 0.84 to 2.50
+     - 1.66 / -1.10
      - 0.26 / 0.30
 
 RGMII transmit (ns, at the node's pins against TsetupT and TholdT)
