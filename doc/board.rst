@@ -105,7 +105,8 @@ phase drift.
    * - ``rgmii_rxc[k]``
      - 125 MHz
      - the PHY's, usually +-100 ppm (the testbench uses +-50 ppm)
-     - LVCMOS25, with the receive delay added by the PHY. A port's receive
+     - LVCMOS25, with the data edges, since the PHY adds no receive delay.
+       A port's receive
        domain is held in reset while its RXC has stopped, and the register
        protocol runs only on port 0, so the PHY of port 0 must give RXC
        before the host can reach the node.
@@ -179,13 +180,15 @@ design expects the following of each PHY.
      - RGMII, 4-bit data on both edges of a 125 MHz clock
      - board (PHY straps)
    * - Transmit delay
-     - none in the PHY, because TXC leaves the node 90 degrees after the
-       data
-     - board straps or a vendor register, through ``phy_extra_writes``
+     - off, because TXC leaves the node 90 degrees after the data
+     - board straps or the PHY's own registers, through
+       ``phy_vendor_writes``
    * - Receive delay
-     - added in the PHY, so RX_CTL and RXD are valid within 1.0 ns of each
-       RXC edge at the node's pins (*assumed*)
-     - board straps or a vendor register, through ``phy_extra_writes``
+     - off, so RX_CTL and RXD change with each RXC edge and the node's
+       clock network places the sampling point. The node does not work
+       with this delay on.
+     - board straps or the PHY's own registers, through
+       ``phy_vendor_writes``
    * - MDIO address
      - 1, 2 and 3 for ports 0, 1 and 2 (*assumed*, the client's default and
        the testbench's PHY model)
@@ -198,9 +201,11 @@ design expects the following of each PHY.
      - fixed by the design
 
 The delay settings of an RGMII PHY are vendor registers, so the design gives
-them no address. The bring-up writes the standard clause 22 registers below
-after any vendor writes the board needs, and checks them through
-``mdio_status``. The register numbers and bits are those of IEEE 802.3,
+them no address. Where the straps leave either delay on, the host's
+configuration lists the PHY's own register writes that turn it off in
+``phy_vendor_writes``, and states both delays off in ``phy_rgmii_delays``.
+The bring-up sends those writes first, then writes the standard clause 22
+registers below and checks them through ``mdio_status``. The register numbers and bits are those of IEEE 802.3,
 clause 22.
 
 .. list-table::

@@ -39,12 +39,27 @@ Sequence
 --------
 
 The configuration is a JSON file whose keys are those of ``DEFAULTS`` in the
-client: the host and node addresses, PHY addresses and extra PHY writes,
+client: the host and node addresses, PHY addresses, the PHY's RGMII delays
+and the PHY's own register writes that set them,
 ``blocks_per_sync``, ``deadline``, the sync BSN to load, the subband table
 and its version, the weight rows, ``requant_shift``, the ports to enable and
 their destinations. Without a sync BSN the client takes the BSN of the next
 whole UTC second, which is right for a 1 s PPS when the host clock is
 synchronized.
+
+``phy_rgmii_delays`` must say ``receive`` and ``transmit`` off, which is the
+default, and the client refuses a configuration that says otherwise, because
+the node's RGMII timing holds only with both of the PHY's delays off (I/O
+timing budgets, section RGMII receive). The client knows no PHY, so the
+registers and values in ``phy_vendor_writes`` are the PHY's own, taken from
+its data sheet. It is empty by default, for a board whose straps already
+turn both delays off. The test scenario below has these two keys, with a
+write to register 31 that stands for whatever the PHY's data sheet gives:
+
+.. code-block:: json
+
+   "phy_rgmii_delays": {"receive": "off", "transmit": "off"},
+   "phy_vendor_writes": [[31, 291]]
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +81,10 @@ synchronized.
        ``phy_reset_us``
      - every write answers 0, and ``phy_reset`` reads 0
    * - PHY setup
-     - for each PHY, one ``mdio_command`` per transaction: the board's extra
-       writes (RGMII delays), then registers 9, 4 and 0 as in the Board
-       interface document, then reads of 9 and 0
+     - for each PHY, one ``mdio_command`` per transaction: the writes of
+       ``phy_vendor_writes`` that turn the RGMII receive and transmit delays
+       off, then registers 9, 4 and 0 as in the Board interface document,
+       then reads of 9 and 0
      - ``mdio_status`` bit 0 clear about 30 us after each command (a
        transaction takes 25.6 us), read data in bits 31:16 as written
    * - PHY link
@@ -161,7 +177,7 @@ and the beamlet frames of each port: FCS, IPv4 checksum, the configured
 destination and station, the port's own source address, a BSN that steps
 by 3 on its port and the sync flag. The scenario is
 ``tests/cases/host_client.json``: node 1, 16 blocks per sync, a deadline of
-8, a rotated subband table of version 3, three weight rows and an extra PHY
+8, a rotated subband table of version 3, three weight rows and a vendor PHY
 write to register 31.
 
 The same scenario is run again with every request after the first spoilt in
@@ -204,5 +220,6 @@ Not covered
   model are the other node tests' job.
 * The scenario loads three of the 640 weight rows, because a full load of
   250 requests would take about 5 ms of simulation.
-* The RGMII delay writes are vendor registers, so the client sends whatever
-  ``phy_extra_writes`` lists and checks only that each transaction ends.
+* The RGMII delay writes are the PHY's own registers, so the client sends
+  whatever ``phy_vendor_writes`` lists and checks only that each transaction
+  ends. Whether the PHY's delays are really off is not read back.

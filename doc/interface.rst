@@ -234,14 +234,37 @@ Every port runs at 1000 Mb/s full duplex only, and the host sets the PHY to
 that mode through MDIO. Frames carry a preamble of seven 0x55 bytes and the
 SFD, at least 12 bytes of gap, and are padded to 60 bytes before the FCS.
 
+Every PHY must have both its RGMII delays off, the transmit delay and the
+receive delay, because the node places its own clock edges on both sides.
+
+.. list-table:: PHY setting required by the node
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Setting
+     - Required
+     - Timing at the node's pins
+   * - RGMII transmit delay
+     - off
+     - TXC edges 2 ns after each change of TXD and TX_CTL
+   * - RGMII receive delay
+     - off
+     - RXD and RX_CTL change within 0.5 ns of each RXC edge
+   * - Speed and duplex
+     - 1000 Mb/s full duplex
+     - 125 MHz on TXC and RXC
+
 Transmit uses ODDRX1F on ``eth_tx_clk``, and TXC is the 90-degree copy from
-PLL1, so TXC edges fall in the middle of the data. The PHY must add no
-transmit delay. At the PHY pins the data is valid from 1.2 ns before to 1.2
-ns after each TXC edge (*assumed* 0.8 ns of output and board skew against the
-2 ns offset). Receive uses IDDRX1F clocked by RXC, and the PHY must add its
-receive delay, so that RX_CTL and RXD are valid from 1.0 ns before to 1.0 ns
-after each RXC edge at the node's pins (*assumed*, the usual delayed-clock
-figures).
+PLL1, so TXC edges fall in the middle of the data. At the PHY pins the data
+is valid from 1.2 ns before to 1.2 ns after each TXC edge (*assumed* 0.8 ns
+of output and board skew against the 2 ns offset). A PHY that added its own
+transmit delay would shift the clock a second time.
+
+Receive uses IDDRX1F clocked by RXC. RXC arrives with the data edges, and the
+delay of the node's primary clock network moves the sampling point into the
+middle of the data. A PHY with its receive delay on is not supported,
+because the node would then sample after the data has changed (I/O timing
+budgets, section RGMII receive).
 
 .. list-table:: Frames sent and received
    :header-rows: 1

@@ -387,6 +387,8 @@ def weight_word(real, imaginary):
     return (imaginary & 0xFFFF) << 16 | (real & 0xFFFF)
 
 
+RGMII_DELAYS_OFF = {"receive": "off", "transmit": "off"}
+
 DEFAULTS = {
     "host": {"mac": "02:00:00:00:10:01", "ip": "10.0.0.100", "port": 5000},
     "node": {"mac": "02:00:00:00:00:00", "ip": "10.0.0.1"},
@@ -395,7 +397,8 @@ DEFAULTS = {
     "phy_addresses": [1, 2, 3],
     "phy_reset_us": 0.0,
     "phy_ready_us": 0.0,
-    "phy_extra_writes": [],
+    "phy_rgmii_delays": {"receive": "off", "transmit": "off"},
+    "phy_vendor_writes": [],
     "phy_link": True,
     "phy_link_us": 5000000.0,
     "blocks_per_sync": 156250,
@@ -419,6 +422,14 @@ def load_config(path=None, overrides=None):
         with open(path) as handle:
             config.update(json.load(handle))
     config.update(overrides or {})
+
+    # The delays are set by the PHY's own registers in phy_vendor_writes, or
+    # by its straps, so the client cannot read them back. It refuses a
+    # configuration that says either is on, because the node's RGMII timing
+    # holds only with both off.
+    if config["phy_rgmii_delays"] != RGMII_DELAYS_OFF:
+        raise ValueError("phy_rgmii_delays is %s, the node needs %s" % (config["phy_rgmii_delays"], RGMII_DELAYS_OFF))
+
     if config["table"] is None:
         config["table"] = default_table()
     if config["sync_bsn"] is None:
@@ -465,7 +476,7 @@ def bringup_plan(config):
                  wait_us=config["phy_reset_us"])
     transactions = []
     for phy in phys:
-        for register, data in config["phy_extra_writes"]:
+        for register, data in config["phy_vendor_writes"]:
             transactions.append((1, phy, register, data, None))
         transactions += [(1, phy, GBCR, GBCR_1000_FULL, None), (1, phy, ANAR, ANAR_NO_10_100, None),
                          (1, phy, BMCR, BMCR_1000_FULL_AUTONEG, None),

@@ -109,6 +109,14 @@ def test_register_names():
         host.address_of("no_such_register")
 
 
+def test_rgmii_delays_must_be_off():
+    assert host.load_config()["phy_rgmii_delays"] == {"receive": "off", "transmit": "off"}
+    assert host.load_config(CONFIG)["phy_rgmii_delays"] == {"receive": "off", "transmit": "off"}
+    for delays in ({"receive": "on", "transmit": "off"}, {"receive": "off", "transmit": "on"}, {}):
+        with pytest.raises(ValueError, match="phy_rgmii_delays"):
+            host.load_config(CONFIG, {"phy_rgmii_delays": delays})
+
+
 def test_mdio_word():
     assert host.mdio_word(1, 2, 4, 0x1234) == 1 << 28 | 2 << 21 | 4 << 16 | 0x1234
 
