@@ -64,8 +64,8 @@ module tb_four_state;
   always #4.0001 rgmii_rxc[2] = ~rgmii_rxc[2];
 
   // Register request on port 0, from four_state.py. Each nibble changes a
-  // quarter period before the RXC edge that samples it, as from a PHY that
-  // adds its receive delay.
+  // quarter period before the RXC edge that samples it, to avoid a race in a
+  // simulation without cell delays.
   reg [7:0] request_bytes [0:2047];
   integer   request_length = 0;
 
