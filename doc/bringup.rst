@@ -185,7 +185,7 @@ its IPv4 header checksum (``--plant ipv4-checksum``). The node must drop
 them, so the client's check must find the first of them without a reply and
 the testbench must report it unanswered, or the planted case fails.
 
-.. list-table:: Results at commit 172c693
+.. list-table:: Results at commit e6a167f
    :header-rows: 1
    :widths: 28 16 56
 
@@ -193,13 +193,13 @@ the testbench must report it unanswered, or the planted case fails.
      - Result
      - Figures
    * - ``make test-host``
-     - 29 passed
-     - 0.2 s
+     - 30 passed
+     - 0.2 s, among them the refusal of a configuration with a PHY delay on
    * - ``top_host_client``
      - pass
      - 58 requests, 107 testbench checks and 66 client checks pass, 2.56 ms
-       simulated in 140 s with the machine shared; 4 packets a port over 12 blocks, none dropped; 9
-       beamlet frames a port checked
+       simulated in 74 s with the machine shared; 4 or 5 packets a port over
+       12 blocks, none dropped; 9 beamlet frames a port checked
    * - ``top_host_client_planted``
      - caught
      - 64 of 66 client checks fail, the first at the first spoilt request

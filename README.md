@@ -78,7 +78,8 @@ Figures name the commit and run that made them.
 | Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 2, 3 and 4 at both commits; every clock met on seeds 1, 3 and 4, seed 2 misses `bf_clk`; no hold violation listed | 99bb31e: `bf_clk` 119.3 (miss) to 125.0 MHz (target 120), `link_clk` 76.7 to 80.5 (75); 6112434: `bf_clk` 116.0 (miss, seed 2) and 125.2 to 127.6, `link_clk` 76.9 to 81.2; every other clock met with at least 5 % | 99bb31e, 6112434 |
 | Whole-node place and route without the mesh links | routed, every clock met | grade 8: four seeds met every clock at 103c9d3; after the Ethernet reset fix seed 3 `eth_tx_clk` 176.4 MHz (was 130.8); grade 7: seeds 2 to 4 met, seed 1 missed `eth_rx_clk[1]` (122.7 MHz) | 103c9d3, 30b2b76 |
 | Board interface and host bring-up documents | written, pin table generated from `constraints/pins.csv` and compared in CI (the bad pin table seen to fail) | | 3ca2386 |
-| Host register client | 29 unit tests pass; bring-up replayed at the pins passes, planted IPv4 checksum caught; both in CI | 58 requests, 107 testbench and 66 client checks, 2.56 ms simulated in 140 s; 4 packets a port over 12 blocks | 172c693 |
+| Host register client | 30 unit tests pass; bring-up replayed at the pins passes, planted IPv4 checksum caught; both in CI | 58 requests, 107 testbench and 66 client checks, 2.56 ms simulated in 74 s; 4 or 5 packets a port over 12 blocks | e6a167f |
+| I/O timing budgets (`doc/io_timing.rst`) | every budget positive with the PHY's RGMII delays off (full group); CI cases pass, planted receive and transmit skews caught | RGMII receive setup / hold 0.24 / 1.05 ns grade 8, 0.16 / 1.00 ns grade 7 with an assumed network delay; transmit 0.47 / 0.37 and 0.50 / 0.40 ns; `runs/io_budget.md` | 99bb31e (routed runs), ad0a4df |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing (16 checks, each seen to fail on a planted fault), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle | 05aff05 |
 | Line coverage (`make coverage`, full group) | combined figure met, node testbench alone missed (listed) | 94.0 % of 4,886 `rtl/` lines with every testbench's CI set, node testbench alone 81.4 % (mesh 60.8 %); 47 minutes on three job slots; three planted inputs caught | bfbec10 |
 | Testbench on the synthesized netlist, four-state node run | pass, full group; each seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 1,226 s on a loaded machine); 19 control pin bits never X or Z from 20 us after the last domain reset for 60 us, elaborated RTL in Icarus, with one register request (`runs/netlist.md`) | 4a88c10, 20ab3bb |
@@ -200,8 +201,15 @@ as it stands; each still runs, and the run fails if one of them passes.
     D0 first, the DELAYF direction and 25 ps taps agree with the vendor's
     simulation models but not with device data.
 15. nextpnr does not time the edge-clock to divided-clock transfer inside the
-    gearing cells or the bank 3 neighbour edge clock, and no I/O timing
-    budget has been computed. Hold is checked only by nextpnr's own
+    gearing cells or the bank 3 neighbour edge clock. Every external
+    interface has an I/O timing budget (`doc/io_timing.rst`, routed runs of
+    99bb31e), and the RGMII receive budget holds only with every PHY's
+    receive delay off, as the design now requires (transmit delay off as
+    before). It rests on an assumed 1.0 to 1.5 ns primary clock network
+    delay, which nextpnr gives as zero, and fails setup below 0.76 ns
+    (grade 8). Simultaneous switching and the drive strength of the RGMII
+    outputs cannot be checked here, as no figures for them are on this
+    machine. Hold is checked only by nextpnr's own
     analysis, which covers register paths within one clock at one delay
     corner per grade; `tests/hold` (CI) shows that it lists violations on a
     planted clock skew and stays silent on a clean case (`runs/hold.md`), so
@@ -301,8 +309,9 @@ as it stands; each still runs, and the run fails if one of them passes.
     real network, only against a loopback stand-in; the simulated bring-up
     loads three of the 640 weight rows and idle digitizer lanes, so its
     beamlets are all zero; a request resent after a lost reply is executed
-    again, so a resent arm answers refused; the RGMII delay settings are
-    vendor registers that the client writes blind from its configuration.
+    again, so a resent arm answers refused; the RGMII delay settings are the
+    PHY's own registers, which the client writes from `phy_vendor_writes`
+    without reading the delays back.
 29. Board interface (`doc/board.rst`): no pin sets a drive strength, so the
     LVCMOS outputs use the tools' default, which has not been checked
     against any board trace; series termination, the MDIO pull-up value,
