@@ -262,7 +262,7 @@ transmit delay would shift the clock a second time.
 
 Receive uses IDDRX1F clocked by RXC. RXC arrives with the data edges, and the
 delay of the node's primary clock network moves the sampling point into the
-middle of the data. A PHY with its receive delay on is not supported,
+data window, 0.5 to 3.1 ns after the edge. A PHY with its receive delay on is not supported,
 because the node would then sample after the data has changed (I/O timing
 budgets, section RGMII receive).
 
