@@ -78,11 +78,53 @@ PLANTS = [
      "reset_sync read_reset_sync (.clk(read_clk), .rst_in(reset_any), .rst_out(read_reset));",
      "reset_sync read_reset_sync (.clk(read_clk), .rst_in(read_rst), .rst_out(read_reset));",
      "top_resets_quiet", "command_replay"),
+    ("reorder_link_side_misses_bf_reset", "rtl/reorder/reorder.sv",
+     "reset_sync link_cross_reset (.clk(link_clk), .rst_in(link_rst | bf_rst), .rst_out(link_cross_rst));",
+     "reset_sync link_cross_reset (.clk(link_clk), .rst_in(link_rst), .rst_out(link_cross_rst));",
+     "top_resets_output", "reorder_announce_in_reset"),
+    ("reorder_read_survives_reset", "rtl/reorder/reorder.sv",
+     "      reading        <= 1'b0;\n      read_word      <= '0;\n",
+     "      read_word      <= '0;\n",
+     "top_resets_output", "reorder_read_stale"),
+    ("reorder_held_bsn_corrupted", "rtl/reorder/reorder.sv",
+     "      hold_bsn  <= read_bsn;",
+     "      hold_bsn  <= read_bsn ^ 64'd1;",
+     "top_resets_quiet", "reorder_torn"),
+    ("weight_enable_held", "rtl/beamformer/bf_weight_control.sv",
+     "    write_enable <= '0;\n",
+     "",
+     "top_resets_quiet", "weight_write_in_reset"),
+    ("weight_copy_owed_by_reset", "rtl/beamformer/bf_weight_control.sv",
+     "    if (bus_rst)\n      read_owed <= 1'b0;",
+     "    if (bus_rst)\n      read_owed <= 1'b1;",
+     "top_resets_quiet", "weight_copy_stale"),
+    ("table_entry_port_ignores_reset", "rtl/scatter/subband_table.sv",
+     "  always_ff @(posedge bus_clk)\n    if (bus_rst) begin\n      entry_write   <= 1'b0;\n"
+     "      entry_refresh <= 1'b0;\n      refresh_write <= 1'b0;\n      refresh_index <= '0;\n    end else begin\n",
+     "  always_ff @(posedge bus_clk)\n    begin\n",
+     "top_resets_quiet", "table_write_in_reset"),
+    ("table_arm_seen_set_by_reset", "rtl/scatter/subband_table.sv",
+     "if (link_cross_rst) request_seen <= 1'b0;",
+     "if (link_cross_rst) request_seen <= 1'b1;",
+     "top_resets_quiet", "table_arm_stale"),
+    ("table_state_not_resent", "rtl/scatter/subband_table.sv",
+     "      record_resend <= 1'b1;",
+     "      record_resend <= 1'b0;",
+     "top_resets_quiet", "table_state_first"),
+    ("table_owned_without_request", "rtl/scatter/subband_table.sv",
+     "copy_owned <= want_at_bus && !host_touched && !host_write;",
+     "copy_owned <= !host_touched && !host_write;",
+     "top_resets_quiet", "table_copy_stale"),
 ]
 
 # The bus side must also skip its own in-reset decisions for the bridge plant,
-# and the packetizer its own idle in a buffer reset for the slot plant
+# and the packetizer its own idle in a buffer reset for the slot plant. The
+# entry port plant also needs a shadow refresh owed from configuration, so
+# that the refresh runs while the power-up reset still holds the bus.
 EXTRA = {
+    "table_entry_port_ignores_reset": [
+        ("rtl/scatter/subband_table.sv", "logic [1:0] shadow_source = 2'd0;", "logic [1:0] shadow_source = 2'd1;"),
+    ],
     "packet_writer_ignores_reset": [
         ("rtl/ethernet/beamlet_packetizer.sv",
          "      if (buffer_reset)\n        state <= IDLE;\n", ""),

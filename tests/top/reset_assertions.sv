@@ -313,6 +313,231 @@ module command_fifo_reset_check (
         end
 endmodule
 
+// Reorder slot handshake: the link end, which announces each block to bf_clk,
+// is held in reset while either side is, every block read was announced since the last reset with
+// the same BSN, no word leaves for a read that started before the reset, and
+// a block checked in the first link_clk cycle after the crossing reset is
+// announced.
+module reorder_slot_reset_check (
+    input logic        link_clk,
+    input logic        bf_clk,
+    input logic        link_rst,
+    input logic        bf_rst,
+    input logic        link_cross_rst,
+    input logic        check,
+    input logic [63:0] read_bsn,
+    input logic        source_toggle,
+    input logic        block_start,
+    input logic [63:0] block_bsn,
+    input logic        word_valid
+);
+    logic [63:0] announced [$];
+    logic        reading = 1'b0;
+    logic        cross_reset_seen = 1'b1;
+    logic        first_check = 1'b0;
+    logic        toggle_before = 1'b0;
+    logic        armed = 1'b0;
+
+    always @(posedge link_rst or posedge bf_rst) begin
+        announced.delete();
+        armed = 1'b1;
+    end
+
+    // A link reset alone lets a read under way in bf_clk finish.
+    always @(posedge bf_rst) reading = 1'b0;
+
+    always @(posedge link_clk) begin
+        if (armed && !link_cross_rst && (link_rst || bf_rst))
+            reset_checks::fail("reorder_announce_in_reset", $sformatf("%m"), "link end out of reset while one side is in reset");
+        else if (armed && check && !link_cross_rst)
+            announced.push_back(read_bsn);
+        if (first_check && source_toggle == toggle_before)
+            reset_checks::fail("reorder_first_announce", $sformatf("%m"), "block checked in the first cycle after reset not announced");
+        first_check      <= armed && cross_reset_seen && !link_cross_rst && check;
+        toggle_before    <= source_toggle;
+        cross_reset_seen <= link_cross_rst;
+    end
+
+    always @(posedge bf_clk)
+        if (armed && !bf_rst) begin
+            if (block_start) begin
+                if (announced.size() == 0) begin
+                    reset_checks::fail("reorder_read_stale", $sformatf("%m"), "block read that was not announced since the last reset");
+                end else begin
+                    if (announced[0] !== block_bsn)
+                        reset_checks::fail("reorder_torn", $sformatf("%m"),
+                                           $sformatf("read BSN %h, announced %h", block_bsn, announced[0]));
+                    void'(announced.pop_front());
+                end
+                reading = 1'b1;
+            end else if (word_valid && !reading) begin
+                reset_checks::fail("reorder_read_stale", $sformatf("%m"), "word of a read started before the last reset");
+            end
+        end
+endmodule
+
+// Weight RAM port: no row is written in a cycle after an edge at which the
+// bus side was in reset, a row write offered in the first cycle after the
+// reset is written, and the staging registers copy only a row read requested
+// since the last bus reset.
+module weight_port_reset_check (
+    input logic       bus_clk,
+    input logic       bus_rst,
+    input logic [4:0] write_enable,
+    input logic       row_write_offered,
+    input logic       row_read,
+    input logic       read_copy
+);
+    logic bus_reset_seen = 1'b1;
+    logic write_owed = 1'b0;
+    logic read_requested = 1'b0;
+    logic armed = 1'b0;
+
+    always @(posedge bus_rst) begin
+        read_requested = 1'b0;
+        armed          = 1'b1;
+    end
+
+    always @(posedge bus_clk) begin
+        if (armed && write_enable != '0 && bus_reset_seen)
+            reset_checks::fail("weight_write_in_reset", $sformatf("%m"), "row written after an edge in reset");
+        if (write_owed && write_enable == '0)
+            reset_checks::fail("weight_first_write", $sformatf("%m"), "row write offered in the first cycle after reset not written");
+        if (armed && read_copy) begin
+            if (bus_rst || !read_requested)
+                reset_checks::fail("weight_copy_stale", $sformatf("%m"), "row copied that was not requested since the last reset");
+            read_requested = 1'b0;
+        end
+        if (row_read && !bus_rst) read_requested = 1'b1;
+        write_owed     <= armed && bus_reset_seen && !bus_rst && row_write_offered;
+        bus_reset_seen <= bus_rst;
+    end
+endmodule
+
+// Table RAM ports: no entry is written from bus_clk after an edge at which
+// the bus side was in reset, nor from link_clk after an edge at which the
+// crossing was in reset, and a host entry write offered in the first cycle
+// after the bus reset is written.
+module table_port_reset_check (
+    input logic bus_clk,
+    input logic link_clk,
+    input logic bus_rst,
+    input logic link_cross_rst,
+    input logic entry_write,
+    input logic entry_write_offered,
+    input logic copy_write
+);
+    logic bus_reset_seen = 1'b1;
+    logic link_reset_seen = 1'b1;
+    logic write_owed = 1'b0;
+    logic armed = 1'b0;
+
+    always @(posedge bus_rst or posedge link_cross_rst) armed = 1'b1;
+
+    always @(posedge bus_clk) begin
+        if (armed && entry_write && bus_reset_seen)
+            reset_checks::fail("table_write_in_reset", $sformatf("%m"), "entry written from bus_clk after an edge in reset");
+        if (write_owed && !entry_write)
+            reset_checks::fail("table_first_write", $sformatf("%m"), "entry write offered in the first cycle after reset not written");
+        write_owed     <= armed && bus_reset_seen && !bus_rst && entry_write_offered;
+        bus_reset_seen <= bus_rst;
+    end
+
+    always @(posedge link_clk) begin
+        if (armed && copy_write && link_reset_seen)
+            reset_checks::fail("table_write_in_reset", $sformatf("%m"), "entry written from link_clk after an edge in reset");
+        link_reset_seen <= link_cross_rst;
+    end
+endmodule
+
+// Table arm, table state and copy handshakes. An arm is sent and decided
+// only while neither side is in reset, and each decision answers an arm sent
+// since the last reset. An arm written while the crossing is still in reset
+// is refused at once. The table state is sent in the first link_clk cycle
+// after the crossing reset and every record taken was sent since the last
+// reset. The bus side owns the table only for a copy requested since the
+// last reset, and no grant, copy write or commit comes after an edge in
+// reset.
+module table_handshake_reset_check (
+    input logic       bus_clk,
+    input logic       link_clk,
+    input logic       bus_rst,
+    input logic       link_rst,
+    input logic       bus_cross_rst,
+    input logic       link_cross_rst,
+    input logic       arm_request,
+    input logic       request_event,
+    input logic       cfg_done,
+    input logic [7:0] cfg_status,
+    input logic       record_send,
+    input logic       record_take,
+    input logic       copy_want,
+    input logic       copy_owned,
+    input logic [2:0] copy_grant,
+    input logic       copy_write,
+    input logic       commit
+);
+    int   arms_sent = 0;
+    int   arms_decided = 0;
+    int   records_sent = 0;
+    int   records_taken = 0;
+    logic copy_wanted = 1'b0;
+    logic owned_seen = 1'b0;
+    logic refusal_owed = 1'b0;
+    logic cross_reset_seen = 1'b1;
+    logic armed = 1'b0;
+
+    always @(posedge bus_rst or posedge link_rst) begin
+        arms_sent     = 0;
+        arms_decided  = 0;
+        records_sent  = 0;
+        records_taken = 0;
+        copy_wanted   = 1'b0;
+        armed         = 1'b1;
+    end
+
+    always @(posedge bus_clk) begin
+        if (armed && arm_request && !bus_cross_rst) begin
+            if (bus_rst || link_rst)
+                reset_checks::fail("table_arm_in_reset", $sformatf("%m"), "arm sent while one side is in reset");
+            else
+                arms_sent++;
+        end
+        if (refusal_owed && !(cfg_done && cfg_status == 8'h04))
+            reset_checks::fail("table_arm_first", $sformatf("%m"), "arm written while the crossing is in reset not refused at once");
+        refusal_owed <= armed && arm_request && !bus_rst && bus_cross_rst;
+
+        if (armed && record_take) begin
+            if (bus_cross_rst || records_taken >= records_sent)
+                reset_checks::fail("table_state_stale", $sformatf("%m"), "table state taken that was not sent since the last reset");
+            records_taken++;
+        end
+
+        if (armed && copy_owned && !owned_seen && (bus_rst || link_rst || !copy_wanted))
+            reset_checks::fail("table_copy_stale", $sformatf("%m"), "table owned without a copy request since the last reset");
+        owned_seen <= copy_owned;
+    end
+
+    always @(posedge link_clk) begin
+        if (armed && request_event && !link_cross_rst) begin
+            if (link_rst || bus_rst)
+                reset_checks::fail("table_arm_in_reset", $sformatf("%m"), "arm decided while one side is in reset");
+            else if (arms_decided >= arms_sent)
+                reset_checks::fail("table_arm_stale", $sformatf("%m"), "arm decided that was not sent since the last reset");
+            arms_decided++;
+        end
+
+        if (armed && cross_reset_seen && !link_cross_rst && !record_send)
+            reset_checks::fail("table_state_first", $sformatf("%m"), "table state not sent in the first cycle after reset");
+        if (armed && record_send && !link_cross_rst) records_sent++;
+
+        if (copy_want && !link_cross_rst && !link_rst && !bus_rst) copy_wanted = 1'b1;
+        if (armed && ((copy_grant != '0 && link_cross_rst) || ((copy_write || commit) && cross_reset_seen)))
+            reset_checks::fail("table_copy_in_reset", $sformatf("%m"), "copy granted, written or committed in reset");
+        cross_reset_seen <= link_cross_rst;
+    end
+endmodule
+
 bind async_fifo async_fifo_reset_check #(.WIDTH(WIDTH)) reset_check (
     .wr_clk       (wr_clk),
     .rd_clk       (rd_clk),
@@ -392,4 +617,58 @@ bind command_fifo command_fifo_reset_check reset_check (
     .commit    (commit),
     .entries   (entries_in),
     .advance   (state == HEAD0 || state == HEAD1 || (state == COMMAND && cmd_ready))
+);
+
+bind reorder reorder_slot_reset_check slot_reset_check (
+    .link_clk       (link_clk),
+    .bf_clk         (bf_clk),
+    .link_rst       (link_rst),
+    .bf_rst         (bf_rst),
+    .link_cross_rst (link_cross_rst),
+    .check          (check),
+    .read_bsn       (read_bsn),
+    .source_toggle  (read_strobe_sync.src_toggle),
+    .block_start    (in_block_start),
+    .block_bsn      (in_bsn),
+    .word_valid     (in_word_valid)
+);
+
+bind bf_weight_control weight_port_reset_check port_reset_check (
+    .bus_clk           (bus_clk),
+    .bus_rst           (bus_rst),
+    .write_enable      (write_enable),
+    .row_write_offered (cfg_valid && cfg_write && cfg_addr == ROW_WRITE && !refuse && !read_busy
+                        && cfg_wdata < 32'(BANK_ROWS)),
+    .row_read          (row_read),
+    .read_copy         (read_copy)
+);
+
+bind subband_table table_port_reset_check port_reset_check (
+    .bus_clk             (bus_clk),
+    .link_clk            (link_clk),
+    .bus_rst             (bus_rst),
+    .link_cross_rst      (link_cross_rst),
+    .entry_write         (entry_write),
+    .entry_write_offered (cfg_valid && cfg_write && cfg_entry && !busy && cfg_wdata[31:7] == '0),
+    .copy_write          (copy_write_now)
+);
+
+bind subband_table table_handshake_reset_check handshake_reset_check (
+    .bus_clk        (bus_clk),
+    .link_clk       (link_clk),
+    .bus_rst        (bus_rst),
+    .link_rst       (link_rst),
+    .bus_cross_rst  (bus_cross_rst),
+    .link_cross_rst (link_cross_rst),
+    .arm_request    (arm_request),
+    .request_event  (request_event),
+    .cfg_done       (cfg_done),
+    .cfg_status     (cfg_status),
+    .record_send    (record_send),
+    .record_take    (record_at_bus != record_ack),
+    .copy_want      (copy_want),
+    .copy_owned     (copy_owned),
+    .copy_grant     (copy_grant),
+    .copy_write     (copy_write_now),
+    .commit         (commit_now)
 );
