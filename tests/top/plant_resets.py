@@ -78,7 +78,7 @@ PLANTS = [
      "reset_sync read_reset_sync (.clk(read_clk), .rst_in(reset_any), .rst_out(read_reset));",
      "reset_sync read_reset_sync (.clk(read_clk), .rst_in(read_rst), .rst_out(read_reset));",
      "top_resets_quiet", "command_replay"),
-    ("reorder_link_side_misses_bf_reset", "rtl/reorder/reorder.sv",
+    ("reorder_link_misses_bf_reset", "rtl/reorder/reorder.sv",
      "reset_sync link_cross_reset (.clk(link_clk), .rst_in(link_rst | bf_rst), .rst_out(link_cross_rst));",
      "reset_sync link_cross_reset (.clk(link_clk), .rst_in(link_rst), .rst_out(link_cross_rst));",
      "top_resets_output", "reorder_announce_in_reset"),
