@@ -2355,20 +2355,31 @@ may change one bit per source cycle, so each bit must arrive within one
 source period, and within one destination period so that no sample sees a
 bit late by more than a cycle. A single synchronized bit has no limit for
 correctness, and we bound it at one destination period so that the latency
-stays as the specification states it. Asynchronous resets, pins, PLL lock,
-DELAYF flags and clock and I/O cell controls are not bounded, and an EBR
-written in one domain and read in another has no routed path between its
-ports.
+stays as the specification states it. A control pin of a clock or I/O cell
+(DELAYF, ECLKSYNCB, CLKDIVF, DCCA and the IDDRX2F and ODDRX2F resets) must
+see each change before the next change that depends on it, and a reset net
+from another domain must put the far end of a crossing into reset before that
+end can act on what the reset did at the near end. One period of the driving
+clock, and one destination period, ensure this (derived in Clock crossings in
+the netlist, Routed delay bounds). A reset is released by the ``reset_sync``
+of its destination, so its release needs no bound. Pins, PLL lock and DELAYF
+flags are not bounded, and an EBR written in one domain and read in another
+has no routed path between its ports.
 
-=========  ==================================  =======================
-Structure  Bound                               Example into ``bf_clk``
-=========  ==================================  =======================
-sync       one destination period              8.33 ns
+=========  ==================================  =========================
+Structure  Bound                               Example
+=========  ==================================  =========================
+sync       one destination period              8.33 ns into ``bf_clk``
 gray       one source or destination period,   8.00 ns from
-           whichever is shorter                ``eth_tx_clk``
-held       two destination periods             16.67 ns
-ram        two destination periods             16.67 ns
-=========  ==================================  =======================
+           whichever is shorter                ``eth_tx_clk`` into
+                                               ``bf_clk``
+held       two destination periods             16.67 ns into ``bf_clk``
+ram        two destination periods             16.67 ns into ``bf_clk``
+control    one period of the driving clock     13.33 ns into a DELAYF,
+                                               413 ns from ``osc_clk``
+reset      one destination period, to the      8.33 ns into ``bf_clk``
+           reset synchronizer
+=========  ==================================  =========================
 
 Speed grade 7
 -------------

@@ -26,12 +26,26 @@ import crossings as crossing_check  # noqa: E402
 
 UNTIMED = {"pins", "PLL lock", "DELAYF flag"}
 
-# Bound of each structure in destination periods
+# Bound of each structure in destination periods, and of a control in
+# periods of the clock that drives it
 BOUNDS = {
     "sync": 1.0,
     "gray": 1.0,
     "held": 2.0,
     "ram": 2.0,
+    "control": 1.0,
+    "reset": 1.0,
+}
+
+# Control pins as they appear in the routed netlist. The I/O cells are packed
+# into IOLOGIC sites, which rename the cell and take the gearing reset on LSR.
+ROUTED_CONTROL_PINS = {
+    "DELAYF": {"LOADN": "LOADN", "MOVE": "MOVE", "DIRECTION": "DIRECTION"},
+    "ECLKSYNCB": {"STOP": "STOP"},
+    "CLKDIVF": {"RST": "RST", "ALIGNWD": "ALIGNWD"},
+    "DCCA": {"CE": "CE"},
+    "IDDRX2F": {"RST": "LSR"},
+    "ODDRX2F": {"RST": "LSR"},
 }
 
 
@@ -75,7 +89,7 @@ class Timing:
                     start, end, delay = match.group(1), match.group(2), triple_max(match.group(3))
                     if start == "CLK":
                         self.clock_to_output[instance] = max(self.clock_to_output.get(instance, 0.0), delay)
-                    elif kind == "TRELLIS_COMB":
+                    elif kind in ("TRELLIS_COMB", "DCCA"):
                         self.through["%s/%s" % (instance, start)].append(("%s/%s" % (instance, end), delay))
                 elif line.startswith("(SETUPHOLD"):
                     match = setuphold.match(line)
@@ -137,6 +151,11 @@ def period_of(clock_periods, domain):
     return None
 
 
+def timed_domain(group):
+    """Clock whose period sets the bound: the destination, or for a control the source."""
+    return group.source_domain if group.structure == "control" else group.destination_domain
+
+
 def source_pins(netlist, timing, crossing):
     """Start pins of a crossing's source in the routed netlist, with their launch delay."""
     key = crossing.source_key
@@ -154,12 +173,38 @@ def source_pins(netlist, timing, crossing):
     return None
 
 
-def destination_pins(netlist, timing, crossing):
+def destination_pins(netlist, timing, crossing, starts=None):
     key = crossing.destination_key
     cell = netlist.cells.get(key[0])
-    if cell is None or cell["type"] != "TRELLIS_FF":
+    if cell is None:
         return None
+    if cell["type"] in ROUTED_CONTROL_PINS:
+        return control_pins(timing, cell["type"], key[1], starts)
+    if cell["type"] != "TRELLIS_FF":
+        return None
+    if crossing.structure == "reset":
+        return ["%s/LSR" % key[0]]
     return ["%s/%s" % (key[0], pin) for pin in ("DI", "M", "CE", "LSR")]
+
+
+def control_pins(timing, kind, port, starts):
+    """Control pins that the source flop drives straight, by their routed name.
+
+    Packing renames the I/O cells, so the pin is found from the source side:
+    every routed sink of that pin name outside the logic tiles. Where one flop
+    drives the same pin of several cells, all of them count, which can only
+    raise the figure.
+    """
+    name = ROUTED_CONTROL_PINS[kind].get(port)
+    if name is None or not starts:
+        return None
+    pins = []
+    for start in starts:
+        for sink, _ in timing.routing.get(start, []):
+            instance, _, pin = sink.rpartition("/")
+            if pin == name and timing.kind.get(instance) not in ("TRELLIS_COMB", "TRELLIS_FF"):
+                pins.append(sink)
+    return pins or None
 
 
 def main():
@@ -170,8 +215,8 @@ def main():
     args = parser.parse_args()
 
     netlist = crossing_check.Netlist(args.netlist)
-    crossings, _ = crossing_check.analyse(netlist)
-    groups = crossing_check.mark_gray(crossing_check.group(crossings))
+    crossings, resets = crossing_check.analyse(netlist)
+    groups = crossing_check.mark_gray(crossing_check.group(crossings)) + crossing_check.group(resets)
 
     # No routed path to bound: asynchronous sources, and block RAMs, whose
     # ports meet inside the EBR
@@ -188,7 +233,7 @@ def main():
         run, path, report = item.split(":")
         clock_periods = periods(report)
         missing = sorted({domain for group in groups if group.structure in BOUNDS
-                          for domain in (group.destination_domain,) if period_of(clock_periods, domain) is None})
+                          for domain in (timed_domain(group),) if period_of(clock_periods, domain) is None})
         if missing:
             print("crossing delays: %s gives no period for %s" % (report, ", ".join(missing)))
             return 1
@@ -201,7 +246,7 @@ def main():
             measured = 0
             for member in group.members:
                 starts = source_pins(netlist, timing, member)
-                ends = destination_pins(netlist, timing, member)
+                ends = destination_pins(netlist, timing, member, starts)
                 if starts is None or ends is None:
                     continue
                 arrival = timing.arrivals(starts)
@@ -213,7 +258,7 @@ def main():
                 if worst is None or delay > worst[0]:
                     worst = (delay, member.source, member.destination, member.source_key[0],
                              member.destination_key[0])
-            period = period_of(clock_periods, group.destination_domain)
+            period = period_of(clock_periods, timed_domain(group))
             bound = BOUNDS[group.structure] * period
             if group.structure in ("sync", "gray"):
                 source_period = period_of(clock_periods, group.source_domain)
@@ -243,7 +288,7 @@ def main():
             chosen = [row for row in rows if row["structure"] == structure and "delay" in row]
             if chosen:
                 top = max(chosen, key=lambda row: row["delay"] / row["bound"])
-                print("  %-5s largest share of bound %.2f: %.3f ns against %.3f ns, %s -> %s" % (
+                print("  %-7s largest share of bound %.2f: %.3f ns against %.3f ns, %s -> %s" % (
                     structure, top["delay"] / top["bound"], top["delay"], top["bound"], top["worst_source"],
                     top["worst_destination"]))
         for row in rows:

@@ -875,6 +875,60 @@ def rst_table(title, header, rows, widths):
     return lines + [""]
 
 
+# Derivation of the control and reset bounds of scripts/crossing_delays.py
+BOUND_TEXT = """Routed delay bounds
+-------------------
+
+The specification derives the routed delay bound of each data crossing. The
+bounds of the control pins of clock and I/O cells and of the reset nets
+between domains follow from the sequences that drive them, and
+``scripts/crossing_delays.py`` checks them on every routed run with the others.
+
+A control pin has no clock, so its routed delay only moves the moment at which
+the cell sees a change. We bound it at one period of the clock that drives it,
+which keeps every change ahead of the next one that depends on it.
+
+* DELAYF from ``link_clk`` (13.33 ns). The digitizer ports set DIRECTION one
+  cycle before MOVE rises, hold MOVE for two cycles and change DIRECTION again
+  one cycle after MOVE has fallen. The mesh receivers do the same with MOVE
+  high for one cycle. With every path within one period, DIRECTION has settled
+  before the earliest MOVE edge can arrive, and a new DIRECTION cannot arrive
+  before the fall of MOVE, so DIRECTION is stable at both MOVE edges. LOADN is
+  held low for the whole link reset.
+* ECLKSYNCB STOP, CLKDIVF RST and the IDDRX2F and ODDRX2F resets from
+  ``osc_clk`` (413 ns at the 2.42 MHz that the flow assumes). The start-up
+  sequence changes one of them every two ``osc_clk`` cycles: STOP, then the
+  divider reset, then the release of both resets, then the release of STOP.
+  Within one period every change has reached its cells a whole period before
+  the next is launched, which leaves the ECLKSYNCB about 120 edge-clock cycles
+  to stop or restart the clock, far more than the few it needs. The divider
+  and the gearing cells therefore leave reset while the edge clock is stopped,
+  whatever the routing between them. After packing, the gearing reset enters
+  each IOLOGIC on its LSR pin.
+* DCCA CE of ``bus_clk`` from ``osc_clk``. The supervisor raises the enable
+  two ``osc_clk`` cycles before it releases the resets of the PLL0 domains and
+  drops it one cycle before it asserts them (asynchronously, so the resets need
+  no clock). The ``bus``
+  reset cannot end before three ``bus_clk`` edges, so the order holds for any
+  delay, and the bound only keeps the clock starting within one period of the
+  decision.
+
+A reset net from another domain ends at the reset synchronizer of the
+destination, which releases it on the destination clock, so its release needs
+no timing. Its assertion does. When one end of a crossing enters reset, the
+other end sees what the reset did (a pointer or toggle back at zero) only
+through its own two-flop synchronizer, which lets it act two destination
+periods after the change at the earliest. If the reset net reaches the
+destination's reset synchronizer within one destination period, the far end is
+in reset before it can act, and the other period is left for the destination's
+own reset tree. The bound is one destination period (8.33 ns into ``bf_clk``),
+from the clock pin of the source flop to the LSR pin of the synchronizer stage.
+For a source that is itself a reset synchronizer, which asserts from its own
+reset rather than its clock, the clock-to-output delay stands in for the
+preset-to-output delay. The reset trees inside the two domains are left out.
+""".split("\n")
+
+
 def write_table(path, netlist_path, groups, resets, commit):
     def code(name):
         return "``%s``" % name if name else ""
@@ -884,7 +938,7 @@ def write_table(path, netlist_path, groups, resets, commit):
              "(``%s``) of commit %s, and not edited by hand." % (netlist_path, commit), "",
              "Each row is one group of paths from registers of one instance to registers of",
              "another, with the structure the check found and the row of the specification's",
-             "Clock crossings table that lists it.", ""]
+             "Clock crossings table that lists it.", ""] + BOUND_TEXT + ["Groups", "-" * 6, ""]
     counts = collections.Counter(item.structure for item in groups)
     lines += rst_table("Groups by structure", ["Structure", "Groups", "Paths"],
                        [[structure, str(counts[structure]),

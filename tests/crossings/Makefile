@@ -30,11 +30,13 @@ routed:
 	done; done; \
 	$(PYTHON) $(ROOT)/scripts/crossing_delays.py $(NODE)/node.json $$runs --output $(BUILD)/routed/delays.json
 
-# A routed delay over its bound must fail: one synchronizer input of grade 8
-# seed 1 is given 20 ns of routing.
+# A routed delay over its bound must fail: one synchronizer input, one DELAYF
+# MOVE and one reset synchronizer of grade 8 seed 1 are given 20 ns of routing.
 planted-routed:
 	$(PYTHON) plant_delay.py $(NODE)/node.json $(BUILD)/routed/grade8_seed1.sdf $(BUILD)/routed/planted.sdf
 	$(PYTHON) $(ROOT)/scripts/crossing_delays.py $(NODE)/node.json \
 	  planted:$(BUILD)/routed/planted.sdf:$(NODE)/grade8_seed1/report.json > $(BUILD)/routed/planted.out; \
 	  test $$? -eq 1 || { echo "crossings: the planted routed delay was not rejected"; exit 1; }
 	grep "^  over: sync link_clk -> bf_clk" $(BUILD)/routed/planted.out
+	grep "^  over: control link_clk -> DELAYF" $(BUILD)/routed/planted.out
+	grep "^  over: reset link_clk -> dig_clk\[0\]" $(BUILD)/routed/planted.out

@@ -138,6 +138,69 @@ crossing delays: pass, 0 over their bound, 0 groups not measured
   over: sync link_clk -> bf_clk 20.395 ns against 8.333 ns (reorder.node_id_sync.in[0] -> reorder.node_id_sync.meta[0])
 ```
 
+## Controls and resets at 99bb31e
+
+The routed delay check now also bounds the 68 control groups (107 paths:
+DELAYF from `link_clk`, ECLKSYNCB, CLKDIVF, DCCA and the gearing resets from
+`osc_clk`) at one period of the driving clock, and the 73 reset groups (322
+paths) at one destination period, from the source flop to the LSR pin of the
+reset synchronizer. `doc/crossings.rst` (Routed delay bounds) derives both.
+Packing renames the I/O cells, so a control pin is found from its source
+flop by the pin name (an IOLOGIC takes the gearing reset on LSR), and the
+arrival now also passes through the DCCA that carries `link_rst` and `bf_rst`.
+
+The node netlist in the shared build folder had been replaced by a later
+synthesis, so 99bb31e was synthesized again from `git archive` into a folder of
+our own. The netlist check gives the same figures as above (390 groups of
+14,364 paths, 73 reset groups, pass), and every group of the routed runs is
+found by name. `make -C tests/crossings routed planted-routed` on the eight
+routed runs of 99bb31e (nextpnr loads them again into new SDF files, 16
+minutes in all):
+
+```
+crossing delays: 337 groups to bound, 126 without a routed path between clocks (EBR ports, pins, PLL lock, DELAYF flags)
+grade7_seed1: 337 crossings, 337 within their bound, 0 over, 0 not measured
+  control largest share of bound 0.30: 4.020 ns against 13.333 ns, g_mesh[0].link_unit.front.fabric.delays.delay_loadn[0] -> g_mesh[0].link_unit.front.receivers[0].receiver.delay.LOADN
+  reset   largest share of bound 0.96: 7.712 ns against 8.000 ns, control.bf_reset.rst_out -> ethernet.g_port[1].eth.counter_crossing.source_reset_sync.chain[0]
+crossing delays: pass, 0 over their bound, 0 groups not measured
+```
+
+| Run | Controls from `link_clk` | Controls from `osc_clk` | Resets |
+|---|---|---|---|
+| grade 8 seed 1 | 3.91 of 13.33 | 6.22 of 412.90 | 4.53 of 6.67 |
+| grade 8 seed 2 | 3.68 of 13.33 | 6.03 of 412.90 | 4.79 of 6.67 |
+| grade 8 seed 3 | 4.01 of 13.33 | 5.77 of 412.90 | 4.86 of 6.67 |
+| grade 8 seed 4 | 3.78 of 13.33 | 4.81 of 412.90 | 4.70 of 6.67 |
+| grade 7 seed 1 | 4.02 of 13.33 | 6.51 of 412.90 | 7.71 of 8.00 |
+| grade 7 seed 2 | 4.31 of 13.33 | 6.24 of 412.90 | 5.30 of 6.67 |
+| grade 7 seed 3 | 4.34 of 13.33 | 6.20 of 412.90 | 6.99 of 8.33 |
+| grade 7 seed 4 | 4.39 of 13.33 | 5.61 of 412.90 | 5.84 of 6.67 |
+
+The figures are the largest of each kind in ns. Every control and reset is
+within its bound on every run, and the data crossings give the same figures
+as before. The controls keep a wide margin. The resets do not: `bf_rst` into
+the receive counter crossing of port 1 takes 96 % of an `eth_rx_clk` period
+on grade 7 seed 1 (7.71 of 8.00 ns), mostly the reset global and its
+distribution, and `link_rst` into the digitizer character FIFOs takes up to
+88 % of a `dig_clk` period. The bound leaves the destination's own reset tree
+out, so at these figures the far end of those crossings has little more
+than its second synchronizer period for it.
+
+The planted copy of grade 8 seed 1 now also has 20 ns on one DELAYF MOVE and
+on the last arc into a `link_clk` reset synchronizer of the `dig_clk[0]`
+character FIFO, and all three are reported:
+
+```
+planted: 337 crossings, 334 within their bound, 3 over, 0 not measured
+  over: sync link_clk -> bf_clk 20.395 ns against 8.333 ns (reorder.node_id_sync.in[0] -> reorder.node_id_sync.meta[0])
+  over: control link_clk -> DELAYF 20.495 ns against 13.333 ns (g_dig[0].port_unit.regs.delay_move[0] -> g_dig[0].g_lane[0].rx.delay.MOVE)
+  over: reset link_clk -> dig_clk[0] 23.823 ns against 6.666 ns (control.link_reset.rst_out -> g_dig[0].port_unit.fifos[0].characters.wr_reset.rst_out)
+crossing delays: FAIL, 3 over their bound, 0 groups not measured
+```
+
+A control from `osc_clk` cannot be planted the same way, because 20 ns is
+far inside its 413 ns bound.
+
 ## Routed delays at b29f126
 
 The routed netlists of the last `make pnr` runs (commit b29f126, both grades,
@@ -226,5 +289,8 @@ are routed.
   68467dc. Clock insertion delays are left out, because the clocks have no
   phase relation. nextpnr's ECP5 model has no arc from the LUT RAM write
   clock to its output, so a LUT RAM figure starts at the RAM output.
-- Reset paths, DELAYF, ECLKSYNCB, CLKDIVF, DCCA and gearing-cell controls are
-  listed but not bounded, and nextpnr does not time them either.
+- Controls and resets are bounded since the section on them above. A control
+  pin driven by one flop into several cells counts every one of them, and a
+  reset figure starts at the clock pin of its source flop, where a reset
+  synchronizer asserts from its own reset instead. The reset trees inside
+  each domain are not part of the figure, and nextpnr does not time resets.
