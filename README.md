@@ -203,8 +203,12 @@ as it stands; each still runs, and the run fails if one of them passes.
     against a bound per structure (full group). This was run on the routed
     netlists of b29f126 and 99bb31e, it leaves out clock insertion delays, and the
     LUT RAM figures start at the RAM output, because nextpnr's model has no
-    arc from the write clock. Resets and the controls of DELAYF, ECLKSYNCB,
-    CLKDIVF, DCCA and the gearing cells are not bounded.
+    arc from the write clock. Controls of DELAYF, ECLKSYNCB, CLKDIVF, DCCA and
+    the gearing cells (one period of the driving clock) and resets (one
+    destination period into the reset synchronizer) are bounded as well and
+    within their bounds on all eight runs of 99bb31e, but a reset reaches
+    96 % of its bound (grade 7 seed 1), and the reset tree inside each domain
+    is left out of the figure.
 16. The RAM write driver check is structural and conservative, and the
     top-level reset-during-writes test cannot place the reset inside the
     write cycle itself (a `domain_reset` write completes only once the reset
@@ -249,10 +253,13 @@ as it stands; each still runs, and the run fails if one of them passes.
     clears the command FIFO with the command that would release it, so the
     node is unreachable until power is cycled (a gap in the specification);
     it is tested by stopping its clock. The reorder slot handshake, the
-    weight and table RAM ports and the table arm and copy handshakes have no
-    bound reset check of their own, and `top_full` has not been run with the
-    checks bound. After a timing reload the sync flag of the blocks before
-    the first sync is unspecified, and the tests accept either value.
+    weight and table RAM ports and the table arm, state and copy handshakes
+    have bound reset checks, and `top_full` passes with them, but seven of
+    these checks are never reached by a test and were not seen to fire (the
+    first cycle after a `bus` reset, an arm in a `link` reset, a stale table
+    state, a table copy in reset). After a timing reload the sync flag of the
+    blocks before the first sync is unspecified, and the tests accept either
+    value.
 22. Unit testbench gaps found while reducing the digitizer: its testbench
     passes even if `cfg_rdata` stops echoing write data, and counter
     saturation at 0xFFFF is not covered.

@@ -103,3 +103,51 @@ fires:
 tree as well. The other long tests and the planted faults were not run again
 on it. `top_full` was not run with
 the checks bound in (stopped during its weight setup to free the machine).
+
+## Checks of the reorder, weight and table ports
+
+Sixteen more checks are bound into `reorder`, `bf_weight_control` and
+`subband_table` (the reorder slot handshake, the weight and table RAM ports
+and the table arm, state and copy handshakes; see Reset checks in the
+simulation in `tests/top/README.rst`). A RAM write enable set before a reset
+began still writes at the next edge, as the specification allows, so the
+RAM port checks look at the reset one edge back.
+
+The first run of the reorder plant that leaves the link end of the slot
+handshake out of a `bf` reset was not caught by its own check. That check
+then fired only on a block announced during the reset, no block check fell
+inside the short `bf` reset of `top_resets_output`, and the spurious strobe
+after the release fired `strobe_spurious` first:
+
+    reset check: FAIL strobe_spurious at tb_top.dut.reorder.read_strobe_sync.reset_check: strobe out without a strobe in since the last reset (1394.475 us)
+
+The check now requires the link end to be in reset whenever either side is,
+and the plant fires it 0.4 us earlier:
+
+    reset check: FAIL reorder_announce_in_reset at tb_top.dut.reorder.slot_reset_check: link end out of reset while one side is in reset (1394.047 us)
+
+`top_full` had not been run with the checks bound. It passes with the 16
+older checks (fa2be89) and with all 32 (0f82285, and again at 7c96f1d after
+the reorder change), and no check fires. The reset tests were run again on
+the final build, two side by side on a machine with a load of 12 to 30:
+
+| Test | Checks | Commit | Wall time | Result |
+|---|---|---|---|---|
+| `top_full` | 16 | fa2be89 | 802 s | pass, 128 beamlets and 266 replies |
+| `top_full` | 32 | 0f82285 | 720 s | pass, 128 beamlets and 266 replies |
+| `top_full` | 32 | 7c96f1d | 1,174 s | pass, 128 beamlets and 266 replies |
+| `top_reset_in_write` | 32 | 7c96f1d | 505 s | pass, 80 beamlets and 33 replies |
+| `top_resets_quiet` | 32 | 7c96f1d | 223 s | pass, 112 beamlets and 21 replies |
+| `top_resets_output` | 32 | 7c96f1d | 226 s | pass, 112 beamlets and 17 replies |
+| `top_resets_digitizer` | 32 | 7c96f1d | 263 s | pass, 128 beamlets and 18 replies |
+| `top_resets_link` | 32 | 7c96f1d | 224 s | pass, 106 beamlets and 15 replies |
+| `top_resets_node` | 32 | 7c96f1d | 377 s | pass, 122 beamlets and 17 replies |
+
+The other tests of the node testbench were not run again with the new
+checks. Seven of the new checks met no fault in any planted run
+(`reorder_first_announce`, `weight_first_write`, `table_first_write`,
+`table_arm_first`, `table_arm_in_reset`, `table_state_stale` and
+`table_copy_in_reset`), because the tests never reach their case: the
+executor shares the `bus` reset, no test arms the table during a `link`
+reset, and the node testbench runs no table copy.
+
