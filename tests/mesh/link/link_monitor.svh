@@ -122,6 +122,7 @@
 
     logic       line_out [2][4];
     bit         cut [2];
+    bit         data_broken [2];   // data pairs held low, clock pair running
     bit         lose_credit [2];
     bit         lose_training [2];
     hit_t       hit_by_bsn [2][int unsigned];
@@ -213,7 +214,7 @@
             sample = {tx_lane_pad[d], tx_clk_pad[d]};
             for (int p = 0; p < 4; p++) history[p] = {history[p][18:0], sample[p] === 1'b1};
             for (int l = 0; l < 3; l++) line_history[l] = {line_history[l][8:0], line_out[d][l+1]};
-            cut_seen = cut_seen || cut[d];
+            cut_seen = cut_seen || cut[d] || data_broken[d];
 
             if (link_rst[d] || link_io_rst[d] || gear_rst[d]) sender_reset_time = $realtime;
             if (link_rst[d]) begin
@@ -248,13 +249,13 @@
                         for (int l = 0; l < 3; l++)
                             line_invalid[d] += int'(!code_valid(reverse_code(line_history[l])));
                     line_checked = 1'b1;
-                    cut_seen = cut[d];
+                    cut_seen = cut[d] || data_broken[d];
 
                     decode_character(code, value, control, code_error, disparity_before, 1'b0);
                     for (int l = 0; l < 3; l++) replacement[l] = code[l];
                     parse_character(code, value, control, code_error, disparity_before, replacement);
                     // a unit on the line during a cut is lost with it
-                    if (cut[d] || cut_seen) unit_hit = 1'b1;
+                    if (cut[d] || data_broken[d] || cut_seen) unit_hit = 1'b1;
 
                     // The receiver may end a damaged frame before the sender
                     // has finished it, so the damage is recorded at once.
@@ -270,7 +271,7 @@
             // line outputs: sample of nine edges ago, with the planned flips
             line_out[d][0] <= cut[d] ? 1'b0 : history[0][9];
             for (int l = 0; l < 3; l++) begin
-                line_out[d][l+1] <= cut[d] ? 1'b0 : history[l+1][9] ^ flip[l][0];
+                line_out[d][l+1] <= cut[d] || data_broken[d] ? 1'b0 : history[l+1][9] ^ flip[l][0];
                 flip[l] = flip[l] >> 1;
             end
         end

@@ -98,6 +98,8 @@
         return running[0] === 1'b1 && running[1] === 1'b1;
     endfunction
 
+    real both_running_time = 0.0;
+
     // Training must end: both ends running within the limit.
     task automatic wait_running(input string what, output int blocks);
         blocks = 0;
@@ -110,7 +112,65 @@
                 return;
             end
         end
+        both_running_time = $realtime;
         note($sformatf("%s: both ends running after %0d blocks", what, blocks));
+    endtask
+
+    // Retraining bounds of the specification, in blocks: from down with
+    // clean lanes to running, and from lanes that come clean in mid-training
+    // to running. The training timeout is 64 blocks of link_clk cycles.
+    // The planted tests tighten them by plusargs.
+    real clean_retrain_blocks    = 29.0;
+    real spoilt_retrain_blocks   = 71.0;
+    int  training_timeout_cycles = 64 * 480;
+    localparam real LINK_CYCLE_NS = 2.0 * LINK_HALF_NS;
+
+    task automatic check_retrain_time(input string what, input real since, input real bound);
+        real blocks = (both_running_time - since) / BLOCK_NS;
+        note($sformatf("%s: both ends running %0.2f blocks later (bound %0.0f)", what, blocks, bound));
+        expect_true(blocks <= bound, $sformatf("%s: running %0.2f blocks later, beyond the bound of %0.0f",
+                                               what, blocks, bound));
+    endtask
+
+    // link_status state of one node read back to back, with the time of
+    // each change, while watching is set
+    bit  watching = 1'b0;
+    bit  watch_busy = 1'b0;
+    int  watched_state [$];
+    real watched_time [$];
+
+    task automatic watch_state(input int n);
+        logic [31:0] value;
+        logic [7:0]  status;
+        int          last = -1;
+        watch_busy = 1'b1;
+        while (watching) begin
+            register_access(n, 1'b0, REG_STATUS, 32'd0, value, status);
+            if (status == 8'h00 && int'(value[2:0]) != last) begin
+                last = int'(value[2:0]);
+                watched_state.push_back(last);
+                watched_time.push_back($realtime);
+            end
+        end
+        watch_busy = 1'b0;
+    endtask
+
+    // next change to state after entry index, within limit blocks
+    task automatic wait_state(input int n, input int state, inout int index, input real limit_blocks,
+                              input string what);
+        real start = $realtime;
+        forever begin
+            while (index + 1 < watched_state.size()) begin
+                index++;
+                if (watched_state[index] == state) return;
+            end
+            if ($realtime - start > limit_blocks * BLOCK_NS) begin
+                fail($sformatf("%s: node %0d not in state %0d within %0.0f blocks", what, n, state, limit_blocks));
+                index = -1;
+                return;
+            end
+            link_edge(n);
+        end
     endtask
 
     // After running, each receiver aligns the peer's source at the first
@@ -260,6 +320,9 @@
         void'($value$plusargs("void_every=%d", void_every));
         void'($value$plusargs("timeout_us=%f", timeout_us));
         void'($value$plusargs("clock_start1=%f", clock_start_ns[1]));
+        void'($value$plusargs("clean_bound=%f", clean_retrain_blocks));
+        void'($value$plusargs("spoilt_bound=%f", spoilt_retrain_blocks));
+        void'($value$plusargs("timeout_cycles=%d", training_timeout_cycles));
         if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
         planted = $test$plusargs("plant");
         verbose = $test$plusargs("verbose");
@@ -287,6 +350,7 @@
             hold[n] = 0;
             version_switch[n] = 0;
             cut[n] = 1'b0;
+            data_broken[n] = 1'b0;
             lose_credit[n] = 1'b0;
             lose_training[n] = 1'b0;
             credit_limit_valid[n] = 1'b0;
@@ -305,8 +369,9 @@
     // ------------------------------------------------------------------
     // scenarios
     initial begin
-        int blocks;
-        int rejoins [2];
+        int  blocks;
+        int  rejoins [2];
+        real clean_time;
         #1;
         note($sformatf("test %s: blocks_per_sync %0d/%0d, deadline %0d/%0d, strobe offset %0d, delays %0d/%0d ps",
                        test_name, bps[0], bps[1], deadline_setting[0], deadline_setting[1], strobe_offset,
@@ -441,9 +506,11 @@
                 lose_credit[1] = 1'b1;
                 #((test_name == "lost_credit_long" ? 4.0 : 2.0 * deadline_setting[0] + 3.0) * BLOCK_NS);
                 lose_credit[1] = 1'b0;
+                clean_time = $realtime;
                 expect_true(running_falls[0] > 0, "node 0 kept running without credit sets");
                 rejoins = '{rx_rejoins[0], rx_rejoins[1]};
                 wait_running("after the credit loss", blocks);
+                check_retrain_time("after the credit loss", clean_time, clean_retrain_blocks);
                 wait_rejoin("after the credit loss", rejoins);
                 wait_blocks(bps[0]);
             end
@@ -506,6 +573,7 @@
                 rejoins = '{rx_rejoins[0], rx_rejoins[1]};
                 note($sformatf("cut %s", forward && backward ? "both ways" : forward ? "0 to 1" : "1 to 0"));
                 cut_lines(forward, backward, test_name == "link_retrain_repeats_block" ? 1.5 : 3.0 * BLOCK_NS / 1000.0);
+                clean_time = $realtime;
                 note("cut repaired");
                 blocks = 0;
                 while (running_falls[0] + running_falls[1] == 0 && blocks < 2) begin
@@ -514,6 +582,7 @@
                 end
                 expect_true(running_falls[0] + running_falls[1] > 0, "the link kept running through the cut");
                 wait_running("after the cut", blocks);
+                check_retrain_time("after the cut", clean_time, clean_retrain_blocks);
                 wait_rejoin("after the cut", rejoins);
                 wait_blocks(bps[0]);
             end
@@ -526,7 +595,9 @@
                 #(0.3 * BLOCK_NS);
                 rejoins = '{rx_rejoins[0], rx_rejoins[1]};
                 reset_node(1, 1'b1, 1'b1, 50);
+                clean_time = $realtime;
                 wait_running("after the reset", blocks);
+                check_retrain_time("after the reset", clean_time, clean_retrain_blocks);
                 wait_rejoin("after the reset", rejoins);
                 wait_blocks(bps[0]);
             end
@@ -546,6 +617,7 @@
                     expect_true(running[0] !== 1'b1 && running[1] !== 1'b1, "the link runs with node 0 disabled");
                     write_register(0, REG_CONTROL, 32'h1);
                 end
+                clean_time = $realtime;
                 begin
                     logic [31:0] control;
                     read_register(0, REG_CONTROL, control);
@@ -558,6 +630,7 @@
                 end
                 expect_true(running_falls[0] > 0, "node 0 kept running through the host action");
                 wait_running("after the host action", blocks);
+                check_retrain_time("after the host action", clean_time, clean_retrain_blocks);
                 wait_rejoin("after the host action", rejoins);
                 wait_blocks(bps[0]);
             end
@@ -688,6 +761,77 @@
                                 $sformatf("node %0d aligned at BSN %0d, more than one interval after the load at %0d",
                                           r, rejoin_bsn[r], loaded_bsn[1]));
                 wait_blocks(bps[0] + 2);
+            end
+
+            "training_timeout": begin
+                // Node 0's data pairs are held low while its clock pair runs,
+                // so node 1 trains on lanes without an eye until the timeout.
+                // They come back late in the second scan of the next
+                // training, with too few steps left for an eye, so that
+                // training times out too and the one after it is clean.
+                logic [31:0] downs_before [2];
+                logic [31:0] downs_after [2];
+                int          index = -1;
+                int          entered;
+                real         first_start;
+                real         second_start;
+                real         cycles;
+                allow_drops = 1'b1;
+                allow_downs = 1'b1;
+                start_link(train_blocks);
+                wait_blocks(2);
+                for (int n = 0; n < 2; n++) read_register(n, REG_LINK_DOWNS, downs_before[n]);
+                rejoins = '{rx_rejoins[0], rx_rejoins[1]};
+                watching = 1'b1;
+                fork watch_state(1); join_none
+                data_broken[0] = 1'b1;
+                note("data pairs 0 to 1 held low");
+
+                wait_state(1, 1, index, 4.0, "first training on broken lanes");
+                entered = index;
+                first_start = index >= 0 ? watched_time[index] : $realtime;
+                wait_state(1, 0, index, 70.0, "end of the first training");
+                if (index >= 0) begin
+                    cycles = (watched_time[index] - first_start) / LINK_CYCLE_NS;
+                    note($sformatf("first training ended in down after %0.0f cycles", cycles));
+                    expect_true(index == entered + 1, "the first training reached another state than down");
+                    expect_true(cycles >= training_timeout_cycles - 16 && cycles <= training_timeout_cycles + 16,
+                                $sformatf("first training lasted %0.0f cycles, not %0d", cycles,
+                                          training_timeout_cycles));
+                end
+
+                wait_state(1, 1, index, 2.0, "second training on broken lanes");
+                entered = index;
+                second_start = index >= 0 ? watched_time[index] : $realtime;
+                #(second_start + 21000.0 * LINK_CYCLE_NS - $realtime);
+                data_broken[0] = 1'b0;
+                clean_time = $realtime;
+                note("data pairs 0 to 1 released");
+                wait_state(1, 0, index, 30.0, "end of the second training");
+                if (index >= 0) begin
+                    cycles = (watched_time[index] - second_start) / LINK_CYCLE_NS;
+                    note($sformatf("second training ended in down after %0.0f cycles", cycles));
+                    expect_true(index == entered + 1, "the second training reached another state than down");
+                    expect_true(cycles >= training_timeout_cycles - 16 && cycles <= training_timeout_cycles + 16,
+                                $sformatf("second training lasted %0.0f cycles, not %0d", cycles,
+                                          training_timeout_cycles));
+                end
+
+                train_limit_blocks = 80;
+                wait_running("after the release", blocks);
+                watching = 1'b0;
+                wait (!watch_busy);
+                check_retrain_time("after the release", clean_time, spoilt_retrain_blocks);
+                if (index >= 0)
+                    check_retrain_time("after the second timeout", watched_time[index], clean_retrain_blocks);
+                for (int n = 0; n < 2; n++) read_register(n, REG_LINK_DOWNS, downs_after[n]);
+                expect_true(downs_after[1] - downs_before[1] == 32'd3,
+                            $sformatf("node 1 went down %0d times, expected 3 (lanes lost, two timeouts)",
+                                      downs_after[1] - downs_before[1]));
+                expect_true(downs_after[0] == downs_before[0],
+                            $sformatf("node 0 went down %0d times", downs_after[0] - downs_before[0]));
+                wait_rejoin("after the release", rejoins);
+                wait_blocks(bps[0]);
             end
 
             "link_lost_frame_then_crc": begin

@@ -37,6 +37,7 @@ TESTS = {
     "mismatch_blocks_per_sync": ("ci", ["+bps1=16"]),
     "mismatch_deadline": ("long", ["+deadline1=24"]),
     "takeover": ("ci", []),
+    "training_timeout": ("ci", []),
     # link model counterexamples
     "link_bsn_load_skew": ("long", ["+strobe_offset=430"]),
     "link_bsn_sent_any_block": ("long", ["+strobe_offset=-430"]),
@@ -66,6 +67,11 @@ for step in range(10):
 # The planted fault corrupts one expected word in the checker, so the run
 # must fail on that block and on nothing else.
 PLANTED = {"planted_check": ("ci", ["+plant"], "committed BSN")}
+# The retraining checks with bounds below what the design takes must fail.
+PLANTED.update({
+    "planted_retrain_bound": ("long", ["+clean_bound=20", "+spoilt_bound=40"], "beyond the bound"),
+    "planted_training_timeout": ("long", ["+timeout_cycles=30000"], "training lasted"),
+})
 
 # Unit tests on their own simulator: name -> (group, simulator option)
 UNITS = {"lane_lock": ("ci", "lane_sim")}
@@ -76,6 +82,8 @@ TIME_LIMIT = 900
 def scenario(name):
     if name.startswith("bit_offset_") or name.startswith("eye_edge_"):
         return "normal"
+    if name in ("planted_retrain_bound", "planted_training_timeout"):
+        return "training_timeout"
     return name
 
 
