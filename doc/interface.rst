@@ -252,7 +252,9 @@ figures).
    * - Beamlet packet
      - Block ``n`` on port ``n mod 3``, for every block read while timing is
        valid and started while the port's ``packet_enable`` bit was set, at
-       most one every 19.2 us per port.
+       most one every 19.2 us per port. Its sync flag (``app_flags`` bit 0)
+       follows the loaded numbering by the rule in the specification,
+       section Block sequence number, also for the blocks before the load.
    * - ARP request for the port's IPv4 address
      - Answered from that port with the port's MAC. A request that arrives
        while the previous reply of that port is still pending is dropped and

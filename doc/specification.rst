@@ -71,7 +71,12 @@ hours) is the limit for any comparison of 32-bit values.
 
 The host writes the BSN of the next sync into the timing registers. It is
 taken at the next PPS, and every later PPS adds ``blocks_per_sync``. A block
-is a sync block when it is the first block of an interval.
+is a sync block when it is the first block of an interval. The sync flag
+that a block carries follows from its BSN alone: with ``S`` the sync BSN of
+the latest load, block ``n`` has the flag exactly when ``n - S`` is a
+multiple of ``blocks_per_sync``. This holds for blocks numbered before the
+load as well, such as the ``D`` blocks that a node reads just after it takes
+its timing (see Reading a block).
 
 Block timing
 ------------
@@ -753,9 +758,75 @@ taps from the scan result (about 600 ps with the assumed 25 ps tap), or when
 a move would take any tap outside 0 to 127, the front end pulses
 ``track_limit`` and stops tracking until the next training. The link goes
 down and trains again, and the source rejoins at the next complete sync
-interval. Drift inside that limit costs no block. In the latest long run of
-the mesh link testbench every link took 25 to 26 blocks from down to
-running, well inside the training timeout of 64 blocks.
+interval. Drift inside that limit costs no block.
+
+Training time
+~~~~~~~~~~~~~
+
+A training lasts at most 64 blocks (30,720 ``link_clk`` cycles), because the
+timeout ends it in down. How long a training with clean lanes takes follows
+from the counts of the DELAYF control and the message rules. A character
+time is 16.7 ns, or 1.25 ``link_clk`` cycles.
+
+.. list-table:: Down to running with clean lanes
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step
+     - Cycles
+     - Blocks
+   * - Clock lane seen for 256 character times in down
+     - 320
+     - 0.67
+   * - Tap load (4) and lead-in (256)
+     - 260
+     -
+   * - 64 scan steps of settling (16), window (128) and judging four lanes
+       (12)
+     - 9,984
+     -
+   * - 63 moves of two taps, 7 cycles each, and the end of the scan
+     - 442
+     -
+   * - Eye scan in all
+     - 10,686
+     - 22.26
+   * - Walk from tap 126 to the lowest target (tap 1), 125 moves of 3 cycles
+     - 376
+     - 0.78
+   * - Lane lock and deskew, then a whole training message
+     -
+     - 3.98
+   * - ``ready`` and ``ack`` each way in the next credit sets
+     -
+     - 0.72
+   * - Down to running
+     -
+     - 28.41
+
+The message step is the longest case. Lock needs 4 commas at the cut and the
+deskew 16 character times, both inside one message period of 139 character
+times (0.36 block). A peer with valid timing then sends no message for 3
+blocks of each interval, and the next one may start up to 139 character
+times into its window and takes 97, so a whole message is in within 3.61
+blocks. The handshake needs at most two credit sets from each end, one
+message period apart. Training itself, from ``train_start`` to aligned,
+therefore takes at most 27.02 blocks on clean lanes, and we take 29 blocks
+from down to running as the bound. The mesh link testbench measures 24 to
+26 blocks.
+
+A scan that finds no eye starts again, so lanes that are broken for a while
+(a peer's pairs held low, for example) cost more. Take lanes that come
+clean at time ``r`` in a training that started at ``t``. If ``r`` falls in
+the first scan, the second scan is clean and the link is aligned by
+``t + 2 x 10,686 + 376`` cycles plus 3.98 blocks, 49.3 blocks, inside the
+timeout. Otherwise the scan in progress at ``r`` may find nothing, and the
+next one cannot end before the timeout (``3 x 10,686`` is more than
+30,720), so the timeout ends the training at ``t + 30,720`` cycles, at most
+20,034 cycles (41.74 blocks) after ``r``, and a clean training follows. The link is then
+running within 41.74 + 28.41 = 70.15 blocks of ``r``, and we take 71 blocks
+as the bound. Once both ends run, the source rejoins at the next complete
+sync interval.
 
 Transmitting with credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1057,8 +1128,19 @@ valid, the link side checks which buffers hold block ``n = L - D`` committed
 (valid, with tag ``n``), clears the valid bit of that slot in every buffer,
 and passes ``n`` to ``bf_clk`` with its sync flag and the missing flags
 through a pulse synchronizer with held fields. The check comes two cycles
-late so that a commit decided in the strobe cycle has reached the tags. The
-sync flag is the one that local block timing gave block ``n``.
+late so that a commit decided in the strobe cycle has reached the tags.
+
+The sync flag of ``n`` is the one that local block timing gave block ``n``,
+kept for the last 64 local blocks, as long as ``n`` is at or after the block
+of the latest load. The first ``D`` blocks read after a load lie before it,
+and block timing never numbered them, so the link side works their flag out
+from the loaded numbering instead. Block ``S - k`` (``k`` from 1 to 32) gets
+the flag when ``k`` is a whole number of intervals. For example, with
+``blocks_per_sync`` 8 and ``D`` 16, a node that takes its timing at sync
+``S`` sends ``S - 16`` and ``S - 8`` with the flag set and all four sources
+missing. The link side sees a load as the first strobe with timing valid or
+a strobe whose BSN does not follow the last one. A weight switch armed before
+the load therefore takes effect at the first of these blocks.
 
 In ``bf_clk`` the read side then reads word ``w`` of slot ``n mod 32`` from
 all four buffers, one word every 10 cycles. A source whose slot did not hold
