@@ -308,8 +308,10 @@ The state is updated as tests and runs land.
        tests ``bit_offset_0`` to ``19`` (training from every bit offset) and
        ``eye_edge_0`` to ``9`` (across an eye edge); ``mesh_core`` testbench
        ``faults`` (8 code errors kept, 20 take the link down)
-     - fixed; model and mesh unit tests pass. No test provokes the training
-       timeout itself
+     - fixed; model and mesh unit tests pass. Mesh link unit test
+       ``training_timeout`` holds the data pairs low with the clock pair
+       running and measures the timeout at 30,720 cycles twice (commit
+       019df71)
    * - R23
      - The plan gave the skew margin as 5.9 blocks minus the digitizer
        latency. It left out the digitizer frame time (0.81 block), scatter
@@ -397,3 +399,35 @@ The state is updated as tests and runs land.
        peer load of 3 keeps the old value (fails on the old floor, planted
        fault ``blocks_per_sync_floor_two``)
      - fixed, test passes
+   * - R29
+     - A node that takes its timing at sync ``S`` reads ``S - D`` to
+       ``S - 1`` first. The reorder buffer took their sync flag from a
+       history that held nothing for them and sent 0, so with 8 blocks per
+       sync and ``D`` 16 the sync blocks ``S - 16`` and ``S - 8`` went out
+       without the flag, and the specification did not say which flag they
+       should carry.
+     - Moderate
+     - Every block's flag follows its BSN and the loaded numbering. The
+       reorder buffer works out the flag of a block before the load from
+       its distance to the load BSN and ``blocks_per_sync``.
+     - Reorder testbench (start at a sync block, fails on the old RTL);
+       ``top_reference_loss``; station ``station_reset_link`` and
+       ``station_reference_loss`` with the model allowing one flag only;
+       reference model test with a planted flag
+     - fixed (commit bd3ec54); the unit and node tests pass at bd3ec54,
+       the station runs at b3f0bca
+   * - R30
+     - The rejoin bounds of the station and two-link testbenches rested on
+       the eye scan time seen in simulation (about 22 blocks). A scan spoilt
+       by broken lanes was bounded only by the 64-block training timeout,
+       which no test reached, so a rejoin could take far longer than any
+       testbench allowed without a stated limit being broken.
+     - Moderate
+     - The specification derives the training time from the RTL counts:
+       29 blocks from down to running on clean lanes, 71 blocks from lanes
+       that come clean in mid-training.
+     - Mesh link unit test ``training_timeout`` (45.04 blocks from the
+       release to running); cut, reset, host and credit-loss scenarios
+       check the 29 blocks; two planted bound tests fail as they should
+     - fixed (commit 019df71). The station windows of 5 and 6 intervals
+       (40 and 48 blocks) are not yet derived from these bounds

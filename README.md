@@ -137,24 +137,26 @@ as it stands; each still runs, and the run fails if one of them passes.
    the pin checks rest over it. Not covered: a reference that returns with
    another phase or off frequency, a PPS that stays while the reference is
    lost, losses on two nodes at once, a loss with no peer that has timing,
-   and a loss during a table or weight arm. The blocks sent just after the
-   rejoin carry sync flag 0, as after a `link` reset, and the specification
-   does not say which flag they should carry.
+   and a loss during a table or weight arm.
 8. Subband table: with no `link_clk` a table arm gets status 2 after 64
    cycles rather than status 5 at once; the active-table read-back lags
    `link_clk` by about 10 `bus_clk` cycles, so a read just after the switch
    can still show the old table and `active_entry` reads in one request can
    span the switch; a peer copy committed with timing valid and a switch BSN
    already past may not set `done` (untested).
-9. Mesh link details that the tests do not reach: the training timeout is
-   never provoked; the code-error rule counts in fixed windows of 1,024
-   characters, so 9 errors straddling a window boundary do not take the link
-   down; deskew markers closer than 8 character times are untested; a host
-   table write during training is untested; credit sets can lie a whole frame
-   apart, so losing them for about 1.2 blocks takes a running link down;
+9. Mesh link details that the tests do not reach: the code-error rule
+   counts in fixed windows of 1,024 characters, so 9 errors straddling a
+   window boundary do not take the link down; deskew markers closer than 8
+   character times are untested; a host table write during training is
+   untested; credit sets can lie a whole frame apart, so losing them for
+   about 1.2 blocks takes a running link down;
    `tx_skipped` (0x038) counts every void arriving while `tx_ready` is low,
    so it is approximate (scatter's exact per-link pulse is not connected).
-   Training takes 25 to 26 blocks in simulation, most of it the eye scan.
+   Retraining took 24.7 to 27.4 blocks from clean lanes to running in the
+   two-link testbench (019df71), against the specification's bound of 29,
+   and 45.0 blocks after lanes released in mid-training against 71. The
+   bounds assume a peer that sends training messages; the station's rejoin
+   windows are not yet derived from them.
 10. The front end's tracking limit of 24 taps equals 600 ps only at the
     assumed 25 ps tap; the DELAYF model has no insertion delay and no glitch
     when a tap moves under live data, and the testbenches have uniform
@@ -167,10 +169,7 @@ as it stands; each still runs, and the run fails if one of them passes.
     names; the rebooted node's own beamlets are not checked, no scenario
     reboots a node between a table arm and its switch, and none switches the
     table while a source is 150 us late (R17 rests on the reorder unit
-    test). A node that
-    gets timing at sync `S` sends packets for `S - D` to `S - 1`, all
-    sources flagged missing, with sync flags from before its timing existed;
-    the specification does not say what they should carry.
+    test).
 12. Scatter and table: a copy grant that a link neither commits nor drops
     stops scatter's emissions (no timeout); a training message built while a
     copy writes the table is unreliable; a digitizer port more than 8 blocks
@@ -251,8 +250,9 @@ as it stands; each still runs, and the run fails if one of them passes.
     it is tested by stopping its clock. The reorder slot handshake, the
     weight and table RAM ports and the table arm and copy handshakes have no
     bound reset check of their own, and `top_full` has not been run with the
-    checks bound. After a timing reload the sync flag of the blocks before
-    the first sync is unspecified, and the tests accept either value.
+    checks bound. The reorder buffer gives the blocks read before a timing
+    load the flag of the loaded numbering also when a host load moves the
+    BSN while timing stays valid, but no test makes such a load.
 22. Unit testbench gaps found while reducing the digitizer: its testbench
     passes even if `cfg_rdata` stops echoing write data, and counter
     saturation at 0xFFFF is not covered.
