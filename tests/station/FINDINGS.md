@@ -56,6 +56,10 @@ The model now allows either flag on those blocks. A host that aligns its
 intervals on the sync flag may want such packets suppressed or flagged;
 the specification does not say.
 
+Since bd3ec54 the specification gives every block the flag of the loaded
+numbering, including these, the reorder buffer works it out for the blocks
+before the load, and the model allows only that flag.
+
 ## Domain resets of one node
 
 In `station_reset_link` the host of node 2 set `domain_reset` bit 2 in
@@ -79,6 +83,8 @@ blocks before a late node's start do, because the node's timing did not
 exist for them when it was lost. The specification does not say which flag
 these blocks carry. The model allows either, and the check insists on the
 right flag from sync `S` on.
+At b3f0bca (RTL of bd3ec54) blocks 56 and 64 carry the flag, and the check
+insists on the right flag from `S - D` on.
 
 In `station_reset_link_io` the host of node 1 held `link_io` from block 40
 to 42. Every link of node 1, and its peers' ends, went down once, and the
