@@ -82,11 +82,38 @@ for the cycle after either BSN changes.
 * Only seed 1 was placed and routed, and nextpnr listed no hold violation;
   that is not a hold sign-off (see the whole-node record).
 
+## Sync flag of the blocks before a load
+
+Commit bd3ec54 gives the blocks that a node reads just after a timing load
+the sync flag of the loaded numbering, with a mask of the block distances
+that are whole intervals, a count of blocks since the load and a 64-bit
+compare of each strobe's BSN with the last one plus one. We placed the
+`reorder` unit alone on grade 7, seed 1, before and after, with the
+commands of `run.sh` and the output in a build folder of its own.
+
+| Tree | LUT4 | FF | EBR | `link_clk` | `bf_clk` |
+|---|---|---|---|---|---|
+| fa2be89 (before) | 5,205 | 2,955 | 44 | 104.6 MHz | 218.7 MHz |
+| bd3ec54 (after) | 5,481 | 3,060 | 44 | 105.2 MHz | 210.0 MHz |
+
+```
+Info: Max frequency for clock 'link_clk': 105.15 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock   'bf_clk': 209.95 MHz (PASS at 160.00 MHz)
+```
+
+The change costs 276 LUT4 and 105 flops. The worst `link_clk` path is still
+the one from the slot tags into `hold_missing`, and none of the new logic is
+on a path near the target. Most of the LUTs go to the mask, which compares
+all 24 bits of `blocks_per_sync` with each of the 32 values, and to the
+64-bit BSN compare, so both could shrink (one zero test of bits 23:6 and a
+compare of the low 32 bits would do). Grade 8 and other seeds were not run.
+
 ## Testbenches and planted bugs
 
 | Testbench | Result |
 |---|---|
 | reorder | 18 passed, 0 failed (commit 97898a3, with one test per replayed model case; the stalled-frame case failed on the earlier RTL and led to the fix in that commit) |
+| reorder | 18 passed, 0 failed at bd3ec54; the model expects the numbering's flag before the start, and with the old flag path 4 blocks of `background` fail (sync 0, expected 1) |
 | scatter | 7 passed, 0 failed |
 
 `planted.py` copies the RTL, plants one bug, reruns the testbench and counts
