@@ -102,8 +102,7 @@ Info: Max frequency for clock   'bf_clk': 209.95 MHz (PASS at 160.00 MHz)
 ```
 
 The change costs 276 LUT4 and 105 flops. The worst `link_clk` path is still
-the one from the slot tags into `hold_missing`, and none of the new logic is
-on a path near the target. Most of the LUTs go to the mask, which compares
+the one from the slot tags into `hold_missing`. Most of the LUTs go to the mask, which compares
 all 24 bits of `blocks_per_sync` with each of the 32 values, and to the
 64-bit BSN compare, so both could shrink (one zero test of bits 23:6 and a
 compare of the low 32 bits would do). Grade 8 and other seeds were not run.
