@@ -107,6 +107,11 @@ all 24 bits of `blocks_per_sync` with each of the 32 values, and to the
 64-bit BSN compare, so both could shrink (one zero test of bits 23:6 and a
 compare of the low 32 bits would do). Grade 8 and other seeds were not run.
 
+In the whole node (`make pack`, which synthesizes and packs without placing)
+the change costs less, because synthesis shares more of it: 47,738 LUT4
+before packing and 36,931 flops at fa2be89, 47,834 and 37,036 at bd3ec54
+(`TRELLIS_COMB` 50,061 and 50,121 after packing).
+
 ## Testbenches and planted bugs
 
 | Testbench | Result |
