@@ -143,8 +143,10 @@ the final build, two side by side on a machine with a load of 12 to 30:
 | `top_resets_link` | 32 | 7c96f1d | 224 s | pass, 106 beamlets and 15 replies |
 | `top_resets_node` | 32 | 7c96f1d | 377 s | pass, 122 beamlets and 17 replies |
 
-The other tests of the node testbench were not run again with the new
-checks. Seven of the new checks met no fault in any planted run
+`make -C tests/top plant-resets` then caught every planted fault with its
+own check, the 16 older ones and the 9 new ones (`25 caught, 0 missed`, 56
+minutes on two job slots). The other tests of the node testbench were not
+run again with the new checks. Seven of the new checks met no fault in any planted run
 (`reorder_first_announce`, `weight_first_write`, `table_first_write`,
 `table_arm_first`, `table_arm_in_reset`, `table_state_stale` and
 `table_copy_in_reset`), because the tests never reach their case: the
