@@ -114,18 +114,24 @@ as it stands; each still runs, and the run fails if one of them passes.
    checked and no bitstream was packed for it.
 2. The mesh links are above their LUT share: 5,814 LUTs a link out of
    context against 3,800 (`runs/mesh.md`, commit 07ca6d0; 7,153 before the
-   size reduction). The node packs to 48,571 LUTs (58 %), 136 EBRs and 96
-   multipliers, against the 48,500 LUTs of the requirements' table: the
-   links and the digitizer ports are over their shares, the other units
-   under theirs.
+   size reduction). The release netlist (793007c) has 47,963 LUTs by the
+   unit table's rule (LUT4 one, CCU2C two, distributed RAM six), 136 EBRs
+   and 96 multipliers against the 48,500 LUTs of the requirements' table:
+   the links (15,530 for three against 11,400), the digitizer ports (5,361
+   against 2,800) and scatter (3,258 against 3,200) are over their shares,
+   the other units under theirs (`runs/release.md`).
 3. Out of context the merged link meets 200 and 100 MHz on both grades on
    seed 1 only (grade 7 219.0 and 101.5 MHz at 07ca6d0). Trees with only one
    half of the size reduction missed grade 7 on some seeds by a few percent,
    so other seeds of the merged link may miss too; they were not run.
 4. The digitizer port uses 2,853 LUTs against a share of 1,400; what is left
    follows from the frame format and register map (`runs/digitizer.md`).
-5. Out of context, the reorder buffers keep 3.6 MHz and scatter 1.1 MHz above
-   the 100 MHz `link_clk` target on grade 7 (seed 1 only), and the Ethernet
+5. Out of context, the reorder buffers keep 3.6 MHz above the 100 MHz
+   `link_clk` target on grade 7 (seed 1 only), and scatter now misses it on
+   grade 7 with and without the copy grant limit (90.1 to 96.5 MHz on seeds 1
+   to 3 at the grant change, 92.8 to 98.3 before it; the worst path is its
+   scheduler, `next_bsn` to `emitting`; 101.1 MHz was recorded at 8ed8667).
+   The Ethernet
    ports meet every target on one seed of three (seed 1 misses `bf_clk`
    134.5 MHz against 160 and `eth_tx_clk` 152.1 against 166; grade 7 misses
    `bf_clk`, `eth_tx_clk` and `eth_rx_clk[0]`).
@@ -183,7 +189,9 @@ as it stands; each still runs, and the run fails if one of them passes.
 12. Scatter and table: a copy grant that a link neither commits nor drops
     is withdrawn after 512 `link_clk` cycles (R30), so scatter's emissions
     pause for a little over one block and then go on, but no register
-    counts the withdrawals; a training message built while a copy writes the
+    counts the withdrawals, and with a small deadline the blocks delayed by
+    a withdrawn grant could go out as voids (untested); a training message
+    built while a copy writes the
     table is unreliable; a digitizer port more than 8 blocks ahead of the other
     can lose a frame when its ring slot is taken.
 13. Gearing start-up: for about 5 us after a `link_io` or `dig` reset ends
@@ -270,7 +278,11 @@ as it stands; each still runs, and the run fails if one of them passes.
     meet an access; status 2 is shown in the control testbench instead.
     The `domain_reset` bit of `eth_rx[0]` clears itself 16 `bus_clk` cycles
     after its write ends, so a host cannot lock itself out of port 0
-    (`top_resets_quiet`). The reorder slot handshake, the
+    (`top_resets_quiet`). Commands after that write in the same request
+    are lost without a reply (documented, not tested at the pins), the
+    release after a cancelled write is not tested, and the 0.5 us for port 0
+    to take frames again is an estimate around the 404 ns measured. The
+    reorder slot handshake, the
     weight and table RAM ports and the table arm, state and copy handshakes
     have bound reset checks, and `top_full` passes with them, but seven of
     these checks are never reached by a test and were not seen to fire (the
@@ -278,7 +290,8 @@ as it stands; each still runs, and the run fails if one of them passes.
     state, a table copy in reset). The reorder buffer gives the blocks read
     before a timing load the flag of the loaded numbering also when a host
     load moves the BSN while timing stays valid, but no test makes such a
-    load.
+    load, and a weight switch armed before a load takes effect at the first
+    of these early sync blocks, which carry every source missing.
 22. Unit testbench gaps found while reducing the digitizer: its testbench
     passes even if `cfg_rdata` stops echoing write data, and counter
     saturation at 0xFFFF is not covered.
@@ -305,9 +318,10 @@ as it stands; each still runs, and the run fails if one of them passes.
 27. Station reset scenarios: after a `link_io` release a peer's lanes-ready
     bit (`link_status` bit 10) rises before any new eye scan; code errors
     during training are barely visible because no characters reach the core
-    until the lanes are ready; the rejoin bounds of five and six intervals
-    rest on the eye-scan time measured in the testbench (about 22 blocks),
-    not on a limit in the specification. Each domain is reset once, on one
+    until the lanes are ready; the station's rejoin windows of five and six
+    intervals (40 and 48 blocks) are checked against the measured rejoin,
+    not derived from the specification's training bounds of 29 and 71
+    blocks. Each domain is reset once, on one
     node, and no reset meets a table copy, a table arm or a weight arm.
 28. Host client (`doc/bringup.rst`): the testbench's PHY model has no link
     state, so the PHY link step (registers 1 and 10) is checked only against
