@@ -59,7 +59,7 @@ Figures name the commit and run that made them.
 
 | Item | State | Figure | Commit |
 |---|---|---|---|
-| Specification, interface, review table R1 to R28 | written for the design as built, review states current | | 06f6070, 8f87d80 |
+| Specification, interface, review table R1 to R32 | written for the design as built, review states current; floorplan section; training time and copy grant limit derived from the RTL | | 06f6070, 8f87d80, 2421dcd |
 | Murphi models (`make model`) | pass, every planted fault caught | `link` 23.5 M states, `link-states` (message loss, one-way cuts) 27.5 M states, about 2 min each; `reorder` 23,694 states | 14c6ee8 |
 | Reference model | 115 tests pass, in CI | four-node rules for the station testbench, windows for frames cut by a domain reset | 05aff05 |
 | Pin and bank plan, I/O clocking (R13, R14) | met in place and route, in CI | with ECLKSYNCB STOP and CLKDIVF RST driven by the gearing start-up | 9487e99 |
@@ -71,7 +71,7 @@ Figures name the commit and run that made them.
 | Beamformer, out of context | met on both grades (R7) | 176 to 194 MHz grade 8, 167 to 177 MHz grade 7, 6,718 LUTs, 55 EBRs, 96 multipliers | ed49dc9 |
 | Ethernet ports, out of context | met on grade 8 seed 3 only | seed 1 bf_clk 134.5 and eth_tx_clk 152.1 MHz, seed 2 eth_tx_clk 164.5 MHz (targets 160, 166); grade 7 bf_clk 126.5, eth_tx_clk 148.1 and eth_rx_clk[0] 146.1 MHz | d6f424d |
 | Control, out of context | met on grade 8 | bus 130, link 119, bf 175 MHz | 3c92e44 |
-| Whole-node synthesis and packing | pass, in CI | 35,876 LUT4, 5,093 CCU2C, 36,899 flip-flops, 136 EBRs, 96 multipliers, 13 DCCAs (15 after the reset buffers) | 99bb31e |
+| Whole-node synthesis and packing | pass, in CI; the same netlist from two fresh clones and from the head (SHA-256 5377768...) | 36,131 LUT4, 5,082 CCU2C, 40,385 flip-flops, 136 EBRs, 96 multipliers; 47,963 LUTs by the unit table's rule | 793007c |
 | Clock crossings drawn from the netlist (R12) | 390 groups of 14,364 paths sorted into the specification's structures, the crossing table compared both ways, no group failing and no listed miss; checks in CI, each seen to fail on a planted input (eight cases) | sync 102, gray 42, held 38, ram 140, control 68, plus 73 reset groups; routed delays within their bounds on all eight runs, worst 43 % of a bound (`runs/crossings.md`) | 99bb31e |
 | RAM write drivers on the netlist (R18) | pass, in CI | 0 paths from an asynchronously reset flop to a RAM write pin (416 RAM cells, 9,966 write pins) | 99bb31e |
 | Whole-node place and route with the mesh links, grade 8 | routed on seeds 1, 2, 3 and 4, every clock met, no hold violation listed | `link_clk` 82.4 to 89.4 MHz (target 75), `bf_clk` 139.5 to 153.5 (120), `eth_tx_clk` 169.3 to 182.2 (125); 1.5 to 3.6 hours a run with eight side by side; `runs/node.md` | 99bb31e |
@@ -80,10 +80,12 @@ Figures name the commit and run that made them.
 | Board interface and host bring-up documents | written, pin table generated from `constraints/pins.csv` and compared in CI (the bad pin table seen to fail) | | 3ca2386 |
 | Host register client | 30 unit tests pass; bring-up replayed at the pins passes, planted IPv4 checksum caught; both in CI | 58 requests, 107 testbench and 66 client checks, 2.56 ms simulated in 74 s; 4 or 5 packets a port over 12 blocks | e6a167f |
 | I/O timing budgets (`doc/io_timing.rst`) | every budget positive with the PHY's RGMII delays off (full group); CI cases pass, planted receive and transmit skews caught | RGMII receive setup / hold 0.24 / 1.05 ns grade 8, 0.16 / 1.00 ns grade 7 with an assumed network delay; transmit 0.47 / 0.37 and 0.50 / 0.40 ns; `runs/io_budget.md` | 99bb31e (routed runs), ad0a4df |
-| Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing (16 checks, each seen to fail on a planted fault), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle | 05aff05 |
+| Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing, the reorder slot handshake, the weight and table RAM ports and the table handshakes (32 checks; 25 planted faults caught by `make -C tests/top plant-resets` at 7c96f1d, seven checks never reached), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle; CI at 570ae27 passed 32 of 32 | 05aff05, 7c96f1d, 570ae27 |
 | Line coverage (`make coverage`, full group) | combined figure met, node testbench alone missed (listed) | 94.0 % of 4,886 `rtl/` lines with every testbench's CI set, node testbench alone 81.4 % (mesh 60.8 %); 47 minutes on three job slots; three planted inputs caught | bfbec10 |
 | Testbench on the synthesized netlist, four-state node run | pass, full group; each seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 1,226 s on a loaded machine); 19 control pin bits never X or Z from 20 us after the last domain reset for 60 us, elaborated RTL in Icarus, with one register request (`runs/netlist.md`) | 4a88c10, 20ab3bb |
-| Top-level testbench, long run (`make -C tests/top long`) | pass, 19 of 19, in 1,671 s with eight place-and-route runs sharing the machine | every CI scenario, the reset scenarios with the link and node resets, `top_full`, `top_reset_in_write` | 99bb31e |
+| Top-level testbench, long run (`make -C tests/top long`) | pass, 19 of 19, in 27 minutes on three job slots beside three place-and-route runs, with all 32 bound reset checks | every CI scenario, the reset scenarios with the link and node resets, `top_full`, `top_reset_in_write` | 3967498 (RTL of 793007c) |
+| Defects closed for the release (R29 to R32) | fixed, each with a test that fails on the RTL before the fix | `eth_rx[0]` reset clears itself (control testbench, `top_resets_quiet`); copy grant withdrawn after 512 `link_clk` cycles (scatter `grant_timeout`, two-link `takeover_copy_cut`); sync flag of every block from the loaded numbering (reorder testbench, station `station_reset_link`, `station_reference_loss`, `station_out_of_step` at b3f0bca); training timeout provoked in the two-link testbench, release to running 45.0 blocks against the stated 71 | 57c25a4, 122f9d5, bd3ec54, 019df71 |
+| Flow checks | pass, in CI, each seen to fail on planted input | ABC crash or script error fails every synthesis flow (`scripts/check_abc.py`); pin and clock plan of the two grades compared (`make release-pins`); unit resource table with a growth limit of a tenth (`make unit-resources`); release record cases (`tests/release`) | 139f051, 205e7aa, 94839aa, e5e7bdd |
 | Mesh front end, unit testbench | 12 of 12 pass, in CI | 8 planted faults caught | 05aff05, cdc984b (planted) |
 | Mesh link layer, unit testbench | 217 checks pass, in CI | 19 of 20 planted faults caught at e06bb31; `meta_read_before_snapshot` looks equivalent since the snapshot change (listed miss) | 05aff05, e06bb31 (planted) |
 | Mesh link, two links pin to pin (written from the specification) | 32 of 32 (CI), 71 of 71 (long) pass | every link model counterexample runs as a test | 05aff05 (CI set), 37f49d7 (long) |
