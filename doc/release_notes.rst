@@ -1,0 +1,116 @@
+Release notes
+=============
+
+Release 1.0 is the image for the grade-8 part (LFE5U-85F-8, CABGA381) and
+release 1.1 the image for the grade-7 part. Both come from one commit, one
+RTL and one synthesized netlist, so a station can mix the two grades with
+the same pinout, line rates, frame formats, credit rules, deadline and
+beamlets. They differ only in the speed grade given to place and route and
+in the seed. Neither is released yet: the release runs of the candidate
+commit, 793007c, have not finished (see Release record).
+
+What the image does
+-------------------
+
+The node takes the 12 digitizer inputs of two LVDS ports (five data pairs
+and a forwarded clock each, 600 Mb/s a pair), keeps the 32 of 128 subbands
+that the host's table assigns to it and sends the rest to its three peers
+over mesh links with credits. Four reorder buffers align the blocks of the
+four sources by sequence number within a deadline of ``D`` blocks, zeroing
+and flagging what is late. The beamformer forms 10 beams per polarization
+from the 24 station inputs with weights that are loaded into a shadow copy
+and switched at a sync, requantizes the beamlets to 8+8 bits and hands them
+to three UDP packetizers with RGMII MACs. Register access arrives on port 0.
+A lost link or a rebooted peer is flagged as a missing source, and the link
+rejoins at the next sync interval without host action. The Node
+specification has the details, the Node interfaces document what is seen at
+the pins and registers, the Board interface document what the board must
+provide, and the Host bring-up document the order of the host's first
+writes.
+
+Release record
+--------------
+
+Neither release exists yet. ``make release`` was run on 793007c in a fresh
+clone with an empty build folder (grades 8 and 7, seeds 1 to 4, no
+``--timing-allow-fail``), and ``make release RELEASE_SEEDS=committed`` in a
+second clone. Both clones synthesized the same netlist (SHA-256
+``53777688360fafa8c924b6c4c604340d6a5ca736ff333eaea7f7e3f24788af68``), but
+no place-and-route run finished routing within the session that started
+them, so there is no bitstream, no bitstream hash, no clock figure and no
+hold listing to record. The run record of the release describes each run
+and where it stopped. When the runs complete, ``build/release/record_grade8.md``
+and ``record_grade7.md`` are the release records of 1.0 and 1.1, with the
+commit, tool versions, seeds, netlist, constraint and bitstream hashes,
+every clock's achieved and target frequency on all four seeds, hold as
+nextpnr reports it and resource use.
+
+
+Checks at the release commit
+----------------------------
+
+Every check below ran on the RTL of 793007c. Commits after it change only
+tests, documents and the checks of the flow, and ``make synth`` at the head
+gives the same netlist (SHA-256 ``5377768...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Check
+     - Commit
+     - Result
+   * - ``make ci`` in a fresh clone with an empty home
+     - 570ae27
+     - 32 passed, 0 failed, about 19 minutes beside eight place-and-route
+       runs
+   * - Node testbench, long group (``make -C tests/top long``)
+     - 3967498
+     - 19 of 19 pass, with the 32 bound reset checks
+   * - ``top_ci`` on the synthesized netlist (``make netlist-sim``)
+     - 3967498
+     - pass, with its planted beamlet caught
+   * - Four-state run of the node (``make -C tests/netlist test``)
+     - 3967498
+     - 19 control pin bits never X or Z for 60 us after the resets; the
+       planted case and the RAM comparison pass
+   * - Murphi models (``make model``)
+     - 2421dcd
+     - pass: ``link`` 23.5 M states in 80 s, ``link-states`` 27.5 M states in 98 s, ``reorder`` 23,694 states
+   * - Line coverage (``make coverage``)
+     - not rerun
+     - stopped to free the machine for the release runs; the last figure
+       is 94.0 % with every testbench, 81.4 % with the node testbench alone
+       (bfbec10, listed miss)
+   * - Station testbench, long group
+     - not rerun
+     - the CI scenario passes in ``make ci``; ``station_reset_link``,
+       ``station_reference_loss`` and ``station_out_of_step`` passed at
+       b3f0bca, which has the sync flag change but not the registers of
+       0055a70
+   * - Planted faults per unit, out-of-context runs
+     - not rerun
+     - the CI table of planted faults passes in ``make ci``
+
+Known issues
+------------
+
+Every known issue is listed, with its reason, in the README at the release
+commit. Those that a user of the image meets first are:
+
+* No release run of 793007c finished within the session that started it
+  (``runs/release.md``), so neither grade has a seed routed without
+  ``--timing-allow-fail``, and the comparison of the two grades' pins and
+  clock plan (``make release-pins``) has not been run on release runs.
+* Timing margins of the whole node are far below the third that the units
+  keep out of context. The last complete rounds (99bb31e and 6112434, with
+  ``--timing-allow-fail``) met every clock on all grade-8 seeds and on three
+  of four grade-7 seeds.
+* The RGMII receive budget holds only with every PHY's receive and transmit
+  delay off, and it rests on an assumed primary clock network delay of 1.0
+  to 1.5 ns that nextpnr models as zero (Node I/O timing).
+* The mesh links and the digitizer ports are over their LUT shares, and
+  against b29f126 the reorder buffers, the beamformer's flip-flops and the
+  control unit grew by more than a tenth.
+* Hold is checked only within nextpnr's model, and no bitstream has been on
+  hardware.

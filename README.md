@@ -14,7 +14,9 @@ the planted-fault check in `doc/verification.rst`. The board designer's
 view (pins, banks, clocks, power-up and PHY settings) is in `doc/board.rst`,
 and the host's bring-up sequence in `doc/bringup.rst`, which `host/` carries
 out as a register client over UDP (Python standard library only,
-`host/yankton_cli.py`). Each unit's run record is in `runs/`.
+`host/yankton_cli.py`). The I/O timing budgets are in `doc/io_timing.rst`
+and the release notes in `doc/release_notes.rst`. Each unit's run record is
+in `runs/`, and the release runs in `runs/release.md`.
 
 ## Build and test
 
@@ -24,8 +26,8 @@ The test command is
 
 It runs every check that `scripts/run_checks.py` lists for CI and ends on a
 line `N passed, N failed`. `.ci/run` in a fresh clone with an empty home
-passed 25 of 25 at commit f85b425 in 932 s (15.5 minutes), with nine
-place-and-route runs and a station simulation sharing the machine. Every
+passed 32 of 32 at commit 15f9352 in 879 s (14.7 minutes), with three
+place-and-route runs sharing the machine. Every
 check of a stage starts at once, the top-level jobs share one simulator
 build under a lock, and only the netlist RAM, crossing and unit resource
 checks wait for a second stage; the station scenario and the top-level scenarios set the
@@ -76,6 +78,7 @@ Figures name the commit and run that made them.
 | RAM write drivers on the netlist (R18) | pass, in CI | 0 paths from an asynchronously reset flop to a RAM write pin (416 RAM cells, 9,966 write pins) | 99bb31e |
 | Whole-node place and route with the mesh links, grade 8 | routed on seeds 1, 2, 3 and 4, every clock met, no hold violation listed | `link_clk` 82.4 to 89.4 MHz (target 75), `bf_clk` 139.5 to 153.5 (120), `eth_tx_clk` 169.3 to 182.2 (125); 1.5 to 3.6 hours a run with eight side by side; `runs/node.md` | 99bb31e |
 | Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 2, 3 and 4 at both commits; every clock met on seeds 1, 3 and 4, seed 2 misses `bf_clk`; no hold violation listed | 99bb31e: `bf_clk` 119.3 (miss) to 125.0 MHz (target 120), `link_clk` 76.7 to 80.5 (75); 6112434: `bf_clk` 116.0 (miss, seed 2) and 125.2 to 127.6, `link_clk` 76.9 to 81.2; every other clock met with at least 5 % | 99bb31e, 6112434 |
+| Release runs (`make release`, no `--timing-allow-fail`) | started in two fresh clones of 793007c; not finished when the session landed, all but the committed grade-7 seed stopped by hand | same netlist in both clones (SHA-256 5377768...); grade 7 seed 1 had 12,261 of 235,434 arcs left after 11,018 s of routing, the other runs 105,753 to 170,437 when stopped; `runs/release.md` | 793007c |
 | Whole-node place and route without the mesh links | routed, every clock met | grade 8: four seeds met every clock at 103c9d3; after the Ethernet reset fix seed 3 `eth_tx_clk` 176.4 MHz (was 130.8); grade 7: seeds 2 to 4 met, seed 1 missed `eth_rx_clk[1]` (122.7 MHz) | 103c9d3, 30b2b76 |
 | Board interface and host bring-up documents | written, pin table generated from `constraints/pins.csv` and compared in CI (the bad pin table seen to fail) | | 3ca2386 |
 | Host register client | 30 unit tests pass; bring-up replayed at the pins passes, planted IPv4 checksum caught; both in CI | 58 requests, 107 testbench and 66 client checks, 2.56 ms simulated in 74 s; 4 or 5 packets a port over 12 blocks | e6a167f |
@@ -98,22 +101,26 @@ Every miss, part not yet built and known weakness is listed here with its
 reason. `tests/known_misses.txt` lists the checks that fail on the design
 as it stands; each still runs, and the run fails if one of them passes.
 
-1. Timing closure of the whole node is thin (`runs/node.md`). Grade 8
-   meets every clock on all four seeds at 99bb31e, with `link_clk` 82.4 to
-   89.4 MHz against 75 (10 to 19 %) and `bf_clk` 139.5 to 153.5 against
-   120, short of the third of margin that the units keep out of context;
-   grade 8 was not run at 6112434. Grade 7 meets every clock on seeds 1, 3
-   and 4 at both 99bb31e and 6112434 and misses `bf_clk` on seed 2 (119.3
-   and 116.0 MHz against 120); at 6112434 the other seeds keep 4 to 6 % on
-   `bf_clk` and 3 to 6 % on `link_clk`. The limiting `bf_clk` paths are the
-   `bf_clk` side of the control unit's register bridge, the packetizers'
-   register read multiplexers and one lane's multiplier output; the
-   `link_clk` paths are inside mesh link 2's parser and from the reorder
-   tag RAMs into the missing flags. None of these is registered yet. The
-   recorded runs pass `--timing-allow-fail`, and no run without it has been
-   made. Seed 2 of the 6112434 grade-7 run lost its standard output when
-   `syn/node/pnr.sh` was edited during the run, so its clock lines were not
-   checked and no bitstream was packed for it.
+1. The release is not complete (`runs/release.md`). `make release` at
+   793007c registers every limiting path that the rounds of 99bb31e and
+   6112434 named (packetizer read multiplexers, the register bridge's
+   answer, the multiplier outputs, mesh link 2's parser and received word,
+   the reorder tags into the missing flags; the fan-out of `blocks_per_sync`
+   was split at 6112434) and runs without `--timing-allow-fail`, but the
+   eight runs had not finished routing when the session had to land, and
+   all but the committed grade-7 seed were stopped by hand to give it the
+   machine. Grade 7 seed 1 was still routing when this was written (12,261 of 235,434 arcs left after 11,018 s of routing), and the repeat in a second clone was stopped too, so no record, bitstream or hash exists. No grade-8 run of 793007c finished, so release 1.0 has
+   no routed committed seed, neither grade has a second seed routed without
+   `--timing-allow-fail`, and the pin and clock-plan comparison of the two
+   grades (`make release-pins`) has had no pair of release runs to compare.
+   The last complete rounds, with `--timing-allow-fail`: grade 8 met every
+   clock on all four seeds at 99bb31e (`link_clk` 82.4 to 89.4 MHz against
+   75, `bf_clk` 139.5 to 153.5 against 120, short of the third of margin that
+   the units keep out of context); grade 7 met every clock on seeds 1, 3
+   and 4 at 99bb31e and 6112434 and missed `bf_clk` on seed 2 (119.3 and
+   116.0 MHz). The placement estimates of 793007c put the grade-7
+   `link_clk` about 4 MHz below those of 6112434, with scatter's scheduler
+   and the mesh receive side at the top.
 2. The mesh links are above their LUT share: 5,814 LUTs a link out of
    context against 3,800 (`runs/mesh.md`, commit 07ca6d0; 7,153 before the
    size reduction). The release netlist (793007c) has 47,963 LUTs by the
@@ -223,9 +230,8 @@ as it stands; each still runs, and the run fails if one of them passes.
     planted clock skew and stays silent on a clean case (`runs/hold.md`), so
     "none listed" on the node runs is a result within that model, but paths
     between two PLL outputs and the pins have no hold check. The recorded
-    node runs pass `--timing-allow-fail`, because grade 7 has not closed;
-    the requirements' release runs are without it (`ALLOW_FAIL= make pnr`),
-    and none has been made. nextpnr's own report gives clock-domain
+    node runs of 99bb31e and 6112434 pass `--timing-allow-fail`; `make
+    release` runs without it (item 1). nextpnr's own report gives clock-domain
     crossings only as unchecked "Max delay" figures, so the routed delay of
     each crossing is taken from its SDF by `scripts/crossing_delays.py`
     against a bound per structure (full group). This was run on the routed

@@ -7,6 +7,14 @@ seeds 1 to 4 side by side and prints the summary (`syn/node/summary.py`);
 `make pnr SPEED=7` does the same for speed grade 7. Tools: Yosys 0.69,
 nextpnr-ecp5 0.11.1, ecppack.
 
+## Release runs at 793007c
+
+793007c registers the paths that the grade-7 runs of 6112434 named (the
+packetizer read multiplexers, the register bridge's answer, each multiplier
+output, mesh link 2's parser and received word, the reorder tags into the
+missing flags). Its runs are `make release`, without `--timing-allow-fail`,
+and are recorded in `runs/release.md`.
+
 ## Grade 7 closed by registering the paths between units
 
 On b29f126 grade 7 missed `bf_clk` and `link_clk` on every seed. The

@@ -1,0 +1,133 @@
+# Release runs at 793007c
+
+`make release` was started on 2026-12-22 at 20:24 in a fresh clone of
+793007c with an empty build folder, and `make release RELEASE_SEEDS=committed`
+in a second fresh clone at the same time, to rebuild the committed seeds for
+the bitstream hash. The committed seed is 1 on both grades
+(`RELEASE_SEED_8`, `RELEASE_SEED_7` in the Makefile). No run used
+`--timing-allow-fail`.
+
+## Synthesis
+
+Both clones synthesized the same netlist, and `make synth` at 3967498 (whose
+flow scripts add the ABC check helper and the LPF copy, with the same RTL)
+gives it again:
+
+```
+53777688360fafa8c924b6c4c604340d6a5ca736ff333eaea7f7e3f24788af68  node.json
+```
+
+47,963 LUTs by the unit table's rule (36,131 LUT4 and 5,082 CCU2C before
+packing), 40,385 flip-flops, 136 EBRs and 96 multipliers. The registers
+added since 6112434 (packetizer read levels, register bridge answer stage,
+multiplier output stage, mesh word and message stages, reorder check stage)
+account for most of the 3,500 extra flip-flops.
+
+## Place and route
+
+All eight runs placed in about 20 minutes and started routing 235,434 arcs
+(222,046 at b29f126). Routing went slower than in the earlier rounds: eight
+other jobs (test runs, two CI runs, a planted-fault run) shared the machine
+for the first two hours, with a load average up to 29 on 15 cores. At 22:16,
+with the session's landing time near, the runs that could not finish before
+it were stopped by hand, so that the committed seeds had the machine: first
+grade 7 seed 2, grade 8 seed 2 and the grade-8 repeat, then at 22:29 the
+seeds 3 and 4 of both grades, and at 22:53 grade 8 seed 1. Their progress
+was in line with the routed runs of 99bb31e (grade 7 seed 2 of 99bb31e had
+45,000 arcs left after 620,000 iterations and finished after 897,000), so
+nothing points at a run that would not have routed. The repeat of grade 7
+seed 1 in the second clone was stopped at 23:45 with 20,267 arcs left after
+778,000 iterations, in step with the first clone, so no bitstream hash was
+compared.
+
+| Run | Placement estimate `bf_clk` / `link_clk` MHz | Stopped at | Arcs left | Routing time s |
+|---|---|---|---|---|
+| grade 7 seed 1 (committed) | 82.7 / 55.8 | still routing at 833,000 iterations (23:56) | 12,261 | 11,018 |
+| grade 8 seed 1 (committed) | 103.3 / 71.4 | 394,000 iterations | 105,753 | 7,337 |
+| grade 8 seed 2 | 102.6 / 67.5 | 202,000 | 162,489 | 5,169 |
+| grade 8 seed 3 | 85.8 / 65.0 | 271,000 | 127,334 | 5,872 |
+| grade 8 seed 4 | 99.5 / 65.8 | 283,000 | 137,802 | 5,865 |
+| grade 7 seed 2 | 99.0 / 56.7 | 203,000 | 170,437 | 5,188 |
+| grade 7 seed 3 | 100.4 / 52.8 | 277,000 | 132,348 | 5,798 |
+| grade 7 seed 4 | 85.7 / 55.9 | 278,000 | 141,437 | 5,892 |
+
+The placement estimates are not routed figures: at 6112434 the grade-7
+estimates of `link_clk` were 56.2 to 60.0 MHz and the routed figures 76.9 to
+81.2. The grade-7 `link_clk` estimates here are about 4 MHz lower than at
+6112434, and the `bf_clk` estimates higher. A placement of grade 7 seed 3
+written with `--no-route` and timed from its SDF puts the worst estimated
+`link_clk` paths in scatter's scheduler (from its `void_limit` register into
+the emit decisions, 18.9 ns of which 15.3 ns is estimated wire) and in the
+mesh links' receive side, so these are the paths to watch in the routed
+runs.
+
+No run of 793007c finished, so this release has no record, no bitstream
+and no bitstream hash yet, and neither grade has a seed that met every clock
+without `--timing-allow-fail`. Grade 7 seed 1 took about 40 s per thousand
+iterations at the end, and at that pace it would have needed more than an
+hour beyond the landing time. The next attempt should start `make release`
+at the beginning of a session on an otherwise idle machine.
+
+
+## Unit growth
+
+`scripts/unit_resources.py` on the netlist above, against the netlist of
+b29f126 synthesized again (`syn/node/synth.sh` of that commit), the last
+commit before the registers that both grades now share:
+
+**b29f126 (synthesized)**
+
+| Unit | Count | LUTs | Flip-flops | EBRs | Multipliers |
+|---|---:|---:|---:|---:|---:|
+| Digitizer port | 2 | 5,139 | 2,996 | 0 | 0 |
+| Subband select and scatter | 1 | 3,476 | 1,758 | 16 | 0 |
+| Mesh link with credits | 3 | 17,006 | 9,239 | 12 | 0 |
+| Reorder buffer | 4 | 3,260 | 2,039 | 44 | 0 |
+| Beamformer with weights | 1 | 7,023 | 6,966 | 55 | 96 |
+| Beamlet packetizer and MAC | 3 | 7,747 | 9,122 | 9 | 0 |
+| Control and timing | 1 | 2,443 | 1,701 | 0 | 0 |
+| Unassigned |  | 148 | 70 | 0 | 0 |
+| Total | | 46,242 | 33,891 | 136 | 96 |
+
+**793007c (synthesized)**
+
+| Unit | Count | LUTs | Flip-flops | EBRs | Multipliers |
+|---|---:|---:|---:|---:|---:|
+| Digitizer port | 2 | 5,361 | 3,279 | 0 | 0 |
+| Subband select and scatter | 1 | 3,258 | 1,930 | 16 | 0 |
+| Mesh link with credits | 3 | 15,530 | 9,696 | 12 | 0 |
+| Reorder buffer | 4 | 5,301 | 3,105 | 44 | 0 |
+| Beamformer with weights | 1 | 6,606 | 9,436 | 55 | 96 |
+| Beamlet packetizer and MAC | 3 | 7,967 | 9,837 | 9 | 0 |
+| Control and timing | 1 | 2,746 | 2,343 | 0 | 0 |
+| Unassigned |  | 1,194 | 759 | 0 | 0 |
+| Total | | 47,963 | 40,385 | 136 | 96 |
+
+**Growth in per cent**
+
+| Unit | LUTs | Flip-flops | EBRs | Multipliers |
+|---|---:|---:|---:|---:|
+| Digitizer port | +4.3 | +9.4 | 0.0 | 0.0 |
+| Subband select and scatter | -6.3 | +9.8 | +0.0 | 0.0 |
+| Mesh link with credits | -8.7 | +4.9 | +0.0 | 0.0 |
+| Reorder buffer | **+62.6** | **+52.3** | +0.0 | 0.0 |
+| Beamformer with weights | -5.9 | **+35.5** | +0.0 | +0.0 |
+| Beamlet packetizer and MAC | +2.8 | +7.8 | +0.0 | 0.0 |
+| Control and timing | **+12.4** | **+37.7** | 0.0 | 0.0 |
+| Unassigned | +706.8 | +984.3 | 0.0 | 0.0 |
+
+unit_resources: grown by more than 10 %: Reorder buffer LUTs +62.6 %, Reorder buffer Flip-flops +52.3 %, Beamformer with weights Flip-flops +35.5 %, Control and timing LUTs +12.4 %, Control and timing Flip-flops +37.7 %
+
+Against release 1.0 the grade-7 image grows by nothing, because both come
+from this one netlist. Against b29f126 the reorder buffers, the beamformer's
+flip-flops and the control unit grow by more than a tenth, which is a listed
+miss of the requirement that existing units grow by a tenth at most. The
+beamformer gained 2,304 flip-flops in its multiplier output stage (4 x 24
+bits in each of 24 lanes). The control and reorder figures include the
+staged timing, version and register copies and, for the reorder buffers, the
+sync flag logic of the blocks before a load (276 LUT4 out of context); the
+rest of the reorder buffers' 2,041 extra LUTs was not traced to its RTL. The split between units is
+by cell name, and ABC names merged logic after one of its nets, so a unit's
+LUT figure can move by several per cent with no change to its RTL
+(the digitizer ports show -6.2 % between 0055a70 and 793007c, where their RTL
+did not change).
