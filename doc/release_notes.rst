@@ -7,7 +7,7 @@ RTL and one synthesized netlist, so a station can mix the two grades with
 the same pinout, line rates, frame formats, credit rules, deadline and
 beamlets. They differ only in the speed grade given to place and route and
 in the seed. Neither is released yet: the release runs of the candidate
-commit, 793007c, have not finished (see Release record).
+commit, 793007c, did not close (see Release record).
 
 What the image does
 -------------------
@@ -35,10 +35,11 @@ Neither release exists yet. ``make release`` was run on 793007c in a fresh
 clone with an empty build folder (grades 8 and 7, seeds 1 to 4, no
 ``--timing-allow-fail``), and ``make release RELEASE_SEEDS=committed`` in a
 second clone. Both clones synthesized the same netlist (SHA-256
-``53777688360fafa8c924b6c4c604340d6a5ca736ff333eaea7f7e3f24788af68``), but
-no place-and-route run finished routing within the session that started
-them, so there is no bitstream, no bitstream hash, no clock figure and no
-hold listing to record. The run record of the release describes each run
+``53777688360fafa8c924b6c4c604340d6a5ca736ff333eaea7f7e3f24788af68``). Only
+grade 7 seed 1 finished routing: every clock met except ``bf_clk``, 119.1 MHz
+against 120, so nextpnr stopped without a bitstream and the release failed
+there, as it must. The other runs were stopped before they finished, so
+there is no bitstream and no bitstream hash to record. The run record of the release describes each run
 and where it stopped. When the runs complete, ``build/release/record_grade8.md``
 and ``record_grade7.md`` are the release records of 1.0 and 1.1, with the
 commit, tool versions, seeds, netlist, constraint and bitstream hashes,
@@ -98,8 +99,9 @@ Known issues
 Every known issue is listed, with its reason, in the README at the release
 commit. Those that a user of the image meets first are:
 
-* No release run of 793007c finished within the session that started it
-  (``runs/release.md``), so neither grade has a seed routed without
+* Grade 7 seed 1 of 793007c misses ``bf_clk`` by 0.8 % in the beamformer's
+  sample enable, and no other release run finished (``runs/release.md``),
+  so neither grade has a seed that meets every clock without
   ``--timing-allow-fail``, and the comparison of the two grades' pins and
   clock plan (``make release-pins``) has not been run on release runs.
 * Timing margins of the whole node are far below the third that the units

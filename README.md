@@ -78,7 +78,7 @@ Figures name the commit and run that made them.
 | RAM write drivers on the netlist (R18) | pass, in CI | 0 paths from an asynchronously reset flop to a RAM write pin (416 RAM cells, 9,966 write pins) | 99bb31e |
 | Whole-node place and route with the mesh links, grade 8 | routed on seeds 1, 2, 3 and 4, every clock met, no hold violation listed | `link_clk` 82.4 to 89.4 MHz (target 75), `bf_clk` 139.5 to 153.5 (120), `eth_tx_clk` 169.3 to 182.2 (125); 1.5 to 3.6 hours a run with eight side by side; `runs/node.md` | 99bb31e |
 | Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 2, 3 and 4 at both commits; every clock met on seeds 1, 3 and 4, seed 2 misses `bf_clk`; no hold violation listed | 99bb31e: `bf_clk` 119.3 (miss) to 125.0 MHz (target 120), `link_clk` 76.7 to 80.5 (75); 6112434: `bf_clk` 116.0 (miss, seed 2) and 125.2 to 127.6, `link_clk` 76.9 to 81.2; every other clock met with at least 5 % | 99bb31e, 6112434 |
-| Release runs (`make release`, no `--timing-allow-fail`) | started in two fresh clones of 793007c; not finished when the session landed, all but the committed grade-7 seed stopped by hand | same netlist in both clones (SHA-256 5377768...); grade 7 seed 1 had 12,261 of 235,434 arcs left after 11,018 s of routing, the other runs 105,753 to 170,437 when stopped; `runs/release.md` | 793007c |
+| Release runs (`make release`, no `--timing-allow-fail`) | started in two fresh clones of 793007c; grade 7 seed 1 missed `bf_clk` by 0.8 %, the other runs stopped by hand before they finished | same netlist in both clones (SHA-256 5377768...); grade 7 seed 1 routed in 13,417 s and missed `bf_clk` (119.1 MHz against 120; `link_clk` 79.2 against 75), the other runs stopped with 105,753 to 170,437 of 235,434 arcs left; `runs/release.md` | 793007c |
 | Whole-node place and route without the mesh links | routed, every clock met | grade 8: four seeds met every clock at 103c9d3; after the Ethernet reset fix seed 3 `eth_tx_clk` 176.4 MHz (was 130.8); grade 7: seeds 2 to 4 met, seed 1 missed `eth_rx_clk[1]` (122.7 MHz) | 103c9d3, 30b2b76 |
 | Board interface and host bring-up documents | written, pin table generated from `constraints/pins.csv` and compared in CI (the bad pin table seen to fail) | | 3ca2386 |
 | Host register client | 30 unit tests pass; bring-up replayed at the pins passes, planted IPv4 checksum caught; both in CI | 58 requests, 107 testbench and 66 client checks, 2.56 ms simulated in 74 s; 4 or 5 packets a port over 12 blocks | e6a167f |
@@ -109,7 +109,7 @@ as it stands; each still runs, and the run fails if one of them passes.
    was split at 6112434) and runs without `--timing-allow-fail`, but the
    eight runs had not finished routing when the session had to land, and
    all but the committed grade-7 seed were stopped by hand to give it the
-   machine. Grade 7 seed 1 was still routing when this was written (12,261 of 235,434 arcs left after 11,018 s of routing), and the repeat in a second clone was stopped too, so no record, bitstream or hash exists. No grade-8 run of 793007c finished, so release 1.0 has
+   machine. Grade 7 seed 1 routed and met every clock except `bf_clk`, 119.1 MHz against 120 (`link_clk` 79.2 against 75, no hold violation listed), so nextpnr stopped without a bitstream; its limit is the clock enable of the beamformer's 384 sample flops (`word_accept`, 7.5 of 8.4 ns wire), which needs its own copies next. The repeat in a second clone was stopped, so no bitstream hash was compared. No grade-8 run of 793007c finished, so release 1.0 has
    no routed committed seed, neither grade has a second seed routed without
    `--timing-allow-fail`, and the pin and clock-plan comparison of the two
    grades (`make release-pins`) has had no pair of release runs to compare.

@@ -42,7 +42,6 @@ compared.
 
 | Run | Placement estimate `bf_clk` / `link_clk` MHz | Stopped at | Arcs left | Routing time s |
 |---|---|---|---|---|
-| grade 7 seed 1 (committed) | 82.7 / 55.8 | still routing at 833,000 iterations (23:56) | 12,261 | 11,018 |
 | grade 8 seed 1 (committed) | 103.3 / 71.4 | 394,000 iterations | 105,753 | 7,337 |
 | grade 8 seed 2 | 102.6 / 67.5 | 202,000 | 162,489 | 5,169 |
 | grade 8 seed 3 | 85.8 / 65.0 | 271,000 | 127,334 | 5,872 |
@@ -61,13 +60,46 @@ the emit decisions, 18.9 ns of which 15.3 ns is estimated wire) and in the
 mesh links' receive side, so these are the paths to watch in the routed
 runs.
 
-No run of 793007c finished, so this release has no record, no bitstream
-and no bitstream hash yet, and neither grade has a seed that met every clock
-without `--timing-allow-fail`. Grade 7 seed 1 took about 40 s per thousand
-iterations at the end, and at that pace it would have needed more than an
-hour beyond the landing time. The next attempt should start `make release`
-at the beginning of a session on an otherwise idle machine.
+Grade 7 seed 1, the committed seed, finished routing at 00:26 after
+12,462 s of routing and 13,417 s in all, and missed `bf_clk` by 0.8 %, so
+nextpnr stopped without writing the routed netlist or the configuration, and
+`make release` failed with no bitstream and the record's reasons ("none of
+the other seeds met every clock", "node.bit missing"). No hold violation was
+listed.
 
+| Clock | Target MHz | Grade 7 seed 1 |
+|---|---|---|
+| `bf_clk` | 120.0 | 119.1 (miss) |
+| `link_clk` | 75.0 | 79.2 |
+| `link_io_clk` | 150.0 | 206.0 |
+| `bus_clk` | 50.0 | 83.2 |
+| `eth_tx_clk` | 125.0 | 153.8 |
+| `eth_rx_clk[0]` | 125.0 | 149.6 |
+| `eth_rx_clk[1]` | 125.0 | 170.0 |
+| `eth_rx_clk[2]` | 125.0 | 171.8 |
+| `dig_sclk[0]` | 150.0 | 194.0 |
+| `dig_sclk[1]` | 150.0 | 222.5 |
+| `osc_clk` | 2.4 | 183.2 |
+| `ref_clk_fabric` | 10.0 | 455.2 |
+
+The registered paths are gone from the top: `link_clk` keeps 5.6 % on
+grade 7, and the limit is now a path inside the beamformer that the earlier
+rounds had below the packetizer and bridge paths:
+
+```
+ERROR: Max frequency for clock         'bf_clk': 119.06 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source beamformer.reset_seen_TRELLIS_FF_Q.Q
+Info:      logic  0.21  2.10 Source beamformer.start_go_LUT4_Z.F
+Info:      logic  0.21  4.33 Source beamformer.word_accept_LUT4_Z.F
+Info:      setup  0.00  8.40 Source beamformer.samples_TRELLIS_FF_Q_186.CE
+```
+
+`word_accept` is the clock enable of the 384 sample flops, so 7.5 of its
+8.4 ns are wire. The next change is to give the sample register its own
+copies of the enable, as the lanes already have for the sample-load strobe.
+No other seed of either grade finished, so this release has no record,
+bitstream or hash yet. The next attempt should start `make release` at the
+beginning of a session on an otherwise idle machine.
 
 ## Unit growth
 
