@@ -107,20 +107,26 @@ as it stands; each still runs, and the run fails if one of them passes.
    answer, the multiplier outputs, mesh link 2's parser and received word,
    the reorder tags into the missing flags; the fan-out of `blocks_per_sync`
    was split at 6112434) and runs without `--timing-allow-fail`, but the
-   eight runs had not finished routing when the session had to land, and
-   all but the committed grade-7 seed were stopped by hand to give it the
-   machine. Grade 7 seed 1 routed and met every clock except `bf_clk`, 119.1 MHz against 120 (`link_clk` 79.2 against 75, no hold violation listed), so nextpnr stopped without a bitstream; its limit is the clock enable of the beamformer's 384 sample flops (`word_accept`, 7.5 of 8.4 ns wire), which needs its own copies next. The repeat in a second clone was stopped, so no bitstream hash was compared. No grade-8 run of 793007c finished, so release 1.0 has
-   no routed committed seed, neither grade has a second seed routed without
-   `--timing-allow-fail`, and the pin and clock-plan comparison of the two
-   grades (`make release-pins`) has had no pair of release runs to compare.
-   The last complete rounds, with `--timing-allow-fail`: grade 8 met every
-   clock on all four seeds at 99bb31e (`link_clk` 82.4 to 89.4 MHz against
-   75, `bf_clk` 139.5 to 153.5 against 120, short of the third of margin that
-   the units keep out of context); grade 7 met every clock on seeds 1, 3
-   and 4 at 99bb31e and 6112434 and missed `bf_clk` on seed 2 (119.3 and
-   116.0 MHz). The placement estimates of 793007c put the grade-7
-   `link_clk` about 4 MHz below those of 6112434, with scatter's scheduler
-   and the mesh receive side at the top.
+   eight runs had not finished routing when the session had to land, and all
+   but the committed grade-7 seed were stopped by hand to give it the
+   machine. Grade 7 seed 1 routed and met every clock except `bf_clk`, 119.1
+   MHz against 120 (`link_clk` 79.2 against 75, no hold violation listed),
+   so nextpnr stopped without a bitstream; its limit is the clock enable of
+   the beamformer's 384 sample flops (`word_accept`, 7.5 of 8.4 ns wire),
+   which needs its own copies next. The repeat in a second clone was
+   stopped, so no bitstream hash was compared. No grade-8 run of 793007c
+   finished, so release 1.0 has no routed committed seed, neither grade has
+   a second seed routed without `--timing-allow-fail`, and the pin and
+   clock-plan comparison of the two grades (`make release-pins`) has had no
+   pair of release runs to compare. The last complete rounds, with
+   `--timing-allow-fail`: grade 8 met every clock on all four seeds at
+   99bb31e (`link_clk` 82.4 to 89.4 MHz against 75, `bf_clk` 139.5 to 153.5
+   against 120, short of the third of margin that the units keep out of
+   context); grade 7 met every clock on seeds 1, 3 and 4 at 99bb31e and
+   6112434 and missed `bf_clk` on seed 2 (119.3 and 116.0 MHz). The
+   placement estimates of 793007c put the grade-7 `link_clk` about 4 MHz
+   below those of 6112434, with scatter's scheduler and the mesh receive
+   side at the top.
 2. The mesh links are above their LUT share: 5,814 LUTs a link out of
    context against 3,800 (`runs/mesh.md`, commit 07ca6d0; 7,153 before the
    size reduction). The release netlist (793007c) has 47,963 LUTs by the
