@@ -100,7 +100,6 @@ module beamformer
   logic         word_accept;
   logic         word_go;
   logic [5:0]   word_index;
-  logic [383:0] samples;
   logic [383:0] source_mask;
 
   assign word_accept = in_word_valid && (block_open || start_go) && (busy == 0);
@@ -110,10 +109,8 @@ module beamformer
   end
 
   always_ff @(posedge bf_clk)
-    if (word_accept) begin
+    if (word_accept)
       word_index <= in_word_index;
-      samples    <= in_word & source_mask;
-    end
 
   // block state
   logic        requested_bank;
@@ -323,32 +320,72 @@ module beamformer
   // lanes
   //
   // The sample load strobe marks beam 0 of a word as its weights reach the
-  // multipliers. One copy per lane, kept by the synthesis script, holds its
-  // fan-out at four.
+  // multipliers. Every lane has its own copy of the strobe and of the sample
+  // hold, kept by the synthesis script, so neither drives more than one
+  // lane. The lane's samples follow the input while the sequencer is idle and
+  // hold from the accepted word until the lane has loaded it (the hold equals
+  // busy != 0). The word strobe into the enables of all 384 sample flops was
+  // the longest bf_clk path on grade 7.
   logic [MEMORY_LATENCY-2:0] load_delay;
-  logic [ANTENNAS-1:0]       sample_load;
+  logic                      load_next;
+  logic                      hold_next;
 
   always_ff @(posedge bf_clk or posedge bf_rst)
-    if (bf_rst) begin
-      load_delay  <= '0;
-      sample_load <= '0;
-    end else begin
-      load_delay  <= {load_delay[MEMORY_LATENCY-3:0], sequence_valid && sequence_beam == 0};
-      sample_load <= {ANTENNAS{load_delay[MEMORY_LATENCY-2]}};
-    end
+    if (bf_rst)
+      load_delay <= '0;
+    else
+      load_delay <= {load_delay[MEMORY_LATENCY-3:0], sequence_valid && sequence_beam == 0};
+
+  assign load_next = load_delay[MEMORY_LATENCY-2];
+  assign hold_next = word_accept || busy > 4'd1;
 
   logic signed [24:0] product_real [ANTENNAS];
   logic signed [24:0] product_imag [ANTENNAS];
 
   for (genvar s = 0; s < ANTENNAS; s++) begin : lane_gen
+    logic        sample_load;
+    logic        sample_hold;
+    logic [15:0] samples;
+
+    always_ff @(posedge bf_clk or posedge bf_rst)
+      if (bf_rst) begin
+        sample_load <= 1'b0;
+        sample_hold <= 1'b0;
+      end else begin
+        sample_load <= load_next;
+        sample_hold <= hold_next;
+      end
+
+    always_ff @(posedge bf_clk)
+      if (!sample_hold)
+        samples <= in_word[16*s +: 16] & source_mask[16*s +: 16];
+
     bf_lane lane (
       .clk          (bf_clk),
-      .sample_load  (sample_load[s]),
-      .sample       (samples[16*s +: 16]),
+      .sample_load,
+      .sample       (samples),
       .weight       (weights[32*s +: 32]),
       .product_real (product_real[s]),
       .product_imag (product_imag[s])
     );
+
+`ifndef SYNTHESIS
+    logic        capture_checked = 1'b0;
+    logic [15:0] accepted_samples;
+
+    always_ff @(posedge bf_clk) begin
+      capture_checked <= !bf_rst;
+      if (word_accept)
+        accepted_samples <= in_word[16*s +: 16] & source_mask[16*s +: 16];
+      if (capture_checked && !bf_rst) begin
+        assert (sample_hold == (busy != 0))
+          else $error("beamformer: lane %0d sample hold %b differs from busy %0d", s, sample_hold, busy);
+        if (sample_load)
+          assert (samples == accepted_samples)
+            else $error("beamformer: lane %0d loads samples %h, not the accepted word", s, samples);
+      end
+    end
+`endif
   end
 
   // sums and requantization
@@ -485,9 +522,9 @@ module beamformer
                       bf_cfg_addr == SATURATIONS_ADDR, bf_cfg_addr == ERRORS_ADDR,
                       bf_cfg_addr == BLOCKS_ADDR, bf_cfg_addr == STATUS_ADDR, bf_cfg_addr == SHIFT_ADDR};
     access_refuse <= bf_cfg_write && (bf_cfg_addr == SHIFT_ADDR ? bf_cfg_wdata > 32'd23 : 1'b1);
-    access_bad    <= !(bf_cfg_addr inside {SHIFT_ADDR, STATUS_ADDR, BLOCKS_ADDR, ERRORS_ADDR, SATURATIONS_ADDR,
-                                           MISSING_ADDR, MISSING_ADDR + 12'h004, MISSING_ADDR + 12'h008,
-                                           MISSING_ADDR + 12'h00C});
+    access_bad    <= !(bf_cfg_addr == SHIFT_ADDR || bf_cfg_addr == STATUS_ADDR || bf_cfg_addr == BLOCKS_ADDR ||
+                       bf_cfg_addr == ERRORS_ADDR || bf_cfg_addr == SATURATIONS_ADDR ||
+                       (bf_cfg_addr[11:4] == MISSING_ADDR[11:4] && bf_cfg_addr[1:0] == 2'b00));
   end
 
   always_ff @(posedge bf_clk or posedge bf_rst)

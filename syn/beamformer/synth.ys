@@ -5,8 +5,8 @@
 # register copies that exist only to cut fan-out
 hierarchy -top beamformer
 proc
-select -set copies w:sample_load w:weight_memory.read_address_* w:weight_memory.select_a w:weight_memory.select_b %u %u %u %ci1 t:$dff t:$adff t:$aldff %u %u %i
-select -assert-count 56 @copies
+select -set copies w:lane_gen*sample_load w:lane_gen*sample_hold w:weight_memory.read_address_* w:weight_memory.select_a w:weight_memory.select_b %u %u %u %u %ci1 t:$dff t:$adff t:$aldff %u %u %i
+select -assert-count 103 @copies
 setattr -set keep 1 @copies
 
 synth_ecp5 -top beamformer -json ../../build/beamformer/beamformer.json

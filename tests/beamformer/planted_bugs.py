@@ -42,6 +42,9 @@ BUGS = [
     ("shift cleared by a bf_clk reset", "beamformer.sv",
      "    if (bf_node_rst)\n      requant_shift <= SHIFT_RESET;",
      "    if (bf_node_rst || bf_rst)\n      requant_shift <= SHIFT_RESET;"),
+    ("sample hold released two cycles early", "beamformer.sv",
+     "assign hold_next = word_accept || busy > 4'd1;",
+     "assign hold_next = word_accept || busy > 4'd3;"),
 ]
 
 
