@@ -466,3 +466,18 @@ The state is updated as tests and runs land.
        check the 29 blocks; two planted bound tests fail as they should
      - fixed (commit 019df71). The station windows of 5 and 6 intervals
        (40 and 48 blocks) are not yet derived from these bounds
+   * - R33
+     - The release run of 793007c missed ``bf_clk`` on grade 7 (119.1 MHz
+       against 120) in the beamformer's word strobe, which drove the clock
+       enables of all 384 sample flops over 7.5 ns of wire. Reading the
+       netlist then showed that the 24 sample-load copies had been merged
+       into one flop since they were written: ``keep`` on a register vector
+       does not stop Yosys from merging bits with a common input.
+     - Serious
+     - Every lane has its own sample-hold and sample-load registers, as
+       separate cells. A lane's samples load while the sequencer is idle
+       and hold from the accepted word until the lane has loaded it.
+     - Beamformer testbench assertions (hold equals ``busy != 0``, every
+       lane loads the accepted word), planted early hold release caught;
+       node synthesis counts the 48 copy flops after ``synth_ecp5``
+     - fixed (commit d3d3670); routed result in the release record
