@@ -71,20 +71,10 @@ def load_cells(path, tool):
     return None if module is None else module["cells"]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist", type=Path, help="JSON written by nextpnr --write")
-    parser.add_argument("png", type=Path)
-    parser.add_argument("--scale", type=int, default=4)
-    args = parser.parse_args()
-
-    cells = load_cells(args.netlist, "plot_placement")
-    if cells is None:
-        return 1
-
+def placed_tiles(cells):
+    """Units per tile and the unit table of one placement, or None."""
     tiles = collections.defaultdict(collections.Counter)
     table = collections.defaultdict(collections.Counter)
-    placed = 0
     for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         if not bel:
@@ -94,36 +84,62 @@ def main():
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if not match:
             print(f"plot_placement: unparsed bel {bel}")
-            return 1
+            return None
         tiles[(int(match.group(1)), int(match.group(2)))][unit_of(name)] += 1
-        placed += 1
-    if placed == 0:
+    if not tiles:
         print("plot_placement: no placed cell")
-        return 1
+        return None
+    return tiles, table
 
-    columns = max(x for x, _ in tiles) + 2
-    rows = max(y for _, y in tiles) + 2
-    scale = args.scale
-    width, height = columns * scale, rows * scale
-    pixels = [[BACKGROUND] * width for _ in range(height)]
-    for (x, y), counts in tiles.items():
-        unit = counts.most_common(1)[0][0]
-        colour = COLOURS.get(unit, OTHER)
-        for dy in range(scale - 1):
-            for dx in range(scale - 1):
-                pixels[y * scale + dy][x * scale + dx] = colour
-    write_png(args.png, width, height, pixels)
 
+def report(path, tiles, table):
     totals = collections.Counter()
     for counts in tiles.values():
         totals.update(counts)
-    print(f"plot_placement: {placed} cells in {len(tiles)} tiles, " +
+    placed = sum(totals.values())
+    print(f"plot_placement: {path}: {placed} cells in {len(tiles)} tiles, " +
           ", ".join(f"{unit} {count}" for unit, count in totals.most_common()))
 
     print("| Unit | LUT cells | Flip-flops | EBRs | Multipliers |")
     print("|---|---|---|---|---|")
     for unit in sorted(table, key=lambda u: -table[u]["TRELLIS_COMB"]):
         print(f"| {unit} | " + " | ".join(str(table[unit][t]) for t in TABLE_TYPES) + " |")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", type=Path, help="JSON written by nextpnr --write")
+    parser.add_argument("png", type=Path)
+    parser.add_argument("--beside", type=Path, help="a second placement, drawn to the right")
+    parser.add_argument("--scale", type=int, default=4)
+    args = parser.parse_args()
+
+    placements = []
+    for path in [args.netlist] + ([args.beside] if args.beside else []):
+        cells = load_cells(path, "plot_placement")
+        placed = None if cells is None else placed_tiles(cells)
+        if placed is None:
+            return 1
+        placements.append((path, *placed))
+
+    # placements side by side, two empty columns apart
+    scale = args.scale
+    columns = max(max(x for x, _ in tiles) for _, tiles, _ in placements) + 2
+    rows = max(max(y for _, y in tiles) for _, tiles, _ in placements) + 2
+    width, height = (columns * len(placements) + 2 * (len(placements) - 1)) * scale, rows * scale
+    pixels = [[BACKGROUND] * width for _ in range(height)]
+    for index, (_, tiles, _) in enumerate(placements):
+        offset = index * (columns + 2) * scale
+        for (x, y), counts in tiles.items():
+            unit = counts.most_common(1)[0][0]
+            colour = COLOURS.get(unit, OTHER)
+            for dy in range(scale - 1):
+                for dx in range(scale - 1):
+                    pixels[y * scale + dy][offset + x * scale + dx] = colour
+    write_png(args.png, width, height, pixels)
+
+    for path, tiles, table in placements:
+        report(path, tiles, table)
     return 0
 
 
