@@ -24,7 +24,40 @@ all testbenches:         94.0 %  (4591 of 4886 lines)
 coverage pass (combined figure, minimum 90 %)
 ```
 
-## Figures per unit
+## At the release RTL
+
+`make coverage` ran again in a fresh clone of d142d8a (RTL of d3d3670, the
+release candidate) with three job slots, beside the ten release place-and-route
+runs. The report passed on the combined figure:
+
+```
+wall time 3027 s
+node testbench alone:    81.9 %  (4096 of 5003 lines)
+all testbenches:         94.2 %  (4714 of 5003 lines)
+coverage pass (combined figure, minimum 90 %)
+```
+
+| Unit | Lines | Node testbench | All testbenches |
+|---|---|---|---|
+| beamformer | 332 | 96.7 % | 99.7 % |
+| clocking | 30 | 100.0 % | 100.0 % |
+| common | 72 | 100.0 % | 100.0 % |
+| control | 621 | 91.9 % | 97.1 % |
+| digitizer | 534 | 83.5 % | 84.1 % |
+| ethernet | 1,212 | 91.2 % | 91.6 % |
+| mesh | 1,468 | 61.2 % | 95.1 % |
+| reorder | 238 | 91.6 % | 98.7 % |
+| scatter | 443 | 86.9 % | 98.9 % |
+| top | 53 | 94.3 % | 94.3 % |
+| total | 5,003 | 81.9 % | 94.2 % |
+
+This run went through `make coverage` alone, so the planted inputs and the
+node-testbench check of the full group were not run again at this commit.
+The sections below describe the run of bfbec10, whose missed lines were
+read one by one; the list of missed lines of this run was not compared with
+it.
+
+## Figures per unit at bfbec10
 
 A unit here is a folder of `rtl/`. Only lines that Verilator gives a line
 point count (statements in procedural blocks and branch arms), so the
@@ -170,6 +203,7 @@ FAIL: the testbenches ran on different trees of rtl, tests, sim: bc057f4e64 0000
 | 1 | e05e65a | 2,791 s | 81.4 % | 94.0 % | failed on structural files, which had no line points, then passed after that rule was fixed |
 | 2 | bfbec10 | 2,811 s | 81.4 % | 94.0 % | pass |
 | 3 | a6777f9 | 3,224 s | 81.4 % | 94.0 % | failed on the commit check, passed at 606fd65 |
+| 4 | d142d8a | 3,027 s | 81.9 % | 94.2 % | pass (`make coverage` only) |
 
 ## Not run or not checked
 
