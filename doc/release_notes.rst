@@ -7,7 +7,7 @@ RTL and one synthesized netlist, so a station can mix the two grades with
 the same pinout, line rates, frame formats, credit rules, deadline and
 beamlets. They differ only in the speed grade given to place and route and
 in the seed. Neither is released yet: the release runs of the candidate
-commit, 793007c, did not close (see Release record).
+commits, 793007c and then d3d3670, did not finish (see Release record).
 
 What the image does
 -------------------
@@ -31,28 +31,30 @@ writes.
 Release record
 --------------
 
-Neither release exists yet. ``make release`` was run on 793007c in a fresh
-clone with an empty build folder (grades 8 and 7, seeds 1 to 4, no
-``--timing-allow-fail``), and ``make release RELEASE_SEEDS=committed`` in a
-second clone. Both clones synthesized the same netlist (SHA-256
-``53777688360fafa8c924b6c4c604340d6a5ca736ff333eaea7f7e3f24788af68``). Only
-grade 7 seed 1 finished routing: every clock met except ``bf_clk``, 119.1 MHz
-against 120, so nextpnr stopped without a bitstream and the release failed
-there, as it must. The other runs were stopped before they finished, so
-there is no bitstream and no bitstream hash to record. The run record of the release describes each run
-and where it stopped. When the runs complete, ``build/release/record_grade8.md``
-and ``record_grade7.md`` are the release records of 1.0 and 1.1, with the
-commit, tool versions, seeds, netlist, constraint and bitstream hashes,
-every clock's achieved and target frequency on all four seeds, hold as
-nextpnr reports it and resource use.
-
+Neither release exists yet. ``make release`` was run on d3d3670, which gives
+every beamformer lane its own sample-hold and sample-load registers after
+the grade-7 miss of 793007c, in a fresh clone with an empty build folder
+(grades 8 and 7, seeds 1 to 4, no ``--timing-allow-fail``), and ``make
+release RELEASE_SEEDS=committed`` in a second clone. Both clones synthesized
+the same netlist (SHA-256
+``4f3db8f01c6eefef0efaf1849d30aaca4a2aca6e4ffb8c255b33923f54c41100``). With
+ten runs side by side, routing went too slowly for the session: after 2.8
+hours every run still had 58,800 to 97,100 of 235,632 arcs left, so the
+committed seeds, the repeat and five other runs were stopped. Grade 7 seed 2 was left to route alone; it had 17,841 arcs left after 14,799 s of routing at 05:23, removing about 7.6 a second.
+There is no bitstream, no bitstream hash and no release record. The run
+record of the release describes each run and where it stopped. When the
+runs complete, ``build/release/record_grade8.md`` and ``record_grade7.md``
+are the release records of 1.0 and 1.1, with the commit, tool versions,
+seeds, netlist, constraint and bitstream hashes, every clock's achieved and
+target frequency on all four seeds, hold as nextpnr reports it and resource
+use.
 
 Checks at the release commit
 ----------------------------
 
-Every check below ran on the RTL of 793007c. Commits after it change only
-tests, documents and the checks of the flow, and ``make synth`` at the head
-gives the same netlist (SHA-256 ``5377768...``).
+Every check below ran on the RTL of d3d3670. Commits after it change only
+tests, documents and the flow's plotting script, and ``make synth`` at the
+head gives the same netlist (SHA-256 ``4f3db8f...``).
 
 .. list-table::
    :header-rows: 1
@@ -62,33 +64,33 @@ gives the same netlist (SHA-256 ``5377768...``).
      - Commit
      - Result
    * - ``make ci`` in a fresh clone with an empty home
-     - 570ae27
-     - 32 passed, 0 failed, about 19 minutes beside eight place-and-route
-       runs
+     - d3d3670, f3b3f23
+     - 32 passed, 0 failed, each time
    * - Node testbench, long group (``make -C tests/top long``)
-     - 3967498
+     - f3b3f23
      - 19 of 19 pass, with the 32 bound reset checks
+   * - Station testbench, long group (``make -C tests/station long``)
+     - f3b3f23
+     - 19 of 19 pass (12 scenarios and 7 planted checks)
    * - ``top_ci`` on the synthesized netlist (``make netlist-sim``)
-     - 3967498
+     - d142d8a
      - pass, with its planted beamlet caught
    * - Four-state run of the node (``make -C tests/netlist test``)
-     - 3967498
+     - d142d8a
      - 19 control pin bits never X or Z for 60 us after the resets; the
        planted case and the RAM comparison pass
+   * - Line coverage (``make coverage``)
+     - 9c9e8de
+     - 94.2 % of 5,003 lines with every testbench, 81.9 % with the node
+       testbench alone (listed miss)
+   * - Beamformer unit tests and planted bugs
+     - d3d3670
+     - 69,370 checks pass; 11 of 11 planted bugs caught, the early sample
+       hold release among them; the four-state beamformer run passes
    * - Murphi models (``make model``)
      - 2421dcd
-     - pass: ``link`` 23.5 M states in 80 s, ``link-states`` 27.5 M states in 98 s, ``reorder`` 23,694 states
-   * - Line coverage (``make coverage``)
-     - not rerun
-     - stopped to free the machine for the release runs; the last figure
-       is 94.0 % with every testbench, 81.4 % with the node testbench alone
-       (bfbec10, listed miss)
-   * - Station testbench, long group
-     - not rerun
-     - the CI scenario passes in ``make ci``; ``station_reset_link``,
-       ``station_reference_loss`` and ``station_out_of_step`` passed at
-       b3f0bca, which has the sync flag change but not the registers of
-       0055a70
+     - pass: ``link`` 23.5 M states in 80 s, ``link-states`` 27.5 M states
+       in 98 s, ``reorder`` 23,694 states (the models have not changed)
    * - Planted faults per unit, out-of-context runs
      - not rerun
      - the CI table of planted faults passes in ``make ci``
@@ -99,11 +101,11 @@ Known issues
 Every known issue is listed, with its reason, in the README at the release
 commit. Those that a user of the image meets first are:
 
-* Grade 7 seed 1 of 793007c misses ``bf_clk`` by 0.8 % in the beamformer's
-  sample enable, and no other release run finished (``runs/release.md``),
-  so neither grade has a seed that meets every clock without
-  ``--timing-allow-fail``, and the comparison of the two grades' pins and
-  clock plan (``make release-pins``) has not been run on release runs.
+* No release run of d3d3670 routed to the end except grade 7 seed 2
+  (``runs/release.md``), so neither grade has a committed seed that meets
+  every clock without ``--timing-allow-fail``, and the comparison of the two
+  grades' pins and clock plan (``make release-pins``) has not been run on
+  release runs.
 * Timing margins of the whole node are far below the third that the units
   keep out of context. The last complete rounds (99bb31e and 6112434, with
   ``--timing-allow-fail``) met every clock on all grade-8 seeds and on three
@@ -112,7 +114,9 @@ commit. Those that a user of the image meets first are:
   delay off, and it rests on an assumed primary clock network delay of 1.0
   to 1.5 ns that nextpnr models as zero (Node I/O timing).
 * The mesh links and the digitizer ports are over their LUT shares, and
-  against b29f126 the reorder buffers, the beamformer's flip-flops and the
-  control unit grew by more than a tenth.
+  against b29f126 the reorder buffers, the beamformer's flip-flops, the
+  control unit and scatter's flip-flops grew by more than a tenth (the
+  split between units is by cell name and moves by several per cent on its
+  own).
 * Hold is checked only within nextpnr's model, and no bitstream has been on
   hardware.

@@ -27,7 +27,8 @@ The test command is
 It runs every check that `scripts/run_checks.py` lists for CI and ends on a
 line `N passed, N failed`. `.ci/run` in a fresh clone with an empty home
 passed 32 of 32 at commit 15f9352 in 879 s (14.7 minutes), with three
-place-and-route runs sharing the machine. Every
+place-and-route runs sharing the machine, and again 32 of 32 at d3d3670 and
+f3b3f23. Every
 check of a stage starts at once, the top-level jobs share one simulator
 build under a lock, and only the netlist RAM, crossing and unit resource
 checks wait for a second stage; the station scenario and the top-level scenarios set the
@@ -48,8 +49,8 @@ Verilog 13. The Murphi models need `rumur` (Debian package), which
 | `make unit-resources` | LUTs (LUT4 one, CCU2C two, distributed RAM six), flip-flops, EBRs and multipliers per unit of the requirements' table from `build/node/node.json`; with `BASELINE=` another netlist, the growth of each unit, failing above 10 % |
 | `make coverage` | line coverage of `rtl/` by the CI sets of every testbench, per file and unit (full group) |
 | `make netlist-sim` | the synthesized node written as Verilog and the node testbench's `top_ci` run on it (full group) |
-| `make pnr` | whole-node place and route on seeds 1 to 4 side by side, with a summary table (`SPEED=7` for grade 7), about two hours with the links (`runs/node.md`) |
-| `make release` | the release from a clean checkout: synthesis, grades 8 and 7 on seeds 1 to 4 side by side without `--timing-allow-fail`, the pin, clock-line, RAM driver and routed crossing checks on the committed seed (`RELEASE_SEED_8`, `RELEASE_SEED_7`) and a record per grade in `BUILD/release`; it fails unless the committed seed meets every clock and check and one other seed meets every clock (`GRADES`, `RELEASE_SEEDS=committed` to restrict) |
+| `make pnr` | whole-node place and route on seeds 1 to 4 side by side, with a summary table (`SPEED=7` for grade 7), two to four hours with the links (`runs/node.md`) |
+| `make release` | the release from a clean checkout: synthesis, grades 8 and 7 on seeds 1 to 4 side by side without `--timing-allow-fail`, the pin, clock-line, RAM driver and routed crossing checks on the committed seed (`RELEASE_SEED_8`, `RELEASE_SEED_7`) and a record per grade in `BUILD/release`; it fails unless the committed seed meets every clock and check and one other seed meets every clock (`GRADES`, `RELEASE_SEEDS=committed` to restrict); with all ten runs side by side routing took more than five hours at d3d3670, so one grade at a time is the practical use (`runs/release.md`) |
 | `make release-pins` | compares the grade-8 and grade-7 routed runs of the first seed (constraints, pin sites and I/O attributes, PLL and clock cell settings, clock constraints) and fails on any difference (full group) |
 | `make full` | every full-size result: models, whole-node place and route on grades 8 and 7, and then the checks of the `full` group (planted faults per unit, out-of-context runs, the long top-level, two-link and station runs, the four-state beamformer run, the routed delay of every clock crossing) |
 
@@ -73,7 +74,7 @@ Figures name the commit and run that made them.
 | Beamformer, out of context | met on both grades (R7) | 176 to 194 MHz grade 8, 167 to 177 MHz grade 7, 6,718 LUTs, 55 EBRs, 96 multipliers | ed49dc9 |
 | Ethernet ports, out of context | met on grade 8 seed 3 only | seed 1 bf_clk 134.5 and eth_tx_clk 152.1 MHz, seed 2 eth_tx_clk 164.5 MHz (targets 160, 166); grade 7 bf_clk 126.5, eth_tx_clk 148.1 and eth_rx_clk[0] 146.1 MHz | d6f424d |
 | Control, out of context | met on grade 8 | bus 130, link 119, bf 175 MHz | 3c92e44 |
-| Whole-node synthesis and packing | pass, in CI; the same netlist from two fresh clones and from the head (SHA-256 5377768...) | 36,131 LUT4, 5,082 CCU2C, 40,385 flip-flops, 136 EBRs, 96 multipliers; 47,963 LUTs by the unit table's rule | 793007c |
+| Whole-node synthesis and packing | pass, in CI; the same netlist from two fresh clones and from the main tree (SHA-256 4f3db8f...); the 48 lane copy flops counted after synthesis | 36,118 LUT4, 5,114 CCU2C, 40,432 flip-flops, 136 EBRs, 96 multipliers; 48,026 LUTs by the unit table's rule | d3d3670 |
 | Clock crossings drawn from the netlist (R12) | 390 groups of 14,364 paths sorted into the specification's structures, the crossing table compared both ways, no group failing and no listed miss; checks in CI, each seen to fail on a planted input (eight cases) | sync 102, gray 42, held 38, ram 140, control 68, plus 73 reset groups; routed delays within their bounds on all eight runs, worst 43 % of a bound (`runs/crossings.md`) | 99bb31e |
 | RAM write drivers on the netlist (R18) | pass, in CI | 0 paths from an asynchronously reset flop to a RAM write pin (416 RAM cells, 9,966 write pins) | 99bb31e |
 | Whole-node place and route with the mesh links, grade 8 | routed on seeds 1, 2, 3 and 4, every clock met, no hold violation listed | `link_clk` 82.4 to 89.4 MHz (target 75), `bf_clk` 139.5 to 153.5 (120), `eth_tx_clk` 169.3 to 182.2 (125); 1.5 to 3.6 hours a run with eight side by side; `runs/node.md` | 99bb31e |
@@ -84,15 +85,15 @@ Figures name the commit and run that made them.
 | Host register client | 30 unit tests pass; bring-up replayed at the pins passes, planted IPv4 checksum caught; both in CI | 58 requests, 107 testbench and 66 client checks, 2.56 ms simulated in 74 s; 4 or 5 packets a port over 12 blocks | e6a167f |
 | I/O timing budgets (`doc/io_timing.rst`) | every budget positive with the PHY's RGMII delays off (full group); CI cases pass, planted receive and transmit skews caught | RGMII receive setup / hold 0.24 / 1.05 ns grade 8, 0.16 / 1.00 ns grade 7 with an assumed network delay; transmit 0.47 / 0.37 and 0.50 / 0.40 ns; `runs/io_budget.md` | 99bb31e (routed runs), ad0a4df |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing, the reorder slot handshake, the weight and table RAM ports and the table handshakes (32 checks; 25 planted faults caught by `make -C tests/top plant-resets` at 7c96f1d, seven checks never reached), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle; CI at 570ae27 passed 32 of 32 | 05aff05, 7c96f1d, 570ae27 |
-| Line coverage (`make coverage`, full group) | combined figure met, node testbench alone missed (listed) | 94.0 % of 4,886 `rtl/` lines with every testbench's CI set, node testbench alone 81.4 % (mesh 60.8 %); 47 minutes on three job slots; three planted inputs caught | bfbec10 |
-| Testbench on the synthesized netlist, four-state node run | pass, full group; each seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 1,226 s on a loaded machine); 19 control pin bits never X or Z from 20 us after the last domain reset for 60 us, elaborated RTL in Icarus, with one register request (`runs/netlist.md`) | 4a88c10, 20ab3bb |
-| Top-level testbench, long run (`make -C tests/top long`) | pass, 19 of 19, in 27 minutes on three job slots beside three place-and-route runs, with all 32 bound reset checks | every CI scenario, the reset scenarios with the link and node resets, `top_full`, `top_reset_in_write` | 3967498 (RTL of 793007c) |
+| Line coverage (`make coverage`, full group) | combined figure met, node testbench alone missed (listed) | 94.2 % of 5,003 `rtl/` lines with every testbench's CI set, node testbench alone 81.9 % (mesh 61.2 %), 3,027 s on three job slots (9c9e8de, RTL of d3d3670); three planted inputs caught at bfbec10 | 9c9e8de, bfbec10 |
+| Testbench on the synthesized netlist, four-state node run | pass, full group, again on the netlist of d3d3670 (`top_ci` 257 s, four-state 151 s, RAM comparison clean); each seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 1,226 s on a loaded machine); 19 control pin bits never X or Z from 20 us after the last domain reset for 60 us, elaborated RTL in Icarus, with one register request (`runs/netlist.md`) | 4a88c10, 20ab3bb, d3d3670 |
+| Top-level testbench, long run (`make -C tests/top long`) | pass, 19 of 19, with all 32 bound reset checks, at f3b3f23 (RTL of d3d3670) and before at 3967498 (RTL of 793007c) | every CI scenario, the reset scenarios with the link and node resets, `top_full` (818 s), `top_reset_in_write` | f3b3f23, 3967498 |
 | Defects closed for the release (R29 to R32) | fixed, each with a test that fails on the RTL before the fix | `eth_rx[0]` reset clears itself (control testbench, `top_resets_quiet`); copy grant withdrawn after 512 `link_clk` cycles (scatter `grant_timeout`, two-link `takeover_copy_cut`); sync flag of every block from the loaded numbering (reorder testbench, station `station_reset_link`, `station_reference_loss`, `station_out_of_step` at b3f0bca); training timeout provoked in the two-link testbench, release to running 45.0 blocks against the stated 71 | 57c25a4, 122f9d5, bd3ec54, 019df71 |
 | Flow checks | pass, in CI, each seen to fail on planted input | ABC crash or script error fails every synthesis flow (`scripts/check_abc.py`); pin and clock plan of the two grades compared (`make release-pins`); unit resource table with a growth limit of a tenth (`make unit-resources`); release record cases (`tests/release`) | 139f051, 205e7aa, 94839aa, e5e7bdd |
 | Mesh front end, unit testbench | 12 of 12 pass, in CI | 8 planted faults caught | 05aff05, cdc984b (planted) |
 | Mesh link layer, unit testbench | 217 checks pass, in CI | 19 of 20 planted faults caught at e06bb31; `meta_read_before_snapshot` looks equivalent since the snapshot change (listed miss) | 05aff05, e06bb31 (planted) |
 | Mesh link, two links pin to pin (written from the specification) | 32 of 32 (CI), 71 of 71 (long) pass | every link model counterexample runs as a test | 05aff05 (CI set), 37f49d7 (long) |
-| Station testbench, four nodes at the pins | pass: ten scenarios and five planted checks (`make -C tests/station long`); `station_errors` in CI | every beamlet of twelve ports byte for byte; `station_skew`: least slack of the 150 us late source 3.31 to 3.59 blocks (21 to 23 us) at its peers, D = 32; `link_io` and `link` of one node reset by its host, links rejoin at the next complete interval, timing back from a peer; reference and PPS of node 2 lost for 32 us in mid-traffic, no host write after it, timing back at the PPS of block 80, rejoin at sync 88, beamlets against the model | 37f49d7 (long), 4da587e and 96e8cb0 (reference loss), 2df651f (both reference-loss scenarios and their four planted checks again, 6 of 6, 2,202 s and 3,336 s), 05aff05 (CI) |
+| Station testbench, four nodes at the pins | pass: the long group (`make -C tests/station long`), 12 scenarios and 7 planted checks, 19 of 19 at f3b3f23 (RTL of d3d3670); `station_errors` in CI | every beamlet of twelve ports byte for byte; `station_skew`: least slack of the 150 us late source 3.31 to 3.59 blocks (21 to 23 us) at its peers, D = 32; `link_io` and `link` of one node reset by its host, links rejoin at the next complete interval, timing back from a peer; reference and PPS of node 2 lost for 32 us in mid-traffic, no host write after it, timing back at the PPS of block 80, rejoin at sync 88, beamlets against the model | 37f49d7 (long), 4da587e and 96e8cb0 (reference loss), 2df651f (both reference-loss scenarios and their four planted checks again, 6 of 6, 2,202 s and 3,336 s), 05aff05 (CI), f3b3f23 (long group, `station_skew` least slack 3.31 to 3.59 blocks) |
 | Planted faults (CI table) | 11 active rows caught, 3 shown equivalent; the second draw (seed 2, with seeds 3 and 4 for the equivalent rows) took its rows from the mesh link and scatter RTL and the pin table; the mesh rows follow their lines through the size reduction | | 05aff05 |
 
 ## Known issues
@@ -101,32 +102,30 @@ Every miss, part not yet built and known weakness is listed here with its
 reason. `tests/known_misses.txt` lists the checks that fail on the design
 as it stands; each still runs, and the run fails if one of them passes.
 
-1. The release is not complete (`runs/release.md`). `make release` at
-   793007c registers every limiting path that the rounds of 99bb31e and
-   6112434 named (packetizer read multiplexers, the register bridge's
-   answer, the multiplier outputs, mesh link 2's parser and received word,
-   the reorder tags into the missing flags; the fan-out of `blocks_per_sync`
-   was split at 6112434) and runs without `--timing-allow-fail`, but the
-   eight runs had not finished routing when the session had to land, and all
-   but the committed grade-7 seed were stopped by hand to give it the
-   machine. Grade 7 seed 1 routed and met every clock except `bf_clk`, 119.1
-   MHz against 120 (`link_clk` 79.2 against 75, no hold violation listed),
-   so nextpnr stopped without a bitstream; its limit is the clock enable of
-   the beamformer's 384 sample flops (`word_accept`, 7.5 of 8.4 ns wire),
-   which needs its own copies next. The repeat in a second clone was
-   stopped, so no bitstream hash was compared. No grade-8 run of 793007c
-   finished, so release 1.0 has no routed committed seed, neither grade has
-   a second seed routed without `--timing-allow-fail`, and the pin and
-   clock-plan comparison of the two grades (`make release-pins`) has had no
-   pair of release runs to compare. The last complete rounds, with
-   `--timing-allow-fail`: grade 8 met every clock on all four seeds at
-   99bb31e (`link_clk` 82.4 to 89.4 MHz against 75, `bf_clk` 139.5 to 153.5
-   against 120, short of the third of margin that the units keep out of
-   context); grade 7 met every clock on seeds 1, 3 and 4 at 99bb31e and
-   6112434 and missed `bf_clk` on seed 2 (119.3 and 116.0 MHz). The
-   placement estimates of 793007c put the grade-7 `link_clk` about 4 MHz
-   below those of 6112434, with scatter's scheduler and the mesh receive
-   side at the top.
+1. The release is not complete (`runs/release.md`). Grade 7 seed 1 of
+   793007c, the only release run of that commit that routed, missed
+   `bf_clk` by 0.8 % in the word strobe into the enables of the
+   beamformer's 384 sample flops. d3d3670 gives every lane its own
+   sample-hold and sample-load registers (R33; the 24 sample-load copies had
+   been merged into one flop by synthesis since they were written).
+   `make release` on d3d3670 ran ten routing jobs side by side, which went
+   too slowly for the session: after 2.8 hours every run still had 58,800
+   to 97,100 of 235,632 arcs left, so the committed seeds of both grades,
+   their repeat in a second clone and five other runs were stopped.
+   Grade 7 seed 2 was left to route alone and had 17,841 arcs
+   left at 05:23.
+   So neither grade has a committed seed routed without
+   `--timing-allow-fail`, no bitstream or bitstream hash exists, and the
+   pin and clock-plan comparison of the two grades (`make release-pins`)
+   has had no pair of release runs to compare. The next attempt should run
+   one grade per session (`make release GRADES=8`, then `GRADES=7`, on the
+   same commit) at the start of the session with nothing else on the
+   machine. The last complete rounds, with `--timing-allow-fail`: grade 8
+   met every clock on all four seeds at 99bb31e (`link_clk` 82.4 to 89.4
+   MHz against 75, `bf_clk` 139.5 to 153.5 against 120, short of the third
+   of margin that the units keep out of context); grade 7 met every clock
+   on seeds 1, 3 and 4 at 99bb31e and 6112434 and missed `bf_clk` on seed 2
+   (119.3 and 116.0 MHz).
 2. The mesh links are above their LUT share: 5,814 LUTs a link out of
    context against 3,800 (`runs/mesh.md`, commit 07ca6d0; 7,153 before the
    size reduction). The release netlist (793007c) has 47,963 LUTs by the
@@ -262,15 +261,17 @@ as it stands; each still runs, and the run fails if one of them passes.
 19. `bus_clk` can still run off frequency for up to about 13 us (32 `osc_clk`
     cycles) before the supervisor sees the lock loss and stops it (R19).
 20. Release checks with limits. Line coverage (`runs/coverage.md`,
-    bfbec10): every testbench's CI set together covers 94.0 % of the 4,886
-    `rtl/` lines that Verilator counts, and the release check is judged on
-    that figure; the node testbench alone covers 81.4 %, below the 90 % that
+    9c9e8de, RTL of d3d3670): every testbench's CI set together covers
+    94.2 % of the 5,003 `rtl/` lines that Verilator counts, and the release
+    check is judged on that figure; the node testbench alone covers 81.9 %
+    (81.4 % at bfbec10), below the 90 % that
     a literal reading of "the testbench" asks for (listed miss
     `line-coverage-node-testbench`). Its mesh inputs are held low, so the
     link receive side, training and table copies run only in the two-link
     and station testbenches. 223 missed lines are functions run at
     elaboration or case arms that only return, which Verilator cannot mark;
-    they stay in the counts. Only line coverage is measured, and the long
+    they stay in the counts (counted at bfbec10; the missed lines of the
+    9c9e8de run were not read again). Only line coverage is measured, and the long
     groups are left out. The netlist smoke test (`runs/netlist.md`) runs
     only `top_ci`, without the bound reset checks and without delays. The
     four-state run of the whole node is on the Yosys-elaborated RTL rather
@@ -352,3 +353,16 @@ as it stands; each still runs, and the run fails if one of them passes.
     the PHY reset pull-downs, the reference's accuracy and the PPS pulse
     width are the board's choice or assumed; the digitizer clock is assumed
     locked to the station reference.
+30. Unit growth (`runs/release.md`): against the netlist of b29f126,
+    synthesized again, the netlist of d3d3670 has the reorder buffers 43.8 %
+    larger in LUTs and 52.2 % in flip-flops, the beamformer 34.9 % in
+    flip-flops (the multiplier output stage), the control unit 19.8 % and
+    38.7 %, and scatter 14.6 % in flip-flops, above the tenth that the
+    requirements allow an existing unit. Most of it is the registers added
+    for timing closure and the sync flag logic of the reorder buffers; the
+    rest was not traced to its RTL. The split between units is by cell
+    name, and ABC names merged logic after one of its nets, so a unit's
+    figure moves by several per cent with no change to its RTL (the
+    beamformer's LUTs +13.2 % and the reorder buffers' -11.6 % between
+    793007c and d3d3670, where the netlist grew by 63 LUTs). Between the
+    grade-8 and grade-7 images nothing grows, as both use one netlist.

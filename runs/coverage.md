@@ -26,7 +26,7 @@ coverage pass (combined figure, minimum 90 %)
 
 ## At the release RTL
 
-`make coverage` ran again in a fresh clone of d142d8a (RTL of d3d3670, the
+`make coverage` ran again in a fresh clone of 9c9e8de (RTL of d3d3670, the
 release candidate) with three job slots, beside the ten release place-and-route
 runs. The report passed on the combined figure:
 
@@ -203,7 +203,7 @@ FAIL: the testbenches ran on different trees of rtl, tests, sim: bc057f4e64 0000
 | 1 | e05e65a | 2,791 s | 81.4 % | 94.0 % | failed on structural files, which had no line points, then passed after that rule was fixed |
 | 2 | bfbec10 | 2,811 s | 81.4 % | 94.0 % | pass |
 | 3 | a6777f9 | 3,224 s | 81.4 % | 94.0 % | failed on the commit check, passed at 606fd65 |
-| 4 | d142d8a | 3,027 s | 81.9 % | 94.2 % | pass (`make coverage` only) |
+| 4 | 9c9e8de | 3,027 s | 81.9 % | 94.2 % | pass (`make coverage` only) |
 
 ## Not run or not checked
 

@@ -1,4 +1,108 @@
-# Release runs at 793007c
+# Release runs
+
+## Release runs at d3d3670
+
+The beamformer change of d3d3670 (R33) gives every lane its own sample-hold
+and sample-load registers, so the word strobe that limited grade 7 seed 1 of
+793007c no longer drives the enables of all 384 sample flops. `make release`
+was started on 2026-12-23 at 01:00 in a fresh clone of d3d3670 with an empty
+build folder, and `make release RELEASE_SEEDS=committed` in a second fresh
+clone at the same time. The committed seed is still 1 on both grades. No run
+used `--timing-allow-fail`.
+
+### Synthesis
+
+Both clones and the main tree synthesized the same netlist:
+
+```
+4f3db8f01c6eefef0efaf1849d30aaca4a2aca6e4ffb8c255b33923f54c41100  node.json
+```
+
+It has 36,118 LUT4, 5,114 CCU2C, 40,432 flip-flops, 136 EBRs and 96
+multipliers. The 47 extra flip-flops against 793007c are the 24 sample-hold
+copies and the 23 sample-load copies that synthesis had merged before. The
+node synthesis now counts the 48 copy flops after `synth_ecp5` and stops if
+any were merged. By unit:
+
+| Unit | Count | LUTs | Flip-flops | EBRs | Multipliers |
+|---|---:|---:|---:|---:|---:|
+| Digitizer port | 2 | 5,386 | 3,289 | 0 | 0 |
+| Subband select and scatter | 1 | 3,124 | 2,015 | 16 | 0 |
+| Mesh link with credits | 3 | 16,162 | 9,699 | 12 | 0 |
+| Reorder buffer | 4 | 4,687 | 3,103 | 44 | 0 |
+| Beamformer with weights | 1 | 7,479 | 9,397 | 55 | 96 |
+| Beamlet packetizer and MAC | 3 | 7,958 | 9,824 | 9 | 0 |
+| Control and timing | 1 | 2,926 | 2,360 | 0 | 0 |
+| Unassigned |  | 304 | 745 | 0 | 0 |
+| Total | | 48,026 | 40,432 | 136 | 96 |
+
+### Place and route
+
+Every run placed in about 15 minutes and started routing 235,632 arcs at
+about 01:17. For the first three hours all ten runs shared the machine with
+a coverage run and then the station long group (three job slots each), at a
+load average of 12 to 13 on 15 cores. Routing went slower than at 793007c.
+After 10,100 s of routing the runs still had 58,800 to 97,100 arcs left and
+were removing 4 to 5 a second, which put the end of every run after the
+session's landing time. At 04:05 the runs with the most arcs left were
+stopped, and at 04:15 and 04:24 two more, so that grade 7 seed 2, the run
+nearest the end, had the machine. With three runs left it removed 9 to 11
+arcs a second, against 4.5 before.
+
+| Run | Stopped at | Routing time s | Iterations | Arcs left |
+|---|---|---|---|---|
+| grade 8 seed 1 (committed) | 04:05 | 10,128 | 476,000 | 89,793 |
+| grade 8 seed 2 | 04:24 | 11,154 | 567,000 | 66,578 |
+| grade 8 seed 3 | 04:05 | 10,047 | 448,000 | 95,915 |
+| grade 8 seed 4 | 04:05 | 10,138 | 436,000 | 93,006 |
+| grade 7 seed 1 (committed) | 04:05 | 10,097 | 464,000 | 94,918 |
+| grade 7 seed 3 | 04:05 | 10,086 | 450,000 | 97,137 |
+| grade 7 seed 4 | 04:15 | 10,659 | 561,000 | 68,580 |
+
+The repeat of both committed seeds in the second clone was stopped at 03:58
+for the same reason, with about 95,000 arcs left each, so no bitstream hash
+was compared.
+
+Grade 7 seed 2 was left to route alone; it had 17,841 arcs left after 14,799 s of routing at 05:23, removing about 7.6 a second.
+
+### What the next attempt needs
+
+A complete `make release` (ten runs side by side) does not fit into one
+session here. Placement takes a quarter of an hour, but routing with ten
+runs side by side ran at a third of the speed of a run with only two
+neighbours, and no run of d3d3670 was under 47,000 arcs after three hours.
+The release at one commit can be made in two sessions, one grade each
+(`make release GRADES=8` and `GRADES=7`, four seeds and the repeat of the
+committed seed, five runs side by side), started at the beginning of the
+session with nothing else on the machine. Both records name the same commit
+and netlist hash, as the release rules require.
+
+### Unit growth
+
+`scripts/unit_resources.py` on the netlist of d3d3670 against the netlist of
+b29f126 synthesized again, as for 793007c below:
+
+
+| Unit | LUTs | Flip-flops | EBRs | Multipliers |
+|---|---:|---:|---:|---:|
+| Digitizer port | +4.8 | +9.8 | 0.0 | 0.0 |
+| Subband select and scatter | -10.1 | **+14.6** | +0.0 | 0.0 |
+| Mesh link with credits | -5.0 | +5.0 | +0.0 | 0.0 |
+| Reorder buffer | **+43.8** | **+52.2** | +0.0 | 0.0 |
+| Beamformer with weights | +6.5 | **+34.9** | +0.0 | +0.0 |
+| Beamlet packetizer and MAC | +2.7 | +7.7 | +0.0 | 0.0 |
+| Control and timing | **+19.8** | **+38.7** | 0.0 | 0.0 |
+| Unassigned | +105.4 | +964.3 | 0.0 | 0.0 |
+
+unit_resources: grown by more than 10 %: Subband select and scatter Flip-flops +14.6 %, Reorder buffer LUTs +43.8 %, Reorder buffer Flip-flops +52.2 %, Beamformer with weights Flip-flops +34.9 %, Control and timing LUTs +19.8 %, Control and timing Flip-flops +38.7 %
+
+The grade-7 image grows by nothing against release 1.0, because both come
+from this one netlist. The unit split is by cell name and moves by several
+per cent with no change to a unit's RTL: against 793007c the beamformer's
+LUTs show +13.2 % and the reorder buffers' -11.6 %, while the whole netlist
+grew by 63 LUTs and the reorder RTL did not change.
+
+## Release runs at 793007c
 
 `make release` was started on 2026-12-22 at 20:24 in a fresh clone of
 793007c with an empty build folder, and `make release RELEASE_SEEDS=committed`
@@ -7,7 +111,7 @@ the bitstream hash. The committed seed is 1 on both grades
 (`RELEASE_SEED_8`, `RELEASE_SEED_7` in the Makefile). No run used
 `--timing-allow-fail`.
 
-## Synthesis
+### Synthesis
 
 Both clones synthesized the same netlist, and `make synth` at 3967498 (whose
 flow scripts add the ABC check helper and the LPF copy, with the same RTL)
@@ -23,7 +127,7 @@ added since 6112434 (packetizer read levels, register bridge answer stage,
 multiplier output stage, mesh word and message stages, reorder check stage)
 account for most of the 3,500 extra flip-flops.
 
-## Place and route
+### Place and route
 
 All eight runs placed in about 20 minutes and started routing 235,434 arcs
 (222,046 at b29f126). Routing went slower than in the earlier rounds: eight
@@ -101,7 +205,7 @@ No other seed of either grade finished, so this release has no record,
 bitstream or hash yet. The next attempt should start `make release` at the
 beginning of a session on an otherwise idle machine.
 
-## Unit growth
+### Unit growth
 
 `scripts/unit_resources.py` on the netlist above, against the netlist of
 b29f126 synthesized again (`syn/node/synth.sh` of that commit), the last
