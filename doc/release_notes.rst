@@ -40,7 +40,7 @@ the same netlist (SHA-256
 ``4f3db8f01c6eefef0efaf1849d30aaca4a2aca6e4ffb8c255b33923f54c41100``). With
 ten runs side by side, routing went too slowly for the session: after 2.8
 hours every run still had 58,800 to 97,100 of 235,632 arcs left, so the
-committed seeds, the repeat and five other runs were stopped. Grade 7 seed 2 was left to route alone; it had 17,841 arcs left after 14,799 s of routing at 05:23, removing about 7.6 a second.
+committed seeds, the repeat and five other runs were stopped. Grade 7 seed 2, left to route alone, routed and missed ``bf_clk`` (116.1 MHz against 120) at a multiplier output into its fabric stage; ``link_clk`` met with 1.3 % left, every other clock with at least 16 %.
 There is no bitstream, no bitstream hash and no release record. The run
 record of the release describes each run and where it stopped. When the
 runs complete, ``build/release/record_grade8.md`` and ``record_grade7.md``

@@ -112,8 +112,12 @@ as it stands; each still runs, and the run fails if one of them passes.
    too slowly for the session: after 2.8 hours every run still had 58,800
    to 97,100 of 235,632 arcs left, so the committed seeds of both grades,
    their repeat in a second clone and five other runs were stopped.
-   Grade 7 seed 2 was left to route alone and had 17,841 arcs
-   left at 05:23.
+   Grade 7 seed 2, left to route alone, routed in 18,991 s and
+   missed `bf_clk` (116.1 MHz against 120; `link_clk` 75.97 against 75, no
+   hold violation listed): the sample enable is gone from the top, and the
+   limit is now a multiplier output into its fabric stage, placed far from
+   the MULT18X18D (8.6 ns, nearly all wire), which needs a placement
+   constraint next.
    So neither grade has a committed seed routed without
    `--timing-allow-fail`, no bitstream or bitstream hash exists, and the
    pin and clock-plan comparison of the two grades (`make release-pins`)

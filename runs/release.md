@@ -63,7 +63,24 @@ The repeat of both committed seeds in the second clone was stopped at 03:58
 for the same reason, with about 95,000 arcs left each, so no bitstream hash
 was compared.
 
-Grade 7 seed 2 was left to route alone; it had 17,841 arcs left after 14,799 s of routing at 05:23, removing about 7.6 a second.
+Grade 7 seed 2, left to route alone, finished routing at 06:33 after
+18,991 s and missed `bf_clk`: 116.1 MHz against 120, so nextpnr stopped
+without a bitstream. `link_clk` met with 75.97 MHz against 75, every other
+clock with at least 16 % (`link_io_clk` 193.7, `bus_clk` 77.2, `eth_tx_clk`
+155.8, `eth_rx_clk` 156.5 to 176.6, `dig_sclk` 213.4 and 238.4 MHz), no hold
+violation listed. The sample enable is gone from the top. The limit is now
+a multiplier output into its fabric stage, 8.61 ns of which 0.66 ns is
+clock-to-out and nearly all the rest wire:
+
+```
+Info:   clk-to-q  0.66  0.66 Source beamformer.lane_gen[8].lane.multiplier_ir.multiplier.P8
+Info:      setup  0.00  8.61 Source beamformer.lane_gen[8].lane.imag_real_stage_TRELLIS_FF_Q_8.M
+```
+
+The stage flops were placed far from their MULT18X18D, so the next change
+is to keep each lane's output stage next to its multiplier (a placement
+constraint in `syn/node/macro_floorplan.py`, or a stage that the placer
+cannot pull away), and `link_clk` on grade 7 has 1.3 % left on this seed.
 
 ### What the next attempt needs
 
