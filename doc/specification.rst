@@ -2488,7 +2488,7 @@ Floorplan
 
 The pins fix the sides of the die: the digitizer ports on the left, the mesh
 links on the right and the RGMII ports along the bottom. Inside, the placer
-is free except for three things that three scripts fix before or during
+is free except for what three scripts fix before or during
 place and route. Each was added because a run without it failed, and
 each fails the run if the netlist no longer has what it expects.
 
@@ -2514,6 +2514,11 @@ each fails the run if the netlist no longer has what it expects.
        five free EBR sites of row 46 or 70 nearest the lanes it feeds. Left
        free, the multipliers of a lane spread over rows and the weight buses
        averaged 66 tiles of half perimeter, and the node did not route.
+       It then puts the 24 stage flops that each multiplier's product bits
+       feed on the three free logic tiles nearest to that multiplier (at
+       most three tiles away, the rows beside the multiplier row first).
+       Left free, one stage flop of grade 7 seed 2 sat 49 columns from its
+       multiplier and its 7.96 ns route missed ``bf_clk``.
    * - ``syn/node/globals.py``
      - before routing
      - Orders the DCCA cells so that the clocks with EBR, multiplier or PLL

@@ -14,7 +14,18 @@
 #   on the five free sites nearest the middle of its lanes.
 #
 # Pair p holds row bits 72p to 72p + 71, which are the weights of lanes
-# 72p / 32 to (72p + 71) / 32. Everything else is left to the placer.
+# 72p / 32 to (72p + 71) / 32.
+#
+# The 24 product bits that each multiplier drives go only to a fabric stage
+# register of the lane (bf_lane.sv). The placer put that register wherever
+# the adds after it pulled it: in grade 7 seed 2 of d3d3670 one stage flop sat
+# 49 columns from its multiplier, and that route (7.96 ns) missed bf_clk.
+# Every flop driven by a multiplier output is therefore put on a fixed site:
+# the 24 flops of a multiplier fill the three free logic tiles nearest to it,
+# the rows beside the multiplier row first, at most STAGE_REACH tiles away
+# (the flops of a multiplier share clock, reset and enable, so a full tile is
+# legal). A region constraint was tried first, and the static placer's
+# legaliser failed with it. Everything else is left to the placer.
 import re
 
 LANES = 24
@@ -22,6 +33,10 @@ PAIRS = 11
 LANE_ROWS = (34, 58)
 PAIR_ROWS = {p: (46 if p <= 5 else 70) for p in range(PAIRS)}
 MULTIPLIERS = ("rr", "ii", "ri", "ir")
+MULTIPLIER_OUTPUTS = 36
+PRODUCT_BITS = 24
+FLOPS_PER_TILE = 8
+STAGE_REACH = 3
 EBRS = ("a_low", "a_high", "shared", "b_low", "b_high")
 
 
@@ -84,4 +99,70 @@ for pair in range(PAIRS):
         taken.add(bel)
         bound += 1
 
+
+def users(net):
+    it = iter(net.users)
+    while True:
+        try:
+            yield next(it)
+        except StopIteration:
+            return
+
+
+def stage_flops(mult):
+    """The flops whose data input a multiplier output drives."""
+    flops = []
+    for bit in range(MULTIPLIER_OUTPUTS):
+        port = mult.ports["P%d" % bit]
+        if port.net is None:
+            continue
+        for user in users(port.net):
+            if user.cell.type != "TRELLIS_FF":
+                raise RuntimeError("macro_floorplan: %s.P%d drives %s, not a flop"
+                                   % (mult.name, bit, user.cell.name))
+            flops.append(user.cell.name)
+    return flops
+
+
+def free_flop_tiles():
+    """Logic tiles whose eight flop sites are all free, by location."""
+    tiles = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) != "TRELLIS_FF":
+            continue
+        loc = ctx.getBelLocation(bel)
+        tiles.setdefault((loc.x, loc.y), []).append((loc.z, bel))
+    return {xy: [bel for _, bel in sorted(bels)] for xy, bels in tiles.items()
+            if len(bels) == FLOPS_PER_TILE and all(ctx.checkBelAvail(bel) for _, bel in bels)}
+
+
+flop_tiles = free_flop_tiles()
+constrained = 0
+for lane in range(LANES):
+    for kind in MULTIPLIERS:
+        name = "beamformer.lane_gen[%d].lane.multiplier_%s.multiplier" % (lane, kind)
+        mult = cell(name)
+        loc = ctx.getBelLocation(mult.bel)
+        flops = stage_flops(mult)
+        if len(flops) != PRODUCT_BITS:
+            raise RuntimeError("macro_floorplan: %s drives %d flops, expected %d"
+                               % (name, len(flops), PRODUCT_BITS))
+        # the nearest whole free tiles, the rows beside the multiplier first
+        near = sorted(flop_tiles, key=lambda xy: (abs(xy[0] - loc.x) + abs(xy[1] - loc.y),
+                                                  abs(xy[1] - loc.y), xy))
+        chosen = near[:PRODUCT_BITS // FLOPS_PER_TILE]
+        reach = max(abs(x - loc.x) + abs(y - loc.y) for x, y in chosen)
+        if reach > STAGE_REACH:
+            raise RuntimeError("macro_floorplan: no free tiles within %d of %s" % (STAGE_REACH, name))
+        bels = [bel for xy in chosen for bel in flop_tiles.pop(xy)]
+        for flop, bel in zip(flops, bels):
+            ctx.bindBel(bel, cell(flop), STRENGTH_USER)
+            constrained += 1
+        for bel in bels:
+            if not ctx.isBelLocationValid(bel, False):
+                raise RuntimeError("macro_floorplan: stage flops of %s are not legal at %s"
+                                   % (name, ctx.getBelName(bel)))
+
 print("macro_floorplan: %d multipliers and weight EBRs on fixed sites" % bound)
+print("macro_floorplan: %d multiplier stage flops on fixed sites within %d tiles of their multiplier"
+      % (constrained, STAGE_REACH))
