@@ -102,7 +102,16 @@ module beamformer
   logic [5:0]   word_index;
   logic [383:0] source_mask;
 
-  assign word_accept = in_word_valid && (block_open || start_go) && (busy == 0);
+  // Acceptance from registers. accept_ready equals (block_open || start_go)
+  // && busy == 0 and busy_long equals busy > 1, both checked below, so the
+  // word strobe and the lane holds that fan out over the die are one LUT
+  // from their registers.
+  logic         accept_ready;
+  logic         busy_long;
+  logic         open_next;
+  logic [3:0]   busy_next;
+
+  assign word_accept = in_word_valid && accept_ready;
 
   for (genvar m = 0; m < NODES; m++) begin : mask_gen
     assign source_mask[96*m +: 96] = {96{!in_missing[m]}};
@@ -111,6 +120,21 @@ module beamformer
   always_ff @(posedge bf_clk)
     if (word_accept)
       word_index <= in_word_index;
+
+`ifndef SYNTHESIS
+  logic accept_checked = 1'b0;
+
+  always_ff @(posedge bf_clk) begin
+    accept_checked <= !bf_rst;
+    if (accept_checked && !bf_rst) begin
+      assert (accept_ready == ((block_open || start_go) && busy == 0))
+        else $error("beamformer: accept ready %b differs from open %b, start %b, busy %0d",
+                    accept_ready, block_open, start_go, busy);
+      assert (busy_long == (busy > 4'd1))
+        else $error("beamformer: busy long %b differs from busy %0d", busy_long, busy);
+    end
+  end
+`endif
 
   // block state
   logic        requested_bank;
@@ -160,6 +184,20 @@ module beamformer
   assign word_row = (active_bank ? 11'(BANK_ROWS) : 11'd0) + {2'd0, word_index, 3'd0} + {4'd0, word_index, 1'd0};
   assign sequence_last = (sequence_word == 6'(WORD_LAST)) && (sequence_beam == 4'(BEAM_LAST));
 
+  assign open_next = (block_open || start_go) && !(word_accept && in_word_index == 6'(WORD_LAST));
+  assign busy_next = word_accept ? 4'(BEAM_LAST) : busy - 4'(busy != 0);
+
+  // A block start seen at this edge opens acceptance in the next cycle, as
+  // start_go does, because outside reset reset_seen follows bf_rst low.
+  always_ff @(posedge bf_clk or posedge bf_rst)
+    if (bf_rst) begin
+      accept_ready <= 1'b0;
+      busy_long    <= 1'b0;
+    end else begin
+      accept_ready <= (open_next || in_block_start) && busy_next == 0;
+      busy_long    <= busy_next > 4'd1;
+    end
+
   always_ff @(posedge bf_clk or posedge bf_rst)
     if (bf_rst) begin
       block_open     <= 1'b0;
@@ -170,12 +208,8 @@ module beamformer
       input_errors   <= '0;
     end else begin
       word_go    <= word_accept;
-      block_open <= (block_open || start_go) && !(word_accept && in_word_index == 6'(WORD_LAST));
-
-      if (word_accept)
-        busy <= 4'(BEAM_LAST);
-      else if (busy != 0)
-        busy <= busy - 1'b1;
+      block_open <= open_next;
+      busy       <= busy_next;
 
       if ((in_word_valid && !word_accept) || (start_go && busy != 0))
         input_errors <= input_errors + 1'b1;
@@ -337,7 +371,7 @@ module beamformer
       load_delay <= {load_delay[MEMORY_LATENCY-3:0], sequence_valid && sequence_beam == 0};
 
   assign load_next = load_delay[MEMORY_LATENCY-2];
-  assign hold_next = word_accept || busy > 4'd1;
+  assign hold_next = word_accept || busy_long;
 
   logic signed [24:0] product_real [ANTENNAS];
   logic signed [24:0] product_imag [ANTENNAS];

@@ -43,8 +43,11 @@ BUGS = [
      "    if (bf_node_rst)\n      requant_shift <= SHIFT_RESET;",
      "    if (bf_node_rst || bf_rst)\n      requant_shift <= SHIFT_RESET;"),
     ("sample hold released two cycles early", "beamformer.sv",
-     "assign hold_next = word_accept || busy > 4'd1;",
-     "assign hold_next = word_accept || busy > 4'd3;"),
+     "busy_long    <= busy_next > 4'd1;",
+     "busy_long    <= busy_next > 4'd3;"),
+    ("acceptance blind to a block start at the edge", "beamformer.sv",
+     "accept_ready <= (open_next || in_block_start) && busy_next == 0;",
+     "accept_ready <= open_next && busy_next == 0;"),
 ]
 
 
