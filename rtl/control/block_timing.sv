@@ -77,10 +77,21 @@ module block_timing
   logic        late_window;
   logic        pps_due;
 
-  assign last_cycle   = (cycle == 9'(BLOCK_CYCLES - 1));
-  assign last_block   = (block_index == interval_blocks - 1'b1);
-  assign early_window = last_block && cycle >= 9'(BLOCK_CYCLES - 1 - PPS_TOLERANCE);
-  assign late_window  = pps_due && cycle < 9'(PPS_TOLERANCE);
+  // The cycle comparisons are made one cycle ahead into flops, and the last
+  // block index is kept with the interval length, so the PPS decisions that
+  // steer the block count and the next sync start from flops. Each flag
+  // equals its comparison on the current values, checked below.
+  logic [23:0] interval_last;
+  logic        cycle_restart;
+  logic        at_last_cycle;
+  logic        in_early_cycles;
+  logic        in_late_cycles;
+  logic        at_tolerance;
+
+  assign last_cycle   = at_last_cycle;
+  assign last_block   = (block_index == interval_last);
+  assign early_window = last_block && in_early_cycles;
+  assign late_window  = pps_due && in_late_cycles;
 
   // register access
   logic        write_access;
@@ -121,9 +132,45 @@ module block_timing
   assign regular_early  = pps_edge && !pending && timing_valid && early_window;
   assign regular_late   = pps_edge && !pending && timing_valid && late_window;
   assign misplaced      = pps_edge && !pending && timing_valid && !early_window && !late_window;
-  assign missing        = timing_valid && pps_due && cycle == 9'(PPS_TOLERANCE);
+  assign missing        = timing_valid && pps_due && at_tolerance;
   assign next_block     = take_load || regular_early || last_cycle;
   assign interval_start = take_load || regular_early || (last_cycle && last_block);
+
+  assign cycle_restart = regular_late || next_block;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      at_last_cycle   <= 1'(BLOCK_CYCLES == 1);
+      in_early_cycles <= 1'(BLOCK_CYCLES - 1 - PPS_TOLERANCE <= 0);
+      in_late_cycles  <= 1'(PPS_TOLERANCE > 0);
+      at_tolerance    <= 1'(PPS_TOLERANCE == 0);
+    end else begin
+      at_last_cycle   <= !cycle_restart && cycle == 9'(BLOCK_CYCLES - 2);
+      in_early_cycles <= !cycle_restart && cycle >= 9'(BLOCK_CYCLES - 2 - PPS_TOLERANCE);
+      in_late_cycles  <= cycle_restart || cycle < 9'(PPS_TOLERANCE - 1);
+      at_tolerance    <= !cycle_restart && cycle == 9'(PPS_TOLERANCE - 1);
+    end
+
+`ifndef SYNTHESIS
+  logic [1:0] resets_seen = '0;
+  logic       flags_checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    resets_seen   <= resets_seen | {node_rst, rst};
+    flags_checked <= resets_seen == 2'b11 && !rst && !node_rst;
+    if (flags_checked && !rst && !node_rst) begin
+      assert (at_last_cycle == (cycle == 9'(BLOCK_CYCLES - 1)) &&
+              in_early_cycles == (cycle >= 9'(BLOCK_CYCLES - 1 - PPS_TOLERANCE)) &&
+              in_late_cycles == (cycle < 9'(PPS_TOLERANCE)) &&
+              at_tolerance == (cycle == 9'(PPS_TOLERANCE)))
+        else $error("block_timing: cycle flags %b%b%b%b differ at cycle %0d",
+                    at_last_cycle, in_early_cycles, in_late_cycles, at_tolerance, cycle);
+      assert (interval_last == interval_blocks - 1'b1)
+        else $error("block_timing: last block index %0d with %0d blocks a sync interval",
+                    interval_last, interval_blocks);
+    end
+  end
+`endif
 
   // block count
   logic [1:0]  bad_run;
@@ -239,6 +286,7 @@ module block_timing
     if (node_rst) begin
       blocks_per_sync    <= BLOCKS_PER_SYNC_RESET;
       interval_blocks    <= BLOCKS_PER_SYNC_RESET;
+      interval_last      <= BLOCKS_PER_SYNC_RESET - 1'b1;
       deadline           <= 6'(DEADLINE_RESET);
       next_sync_bsn      <= '0;
       low_stage          <= '0;
@@ -253,6 +301,7 @@ module block_timing
             if (bps_ok) begin
               blocks_per_sync <= cfg_wdata[23:0];
               interval_blocks <= cfg_wdata[23:0];
+              interval_last   <= cfg_wdata[23:0] - 1'b1;
             end
           12'h004: begin
             low_stage   <= cfg_wdata;
@@ -279,6 +328,7 @@ module block_timing
         if (peer_blocks_per_sync >= BLOCKS_PER_SYNC_MIN) begin
           blocks_per_sync <= peer_blocks_per_sync;
           interval_blocks <= peer_blocks_per_sync;
+          interval_last   <= peer_blocks_per_sync - 1'b1;
         end
         if (peer_deadline >= 6'd4 && peer_deadline <= 6'd32)
           deadline <= peer_deadline;

@@ -25,8 +25,14 @@ FAULTS = [
      "          if (pll_stable[0]) begin",
      "          if (pll_ok[0]) begin"),
     ("no_early_pps_tolerance", "block_timing.sv",
-     "assign early_window = last_block && cycle >= 9'(BLOCK_CYCLES - 1 - PPS_TOLERANCE);",
-     "assign early_window = last_block && cycle >= 9'(BLOCK_CYCLES - 1);"),
+     "assign early_window = last_block && in_early_cycles;",
+     "assign early_window = last_block && at_last_cycle;"),
+    ("late_window_one_short", "block_timing.sv",
+     "in_late_cycles  <= cycle_restart || cycle < 9'(PPS_TOLERANCE - 1);",
+     "in_late_cycles  <= cycle_restart || cycle < 9'(PPS_TOLERANCE - 2);"),
+    ("last_block_kept_from_reset", "block_timing.sv",
+     "              interval_last   <= cfg_wdata[23:0] - 1'b1;\n",
+     ""),
     ("blocks_per_sync_floor_two", "block_timing.sv",
      "assign bps_ok      = !timing_valid && cfg_wdata[23:0] >= BLOCKS_PER_SYNC_MIN;",
      "assign bps_ok      = !timing_valid && cfg_wdata[23:0] >= 24'd2;"),
@@ -52,6 +58,9 @@ def run_fault(name, file_name, original, planted, build):
         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     (work / "log.txt").write_text(result.stdout)
 
+    assertion = re.search(r"%Error: \S+: Assertion failed in", result.stdout)
+    if assertion and result.returncode != 0:
+        return "caught (assertion)"
     found = re.findall(r"^(\d+) passed, (\d+) failed$", result.stdout, re.MULTILINE)
     if not found:
         return "no result line (build failed?)"
