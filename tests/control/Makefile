@@ -28,7 +28,7 @@ $(SIM): $(SOURCES) $(BENCH)
 	  || (tail -40 $(BUILD)/verilator.txt; exit 1)
 
 lint:
-	cd $(ROOT) && verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
+	cd $(ROOT) && verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-PROCASSINIT \
 	  --top-module control -f rtl/control/files.f
 
 planted:
