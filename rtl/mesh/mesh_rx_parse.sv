@@ -136,7 +136,7 @@ module mesh_rx_parse
   logic [31:0] crc_next;
   logic [1:0]  source;
   logic [7:0]  flags;
-  logic [8:0]  frame_length;
+  logic        at_length;
   logic [79:0] assembly;
   logic [5:0]  word_count;
   logic [1:0]  phase;
@@ -153,13 +153,24 @@ module mesh_rx_parse
   logic        message_closes;
   logic        credit_good;
   logic        opens_message;
+  logic        unit_opens;
+  logic [8:0]  position;
+  logic        at_one;
+  logic        at_two;
+  logic        at_three;
+  logic        at_void_length;
+  logic        at_data_length;
+  logic        at_message_length;
+  logic        in_payload;
+  logic        in_message_header;
+  logic        in_message_table;
 
   // Header characters 1 to 8 of a message go out as they arrive, and only
   // the fields that the link state machine compares at the end are kept
   // here. The copy of the tables takes the others itself.
   assign header_char_valid = lanes_ready && char_valid && state == PARSE_MESSAGE && !message_closes &&
-                             index_next != 9'd0 && !at_least(32'(index_next), 9);
-  assign header_char_index = 3'(index_next - 1'b1);
+                             in_message_header;
+  assign header_char_index = index[2:0];
   assign header_char       = char_data;
 
   assign message_header = {8'd0, message_bps, message_deadline, 64'd0, message_next_sync, 16'd0, message_flags,
@@ -169,21 +180,86 @@ module mesh_rx_parse
   // character times after credit_valid.
   assign credit_limit = credit_bytes;
 
-  assign index_next   = index + 1'b1;
   assign crc_next     = crc32_step(crc32_step(crc32_step(crc, char_data[0]), char_data[1]), char_data[2]);
-  assign frame_length = flags[1] ? 9'd5 : 9'd261;
-  assign phase        = 2'(index_next[1:0] + 2'd1);
+  assign at_length    = flags[1] ? at_void_length : at_data_length;
   assign char_bad     = any_k || any_error;
 
   assign header_sync  = flags[0];
   assign header_void  = flags[1];
 
-  assign frame_closes   = end_code || start_frame || index_next == frame_length;
-  assign message_closes = end_code || start_frame || index_next == 9'd96;
+  assign frame_closes   = end_code || start_frame || at_length;
+  assign message_closes = end_code || start_frame || at_message_length;
   assign credit_good    = !bad && !any_error &&
                           crc8_byte(crc8_byte(credit_partial, char_data[0]), char_data[1]) == char_data[2];
   assign opens_message  = !start_frame && (state == PARSE_IDLE || (state == PARSE_CREDIT && any_k)) &&
                           !start_credit && start_message;
+  assign unit_opens     = start_frame ||
+                          ((state == PARSE_IDLE || (state == PARSE_CREDIT && any_k)) && (start_credit || start_message));
+
+  // Character position. index_next holds index + 1, the position of the
+  // character in hand, and the flags below hold its compares against
+  // constants. All are loaded with index from the position that follows, so
+  // the wide word and assembly enables start at flops, not behind an adder.
+  assign position = unit_opens ? 9'd1 : index_next + 1'b1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      index_next        <= 9'd1;
+      phase             <= 2'd2;
+      at_one            <= 1'b1;
+      at_two            <= 1'b0;
+      at_three          <= 1'b0;
+      at_void_length    <= 1'b0;
+      at_data_length    <= 1'b0;
+      at_message_length <= 1'b0;
+      in_payload        <= 1'b0;
+      in_message_header <= 1'b1;
+      in_message_table  <= 1'b0;
+    end else if (lanes_ready && char_valid) begin
+      index_next        <= position;
+      phase             <= 2'(position[1:0] + 2'd1);
+      at_one            <= position == 9'd1;
+      at_two            <= position == 9'd2;
+      at_three          <= position == 9'd3;
+      at_void_length    <= position == 9'd5;
+      at_data_length    <= position == 9'd261;
+      at_message_length <= position == 9'd96;
+      in_payload        <= at_least(32'(position), 4);
+      in_message_header <= position != 9'd0 && !at_least(32'(position), 9);
+      in_message_table  <= at_least(32'(position), 9) && !at_least(32'(position), 95);
+    end
+
+`ifndef SYNTHESIS
+  // Each position flop must equal the decode of index + 1 that it replaces,
+  // in every cycle from the first reset on.
+  logic       position_checked = 1'b0;
+  logic [8:0] index_after;
+  logic [9:0] flags_expected;
+  logic [9:0] flags_held;
+
+  assign index_after    = index + 1'b1;
+  assign flags_expected = {index_after == 9'd1, index_after == 9'd2, index_after == 9'd3,
+                           index_after == 9'd5, index_after == 9'd261, index_after == 9'd96,
+                           at_least(32'(index_after), 4),
+                           index_after != 9'd0 && !at_least(32'(index_after), 9),
+                           at_least(32'(index_after), 9) && !at_least(32'(index_after), 95),
+                           index_after == (flags[1] ? 9'd5 : 9'd261)};
+  assign flags_held     = {at_one, at_two, at_three, at_void_length, at_data_length, at_message_length,
+                           in_payload, in_message_header, in_message_table, at_length};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) position_checked <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (position_checked && !rst) begin
+      assert (index_next == index_after)
+        else $error("mesh_rx_parse: index_next %0d differs from index + 1 = %0d", index_next, index_after);
+      assert (phase == 2'(index_after[1:0] + 2'd1))
+        else $error("mesh_rx_parse: phase %0d wrong at index %0d", phase, index);
+      assert (flags_held == flags_expected)
+        else $error("mesh_rx_parse: position flags %b differ from %b at index %0d", flags_held, flags_expected, index);
+    end
+`endif
 
   // unit state and strobes
   always_ff @(posedge clk or posedge rst)
@@ -231,21 +307,21 @@ module mesh_rx_parse
           PARSE_FRAME: begin
             if (frame_closes) begin
               frame_end         <= 1'b1;
-              frame_good        <= end_code && index_next == frame_length && !bad &&
+              frame_good        <= end_code && at_length && !bad &&
                                    crc == CRC32_RESIDUE && source == expected_peer;
-              frame_header_seen <= at_least(32'(index_next), 4);
+              frame_header_seen <= in_payload;
               state             <= PARSE_IDLE;
             end else begin
-              if (index_next == 9'd1) flags <= char_data[1];
-              if (index_next == 9'd3) header_valid <= 1'b1;
-              if (at_least(32'(index_next), 4) && !flags[1] && phase == 2'd0) word_valid <= 1'b1;
+              if (at_one) flags <= char_data[1];
+              if (at_three) header_valid <= 1'b1;
+              if (in_payload && !flags[1] && phase == 2'd0) word_valid <= 1'b1;
             end
           end
 
           PARSE_CREDIT: begin
             if (any_k) begin
               state <= PARSE_IDLE;
-            end else if (index_next != 9'd1) begin
+            end else if (!at_one) begin
               state <= PARSE_IDLE;
               if (credit_good) begin
                 credit_valid  <= 1'b1;
@@ -258,9 +334,9 @@ module mesh_rx_parse
           PARSE_MESSAGE: begin
             if (message_closes) begin
               message_end  <= 1'b1;
-              message_good <= end_code && index_next == 9'd96 && !bad && crc == CRC32_RESIDUE;
+              message_good <= end_code && at_message_length && !bad && crc == CRC32_RESIDUE;
               state        <= PARSE_IDLE;
-            end else if (at_least(32'(index_next), 9) && !at_least(32'(index_next), 95)) begin
+            end else if (in_message_table) begin
               table_write <= 1'b1;
             end
           end
@@ -298,22 +374,19 @@ module mesh_rx_parse
       case (state)
         PARSE_FRAME:
           if (!frame_closes) begin
-            case (index_next)
-              9'd1: begin
-                source         <= char_data[0][1:0];
-                header_version <= char_data[2];
-              end
-              9'd2: header_bsn[15:0] <= {char_data[2], char_data[1]};
-              9'd3: begin
-                header_bsn[31:16] <= {char_data[1], char_data[0]};
-                assembly[7:0]     <= char_data[2];
-                word_count        <= '0;
-              end
-              default: ;
-            endcase
+            if (at_one) begin
+              source         <= char_data[0][1:0];
+              header_version <= char_data[2];
+            end
+            if (at_two) header_bsn[15:0] <= {char_data[2], char_data[1]};
+            if (at_three) begin
+              header_bsn[31:16] <= {char_data[1], char_data[0]};
+              assembly[7:0]     <= char_data[2];
+              word_count        <= '0;
+            end
 
             // payload words, bytes 10 and 11 of a word arrive with byte 0 of the next
-            if (at_least(32'(index_next), 4) && !flags[1])
+            if (in_payload && !flags[1])
               case (phase)
                 2'd0: begin
                   word_index    <= word_count;
@@ -328,7 +401,7 @@ module mesh_rx_parse
           end
 
         PARSE_CREDIT:
-          if (!any_k && index_next == 9'd1) begin
+          if (!any_k && at_one) begin
             credit_bytes[23:0] <= {char_data[2], char_data[1], char_data[0]};
             credit_partial     <= crc8_byte(crc8_byte(crc8_byte(8'd0, char_data[0]), char_data[1]), char_data[2]);
           end else if (!any_k) begin
@@ -337,7 +410,7 @@ module mesh_rx_parse
 
         PARSE_MESSAGE:
           if (!message_closes) begin
-            if (at_least(32'(index_next), 9) && !at_least(32'(index_next), 95)) begin
+            if (in_message_table) begin
               table_row  <= 7'(index_next - 9'd9);
               table_data <= {char_data[2][6:0], char_data[1][6:0], char_data[0][6:0]};
             end
