@@ -36,6 +36,7 @@ CHECKS = [
     ("beamformer-unit", "make -s -C tests/beamformer test", 900, "ci", 1),
     ("ethernet-unit", "make -s -C tests/ethernet test", 900, "ci", 1),
     ("mesh-core-unit", "make -s -C tests/mesh/core test", 900, "ci", 1),
+    ("mesh-parse-proof", "make -s -C tests/mesh/core proof", 300, "ci", 1),
     ("mesh-front-unit", "make -s -C tests/mesh/front test", 1800, "ci", 1),
     ("mesh-link-unit", "make -s -C tests/mesh/link test", 1200, "ci", 1),
     ("station-testbench", "make -s -C tests/station ci", 3600, "ci", 1),

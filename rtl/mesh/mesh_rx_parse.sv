@@ -247,8 +247,11 @@ module mesh_rx_parse
   assign flags_held     = {at_one, at_two, at_three, at_void_length, at_data_length, at_message_length,
                            in_payload, in_message_header, in_message_table, at_length};
 
+  // The else keeps the flop in the if-else form that Yosys needs for an
+  // asynchronous load, since the proof reads this block.
   always_ff @(posedge clk or posedge rst)
     if (rst) position_checked <= 1'b1;
+    else     position_checked <= position_checked;
 
   always_ff @(posedge clk)
     if (position_checked && !rst) begin

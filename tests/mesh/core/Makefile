@@ -15,7 +15,7 @@ SOURCES := $(RTL)/common/node_pkg.sv $(RTL)/common/crc32_pkg.sv \
            $(RTL)/mesh/mesh_train.sv $(RTL)/mesh/mesh_train_copy.sv $(RTL)/mesh/mesh_regs.sv \
            $(RTL)/mesh/mesh_core.sv tb_mesh_parts.sv tb_mesh_core.sv
 
-.PHONY: test build planted
+.PHONY: test build planted proof
 
 build:
 	mkdir -p $(BUILD)
@@ -33,3 +33,11 @@ test: build
 
 planted:
 	python3 planted.py
+
+# The testbench assertions of the parser's position flops, proved by
+# k-induction for every input. The planted task must fail.
+proof:
+	mkdir -p $(BUILD)
+	sby -f --prefix $(BUILD)/parse_position parse_position.sby > $(BUILD)/parse_position.log 2>&1 \
+	  || { grep -E "DONE|summary" $(BUILD)/parse_position.log | tail -20; false; }
+	grep -E "DONE" $(BUILD)/parse_position.log

@@ -81,6 +81,9 @@ BUGS = [
     ("running_without_agreement", "mesh/mesh_train.sv", "late_peer",
      "assign own_ready       = rx_lanes_ready && message_seen && timing_valid && peer_agrees;",
      "assign own_ready       = rx_lanes_ready && message_seen && timing_valid;"),
+    ("parse_position_reload", "mesh/mesh_rx_parse.sv", "basic",
+     "assign position = unit_opens ? 9'd1 : index_next + 1'b1;",
+     "assign position = unit_opens ? 9'd2 : index_next + 1'b1;"),
 ]
 
 
