@@ -198,8 +198,11 @@ module mesh_rx_parse
 
   // Character position. index_next holds index + 1, the position of the
   // character in hand, and the flags below hold its compares against
-  // constants. All are loaded with index from the position that follows, so
-  // the wide word and assembly enables start at flops, not behind an adder.
+  // constants. All are loaded with index, so the wide word and assembly
+  // enables start at flops and not behind an adder. Each flag is the compare
+  // of the following position taken one count early on index_next (position
+  // 4 is index_next 3, and index_next 511 wraps to 0), to keep the adder out
+  // of the flag inputs too.
   assign position = unit_opens ? 9'd1 : index_next + 1'b1;
 
   always_ff @(posedge clk or posedge rst)
@@ -217,16 +220,16 @@ module mesh_rx_parse
       in_message_table  <= 1'b0;
     end else if (lanes_ready && char_valid) begin
       index_next        <= position;
-      phase             <= 2'(position[1:0] + 2'd1);
-      at_one            <= position == 9'd1;
-      at_two            <= position == 9'd2;
-      at_three          <= position == 9'd3;
-      at_void_length    <= position == 9'd5;
-      at_data_length    <= position == 9'd261;
-      at_message_length <= position == 9'd96;
-      in_payload        <= at_least(32'(position), 4);
-      in_message_header <= position != 9'd0 && !at_least(32'(position), 9);
-      in_message_table  <= at_least(32'(position), 9) && !at_least(32'(position), 95);
+      phase             <= unit_opens ? 2'd2 : 2'(index_next[1:0] + 2'd2);
+      at_one            <= unit_opens || index_next == 9'd0;
+      at_two            <= !unit_opens && index_next == 9'd1;
+      at_three          <= !unit_opens && index_next == 9'd2;
+      at_void_length    <= !unit_opens && index_next == 9'd4;
+      at_data_length    <= !unit_opens && index_next == 9'd260;
+      at_message_length <= !unit_opens && index_next == 9'd95;
+      in_payload        <= !unit_opens && at_least(32'(index_next), 3) && index_next != 9'd511;
+      in_message_header <= unit_opens || !at_least(32'(index_next), 8);
+      in_message_table  <= !unit_opens && at_least(32'(index_next), 8) && !at_least(32'(index_next), 94);
     end
 
 `ifndef SYNTHESIS
