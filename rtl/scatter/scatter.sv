@@ -202,11 +202,22 @@ module scatter
 
   assign next_slot = next_bsn[2:0];
 
-  // Scheduler. The age of the next BSN and the port evidence are registered,
-  // so the scheduler rests for the cycle after either BSN changes.
+  // Scheduler. It decides from registered views of the next BSN: its age and
+  // the state of its slot at both ports. A view is one cycle old, so the
+  // scheduler rests in the cycle after every event that can change one:
+  // a block strobe, a reload or end of emission, any header or frame end at
+  // a port, a new void limit or a change of port evidence.
   logic [31:0] age;
+  logic [5:0]  void_limit_next;
   logic [5:0]  void_limit;
+  logic [1:0]  port_ahead_next;
+  logic        view_change;
   logic        settle;
+  logic        age_past_now;
+  logic        age_due_now;
+  logic        age_lost_now;
+  logic        halves_good_now;
+  logic [1:0]  half_gone_now;
   logic        age_past;
   logic        age_due;
   logic        age_lost;
@@ -220,30 +231,60 @@ module scatter
   logic        start_emission;
   logic        use_old;
 
-  always_ff @(posedge link_clk)
-    age <= local_bsn - next_bsn;
+  assign age = local_bsn - next_bsn;
 
   // The last void limit is D - 4 with D taken as 4 to 32, and never below 1.
+  always_comb
+    if (deadline <= 32'd5)       void_limit_next = 6'd1;
+    else if (deadline >= 32'd32) void_limit_next = 6'd28;
+    else                         void_limit_next = 6'(deadline[5:0] - 6'd4);
+
   always_ff @(posedge link_clk)
-    if (deadline <= 32'd5)       void_limit <= 6'd1;
-    else if (deadline >= 32'd32) void_limit <= 6'd28;
-    else                         void_limit <= 6'(deadline[5:0] - 6'd4);
+    void_limit <= void_limit_next;
+
+  assign age_past_now    = !age[31] && age != '0;
+  assign age_due_now     = !age[31] && age >= {26'd0, void_limit};
+  assign age_lost_now    = age[31] || age > 32'd31;
+  assign halves_good_now = slot_state[0][next_slot] == GOOD && slot_here[0] &&
+                           slot_state[1][next_slot] == GOOD && slot_here[1];
+
+  for (genvar p = 0; p < DIG_PORTS; p++) begin : gone
+    assign slot_here[p]     = slot_tag[p][next_slot] == next_bsn[4:3];
+    assign half_gone_now[p] = (slot_state[p][next_slot] == BAD && slot_here[p]) ||
+                              ((slot_state[p][next_slot] == EMPTY || !slot_here[p]) && port_ahead[p]);
+  end
+
+  always_ff @(posedge link_clk) begin
+    age_past    <= age_past_now;
+    age_due     <= age_due_now;
+    age_lost    <= age_lost_now;
+    halves_good <= halves_good_now;
+    half_gone   <= half_gone_now;
+  end
+
+  assign view_change = block_strobe || resync || emission_end || !timing_valid ||
+                       dig_block_start != '0 || dig_block_end != '0 ||
+                       void_limit_next != void_limit || port_ahead_next != port_ahead;
 
   always_ff @(posedge link_clk or posedge link_rst)
     if (link_rst) settle <= 1'b1;
-    else          settle <= block_strobe || resync || emission_end;
+    else          settle <= view_change;
 
-  assign age_past    = !age[31] && age != '0;
-  assign age_due     = !age[31] && age >= {26'd0, void_limit};
-  assign age_lost    = age[31] || age > 32'd31;
-  assign halves_good = slot_state[0][next_slot] == GOOD && slot_here[0] &&
-                       slot_state[1][next_slot] == GOOD && slot_here[1];
+`ifndef SYNTHESIS
+  // Every cycle the scheduler may act in, its views must equal the current
+  // state, which is what makes the one-cycle-old views safe.
+  logic view_checked = 1'b0;
 
-  for (genvar p = 0; p < DIG_PORTS; p++) begin : gone
-    assign slot_here[p] = slot_tag[p][next_slot] == next_bsn[4:3];
-    assign half_gone[p] = (slot_state[p][next_slot] == BAD && slot_here[p]) ||
-                          ((slot_state[p][next_slot] == EMPTY || !slot_here[p]) && port_ahead[p]);
+  always_ff @(posedge link_clk) begin
+    view_checked <= !link_rst;
+    if (view_checked && !link_rst && !settle)
+      assert (age_past == age_past_now && age_due == age_due_now && age_lost == age_lost_now &&
+              halves_good == halves_good_now && half_gone == half_gone_now)
+        else $error("scatter: stale scheduler view for BSN %0d, registered %b%b%b%b%b%b, current %b%b%b%b%b%b",
+                    next_bsn, age_past, age_due, age_lost, halves_good, half_gone[1], half_gone[0],
+                    age_past_now, age_due_now, age_lost_now, halves_good_now, half_gone_now[1], half_gone_now[0]);
   end
+`endif
 
   assign resync         = bsn_valid && !emitting && (!next_valid || (!settle && age_lost));
   assign schedule       = bsn_valid && next_valid && !emitting && !settle && !age_lost && !copy_claim;
@@ -330,7 +371,8 @@ module scatter
   logic [1:0][31:0] port_lead;
 
   for (genvar p = 0; p < DIG_PORTS; p++) begin : evidence
-    assign port_lead[p] = port_latest[p] - next_bsn;
+    assign port_lead[p]       = port_latest[p] - next_bsn;
+    assign port_ahead_next[p] = port_seen[p] && port_lead[p] != '0 && !port_lead[p][31];
 
     always_ff @(posedge link_clk or posedge link_rst)
       if (link_rst) begin
@@ -341,7 +383,7 @@ module scatter
         if (resync || !timing_valid) port_seen[p] <= 1'b0;
         else if (dig_block_start[p]) port_seen[p] <= 1'b1;
         if (dig_block_start[p]) port_latest[p] <= dig_bsn[p][31:0];
-        port_ahead[p] <= port_seen[p] && port_lead[p] != '0 && !port_lead[p][31];
+        port_ahead[p] <= port_ahead_next[p];
       end
   end
 
