@@ -202,11 +202,11 @@ module scatter
 
   assign next_slot = next_bsn[2:0];
 
-  // Scheduler. It decides from registered views of the next BSN: its age and
-  // the state of its slot at both ports. A view is one cycle old, so the
-  // scheduler rests in the cycle after every event that can change one:
-  // a block strobe, a reload or end of emission, any header or frame end at
-  // a port, a new void limit or a change of port evidence.
+  // Scheduler. It decides from registered views of the next BSN, which are its
+  // age and the state of its slot at both ports. A view is one cycle old, so
+  // the scheduler rests in the cycle after every event that can change one
+  // (a block strobe, a reload or end of emission, a header or frame end at a
+  // port, a change of port evidence or void limit, and lost timing).
   logic [31:0] age;
   logic [5:0]  void_limit_next;
   logic [5:0]  void_limit;
@@ -271,8 +271,8 @@ module scatter
     else          settle <= view_change;
 
 `ifndef SYNTHESIS
-  // Every cycle the scheduler may act in, its views must equal the current
-  // state, which is what makes the one-cycle-old views safe.
+  // The views form a multicycle path. In every cycle the scheduler may act,
+  // each view must equal the value that the current state gives.
   logic view_checked = 1'b0;
 
   always_ff @(posedge link_clk) begin

@@ -78,6 +78,10 @@ BUGS = [
      "assign table_adoptable = !host_touched_at_link &&"),
     ("emission_during_copy", SCATTER,
      "!age_lost && !copy_claim;", "!age_lost;"),
+    ("settle_misses_port_evidence", SCATTER,
+     "void_limit_next != void_limit || port_ahead_next != port_ahead;", "void_limit_next != void_limit;"),
+    ("settle_misses_frame_end", SCATTER,
+     "dig_block_start != '0 || dig_block_end != '0 ||", "dig_block_start != '0 ||"),
     ("grant_during_emission", TABLE,
      "end else if (owned_at_link && lookup_idle) begin", "end else if (owned_at_link) begin"),
     ("grant_never_withdrawn", TABLE,
@@ -151,10 +155,16 @@ def make(copy, *arguments):
                           capture_output=True, text=True)
 
 
+# A failed RTL assertion stops the simulation before its result line, so it
+# is reported as a failing test of its own.
 def run_group(copy, group):
     result = make(copy, "run", f"GROUP={group}")
     failing = set(re.findall(r"^FAIL (\w+)", result.stdout, re.MULTILINE))
+    assertions = re.findall(r"Assertion failed in (\S+?):", result.stdout + result.stderr)
+    failing |= {f"assertion_{scope.replace('.', '_')}" for scope in assertions}
     summaries = re.findall(r"^\d+ passed, \d+ failed$", result.stdout, re.MULTILINE)
+    if assertions and not summaries:
+        summaries = [f"stopped by an assertion in {assertions[0]}"]
     return result.returncode, failing, summaries
 
 
