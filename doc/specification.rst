@@ -407,12 +407,12 @@ data, even at the void limit, so ``D`` of 4 or 5 (limit ``n + 1``) still
 carries data. A void for a half that ended bad or is gone is an early void.
 It leaves as soon as the evidence is there and does not wait for the limit.
 
-The scheduler decides from registered copies of the age of the next BSN and
-of the state of its slot at each port, so every copy is one cycle old. To
-avoid acting on an old copy, it takes no decision in the cycle after any
+Scatter makes these decisions from registered copies of the age of the next
+BSN and of the state of its slot at each port, so every copy is one cycle
+old. To avoid acting on an old copy, it takes no decision in the cycle after any
 event that can change one: a block strobe, a reload of the next BSN, the end
 of an emission, a frame start or end at either port, a change in a port's
-evidence of a later header, a new void limit, and every cycle without
+evidence of a later header, a new void limit, or a cycle without
 ``timing_valid``. A block can therefore start no earlier than two cycles
 after the end of its later half, and the next block no earlier than two
 cycles after the emission before it ends. A data emission takes about 270
