@@ -481,3 +481,38 @@ The state is updated as tests and runs land.
        lane loads the accepted word), planted early hold release caught;
        node synthesis counts the 48 copy flops after ``synth_ecp5``
      - fixed (commit d3d3670); routed result in the release record
+   * - R34
+     - The release run of d3d3670 missed ``bf_clk`` on grade 7 seed 2
+       (116.1 MHz) in a multiplier output into its fabric stage. The static
+       placer had pulled the stage flops far from their MULT18X18D, so
+       7.96 of the 8.61 ns were wire.
+     - Serious
+     - ``syn/node/macro_floorplan.py`` binds the 24 flops that each
+       multiplier's outputs feed to the three nearest free logic tiles,
+       and stops the run if a multiplier drives other than 24 flops or no
+       free tile is within three columns.
+     - The floorplan script fails with the reach set to 0 (seen once);
+       release runs of 231bedb list no multiplier-to-stage path on any
+       seed of either grade
+     - fixed (commit 231bedb)
+   * - R35
+     - The release runs of 231bedb missed grade-7 clocks on seeds 1 to 3
+       in four paths of logic between flops: the timing unit's PPS cycle
+       window compare into the block count (``link_clk`` 73.0 MHz), the
+       beamformer's acceptance terms into every lane's ``sample_hold``
+       (``bf_clk`` 116.3 MHz), the index adder of a link's parser into its
+       enables (``link_clk`` 73.8 MHz), and scatter's slot-state
+       multiplexer and age compares into its emit decision (``link_clk``
+       69.1 MHz).
+     - Serious
+     - Each decision now starts from flops. The beamformer registers its
+       acceptance and long-busy flags, the timing unit computes its window
+       flags one cycle ahead and keeps the last block index with the
+       interval length, the parser holds its character position in flops,
+       and scatter decides from registered views of the next BSN and
+       rests in the cycle after every event that can change them.
+     - Testbench assertions compare every new register with the logic it
+       replaces (beamformer, control, mesh core, scatter); a k-induction
+       proof of the parser flops in CI (``mesh-parse-proof``); planted
+       faults in each unit's list caught by the assertions
+     - fixed in RTL (commit 67053e6); routed result in ``runs/release.md``

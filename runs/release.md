@@ -1,5 +1,93 @@
 # Release runs
 
+## Release runs at 231bedb
+
+231bedb changes only the floorplan. `syn/node/macro_floorplan.py` now places
+the 24 stage flops that each beamformer MULT18X18D's outputs P0 to P23 feed on
+the three nearest logic tiles that nothing else uses, within three columns of
+the multiplier. It stops the run if a multiplier drives other than 24 flops
+or no free tile is in reach (seen to fail with the reach set to 0). A
+version with a placement region per lane was tried first, and the static
+placer's legaliser could not place it. The netlist is the one of d3d3670
+(SHA-256 4f3db8f0...).
+
+`make release GRADES=7` and `make release GRADES=8 RELEASE_SEEDS=committed`
+were started early on 2026-12-23 in two fresh clones of 231bedb, and later
+the grade-8 seeds 2 to 4 and a repeat of both committed seeds in a third
+clone. No run used
+`--timing-allow-fail`. Every run placed in about 17 minutes, and the first
+five runs had 77,000 to 98,000 arcs left after 1,000 s of routing, where the
+runs of d3d3670 still had that many after 10,000 s. Fewer runs shared the
+machine than at d3d3670, so not all of the gain is the floorplan.
+
+The machine that held these runs was replaced at the end of that session,
+before the grade-8 seeds 2 to 4 and the repeat had finished, and with it the
+release folders, records and logs. The figures below were read from the
+nextpnr logs and the records while the runs were alive. So grade 8 has only
+its committed seed reported, and no bitstream hash was compared.
+
+### Grade 8
+
+The committed seed met every clock with no hold violation listed, routed in
+4,945 s (5,334 s in all), and its record passed ("Release grade 8: pass").
+The pin (85 ports), global-line (15 clocks), bitstream pack, RAM write driver
+(416 RAM cells, 9,966 write pins, 0 paths) and routed crossing-delay (none
+over its bound) checks passed. The first bitstream of the project:
+
+```
+7d7e5117233a79a1ebc7182306ea2bab758ab6f8ad84e38fc89083ff0d3f16eb  node.bit
+```
+
+### Grade 7
+
+The committed seed 1 missed `link_clk`, so the record failed and no
+bitstream was written. Seed 4 met every clock. No seed listed a hold
+violation.
+
+| Clock | Target MHz | Grade 8 seed 1 | Grade 7 seed 1 | Grade 7 seed 2 | Grade 7 seed 3 | Grade 7 seed 4 |
+|---|---|---|---|---|---|---|
+| `bf_clk` | 120.0 | 129.89 | 124.63 | 116.33 (miss) | 118.60 (miss) | 126.86 |
+| `link_clk` | 75.0 | 90.71 | 73.00 (miss) | 73.78 (miss) | 69.11 (miss) | 79.23 |
+| `link_io_clk` | 150.0 | 248.88 | 203.79 | | | 212.31 |
+| `bus_clk` | 50.0 | 91.26 | 84.17 | | 80.00 | 84.88 |
+| `eth_tx_clk` | 125.0 | 181.75 | 154.70 | | | 152.93 |
+| `eth_rx_clk` | 125.0 | 171.12 to 210.17 | 150.69 to 189.43 | | | 160.31 to 178.28 |
+| `dig_sclk` | 150.0 | 256.74, 263.64 | 204.16, 248.32 | | | 202.80, 212.77 |
+| Run time s | | 5,334 | 8,380 | 10,328 | 5,530 | 5,970 |
+
+Blank cells were not noted down before the logs were lost. Every missed
+clock on grade 7 comes from one of four paths, each from logic between
+flops rather than placement alone:
+
+| Seed | Clock | Path | Delay ns |
+|---|---|---|---|
+| 1 | `link_clk` | timing unit, PPS cycle-window compare (carry chain) into `next_block`, `interval_start` and the `next_sync_bsn` flops | 13.70 |
+| 2 | `bf_clk` | beamformer `start_seen` to `start_go`, `word_accept` and `hold_next` into a lane's `sample_hold` (last wire 3.89 ns) | 8.60 |
+| 2 | `link_clk` | parser of link 2, `index_next` adder into the source and assembly enables | 13.55 |
+| 3 | `bf_clk` | the same beamformer path from `reset_seen` | 8.43 |
+| 3 | `link_clk` | scatter `next_bsn` through the 8:1 slot-state multiplexer, `halves_good` and `half_gone`, the age compares and `start_void` into the `emit_void` enable | 14.47 |
+
+The multiplier-to-stage path of d3d3670 is gone from every list.
+
+### Checks on both committed seeds
+
+`scripts/check_release_pins.py` on the grade-8 and grade-7 seed-1 runs:
+"same pins and clock plan (85 pins, 28 clock cells, 12 reported clocks, 256
+items compared)". `scripts/io_budget.py` on the same pair: "io_budget: pass,
+no negative margin", with the grade-8 RGMII receive clock 0.25 ns from the
+RXC pad to the IDDRX1F, the data 0.05 ns, and setup and hold margins of 0.24
+and 1.05 ns as at 99bb31e.
+
+### What followed
+
+Each of the four grade-7 paths got a register in the RTL (R35): the
+beamformer's acceptance and long-busy flags, the timing unit's cycle-window
+flags one cycle ahead with the last block index kept beside the interval
+length, the parser's character position in flops, and scatter's scheduler
+views of the next BSN. These are in 67053e6, whose release runs are above.
+Because the RTL changed, the grade-8 result of 231bedb does not carry over
+to 67053e6.
+
 ## Release runs at d3d3670
 
 The beamformer change of d3d3670 (R33) gives every lane its own sample-hold
