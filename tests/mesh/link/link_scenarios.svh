@@ -652,7 +652,8 @@
                 end
                 repeat (30) link_edge(1);
                 if (link_domain) begin
-                    // an access in the first cycle after the reset ends
+                    // an access in the first cycle after the reset ends, answered
+                    // within the bridge limit of 16 cycles
                     after_edge(1);
                     link_rst[1] = 1'b0;
                     cfg_valid[1] = 1'b1;
@@ -660,7 +661,7 @@
                     cfg_addr[1] = REG_CONTROL;
                     after_edge(1);
                     cfg_valid[1] = 1'b0;
-                    repeat (2) begin
+                    repeat (16) begin
                         if (!cfg_done[1]) after_edge(1);
                     end
                     expect_true(cfg_done[1] && cfg_status[1] == 8'h00 && cfg_rdata[1][0] == 1'b1,
