@@ -26,9 +26,9 @@ The test command is
 
 It runs every check that `scripts/run_checks.py` lists for CI and ends on a
 line `N passed, N failed`. `.ci/run` in a fresh clone with an empty home
-passed 32 of 32 at commit 15f9352 in 879 s (14.7 minutes), with three
-place-and-route runs sharing the machine, and again 32 of 32 at d3d3670 and
-f3b3f23. Every
+passed 33 of 33 at commit 67053e6 in 744 s (12.4 minutes), with the ten
+release place-and-route runs starting beside it, and 32 of 32 before the
+parser proof was added (d3d3670, f3b3f23). Every
 check of a stage starts at once, the top-level jobs share one simulator
 build under a lock, and only the netlist RAM, crossing and unit resource
 checks wait for a second stage; the station scenario and the top-level scenarios set the
@@ -36,8 +36,9 @@ length. A check named in `tests/known_misses.txt` is a
 listed miss: it still runs, it is reported as a known miss, and the run
 fails if it passes. `.ci/run` installs the packages it
 needs and runs `make ci`. The tools come from the machine image: Yosys 0.69
-with `read_slang`, nextpnr-ecp5 0.11, ecppack, Verilator 5.046 and Icarus
-Verilog 13. The Murphi models need `rumur` (Debian package), which
+with `read_slang`, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus
+Verilog 13 and SymbiYosys with Yices for the proof of the mesh parser's
+position flops. The Murphi models need `rumur` (Debian package), which
 `make model` expects on the path.
 
 | Target | What it does |
@@ -69,7 +70,7 @@ Figures name the commit and run that made them.
 | Gearing start-up (R25) and primitive models (R26) | pass, in CI | with the sequence skipped 3 of 8 starts corrupt a lane, with it 0 of 8 | 9487e99 |
 | Digitizer port, out of context | met on both grades, LUT share missed | 269.3 / 141.9 MHz grade 8 and 230.7 / 126.2 MHz grade 7 (targets 200 / 100), seed 1; 2,853 LUTs against 1,400 | 8fdcd66 |
 | Reorder buffers, out of context | met on both grades | grade 8 bf_clk 245 MHz, link_clk 117 MHz; grade 7 231 and 104 MHz | c81ec85 |
-| Scatter and table, out of context | met on both grades | link_clk 112.1 MHz grade 8, 101.1 MHz grade 7; 2,147 LUTs, 16 EBRs | 8ed8667 |
+| Scatter and table, out of context | met on both grades, seed 1 | link_clk 114.9 MHz grade 8, 104.7 MHz grade 7 (target 100), the scheduler no longer the worst path; 2,489 LUTs, 1,793 flip-flops, 16 EBRs | 67053e6 |
 | Mesh link, out of context | met on both grades, seed 1 only; LUT share missed | grade 8 link_io_clk 240.5 and link_clk 114.0 MHz, grade 7 219.0 and 101.5 MHz (targets 200 / 100); 5,814 LUTs against 3,800 (was 7,153), 2,854 flip-flops, 4 EBRs | 07ca6d0 |
 | Beamformer, out of context | met on both grades (R7) | 176 to 194 MHz grade 8, 167 to 177 MHz grade 7, 6,718 LUTs, 55 EBRs, 96 multipliers | ed49dc9 |
 | Ethernet ports, out of context | met on grade 8 seed 3 only | seed 1 bf_clk 134.5 and eth_tx_clk 152.1 MHz, seed 2 eth_tx_clk 164.5 MHz (targets 160, 166); grade 7 bf_clk 126.5, eth_tx_clk 148.1 and eth_rx_clk[0] 146.1 MHz | d6f424d |
@@ -91,8 +92,8 @@ Figures name the commit and run that made them.
 | Defects closed for the release (R29 to R32) | fixed, each with a test that fails on the RTL before the fix | `eth_rx[0]` reset clears itself (control testbench, `top_resets_quiet`); copy grant withdrawn after 512 `link_clk` cycles (scatter `grant_timeout`, two-link `takeover_copy_cut`); sync flag of every block from the loaded numbering (reorder testbench, station `station_reset_link`, `station_reference_loss`, `station_out_of_step` at b3f0bca); training timeout provoked in the two-link testbench, release to running 45.0 blocks against the stated 71 | 57c25a4, 122f9d5, bd3ec54, 019df71 |
 | Flow checks | pass, in CI, each seen to fail on planted input | ABC crash or script error fails every synthesis flow (`scripts/check_abc.py`); pin and clock plan of the two grades compared (`make release-pins`); unit resource table with a growth limit of a tenth (`make unit-resources`); release record cases (`tests/release`) | 139f051, 205e7aa, 94839aa, e5e7bdd |
 | Mesh front end, unit testbench | 12 of 12 pass, in CI | 8 planted faults caught | 05aff05, cdc984b (planted) |
-| Mesh link layer, unit testbench | 217 checks pass, in CI | 19 of 20 planted faults caught at e06bb31; `meta_read_before_snapshot` looks equivalent since the snapshot change (listed miss) | 05aff05, e06bb31 (planted) |
-| Mesh link, two links pin to pin (written from the specification) | 32 of 32 (CI), 71 of 71 (long) pass | every link model counterexample runs as a test | 05aff05 (CI set), 37f49d7 (long) |
+| Mesh link layer, unit testbench | 217 checks pass, in CI; the parser's position flops proved against the decodes they replace by k-induction (`mesh-parse-proof`, in CI, its planted reload fails) | 20 of 21 planted faults caught at e795415 (the parser reload added); `meta_read_before_snapshot` looks equivalent since the snapshot change (listed miss) | 05aff05, e06bb31, e795415 (planted) |
+| Mesh link, two links pin to pin (written from the specification) | 34 of 34 (CI), 75 of 75 (long) pass | every link model counterexample runs as a test; `reset_link_clk` waited only two cycles for the answer to its access in the first cycle after `link_rst`, too short since the link's register port got its stages both ways, and now waits up to the bridge limit of 16 cycles (it had failed at 231bedb with the same RTL answer) | 67053e6 (CI set), da5443f (long) |
 | Station testbench, four nodes at the pins | pass: the long group (`make -C tests/station long`), 12 scenarios and 7 planted checks, 19 of 19 at f3b3f23 (RTL of d3d3670); `station_errors` in CI | every beamlet of twelve ports byte for byte; `station_skew`: least slack of the 150 us late source 3.31 to 3.59 blocks (21 to 23 us) at its peers, D = 32; `link_io` and `link` of one node reset by its host, links rejoin at the next complete interval, timing back from a peer; reference and PPS of node 2 lost for 32 us in mid-traffic, no host write after it, timing back at the PPS of block 80, rejoin at sync 88, beamlets against the model | 37f49d7 (long), 4da587e and 96e8cb0 (reference loss), 2df651f (both reference-loss scenarios and their four planted checks again, 6 of 6, 2,202 s and 3,336 s), 05aff05 (CI), f3b3f23 (long group, `station_skew` least slack 3.31 to 3.59 blocks) |
 | Planted faults (CI table) | 11 active rows caught, 3 shown equivalent; the second draw (seed 2, with seeds 3 and 4 for the equivalent rows) took its rows from the mesh link and scatter RTL and the pin table; the mesh rows follow their lines through the size reduction | | 05aff05 |
 
@@ -144,11 +145,11 @@ as it stands; each still runs, and the run fails if one of them passes.
    so other seeds of the merged link may miss too; they were not run.
 4. The digitizer port uses 2,853 LUTs against a share of 1,400; what is left
    follows from the frame format and register map (`runs/digitizer.md`).
-5. Out of context, the reorder buffers keep 3.6 MHz above the 100 MHz
-   `link_clk` target on grade 7 (seed 1 only), and scatter now misses it on
-   grade 7 with and without the copy grant limit (90.1 to 96.5 MHz on seeds 1
-   to 3 at the grant change, 92.8 to 98.3 before it; the worst path is its
-   scheduler, `next_bsn` to `emitting`; 101.1 MHz was recorded at 8ed8667).
+5. Out of context, on grade 7 seed 1 at 67053e6, the reorder buffers keep
+   10.7 MHz above the 100 MHz `link_clk` target and scatter 4.7 MHz, far
+   short of a third. Scatter's scheduler no longer limits it (it missed with
+   90.1 to 96.5 MHz before its views were registered); the worst path is now
+   the subband table's record into its held copy. Only seed 1 was run.
    The Ethernet
    ports meet every target on one seed of three (seed 1 misses `bf_clk`
    134.5 MHz against 160 and `eth_tx_clk` 152.1 against 166; grade 7 misses

@@ -70,6 +70,36 @@ a 64-bit subtractor and the scheduler into every emission register. The age
 of the next BSN is now 32 bits wide and registered, and the scheduler rests
 for the cycle after either BSN changes.
 
+## Scatter scheduler views at 67053e6
+
+Scatter had missed 100 MHz out of context on grade 7 since the copy grant
+limit (90.1 to 96.5 MHz), and the release runs of 231bedb missed `link_clk`
+on grade 7 seed 3 in the same logic: `next_bsn` through the slot-state
+multiplexer, the age compares and `start_void` into the emit enable
+(14.47 ns). At 67053e6 the scheduler decides from registered views of the
+next BSN and rests in the cycle after every event that can change one (see
+the specification's scatter section). A testbench assertion compares every
+view with the value the current state gives in each cycle the scheduler can
+act, and two planted settle faults are caught by it. `syn/reorder/run.sh 7`
+and `8`, seed 1:
+
+| Unit | Grade | LUT4 | FF | EBR | `link_clk` | `bf_clk` | `bus_clk` |
+|---|---|---|---|---|---|---|---|
+| reorder | 8 | 5,498 | 3,065 | 44 | 122.4 MHz | 216.8 MHz | |
+| reorder | 7 | 5,498 | 3,065 | 44 | 110.7 MHz | 192.5 MHz | |
+| scatter | 8 | 2,489 | 1,793 | 16 | 114.9 MHz | | 143.7 MHz |
+| scatter | 7 | 2,489 | 1,793 | 16 | 104.7 MHz | | 125.0 MHz |
+
+```
+Info: Max frequency for clock 'link_clk': 104.69 MHz (PASS at 100.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source subband_table.record_now_TRELLIS_FF_Q_8.Q
+Info:      setup  0.00  9.55 Source subband_table.record_held_TRELLIS_FF_Q_73.CE
+```
+
+The grade-7 limit is now the subband table's record into its held copy,
+not the scheduler. The placement estimate was 91.4 MHz. Grade 7 keeps only
+4.7 % and only seed 1 was run.
+
 ## Misses and what was not run
 
 * The reorder rows come from `syn/reorder/run.sh` on commit c81ec85, with
