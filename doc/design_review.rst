@@ -480,7 +480,8 @@ The state is updated as tests and runs land.
      - Beamformer testbench assertions (hold equals ``busy != 0``, every
        lane loads the accepted word), planted early hold release caught;
        node synthesis counts the 48 copy flops after ``synth_ecp5``
-     - fixed (commit d3d3670); routed result in the release record
+     - fixed (commit d3d3670); the sample enables limit no release run
+       after it
    * - R34
      - The release run of d3d3670 missed ``bf_clk`` on grade 7 seed 2
        (116.1 MHz) in a multiplier output into its fabric stage. The static
@@ -515,4 +516,5 @@ The state is updated as tests and runs land.
        replaces (beamformer, control, mesh core, scatter); a k-induction
        proof of the parser flops in CI (``mesh-parse-proof``); planted
        faults in each unit's list caught by the assertions
-     - fixed in RTL (commit 67053e6); routed result in ``runs/release.md``
+     - fixed (commit 67053e6); none of the four paths limits a release
+       run of 67053e6, and both committed seeds meet every clock

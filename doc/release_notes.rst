@@ -2,12 +2,12 @@ Release notes
 =============
 
 Release 1.0 is the image for the grade-8 part (LFE5U-85F-8, CABGA381) and
-release 1.1 the image for the grade-7 part. Both come from one commit, one
-RTL and one synthesized netlist, so a station can mix the two grades with
-the same pinout, line rates, frame formats, credit rules, deadline and
-beamlets. They differ only in the speed grade given to place and route and
-in the seed. Neither is released yet: the release runs of the candidate
-commits, 793007c and then d3d3670, did not finish (see Release record).
+release 1.1 the image for the grade-7 part. Both are built from commit
+67053e6, one RTL and one synthesized netlist, so a station can mix the two
+grades with the same pinout, line rates, frame formats, credit rules,
+deadline and beamlets. They differ only in the speed grade given to place
+and route. Each meets every clock on its committed seed without
+``--timing-allow-fail``.
 
 What the image does
 -------------------
@@ -31,30 +31,71 @@ writes.
 Release record
 --------------
 
-Neither release exists yet. ``make release`` was run on d3d3670, which gives
-every beamformer lane its own sample-hold and sample-load registers after
-the grade-7 miss of 793007c, in a fresh clone with an empty build folder
-(grades 8 and 7, seeds 1 to 4, no ``--timing-allow-fail``), and ``make
-release RELEASE_SEEDS=committed`` in a second clone. Both clones synthesized
-the same netlist (SHA-256
-``4f3db8f01c6eefef0efaf1849d30aaca4a2aca6e4ffb8c255b33923f54c41100``). With
-ten runs side by side, routing went too slowly for the session: after 2.8
-hours every run still had 58,800 to 97,100 of 235,632 arcs left, so the
-committed seeds, the repeat and five other runs were stopped. Grade 7 seed 2, left to route alone, routed and missed ``bf_clk`` (116.1 MHz against 120) at a multiplier output into its fabric stage; ``link_clk`` met with 1.3 % left, every other clock with at least 16 %.
-There is no bitstream, no bitstream hash and no release record. The run
-record of the release describes each run and where it stopped. When the
-runs complete, ``build/release/record_grade8.md`` and ``record_grade7.md``
-are the release records of 1.0 and 1.1, with the commit, tool versions,
-seeds, netlist, constraint and bitstream hashes, every clock's achieved and
-target frequency on all four seeds, hold as nextpnr reports it and resource
-use.
+``make release`` builds both images from a clean checkout: synthesis, place
+and route of grades 8 and 7 on seeds 1 to 4 without ``--timing-allow-fail``,
+the checks on the committed seed of each grade, and a record per grade in
+``build/release/record_grade8.md`` and ``record_grade7.md``. It was run in a
+fresh clone of 67053e6 with an empty build folder, and ``make release
+RELEASE_SEEDS=committed`` in a second fresh clone rebuilt both committed
+seeds. Both records pass. All four records name the same netlist hash, so
+the two images place and route one netlist and their beamlets are the same
+bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.0 (grade 8)
+     - Release 1.1 (grade 7)
+   * - Commit
+     - 67053e6
+     - 67053e6
+   * - Committed seed
+     - 1
+     - 1
+   * - Netlist SHA-256
+     - ``a85b9f9a...f6c7ca65`` [#netlist]_
+     - the same
+   * - Bitstream SHA-256
+     - ``8b9c1b3236e887957e0c4d579abc17906b9d41c507019c586167f3ac39551d8a``
+     - ``2f4497907c2e05cb77397a1a9e78cf2ff93074ab8a714d1fdfa96efd82a3a243``
+   * - Rebuild in a second clone
+     - same bitstream
+     - same bitstream
+   * - ``bf_clk`` (target 120 MHz)
+     - 134.59 MHz
+     - 133.30 MHz
+   * - ``link_clk`` (target 75 MHz)
+     - 94.60 MHz
+     - 80.72 MHz
+   * - Every other clock
+     - met with at least 38 %
+     - met with at least 10 %
+   * - Hold
+     - no violation listed
+     - no violation listed
+   * - Other seeds meeting every clock
+     - 2, 3 and 4
+     - 3 and 4 (seed 2 misses ``bf_clk``, 112.0 MHz)
+   * - Logic cells, flip-flops, EBRs, multipliers
+     - 50,324, 40,478, 136, 96
+     - the same
+
+.. [#netlist] ``a85b9f9a57091e18f048bac1afe99d7bcd8e223701d4408c0c606f3c3088a166``
+
+Tools: Yosys 0.69 with ``read_slang``, nextpnr-ecp5 0.11.1, ecppack of
+Project Trellis 1.4. On each committed seed the global clock lines, the pin
+placement, the bitstream pack, the RAM write drivers and the routed delay of
+every clock crossing pass, and the two grades have the same pins and clock
+plan (85 pins, 28 clock cells, 12 clocks compared). The run record of the
+release has every seed's clocks and limiting paths.
 
 Checks at the release commit
 ----------------------------
 
-Every check below ran on the RTL of d3d3670. Commits after it change only
-tests, documents and the flow's plotting script, and ``make synth`` at the
-head gives the same netlist (SHA-256 ``4f3db8f...``).
+Every check below ran on the RTL of 67053e6. Commits after it change only
+tests and documents, and ``make synth`` at the head gives the same netlist.
 
 .. list-table::
    :header-rows: 1
@@ -63,37 +104,49 @@ head gives the same netlist (SHA-256 ``4f3db8f...``).
    * - Check
      - Commit
      - Result
-   * - ``make ci`` in a fresh clone with an empty home
-     - d3d3670, f3b3f23
-     - 32 passed, 0 failed, each time
+   * - ``.ci/run`` in a fresh clone with an empty home
+     - 67053e6
+     - 33 passed, 0 failed, in 744 s
    * - Node testbench, long group (``make -C tests/top long``)
-     - f3b3f23
+     - 09d4cb3
      - 19 of 19 pass, with the 32 bound reset checks
    * - Station testbench, long group (``make -C tests/station long``)
-     - f3b3f23
-     - 19 of 19 pass (12 scenarios and 7 planted checks)
+     - 09d4cb3
+     - 19 of 19 pass (12 scenarios and 7 planted checks), least slack of
+       the 150 us late source 3.31 to 3.59 blocks
+   * - Two-link testbench, long group (``make -C tests/mesh/link long``)
+     - da5443f
+     - 75 of 75 pass
    * - ``top_ci`` on the synthesized netlist (``make netlist-sim``)
-     - d142d8a
+     - 09d4cb3
      - pass, with its planted beamlet caught
    * - Four-state run of the node (``make -C tests/netlist test``)
-     - d142d8a
+     - 09d4cb3
      - 19 control pin bits never X or Z for 60 us after the resets; the
        planted case and the RAM comparison pass
    * - Line coverage (``make coverage``)
-     - 9c9e8de
-     - 94.2 % of 5,003 lines with every testbench, 81.9 % with the node
+     - 09d4cb3
+     - 94.3 % of 5,072 lines with every testbench, 82.0 % with the node
        testbench alone (listed miss)
-   * - Beamformer unit tests and planted bugs
-     - d3d3670
-     - 69,370 checks pass; 11 of 11 planted bugs caught, the early sample
-       hold release among them; the four-state beamformer run passes
+   * - Planted faults of the changed units
+     - 67053e6 and its branches
+     - beamformer 12 of 12 and control caught at the branch head, mesh
+       link layer 20 of 21 (one listed as equivalent), scatter 43 caught
+       and one equivalent at 09d4cb3; the CI table passes in ``make ci``
+   * - Parser position proof (``make -C tests/mesh/core proof``)
+     - 67053e6
+     - k-induction passes, the planted reload fails as it must
+   * - Scatter and reorder out of context, seed 1
+     - 09d4cb3
+     - met on both grades, scatter ``link_clk`` 104.7 MHz on grade 7
    * - Murphi models (``make model``)
      - 2421dcd
      - pass: ``link`` 23.5 M states in 80 s, ``link-states`` 27.5 M states
-       in 98 s, ``reorder`` 23,694 states (the models have not changed)
-   * - Planted faults per unit, out-of-context runs
+       in 98 s, ``reorder`` 23,694 states (the models have not changed
+       since)
+   * - Other out-of-context runs
      - not rerun
-     - the CI table of planted faults passes in ``make ci``
+     - the units' last figures are in the README with their commits
 
 Known issues
 ------------
@@ -101,22 +154,17 @@ Known issues
 Every known issue is listed, with its reason, in the README at the release
 commit. Those that a user of the image meets first are:
 
-* No release run of d3d3670 routed to the end except grade 7 seed 2
-  (``runs/release.md``), so neither grade has a committed seed that meets
-  every clock without ``--timing-allow-fail``, and the comparison of the two
-  grades' pins and clock plan (``make release-pins``) has not been run on
-  release runs.
 * Timing margins of the whole node are far below the third that the units
-  keep out of context. The last complete rounds (99bb31e and 6112434, with
-  ``--timing-allow-fail``) met every clock on all grade-8 seeds and on three
-  of four grade-7 seeds.
+  keep out of context: ``link_clk`` keeps 7.6 % on the grade-7 committed
+  seed and 26 % on grade 8. Grade 7 seed 2 misses ``bf_clk`` in the
+  register bridge, so another netlist may need another seed.
 * The RGMII receive budget holds only with every PHY's receive and transmit
   delay off, and it rests on an assumed primary clock network delay of 1.0
   to 1.5 ns that nextpnr models as zero (Node I/O timing).
 * The mesh links and the digitizer ports are over their LUT shares, and
-  against b29f126 the reorder buffers, the beamformer's flip-flops, the
-  control unit and scatter's flip-flops grew by more than a tenth (the
-  split between units is by cell name and moves by several per cent on its
-  own).
+  against b29f126 the reorder buffers, the beamformer's flip-flops and the
+  control unit grew by more than a tenth (the split between units is by
+  cell name and moves by several per cent on its own). The grade-7 image
+  does not grow against release 1.0, as both use one netlist.
 * Hold is checked only within nextpnr's model, and no bitstream has been on
   hardware.

@@ -51,7 +51,7 @@ position flops. The Murphi models need `rumur` (Debian package), which
 | `make coverage` | line coverage of `rtl/` by the CI sets of every testbench, per file and unit (full group) |
 | `make netlist-sim` | the synthesized node written as Verilog and the node testbench's `top_ci` run on it (full group) |
 | `make pnr` | whole-node place and route on seeds 1 to 4 side by side, with a summary table (`SPEED=7` for grade 7), two to four hours with the links (`runs/node.md`) |
-| `make release` | the release from a clean checkout: synthesis, grades 8 and 7 on seeds 1 to 4 side by side without `--timing-allow-fail`, the pin, clock-line, RAM driver and routed crossing checks on the committed seed (`RELEASE_SEED_8`, `RELEASE_SEED_7`) and a record per grade in `BUILD/release`; it fails unless the committed seed meets every clock and check and one other seed meets every clock (`GRADES`, `RELEASE_SEEDS=committed` to restrict); with all ten runs side by side routing took more than five hours at d3d3670, so one grade at a time is the practical use (`runs/release.md`) |
+| `make release` | the release from a clean checkout: synthesis, grades 8 and 7 on seeds 1 to 4 side by side without `--timing-allow-fail`, the pin, clock-line, RAM driver and routed crossing checks on the committed seed (`RELEASE_SEED_8`, `RELEASE_SEED_7`) and a record per grade in `BUILD/release`; it fails unless the committed seed meets every clock and check and one other seed meets every clock (`GRADES`, `RELEASE_SEEDS=committed` to restrict); at 67053e6 the ten runs of both clones side by side took 3,564 to 7,028 s a run (`runs/release.md`) |
 | `make release-pins` | compares the grade-8 and grade-7 routed runs of the first seed (constraints, pin sites and I/O attributes, PLL and clock cell settings, clock constraints) and fails on any difference (full group) |
 | `make full` | every full-size result: models, whole-node place and route on grades 8 and 7, and then the checks of the `full` group (planted faults per unit, out-of-context runs, the long top-level, two-link and station runs, the four-state beamformer run, the routed delay of every clock crossing) |
 
@@ -59,11 +59,18 @@ position flops. The Murphi models need `rumur` (Debian package), which
 
 ## Status
 
+Release 1.0 (grade 8) and release 1.1 (grade 7) are built from commit
+67053e6 by `make release`. Both committed seeds meet every clock without
+`--timing-allow-fail`, and a rebuild in a second clean clone gave the same
+bitstreams (grade 8 SHA-256 `8b9c1b32...`, grade 7 `2f449790...`). The
+release notes are in `doc/release_notes.rst` and the run record in
+`runs/release.md`.
+
 Figures name the commit and run that made them.
 
 | Item | State | Figure | Commit |
 |---|---|---|---|
-| Specification, interface, review table R1 to R32 | written for the design as built, review states current; floorplan section; training time and copy grant limit derived from the RTL | | 06f6070, 8f87d80, 2421dcd |
+| Specification, interface, review table R1 to R35 | written for the design as built, review states current; floorplan section; training time and copy grant limit derived from the RTL; scatter's scheduler rests | | 06f6070, 8f87d80, 2421dcd, 67053e6 |
 | Murphi models (`make model`) | pass, every planted fault caught | `link` 23.5 M states, `link-states` (message loss, one-way cuts) 27.5 M states, about 2 min each; `reorder` 23,694 states | 14c6ee8 |
 | Reference model | 115 tests pass, in CI | four-node rules for the station testbench, windows for frames cut by a domain reset | 05aff05 |
 | Pin and bank plan, I/O clocking (R13, R14) | met in place and route, in CI | with ECLKSYNCB STOP and CLKDIVF RST driven by the gearing start-up | 9487e99 |
@@ -75,26 +82,26 @@ Figures name the commit and run that made them.
 | Beamformer, out of context | met on both grades (R7) | 176 to 194 MHz grade 8, 167 to 177 MHz grade 7, 6,718 LUTs, 55 EBRs, 96 multipliers | ed49dc9 |
 | Ethernet ports, out of context | met on grade 8 seed 3 only | seed 1 bf_clk 134.5 and eth_tx_clk 152.1 MHz, seed 2 eth_tx_clk 164.5 MHz (targets 160, 166); grade 7 bf_clk 126.5, eth_tx_clk 148.1 and eth_rx_clk[0] 146.1 MHz | d6f424d |
 | Control, out of context | met on grade 8 | bus 130, link 119, bf 175 MHz | 3c92e44 |
-| Whole-node synthesis and packing | pass, in CI; the same netlist from two fresh clones and from the main tree (SHA-256 4f3db8f...); the 48 lane copy flops counted after synthesis | 36,118 LUT4, 5,114 CCU2C, 40,432 flip-flops, 136 EBRs, 96 multipliers; 48,026 LUTs by the unit table's rule | d3d3670 |
-| Clock crossings drawn from the netlist (R12) | 390 groups of 14,364 paths sorted into the specification's structures, the crossing table compared both ways, no group failing and no listed miss; checks in CI, each seen to fail on a planted input (eight cases) | sync 102, gray 42, held 38, ram 140, control 68, plus 73 reset groups; routed delays within their bounds on all eight runs, worst 43 % of a bound (`runs/crossings.md`) | 99bb31e |
-| RAM write drivers on the netlist (R18) | pass, in CI | 0 paths from an asynchronously reset flop to a RAM write pin (416 RAM cells, 9,966 write pins) | 99bb31e |
-| Whole-node place and route with the mesh links, grade 8 | routed on seeds 1, 2, 3 and 4, every clock met, no hold violation listed | `link_clk` 82.4 to 89.4 MHz (target 75), `bf_clk` 139.5 to 153.5 (120), `eth_tx_clk` 169.3 to 182.2 (125); 1.5 to 3.6 hours a run with eight side by side; `runs/node.md` | 99bb31e |
-| Whole-node place and route with the mesh links, grade 7 | routed on seeds 1, 2, 3 and 4 at both commits; every clock met on seeds 1, 3 and 4, seed 2 misses `bf_clk`; no hold violation listed | 99bb31e: `bf_clk` 119.3 (miss) to 125.0 MHz (target 120), `link_clk` 76.7 to 80.5 (75); 6112434: `bf_clk` 116.0 (miss, seed 2) and 125.2 to 127.6, `link_clk` 76.9 to 81.2; every other clock met with at least 5 % | 99bb31e, 6112434 |
-| Release runs (`make release`, no `--timing-allow-fail`) | started in two fresh clones of 793007c; grade 7 seed 1 missed `bf_clk` by 0.8 %, the other runs stopped by hand before they finished | same netlist in both clones (SHA-256 5377768...); grade 7 seed 1 routed in 13,417 s and missed `bf_clk` (119.1 MHz against 120; `link_clk` 79.2 against 75), the other runs stopped with 105,753 to 170,437 of 235,434 arcs left; `runs/release.md` | 793007c |
+| Whole-node synthesis and packing | pass, in CI; the same netlist from two fresh clones and from the main tree (SHA-256 a85b9f9a...); the 48 lane copy flops counted after synthesis | 36,067 LUT4, 5,133 CCU2C, 40,478 flip-flops, 136 EBRs, 96 multipliers; 48,013 LUTs by the unit table's rule | 67053e6 |
+| Clock crossings drawn from the netlist (R12) | 390 groups of 14,364 paths sorted into the specification's structures, the crossing table compared both ways, no group failing and no listed miss; checks in CI, each seen to fail on a planted input (eight cases) | sync 102, gray 42, held 38, ram 140, control 68, plus 73 reset groups; routed delays within their bounds on all eight runs, worst 43 % of a bound (`runs/crossings.md`), and on both committed release runs of 67053e6 (0 over a bound, 0 groups not measured) | 99bb31e, 67053e6 |
+| RAM write drivers on the netlist (R18) | pass, in CI and in both release records | 0 paths from an asynchronously reset flop to a RAM write pin (416 RAM cells, 9,966 write pins) | 67053e6 |
+| Whole-node place and route with the mesh links, grade 8 | release runs without `--timing-allow-fail`: every clock met on seeds 1 to 4, no hold violation listed | `link_clk` 88.98 to 96.16 MHz (target 75), `bf_clk` 127.70 to 164.07 (120), every other clock at least 19 % over its target; 3,762 to 7,028 s a run; `runs/release.md` | 67053e6 |
+| Whole-node place and route with the mesh links, grade 7 | release runs without `--timing-allow-fail`: every clock met on seeds 1, 3 and 4, seed 2 misses `bf_clk`; no hold violation listed | `bf_clk` 112.01 (miss, seed 2, `bf` register bridge) and 124.12 to 135.89 MHz (target 120), `link_clk` 80.72 to 85.11 (75), every other clock at least 10 % over its target; 3,564 to 5,548 s a run; `runs/release.md` | 67053e6 |
+| Release runs (`make release`, no `--timing-allow-fail`) | both records pass; the committed seed 1 of each grade meets every clock and passes the global-line, pin, bitstream, RAM driver and routed crossing checks; a second clean clone gave the same netlist and bitstreams; the two grades have the same pins and clock plan (`make release-pins` check on the release runs) | grade 8 seed 1: `bf_clk` 134.59, `link_clk` 94.60 MHz; grade 7 seed 1: `bf_clk` 133.30, `link_clk` 80.72 MHz; bitstreams `8b9c1b32...` and `2f449790...`; earlier attempts at 793007c, d3d3670 and 231bedb in `runs/release.md` | 67053e6 |
 | Whole-node place and route without the mesh links | routed, every clock met | grade 8: four seeds met every clock at 103c9d3; after the Ethernet reset fix seed 3 `eth_tx_clk` 176.4 MHz (was 130.8); grade 7: seeds 2 to 4 met, seed 1 missed `eth_rx_clk[1]` (122.7 MHz) | 103c9d3, 30b2b76 |
 | Board interface and host bring-up documents | written, pin table generated from `constraints/pins.csv` and compared in CI (the bad pin table seen to fail) | | 3ca2386 |
 | Host register client | 30 unit tests pass; bring-up replayed at the pins passes, planted IPv4 checksum caught; both in CI | 58 requests, 107 testbench and 66 client checks, 2.56 ms simulated in 74 s; 4 or 5 packets a port over 12 blocks | e6a167f |
-| I/O timing budgets (`doc/io_timing.rst`) | every budget positive with the PHY's RGMII delays off (full group); CI cases pass, planted receive and transmit skews caught | RGMII receive setup / hold 0.24 / 1.05 ns grade 8, 0.16 / 1.00 ns grade 7 with an assumed network delay; transmit 0.47 / 0.37 and 0.50 / 0.40 ns; `runs/io_budget.md` | 99bb31e (routed runs), ad0a4df |
+| I/O timing budgets (`doc/io_timing.rst`) | every budget positive with the PHY's RGMII delays off, on the eight release runs; CI cases pass, planted receive and transmit skews caught | RGMII receive setup / hold 0.24 / 1.05 ns grade 8, 0.16 / 1.00 ns grade 7 with an assumed network delay; transmit 0.47 / 0.37 and 0.50 / 0.40 ns; the same as at 99bb31e; `runs/io_budget.md` | 67053e6 (release runs), ad0a4df |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing, the reorder slot handshake, the weight and table RAM ports and the table handshakes (32 checks; 25 planted faults caught by `make -C tests/top plant-resets` at 7c96f1d, seven checks never reached), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle; CI at 570ae27 passed 32 of 32 | 05aff05, 7c96f1d, 570ae27 |
-| Line coverage (`make coverage`, full group) | combined figure met, node testbench alone missed (listed) | 94.2 % of 5,003 `rtl/` lines with every testbench's CI set, node testbench alone 81.9 % (mesh 61.2 %), 3,027 s on three job slots (9c9e8de, RTL of d3d3670); three planted inputs caught at bfbec10 | 9c9e8de, bfbec10 |
-| Testbench on the synthesized netlist, four-state node run | pass, full group, again on the netlist of d3d3670 (`top_ci` 257 s, four-state 151 s, RAM comparison clean); each seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 1,226 s on a loaded machine); 19 control pin bits never X or Z from 20 us after the last domain reset for 60 us, elaborated RTL in Icarus, with one register request (`runs/netlist.md`) | 4a88c10, 20ab3bb, d3d3670 |
-| Top-level testbench, long run (`make -C tests/top long`) | pass, 19 of 19, with all 32 bound reset checks, at f3b3f23 (RTL of d3d3670) and before at 3967498 (RTL of 793007c) | every CI scenario, the reset scenarios with the link and node resets, `top_full` (818 s), `top_reset_in_write` | f3b3f23, 3967498 |
+| Line coverage (`make coverage`, full group) | combined figure met, node testbench alone missed (listed) | 94.3 % of 5,072 `rtl/` lines with every testbench's CI set, node testbench alone 82.0 % (mesh 61.7 %), 2,821 s on three job slots; three planted inputs caught at bfbec10 | 09d4cb3 (RTL of 67053e6), bfbec10 |
+| Testbench on the synthesized netlist, four-state node run | pass, full group, again on the netlist of 67053e6 (RAM comparison clean, planted RAM case caught); each seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 1,226 s on a loaded machine); 19 control pin bits never X or Z from 20 us after the last domain reset for 60 us, elaborated RTL in Icarus, with one register request (`runs/netlist.md`) | 4a88c10, 20ab3bb, 09d4cb3 (netlist of 67053e6) |
+| Top-level testbench, long run (`make -C tests/top long`) | pass, 19 of 19, with all 32 bound reset checks, at 09d4cb3 (RTL of 67053e6) and before at f3b3f23 (RTL of d3d3670) | every CI scenario, the reset scenarios with the link and node resets, `top_full`, `top_reset_in_write` | 09d4cb3, f3b3f23 |
 | Defects closed for the release (R29 to R32) | fixed, each with a test that fails on the RTL before the fix | `eth_rx[0]` reset clears itself (control testbench, `top_resets_quiet`); copy grant withdrawn after 512 `link_clk` cycles (scatter `grant_timeout`, two-link `takeover_copy_cut`); sync flag of every block from the loaded numbering (reorder testbench, station `station_reset_link`, `station_reference_loss`, `station_out_of_step` at b3f0bca); training timeout provoked in the two-link testbench, release to running 45.0 blocks against the stated 71 | 57c25a4, 122f9d5, bd3ec54, 019df71 |
 | Flow checks | pass, in CI, each seen to fail on planted input | ABC crash or script error fails every synthesis flow (`scripts/check_abc.py`); pin and clock plan of the two grades compared (`make release-pins`); unit resource table with a growth limit of a tenth (`make unit-resources`); release record cases (`tests/release`) | 139f051, 205e7aa, 94839aa, e5e7bdd |
 | Mesh front end, unit testbench | 12 of 12 pass, in CI | 8 planted faults caught | 05aff05, cdc984b (planted) |
 | Mesh link layer, unit testbench | 217 checks pass, in CI; the parser's position flops proved against the decodes they replace by k-induction (`mesh-parse-proof`, in CI, its planted reload fails) | 20 of 21 planted faults caught at e795415 (the parser reload added); `meta_read_before_snapshot` looks equivalent since the snapshot change (listed miss) | 05aff05, e06bb31, e795415 (planted) |
 | Mesh link, two links pin to pin (written from the specification) | 34 of 34 (CI), 75 of 75 (long) pass | every link model counterexample runs as a test; `reset_link_clk` waited only two cycles for the answer to its access in the first cycle after `link_rst`, too short since the link's register port got its stages both ways, and now waits up to the bridge limit of 16 cycles (it had failed at 231bedb with the same RTL answer) | 67053e6 (CI set), da5443f (long) |
-| Station testbench, four nodes at the pins | pass: the long group (`make -C tests/station long`), 12 scenarios and 7 planted checks, 19 of 19 at f3b3f23 (RTL of d3d3670); `station_errors` in CI | every beamlet of twelve ports byte for byte; `station_skew`: least slack of the 150 us late source 3.31 to 3.59 blocks (21 to 23 us) at its peers, D = 32; `link_io` and `link` of one node reset by its host, links rejoin at the next complete interval, timing back from a peer; reference and PPS of node 2 lost for 32 us in mid-traffic, no host write after it, timing back at the PPS of block 80, rejoin at sync 88, beamlets against the model | 37f49d7 (long), 4da587e and 96e8cb0 (reference loss), 2df651f (both reference-loss scenarios and their four planted checks again, 6 of 6, 2,202 s and 3,336 s), 05aff05 (CI), f3b3f23 (long group, `station_skew` least slack 3.31 to 3.59 blocks) |
+| Station testbench, four nodes at the pins | pass: the long group (`make -C tests/station long`), 12 scenarios and 7 planted checks, 19 of 19 at 09d4cb3 (RTL of 67053e6) and at f3b3f23 (RTL of d3d3670); `station_errors` in CI | every beamlet of twelve ports byte for byte; `station_skew`: least slack of the 150 us late source 3.31 to 3.59 blocks (21 to 23 us) at its peers, D = 32; `link_io` and `link` of one node reset by its host, links rejoin at the next complete interval, timing back from a peer; reference and PPS of node 2 lost for 32 us in mid-traffic, no host write after it, timing back at the PPS of block 80, rejoin at sync 88, beamlets against the model | 37f49d7 (long), 4da587e and 96e8cb0 (reference loss), 2df651f (both reference-loss scenarios and their four planted checks again, 6 of 6, 2,202 s and 3,336 s), 05aff05 (CI), f3b3f23 and 09d4cb3 (long group, `station_skew` least slack 3.31 to 3.59 blocks) |
 | Planted faults (CI table) | 11 active rows caught, 3 shown equivalent; the second draw (seed 2, with seeds 3 and 4 for the equivalent rows) took its rows from the mesh link and scatter RTL and the pin table; the mesh rows follow their lines through the size reduction | | 05aff05 |
 
 ## Known issues
@@ -103,42 +110,27 @@ Every miss, part not yet built and known weakness is listed here with its
 reason. `tests/known_misses.txt` lists the checks that fail on the design
 as it stands; each still runs, and the run fails if one of them passes.
 
-1. The release is not complete (`runs/release.md`). Grade 7 seed 1 of
-   793007c, the only release run of that commit that routed, missed
-   `bf_clk` by 0.8 % in the word strobe into the enables of the
-   beamformer's 384 sample flops. d3d3670 gives every lane its own
-   sample-hold and sample-load registers (R33; the 24 sample-load copies had
-   been merged into one flop by synthesis since they were written).
-   `make release` on d3d3670 ran ten routing jobs side by side, which went
-   too slowly for the session: after 2.8 hours every run still had 58,800
-   to 97,100 of 235,632 arcs left, so the committed seeds of both grades,
-   their repeat in a second clone and five other runs were stopped.
-   Grade 7 seed 2, left to route alone, routed in 18,991 s and
-   missed `bf_clk` (116.1 MHz against 120; `link_clk` 75.97 against 75, no
-   hold violation listed): the sample enable is gone from the top, and the
-   limit is now a multiplier output into its fabric stage, placed far from
-   the MULT18X18D (8.6 ns, nearly all wire), which needs a placement
-   constraint next.
-   So neither grade has a committed seed routed without
-   `--timing-allow-fail`, no bitstream or bitstream hash exists, and the
-   pin and clock-plan comparison of the two grades (`make release-pins`)
-   has had no pair of release runs to compare. The next attempt should run
-   one grade per session (`make release GRADES=8`, then `GRADES=7`, on the
-   same commit) at the start of the session with nothing else on the
-   machine. The last complete rounds, with `--timing-allow-fail`: grade 8
-   met every clock on all four seeds at 99bb31e (`link_clk` 82.4 to 89.4
-   MHz against 75, `bf_clk` 139.5 to 153.5 against 120, short of the third
-   of margin that the units keep out of context); grade 7 met every clock
-   on seeds 1, 3 and 4 at 99bb31e and 6112434 and missed `bf_clk` on seed 2
-   (119.3 and 116.0 MHz).
+1. Whole-node timing margins are thin (`runs/release.md`, release runs of
+   67053e6). The release rule is met: both committed seeds meet every clock,
+   as do seeds 2 to 4 of grade 8 and seeds 3 and 4 of grade 7. Grade 7
+   seed 2 misses `bf_clk` (112.0 MHz against 120) in control's `bf`
+   register bridge, whose `finish` term crosses the die to the beamformer's
+   answer and back (7.3 of 8.9 ns wire). The same seed missed in the same
+   bridge at 6112434, and taking `finish` from a register was not done. On
+   the committed seeds `link_clk` keeps 7.6 % on grade 7 and 26 % on grade
+   8 and `bf_clk` 11 and 12 %, far from the third that the units keep out
+   of context, so a changed netlist may need another seed. The runs of
+   231bedb were lost with their machine before its grade-8 seeds 2 to 4
+   and its repeat had finished; the figures of the other runs in
+   `runs/release.md` were read from their logs while they ran.
 2. The mesh links are above their LUT share: 5,814 LUTs a link out of
    context against 3,800 (`runs/mesh.md`, commit 07ca6d0; 7,153 before the
-   size reduction). The release netlist (793007c) has 47,963 LUTs by the
+   size reduction). The release netlist (67053e6) has 48,013 LUTs by the
    unit table's rule (LUT4 one, CCU2C two, distributed RAM six), 136 EBRs
    and 96 multipliers against the 48,500 LUTs of the requirements' table:
-   the links (15,530 for three against 11,400), the digitizer ports (5,361
-   against 2,800) and scatter (3,258 against 3,200) are over their shares,
-   the other units under theirs (`runs/release.md`).
+   the links (16,210 for three against 11,400) and the digitizer ports
+   (5,353 against 2,800) are over their shares, the other units under
+   theirs (`runs/release.md`).
 3. Out of context the merged link meets 200 and 100 MHz on both grades on
    seed 1 only (grade 7 219.0 and 101.5 MHz at 07ca6d0). Trees with only one
    half of the size reduction missed grade 7 on some seeds by a few percent,
@@ -227,8 +219,8 @@ as it stands; each still runs, and the run fails if one of them passes.
     simulation models but not with device data.
 15. nextpnr does not time the edge-clock to divided-clock transfer inside the
     gearing cells or the bank 3 neighbour edge clock. Every external
-    interface has an I/O timing budget (`doc/io_timing.rst`, routed runs of
-    99bb31e), and the RGMII receive budget holds only with every PHY's
+    interface has an I/O timing budget (`doc/io_timing.rst`, release runs of
+    67053e6), and the RGMII receive budget holds only with every PHY's
     receive delay off, as the design now requires (transmit delay off as
     before). It rests on an assumed 1.0 to 1.5 ns primary clock network
     delay, which nextpnr gives as zero, and fails setup below 0.76 ns
@@ -239,9 +231,9 @@ as it stands; each still runs, and the run fails if one of them passes.
     corner per grade; `tests/hold` (CI) shows that it lists violations on a
     planted clock skew and stays silent on a clean case (`runs/hold.md`), so
     "none listed" on the node runs is a result within that model, but paths
-    between two PLL outputs and the pins have no hold check. The recorded
-    node runs of 99bb31e and 6112434 pass `--timing-allow-fail`; `make
-    release` runs without it (item 1). nextpnr's own report gives clock-domain
+    between two PLL outputs and the pins have no hold check. The node runs
+    of 99bb31e and 6112434 in `runs/node.md` used `--timing-allow-fail`; the
+    release runs of 67053e6 do not. nextpnr's own report gives clock-domain
     crossings only as unchecked "Max delay" figures, so the routed delay of
     each crossing is taken from its SDF by `scripts/crossing_delays.py`
     against a bound per structure (full group). This was run on the routed
@@ -265,18 +257,18 @@ as it stands; each still runs, and the run fails if one of them passes.
     frequency would pass them.
 19. `bus_clk` can still run off frequency for up to about 13 us (32 `osc_clk`
     cycles) before the supervisor sees the lock loss and stops it (R19).
-20. Release checks with limits. Line coverage (`runs/coverage.md`,
-    9c9e8de, RTL of d3d3670): every testbench's CI set together covers
-    94.2 % of the 5,003 `rtl/` lines that Verilator counts, and the release
-    check is judged on that figure; the node testbench alone covers 81.9 %
-    (81.4 % at bfbec10), below the 90 % that
+20. Release checks with limits. Line coverage (`make coverage` at 09d4cb3,
+    RTL of 67053e6): every testbench's CI set together covers 94.3 % of the
+    5,072 `rtl/` lines that Verilator counts, and the release check is
+    judged on that figure; the node testbench alone covers 82.0 % (81.9 %
+    at 9c9e8de, 81.4 % at bfbec10), below the 90 % that
     a literal reading of "the testbench" asks for (listed miss
     `line-coverage-node-testbench`). Its mesh inputs are held low, so the
     link receive side, training and table copies run only in the two-link
     and station testbenches. 223 missed lines are functions run at
     elaboration or case arms that only return, which Verilator cannot mark;
     they stay in the counts (counted at bfbec10; the missed lines of the
-    9c9e8de run were not read again). Only line coverage is measured, and the long
+    later runs were not read again). Only line coverage is measured, and the long
     groups are left out. The netlist smoke test (`runs/netlist.md`) runs
     only `top_ci`, without the bound reset checks and without delays. The
     four-state run of the whole node is on the Yosys-elaborated RTL rather
@@ -359,15 +351,14 @@ as it stands; each still runs, and the run fails if one of them passes.
     width are the board's choice or assumed; the digitizer clock is assumed
     locked to the station reference.
 30. Unit growth (`runs/release.md`): against the netlist of b29f126,
-    synthesized again, the netlist of d3d3670 has the reorder buffers 43.8 %
-    larger in LUTs and 52.2 % in flip-flops, the beamformer 34.9 % in
-    flip-flops (the multiplier output stage), the control unit 19.8 % and
-    38.7 %, and scatter 14.6 % in flip-flops, above the tenth that the
-    requirements allow an existing unit. Most of it is the registers added
-    for timing closure and the sync flag logic of the reorder buffers; the
-    rest was not traced to its RTL. The split between units is by cell
-    name, and ABC names merged logic after one of its nets, so a unit's
-    figure moves by several per cent with no change to its RTL (the
-    beamformer's LUTs +13.2 % and the reorder buffers' -11.6 % between
-    793007c and d3d3670, where the netlist grew by 63 LUTs). Between the
-    grade-8 and grade-7 images nothing grows, as both use one netlist.
+    synthesized again, the release netlist of 67053e6 has the reorder
+    buffers 42.8 % larger in LUTs and 48.7 % in flip-flops, the beamformer
+    34.9 % in flip-flops (the multiplier output stage) and the control unit
+    39.6 % and 49.8 %, above the tenth that the requirements allow an
+    existing unit. Most of it is the registers added for timing closure and
+    the sync flag logic of the reorder buffers; the rest was not traced to
+    its RTL. The split between units is by cell name, and ABC names merged
+    logic after one of its nets, so a unit's figure moves with no change to
+    its RTL: between d3d3670 and 67053e6 scatter lost 645 LUTs and control
+    gained 484 while the netlist lost 13. Between the grade-8 and grade-7
+    images nothing grows, as both use one netlist.

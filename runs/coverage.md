@@ -1,5 +1,22 @@
 # Line coverage of the RTL
 
+## At the release RTL (09d4cb3, RTL of 67053e6)
+
+`make coverage` at 09d4cb3 on three job slots, beside the release runs,
+took 2,821 s:
+
+```
+node testbench alone:    82.0 %  (4161 of 5072 lines)
+all testbenches:         94.3 %  (4782 of 5072 lines)
+  mesh         node  61.7 %   all  95.2 %   1498 lines
+coverage pass (combined figure, minimum 90 %)
+```
+
+The missed lines of this run were not read one by one. The record below is
+from bfbec10.
+
+## At bfbec10
+
 `make coverage` builds every Verilator testbench again with `--coverage-line`,
 runs its CI set and merges the data (Line coverage in
 `doc/verification.rst`). The figures below come from the run of commit

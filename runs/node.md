@@ -141,7 +141,7 @@ bitstream was packed. Its figures come from its nextpnr log and report; the
 pin check passes on it, and `check_globals` fails on it for want of the
 plan, so its clock lines are not confirmed.
 
-`runs/node_placement.png` is the placement of grade 8 seed 1 at 99bb31e
+`runs/node_placement.png` was then the placement of grade 8 seed 1 at 99bb31e
 (mesh links pink, Ethernet green, beamformer red, reorder blue, scatter
 cyan, digitizer orange, control purple).
 

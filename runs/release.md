@@ -1,5 +1,172 @@
 # Release runs
 
+## Release runs at 67053e6
+
+67053e6 registers the four grade-7 paths of 231bedb (R35): the beamformer's
+acceptance and long-busy flags, the timing unit's cycle-window flags and
+last block index, the character position of each link's parser, and
+scatter's views of the next BSN. `make release` was started on 2026-12-23
+at 12:01 in a fresh clone of 67053e6 with an empty build folder, and
+`make release RELEASE_SEEDS=committed` in a second fresh clone at the same
+time. The committed seed is 1 on both grades. No run used
+`--timing-allow-fail`. The ten runs shared the machine with a CI run during synthesis and
+placement and later with test runs on up to eight cores.
+
+### Synthesis
+
+Both clones and the main tree synthesized the same netlist:
+
+```
+a85b9f9a57091e18f048bac1afe99d7bcd8e223701d4408c0c606f3c3088a166  node.json
+```
+
+It has 36,067 LUT4, 5,133 CCU2C, 40,478 flip-flops, 136 EBRs and 96
+multipliers (48,013 LUTs by the unit table's rule, 13 fewer than at d3d3670).
+Packed, it uses 50,324 of 83,640 logic cells and 40,478 flip-flops.
+
+By unit:
+
+| Unit | Count | LUTs | Flip-flops | EBRs | Multipliers |
+|---|---:|---:|---:|---:|---:|
+| Digitizer port | 2 | 5,353 | 3,280 | 0 | 0 |
+| Subband select and scatter | 1 | 2,479 | 1,884 | 16 | 0 |
+| Mesh link with credits | 3 | 16,210 | 9,762 | 12 | 0 |
+| Reorder buffer | 4 | 4,655 | 3,032 | 44 | 0 |
+| Beamformer with weights | 1 | 7,415 | 9,399 | 55 | 96 |
+| Beamlet packetizer and MAC | 3 | 7,965 | 9,824 | 9 | 0 |
+| Control and timing | 1 | 3,410 | 2,548 | 0 | 0 |
+| Unassigned |  | 526 | 749 | 0 | 0 |
+| Total | | 48,013 | 40,478 | 136 | 96 |
+
+### Place and route
+
+Every run packed and placed in about 11 minutes and routed 236,322 arcs in
+2,859 to 6,347 s. Both committed seeds met every clock with no hold
+violation listed, and so did seeds 2 to 4 of grade 8 and seeds 3 and 4 of
+grade 7. Grade 7 seed 2 missed `bf_clk`, so nextpnr stopped it without a
+bitstream.
+
+| Clock | Target MHz | 8 / 1 | 8 / 2 | 8 / 3 | 8 / 4 | 7 / 1 | 7 / 2 | 7 / 3 | 7 / 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| `bf_clk` | 120.0 | 134.59 | 127.70 | 164.07 | 152.16 | 133.30 | 112.01 (miss) | 124.12 | 135.89 |
+| `link_clk` | 75.0 | 94.60 | 96.16 | 88.98 | 94.34 | 80.72 | 80.79 | 85.11 | 82.24 |
+| `link_io_clk` | 150.0 | 251.57 | 245.28 | 236.29 | 248.82 | 223.31 | 214.36 | 220.95 | 215.52 |
+| `bus_clk` | 50.0 | 94.37 | 88.21 | 88.14 | 84.46 | 78.38 | 80.08 | 81.47 | 80.98 |
+| `eth_tx_clk` | 125.0 | 179.40 | 173.61 | 149.70 | 184.60 | 138.70 | 150.38 | 148.28 | 149.57 |
+| `eth_rx_clk[0]` | 125.0 | 172.77 | 180.54 | 176.74 | 175.35 | 149.77 | 149.23 | 143.25 | 144.65 |
+| `eth_rx_clk[1]` | 125.0 | 174.64 | 174.34 | 208.81 | 218.67 | 154.06 | 155.11 | 151.61 | 166.50 |
+| `eth_rx_clk[2]` | 125.0 | 210.26 | 189.72 | 202.63 | 211.64 | 183.59 | 194.97 | 165.45 | 179.95 |
+| `dig_sclk[0]` | 150.0 | 255.82 | 255.23 | 276.01 | 263.99 | 230.04 | 233.05 | 218.58 | 225.12 |
+| `dig_sclk[1]` | 150.0 | 263.37 | 244.08 | 237.64 | 240.79 | 222.12 | 216.64 | 228.89 | 210.44 |
+| `osc_clk` | 2.4 | 146.48 | 146.56 | 223.02 | 169.26 | 132.42 | 148.90 | 184.43 | 140.17 |
+| `ref_clk_fabric` | 10.0 | 359.07 | 474.83 | 464.04 | 469.48 | 412.03 | 452.90 | 235.18 | 454.34 |
+
+Grade / seed in the heading. Seed 1 of each grade is the committed seed.
+Routing took 3,857, 6,347, 3,119 and 3,060 s on grade 8 seeds 1 to 4
+(whole runs 4,534, 7,028, 3,809 and 3,762 s), and 4,176, 4,859, 2,859 and
+4,105 s on grade 7 (4,914, 5,548, 3,564 and 4,794 s).
+
+The limiting paths are spread over many units now, and none of the four
+paths of 231bedb appears:
+
+| Run | Clock | Path | ns (logic / wire) |
+|---|---|---|---|
+| 8 / 1 | `bf_clk` | requantizer shift stage into the rounding half | 7.43 (2.02 / 5.41) |
+| 8 / 1 | `link_clk` | reorder source alignment carry chain into its enable | 10.57 (2.42 / 8.15) |
+| 8 / 2 | `bf_clk` | `bf_rst` flop into a reset synchronizer of Ethernet port 0 | 7.83 (0.86 / 6.97) |
+| 7 / 1 | `bf_clk` | requantizer shift stage into the rounding half | 7.50 (2.33 / 5.17) |
+| 7 / 1 | `link_clk` | subband table copy EBR into scatter's frame buffer word | 12.39 (5.88 / 6.51) |
+| 7 / 2 | `bf_clk` | control's `bf` register bridge, `finish` into the `resp_status` reset | 8.93 (1.65 / 7.28) |
+| 7 / 3 | `link_clk` | mesh link 1 alignment enable | 11.75 (2.12 / 9.62) |
+| 7 / 4 | `link_clk` | node number synchronizer into the reorder read data | 12.16 (2.14 / 10.02) |
+
+```
+ERROR: Max frequency for clock         'bf_clk': 112.01 MHz (FAIL at 120.00 MHz)
+Info:    routing  1.95  4.97 Net control.bf_bridge.finish (53,74) -> (73,65)
+Info:    routing  3.40  8.57 Net beamformer.bf_cfg_done_..._LUT4_C_Z (73,65) -> (28,50)
+Info:      setup  0.36  8.93 Source control.bf_bridge.resp_status_TRELLIS_FF_Q.LSR
+```
+
+Grade 7 seed 2 is the seed that missed `bf_clk` in the same register bridge
+at 6112434 (116.0 MHz). Its bridge `finish` term crosses the die twice, from
+the bridge to the beamformer's answer and back. The bridge already selects
+the active region's answer into a register, and the next step would be to
+take `finish` itself from a register, which was not done.
+
+### Checks and records
+
+Both records pass. The grade-7 record lists seed 2 as a miss and passes
+because the committed seed and two other seeds meet every clock:
+
+```
+| 1 (committed) | yes | none listed | 0 | 4914 |
+| 2 | no: clock bf_clk missed, 112.01 MHz against 120.00 | none listed | 1 | 5548 |
+| 3 | yes | none listed | 0 | 3564 |
+| 4 | yes | none listed | 0 | 4794 |
+Release grade 7: pass
+```
+ On
+each committed seed the global-line check (15 clocks), the pin check (85
+ports on their planned balls), the bitstream pack, the RAM write driver check
+(416 RAM cells, 9,966 write pins, 0 paths) and the routed crossing delays
+(0 over their bound, 0 groups not measured) pass. The record of each grade
+lists every seed with its clocks, hold and run time.
+
+| Grade | Bitstream SHA-256, first clone | Second clone |
+|---|---|---|
+| 8 | `8b9c1b3236e887957e0c4d579abc17906b9d41c507019c586167f3ac39551d8a` | the same |
+| 7 | `2f4497907c2e05cb77397a1a9e78cf2ff93074ab8a714d1fdfa96efd82a3a243` | the same |
+
+So a rebuild from the same commit gave the same bitstream on both grades.
+
+`scripts/check_release_pins.py` on the two committed seeds: "same pins and
+clock plan (85 pins, 28 clock cells, 12 reported clocks, 256 items
+compared)". `runs/node_placement.png` shows the two committed placements,
+grade 8 on the left (units coloured as in `runs/node.md`).
+`scripts/io_budget.py` on all eight runs: "io_budget: pass, no negative
+margin", with every RGMII, LVDS and DELAYF figure as at 99bb31e
+(`runs/io_budget.md`).
+
+### Checks at the release RTL
+
+| Check | Result |
+|---|---|
+| `.ci/run` in a fresh clone with an empty home | 33 passed, 0 failed, 744 s |
+| Node testbench, long group | 19 of 19, with the 32 bound reset checks |
+| Two-link long group | 75 of 75 at da5443f (test window fix only) |
+| `make netlist-sim` (`top_ci` on this netlist) | 2 of 2, planted beamlet caught |
+| Four-state node run (`tests/netlist`) | 19 bits over 60 us, 0 failures; RAM comparison clean, planted RAM case caught |
+| Scatter and reorder out of context, seed 1 | met on both grades (`runs/reorder.md`) |
+| Station testbench, long group | 19 of 19 (12 scenarios, 7 planted checks), `station_skew` least slack 3.31 to 3.59 blocks |
+| Line coverage (`make coverage`) | 94.3 % of 5,072 lines with every testbench, 82.0 % with the node testbench alone (listed miss) |
+
+### Unit growth
+
+`scripts/unit_resources.py` against the netlist of b29f126 synthesized
+again (SHA-256 3b0b2453...):
+
+**Growth in per cent**
+
+| Unit | LUTs | Flip-flops | EBRs | Multipliers |
+|---|---:|---:|---:|---:|
+| Digitizer port | +4.2 | +9.5 | 0.0 | 0.0 |
+| Subband select and scatter | -28.7 | +7.2 | +0.0 | 0.0 |
+| Mesh link with credits | -4.7 | +5.7 | +0.0 | 0.0 |
+| Reorder buffer | **+42.8** | **+48.7** | +0.0 | 0.0 |
+| Beamformer with weights | +5.6 | **+34.9** | +0.0 | +0.0 |
+| Beamlet packetizer and MAC | +2.8 | +7.7 | +0.0 | 0.0 |
+| Control and timing | **+39.6** | **+49.8** | 0.0 | 0.0 |
+| Unassigned | +255.4 | +970.0 | 0.0 | 0.0 |
+
+unit_resources: grown by more than 10 %: Reorder buffer LUTs +42.8 %, Reorder buffer Flip-flops +48.7 %, Beamformer with weights Flip-flops +34.9 %, Control and timing LUTs +39.6 %, Control and timing Flip-flops +49.8 %
+
+Against the netlist of d3d3670, scatter shows 645 fewer LUTs and control 484
+more, while the whole netlist has 13 fewer. Scatter's scheduler logic moved
+behind registers and the timing unit gained its window flags, but most of
+this swing is the cell-name split, which names merged logic after one of its
+nets. The grade-7 image grows by nothing against release 1.0, because both
+come from this one netlist.
+
 ## Release runs at 231bedb
 
 231bedb changes only the floorplan. `syn/node/macro_floorplan.py` now places
