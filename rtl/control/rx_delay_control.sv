@@ -40,9 +40,12 @@ module rx_delay_control #(
 
   // The resets are asserted asynchronously, so they are taken into one flop
   // each before the settings use them, and every flop below sees them in
-  // the same cycle.
-  logic any_reset_seen;
-  logic node_reset_seen;
+  // the same cycle. Both start known at configuration: any_reset_seen as
+  // after a reset, so nothing loads the confirmed setting before the first
+  // reset has been taken, and node_reset_seen low, so configuration loads
+  // no DELAYF cell a second time.
+  logic any_reset_seen  = 1'b1;
+  logic node_reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     any_reset_seen  <= rst | node_rst;
@@ -58,9 +61,12 @@ module rx_delay_control #(
   logic                  timer_end;
   logic                  revert;
 
-  assign tentative = pending;
-  assign timer_end = pending && timer == '0 && !confirm_write;
-  assign revert    = pending && (any_reset_seen || timer_end);
+  logic                  confirm_load;
+
+  assign tentative    = pending;
+  assign timer_end    = pending && timer == '0 && !confirm_write;
+  assign revert       = pending && (any_reset_seen || timer_end);
+  assign confirm_load = pending && confirm_write && !any_reset_seen && !timer_end && !setting_write[0];
 
   always_ff @(posedge clk)
     if (any_reset_seen || timer_end)
@@ -70,10 +76,15 @@ module rx_delay_control #(
       tentative_setting <= wdata;
       timer             <= TIMER_BITS'(REVERT_CYCLES - 1);
     end else if (confirm_write && pending) begin
-      pending   <= 1'b0;
-      confirmed <= tentative_setting;
+      pending <= 1'b0;
     end else if (pending)
       timer <= timer - 1'b1;
+
+  // The confirmed setting loads through one enable that is known low while
+  // no setting is tentative, so a four-state simulation keeps its
+  // configuration value as the device does.
+  always_ff @(posedge clk)
+    if (confirm_load) confirmed <= tentative_setting;
 
   always_ff @(posedge clk)
     if (revert) revert_count <= revert_count + 1'b1;

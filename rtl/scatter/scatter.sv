@@ -7,8 +7,8 @@
 // once a port shows its half gone (ended bad, or a later header came first),
 // and as a void at the latest when the local BSN reaches n + D - 4. An
 // emission sends the local quarter and then each peer's quarter, 66 items per
-// destination, through a three-stage pipeline (table lookup, frame buffer
-// read, word assembly) that never stalls. A link without a free data slot
+// destination, through a four-stage pipeline (table lookup, table register,
+// frame buffer read, word assembly) that never stalls. A link without a free data slot
 // gets a void in place of the block.
 
 module scatter
@@ -474,11 +474,14 @@ module scatter
       end
     end
 
-  // pipeline: lookup, buffer read, assembly
-  logic [3:1]       stage_valid;
-  logic [1:0]       stage_kind [3:1];
-  logic [1:0]       stage_dest [3:1];
-  logic [5:0]       stage_word [3:1];
+  // Pipeline: lookup, table register, buffer read, assembly. The table's
+  // EBR output is registered before it addresses the frame buffers, which
+  // may sit across the die from the table.
+  logic [4:1]       stage_valid;
+  logic [1:0]       stage_kind [4:1];
+  logic [1:0]       stage_dest [4:1];
+  logic [5:0]       stage_word [4:1];
+  logic [6:0]       table_subband;
   logic [95:0]      out_word;
   logic [1:0][95:0] buffer_data;
 
@@ -489,18 +492,21 @@ module scatter
 
   always_ff @(posedge link_clk or posedge link_rst)
     if (link_rst) stage_valid <= '0;
-    else          stage_valid <= {stage_valid[2:1], item_valid};
+    else          stage_valid <= {stage_valid[3:1], item_valid};
 
   always_ff @(posedge link_clk) begin
     stage_kind[1] <= item_kind;
     stage_dest[1] <= sequence_dest;
     stage_word[1] <= item_word;
-    for (int i = 2; i <= 3; i++) begin
+    for (int i = 2; i <= 4; i++) begin
       stage_kind[i] <= stage_kind[i-1];
       stage_dest[i] <= stage_dest[i-1];
       stage_word[i] <= stage_word[i-1];
     end
   end
+
+  always_ff @(posedge link_clk)
+    table_subband <= lookup_subband;
 
   for (genvar p = 0; p < DIG_PORTS; p++) begin : frame_buffer
     logic [95:0] memory [1024];
@@ -509,33 +515,33 @@ module scatter
       if (buffer_write[p]) memory[buffer_write_addr[p]] <= buffer_write_data[p];
 
     always_ff @(posedge link_clk)
-      buffer_data[p] <= memory[{next_slot, lookup_subband}];
+      buffer_data[p] <= memory[{next_slot, table_subband}];
   end
 
   // Word 2k + p of the slot takes polarization p of antennas 0 to 2 from
   // port 0 and of antennas 3 to 5 from port 1.
   always_ff @(posedge link_clk)
     for (int a = 0; a < 3; a++) begin
-      out_word[16*a +: 16]     <= buffer_data[0][16*(2*a + stage_word[2][0]) +: 16];
-      out_word[16*(a+3) +: 16] <= buffer_data[1][16*(2*a + stage_word[2][0]) +: 16];
+      out_word[16*a +: 16]     <= buffer_data[0][16*(2*a + stage_word[3][0]) +: 16];
+      out_word[16*(a+3) +: 16] <= buffer_data[1][16*(2*a + stage_word[3][0]) +: 16];
     end
 
   // local outputs
   logic [3:0] at_dest;
 
   for (genvar d = 0; d < 4; d++) begin : dest
-    assign at_dest[d] = stage_valid[3] && stage_dest[3] == 2'(d);
+    assign at_dest[d] = stage_valid[4] && stage_dest[4] == 2'(d);
   end
 
-  assign loc_blk_start      = at_dest[0] && stage_kind[3] == ITEM_START;
-  assign loc_blk_word_valid = at_dest[0] && stage_kind[3] == ITEM_WORD;
-  assign loc_blk_end        = at_dest[0] && stage_kind[3] == ITEM_END;
-  assign loc_blk_void       = at_dest[0] && stage_kind[3] == ITEM_VOID;
+  assign loc_blk_start      = at_dest[0] && stage_kind[4] == ITEM_START;
+  assign loc_blk_word_valid = at_dest[0] && stage_kind[4] == ITEM_WORD;
+  assign loc_blk_end        = at_dest[0] && stage_kind[4] == ITEM_END;
+  assign loc_blk_void       = at_dest[0] && stage_kind[4] == ITEM_VOID;
   assign loc_blk_good       = 1'b1;
   assign loc_blk_bsn        = emit_bsn;
   assign loc_blk_sync       = emit_sync;
   assign loc_blk_version    = emit_version;
-  assign loc_blk_word_index = stage_word[3];
+  assign loc_blk_word_index = stage_word[4];
   assign loc_blk_word       = out_word;
 
   // Link outputs. tx_ready is looked at only with the block start: without a
@@ -546,17 +552,17 @@ module scatter
   for (genvar k = 0; k < PEERS; k++) begin : link
     logic block_start;
 
-    assign block_start          = at_dest[k+1] && stage_kind[3] == ITEM_START;
+    assign block_start          = at_dest[k+1] && stage_kind[4] == ITEM_START;
     assign tx_skipped[k]        = block_start && !tx_ready[k];
     assign tx_blk_start[k]      = block_start && tx_ready[k];
-    assign tx_blk_word_valid[k] = at_dest[k+1] && stage_kind[3] == ITEM_WORD && !link_skip[k];
-    assign tx_blk_end[k]        = at_dest[k+1] && stage_kind[3] == ITEM_END && !link_skip[k];
-    assign tx_blk_void[k]       = (at_dest[k+1] && stage_kind[3] == ITEM_VOID) || tx_skipped[k];
+    assign tx_blk_word_valid[k] = at_dest[k+1] && stage_kind[4] == ITEM_WORD && !link_skip[k];
+    assign tx_blk_end[k]        = at_dest[k+1] && stage_kind[4] == ITEM_END && !link_skip[k];
+    assign tx_blk_void[k]       = (at_dest[k+1] && stage_kind[4] == ITEM_VOID) || tx_skipped[k];
     assign tx_blk_good[k]       = 1'b1;
     assign tx_blk_bsn[k]        = emit_bsn;
     assign tx_blk_sync[k]       = emit_sync;
     assign tx_blk_version[k]    = emit_version;
-    assign tx_blk_word_index[k] = stage_word[3];
+    assign tx_blk_word_index[k] = stage_word[4];
     assign tx_blk_word[k]       = out_word;
 
     always_ff @(posedge link_clk or posedge link_rst)
