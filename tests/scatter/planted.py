@@ -44,14 +44,17 @@ BUGS = [
      "$signed(next_bsn - version_switch_bsn) <= 0;"),
     # datapath
     ("polarization_swapped", SCATTER,
-     "out_word[16*a +: 16]     <= buffer_data[0][16*(2*a + stage_word[2][0]) +: 16];",
-     "out_word[16*a +: 16]     <= buffer_data[0][16*(2*a + !stage_word[2][0]) +: 16];"),
+     "out_word[16*a +: 16]     <= buffer_data[0][16*(2*a + stage_word[3][0]) +: 16];",
+     "out_word[16*a +: 16]     <= buffer_data[0][16*(2*a + !stage_word[3][0]) +: 16];"),
+    ("table_register_bypassed", SCATTER,
+     "buffer_data[p] <= memory[{next_slot, table_subband}];",
+     "buffer_data[p] <= memory[{next_slot, lookup_subband}];"),
     # links without a free slot
     ("start_without_tx_ready", SCATTER,
      "assign tx_blk_start[k]      = block_start && tx_ready[k];",
      "assign tx_blk_start[k]      = block_start;"),
     ("skipped_block_keeps_words", SCATTER,
-     "stage_kind[3] == ITEM_WORD && !link_skip[k];", "stage_kind[3] == ITEM_WORD;"),
+     "stage_kind[4] == ITEM_WORD && !link_skip[k];", "stage_kind[4] == ITEM_WORD;"),
     ("skip_not_reported", SCATTER,
      "assign tx_skipped[k]        = block_start && !tx_ready[k];",
      "assign tx_skipped[k]        = 1'b0;"),
@@ -143,7 +146,7 @@ BUGS = [
      "            copy_withdrawn[grant_link] <= 1'b1;\n", ""),
     ("skip_pulse_on_every_void", SCATTER,
      "assign tx_skipped[k]        = block_start && !tx_ready[k];",
-     "assign tx_skipped[k]        = (block_start || (at_dest[k+1] && stage_kind[3] == ITEM_VOID)) && !tx_ready[k];"),
+     "assign tx_skipped[k]        = (block_start || (at_dest[k+1] && stage_kind[4] == ITEM_VOID)) && !tx_ready[k];"),
 ]
 
 

@@ -25,6 +25,7 @@
     localparam real DELAYF_INSERTION_NS = 0.40;
     localparam real TRIM_MARGIN_NS = 0.4;
     localparam real TRIM_GUARD_NS = 0.1;
+    localparam real REVERT_NS = RX_DELAY_REVERT_CYCLES * 20.0;
     localparam int  RX_DELAY_BASE = 32'h00040;
     localparam int  RX_DELAY_CONFIRM = 32'h00048;
     localparam int  PACKETIZER_BASE = 32'h0B000;
@@ -301,6 +302,21 @@
             end
         end
 
+        // Port 0 is scanned in pairing 0 only. A last step that passed leaves
+        // its setting tentative, and the timer reverts it during the scan of
+        // pairing 1 or here, so that revert is waited for and counted too.
+        if (passed[0][0][steps - 1]) begin
+            real left_at = $realtime;
+            trim_status({name, ", port 0 after its last step"}, status);
+            while (status[0][17] && $realtime - left_at < REVERT_NS + TRIM_PING_NS) begin
+                #(TRIM_PING_NS);
+                trim_status({name, ", port 0 after its last step"}, status);
+            end
+            check(!status[0][17], $sformatf("trim %s port 0 last step reverts", name),
+                  $sformatf("still tentative %0.1f us after the scan", ($realtime - left_at) / 1000.0));
+            trim_reverts++;
+        end
+
         // centres, port 0 tentative until the check
         for (int port = 0; port < 3; port++) begin
             window_check: begin
@@ -395,8 +411,6 @@
             end
         return best;
     endfunction
-
-    localparam real REVERT_NS = RX_DELAY_REVERT_CYCLES * 20.0;
 
     function automatic string status_text(input logic [31:0] status);
         return $sformatf("%s, moving %0d, tentative %0d, revert count %0d", setting_text(int'(status[8:0])),

@@ -430,11 +430,13 @@ as it stands; each still runs, and the run fails if one of them passes.
     requirements' table. Out of context the control unit misses
     `eth_tx_clk` and `eth_rx_clk[2]` on grade 8 seed 1 and several targets
     on grade 7 (listed misses `control-ooc`, `control-ooc-grade7`).
-32. Receive delay trim: in `top_trim` (long group) port 0's revert count
-    reads 10 after the 2.8 ns scan where the test saw 9 reverts (listed
-    miss `top-testbench-long`); a port-0 `rx_delay` write in the cycle in
-    which the revert timer ends is dropped and the revert counted, which
-    may be the cause and is not traced. The cases use one PHY uncertainty
+32. Receive delay trim: a port-0 `rx_delay` write in the cycle in which
+    the revert timer ends is dropped and the revert counted, where the
+    specification says a second write replaces the tentative setting; the
+    window is one `bus_clk` cycle and the host reads the setting back, and
+    no test hits it. `top_trim`'s extra revert at 2.8 ns was the
+    testbench's own (its last passing step reverted uncounted while port 1
+    was scanned in pairing 1) and is fixed there. The cases use one PHY uncertainty
     (0.5 ns) and one DELAYF insertion delay (0.40 ns, assumed, no device
     figure on this machine), never move a tap while a frame is on the wire,
     and a setting half a period off loses frames whole rather than with an
@@ -461,14 +463,13 @@ as it stands; each still runs, and the run fails if one of them passes.
     and out-of-context runs of the beamformer, Ethernet ports and mesh
     link. The station rate run at line rate covers blocks 64 to 598 of its
     window at the RTL of 64bf5c8 (`runs/rates.md`).
-36. Four-state run at the release 1.2 RTL (listed miss `node-four-state`):
-    in the Icarus run of the elaborated RTL, port 0's confirmed receive
-    delay setting, a register with a configuration value and no reset,
-    reads unknown from the start, its pairing bit makes the port-0 capture
-    unknown, and the one register request is never answered, so TX_CTL of
-    port 0, MDC and MDIO never move. Yosys writes the register's load as a
-    multiplexer whose select is still unknown at the first `bus_clk` edge,
-    so a four-state simulator loses the configuration value that the
-    device keeps. A load guarded by a reset-qualified flop would let the
-    run pass; it is not done, because the release runs were on this RTL.
+36. Four-state run: at 5094660 port 0's confirmed receive delay setting,
+    a register with a configuration value and no reset, read unknown in
+    the Icarus run of the elaborated RTL, because its load was a
+    multiplexer whose select was still unknown at the first `bus_clk`
+    edge, and the one register request went unanswered. From 0dc60d3 the
+    setting loads through one enable that is known low while nothing is
+    tentative, and the reset flop in front of it starts known; the run
+    passes (`make -C tests/netlist four-state`, 1,008 s, 19 bits checked
+    over 60 us). The run covers the elaborated RTL only, not the netlist.
 
