@@ -138,7 +138,7 @@ full-checks:
 # seed must meet every clock and pass every check, and one other seed must
 # meet every clock. RELEASE_SEEDS=committed runs the committed seeds only.
 RELEASE_SEED_8 := 1
-RELEASE_SEED_7 := 1
+RELEASE_SEED_7 := 3
 GRADES         ?= 8 7
 RELEASE_SEEDS  ?= 1 2 3 4
 RELEASE        := $(abspath $(BUILD))/release

@@ -618,7 +618,8 @@ The state is updated as tests and runs land.
        ``finish_watchdog_late`` and ``finish_from_answer_flop`` caught by
        it; out-of-context control runs on grades 8 and 7
        (``runs/control.md``)
-     - fixed; not yet confirmed by a whole-node run
+     - fixed; on the release runs of 0dc60d3 no ``bf_clk`` worst path is in
+       the bridge (127.75 to 157.78 MHz on the finished runs)
    * - R41
      - On the release runs of 67053e6 grade-7 ``link_clk`` kept only 7.6 %
        over 75 MHz on the committed seed. The worst paths of the eight runs
@@ -636,7 +637,10 @@ The state is updated as tests and runs land.
        from a local flop. The timing region's register port gets a stage
        each way inside the control unit, like every other ``link_clk``
        region. A link's source alignment takes its interval compare from a
-       flop. The scatter path is left as it is.
+       flop. Scatter registers the subband table's EBR output before it
+       addresses the frame buffers, so its pipeline has four stages and an
+       emission one cycle more (0dc60d3); the grade-7 committed seed of
+       5094660 missed ``link_clk`` on that path (66.78 MHz).
      - Reorder testbench assertions (counters equal the direct count of
        the cycle before, node number unchanged at every access); planted
        faults ``held_increment_loses_commit`` and
@@ -645,9 +649,11 @@ The state is updated as tests and runs land.
        interval flop equals the compare at every header and frame end,
        planted ``interval_flag_one_count_early``; out-of-context reorder,
        control and mesh runs (``runs/reorder.md``, ``runs/control.md``,
-       ``runs/mesh.md``)
-     - partly fixed; not yet confirmed by a whole-node run, and the
-       scatter path is open
+       ``runs/mesh.md``); scatter testbench with every word checked and
+       the planted ``table_register_bypassed`` (frame buffer read from the
+       unregistered table output) caught by it
+     - fixed; the whole-node release runs of 0dc60d3 are in
+       ``runs/release.md``
    * - R42
      - Scatter's copy grant withdrawals (R30) were counted nowhere, and a
        link's ``tx_skipped`` counted every void that arrived while its
@@ -765,6 +771,10 @@ The state is updated as tests and runs land.
        ``digitizer-full-intervals``, ``reorder-full-intervals`` (full
        group), each seen to fail on a planted input; the rate table fails
        on a planted lost or damaged mesh frame
-     - unit runs pass; the station rate run covers blocks 64 to 598 of its
-       1,024-block window with every rate met (RTL of 64bf5c8) and has not
-       yet completed at the release RTL
+     - unit runs pass; ``station_rates`` passes at 0dc60d3 over its whole
+       1,024-block window, every stream at its stated rate and no error
+       counter moved; its rate table fails on the beamformers'
+       ``missing_blocks``, whose first read the testbench takes before the
+       blocks formed since alignment, and its planted rejoin check cannot
+       be shown in that scenario (listed miss ``station-rates``,
+       ``runs/rates.md``)

@@ -1,21 +1,25 @@
 Release notes
 =============
 
-Release 1.2 (grade 8 only so far)
----------------------------------
+Release 1.2 (not yet complete)
+------------------------------
 
 Release 1.2 adds a receive delay trim on the RGMII inputs, a station test
 source and a reply store for repeated register requests, with the closure
-fixes found on releases 1.0 and 1.1. It is built from commit 5094660, one
-netlist (``c9c6756c...f216fd75``) for both grades. The grade-8 image passes
+fixes found on releases 1.0 and 1.1. It is built from commit 0dc60d3, one
+netlist (``cdd0b42c...a38795a0``) for both grades. The grade-8 image passes
 its record on the committed seed 1 without ``--timing-allow-fail``
-(``bf_clk`` 152.86, ``link_clk`` 92.35, ``bus_clk`` 70.76 MHz, no hold
-violation listed, routed crossing delays within their bounds), and a
-second clean clone gave the same bitstream ``afd601cf...fdfcc0cc``. Grade 8
-seeds 3 and 4 meet every clock, and seed 2 had not finished routing. The
-grade-7 image does not exist yet: its committed seed 1 misses ``link_clk``
-(66.78 MHz) in scatter's read of the subband table, while seeds 2, 3 and 4
-meet every clock. Release 1.1 below remains the grade-7 image.
+(``bf_clk`` 135.70, ``link_clk`` 87.84, ``bus_clk`` 66.12 MHz, no hold
+violation listed, routed crossing delays within their bounds), bitstream
+``75d16385...0c1f601a``, and seeds 2 and 3 meet every clock too. The
+grade-7 committed seed, now 3, meets every clock and check (``link_clk``
+76.66, ``bf_clk`` 132.61, ``bus_clk`` 56.69 MHz), bitstream
+``490f9bea...2d0d98d6``, but its record fails: seed 4 misses ``link_clk``
+(74.69 MHz) and ``eth_rx_clk[1]`` (119.23 MHz), and seeds 1 and 2 had not
+finished routing. Grade 8 seed 4 had not finished either, and the repeats
+of the committed seeds in second clean clones had not finished when these
+notes were written, so neither bitstream is yet confirmed by a second
+build. Releases 1.0 and 1.1 below remain the released images.
 
 What changed since releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -55,7 +59,11 @@ release runs of 1.0 and 1.1 showed. No pin, clock or frame format changes.
      - The ``bf`` register bridge decides its answer a cycle ahead into a
        flop (grade 7 seed 2 of 1.1 missed ``bf_clk`` there). The reorder
        counters, the reorder register read, the timing region's register
-       port and a link's source alignment are registered.
+       port and a link's source alignment are registered. Scatter
+       registers the subband table's output before it addresses the frame
+       buffers (the committed grade-7 seed of 5094660 missed ``link_clk``
+       there), so an emission takes one ``link_clk`` cycle more and every
+       item leaves scatter a cycle later; no rate or window changes.
    * - Counters (R42)
      - Each mesh link counts the copy grants that scatter withdrew
        (``copy_grants_withdrawn``), and ``tx_skipped`` now counts exactly
@@ -70,12 +78,14 @@ Checks on the release 1.2 RTL
 ``.ci/run`` passes in a fresh clone (the README names the run). The
 feature cases (``top_trim_short``, ``top_repeated``, ``top_test_source``,
 ``station_test_source_lone``) run in CI, ``top_trim`` and the other station
-test source cases in the long groups. The two-link long group passed 76 of
-76 and ``top_ci`` on the synthesized netlist passed. The four-state run
-fails on a configuration-valued register read as unknown (listed). The I/O
-budgets on the release 1.2 routed delays, the station long group and line
-coverage are open, and the README's known issues list each open item with
-its reason.
+test source cases in the long groups. At the RTL of 0dc60d3 the node long
+group passed 23 of 23 and the four-state run passes. The station run at
+line rate passed over its whole window of 1,024 blocks with every stated
+rate met; its counter table fails on a counter that the testbench reads
+too early (listed). The two-link long group (76 of 76) and ``top_ci`` on
+the synthesized netlist passed at 5094660 and were not run again after the
+scatter change. The I/O budgets pass on the finished release runs. The
+README's known issues list each open item with its reason.
 
 Releases 1.0 and 1.1
 --------------------

@@ -68,34 +68,38 @@ bitstreams (grade 8 SHA-256 `8b9c1b32...39551d8a`, grade 7 `2f449790...82a3a243`
 release notes are in `doc/release_notes.rst` and the run record in
 `runs/release.md`.
 
-Release 1.2 is not complete. Its RTL is complete at 5094660 (receive
-delay trim R36 and R37, reply store R38, station test source R39, and the
-closure and counter fixes R40 to R42); later commits change only tests,
-flows and documents. `make release` on 5094660 in a fresh clone, with the
-committed seeds again in a second clone, synthesized one netlist
-(`c9c6756c...f216fd75`) in both. Grade 8 passes its record: the committed
-seed 1 meets every clock (`bf_clk` 152.86, `link_clk` 92.35, `bus_clk`
-70.76 MHz) with every check, and both clones gave the bitstream
-`afd601cf...fdfcc0cc`. Grade 7 fails its record: the committed seed 1
-misses `link_clk` (66.78 MHz against 75, the same in both clones) in
-scatter's read of the subband table into the frame buffer word, while
-seeds 2, 3 and 4 meet every clock (`link_clk` 80.13, 77.91, 77.95 MHz).
-Grade 8 seeds 3 and 4 meet every clock, and seed 2 had not finished
-routing (`runs/release.md`, section Release runs at 5094660).
+Release 1.2 is built from commit 0dc60d3 (receive delay trim R36 and R37,
+reply store R38, station test source R39, the closure and counter fixes
+R40 to R42, and scatter's registered table read); later commits change only
+tests, flows, documents and the committed grade-7 seed. `make release` on
+0dc60d3 in a fresh clone, with the committed seeds again in a second
+clone, synthesized one netlist (`cdd0b42c...a38795a0`) in both. Grade 8
+passes its record: the committed seed 1 meets every clock (`bf_clk` 135.70,
+`link_clk` 87.84, `bus_clk` 66.12 MHz) with every check, bitstream
+`75d16385...0c1f601a`, and seeds 2 and 3 meet every clock too. On grade 7
+seed 3 meets every clock (`link_clk` 76.66, `bf_clk` 132.61, `bus_clk`
+56.69 MHz) with every check and is now the committed seed (bitstream
+`490f9bea...2d0d98d6`); seed 4 misses `link_clk` (74.69) and
+`eth_rx_clk[1]` (119.23 MHz), so the grade-7 record fails its rule that a
+second seed meet every clock. Grade 8 seed 4 and grade 7 seeds 1 and 2
+had not finished routing, and the repeats of the committed seeds in other
+clones had not finished, when this status was written (`runs/release.md`,
+section Release runs at 0dc60d3). Release 1.0 and 1.1 above remain the
+released images until both grades pass.
 
 Figures name the commit and run that made them.
 
 | Item | State | Figure | Commit |
 |---|---|---|---|
-| Release 1.2 RTL | merged: receive delay trim, reply store, test source, closure fixes, withdrawal and skip counters; specification, interface, board and I/O timing documents describe them; review rows R36 to R48 | whole-node synthesis 37,261 LUT4, 5,230 CCU2C, 280 distributed RAM, 42,441 flip-flops, 138 EBRs, 96 multipliers, 49,401 LUTs by the unit table's rule against the 48,500 of the requirements (48,013 at 67053e6) | 5094660 |
-| Release 1.2 place and route (`make release`, no `--timing-allow-fail`) | grade 8 record passes, same bitstream from two clones; grade 7 record fails on the committed seed's `link_clk`; seeds reported: grade 8 1, 3, 4 met, 2 unfinished; grade 7 2, 3, 4 met, 1 missed | grade 8 `link_clk` 92.35 / 92.98 / 90.87, `bf_clk` 152.86 / 160.00 / 163.19 MHz; grade 7 `link_clk` 66.78 (miss) / 80.13 / 77.91 / 77.95, `bf_clk` 137.65 / 131.96 / 140.27 / 124.92 MHz; `bus_clk` 58.5 to 70.8 MHz | 5094660 |
+| Release 1.2 RTL | merged: receive delay trim, reply store, test source, closure fixes, withdrawal and skip counters, scatter's table read registered, the confirmed receive delay setting loaded through one enable; specification, interface, board and I/O timing documents describe them; review rows R36 to R48 | whole-node synthesis 37,196 LUT4, 5,236 CCU2C, 280 distributed RAM, 42,452 flip-flops, 138 EBRs, 96 multipliers, 49,348 LUTs by the unit table's rule against the 48,500 of the requirements (48,013 at 67053e6) | 0dc60d3 |
+| Release 1.2 place and route (`make release`, no `--timing-allow-fail`) | grade 8 record passes on seed 1 (first clone); grade 7 committed seed 3 meets every clock and check, its record fails because no second seed met; seeds reported: grade 8 1, 2, 3 met, 4 unfinished; grade 7 3 met, 4 missed, 1 and 2 unfinished; repeats in a second and third clone unfinished | grade 8 `link_clk` 87.84 / 87.61 / 88.75, `bf_clk` 135.70 / 157.78 / 147.58 MHz; grade 7 seed 3 `link_clk` 76.66, `bf_clk` 132.61, seed 4 `link_clk` 74.69 (miss) and `eth_rx_clk[1]` 119.23 (miss); `bus_clk` 52.56 to 66.12 MHz; bitstreams `75d16385...0c1f601a` (grade 8) and `490f9bea...2d0d98d6` (grade 7) | 0dc60d3 |
 | RGMII receive delay trim (R36, R37) | built; control testbench, node testbench cases `top_trim_short` (CI) and `top_trim` (long, one listed miss), each failing with the trim held off; budget for both PHY modes | image default tap 36, pairing 0, for PHY 0 with its receive delay on; on the 1.0/1.1 routed delays setup / hold 0.25 / 0.25 ns grade 8 and 0.16 / 0.20 ns grade 7 at the assumed 1.0 to 1.5 ns network delay; some setting keeps both margins from 0 to 3 ns in either mode; DELAYF insertion delay 0.40 ns assumed | fcccd52, 3d9534f, 61fb8e0 |
 | Repeated register requests (R38) | built; Murphi model `replies` (two scopes, three planted faults), control testbench store cases, `top_repeated` (CI) fails with the store held off; host client resends with the same sequence number and reports stored replies | model 423,307 and 4,386,882 states; store 2 EBRs, +875 LUTs and +885 flip-flops in control out of context | 8b44fb7, 6c37814, 88f0ae0 |
 | Station test source (R39) | built; digitizer testbench 40 of 40 with 14 planted faults caught; station `station_test_source`, `station_test_source_switch` (long) and `station_test_source_lone` (CI); node `top_test_source` (CI), which fails with the source held off | +376 LUTs and +439 flip-flops per digitizer port out of context; `saturations` 11,860 as the model in `top_test_source` | 6ad8cd4, 14c43d1, 61fb8e0 |
-| Closure fixes of releases 1.0 and 1.1 (R40, R41) | `bf` bridge `finish` from a flop, reorder counter enables and node number, timing region stages, link alignment compare; each checked by an assertion or planted fault; out of context only | control grade 7 `bf_clk` 210.9 to 253.7 MHz, reorder grade 7 `link_clk` 110.7 to 122.6 MHz; scatter's frame buffer read from the table EBR (worst on grade 7 seed 1 of 67053e6) is left | 3f6315a, a28a1ea, b2718de |
+| Closure fixes of releases 1.0 and 1.1 (R40, R41) | `bf` bridge `finish` from a flop, reorder counter enables and node number, timing region stages, link alignment compare, scatter's table read registered; each checked by an assertion or planted fault (scatter planted faults 46 caught, 1 equivalent, with `table_register_bypassed`); whole-node release runs at 0dc60d3 | control grade 7 `bf_clk` 210.9 to 253.7 MHz, reorder grade 7 `link_clk` 110.7 to 122.6 MHz out of context; on the release runs no worst path is in the bridge or scatter's frame buffer read, `bf_clk` 127.75 to 157.78 MHz | 3f6315a, a28a1ea, b2718de, 0dc60d3 |
 | Counters and flow findings (R42 to R46) | copy grant withdrawals and exact skips counted; unit figures counted by instance; drive and slew set on every output; quoted hashes checked; the seven unreached reset checks reached by a directed bench | control +12.6 % LUTs from 231bedb to 67053e6 by instance, over the tenth (known issue 30) | eca8df6, 4e75766, 77219d1, 45f2d4b, 28daf89 |
-| Rates at full length (R48) | unit runs at 156,250 blocks per sync pass; the station run at line rate stopped at block 598 of its window and its rerun at the release RTL had not finished | digitizer 3.840, each mesh direction 0.960, beamlets 0.533 a port and 1.600 Gb/s in all over blocks 64 to about 533, nothing lost (`runs/rates.md`) | bb345fe, a13ca67 |
-| Long groups at the release 1.2 RTL | two-link long 76 of 76; `top_ci` on the synthesized netlist passes with its planted beamlet caught (1,575 s); node long group 21 of 23 with the testbench of 5094660, its two failures the trim cases whose checks 61fb8e0 corrected (`top_trim_short` then passed in CI, `top_trim` is a listed miss on its revert count); the four-state run fails (listed miss `node-four-state`, known issue 36); the station long group was stopped | | 5094660 |
+| Rates at full length (R48) | unit runs at 156,250 blocks per sync pass; the station run at line rate over 1,024 blocks after alignment passes every beamlet and every rate, with no error counter moved; its rate table fails on the beamformers' `missing_blocks`, read too early by the testbench, and its planted rejoin check cannot be shown in that scenario (listed miss `station-rates`) | digitizer 3.840, each of twelve mesh directions 0.960, beamlets 0.533 a port and 1.600 Gb/s in all, 1,024 frames a stream, no void, gap or dropped packet (`runs/rates.md`) | 0dc60d3 (station), bb345fe, a13ca67 |
+| Long groups at the release 1.2 RTL | node long group 23 of 23 (with `top_trim` and its corrected revert count); the four-state run passes; at 5094660 two-link long 76 of 76 and `top_ci` on the synthesized netlist passed; the station long group at 0dc60d3 is in the station row | | 795a3b6 (RTL of 0dc60d3), 5094660 |
 | Lone `TX_CTL` half after a relock (R47) | traced to the station capture, fixed there; both reference-loss scenarios pass with the pin checks on | | 754efab |
 | Specification, interface, review table R1 to R35 | written for the design as built, review states current; floorplan section; training time and copy grant limit derived from the RTL; scatter's scheduler rests | | 06f6070, 8f87d80, 2421dcd, 67053e6 |
 | Murphi models (`make model`) | pass, every planted fault caught | `link` 23.5 M states, `link-states` (message loss, one-way cuts) 27.5 M states, about 2 min each; `reorder` 23,694 states | 14c6ee8 |
@@ -138,19 +142,23 @@ Every miss, part not yet built and known weakness is listed here with its
 reason. `tests/known_misses.txt` lists the checks that fail on the design
 as it stands; each still runs, and the run fails if one of them passes.
 
-1. Release 1.2 grade 7 misses `link_clk` on its committed seed 1 (66.78
-   MHz against 75, the same in both clones), so its record fails and no
-   grade-7 release 1.2 image exists. The path runs from the subband table's
-   EBR, read without its output register (5.05 ns clock to output), through
-   scatter's subband lookup into the frame buffer word (14.97 ns, 8.87 ns of
-   it routing). It was the worst path of grade 7 seed 1 at 67053e6 as well
-   and was left open because registering the EBR output shifts scatter's
-   pipeline. Seeds 2 to 4 of grade 7 meet every clock with `link_clk` 4 to
-   7 % over its target, so either the committed seed moves or the table
-   read is registered. Grade 8 seed 2 did not finish routing in the time
-   the runs had. No finished run lists a hold violation (within nextpnr's model).
-   The runs took 8,900 to 15,700 s each, against 3,600 to 7,000 s at
-   67053e6, with the machine shared with CI and long test groups.
+1. Release 1.2 (0dc60d3) is not complete. Grade 7's committed seed 3 meets
+   every clock with 2.2 % over `link_clk`'s target, but seed 4 misses
+   `link_clk` by 0.4 % (74.69 MHz, the subband table's 64-bit switch
+   compare into the enable of `pending`) and `eth_rx_clk[1]` by 4.6 %
+   (119.23 MHz, port 1's ARP crossing reset into 49 enables across the
+   die), and seeds 1 and 2 had not finished routing, so the grade-7 record
+   fails its rule on the other seeds. The committed seed was moved from 1 to
+   3 after the runs because seed 1 had about 15,000 arcs left after 13,000 s
+   of routing in both clones. Grade 8 seed 4 had not finished either. The
+   repeat of grade 8 seed 1 in a second clone and of grade 7 seed 3 in a
+   third had not finished, so the bitstreams are not yet confirmed by a
+   second build. The grade-7 worst paths all end in routing (the table's
+   switch compare, link 0's parser into the training copy, and the reply
+   store's lookup at 52.6 to 66.1 MHz against 50); registering them is
+   the next step. No finished run lists a hold violation (within nextpnr's
+   model). The runs took 10,600 to 13,000 s each with the station rate run
+   and the long groups on the machine, against 3,600 to 7,000 s at 67053e6.
 2. The mesh links are above their LUT share: 5,814 LUTs a link out of
    context against 3,800 (`runs/mesh.md`, commit 07ca6d0; 7,153 before the
    size reduction). The release netlist (67053e6) has 48,013 LUTs by the

@@ -4,8 +4,9 @@ The requirements ask that full-length runs in Verilator show the stated
 rates at a release. This record has two parts: the station run that puts
 every input of the node at line rate and measures the payload at the pins,
 and the unit runs that count a real sync interval of 156,250 blocks. All
-runs used Verilator 5.046 on the RTL of 64bf5c8, on a machine shared with
-other jobs (load 15 to 38 on 15 cores), so the wall times are upper bounds.
+runs used Verilator 5.046, the full station run on the RTL of 0dc60d3 and
+the others on that of 64bf5c8, on a machine shared with other jobs (load
+13 to 38 on 15 cores), so the wall times are upper bounds.
 
 ## Station at line rate
 
@@ -20,6 +21,59 @@ the window holds 1,024 blocks after alignment. Its first start stopped in
 the testbench, because the 1,094 stream blocks overran its digitizer lane
 buffers of 1,024 blocks (`FAIL stimulus: too long or unreadable`). The
 buffers now hold 1,152 blocks (c2eb72b).
+
+### Full run at 0dc60d3
+
+`make -C tests/station rates` ran in a fresh clone of 0dc60d3 (the release
+1.2 RTL with the scatter table register) from 03:22, beside the ten
+release place-and-route runs and the long test groups (load about 13 to 15
+on 15 cores). `station_rates` passed in 11,211 s (7.3 ms simulated, 0.6 to
+0.8 us a second): every beamlet of the four nodes against the reference
+model (1,088 a node, 0 failed; the 64 blocks before alignment may be
+formed with sources missing). `rate_table.py` on the run's pin records
+gives the table below; every one of the four nodes and every one of the
+twelve mesh directions gave the same figures, so one line stands for each
+kind.
+
+| Stream (each node) | Frames in the window | Expected | Payload rate (Gb/s) | Stated (Gb/s) | Void or missing | BSN gaps |
+|---|---|---|---|---|---|---|
+| digitizer port 0 | 1,024 | 1,024 | 1.92006 | 1.92 | 0 | 0 |
+| digitizer port 1 | 1,024 | 1,024 | 1.91991 | 1.92 | 0 | 0 |
+| digitizer, both ports | | | 3.83997 | 3.84 | | |
+| mesh, each link sent (12 directions) | 1,024 | 1,024 | 0.95996 | 0.96 | 0 | 0 |
+| mesh, each link received (12 directions) | 1,024 | 1,024 | 0.95996 | 0.96 | 0 | 0 |
+| beamlets, port 0, 1, 2 | 341, 341, 342 | 341, 341, 342 | 0.53333 each | 0.5333 | 0 missing | 0 |
+| beamlets, all three ports | | | 1.60000 | 1.6 | | |
+
+Every mesh direction carried two credit sets a block through the window.
+Between the two counter reads (blocks 66 and 1,086, that is `0x...02` and
+`0x...3FE` after the low-word wrap) no error counter moved on any node:
+the digitizer CRC, count, overflow and deskew errors, every link's
+`link_downs`, `tx_voids`, `tx_no_credit`, CRC, code, header, training and
+alignment errors and `tx_skipped`, every reorder buffer's void, late, bad,
+version, alignment and late-commit counts, and every port's
+`packets_dropped` stayed at their values. Each node formed 1,020 blocks
+and sent 340 packets a port between the reads.
+
+The table's verdict is nevertheless `rates fail`, a listed miss
+(`station-rates`): every beamformer's `missing_blocks` of each peer source
+stepped by 24 between the reads (the local source by 0). The beamformer
+forms a block about a deadline window after its BSN reaches the pins, so
+at the first read, two blocks after alignment, it was still forming blocks
+from before alignment, about block 40, in which the peers had not yet
+joined (every link joined at block 64, the first sync after training). The
+next 24 blocks it formed lacked the three peers, which the beamlet
+comparison allows before alignment; every block from 64 on matched the
+model with all four sources present. The counter check is the testbench's
+error: its first read of the beamformer counters must come a deadline
+window later than the alignment sync. That change needs a new three-hour
+run and was not made. The same run's planted rejoin check fails too: with
+every link up from block 12.6 and the first sync at 64, a tightened
+training bound still allows the join at block 64, so this scenario cannot
+show the tightened bound (its second plant, every source missing up to its
+bound, fails 12 of 12 checks as it must).
+
+### Partial run at 64bf5c8
 
 The run started at 19:19 on commit c2eb72b (testbench) with the RTL of
 64bf5c8 and simulates about 7.3 ms at 0.8 to 1.0 us a second. It stopped

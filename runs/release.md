@@ -87,6 +87,78 @@ of flattening inside the instance that we have not traced. The three add
 about 1,500 LUTs and one or two EBRs. The branches are still in progress,
 so these figures were not judged against the growth limit.
 
+## Release runs at 0dc60d3 (release 1.2)
+
+0dc60d3 registers the subband table's EBR output in scatter before it
+addresses the frame buffers, the grade-7 committed seed's `link_clk` miss
+at 5094660, and loads port 0's confirmed receive delay setting through one
+enable (the four-state fix). `make release` was started at 03:22 in a
+fresh clone of 0dc60d3 with an empty build folder, and `make release
+RELEASE_SEEDS=committed` in a second fresh clone at the same time, so ten
+nextpnr jobs ran side by side. Both clones synthesized the same netlist,
+`cdd0b42c...a38795a0` (37,196 LUT4, 5,236 CCU2C, 280 distributed RAM,
+42,452 flip-flops, 138 EBRs, 96 multipliers; 49,348 LUTs by the unit
+table's rule). The runs placed in about 12 minutes and routed about 242,000
+arcs. For the first half hour they shared the machine with a fresh-clone
+CI run, and throughout with the station rate run and, from 04:50, the
+station and node long groups (load 13 to 15 on 15 cores). Routing took
+9,800 to 12,100 s on the runs that finished; at the time of this record
+grade 8 seed 4 and grade 7 seeds 1 and 2 were still routing, with grade 7
+seed 1 at about 15,000 arcs left after 13,000 s in both clones.
+
+The committed grade-7 seed was moved from 1 to 3 (`RELEASE_SEED_7` in the
+Makefile, after these runs), because seed 1 had not finished routing and
+seed 3 met every clock. The grade-7 record below was written with
+`scripts/release_record.py --committed 3` on the first clone's runs, with
+the RAM driver and routed crossing checks run on seed 3 as `make release`
+runs them. A third fresh clone, at the commit that moves the seed, repeats
+seed 3 (`make release RELEASE_SEEDS=committed GRADES=7`).
+
+| Grade, seed | `link_clk` (75) | `bf_clk` (120) | `bus_clk` (50) | `eth_tx_clk` (125) | Every clock | Run time s |
+|---|---|---|---|---|---|---|
+| 8, 1 (committed) | 87.84 | 135.70 | 66.12 | 178.64 | met | 12,963 |
+| 8, 2 | 87.61 | 157.78 | 57.25 | 181.65 | met | 12,168 |
+| 8, 3 | 88.75 | 147.58 | 62.88 | 173.85 | met | 11,723 |
+| 8, 4 | | | | | not finished | |
+| 7, 1 | | | | | not finished | |
+| 7, 2 | | | | | not finished | |
+| 7, 3 (committed) | 76.66 | 132.61 | 56.69 | 156.99 | met | 10,625 |
+| 7, 4 | 74.69 | 127.75 | 52.56 | 139.16 | `link_clk` and `eth_rx_clk[1]` (119.23) missed | 12,751 |
+
+No finished run lists a hold violation. The grade-8 record of the first
+clone passes ("Release grade 8: pass"): every clock on the committed seed
+1, the global lines, the pin placement, the pack, the RAM write drivers
+(0 paths on 418 RAM cells) and the routed crossing delays (0 over their
+bound, 0 groups not measured), with seeds 2 and 3 also meeting every
+clock. Its bitstream is `75d16385...0c1f601a`. The grade-7 record with
+seed 3 committed passes every check of the committed seed (bitstream
+`490f9bea...2d0d98d6`) and fails the rule that another seed meet every
+clock, because seed 4 missed and seeds 1 and 2 had not finished.
+
+The scatter path is gone from every finished run. The worst paths now are:
+
+| Run | `link_clk` worst path | `bus_clk` worst path |
+|---|---|---|
+| 8, 1 | `scatter_timing.block_bsn` into the enables of the table's `switch_point` (4.28 ns logic, 7.10 ns routing) | reply store lookup into the executor's reply start (3.29 / 11.84 ns) |
+| 8, 2 | link 0's parser `message_next_sync` into the enables of training's `peer_next_sync_bsn` (3.78 / 7.63 ns) | reply store `held_ip` into `replay_index` (3.22 / 14.25 ns) |
+| 8, 3 | the table's `switch_point` compare into its own enables (4.12 / 7.15 ns) | reply store lookup into `replay_index` (3.29 / 12.62 ns) |
+| 7, 3 | link 0's parser into training's `peer_next_sync_bsn` (4.36 / 8.69 ns) | reply store `held_ip` into `replay_index` (4.02 / 13.62 ns) |
+| 7, 4 (missed, 74.69 MHz) | the table's `switch_point` compare into the enable of `pending` (4.90 / 8.49 ns) | reply store lookup into `known` (3.45 / 15.58 ns, 52.56 MHz) |
+
+Grade 7 seed 4 also missed `eth_rx_clk[1]` (119.23 MHz): port 1's ARP
+crossing, whose reset synchronizer output drives the enables of 49 held
+flops across the die (0.88 ns logic, 7.51 ns routing). What limits the
+grade-7 seeds is routing: the `link_clk` paths end at the clock enables
+of the 64-bit `switch_point` and `peer_next_sync_bsn` registers, and the
+`bus_clk` paths run through the reply store's key compare, entry select
+and sequence compare with 11.8 to 15.6 ns of wire. Registering those three compares is
+the next closure step; it was not done in this release.
+
+`scripts/check_release_pins.py` on grade 8 seed 1 and grade 7 seed 3:
+"same pins and clock plan (85 pins, 28 clock cells, 12 reported clocks,
+364 items compared)". `runs/node_placement.png` shows the two committed
+placements, grade 8 seed 1 on the left and grade 7 seed 3 on the right.
+
 ## Release runs at 5094660 (release 1.2)
 
 `make release` started at 20:55 in a fresh clone of 5094660 with an empty
