@@ -27,11 +27,9 @@ The routed figures come from ``scripts/io_budget.py``, which traces every I/O
 cell's clock back through the clock buffers to its pad or PLL output in the
 SDF, reads the data connections of each pin, adds the device figures and
 writes the tables at the end of this document. The runs are the release
-runs of 67053e6, grade 8 and grade 7, seeds 1 to 4 (``runs/release.md``),
-that is releases 1.0 and 1.1. Release 1.2 adds the receive delay trim, and
-its routed runs have not been made, so the RGMII receive figures below are
-those of the earlier netlist with the DELAYF's routed connection added by
-hand (see RGMII receive). To redo the tables on other runs:
+1.2 runs of 0dc60d3 that finished: grade 8 seeds 1 to 3 and grade 7 seeds
+3 and 4 (``runs/release.md``, ``runs/io_budget.md``), with the DELAYF of
+the receive trim routed. To redo the tables on other runs:
 
 .. code-block:: sh
 
@@ -417,9 +415,9 @@ What is not covered
   The image setting with the PHY's receive delay on holds for a network
   delay from 0.76 to 1.75 ns (grade 8) or 0.84 to 1.70 ns (grade 7), and
   outside that range port 0 needs a scan.
-* The DELAYF's delay at tap 0 is assumed, and the RGMII receive figures
-  come from the netlist of releases 1.0 and 1.1 with the DELAYF's routed
-  connection added by hand.
+* The DELAYF's delay at tap 0 is assumed. The RGMII receive figures come
+  from the finished release 1.2 runs only (grade 8 seeds 1 to 3, grade 7
+  seeds 3 and 4).
 * The routed model gives the edge clock buffers, the DCCAs and the DELAYF no
   delay, and the I/O connections fixed delays, so the routed figures cannot
   show a placement effect on these paths.
@@ -464,10 +462,10 @@ RGMII receive (ns, setup / hold margin at the IDDRX1F, DELAYF at tap 0 0.30 to 0
      - PHY delay off, centred setting
      - PHY delay off, network delay with a setting
    * - 8
-     - grade8_seed1; grade8_seed2; grade8_seed3; grade8_seed4
+     - grade8_seed1; grade8_seed2; grade8_seed3
      - 0, 1, 2
      - 0.25
-     - 0.15 (DELAYF connection added)
+     - 0.15
      - 0.95 to 1.75
      - 0.25 / 0.25
      - 0.76 to 1.75
@@ -477,10 +475,10 @@ RGMII receive (ns, setup / hold margin at the IDDRX1F, DELAYF at tap 0 0.30 to 0
      - 108, 1: 0.55 / 0.55
      - 0.00 to 3.00
    * - 7
-     - grade7_seed1; grade7_seed2; grade7_seed3; grade7_seed4
+     - grade7_seed3; grade7_seed4
      - 0, 1, 2
      - 0.25
-     - 0.15 (DELAYF connection added)
+     - 0.15
      - 0.92 to 1.78
      - 0.16 / 0.20
      - 0.84 to 1.70
@@ -505,7 +503,7 @@ RGMII transmit (ns, at the node's pins against TsetupT and TholdT)
      - Setup margin
      - Hold margin
    * - 8
-     - grade8_seed1; grade8_seed2; grade8_seed3; grade8_seed4
+     - grade8_seed1; grade8_seed2; grade8_seed3
      - 0, 1, 2
      - 0.15
      - 0.15
@@ -514,7 +512,7 @@ RGMII transmit (ns, at the node's pins against TsetupT and TholdT)
      - 0.47
      - 0.37
    * - 7
-     - grade7_seed1; grade7_seed2; grade7_seed3; grade7_seed4
+     - grade7_seed3; grade7_seed4
      - 0, 1, 2
      - 0.15
      - 0.15
@@ -540,7 +538,7 @@ LVDS receive at 600 Mb/s (ns, UI 1.67 ns)
      - Margin each side
      - DELAYF taps in use, tracking included
    * - 8
-     - grade8_seed1; grade8_seed2; grade8_seed3; grade8_seed4
+     - grade8_seed1; grade8_seed2; grade8_seed3
      - digitizer port 0
      - dig_clk[0]
      - 0.35
@@ -551,7 +549,7 @@ LVDS receive at 600 Mb/s (ns, UI 1.67 ns)
      - 0.49
      - 31 to 97
    * - 8
-     - grade8_seed1; grade8_seed2; grade8_seed3; grade8_seed4
+     - grade8_seed1; grade8_seed2; grade8_seed3
      - digitizer port 1
      - dig_clk[1]
      - 0.35
@@ -562,7 +560,7 @@ LVDS receive at 600 Mb/s (ns, UI 1.67 ns)
      - 0.49
      - 31 to 97
    * - 8
-     - grade8_seed1; grade8_seed2; grade8_seed3; grade8_seed4
+     - grade8_seed1; grade8_seed2; grade8_seed3
      - mesh link 0, mesh link 1, mesh link 2
      - clocks.pll0/CLKOP
      - 0.25
@@ -573,7 +571,7 @@ LVDS receive at 600 Mb/s (ns, UI 1.67 ns)
      - 0.47
      - 7 to 121
    * - 7
-     - grade7_seed1; grade7_seed2; grade7_seed3; grade7_seed4
+     - grade7_seed3; grade7_seed4
      - digitizer port 0
      - dig_clk[0]
      - 0.35
@@ -584,7 +582,7 @@ LVDS receive at 600 Mb/s (ns, UI 1.67 ns)
      - 0.47
      - 31 to 97
    * - 7
-     - grade7_seed1; grade7_seed2; grade7_seed3; grade7_seed4
+     - grade7_seed3; grade7_seed4
      - digitizer port 1
      - dig_clk[1]
      - 0.35
@@ -595,7 +593,7 @@ LVDS receive at 600 Mb/s (ns, UI 1.67 ns)
      - 0.47
      - 31 to 97
    * - 7
-     - grade7_seed1; grade7_seed2; grade7_seed3; grade7_seed4
+     - grade7_seed3; grade7_seed4
      - mesh link 0, mesh link 1, mesh link 2
      - clocks.pll0/CLKOP
      - 0.25
@@ -618,35 +616,23 @@ PPS pad to its first cell (ns, routed)
    * - 8
      - grade8_seed1
      - ``control.timing.pps_sync.meta_TRELLIS_FF_Q/M``
-     - 2.70 to 2.97
+     - 2.89 to 3.17
    * - 8
      - grade8_seed2
      - ``control.timing.pps_sync.meta_TRELLIS_FF_Q/M``
-     - 2.91 to 3.22
+     - 2.65 to 2.92
    * - 8
      - grade8_seed3
      - ``control.timing.pps_sync.meta_TRELLIS_FF_Q/M``
-     - 2.33 to 2.56
-   * - 8
-     - grade8_seed4
-     - ``control.timing.pps_sync.meta_TRELLIS_FF_Q/M``
-     - 2.23 to 2.50
-   * - 7
-     - grade7_seed1
-     - ``control.timing.pps_sync.meta_TRELLIS_FF_Q/M``
-     - 3.06 to 3.63
-   * - 7
-     - grade7_seed2
-     - ``control.timing.pps_sync.meta_TRELLIS_FF_Q/M``
-     - 3.50 to 4.17
+     - 2.66 to 2.94
    * - 7
      - grade7_seed3
      - ``control.timing.pps_sync.meta_TRELLIS_FF_Q/M``
-     - 2.51 to 2.98
+     - 3.28 to 3.88
    * - 7
      - grade7_seed4
      - ``control.timing.pps_sync.meta_TRELLIS_FF_Q/M``
-     - 3.10 to 3.65
+     - 2.20 to 2.60
 
 Banks (from the pin table, checked against the device's package data)
 
