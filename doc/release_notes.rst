@@ -1,25 +1,25 @@
 Release notes
 =============
 
-Release 1.2 (not yet complete)
-------------------------------
+Release 1.2 (records pass, grade 7 not yet rebuilt)
+---------------------------------------------------
 
 Release 1.2 adds a receive delay trim on the RGMII inputs, a station test
 source and a reply store for repeated register requests, with the closure
 fixes found on releases 1.0 and 1.1. It is built from commit 0dc60d3, one
-netlist (``cdd0b42c...a38795a0``) for both grades. The grade-8 image passes
-its record on the committed seed 1 without ``--timing-allow-fail``
-(``bf_clk`` 135.70, ``link_clk`` 87.84, ``bus_clk`` 66.12 MHz, no hold
-violation listed, routed crossing delays within their bounds), bitstream
-``75d16385...0c1f601a``, and seeds 2 and 3 meet every clock too. The
-grade-7 committed seed, now 3, meets every clock and check (``link_clk``
-76.66, ``bf_clk`` 132.61, ``bus_clk`` 56.69 MHz), bitstream
-``490f9bea...2d0d98d6``, but its record fails: seed 4 misses ``link_clk``
-(74.69 MHz) and ``eth_rx_clk[1]`` (119.23 MHz), and seeds 1 and 2 had not
-finished routing. Grade 8 seed 4 had not finished either, and the repeats
-of the committed seeds in second clean clones had not finished when these
-notes were written, so neither bitstream is yet confirmed by a second
-build. Releases 1.0 and 1.1 below remain the released images.
+netlist (``cdd0b42c...a38795a0``) for both grades, and both release
+records pass without ``--timing-allow-fail``. The grade-8 image passes on
+the committed seed 1 (``bf_clk`` 135.70, ``link_clk`` 87.84, ``bus_clk``
+66.12 MHz, no hold violation listed, routed crossing delays within their
+bounds), and a second clean clone gave the same bitstream
+``75d16385...0c1f601a``; seeds 2 and 3 meet every clock too. The grade-7
+committed seed, now 3, meets every clock and check (``link_clk`` 76.66,
+``bf_clk`` 132.61, ``bus_clk`` 56.69 MHz), bitstream
+``490f9bea...2d0d98d6``, and seed 2 meets every clock; seed 4 misses
+``link_clk`` (74.69 MHz) and ``eth_rx_clk[1]`` (119.23 MHz). The grade-7
+bitstream has not yet been rebuilt in a second clean clone, and grade 8
+seed 4 and grade 7 seed 1 had not finished routing when these notes were
+written. Release 1.1 stays the grade-7 image until the rebuild matches.
 
 What changed since releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -26,8 +26,8 @@ The test command is
 
 It runs every check that `scripts/run_checks.py` lists for CI and ends on a
 line `N passed, N failed`. `.ci/run` in a fresh clone with an empty home
-passed 37 of 37 at commit 490d3d6 in about 23 minutes, with the ten
-release 1.2 place-and-route runs beside it, 33 of 33 at 67053e6 in 744 s, and 32 of 32 before the
+passed 37 of 37 at commit 66a2bc6 (and at 490d3d6) in about 29 minutes,
+with release place-and-route runs and long test groups beside it, 33 of 33 at 67053e6 in 744 s, and 32 of 32 before the
 parser proof was added (d3d3670, f3b3f23). Every
 check of a stage starts at once, the top-level jobs share one simulator
 build under a lock, and only the netlist RAM, crossing and unit resource
@@ -73,26 +73,26 @@ reply store R38, station test source R39, the closure and counter fixes
 R40 to R42, and scatter's registered table read); later commits change only
 tests, flows, documents and the committed grade-7 seed. `make release` on
 0dc60d3 in a fresh clone, with the committed seeds again in a second
-clone, synthesized one netlist (`cdd0b42c...a38795a0`) in both. Grade 8
-passes its record: the committed seed 1 meets every clock (`bf_clk` 135.70,
-`link_clk` 87.84, `bus_clk` 66.12 MHz) with every check, bitstream
-`75d16385...0c1f601a`, and seeds 2 and 3 meet every clock too. On grade 7
-seed 3 meets every clock (`link_clk` 76.66, `bf_clk` 132.61, `bus_clk`
-56.69 MHz) with every check and is now the committed seed (bitstream
-`490f9bea...2d0d98d6`); seed 4 misses `link_clk` (74.69) and
-`eth_rx_clk[1]` (119.23 MHz), so the grade-7 record fails its rule that a
-second seed meet every clock. Grade 8 seed 4 and grade 7 seeds 1 and 2
-had not finished routing, and the repeats of the committed seeds in other
-clones had not finished, when this status was written (`runs/release.md`,
-section Release runs at 0dc60d3). Release 1.0 and 1.1 above remain the
-released images until both grades pass.
+clone, synthesized one netlist (`cdd0b42c...a38795a0`) in both, and both
+records pass without `--timing-allow-fail`. Grade 8: the committed seed 1
+meets every clock (`bf_clk` 135.70, `link_clk` 87.84, `bus_clk` 66.12 MHz)
+with every check, both clones gave the bitstream `75d16385...0c1f601a`,
+and seeds 2 and 3 meet every clock too. Grade 7: seed 3 meets every clock
+(`link_clk` 76.66, `bf_clk` 132.61, `bus_clk` 56.69 MHz) with every check
+and is now the committed seed (bitstream `490f9bea...2d0d98d6`), and seed 2
+meets every clock; seed 4 misses `link_clk` (74.69) and `eth_rx_clk[1]`
+(119.23 MHz). Still open: the grade-7 bitstream has not been rebuilt in a
+second clone (its repeat could not finish in the session and was stopped),
+the committed grade-7 seed moved after the runs, and grade 8 seed 4 and
+grade 7 seed 1 had not finished routing (`runs/release.md`, section
+Release runs at 0dc60d3).
 
 Figures name the commit and run that made them.
 
 | Item | State | Figure | Commit |
 |---|---|---|---|
 | Release 1.2 RTL | merged: receive delay trim, reply store, test source, closure fixes, withdrawal and skip counters, scatter's table read registered, the confirmed receive delay setting loaded through one enable; specification, interface, board and I/O timing documents describe them; review rows R36 to R48 | whole-node synthesis 37,196 LUT4, 5,236 CCU2C, 280 distributed RAM, 42,452 flip-flops, 138 EBRs, 96 multipliers, 49,348 LUTs by the unit table's rule against the 48,500 of the requirements (48,013 at 67053e6) | 0dc60d3 |
-| Release 1.2 place and route (`make release`, no `--timing-allow-fail`) | grade 8 record passes on seed 1 (first clone); grade 7 committed seed 3 meets every clock and check, its record fails because no second seed met; seeds reported: grade 8 1, 2, 3 met, 4 unfinished; grade 7 3 met, 4 missed, 1 and 2 unfinished; repeats in a second and third clone unfinished | grade 8 `link_clk` 87.84 / 87.61 / 88.75, `bf_clk` 135.70 / 157.78 / 147.58 MHz; grade 7 seed 3 `link_clk` 76.66, `bf_clk` 132.61, seed 4 `link_clk` 74.69 (miss) and `eth_rx_clk[1]` 119.23 (miss); `bus_clk` 52.56 to 66.12 MHz; bitstreams `75d16385...0c1f601a` (grade 8) and `490f9bea...2d0d98d6` (grade 7) | 0dc60d3 |
+| Release 1.2 place and route (`make release`, no `--timing-allow-fail`) | both records pass; grade 8 committed seed 1 gave the same bitstream in two clones; grade 7 committed seed 3 (moved from 1 after the runs) not yet rebuilt in a second clone; seeds reported: grade 8 1, 2, 3 met, 4 unfinished; grade 7 2, 3 met, 4 missed, 1 unfinished | grade 8 `link_clk` 87.84 / 87.61 / 88.75, `bf_clk` 135.70 / 157.78 / 147.58 MHz; grade 7 `link_clk` 78.80 / 76.66 / 74.69 (miss), `bf_clk` 122.94 / 132.61 / 127.75 MHz, seed 4 `eth_rx_clk[1]` 119.23 (miss); `bus_clk` 52.44 to 66.12 MHz; bitstreams `75d16385...0c1f601a` (grade 8) and `490f9bea...2d0d98d6` (grade 7) | 0dc60d3 |
 | RGMII receive delay trim (R36, R37) | built; control testbench, node testbench cases `top_trim_short` (CI) and `top_trim` (long, one listed miss), each failing with the trim held off; budget for both PHY modes | image default tap 36, pairing 0, for PHY 0 with its receive delay on; on the 1.0/1.1 routed delays setup / hold 0.25 / 0.25 ns grade 8 and 0.16 / 0.20 ns grade 7 at the assumed 1.0 to 1.5 ns network delay; some setting keeps both margins from 0 to 3 ns in either mode; DELAYF insertion delay 0.40 ns assumed | fcccd52, 3d9534f, 61fb8e0 |
 | Repeated register requests (R38) | built; Murphi model `replies` (two scopes, three planted faults), control testbench store cases, `top_repeated` (CI) fails with the store held off; host client resends with the same sequence number and reports stored replies | model 423,307 and 4,386,882 states; store 2 EBRs, +875 LUTs and +885 flip-flops in control out of context | 8b44fb7, 6c37814, 88f0ae0 |
 | Station test source (R39) | built; digitizer testbench 40 of 40 with 14 planted faults caught; station `station_test_source`, `station_test_source_switch` (long) and `station_test_source_lone` (CI); node `top_test_source` (CI), which fails with the source held off | +376 LUTs and +439 flip-flops per digitizer port out of context; `saturations` 11,860 as the model in `top_test_source` | 6ad8cd4, 14c43d1, 61fb8e0 |
@@ -142,23 +142,22 @@ Every miss, part not yet built and known weakness is listed here with its
 reason. `tests/known_misses.txt` lists the checks that fail on the design
 as it stands; each still runs, and the run fails if one of them passes.
 
-1. Release 1.2 (0dc60d3) is not complete. Grade 7's committed seed 3 meets
-   every clock with 2.2 % over `link_clk`'s target, but seed 4 misses
-   `link_clk` by 0.4 % (74.69 MHz, the subband table's 64-bit switch
-   compare into the enable of `pending`) and `eth_rx_clk[1]` by 4.6 %
-   (119.23 MHz, port 1's ARP crossing reset into 49 enables across the
-   die), and seeds 1 and 2 had not finished routing, so the grade-7 record
-   fails its rule on the other seeds. The committed seed was moved from 1 to
-   3 after the runs because seed 1 had about 15,000 arcs left after 13,000 s
-   of routing in both clones. Grade 8 seed 4 had not finished either. The
-   repeat of grade 8 seed 1 in a second clone and of grade 7 seed 3 in a
-   third had not finished, so the bitstreams are not yet confirmed by a
-   second build. The grade-7 worst paths all end in routing (the table's
-   switch compare, link 0's parser into the training copy, and the reply
-   store's lookup at 52.6 to 66.1 MHz against 50); registering them is
-   the next step. No finished run lists a hold violation (within nextpnr's
-   model). The runs took 10,600 to 13,000 s each with the station rate run
-   and the long groups on the machine, against 3,600 to 7,000 s at 67053e6.
+1. Release 1.2 (0dc60d3) is not complete. Both records pass, but the
+   committed grade-7 seed was moved from 1 to 3 after the runs, because
+   seed 1 had about 12,800 arcs left after 14,000 s of routing, and the
+   grade-7 bitstream has not been rebuilt in a second clean clone: the
+   repeat was started and stopped while routing, as it could not finish in
+   the session. Grade 7 seed 3 keeps 2.2 % over `link_clk`'s target and
+   seed 2 5.1 %; seed 4 misses `link_clk` by 0.4 % (74.69 MHz, the subband
+   table's 64-bit switch compare into the enable of `pending`) and
+   `eth_rx_clk[1]` by 4.6 % (119.23 MHz, port 1's ARP crossing reset into
+   49 enables across the die). Grade 8 seed 4 had not finished either. The
+   grade-7 worst paths all end in routing (the table's switch compare,
+   link 0's parser into the training copy, and the reply store's lookup at
+   52.4 to 66.1 MHz against 50); registering them is the next step. No
+   finished run lists a hold violation (within nextpnr's model). The runs
+   took 10,600 to 14,900 s each with the station rate run and the long
+   groups on the machine, against 3,600 to 7,000 s at 67053e6.
 2. The mesh links are above their LUT share: 5,814 LUTs a link out of
    context against 3,800 (`runs/mesh.md`, commit 07ca6d0; 7,153 before the
    size reduction). The release netlist (67053e6) has 48,013 LUTs by the
