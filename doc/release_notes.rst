@@ -12,14 +12,13 @@ records pass without ``--timing-allow-fail``. The grade-8 image passes on
 the committed seed 1 (``bf_clk`` 135.70, ``link_clk`` 87.84, ``bus_clk``
 66.12 MHz, no hold violation listed, routed crossing delays within their
 bounds), and a second clean clone gave the same bitstream
-``75d16385...0c1f601a``; seeds 2 and 3 meet every clock too. The grade-7
+``75d16385...0c1f601a``; seeds 2, 3 and 4 meet every clock too. The grade-7
 committed seed, now 3, meets every clock and check (``link_clk`` 76.66,
 ``bf_clk`` 132.61, ``bus_clk`` 56.69 MHz), bitstream
-``490f9bea...2d0d98d6``, and seed 2 meets every clock; seed 4 misses
-``link_clk`` (74.69 MHz) and ``eth_rx_clk[1]`` (119.23 MHz). The grade-7
-bitstream has not yet been rebuilt in a second clean clone, and grade 8
-seed 4 and grade 7 seed 1 had not finished routing when these notes were
-written. Release 1.1 stays the grade-7 image until the rebuild matches.
+``490f9bea...2d0d98d6``, and seed 2 meets every clock; seed 1 misses
+``bus_clk`` (49.94 MHz) and seed 4 ``link_clk`` (74.69 MHz) and
+``eth_rx_clk[1]`` (119.23 MHz). The grade-7 bitstream has not yet been
+rebuilt in a second clean clone. Release 1.1 stays the grade-7 image until the rebuild matches.
 
 What changed since releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -82,9 +81,9 @@ test source cases in the long groups. At the RTL of 0dc60d3 the node long
 group passed 23 of 23 and the four-state run passes. The station run at
 line rate passed over its whole window of 1,024 blocks with every stated
 rate met; its counter table fails on a counter that the testbench reads
-too early (listed). The two-link long group (76 of 76) and ``top_ci`` on
-the synthesized netlist passed at 5094660 and were not run again after the
-scatter change. The I/O budgets pass on the finished release runs. The
+too early (listed). The two-link long group passed 76 of 76 and ``top_ci`` on
+the synthesized netlist passed (354 s, its planted beamlet caught), both at
+795a3b6 (RTL of 0dc60d3). The I/O budgets pass on the finished release runs. The
 README's known issues list each open item with its reason.
 
 Releases 1.0 and 1.1

@@ -77,22 +77,22 @@ clone, synthesized one netlist (`cdd0b42c...a38795a0`) in both, and both
 records pass without `--timing-allow-fail`. Grade 8: the committed seed 1
 meets every clock (`bf_clk` 135.70, `link_clk` 87.84, `bus_clk` 66.12 MHz)
 with every check, both clones gave the bitstream `75d16385...0c1f601a`,
-and seeds 2 and 3 meet every clock too. Grade 7: seed 3 meets every clock
+and seeds 2, 3 and 4 meet every clock too. Grade 7: seed 3 meets every clock
 (`link_clk` 76.66, `bf_clk` 132.61, `bus_clk` 56.69 MHz) with every check
 and is now the committed seed (bitstream `490f9bea...2d0d98d6`), and seed 2
-meets every clock; seed 4 misses `link_clk` (74.69) and `eth_rx_clk[1]`
-(119.23 MHz). Still open: the grade-7 bitstream has not been rebuilt in a
-second clone (its repeat could not finish in the session and was stopped),
-the committed grade-7 seed moved after the runs, and grade 8 seed 4 and
-grade 7 seed 1 had not finished routing (`runs/release.md`, section
-Release runs at 0dc60d3).
+meets every clock; seed 1 misses `bus_clk` (49.94 MHz) and seed 4
+`link_clk` (74.69) and `eth_rx_clk[1]` (119.23 MHz). Still open: the
+grade-7 bitstream has not been rebuilt in a second clone (its repeat could
+not finish in the session and was stopped), and the committed grade-7 seed
+was moved while the runs were going (`runs/release.md`, section Release
+runs at 0dc60d3).
 
 Figures name the commit and run that made them.
 
 | Item | State | Figure | Commit |
 |---|---|---|---|
 | Release 1.2 RTL | merged: receive delay trim, reply store, test source, closure fixes, withdrawal and skip counters, scatter's table read registered, the confirmed receive delay setting loaded through one enable; specification, interface, board and I/O timing documents describe them; review rows R36 to R48 | whole-node synthesis 37,196 LUT4, 5,236 CCU2C, 280 distributed RAM, 42,452 flip-flops, 138 EBRs, 96 multipliers, 49,348 LUTs by the unit table's rule against the 48,500 of the requirements (48,013 at 67053e6) | 0dc60d3 |
-| Release 1.2 place and route (`make release`, no `--timing-allow-fail`) | both records pass; grade 8 committed seed 1 gave the same bitstream in two clones; grade 7 committed seed 3 (moved from 1 after the runs) not yet rebuilt in a second clone; seeds reported: grade 8 1, 2, 3 met, 4 unfinished; grade 7 2, 3 met, 4 missed, 1 unfinished | grade 8 `link_clk` 87.84 / 87.61 / 88.75, `bf_clk` 135.70 / 157.78 / 147.58 MHz; grade 7 `link_clk` 78.80 / 76.66 / 74.69 (miss), `bf_clk` 122.94 / 132.61 / 127.75 MHz, seed 4 `eth_rx_clk[1]` 119.23 (miss); `bus_clk` 52.44 to 66.12 MHz; bitstreams `75d16385...0c1f601a` (grade 8) and `490f9bea...2d0d98d6` (grade 7) | 0dc60d3 |
+| Release 1.2 place and route (`make release`, no `--timing-allow-fail`) | both records pass; grade 8 committed seed 1 gave the same bitstream in two clones; grade 7 committed seed 3 (moved from 1 during the runs) not yet rebuilt in a second clone; all eight seeds reported: grade 8 1 to 4 met; grade 7 2 and 3 met, 1 and 4 missed | grade 8 `link_clk` 87.84 / 87.61 / 88.75 / 89.13, `bf_clk` 135.70 / 157.78 / 147.58 / 147.49 MHz; grade 7 `link_clk` 76.89 / 78.80 / 76.66 / 74.69 (miss), `bf_clk` 128.11 / 122.94 / 132.61 / 127.75 MHz, seed 1 `bus_clk` 49.94 (miss), seed 4 `eth_rx_clk[1]` 119.23 (miss); `bus_clk` otherwise 52.44 to 66.12 MHz; bitstreams `75d16385...0c1f601a` (grade 8) and `490f9bea...2d0d98d6` (grade 7) | 0dc60d3 |
 | RGMII receive delay trim (R36, R37) | built; control testbench, node testbench cases `top_trim_short` (CI) and `top_trim` (long, one listed miss), each failing with the trim held off; budget for both PHY modes | image default tap 36, pairing 0, for PHY 0 with its receive delay on; on the 1.0/1.1 routed delays setup / hold 0.25 / 0.25 ns grade 8 and 0.16 / 0.20 ns grade 7 at the assumed 1.0 to 1.5 ns network delay; some setting keeps both margins from 0 to 3 ns in either mode; DELAYF insertion delay 0.40 ns assumed | fcccd52, 3d9534f, 61fb8e0 |
 | Repeated register requests (R38) | built; Murphi model `replies` (two scopes, three planted faults), control testbench store cases, `top_repeated` (CI) fails with the store held off; host client resends with the same sequence number and reports stored replies | model 423,307 and 4,386,882 states; store 2 EBRs, +875 LUTs and +885 flip-flops in control out of context | 8b44fb7, 6c37814, 88f0ae0 |
 | Station test source (R39) | built; digitizer testbench 40 of 40 with 14 planted faults caught; station `station_test_source`, `station_test_source_switch` (long) and `station_test_source_lone` (CI); node `top_test_source` (CI), which fails with the source held off | +376 LUTs and +439 flip-flops per digitizer port out of context; `saturations` 11,860 as the model in `top_test_source` | 6ad8cd4, 14c43d1, 61fb8e0 |
@@ -122,7 +122,7 @@ Figures name the commit and run that made them.
 | Whole-node place and route without the mesh links | routed, every clock met | grade 8: four seeds met every clock at 103c9d3; after the Ethernet reset fix seed 3 `eth_tx_clk` 176.4 MHz (was 130.8); grade 7: seeds 2 to 4 met, seed 1 missed `eth_rx_clk[1]` (122.7 MHz) | 103c9d3, 30b2b76 |
 | Board interface and host bring-up documents | written, pin table generated from `constraints/pins.csv` and compared in CI (the bad pin table seen to fail) | | 3ca2386 |
 | Host register client | 30 unit tests pass; bring-up replayed at the pins passes, planted IPv4 checksum caught; both in CI | 58 requests, 107 testbench and 66 client checks, 2.56 ms simulated in 74 s; 4 or 5 packets a port over 12 blocks | e6a167f |
-| I/O timing budgets (`doc/io_timing.rst`) | every budget positive on the five finished release 1.2 runs (grade 8 seeds 1 to 3, grade 7 seeds 3 and 4), RGMII receive judged with PHY 0's delay on at the image setting and with the delay off, through the receive trim's DELAYF; CI cases pass, planted receive and transmit skews caught | RGMII receive setup / hold 0.25 / 0.25 ns grade 8, 0.16 / 0.20 ns grade 7 at the image setting and the assumed network delay; transmit 0.47 / 0.37 and 0.50 / 0.40 ns; the same as on the release runs of 67053e6; `runs/io_budget.md` | 0dc60d3 (release runs), ad0a4df |
+| I/O timing budgets (`doc/io_timing.rst`) | every budget positive on six release 1.2 runs (grade 8 seeds 1 to 4, grade 7 seeds 3 and 4), RGMII receive judged with PHY 0's delay on at the image setting and with the delay off, through the receive trim's DELAYF; CI cases pass, planted receive and transmit skews caught | RGMII receive setup / hold 0.25 / 0.25 ns grade 8, 0.16 / 0.20 ns grade 7 at the image setting and the assumed network delay; transmit 0.47 / 0.37 and 0.50 / 0.40 ns; the same as on the release runs of 67053e6; `runs/io_budget.md` | 0dc60d3 (release runs), ad0a4df |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing, the reorder slot handshake, the weight and table RAM ports and the table handshakes (32 checks; 25 planted faults caught by `make -C tests/top plant-resets` at 7c96f1d; the seven checks that no node test reaches are reached by a directed bench, `make -C tests/top reach`, and their seven plants caught at 28daf89), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle; CI at 570ae27 passed 32 of 32 | 05aff05, 7c96f1d, 570ae27, 28daf89 |
 | Line coverage (`make coverage`, full group) | combined figure met, node testbench alone missed (listed) | 94.3 % of 5,072 `rtl/` lines with every testbench's CI set, node testbench alone 82.0 % (mesh 61.7 %), 2,821 s on three job slots; three planted inputs caught at bfbec10 | 09d4cb3 (RTL of 67053e6), bfbec10 |
 | Testbench on the synthesized netlist, four-state node run | pass, full group, again on the netlist of 67053e6 (RAM comparison clean, planted RAM case caught); each seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 1,226 s on a loaded machine); 19 control pin bits never X or Z from 20 us after the last domain reset for 60 us, elaborated RTL in Icarus, with one register request (`runs/netlist.md`) | 4a88c10, 20ab3bb, 09d4cb3 (netlist of 67053e6) |
@@ -143,21 +143,22 @@ reason. `tests/known_misses.txt` lists the checks that fail on the design
 as it stands; each still runs, and the run fails if one of them passes.
 
 1. Release 1.2 (0dc60d3) is not complete. Both records pass, but the
-   committed grade-7 seed was moved from 1 to 3 after the runs, because
-   seed 1 had about 12,800 arcs left after 14,000 s of routing, and the
+   committed grade-7 seed was moved from 1 to 3 while the runs were going,
+   because seed 1 had not finished routing after 13,000 s (it then missed
+   `bus_clk` by 0.1 %, 49.94 MHz, in the reply store's lookup), and the
    grade-7 bitstream has not been rebuilt in a second clean clone: the
    repeat was started and stopped while routing, as it could not finish in
    the session. Grade 7 seed 3 keeps 2.2 % over `link_clk`'s target and
    seed 2 5.1 %; seed 4 misses `link_clk` by 0.4 % (74.69 MHz, the subband
    table's 64-bit switch compare into the enable of `pending`) and
    `eth_rx_clk[1]` by 4.6 % (119.23 MHz, port 1's ARP crossing reset into
-   49 enables across the die). Grade 8 seed 4 had not finished either. The
-   grade-7 worst paths all end in routing (the table's switch compare,
-   link 0's parser into the training copy, and the reply store's lookup at
-   52.4 to 66.1 MHz against 50); registering them is the next step. No
-   finished run lists a hold violation (within nextpnr's model). The runs
-   took 10,600 to 14,900 s each with the station rate run and the long
-   groups on the machine, against 3,600 to 7,000 s at 67053e6.
+   49 enables across the die). Every grade-7 worst path ends in routing
+   (the table's switch compare, link 0's parser into the training copy,
+   and the reply store's lookup at 49.9 to 66.1 MHz against 50);
+   registering them is the next step. No run lists a hold violation
+   (within nextpnr's model). The runs took 10,600 to 16,400 s each with the
+   station rate run and the long groups on the machine, against 3,600 to
+   7,000 s at 67053e6.
 2. The mesh links are above their LUT share: 5,814 LUTs a link out of
    context against 3,800 (`runs/mesh.md`, commit 07ca6d0; 7,153 before the
    size reduction). The release netlist (67053e6) has 48,013 LUTs by the
@@ -463,13 +464,17 @@ as it stands; each still runs, and the run fails if one of them passes.
     frame starting in the next cycle would give scatter a start and an end
     in one cycle (untested); `dig_status` bit 9 reports the decoder's own
     alignment while the port's `dig_aligned` follows timing.
-35. Checks not rerun at the release 1.2 RTL: the station long group (started
-    and stopped to give the release runs the machine), line coverage (last
-    94.3 % at 09d4cb3), the full planted reset run (`make -C tests/top
-    plant-resets`, now 32 plants), the Murphi models `link` and `reorder`,
-    and out-of-context runs of the beamformer, Ethernet ports and mesh
-    link. The station rate run at line rate covers blocks 64 to 598 of its
-    window at the RTL of 64bf5c8 (`runs/rates.md`).
+35. Checks not finished at the release 1.2 RTL (0dc60d3): the station long
+    group and line coverage were running when the session's results were
+    written and have no verdict here (last full results 19 of 19 and 94.3 %
+    at 09d4cb3); the full planted reset run (`make -C tests/top
+    plant-resets`, 32 plants), the Murphi models and the out-of-context runs
+    of the beamformer, Ethernet ports and mesh link were not rerun. Scatter
+    out of context on grade 7 seed 1 at 0dc60d3: `link_clk` 103.2 MHz
+    (101.1 before), 2,501 LUTs. Done at this RTL: node long group 23 of 23,
+    two-link long 76 of 76, `top_ci` on the netlist, four-state run, the
+    station rate run (`runs/rates.md`) and the scatter planted faults (46
+    caught, 1 equivalent).
 36. Four-state run: at 5094660 port 0's confirmed receive delay setting,
     a register with a configuration value and no reset, read unknown in
     the Icarus run of the elaborated RTL, because its load was a

@@ -3,7 +3,7 @@
 ## Release 1.2 runs (0dc60d3)
 
 `scripts/io_budget.py build/release --update doc/io_timing.rst` was run on
-the five release runs of 0dc60d3 that had finished (grade 8 seeds 1 to 3,
+six release runs of 0dc60d3 (grade 8 seeds 1 to 4,
 grade 7 seeds 3 and 4, linked into `build/release` from the first release
 clone), each with its SDF written from the routed netlist. It exits with 0:
 
@@ -17,8 +17,8 @@ PHY 0's delay on at the image setting (tap 36, pairing 0) 0.25 / 0.25 ns on
 grade 8 and 0.16 / 0.20 ns on grade 7, a setting that keeps both margins
 for every network delay from 0 to 3 ns in either PHY mode, RGMII transmit
 0.47 / 0.37 and 0.50 / 0.40 ns, and the LVDS receive margins unchanged.
-Grade 8 seed 4 and grade 7 seeds 1 and 2 had not finished routing and are
-not in the tables.
+Grade 7 seed 2 had not finished when it was run, and seed 1, a missed run, wrote no routed netlist; neither is
+in the tables.
 
 `scripts/io_budget.py build/node --update doc/io_timing.rst` was run on the
 eight routed runs of 99bb31e (grade 8 and grade 7, seeds 1 to 4), reading

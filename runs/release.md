@@ -101,14 +101,14 @@ nextpnr jobs ran side by side. Both clones synthesized the same netlist,
 table's rule). The runs placed in about 12 minutes and routed about 242,000
 arcs. For the first half hour they shared the machine with a fresh-clone
 CI run, and throughout with the station rate run and, from 04:50, the
-station and node long groups (load 13 to 15 on 15 cores). Routing took
-9,800 to 13,900 s on the runs that finished; at the time of this record
-grade 8 seed 4 and grade 7 seed 1 were still routing, grade 7 seed 1 with
-about 12,800 arcs left after 14,000 s.
+station and node long groups (load 13 to 15 on 15 cores). Every run
+finished; routing took 9,800 to 15,600 s, and the runs 10,625 to 16,439 s
+in all.
 
 The committed grade-7 seed was moved from 1 to 3 (`RELEASE_SEED_7` in the
-Makefile, after these runs), because seed 1 had not finished routing and
-seed 3 met every clock. The grade-7 record below was written with
+Makefile, while these runs were going), because seed 1 had not finished
+routing after 13,000 s and seed 3 met every clock; seed 1 later finished
+and missed `bus_clk` by 0.1 %. The grade-7 record below was written with
 `scripts/release_record.py --committed 3` on the first clone's runs, with
 the RAM driver and routed crossing checks run on seed 3 as `make release`
 runs them. The second clone's repeat of grade 7 seed 1 was stopped after
@@ -123,8 +123,8 @@ bitstream has not been rebuilt in a second clone.
 | 8, 1 (committed) | 87.84 | 135.70 | 66.12 | 178.64 | met | 12,963 |
 | 8, 2 | 87.61 | 157.78 | 57.25 | 181.65 | met | 12,168 |
 | 8, 3 | 88.75 | 147.58 | 62.88 | 173.85 | met | 11,723 |
-| 8, 4 | | | | | not finished | |
-| 7, 1 | | | | | not finished | |
+| 8, 4 | 89.13 | 147.49 | 56.86 | 181.69 | met | 16,062 |
+| 7, 1 | 76.89 | 128.11 | 49.94 | 148.94 | `bus_clk` missed (49.94) | 16,439 |
 | 7, 2 | 78.80 | 122.94 | 52.44 | 137.61 | met | 14,746 |
 | 7, 3 (committed) | 76.66 | 132.61 | 56.69 | 156.99 | met | 10,625 |
 | 7, 4 | 74.69 | 127.75 | 52.56 | 139.16 | `link_clk` and `eth_rx_clk[1]` (119.23) missed | 12,751 |
@@ -133,7 +133,7 @@ No finished run lists a hold violation. The grade-8 record passes in
 both clones ("Release grade 8: pass"): every clock on the committed seed
 1, the global lines, the pin placement, the pack, the RAM write drivers
 (0 paths on 418 RAM cells) and the routed crossing delays (0 over their
-bound, 0 groups not measured), with seeds 2 and 3 also meeting every
+bound, 0 groups not measured), with seeds 2, 3 and 4 also meeting every
 clock in the first. Both clones gave the bitstream `75d16385...0c1f601a`.
 The grade-7 record with seed 3 committed passes ("release grade 7:
 pass"): every clock and check on seed 3 (bitstream `490f9bea...2d0d98d6`)
@@ -141,19 +141,21 @@ and seed 2 meeting every clock. Its seed table:
 
 | Seed | Every clock and hold met | Run time s |
 |---|---|---|
-| 1 | no: no exit status, the run did not finish | not recorded |
+| 1 | no: clock bus_clk missed, 49.94 MHz against 50.00 | 16439 |
 | 2 | yes | 14746 |
 | 3 (committed) | yes | 10625 |
 | 4 | no: clock link_clk missed, 74.69 MHz against 75.00; clock eth_rx_clk[1] missed, 119.23 MHz against 125.00 | 12751 |
 
 
-The scatter path is gone from every finished run. The worst paths now are:
+The scatter frame-buffer path is gone from every run. The worst paths now are:
 
 | Run | `link_clk` worst path | `bus_clk` worst path |
 |---|---|---|
 | 8, 1 | `scatter_timing.block_bsn` into the enables of the table's `switch_point` (4.28 ns logic, 7.10 ns routing) | reply store lookup into the executor's reply start (3.29 / 11.84 ns) |
 | 8, 2 | link 0's parser `message_next_sync` into the enables of training's `peer_next_sync_bsn` (3.78 / 7.63 ns) | reply store `held_ip` into `replay_index` (3.22 / 14.25 ns) |
 | 8, 3 | the table's `switch_point` compare into its own enables (4.12 / 7.15 ns) | reply store lookup into `replay_index` (3.29 / 12.62 ns) |
+| 8, 4 | `scatter_timing.block_bsn` into the enables of `switch_point` (4.28 / 6.93 ns) | reply store lookup into `replay_index` (3.35 / 14.23 ns) |
+| 7, 1 (missed, `bus_clk` 49.94 MHz) | `scatter_timing.block_bsn` into the enables of `switch_point` (4.90 / 8.11 ns) | reply store `held_port` into `replay_index` (3.61 / 16.41 ns) |
 | 7, 2 | link 0's parser into training's `peer_next_sync_bsn` (4.13 / 8.56 ns) | reply store `held_ip` into `replay_index` (3.82 / 15.25 ns, 52.44 MHz) |
 | 7, 3 | link 0's parser into training's `peer_next_sync_bsn` (4.36 / 8.69 ns) | reply store `held_ip` into `replay_index` (4.02 / 13.62 ns) |
 | 7, 4 (missed, 74.69 MHz) | the table's `switch_point` compare into the enable of `pending` (4.90 / 8.49 ns) | reply store lookup into `known` (3.45 / 15.58 ns, 52.56 MHz) |
@@ -164,7 +166,9 @@ flops across the die (0.88 ns logic, 7.51 ns routing). What limits the
 grade-7 seeds is routing: the `link_clk` paths end at the clock enables
 of the 64-bit `switch_point` and `peer_next_sync_bsn` registers, and the
 `bus_clk` paths run through the reply store's key compare, entry select
-and sequence compare with 11.8 to 15.6 ns of wire. Registering those three compares is
+and sequence compare with 11.8 to 16.4 ns of wire; on grade 7 seed 1 that
+lookup misses `bus_clk` by 0.1 %, which confirms the out-of-context finding
+that the lookup is the first candidate for a register. Registering those three compares is
 the next closure step; it was not done in this release.
 
 `scripts/check_release_pins.py` on grade 8 seed 1 and grade 7 seed 3:
