@@ -5,6 +5,7 @@ import argparse
 import json
 import math
 import random
+import re
 import shutil
 import subprocess
 import sys
@@ -258,12 +259,17 @@ RATE_SEQUENCE = 0x30000
 
 
 def rate_requests(four, node):
-    """Every counter of the datapath, read once the sources have aligned and again after the last beamlet.
+    """Every counter of the datapath, read once the sources have aligned and again at the end of the window.
 
-    The first read falls two blocks after the second sync, where the
-    sources align, and the second two blocks before the end of the window,
-    so both requests are answered before the digitizer streams end and
-    scatter sends voids.
+    The digitizer and link counters count at arrival: their first read
+    falls two blocks after the second sync, where the sources align, and
+    the second two blocks before the end of the window, before the
+    digitizer streams end and scatter sends voids. The reorder, beamformer
+    and port counters count a block when the reorder buffers read it, a
+    deadline after its arrival, so both of their reads come a deadline
+    later: the first once the last block from before the alignment has
+    been formed, and the second four blocks before the first void block
+    after the window is read.
     """
     links = [read(link_address(link, 0x010 + 4 * index), label=("link", link, name))
              for link in range(3) for index, name in enumerate(LINK_COUNTERS)]
@@ -274,13 +280,13 @@ def rate_requests(four, node):
     beamformer = [read(address, label=("beamformer", 0, name)) for name, address in BEAMFORMER_COUNTERS]
     ports = [read(PORT_REGION[port] + offset, label=("port", port, name))
              for port in range(3) for name, offset in PORT_COUNTERS]
-    first = four.per_sync + 2
-    last = four.blocks - 2
     out = []
-    for stage, block in (("before", first), ("after", last)):
-        for part, commands in (("digitizer and link", digitizer + links), ("reorder, beamformer and port",
-                                                                            reorder + beamformer + ports)):
-            out.append((block, block + 6, "%s counters %s the rate window" % (part, stage),
+    for stage, arrival in (("before", four.per_sync + 2), ("after", four.blocks - 2)):
+        for part, commands, block in (
+                ("digitizer and link", digitizer + links, arrival),
+                ("reorder, beamformer and port", reorder + beamformer + ports,
+                 arrival + four.deadline - (2 if stage == "after" else 0))):
+            out.append((block, block + 2, "%s counters %s the rate window" % (part, stage),
                         [dict(entry, label=(stage,) + entry["label"]) for entry in commands]))
     return [(first_block, last_block, purpose, commands, RATE_SEQUENCE + index)
             for index, (first_block, last_block, purpose, commands) in enumerate(out)]
@@ -1386,7 +1392,13 @@ def planted_test_source(build, selected):
 def planted_rejoin_bounds(build, selected):
     """The rejoin bound check of each run again on its capture, with the training bounds cut to 20 and 30
     blocks (TIGHT_TRAINING), and with every source taken as missing up to its bound. The clean check must pass, the first
-    must fail somewhere and the second everywhere."""
+    must fail somewhere and the second everywhere.
+
+    Where the tight training bounds give every rejoin the same bound as the
+    specification's (a link clean long before the first sync, which is the
+    bound either way), the first plant cannot fail; the note says so and
+    the second plant is then the only one shown to fail in that run.
+    """
     out = []
     for test in selected:
         if test.plant:
@@ -1403,12 +1415,20 @@ def planted_rejoin_bounds(build, selected):
         observed = {node: compare_node(run / ("node%d" % node))[3] for node in range(NODES)}
         problems, notes = [], []
         counts = {}
+        bounds = {}
         for label, options in (("clean", {}), ("training bounds of 20 and 30 blocks", {"tight": True}),
                                ("every source missing up to its bound", {"late": True})):
             results = rejoin_bounds(four, run, extra, observed, **options)
             failed = sum(not ok for ok, _ in results)
             counts[label] = (failed, len(results))
+            bounds[label] = [stated_bound(text) for _, text in results]
             notes.append("%s: %d of %d rejoin bound checks fail" % (label, failed, len(results)))
+        tight_moves = bounds["training bounds of 20 and 30 blocks"] != bounds["clean"]
+        if None in bounds["clean"] or None in bounds["training bounds of 20 and 30 blocks"]:
+            problems.append("a rejoin bound check states no bound")
+        elif not tight_moves:
+            notes.append("the tight training bounds give every rejoin the same bound as the specification's, "
+                         "so that plant cannot fail in this run")
         if not counts["clean"][1] and four.absent:
             # a lone node has no pair that could rejoin
             continue
@@ -1416,13 +1436,19 @@ def planted_rejoin_bounds(build, selected):
             problems.append("no rejoin with a bound in the capture")
         elif counts["clean"][0]:
             problems.append("the clean check fails, so nothing can be planted")
-        if not counts["training bounds of 20 and 30 blocks"][0]:
+        if tight_moves and not counts["training bounds of 20 and 30 blocks"][0]:
             problems.append("the tight training bounds are not caught")
         failed, total = counts["every source missing up to its bound"]
         if failed != total:
             problems.append("a rejoin after its bound is not caught everywhere")
         out.append((name, problems, notes, time.monotonic() - start))
     return out
+
+
+def stated_bound(text):
+    """The bound that a rejoin bound check states in its text, or None."""
+    found = re.search(r", bound (\d+)", text)
+    return int(found.group(1)) if found else None
 
 
 SETTING_PLANTS = (
