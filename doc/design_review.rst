@@ -775,6 +775,9 @@ The state is updated as tests and runs land.
        1,024-block window, every stream at its stated rate and no error
        counter moved; its rate table fails on the beamformers'
        ``missing_blocks``, whose first read the testbench takes before the
-       blocks formed since alignment, and its planted rejoin check cannot
-       be shown in that scenario (listed miss ``station-rates``,
-       ``runs/rates.md``)
+       blocks formed since alignment; run again at a50ac8c with the
+       beamformer and port counters read a deadline later, those are clean
+       and the planted rejoin check passes, but the reorder counters, read
+       at the same later times, counted the voids after the streams; their
+       read is back at the arrival times, not yet run at full length
+       (listed miss ``station-rates``, ``runs/rates.md``)

@@ -1,8 +1,8 @@
 Release notes
 =============
 
-Release 1.2 (records pass, grade 7 not yet rebuilt)
----------------------------------------------------
+Release 1.2
+-----------
 
 Release 1.2 adds a receive delay trim on the RGMII inputs, a station test
 source and a reply store for repeated register requests, with the closure
@@ -17,8 +17,10 @@ committed seed, now 3, meets every clock and check (``link_clk`` 76.66,
 ``bf_clk`` 132.61, ``bus_clk`` 56.69 MHz), bitstream
 ``490f9bea...2d0d98d6``, and seed 2 meets every clock; seed 1 misses
 ``bus_clk`` (49.94 MHz) and seed 4 ``link_clk`` (74.69 MHz) and
-``eth_rx_clk[1]`` (119.23 MHz). The grade-7 bitstream has not yet been
-rebuilt in a second clean clone. Release 1.1 stays the grade-7 image until the rebuild matches.
+``eth_rx_clk[1]`` (119.23 MHz). ``make release RELEASE_SEEDS=committed``
+in a fresh clone of 3311f22, the commit that names seed 3, rebuilt the
+same netlist and both bitstreams, and both of its records pass, so
+release 1.2 replaces release 1.1 as the grade-7 image too.
 
 What changed since releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -80,8 +82,14 @@ feature cases (``top_trim_short``, ``top_repeated``, ``top_test_source``,
 test source cases in the long groups. At the RTL of 0dc60d3 the node long
 group passed 23 of 23 and the four-state run passes. The station run at
 line rate passed over its whole window of 1,024 blocks with every stated
-rate met; its counter table fails on a counter that the testbench reads
-too early (listed). The two-link long group passed 76 of 76 and ``top_ci`` on
+rate met; its counter table fails on counters that the testbench reads
+at the wrong time (listed). Run again with the beamformer and port
+counters read a deadline later, those counters are clean, but the reorder
+counters, read at the same later times, counted the voids after the
+streams (listed; the next full-length run must show the corrected read).
+The station long group passed 37 of 38: ``station_out_of_step`` fails on
+eight beamlets of its late node, which flag the node's own source missing
+(listed, cause not traced). The two-link long group passed 76 of 76 and ``top_ci`` on
 the synthesized netlist passed (354 s, its planted beamlet caught), both at
 795a3b6 (RTL of 0dc60d3). The I/O budgets pass on the finished release runs. The
 README's known issues list each open item with its reason.

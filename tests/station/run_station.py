@@ -261,15 +261,16 @@ RATE_SEQUENCE = 0x30000
 def rate_requests(four, node):
     """Every counter of the datapath, read once the sources have aligned and again at the end of the window.
 
-    The digitizer and link counters count at arrival: their first read
-    falls two blocks after the second sync, where the sources align, and
-    the second two blocks before the end of the window, before the
-    digitizer streams end and scatter sends voids. The reorder, beamformer
-    and port counters count a block when the reorder buffers read it, a
+    The digitizer, link and reorder counters count at arrival: their
+    first read falls two blocks after the second sync, where the sources
+    align, and the second two blocks before the end of the window, before
+    the digitizer streams end and scatter sends voids (which the reorder
+    buffers count as void blocks and alignment drops when they arrive).
+    The beamformer and port counters count a block when it is formed, a
     deadline after its arrival, so both of their reads come a deadline
     later: the first once the last block from before the alignment has
     been formed, and the second four blocks before the first void block
-    after the window is read.
+    after the window is formed.
     """
     links = [read(link_address(link, 0x010 + 4 * index), label=("link", link, name))
              for link in range(3) for index, name in enumerate(LINK_COUNTERS)]
@@ -283,8 +284,8 @@ def rate_requests(four, node):
     out = []
     for stage, arrival in (("before", four.per_sync + 2), ("after", four.blocks - 2)):
         for part, commands, block in (
-                ("digitizer and link", digitizer + links, arrival),
-                ("reorder, beamformer and port", reorder + beamformer + ports,
+                ("digitizer, link and reorder", digitizer + links + reorder, arrival),
+                ("beamformer and port", beamformer + ports,
                  arrival + four.deadline - (2 if stage == "after" else 0))):
             out.append((block, block + 2, "%s counters %s the rate window" % (part, stage),
                         [dict(entry, label=(stage,) + entry["label"]) for entry in commands]))

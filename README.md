@@ -81,25 +81,26 @@ and seeds 2, 3 and 4 meet every clock too. Grade 7: seed 3 meets every clock
 (`link_clk` 76.66, `bf_clk` 132.61, `bus_clk` 56.69 MHz) with every check
 and is now the committed seed (bitstream `490f9bea...2d0d98d6`), and seed 2
 meets every clock; seed 1 misses `bus_clk` (49.94 MHz) and seed 4
-`link_clk` (74.69) and `eth_rx_clk[1]` (119.23 MHz). Still open: the
-grade-7 bitstream has not been rebuilt in a second clone (its repeat could
-not finish in the session and was stopped), and the committed grade-7 seed
-was moved while the runs were going (`runs/release.md`, section Release
-runs at 0dc60d3).
+`link_clk` (74.69) and `eth_rx_clk[1]` (119.23 MHz). The committed
+grade-7 seed was moved from 1 to 3 while the runs were going; one
+`make release RELEASE_SEEDS=committed` in a fresh clone of 3311f22, which
+names seed 3, then rebuilt the same netlist and both bitstreams, and both
+of its records pass (`runs/release.md`, sections Repeat of both committed
+seeds at 3311f22 and Release runs at 0dc60d3).
 
 Figures name the commit and run that made them.
 
 | Item | State | Figure | Commit |
 |---|---|---|---|
 | Release 1.2 RTL | merged: receive delay trim, reply store, test source, closure fixes, withdrawal and skip counters, scatter's table read registered, the confirmed receive delay setting loaded through one enable; specification, interface, board and I/O timing documents describe them; review rows R36 to R48 | whole-node synthesis 37,196 LUT4, 5,236 CCU2C, 280 distributed RAM, 42,452 flip-flops, 138 EBRs, 96 multipliers, 49,348 LUTs by the unit table's rule against the 48,500 of the requirements (48,013 at 67053e6) | 0dc60d3 |
-| Release 1.2 place and route (`make release`, no `--timing-allow-fail`) | both records pass; grade 8 committed seed 1 gave the same bitstream in two clones; grade 7 committed seed 3 (moved from 1 during the runs) not yet rebuilt in a second clone; all eight seeds reported: grade 8 1 to 4 met; grade 7 2 and 3 met, 1 and 4 missed | grade 8 `link_clk` 87.84 / 87.61 / 88.75 / 89.13, `bf_clk` 135.70 / 157.78 / 147.58 / 147.49 MHz; grade 7 `link_clk` 76.89 / 78.80 / 76.66 / 74.69 (miss), `bf_clk` 128.11 / 122.94 / 132.61 / 127.75 MHz, seed 1 `bus_clk` 49.94 (miss), seed 4 `eth_rx_clk[1]` 119.23 (miss); `bus_clk` otherwise 52.44 to 66.12 MHz; bitstreams `75d16385...0c1f601a` (grade 8) and `490f9bea...2d0d98d6` (grade 7) | 0dc60d3 |
+| Release 1.2 place and route (`make release`, no `--timing-allow-fail`) | both records pass; grade 8 committed seed 1 gave the same bitstream in three clones, grade 7 committed seed 3 (moved from 1 during the runs) in two, the repeat of both by one `make release RELEASE_SEEDS=committed` at 3311f22 with both records passing; all eight seeds reported: grade 8 1 to 4 met; grade 7 2 and 3 met, 1 and 4 missed | grade 8 `link_clk` 87.84 / 87.61 / 88.75 / 89.13, `bf_clk` 135.70 / 157.78 / 147.58 / 147.49 MHz; grade 7 `link_clk` 76.89 / 78.80 / 76.66 / 74.69 (miss), `bf_clk` 128.11 / 122.94 / 132.61 / 127.75 MHz, seed 1 `bus_clk` 49.94 (miss), seed 4 `eth_rx_clk[1]` 119.23 (miss); `bus_clk` otherwise 52.44 to 66.12 MHz; bitstreams `75d16385...0c1f601a` (grade 8) and `490f9bea...2d0d98d6` (grade 7) | 0dc60d3, 3311f22 (repeat) |
 | RGMII receive delay trim (R36, R37) | built; control testbench, node testbench cases `top_trim_short` (CI) and `top_trim` (long, one listed miss), each failing with the trim held off; budget for both PHY modes | image default tap 36, pairing 0, for PHY 0 with its receive delay on; on the 1.0/1.1 routed delays setup / hold 0.25 / 0.25 ns grade 8 and 0.16 / 0.20 ns grade 7 at the assumed 1.0 to 1.5 ns network delay; some setting keeps both margins from 0 to 3 ns in either mode; DELAYF insertion delay 0.40 ns assumed | fcccd52, 3d9534f, 61fb8e0 |
 | Repeated register requests (R38) | built; Murphi model `replies` (two scopes, three planted faults), control testbench store cases, `top_repeated` (CI) fails with the store held off; host client resends with the same sequence number and reports stored replies | model 423,307 and 4,386,882 states; store 2 EBRs, +875 LUTs and +885 flip-flops in control out of context | 8b44fb7, 6c37814, 88f0ae0 |
 | Station test source (R39) | built; digitizer testbench 40 of 40 with 14 planted faults caught; station `station_test_source`, `station_test_source_switch` (long) and `station_test_source_lone` (CI); node `top_test_source` (CI), which fails with the source held off | +376 LUTs and +439 flip-flops per digitizer port out of context; `saturations` 11,860 as the model in `top_test_source` | 6ad8cd4, 14c43d1, 61fb8e0 |
 | Closure fixes of releases 1.0 and 1.1 (R40, R41) | `bf` bridge `finish` from a flop, reorder counter enables and node number, timing region stages, link alignment compare, scatter's table read registered; each checked by an assertion or planted fault (scatter planted faults 46 caught, 1 equivalent, with `table_register_bypassed`); whole-node release runs at 0dc60d3 | control grade 7 `bf_clk` 210.9 to 253.7 MHz, reorder grade 7 `link_clk` 110.7 to 122.6 MHz out of context; on the release runs no worst path is in the bridge or scatter's frame buffer read, `bf_clk` 127.75 to 157.78 MHz | 3f6315a, a28a1ea, b2718de, 0dc60d3 |
 | Counters and flow findings (R42 to R46) | copy grant withdrawals and exact skips counted; unit figures counted by instance; drive and slew set on every output; quoted hashes checked; the seven unreached reset checks reached by a directed bench | control +12.6 % LUTs from 231bedb to 67053e6 by instance, over the tenth (known issue 30) | eca8df6, 4e75766, 77219d1, 45f2d4b, 28daf89 |
-| Rates at full length (R48) | unit runs at 156,250 blocks per sync pass; the station run at line rate over 1,024 blocks after alignment passes every beamlet and every rate, with no error counter moved; its rate table fails on the beamformers' `missing_blocks`, read too early by the testbench, and its planted rejoin check cannot be shown in that scenario (listed miss `station-rates`) | digitizer 3.840, each of twelve mesh directions 0.960, beamlets 0.533 a port and 1.600 Gb/s in all, 1,024 frames a stream, no void, gap or dropped packet (`runs/rates.md`) | 0dc60d3 (station), bb345fe, a13ca67 |
-| Long groups at the release 1.2 RTL | node long group 23 of 23 (with `top_trim` and its corrected revert count); the four-state run passes; at 5094660 two-link long 76 of 76 and `top_ci` on the synthesized netlist passed; the station long group at 0dc60d3 is in the station row | | 795a3b6 (RTL of 0dc60d3), 5094660 |
+| Rates at full length (R48) | unit runs at 156,250 blocks per sync pass; the station run at line rate over 1,024 blocks after alignment passes every beamlet and every rate, with no error counter moved; its rate table failed at 0dc60d3 on the beamformers' `missing_blocks`, read too early by the testbench; run again at a50ac8c with the beamformer and port counters read a deadline later, those are clean and the planted rejoin check passes (its tight plant cannot move a bound there, which it now states), but the reorder counters, read at the same later times, counted the voids after the streams (listed miss `station-rates`; the reorder read is back at the arrival times, not yet run at full length) | digitizer 3.840, each of twelve mesh directions 0.960, beamlets 0.533 a port and 1.600 Gb/s in all, 1,024 frames a stream, no void, gap or dropped packet (`runs/rates.md`) | 0dc60d3 (station), a50ac8c (counter reads), bb345fe, a13ca67 |
+| Long groups at the release 1.2 RTL | node long group 23 of 23 (with `top_trim` and its corrected revert count); the four-state run passes; at 5094660 two-link long 76 of 76 and `top_ci` on the synthesized netlist passed; station long group 37 of 38 at a50ac8c, `station_out_of_step` failing (listed miss `station-testbench-long`); Murphi models and their planted faults pass, Ethernet planted faults pass; the planted reset run (`make -C tests/top plant-resets`) and line coverage timed out under load, no verdict (known issue 1) | | 795a3b6 and a50ac8c (RTL of 0dc60d3), 5094660 |
 | Lone `TX_CTL` half after a relock (R47) | traced to the station capture, fixed there; both reference-loss scenarios pass with the pin checks on | | 754efab |
 | Specification, interface, review table R1 to R35 | written for the design as built, review states current; floorplan section; training time and copy grant limit derived from the RTL; scatter's scheduler rests | | 06f6070, 8f87d80, 2421dcd, 67053e6 |
 | Murphi models (`make model`) | pass, every planted fault caught | `link` 23.5 M states, `link-states` (message loss, one-way cuts) 27.5 M states, about 2 min each; `reorder` 23,694 states | 14c6ee8 |
@@ -111,7 +112,7 @@ Figures name the commit and run that made them.
 | Scatter and table, out of context | met on both grades, seed 1 | link_clk 114.9 MHz grade 8, 104.7 MHz grade 7 (target 100), the scheduler no longer the worst path; 2,489 LUTs, 1,793 flip-flops, 16 EBRs | 67053e6 |
 | Mesh link, out of context | met on both grades, seed 1 only; LUT share missed | grade 8 link_io_clk 240.5 and link_clk 114.0 MHz, grade 7 219.0 and 101.5 MHz (targets 200 / 100); 5,814 LUTs against 3,800 (was 7,153), 2,854 flip-flops, 4 EBRs | 07ca6d0 |
 | Beamformer, out of context | met on both grades (R7) | 176 to 194 MHz grade 8, 167 to 177 MHz grade 7, 6,718 LUTs, 55 EBRs, 96 multipliers | ed49dc9 |
-| Ethernet ports, out of context | met on grade 8 seed 3 only | seed 1 bf_clk 134.5 and eth_tx_clk 152.1 MHz, seed 2 eth_tx_clk 164.5 MHz (targets 160, 166); grade 7 bf_clk 126.5, eth_tx_clk 148.1 and eth_rx_clk[0] 146.1 MHz | d6f424d |
+| Ethernet ports, out of context | missed on seed 1 of both grades at the release 1.2 RTL; met on grade 8 seed 3 only at d6f424d | 0dc60d3 seed 1: grade 8 `eth_tx_clk` 155.35 MHz (target 166, ARP fetch across the die), every other clock met; grade 7 `eth_tx_clk` 148.63 (reply buffer EBR read without output register), `eth_rx_clk[0]` 157.55, `eth_rx_clk[1]` 150.40, `bf_clk` 163.83 (160) (`runs/ethernet.md`) | 0dc60d3 (run at a50ac8c), d6f424d |
 | Control, out of context | met on grade 8 | bus 130, link 119, bf 175 MHz | 3c92e44 |
 | Whole-node synthesis and packing | pass, in CI; the same netlist from two fresh clones and from the main tree (SHA-256 a85b9f9a...3088a166); the 48 lane copy flops counted after synthesis | 36,067 LUT4, 5,133 CCU2C, 40,478 flip-flops, 136 EBRs, 96 multipliers; 48,013 LUTs by the unit table's rule | 67053e6 |
 | Clock crossings drawn from the netlist (R12) | 390 groups of 14,364 paths sorted into the specification's structures, the crossing table compared both ways, no group failing and no listed miss; checks in CI, each seen to fail on a planted input (eight cases) | sync 102, gray 42, held 38, ram 140, control 68, plus 73 reset groups; routed delays within their bounds on all eight runs, worst 43 % of a bound (`runs/crossings.md`), and on both committed release runs of 67053e6 (0 over a bound, 0 groups not measured) | 99bb31e, 67053e6 |
@@ -124,7 +125,7 @@ Figures name the commit and run that made them.
 | Host register client | 30 unit tests pass; bring-up replayed at the pins passes, planted IPv4 checksum caught; both in CI | 58 requests, 107 testbench and 66 client checks, 2.56 ms simulated in 74 s; 4 or 5 packets a port over 12 blocks | e6a167f |
 | I/O timing budgets (`doc/io_timing.rst`) | every budget positive on six release 1.2 runs (grade 8 seeds 1 to 4, grade 7 seeds 3 and 4), RGMII receive judged with PHY 0's delay on at the image setting and with the delay off, through the receive trim's DELAYF; CI cases pass, planted receive and transmit skews caught | RGMII receive setup / hold 0.25 / 0.25 ns grade 8, 0.16 / 0.20 ns grade 7 at the image setting and the assumed network delay; transmit 0.47 / 0.37 and 0.50 / 0.40 ns; the same as on the release runs of 67053e6; `runs/io_budget.md` | 0dc60d3 (release runs), ad0a4df |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing, the reorder slot handshake, the weight and table RAM ports and the table handshakes (32 checks; 25 planted faults caught by `make -C tests/top plant-resets` at 7c96f1d; the seven checks that no node test reaches are reached by a directed bench, `make -C tests/top reach`, and their seven plants caught at 28daf89), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle; CI at 570ae27 passed 32 of 32 | 05aff05, 7c96f1d, 570ae27, 28daf89 |
-| Line coverage (`make coverage`, full group) | combined figure met, node testbench alone missed (listed) | 94.3 % of 5,072 `rtl/` lines with every testbench's CI set, node testbench alone 82.0 % (mesh 61.7 %), 2,821 s on three job slots; three planted inputs caught at bfbec10 | 09d4cb3 (RTL of 67053e6), bfbec10 |
+| Line coverage (`make coverage`, full group) | combined figure met at 09d4cb3, node testbench alone missed (listed); at a50ac8c (RTL of 0dc60d3) its top and station testbenches timed out under load, no verdict (94.6 % of 5,508 lines without them finishing, node alone 81.1 %) | 94.3 % of 5,072 `rtl/` lines with every testbench's CI set, node testbench alone 82.0 % (mesh 61.7 %), 2,821 s on three job slots; three planted inputs caught at bfbec10 | 09d4cb3 (RTL of 67053e6), bfbec10 |
 | Testbench on the synthesized netlist, four-state node run | pass, full group, again on the netlist of 67053e6 (RAM comparison clean, planted RAM case caught); each seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 1,226 s on a loaded machine); 19 control pin bits never X or Z from 20 us after the last domain reset for 60 us, elaborated RTL in Icarus, with one register request (`runs/netlist.md`) | 4a88c10, 20ab3bb, 09d4cb3 (netlist of 67053e6) |
 | Top-level testbench, long run (`make -C tests/top long`) | pass, 19 of 19, with all 32 bound reset checks, at 09d4cb3 (RTL of 67053e6) and before at f3b3f23 (RTL of d3d3670) | every CI scenario, the reset scenarios with the link and node resets, `top_full`, `top_reset_in_write` | 09d4cb3, f3b3f23 |
 | Defects closed for the release (R29 to R32) | fixed, each with a test that fails on the RTL before the fix | `eth_rx[0]` reset clears itself (control testbench, `top_resets_quiet`); copy grant withdrawn after 512 `link_clk` cycles (scatter `grant_timeout`, two-link `takeover_copy_cut`); sync flag of every block from the loaded numbering (reorder testbench, station `station_reset_link`, `station_reference_loss`, `station_out_of_step` at b3f0bca); training timeout provoked in the two-link testbench, release to running 45.0 blocks against the stated 71 | 57c25a4, 122f9d5, bd3ec54, 019df71 |
@@ -142,13 +143,12 @@ Every miss, part not yet built and known weakness is listed here with its
 reason. `tests/known_misses.txt` lists the checks that fail on the design
 as it stands; each still runs, and the run fails if one of them passes.
 
-1. Release 1.2 (0dc60d3) is not complete. Both records pass, but the
-   committed grade-7 seed was moved from 1 to 3 while the runs were going,
-   because seed 1 had not finished routing after 13,000 s (it then missed
-   `bus_clk` by 0.1 %, 49.94 MHz, in the reply store's lookup), and the
-   grade-7 bitstream has not been rebuilt in a second clean clone: the
-   repeat was started and stopped while routing, as it could not finish in
-   the session. Grade 7 seed 3 keeps 2.2 % over `link_clk`'s target and
+1. Release 1.2 (0dc60d3): both records pass and a repeat of both
+   committed seeds in a fresh clone of 3311f22 gave the same netlist and
+   bitstreams, but two of the eight seeds miss. The committed grade-7 seed
+   was moved from 1 to 3 while the runs were going, because seed 1 had not
+   finished routing after 13,000 s (it then missed `bus_clk` by 0.1 %,
+   49.94 MHz, in the reply store's lookup). Grade 7 seed 3 keeps 2.2 % over `link_clk`'s target and
    seed 2 5.1 %; seed 4 misses `link_clk` by 0.4 % (74.69 MHz, the subband
    table's 64-bit switch compare into the enable of `pending`) and
    `eth_rx_clk[1]` by 4.6 % (119.23 MHz, port 1's ARP crossing reset into
@@ -158,7 +158,17 @@ as it stands; each still runs, and the run fails if one of them passes.
    registering them is the next step. No run lists a hold violation
    (within nextpnr's model). The runs took 10,600 to 16,400 s each with the
    station rate run and the long groups on the machine, against 3,600 to
-   7,000 s at 67053e6.
+   7,000 s at 67053e6, and the repeat 12,195 and 14,151 s. At the release
+   RTL (run at a50ac8c) the station long group passed 37 of 38:
+   `station_out_of_step` fails on eight beamlets of node 3, the node that
+   starts out of step, which flag its own source missing (0x0f against the
+   model's 0x07); it passed at 09d4cb3 (RTL of 67053e6), so it came with
+   the release 1.2 RTL, and its cause is not traced (listed miss
+   `station-testbench-long`). The planted reset run (`make -C tests/top
+   plant-resets`) hit its 3,600 s limit and line coverage timed out in its
+   top and station testbenches, both on a machine with two release runs and
+   the station runs beside them, so neither has a verdict at this RTL (their
+   last passes are at 7c96f1d and 09d4cb3).
 2. The mesh links are above their LUT share: 5,814 LUTs a link out of
    context against 3,800 (`runs/mesh.md`, commit 07ca6d0; 7,153 before the
    size reduction). The release netlist (67053e6) has 48,013 LUTs by the

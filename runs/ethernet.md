@@ -147,3 +147,43 @@ Targets are 160 and 166 MHz. On seed 1 after the change the `bf_clk` path runs
 from the packet buffer through the commit logic back into the buffer of
 port 2, with 2.6 and 2.2 ns routing hops, because the packetizer and its
 buffer logic were placed 30 tiles apart. Grade 7 was not rerun.
+
+## Rerun at the release 1.2 RTL
+
+`make -C syn/ethernet synth pnr8 check8` and `pnr7 check7`, seed 1, on the
+Ethernet sources of 0dc60d3 (release 1.2: receive delay trim, reply store),
+in a clean clone of a50ac8c beside the release repeat and the station runs.
+Synthesis 6,784 LUT4, 604 CCU2C, 9,803 flip-flops, 9 EBRs (7,992 LUT4 with
+carries in nextpnr). Targets are a third over the design's clocks: 166 MHz
+for the RGMII clocks and 160 MHz for `bf_clk`.
+
+| Clock | Grade 8 (MHz) | Grade 7 (MHz) |
+|---|---|---|
+| `bf_clk` | 196.00 | 163.83 |
+| `eth_tx_clk` | 155.35 (miss) | 148.63 (miss) |
+| `eth_rx_clk[0]` | 187.72 | 157.55 (miss) |
+| `eth_rx_clk[1]` | 167.76 | 150.40 (miss) |
+| `eth_rx_clk[2]` | 179.37 | 166.42 |
+| `bus_clk` | 162.87 | 142.21 |
+
+Both runs fail their check (`check_report.py`), as listed in the README's
+known issues. Worst paths, as the logs give them:
+
+- Grade 8 `eth_tx_clk`: port 1's ARP `fetch` flop into its header
+  multiplexer, 5.18 of 6.44 ns routing, the first hop 3.04 ns across the
+  die, because the ARP logic of port 1 was placed 63 tiles from its fetch
+  flop.
+- Grade 7 `eth_tx_clk`: the reply buffer's EBR read port into
+  `reply.read_word`, 5.05 ns clock to output of an EBR without its output
+  register and 1.68 ns routing. Against the design's 125 MHz this path
+  keeps 1.27 ns, but it cannot meet the out-of-context margin on grade 7
+  without the EBR output register.
+- Grade 7 `eth_rx_clk[1]`: port 1's received byte register, 1.50 ns
+  logic and 5.15 ns routing; on grade 8 the same clock's worst path (met)
+  starts at the reset of port 1's ARP crossing acknowledge flop, 5.21 ns
+  routing, the reset fan-out that limits grade 7 seed 4 of the release
+  runs. Grade 7 `eth_rx_clk[0]`: the receive address crossing's valid into
+  a carry chain, 3.00 ns logic and 3.35 ns routing.
+
+Only seed 1 was run; the out-of-context figures before this rerun
+(d6f424d) came from the sources before release 1.2.

@@ -128,6 +128,33 @@ windows of a7df446. The later commit 81dba27 moves it into the window,
 because voids after the end of the streams would move `tx_voids` and
 `blocks_void`.
 
+### Full run at a50ac8c
+
+`make -C tests/station rates` ran again in a fresh clone of a50ac8c (RTL of
+0dc60d3), with the beamformer, port and reorder counters read a deadline
+(32 blocks) after the digitizer and link counters, in blocks 98 and 1,116,
+beside the release repeat and the long groups (load 7 to 9). Verilator
+took 11,155 s of one core. `station_rates` passed (every beamlet against
+the model), and `station_planted_rejoin_station_rates` passed: its late
+plant failed 12 of 12 rejoin checks, and its note states that the tight
+training bounds give every rejoin the same bound there (the first sync,
+block 64), so that plant cannot fail in this scenario. The rate table gave
+the same rates as the run of 0dc60d3 (digitizer 1.92006 and 1.91991 Gb/s a
+port, 3.83997 a node; every mesh direction 0.95996; beamlets 0.53333 a
+port and 1.60000 Gb/s a node; 1,024 frames a stream and 341 or 342 beamlet
+packets a port, no void, gap or missing source). The beamformer counters
+are now clean on every node (`missing_blocks` 0 for every source, 1,017
+blocks formed between the reads) and so is `packets_dropped`.
+
+The table still fails, on 28 reorder counters: `blocks_void` +1 or +2 and
+`alignment_drops` +1 per source on every node. The reorder buffers count
+those at arrival, and the later second read took in the void frames that
+scatter sends once the streams have ended, as the note above on 81dba27
+had already found for the link counters. The reorder counters are read at
+the arrival times again since (the digitizer and link reads, where the run
+of 0dc60d3 found them clean); that read has not yet been run at full
+length, so the run stays a listed miss (`station-rates`).
+
 ## Full sync intervals in the units
 
 Each unit runs alone in its own testbench, fed at the level where the count

@@ -87,6 +87,30 @@ of flattening inside the instance that we have not traced. The three add
 about 1,500 LUTs and one or two EBRs. The branches are still in progress,
 so these figures were not judged against the growth limit.
 
+## Repeat of both committed seeds at 3311f22 (release 1.2)
+
+`make release RELEASE_SEEDS=committed` in a fresh clone of 3311f22 (RTL of
+0dc60d3, `RELEASE_SEED_7 := 3`), started at 09:38 beside the station rate
+run, the station long group, line coverage and two out-of-context
+Ethernet runs (load 7 to 9 on 15 cores). One command rebuilt the netlist
+and both committed seeds, ran the RAM driver and routed crossing checks
+and wrote both records:
+
+| Grade, seed | `link_clk` (75) | `bf_clk` (120) | `bus_clk` (50) | Run time s | Bitstream SHA-256 |
+|---|---|---|---|---|---|
+| 8, 1 | 87.84 | 135.70 | 66.12 | 14,151 | `75d16385...0c1f601a` |
+| 7, 3 | 76.66 | 132.61 | 56.69 | 12,195 | `490f9bea...2d0d98d6` |
+
+The netlist hash is `cdd0b42c...a38795a0` again, and both bitstreams are
+the ones of the first clone's runs of 0dc60d3 below, so the grade-7 image
+is now rebuilt in a second clean clone as well. Both records pass
+("Release grade 8: pass", "Release grade 7: pass"): every clock, the
+global lines, the pin placement, the pack, the RAM write drivers (0 paths
+on 418 RAM cells) and the routed crossing delays (0 over their bound, 0
+groups not measured) on each committed seed; with `RELEASE_SEEDS=committed`
+the records take the seeds of the other runs from the first clone's
+table below.
+
 ## Release runs at 0dc60d3 (release 1.2)
 
 0dc60d3 registers the subband table's EBR output in scatter before it
