@@ -40,6 +40,7 @@ CHECKS = [
     ("mesh-front-unit", "make -s -C tests/mesh/front test", 1800, "ci", 1),
     ("mesh-link-unit", "make -s -C tests/mesh/link test", 1200, "ci", 1),
     ("station-testbench", "make -s -C tests/station ci", 3600, "ci", 1),
+    ("station-scripts", "make -s -C tests/station scripts", 600, "ci", 1),
     ("node-synthesis-and-pack", "make -s pack", 2400, "ci", 1),
     ("unit-synthesis", "make -s units", 1200, "ci", 1),
     ("top-testbench-build", "mkdir -p build/top && flock build/top/sim.lock make -s -C tests/top sim", 1800, "ci", 1),

@@ -21,7 +21,7 @@ BENCH   := tests/station/mesh_wire.sv tests/station/station_node.sv tests/statio
            tests/station/rate_monitor.sv \
            tests/station/tb_station.sv
 
-.PHONY: ci long rates sim clean
+.PHONY: ci long rates scripts sim clean
 
 # A failed build removes the simulator, so every test then fails in
 # run_station.py and the run still ends on its summary line.
@@ -40,6 +40,12 @@ rates:
 	$(PYTHON) run_station.py --sim $(SIM) --build $(BUILD) --group rates --jobs 1 --wall 20000 $(TESTS)
 	$(PYTHON) rate_table.py --run $(BUILD)/runs/station_rates > $(BUILD)/runs/station_rates/rates.md; \
 	  status=$$?; cat $(BUILD)/runs/station_rates/rates.md; exit $$status
+
+# The reference and the host scripts of every test of every group, rates
+# included, built without simulating, so a script the host cannot send fails
+# in CI rather than at the start of a long run.
+scripts:
+	$(PYTHON) run_station.py --sim none --build $(BUILD)/scripts --group every --jobs 4 --scripts-only
 
 sim: $(SIM)
 

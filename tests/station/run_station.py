@@ -270,7 +270,8 @@ def rate_requests(four, node):
     deadline after its arrival, so both of their reads come a deadline
     later: the first once the last block from before the alignment has
     been formed, and the second four blocks before the first void block
-    after the window is formed.
+    after the window is formed. A request holds at most 64 commands, so
+    the arrival counters go out in two requests in the same blocks.
     """
     links = [read(link_address(link, 0x010 + 4 * index), label=("link", link, name))
              for link in range(3) for index, name in enumerate(LINK_COUNTERS)]
@@ -284,7 +285,8 @@ def rate_requests(four, node):
     out = []
     for stage, arrival in (("before", four.per_sync + 2), ("after", four.blocks - 2)):
         for part, commands, block in (
-                ("digitizer, link and reorder", digitizer + links + reorder, arrival),
+                ("digitizer and link", digitizer + links, arrival),
+                ("reorder", reorder, arrival),
                 ("beamformer and port", beamformer + ports,
                  arrival + four.deadline - (2 if stage == "after" else 0))):
             out.append((block, block + 2, "%s counters %s the rate window" % (part, stage),
@@ -1095,7 +1097,7 @@ def simulate(sim, run, wall_limit):
     return ["simulator exit %d" % result.returncode] if result.returncode != 0 else []
 
 
-def run_test(test, sim, build, wall_limit, checks_only=False):
+def run_test(test, sim, build, wall_limit, checks_only=False, scripts_only=False):
     start = time.monotonic()
     run = build / "runs" / test.name
     problems = []
@@ -1136,6 +1138,9 @@ def run_test(test, sim, build, wall_limit, checks_only=False):
         (expected / "replies.jsonl").write_text("".join(json.dumps(reply) + "\n" for reply in lines + replies))
     limit_us = planted.get("limit_us", 3000 + longest * BLOCK_US + requests * 200)
     station_script(four, run, limit_us)
+    if scripts_only:
+        notes.append("reference and scripts only, %d requests at most per node, not simulated" % requests)
+        return test.name, problems, notes, time.monotonic() - start
 
     # simulation
     if not checks_only:
@@ -1540,11 +1545,15 @@ def main():
     parser.add_argument("--wall", type=int, default=3600, help="wall-clock limit per simulation, seconds")
     parser.add_argument("--checks-only", action="store_true",
                         help="check the capture of the last run again, without simulating")
+    parser.add_argument("--scripts-only", action="store_true",
+                        help="build the reference and the host scripts of every selected test, without simulating")
     parser.add_argument("tests", nargs="*")
     args = parser.parse_args()
 
     build = Path(args.build)
-    selected = [test for test in TESTS if args.group in test.groups and (not args.tests or test.name in args.tests)]
+    # group "every" selects the tests of all groups, for the scripts check
+    selected = [test for test in TESTS if (args.group in test.groups or args.group == "every")
+                and (not args.tests or test.name in args.tests)]
     if not selected:
         print("no test selected")
         print("0 passed, 1 failed")
@@ -1552,9 +1561,15 @@ def main():
 
     results = []
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = [pool.submit(run_test, test, args.sim, build, args.wall, args.checks_only) for test in selected]
-        for future in futures:
-            results.append(future.result())
+        futures = [pool.submit(run_test, test, args.sim, build, args.wall, args.checks_only, args.scripts_only)
+                   for test in selected]
+        for test, future in zip(selected, futures):
+            try:
+                results.append(future.result())
+            except Exception as error:  # a script that cannot be built fails its test, it never ends the run
+                results.append((test.name, ["run failed: %s: %s" % (type(error).__name__, error)], [], 0.0))
+    if args.scripts_only:
+        selected = []
     if any(test.name == PLANTED_ON for test in selected):
         results.append(planted(build))
     results += planted_resets(build, [test for test in selected if not test.plant])
