@@ -89,6 +89,20 @@ AFTER_PPS_BLOCKS = 2.33
 FAULT_END_BLOCKS = {"cut": 0, "link_io": 2, "link": 1, "reference": 6, "reboot": 6, "power": 6}
 FAULT_TRAINING = {"link": SPOILT_TRAINING_BLOCKS}
 
+# Digitizer lanes of a node that powers up late, from its link_clk domain
+# running (FAULT_END_BLOCKS["power"]) to both ports deskewed, in blocks
+# (specification, Digitizer port, Frame and Alignment): a lane starting at
+# the worst of the ten bit offsets slips nine times, each after 512
+# characters without a comma (4,608 characters of 384 per block, 12 blocks),
+# then needs 4 commas at its offset, which the idle after the next frame
+# holds (1 block), and the next K27.7 deskews the port (1 block). The port
+# then aligns at the first sync frame that follows, so the node's own source
+# may be missing up to the first sync at or after that point. A late node's
+# link runs no earlier than FAULT_END_BLOCKS["power"] + CLEAN_TRAINING_BLOCKS
+# after its power-up, which is later, so its peers' windows need no
+# digitizer term.
+DIGITIZER_LOCK_BLOCKS = 14
+
 
 def next_pps_after(offset, blocks_per_sync):
     """Sync block of the first PPS after block offset (fractional)."""
@@ -349,6 +363,8 @@ class FourNodes:
                                                   min(self.blocks - 1, error["at"] + after),
                                                   "bit error on the mesh lane from node %d" % source))
                 else:
+                    if source == node and node not in self.absent and self.power_at[node] is not None:
+                        windows += self._digitizer_windows(node)
                     for reset in self.resets:
                         if reset["node"] == node and reset["domain"] in TIMING_LOST:
                             windows += self._gap_windows(node, source, reset["at"], reset["until"],
@@ -469,6 +485,16 @@ class FourNodes:
         window.bound = bound
         out.append(window)
         return out
+
+    def _digitizer_windows(self, node):
+        """A node that powers up late: its own source from its start up to the sync at which both digitizer
+        ports can first be aligned, where it may join at any sync."""
+        ready = self.power_at[node] + FAULT_END_BLOCKS["power"] + DIGITIZER_LOCK_BLOCKS
+        aligned = first_sync_at_or_after(ready, self.per_sync)
+        if aligned <= self.start[node]:
+            return []
+        return [Window("rejoin", node, self.start[node], min(aligned, self.blocks) - 1,
+                       "digitizer ports of node %d lock after its power-up in block %d" % (node, self.power_at[node]))]
 
     def _bound_sync(self, bound):
         timing = bound["timing"]

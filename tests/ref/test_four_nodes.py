@@ -297,3 +297,22 @@ def test_derived_windows_of_the_station_scenarios():
     link_io = FourNodes(load_scenario(os.path.join(CASES, "station_reset_link_io.json")))
     assert {window.last for window in link_io.window_list[0]
             if window.kind == "rejoin" and window.bound and window.bound["fault"] == "link_io"} == {79}
+
+
+def test_late_node_own_source_may_join_once_its_digitizer_ports_can_align():
+    four = FourNodes(load_scenario(os.path.join(CASES, "station_out_of_step.json")))
+    # powered up in block 10: link_clk runs from block 16, the lanes may lock
+    # and deskew up to block 30, so both ports align at sync 24 or sync 32
+    own = [window for window in four.window_list[3] if window.kind == "rejoin" and window.source == 3]
+    assert [(window.first, window.last) for window in own] == [(24, 31)]
+    states = _states(four, 3, 3)
+    assert set(states[24:32]) == {EITHER} and states[32] == PRESENT
+    assert 8 in four.allowed_masks(3, 24, False) and 7 in four.allowed_masks(3, 24, False)
+    assert not any(mask & 8 for mask in four.allowed_masks(3, 32, False))
+    # nodes powered with the run have no such window
+    assert not [window for node in range(3) for window in four.window_list[node]
+                if window.kind == "rejoin" and window.source == node]
+    # nor has a node whose ports can align by its start
+    early = FourNodes(_config(blocks_per_sync=32, intervals=3, start={"3": {"power_at": 1, "configure_at": 9}}))
+    assert early.start[3] == 32
+    assert not [window for window in early.window_list[3] if window.source == 3]
