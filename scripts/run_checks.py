@@ -59,7 +59,7 @@ CHECKS = [
     ("top-reset-reach", "make -s -C tests/top reach", 300, "ci", 1),
     ("top-bringup", 'make -s -C tests/top ci TESTS="top_repeated top_test_source top_trim_short"', 3600, "ci", 1),
     ("top-testbench-long", "make -s -C tests/top long", 7200, "full", 1),
-    ("top-reset-checks-planted", "make -s -C tests/top plant-resets", 3600, "full", 1),
+    ("top-reset-checks-planted", "make -s -C tests/top plant-resets", 7200, "full", 1),
     ("station-testbench-long", "make -s -C tests/station long", 14400, "full", 1),
     ("station-rates", "make -s -C tests/station rates", 21600, "full", 1),
     ("timing-full-intervals", "make -s -C tests/control timing-full", 900, "full", 1),

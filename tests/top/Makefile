@@ -7,6 +7,8 @@ FILELIST   ?= rtl/node.f
 DUT        ?= node_top
 PRIMITIVES ?= $(wildcard $(ROOT)/sim/ecp5/*.v $(ROOT)/sim/ecp5/*.sv)
 JOBS       ?= 3
+# plants built and run side by side by plant-resets (each builds its own simulator)
+PLANT_JOBS ?= 6
 TESTS      ?=
 
 # COVERAGE=1 builds with line coverage, and every run writes its own data file
@@ -47,7 +49,7 @@ host-client:
 
 # Every planted fault of plant_resets.py must make its own reset check fire
 plant-resets:
-	$(PYTHON) plant_resets.py --build $(BUILD)/plants --jobs 2
+	$(PYTHON) plant_resets.py --build $(BUILD)/plants --jobs $(PLANT_JOBS)
 
 # Directed reset cases for the checks that the pins cannot place, on the
 # three modules alone. RTL selects the sources, for the planted copies.
