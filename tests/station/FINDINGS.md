@@ -60,6 +60,24 @@ Since bd3ec54 the specification gives every block the flag of the loaded
 numbering, including these, the reorder buffer works it out for the blocks
 before the load, and the model allows only that flag.
 
+## A late node's own source after its power-up
+
+A node that powers up during the run must lock and deskew its digitizer
+lanes before its ports can align, and each port aligns only at a sync frame.
+In `station_out_of_step` node 3 powers up in block 10 and starts at sync
+block 24. At the release 1.2 RTL (runs at a50ac8c and f1d0b84) node 3's own
+source was missing in blocks 24 to 31 and present from sync block 32. A
+probe of node 3's ports, scatter and timing, run with the RTL of c563a8f
+(the first with the release 1.2 timing stages, which fails the same way),
+showed port 1 delivering its first frame in block 27, 16 blocks after
+power-up and after the sync frame of block 24. With the RTL of b34385a the
+node powered up 0.2 us earlier and port 1's first frame came in block 24,
+in time for that sync frame. Both are inside the lock time that the specification's
+alignment rules allow (a comma search from the worst bit offset, 14 blocks
+from the running `link_clk` domain to a deskewed port), so the model now
+gives the own source of a late node a rejoin window up to the first sync at
+which both ports can have aligned.
+
 ## Domain resets of one node
 
 In `station_reset_link` the host of node 2 set `domain_reset` bit 2 in
