@@ -177,7 +177,7 @@ release: synth
 
 # line coverage of rtl/ by the CI sets of every testbench, in build/coverage
 coverage:
-	$(PYTHON) scripts/coverage.py run --jobs 3
+	$(PYTHON) scripts/coverage.py run --jobs 9
 
 clean:
 	rm -rf $(BUILD)/*

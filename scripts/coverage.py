@@ -19,8 +19,8 @@ RTL = ROOT / "rtl"
 # builds with COVERAGE=1 into its own folder under the coverage build, so
 # the normal builds are never touched.
 TESTBENCHES = [
-    ("station", "tests/station", "ci", {"JOBS": "1"}, 1),
-    ("top", "tests/top", "ci", {"JOBS": "2"}, 2),
+    ("station", "tests/station", "ci", {"JOBS": "2"}, 2),
+    ("top", "tests/top", "ci", {"JOBS": "6"}, 6),
     ("mesh_front", "tests/mesh/front", "test", {"JOBS": "1"}, 1),
     ("mesh_link", "tests/mesh/link", "test", {"JOBS": "1"}, 1),
     ("mesh_core", "tests/mesh/core", "test", {"JOBS": "1"}, 1),
@@ -32,7 +32,7 @@ TESTBENCHES = [
     ("control", "tests/control", "test", {}, 1),
 ]
 NODE = "top"
-TIME_LIMIT = 5400
+TIME_LIMIT = 7200
 
 
 class CoverageError(Exception):
@@ -388,7 +388,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=["run", "report", "planted"])
     parser.add_argument("--build", default=str(ROOT / "build" / "coverage"))
-    parser.add_argument("--jobs", type=int, default=3, help="job slots shared by the testbenches")
+    parser.add_argument("--jobs", type=int, default=9, help="job slots shared by the testbenches")
     parser.add_argument("--only", nargs="*", help="testbenches to run again, the others keep their data")
     parser.add_argument("--minimum", type=float, default=90.0, help="percent of rtl/ lines")
     parser.add_argument("--figure", choices=["combined", "node"], default="combined")

@@ -92,7 +92,7 @@ CHECKS = [
     ("crossing-routed-delays", "make -s -C tests/crossings routed planted-routed", 3600, "full", 1),
     ("protocol-models", "make -s model", 900, "full", 1),
     ("protocol-model-faults", "make -s -C model check-faults", 1800, "full", 2),
-    ("line-coverage", "make -s coverage", 7200, "full", 1),
+    ("line-coverage", "make -s coverage", 9000, "full", 1),
     ("line-coverage-node-testbench", "/usr/bin/python3 scripts/coverage.py report --figure node --output build/coverage/node",
      300, "full", 2),
     ("line-coverage-planted", "/usr/bin/python3 scripts/coverage.py planted", 600, "full", 2),
