@@ -106,7 +106,19 @@ def quiet_steps(values):
                      top.read(top.DOMAIN_STATE, value=0, mask=0x7FF),
                      top.read(top.SCRATCH, value=0x5EED0001, mask=top.ALL),
                      top.read(MDIO_STATUS, value=0, mask=1),
-                     top.read(top.CLOCK_STICKY, value=0, mask=0x3FF))],
+                     top.read(top.CLOCK_STICKY, value=0, mask=0x3FF)),
+             # One access through the link bridge between two bus resets, so
+             # that a far side that missed a bus reset is left with a request
+             # toggle the bus side no longer has, whatever the number of
+             # accesses before the first.
+             top.request("one access through the link bridge between the bus resets",
+                     top.read(MESH_CONTROL[1], value=1, mask=top.ALL)),
+             top.discard("second bus reset, one link bridge access after the first", 40,
+                     top.write(top.DOMAIN_RESET, top.bit(BUS))),
+             top.request("after the second bus reset",
+                     top.read(top.DOMAIN_RESET, value=0, mask=top.ALL),
+                     top.read(top.DOMAIN_STATE, value=0, mask=0x7FF),
+                     top.read(MESH_CONTROL[1], value=1, mask=top.ALL))],
     }
 
 
