@@ -87,12 +87,19 @@ at the wrong time (listed). Run again with the beamformer and port
 counters read a deadline later, those counters are clean, but the reorder
 counters, read at the same later times, counted the voids after the
 streams (listed; the next full-length run must show the corrected read).
-The station long group passed 37 of 38: ``station_out_of_step`` fails on
-eight beamlets of its late node, which flag the node's own source missing
-(listed, cause not traced). The two-link long group passed 76 of 76 and ``top_ci`` on
+The station long group passed 38 of 38 (c3e2af3). Its late node's own
+source, whose digitizer lanes may lock up to 14 blocks after its
+``link_clk`` domain runs, is now left open up to the first sync at which both
+ports can have aligned; before that, ``station_out_of_step`` failed where
+port 1 of that node locked in block 27, inside that time. The two-link long group passed 76 of 76 and ``top_ci`` on
 the synthesized netlist passed (354 s, its planted beamlet caught), both at
-795a3b6 (RTL of 0dc60d3). The I/O budgets pass on the finished release runs. The
-README's known issues list each open item with its reason.
+795a3b6 (RTL of 0dc60d3). The planted reset run caught 30 of 32 plants; the
+two misses came from the test (a plant text and the parity of the accesses
+before a bus reset), and both were caught once it was changed. Line
+coverage passes: every testbench's CI set covers 94.6 % of the ``rtl/``
+lines, the node testbench alone 83.3 % (listed). The I/O budgets pass on
+the finished release runs. The README's known issues list each open item
+with its reason.
 
 Releases 1.0 and 1.1
 --------------------

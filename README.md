@@ -100,11 +100,11 @@ Figures name the commit and run that made them.
 | Closure fixes of releases 1.0 and 1.1 (R40, R41) | `bf` bridge `finish` from a flop, reorder counter enables and node number, timing region stages, link alignment compare, scatter's table read registered; each checked by an assertion or planted fault (scatter planted faults 46 caught, 1 equivalent, with `table_register_bypassed`); whole-node release runs at 0dc60d3 | control grade 7 `bf_clk` 210.9 to 253.7 MHz, reorder grade 7 `link_clk` 110.7 to 122.6 MHz out of context; on the release runs no worst path is in the bridge or scatter's frame buffer read, `bf_clk` 127.75 to 157.78 MHz | 3f6315a, a28a1ea, b2718de, 0dc60d3 |
 | Counters and flow findings (R42 to R46) | copy grant withdrawals and exact skips counted; unit figures counted by instance; drive and slew set on every output; quoted hashes checked; the seven unreached reset checks reached by a directed bench | control +12.6 % LUTs from 231bedb to 67053e6 by instance, over the tenth (known issue 30) | eca8df6, 4e75766, 77219d1, 45f2d4b, 28daf89 |
 | Rates at full length (R48) | unit runs at 156,250 blocks per sync pass; the station run at line rate over 1,024 blocks after alignment passes every beamlet and every rate, with no error counter moved; its rate table failed at 0dc60d3 on the beamformers' `missing_blocks`, read too early by the testbench; run again at a50ac8c with the beamformer and port counters read a deadline later, those are clean and the planted rejoin check passes (its tight plant cannot move a bound there, which it now states), but the reorder counters, read at the same later times, counted the voids after the streams (listed miss `station-rates`; the reorder read is back at the arrival times, not yet run at full length) | digitizer 3.840, each of twelve mesh directions 0.960, beamlets 0.533 a port and 1.600 Gb/s in all, 1,024 frames a stream, no void, gap or dropped packet (`runs/rates.md`) | 0dc60d3 (station), a50ac8c (counter reads), bb345fe, a13ca67 |
-| Long groups at the release 1.2 RTL | node long group 23 of 23 (with `top_trim` and its corrected revert count); the four-state run passes; at 5094660 two-link long 76 of 76 and `top_ci` on the synthesized netlist passed; station long group 37 of 38 at a50ac8c, `station_out_of_step` failing (listed miss `station-testbench-long`); Murphi models and their planted faults pass, Ethernet planted faults pass; the planted reset run (`make -C tests/top plant-resets`) and line coverage timed out under load, no verdict (known issue 1) | | 795a3b6 and a50ac8c (RTL of 0dc60d3), 5094660 |
+| Long groups at the release 1.2 RTL | node long group 23 of 23 (with `top_trim` and its corrected revert count); the four-state run passes; at 5094660 two-link long 76 of 76 and `top_ci` on the synthesized netlist passed; station long group 38 of 38 at c3e2af3 (its late node's own source now in a window derived from the digitizer lock time; it failed 37 of 38 at a50ac8c); Murphi models and their planted faults pass, Ethernet planted faults pass; the planted reset run (`make -C tests/top plant-resets`) caught 30 of 32 at d66fb83, both misses traced to the test (a plant text and the parity of a bridge's accesses) and caught on the change at 12978f9; line coverage passes at dcc9884, 94.6 % of 5,508 lines by all testbenches, node testbench alone 83.3 % (listed miss) | | 795a3b6, a50ac8c, c3e2af3, d66fb83, 12978f9, dcc9884 (RTL of 0dc60d3), 5094660 |
 | Lone `TX_CTL` half after a relock (R47) | traced to the station capture, fixed there; both reference-loss scenarios pass with the pin checks on | | 754efab |
 | Specification, interface, review table R1 to R35 | written for the design as built, review states current; floorplan section; training time and copy grant limit derived from the RTL; scatter's scheduler rests | | 06f6070, 8f87d80, 2421dcd, 67053e6 |
 | Murphi models (`make model`) | pass, every planted fault caught | `link` 23.5 M states, `link-states` (message loss, one-way cuts) 27.5 M states, about 2 min each; `reorder` 23,694 states | 14c6ee8 |
-| Reference model | 115 tests pass, in CI | four-node rules for the station testbench, windows for frames cut by a domain reset | 05aff05 |
+| Reference model | 147 tests pass, in CI | four-node rules for the station testbench, windows for frames cut by a domain reset and for a late node's digitizer lock | c3e2af3 |
 | Pin and bank plan, I/O clocking (R13, R14) | met in place and route, in CI | with ECLKSYNCB STOP and CLKDIVF RST driven by the gearing start-up | 9487e99 |
 | Gearing start-up (R25) and primitive models (R26) | pass, in CI | with the sequence skipped 3 of 8 starts corrupt a lane, with it 0 of 8 | 9487e99 |
 | Digitizer port, out of context | met on both grades, LUT share missed | 269.3 / 141.9 MHz grade 8 and 230.7 / 126.2 MHz grade 7 (targets 200 / 100), seed 1; 2,853 LUTs against 1,400 | 8fdcd66 |
@@ -125,7 +125,7 @@ Figures name the commit and run that made them.
 | Host register client | 30 unit tests pass; bring-up replayed at the pins passes, planted IPv4 checksum caught; both in CI | 58 requests, 107 testbench and 66 client checks, 2.56 ms simulated in 74 s; 4 or 5 packets a port over 12 blocks | e6a167f |
 | I/O timing budgets (`doc/io_timing.rst`) | every budget positive on six release 1.2 runs (grade 8 seeds 1 to 4, grade 7 seeds 3 and 4), RGMII receive judged with PHY 0's delay on at the image setting and with the delay off, through the receive trim's DELAYF; CI cases pass, planted receive and transmit skews caught | RGMII receive setup / hold 0.25 / 0.25 ns grade 8, 0.16 / 0.20 ns grade 7 at the image setting and the assumed network delay; transmit 0.47 / 0.37 and 0.50 / 0.40 ns; the same as on the release runs of 67053e6; `runs/io_budget.md` | 0dc60d3 (release runs), ad0a4df |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing, the reorder slot handshake, the weight and table RAM ports and the table handshakes (32 checks; 25 planted faults caught by `make -C tests/top plant-resets` at 7c96f1d; the seven checks that no node test reaches are reached by a directed bench, `make -C tests/top reach`, and their seven plants caught at 28daf89), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle; CI at 570ae27 passed 32 of 32 | 05aff05, 7c96f1d, 570ae27, 28daf89 |
-| Line coverage (`make coverage`, full group) | combined figure met at 09d4cb3, node testbench alone missed (listed); at a50ac8c (RTL of 0dc60d3) its top and station testbenches timed out under load, no verdict (94.6 % of 5,508 lines without them finishing, node alone 81.1 %) | 94.3 % of 5,072 `rtl/` lines with every testbench's CI set, node testbench alone 82.0 % (mesh 61.7 %), 2,821 s on three job slots; three planted inputs caught at bfbec10 | 09d4cb3 (RTL of 67053e6), bfbec10 |
+| Line coverage (`make coverage`, full group) | combined figure met at dcc9884 (RTL of 0dc60d3) and at 09d4cb3, node testbench alone missed (listed); at a50ac8c the top and station testbenches timed out at 5,400 s, since run with more jobs | 94.6 % of 5,508 `rtl/` lines with every testbench's CI set, node testbench alone 83.3 % (mesh 62.0 %), 3,501 s on nine job slots; three planted inputs caught | dcc9884, 09d4cb3 (RTL of 67053e6), bfbec10 |
 | Testbench on the synthesized netlist, four-state node run | pass, full group, again on the netlist of 67053e6 (RAM comparison clean, planted RAM case caught); each seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 1,226 s on a loaded machine); 19 control pin bits never X or Z from 20 us after the last domain reset for 60 us, elaborated RTL in Icarus, with one register request (`runs/netlist.md`) | 4a88c10, 20ab3bb, 09d4cb3 (netlist of 67053e6) |
 | Top-level testbench, long run (`make -C tests/top long`) | pass, 19 of 19, with all 32 bound reset checks, at 09d4cb3 (RTL of 67053e6) and before at f3b3f23 (RTL of d3d3670) | every CI scenario, the reset scenarios with the link and node resets, `top_full`, `top_reset_in_write` | 09d4cb3, f3b3f23 |
 | Defects closed for the release (R29 to R32) | fixed, each with a test that fails on the RTL before the fix | `eth_rx[0]` reset clears itself (control testbench, `top_resets_quiet`); copy grant withdrawn after 512 `link_clk` cycles (scatter `grant_timeout`, two-link `takeover_copy_cut`); sync flag of every block from the loaded numbering (reorder testbench, station `station_reset_link`, `station_reference_loss`, `station_out_of_step` at b3f0bca); training timeout provoked in the two-link testbench, release to running 45.0 blocks against the stated 71 | 57c25a4, 122f9d5, bd3ec54, 019df71 |
@@ -159,16 +159,23 @@ as it stands; each still runs, and the run fails if one of them passes.
    (within nextpnr's model). The runs took 10,600 to 16,400 s each with the
    station rate run and the long groups on the machine, against 3,600 to
    7,000 s at 67053e6, and the repeat 12,195 and 14,151 s. At the release
-   RTL (run at a50ac8c) the station long group passed 37 of 38:
-   `station_out_of_step` fails on eight beamlets of node 3, the node that
-   starts out of step, which flag its own source missing (0x0f against the
-   model's 0x07); it passed at 09d4cb3 (RTL of 67053e6), so it came with
-   the release 1.2 RTL, and its cause is not traced (listed miss
-   `station-testbench-long`). The planted reset run (`make -C tests/top
-   plant-resets`) hit its 3,600 s limit and line coverage timed out in its
-   top and station testbenches, both on a machine with two release runs and
-   the station runs beside them, so neither has a verdict at this RTL (their
-   last passes are at 7c96f1d and 09d4cb3).
+   RTL the station long group passed 38 of 38 at c3e2af3. At a50ac8c it
+   had passed 37 of 38: `station_out_of_step` failed on eight beamlets of
+   node 3, the node that powers up in block 10, which flagged its own
+   source missing in blocks 24 to 31. A probe traced it to port 1 of that
+   node, whose lanes locked in block 27, after the sync frame of block 24
+   (16 blocks after power-up, within the lock time that the specification's
+   alignment rules allow); the model had expected the own source from block
+   24 and now leaves it open up to the first sync at which both ports can
+   have aligned (`tests/station/FINDINGS.md`). The planted reset run
+   (`make -C tests/top plant-resets`, 32 plants) caught 30 at d66fb83: one
+   plant's text no longer matched the RTL, and the far-side bus reset plant
+   fired nothing because every bridge had seen an even number of accesses
+   at the one bus reset of `top_resets_quiet`, which now resets the bus a
+   second time after one link bridge access; both plants were caught on
+   that change (12978f9). Line coverage passes at dcc9884 (94.6 % of 5,508
+   lines), with the station and top CI sets run two and six at a time
+   (they had timed out at 5,400 s one and two at a time).
 2. The mesh links are above their LUT share: 5,814 LUTs a link out of
    context against 3,800 (`runs/mesh.md`, commit 07ca6d0; 7,153 before the
    size reduction). The release netlist (67053e6) has 48,013 LUTs by the
@@ -315,11 +322,11 @@ as it stands; each still runs, and the run fails if one of them passes.
     frequency would pass them.
 19. `bus_clk` can still run off frequency for up to about 13 us (32 `osc_clk`
     cycles) before the supervisor sees the lock loss and stops it (R19).
-20. Release checks with limits. Line coverage (`make coverage` at 09d4cb3,
-    RTL of 67053e6): every testbench's CI set together covers 94.3 % of the
-    5,072 `rtl/` lines that Verilator counts, and the release check is
-    judged on that figure; the node testbench alone covers 82.0 % (81.9 %
-    at 9c9e8de, 81.4 % at bfbec10), below the 90 % that
+20. Release checks with limits. Line coverage (`make coverage` at dcc9884,
+    RTL of 0dc60d3): every testbench's CI set together covers 94.6 % of the
+    5,508 `rtl/` lines that Verilator counts (94.3 % of 5,072 at 09d4cb3),
+    and the release check is judged on that figure; the node testbench
+    alone covers 83.3 % (82.0 % at 09d4cb3, 81.4 % at bfbec10), below the 90 % that
     a literal reading of "the testbench" asks for (listed miss
     `line-coverage-node-testbench`). Its mesh inputs are held low, so the
     link receive side, training and table copies run only in the two-link
@@ -474,17 +481,16 @@ as it stands; each still runs, and the run fails if one of them passes.
     frame starting in the next cycle would give scatter a start and an end
     in one cycle (untested); `dig_status` bit 9 reports the decoder's own
     alignment while the port's `dig_aligned` follows timing.
-35. Checks not finished at the release 1.2 RTL (0dc60d3): the station long
-    group and line coverage were running when the session's results were
-    written and have no verdict here (last full results 19 of 19 and 94.3 %
-    at 09d4cb3); the full planted reset run (`make -C tests/top
-    plant-resets`, 32 plants), the Murphi models and the out-of-context runs
-    of the beamformer, Ethernet ports and mesh link were not rerun. Scatter
-    out of context on grade 7 seed 1 at 0dc60d3: `link_clk` 103.2 MHz
-    (101.1 before), 2,501 LUTs. Done at this RTL: node long group 23 of 23,
-    two-link long 76 of 76, `top_ci` on the netlist, four-state run, the
-    station rate run (`runs/rates.md`) and the scatter planted faults (46
-    caught, 1 equivalent).
+35. Checks at the release 1.2 RTL (0dc60d3) that were not rerun: the
+    Murphi models were run at a50ac8c, the out-of-context runs of the
+    beamformer and mesh link were not rerun (the Ethernet ports were, on
+    seed 1 only, `runs/ethernet.md`). Scatter out of context on grade 7
+    seed 1 at 0dc60d3: `link_clk` 103.2 MHz (101.1 before), 2,501 LUTs.
+    Done at this RTL: node long group 23 of 23, two-link long 76 of 76,
+    station long 38 of 38, `top_ci` on the netlist, four-state run, line
+    coverage, the planted reset run (known issue 1), the station rate run
+    (`runs/rates.md`) and the scatter planted faults (46 caught, 1
+    equivalent).
 36. Four-state run: at 5094660 port 0's confirmed receive delay setting,
     a register with a configuration value and no reset, read unknown in
     the Icarus run of the elaborated RTL, because its load was a
