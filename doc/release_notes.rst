@@ -95,7 +95,7 @@ port 1 of that node locked in block 27, inside that time. The two-link long grou
 the synthesized netlist passed (354 s, its planted beamlet caught), both at
 795a3b6 (RTL of 0dc60d3). The planted reset run caught 30 of 32 plants; the
 two misses came from the test (a plant text and the parity of the accesses
-before a bus reset), and both were caught once it was changed. Line
+before a bus reset), and once it was changed the run caught 32 of 32. Line
 coverage passes: every testbench's CI set covers 94.6 % of the ``rtl/``
 lines, the node testbench alone 83.3 % (listed). The I/O budgets pass on
 the finished release runs. The README's known issues list each open item
