@@ -778,6 +778,9 @@ The state is updated as tests and runs land.
        blocks formed since alignment; run again at a50ac8c with the
        beamformer and port counters read a deadline later, those are clean
        and the planted rejoin check passes, but the reorder counters, read
-       at the same later times, counted the voids after the streams; their
-       read is back at the arrival times, not yet run at full length
-       (listed miss ``station-rates``, ``runs/rates.md``)
+       at the same later times, counted the voids after the streams; at
+       775a3ba, read at the arrival times in a request of their own, they
+       are clean and the rate table passes, but the testbench fails the run
+       on that request, sent two blocks after its window behind the first
+       read; its blocks are moved, not yet run at full length (listed miss
+       ``station-rates``, ``runs/rates.md``)

@@ -86,7 +86,11 @@ rate met; its counter table fails on counters that the testbench reads
 at the wrong time (listed). Run again with the beamformer and port
 counters read a deadline later, those counters are clean, but the reorder
 counters, read at the same later times, counted the voids after the
-streams (listed; the next full-length run must show the corrected read).
+streams. In the third run the reorder counters, read in a request of their
+own at the arrival times, are clean too and the rate table passes, but the
+testbench failed the run because that request went out two blocks after
+its window, behind the first read (listed; its blocks are moved, not yet
+run at full length).
 The station long group passed 38 of 38 (c3e2af3). Its late node's own
 source, whose digitizer lanes may lock up to 14 blocks after its
 ``link_clk`` domain runs, is now left open up to the first sync at which both

@@ -261,17 +261,21 @@ RATE_SEQUENCE = 0x30000
 def rate_requests(four, node):
     """Every counter of the datapath, read once the sources have aligned and again at the end of the window.
 
-    The digitizer, link and reorder counters count at arrival: their
-    first read falls two blocks after the second sync, where the sources
-    align, and the second two blocks before the end of the window, before
-    the digitizer streams end and scatter sends voids (which the reorder
-    buffers count as void blocks and alignment drops when they arrive).
+    The digitizer, link and reorder counters count at arrival: the
+    digitizer and link counters are read two blocks after the second sync,
+    where the sources align, and two blocks before the end of the window,
+    before the digitizer streams end and scatter sends voids (which the
+    reorder buffers count as void blocks and alignment drops when they
+    arrive); the reorder counters six blocks after that sync and eight
+    before the end.
     The beamformer and port counters count a block when it is formed, a
     deadline after its arrival, so both of their reads come a deadline
     later: the first once the last block from before the alignment has
     been formed, and the second four blocks before the first void block
     after the window is formed. A request holds at most 64 commands, so
-    the arrival counters go out in two requests in the same blocks.
+    the reorder counters go out in a request of their own, after the
+    reply to the first read and before the second, since the host sends
+    one request at a time.
     """
     links = [read(link_address(link, 0x010 + 4 * index), label=("link", link, name))
              for link in range(3) for index, name in enumerate(LINK_COUNTERS)]
@@ -286,7 +290,7 @@ def rate_requests(four, node):
     for stage, arrival in (("before", four.per_sync + 2), ("after", four.blocks - 2)):
         for part, commands, block in (
                 ("digitizer and link", digitizer + links, arrival),
-                ("reorder", reorder, arrival),
+                ("reorder", reorder, arrival + (4 if stage == "before" else -6)),
                 ("beamformer and port", beamformer + ports,
                  arrival + four.deadline - (2 if stage == "after" else 0))):
             out.append((block, block + 2, "%s counters %s the rate window" % (part, stage),

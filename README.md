@@ -100,7 +100,7 @@ Figures name the commit and run that made them.
 | Station test source (R39) | built; digitizer testbench 40 of 40 with 14 planted faults caught; station `station_test_source`, `station_test_source_switch` (long) and `station_test_source_lone` (CI); node `top_test_source` (CI), which fails with the source held off | +376 LUTs and +439 flip-flops per digitizer port out of context; `saturations` 11,860 as the model in `top_test_source` | 6ad8cd4, 14c43d1, 61fb8e0 |
 | Closure fixes of releases 1.0 and 1.1 (R40, R41) | `bf` bridge `finish` from a flop, reorder counter enables and node number, timing region stages, link alignment compare, scatter's table read registered; each checked by an assertion or planted fault (scatter planted faults 46 caught, 1 equivalent, with `table_register_bypassed`); whole-node release runs at 0dc60d3 | control grade 7 `bf_clk` 210.9 to 253.7 MHz, reorder grade 7 `link_clk` 110.7 to 122.6 MHz out of context; on the release runs no worst path is in the bridge or scatter's frame buffer read, `bf_clk` 127.75 to 157.78 MHz | 3f6315a, a28a1ea, b2718de, 0dc60d3 |
 | Counters and flow findings (R42 to R46) | copy grant withdrawals and exact skips counted; unit figures counted by instance; drive and slew set on every output; quoted hashes checked; the seven unreached reset checks reached by a directed bench | control +12.6 % LUTs from 231bedb to 67053e6 by instance, over the tenth (known issue 30) | eca8df6, 4e75766, 77219d1, 45f2d4b, 28daf89 |
-| Rates at full length (R48) | unit runs at 156,250 blocks per sync pass; the station run at line rate over 1,024 blocks after alignment passes every beamlet and every rate, with no error counter moved; its rate table failed at 0dc60d3 on the beamformers' `missing_blocks`, read too early by the testbench; run again at a50ac8c with the beamformer and port counters read a deadline later, those are clean and the planted rejoin check passes (its tight plant cannot move a bound there, which it now states), but the reorder counters, read at the same later times, counted the voids after the streams (listed miss `station-rates`; the reorder read is back at the arrival times, not yet run at full length) | digitizer 3.840, each of twelve mesh directions 0.960, beamlets 0.533 a port and 1.600 Gb/s in all, 1,024 frames a stream, no void, gap or dropped packet (`runs/rates.md`) | 0dc60d3 (station), a50ac8c (counter reads), bb345fe, a13ca67 |
+| Rates at full length (R48) | unit runs at 156,250 blocks per sync pass; the station run at line rate over 1,024 blocks after alignment passes every beamlet and every rate at 0dc60d3, a50ac8c and 775a3ba; at 775a3ba its rate table passes with every counter clean (digitizer, link, reorder, beamformer `missing_blocks`, `packets_dropped`), but the run fails the testbench's request window check, as the reorder counter request went out two blocks late behind the first read (listed miss `station-rates`; its blocks are moved, not yet run at full length) | digitizer 3.840, each of twelve mesh directions 0.960, beamlets 0.533 a port and 1.600 Gb/s in all, 1,024 frames a stream, no void, gap or dropped packet (`runs/rates.md`) | 0dc60d3, a50ac8c, 775a3ba (RTL of 0dc60d3), bb345fe, a13ca67 |
 | Long groups at the release 1.2 RTL | node long group 23 of 23 (with `top_trim` and its corrected revert count); the four-state run passes; at 5094660 two-link long 76 of 76 and `top_ci` on the synthesized netlist passed; station long group 38 of 38 at c3e2af3 (its late node's own source now in a window derived from the digitizer lock time; it failed 37 of 38 at a50ac8c); Murphi models and their planted faults pass, Ethernet planted faults pass; the planted reset run (`make -C tests/top plant-resets`) caught 30 of 32 at d66fb83, both misses traced to the test (a plant text and the parity of a bridge's accesses), and 32 of 32 at 12978f9 (83 minutes, four side by side); line coverage passes at dcc9884, 94.6 % of 5,508 lines by all testbenches, node testbench alone 83.3 % (listed miss) | | 795a3b6, a50ac8c, c3e2af3, d66fb83, 12978f9, dcc9884 (RTL of 0dc60d3), 5094660 |
 | Lone `TX_CTL` half after a relock (R47) | traced to the station capture, fixed there; both reference-loss scenarios pass with the pin checks on | | 754efab |
 | Specification, interface, review table R1 to R35 | written for the design as built, review states current; floorplan section; training time and copy grant limit derived from the RTL; scatter's scheduler rests | | 06f6070, 8f87d80, 2421dcd, 67053e6 |

@@ -1,5 +1,26 @@
 # Line coverage of the RTL
 
+## At the release 1.2 RTL (dcc9884, RTL of 0dc60d3)
+
+`python3 scripts/run_checks.py --group full --only line-coverage
+line-coverage-node-testbench line-coverage-planted` in a fresh clone of
+dcc9884, on nine job slots (station CI set two at a time, top CI set six
+at a time), beside the station rate run and the station long group:
+`line-coverage` passed in 3,501 s, `line-coverage-planted` passed and
+`line-coverage-node-testbench` is the listed miss. At a50ac8c, with one and
+two jobs, the station and top testbenches had timed out at 5,400 s.
+
+```
+node testbench alone:    83.3 %  (4587 of 5508 lines)
+all testbenches:         94.6 %  (5213 of 5508 lines)
+  control      node  93.7 %   all  97.4 %   930 lines
+  digitizer    node  85.5 %   all  86.8 %   643 lines
+  ethernet     node  91.5 %   all  91.6 %   1212 lines
+  mesh         node  62.0 %   all  95.2 %   1509 lines
+```
+
+The missed lines of this run were not read one by one.
+
 ## At the release RTL (09d4cb3, RTL of 67053e6)
 
 `make coverage` at 09d4cb3 on three job slots, beside the release runs,

@@ -155,6 +155,34 @@ the arrival times again since (the digitizer and link reads, where the run
 of 0dc60d3 found them clean); that read has not yet been run at full
 length, so the run stays a listed miss (`station-rates`).
 
+### Full run at 775a3ba
+
+`make -C tests/station rates` ran in a fresh clone of 775a3ba (RTL of
+0dc60d3) from 16:15 to 19:40, beside the station long group, the planted
+reset run and line coverage (load 6 to 14). The run of f1d0b84 before it
+had stopped at once: its single request for the digitizer, link and
+reorder counters held 71 reads, over the 64 commands a request may hold.
+At 775a3ba the reorder counters went in a request of their own, with the
+same blocks as the digitizer and link read. Verilator took 12,333 s of
+one core.
+
+`station_rates` failed, only on the testbench's request window check, on
+every node: the reorder request was sent in block 70 against its latest
+block 68, and in block 1,090 against 1,088, because the host sends one
+request at a time and the 43 reads before it took about four blocks to
+answer. Every beamlet matched the model (1,088 a node) and
+`station_planted_rejoin_station_rates` passed. `rate_table.py`, run by
+hand on the capture, passed (`rates pass`): the same rates as the runs
+above, 1,024 frames a stream with no void, gap or missing source, and
+every counter clean across the window on every node: the digitizer, link,
+reorder (every error counter 0, `blocks_accepted` 1,018 to 1,020 between
+the late reads) and beamformer counters (`missing_blocks` 0, 1,016 blocks
+formed) and `packets_dropped` 0.
+
+The reorder request now asks for blocks 70 to 72 and 1,080 to 1,082, after
+the reply to the first read and before the second. That layout has not been
+run at full length, so the run stays a listed miss (`station-rates`).
+
 ## Full sync intervals in the units
 
 Each unit runs alone in its own testbench, fed at the level where the count
