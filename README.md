@@ -26,8 +26,8 @@ The test command is
 
 It runs every check that `scripts/run_checks.py` lists for CI and ends on a
 line `N passed, N failed`. `.ci/run` in a fresh clone with an empty home
-passed 38 of 38 at commit 3c327a0 in about 24 minutes with the station
-rate run beside it, 37 of 37 at 66a2bc6 (and at 490d3d6) in about 29 minutes,
+passed 38 of 38 at commit 1f56af9 in about 20 minutes and at 3c327a0 in
+about 24 minutes, each with a station rate run beside it, 37 of 37 at 66a2bc6 (and at 490d3d6) in about 29 minutes,
 with release place-and-route runs and long test groups beside it, 33 of 33 at 67053e6 in 744 s, and 32 of 32 before the
 parser proof was added (d3d3670, f3b3f23). Every
 check of a stage starts at once, the top-level jobs share one simulator

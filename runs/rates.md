@@ -180,8 +180,12 @@ the late reads) and beamformer counters (`missing_blocks` 0, 1,016 blocks
 formed) and `packets_dropped` 0.
 
 The reorder request now asks for blocks 70 to 72 and 1,080 to 1,082, after
-the reply to the first read and before the second. That layout has not been
-run at full length, so the run stays a listed miss (`station-rates`).
+the reply to the first read and before the second. A run of 1f56af9 was
+read at block 105 (800 us simulated): no testbench check had failed, so
+the digitizer and link, reorder, and beamformer and port requests before
+the window had gone out in their blocks. That run had not finished when
+this record was written, and the layout has no full-length result, so the
+run stays a listed miss (`station-rates`).
 
 ## Full sync intervals in the units
 
