@@ -15,7 +15,9 @@ module async_fifo #(
   input  logic             wr_rst_async,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
-  output logic             wr_full,
+  /* verilator lint_off PROCASSINIT */
+  output logic             wr_full = 1'b0,
+  /* verilator lint_on PROCASSINIT */
   output logic [ADDR_BITS:0] wr_level,
 
   input  logic             rd_clk,
@@ -63,7 +65,9 @@ module async_fifo #(
   logic [ADDR_BITS:0]   wr_ptr_ahead;
   logic [ADDR_BITS:0]   wr_gray_ahead;
   logic [ADDR_BITS:0]   rd_gray_lapped;
-  logic [ADDR_BITS-1:0] wr_addr;
+  /* verilator lint_off PROCASSINIT */
+  logic [ADDR_BITS-1:0] wr_addr = '0;
+  /* verilator lint_on PROCASSINIT */
   logic                 wr_push;
 
   bit_sync #(.WIDTH(ADDR_BITS + 1)) rd_ptr_sync (

@@ -7,10 +7,15 @@ module bit_sync #(
   input  logic             clk,
   input  logic             rst,
   input  logic [WIDTH-1:0] in,
-  output logic [WIDTH-1:0] out
+  /* verilator lint_off PROCASSINIT */
+  output logic [WIDTH-1:0] out = RESET_VALUE
+  /* verilator lint_on PROCASSINIT */
 );
 
-  (* async_reg = "true" *) logic [WIDTH-1:0] meta;
+  // The initial values stand in for the reset where rst is tied low.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [WIDTH-1:0] meta = RESET_VALUE;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -9,13 +9,13 @@ module cfg_stage (
   input  logic [11:0] bridge_addr,
   input  logic [31:0] bridge_wdata,
   output logic        bridge_done,
-  output logic [31:0] bridge_rdata,
-  output logic [7:0]  bridge_status,
+  output logic [31:0] bridge_rdata = '0,
+  output logic [7:0]  bridge_status = '0,
 
   output logic        unit_valid,
-  output logic        unit_write,
-  output logic [11:0] unit_addr,
-  output logic [31:0] unit_wdata,
+  output logic        unit_write = 1'b0,
+  output logic [11:0] unit_addr = '0,
+  output logic [31:0] unit_wdata = '0,
   input  logic        unit_done,
   input  logic [31:0] unit_rdata,
   input  logic [7:0]  unit_status

@@ -9,9 +9,11 @@ module pulse_sync (
   output logic dst_pulse
 );
 
-  logic src_toggle;
+  /* verilator lint_off PROCASSINIT */
+  logic src_toggle = 1'b0;
   logic dst_toggle;
-  logic dst_toggle_seen;
+  logic dst_toggle_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge src_clk or posedge src_rst)
     if (src_rst)        src_toggle <= 1'b0;

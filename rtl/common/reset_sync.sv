@@ -8,7 +8,9 @@ module reset_sync #(
   output logic rst_out
 );
 
-  (* async_reg = "true" *) logic [STAGES-1:0] chain;
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [STAGES-1:0] chain = '1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or posedge rst_in)
     if (rst_in) chain <= '1;

@@ -35,7 +35,7 @@ module control_regs
 
   // straps, synchronized
   input  logic [1:0]        straps,
-  output logic [1:0]        node_id,
+  output logic [1:0]        node_id = '0,
 
   // clock supervisor, synchronized
   input  logic [9:0]        clock_live,
@@ -78,8 +78,8 @@ module control_regs
   localparam int          RX0_HOLD_CYCLES = 16;
 
   // clock_sticky clear handshake
-  logic ack_seen;
-  logic ack_settled;
+  logic ack_seen = 1'b0;
+  logic ack_settled = 1'b0;
   logic clear_idle;
 
   always_ff @(posedge clk) begin

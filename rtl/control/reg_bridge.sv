@@ -31,9 +31,9 @@ module reg_bridge
   input  logic                      dest_clk,
   input  logic                      dest_rst,
   output logic [REGIONS-1:0]        cfg_valid,
-  output logic                      cfg_write,
-  output logic [11:0]               cfg_addr,
-  output logic [31:0]               cfg_wdata,
+  output logic                      cfg_write = 1'b0,
+  output logic [11:0]               cfg_addr = '0,
+  output logic [31:0]               cfg_wdata = '0,
   input  logic [REGIONS-1:0]        cfg_done,
   input  logic [REGIONS-1:0][31:0]  cfg_rdata,
   input  logic [REGIONS-1:0][7:0]   cfg_status
@@ -76,10 +76,10 @@ module reg_bridge
   logic                  pending;
   logic [1:0]            tag;
   logic [1:0]            resp_tag;
-  logic                  held_write;
-  logic [11:0]           held_addr;
-  logic [31:0]           held_wdata;
-  logic [INDEX_BITS-1:0] held_region;
+  logic                  held_write = 1'b0;
+  logic [11:0]           held_addr = '0;
+  logic [31:0]           held_wdata = '0;
+  logic [INDEX_BITS-1:0] held_region = '0;
   logic                  ack_toggle;
 
   bit_sync ack_sync (.clk(bus_clk), .rst(bus_rst), .in(ack_toggle), .out(ack_at_bus));
@@ -120,15 +120,15 @@ module reg_bridge
   logic                     req_at_dest;
   logic                     req_seen;
   logic                     busy;
-  logic [1:0]               active_tag;
+  logic [1:0]               active_tag = '0;
   logic [WATCHDOG_BITS-1:0] watchdog;
-  logic [31:0]              resp_rdata;
-  logic [7:0]               resp_status;
+  logic [31:0]              resp_rdata = '0;
+  logic [7:0]               resp_status = '0;
   logic                     finish;
-  logic [REGIONS-1:0]       active_select;
+  logic [REGIONS-1:0]       active_select = '0;
   logic                     answer_done;
-  logic [31:0]              answer_rdata;
-  logic [7:0]               answer_status;
+  logic [31:0]              answer_rdata = '0;
+  logic [7:0]               answer_status = '0;
 
   bit_sync req_sync (.clk(dest_clk), .rst(far_rst), .in(req_toggle), .out(req_at_dest));
 

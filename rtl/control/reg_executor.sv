@@ -33,12 +33,12 @@ module reg_executor
   // replies
   output logic              reply_valid,
   input  logic              reply_ready,
-  output logic              reply_first,
-  output logic              reply_last,
-  output logic [31:0]       reply_sequence,
-  output logic [47:0]       reply_mac,
-  output logic [31:0]       reply_ip,
-  output logic [15:0]       reply_port,
+  output logic              reply_first = 1'b0,
+  output logic              reply_last = 1'b0,
+  output logic [31:0]       reply_sequence = '0,
+  output logic [47:0]       reply_mac = '0,
+  output logic [31:0]       reply_ip = '0,
+  output logic [15:0]       reply_port = '0,
   output logic [7:0]        reply_opcode,
   output logic [7:0]        reply_status,
   output logic [31:0]       reply_addr,
@@ -48,7 +48,7 @@ module reg_executor
   output logic              access_write,
   output logic [11:0]       access_addr,
   output logic [31:0]       access_wdata,
-  output logic [2:0]        access_region,
+  output logic [2:0]        access_region = '0,
 
   // region 0x00
   output logic              own_valid,
@@ -92,14 +92,14 @@ module reg_executor
   } target_t;
 
   state_t                state;
-  target_t               target;
-  logic [2:0]            target_index;
+  target_t               target = TARGET_NONE;
+  logic [2:0]            target_index = '0;
   logic [TIMER_BITS-1:0] timer;
   logic                  expired;
 
-  logic [7:0]            opcode;
-  logic [31:0]           addr;
-  logic [31:0]           wdata;
+  logic [7:0]            opcode = '0;
+  logic [31:0]           addr = '0;
+  logic [31:0]           wdata = '0;
 
   // region decode
   target_t    decode_target;

@@ -91,15 +91,15 @@ module reply_store #(
 
   // held first command
   logic        held_valid;
-  logic        held_first;
-  logic        held_last;
-  logic [31:0] held_sequence;
-  logic [47:0] held_mac;
-  logic [31:0] held_ip;
-  logic [15:0] held_port;
-  logic [7:0]  held_opcode;
-  logic [31:0] held_addr;
-  logic [31:0] held_wdata;
+  logic        held_first = 1'b0;
+  logic        held_last = 1'b0;
+  logic [31:0] held_sequence = '0;
+  logic [47:0] held_mac = '0;
+  logic [31:0] held_ip = '0;
+  logic [15:0] held_port = '0;
+  logic [7:0]  held_opcode = '0;
+  logic [31:0] held_addr = '0;
+  logic [31:0] held_wdata = '0;
 
   // lookup
   logic [HOSTS-1:0]     key_match;
@@ -252,11 +252,11 @@ module reply_store #(
   // Reply memory: slot s, row r of entry i at {3s + r, i}, rows holding the
   // address, the data, and the opcode with the status.
   logic [31:0]           memory [ROWS];
-  logic                  write_enable;
-  logic [BLOCK_BITS+5:0] write_address;
-  logic [31:0]           write_data;
+  logic                  write_enable = 1'b0;
+  logic [BLOCK_BITS+5:0] write_address = '0;
+  logic [31:0]           write_data = '0;
   logic [BLOCK_BITS+5:0] read_address;
-  logic [31:0]           read_data;
+  logic [31:0]           read_data = '0;
 
   function automatic logic [BLOCK_BITS-1:0] block(input logic [SLOT_BITS-1:0] slot, input logic [1:0] row);
     return {slot, 1'b0} + BLOCK_BITS'(slot) + BLOCK_BITS'(row);

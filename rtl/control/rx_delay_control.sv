@@ -55,8 +55,8 @@ module rx_delay_control #(
   // port 0, tentative and confirmed
   logic [7:0]            confirmed = DEFAULT_SETTING;
   logic                  pending = 1'b0;
-  logic [7:0]            tentative_setting;
-  logic [TIMER_BITS-1:0] timer;
+  logic [7:0]            tentative_setting = '0;
+  logic [TIMER_BITS-1:0] timer = '0;
   logic [7:0]            revert_count = '0;
   logic                  timer_end;
   logic                  revert;

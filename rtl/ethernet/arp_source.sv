@@ -17,14 +17,14 @@ module arp_source (
   output logic        request,
   output logic [10:0] length,
   output logic        abort,
-  output logic [7:0]  frame_byte,
+  output logic [7:0]  frame_byte = '0,
   input  logic        start,
   input  logic        done,
   input  logic [10:0] fetch_index
 );
 
   logic        busy = 1'b0;
-  logic [10:0] fetch;
+  logic [10:0] fetch = '0;
 
   always_ff @(posedge clk)
     if (start)     busy <= 1'b1;
@@ -61,10 +61,10 @@ module arp_source (
   end
 
   // local index, then the byte multiplexer in two stages
-  logic [7:0] header_group [6];
-  logic [2:0] group_select;
-  logic       in_header;
-  logic [7:0] header_byte;
+  logic [7:0] header_group [6] = '{default: '0};
+  logic [2:0] group_select = '0;
+  logic       in_header = 1'b0;
+  logic [7:0] header_byte = '0;
 
   always_ff @(posedge clk) begin
     fetch <= fetch_index;

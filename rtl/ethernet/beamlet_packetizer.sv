@@ -46,42 +46,44 @@ module beamlet_packetizer #(
   input  logic        buffer_reset,
   input  logic        buffer_free,
   input  logic        buffer_slot,
-  output logic        buffer_write_enable,
-  output logic [10:0] buffer_write_address,
-  output logic [15:0] buffer_write_data,
+  output logic        buffer_write_enable = 1'b0,
+  output logic [10:0] buffer_write_address = '0,
+  output logic [15:0] buffer_write_data = '0,
   output logic        buffer_commit
 );
 
   import eth_pkg::*;
 
   // registers
-  logic [47:0] eth_dst_mac;
-  logic [47:0] eth_src_mac;
-  logic [15:0] eth_type;
-  logic [7:0]  ip_version_ihl;
-  logic [7:0]  ip_tos;
-  logic [15:0] ip_total_length;
-  logic [15:0] ip_identification;
-  logic [15:0] ip_flags_fragment;
-  logic [7:0]  ip_ttl;
-  logic [7:0]  ip_protocol;
-  logic [15:0] ip_header_checksum;
-  logic [31:0] ip_src_addr;
-  logic [31:0] ip_dst_addr;
-  logic [15:0] udp_src_port;
-  logic [15:0] udp_dst_port;
-  logic [15:0] udp_length;
-  logic [15:0] udp_checksum;
-  logic [7:0]  app_marker;
-  logic [7:0]  app_version;
-  logic [15:0] app_station_id;
-  logic [7:0]  app_node;
-  logic [7:0]  app_flags;
-  logic [7:0]  app_missing;
-  logic [7:0]  app_spare;
-  logic [63:0] app_bsn;
-  logic [7:0]  field_select;
-  logic        packet_enable;
+  // The node number is not known at configuration, so the registers that
+  // depend on it come up with the node 0 defaults until the node reset.
+  logic [47:0] eth_dst_mac        = {40'h02_00_00_01_00, 8'(PORT)};
+  logic [47:0] eth_src_mac        = {40'h02_00_00_00_00, 8'(PORT)};
+  logic [15:0] eth_type           = 16'h0800;
+  logic [7:0]  ip_version_ihl     = 8'h45;
+  logic [7:0]  ip_tos             = 8'h00;
+  logic [15:0] ip_total_length    = BEAMLET_IP_LENGTH;
+  logic [15:0] ip_identification  = 16'h0000;
+  logic [15:0] ip_flags_fragment  = 16'h4000;
+  logic [7:0]  ip_ttl             = 8'd64;
+  logic [7:0]  ip_protocol        = 8'd17;
+  logic [15:0] ip_header_checksum = 16'h0000;
+  logic [31:0] ip_src_addr        = {8'd10, 8'd0, 8'(PORT), 8'd1};
+  logic [31:0] ip_dst_addr        = {8'd10, 8'd0, 8'(PORT), 8'd2};
+  logic [15:0] udp_src_port       = 16'(4001 + PORT);
+  logic [15:0] udp_dst_port       = 16'd4100;
+  logic [15:0] udp_length         = BEAMLET_UDP_LENGTH;
+  logic [15:0] udp_checksum       = 16'h0000;
+  logic [7:0]  app_marker         = 8'h62;
+  logic [7:0]  app_version        = 8'h01;
+  logic [15:0] app_station_id     = 16'h0000;
+  logic [7:0]  app_node           = 8'h00;
+  logic [7:0]  app_flags          = 8'h00;
+  logic [7:0]  app_missing        = 8'h00;
+  logic [7:0]  app_spare          = 8'h00;
+  logic [63:0] app_bsn            = 64'd0;
+  logic [7:0]  field_select       = 8'h00;
+  logic        packet_enable      = 1'b0;
 
   logic [31:0] packets_sent;
   logic [31:0] packets_dropped;
@@ -172,10 +174,10 @@ module beamlet_packetizer #(
 
   localparam int FIRST_READ_ONLY = R_PACKETS_SENT;
 
-  logic                 access_valid;
-  logic                 access_write;
-  logic [31:0]          access_wdata;
-  logic [REGISTERS-1:0] access_select;
+  logic                 access_valid = 1'b0;
+  logic                 access_write = 1'b0;
+  logic [31:0]          access_wdata = '0;
+  logic [REGISTERS-1:0] access_select = '0;
 
   // The register file below has no domain reset, so the access that feeds its
   // write enables is cleared at a clock edge. An asynchronous clear arriving
@@ -321,12 +323,12 @@ module beamlet_packetizer #(
   localparam int READ_GROUP  = 8;
   localparam int READ_GROUPS = (REGISTERS + READ_GROUP - 1) / READ_GROUP;
 
-  logic [31:0] read_part [READ_GROUPS];
+  logic [31:0] read_part [READ_GROUPS] = '{default: '0};
   logic        answer_valid;
-  logic        answer_write;
-  logic [31:0] answer_wdata;
-  logic        answer_readable;
-  logic        answer_writable;
+  logic        answer_write = 1'b0;
+  logic [31:0] answer_wdata = '0;
+  logic        answer_readable = 1'b0;
+  logic        answer_writable = 1'b0;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < READ_GROUPS; g++) begin
@@ -484,14 +486,14 @@ module beamlet_packetizer #(
     endcase
   endfunction
 
-  logic [15:0] value_total_length;
-  logic [15:0] value_identification;
-  logic [15:0] value_udp_length;
-  logic [7:0]  value_node;
-  logic [7:0]  value_flags;
-  logic [7:0]  value_missing;
-  logic [63:0] value_bsn;
-  logic [15:0] value_checksum;
+  logic [15:0] value_total_length = '0;
+  logic [15:0] value_identification = '0;
+  logic [15:0] value_udp_length = '0;
+  logic [7:0]  value_node = '0;
+  logic [7:0]  value_flags = '0;
+  logic [7:0]  value_missing = '0;
+  logic [63:0] value_bsn = '0;
+  logic [15:0] value_checksum = '0;
   logic [15:0] checksum;
 
   // field values registered, the sources are still for many cycles

@@ -88,9 +88,9 @@ module beamlet_router (
   logic [DELAY-1:0] start_delay;
   logic [DELAY-1:0] end_delay;
   logic [DELAY-1:0] valid_delay;
-  logic [5:0]       word_delay [DELAY];
-  logic [3:0]       beam_delay [DELAY];
-  logic [15:0]      sample_delay [DELAY];
+  logic [5:0]       word_delay [DELAY] = '{default: '0};
+  logic [3:0]       beam_delay [DELAY] = '{default: '0};
+  logic [15:0]      sample_delay [DELAY] = '{default: '0};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -15,17 +15,17 @@ module beamlet_source (
   output logic        request,
   output logic [10:0] length,
   output logic        abort,
-  output logic [7:0]  frame_byte,
+  output logic [7:0]  frame_byte = '0,
   input  logic        start,
   input  logic        done,
   input  logic [10:0] fetch_index
 );
 
   logic        busy = 1'b0;
-  logic [10:0] fetch;
+  logic [10:0] fetch = '0;
   logic intact = 1'b0;
-  logic [1:0]  high_byte;
-  logic [15:0] read_word;
+  logic [1:0]  high_byte = '0;
+  logic [15:0] read_word = '0;
 
   always_ff @(posedge clk) begin
     if (start) begin

@@ -112,7 +112,7 @@ module command_fifo #(
   logic        begin_in;
   logic        write_in;
   logic [6:0]  offset_in;
-  logic [71:0] data_in;
+  logic [71:0] data_in = '0;
   logic        end_in;
   logic        ok_in;
   logic [6:0]  entries_in;
@@ -170,9 +170,9 @@ module command_fifo #(
   assign fill = used + pointer_t'(offset_in);
 
   // RAM write port, no asynchronous reset
-  logic                 ram_write;
-  logic [ADDR_BITS-1:0] ram_write_address;
-  logic [71:0]          ram_write_data;
+  logic                 ram_write = 1'b0;
+  logic [ADDR_BITS-1:0] ram_write_address = '0;
+  logic [71:0]          ram_write_data = '0;
 
   always_ff @(posedge write_clk) begin
     ram_write <= 1'b0;
@@ -229,7 +229,7 @@ module command_fifo #(
   state_t               state;
   pointer_t             published_gray_at_read;
   logic                 available;
-  logic [71:0]          ram_read_data;
+  logic [71:0]          ram_read_data = '0;
   logic [6:0]           count;
   logic [6:0]           remaining;
 

@@ -134,9 +134,9 @@ module eth_ports (
   logic [2:0]        stage_start;
   logic [2:0]        stage_valid;
   logic [2:0]        stage_block_end;
-  logic [2:0][5:0]   stage_word_index;
-  logic [2:0][3:0]   stage_beam;
-  logic [2:0][15:0]  stage_sample;
+  logic [2:0][5:0]   stage_word_index = '0;
+  logic [2:0][3:0]   stage_beam = '0;
+  logic [2:0][15:0]  stage_sample = '0;
 
   always_ff @(posedge bf_clk or posedge bf_rst)
     if (bf_rst) begin

@@ -23,9 +23,9 @@ module eth_tx_mac #(
   input  logic [10:0]        source_length [SOURCES],
   input  logic [SOURCES-1:0] source_abort,
   input  logic [7:0]         source_byte [SOURCES],
-  output logic [SOURCES-1:0] source_start,
-  output logic [SOURCES-1:0] source_done,
-  output logic [10:0]        fetch_index,
+  output logic [SOURCES-1:0] source_start = '0,
+  output logic [SOURCES-1:0] source_done = '0,
+  output logic [10:0]        fetch_index = '0,
 
   output logic [3:0]         txd_rise,
   output logic [3:0]         txd_fall,

@@ -29,7 +29,7 @@ module reply_source (
   output logic        request,
   output logic [10:0] length,
   output logic        abort,
-  output logic [7:0]  frame_byte,
+  output logic [7:0]  frame_byte = '0,
   input  logic        start,
   input  logic        done,
   input  logic [10:0] fetch_index
@@ -126,7 +126,7 @@ module reply_source (
 
   // header bytes
   logic [7:0]  header [REPLY_HEADER_BYTES];
-  logic [10:0] fetch;
+  logic [10:0] fetch = '0;
   logic [10:0] payload_index;
 
   always_comb begin
@@ -167,12 +167,12 @@ module reply_source (
 
   // Local index, then the header multiplexer in two stages alongside the RAM
   // and its output register, then the lane.
-  logic [1:0]  in_header;
-  logic [1:0]  lane [2];
-  logic [7:0]  header_group [6];
-  logic [2:0]  group_select;
-  logic [7:0]  header_byte;
-  logic [31:0] read_word;
+  logic [1:0]  in_header = '0;
+  logic [1:0]  lane [2] = '{default: '0};
+  logic [7:0]  header_group [6] = '{default: '0};
+  logic [2:0]  group_select = '0;
+  logic [7:0]  header_byte = '0;
+  logic [31:0] read_word = '0;
 
   always_ff @(posedge clk) begin
     fetch        <= fetch_index;

@@ -28,24 +28,24 @@ module reply_writer (
   input  logic        write_reset,
   input  logic        write_free,
   input  logic        write_slot,
-  output logic        write_enable,
-  output logic [8:0]  write_address,
-  output logic [31:0] write_data,
-  output logic        write_commit,
+  output logic        write_enable = 1'b0,
+  output logic [8:0]  write_address = '0,
+  output logic [31:0] write_data = '0,
+  output logic        write_commit = 1'b0,
 
   // per slot reply address and count
-  output logic [47:0] slot_mac [2],
-  output logic [31:0] slot_ip [2],
-  output logic [15:0] slot_port [2],
-  output logic [6:0]  slot_count [2]
+  output logic [47:0] slot_mac [2] = '{default: '0},
+  output logic [31:0] slot_ip [2] = '{default: '0},
+  output logic [15:0] slot_port [2] = '{default: '0},
+  output logic [6:0]  slot_count [2] = '{default: '0}
 );
 
-  logic        open;
-  logic [2:0]  phase;
-  logic        closing;
-  logic [6:0]  count;
-  logic        entry_last;
-  logic [31:0] entry_words [4];
+  logic        open = 1'b0;
+  logic [2:0]  phase = '0;
+  logic        closing = 1'b0;
+  logic [6:0]  count = '0;
+  logic        entry_last = 1'b0;
+  logic [31:0] entry_words [4] = '{default: '0};
   logic        accept;
   logic        keep;
 

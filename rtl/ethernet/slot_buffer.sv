@@ -27,7 +27,7 @@ module slot_buffer #(
   output logic                 read_available,
   output logic                 read_slot,
   input  logic [SLOT_BITS:0]   read_address,
-  output logic [WIDTH-1:0]     read_data,
+  output logic [WIDTH-1:0]     read_data = '0,
   input  logic                 read_release
 );
 

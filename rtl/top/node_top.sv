@@ -147,9 +147,9 @@ module node_top
   logic [2:0][23:0] peer_blocks_per_sync;
   logic [2:0][5:0]  peer_deadline;
   logic             peer_timing_load;
-  logic [63:0]      peer_timing_next_sync_bsn;
-  logic [23:0]      peer_timing_blocks_per_sync;
-  logic [5:0]       peer_timing_deadline;
+  logic [63:0]      peer_timing_next_sync_bsn = '0;
+  logic [23:0]      peer_timing_blocks_per_sync = '0;
+  logic [5:0]       peer_timing_deadline = '0;
   logic [2:0]       links_running;
 
   // The offer is registered between the links at the right edge and the
@@ -547,13 +547,13 @@ module node_top
   // each source by one cycle, and the mesh receivers near the right edge no
   // longer drive the window checks in the middle of the die directly.
   logic [3:0]       blk_start;
-  logic [3:0][31:0] blk_bsn;
-  logic [3:0][7:0]  blk_version;
+  logic [3:0][31:0] blk_bsn = '0;
+  logic [3:0][7:0]  blk_version = '0;
   logic [3:0]       blk_word_valid;
-  logic [3:0][5:0]  blk_word_index;
-  logic [3:0][95:0] blk_word;
+  logic [3:0][5:0]  blk_word_index = '0;
+  logic [3:0][95:0] blk_word = '0;
   logic [3:0]       blk_end;
-  logic [3:0]       blk_good;
+  logic [3:0]       blk_good = '0;
   logic [3:0]       blk_void;
 
   always_ff @(posedge link_clk or posedge link_rst)
@@ -733,9 +733,9 @@ module node_top
   // Table versions staged at the reorder buffers like their block timing.
   // The stage makes an arm or a copy take effect there one cycle later, and
   // an arm is always at least a block ahead of its switch BSN.
-  logic [7:0]  reorder_version_old;
-  logic [7:0]  reorder_version_new;
-  logic [31:0] reorder_version_switch_bsn;
+  logic [7:0]  reorder_version_old = '0;
+  logic [7:0]  reorder_version_new = '0;
+  logic [31:0] reorder_version_switch_bsn = '0;
 
   always_ff @(posedge link_clk) begin
     reorder_version_old        <= version_old;

@@ -14,12 +14,12 @@ module timing_copy (
   input  logic        source_from_host,
 
   output logic        block_strobe,
-  output logic [63:0] block_bsn,
+  output logic [63:0] block_bsn = '0,
   output logic        block_sync,
   output logic        timing_valid,
-  output logic [5:0]  deadline,
-  output logic [23:0] blocks_per_sync,
-  output logic [63:0] next_sync_bsn,
+  output logic [5:0]  deadline = '0,
+  output logic [23:0] blocks_per_sync = '0,
+  output logic [63:0] next_sync_bsn = '0,
   output logic        timing_from_host
 );
 
