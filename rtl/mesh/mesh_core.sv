@@ -329,7 +329,7 @@ module mesh_core
   // Training messages start only from the second block of an interval to the
   // third block before its end while our timing is valid, so the next sync
   // BSN they carry is taken before the PPS that would make it stale.
-  logic [31:0] blocks_to_sync;
+  logic [31:0] blocks_to_sync = '0;
   logic        message_allowed;
 
   always_ff @(posedge link_clk)

@@ -44,7 +44,7 @@ module mesh_delay_control #(
   output logic [3:0]      delay_loadn,
   output logic [3:0]      delay_move,
   output logic [3:0]      delay_direction,
-  output logic [3:0][6:0] taps,
+  output logic [3:0][6:0] taps = '0,
 
   output logic            scanning,
   output logic            lane_restart,
@@ -64,7 +64,7 @@ module mesh_delay_control #(
   localparam logic signed [6:0] LIMIT_DOWN = -7'(TRACK_LIMIT - 1);
 
   // clock lane votes and activity
-  logic [3:0] votes_now;
+  logic [3:0] votes_now = '0;
   logic       votes_valid;
   logic       clock_moving;
 
@@ -100,13 +100,13 @@ module mesh_delay_control #(
   logic                 measure;
   logic                 watch;
   logic                 clear;
-  logic                 counted;
-  logic [VOTE_BITS-1:0] balance_a;
-  logic [VOTE_BITS-1:0] balance_b;
-  logic [2:0]           lane_seen;
-  logic [2:0]           lane_spoilt;
-  logic                 phase_a;
-  logic                 phase_b;
+  logic                 counted = 1'b0;
+  logic [VOTE_BITS-1:0] balance_a = '0;
+  logic [VOTE_BITS-1:0] balance_b = '0;
+  logic [2:0]           lane_seen = '0;
+  logic [2:0]           lane_spoilt = '0;
+  logic                 phase_a = 1'b0;
+  logic                 phase_b = 1'b0;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -136,7 +136,7 @@ module mesh_delay_control #(
   logic [3:0] move_mask;
   logic       move_down;
   logic [1:0] move_phase;
-  logic [3:0] moving;
+  logic [3:0] moving = '0;
   logic       move_busy;
   logic       load_taps;
   logic       direction;
@@ -191,9 +191,9 @@ module mesh_delay_control #(
 
   state_t                state;
   logic [COUNT_BITS-1:0] count;
-  logic [STEP_BITS-1:0]  step;
-  logic [1:0]            step_moves;
-  logic [1:0]            lane;
+  logic [STEP_BITS-1:0]  step = '0;
+  logic [1:0]            step_moves = '0;
+  logic [1:0]            lane = '0;
   logic [1:0]            tap_index;
   logic                  scan_requested;
   logic                  last_step;
@@ -205,17 +205,17 @@ module mesh_delay_control #(
   assign clear     = state == S_LEAD || state == S_STEP || (state == S_DONE && count == '0);
 
   // eyes of the data lanes and the edge of the clock lane
-  logic [2:0]                in_run;
-  logic [2:0][STEP_BITS-1:0] run_start;
-  logic                      side_known;
-  logic                      side_a;
-  logic [STEP_BITS-1:0]      side_step;
-  logic                      candidate;
-  logic [6:0]                candidate_tap;
-  logic                      closer;
-  logic [3:0]                have;
-  logic [3:0][6:0]           targets;
-  logic                      edge_a_low;
+  logic [2:0]                in_run = '0;
+  logic [2:0][STEP_BITS-1:0] run_start = '0;
+  logic                      side_known = 1'b0;
+  logic                      side_a = 1'b0;
+  logic [STEP_BITS-1:0]      side_step = '0;
+  logic                      candidate = 1'b0;
+  logic [6:0]                candidate_tap = '0;
+  logic                      closer = 1'b0;
+  logic [3:0]                have = '0;
+  logic [3:0][6:0]           targets = '0;
+  logic                      edge_a_low = 1'b0;
 
   // the shared judge of lane `lane`
   logic                 good;
@@ -227,14 +227,14 @@ module mesh_delay_control #(
   assign last  = good ? step : step - 1'b1;
 
   // tracking
-  logic              track_a;
-  logic              track_b;
+  logic              track_a = 1'b0;
+  logic              track_b = 1'b0;
   logic              track_up;
   logic              track_room;
   logic              track_move;
-  logic signed [6:0] correction;
+  logic signed [6:0] correction = '0;
   logic              limit_hit;
-  logic              window_full;
+  logic              window_full = 1'b0;
 
   assign track_up   = track_a ? edge_a_low : !edge_a_low;
   assign track_room = track_up ? (taps[0] != 7'd127 && taps[1] != 7'd127 && taps[2] != 7'd127 && taps[3] != 7'd127)

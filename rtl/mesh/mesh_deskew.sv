@@ -34,9 +34,9 @@ module mesh_deskew #(
   input  logic [LANES-1:0]      lane_error,
 
   output logic                  char_valid,
-  output logic [LANES-1:0]      char_control,
-  output logic [LANES-1:0][7:0] char_data,
-  output logic [LANES-1:0]      char_error,
+  output logic [LANES-1:0]      char_control = '0,
+  output logic [LANES-1:0][7:0] char_data = '0,
+  output logic [LANES-1:0]      char_error = '0,
   output logic                  deskewed
 );
 
@@ -55,7 +55,7 @@ module mesh_deskew #(
   localparam int WIDTH      = STAMP_BITS + 13;
 
   // reset at a clock edge, because it is written to RAM
-  logic [STAMP_BITS-1:0] now;
+  logic [STAMP_BITS-1:0] now = '0;
 
   always_ff @(posedge clk)
     if (rst) now <= '0;

@@ -16,9 +16,9 @@ module mesh_gear_receive (
   output logic [3:0][7:0] word
 );
 
-  logic [3:0][3:0] bits_now;
-  logic [3:0][3:0] bits_before;
-  logic            second;
+  logic [3:0][3:0] bits_now = '0;
+  logic [3:0][3:0] bits_before = '0;
+  logic            second = 1'b0;
   logic [3:0][7:0] pair;
 
   always_ff @(posedge link_io_clk) begin

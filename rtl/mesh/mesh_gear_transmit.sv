@@ -21,7 +21,7 @@ module mesh_gear_transmit #(
 
   input  logic            link_io_clk,
   input  logic            link_io_rst,
-  output logic [2:0][3:0] lane_bits
+  output logic [2:0][3:0] lane_bits = '0
 );
 
   localparam logic [7:0]  K28_5     = 8'hBC;
@@ -37,9 +37,9 @@ module mesh_gear_transmit #(
   assign tx_take = pattern[0] && !hold;
 
   // take, encode, pair
-  logic            taken;
-  logic [2:0]      taken_k;
-  logic [2:0][7:0] taken_data;
+  logic            taken = 1'b0;
+  logic [2:0]      taken_k = '0;
+  logic [2:0][7:0] taken_data = '0;
 
   always_ff @(posedge link_clk)
     if (tx_take) begin
@@ -48,7 +48,7 @@ module mesh_gear_transmit #(
     end
 
   logic [2:0][9:0] code;
-  logic [2:0]      disparity;
+  logic [2:0]      disparity = '0;
   logic [2:0]      disparity_next;
 
   for (genvar lane = 0; lane < 3; lane++) begin : encoders
@@ -61,8 +61,8 @@ module mesh_gear_transmit #(
     );
   end
 
-  logic            second;
-  logic [2:0][9:0] first_code;
+  logic            second = 1'b0;
+  logic [2:0][9:0] first_code = '0;
   logic            write;
   logic [59:0]     write_data;
 
@@ -118,7 +118,7 @@ module mesh_gear_transmit #(
   logic [2:0]                          phase;
   logic                                running;
   logic [$clog2(PRIME_CYCLES + 1)-1:0] prime;
-  logic [2:0][19:0]                    shift;
+  logic [2:0][19:0]                    shift = '0;
   logic                                load;
   logic                                sending;
 

@@ -24,7 +24,7 @@ module mesh_idle (
   assign tx_lane_words = {3{idle[3:0]}};
   assign tx_clock_word = 4'b0101;
 
-  (* keep *) logic [3:0][3:0] rx_held;
+  (* keep *) logic [3:0][3:0] rx_held = '0;
 
   always_ff @(posedge link_io_clk)
     rx_held <= rx_words;

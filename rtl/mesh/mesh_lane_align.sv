@@ -23,15 +23,15 @@ module mesh_lane_align #(
   input  logic       word_valid,
   input  logic [7:0] word,
 
-  output logic       char_valid,
-  output logic [7:0] char_data,
-  output logic       char_control,
-  output logic       char_error,
+  output logic       char_valid = 1'b0,
+  output logic [7:0] char_data = '0,
+  output logic       char_control = 1'b0,
+  output logic       char_error = 1'b0,
   output logic       locked,
   output logic       disturbed
 );
 
-  logic [23:0] history;
+  logic [23:0] history = '0;
   logic        fresh;
 
   always_ff @(posedge clk)
@@ -65,7 +65,7 @@ module mesh_lane_align #(
   logic [4:0] cut;
   logic       emit;
   logic       jump_pending;
-  logic [3:0] jump;
+  logic [3:0] jump = '0;
   logic       epoch;
 
   assign emit = cut <= 5'd14;
@@ -85,7 +85,7 @@ module mesh_lane_align #(
   // Two steps of 2:1 and 4:1 take fewer LUTs than one 8:1 multiplexer per bit.
   logic [23:8] paired;
   logic [1:0]  position;
-  logic [9:0]  code;
+  logic [9:0]  code = '0;
   logic        code_valid;
 
   assign paired   = cut[0] ? history[22:7] : history[23:8];
@@ -106,9 +106,9 @@ module mesh_lane_align #(
 
   // distance from the cut to the comma, in bits modulo 10
   logic       found;
-  logic [2:0] found_position;
-  logic [4:0] found_cut;
-  logic       found_epoch;
+  logic [2:0] found_position = '0;
+  logic [4:0] found_cut = '0;
+  logic       found_epoch = 1'b0;
   logic [4:0] distance_raw;
   logic [3:0] distance;
 
@@ -136,7 +136,7 @@ module mesh_lane_align #(
   logic [$clog2(LOSE_COMMAS + 1)-1:0]         stray_commas;
   logic [$clog2(GAP_CHARACTERS + 1)-1:0]      gap;
   logic                                       gap_limit;
-  logic                                       disparity_known;
+  logic                                       disparity_known = 1'b0;
 
   assign judged = found && found_epoch == epoch && !jump_pending;
   assign at_cut = distance == 4'd0;
@@ -206,7 +206,7 @@ module mesh_lane_align #(
   logic       decoded_control;
   logic       decoded_code_error;
   logic       decoded_disparity_error;
-  logic       disparity;
+  logic       disparity = 1'b0;
   logic       disparity_next;
 
   dig_decode_8b10b decoder (

@@ -11,13 +11,13 @@ module mesh_lane_fifo #(
   input  logic [WIDTH-1:0] write_data,
   input  logic             read,
   output logic [WIDTH-1:0] head,
-  output logic             empty,
-  output logic             full
+  output logic             empty = 1'b1,
+  output logic             full = 1'b0
 );
 
   logic [WIDTH-1:0]   storage [1 << ADDR_BITS];
-  logic [ADDR_BITS:0] write_pointer;
-  logic [ADDR_BITS:0] read_pointer;
+  logic [ADDR_BITS:0] write_pointer = '0;
+  logic [ADDR_BITS:0] read_pointer = '0;
   logic               push;
   logic               pop;
 
@@ -31,8 +31,8 @@ module mesh_lane_fifo #(
   assign head = storage[read_pointer[ADDR_BITS-1:0]];
 
   // The pointers one ahead are kept in registers, so a late pop only selects.
-  logic [ADDR_BITS:0] write_ahead;
-  logic [ADDR_BITS:0] read_ahead;
+  logic [ADDR_BITS:0] write_ahead = (ADDR_BITS + 1)'(1);
+  logic [ADDR_BITS:0] read_ahead = (ADDR_BITS + 1)'(1);
   logic [ADDR_BITS:0] write_next;
   logic [ADDR_BITS:0] read_next;
 

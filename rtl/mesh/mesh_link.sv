@@ -91,8 +91,8 @@ module mesh_link
   input  logic [11:0] cfg_addr,
   input  logic [31:0] cfg_wdata,
   output logic        cfg_done,
-  output logic [31:0] cfg_rdata,
-  output logic [7:0]  cfg_status
+  output logic [31:0] cfg_rdata = '0,
+  output logic [7:0]  cfg_status = '0
 );
 
   logic            rx_char_valid;
@@ -115,9 +115,9 @@ module mesh_link
   // read multiplexer of the counters made the longest link_clk path of the
   // node. The bridge waits up to 16 cycles for an answer, and this adds two.
   logic        access_valid;
-  logic        access_write;
-  logic [11:0] access_addr;
-  logic [31:0] access_wdata;
+  logic        access_write = 1'b0;
+  logic [11:0] access_addr = '0;
+  logic [31:0] access_wdata = '0;
   logic        answer_done;
   logic [31:0] answer_rdata;
   logic [7:0]  answer_status;
@@ -176,10 +176,10 @@ module mesh_link
   // scatter and the snapshot compares these fields in the cycle they arrive.
   // Snapshots only check that the fields stayed the same, so a cycle of
   // delay is harmless.
-  logic [7:0]  table_active_stage;
-  logic [7:0]  table_pending_stage;
-  logic        table_armed_stage;
-  logic [63:0] table_switch_stage;
+  logic [7:0]  table_active_stage = '0;
+  logic [7:0]  table_pending_stage = '0;
+  logic        table_armed_stage = 1'b0;
+  logic [63:0] table_switch_stage = '0;
 
   always_ff @(posedge link_clk) begin
     table_active_stage  <= table_active_version;

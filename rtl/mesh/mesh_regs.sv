@@ -16,7 +16,7 @@ module mesh_regs
   input  logic [11:0] cfg_addr,
   input  logic [31:0] cfg_wdata,
   output logic        cfg_done,
-  output logic [31:0] cfg_rdata,
+  output logic [31:0] cfg_rdata = '0,
   output logic [7:0]  cfg_status,
 
   output logic        enable,
@@ -63,8 +63,8 @@ module mesh_regs
   // counter 0 after a reset, and until its first turn a counter reads its
   // pending count alone.
   logic [COUNTERS-1:0]       events;
-  logic [COUNTERS-1:0][3:0]  pending;
-  logic                      first_pass;
+  logic [COUNTERS-1:0][3:0]  pending = '0;
+  logic                      first_pass = 1'b1;
   logic [31:0]               memory [16];
   logic [3:0]                turn = '0;
   logic [31:0]               turn_value;
@@ -134,13 +134,13 @@ module mesh_regs
   // still returns the value at the time of the access, and the counter RAM
   // read and the adder no longer share one cycle.
   logic        answer;
-  logic [7:0]  answer_status;
-  logic        answer_write;
-  logic [31:0] answer_wdata;
-  logic        answer_counter;
-  logic [31:0] answer_memory;
-  logic [3:0]  answer_pending;
-  logic [31:0] answer_value;
+  logic [7:0]  answer_status = '0;
+  logic        answer_write = 1'b0;
+  logic [31:0] answer_wdata = '0;
+  logic        answer_counter = 1'b0;
+  logic [31:0] answer_memory = '0;
+  logic [3:0]  answer_pending = '0;
+  logic [31:0] answer_value = '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

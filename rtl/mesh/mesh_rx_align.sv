@@ -37,11 +37,11 @@ module mesh_rx_align
 
   // reorder write port
   output logic        rx_blk_start,
-  output logic [31:0] rx_blk_bsn,
-  output logic [7:0]  rx_blk_version,
+  output logic [31:0] rx_blk_bsn = '0,
+  output logic [7:0]  rx_blk_version = '0,
   output logic        rx_blk_word_valid,
-  output logic [5:0]  rx_blk_word_index,
-  output logic [95:0] rx_blk_word,
+  output logic [5:0]  rx_blk_word_index = '0,
+  output logic [95:0] rx_blk_word = '0,
   output logic        rx_blk_end,
   output logic        rx_blk_good,
   output logic        rx_blk_void,
@@ -56,9 +56,9 @@ module mesh_rx_align
   logic        have_sync;
   logic        need_interval;
   logic [23:0] count;
-  logic [31:0] expected_bsn;
+  logic [31:0] expected_bsn = '0;
   logic        start_passed;
-  logic        frame_match;
+  logic        frame_match = 1'b0;
   logic        frame_sync;
   logic        frame_void;
   logic [10:0] silence;
@@ -82,7 +82,7 @@ module mesh_rx_align
   // end, a timeout or while inactive, and no header or frame end follows any
   // of these in the next cycle, so the flop equals the compare wherever it is
   // used, checked below.
-  logic count_at_sync;
+  logic count_at_sync = 1'b0;
 
   always_ff @(posedge clk)
     count_at_sync <= count == blocks_per_sync;

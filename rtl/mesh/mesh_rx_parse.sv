@@ -25,13 +25,13 @@ module mesh_rx_parse
 
   // frames
   output logic        header_valid,
-  output logic [31:0] header_bsn,
+  output logic [31:0] header_bsn = '0,
   output logic        header_sync,
   output logic        header_void,
-  output logic [7:0]  header_version,
+  output logic [7:0]  header_version = '0,
   output logic        word_valid,
-  output logic [5:0]  word_index,
-  output logic [95:0] word,
+  output logic [5:0]  word_index = '0,
+  output logic [95:0] word = '0,
   output logic        frame_end,
   output logic        frame_good,
   output logic        frame_header_seen,
@@ -51,8 +51,8 @@ module mesh_rx_parse
   output logic [2:0]  header_char_index,
   output logic [2:0][7:0] header_char,
   output logic        table_write,
-  output logic [6:0]  table_row,
-  output logic [20:0] table_data,
+  output logic [6:0]  table_row = '0,
+  output logic [20:0] table_data = '0,
 
   output logic        code_error_event
 );
@@ -96,7 +96,7 @@ module mesh_rx_parse
   // Input stage. Each character is registered with its control decode, so
   // the parser's paths start at local flops and not at the front end's.
   logic            char_valid;
-  logic [2:0][7:0] char_data;
+  logic [2:0][7:0] char_data = '0;
   logic            start_frame;
   logic            start_credit;
   logic            start_message;
@@ -132,22 +132,22 @@ module mesh_rx_parse
   logic [8:0]  index;
   logic [8:0]  index_next;
   logic        bad;
-  logic [31:0] crc;
+  logic [31:0] crc = '0;
   logic [31:0] crc_next;
-  logic [1:0]  source;
+  logic [1:0]  source = '0;
   logic [7:0]  flags;
   logic        at_length;
-  logic [79:0] assembly;
-  logic [5:0]  word_count;
+  logic [79:0] assembly = '0;
+  logic [5:0]  word_count = '0;
   logic [1:0]  phase;
   logic        char_bad;
-  logic [31:0] credit_bytes;
-  logic [7:0]  credit_partial;
-  logic [1:0]  message_source;
-  logic [7:0]  message_flags;
-  logic [63:0] message_next_sync;
-  logic [7:0]  message_deadline;
-  logic [23:0] message_bps;
+  logic [31:0] credit_bytes = '0;
+  logic [7:0]  credit_partial = '0;
+  logic [1:0]  message_source = '0;
+  logic [7:0]  message_flags = '0;
+  logic [63:0] message_next_sync = '0;
+  logic [7:0]  message_deadline = '0;
+  logic [23:0] message_bps = '0;
   logic        message_char_load;
   logic        frame_closes;
   logic        message_closes;
@@ -432,8 +432,8 @@ module mesh_rx_parse
   // their character. The fields are compared only at the end of the message,
   // and the stage keeps the character decode off the path to the field
   // registers, which sit with their readers.
-  logic [3:0]       message_char_index;
-  logic [2:0][7:0]  message_char;
+  logic [3:0]       message_char_index = '0;
+  logic [2:0][7:0]  message_char = '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) message_char_load <= 1'b0;

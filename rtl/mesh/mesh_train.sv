@@ -53,9 +53,9 @@ module mesh_train
   output logic        takeover_message,
 
   output logic        peer_load,
-  output logic [63:0] peer_next_sync_bsn,
+  output logic [63:0] peer_next_sync_bsn = '0,
   output logic [23:0] peer_blocks_per_sync,
-  output logic [5:0]  peer_deadline
+  output logic [5:0]  peer_deadline = '0
 );
 
   localparam logic [1:0] DOWN     = 2'd0;

@@ -28,37 +28,37 @@ module mesh_train_copy (
   input  logic        copy_grant,
   output logic        copy_write,
   output logic [7:0]  copy_addr,
-  output logic [6:0]  copy_data,
+  output logic [6:0]  copy_data = '0,
   output logic        copy_commit,
-  output logic [7:0]  copy_active_version,
-  output logic [7:0]  copy_pending_version,
-  output logic        copy_armed,
-  output logic [63:0] copy_switch_bsn
+  output logic [7:0]  copy_active_version = '0,
+  output logic [7:0]  copy_pending_version = '0,
+  output logic        copy_armed = 1'b0,
+  output logic [63:0] copy_switch_bsn = '0
 );
 
   // Rows are read only while copying, with the request held, and written
   // only without it, a cycle after the table byte, so reads and writes never
   // meet.
   (* no_rw_check *) logic [20:0] rows [128];
-  logic [20:0] row_data;
+  logic [20:0] row_data = '0;
   logic        capturing;
   logic        copied;
   logic        copying;
   logic        reading;
   logic [7:0]  read_count;
-  logic [6:0]  read_row;
-  logic [1:0]  read_lane;
-  logic [1:0]  data_lane;
+  logic [6:0]  read_row = '0;
+  logic [1:0]  read_lane = '0;
+  logic [1:0]  data_lane = '0;
   logic        data_due;
-  logic [7:0]  data_addr;
+  logic [7:0]  data_addr = '0;
 
   // Writes are enabled only for a message that started while unlocked, so a
   // held copy is never overwritten and a locked copy is always whole. They
   // pass through registers without an asynchronous reset, because they
   // drive the EBR write port.
-  logic        row_write;
-  logic [6:0]  row_address;
-  logic [20:0] row_input;
+  logic        row_write = 1'b0;
+  logic [6:0]  row_address = '0;
+  logic [20:0] row_input = '0;
 
   always_ff @(posedge clk)
     if (rst) row_write <= 1'b0;

@@ -53,7 +53,7 @@ module mesh_tx_frame
 
   // store read port, data one cycle after the enable
   output logic        read_enable,
-  output logic [6:0]  read_addr,
+  output logic [6:0]  read_addr = '0,
   input  logic [95:0] read_data,
 
   output logic        frame_event,
@@ -94,17 +94,17 @@ module mesh_tx_frame
 
   unit_t       unit;
   logic [8:0]  index;
-  logic [31:0] crc;
-  logic [95:0] word;
-  logic [6:0]  word_count;
+  logic [31:0] crc = '0;
+  logic [95:0] word = '0;
+  logic [6:0]  word_count = 7'd1;
 
   // latched unit fields
-  logic [31:0] frame_bsn;
-  logic        frame_sync;
-  logic [7:0]  frame_version;
-  logic        frame_slot;
-  logic [47:0] credit_bytes;
-  logic        message_buffer;
+  logic [31:0] frame_bsn = '0;
+  logic        frame_sync = 1'b0;
+  logic [7:0]  frame_version = '0;
+  logic        frame_slot = 1'b0;
+  logic [47:0] credit_bytes = '0;
+  logic        message_buffer = 1'b0;
   logic [7:0]  message_active_version;
   logic [7:0]  message_pending_version;
   logic        message_armed;
@@ -115,7 +115,7 @@ module mesh_tx_frame
   // a word, pass a fabric register first. Whole words and the snapshot
   // fields are loaded straight from the store output, which holds between
   // reads. A read issued at a take is therefore usable at the third take.
-  logic [23:0] fetched;
+  logic [23:0] fetched = '0;
 
   always_ff @(posedge clk)
     fetched <= read_data[23:0];
@@ -125,8 +125,8 @@ module mesh_tx_frame
   // the newest snapshot has not changed since.
   logic        meta_read;
   logic [1:0]  meta_due;
-  logic [1:0]  meta_tag;
-  logic [80:0] meta;
+  logic [1:0]  meta_tag = '0;
+  logic [80:0] meta = '0;
   logic        meta_buffer;
   logic        meta_ok;
   logic        last_buffer;

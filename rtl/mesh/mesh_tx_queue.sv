@@ -39,8 +39,8 @@ module mesh_tx_queue (
 
   // store write port, data through the store's staging register
   output logic        store_load,
-  output logic        store_write,
-  output logic [6:0]  store_write_addr,
+  output logic        store_write = 1'b0,
+  output logic [6:0]  store_write_addr = '0,
 
   // queue head for the framer
   output logic        head_valid,
@@ -90,9 +90,9 @@ module mesh_tx_queue (
   // lands a cycle after the push, so an entry counts for the head only
   // from then on.
   (* ram_style = "distributed" *) logic [42:0] entries [DEPTH];
-  logic [42:0] write_entry;
-  logic [1:0]  write_address;
-  logic        write_due;
+  logic [42:0] write_entry = '0;
+  logic [1:0]  write_address = '0;
+  logic        write_due = 1'b0;
   logic        head_is_void;
   logic [1:0]  read_pointer;
   logic [1:0]  write_pointer;
@@ -103,9 +103,9 @@ module mesh_tx_queue (
   logic        filling;
   logic        fill_dropped;
   logic        fill_slot;
-  logic [31:0] fill_bsn;
-  logic        fill_sync;
-  logic [7:0]  fill_version;
+  logic [31:0] fill_bsn = '0;
+  logic        fill_sync = 1'b0;
+  logic [7:0]  fill_version = '0;
   logic        started;
   logic        sending_slot;
   logic [1:0]  slot_free;
@@ -115,7 +115,7 @@ module mesh_tx_queue (
 
   // first BSN that may be sent after entering running
   logic        was_running;
-  logic [31:0] start_bsn;
+  logic [31:0] start_bsn = '0;
   logic        may_start;
 
   always_ff @(posedge clk or posedge rst)

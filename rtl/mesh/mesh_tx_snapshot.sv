@@ -25,8 +25,8 @@ module mesh_tx_snapshot (
   // store write port, bytes shifted into the store's staging register
   output logic        store_shift,
   output logic [7:0]  store_byte,
-  output logic        store_write,
-  output logic [6:0]  store_write_addr,
+  output logic        store_write = 1'b0,
+  output logic [6:0]  store_write_addr = '0,
 
   // newest complete snapshot
   output logic        snapshot_valid,
@@ -44,9 +44,9 @@ module mesh_tx_snapshot (
   endfunction
 
   logic [80:0] meta_now;
-  logic [80:0] meta_fill;
-  logic [1:0]  valid;
-  logic        newest;
+  logic [80:0] meta_fill = '0;
+  logic [1:0]  valid = '0;
+  logic        newest = 1'b0;
 
   // Pending entries and fields are sent as zero unless a switch is armed,
   // so they are kept raw, compared only while armed and masked on the way
@@ -63,12 +63,12 @@ module mesh_tx_snapshot (
   // Fill sequence. Byte s of the stream is 0 for s = 0 and past 256, and
   // entry s - 1 otherwise, whose address went out in the cycle before. Word
   // 22 (bytes 264 to 275) carries the fields.
-  logic        filling;
-  logic        target;
-  logic        meta_due;
-  logic [8:0]  stream;
-  logic [3:0]  byte_position;
-  logic [4:0]  word_index;
+  logic        filling = 1'b0;
+  logic        target = 1'b0;
+  logic        meta_due = 1'b0;
+  logic [8:0]  stream = '0;
+  logic [3:0]  byte_position = '0;
+  logic [4:0]  word_index = '0;
   logic [7:0]  data_byte;
   logic        entry_byte;
   logic        word_full;

@@ -14,7 +14,7 @@ module mesh_tx_store (
 
   input  logic        read_enable,
   input  logic [6:0]  read_addr,
-  output logic [95:0] read_data
+  output logic [95:0] read_data = '0
 );
 
   // No read meets a write of the same word whose data is used. Queue writes
@@ -25,7 +25,7 @@ module mesh_tx_store (
   (* no_rw_check *) logic [95:0] memory [128];
 
   // The staging register has no reset, because it drives the EBR write data.
-  logic [95:0] staging;
+  logic [95:0] staging = '0;
 
   always_ff @(posedge clk)
     if (load)       staging <= load_data;
