@@ -74,12 +74,13 @@ module beamformer
   // Strobes and data are sampled into plain registers first. The bank switch
   // below then depends only on registers of this unit that see no
   // asynchronous reset, so an upstream reset landing near a clock edge
-  // cannot leave the bank state half changed.
-  logic         start_seen;
-  logic         reset_seen;
-  logic [63:0]  start_bsn;
-  logic         start_sync;
-  logic [3:0]   start_missing;
+  // cannot leave the bank state half changed. The reset copy starts set, so
+  // no block start is taken before the first edge has sampled the reset.
+  logic         start_seen    = 1'b0;
+  logic         reset_seen    = 1'b1;
+  logic [63:0]  start_bsn     = '0;
+  logic         start_sync    = 1'b0;
+  logic [3:0]   start_missing = '0;
   logic         start_go;
 
   always_ff @(posedge bf_clk) begin
@@ -99,7 +100,7 @@ module beamformer
   logic [3:0]   busy;
   logic         word_accept;
   logic         word_go;
-  logic [5:0]   word_index;
+  logic [5:0]   word_index = '0;
   logic [383:0] source_mask;
 
   // Acceptance from registers. accept_ready equals (block_open || start_go)
@@ -158,10 +159,10 @@ module beamformer
     end
 
   // block context
-  logic [63:0] block_bsn;
-  logic        block_sync;
-  logic [3:0]  block_missing;
-  logic [4:0]  block_shift;
+  logic [63:0] block_bsn     = '0;
+  logic        block_sync    = 1'b0;
+  logic [3:0]  block_missing = '0;
+  logic [4:0]  block_shift   = SHIFT_RESET;
   logic [4:0]  requant_shift;
 
   always_ff @(posedge bf_clk)
@@ -175,8 +176,8 @@ module beamformer
   // beam sequencer
   logic        sequence_valid;
   logic [3:0]  sequence_beam;
-  logic [5:0]  sequence_word;
-  logic [10:0] sequence_row;
+  logic [5:0]  sequence_word = '0;
+  logic [10:0] sequence_row  = '0;
   logic [10:0] word_row;
   logic        sequence_last;
   logic [31:0] input_errors;
@@ -243,8 +244,8 @@ module beamformer
   logic         read_request;
   logic [10:0]  read_row;
   logic         read_done = 1'b0;
-  logic [767:0] read_capture;
-  logic [10:0]  memory_row;
+  logic [767:0] read_capture = '0;
+  logic [10:0]  memory_row   = '0;
 
   bf_weight_control weight_control (
     .bus_clk,
@@ -282,9 +283,9 @@ module beamformer
   // address takes it only in the cycle of the read, so the address never
   // samples it while it can change.
   logic                      read_seen;
-  logic                      read_ready;
+  logic                      read_ready  = 1'b0;
   logic                      read_issue;
-  logic [MEMORY_LATENCY-1:0] read_flight;
+  logic [MEMORY_LATENCY-1:0] read_flight = '0;
 
   bit_sync read_sync (
     .clk (bf_clk),
@@ -379,7 +380,7 @@ module beamformer
   for (genvar s = 0; s < ANTENNAS; s++) begin : lane_gen
     logic        sample_load;
     logic        sample_hold;
-    logic [15:0] samples;
+    logic [15:0] samples = '0;
 
     always_ff @(posedge bf_clk or posedge bf_rst)
       if (bf_rst) begin
@@ -425,7 +426,7 @@ module beamformer
   // sums and requantization
   logic signed [29:0] sum_real;
   logic signed [29:0] sum_imag;
-  logic [4:0]         quant_shift;
+  logic [4:0]         quant_shift = SHIFT_RESET;
   logic signed [7:0]  beamlet_real;
   logic signed [7:0]  beamlet_imag;
   logic               saturated_real;
@@ -515,8 +516,8 @@ module beamformer
   // The shift is a host setting, so only the node reset clears it. Its write
   // is registered first with a clear at a clock edge, because a domain reset
   // that dropped the enable just before an edge could tear the value.
-  logic       shift_write;
-  logic [4:0] shift_value;
+  logic       shift_write = 1'b0;
+  logic [4:0] shift_value = '0;
 
   always_ff @(posedge bf_clk) begin
     shift_write <= !bf_rst && bf_cfg_valid && bf_cfg_write && bf_cfg_addr == SHIFT_ADDR
@@ -535,12 +536,12 @@ module beamformer
   // bridge stage across the die and the read mux would not fit behind it in
   // one bf_clk cycle.
   logic        access_valid;
-  logic        access_write;
-  logic        access_refuse;
-  logic        access_bad;
-  logic [31:0] access_wdata;
-  logic [5:0]  access_select;
-  logic [1:0]  access_node;
+  logic        access_write  = 1'b0;
+  logic        access_refuse = 1'b0;
+  logic        access_bad    = 1'b0;
+  logic [31:0] access_wdata  = '0;
+  logic [5:0]  access_select = '0;
+  logic [1:0]  access_node   = '0;
 
   always_ff @(posedge bf_clk or posedge bf_rst)
     if (bf_rst)

@@ -3,13 +3,20 @@
 module bf_adder_tree (
   input  logic               clk,
   input  logic signed [24:0] terms [24],
-  output logic signed [29:0] sum
+  output logic signed [29:0] sum = '0
 );
 
   logic signed [25:0] level1 [12];
   logic signed [26:0] level2 [6];
   logic signed [27:0] level3 [3];
   logic signed [28:0] level4 [2];
+
+  initial begin
+    for (int i = 0; i < 12; i++) level1[i] = '0;
+    for (int i = 0; i < 6; i++)  level2[i] = '0;
+    for (int i = 0; i < 3; i++)  level3[i] = '0;
+    for (int i = 0; i < 2; i++)  level4[i] = '0;
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 12; i++)

@@ -5,8 +5,8 @@ module bf_lane (
   input  logic               sample_load,
   input  logic [15:0]        sample,
   input  logic [31:0]        weight,
-  output logic signed [24:0] product_real,
-  output logic signed [24:0] product_imag
+  output logic signed [24:0] product_real = '0,
+  output logic signed [24:0] product_imag = '0
 );
 
   logic [17:0] sample_real;
@@ -32,10 +32,10 @@ module bf_lane (
   // 8 x 16-bit products fit in 24 bits, so the upper product bits are unused.
   // The products pass a fabric register before the add, because the route
   // out of the multiplier block takes most of a cycle.
-  logic signed [23:0] real_real_stage;
-  logic signed [23:0] imag_imag_stage;
-  logic signed [23:0] real_imag_stage;
-  logic signed [23:0] imag_real_stage;
+  logic signed [23:0] real_real_stage = '0;
+  logic signed [23:0] imag_imag_stage = '0;
+  logic signed [23:0] real_imag_stage = '0;
+  logic signed [23:0] imag_real_stage = '0;
 
   always_ff @(posedge clk) begin
     real_real_stage <= real_real[23:0];

@@ -9,15 +9,15 @@ module bf_requantizer (
   input  logic               clk,
   input  logic signed [29:0] sum,
   input  logic [4:0]         shift,
-  output logic signed [7:0]  sample,
-  output logic               saturated
+  output logic signed [7:0]  sample    = '0,
+  output logic               saturated = 1'b0
 );
 
   // bias constants
-  logic [4:0]  shift_stage;
-  logic [4:0]  shift_held;
-  logic [22:0] half;
-  logic [22:0] half_less;
+  logic [4:0]  shift_stage = '0;
+  logic [4:0]  shift_held  = '0;
+  logic [22:0] half        = '0;
+  logic [22:0] half_less   = '0;
 
   always_ff @(posedge clk) begin
     shift_stage <= shift;
@@ -32,9 +32,9 @@ module bf_requantizer (
   //
   // A negative sum takes one less bias, so the arithmetic shift that floors
   // rounds its halves away from zero as well.
-  logic signed [29:0] decoded_sum;
-  logic [4:0]         decoded_shift;
-  logic [22:0]        bias;
+  logic signed [29:0] decoded_sum   = '0;
+  logic [4:0]         decoded_shift = '0;
+  logic [22:0]        bias          = '0;
 
   always_ff @(posedge clk) begin
     decoded_sum   <= sum;
@@ -42,8 +42,8 @@ module bf_requantizer (
     bias          <= sum[29] ? half_less : half;
   end
 
-  logic signed [30:0] biased;
-  logic [4:0]         biased_shift;
+  logic signed [30:0] biased       = '0;
+  logic [4:0]         biased_shift = '0;
 
   always_ff @(posedge clk) begin
     biased       <= decoded_sum + $signed({8'd0, bias});
@@ -51,9 +51,9 @@ module bf_requantizer (
   end
 
   // shift by 8s, then by 1s
-  logic signed [30:0] coarse;
-  logic [2:0]         fine_shift;
-  logic signed [30:0] shifted;
+  logic signed [30:0] coarse     = '0;
+  logic [2:0]         fine_shift = '0;
+  logic signed [30:0] shifted    = '0;
 
   always_ff @(posedge clk) begin
     coarse     <= biased >>> {biased_shift[4:3], 3'b000};
@@ -62,9 +62,9 @@ module bf_requantizer (
   end
 
   // saturate
-  logic       above;
-  logic       below;
-  logic [7:0] low;
+  logic       above = 1'b0;
+  logic       below = 1'b0;
+  logic [7:0] low   = '0;
 
   always_ff @(posedge clk) begin
     above <= !shifted[30] && (shifted[29:7] != '0);

@@ -24,11 +24,11 @@ module bf_weight_control
   output logic [31:0]  cfg_rdata,
   output logic [7:0]   cfg_status,
 
-  output logic [4:0]   write_enable,
-  output logic [8:0]   write_address_a,
-  output logic [8:0]   write_address_shared,
-  output logic [8:0]   write_address_b,
-  output logic         write_shared_a,
+  output logic [4:0]   write_enable         = '0,
+  output logic [8:0]   write_address_a      = '0,
+  output logic [8:0]   write_address_shared = '0,
+  output logic [8:0]   write_address_b      = '0,
+  output logic         write_shared_a       = 1'b0,
   output logic [767:0] write_data,
 
   output logic         requested_bank,
@@ -89,7 +89,7 @@ module bf_weight_control
   // copied.
   logic        read_seen;
   logic        read_pending;
-  logic        read_owed;
+  logic        read_owed = 1'b0;
   logic        read_busy;
   logic        read_copy;
   logic        read_level = 1'b0;
@@ -134,6 +134,10 @@ module bf_weight_control
   // A staging write is refused while a row read is under way, so it never
   // meets the copy.
   logic [31:0] staging [STATION_ANTENNAS];
+
+  initial
+    for (int s = 0; s < STATION_ANTENNAS; s++)
+      staging[s] = '0;
 
   for (genvar s = 0; s < STATION_ANTENNAS; s++) begin : staging_gen
     always_ff @(posedge bus_clk)

@@ -40,14 +40,14 @@ module bf_weight_memory (
   // Each pair gets its own copy of the addresses and selects to keep the
   // fan-out of one register small. The synthesis script marks the copies
   // keep, or they would be merged again.
-  logic [PAIRS-1:0][8:0] read_address_a;
-  logic [PAIRS-1:0][8:0] read_address_shared;
-  logic [PAIRS-1:0][8:0] read_address_b;
-  logic [PAIRS-1:0][1:0] select_a;
-  logic [PAIRS-1:0][1:0] select_b;
+  logic [PAIRS-1:0][8:0] read_address_a      = '0;
+  logic [PAIRS-1:0][8:0] read_address_shared = '0;
+  logic [PAIRS-1:0][8:0] read_address_b      = '0;
+  logic [PAIRS-1:0][1:0] select_a            = '0;
+  logic [PAIRS-1:0][1:0] select_b            = '0;
 
-  logic [1:0] select_a_pipe [2];
-  logic [1:0] select_b_pipe [2];
+  logic [1:0] select_a_pipe [2] = '{2'd0, 2'd0};
+  logic [1:0] select_b_pipe [2] = '{2'd0, 2'd0};
 
   always_ff @(posedge bf_clk) begin
     for (int pair = 0; pair < PAIRS; pair++) begin
@@ -133,8 +133,8 @@ module bf_weight_memory (
     );
 
     // column select
-    logic [35:0] column_a;
-    logic [35:0] column_b;
+    logic [35:0] column_a = '0;
+    logic [35:0] column_b = '0;
 
     always_ff @(posedge bf_clk) begin
       case (select_a[pair])

@@ -23,7 +23,7 @@ module dig_deskew #(
 
   output logic                        char_valid,
   output logic [8:0]                  char_index,
-  output logic [LANES-1:0][7:0]       char_data,
+  output logic [LANES-1:0][7:0]       char_data = '0,
   output logic [LANES-1:0]            char_control,
   output logic [LANES-1:0]            char_error,
   output logic                        frame_abort,
@@ -44,10 +44,10 @@ module dig_deskew #(
   // two-entry buffer per lane
   // The FIFO read enable depends only on the buffer fill, so the FIFO's empty
   // flag and the lockstep decision across lanes never share a path.
-  logic [LANES-1:0][9:0] head;
-  logic [LANES-1:0][9:0] second;
-  logic [LANES-1:0]      head_start;
-  logic [LANES-1:0]      second_start;
+  logic [LANES-1:0][9:0] head         = '0;
+  logic [LANES-1:0][9:0] second       = '0;
+  logic [LANES-1:0]      head_start   = '0;
+  logic [LANES-1:0]      second_start = '0;
   logic [LANES-1:0]      fifo_start;
   logic [LANES-1:0][1:0] held;
   logic [LANES-1:0]      empty;
@@ -91,9 +91,9 @@ module dig_deskew #(
 
   // pop control
   logic                          in_frame;
-  logic [8:0]                    index;
-  logic [$clog2(SKEW_WAIT+1)-1:0]  skew_wait;
-  logic [$clog2(STALL_WAIT+1)-1:0] stall_wait;
+  logic [8:0]                    index      = 9'd1;
+  logic [$clog2(SKEW_WAIT+1)-1:0]  skew_wait  = '0;
+  logic [$clog2(STALL_WAIT+1)-1:0] stall_wait = '0;
   logic [LANES-1:0]              at_start;
   logic                          all_ready;
   logic                          frame_step;

@@ -34,7 +34,7 @@ module dig_frame
   output logic                  dig_sync,
   output logic                  dig_word_valid,
   output logic [6:0]            dig_word_index,
-  output logic [95:0]           dig_word,
+  output logic [95:0]           dig_word = '0,
   output logic                  dig_block_end,
   output logic                  dig_block_good,
   output logic                  dig_aligned,
@@ -116,8 +116,8 @@ module dig_frame
   localparam state_mask_t [31:0] STATE_MASKS = state_masks();
   localparam tail_mask_t  [31:0] TAIL_MASKS  = tail_masks();
 
-  logic [31:0]          crc;
-  logic [DATA_BITS-1:0] crc_data;
+  logic [31:0]          crc      = '0;
+  logic [DATA_BITS-1:0] crc_data = '0;
   logic [31:0]          crc_mixed;
   logic [31:0]          crc_next;
   logic                 crc_data_valid;
@@ -167,15 +167,15 @@ module dig_frame
   // frame's own field and whose high word is the local one moved by at most
   // one. The difference is taken at the header and the sum a character time
   // later, to keep both off one path.
-  logic [31:0] field_bsn;
-  logic        field_sync;
-  logic        field_port;
+  logic [31:0] field_bsn  = '0;
+  logic        field_sync = 1'b0;
+  logic        field_port = 1'b0;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [32:0] header_difference;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [31:0] local_bsn_high;
-  logic        frame_behind;
-  logic        low_wrapped;
+  logic [31:0] local_bsn_high = '0;
+  logic        frame_behind   = 1'b0;
+  logic        low_wrapped    = 1'b0;
   logic        high_down;
   logic        high_up;
 
@@ -200,12 +200,12 @@ module dig_frame
   // Five payload bytes enter the top of a byte shift register per
   // character time. Once 12 or more are held, the oldest 12 form a word,
   // which lies at one of five byte offsets.
-  logic [15:5][7:0] byte_shift;
+  logic [15:5][7:0] byte_shift = '0;
   logic [15:0][7:0] shift_next;
   logic [4:0]       bytes_held;
   logic [4:0]       bytes_after;
   logic             word_complete;
-  logic [6:0]       word_count;
+  logic [6:0]       word_count = '0;
 
   assign shift_next    = {char_data, byte_shift[15:LANES]};
   assign bytes_after   = bytes_held + 5'd5;
@@ -227,7 +227,7 @@ module dig_frame
   logic        in_block;
   logic        aligned;
   logic        interval_open;
-  logic [23:0] interval_count;
+  logic [23:0] interval_count = 24'd1;
   logic        bsn_match;
   logic        frame_ok;
   logic        block_done;

@@ -15,16 +15,16 @@ module dig_lane_align #(
   input  logic       clk,
   input  logic       rst,
   input  logic [3:0] bits,
-  output logic       char_valid,
-  output logic [9:0] char_code,
+  output logic       char_valid = 1'b0,
+  output logic [9:0] char_code  = '0,
   output logic       locked
 );
 
   localparam logic [9:0] K28_5_MINUS = 10'b0101111100;
   localparam logic [9:0] K28_5_PLUS  = 10'b1010000011;
 
-  logic [3:0]  bits_in;
-  logic [15:3] history;
+  logic [3:0]  bits_in = '0;
+  logic [15:3] history = '0;
 
   always_ff @(posedge clk) begin
     bits_in <= bits;

@@ -63,8 +63,8 @@ module dig_regs
 
   // counters
   logic                                   clear_counters;
-  logic [31:0]                            frames;
-  logic [ERROR_COUNTERS-1:0][15:0]        error_counts;
+  logic [31:0]                            frames       = '0;
+  logic [ERROR_COUNTERS-1:0][15:0]        error_counts = '0;
   logic [ERROR_COUNTERS-1:0]              error_events;
 
   // the carry out of each increment marks a counter that stops at 0xFFFF
@@ -209,13 +209,13 @@ module dig_regs
 
   // A setting write is registered with a clear at a clock edge, because a
   // domain reset that dropped the enable just before an edge could tear it.
-  logic        setting_held;
-  logic        setting_control;
-  logic        setting_lane;
-  logic        setting_test;
-  logic        setting_constant;
-  logic [2:0]  setting_index;
-  logic [15:0] setting_data;
+  logic        setting_held     = 1'b0;
+  logic        setting_control  = 1'b0;
+  logic        setting_lane     = 1'b0;
+  logic        setting_test     = 1'b0;
+  logic        setting_constant = 1'b0;
+  logic [2:0]  setting_index    = '0;
+  logic [15:0] setting_data     = '0;
 
   always_ff @(posedge clk) begin
     setting_held    <= !rst && setting_write;

@@ -38,11 +38,11 @@ module dig_test_source
   input  logic                            frame_aligned,
 
   output logic                            dig_block_start,
-  output logic [63:0]                     dig_bsn,
-  output logic                            dig_sync,
+  output logic [63:0]                     dig_bsn        = '0,
+  output logic                            dig_sync       = 1'b0,
   output logic                            dig_word_valid,
-  output logic [6:0]                      dig_word_index,
-  output logic [95:0]                     dig_word,
+  output logic [6:0]                      dig_word_index = '0,
+  output logic [95:0]                     dig_word       = '0,
   output logic                            dig_block_end,
   output logic                            dig_block_good,
   output logic                            dig_aligned
@@ -106,7 +106,7 @@ module dig_test_source
 
   logic       test_start;
   logic       test_word_valid;
-  logic [6:0] test_word_index;
+  logic [6:0] test_word_index = '0;
   logic       test_end;
   logic       test_good;
 
@@ -172,9 +172,9 @@ module dig_test_source
   // worked out for the block, the part of each input is a constant of the
   // port, and the part of the subband is added word by word. In the constant
   // mode the input parts hold the constants and the other parts are zero.
-  logic [15:0]                  block_part;
-  logic [15:0]                  word_part;
-  logic [PORT_INPUTS-1:0][15:0] input_part;
+  logic [15:0]                  block_part = '0;
+  logic [15:0]                  word_part  = '0;
+  logic [PORT_INPUTS-1:0][15:0] input_part = '0;
 
   always_ff @(posedge clk) begin
     block_part <= scramble(block_bsn[15:0] ^ block_bsn[31:16] ^ {node_id, 14'd0});

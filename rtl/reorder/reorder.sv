@@ -60,7 +60,7 @@ module reorder
   output logic [3:0]            in_missing,
   output logic                  in_word_valid,
   output logic [5:0]            in_word_index,
-  output logic [NODES*WORD_BITS-1:0] in_word
+  output logic [NODES*WORD_BITS-1:0] in_word = '0
 );
 
   // crossing resets
@@ -175,7 +175,7 @@ module reorder
   logic [3:0][95:0]      mem_data;
   logic [3:0][5:0][31:0] counts;
   logic                  check;
-  logic [63:0]           read_bsn;
+  logic [63:0]           read_bsn = '0;
 
   for (genvar q = 0; q < NODES; q++) begin : buffer
     reorder_write write_side (
@@ -302,8 +302,8 @@ module reorder
   // written again for block n + 32 before 6.43 us after it (one block and two
   // link_clk cycles). The testbench checks this with its slot-read assertion.
   logic        read_issue;
-  logic        read_enable;
-  logic [10:0] read_addr;
+  logic        read_enable = 1'b0;
+  logic [10:0] read_addr   = '0;
 
   assign read_issue = reading && !read_start && read_phase == 4'd0;
 
@@ -333,8 +333,8 @@ module reorder
   // before the rotation to source order and the zero fill. The memories hold
   // their output between reads, so the copy carries the word that was read.
   logic [2:0]       data_valid;
-  logic [5:0]       index_delay [3];
-  logic [3:0][95:0] read_data_far;
+  logic [5:0]       index_delay [3] = '{6'd0, 6'd0, 6'd0};
+  logic [3:0][95:0] read_data_far   = '0;
 
   always_ff @(posedge bf_clk or posedge bf_rst)
     if (bf_rst) data_valid <= '0;
@@ -378,7 +378,7 @@ module reorder
   // The node number is held in a flop here for the register reads, because
   // it arrives from a synchronizer across the die. It changes only with the
   // straps, and the check below shows that no access sees it change.
-  logic [1:0] node_id_held;
+  logic [1:0] node_id_held = '0;
 
   always_ff @(posedge link_clk)
     node_id_held <= node_id;

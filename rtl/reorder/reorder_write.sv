@@ -34,12 +34,12 @@ module reorder_write (
   // slot check at read time
   input  logic              check,
   input  logic [31:0]       check_bsn,
-  output logic              check_present,
+  output logic              check_present = 1'b0,
 
   // slot memory write
-  output logic              mem_write,
-  output logic [10:0]       mem_addr,
-  output logic [95:0]       mem_data,
+  output logic              mem_write = 1'b0,
+  output logic [10:0]       mem_addr  = '0,
+  output logic [95:0]       mem_data  = '0,
 
   // counters: committed, void, out of window, version mismatch, bad CRC, late commit
   output logic [5:0][31:0]  counts
@@ -142,10 +142,10 @@ module reorder_write (
   // Write stage registers for the RAMs. The enables are cleared synchronously
   // and address and data have no reset, so a reset arriving during a write
   // cannot change the entry being written.
-  logic        tag_write;
-  logic [4:0]  tag_slot;
-  logic [31:0] tag_bsn;
-  logic        tag_valid;
+  logic        tag_write = 1'b0;
+  logic [4:0]  tag_slot  = '0;
+  logic [31:0] tag_bsn   = '0;
+  logic        tag_valid = 1'b0;
 
   always_ff @(posedge clk)
     if (rst) tag_write <= 1'b0;

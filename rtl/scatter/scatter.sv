@@ -135,9 +135,9 @@ module scatter
   logic [1:0] lookup_node;
   logic [4:0] lookup_entry;
   logic [6:0] lookup_subband;
-  logic [1:0] emit_bank;
+  logic [1:0] emit_bank = '0;
   logic       copy_claim;
-  logic       emitting;
+  logic       emitting  = 1'b0;
 
   subband_table subband_table (
     .bus_clk            (bus_clk),
@@ -191,9 +191,9 @@ module scatter
   logic [31:0] next_bsn;
   logic [31:0] emit_bsn;
   logic [2:0]  next_slot;
-  logic        emit_void;
-  logic        emit_sync;
-  logic [7:0]  emit_version;
+  logic        emit_void    = 1'b0;
+  logic        emit_sync    = 1'b0;
+  logic [7:0]  emit_version = '0;
   logic        emission_end;
 
   // Ring slot state, and bits 4:3 of the BSN the slot holds. Every slot that
@@ -201,6 +201,11 @@ module scatter
   logic [1:0]  slot_state [2][8];
   logic [1:0]  slot_tag [2][8];
   logic [1:0]  slot_here;
+
+  initial
+    for (int p = 0; p < 2; p++)
+      for (int s = 0; s < 8; s++)
+        slot_tag[p][s] = '0;
 
   assign next_slot = next_bsn[2:0];
 
@@ -211,7 +216,7 @@ module scatter
   // port, a change of port evidence or void limit, and lost timing).
   logic [31:0] age;
   logic [5:0]  void_limit_next;
-  logic [5:0]  void_limit;
+  logic [5:0]  void_limit = '0;
   logic [1:0]  port_ahead_next;
   logic        view_change;
   logic        settle;
@@ -220,12 +225,12 @@ module scatter
   logic        age_lost_now;
   logic        halves_good_now;
   logic [1:0]  half_gone_now;
-  logic        age_past;
-  logic        age_due;
-  logic        age_lost;
-  logic        halves_good;
+  logic        age_past    = 1'b0;
+  logic        age_due     = 1'b0;
+  logic        age_lost    = 1'b0;
+  logic        halves_good = 1'b0;
   logic [1:0]  port_ahead;
-  logic [1:0]  half_gone;
+  logic [1:0]  half_gone   = '0;
   logic        resync;
   logic        schedule;
   logic        start_data;
@@ -421,9 +426,9 @@ module scatter
       if (dig_block_start[p] && frame_accept[p]) slot_tag[p][dig_bsn[p][2:0]] <= dig_bsn[p][4:3];
 
   // frame buffer write stage, no reset on address and data
-  logic [1:0]       buffer_write;
-  logic [1:0][9:0]  buffer_write_addr;
-  logic [1:0][95:0] buffer_write_data;
+  logic [1:0]       buffer_write      = '0;
+  logic [1:0][9:0]  buffer_write_addr = '0;
+  logic [1:0][95:0] buffer_write_data = '0;
 
   always_ff @(posedge link_clk)
     if (link_rst) buffer_write <= '0;
@@ -438,9 +443,9 @@ module scatter
   end
 
   // item sequencer
-  logic       sequence_done;
-  logic [1:0] sequence_dest;
-  logic [6:0] sequence_step;
+  logic       sequence_done = 1'b0;
+  logic [1:0] sequence_dest = '0;
+  logic [6:0] sequence_step = '0;
   logic       item_valid;
   logic [1:0] item_kind;
   logic [5:0] item_word;
@@ -481,9 +486,16 @@ module scatter
   logic [1:0]       stage_kind [4:1];
   logic [1:0]       stage_dest [4:1];
   logic [5:0]       stage_word [4:1];
-  logic [6:0]       table_subband;
-  logic [95:0]      out_word;
-  logic [1:0][95:0] buffer_data;
+  logic [6:0]       table_subband = '0;
+  logic [95:0]      out_word      = '0;
+  logic [1:0][95:0] buffer_data   = '0;
+
+  initial
+    for (int i = 1; i <= 4; i++) begin
+      stage_kind[i] = '0;
+      stage_dest[i] = '0;
+      stage_word[i] = '0;
+    end
 
   assign lookup_enable = item_valid;
   assign lookup_node   = 2'(node_id + sequence_dest);

@@ -106,19 +106,19 @@ module subband_table
   assign switch_bsn      = switch_point;
 
   // bus side of the entries, address {bank, node, entry}
-  logic       entry_write;
-  logic       entry_refresh;
-  logic [8:0] entry_addr;
-  logic [6:0] entry_wdata;
+  logic       entry_write   = 1'b0;
+  logic       entry_refresh = 1'b0;
+  logic [8:0] entry_addr    = '0;
+  logic [6:0] entry_wdata   = '0;
   logic [6:0] entry_data_in;
-  logic [6:0] entry_rdata;
+  logic [6:0] entry_rdata   = '0;
 
   assign entry_data_in = entry_refresh ? entry_rdata : entry_wdata;
 
   // link side writes of a granted copy, one cycle after the link's strobe
-  logic       copy_write_now;
-  logic [8:0] copy_write_addr;
-  logic [6:0] copy_write_data;
+  logic       copy_write_now  = 1'b0;
+  logic [8:0] copy_write_addr = '0;
+  logic [6:0] copy_write_data = '0;
 
   // Entry memories. Every copy holds the same four banks and starts with the
   // default table in each, node m taking subbands 32m to 32m + 31. Copy 0
@@ -127,7 +127,7 @@ module subband_table
   // message read in that cycle returns the written entry instead.
   logic [3:0][8:0] read_addr;
   logic [3:0]      read_enable;
-  logic [3:0][6:0] read_data;
+  logic [3:0][6:0] read_data = '0;
 
   for (genvar c = 0; c < 4; c++) begin : copy
     // true dual-port EBR, written from both clocks
@@ -164,7 +164,7 @@ module subband_table
   assign lookup_subband = read_data[0];
 
   // message ports, the pending table reads zero unless a switch is pending
-  logic [2:0] message_zero;
+  logic [2:0] message_zero = '0;
 
   for (genvar k = 0; k < PEERS; k++) begin : message
     assign read_addr[k+1]   = {message_addr[k][7] ? active_bank_new : active_bank_old, message_addr[k][6:0]};
@@ -179,7 +179,7 @@ module subband_table
   logic        request_toggle;
   logic [7:0]  request_version = '0;
   logic [63:0] request_bsn     = '0;
-  logic [1:0]  request_bank;
+  logic [1:0]  request_bank    = 2'd0;
   logic        request_seen;
   logic        request_at_link;
   logic        request_event;
@@ -218,11 +218,11 @@ module subband_table
                    $signed(behind) < -(64'sd1 <<< 31));
 
   // copy fields, registered with the write strobe
-  logic        commit_now;
-  logic [7:0]  commit_active_version;
-  logic [7:0]  commit_pending_version;
-  logic        commit_armed;
-  logic [63:0] commit_switch_bsn;
+  logic        commit_now             = 1'b0;
+  logic [7:0]  commit_active_version  = '0;
+  logic [7:0]  commit_pending_version = '0;
+  logic        commit_armed           = 1'b0;
+  logic [63:0] commit_switch_bsn      = '0;
 
   // A copy lands in the two banks that are neither in use nor the shadow,
   // so a copy cut short leaves the table in use untouched.
@@ -626,8 +626,8 @@ module subband_table
   // copies one entry every two cycles otherwise. The refresh write takes its
   // data straight from the read register, and an entry whose copy a host
   // read has cut into is read again.
-  logic       refresh_write;
-  logic [6:0] refresh_index;
+  logic       refresh_write = 1'b0;
+  logic [6:0] refresh_index = '0;
 
   always_ff @(posedge bus_clk)
     if (bus_rst) begin
