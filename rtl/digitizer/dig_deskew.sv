@@ -100,7 +100,27 @@ module dig_deskew #(
   logic                          skew_timeout;
   logic                          stall_timeout;
 
-  assign at_start = ~empty & head_start;
+  // A lane left out of a frame lost to a skew timeout is marked late, and
+  // its K27.7 of that frame is dropped as it comes, without a wait of its
+  // own. A K27.7 on a lane that is not marked belongs to the next frame, so
+  // it voids the marks in its own cycle.
+  logic [LANES-1:0] start_shown;
+  logic [LANES-1:0] late;
+  logic             start_in_time;
+
+  assign start_shown   = ~empty & head_start;
+  assign start_in_time = |(start_shown & ~late);
+  assign at_start      = start_in_time ? start_shown : '0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      late <= '0;
+    else if (skew_timeout)
+      late <= ~at_start;
+    else if (start_in_time)
+      late <= '0;
+    else
+      late <= late & ~start_shown;
 
   assign all_ready     = ~|empty;
   assign frame_step    = in_frame ? all_ready : &at_start;
