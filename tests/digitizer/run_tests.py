@@ -18,6 +18,7 @@ TESTS = (
        "no_timing", "registers", "dig_reset", "link_reset", "dig_clock_stop", "lane_slip",
        "hunt_limit", "source_registers", "source_pseudo", "source_constant", "source_switch",
        "source_switch_in_frame", "source_reset", "source_grid"]
+    + [f"late_lane_{characters}" for characters in (8, 11, 13, 16, 20)]
 )
 
 TIME_LIMIT = 300

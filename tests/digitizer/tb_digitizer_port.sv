@@ -38,10 +38,15 @@ module tb_digitizer_port;
   // faults by frame number (frame 0 is the first frame sent)
   typedef enum int {
     FAULT_NONE, FAULT_CRC, FAULT_CRC_FLAGS, FAULT_DROP, FAULT_EXTRA_SYNC,
-    FAULT_MISSING_SYNC, FAULT_BSN, FAULT_PORT, FAULT_CODE
+    FAULT_MISSING_SYNC, FAULT_BSN, FAULT_PORT, FAULT_CODE, FAULT_LATE_LANE
   } fault_t;
 
   fault_t faults [int];
+
+  // one lane sends its K27.7 and the rest of a frame late
+  int late_lane  = 0;
+  int late_chars = 0;
+  bit late_lost  = 0;
 
   int failures = 0;
   int checks   = 0;
@@ -315,6 +320,7 @@ module tb_digitizer_port;
   logic [7:0] frame_bytes [FRAME_BYTES];
   bit     frame_this_block;
   int     code_fault_char = -1;
+  int     lane_late [LANES] = '{0, 0, 0, 0, 0};
 
   // comma spacing for the hunt test
   // A lane with a comma gap of n sends K28.5 and then n data characters, over
@@ -355,6 +361,9 @@ module tb_digitizer_port;
 
     frame_this_block = fault != FAULT_DROP;
     code_fault_char  = -1;
+    lane_late        = '{0, 0, 0, 0, 0};
+    if (fault == FAULT_LATE_LANE)
+      lane_late[late_lane] = late_chars;
 
     record.bsn       = bsn;
     record.true_sync = is_sync(bsn);
@@ -394,7 +403,7 @@ module tb_digitizer_port;
       record.frame_ok = 0;
     end
 
-    if (frame_this_block)
+    if (frame_this_block && !(fault == FAULT_LATE_LANE && late_lost))
       sent.push_back(record);
     frame_number++;
   endtask
@@ -408,6 +417,7 @@ module tb_digitizer_port;
     sending = block_number >= idle_blocks && send_frames && frame_this_block;
 
     for (int lane = 0; lane < LANES; lane++) begin
+      int lane_position = position - lane_late[lane];
       if (quiet_run[lane] > 0) begin
         push_filler(lane);
         quiet_run[lane]--;
@@ -417,17 +427,17 @@ module tb_digitizer_port;
         else
           push_filler(lane);
         gap_position[lane] = (gap_position[lane] + 1) % (comma_gap[lane] + 1);
-      end else if (!sending || position >= FRAME_CHARS)
+      end else if (!sending || lane_position < 0 || lane_position >= FRAME_CHARS)
         push_char(lane, K28_5, 1);
-      else if (position == 0)
+      else if (lane_position == 0)
         push_char(lane, K27_7, 1);
-      else if (position == FRAME_CHARS - 1)
+      else if (lane_position == FRAME_CHARS - 1)
         push_char(lane, K29_7, 1);
-      else if (position == code_fault_char && lane == 2) begin
+      else if (lane_position == code_fault_char && lane == 2) begin
         for (int i = 0; i < 10; i++)
           push_bit(lane, i < 5);
       end else
-        push_char(lane, frame_bytes[5*(position-1) + lane], 0);
+        push_char(lane, frame_bytes[5*(lane_position-1) + lane], 0);
     end
 
     char_in_block++;
@@ -1022,6 +1032,19 @@ module tb_digitizer_port;
           int position = test_name.substr(5, test_name.len() - 1).atoi();
           for (int lane = 0; lane < LANES; lane++)
             slip[lane] = (position + 3 * lane) % 10;
+        end else if (test_name.substr(0, 9) == "late_lane_") begin
+          // A character time is 10 bits at 600 Mb/s (16.67 ns) and a link_clk
+          // cycle 13.33 ns, so n characters late is 1.25 n cycles and the
+          // 12-cycle limit falls at 9.6 characters. We expect 8 (10 cycles)
+          // to be taken and 11 (13.75 cycles) or more to be lost. 9 and 10
+          // (11.25 and 12.5 cycles) are left out, because the FIFO crossing
+          // can shift the count by a cycle either way.
+          late_chars = test_name.substr(10, test_name.len() - 1).atoi();
+          late_lane  = (late_chars / 3) % LANES;
+          late_lost  = late_chars >= 11;
+          faults[21] = FAULT_LATE_LANE;
+          if (late_chars < 1 || late_chars == 9 || late_chars == 10 || late_chars > 60)
+            fail("lateness outside the checked range");
         end else if (test_name != "normal") begin
           fail("unknown test");
         end
@@ -1387,6 +1410,45 @@ module tb_digitizer_port;
                     "alignment not back at a sync");
         read_register(12'h010, read_back);
         expect_true(read_back[15:0] >= 1, "no bad count");
+      end
+
+      "late_lane_8": begin
+        int late_good = 0;
+        foreach (reported[i])
+          if (reported[i].true_bsn == start_bsn + 21 && reported[i].good && reported[i].words == SUBBANDS)
+            late_good++;
+        expect_true(late_good == 1, $sformatf("frame with lane %0d late by %0d characters taken %0d times",
+                                              late_lane, late_chars, late_good));
+        check_tail_good(run_blocks - 2 * blocks_per_sync_value);
+        check_counter(12'h018, 0, "deskew error");
+        check_counter(12'h00C, 0, "CRC and code error");
+        check_counter(12'h010, 0, "bad count and BSN mismatch");
+      end
+
+      // Lost whole, so the next frame comes out whole but its BSN does not
+      // follow, and the port is aligned again after the next complete interval.
+      "late_lane_11", "late_lane_13", "late_lane_16", "late_lane_20": begin
+        int late_seen = 0;
+        int next_seen = -1;
+        int last_bad  = -1;
+        foreach (reported[i]) begin
+          if (reported[i].true_bsn == start_bsn + 21)
+            late_seen++;
+          if (reported[i].true_bsn == start_bsn + 22 && reported[i].words == SUBBANDS && next_seen < 0)
+            next_seen = i;
+          if (reported[i].true_bsn >= start_bsn + 12 && !reported[i].good)
+            last_bad = i;
+        end
+        expect_true(late_seen == 0, $sformatf("frame with lane %0d late by %0d characters reported %0d times",
+                                              late_lane, late_chars, late_seen));
+        expect_true(next_seen > 0 && reported[next_seen - 1].true_bsn == start_bsn + 20,
+                    "frame after the late one not reported whole in its place");
+        expect_true(last_bad >= 0 && last_bad + 1 < reported.size() && reported[last_bad + 1].good &&
+                    reported[last_bad + 1].sync, "alignment not back at a sync");
+        check_counter(12'h018, 1, "deskew error");
+        check_counter(12'h00C, 0, "CRC and code error");
+        read_register(12'h010, read_back);
+        expect_true(read_back[31:16] == 1, $sformatf("BSN mismatch counter %0d", read_back[31:16]));
       end
 
       "dig_reset", "link_reset", "dig_clock_stop", "lane_slip": begin
