@@ -294,22 +294,26 @@ the port's frame and FCS counters.
        follows the loaded numbering by the rule in the specification,
        section Block sequence number, also for the blocks before the load.
    * - ARP request for the port's IPv4 address
-     - Answered from that port with the port's MAC. A request that arrives
-       while the previous reply of that port is still pending is dropped and
-       counted.
+     - Answered from that port with the port's MAC. A reply is pending until
+       its FCS is on the wire. A request that arrives while a reply of that
+       port is pending waits and is answered after it, and one that arrives
+       while another request already waits is dropped and counted in
+       ``rx_dropped``.
    * - Register request on port 0
      - Executed and answered as in Register protocol below.
    * - Anything else, or a register request on port 1 or 2
-     - Counted in ``rx_frames`` and dropped.
+     - Dropped.
    * - Frame with a bad FCS or RX_ER
      - Counted in ``rx_fcs_errors`` and dropped.
-   * - Frame longer than 2,047 bytes
+   * - Frame longer than 2,047 bytes, destination address to FCS
      - Counted in ``rx_fcs_errors`` and dropped, whatever its FCS.
    * - Frame shorter than 64 bytes with a good FCS
-     - Counted in ``rx_frames``. An ARP request that ends before the last
-       byte of its target address is dropped, and a register request that
-       ends inside its datagram is dropped and counted in
-       ``request_malformed``.
+     - Handled as above. An ARP request that ends before the last byte of
+       its target address is dropped, and a register request that ends
+       inside its datagram is dropped and counted in ``request_malformed``.
+
+``rx_frames`` counts every frame with a good FCS, register and ARP requests
+included.
 
 A port sends one frame at a time and never interrupts a frame. When the wire
 is free, the arbiter grants the next waiting source after the one it served
@@ -371,8 +375,8 @@ command sees the effect of all commands before it. An access to a domain
 that is running ends within 64 ``bus_clk`` cycles (1.28 us). The reply goes
 out from port 0 once all its entries are in, with port 0's MAC and IPv4
 address as source, UDP source port 4000, TTL 64, an identification that
-counts replies, the DF flag, and a UDP checksum of zero. Replies leave in the
-order of the requests.
+counts replies, 0 in the first reply after an ``eth_tx`` reset, the DF flag,
+and a UDP checksum of zero. Replies leave in the order of the requests.
 
 The status of a command is decided in this order:
 
@@ -481,8 +485,8 @@ plain read and write, when a write takes effect and when it is refused.
      - Bit 16 is set while the taps walk to the target, one tap every four
        ``bus_clk`` cycles (80 ns), and bit 8 shows the pairing once it has
        reached the port's receive clock, so it follows only while that RXC
-       runs. The revert count (port 0) wraps at 255 and is cleared only at
-       configuration.
+       runs. Bit 8 is undefined until that port's RXC has run. The revert
+       count (port 0) wraps at 255 and is cleared only at configuration.
    * - ``rx_delay_confirm``
      - Writing 1 to bit 0 makes port 0's tentative setting the confirmed
        one, which survives every reset but reconfiguration. Refused (4)

@@ -115,10 +115,10 @@ the same cycle as a peer load wins. A peer's ``blocks_per_sync`` below 4 or
 ``deadline`` outside 4 to 32 is not loaded, and the node keeps its own value
 of that register.
 
-``blocks_per_sync`` is 156,250 for a 1 s PPS and at least 4, because a
-training message may carry the next sync BSN only from block 1 to block
-``N - 3`` of an interval (see Training message). Simulation uses small values
-(16 is typical), with a PPS every ``16 x 6.4 us``.
+``blocks_per_sync`` is 156,250 for a 1 s PPS and at least 4, because of the
+blocks in which a training message may start (see Training message).
+Simulation uses small values (16 is typical), with a PPS every
+``16 x 6.4 us``.
 
 Digitizer port
 --------------
@@ -128,7 +128,8 @@ Frame
 
 The digitizer frame format is assumed, because the digitizer is outside this
 design. Each of the five lanes runs 8b/10b at 600 Mb/s, which gives 384
-character times per lane per block. Between frames every lane sends idle
+character times per lane per block. Every lane carries 8b/10b code-groups as
+in IEEE 802.3 clause 36, bit a first. Between frames every lane sends idle
 (K28.5), on which the receiver finds bit and character alignment.
 
 A frame starts with K27.7 on all five lanes in the same character time, which
@@ -198,7 +199,7 @@ counted when it ends, whether it ends good, with a CRC error or aborted. It
 ends good (``dig_block_good``) only if all of these hold:
 
 * the CRC runs to the residue, no data character is a control character or
-  a code error, and all five lanes close with K29.7;
+  has a code or disparity error, and all five lanes close with K29.7;
 * its BSN follows the previous frame (always true while not aligned);
 * its ``port`` byte equals ``dig_control`` bit 0;
 * the port is aligned after the frame, by the rules below.
@@ -211,11 +212,13 @@ these rules.
 * After that, a sync frame aligns the port, or keeps it aligned, only if it
   closes an interval of exactly ``blocks_per_sync`` frames.
 * A sync frame that comes early (a bad count) drops alignment, and so does a
-  frame that is not a sync frame where the count expects one. The port is
-  aligned again at the sync frame that closes the next complete interval.
+  frame that is not a sync frame where the count expects one, which also
+  closes the interval. The port is aligned again at the sync frame that
+  closes the next complete interval.
 * A good frame whose BSN does not follow the previous one drops alignment,
-  because it shows that a frame was lost whole. The port then waits for the
-  next complete interval as after a bad count.
+  because it shows that a frame was lost whole. A frame lost whole is not in
+  the count. The port then waits for the next complete interval as after a
+  bad count.
 * No frame aligns the port while ``timing_valid`` is low.
 
 A frame with a CRC error or an abort counts at its place, and while the port
@@ -433,9 +436,9 @@ The grant also waits for the emission in progress in scatter, and scatter
 starts no new emission while the copy holds the table. The link then writes
 all 256 entries into the two banks that are neither in use nor the shadow
 and commits the versions, the armed flag and the switch BSN. Only the commit
-changes the table in use, so a copy cut short by a link going down or by a
-reset leaves the old table in place. Bit 2 of ``table_control`` shows that a
-copy has been committed.
+changes the table in use. A copy cut short by a reset leaves the old table in
+place, and a granted copy runs to its commit even if the link goes down. Bit 2
+of ``table_control`` shows that a copy has been committed.
 
 A grant is withdrawn if it is still held 512 ``link_clk`` cycles after it
 was given. A link raises ``copy_commit`` 259 cycles after its grant (one
@@ -503,8 +506,8 @@ digitizer latency (see Window and deadline), and a block emitted by
 keeps the sync flag of the last 32 local blocks, so it can label a
 block that late.
 
-Emission starts at the first block strobe after ``timing_valid`` rises, with
-the BSN of that strobe, and it never stops while timing is valid. A port
+Emission starts at the strobe of block ``S``, the sync block of the load, at
+which ``timing_valid`` rises, and it never stops while timing is valid. A port
 that is not aligned ends its frames bad, so its node's blocks go out as voids
 and every peer keeps counting the interval. When timing is lost, scatter
 finishes the emission in progress and stops. If the next BSN to emit falls
@@ -531,9 +534,10 @@ Mesh link
 
 Every mesh link is full duplex with three data lanes and a forwarded clock in
 each direction, at 600 Mb/s a lane with 8b/10b, which is 384 character times
-per lane per block. The same character time carries one character on each of
-the three lanes, so the link moves 3 bytes per character time. Byte ``j`` of
-any frame or message goes to lane ``j mod 3`` as its character
+per lane per block. Every lane carries 8b/10b code-groups as in IEEE 802.3
+clause 36, bit a first. The same character time carries one character on each
+of the three lanes, so the link moves 3 bytes per character time. Byte ``j``
+of any frame or message goes to lane ``j mod 3`` as its character
 ``1 + j div 3``, after the opening control character.
 
 Each link end is one ``mesh_link`` unit with its own I/O cells, so two units
@@ -693,13 +697,21 @@ All multi-byte fields are least significant byte first.
 While a link end is not running, it sends training messages with a gap of
 at least 40 character times after each (a credit set and 39 idle character
 times), so a message goes out every 139 character times, about 2.7 per
-block. While its timing is valid, it sends them only in
-blocks 1 to ``N - 3`` of an interval of ``N = blocks_per_sync`` blocks
-(block 0 being the sync block). A message sent in the sync block itself can
-reach a peer whose strobe is a little behind before that peer's PPS, and one
-sent in the last two blocks can cross the sync in flight, so in either
-case ``next_sync_bsn`` would be taken at the wrong PPS. With ``N = 4`` only
-block 1 is left, which is why ``blocks_per_sync`` is at least 4.
+block. A message starts only when, one ``link_clk`` cycle earlier, timing
+was not valid, or when, two cycles earlier, the block lay in blocks 1 to
+``N - 3`` of an interval of ``N = blocks_per_sync`` blocks (block 0 being the
+sync block). A message sent in the sync block itself can reach a peer whose
+strobe is behind before that peer's PPS, and one sent in the last two blocks
+can cross the sync in flight, so in either case ``next_sync_bsn`` would be
+taken at the wrong PPS. With ``N = 4`` only block 1 is left, which is why
+``blocks_per_sync`` is at least 4.
+
+The decision is taken from registered timing, so a message can also start up
+to two cycles into block ``N - 2``, and up to two cycles into the sync block
+of a load, where it carries the new timing. A message lasts 97 character
+times (121 cycles), so the first still ends in block ``N - 2``, and the second
+reaches a peer after that peer's PPS unless the peer's strobe is more than
+about 119 cycles behind.
 
 The tables in a message come from a snapshot. While the link end is not
 running, and no block frame is being sent, the transmitter copies both
@@ -1073,21 +1085,22 @@ below, and the rules above already include them.
 * Each block is sent within the block after it was complete.
 
 The model runs at 16 BSN values, 4 slots with ``D = 4``, 4 blocks per
-interval, 2 table versions and 2 messages in flight per direction, and the
-two block strobes may be one block apart either way. Under these rules both
-ends run again with the source aligned by the eighth sync after the faults
-stop. With 4 blocks per interval a training message may go out in one block
-of each interval only, so that bound holds a spoilt eye scan, a whole
-interval of waiting for the next message and the wait for the first sync
-block. In the design, where messages stop for only 3 blocks of each
-interval, this is the next complete sync interval after training. The model
-leaves out the eye scan and lane tracking (a scan is one step, the tracking
-limit a retrain), corrupted messages (covered as lost), the credit set
-timeouts, the other direction's frames, more than two nodes, a reboot while
-no peer holds valid timing, host table writes other than an armed switch,
-the 150 us source skew, the words within a block and the 32-bit wrap. Each
-counterexample met while writing it is kept as a test case (see "Protocol
-models", section Counterexamples).
+interval, 2 table versions and 2 messages in flight per direction, and the two
+block strobes may be one block apart either way. Under these rules both ends
+run again with the source aligned by the eighth sync after the faults stop.
+With 4 blocks per interval a training message may go out in one block of each
+interval only, so that bound holds a spoilt eye scan, a whole interval of
+waiting for the next message and the wait for the first sync block. In the
+design, where messages stop for only 3 blocks of each interval, this is the
+next complete sync interval after training. The model leaves out the eye scan
+and lane tracking (a scan is one step, the tracking limit a retrain),
+corrupted messages (covered as lost), the credit set timeouts, the other
+direction's frames, more than two nodes, a reboot while no peer holds valid
+timing, host table writes other than an armed switch, the 150 us source skew,
+the words within a block, the 32-bit wrap and the two cycles by which a
+message may start after its window (see Training message). Each counterexample
+met while writing it is kept as a test case (see "Protocol models", section
+Counterexamples).
 
 Reorder buffer
 --------------
@@ -1447,8 +1460,10 @@ holding X real, X imaginary, Y real, Y imaginary. The Ethernet frame is then
 The header is a list of named fields, each fed from the datapath or from a
 register, as in the reference document "dp_offload_tx_v3" patch, section
 Description. The reset values of the address fields are given under Default
-addresses. ``ip_identification`` is the low 16 bits of ``packets_sent``. ``ip_header_checksum`` is the ones' complement of the ones' complement
-sum of the ten 16-bit header words with the checksum word taken as zero. For
+addresses. ``ip_identification`` is the low 16 bits of ``packets_sent``
+before the packet, so the first packet after a ``bf_clk`` reset carries 0.
+``ip_header_checksum`` is the ones' complement of the ones' complement sum of
+the ten 16-bit header words with the checksum word taken as zero. For
 example, a packet from 10.99.1.12 to 10.99.255.1 with identification 5 and
 the other fields at their reset values has checksum 0x20E9.
 
@@ -1843,16 +1858,22 @@ Offset   Name              Access  Reset  Contents
                                           source in use (read only)
 0x040    lane_delay        RW      0      +4i for lane i (0 to 4): 6:0
                                           target tap, 14:8 present tap, 16
-                                          moving, 17 at the DELAYF limit
+                                          moving, 17 set while the present
+                                          tap is 127 and for one cycle when
+                                          a step down reaches 0
 0x060    test_constant     RW      0      +4i for input i (0 to 5): 15:0
                                           sample of input i in the constant
                                           mode, real part in 7:0
 =======  ================  ======  =====  ======================================
 
 The seven error counters are 16 bits and stop at 0xFFFF. ``frames`` counts
-every frame that was announced, good or not. A CRC error is counted only for
-a frame that reached its last character. A bad block count is a sync frame
-that comes early or a sync that does not come. Code errors are counted between
+every frame that was announced, good or not. A CRC error is counted only for a
+frame that reached its last character. A data character with a code error
+makes the frame bad, and counts a CRC error as well when the CRC over the
+decoded bytes fails, which a disparity error alone does not cause. A bad block
+count is counted for every sync frame that closes an open interval of other
+than ``blocks_per_sync`` frames, and for every other frame at which the count
+expects a sync, which closes the interval. Code errors are counted between
 frames too. ``dig_control``, the lane delay targets, ``test_source`` bits 1:0
 and ``test_constant`` are host settings. A reset of ``link_clk`` keeps them
 and returns the present taps to 0, from where they walk back to the targets,
@@ -1989,6 +2010,8 @@ Offset   Name                    Access  Reset  Contents
 
 Offset 0x080 of the region (``read_status``) holds the deadline in use in
 5:0 and, in 11:8, the missing flags of the last block checked for reading.
+Bits 11:8 read 0xF after a reset of ``link_clk`` or ``bf_clk`` until a block
+has been checked.
 The counters of a write side (0x004 to 0x014 and 0x01C) step one cycle
 after the event that they count, because their enables pass a register.
 
@@ -2119,13 +2142,13 @@ Offset   Name                 Access  Reset  Contents
 
 ``packets_dropped`` counts blocks that found no free buffer slot or started
 before the previous block of the port had ended. ``rx_dropped`` counts ARP
-requests that arrived while an earlier one was still unanswered, and
-register requests dropped for space or because the bus side was in reset or
-stopped. ``request_dropped`` counts the latter alone, and
-``request_malformed`` counts datagrams to the register port that are not well
-formed (see Register protocol in the interface document). The receive
-counters live in ``eth_rx_clk[k]`` and are read as snapshots a few cycles
-old. They read 0 on ports 1 and 2 where they concern requests.
+requests that arrived while two earlier ones were still unanswered or
+``eth_tx`` was in reset, and register requests dropped for space or because
+the bus side was in reset or stopped. ``request_dropped`` counts the latter
+alone, and ``request_malformed`` counts datagrams to the register port that
+are not well formed (see Register protocol in the interface document). The
+receive counters live in ``eth_rx_clk[k]`` and are read as snapshots a few
+cycles old. They read 0 on ports 1 and 2 where they concern requests.
 
 MAC transmit (0x0E, eth_tx_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -284,12 +284,18 @@ as it stands; each still runs, and the run fails if one of them passes.
     simulation models but not with device data.
 15. nextpnr does not time the edge-clock to divided-clock transfer inside the
     gearing cells or the bank 3 neighbour edge clock. Every external
-    interface has an I/O timing budget (`doc/io_timing.rst`, release runs of
-    67053e6), and the RGMII receive budget holds only with every PHY's
-    receive delay off, as the design now requires (transmit delay off as
-    before). It rests on an assumed 1.0 to 1.5 ns primary clock network
-    delay, which nextpnr gives as zero, and fails setup below 0.76 ns
-    (grade 8). Simultaneous switching cannot be checked here, and the
+    interface has an I/O timing budget (`doc/io_timing.rst`, release 1.2
+    runs of 0dc60d3). Every PHY must have its transmit delay off, and PHY 0
+    its receive delay on from its straps, because the image setting of
+    port 0 (tap 36, pairing 0) is made for that mode and register access
+    arrives only on port 0. With PHY 0's receive delay off the image
+    setting has -1.25 ns of setup (grade 8), so the host could not reach the
+    registers of a board strapped that way. PHYs 1 and 2 may run either
+    receive delay mode, with the host setting their trim. The image setting
+    rests on an assumed 1.0 to 1.5 ns primary clock network delay, which
+    nextpnr gives as zero, and fails setup below 0.76 ns and hold above
+    1.75 ns (grade 8).
+    Simultaneous switching cannot be checked here, and the
     RGMII outputs' drive of 8 mA with fast slew rests on the vendor's
     default for LVCMOS25, as no device figures for them are on this
     machine. Hold is checked only by nextpnr's own
