@@ -49,6 +49,11 @@ CHECKS = [
     ("clock-crossings", "make -s -C tests/crossings test", 900, "ci", 2),
     ("release-record", "/usr/bin/python3 tests/release/run_tests.py", 300, "ci", 1),
     ("release-hashes", "/usr/bin/python3 scripts/check_hashes.py", 60, "ci", 1),
+    ("flop-initial-values", "/usr/bin/python3 scripts/check_flop_init.py && "
+     "/usr/bin/python3 scripts/check_flop_init.py --top flop_init_bad --sources tests/cases/flop_init_bad.sv "
+     "--work build/flop_init_bad --expect-missing 3 && "
+     "/usr/bin/python3 scripts/check_flop_init.py --top flop_init_good --sources tests/cases/flop_init_good.sv "
+     "--work build/flop_init_good", 300, "ci", 1),
     ("unit-resources", "make -s unit-resources", 300, "ci", 2),
     ("top-testbench", f'make -s -C tests/top ci TESTS="{TOP_CI}"', 3600, "ci", 1),
     ("top-reference-loss", 'make -s -C tests/top ci TESTS="top_reference_loss"', 3600, "ci", 1),
