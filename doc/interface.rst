@@ -485,7 +485,7 @@ plain read and write, when a write takes effect and when it is refused.
      - Bit 16 is set while the taps walk to the target, one tap every four
        ``bus_clk`` cycles (80 ns), and bit 8 shows the pairing once it has
        reached the port's receive clock, so it follows only while that RXC
-       runs. Bit 8 is undefined until that port's RXC has run. The revert
+       runs. Bit 8 reads 0 until that port's RXC has run. The revert
        count (port 0) wraps at 255 and is cleared only at configuration.
    * - ``rx_delay_confirm``
      - Writing 1 to bit 0 makes port 0's tentative setting the confirmed

@@ -270,9 +270,10 @@ commit. Those that a user of the image meets first are:
   keep out of context: ``link_clk`` keeps 7.6 % on the grade-7 committed
   seed and 26 % on grade 8. Grade 7 seed 2 misses ``bf_clk`` in the
   register bridge, so another netlist may need another seed.
-* The RGMII receive budget holds only with every PHY's receive and transmit
-  delay off, and it rests on an assumed primary clock network delay of 1.0
-  to 1.5 ns that nextpnr models as zero (Node I/O timing).
+* The RGMII receive budget at the image setting holds with PHY 0's receive
+  delay on and every transmit delay off, as the board must strap them, and
+  it rests on an assumed primary clock network delay of 1.0 to 1.5 ns that
+  nextpnr models as zero (Node I/O timing).
 * The mesh links and the digitizer ports are over their LUT shares.
   Counted by instance, the control unit grew by 12.6 % in LUTs from the
   first grade-8 bitstream (231bedb) to 67053e6, more than the tenth that

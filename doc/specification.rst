@@ -791,9 +791,9 @@ A link end goes from aligned to running when all of these hold:
 The agreement is decided when the message arrives, by an exact compare of
 its fields with this node's timing at that moment, and the result is kept
 until the next good message from the peer or until the link goes down. A
-message sent in blocks 1 to ``N - 3`` of an interval arrives in the same
-interval, so both ends then hold the same next sync BSN. A disagreeing
-message is counted in ``training_mismatches``.
+message started under this rule arrives in the same interval, so both ends
+then hold the same next sync BSN. A disagreeing message is counted in
+``training_mismatches``.
 
 Own ``ready`` falls in running when this node loses its timing. The link end
 then goes back to aligned and stops sending frames, while its receiver stays
@@ -1077,8 +1077,8 @@ below, and the rules above already include them.
   after a timeout of its own, so an eye scan spoilt by a cut in mid-training
   is started again.
 * The next sync BSN and the tables travel in one message and are taken at one
-  PPS, and messages go out only from block 1 to block ``N - 3`` of an
-  interval.
+  PPS, and a message starts only in blocks 1 to ``N - 3`` of an interval by
+  the registered timing described above.
 * On entering running the source starts with the first sync block at or
   after the block it is collecting, so a cut and a retrain inside one block
   never send a block twice.
