@@ -8,9 +8,7 @@ module reset_sync #(
   output logic rst_out
 );
 
-  /* verilator lint_off PROCASSINIT */
-  (* async_reg = "true" *) logic [STAGES-1:0] chain = '1;
-  /* verilator lint_on PROCASSINIT */
+  (* async_reg = "true" *) logic [STAGES-1:0] chain;
 
   always_ff @(posedge clk or posedge rst_in)
     if (rst_in) chain <= '1;
