@@ -3,7 +3,9 @@
 
 import argparse
 import concurrent.futures
+import json
 import os
+import re
 import signal
 import subprocess
 import sys
@@ -49,6 +51,7 @@ CHECKS = [
     ("clock-crossings", "make -s -C tests/crossings test", 900, "ci", 2),
     ("release-record", "/usr/bin/python3 tests/release/run_tests.py", 300, "ci", 1),
     ("release-hashes", "/usr/bin/python3 scripts/check_hashes.py", 60, "ci", 1),
+    ("check-runner", "/usr/bin/python3 tests/checks/run_tests.py", 120, "ci", 1),
     ("unit-resources", "make -s unit-resources", 300, "ci", 2),
     ("top-testbench", f'make -s -C tests/top ci TESTS="{TOP_CI}"', 3600, "ci", 1),
     ("top-reference-loss", 'make -s -C tests/top ci TESTS="top_reference_loss"', 3600, "ci", 1),
@@ -99,20 +102,100 @@ CHECKS = [
 ]
 
 
-def read_known_misses():
-    path = ROOT / "tests" / "known_misses.txt"
-    misses = {}
+# Lines that show a crash or a check that could not run, whatever the check
+CRASH_LINES = re.compile("|".join([
+    r"^Traceback \(most recent call last\):",
+    r"^Fatal Python error",
+    r"Segmentation fault|Bus error|Illegal instruction|Floating point exception|core dumped",
+    r"^make(\[\d+\])?: \*\*\* .*(Killed|Aborted|Terminated|Hangup|Error (12[6-9]|1[3-9]\d|2\d\d))$",
+    r"^(\S+: )?(line \d+: )?\d+ (Killed|Aborted|Terminated)",
+    r"terminate called|std::bad_alloc|MemoryError",
+    r"Assertion [`'].*' failed|^ERROR: Assert",
+    r"%Error: Internal Error",
+    r"command not found|: not found$|No such file or directory",
+]))
+FIELDS = ("reason", "failures", "expect")
+
+
+def read_known_misses(path):
+    """Entries by check name: the reason, the pattern of the failure lines and the expected ones."""
     if not path.exists():
-        return misses
-    for line in path.read_text().splitlines():
-        line = line.strip()
-        if not line or line.startswith("#"):
+        raise SystemExit(f"no list of known misses at {path}")
+    misses = {}
+    entry = last = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        where = f"{path.name}:{number}"
+        if not line.strip() or line.lstrip().startswith("#"):
             continue
-        name, _, reason = line.partition(" ")
-        if not reason.strip():
-            raise SystemExit(f"known_misses.txt: {name} has no reason")
-        misses[name] = reason.strip()
+        if not line[0].isspace():
+            name = line.strip()
+            if name in misses:
+                raise SystemExit(f"{where}: {name} listed twice")
+            entry = misses[name] = {"reason": "", "failures": None, "expect": []}
+            last = None
+            continue
+        if entry is None:
+            raise SystemExit(f"{where}: indented line before the first check name")
+        key, colon, value = line.strip().partition(":")
+        if not colon or key not in FIELDS:
+            # a reason runs on over the lines below it
+            if entry["reason"] and last == "reason":
+                entry["reason"] += " " + line.strip()
+                continue
+            raise SystemExit(f"{where}: expected one of {', '.join(FIELDS)}, got {line.strip()!r}")
+        last = key
+        value = value.strip()
+        if key == "reason":
+            entry["reason"] = value
+            continue
+        try:
+            pattern = re.compile(value)
+        except re.error as error:
+            raise SystemExit(f"{where}: bad pattern {value!r}: {error}")
+        if key == "failures":
+            entry["failures"] = pattern
+        else:
+            entry["expect"].append(pattern)
+    for name, entry in misses.items():
+        if not entry["reason"] or entry["failures"] is None or not entry["expect"]:
+            raise SystemExit(f"{path.name}: {name} needs a reason, a failures pattern and at least one expect line")
     return misses
+
+
+def listed_verdict(entry, code, text):
+    """None if a listed check failed exactly as its entry expects, otherwise why it fails."""
+    if code == 0:
+        return "listed as a known miss but passed"
+    if code == "timeout":
+        return "timed out"
+    if code < 0:
+        return f"killed by signal {-code}"
+    if code >= 126:
+        return f"exit {code}, " + ("killed by signal %d" % (code - 128) if code > 128 else "command could not run")
+
+    lines = [line.rstrip() for line in text.splitlines()]
+    for line in lines:
+        if CRASH_LINES.search(line):
+            return f"crash or missing tool: {line.strip()}"
+
+    failures = [line.strip() for line in lines if entry["failures"].search(line)]
+    unexpected = [line for line in failures if not any(pattern.fullmatch(line) for pattern in entry["expect"])]
+    missing = [pattern.pattern for pattern in entry["expect"] if not any(pattern.fullmatch(line) for line in failures)]
+    problems = []
+    if unexpected:
+        more = f" and {len(unexpected) - 1} more" if len(unexpected) > 1 else ""
+        problems.append(f"unexpected failure line: {unexpected[0]}{more}")
+    if missing:
+        more = f" and {len(missing) - 1} more" if len(missing) > 1 else ""
+        problems.append(f"expected failure missing: {missing[0]}{more}")
+    return "; ".join(problems) or None
+
+
+def read_checks(path):
+    """A table of checks to run instead of the project's, for testing the runner."""
+    table = json.loads(path.read_text())
+    return [(check["name"], check["command"], check["limit"], check.get("group", "ci"), check.get("stage", 1))
+            for check in table]
 
 
 def run_one(check, log_dir):
@@ -137,49 +220,55 @@ def main():
     parser.add_argument("--log-dir", default=str(ROOT / "build" / "checks"))
     parser.add_argument("--jobs", type=int, default=None,
                         help="checks at once (default: a whole stage for ci, 5 otherwise)")
+    parser.add_argument("--known-misses", default=os.environ.get("KNOWN_MISSES", str(ROOT / "tests" / "known_misses.txt")),
+                        help="list of known misses (default $KNOWN_MISSES, else tests/known_misses.txt)")
+    parser.add_argument("--checks", help="JSON table of checks to run instead of the project's")
     args = parser.parse_args()
     if args.jobs is None:
         args.jobs = 0 if args.group == "ci" else 5
 
-    known = read_known_misses()
-    names = {check[0] for check in CHECKS}
+    checks = read_checks(Path(args.checks)) if args.checks else CHECKS
+    known = read_known_misses(Path(args.known_misses))
+    names = {check[0] for check in checks}
     unknown = set(known) - names
     if unknown:
-        raise SystemExit(f"known_misses.txt names no such check: {sorted(unknown)}")
+        raise SystemExit(f"{Path(args.known_misses).name} names no such check: {sorted(unknown)}")
+    if args.only and set(args.only) - names:
+        raise SystemExit(f"no such check: {sorted(set(args.only) - names)}")
 
     log_dir = Path(args.log_dir)
     log_dir.mkdir(parents=True, exist_ok=True)
     passed = failed = missed = 0
 
-    selected = [check for check in CHECKS
+    selected = [check for check in checks
                 if (check[3] == args.group or args.group == "all") and (not args.only or check[0] in args.only)]
     for stage in sorted({check[4] for check in selected}):
         batch = [check for check in selected if check[4] == stage]
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs or len(batch)) as pool:
             results = list(pool.map(lambda check: run_one(check, log_dir), batch))
         for (name, *_), (code, seconds) in zip(batch, results):
-            ok = code == 0
             log_path = log_dir / f"{name}.log"
+            text = log_path.read_text(errors="replace")
 
-            # a listed miss must still fail, or the list is stale
+            # a listed miss must fail in exactly its listed way, or the list is stale
             if name in known:
-                if ok:
-                    verdict = "FAIL (listed as a known miss but passed)"
-                    failed += 1
-                else:
-                    verdict = f"known miss ({known[name]})"
+                why = listed_verdict(known[name], code, text)
+                if why is None:
+                    verdict = f"known miss ({known[name]['reason']})"
                     missed += 1
-            elif ok:
+                else:
+                    verdict = f"FAIL ({why})"
+                    failed += 1
+            elif code == 0:
                 verdict = "pass"
                 passed += 1
             else:
-                verdict = f"FAIL (exit {code})"
+                verdict = "FAIL (timed out)" if code == "timeout" else f"FAIL (exit {code})"
                 failed += 1
 
             print(f"{name:32s} {verdict}  [{seconds:.0f} s]", flush=True)
-            if not ok:
-                tail = log_path.read_text(errors="replace").splitlines()[-25:]
-                for line in tail:
+            if code != 0:
+                for line in text.splitlines()[-25:]:
                     print(f"    | {line}")
 
     if passed + failed + missed == 0:
