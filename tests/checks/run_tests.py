@@ -63,7 +63,9 @@ def main():
     for case in cases:
         problem = wrong.get(case["name"])
         results.append((f"case {case['name']}", problem and f"verdict {problem[0]!r}, expected {problem[1]!r}"))
-    totals = f"known misses: 1\n1 passed, {len(cases) - 2} failed\n"
+    known = sum(case["verdict"].startswith("known miss") for case in cases)
+    passes = sum(case["verdict"] == "pass" for case in cases)
+    totals = f"known misses: {known}\n{passes} passed, {len(cases) - known - passes} failed\n"
     results.append(("totals and exit status",
                     None if result.returncode == 1 and result.stdout.endswith(totals)
                     else f"exit {result.returncode}, ended on {result.stdout.splitlines()[-2:]}"))
@@ -81,9 +83,11 @@ def main():
                     None if result.returncode != 0 and not verdicts and "expect" in result.stdout
                     else f"exit {result.returncode}, {len(verdicts)} checks ran"))
 
+    # and so is a list that is not there
     result, verdicts = run_runner(runner, build / "bad", misses=CASES / "no_such_list.txt")
     results.append(("missing list refused",
-                    None if result.returncode != 0 and not verdicts else f"exit {result.returncode}, {len(verdicts)} checks ran"))
+                    None if result.returncode != 0 and not verdicts
+                    else f"exit {result.returncode}, {len(verdicts)} checks ran"))
 
     # the old rule planted in a copy of the runner must get cases wrong
     if runner == RUNNER:
