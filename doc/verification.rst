@@ -397,8 +397,12 @@ unit's own planted faults, the out-of-context runs of every unit on the
 grades they were built for, the four-state beamformer run, the smoke test
 on the synthesized netlist, the four-state node run with the ``DP16KD``
 model check, the protocol models and line coverage. A check named in
-``tests/known_misses.txt`` still runs and is reported as a known miss, and
-the run fails if it passes, so the list cannot go stale.
+``tests/known_misses.txt`` still runs. Its entry gives a pattern for the
+lines by which the check reports a failed item and the exact failure lines
+expected, and it is reported as a known miss only when it exits with an
+ordinary failure status, prints every expected line and no other failure
+line, and shows no crash. A time-out, a crash, another failure line or a
+pass fails the run, so the list cannot go stale or hide a new failure.
 
 Each check the project writes was seen to fail on a bad input:
 

@@ -34,8 +34,10 @@ check of a stage starts at once, the top-level jobs share one simulator
 build under a lock, and only the netlist RAM, crossing and unit resource
 checks wait for a second stage; the station scenario and the top-level scenarios set the
 length. A check named in `tests/known_misses.txt` is a
-listed miss: it still runs, it is reported as a known miss, and the run
-fails if it passes. `.ci/run` installs the packages it
+listed miss: it still runs, and it is reported as a known miss only when
+it fails with exactly the failure lines its entry names. Any other failure
+line, a time-out or a crash fails the run, and so does a listed check that
+passes. `.ci/run` installs the packages it
 needs and runs `make ci`. The tools come from the machine image: Yosys 0.69
 with `read_slang`, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus
 Verilog 13 and SymbiYosys with Yices for the proof of the mesh parser's
@@ -142,7 +144,9 @@ Figures name the commit and run that made them.
 
 Every miss, part not yet built and known weakness is listed here with its
 reason. `tests/known_misses.txt` lists the checks that fail on the design
-as it stands; each still runs, and the run fails if one of them passes.
+as it stands, each with the failure lines it is expected to print. Each
+still runs, and the run fails if one of them passes or fails in any other
+way.
 
 1. Release 1.2 (0dc60d3): both records pass and a repeat of both
    committed seeds in a fresh clone of 3311f22 gave the same netlist and
