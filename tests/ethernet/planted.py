@@ -44,8 +44,8 @@ PLANTED = [
      "if (count == 4'd3)",
      "main: preamble, SFD, no TX_ER, minimum length, gap of 12"),
     ("arbiter grants in mid-frame", "eth_tx_mac.sv",
-     "if (rst || state != IDLE)",
-     "if (rst)",
+     "if (rst || state != IDLE || granted)",
+     "if (rst || granted)",
      "reply ready during a beamlet frame follows it"),
     ("transmit reset does not spoil the FCS", "eth_tx_mac.sv",
      "if (in_frame && (rst || source_abort[current]))",
@@ -120,8 +120,13 @@ def main():
     caught = 0
     missed = 0
     for number, (name, file, original, planted, check) in enumerate(PLANTED):
+        # An equivalent row is not run, but its line must still be there.
         if name in EQUIVALENT:
-            print(f"EQUIVALENT {name}: {EQUIVALENT[name]}")
+            if (ROOT / "rtl" / "ethernet" / file).read_text().count(original) != 1:
+                print(f"MISSED {name}: planting text not found once in {file}")
+                missed += 1
+            else:
+                print(f"EQUIVALENT {name}: {EQUIVALENT[name]}")
             continue
         directory = work / f"bug{number:02d}"
         if directory.exists():
