@@ -13,7 +13,9 @@ HERE = pathlib.Path(__file__).resolve().parent
 # name, file, original text, planted text, check that must fail. A fault
 # shown to be equivalent stays listed with its reason and is not counted.
 EQUIVALENT = {
-    "arbiter grants in mid-frame": "a grant is only taken in the IDLE state",
+    "arbiter grants in mid-frame":
+        "a grant registered outside IDLE is taken only in IDLE, at most one byte time sooner, "
+        "so the gap stays above 12 bytes (argued from the RTL, not run)",
     "transmit reset does not spoil the FCS":
         "the same reset clears the packet buffer, whose abort spoils the FCS",
 }
