@@ -23,7 +23,7 @@ LIST    := $(if $(filter /%,$(FILELIST)),$(FILELIST),$(ROOT)/$(FILELIST))
 ASSERT_FLAGS := $(if $(ASSERTIONS),-DRESET_ASSERTIONS $(ASSERTIONS))
 SOURCES := $(foreach file,$(shell cat $(LIST) 2>/dev/null),$(if $(filter /%,$(file)),$(file),$(ROOT)/$(file)))
 
-.PHONY: ci long sim trace clean plant-resets host-client reach
+.PHONY: ci long sim trace clean plant-resets host-client reach random-init
 
 # A failed build removes the simulator, so every test then fails in
 # run_top.py and the run still ends on its summary line. Several runs can
@@ -79,6 +79,30 @@ $(SIM): $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv tb_pins.svh tb_trim.svh $(add
 	  -Itests/top -DDUT=$(DUT) $(EXTRA_FLAGS) --top-module tb_top -Mdir $(BUILD)/sim -o Vtb_top \
 	  -f $(LIST) $(PRIMITIVES) $(ASSERT_FLAGS) tests/top/tb_top.sv > $(BUILD)/sim/verilator.txt 2>&1 \
 	  || { tail -40 $(BUILD)/sim/verilator.txt; rm -f $(SIM); exit 1; }
+
+# The node scenario from random initial values on several seeds side by side.
+# Verilator gives every variable without an initializer its own random value
+# (+verilator+rand+reset+2), and every X assignment as well. The bound reset
+# checks are left out, because they watch internal flops whose values before
+# the first reset are the random ones.
+RANDOM_BUILD ?= $(ROOT)/build/top_random
+RANDOM_SIM   := $(RANDOM_BUILD)/sim/Vtb_top
+RANDOM_JOBS  ?= 4
+SEEDS        ?= 1,2,3,4
+
+random-init:
+	@mkdir -p $(RANDOM_BUILD)
+	-@$(MAKE) --no-print-directory $(RANDOM_SIM)
+	$(PYTHON) random_init.py --sim $(RANDOM_SIM) --build $(RANDOM_BUILD) --jobs $(RANDOM_JOBS) --seeds $(SEEDS)
+
+$(RANDOM_SIM): $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv tb_pins.svh tb_trim.svh large_files.mk
+	mkdir -p $(RANDOM_BUILD)/sim
+	rm -f $(RANDOM_SIM)
+	cd $(ROOT) && verilator --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -Itests/top -DDUT=$(DUT) --top-module tb_top -Mdir $(RANDOM_BUILD)/sim -o Vtb_top \
+	  -f $(LIST) $(PRIMITIVES) tests/top/tb_top.sv > $(RANDOM_BUILD)/sim/verilator.txt 2>&1 \
+	  && $(MAKE) -C $(RANDOM_BUILD)/sim -f Vtb_top.mk -f $(CURDIR)/large_files.mk -j $(RANDOM_JOBS) >> $(RANDOM_BUILD)/sim/verilator.txt 2>&1 \
+	  || { tail -40 $(RANDOM_BUILD)/sim/verilator.txt; rm -f $(RANDOM_SIM); exit 1; }
 
 # Same testbench with VCD tracing, run with +trace_us=N
 trace: $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv tb_pins.svh tb_trim.svh $(addprefix $(ROOT)/,$(ASSERTIONS))

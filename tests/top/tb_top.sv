@@ -444,6 +444,9 @@ module tb_top #(
     int          tx_gap [3] = '{0, 0, 0};
     real         txc_edge_time [3] = '{-1.0e9, -1.0e9, -1.0e9};
     real         txd_change_time [3] = '{-1.0e9, -1.0e9, -1.0e9};
+    real         tx_first_error [3] = '{0.0, 0.0, 0.0};
+    real         tx_first_window [3] = '{0.0, 0.0, 0.0};
+    real         tx_first_period [3] = '{0.0, 0.0, 0.0};
     int          replies [longint];
 
     function automatic byte unsigned frame(input int port, input int index);
@@ -474,12 +477,30 @@ module tb_top #(
         note_beamlet(port, start, length);
     endfunction
 
+    function automatic void window_error(input int port);
+        if (tx_window_errors[port] == 0) tx_first_window[port] = $realtime;
+        tx_window_errors[port]++;
+    endfunction
+
+    function automatic void period_error(input int port);
+        if (tx_period_errors[port] == 0) tx_first_period[port] = $realtime;
+        tx_period_errors[port]++;
+    endfunction
+
+    function automatic void signalling_error(input int port);
+        if (tx_errors[port] == 0) tx_first_error[port] = $realtime;
+        tx_errors[port]++;
+    endfunction
+
+    // The pins take their first values at time zero, from the node's initial
+    // state, which a run with random initial values makes random. The capture
+    // starts after time zero, so that it never counts that settling.
     for (genvar port = 0; port < 3; port++) begin : g_tx
-        always @(posedge rgmii_txc[port]) begin
+        always @(posedge rgmii_txc[port]) if ($realtime > 0.0) begin
             rise_nibble[port] = rgmii_txd[4 * port +: 4];
             rise_ctl[port]    = rgmii_tx_ctl[port];
-            if ($realtime - txd_change_time[port] < TX_WINDOW_NS) tx_window_errors[port]++;
-            if ($realtime - txc_edge_time[port] < RGMII_NS / 2.0 - 0.1) tx_period_errors[port]++;
+            if ($realtime - txd_change_time[port] < TX_WINDOW_NS) window_error(port);
+            if ($realtime - txc_edge_time[port] < RGMII_NS / 2.0 - 0.1) period_error(port);
             txc_edge_time[port] = $realtime;
 
             // Interframe gap, in byte times
@@ -491,11 +512,11 @@ module tb_top #(
             end
         end
 
-        always @(negedge rgmii_txc[port]) begin
+        always @(negedge rgmii_txc[port]) if ($realtime > 0.0) begin
             logic fall_ctl;
             fall_ctl = rgmii_tx_ctl[port];
-            if ($realtime - txd_change_time[port] < TX_WINDOW_NS) tx_window_errors[port]++;
-            if ($realtime - txc_edge_time[port] < RGMII_NS / 2.0 - 0.1) tx_period_errors[port]++;
+            if ($realtime - txd_change_time[port] < TX_WINDOW_NS) window_error(port);
+            if ($realtime - txc_edge_time[port] < RGMII_NS / 2.0 - 0.1) period_error(port);
             txc_edge_time[port] = $realtime;
             // Once the run is over only frames already on the wire are finished
             if (rise_ctl[port] && (capture_active[port] || !finishing)) begin
@@ -504,16 +525,16 @@ module tb_top #(
                     capture_length[port]++;
                 end
                 capture_active[port] = 1'b1;
-                if (!fall_ctl) tx_errors[port]++;
+                if (!fall_ctl) signalling_error(port);
             end else if (!rise_ctl[port]) begin
-                if (fall_ctl) tx_errors[port]++;
+                if (fall_ctl) signalling_error(port);
                 if (capture_active[port]) end_capture(port);
             end
         end
 
         // Data must hold for the window after each TXC edge
-        always @(rgmii_txd[4 * port +: 4] or rgmii_tx_ctl[port]) begin
-            if ($realtime - txc_edge_time[port] < TX_WINDOW_NS) tx_window_errors[port]++;
+        always @(rgmii_txd[4 * port +: 4] or rgmii_tx_ctl[port]) if ($realtime > 0.0) begin
+            if ($realtime - txc_edge_time[port] < TX_WINDOW_NS) window_error(port);
             txd_change_time[port] = $realtime;
         end
     end
@@ -694,11 +715,14 @@ module tb_top #(
             if (capture_active[port]) end_capture(port);
             $fclose(capture_fd[port]);
             check(tx_errors[port] == 0, $sformatf("rgmii tx port %0d error signalling", port),
-                  $sformatf("%0d byte times with TX_ER or a lone RX_DV half", tx_errors[port]));
+                  $sformatf("%0d byte times with TX_ER or a lone RX_DV half, first at %0.3f us", tx_errors[port],
+                            tx_first_error[port] / 1000.0));
             check(tx_window_errors[port] == 0, $sformatf("rgmii tx port %0d data window", port),
-                  $sformatf("%0d changes within %0.1f ns of a TXC edge", tx_window_errors[port], TX_WINDOW_NS));
+                  $sformatf("%0d changes within %0.1f ns of a TXC edge, first at %0.3f us", tx_window_errors[port],
+                            TX_WINDOW_NS, tx_first_window[port] / 1000.0));
             check(tx_period_errors[port] == 0, $sformatf("rgmii tx port %0d clock", port),
-                  $sformatf("%0d TXC half periods shorter than %0.2f ns", tx_period_errors[port], RGMII_NS / 2.0 - 0.1));
+                  $sformatf("%0d TXC half periods shorter than %0.2f ns, first at %0.3f us", tx_period_errors[port],
+                            RGMII_NS / 2.0 - 0.1, tx_first_period[port] / 1000.0));
             check(tx_gap_errors[port] == 0, $sformatf("rgmii tx port %0d gap", port),
                   $sformatf("%0d frames less than 12 byte times after the previous one", tx_gap_errors[port]));
         end
