@@ -65,6 +65,7 @@ CHECKS = [
     ("top-resets", f'make -s -C tests/top ci TESTS="{TOP_RESETS}"', 3600, "ci", 1),
     ("top-host-client", "make -s -C tests/top host-client", 1800, "ci", 1),
     ("top-reset-reach", "make -s -C tests/top reach", 300, "ci", 1),
+    ("top-random-init", "make -s -C tests/top random-init", 1200, "ci", 1),
     ("top-bringup", 'make -s -C tests/top ci TESTS="top_repeated top_test_source top_trim_short"', 3600, "ci", 1),
     ("top-testbench-long", "make -s -C tests/top long", 7200, "full", 1),
     ("top-reset-checks-planted", "make -s -C tests/top plant-resets", 7200, "full", 1),
