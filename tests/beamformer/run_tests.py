@@ -28,7 +28,7 @@ def sources(rtl_dir):
             + [str(ROOT / f) for f in TESTBENCH])
 
 
-def build(simulator, rtl_dir, work, coverage=False):
+def build(simulator, rtl_dir, work, coverage=False, flags=()):
     work.mkdir(parents=True, exist_ok=True)
     if simulator == "verilator":
         # Loop unrolling is capped because the testbench loops over whole
@@ -40,7 +40,7 @@ def build(simulator, rtl_dir, work, coverage=False):
             "--output-split", "20000", "-CFLAGS", "-O1", "-j", "2",
             "--top-module", "tb_beamformer", "--Mdir", str(work / "obj"),
             "-o", "tb_beamformer",
-        ] + (["--coverage-line"] if coverage else []) + sources(rtl_dir)
+        ] + (["--coverage-line"] if coverage else []) + list(flags) + sources(rtl_dir)
         executable = [str(work / "obj" / "tb_beamformer")]
         if coverage:
             executable.append(f"+verilator+coverage+file+{work}/coverage.dat")

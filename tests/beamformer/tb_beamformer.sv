@@ -640,6 +640,37 @@ module tb_beamformer;
     wait (hold_reached);
   endtask
 
+  // power-up case, run from random initial values
+  //
+  // The probe has no initializer on purpose. The runner compares it across
+  // seeds to tell that the model really started from random values.
+  localparam int POWER_UP_ROW = 5;
+
+  logic [31:0] random_probe;
+
+  task automatic power_up_case();
+    logic [31:0] rdata;
+    logic [7:0]  status;
+    logic [31:0] low;
+    logic [31:0] high;
+    $display("random probe 0x%08x", random_probe);
+
+    bus_read(12'h084, rdata);
+    check(rdata == 32'd0, $sformatf("weight_control before any weight write: 0x%0x, expected 0", rdata));
+    bus_read(12'h088, low);
+    bus_read(12'h08C, high);
+    check({high, low} == 64'd0, $sformatf("weight switch BSN before any switch: 0x%0x, expected 0", {high, low}));
+    bf_access(1'b0, 12'h004, '0, rdata, status);
+    check(status == STATUS_OK && rdata[2:0] == 3'b000,
+          $sformatf("bf_status before any block: 0x%0x, expected no switch requested and bank 0", rdata));
+
+    write_row(POWER_UP_ROW, 1'b0);
+    bus_read(12'h080, rdata);
+    check(rdata[9:0] == 10'(POWER_UP_ROW), $sformatf("weight_row_write reads row %0d, expected %0d", rdata[9:0], POWER_UP_ROW));
+    check_control(1'b0, 1'b0, "weight_control after the row write");
+    read_row_check(POWER_UP_ROW, 1'b0);
+  endtask
+
   // test sequence
   int          edge_rows [10] = '{0, 127, 128, 255, 256, 383, 384, 511, 512, 639};
   logic [31:0] rdata;
@@ -654,6 +685,12 @@ module tb_beamformer;
     @(negedge bf_clk);
     bf_node_rst = 1'b0;
     bf_rst = 1'b0;
+
+    if ($test$plusargs("power_up")) begin
+      power_up_case();
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     // registers after reset
     bf_access(1'b0, 12'h000, '0, rdata, status);
