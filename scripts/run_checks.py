@@ -36,6 +36,7 @@ CHECKS = [
     ("scatter-unit", "make -s -C tests/scatter test", 900, "ci", 1),
     ("digitizer-unit", "make -s -C tests/digitizer test", 900, "ci", 1),
     ("beamformer-unit", "make -s -C tests/beamformer test", 900, "ci", 1),
+    ("beamformer-random-init", "make -s -C tests/beamformer random-init", 600, "ci", 1),
     ("ethernet-unit", "make -s -C tests/ethernet test", 900, "ci", 1),
     ("mesh-core-unit", "make -s -C tests/mesh/core test", 900, "ci", 1),
     ("mesh-parse-proof", "make -s -C tests/mesh/core proof", 300, "ci", 1),
