@@ -166,3 +166,20 @@ lost its reset.
 - Only seeds 1 and 2 were run on each grade.
 - The Icarus run writes only about one row in sixteen. The Verilator run
   writes every row.
+
+## Power-up from random initial values (7ba9332)
+
+The weight switch logic used to sample `start_seen`, `reset_seen`,
+`start_sync` and the request synchronizer at the first `bf_clk` edge, and
+none of them had a reset or an initial value. `make -C tests/beamformer
+random-init` builds the unit testbench with `--x-initial unique` and runs
+the power-up case on seeds 1 to 256: before any other access,
+`weight_control` and the switch BSN must read 0, `bf_status` must show no
+switch requested and bank 0, and one row must be written and read back.
+
+| RTL | Seeds passed | Failures |
+|---|---|---|
+| 388e9f6 | 173 of 256 | 16 seeds switched banks before any write (`weight_control` 0x5, `bf_status` 0x3, row write status 4); 72 refused the first staging write, because a random `read_flight` and `read_seen` left a row read pending |
+| 7ba9332 | 256 of 256 | none |
+
+The case covers the first reset after configuration only.
