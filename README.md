@@ -97,6 +97,7 @@ Figures name the commit and run that made them.
 |---|---|---|---|
 | Release 1.2 RTL | merged: receive delay trim, reply store, test source, closure fixes, withdrawal and skip counters, scatter's table read registered, the confirmed receive delay setting loaded through one enable; specification, interface, board and I/O timing documents describe them; review rows R36 to R48 | whole-node synthesis 37,196 LUT4, 5,236 CCU2C, 280 distributed RAM, 42,452 flip-flops, 138 EBRs, 96 multipliers, 49,348 LUTs by the unit table's rule against the 48,500 of the requirements (48,013 at 67053e6) | 0dc60d3 |
 | Release 1.2 place and route (`make release`, no `--timing-allow-fail`) | both records pass; grade 8 committed seed 1 gave the same bitstream in three clones, grade 7 committed seed 3 (moved from 1 during the runs) in two, the repeat of both by one `make release RELEASE_SEEDS=committed` at 3311f22 with both records passing; all eight seeds reported: grade 8 1 to 4 met; grade 7 2 and 3 met, 1 and 4 missed | grade 8 `link_clk` 87.84 / 87.61 / 88.75 / 89.13, `bf_clk` 135.70 / 157.78 / 147.58 / 147.49 MHz; grade 7 `link_clk` 76.89 / 78.80 / 76.66 / 74.69 (miss), `bf_clk` 128.11 / 122.94 / 132.61 / 127.75 MHz, seed 1 `bus_clk` 49.94 (miss), seed 4 `eth_rx_clk[1]` 119.23 (miss); `bus_clk` otherwise 52.44 to 66.12 MHz; bitstreams `75d16385...0c1f601a` (grade 8) and `490f9bea...2d0d98d6` (grade 7) | 0dc60d3, 3311f22 (repeat) |
+| Configuration values and deskew count (after release 1.2) | every flop without an asynchronous reset has its configuration value in the RTL (its synchronous reset value, else its idle value), the reset synchronizers excepted; one late digitizer lane counts one deskew error; CI checks `flop-initial-values` (its planted strobe and tied-off synchronizer caught), `top-random-init`, `beamformer-random-init` and the digitizer late-lane cases, each failing on the RTL before the change | flattened node 0 of 28,279 flop bits without reset or initial value (25,358 before); node scenario from random initial values: seeds 1 to 8 failed at 388e9f6 (table state, default table entries, ports without beamlets or ARP replies), seeds 1 to 4 pass; beamformer power-up 83 of 256 seeds failed at 388e9f6, 256 pass; lane 11, 13, 16 and 20 characters late counted 2 deskew errors, now 1; synthesis 37,241 LUT4, 5,246 CCU2C, 280 distributed RAM, 42,313 flip-flops, 138 EBRs, 96 multipliers (49,413 LUTs by the unit table's rule) | 01ec055, 4700766, 7ba9332 |
 | RGMII receive delay trim (R36, R37) | built; control testbench, node testbench cases `top_trim_short` (CI) and `top_trim` (long, one listed miss), each failing with the trim held off; budget for both PHY modes | image default tap 36, pairing 0, for PHY 0 with its receive delay on; on the 1.0/1.1 routed delays setup / hold 0.25 / 0.25 ns grade 8 and 0.16 / 0.20 ns grade 7 at the assumed 1.0 to 1.5 ns network delay; some setting keeps both margins from 0 to 3 ns in either mode; DELAYF insertion delay 0.40 ns assumed | fcccd52, 3d9534f, 61fb8e0 |
 | Repeated register requests (R38) | built; Murphi model `replies` (two scopes, three planted faults), control testbench store cases, `top_repeated` (CI) fails with the store held off; host client resends with the same sequence number and reports stored replies | model 423,307 and 4,386,882 states; store 2 EBRs, +875 LUTs and +885 flip-flops in control out of context | 8b44fb7, 6c37814, 88f0ae0 |
 | Station test source (R39) | built; digitizer testbench 40 of 40 with 14 planted faults caught; station `station_test_source`, `station_test_source_switch` (long) and `station_test_source_lone` (CI); node `top_test_source` (CI), which fails with the source held off | +376 LUTs and +439 flip-flops per digitizer port out of context; `saturations` 11,860 as the model in `top_test_source` | 6ad8cd4, 14c43d1, 61fb8e0 |
@@ -512,3 +513,39 @@ way.
     passes (`make -C tests/netlist four-state`, 1,008 s, 19 bits checked
     over 60 us). The run covers the elaborated RTL only, not the netlist.
 
+37. Configuration values. Every flop without an asynchronous reset now
+    starts at its configuration value in simulation as on the device, and
+    `flop-initial-values` fails on any that has none. Flops with an
+    asynchronous reset still start unknown in simulation until their reset
+    or clock acts, and the reset synchronizers keep no initial value on
+    purpose: with one, their output is high from time zero and never rises,
+    so flops behind a stopped clock would see no reset edge. Memories have
+    no initial contents apart from the subband tables' default table. RAM
+    words read before they are written (the mesh transmit queue head, the
+    link store's snapshot word, the counter RAM's unused entries, the reorder
+    slots and tags, scatter's frame buffers, the beamformer's weight rows)
+    were judged by reading the RTL to be masked by valid flags or to reach
+    only data, not proved. The node scenario from random initial values runs
+    without the bound reset checks, covers the first power-up only, and its
+    weight checks never failed on the RTL before the change; the
+    beamformer's own power-up case shows that fault on 16 of 256 seeds.
+38. Listed misses: a listed check passes as its miss only with exactly its
+    named failure lines, but a new failure printed in a form that no
+    `failures` pattern of its entry picks up, while the expected lines
+    still appear, would still pass as the miss. The `station-rates` entry
+    accepts a request window failure of any request on any node, not only
+    the reorder request, and the coverage entry cannot tell a stale
+    coverage build that is consistent from a current one.
+39. Planted faults: the Ethernet plant "arbiter grants in mid-frame" had
+    named a line that never existed and was never applied, because
+    equivalent rows were not located; it now follows the real line, and
+    its equivalence (a grant raised outside IDLE is taken at the first
+    IDLE cycle, one byte time sooner, with the gap still above 12 bytes) is
+    argued from the RTL and not run. Six rows of `tests/planted_faults.csv`
+    carry stale line numbers, which the locator does not use.
+40. Digitizer deskew: a lane 9 or 10 character times late (11.25 and 12.5
+    `link_clk` cycles) lies at the 12-cycle limit, where whether the frame
+    is kept depends on the lanes' bit offsets, so the late-lane cases assert
+    only 8 (kept) and 11 to 20 (lost, one deskew error). The mend adds a
+    gate level before the deskew decision on `link_clk`, which has not been
+    timed out of context.
