@@ -7,7 +7,10 @@ PYTHON ?= /usr/bin/python3
 
 .PHONY: test four-state planted rams rams-planted
 
-test: four-state planted rams rams-planted
+# The two node runs take one core each and go side by side
+test:
+	$(MAKE) -j2 four-state planted
+	$(MAKE) rams rams-planted
 
 four-state:
 	$(PYTHON) four_state.py --build $(BUILD)/four_state

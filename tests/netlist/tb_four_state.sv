@@ -5,9 +5,13 @@ module tb_four_state;
 
   // Time after the last domain reset ends before the pins are checked, and
   // the limits of the run
-  parameter real SETTLE_US  = 20.0;
-  parameter real CHECK_US   = 60.0;
-  parameter real RELEASE_US = 400.0;
+  parameter real SETTLE_US    = 1.0;
+  parameter real RELEASE_US   = 400.0;
+  parameter real AFTER_PPS_US = 150.0;
+  parameter real REPLY_US     = 60.0;
+
+  localparam real BLOCK_NS        = 6400.0;
+  localparam int  BLOCKS_PER_SYNC = 16;
 
   reg         ref_clk = 1'b0;
   reg         pps = 1'b0;
@@ -54,8 +58,8 @@ module tb_four_state;
   );
 
   // Clocks: 10 MHz reference, 300 MHz forwarded digitizer clocks and 125 MHz
-  // receive clocks, each slightly off the others. The mesh inputs stay low,
-  // as from missing peers.
+  // receive clocks, each slightly off the others. The digitizer lanes and
+  // the mesh inputs stay low, as from a silent digitizer and missing peers.
   always #50.0 ref_clk = ~ref_clk;
   always #1.6666 dig_clk[0] = ~dig_clk[0];
   always #1.6668 dig_clk[1] = ~dig_clk[1];
@@ -63,22 +67,56 @@ module tb_four_state;
   always #3.9998 rgmii_rxc[1] = ~rgmii_rxc[1];
   always #4.0001 rgmii_rxc[2] = ~rgmii_rxc[2];
 
-  // Register request on port 0, from four_state.py. Each nibble changes a
-  // quarter period before the RXC edge that samples it, to avoid a race in a
-  // simulation without cell delays.
-  reg [7:0] request_bytes [0:2047];
-  integer   request_length = 0;
+  // PPS, 25 ns after a reference edge and high for 2 us, once started
+  real pps_origin = -1.0;
+
+  initial begin : pulse_per_second
+    wait (pps_origin >= 0.0);
+    #(pps_origin - $realtime);
+    forever begin
+      pps = 1'b1;
+      #2000.0;
+      pps = 1'b0;
+      #(BLOCKS_PER_SYNC * BLOCK_NS - 2000.0);
+    end
+  end
+
+  // Register requests on port 0, from four_state.py: the frames one after
+  // the other in one byte file, with a table of their lengths. The first
+  // setup_frames go before the PPS, the rest during the traffic.
+  reg [7:0] request_bytes [0:16383];
+  integer   request_lengths [0:15];
+  integer   request_count = 0;
+  integer   setup_frames = 0;
 
   initial begin : request_load
     string path;
-    if ($value$plusargs("request=%s", path) && $value$plusargs("request_bytes=%d", request_length))
-      $readmemh(path, request_bytes, 0, request_length - 1);
+    integer fd, length;
+    if ($value$plusargs("requests=%s", path)) $readmemh(path, request_bytes);
+    if ($value$plusargs("request_lengths=%s", path)) begin
+      fd = $fopen(path, "r");
+      while (fd != 0 && request_count < 16 && $fscanf(fd, "%d\n", length) == 1) begin
+        request_lengths[request_count] = length;
+        request_count++;
+      end
+      if (fd != 0) $fclose(fd);
+    end
+    void'($value$plusargs("setup_frames=%d", setup_frames));
   end
 
-  task automatic send_request();
+  function automatic integer request_start(input integer index);
+    integer start = 0;
+    for (int i = 0; i < index; i++) start += request_lengths[i];
+    return start;
+  endfunction
+
+  // Each nibble changes a quarter period before the RXC edge that samples
+  // it, to avoid a race in a simulation without cell delays.
+  task automatic send_frame(input integer index);
     reg [7:0] value;
-    for (int i = 0; i < 8 + request_length; i++) begin
-      value = i < 7 ? 8'h55 : i == 7 ? 8'hD5 : request_bytes[i - 8];
+    integer start = request_start(index);
+    for (int i = 0; i < 8 + request_lengths[index]; i++) begin
+      value = i < 7 ? 8'h55 : i == 7 ? 8'hD5 : request_bytes[start + i - 8];
       @(negedge rgmii_rxc[0]);
       #2.0;
       rgmii_rx_ctl[0] = 1'b1;
@@ -93,32 +131,124 @@ module tb_four_state;
     rgmii_rxd[3:0]  = 4'd0;
   endtask
 
-  // Checked pins, with the MDIO direction from inside the node
-  localparam int WIDTH = 4 + 3 + 3 + 3 + 1 + 1 + 1 + 3;
+  // RGMII transmit capture: rising TXC gives the low nibble and TX_EN,
+  // falling TXC the high nibble
+  localparam int FRAME_LIMIT = 2048;
 
-  wire [WIDTH-1:0] watched = {led, rgmii_tx_ctl, rgmii_txc, mesh_tx_clk, phy_mdc, phy_mdio, dut.mdio_oe,
-                              phy_reset_n};
+  reg [7:0] frame_bytes [3][FRAME_LIMIT];
+  int       frame_length [3] = '{0, 0, 0};
+  reg [3:0] rise_nibble [3];
+  reg       rise_ctl [3] = '{0, 0, 0};
+  int       frames [3] = '{0, 0, 0};
+  int       beamlet_frames [3] = '{0, 0, 0};
+  int       reply_frames = 0;
+  reg [31:0] last_reply_sequence = 32'hFFFF_FFFF;
+
+  task automatic end_frame(input int port);
+    int length = frame_length[port];
+    frame_length[port] = 0;
+    frames[port]++;
+    if (length > 1000) beamlet_frames[port]++;
+
+    // register replies come from UDP port 4000, after 8 bytes of preamble
+    if (port == 0 && length >= 54 && frame_bytes[0][8 + 34] === 8'h0F && frame_bytes[0][8 + 35] === 8'hA0) begin
+      reply_frames++;
+      last_reply_sequence = {frame_bytes[0][8 + 42], frame_bytes[0][8 + 43], frame_bytes[0][8 + 44],
+                             frame_bytes[0][8 + 45]};
+    end
+  endtask
+
+  for (genvar port = 0; port < 3; port++) begin : g_capture
+    always @(posedge rgmii_txc[port]) begin
+      rise_nibble[port] = rgmii_txd[4 * port +: 4];
+      rise_ctl[port]    = rgmii_tx_ctl[port];
+    end
+
+    always @(negedge rgmii_txc[port]) begin
+      if (rise_ctl[port] === 1'b1) begin
+        if (frame_length[port] < FRAME_LIMIT)
+          frame_bytes[port][frame_length[port]] = {rgmii_txd[4 * port +: 4], rise_nibble[port]};
+        frame_length[port]++;
+      end else if (frame_length[port] > 0) begin
+        end_frame(port);
+      end
+    end
+  end
+
+  // Mesh transmit lanes, sampled in the middle of each bit. The forwarded
+  // clock changes with the data, so each sample is taken 0.8 ns after a
+  // clock edge. Lane 0 of each link is searched for K28.5 to find the
+  // character boundary and then counts K23.7, which opens a training
+  // message, in either bit order.
+  localparam logic [9:0] K28_5_MINUS = 10'b0011111010;
+  localparam logic [9:0] K28_5_PLUS  = 10'b1100000101;
+  localparam logic [9:0] K23_7_MINUS = 10'b1110101000;
+  localparam logic [9:0] K23_7_PLUS  = 10'b0001010111;
+
+  function automatic logic [9:0] reversed(input logic [9:0] code);
+    for (int i = 0; i < 10; i++) reversed[i] = code[9 - i];
+  endfunction
+
+  int training_starts [3] = '{0, 0, 0};
+
+  for (genvar link = 0; link < 3; link++) begin : g_mesh
+    reg [9:0] history = 10'd0;
+    int       bit_count = 0;
+    int       boundary = -1;
+    bit       flipped = 1'b0;
+
+    always @(mesh_tx_clk[link]) begin
+      #0.8;
+      history = {history[8:0], mesh_tx_lane[3 * link]};
+      bit_count++;
+      if (history === K28_5_MINUS || history === K28_5_PLUS) begin
+        boundary = bit_count % 10;
+        flipped = 1'b0;
+      end else if (history === reversed(K28_5_MINUS) || history === reversed(K28_5_PLUS)) begin
+        boundary = bit_count % 10;
+        flipped = 1'b1;
+      end else if (boundary >= 0 && bit_count % 10 == boundary) begin
+        if ((flipped ? reversed(history) : history) === K23_7_MINUS ||
+            (flipped ? reversed(history) : history) === K23_7_PLUS)
+          training_starts[link]++;
+      end
+    end
+  end
+
+  // Checked pins, with the MDIO direction from inside the node
+  localparam int WIDTH = 4 + 3 + 3 + 12 + 1 + 1 + 1 + 3 + 3 + 9;
+
+  wire [WIDTH-1:0] watched = {led, rgmii_txc, rgmii_tx_ctl, rgmii_txd, phy_mdc, phy_mdio, dut.mdio_oe,
+                              phy_reset_n, mesh_tx_clk, mesh_tx_lane};
 
   function automatic string signal_name(input int bit_index);
-    if (bit_index >= 15) return $sformatf("led[%0d]", bit_index - 15);
-    if (bit_index >= 12) return $sformatf("rgmii_tx_ctl[%0d]", bit_index - 12);
-    if (bit_index >= 9)  return $sformatf("rgmii_txc[%0d]", bit_index - 9);
-    if (bit_index >= 6)  return $sformatf("mesh_tx_clk[%0d]", bit_index - 6);
-    if (bit_index == 5)  return "phy_mdc";
-    if (bit_index == 4)  return "phy_mdio";
-    if (bit_index == 3)  return "mdio_oe";
-    return $sformatf("phy_reset_n[%0d]", bit_index);
+    if (bit_index >= 36) return $sformatf("led[%0d]", bit_index - 36);
+    if (bit_index >= 33) return $sformatf("rgmii_txc[%0d]", bit_index - 33);
+    if (bit_index >= 30) return $sformatf("rgmii_tx_ctl[%0d]", bit_index - 30);
+    if (bit_index >= 18) return $sformatf("rgmii_txd[%0d]", bit_index - 18);
+    if (bit_index == 17) return "phy_mdc";
+    if (bit_index == 16) return "phy_mdio";
+    if (bit_index == 15) return "mdio_oe";
+    if (bit_index >= 12) return $sformatf("phy_reset_n[%0d]", bit_index - 12);
+    if (bit_index >= 9)  return $sformatf("mesh_tx_clk[%0d]", bit_index - 9);
+    return $sformatf("mesh_tx_lane[%0d]", bit_index);
   endfunction
+
+  // Every pin must move in the run except the LEDs and the PHY resets,
+  // which hold their values
+  localparam logic [WIDTH-1:0] MUST_MOVE = {4'b0000, {3{1'b1}}, {3{1'b1}}, {12{1'b1}}, 3'b111, 3'b000,
+                                            {3{1'b1}}, {9{1'b1}}};
 
   wire [12:0] resets = {dut.bus_rst, dut.link_rst, dut.bf_rst, dut.eth_tx_rst, dut.eth_rx_rst, dut.link_io_rst,
                         dut.link_gear_rst, dut.dig_rst, dut.dig_gear_rst};
 
-  // Report of one bit, unknown or not, at the time it changed
+  // First unknown value of each bit, and its changes
   int  unknown_events [WIDTH];
   real first_unknown [WIDTH];
   int  changes [WIDTH];
   bit  checking = 1'b0;
   int  failures = 0;
+  int  first_bit = -1;
 
   function automatic bit unknown(input logic value);
     return value !== 1'b0 && value !== 1'b1;
@@ -129,15 +259,12 @@ module tb_four_state;
       if (unknown(value[i])) begin
         if (unknown_events[i] == 0) begin
           first_unknown[i] = $realtime;
+          if (first_bit < 0) first_bit = i;
           $display("FAIL %s is %b at %0.3f us", signal_name(i), value[i], $realtime / 1000.0);
         end
         unknown_events[i]++;
       end
   endtask
-
-  // Bits that must move in the checked time, so that the check sees them
-  // active and not only idle: every clock, and what the request drives
-  localparam logic [WIDTH-1:0] MUST_MOVE = {4'b0000, 3'b001, 3'b111, 3'b111, 1'b1, 1'b1, 1'b1, 3'b000};
 
   logic [WIDTH-1:0] previous;
 
@@ -150,7 +277,7 @@ module tb_four_state;
     previous = watched;
   end
 
-  // A wait on $realtime would never wake, so the limit has its own process.
+  // A wait on $realtime would never wake, so each limit has its own process
   bit released_seen = 1'b0;
 
   initial begin : release_limit
@@ -161,6 +288,40 @@ module tb_four_state;
       $finish;
     end
   end
+
+  initial begin : progress
+    forever begin
+      #20000.0;
+      $display("at %0.0f us: frames %0d %0d %0d, beamlet frames %0d %0d %0d, replies %0d, training %0d %0d %0d",
+               $realtime / 1000.0, frames[0], frames[1], frames[2], beamlet_frames[0], beamlet_frames[1],
+               beamlet_frames[2], reply_frames, training_starts[0], training_starts[1], training_starts[2]);
+      $fflush();
+    end
+  end
+
+  // One request, resent after REPLY_US without its reply
+  int unanswered = 0;
+
+  task automatic request(input integer index, input integer attempts);
+    reg [31:0] sequence_number;
+    integer start = request_start(index);
+    real limit;
+    sequence_number = {request_bytes[start + 42], request_bytes[start + 43], request_bytes[start + 44],
+                       request_bytes[start + 45]};
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      $display("request %0d (sequence %0d, %0d bytes) sent at %0.3f us", index, sequence_number,
+               request_lengths[index], $realtime / 1000.0);
+      send_frame(index);
+      limit = $realtime + REPLY_US * 1000.0;
+      while (last_reply_sequence !== sequence_number && $realtime < limit) #200.0;
+      if (last_reply_sequence === sequence_number) begin
+        $display("reply %0d at %0.3f us", sequence_number, $realtime / 1000.0);
+        return;
+      end
+    end
+    $display("FAIL request %0d got no reply", index);
+    unanswered++;
+  endtask
 
   initial begin : run
     real released;
@@ -181,17 +342,30 @@ module tb_four_state;
     checking = 1'b1;
     look(watched);
 
-    if (request_length == 0) begin
-      $display("FAIL no request given (+request, +request_bytes)");
+    if (request_count == 0 || setup_frames == 0 || setup_frames > request_count) begin
+      $display("FAIL requests missing or setup_frames out of range (+requests, +request_lengths, +setup_frames)");
       failures++;
     end else begin
-      #2000.0;
-      $display("request of %0d bytes sent from %0.3f us", request_length, $realtime / 1000.0);
-      send_request();
+      // setup: the first request is repeated until the node answers
+      request(0, 5);
+      for (int i = 1; i < setup_frames; i++) request(i, 2);
+
+      // PPS 20 us on, on the reference grid, which takes the timing load
+      pps_origin = $ceil(($realtime + 20000.0) / 100.0) * 100.0 + 25.0;
+      $display("first PPS at %0.3f us", pps_origin / 1000.0);
+      #(pps_origin - $realtime);
+
+      // traffic-time requests, one every 30 us from 20 us after the PPS
+      #20000.0;
+      for (int i = setup_frames; i < request_count; i++) begin
+        request(i, 2);
+        #30000.0;
+      end
     end
 
-    #(released + (SETTLE_US + CHECK_US) * 1000.0 - $realtime);
+    #(pps_origin + AFTER_PPS_US * 1000.0 - $realtime);
     checking = 1'b0;
+
     for (int i = WIDTH - 1; i >= 0; i--) begin
       string state;
       state = "never unknown";
@@ -204,11 +378,32 @@ module tb_four_state;
         failures++;
       end
     end
+    if (first_bit >= 0)
+      $display("FAIL first unknown pin %s at %0.3f us", signal_name(first_bit), first_unknown[first_bit] / 1000.0);
+
+    // the traffic the check relies on
+    for (int port = 0; port < 3; port++) begin
+      $display("port %0d: %0d frames, %0d beamlet frames", port, frames[port], beamlet_frames[port]);
+      if (beamlet_frames[port] < 2) begin
+        $display("FAIL port %0d sent fewer than two beamlet frames", port);
+        failures++;
+      end
+    end
+    $display("register replies: %0d of %0d requests answered", reply_frames, request_count);
+    if (unanswered) failures++;
+    for (int link = 0; link < 3; link++) begin
+      $display("link %0d: %0d training messages", link, training_starts[link]);
+      if (training_starts[link] == 0) begin
+        $display("FAIL link %0d sent no training message", link);
+        failures++;
+      end
+    end
     if (resets !== 13'd0) begin
       $display("FAIL a domain went back into reset (%b)", resets);
       failures++;
     end
-    $display("checked %0d bits over %0.1f us, %0d failures", WIDTH, CHECK_US, failures);
+    $display("checked %0d bits from %0.1f to %0.1f us, %0d failures", WIDTH, (released + SETTLE_US * 1000.0) / 1000.0,
+             $realtime / 1000.0, failures);
     $display("RESULT %s", failures ? "fail" : "pass");
     $finish;
   end
