@@ -34,8 +34,10 @@ check of a stage starts at once, the top-level jobs share one simulator
 build under a lock, and only the netlist RAM, crossing and unit resource
 checks wait for a second stage; the station scenario and the top-level scenarios set the
 length. A check named in `tests/known_misses.txt` is a
-listed miss: it still runs, it is reported as a known miss, and the run
-fails if it passes. `.ci/run` installs the packages it
+listed miss: it still runs, and it is reported as a known miss only when
+it fails with exactly the failure lines its entry names. Any other failure
+line, a time-out or a crash fails the run, and so does a listed check that
+passes. `.ci/run` installs the packages it
 needs and runs `make ci`. The tools come from the machine image: Yosys 0.69
 with `read_slang`, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus
 Verilog 13 and SymbiYosys with Yices for the proof of the mesh parser's
@@ -142,7 +144,9 @@ Figures name the commit and run that made them.
 
 Every miss, part not yet built and known weakness is listed here with its
 reason. `tests/known_misses.txt` lists the checks that fail on the design
-as it stands; each still runs, and the run fails if one of them passes.
+as it stands, each with the failure lines it is expected to print. Each
+still runs, and the run fails if one of them passes or fails in any other
+way.
 
 1. Release 1.2 (0dc60d3): both records pass and a repeat of both
    committed seeds in a fresh clone of 3311f22 gave the same netlist and
@@ -284,12 +288,18 @@ as it stands; each still runs, and the run fails if one of them passes.
     simulation models but not with device data.
 15. nextpnr does not time the edge-clock to divided-clock transfer inside the
     gearing cells or the bank 3 neighbour edge clock. Every external
-    interface has an I/O timing budget (`doc/io_timing.rst`, release runs of
-    67053e6), and the RGMII receive budget holds only with every PHY's
-    receive delay off, as the design now requires (transmit delay off as
-    before). It rests on an assumed 1.0 to 1.5 ns primary clock network
-    delay, which nextpnr gives as zero, and fails setup below 0.76 ns
-    (grade 8). Simultaneous switching cannot be checked here, and the
+    interface has an I/O timing budget (`doc/io_timing.rst`, release 1.2
+    runs of 0dc60d3). Every PHY must have its transmit delay off, and PHY 0
+    its receive delay on from its straps, because the image setting of
+    port 0 (tap 36, pairing 0) is made for that mode and register access
+    arrives only on port 0. With PHY 0's receive delay off the image
+    setting has -1.25 ns of setup (grade 8), so the host could not reach the
+    registers of a board strapped that way. PHYs 1 and 2 may run either
+    receive delay mode, with the host setting their trim. The image setting
+    rests on an assumed 1.0 to 1.5 ns primary clock network delay, which
+    nextpnr gives as zero, and fails setup below 0.76 ns and hold above
+    1.75 ns (grade 8).
+    Simultaneous switching cannot be checked here, and the
     RGMII outputs' drive of 8 mA with fast slew rests on the vendor's
     default for LVCMOS25, as no device figures for them are on this
     machine. Hold is checked only by nextpnr's own
