@@ -92,7 +92,6 @@ module tb_four_state;
   initial begin : request_load
     string path;
     integer fd, length;
-    if ($value$plusargs("requests=%s", path)) $readmemh(path, request_bytes);
     if ($value$plusargs("request_lengths=%s", path)) begin
       fd = $fopen(path, "r");
       while (fd != 0 && request_count < 16 && $fscanf(fd, "%d\n", length) == 1) begin
@@ -101,6 +100,8 @@ module tb_four_state;
       end
       if (fd != 0) $fclose(fd);
     end
+    if (request_count > 0 && $value$plusargs("requests=%s", path))
+      $readmemh(path, request_bytes, 0, request_start(request_count) - 1);
     void'($value$plusargs("setup_frames=%d", setup_frames));
   end
 
@@ -144,11 +145,30 @@ module tb_four_state;
   int       reply_frames = 0;
   reg [31:0] last_reply_sequence = 32'hFFFF_FFFF;
 
+  // The first frame of a port with unknown bytes is reported with their
+  // range, which tells a header field from the payload
+  bit unknown_frame_seen [3] = '{0, 0, 0};
+
   task automatic end_frame(input int port);
     int length = frame_length[port];
+    int first = -1;
+    int last = -1;
+    int count = 0;
     frame_length[port] = 0;
     frames[port]++;
     if (length > 1000) beamlet_frames[port]++;
+
+    for (int i = 0; i < length && i < FRAME_LIMIT; i++)
+      if (^frame_bytes[port][i] === 1'bx) begin
+        if (first < 0) first = i;
+        last = i;
+        count++;
+      end
+    if (count > 0 && !unknown_frame_seen[port]) begin
+      unknown_frame_seen[port] = 1'b1;
+      $display("port %0d frame %0d of %0d bytes (preamble included): %0d bytes unknown, first %0d, last %0d",
+               port, frames[port], length, count, first, last);
+    end
 
     // register replies come from UDP port 4000, after 8 bytes of preamble
     if (port == 0 && length >= 54 && frame_bytes[0][8 + 34] === 8'h0F && frame_bytes[0][8 + 35] === 8'hA0) begin
@@ -355,15 +375,20 @@ module tb_four_state;
       $display("first PPS at %0.3f us", pps_origin / 1000.0);
       #(pps_origin - $realtime);
 
-      // traffic-time requests, one every 30 us from 20 us after the PPS
-      #20000.0;
-      for (int i = setup_frames; i < request_count; i++) begin
-        request(i, 2);
-        #30000.0;
-      end
+      // traffic-time requests, one every 30 us from 20 us after the PPS,
+      // cut off by the end of the run
+      fork
+        begin
+          #20000.0;
+          for (int i = setup_frames; i < request_count; i++) begin
+            request(i, 2);
+            #30000.0;
+          end
+        end
+      join_none
     end
 
-    #(pps_origin + AFTER_PPS_US * 1000.0 - $realtime);
+    if (pps_origin + AFTER_PPS_US * 1000.0 > $realtime) #(pps_origin + AFTER_PPS_US * 1000.0 - $realtime);
     checking = 1'b0;
 
     for (int i = WIDTH - 1; i >= 0; i--) begin
@@ -390,7 +415,7 @@ module tb_four_state;
       end
     end
     $display("register replies: %0d of %0d requests answered", reply_frames, request_count);
-    if (unanswered) failures++;
+    if (unanswered || reply_frames < request_count) failures++;
     for (int link = 0; link < 3; link++) begin
       $display("link %0d: %0d training messages", link, training_starts[link]);
       if (training_starts[link] == 0) begin
