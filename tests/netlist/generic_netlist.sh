@@ -12,10 +12,9 @@
 #
 # Enables and synchronous resets turn into multiplexers ahead of plain flops,
 # so that an unknown enable makes the flop unknown instead of holding it, as
-# an `if` would. The hierarchy is kept, because Icarus looks signals up by a
-# linear search per scope and had not finished compiling the flattened node
-# after 25 minutes. Word registers keep the simulation to one process per
-# register rather than one per bit.
+# an `if` would. The hierarchy is kept, so that a traced signal names its
+# module, and word registers keep the simulation to one process per register
+# rather than one per bit.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

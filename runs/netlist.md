@@ -2,7 +2,9 @@
 
 Two release checks on the whole node: the smoke test of the node testbench
 (`top_ci`) on the synthesized netlist, and a short four-state run in Icarus
-with no unknown control output after reset. Both pass. They are described in
+with no unknown control output after reset. The smoke test passes. The
+four-state run now runs on a generic netlist from unknown state and fails,
+see below. Both are described in
 Verification, Netlist simulation, and run in the `full` group
 (`netlist-top-smoke`, `node-four-state`). Tools: Yosys 0.69, Verilator 5.046,
 Icarus Verilog 13. The machine was shared with other jobs (load average 15
@@ -62,7 +64,7 @@ passed the same way (`top_ci` 436 s on a busier machine). The testbench
 wrote 17 passing checks and no failing one, and captured 56, 33 and 34
 frames on the three ports.
 
-## Four-state run
+## Four-state run on the elaborated RTL
 
 `make -C tests/netlist test` at commit 4a88c10 (wall time 339 s for the
 four parts):
@@ -93,6 +95,116 @@ build of the run above kept:
     node-four-state                  pass  [359 s]
     2 passed, 0 failed
 
+## Four-state run on a generic netlist
+
+The run above is short and idle (no PPS, no timing load, one request), so
+it never reaches the paths that leave a flop unknown, and it was rebuilt. `tests/netlist/generic_netlist.sh`
+has Yosys write a generic netlist of `node_top`, with the hierarchy kept,
+the logic as gates and each register as a whole word. A register starts at
+the RTL's initial value, written as a reg initializer, or else at X.
+Inferred memories are arrays with no initial block unless the RTL gives
+one. `ram_wrappers.py` wraps the `DP16KD` and `PDPW16KD` models, which fill
+their contents with zeros, so that every word is set to X 1 ps after time
+zero unless an `INITVAL` of the instance is non-zero. No RTL instance sets
+one, so the 44 reorder buffer `DP16KD` and the 55 weight `PDPW16KD` start
+unknown. Enables and synchronous resets become multiplexers ahead of plain
+flops (`dffunmap`), because a flop written as `if (enable)` holds its value
+when the enable is X.
+
+The testbench waits for every domain reset to end and checks 40 pin bits
+from 1 us later to 150 us after the first PPS: `led`, `rgmii_txc`,
+`rgmii_tx_ctl`, `rgmii_txd`, `phy_mdc`, `phy_mdio`, the MDIO output enable,
+`phy_reset_n`, `mesh_tx_clk` and `mesh_tx_lane`. It prints each bit's first
+unknown value with its time and, at the end, the first one overall. Port 0
+gets three requests before the PPS (a `design_id` read, the timing load
+with 16 blocks per sync, and the header and `packet_enable` of all three
+ports) and three during the traffic (an MDIO read of PHY 1, a weight row
+write, and counter reads). The run fails unless every port sends two
+beamlet frames, every request is answered, each link sends a training
+message (counted as K23.7 on lane 0 at the pins) and every pin other than
+the LEDs and PHY resets moves. The digitizer lanes and the mesh inputs stay
+low.
+
+| Run | Design | Result |
+|---|---|---|
+| Old RTL | 388e9f6 | fails, first `mesh_tx_lane[0]` X at 44.580 us |
+| Mended RTL | 88aaa93 (merged as e3a0005) | fails, first `rgmii_txd[8]` X at 83.634 us |
+| Mended RTL, weight RAM from zero (by hand) | 88aaa93 | passes, 40 bits never unknown |
+| Planted `mdio_oe` without reset (`make planted`) | 88aaa93 | PLANTED |
+| `rams`, `rams-planted` | 83d2812 | 0 of 82,350 reads differ, planted: 7 differ |
+
+On the old RTL the resets ended at 43.580 us and all nine mesh lanes were
+X from the first check at 44.580 us, so no training message could be
+counted. TX_CTL went X at each port's first beamlet frame:
+
+    FAIL mesh_tx_lane[0] is x at 44.580 us
+    ...
+    FAIL mesh_tx_lane[8] is x at 44.580 us
+    FAIL rgmii_txd[8] is x at 83.106 us
+    FAIL rgmii_tx_ctl[2] is x at 83.106 us
+    FAIL rgmii_tx_ctl[0] is x at 89.506 us
+    FAIL rgmii_tx_ctl[1] is x at 95.906 us
+
+The MDIO request at 97.0 us got no reply, because the reply left on an
+unknown TX_CTL. That run was stopped by hand at 180 us, because the
+testbench then waited for the end time with a negative delay once requests
+went unanswered. The traffic requests now run in their own process and the
+end time is fixed.
+
+On the mended RTL (every flop without a reset has an initial value) the
+mesh lanes, TX_CTL, MDC, MDIO, the PHY resets and the LEDs stayed known for
+the whole run. Each port sent 7 beamlet frames, all 6 requests were
+answered and each link sent 69 training messages. Only the data pins of
+every port went X, at each port's first beamlet frame:
+
+    FAIL rgmii_txd[8] is x at 83.634 us
+    FAIL rgmii_txd[0] is x at 90.034 us
+    FAIL rgmii_txd[4] is x at 96.434 us
+    FAIL first unknown pin rgmii_txd[8] at 83.634 us
+    checked 40 bits from 44.6 to 227.0 us, 12 failures
+    RESULT fail
+
+The unknown comes from the weight memory. Its 55 `PDPW16KD` (`bf_ebr` in
+`bf_weight_memory`) have no `INITVAL`, so the wrapper starts them at X, and
+the run writes only row 9 of the shadow bank. Every source is missing in
+this run, and the beamformer masks the samples of a missing source to zero,
+but the `MULT18X18D` model forms its product with a plain multiplication,
+which gives X for zero times X. The device loads `INITVAL` (zero by default)
+at configuration and its product of zero and any weight is zero, so the
+beamlets on the wire are defined. An initial value on the weight memory in
+the RTL, or a multiplier model that returns zero for a zero operand, would
+clear this run. Neither is made here, and the run is listed as failing.
+
+To confirm the source we ran the mended netlist once more with the
+`PDPW16KD` wrapper edited by hand to leave the model's zeros in place (the
+reorder buffers still started at X). That run passed with the same traffic:
+
+    port 0: 13 frames, 7 beamlet frames
+    port 1: 7 frames, 7 beamlet frames
+    port 2: 7 frames, 7 beamlet frames
+    register replies: 6 of 6 requests answered
+    link 0: 69 training messages
+    checked 40 bits from 44.6 to 227.0 us, 0 failures
+    RESULT pass
+
+The reorder buffer contents stay unknown without harm in this run, because
+every source is missing and the beamformer masks its samples. No run with
+digitizer data was made.
+
+A first version flattened the node and wrote every flop bit as its own
+process with `if (E)` for the enable. One such netlist had not finished
+compiling in Icarus after 30 minutes, the compiler spending its time in
+signal lookups, while a later flat one compiled in 43 s, and we did not
+find the difference. On the old RTL the flat version showed no unknown pin
+up to 80 us, because the enables held the flops. The hierarchical netlist
+with word registers compiles in 26 to 28 s.
+
+| Step | Wall time |
+|---|---|
+| generic netlist (Yosys, one core each) | 340 to 600 s, the longer with a second synthesis beside it |
+| Icarus build | 26 to 28 s |
+| simulation to 227 us, two runs side by side | 1,543 and 1,593 s (about 7 s per simulated us) |
+
 ## Other checks after the model change
 
 The new `DP16KD` model is also the one of every RTL simulation, and the new
@@ -114,12 +226,9 @@ synthesis feeds the netlist checks of CI stage 2. All were run at 20ab3bb
   RTL hierarchy.
 - The bound reset checks are left out of the netlist build.
 - The netlist has no delays, and no SDF was simulated.
-- The four-state run is on the RTL elaborated by Yosys, not on the netlist,
-  and lasts 60 us after the settling time. It has no PPS and no timing load,
-  the digitizer lanes and mesh inputs are idle, and only one register
-  request is sent, so the beamlet path never drives TX_CTL and no domain is
-  reset by the host. The data outputs `rgmii_txd` and `mesh_tx_lane` are not
-  checked.
+- The four-state run keeps the digitizer lanes and mesh inputs low, so the
+  capture and receive paths see no data, and no domain is reset by the host.
+  The RAM output latches of the primitive models still start at zero.
 - Yosys's mapping of 36-bit `DP16KD` ports (lower half on DOA, no swap) is
   taken as it is. Our `PDPW16KD` model swaps the halves, and neither was
   confirmed against device data.
