@@ -130,7 +130,7 @@ low.
 | Old RTL | 388e9f6 | fails, first `mesh_tx_lane[0]` X at 44.580 us |
 | Mended RTL | 88aaa93 (merged as e3a0005) | fails, first `rgmii_txd[8]` X at 83.634 us |
 | Mended RTL, weight RAM from zero (by hand) | 88aaa93 | passes, 40 bits never unknown |
-| Planted `mdio_oe` without reset (`make planted`) | 88aaa93 | PLANTED |
+| Planted `mdio_oe` without reset (`make planted`, 1,935 s) | 88aaa93 | fails: `mdio_oe` and `phy_mdio` X at 44.580 us as planted, but `rgmii_txd` too, so not exactly the planted pins |
 | `rams`, `rams-planted` | 83d2812 | 0 of 82,350 reads differ, planted: 7 differ |
 
 On the old RTL the resets ended at 43.580 us and all nine mesh lanes were
@@ -175,6 +175,12 @@ beamlets on the wire are defined. An initial value on the weight memory in
 the RTL, or a multiplier model that returns zero for a zero operand, would
 clear this run. Neither is made here, and the run is listed as failing.
 
+The testbench reports the unknown bytes of each port's first such frame.
+In the planted run below, which has the same cause, the first beamlet frame
+of every port had 1,284 of 1,350 bytes unknown, from byte 66 to the end,
+which is the 1,280-byte payload and the FCS after the preamble and the
+58-byte header.
+
 To confirm the source we ran the mended netlist once more with the
 `PDPW16KD` wrapper edited by hand to leave the model's zeros in place (the
 reorder buffers still started at X). That run passed with the same traffic:
@@ -186,6 +192,11 @@ reorder buffers still started at X). That run passed with the same traffic:
     link 0: 69 training messages
     checked 40 bits from 44.6 to 227.0 us, 0 failures
     RESULT pass
+
+The planted run (through `four_state.py`) caught its fault: `mdio_oe` and
+`phy_mdio` went X at the first check, while MDC stayed known. It still
+fails, because it requires exactly the planted pins and the weight memory
+adds `rgmii_txd`. It will pass once the clean run does.
 
 The reorder buffer contents stay unknown without harm in this run, because
 every source is missing and the beamformer masks its samples. No run with
