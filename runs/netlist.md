@@ -125,6 +125,12 @@ message (counted as K23.7 on lane 0 at the pins) and every pin other than
 the LEDs and PHY resets moves. The digitizer lanes and the mesh inputs stay
 low.
 
+The old and mended runs and the run with the weight memory from zero were
+made by hand with the same netlist script, wrappers, testbench and
+requests, and the testbench has since gained the frame report and a fixed
+end time. Only the planted run went through `four_state.py`, and
+`make four-state` itself has not yet been run end to end.
+
 | Run | Design | Result |
 |---|---|---|
 | Old RTL | 388e9f6 | fails, first `mesh_tx_lane[0]` X at 44.580 us |
