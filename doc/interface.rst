@@ -551,7 +551,9 @@ plain read and write, when a write takes effect and when it is refused.
        cycles. Reading ``active_since_low`` latches the high half.
    * - ``weight_row_write``
      - Copies staging into shadow row ``r`` in one cycle. Refused (4) while a
-       switch is armed, while a row read is busy, or for ``r > 639``.
+       switch is armed, while a row read is busy, or for ``r > 639``. Both
+       banks hold zero weights at configuration, so beamlets are zero until
+       a loaded bank is switched in.
    * - ``weight_row_read``
      - Copies row ``r`` of the shadow bank (bit 16 clear) or of the active
        bank (bit 16 set) into the 24 staging words. Refused (4) while a

@@ -254,50 +254,51 @@ random cycles. The same design with one initial word changed must fail
 Four-state run
 ~~~~~~~~~~~~~~
 
-``make -C tests/netlist four-state`` runs the whole node in Icarus and
-checks that no control output is X or Z once the node is out of reset. It
-runs on the elaborated RTL rather than on the netlist, for two reasons.
-Yosys's flop model gives every flop its reset value at time zero, which
-hides exactly the flops without a reset that we look for, and the RTL keeps
-an event-driven run short (the netlist of about 83,000 cells was not tried
-in Icarus). Icarus cannot
-read our SystemVerilog, so ``tests/netlist/rtl_verilog.sh`` has Yosys
-elaborate it (``read_slang``, ``proc``, ``memory_collect``) and write plain
-Verilog. No optimization runs, so flops without a reset and unwritten
-memories still start at X. The clock supervisor waits 64 ``osc_clk``
-cycles for a stable lock instead of 2,048, to keep the run short.
+``make -C tests/netlist four-state`` runs the whole node in Icarus from an
+unknown start and checks that no control output is X or Z once the node is
+out of reset. ``tests/netlist/generic_netlist.sh`` has Yosys write a generic
+netlist of ``node_top`` with the hierarchy kept, the logic as gates and each
+register as a whole word. A register starts at the RTL's initial value,
+written as a reg initializer, or else at X, and an inferred memory has no
+initial block unless the RTL gives one. The RAM primitives that the RTL
+instantiates keep our models, which start from their ``INITVAL`` contents
+(zero unless set), as the device loads them at configuration. Enables and
+synchronous resets become multiplexers ahead of plain flops (``dffunmap``),
+because a flop written as ``if (enable)`` holds its value when the enable
+is X. The clock supervisor waits 64 ``osc_clk`` cycles for a stable lock
+instead of 2,048, to keep the run short.
 
 The testbench starts the reference, both digitizer clocks and the three
-receive clocks at time zero and keeps the mesh inputs low. It waits until
-every domain reset at the top level (``bus``, ``link``, ``bf``, ``eth_tx``,
-``eth_rx[0..2]``, ``link_io`` and its gearing reset, ``dig[0..1]`` and their
-gearing resets) is known and low, which must happen within 400 us. After a
-settling time of 20 us it checks these bits for 60 us, at the start and at
-every change:
+receive clocks at time zero, keeps the digitizer lanes and the mesh inputs
+low, and waits until every domain reset at the top level is known and low.
+Port 0 then gets three requests before the first PPS (a ``design_id`` read,
+a timing load with 16 blocks per sync, and the headers and
+``packet_enable`` of all three ports) and three during the traffic (an MDIO
+read of PHY 1, a weight row write and counter reads). From 1 us after the
+resets end to 150 us after the PPS it checks these 40 bits at every change:
 
 .. list-table::
    :header-rows: 1
 
    * - Output
      - Must also change
-   * - ``led[3:0]``
+   * - ``led[3:0]``, ``phy_reset_n[2:0]``
      - no
-   * - ``rgmii_tx_ctl[2:0]``
-     - port 0
-   * - ``rgmii_txc[2:0]``, ``mesh_tx_clk[2:0]``
+   * - ``rgmii_txc[2:0]``, ``rgmii_tx_ctl[2:0]``, ``rgmii_txd[11:0]``
      - yes
    * - ``phy_mdc``, ``phy_mdio`` (with its pull-up), ``mdio_oe`` inside
        ``node_top``
      - yes
-   * - ``phy_reset_n[2:0]``
-     - no
+   * - ``mesh_tx_clk[2:0]``, ``mesh_tx_lane[8:0]``
+     - yes
 
-Two microseconds into the check the testbench sends one register request on
-port 0 (an MDIO read of PHY 1 and a read of ``design_id``), so that MDC,
-the MDIO direction and TX_CTL are seen active as well as idle. A bit that is
-ever X or Z, a bit of the second column that never changes, a domain that
-returns to reset, a missing request or a run without its verdict line fails
-the check. Data outputs (``rgmii_txd``, ``mesh_tx_lane``) are not checked.
+A mesh lane turns unknown for good with one unknown byte, because the
+running disparity of its encoder then stays unknown. The run fails on a bit
+that is ever X or Z, a bit of the second column that never changes, a port
+with fewer than two beamlet frames, an unanswered request, a link without a
+training message (K23.7 counted on its first lane), a domain that returns to
+reset, or a run without its verdict line. It names every bit's first
+unknown value with its time.
 ``make -C tests/netlist planted`` removes the reset of ``mdio_oe`` in a copy
 of the RTL, and the run must then report ``mdio_oe`` and ``phy_mdio``
 unknown.

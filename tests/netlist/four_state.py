@@ -121,16 +121,12 @@ def main():
         return finish(False, ["synthesis of the generic netlist failed, see %s" % (build / "generic_netlist.out")])
     print("netlist written after %.0f s" % (time.monotonic() - start), flush=True)
 
-    wrappers = build / "ram_wrappers.v"
-    if run([sys.executable, str(HERE / "ram_wrappers.py"), str(wrappers)], build / "ram_wrappers.out", 60) != 0:
-        return finish(False, ["RAM wrappers not written, see %s" % (build / "ram_wrappers.out")])
-
     # The generic netlist has no timescale, so the testbench goes first and
     # sets it for every file after it.
     models = sorted(str(path) for path in (ROOT / "sim" / "ecp5").iterdir() if path.suffix in (".v", ".sv"))
     image = build / "tb_four_state.vvp"
     if run(["iverilog", "-g2012", "-I%s" % yosys_datdir(), "-s", "tb_four_state", "-o", str(image),
-            str(HERE / "tb_four_state.sv"), str(netlist), str(wrappers), str(HERE / "ecp5_cells.v")] + models,
+            str(HERE / "tb_four_state.sv"), str(netlist), str(HERE / "ecp5_cells.v")] + models,
            build / "iverilog.log", 1800) != 0:
         return finish(False, ["Icarus build failed, see %s" % (build / "iverilog.log")])
     print("Icarus build done after %.0f s" % (time.monotonic() - start), flush=True)

@@ -7,8 +7,9 @@
 # planted copy). Registers stay whole words, whose only start value is the
 # RTL's own initial value, written as a reg initializer, and the logic becomes
 # Yosys gates. Memories stay arrays with no initial block unless the RTL gives
-# one, and the RAM primitives become the wrappers of ram_wrappers.py, which
-# start them unknown.
+# one. The RAM primitives that the RTL instantiates keep the sim/ecp5 models,
+# which start from their INITVAL contents (zero unless set) as the device
+# loads them at configuration.
 #
 # Enables and synchronous resets turn into multiplexers ahead of plain flops,
 # so that an unknown enable makes the flop unknown instead of holding it, as
@@ -37,7 +38,5 @@ yosys -q -l "$output.log" -p "
     abc;
     opt -fast -nodffe -nosdff;
     opt_clean;
-    chtype -map DP16KD DP16KD_unknown_start;
-    chtype -map PDPW16KD PDPW16KD_unknown_start;
     tee -q -o $output.stat stat;
     write_verilog -noattr $output"
