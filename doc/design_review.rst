@@ -667,6 +667,7 @@ The state is updated as tests and runs land.
        mesh core testbench ``basic`` (forced skips, planned voids and
        withdrawal pulses against both counters); planted faults in both
        lists
+     - fixed
    * - R43
      - The unit table split the flattened netlist by cell name, and ABC
        names merged logic after one of its nets, so a unit's figure moved
@@ -784,3 +785,45 @@ The state is updated as tests and runs land.
        on that request, sent two blocks after its window behind the first
        read; its blocks are moved, not yet run at full length (listed miss
        ``station-rates``, ``runs/rates.md``)
+   * - R49
+     - State without a configuration value. Flops with neither a reset nor
+       an initial value, or cleared only at a clock edge, were sampled at
+       the first edge of their clock and steered state that no reset
+       clears. From random initial values the node came up with a beamlet
+       source that never sent again, a subband table armed and copied with
+       a made-up version, one entry of the default table changed, and a
+       weight switch pending before any write. A four-state run from an
+       unknown start showed the mesh lanes and ``TX_CTL`` unknown.
+     - Severe
+     - Every flop without an asynchronous reset gets its configuration
+       value in the RTL (its synchronous reset value, else its idle
+       value). The reset synchronizers keep none, so that their rising
+       edge still resets every domain in simulation.
+     - ``flop-initial-values`` (planted strobe and tied-off synchronizer),
+       ``top-random-init`` and ``beamformer-random-init`` in CI, each
+       failing on the RTL of 388e9f6; the four-state run
+       (``node-four-state``, full group) from an unknown start with traffic
+     - fixed (commits 01ec055, 4700766); laid out again
+       (``runs/release.md``)
+   * - R50
+     - One digitizer lane 11 to 20 character times late counted two deskew
+       errors: the late lane's own K27.7 started a second wait, which
+       timed out on its own.
+     - Minor
+     - A lane left out of a frame lost to a skew timeout is marked late,
+       and its K27.7 of that frame is dropped as it comes.
+     - digitizer cases ``late_lane_8`` to ``late_lane_20`` (CI), four of
+       them failing before the change
+     - fixed (commit 0cdbaf3)
+   * - R51
+     - A listed miss waived every failure of its check: a time-out, a
+       crash or a second failure of a listed check printed the listed
+       reason and passed.
+     - Moderate
+     - Each entry of ``tests/known_misses.txt`` names the failure lines it
+       expects, and the runner fails a listed check on any other failure
+       line, a time-out or a crash. Run against the new entries, the
+       control planted run showed a plant whose line had moved and a time
+       limit too short, both hidden before.
+     - ``check-runner`` in CI (its cases fail on the old rule)
+     - fixed

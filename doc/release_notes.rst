@@ -1,6 +1,29 @@
 Release notes
 =============
 
+Changes after release 1.2
+-------------------------
+
+Every flop without an asynchronous reset now starts at its configuration
+value in the RTL, which is its synchronous reset value or else its idle
+value, as the device starts it. From random or unknown initial state the
+release 1.2 RTL came up in states that no host asked for and no reset
+cleared: a transmit source that never sent again after a start it was
+never granted, a subband table armed and copied with a made-up version, an
+entry of the default table changed, and a weight switch pending before any
+write. The reset synchronizers keep no initial value, so their rising edge
+still resets every domain in simulation. One late digitizer lane now counts
+one deskew error where it counted two. No pin, clock, register or frame
+format changes, and the netlist is laid out again on both grades
+(``runs/release.md``).
+
+New checks show each fault on the release 1.2 RTL: ``flop-initial-values``
+on the flattened node, the node scenario and the beamformer's power-up case
+from random initial values, the digitizer cases with one lane 11 to 20
+characters late, and the four-state run, which now starts from an unknown
+state on a generic netlist and carries timing, beamlets, training messages
+and register replies.
+
 Release 1.2
 -----------
 
