@@ -324,3 +324,12 @@ fails.
 The RAM write driver check (`scripts/check_ram_drivers.py`) finds 0 paths
 from an asynchronously reset flop to the 110 write pins of the two EBRs in
 the unit's netlist.
+
+## Out of context at the RTL of 0dc60d3 (run at 388e9f6)
+
+`bash syn/control/run.sh 1` and `bash syn/control/run.sh 1 7`, seed 1, run
+to write the expected failure lines of the listed misses. Grade 8 met
+every clock and failed only on the share (`FAIL: 4561 LUTs over the budget
+of 3600`, 3,785 flip-flops, 2 EBRs). Grade 7 stopped on `link_clk`, 97.27
+MHz against 100, so its run never reached the LUT count. Neither was
+repeated after the flops got their configuration values.
