@@ -98,129 +98,74 @@ build of the run above kept:
 ## Four-state run on a generic netlist
 
 The run above is short and idle (no PPS, no timing load, one request), so
-it never reaches the paths that leave a flop unknown, and it was rebuilt. `tests/netlist/generic_netlist.sh`
-has Yosys write a generic netlist of `node_top`, with the hierarchy kept,
-the logic as gates and each register as a whole word. A register starts at
-the RTL's initial value, written as a reg initializer, or else at X.
-Inferred memories are arrays with no initial block unless the RTL gives
-one. `ram_wrappers.py` wraps the `DP16KD` and `PDPW16KD` models, which fill
-their contents with zeros, so that every word is set to X 1 ps after time
-zero unless an `INITVAL` of the instance is non-zero. No RTL instance sets
-one, so the 44 reorder buffer `DP16KD` and the 55 weight `PDPW16KD` start
-unknown. Enables and synchronous resets become multiplexers ahead of plain
-flops (`dffunmap`), because a flop written as `if (enable)` holds its value
-when the enable is X.
+it never reaches the paths that leave a flop unknown, and it was rebuilt.
+`tests/netlist/generic_netlist.sh` has Yosys write a generic netlist of
+`node_top`, with the hierarchy kept, the logic as gates and each register
+as a whole word. A register starts at the RTL's initial value, written as a
+reg initializer, or else at X. Inferred memories are arrays with no initial
+block unless the RTL gives one. The `DP16KD` and `PDPW16KD` that the RTL
+instantiates (the 44 reorder buffer and 55 weight memory blocks) keep our
+models, which start from their `INITVAL` contents, zero unless set, as the
+device loads them at configuration. Enables and synchronous resets become
+multiplexers ahead of plain flops (`dffunmap`), because a flop written as
+`if (enable)` holds its value when the enable is X.
 
 The testbench waits for every domain reset to end and checks 40 pin bits
 from 1 us later to 150 us after the first PPS: `led`, `rgmii_txc`,
 `rgmii_tx_ctl`, `rgmii_txd`, `phy_mdc`, `phy_mdio`, the MDIO output enable,
-`phy_reset_n`, `mesh_tx_clk` and `mesh_tx_lane`. It prints each bit's first
-unknown value with its time and, at the end, the first one overall. Port 0
-gets three requests before the PPS (a `design_id` read, the timing load
-with 16 blocks per sync, and the header and `packet_enable` of all three
-ports) and three during the traffic (an MDIO read of PHY 1, a weight row
-write, and counter reads). The run fails unless every port sends two
-beamlet frames, every request is answered, each link sends a training
-message (counted as K23.7 on lane 0 at the pins) and every pin other than
-the LEDs and PHY resets moves. The digitizer lanes and the mesh inputs stay
-low.
+`phy_reset_n`, `mesh_tx_clk` and `mesh_tx_lane`. Port 0 gets three requests
+before the PPS (a `design_id` read, the timing load with 16 blocks per
+sync, and the header and `packet_enable` of all three ports) and three
+during the traffic (an MDIO read of PHY 1, a weight row write, and counter
+reads). The run fails unless every port sends two beamlet frames, every
+request is answered, each link sends a training message (K23.7 on lane 0 at
+the pins) and every pin other than the LEDs and PHY resets moves. The
+digitizer lanes and the mesh inputs stay low.
 
-The old and mended runs and the run with the weight memory from zero were
-made by hand with the same netlist script, wrappers, testbench and
-requests, and the testbench has since gained the frame report and a fixed
-end time. Only the planted run went through `four_state.py`, and
-`make four-state` itself has not yet been run end to end.
+`make -C tests/netlist test` at 8131f5f (RTL of 01ec055 with the reset
+synchronizers as before), and `four_state.py` with the same test files on
+a worktree of 388e9f6 beside it:
 
-| Run | Design | Result |
-|---|---|---|
-| Old RTL | 388e9f6 | fails, first `mesh_tx_lane[0]` X at 44.580 us |
-| Mended RTL | 88aaa93 (merged as e3a0005) | fails, first `rgmii_txd[8]` X at 83.634 us |
-| Mended RTL, weight RAM from zero (by hand) | 88aaa93 | passes, 40 bits never unknown |
-| Planted `mdio_oe` without reset (`make planted`, 1,935 s) | 88aaa93 | fails: `mdio_oe` and `phy_mdio` X at 44.580 us as planted, but `rgmii_txd` too, so not exactly the planted pins |
-| `rams`, `rams-planted` | 83d2812 | 0 of 82,350 reads differ, planted: 7 differ |
+| Run | Design | Result | Wall time |
+|---|---|---|---|
+| four-state | 8131f5f | pass, 0 of 40 bits unknown; 7 beamlet frames a port, 6 of 6 requests answered, 69 training messages a link | 1,990 s |
+| planted `mdio_oe` without reset | 8131f5f | caught: `mdio_oe` and `phy_mdio` X at 44.580 us, exactly the planted pins | 1,960 s |
+| `rams`, `rams-planted` | 8131f5f | 0 of 82,350 reads differ; planted: 7 differ | |
+| four-state | 388e9f6 | fails, 40 failures | 1,976 s |
 
-On the old RTL the resets ended at 43.580 us and all nine mesh lanes were
-X from the first check at 44.580 us, so no training message could be
-counted. TX_CTL went X at each port's first beamlet frame:
+On the RTL of 388e9f6 the resets ended at 43.580 us and all nine mesh lanes
+were X from the first check, so no link sent a training message. Each port
+went unknown at its first beamlet frame, and the replies that followed were
+lost:
 
     FAIL mesh_tx_lane[0] is x at 44.580 us
     ...
-    FAIL mesh_tx_lane[8] is x at 44.580 us
     FAIL rgmii_txd[8] is x at 83.106 us
     FAIL rgmii_tx_ctl[2] is x at 83.106 us
     FAIL rgmii_tx_ctl[0] is x at 89.506 us
     FAIL rgmii_tx_ctl[1] is x at 95.906 us
+    FAIL request 3 got no reply
+    register replies: 3 of 6 requests answered
+    checked 40 bits from 44.6 to 227.0 us, 40 failures
 
-The MDIO request at 97.0 us got no reply, because the reply left on an
-unknown TX_CTL. That run was stopped by hand at 180 us, because the
-testbench then waited for the end time with a negative delay once requests
-went unanswered. The traffic requests now run in their own process and the
-end time is fixed.
+A first version of this run started the instantiated RAMs at X too. On the
+RTL with the initial values it then failed on `rgmii_txd` alone, at each
+port's first beamlet frame, from the weight memory, of which only one row
+was ever written: every source is missing, so the beamformer masks the
+samples to zero, but the `MULT18X18D` model gives X for zero times X. The
+device loads the primitives' `INITVAL` at configuration, which is zero for
+every instance, so the run now starts them there, and the interface states
+that both weight banks hold zero at configuration.
 
-On the mended RTL (every flop without a reset has an initial value) the
-mesh lanes, TX_CTL, MDC, MDIO, the PHY resets and the LEDs stayed known for
-the whole run. Each port sent 7 beamlet frames, all 6 requests were
-answered and each link sent 69 training messages. Only the data pins of
-every port went X, at each port's first beamlet frame:
-
-    FAIL rgmii_txd[8] is x at 83.634 us
-    FAIL rgmii_txd[0] is x at 90.034 us
-    FAIL rgmii_txd[4] is x at 96.434 us
-    FAIL first unknown pin rgmii_txd[8] at 83.634 us
-    checked 40 bits from 44.6 to 227.0 us, 12 failures
-    RESULT fail
-
-The unknown comes from the weight memory. Its 55 `PDPW16KD` (`bf_ebr` in
-`bf_weight_memory`) have no `INITVAL`, so the wrapper starts them at X, and
-the run writes only row 9 of the shadow bank. Every source is missing in
-this run, and the beamformer masks the samples of a missing source to zero,
-but the `MULT18X18D` model forms its product with a plain multiplication,
-which gives X for zero times X. The device loads `INITVAL` (zero by default)
-at configuration and its product of zero and any weight is zero, so the
-beamlets on the wire are defined. An initial value on the weight memory in
-the RTL, or a multiplier model that returns zero for a zero operand, would
-clear this run. Neither is made here, and the run is listed as failing.
-
-The testbench reports the unknown bytes of each port's first such frame.
-In the planted run below, which has the same cause, the first beamlet frame
-of every port had 1,284 of 1,350 bytes unknown, from byte 66 to the end,
-which is the 1,280-byte payload and the FCS after the preamble and the
-58-byte header.
-
-To confirm the source we ran the mended netlist once more with the
-`PDPW16KD` wrapper edited by hand to leave the model's zeros in place (the
-reorder buffers still started at X). That run passed with the same traffic:
-
-    port 0: 13 frames, 7 beamlet frames
-    port 1: 7 frames, 7 beamlet frames
-    port 2: 7 frames, 7 beamlet frames
-    register replies: 6 of 6 requests answered
-    link 0: 69 training messages
-    checked 40 bits from 44.6 to 227.0 us, 0 failures
-    RESULT pass
-
-The planted run (through `four_state.py`) caught its fault: `mdio_oe` and
-`phy_mdio` went X at the first check, while MDC stayed known. It still
-fails, because it requires exactly the planted pins and the weight memory
-adds `rgmii_txd`. It will pass once the clean run does.
-
-The reorder buffer contents stay unknown without harm in this run, because
-every source is missing and the beamformer masks its samples. No run with
-digitizer data was made.
+The reorder buffers start at zero in this run and are never read with data,
+because every source is missing. No run with digitizer data was made.
 
 A first version flattened the node and wrote every flop bit as its own
-process with `if (E)` for the enable. One such netlist had not finished
-compiling in Icarus after 30 minutes, the compiler spending its time in
-signal lookups, while a later flat one compiled in 43 s, and we did not
-find the difference. On the old RTL the flat version showed no unknown pin
-up to 80 us, because the enables held the flops. The hierarchical netlist
-with word registers compiles in 26 to 28 s.
-
-| Step | Wall time |
-|---|---|
-| generic netlist (Yosys, one core each) | 340 to 600 s, the longer with a second synthesis beside it |
-| Icarus build | 26 to 28 s |
-| simulation to 227 us, two runs side by side | 1,543 and 1,593 s (about 7 s per simulated us) |
+process with `if (E)` for the enable. On the old RTL it showed no unknown
+pin up to 80 us, because the enables held the flops. The hierarchical
+netlist with word registers compiles in Icarus in about 20 s. The Yosys
+step took 436 to 549 s and the simulation to 227 us about 1,500 s, with two
+or three runs side by side and place-and-route runs on the machine.
 
 ## Other checks after the model change
 
@@ -245,7 +190,8 @@ synthesis feeds the netlist checks of CI stage 2. All were run at 20ab3bb
 - The netlist has no delays, and no SDF was simulated.
 - The four-state run keeps the digitizer lanes and mesh inputs low, so the
   capture and receive paths see no data, and no domain is reset by the host.
-  The RAM output latches of the primitive models still start at zero.
+  The instantiated RAMs start from their `INITVAL` contents and the RAM
+  output latches of the primitive models at zero.
 - Yosys's mapping of 36-bit `DP16KD` ports (lower half on DOA, no swap) is
   taken as it is. Our `PDPW16KD` model swaps the halves, and neither was
   confirmed against device data.
