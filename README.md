@@ -104,7 +104,7 @@ Figures name the commit and run that made them.
 | Closure fixes of releases 1.0 and 1.1 (R40, R41) | `bf` bridge `finish` from a flop, reorder counter enables and node number, timing region stages, link alignment compare, scatter's table read registered; each checked by an assertion or planted fault (scatter planted faults 46 caught, 1 equivalent, with `table_register_bypassed`); whole-node release runs at 0dc60d3 | control grade 7 `bf_clk` 210.9 to 253.7 MHz, reorder grade 7 `link_clk` 110.7 to 122.6 MHz out of context; on the release runs no worst path is in the bridge or scatter's frame buffer read, `bf_clk` 127.75 to 157.78 MHz | 3f6315a, a28a1ea, b2718de, 0dc60d3 |
 | Counters and flow findings (R42 to R46) | copy grant withdrawals and exact skips counted; unit figures counted by instance; drive and slew set on every output; quoted hashes checked; the seven unreached reset checks reached by a directed bench | control +12.6 % LUTs from 231bedb to 67053e6 by instance, over the tenth (known issue 30) | eca8df6, 4e75766, 77219d1, 45f2d4b, 28daf89 |
 | Rates at full length (R48) | unit runs at 156,250 blocks per sync pass; the station run at line rate over 1,024 blocks after alignment passes every beamlet and every rate at 0dc60d3, a50ac8c and 775a3ba; at 775a3ba its rate table passes with every counter clean (digitizer, link, reorder, beamformer `missing_blocks`, `packets_dropped`), but the run fails the testbench's request window check, as the reorder counter request went out two blocks late behind the first read (listed miss `station-rates`; its blocks are moved, not yet run at full length) | digitizer 3.840, each of twelve mesh directions 0.960, beamlets 0.533 a port and 1.600 Gb/s in all, 1,024 frames a stream, no void, gap or dropped packet (`runs/rates.md`) | 0dc60d3, a50ac8c, 775a3ba (RTL of 0dc60d3), bb345fe, a13ca67 |
-| Long groups at the release 1.2 RTL | node long group 23 of 23 (with `top_trim` and its corrected revert count); the four-state run passes; at 5094660 two-link long 76 of 76 and `top_ci` on the synthesized netlist passed; station long group 38 of 38 at c3e2af3 (its late node's own source now in a window derived from the digitizer lock time; it failed 37 of 38 at a50ac8c); Murphi models and their planted faults pass, Ethernet planted faults pass; the planted reset run (`make -C tests/top plant-resets`) caught 30 of 32 at d66fb83, both misses traced to the test (a plant text and the parity of a bridge's accesses), and 32 of 32 at 12978f9 (83 minutes, four side by side); line coverage passes at dcc9884, 94.6 % of 5,508 lines by all testbenches, node testbench alone 83.3 % (listed miss) | | 795a3b6, a50ac8c, c3e2af3, d66fb83, 12978f9, dcc9884 (RTL of 0dc60d3), 5094660 |
+| Long groups at the release 1.2 RTL | node long group 23 of 23 (with `top_trim` and its corrected revert count); the four-state run of that time passed (elaborated RTL with every flop from its reset value), while the run from an unknown start fails on this RTL (known issue 36); at 5094660 two-link long 76 of 76 and `top_ci` on the synthesized netlist passed; station long group 38 of 38 at c3e2af3 (its late node's own source now in a window derived from the digitizer lock time; it failed 37 of 38 at a50ac8c); Murphi models and their planted faults pass, Ethernet planted faults pass; the planted reset run (`make -C tests/top plant-resets`) caught 30 of 32 at d66fb83, both misses traced to the test (a plant text and the parity of a bridge's accesses), and 32 of 32 at 12978f9 (83 minutes, four side by side); line coverage passes at dcc9884, 94.6 % of 5,508 lines by all testbenches, node testbench alone 83.3 % (listed miss) | | 795a3b6, a50ac8c, c3e2af3, d66fb83, 12978f9, dcc9884 (RTL of 0dc60d3), 5094660 |
 | Lone `TX_CTL` half after a relock (R47) | traced to the station capture, fixed there; both reference-loss scenarios pass with the pin checks on | | 754efab |
 | Specification, interface, review table R1 to R35 | written for the design as built, review states current; floorplan section; training time and copy grant limit derived from the RTL; scatter's scheduler rests | | 06f6070, 8f87d80, 2421dcd, 67053e6 |
 | Murphi models (`make model`) | pass, every planted fault caught | `link` 23.5 M states, `link-states` (message loss, one-way cuts) 27.5 M states, about 2 min each; `reorder` 23,694 states | 14c6ee8 |
@@ -130,7 +130,8 @@ Figures name the commit and run that made them.
 | I/O timing budgets (`doc/io_timing.rst`) | every budget positive on six release 1.2 runs (grade 8 seeds 1 to 4, grade 7 seeds 3 and 4), RGMII receive judged with PHY 0's delay on at the image setting and with the delay off, through the receive trim's DELAYF; CI cases pass, planted receive and transmit skews caught | RGMII receive setup / hold 0.25 / 0.25 ns grade 8, 0.16 / 0.20 ns grade 7 at the image setting and the assumed network delay; transmit 0.47 / 0.37 and 0.50 / 0.40 ns; the same as on the release runs of 67053e6; `runs/io_budget.md` | 0dc60d3 (release runs), ad0a4df |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing, the reorder slot handshake, the weight and table RAM ports and the table handshakes (32 checks; 25 planted faults caught by `make -C tests/top plant-resets` at 7c96f1d; the seven checks that no node test reaches are reached by a directed bench, `make -C tests/top reach`, and their seven plants caught at 28daf89), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle; CI at 570ae27 passed 32 of 32 | 05aff05, 7c96f1d, 570ae27, 28daf89 |
 | Line coverage (`make coverage`, full group) | combined figure met at dcc9884 (RTL of 0dc60d3) and at 09d4cb3, node testbench alone missed (listed); at a50ac8c the top and station testbenches timed out at 5,400 s, since run with more jobs | 94.6 % of 5,508 `rtl/` lines with every testbench's CI set, node testbench alone 83.3 % (mesh 62.0 %), 3,501 s on nine job slots; three planted inputs caught | dcc9884, 09d4cb3 (RTL of 67053e6), bfbec10 |
-| Testbench on the synthesized netlist, four-state node run | pass, full group, again on the netlist of 67053e6 (RAM comparison clean, planted RAM case caught); each seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 1,226 s on a loaded machine); 19 control pin bits never X or Z from 20 us after the last domain reset for 60 us, elaborated RTL in Icarus, with one register request (`runs/netlist.md`) | 4a88c10, 20ab3bb, 09d4cb3 (netlist of 67053e6) |
+| Testbench on the synthesized netlist | pass, full group, again on the netlist of 67053e6 (RAM comparison clean, planted RAM case caught); seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 1,226 s on a loaded machine) (`runs/netlist.md`) | 4a88c10, 20ab3bb, 09d4cb3 (netlist of 67053e6) |
+| Four-state node run (`make -C tests/netlist test`, full group) | pass from an unknown start on a generic netlist in Icarus, with a timing load, beamlets on all three ports, training messages on the three links and six register requests; fails on the RTL of 388e9f6; planted `mdio_oe` caught on exactly its pins | 40 pin bits (every RGMII transmit pin, MDC, MDIO and its enable, PHY resets, LEDs, mesh clocks and lanes) never X or Z from 1 us after the resets to 150 us after the PPS, 0 failures; 40 failures at 388e9f6 (mesh lanes from the first check, TX_CTL at each first beamlet frame, 3 of 6 replies lost); 1,990 s (`runs/netlist.md`) | 8131f5f |
 | Top-level testbench, long run (`make -C tests/top long`) | pass, 19 of 19, with all 32 bound reset checks, at 09d4cb3 (RTL of 67053e6) and before at f3b3f23 (RTL of d3d3670) | every CI scenario, the reset scenarios with the link and node resets, `top_full`, `top_reset_in_write` | 09d4cb3, f3b3f23 |
 | Defects closed for the release (R29 to R32) | fixed, each with a test that fails on the RTL before the fix | `eth_rx[0]` reset clears itself (control testbench, `top_resets_quiet`); copy grant withdrawn after 512 `link_clk` cycles (scatter `grant_timeout`, two-link `takeover_copy_cut`); sync flag of every block from the loaded numbering (reorder testbench, station `station_reset_link`, `station_reference_loss`, `station_out_of_step` at b3f0bca); training timeout provoked in the two-link testbench, release to running 45.0 blocks against the stated 71 | 57c25a4, 122f9d5, bd3ec54, 019df71 |
 | Flow checks | pass, in CI, each seen to fail on planted input | ABC crash or script error fails every synthesis flow (`scripts/check_abc.py`); pin and clock plan of the two grades compared (`make release-pins`); unit resource table counted by instance, with a growth limit of a tenth (`make unit-resources`, R43); release record cases and the quoted hashes of the documents (`tests/release`, `release-hashes`, R45) | 139f051, 205e7aa, 94839aa, e5e7bdd |
@@ -348,10 +349,11 @@ way.
     later runs were not read again). Only line coverage is measured, and the long
     groups are left out. The netlist smoke test (`runs/netlist.md`) runs
     only `top_ci`, without the bound reset checks and without delays. The
-    four-state run of the whole node is on the Yosys-elaborated RTL rather
-    than the netlist (the flop model starts every flop at its reset value),
-    lasts 60 us with one register request, no PPS, idle digitizer and mesh
-    inputs and no host domain reset, and does not check data outputs. The
+    four-state run of the whole node keeps the digitizer lanes and mesh
+    inputs low, so no capture or receive path carries data, resets no domain
+    from the host, and starts the RAMs that the RTL instantiates from their
+    `INITVAL` contents (zero), as the device does, and their output latches
+    at zero. The
     36-bit `DP16KD` model follows Yosys's mapping rather than device data,
     and a non-zero initial value in `PDPW16KD` stops a simulation. The
     crossing check (R12, `runs/crossings.md`) finds no failing group since
@@ -499,20 +501,18 @@ way.
     seed 1 only, `runs/ethernet.md`). Scatter out of context on grade 7
     seed 1 at 0dc60d3: `link_clk` 103.2 MHz (101.1 before), 2,501 LUTs.
     Done at this RTL: node long group 23 of 23, two-link long 76 of 76,
-    station long 38 of 38, `top_ci` on the netlist, four-state run, line
+    station long 38 of 38, `top_ci` on the netlist, the four-state run of
+    that time (elaborated RTL, flops from their reset values), line
     coverage, the planted reset run (known issue 1), the station rate run
     (`runs/rates.md`) and the scatter planted faults (46 caught, 1
     equivalent).
-36. Four-state run: at 5094660 port 0's confirmed receive delay setting,
-    a register with a configuration value and no reset, read unknown in
-    the Icarus run of the elaborated RTL, because its load was a
-    multiplexer whose select was still unknown at the first `bus_clk`
-    edge, and the one register request went unanswered. From 0dc60d3 the
-    setting loads through one enable that is known low while nothing is
-    tentative, and the reset flop in front of it starts known; the run
-    passes (`make -C tests/netlist four-state`, 1,008 s, 19 bits checked
-    over 60 us). The run covers the elaborated RTL only, not the netlist.
-
+36. Four-state run: on the RTL of 388e9f6 the run from an unknown start
+    showed the mesh lanes unknown from the first check and `TX_CTL` at each
+    port's first beamlet frame (R49). With every flop's configuration value
+    it passes, but a first version that also started the instantiated RAMs
+    unknown failed on `rgmii_txd`, because the multiplier model gives X for
+    zero times an unknown weight; the device loads the RAMs' zero
+    `INITVAL`, which the run now follows.
 37. Configuration values. Every flop without an asynchronous reset now
     starts at its configuration value in simulation as on the device, and
     `flop-initial-values` fails on any that has none. Flops with an
