@@ -87,6 +87,45 @@ of flattening inside the instance that we have not traced. The three add
 about 1,500 LUTs and one or two EBRs. The branches are still in progress,
 so these figures were not judged against the growth limit.
 
+## Release runs at 01ec055 (configuration values, not finished)
+
+01ec055 gives every flop without an asynchronous reset its configuration
+value and counts one deskew error for a late digitizer lane (R49, R50).
+`make release` was started at 09:37 in a fresh clone of 01ec055 with an
+empty build folder. Synthesis gave 37,241 LUT4, 5,246 CCU2C, 280
+distributed RAM, 42,313 flip-flops, 138 EBRs and 96 multipliers (netlist
+`2f585017...3a8693d8`; 37,196 LUT4 and 42,452 flip-flops at 0dc60d3).
+4700766 then took the initial value off the reset synchronizers again. The
+netlist of that RTL equals the one of these runs in every cell's type,
+parameters and connections and differs only in the source-line attribute
+of 233 reset synchronizer flops (`scripts/compare_netlists.py`).
+
+The eight runs placed in about 12 minutes each and started routing 241,787
+arcs at about 10:25, beside a fresh-clone CI run, the node and station
+checks and four-state runs (load 10 to 34 on 15 cores). Routing went far
+slower than at 67053e6. After about 95 minutes of routing the remaining
+arcs still stood at 80,000 to 144,000, so at 11:58 the five slowest runs
+were stopped (grade 7 seed 4 at 11:48) to leave the machine to the sign-off
+checks; neither committed seed could have finished within the session.
+
+| Grade, seed | Placer's estimate `link_clk` / `bf_clk` / `bus_clk` / `eth_tx_clk` MHz | State |
+|---|---|---|
+| 8, 1 (committed) | 76.56 / 106.81 / 45.75 / 95.49 | stopped after 7,747 s, 143,420 arcs left |
+| 8, 2 | 73.60 / 95.28 / 43.08 / 143.04 | stopped after 7,747 s, 137,007 arcs left |
+| 8, 3 | 71.72 / 112.01 / 43.45 / 100.24 | still routing at 12:22, 61,770 arcs left |
+| 8, 4 | 68.38 / 94.17 / 41.89 / 122.28 | still routing at 12:22, 103,105 arcs left |
+| 7, 1 | 60.61 / 89.52 / 39.67 / 86.18 | still routing at 12:22, 88,104 arcs left |
+| 7, 2 | 62.84 / 88.91 / 41.81 / 123.09 | stopped after 7,748 s, 127,166 arcs left |
+| 7, 3 (committed) | 63.12 / 94.35 / 35.78 / 83.63 | stopped after 7,747 s, 135,683 arcs left |
+| 7, 4 | 56.03 / 90.05 / 40.31 / 125.28 | stopped after 7,133 s, 136,475 arcs left |
+
+The placer's figures use estimated wire delays and are no verdict; routed
+figures have come out higher before. There is no release record for this
+RTL: the records need the committed seeds, and the RAM driver and routed
+crossing checks run on them. The released images stay those of release
+1.2, and the next `make release` must run in a fresh clone on a quiet
+machine.
+
 ## Repeat of both committed seeds at 3311f22 (release 1.2)
 
 `make release RELEASE_SEEDS=committed` in a fresh clone of 3311f22 (RTL of
