@@ -91,6 +91,16 @@ names seed 3, then rebuilt the same netlist and both bitstreams, and both
 of its records pass (`runs/release.md`, sections Repeat of both committed
 seeds at 3311f22 and Release runs at 0dc60d3).
 
+After release 1.2, 01ec055 gives every flop without an asynchronous reset
+its configuration value and mends the deskew count (R49, R50), and the
+checks that show both faults pass on it. Its layout is not finished:
+`make release` on 01ec055 in a fresh clone routed far slower than before,
+the five slowest of the eight runs were stopped after about 95 minutes of
+routing, neither committed seed could finish in time, and there is no
+release record for this RTL (`runs/release.md`, section Release runs at
+01ec055). The released images stay those of release 1.2, which were built
+from the RTL before the change.
+
 Figures name the commit and run that made them.
 
 | Item | State | Figure | Commit |
