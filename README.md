@@ -559,3 +559,12 @@ way.
     only 8 (kept) and 11 to 20 (lost, one deskew error). The mend adds a
     gate level before the deskew decision on `link_clk`, which has not been
     timed out of context.
+41. The RTL of 01ec055 (R49, R50) has no finished layout. Its `make release`
+    runs routed 241,787 arcs far slower than the runs of 0dc60d3 and
+    67053e6, on a machine shared with the sign-off checks, and five of the
+    eight were stopped with 127,000 to 144,000 arcs left; the placer's
+    estimates of the grade-7 runs lie below the targets of `link_clk` and
+    `bus_clk`, which routing has raised before but may not here. Timing
+    closure of this netlist, its pins, RAM drivers and routed crossings
+    are therefore not shown, and the bitstreams in use are those of
+    release 1.2, whose RTL lacks the configuration values.
