@@ -95,8 +95,8 @@ After release 1.2, 01ec055 gives every flop without an asynchronous reset
 its configuration value and mends the deskew count (R49, R50), and the
 checks that show both faults pass on it. Its layout is not finished:
 `make release` on 01ec055 in a fresh clone routed far slower than before,
-the five slowest of the eight runs were stopped after about 95 minutes of
-routing, neither committed seed could finish in time, and there is no
+all eight runs were stopped unfinished after 95 to 160 minutes of routing
+with 55,000 to 144,000 of their 241,787 arcs left, and there is no
 release record for this RTL (`runs/release.md`, section Release runs at
 01ec055). The released images stay those of release 1.2, which were built
 from the RTL before the change.
@@ -561,8 +561,8 @@ way.
     timed out of context.
 41. The RTL of 01ec055 (R49, R50) has no finished layout. Its `make release`
     runs routed 241,787 arcs far slower than the runs of 0dc60d3 and
-    67053e6, on a machine shared with the sign-off checks, and five of the
-    eight were stopped with 127,000 to 144,000 arcs left; the placer's
+    67053e6, on a machine shared with the sign-off checks, and all eight
+    were stopped unfinished with 55,000 to 144,000 arcs left; the placer's
     estimates of the grade-7 runs lie below the targets of `link_clk` and
     `bus_clk`, which routing has raised before but may not here. Timing
     closure of this netlist, its pins, RAM drivers and routed crossings

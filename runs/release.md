@@ -106,15 +106,18 @@ checks and four-state runs (load 10 to 34 on 15 cores). Routing went far
 slower than at 67053e6. After about 95 minutes of routing the remaining
 arcs still stood at 80,000 to 144,000, so at 11:58 the five slowest runs
 were stopped (grade 7 seed 4 at 11:48) to leave the machine to the sign-off
-checks; neither committed seed could have finished within the session.
+checks; neither committed seed could have finished within the session. The
+other three went on beside a second fresh-clone CI run and the long test
+groups, lost between 300 and 800 arcs a minute, and were stopped at 13:03
+with 55,000 to 93,000 arcs left, so no run finished.
 
 | Grade, seed | Placer's estimate `link_clk` / `bf_clk` / `bus_clk` / `eth_tx_clk` MHz | State |
 |---|---|---|
 | 8, 1 (committed) | 76.56 / 106.81 / 45.75 / 95.49 | stopped after 7,747 s, 143,420 arcs left |
 | 8, 2 | 73.60 / 95.28 / 43.08 / 143.04 | stopped after 7,747 s, 137,007 arcs left |
-| 8, 3 | 71.72 / 112.01 / 43.45 / 100.24 | still routing at 12:22, 61,770 arcs left |
-| 8, 4 | 68.38 / 94.17 / 41.89 / 122.28 | still routing at 12:22, 103,105 arcs left |
-| 7, 1 | 60.61 / 89.52 / 39.67 / 86.18 | still routing at 12:22, 88,104 arcs left |
+| 8, 3 | 71.72 / 112.01 / 43.45 / 100.24 | stopped after 11,629 s, 55,293 arcs left |
+| 8, 4 | 68.38 / 94.17 / 41.89 / 122.28 | stopped after 11,629 s, 92,524 arcs left |
+| 7, 1 | 60.61 / 89.52 / 39.67 / 86.18 | stopped after 11,629 s, 77,131 arcs left |
 | 7, 2 | 62.84 / 88.91 / 41.81 / 123.09 | stopped after 7,748 s, 127,166 arcs left |
 | 7, 3 (committed) | 63.12 / 94.35 / 35.78 / 83.63 | stopped after 7,747 s, 135,683 arcs left |
 | 7, 4 | 56.03 / 90.05 / 40.31 / 125.28 | stopped after 7,133 s, 136,475 arcs left |
