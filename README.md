@@ -94,7 +94,7 @@ seeds at 3311f22 and Release runs at 0dc60d3).
 After release 1.2, 01ec055 gives every flop without an asynchronous reset
 its configuration value and mends the deskew count (R49, R50), and the
 checks that show both faults pass on it. Its layout is not finished:
-`make release` on 01ec055 in a fresh clone routed far slower than before,
+`make release` on 01ec055 in a fresh clone had to share the machine, and
 all eight runs were stopped unfinished after 95 to 160 minutes of routing
 with 55,000 to 144,000 of their 241,787 arcs left, and there is no
 release record for this RTL (`runs/release.md`, section Release runs at
@@ -560,8 +560,8 @@ way.
     gate level before the deskew decision on `link_clk`, which has not been
     timed out of context.
 41. The RTL of 01ec055 (R49, R50) has no finished layout. Its `make release`
-    runs routed 241,787 arcs far slower than the runs of 0dc60d3 and
-    67053e6, on a machine shared with the sign-off checks, and all eight
+    runs shared the machine with the sign-off checks, whose routing of
+    0dc60d3 had taken 9,800 to 15,600 s under a similar load, and all eight
     were stopped unfinished with 55,000 to 144,000 arcs left; the placer's
     estimates of the grade-7 runs lie below the targets of `link_clk` and
     `bus_clk`, which routing has raised before but may not here. Timing

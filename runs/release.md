@@ -102,8 +102,9 @@ of 233 reset synchronizer flops (`scripts/compare_netlists.py`).
 
 The eight runs placed in about 12 minutes each and started routing 241,787
 arcs at about 10:25, beside a fresh-clone CI run, the node and station
-checks and four-state runs (load 10 to 34 on 15 cores). Routing went far
-slower than at 67053e6. After about 95 minutes of routing the remaining
+checks and four-state runs (load 10 to 34 on 15 cores). The routing of
+0dc60d3 had taken 9,800 to 15,600 s under a similar load, and of 67053e6
+at most 7,000 s a run in all. After about 95 minutes of routing the remaining
 arcs still stood at 80,000 to 144,000, so at 11:58 the five slowest runs
 were stopped (grade 7 seed 4 at 11:48) to leave the machine to the sign-off
 checks; neither committed seed could have finished within the session. The
