@@ -560,11 +560,12 @@ way.
     gate level before the deskew decision on `link_clk`, which has not been
     timed out of context.
 41. The RTL of 01ec055 (R49, R50) has no finished layout. Its `make release`
-    runs shared the machine with the sign-off checks, whose routing of
-    0dc60d3 had taken 9,800 to 15,600 s under a similar load, and all eight
-    were stopped unfinished with 55,000 to 144,000 arcs left; the placer's
-    estimates of the grade-7 runs lie below the targets of `link_clk` and
-    `bus_clk`, which routing has raised before but may not here. Timing
+    runs shared the machine with the sign-off checks and were stopped
+    unfinished after 95 to 160 minutes of routing, with 55,000 to 144,000
+    arcs left. The routing of 0dc60d3 had taken 9,800 to 15,600 s under a
+    similar load. The placer's estimates of the grade-7 runs lie below the
+    targets of `link_clk` and `bus_clk`, which routing has raised before
+    but may not here. Timing
     closure of this netlist, its pins, RAM drivers and routed crossings
     are therefore not shown, and the bitstreams in use are those of
     release 1.2, whose RTL lacks the configuration values.
