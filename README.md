@@ -140,7 +140,7 @@ Figures name the commit and run that made them.
 | I/O timing budgets (`doc/io_timing.rst`) | every budget positive on six release 1.2 runs (grade 8 seeds 1 to 4, grade 7 seeds 3 and 4), RGMII receive judged with PHY 0's delay on at the image setting and with the delay off, through the receive trim's DELAYF; CI cases pass, planted receive and transmit skews caught | RGMII receive setup / hold 0.25 / 0.25 ns grade 8, 0.16 / 0.20 ns grade 7 at the image setting and the assumed network delay; transmit 0.47 / 0.37 and 0.50 / 0.40 ns; the same as on the release runs of 67053e6; `runs/io_budget.md` | 0dc60d3 (release runs), ad0a4df |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing, the reorder slot handshake, the weight and table RAM ports and the table handshakes (32 checks; 25 planted faults caught by `make -C tests/top plant-resets` at 7c96f1d; the seven checks that no node test reaches are reached by a directed bench, `make -C tests/top reach`, and their seven plants caught at 28daf89), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle; CI at 570ae27 passed 32 of 32 | 05aff05, 7c96f1d, 570ae27, 28daf89 |
 | Line coverage (`make coverage`, full group) | combined figure met at dcc9884 (RTL of 0dc60d3) and at 09d4cb3, node testbench alone missed (listed); at a50ac8c the top and station testbenches timed out at 5,400 s, since run with more jobs | 94.6 % of 5,508 `rtl/` lines with every testbench's CI set, node testbench alone 83.3 % (mesh 62.0 %), 3,501 s on nine job slots; three planted inputs caught | dcc9884, 09d4cb3 (RTL of 67053e6), bfbec10 |
-| Testbench on the synthesized netlist | pass, full group, again on the netlist of 67053e6 (RAM comparison clean, planted RAM case caught); seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 1,226 s on a loaded machine) (`runs/netlist.md`) | 4a88c10, 20ab3bb, 09d4cb3 (netlist of 67053e6) |
+| Testbench on the synthesized netlist | pass, full group, on the netlist of 4700766 (RTL of 01ec055 with the reset synchronizers as before) and before on that of 67053e6 (RAM comparison clean, planted RAM case caught); seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 5,533 s on a loaded machine at 4700766, 1,226 s at 09d4cb3) (`runs/netlist.md`) | 4a88c10, 20ab3bb, 09d4cb3 (netlist of 67053e6), 4700766 |
 | Four-state node run (`make -C tests/netlist test`, full group) | pass from an unknown start on a generic netlist in Icarus, with a timing load, beamlets on all three ports, training messages on the three links and six register requests; fails on the RTL of 388e9f6; planted `mdio_oe` caught on exactly its pins | 40 pin bits (every RGMII transmit pin, MDC, MDIO and its enable, PHY resets, LEDs, mesh clocks and lanes) never X or Z from 1 us after the resets to 150 us after the PPS, 0 failures; 40 failures at 388e9f6 (mesh lanes from the first check, TX_CTL at each first beamlet frame, 3 of 6 replies lost); 1,990 s (`runs/netlist.md`) | 8131f5f |
 | Top-level testbench, long run (`make -C tests/top long`) | pass, 19 of 19, with all 32 bound reset checks, at 09d4cb3 (RTL of 67053e6) and before at f3b3f23 (RTL of d3d3670) | every CI scenario, the reset scenarios with the link and node resets, `top_full`, `top_reset_in_write` | 09d4cb3, f3b3f23 |
 | Defects closed for the release (R29 to R32) | fixed, each with a test that fails on the RTL before the fix | `eth_rx[0]` reset clears itself (control testbench, `top_resets_quiet`); copy grant withdrawn after 512 `link_clk` cycles (scatter `grant_timeout`, two-link `takeover_copy_cut`); sync flag of every block from the loaded numbering (reorder testbench, station `station_reset_link`, `station_reference_loss`, `station_out_of_step` at b3f0bca); training timeout provoked in the two-link testbench, release to running 45.0 blocks against the stated 71 | 57c25a4, 122f9d5, bd3ec54, 019df71 |
@@ -569,3 +569,19 @@ way.
     closure of this netlist, its pins, RAM drivers and routed crossings
     are therefore not shown, and the bitstreams in use are those of
     release 1.2, whose RTL lacks the configuration values.
+42. Checks at the RTL of 01ec055 with the reset synchronizers as before
+    (4700766), full group, each run once on a machine shared with the
+    layout runs and a CI run: the four-state node run and its planted case
+    pass (8131f5f), `top_ci` on the synthesized netlist passes (5,533 s),
+    the digitizer planted faults are caught (14 of 14), the beamformer's
+    four-state run passes (9,968 checks), and the block timing, digitizer
+    and reorder runs over whole intervals pass. The node long group timed
+    out at its 7,200 s limit, its simulator build alone taking about an
+    hour on the loaded machine, so it has no verdict. The station long
+    group was stopped after its first six scenarios had run for about an
+    hour without a verdict, because it could not finish in the session.
+    Not rerun at this RTL: the station rate run, line coverage, the planted
+    reset run, the two-link long group, the planted faults of control,
+    reorder, scatter, beamformer, Ethernet and the mesh link, the
+    out-of-context runs and the Murphi models (whose protocols did not
+    change).
