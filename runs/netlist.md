@@ -167,6 +167,14 @@ netlist with word registers compiles in Icarus in about 20 s. The Yosys
 step took 436 to 549 s and the simulation to 227 us about 1,500 s, with two
 or three runs side by side and place-and-route runs on the machine.
 
+## Smoke test at the configuration values
+
+`scripts/run_checks.py --group full --only netlist-top-smoke` in the main
+tree with the netlist of 4700766 (the RTL of 01ec055 with the reset
+synchronizers as before): `top_ci` on the netlist passed with its planted
+beamlet caught, 5,533 s in all on a machine shared with layout, CI and long
+test runs.
+
 ## Other checks after the model change
 
 The new `DP16KD` model is also the one of every RTL simulation, and the new
