@@ -72,13 +72,12 @@ $(REACH): $(REACH_SOURCES) tb_reset_reach.sv reset_assertions.sv
 
 # The file list holds paths relative to the repository root, so Verilator
 # runs there.
-$(SIM): $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv tb_pins.svh tb_trim.svh large_files.mk $(addprefix $(ROOT)/,$(ASSERTIONS))
+$(SIM): $(LIST) $(SOURCES) $(PRIMITIVES) tb_top.sv tb_pins.svh tb_trim.svh $(addprefix $(ROOT)/,$(ASSERTIONS))
 	mkdir -p $(BUILD)/sim
 	rm -f $(SIM)
-	cd $(ROOT) && verilator --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $(if $(COVERAGE),--coverage-line) \
+	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style $(if $(COVERAGE),--coverage-line) \
 	  -Itests/top -DDUT=$(DUT) $(EXTRA_FLAGS) --top-module tb_top -Mdir $(BUILD)/sim -o Vtb_top \
 	  -f $(LIST) $(PRIMITIVES) $(ASSERT_FLAGS) tests/top/tb_top.sv > $(BUILD)/sim/verilator.txt 2>&1 \
-	  && $(MAKE) -C $(BUILD)/sim -f Vtb_top.mk -f $(CURDIR)/large_files.mk -j $(JOBS) >> $(BUILD)/sim/verilator.txt 2>&1 \
 	  || { tail -40 $(BUILD)/sim/verilator.txt; rm -f $(SIM); exit 1; }
 
 # The node scenario from random initial values on several seeds side by side.
