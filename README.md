@@ -29,7 +29,11 @@ line `N passed, N failed`. `.ci/run` in a fresh clone with an empty home
 passed 38 of 38 at commit 1f56af9 in about 20 minutes and at 3c327a0 in
 about 24 minutes, each with a station rate run beside it, 37 of 37 at 66a2bc6 (and at 490d3d6) in about 29 minutes,
 with release place-and-route runs and long test groups beside it, 33 of 33 at 67053e6 in 744 s, and 32 of 32 before the
-parser proof was added (d3d3670, f3b3f23). Every
+parser proof was added (d3d3670, f3b3f23). The set now has 42 checks. At
+a84879e, on a machine shared with layout runs and the long test groups, it
+passed 39 of 42: `planted-faults`, `top-testbench` and `top-random-init`
+ran past their time limits, with the node testbench's host process then
+built without optimization, which halved its speed and has been undone. Every
 check of a stage starts at once, the top-level jobs share one simulator
 build under a lock, and only the netlist RAM, crossing and unit resource
 checks wait for a second stage; the station scenario and the top-level scenarios set the
