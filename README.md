@@ -33,7 +33,7 @@ parser proof was added (d3d3670, f3b3f23). The set now has 42 checks. At
 a84879e, on a machine shared with layout runs and the long test groups, it
 passed 39 of 42: `planted-faults`, `top-testbench` and `top-random-init`
 ran past their time limits, with the node testbench's host process then
-built without optimization, which halved its speed and has been undone. Every
+built without optimization, which slowed its scenarios and has been undone. Every
 check of a stage starts at once, the top-level jobs share one simulator
 build under a lock, and only the netlist RAM, crossing and unit resource
 checks wait for a second stage; the station scenario and the top-level scenarios set the
