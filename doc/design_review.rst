@@ -803,7 +803,8 @@ The state is updated as tests and runs land.
        ``top-random-init`` and ``beamformer-random-init`` in CI, each
        failing on the RTL of 388e9f6; the four-state run
        (``node-four-state``, full group) from an unknown start with traffic
-     - fixed (commits 01ec055, 4700766); laid out again
+     - fixed (commits 01ec055, 4700766); no release of the new netlist
+       yet: one grade-8 run meets every clock, no grade-7 run finished
        (``runs/release.md``)
    * - R50
      - One digitizer lane 11 to 20 character times late counted two deskew

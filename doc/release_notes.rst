@@ -14,8 +14,9 @@ entry of the default table changed, and a weight switch pending before any
 write. The reset synchronizers keep no initial value, so their rising edge
 still resets every domain in simulation. One late digitizer lane now counts
 one deskew error where it counted two. No pin, clock, register or frame
-format changes, and the netlist is laid out again on both grades
-(``runs/release.md``).
+format changes. The new netlist has no release yet: one grade-8 run meets
+every clock, no grade-7 run has finished, and the images in use are still
+those of release 1.2 (``runs/release.md``).
 
 New checks show each fault on the release 1.2 RTL: ``flop-initial-values``
 on the flattened node, the node scenario and the beamformer's power-up case

@@ -29,7 +29,8 @@ line `N passed, N failed`. `.ci/run` in a fresh clone with an empty home
 passed 38 of 38 at commit 1f56af9 in about 20 minutes and at 3c327a0 in
 about 24 minutes, each with a station rate run beside it, 37 of 37 at 66a2bc6 (and at 490d3d6) in about 29 minutes,
 with release place-and-route runs and long test groups beside it, 33 of 33 at 67053e6 in 744 s, and 32 of 32 before the
-parser proof was added (d3d3670, f3b3f23). The set now has 42 checks. At
+parser proof was added (d3d3670, f3b3f23). The set now has 42 checks; `.ci/run` passed at 3c8870e
+in 2,489 s. At
 a84879e, on a machine shared with layout runs and the long test groups, it
 passed 39 of 42: `planted-faults`, `top-testbench` and `top-random-init`
 ran past their time limits, with the node testbench's host process then
@@ -97,13 +98,19 @@ seeds at 3311f22 and Release runs at 0dc60d3).
 
 After release 1.2, 01ec055 gives every flop without an asynchronous reset
 its configuration value and mends the deskew count (R49, R50), and the
-checks that show both faults pass on it. Its layout is not finished:
-`make release` on 01ec055 in a fresh clone had to share the machine, and
-all eight runs were stopped unfinished after 95 to 160 minutes of routing
-with 55,000 to 144,000 of their 241,787 arcs left, and there is no
-release record for this RTL (`runs/release.md`, section Release runs at
-01ec055). The released images stay those of release 1.2, which were built
-from the RTL before the change.
+checks that show both faults pass on it. It has no release yet.
+`make release` on 01ec055, and again on 3c8870e (the same RTL but for the
+reset synchronizers' initial value) in a fresh clone, did not finish in
+its session: at 3c8870e both committed seeds were stopped with about
+70,000 of their 241,782 arcs left after 2.6 hours of routing. Of the two
+runs left to finish, grade 8 seed 3 meets every clock (`link_clk` 90.00,
+`bf_clk` 158.73, `bus_clk` 63.16 MHz) with its pin, clock-line, RAM driver
+and routed crossing checks (bitstream `256f3898...117a31fc`), and grade 7
+seed 1 still had 20,523 arcs to route when this was written
+(`runs/release.md`, sections Release runs at 3c8870e and at 01ec055).
+There is no passing release record for this RTL, and the released images
+stay those of release 1.2, which were built from the RTL before the
+change.
 
 Figures name the commit and run that made them.
 
@@ -111,7 +118,7 @@ Figures name the commit and run that made them.
 |---|---|---|---|
 | Release 1.2 RTL | merged: receive delay trim, reply store, test source, closure fixes, withdrawal and skip counters, scatter's table read registered, the confirmed receive delay setting loaded through one enable; specification, interface, board and I/O timing documents describe them; review rows R36 to R48 | whole-node synthesis 37,196 LUT4, 5,236 CCU2C, 280 distributed RAM, 42,452 flip-flops, 138 EBRs, 96 multipliers, 49,348 LUTs by the unit table's rule against the 48,500 of the requirements (48,013 at 67053e6) | 0dc60d3 |
 | Release 1.2 place and route (`make release`, no `--timing-allow-fail`) | both records pass; grade 8 committed seed 1 gave the same bitstream in three clones, grade 7 committed seed 3 (moved from 1 during the runs) in two, the repeat of both by one `make release RELEASE_SEEDS=committed` at 3311f22 with both records passing; all eight seeds reported: grade 8 1 to 4 met; grade 7 2 and 3 met, 1 and 4 missed | grade 8 `link_clk` 87.84 / 87.61 / 88.75 / 89.13, `bf_clk` 135.70 / 157.78 / 147.58 / 147.49 MHz; grade 7 `link_clk` 76.89 / 78.80 / 76.66 / 74.69 (miss), `bf_clk` 128.11 / 122.94 / 132.61 / 127.75 MHz, seed 1 `bus_clk` 49.94 (miss), seed 4 `eth_rx_clk[1]` 119.23 (miss); `bus_clk` otherwise 52.44 to 66.12 MHz; bitstreams `75d16385...0c1f601a` (grade 8) and `490f9bea...2d0d98d6` (grade 7) | 0dc60d3, 3311f22 (repeat) |
-| Configuration values and deskew count (after release 1.2) | every flop without an asynchronous reset has its configuration value in the RTL (its synchronous reset value, else its idle value), the reset synchronizers excepted; one late digitizer lane counts one deskew error; CI checks `flop-initial-values` (its planted strobe and tied-off synchronizer caught), `top-random-init`, `beamformer-random-init` and the digitizer late-lane cases, each failing on the RTL before the change | flattened node 0 of 28,279 flop bits without reset or initial value (25,358 before); node scenario from random initial values: seeds 1 to 8 failed at 388e9f6 (table state, default table entries, ports without beamlets or ARP replies), seeds 1 to 4 pass; beamformer power-up 83 of 256 seeds failed at 388e9f6, 256 pass; lane 11, 13, 16 and 20 characters late counted 2 deskew errors, now 1; synthesis 37,241 LUT4, 5,246 CCU2C, 280 distributed RAM, 42,313 flip-flops, 138 EBRs, 96 multipliers (49,413 LUTs by the unit table's rule) | 01ec055, 4700766, 7ba9332 |
+| Configuration values and deskew count (after release 1.2) | every flop without an asynchronous reset has its configuration value in the RTL (its synchronous reset value, else its idle value), the reset synchronizers excepted; one late digitizer lane counts one deskew error; CI checks `flop-initial-values` (its planted strobe and tied-off synchronizer caught), `top-random-init`, `beamformer-random-init` and the digitizer late-lane cases, each failing on the RTL before the change | flattened node 0 of 28,279 flop bits without reset or initial value (25,358 before); node scenario from random initial values: seeds 1 to 8 failed at 388e9f6 (table state, default table entries, ports without beamlets or ARP replies), seeds 1 to 4 pass; beamformer power-up 83 of 256 seeds failed at 388e9f6, 256 pass; lane 11, 13, 16 and 20 characters late counted 2 deskew errors, now 1; synthesis 37,241 LUT4, 5,246 CCU2C, 280 distributed RAM, 42,313 flip-flops, 138 EBRs, 96 multipliers (49,413 LUTs by the unit table's rule); routed grade 8 seed 3 (not the committed seed) meets every clock, `link_clk` 90.00, `bf_clk` 158.73, `bus_clk` 63.16 MHz, with its pin, clock-line, RAM driver and routed crossing checks; no other run finished (known issue 41) | 01ec055, 4700766, 7ba9332, 3c8870e (routed) |
 | RGMII receive delay trim (R36, R37) | built; control testbench, node testbench cases `top_trim_short` (CI) and `top_trim` (long, one listed miss), each failing with the trim held off; budget for both PHY modes | image default tap 36, pairing 0, for PHY 0 with its receive delay on; on the 1.0/1.1 routed delays setup / hold 0.25 / 0.25 ns grade 8 and 0.16 / 0.20 ns grade 7 at the assumed 1.0 to 1.5 ns network delay; some setting keeps both margins from 0 to 3 ns in either mode; DELAYF insertion delay 0.40 ns assumed | fcccd52, 3d9534f, 61fb8e0 |
 | Repeated register requests (R38) | built; Murphi model `replies` (two scopes, three planted faults), control testbench store cases, `top_repeated` (CI) fails with the store held off; host client resends with the same sequence number and reports stored replies | model 423,307 and 4,386,882 states; store 2 EBRs, +875 LUTs and +885 flip-flops in control out of context | 8b44fb7, 6c37814, 88f0ae0 |
 | Station test source (R39) | built; digitizer testbench 40 of 40 with 14 planted faults caught; station `station_test_source`, `station_test_source_switch` (long) and `station_test_source_lone` (CI); node `top_test_source` (CI), which fails with the source held off | +376 LUTs and +439 flip-flops per digitizer port out of context; `saturations` 11,860 as the model in `top_test_source` | 6ad8cd4, 14c43d1, 61fb8e0 |
@@ -563,29 +570,69 @@ way.
     only 8 (kept) and 11 to 20 (lost, one deskew error). The mend adds a
     gate level before the deskew decision on `link_clk`, which has not been
     timed out of context.
-41. The RTL of 01ec055 (R49, R50) has no finished layout. Its `make release`
-    runs shared the machine with the sign-off checks and were stopped
-    unfinished after 95 to 160 minutes of routing, with 55,000 to 144,000
-    arcs left. The routing of 0dc60d3 had taken 9,800 to 15,600 s under a
-    similar load. The placer's estimates of the grade-7 runs lie below the
-    targets of `link_clk` and `bus_clk`, which routing has raised before
-    but may not here. Timing
-    closure of this netlist, its pins, RAM drivers and routed crossings
-    are therefore not shown, and the bitstreams in use are those of
-    release 1.2, whose RTL lacks the configuration values.
-42. Checks at the RTL of 01ec055 with the reset synchronizers as before
-    (4700766), full group, each run once on a machine shared with the
-    layout runs and a CI run: the four-state node run and its planted case
-    pass (8131f5f), `top_ci` on the synthesized netlist passes (5,533 s),
-    the digitizer planted faults are caught (14 of 14), the beamformer's
-    four-state run passes (9,968 checks), and the block timing, digitizer
-    and reorder runs over whole intervals pass. The node long group timed
-    out at its 7,200 s limit, its simulator build alone taking about an
-    hour on the loaded machine, so it has no verdict. The station long
-    group was stopped after its first six scenarios had run for about an
-    hour without a verdict, because it could not finish in the session.
-    Not rerun at this RTL: the station rate run, line coverage, the planted
-    reset run, the two-link long group, the planted faults of control,
-    reorder, scatter, beamformer, Ethernet and the mesh link, the
-    out-of-context runs and the Murphi models (whose protocols did not
-    change).
+41. The RTL of 01ec055 and 4700766 (R49, R50) has no release. Its
+    `make release` runs were started twice, at 01ec055 and at 3c8870e, and
+    neither finished within its session. At 3c8870e the committed seeds
+    (grade 8 seed 1, grade 7 seed 3) had 74,257 and 69,161 arcs left after
+    about 9,400 s of routing, more than any other seed of their grade, and
+    were stopped to leave the machine to the two runs nearest the end. Of
+    those two, grade 8 seed 3 finished after 15,744 s of routing and meets
+    every clock with its checks, but its record fails because no other
+    grade-8 seed finished and the committed seed is 1; grade 7 seed 1 had
+    20,523 arcs left after 15,870 s, so grade 7 has no routed result for
+    this netlist. A run's course is fixed by the netlist and the seed, so
+    a release of this netlist needs a session that starts it at once on a
+    quiet machine, with seeds that route within it. On grade 8 seed 3
+    routing raised `link_clk` by 25 % and `bus_clk` by 45 % over the
+    placer's estimates; the same gain would put grade 7 at about 70 to 79
+    and 52 to 61 MHz against 75 and 50, so grade-7 closure of this netlist
+    is open. The bitstreams in use are those of release 1.2, whose RTL
+    lacks the configuration values.
+42. Checks at the RTL of 4700766 (the RTL of 01ec055 with the reset
+    synchronizers as before, unchanged since), full group, each run once.
+    At 8131f5f, on a machine shared with layout runs and a CI run: the
+    four-state node run and its planted case pass, `top_ci` on the
+    synthesized netlist passes (5,533 s), the digitizer planted faults are
+    caught (14 of 14), the beamformer's four-state run passes (9,968
+    checks), and the block timing, digitizer and reorder runs over whole
+    intervals pass. At 3c8870e, in a fresh clone beside the layout runs
+    of known issue 41: the node long group passes 23 of 23 (6,998 s, just
+    under its 7,200 s limit, which is now 10,800 s), the two-link long
+    group 76 of 76, and the planted faults are caught in control (23, and
+    the listed equivalent `command_taken_in_reset`), reorder (12 of 12),
+    scatter (46, 1 equivalent), the beamformer (12 of 12), the Ethernet
+    ports (17 of 17), the mesh front end (8 of 8) and the mesh link layer
+    (23, and the listed `meta_read_before_snapshot`). The scatter check
+    timed out at its 1,800 s limit after 16 of its 47 plants; run again
+    by `make -C tests/scatter planted` beside the layout runs it took
+    5,532 s, and its limit is now 7,200 s. The planted reset
+    run (`make -C tests/top plant-resets`) has no verdict: with three
+    plants side by side it timed out at its 7,200 s limit after 15 of its
+    32 plants had started, and a second start with four side by side was
+    stopped after 50 minutes, when each plant's simulator build took 15 to
+    20 minutes and the run could not finish in the session.
+    The out-of-context runs at 3c8870e (seed 1, known issue 43): the
+    beamformer meets `bf_clk` on both grades (215.98 and 167.53 MHz), the
+    digitizer port both clocks on both grades (3,291 LUTs, listed), the
+    reorder buffers both clocks on both grades, the mesh link both clocks
+    on both grades (5,707 LUTs, listed), control every clock on grade 8
+    (4,513 LUTs, listed) and all but `link_clk` on grade 7 (99.12 MHz,
+    listed); scatter meets `link_clk` on grade 8 (121.9 MHz) but misses it
+    on grade 7 (99.86 MHz, listed), and the Ethernet ports miss `eth_tx_clk` on
+    grade 8 (158.60 MHz, listed) and every clock but `bus_clk` on grade 7
+    (listed).
+    Not rerun at this RTL: the station long group, the station rate run,
+    line coverage and the Murphi models (whose protocols did not change).
+43. Out-of-context timing at the RTL of 4700766 (run at 3c8870e, seed 1),
+    against the RTL of 0dc60d3: on grade 7 the Ethernet ports now miss
+    `bf_clk` (150.38 MHz against 160, met before at 163.83) and
+    `eth_rx_clk[2]` (156.42 against 166) as well as `eth_tx_clk` (133.42,
+    148.63 before), `eth_rx_clk[0]` (149.50, 157.55 before) and
+    `eth_rx_clk[1]` (149.25, 150.40 before), and scatter's `link_clk` misses
+    by 0.14 % (99.86 MHz, 103.2 before). Both are listed misses. The logic
+    did not change in function, so the cause lies in how the configuration
+    values change synthesis and placement of these units, which has not
+    been traced; the out-of-context targets are a third above the node's
+    clocks, and on the routed grade-8 node (`runs/release.md`) every clock
+    is met. On grade 8 `eth_tx_clk` moved from 155.35 to 158.60 MHz and
+    control's `link_clk` on grade 7 from 97.27 to 99.12 MHz.

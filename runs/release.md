@@ -87,6 +87,101 @@ of flattening inside the instance that we have not traced. The three add
 about 1,500 LUTs and one or two EBRs. The branches are still in progress,
 so these figures were not judged against the growth limit.
 
+## Release runs at 3c8870e (configuration values, not finished)
+
+`make release` was started at 14:55 in a fresh clone of 3c8870e (RTL of
+4700766) with an empty build folder. Synthesis took about 8 minutes and
+gave the netlist `7fa47bd8...f72924e2`, the one of 4700766, with the same
+cell counts as at 01ec055. The eight runs placed in about 13 minutes and
+started routing 241,782 arcs at about 15:17. The placer's estimates are
+those of the runs at 01ec055 below, and so is the routing: for grade 8
+seeds 1 and 3 and grade 7 seed 1, every progress line of the earlier runs
+(217 to 480 lines, up to where they were stopped) shows the same
+iteration, rip-up and arcs-left counts in both logs, because the two netlists differ only in source-line attributes and
+the router is deterministic for one netlist and seed. What the load
+changes is the time per iteration.
+
+For the first 3.5 hours the runs shared the machine with the sign-off
+checks of known issue 42 in a second fresh clone (planted faults of seven
+units, the node and two-link long groups, the scatter planted faults
+again and the planted reset run; load 9 to 17 on 15 cores); the nextpnr
+processes ran at 96 to 100 % of a core whenever they were looked at. The router's progress
+slowed from about 60 arcs a second in the first half hour to 2 to 5 in
+the fourth hour. At 17:57 grade 8 seeds 1 and 4 and grade 7 seed 3, the
+three runs with the most arcs left, were stopped, and at 18:55 grade 8
+seed 2 and grade 7 seeds 2 and 4, so that the two runs nearest to the end
+had the machine to themselves: a run stopped by the end of the session
+leaves no result, and none of those six could have finished within it.
+The two went on at 1 to 5 arcs a second, with 30 to 160 s for a thousand
+iterations, until grade 8 seed 3 routed its last 10,000 arcs in about
+30 minutes and finished at 19:44.
+
+| Grade, seed | Iterations | Arcs left | Routing time s | State |
+|---|---:|---:|---:|---|
+| 8, 1 (committed) | 470,000 | 74,257 | about 9,370 | stopped at 17:57 |
+| 8, 2 | 629,000 | 37,020 | about 12,840 | stopped at 18:55 |
+| 8, 3 | 873,060 | 0 | 15,744 | finished at 19:44 (16,778 s in all), every clock met |
+| 8, 4 | 483,000 | 58,399 | about 9,430 | stopped at 17:57 |
+| 7, 1 | 780,000 | 20,523 | about 15,870 | still routing when this record was written (19:50), at 1 to 4 arcs a second; it cannot finish within the session |
+| 7, 2 | 669,000 | 36,647 | about 12,800 | stopped at 18:55 |
+| 7, 3 (committed) | 499,000 | 69,161 | about 9,330 | stopped at 17:57 |
+| 7, 4 | 596,000 | 48,220 | about 12,740 | stopped at 18:55; no progress in its last 30 minutes |
+
+The figures are those of each run's last progress line. For comparison,
+the runs of 0dc60d3 (release 1.2) routed about 242,000 arcs in 9,800 to
+15,600 s each under a similar load, and its committed grade-7 seed had
+45,822 arcs left after 4,760 s; grade 8 seed 3 here had about 51,000
+left after 4,260 s and 10,121 after 13,820 s. Both committed seeds of
+this netlist are slow ones: at 9,400 s they had more arcs left than any
+other seed of their grade. Since a run's course is fixed by the netlist
+and the seed, a seed that routes slowly here routes slowly in any later
+`make release` of the same netlist.
+
+Grade 8 seed 3, the one finished run, meets every clock without
+`--timing-allow-fail` and lists no hold violation:
+
+| Clock | Target MHz | Grade 8 seed 3 MHz |
+|---|---:|---:|
+| `link_clk` | 75.00 | 90.00 |
+| `bf_clk` | 120.00 | 158.73 |
+| `bus_clk` | 50.00 | 63.16 |
+| `eth_tx_clk` | 125.00 | 149.66 |
+| `eth_rx_clk[0]` / `[1]` / `[2]` | 125.00 | 169.43 / 180.57 / 205.97 |
+| `link_io_clk` | 150.01 | 216.59 |
+| `dig_sclk[0]` / `[1]` | 150.01 | 266.88 / 247.89 |
+
+The worst `link_clk` path runs from the block number of scatter's timing
+copy into the enable of the subband table's switch point (11.11 ns, 4.28
+logic and 6.83 routing), and the worst `bus_clk` path is the reply store's
+lookup into the enable of its `known` flag (15.83 ns, 12.95 of it
+routing); both are paths named before on the release 1.2 runs. Its global
+clock line and pin checks pass, and the bitstream is `256f3898...117a31fc`.
+With the build folder of this clone, the RAM driver check (`make -C
+tests/ram_drivers node`) and the routed crossing check (`make -C
+tests/crossings routed`, seed 3) were run by hand as `make release` runs
+them, and
+`scripts/release_record.py --committed 3 --seeds 1 2 3 4` wrote the
+grade-8 record from the clone's runs:
+
+```
+| 3 (committed) | yes | none listed | 0 | 16787 |
+| RAM write drivers (check_ram_drivers.py) | pass: `ram drivers: 418 RAM cells, 10076 write pins, 12346 asynchronous-reset flops, 0 paths on 0 RAM cells (0 allowed, 0 failing)` |
+| Routed crossing delays (crossing_delays.py) | pass: `crossing delays: pass, 0 over their bound, 0 groups not measured` |
+release grade 8: FAIL: none of the other seeds (1 2 4) met every clock
+```
+
+The record fails, and so would the one `make release` writes, since the
+Makefile's committed grade-8 seed is 1, which did not finish, and no other
+seed finished. The largest share of a crossing bound is 0.79, a reset
+crossing into port 2's ARP crossing (6.29 ns against 8.00). There is no
+grade-7 result for this netlist. On grade 8 seed 3 the routed figures
+came out well above the placer's estimates: `link_clk` 90.00 against
+71.72 MHz (+25 %), `bf_clk` 158.73 against 112.01, `bus_clk` 63.16
+against 43.45 and `eth_tx_clk` 149.66 against 100.24 MHz. The same gain on
+the grade-7 estimates (`link_clk` 56.03 to 63.12, `bus_clk` 35.78 to 41.81
+MHz) would put `link_clk` at about 70 to 79 and `bus_clk` at about 52 to
+61 MHz against 75 and 50, so whether grade 7 closes is open.
+
 ## Release runs at 01ec055 (configuration values, not finished)
 
 01ec055 gives every flop without an asynchronous reset its configuration
