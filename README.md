@@ -30,7 +30,8 @@ passed 38 of 38 at commit 1f56af9 in about 20 minutes and at 3c327a0 in
 about 24 minutes, each with a station rate run beside it, 37 of 37 at 66a2bc6 (and at 490d3d6) in about 29 minutes,
 with release place-and-route runs and long test groups beside it, 33 of 33 at 67053e6 in 744 s, and 32 of 32 before the
 parser proof was added (d3d3670, f3b3f23). The set now has 42 checks; `.ci/run` passed at 3c8870e
-in 2,489 s. At
+in 2,489 s, and in a fresh clone at 757c485 it passed 42 of 42 in about
+45 minutes beside one layout run. At
 a84879e, on a machine shared with layout runs and the long test groups, it
 passed 39 of 42: `planted-faults`, `top-testbench` and `top-random-init`
 ran past their time limits, with the node testbench's host process then
