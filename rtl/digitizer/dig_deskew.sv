@@ -12,7 +12,9 @@ module dig_deskew #(
   parameter int LANES       = 5,
   parameter int FRAME_CHARS = 312,
   parameter int SKEW_WAIT   = 12,
-  parameter int STALL_WAIT  = 8
+  parameter int STALL_WAIT  = 8,
+  // one frame in link_clk cycles: FRAME_CHARS characters at 0.8 a cycle
+  parameter int LATE_WAIT   = (FRAME_CHARS * 5 + 3) / 4
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -103,24 +105,38 @@ module dig_deskew #(
   // A lane left out of a frame lost to a skew timeout is marked late, and
   // its K27.7 of that frame is dropped as it comes, without a wait of its
   // own. A K27.7 on a lane that is not marked belongs to the next frame, so
-  // it voids the marks in its own cycle.
+  // it voids the marks in its own cycle. The marks end one frame length
+  // after the timeout, so a lane whose K27.7 of the lost frame never came
+  // (another code-group in its place, or no lock) waits for the next frame
+  // as usual.
   logic [LANES-1:0] start_shown;
   logic [LANES-1:0] late;
   logic             start_in_time;
+  logic [$clog2(LATE_WAIT+1)-1:0] late_wait;
+  logic             late_over;
 
   assign start_shown   = ~empty & head_start;
   assign start_in_time = |(start_shown & ~late);
   assign at_start      = start_in_time ? start_shown : '0;
+  assign late_over     = late_wait == $bits(late_wait)'(LATE_WAIT);
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       late <= '0;
     else if (skew_timeout)
       late <= ~at_start;
-    else if (start_in_time)
+    else if (start_in_time || late_over)
       late <= '0;
     else
       late <= late & ~start_shown;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      late_wait <= '0;
+    else if (skew_timeout || !(|late))
+      late_wait <= '0;
+    else
+      late_wait <= late_wait + 1'b1;
 
   assign all_ready     = ~|empty;
   assign frame_step    = in_frame ? all_ready : &at_start;
