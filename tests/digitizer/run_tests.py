@@ -19,6 +19,7 @@ TESTS = (
        "hunt_limit", "source_registers", "source_pseudo", "source_constant", "source_switch",
        "source_switch_in_frame", "source_reset", "source_grid"]
     + [f"late_lane_{characters}" for characters in (8, 11, 13, 16, 20)]
+    + [f"{side}_lane_missing_start_{characters}" for side in ("lead", "trail") for characters in (1, 2, 3, 4)]
 )
 
 TIME_LIMIT = 300

@@ -38,7 +38,7 @@ module tb_digitizer_port;
   // faults by frame number (frame 0 is the first frame sent)
   typedef enum int {
     FAULT_NONE, FAULT_CRC, FAULT_CRC_FLAGS, FAULT_DROP, FAULT_EXTRA_SYNC,
-    FAULT_MISSING_SYNC, FAULT_BSN, FAULT_PORT, FAULT_CODE, FAULT_LATE_LANE
+    FAULT_MISSING_SYNC, FAULT_BSN, FAULT_PORT, FAULT_CODE, FAULT_LATE_LANE, FAULT_NO_START
   } fault_t;
 
   fault_t faults [int];
@@ -47,6 +47,13 @@ module tb_digitizer_port;
   int late_lane  = 0;
   int late_chars = 0;
   bit late_lost  = 0;
+
+  // one lane sends D21.5 in place of its K27.7, with every frame skewed
+  localparam logic [7:0] D21_5 = 8'hB5;
+  localparam int NO_START_FRAME = 21;
+
+  int start_lane = 0;
+  int lane_lead  = 0;
 
   int failures = 0;
   int checks   = 0;
@@ -320,6 +327,7 @@ module tb_digitizer_port;
   logic [7:0] frame_bytes [FRAME_BYTES];
   bit     frame_this_block;
   int     code_fault_char = -1;
+  int     no_start_lane = -1;
   int     lane_late [LANES] = '{0, 0, 0, 0, 0};
 
   // comma spacing for the hunt test
@@ -361,6 +369,7 @@ module tb_digitizer_port;
 
     frame_this_block = fault != FAULT_DROP;
     code_fault_char  = -1;
+    no_start_lane    = fault == FAULT_NO_START ? start_lane : -1;
     lane_late        = '{0, 0, 0, 0, 0};
     if (fault == FAULT_LATE_LANE)
       lane_late[late_lane] = late_chars;
@@ -403,7 +412,7 @@ module tb_digitizer_port;
       record.frame_ok = 0;
     end
 
-    if (frame_this_block && !(fault == FAULT_LATE_LANE && late_lost))
+    if (frame_this_block && !(fault == FAULT_LATE_LANE && late_lost) && fault != FAULT_NO_START)
       sent.push_back(record);
     frame_number++;
   endtask
@@ -429,6 +438,8 @@ module tb_digitizer_port;
         gap_position[lane] = (gap_position[lane] + 1) % (comma_gap[lane] + 1);
       end else if (!sending || lane_position < 0 || lane_position >= FRAME_CHARS)
         push_char(lane, K28_5, 1);
+      else if (lane_position == 0 && lane == no_start_lane)
+        push_char(lane, D21_5, 0);
       else if (lane_position == 0)
         push_char(lane, K27_7, 1);
       else if (lane_position == FRAME_CHARS - 1)
@@ -1045,6 +1056,20 @@ module tb_digitizer_port;
           faults[21] = FAULT_LATE_LANE;
           if (late_chars < 1 || late_chars == 9 || late_chars == 10 || late_chars > 60)
             fail("lateness outside the checked range");
+        end else if (test_name.substr(0, 23) == "lead_lane_missing_start_" ||
+                     test_name.substr(0, 24) == "trail_lane_missing_start_") begin
+          // Lane start_lane runs lane_lead characters ahead of the other four
+          // (behind them for a negative lead) in every frame, inside the
+          // 9.6-character window, and one frame has no K27.7 on it.
+          bit leading = test_name[0] == "l";
+          int characters = test_name.substr(leading ? 24 : 25, test_name.len() - 1).atoi();
+          start_lane = leading ? characters % LANES : characters - 1;
+          lane_lead  = leading ? characters : -characters;
+          for (int lane = 0; lane < LANES; lane++)
+            skew[lane] = (lane == start_lane) == leading ? 0 : characters;
+          faults[NO_START_FRAME] = FAULT_NO_START;
+          if (characters < 1 || characters > 4)
+            fail("lead outside the checked range");
         end else if (test_name != "normal") begin
           fail("unknown test");
         end
@@ -1488,7 +1513,55 @@ module tb_digitizer_port;
         expect_true(dig_aligned, "not aligned again");
       end
 
-      default: begin
+      // Only the frame without K27.7 on one lane is lost. Every later frame
+      // comes out whole in order, and from the close of the next complete
+      // interval every block is good again.
+      default: if (faults.exists(NO_START_FRAME) && faults[NO_START_FRAME] == FAULT_NO_START) begin
+        longint unsigned lost_bsn;
+        int lost_seen  = 0;
+        int later      = 0;
+        int later_good = 0;
+        bit in_order   = 1;
+        int last_bad   = -1;
+        int sent_later;
+        longint unsigned aligned_bsn;
+        lost_bsn    = start_bsn + NO_START_FRAME;
+        sent_later  = frame_number - (NO_START_FRAME + 1);
+        aligned_bsn = lost_bsn - lost_bsn % blocks_per_sync_value + 2 * blocks_per_sync_value;
+        foreach (reported[i]) begin
+          if (reported[i].true_bsn == lost_bsn)
+            lost_seen++;
+          if (reported[i].true_bsn > lost_bsn && reported[i].words == SUBBANDS) begin
+            if (reported[i].true_bsn != lost_bsn + 1 + longint'(later))
+              in_order = 0;
+            later++;
+            later_good += reported[i].good;
+          end
+          if (reported[i].true_bsn >= start_bsn + 12 && !reported[i].good)
+            last_bad = i;
+        end
+        $display("%s lane %0d lead %0d: %0d of %0d later frames taken, %0d good", test_name, start_lane,
+                 lane_lead, later, sent_later, later_good);
+        expect_true(lost_seen == 0, $sformatf("frame without K27.7 on lane %0d reported %0d times", start_lane,
+                                              lost_seen));
+        // the last frame sent can still be on its way
+        expect_true(sent_later >= 10 && later >= sent_later - 1 && in_order,
+                    $sformatf("%0d frames taken after the lost one, %0d sent", later, sent_later));
+        expect_true(last_bad >= 0 && last_bad + 1 < reported.size() && reported[last_bad + 1].good &&
+                    reported[last_bad + 1].sync && reported[last_bad + 1].true_bsn == aligned_bsn,
+                    $sformatf("alignment not back at block %h", aligned_bsn));
+        expect_true(later_good >= 10 && later_good == reported.size() - 1 - last_bad,
+                    $sformatf("%0d good blocks after the lost frame, %0d after the last bad one", later_good,
+                              reported.size() - 1 - last_bad));
+        check_counter(12'h018, 1, "deskew error");
+        check_counter(12'h00C, 0, "CRC and code error");
+
+        // The lost frame is not in the count, so the sync frame that closes
+        // its interval comes one frame early.
+        read_register(12'h010, read_back);
+        expect_true(read_back[31:16] == 1 && read_back[15:0] == 1,
+                    $sformatf("BSN mismatch counter %0d, bad count counter %0d", read_back[31:16], read_back[15:0]));
+      end else begin
         check_tail_good(run_blocks - 2 * blocks_per_sync_value);
         check_counter(12'h00C, 0, "CRC and code error");
         check_counter(12'h010, 0, "bad count and BSN mismatch");
