@@ -828,3 +828,16 @@ The state is updated as tests and runs land.
        limit too short, both hidden before.
      - ``check-runner`` in CI (its cases fail on the old rule)
      - fixed
+   * - R52
+     - After one digitizer lane sent another code-group in place of its
+       K27.7, every later frame of the port was lost, one deskew error
+       each, as long as that lane led the others: its late mark outlived
+       the lost frame, so its K27.7 of the next frame was dropped as late.
+     - Serious
+     - The late marks end one frame length (390 ``link_clk`` cycles) after
+       the skew time-out. That is 90 cycles short of a block, the 72 idle
+       characters between frames.
+     - digitizer cases ``lead_lane_missing_start_1`` to ``_4`` and
+       ``trail_lane_missing_start_1`` to ``_4`` (CI); the leading cases
+       fail before the change (no later frame taken, 77 deskew errors)
+     - fixed (commit 6648d8f); no release of the new netlist yet

@@ -13,7 +13,9 @@ never granted, a subband table armed and copied with a made-up version, an
 entry of the default table changed, and a weight switch pending before any
 write. The reset synchronizers keep no initial value, so their rising edge
 still resets every domain in simulation. One late digitizer lane now counts
-one deskew error where it counted two. No pin, clock, register or frame
+one deskew error where it counted two, and a lane whose K27.7 of a frame
+never came no longer loses every later frame of its port while it leads the
+other lanes. No pin, clock, register or frame
 format changes. The new netlist has no release yet: one grade-8 run meets
 every clock, no grade-7 run has finished, and the images in use are still
 those of release 1.2 (``runs/release.md``).

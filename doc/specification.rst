@@ -184,6 +184,10 @@ waits for the other lanes. The frame is taken in lockstep once all five
 lanes show K27.7. A lane that shows K27.7 more than 12 ``link_clk`` cycles
 (9.6 character times) after the first one is too late: the waiting K27.7s
 are discarded, ``deskew_errors`` counts one, and the frame is lost whole.
+The late lane's own K27.7 of that frame is discarded when it comes, without
+a wait of its own. That holds for one frame length (390 ``link_clk``
+cycles) after the time-out, so a lane whose K27.7 of the lost frame never
+came waits at its next K27.7 as usual, whether it leads or trails.
 Inside a frame, a lane that has no character for 8 ``link_clk`` cycles aborts
 the frame, which also counts a deskew error.
 
