@@ -31,7 +31,8 @@ about 24 minutes, each with a station rate run beside it, 37 of 37 at 66a2bc6 (a
 with release place-and-route runs and long test groups beside it, 33 of 33 at 67053e6 in 744 s, and 32 of 32 before the
 parser proof was added (d3d3670, f3b3f23). The set now has 42 checks; `.ci/run` passed at 3c8870e
 in 2,489 s, and in a fresh clone at 757c485 it passed 42 of 42 in about
-45 minutes beside one layout run. At
+45 minutes beside one layout run; in a fresh clone at e9e993d it passed
+42 of 42 in 1,960 s beside twelve layout runs. At
 a84879e, on a machine shared with layout runs and the long test groups, it
 passed 39 of 42: `planted-faults`, `top-testbench` and `top-random-init`
 ran past their time limits, with the node testbench's host process then
@@ -133,7 +134,7 @@ Figures name the commit and run that made them.
 | Reference model | 147 tests pass, in CI | four-node rules for the station testbench, windows for frames cut by a domain reset and for a late node's digitizer lock | c3e2af3 |
 | Pin and bank plan, I/O clocking (R13, R14) | met in place and route, in CI | with ECLKSYNCB STOP and CLKDIVF RST driven by the gearing start-up | 9487e99 |
 | Gearing start-up (R25) and primitive models (R26) | pass, in CI | with the sequence skipped 3 of 8 starts corrupt a lane, with it 0 of 8 | 9487e99 |
-| Digitizer port, out of context | met on both grades, LUT share missed | 269.3 / 141.9 MHz grade 8 and 230.7 / 126.2 MHz grade 7 (targets 200 / 100), seed 1; 2,853 LUTs against 1,400 | 8fdcd66 |
+| Digitizer port, out of context | met on both grades, LUT share missed | `dig_clk` / `link_clk` 270.78 / 121.05 MHz grade 8 and 220.85 / 100.70 MHz grade 7 (targets 200 / 100), seed 1; 3,305 LUTs against 1,400 | 6648d8f |
 | Reorder buffers, out of context | met on both grades | grade 8 bf_clk 245 MHz, link_clk 117 MHz; grade 7 231 and 104 MHz | c81ec85 |
 | Scatter and table, out of context | met on both grades, seed 1 | link_clk 114.9 MHz grade 8, 104.7 MHz grade 7 (target 100), the scheduler no longer the worst path; 2,489 LUTs, 1,793 flip-flops, 16 EBRs | 67053e6 |
 | Mesh link, out of context | met on both grades, seed 1 only; LUT share missed | grade 8 link_io_clk 240.5 and link_clk 114.0 MHz, grade 7 219.0 and 101.5 MHz (targets 200 / 100); 5,814 LUTs against 3,800 (was 7,153), 2,854 flip-flops, 4 EBRs | 07ca6d0 |
@@ -219,8 +220,8 @@ way.
    seed 1 only (grade 7 219.0 and 101.5 MHz at 07ca6d0). Trees with only one
    half of the size reduction missed grade 7 on some seeds by a few percent,
    so other seeds of the merged link may miss too; they were not run.
-4. The digitizer port uses 3,234 LUTs out of context against a share of
-   1,400 (2,858 before the station test source, which adds 376, commit
+4. The digitizer port uses 3,305 LUTs out of context against a share of
+   1,400 (seed 1 at 6648d8f; 3,234 at release 1.2, 2,858 before the station test source, which adds 376, commit
    6ad8cd4); what is left follows from the frame format, the register map
    and the test source (`runs/digitizer.md`).
 5. Out of context, on grade 7 seed 1 at 67053e6, the reorder buffers keep
@@ -568,9 +569,10 @@ way.
 40. Digitizer deskew: a lane 9 or 10 character times late (11.25 and 12.5
     `link_clk` cycles) lies at the 12-cycle limit, where whether the frame
     is kept depends on the lanes' bit offsets, so the late-lane cases assert
-    only 8 (kept) and 11 to 20 (lost, one deskew error). The mend adds a
-    gate level before the deskew decision on `link_clk`, which has not been
-    timed out of context.
+    only 8 (kept) and 11 to 20 (lost, one deskew error). Out of context at
+    6648d8f (seed 1) the port meets both clocks on both grades, but
+    `link_clk` on grade 7 only just: 100.70 MHz against 100 (121.05 on
+    grade 8).
 41. The RTL of 01ec055 and 4700766 (R49, R50) has no release. Its
     `make release` runs were started twice, at 01ec055 and at 3c8870e, and
     neither finished within its session. At 3c8870e the committed seeds
@@ -622,8 +624,15 @@ way.
     on grade 7 (99.86 MHz, listed), and the Ethernet ports miss `eth_tx_clk` on
     grade 8 (158.60 MHz, listed) and every clock but `bus_clk` on grade 7
     (listed).
-    Not rerun at this RTL: the station long group, the station rate run,
-    line coverage and the Murphi models (whose protocols did not change).
+    At 6648d8f (the late marks of R52), in a fresh clone beside the layout
+    runs: the digitizer planted faults are caught (14 of 14), the digitizer
+    run over whole intervals passes, the digitizer port meets both clocks
+    out of context on both grades (3,305 LUTs, listed), and the Murphi
+    models and their planted faults pass (`link` 23,538,159 states,
+    `link-states` 27,541,824, `reorder` 23,694, `replies` 423,307 and
+    4,386,882; 16 planted faults caught).
+    Not rerun at this RTL: the station long group, the station rate run
+    and line coverage.
 43. Out-of-context timing at the RTL of 4700766 (run at 3c8870e, seed 1),
     against the RTL of 0dc60d3: on grade 7 the Ethernet ports now miss
     `bf_clk` (150.38 MHz against 160, met before at 163.83) and
