@@ -803,9 +803,8 @@ The state is updated as tests and runs land.
        ``top-random-init`` and ``beamformer-random-init`` in CI, each
        failing on the RTL of 388e9f6; the four-state run
        (``node-four-state``, full group) from an unknown start with traffic
-     - fixed (commits 01ec055, 4700766); no release of the new netlist
-       yet: one grade-8 run meets every clock, no grade-7 run finished
-       (``runs/release.md``)
+     - fixed (commits 01ec055, 4700766); in release 1.3 (04ea4b3), both
+       records pass (``runs/release.md``)
    * - R50
      - One digitizer lane 11 to 20 character times late counted two deskew
        errors: the late lane's own K27.7 started a second wait, which
@@ -815,7 +814,7 @@ The state is updated as tests and runs land.
        and its K27.7 of that frame is dropped as it comes.
      - digitizer cases ``late_lane_8`` to ``late_lane_20`` (CI), four of
        them failing before the change
-     - fixed (commit 0cdbaf3)
+     - fixed (commit 0cdbaf3); in release 1.3 (04ea4b3)
    * - R51
      - A listed miss waived every failure of its check: a time-out, a
        crash or a second failure of a listed check printed the listed
@@ -840,4 +839,4 @@ The state is updated as tests and runs land.
      - digitizer cases ``lead_lane_missing_start_1`` to ``_4`` and
        ``trail_lane_missing_start_1`` to ``_4`` (CI); the leading cases
        fail before the change (no later frame taken, 77 deskew errors)
-     - fixed (commit 6648d8f); no release of the new netlist yet
+     - fixed (commit 6648d8f); in release 1.3 (04ea4b3)

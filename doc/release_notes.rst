@@ -1,8 +1,8 @@
 Release notes
 =============
 
-Changes after release 1.2
--------------------------
+Release 1.3
+-----------
 
 Every flop without an asynchronous reset now starts at its configuration
 value in the RTL, which is its synchronous reset value or else its idle
@@ -15,17 +15,28 @@ write. The reset synchronizers keep no initial value, so their rising edge
 still resets every domain in simulation. One late digitizer lane now counts
 one deskew error where it counted two, and a lane whose K27.7 of a frame
 never came no longer loses every later frame of its port while it leads the
-other lanes. No pin, clock, register or frame
-format changes. The new netlist has no release yet: one grade-8 run meets
-every clock, no grade-7 run has finished, and the images in use are still
-those of release 1.2 (``runs/release.md``).
+other lanes. No pin, clock, register or frame format changes.
 
 New checks show each fault on the release 1.2 RTL: ``flop-initial-values``
 on the flattened node, the node scenario and the beamformer's power-up case
 from random initial values, the digitizer cases with one lane 11 to 20
-characters late, and the four-state run, which now starts from an unknown
-state on a generic netlist and carries timing, beamlets, training messages
-and register replies.
+characters late and with one lane's K27.7 missing while it leads, and the
+four-state run, which now starts from an unknown state on a generic netlist
+and carries timing, beamlets, training messages and register replies.
+
+Release 1.3 is built by ``make release`` from commit 04ea4b3, the RTL of
+6648d8f with the committed seeds moved to grade 8 seed 4 and grade 7
+seed 2, one netlist (``12318f88...395b920c``) for both grades, and both
+release records pass without ``--timing-allow-fail``. Grade 8 seed 4 meets
+every clock (``link_clk`` 90.09, ``bf_clk`` 148.65, ``bus_clk`` 63.11
+MHz) with every check, bitstream ``19078a1f...cce1cbae``, and seeds 2 and 5
+meet every clock too. Grade 7 seed 2 meets every clock (``link_clk`` 77.42,
+``bf_clk`` 136.86, ``bus_clk`` 54.79 MHz) with every check, bitstream
+``f0b7ff04...c3038f80``; seeds 1 and 4 meet every clock, and seed 3 misses
+``bus_clk`` (43.13 MHz). Each grade's default seed list in the Makefile is
+now the seeds that finished routing on this netlist. The bitstreams have
+been built once each; no second clone has repeated them
+(``runs/release.md``, section Release runs at 6648d8f and 04ea4b3).
 
 Release 1.2
 -----------

@@ -63,7 +63,7 @@ position flops. The Murphi models need `rumur` (Debian package), which
 | `make coverage` | line coverage of `rtl/` by the CI sets of every testbench, per file and unit (full group) |
 | `make netlist-sim` | the synthesized node written as Verilog and the node testbench's `top_ci` run on it (full group) |
 | `make pnr` | whole-node place and route on seeds 1 to 4 side by side, with a summary table (`SPEED=7` for grade 7), two to four hours with the links (`runs/node.md`) |
-| `make release` | the release from a clean checkout: synthesis, grades 8 and 7 on seeds 1 to 4 side by side without `--timing-allow-fail`, the pin, clock-line, RAM driver and routed crossing checks on the committed seed (`RELEASE_SEED_8`, `RELEASE_SEED_7`) and a record per grade in `BUILD/release`; it fails unless the committed seed meets every clock and check and one other seed meets every clock (`GRADES`, `RELEASE_SEEDS=committed` to restrict); at 67053e6 the ten runs of both clones side by side took 3,564 to 7,028 s a run (`runs/release.md`) |
+| `make release` | the release from a clean checkout: synthesis, grades 8 and 7 on each grade's seed list (`RELEASE_SEEDS_8`, `RELEASE_SEEDS_7`, three seeds each) side by side without `--timing-allow-fail`, the pin, clock-line, RAM driver and routed crossing checks on the committed seed (`RELEASE_SEED_8`, `RELEASE_SEED_7`) and a record per grade in `BUILD/release`; it fails unless the committed seed meets every clock and check and one other seed meets every clock (`GRADES`, `RELEASE_SEEDS=committed` to restrict); at 6648d8f the finished runs took 6,606 to 12,751 s each, twelve side by side (`runs/release.md`) |
 | `make release-pins` | compares the grade-8 and grade-7 routed runs of the first seed (constraints, pin sites and I/O attributes, PLL and clock cell settings, clock constraints) and fails on any difference (full group) |
 | `make full` | every full-size result: models, whole-node place and route on grades 8 and 7, and then the checks of the `full` group (planted faults per unit, out-of-context runs, the long top-level, two-link and station runs, the four-state beamformer run, the routed delay of every clock crossing) |
 
@@ -98,21 +98,22 @@ names seed 3, then rebuilt the same netlist and both bitstreams, and both
 of its records pass (`runs/release.md`, sections Repeat of both committed
 seeds at 3311f22 and Release runs at 0dc60d3).
 
-After release 1.2, 01ec055 gives every flop without an asynchronous reset
-its configuration value and mends the deskew count (R49, R50), and the
-checks that show both faults pass on it. It has no release yet.
-`make release` on 01ec055, and again on 3c8870e (the same RTL but for the
-reset synchronizers' initial value) in a fresh clone, did not finish in
-its session: at 3c8870e both committed seeds were stopped with about
-70,000 of their 241,782 arcs left after 2.6 hours of routing. Of the two
-runs left to finish, grade 8 seed 3 meets every clock (`link_clk` 90.00,
-`bf_clk` 158.73, `bus_clk` 63.16 MHz) with its pin, clock-line, RAM driver
-and routed crossing checks (bitstream `256f3898...117a31fc`), and grade 7
-seed 1 still had 20,523 arcs to route when this was written
-(`runs/release.md`, sections Release runs at 3c8870e and at 01ec055).
-There is no passing release record for this RTL, and the released images
-stay those of release 1.2, which were built from the RTL before the
-change.
+Release 1.3 is built from commit 04ea4b3 by `make release`: the RTL of
+6648d8f, which gives every flop without an asynchronous reset its
+configuration value (R49), counts one deskew error for one late digitizer
+lane (R50) and ends a lane's late mark one frame length after a skew
+time-out (R52), with the committed seeds moved to grade 8 seed 4 and grade 7
+seed 2. One netlist (`12318f88...395b920c`) serves both grades, and both
+records pass without `--timing-allow-fail`. Grade 8 seed 4 meets every
+clock (`link_clk` 90.09, `bf_clk` 148.65, `bus_clk` 63.11 MHz) with every
+check, bitstream `19078a1f...cce1cbae`, and seeds 2 and 5 meet every clock
+too. Grade 7 seed 2 meets every clock (`link_clk` 77.42, `bf_clk` 136.86,
+`bus_clk` 54.79 MHz) with every check, bitstream `f0b7ff04...c3038f80`;
+seeds 1 and 4 meet every clock, and seed 3 misses `bus_clk` (43.13 MHz).
+Each grade's default seed list is now the seeds that finished routing on
+this netlist (`runs/release.md`, section Release runs at 6648d8f and
+04ea4b3). The bitstreams have been built once; no second clone has
+repeated them (known issue 1).
 
 Figures name the commit and run that made them.
 
@@ -120,7 +121,8 @@ Figures name the commit and run that made them.
 |---|---|---|---|
 | Release 1.2 RTL | merged: receive delay trim, reply store, test source, closure fixes, withdrawal and skip counters, scatter's table read registered, the confirmed receive delay setting loaded through one enable; specification, interface, board and I/O timing documents describe them; review rows R36 to R48 | whole-node synthesis 37,196 LUT4, 5,236 CCU2C, 280 distributed RAM, 42,452 flip-flops, 138 EBRs, 96 multipliers, 49,348 LUTs by the unit table's rule against the 48,500 of the requirements (48,013 at 67053e6) | 0dc60d3 |
 | Release 1.2 place and route (`make release`, no `--timing-allow-fail`) | both records pass; grade 8 committed seed 1 gave the same bitstream in three clones, grade 7 committed seed 3 (moved from 1 during the runs) in two, the repeat of both by one `make release RELEASE_SEEDS=committed` at 3311f22 with both records passing; all eight seeds reported: grade 8 1 to 4 met; grade 7 2 and 3 met, 1 and 4 missed | grade 8 `link_clk` 87.84 / 87.61 / 88.75 / 89.13, `bf_clk` 135.70 / 157.78 / 147.58 / 147.49 MHz; grade 7 `link_clk` 76.89 / 78.80 / 76.66 / 74.69 (miss), `bf_clk` 128.11 / 122.94 / 132.61 / 127.75 MHz, seed 1 `bus_clk` 49.94 (miss), seed 4 `eth_rx_clk[1]` 119.23 (miss); `bus_clk` otherwise 52.44 to 66.12 MHz; bitstreams `75d16385...0c1f601a` (grade 8) and `490f9bea...2d0d98d6` (grade 7) | 0dc60d3, 3311f22 (repeat) |
-| Configuration values and deskew count (after release 1.2) | every flop without an asynchronous reset has its configuration value in the RTL (its synchronous reset value, else its idle value), the reset synchronizers excepted; one late digitizer lane counts one deskew error; CI checks `flop-initial-values` (its planted strobe and tied-off synchronizer caught), `top-random-init`, `beamformer-random-init` and the digitizer late-lane cases, each failing on the RTL before the change | flattened node 0 of 28,279 flop bits without reset or initial value (25,358 before); node scenario from random initial values: seeds 1 to 8 failed at 388e9f6 (table state, default table entries, ports without beamlets or ARP replies), seeds 1 to 4 pass; beamformer power-up 83 of 256 seeds failed at 388e9f6, 256 pass; lane 11, 13, 16 and 20 characters late counted 2 deskew errors, now 1; synthesis 37,241 LUT4, 5,246 CCU2C, 280 distributed RAM, 42,313 flip-flops, 138 EBRs, 96 multipliers (49,413 LUTs by the unit table's rule); routed grade 8 seed 3 (not the committed seed) meets every clock, `link_clk` 90.00, `bf_clk` 158.73, `bus_clk` 63.16 MHz, with its pin, clock-line, RAM driver and routed crossing checks; no other run finished (known issue 41) | 01ec055, 4700766, 7ba9332, 3c8870e (routed) |
+| Configuration values, deskew count and late marks (release 1.3) | every flop without an asynchronous reset has its configuration value in the RTL (its synchronous reset value, else its idle value), the reset synchronizers excepted; one late digitizer lane counts one deskew error; a lane's late mark ends one frame length after a skew time-out; CI checks `flop-initial-values` (its planted strobe and tied-off synchronizer caught), `top-random-init`, `beamformer-random-init`, the digitizer late-lane cases and the missing-K27.7 cases, each failing on the RTL before its change | flattened node 0 of 28,279 flop bits without reset or initial value (25,358 before); node scenario from random initial values: seeds 1 to 8 failed at 388e9f6, seeds 1 to 4 pass; beamformer power-up 83 of 256 seeds failed at 388e9f6, 256 pass; lane 11, 13, 16 and 20 characters late counted 2 deskew errors, now 1; a leading lane without K27.7 in one frame lost every later frame (77 deskew errors), now one frame and 1; synthesis 37,109 LUT4, 5,246 CCU2C, 280 distributed RAM, 42,331 flip-flops, 138 EBRs, 96 multipliers | 01ec055, 4700766, 7ba9332, 6648d8f |
+| Release 1.3 place and route (`make release`, no `--timing-allow-fail`) | both records pass; committed grade 8 seed 4 and grade 7 seed 2 with their pin, clock-line, RAM driver and routed crossing checks; grade 8 seeds 2, 4, 5 met; grade 7 seeds 1, 2, 4 met, 3 missed; five further runs stopped (`runs/release.md`) | grade 8 `link_clk` 87.18 / 90.09 / 85.52, `bf_clk` 145.62 / 148.65 / 154.23, `bus_clk` 59.74 / 63.11 / 58.53 MHz (seeds 2 / 4 / 5); grade 7 `link_clk` 76.75 / 77.42 / 78.30 / 75.97, `bf_clk` 133.98 / 136.86 / 133.94 / 135.04, `bus_clk` 57.34 / 54.79 / 43.13 (miss) / 54.34 MHz (seeds 1 / 2 / 3 / 4); bitstreams `19078a1f...cce1cbae` (grade 8) and `f0b7ff04...c3038f80` (grade 7) | 04ea4b3 (RTL of 6648d8f) |
 | RGMII receive delay trim (R36, R37) | built; control testbench, node testbench cases `top_trim_short` (CI) and `top_trim` (long, one listed miss), each failing with the trim held off; budget for both PHY modes | image default tap 36, pairing 0, for PHY 0 with its receive delay on; on the 1.0/1.1 routed delays setup / hold 0.25 / 0.25 ns grade 8 and 0.16 / 0.20 ns grade 7 at the assumed 1.0 to 1.5 ns network delay; some setting keeps both margins from 0 to 3 ns in either mode; DELAYF insertion delay 0.40 ns assumed | fcccd52, 3d9534f, 61fb8e0 |
 | Repeated register requests (R38) | built; Murphi model `replies` (two scopes, three planted faults), control testbench store cases, `top_repeated` (CI) fails with the store held off; host client resends with the same sequence number and reports stored replies | model 423,307 and 4,386,882 states; store 2 EBRs, +875 LUTs and +885 flip-flops in control out of context | 8b44fb7, 6c37814, 88f0ae0 |
 | Station test source (R39) | built; digitizer testbench 40 of 40 with 14 planted faults caught; station `station_test_source`, `station_test_source_switch` (long) and `station_test_source_lone` (CI); node `top_test_source` (CI), which fails with the source held off | +376 LUTs and +439 flip-flops per digitizer port out of context; `saturations` 11,860 as the model in `top_test_source` | 6ad8cd4, 14c43d1, 61fb8e0 |
@@ -173,39 +175,21 @@ as it stands, each with the failure lines it is expected to print. Each
 still runs, and the run fails if one of them passes or fails in any other
 way.
 
-1. Release 1.2 (0dc60d3): both records pass and a repeat of both
-   committed seeds in a fresh clone of 3311f22 gave the same netlist and
-   bitstreams, but two of the eight seeds miss. The committed grade-7 seed
-   was moved from 1 to 3 while the runs were going, because seed 1 had not
-   finished routing after 13,000 s (it then missed `bus_clk` by 0.1 %,
-   49.94 MHz, in the reply store's lookup). Grade 7 seed 3 keeps 2.2 % over `link_clk`'s target and
-   seed 2 5.1 %; seed 4 misses `link_clk` by 0.4 % (74.69 MHz, the subband
-   table's 64-bit switch compare into the enable of `pending`) and
-   `eth_rx_clk[1]` by 4.6 % (119.23 MHz, port 1's ARP crossing reset into
-   49 enables across the die). Every grade-7 worst path ends in routing
-   (the table's switch compare, link 0's parser into the training copy,
-   and the reply store's lookup at 49.9 to 66.1 MHz against 50);
-   registering them is the next step. No run lists a hold violation
-   (within nextpnr's model). The runs took 10,600 to 16,400 s each with the
-   station rate run and the long groups on the machine, against 3,600 to
-   7,000 s at 67053e6, and the repeat 12,195 and 14,151 s. At the release
-   RTL the station long group passed 38 of 38 at c3e2af3. At a50ac8c it
-   had passed 37 of 38: `station_out_of_step` failed on eight beamlets of
-   node 3, the node that powers up in block 10, which flagged its own
-   source missing in blocks 24 to 31. A probe traced it to port 1 of that
-   node, whose lanes locked in block 27, after the sync frame of block 24
-   (16 blocks after power-up, within the lock time that the specification's
-   alignment rules allow); the model had expected the own source from block
-   24 and now leaves it open up to the first sync at which both ports can
-   have aligned (`tests/station/FINDINGS.md`). The planted reset run
-   (`make -C tests/top plant-resets`, 32 plants) caught 30 at d66fb83: one
-   plant's text no longer matched the RTL, and the far-side bus reset plant
-   fired nothing because every bridge had seen an even number of accesses
-   at the one bus reset of `top_resets_quiet`, which now resets the bus a
-   second time after one link bridge access; the whole run then caught 32
-   of 32 at 12978f9. Line coverage passes at dcc9884 (94.6 % of 5,508
-   lines), with the station and top CI sets run two and six at a time
-   (they had timed out at 5,400 s one and two at a time).
+1. Release 1.3 (04ea4b3, RTL of 6648d8f): both records pass, but grade 7
+   seed 3 misses `bus_clk` (43.13 MHz), and the committed grade-7 seed keeps
+   only 3.2 % over `link_clk`'s target (77.42 MHz) and 9.6 % over
+   `bus_clk`'s. The worst `bus_clk` path of both committed seeds is still
+   the reply store's lookup, mostly routing (12.39 ns of 15.85 on grade 8,
+   14.64 of 18.25 on grade 7), and the worst `link_clk` path runs in a mesh
+   link core; registering the lookup is the next closure step and has not
+   been done. No run lists a hold violation (within nextpnr's model). The
+   routed crossing check passes with 0.90 of a bound used on grade 7 (the
+   link reset into link 0's receive FIFO). The bitstreams have been built
+   once each: no second clean clone has repeated the committed seeds, as
+   was done for releases 1.0 to 1.2. Of twelve runs, five stalled or were
+   stopped (known issue 41). The checks last run at the release 1.2 RTL
+   only (station long group, station rates, line coverage) are in known
+   issue 42.
 2. The mesh links are above their LUT share: 5,814 LUTs a link out of
    context against 3,800 (`runs/mesh.md`, commit 07ca6d0; 7,153 before the
    size reduction). The release netlist (67053e6) has 48,013 LUTs by the
@@ -573,26 +557,19 @@ way.
     6648d8f (seed 1) the port meets both clocks on both grades, but
     `link_clk` on grade 7 only just: 100.70 MHz against 100 (121.05 on
     grade 8).
-41. The RTL of 01ec055 and 4700766 (R49, R50) has no release. Its
-    `make release` runs were started twice, at 01ec055 and at 3c8870e, and
-    neither finished within its session. At 3c8870e the committed seeds
-    (grade 8 seed 1, grade 7 seed 3) had 74,257 and 69,161 arcs left after
-    about 9,400 s of routing, more than any other seed of their grade, and
-    were stopped to leave the machine to the two runs nearest the end. Of
-    those two, grade 8 seed 3 finished after 15,744 s of routing and meets
-    every clock with its checks, but its record fails because no other
-    grade-8 seed finished and the committed seed is 1; grade 7 seed 1 had
-    20,523 arcs left after 15,870 s, so grade 7 has no routed result for
-    this netlist. A run's course is fixed by the netlist and the seed, so
-    a release of this netlist needs a session that starts it at once on a
-    quiet machine, with seeds that route within it. On grade 8 seed 3
-    routing raised `link_clk` by 25 % and `bus_clk` by 45 % over the
-    placer's estimates; the same gain would put grade 7 at about 70 to 79
-    and 52 to 61 MHz against 75 and 50, so grade-7 closure of this netlist
-    is open. The bitstreams in use are those of release 1.2, whose RTL
-    lacks the configuration values.
-42. Checks at the RTL of 4700766 (the RTL of 01ec055 with the reset
-    synchronizers as before, unchanged since), full group, each run once.
+41. Routing time of the release runs. On the configuration-value netlists
+    `make release` at 01ec055 and at 3c8870e did not finish in its session:
+    the committed seeds of that time were the slowest, with about 70,000 of
+    241,782 arcs left after 2.6 hours. At 6648d8f twelve runs (six seeds a
+    grade) went side by side; seven finished in 6,606 to 12,751 s, three
+    stalled (grade 8 seed 3, grade 7 seeds 5 and 6, their arcs left flat or
+    rising) and two were stopped once grade 8 had three finished runs. A
+    run's course is fixed by its netlist and seed, so the seed lists in the
+    Makefile hold for the netlist `12318f88...395b920c` only; a changed
+    netlist needs several seeds side by side again.
+42. Checks at the configuration-value RTL (4700766, the RTL of 01ec055
+    with the reset synchronizers as before, and 6648d8f, which changes
+    only the digitizer deskew after it), full group, each run once.
     At 8131f5f, on a machine shared with layout runs and a CI run: the
     four-state node run and its planted case pass, `top_ci` on the
     synthesized netlist passes (5,533 s), the digitizer planted faults are
@@ -643,8 +620,9 @@ way.
     did not change in function, so the cause lies in how the configuration
     values change synthesis and placement of these units, which has not
     been traced; the out-of-context targets are a third above the node's
-    clocks, and on the routed grade-8 node (`runs/release.md`) every clock
-    is met. On grade 8 `eth_tx_clk` moved from 155.35 to 158.60 MHz and
+    clocks, and both committed seeds of release 1.3 (`runs/release.md`)
+    meet every clock. The Ethernet and scatter RTL is the same at
+    6648d8f, and these runs were not repeated there. On grade 8 `eth_tx_clk` moved from 155.35 to 158.60 MHz and
     control's `link_clk` on grade 7 from 97.27 to 99.12 MHz.
 44. Digitizer deskew late marks (R52): a lane's late mark ends 390
     `link_clk` cycles after the skew time-out, one frame length, which

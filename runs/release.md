@@ -87,6 +87,91 @@ of flattening inside the instance that we have not traced. The three add
 about 1,500 LUTs and one or two EBRs. The branches are still in progress,
 so these figures were not judged against the growth limit.
 
+## Release runs at 6648d8f and 04ea4b3 (release 1.3)
+
+`make release RELEASE_SEEDS="1 2 3 4 5 6"` was started at 22:11 in a fresh
+clone of 6648d8f, the RTL with the configuration values (R49), the late-lane
+count (R50) and the late marks that end one frame length after a skew
+time-out (R52), with an empty build folder. Synthesis took about 5 minutes
+and gave the netlist `12318f88...395b920c` (37,109 LUT4, 5,246 CCU2C, 280
+distributed RAM, 42,331 flip-flops; 138 EBRs and 96 multipliers placed). The
+twelve runs placed in about 13 minutes and routed 241,665 arcs each, beside
+a fresh-clone `.ci/run` for the first 33 minutes, and beside the digitizer
+and model checks and the planted reset run of known issue 42 (load 15 on 15
+cores). Runs that had stalled, and those no longer needed once a grade had
+three finished runs, were stopped.
+
+| Grade, seed | Routing s | Run s | Arcs left | State |
+|---|---:|---:|---:|---|
+| 8, 1 | | 10,238 | 26,719 | stopped at 01:07, grade 8 had three finished runs |
+| 8, 2 | 8,843 | 9,611 | 0 | every clock met |
+| 8, 3 | | 7,237 | 60,035 | stopped at 00:17, stalled (arcs left rising, 184 s a thousand iterations) |
+| 8, 4 (committed) | 8,424 | 9,198 | 0 | every clock met |
+| 8, 5 | 5,858 | 6,606 | 0 | every clock met |
+| 8, 6 | | 10,238 | 17,869 | stopped at 01:07, as seed 1 |
+| 7, 1 | 11,956 | 12,751 | 0 | every clock met |
+| 7, 2 (committed) | 10,685 | 11,505 | 0 | every clock met |
+| 7, 3 | 9,946 | 10,657 | 0 | `bus_clk` 43.13 MHz, missed |
+| 7, 4 | 10,725 | 11,538 | 0 | every clock met |
+| 7, 5 | | 5,450 | 117,591 | stopped at 23:47, stalled (261 arcs in its last 30 minutes) |
+| 7, 6 | | 9,032 | 46,926 | stopped at 00:47, stalled (118 s a thousand iterations) |
+
+Routing and run times are those of `Router1 time` in each log and of the
+run's `status.txt`; the arcs left are from each run's last progress line.
+The committed seeds were then chosen as the finished runs with the widest
+margin on the two tightest clocks, `link_clk` and `bus_clk`: grade 8 seed 4
+and grade 7 seed 2. 04ea4b3 commits them and makes each grade's default seed
+list the seeds that finished (grade 8 seeds 2, 4 and 5, grade 7 seeds 2, 3
+and 4), so that a `make release` of this netlist ends. The first `make` was
+stopped, the clone moved to 04ea4b3 (no source changed, so the netlist
+stage and all runs were kept by content), and `make release` ran the RAM
+driver and routed crossing checks of both committed seeds and wrote both
+records in 113 s. Both pass:
+
+```
+| 2 | yes | none listed | 0 | 9611 |
+| 4 (committed) | yes | none listed | 0 | 9198 |
+| 5 | yes | none listed | 0 | 6606 |
+| SHA-256 node.bit, quoted as | `19078a1f...cce1cbae` |
+Release grade 8: pass
+| 2 (committed) | yes | none listed | 0 | 11505 |
+| 3 | no: clock bus_clk missed, 43.13 MHz against 50.00 | none listed | 1 | 10657 |
+| 4 | yes | none listed | 0 | 11538 |
+| SHA-256 node.bit, quoted as | `f0b7ff04...c3038f80` |
+Release grade 7: pass
+```
+
+| Clock | Target MHz | Grade 8 seeds 2 / 4 / 5 | Grade 7 seeds 1 / 2 / 3 / 4 |
+|---|---:|---|---|
+| `link_clk` | 75.00 | 87.18 / 90.09 / 85.52 | 76.75 / 77.42 / 78.30 / 75.97 |
+| `bf_clk` | 120.00 | 145.62 / 148.65 / 154.23 | 133.98 / 136.86 / 133.94 / 135.04 |
+| `bus_clk` | 50.00 | 59.74 / 63.11 / 58.53 | 57.34 / 54.79 / 43.13 (missed) / 54.34 |
+| `eth_tx_clk` | 125.00 | 175.90 / 173.52 / 182.35 | 154.13 / 153.40 / 150.35 / 153.37 |
+| `eth_rx_clk[0]` | 125.00 | 144.82 / 159.92 / 173.22 | 154.54 / 152.30 / 146.41 / 153.87 |
+| `link_io_clk` | 150.01 | 224.92 / 218.05 / 252.40 | 210.48 / 189.43 / 181.23 / 198.93 |
+
+Grade 7 seed 1 finished after the records were written and is not in the
+grade-7 record, whose seed list is the Makefile's. No run lists a hold
+violation. The worst `bus_clk` path of both committed seeds is again the
+reply store's lookup (grade 8 seed 4 15.85 ns, 12.39 of it routing; grade 7
+seed 2 18.25 ns, 14.64 routing), and the worst `link_clk` path runs in a
+mesh link core (grade 8 seed 4 11.10 ns from the training block's next sync
+BSN, grade 7 seed 2 12.92 ns from the frame slot). On the grade-7 committed
+seed `link_clk` is 3.2 % above its target. On both committed seeds the
+global clock line and pin checks pass, the RAM driver check finds 418 RAM
+cells and 0 paths, and the routed crossing check passes with the largest
+share of a bound 0.80 on grade 8 (a reset crossing into port 2's counter
+crossing, 6.39 ns against 8.00) and 0.90 on grade 7 (the link reset into
+link 0's receive FIFO, 6.01 ns against 6.67). `scripts/check_release_pins.py`
+on the two committed runs: "same pins and clock plan (85 pins, 28 clock
+cells, 12 reported clocks, 364 items compared)". `runs/node_placement.png`
+shows the two committed placements, grade 8 seed 4 on the left and grade 7
+seed 2 on the right.
+
+Not done: a repeat of the committed seeds in a second clean clone
+(`make release RELEASE_SEEDS=committed`, about 3.3 hours), so the bitstreams
+have been built once each.
+
 ## Release runs at 3c8870e (configuration values, not finished)
 
 `make release` was started at 14:55 in a fresh clone of 3c8870e (RTL of
