@@ -625,10 +625,13 @@ way.
     6648d8f, and these runs were not repeated there. On grade 8 `eth_tx_clk` moved from 155.35 to 158.60 MHz and
     control's `link_clk` on grade 7 from 97.27 to 99.12 MHz.
 44. Digitizer deskew late marks (R52): a lane's late mark ends 390
-    `link_clk` cycles after the skew time-out, one frame length, which
-    leaves 90 cycles before the next frame's K27.7 only because a block
-    carries at least 72 idle characters between frames; a digitizer that
-    sent frames closer together would meet a live mark again. The cases
+    `link_clk` cycles (one frame length) after the skew time-out, which
+    itself comes 12 cycles after the frame's first K27.7. At one frame a
+    block (480 cycles) the mark is gone about 77 cycles before the next
+    frame's first K27.7, less any lead of that frame's first lane. That
+    holds only because a block carries 72 idle characters between frames;
+    a digitizer that sent frames closer together would meet a live mark
+    again. The cases
     with one lane's K27.7 replaced put it in frame 21 only, mid-interval:
     a missing K27.7 on a sync frame or on two frames in a row is not run,
     nor are leads of 5 to 9 characters, a lead on lane 0 or a lag on
