@@ -1,5 +1,15 @@
 # I/O timing budgets
 
+## Release 1.3 runs (04ea4b3)
+
+`scripts/io_budget.py` on the six release runs that meet every clock
+(grade 8 seeds 2, 4 and 5, grade 7 seeds 1, 2 and 4, in the fresh clone of
+the release) took 462 s and printed "io_budget: pass, no negative margin".
+Every RGMII receive, RGMII transmit and LVDS margin in the generated tables
+of the I/O timing document is the same as on the release 1.2 runs below,
+since nextpnr gives the I/O and clock cell connections fixed delays; only
+the PPS pad's routed delay to its synchronizer moved, to 2.04 to 3.17 ns.
+
 ## Release 1.2 runs (0dc60d3)
 
 `scripts/io_budget.py build/release --update doc/io_timing.rst` was run on
