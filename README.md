@@ -152,7 +152,7 @@ Figures name the commit and run that made them.
 | Whole-node place and route without the mesh links | routed, every clock met | grade 8: four seeds met every clock at 103c9d3; after the Ethernet reset fix seed 3 `eth_tx_clk` 176.4 MHz (was 130.8); grade 7: seeds 2 to 4 met, seed 1 missed `eth_rx_clk[1]` (122.7 MHz) | 103c9d3, 30b2b76 |
 | Board interface and host bring-up documents | written, pin table generated from `constraints/pins.csv` and compared in CI (the bad pin table seen to fail) | | 3ca2386 |
 | Host register client | 30 unit tests pass; bring-up replayed at the pins passes, planted IPv4 checksum caught; both in CI | 58 requests, 107 testbench and 66 client checks, 2.56 ms simulated in 74 s; 4 or 5 packets a port over 12 blocks | e6a167f |
-| I/O timing budgets (`doc/io_timing.rst`) | every budget positive on six release 1.2 runs (grade 8 seeds 1 to 4, grade 7 seeds 3 and 4), RGMII receive judged with PHY 0's delay on at the image setting and with the delay off, through the receive trim's DELAYF; CI cases pass, planted receive and transmit skews caught | RGMII receive setup / hold 0.25 / 0.25 ns grade 8, 0.16 / 0.20 ns grade 7 at the image setting and the assumed network delay; transmit 0.47 / 0.37 and 0.50 / 0.40 ns; the same as on the release runs of 67053e6; `runs/io_budget.md` | 0dc60d3 (release runs), ad0a4df |
+| I/O timing budgets (`doc/io_timing.rst`) | every budget positive on six release 1.3 runs (grade 8 seeds 2, 4 and 5, grade 7 seeds 1, 2 and 4; the same margins on six release 1.2 runs), RGMII receive judged with PHY 0's delay on at the image setting and with the delay off, through the receive trim's DELAYF; CI cases pass, planted receive and transmit skews caught | RGMII receive setup / hold 0.25 / 0.25 ns grade 8, 0.16 / 0.20 ns grade 7 at the image setting and the assumed network delay; transmit 0.47 / 0.37 and 0.50 / 0.40 ns; the same as on the release runs of 67053e6; `runs/io_budget.md` | 04ea4b3 and 0dc60d3 (release runs), ad0a4df |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing, the reorder slot handshake, the weight and table RAM ports and the table handshakes (32 checks; 25 planted faults caught by `make -C tests/top plant-resets` at 7c96f1d; the seven checks that no node test reaches are reached by a directed bench, `make -C tests/top reach`, and their seven plants caught at 28daf89), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle; CI at 570ae27 passed 32 of 32 | 05aff05, 7c96f1d, 570ae27, 28daf89 |
 | Line coverage (`make coverage`, full group) | combined figure met at dcc9884 (RTL of 0dc60d3) and at 09d4cb3, node testbench alone missed (listed); at a50ac8c the top and station testbenches timed out at 5,400 s, since run with more jobs | 94.6 % of 5,508 `rtl/` lines with every testbench's CI set, node testbench alone 83.3 % (mesh 62.0 %), 3,501 s on nine job slots; three planted inputs caught | dcc9884, 09d4cb3 (RTL of 67053e6), bfbec10 |
 | Testbench on the synthesized netlist | pass, full group, on the netlist of 4700766 (RTL of 01ec055 with the reset synchronizers as before) and before on that of 67053e6 (RAM comparison clean, planted RAM case caught); seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 5,533 s on a loaded machine at 4700766, 1,226 s at 09d4cb3) (`runs/netlist.md`) | 4a88c10, 20ab3bb, 09d4cb3 (netlist of 67053e6), 4700766 |
