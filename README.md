@@ -585,12 +585,12 @@ way.
     (23, and the listed `meta_read_before_snapshot`). The scatter check
     timed out at its 1,800 s limit after 16 of its 47 plants; run again
     by `make -C tests/scatter planted` beside the layout runs it took
-    5,532 s, and its limit is now 7,200 s. The planted reset
-    run (`make -C tests/top plant-resets`) has no verdict: with three
-    plants side by side it timed out at its 7,200 s limit after 15 of its
-    32 plants had started, and a second start with four side by side was
-    stopped after 50 minutes, when each plant's simulator build took 15 to
-    20 minutes and the run could not finish in the session.
+    5,532 s, and its limit is now 7,200 s. The planted reset run
+    (`make -C tests/top plant-resets`) timed out there at its 7,200 s limit
+    with three plants side by side. At 6648d8f, run by `make` with
+    `PLANT_JOBS=3` beside the release runs, it caught 32 of 32 plants in
+    11,755 s, more than the check's limit, which assumes its default of
+    six side by side.
     The out-of-context runs at 3c8870e (seed 1, known issue 43): the
     beamformer meets `bf_clk` on both grades (215.98 and 167.53 MHz), the
     digitizer port both clocks on both grades (3,291 LUTs, listed), the
