@@ -609,6 +609,10 @@ way.
     models and their planted faults pass (`link` 23,538,159 states,
     `link-states` 27,541,824, `reorder` 23,694, `replies` 423,307 and
     4,386,882; 16 planted faults caught).
+    The node long group at 6648d8f (three side by side, beside the
+    release runs and a CI run) had not ended when this was written, after
+    110 minutes: 21 of its 23 scenarios had ended, each log with 0 check
+    failures, and the runner had given no verdict yet.
     Not rerun at this RTL: the station long group, the station rate run
     and line coverage.
 43. Out-of-context timing at the RTL of 4700766 (run at 3c8870e, seed 1),
