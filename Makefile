@@ -133,24 +133,20 @@ full: model pnr
 full-checks:
 	$(PYTHON) scripts/run_checks.py --group full
 
-# Release: every grade on three seeds without --timing-allow-fail, the
-# checks on the committed seed of each grade, and a record per grade. The
-# committed seed must meet every clock and pass every check, and one other
-# seed must meet every clock. RELEASE_SEEDS=committed runs the committed seeds
-# only, and any other RELEASE_SEEDS replaces both grades' lists.
-# A seed's routing time is fixed by the netlist, and on this netlist some
-# seeds route for many hours, so each grade lists seeds that finished.
-RELEASE_SEED_8  := 4
-RELEASE_SEED_7  := 2
-RELEASE_SEEDS_8 := 2 4 5
-RELEASE_SEEDS_7 := 2 3 4
-GRADES          ?= 8 7
-RELEASE_SEEDS   ?=
-RELEASE         := $(abspath $(BUILD))/release
-COMMITTED       := $(foreach grade,$(GRADES),$(grade):$(RELEASE_SEED_$(grade)))
-empty           :=
-space           := $(empty) $(empty)
-GRADE_SEEDS     := $(foreach grade,$(GRADES),$(grade):$(subst $(space),+,$(strip $(RELEASE_SEEDS_$(grade)))))
+# Release: every grade on RELEASE_SEEDS side by side without
+# --timing-allow-fail, the checks on the committed seed of each grade, and a
+# record per grade. The seeds are fixed before the runs: the committed seed
+# and three others. A run still routing after RELEASE_ROUTE_LIMIT seconds is
+# stopped by scripts/route_limit.py and reported as not met. The committed
+# seed must meet every clock and pass every check, and one other seed must
+# meet every clock. RELEASE_SEEDS=committed runs the committed seeds only.
+RELEASE_SEED_8      := 4
+RELEASE_SEED_7      := 2
+RELEASE_SEEDS       ?= 1 2 3 4
+RELEASE_ROUTE_LIMIT := 12600
+GRADES              ?= 8 7
+RELEASE             := $(abspath $(BUILD))/release
+COMMITTED           := $(foreach grade,$(GRADES),$(grade):$(RELEASE_SEED_$(grade)))
 RELEASE_INPUTS := $(BUILD)/node/node.json constraints/node.lpf constraints/pins.csv syn/node/pnr.sh \
   syn/node/release_run.sh syn/node/globals.py syn/node/check_globals.py syn/node/macro_floorplan.py \
   syn/node/reset_globals.py syn/io_test/check_placement.py
@@ -161,18 +157,20 @@ release: synth
 	mkdir -p $(RELEASE)
 	git rev-parse HEAD > $(RELEASE)/commit.txt
 	ln -sfn $(abspath $(BUILD))/node/node.json $(RELEASE)/node.json
+	$(PYTHON) scripts/route_limit.py --release $(RELEASE) --limit $(RELEASE_ROUTE_LIMIT) \
+	  > $(RELEASE)/route_limit.out 2>&1 & watch=$$!; pids=; \
 	for pair in $(COMMITTED); do \
 	  grade=$${pair%%:*}; seeds="$(RELEASE_SEEDS)"; \
-	  test -n "$${pair#*:}" || { echo "release: no committed seed for grade $$grade"; exit 1; }; \
-	  test -n "$$seeds" || seeds=$$(echo $(GRADE_SEEDS) | tr ' ' '\n' | sed -n "s/^$$grade://p" | tr + ' '); \
-	  test -n "$$seeds" || { echo "release: no seeds for grade $$grade"; exit 1; }; \
+	  test -n "$${pair#*:}" || { echo "release: no committed seed for grade $$grade"; kill $$watch; exit 1; }; \
 	  test "$$seeds" = committed && seeds=$${pair#*:}; \
 	  for seed in $$seeds; do \
 	    run=$(RELEASE)/grade$${grade}_seed$$seed; \
+	    $(PYTHON) scripts/route_limit.py --ended $$run || rm -f $$run.stamp; \
 	    ( $(STAGE) $$run.stamp --inputs $(RELEASE_INPUTS) --outputs $$run/status.txt \
 	      --command "OUT=$(RELEASE) bash syn/node/release_run.sh $$seed $$grade" || rm -f $$run/status.txt ) & \
+	    pids="$$pids $$!"; \
 	  done; \
-	done; wait
+	done; wait $$pids; kill $$watch
 	{ make -s -C tests/ram_drivers node NODE=$(abspath $(BUILD))/node; echo "exit $$?"; } > $(RELEASE)/ram_drivers.out 2>&1
 	for pair in $(COMMITTED); do \
 	  grade=$${pair%%:*}; run=grade$${grade}_seed$${pair#*:}; \
@@ -181,10 +179,10 @@ release: synth
 	done; wait
 	status=0; for pair in $(COMMITTED); do \
 	  grade=$${pair%%:*}; seeds="$(RELEASE_SEEDS)"; \
-	  test -n "$$seeds" || seeds=$$(echo $(GRADE_SEEDS) | tr ' ' '\n' | sed -n "s/^$$grade://p" | tr + ' '); \
 	  test "$$seeds" = committed && seeds=$${pair#*:}; \
 	  $(PYTHON) scripts/release_record.py --release $(RELEASE) --netlist $(BUILD)/node/node.json --grade $$grade \
-	    --committed $${pair#*:} --seeds $$seeds $(RECORD_FLAGS) --output $(RELEASE)/record_grade$$grade.md || status=1; \
+	    --committed $${pair#*:} --seeds $$seeds --route-limit $(RELEASE_ROUTE_LIMIT) $(RECORD_FLAGS) \
+	    --output $(RELEASE)/record_grade$$grade.md || status=1; \
 	done; exit $$status
 
 # line coverage of rtl/ by the CI sets of every testbench, in build/coverage

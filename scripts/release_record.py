@@ -75,12 +75,19 @@ def check_file(path, pattern):
 
 def read_run(run):
     """Clock figures, hold listing, exit status, run time and errors of one release run."""
-    result = {"fmax": None, "hold": [], "status": None, "seconds": "not recorded", "errors": [], "log": ""}
+    result = {"fmax": None, "hold": [], "status": None, "seconds": "not recorded", "errors": [], "log": "",
+              "limit": None}
     status_path = run / "status.txt"
     if status_path.is_file():
         fields = status_path.read_text().split()
         if len(fields) == 2 and all(field.isdigit() for field in fields):
             result["status"], result["seconds"] = int(fields[0]), fields[1]
+    # Written by scripts/route_limit.py when it stopped the run: the limit and
+    # the routing seconds at the stop
+    limit_path = run / "limit.txt"
+    if limit_path.is_file():
+        fields = limit_path.read_text().split()
+        result["limit"] = fields if len(fields) == 2 and all(field.isdigit() for field in fields) else ["?", "?"]
     log_path = run / "nextpnr.log"
     if log_path.is_file():
         log = log_path.read_text(errors="replace")
@@ -94,6 +101,8 @@ def read_run(run):
 def judge(seed, data):
     """Reasons that a run does not meet every clock and hold, empty when it does."""
     reasons = []
+    if data["limit"] is not None:
+        return [f"stopped at the routing time limit of {data['limit'][0]} s, after {data['limit'][1]} s of routing"]
     if data["status"] is None:
         return ["no exit status, the run did not finish"]
     if not data["log"]:
@@ -130,6 +139,7 @@ def main():
     parser.add_argument("--committed", help="committed seed of the grade")
     parser.add_argument("--seeds", nargs="+")
     parser.add_argument("--repeat", action="store_true", help="only the committed seed was run")
+    parser.add_argument("--route-limit", type=int, help="routing time limit of the runs in seconds")
     parser.add_argument("--allow-dirty", action="store_true")
     parser.add_argument("--tree-only", action="store_true", help="check the worktree and stop")
     parser.add_argument("--output", type=Path)
@@ -152,10 +162,15 @@ def main():
         for failure in failures:
             print(f"release: FAIL: {failure}")
         return 1 if failures else 0
-    if not all([args.release, args.netlist, args.grade, args.committed, args.seeds, args.output]):
-        parser.error("--release, --netlist, --grade, --committed, --seeds and --output are needed")
+    if not all([args.release, args.netlist, args.grade, args.committed, args.seeds, args.output, args.route_limit]):
+        parser.error("--release, --netlist, --grade, --committed, --seeds, --route-limit and --output are needed")
     if args.committed not in args.seeds:
         failures.append(f"committed seed {args.committed} is not among the seeds run")
+    if len(set(args.seeds)) != len(args.seeds):
+        failures.append(f"a seed is listed twice in {' '.join(args.seeds)}")
+    if not args.repeat and len(set(args.seeds)) < 4:
+        failures.append(f"{len(set(args.seeds))} seeds reported ({' '.join(args.seeds)}); a release reports the "
+                        "committed seed and at least three others")
 
     # Commit at the start of the runs
     start_path = args.release / "commit.txt"
@@ -194,6 +209,17 @@ def main():
         if not passed:
             failures.append(f"{name}: {line or 'no result line'}")
 
+    # A run ends with a result or at the routing time limit; one without either
+    # (stopped by hand, crashed, or its folder incomplete) leaves the rule on
+    # the other seeds unjudged
+    for seed, data in runs.items():
+        if data["limit"] is not None and data["limit"][0] != str(args.route_limit):
+            failures.append(f"seed {seed}: stopped at a limit of {data['limit'][0]} s, not the stated "
+                            f"{args.route_limit} s")
+        elif data["limit"] is None and data["fmax"] is None and seed != args.committed:
+            failures.append(f"seed {seed}: no routing result and not stopped at the routing time limit "
+                            f"({'; '.join(reasons[seed])})")
+
     others = [seed for seed in args.seeds if seed != args.committed]
     met_others = [seed for seed in others if not reasons[seed]]
     if others and not met_others:
@@ -210,7 +236,9 @@ def main():
     out = [f"# Release record, grade {args.grade}", ""]
     out += ["| Item | Value |", "|---|---|"]
     out += [f"| Commit | {commit} ({tree}) |", f"| Grade, committed seed | {args.grade}, {args.committed} |",
-            "| Timing failures | stop nextpnr (no `--timing-allow-fail`, syn/node/release_run.sh) |"]
+            "| Timing failures | stop nextpnr (no `--timing-allow-fail`, syn/node/release_run.sh) |",
+            f"| Routing time limit | {args.route_limit} s; a run still routing then is stopped and not met "
+            "(scripts/route_limit.py) |"]
     out += [f"| {name} | {version} |" for name, version in versions]
     for name, path in [("node.json", args.netlist), ("constraints/node.lpf", ROOT / "constraints" / "node.lpf"),
                        ("node.bit", bitstream)]:

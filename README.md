@@ -64,7 +64,7 @@ position flops. The Murphi models need `rumur` (Debian package), which
 | `make coverage` | line coverage of `rtl/` by the CI sets of every testbench, per file and unit (full group) |
 | `make netlist-sim` | the synthesized node written as Verilog and the node testbench's `top_ci` run on it (full group) |
 | `make pnr` | whole-node place and route on seeds 1 to 4 side by side, with a summary table (`SPEED=7` for grade 7), two to four hours with the links (`runs/node.md`) |
-| `make release` | the release from a clean checkout: synthesis, grades 8 and 7 on each grade's seed list (`RELEASE_SEEDS_8`, `RELEASE_SEEDS_7`, three seeds each) side by side without `--timing-allow-fail`, the pin, clock-line, RAM driver and routed crossing checks on the committed seed (`RELEASE_SEED_8`, `RELEASE_SEED_7`) and a record per grade in `BUILD/release`; it fails unless the committed seed meets every clock and check and one other seed meets every clock (`GRADES`, `RELEASE_SEEDS=committed` to restrict); at 6648d8f the finished runs took 6,606 to 12,751 s each, twelve side by side (`runs/release.md`) |
+| `make release` | the release from a clean checkout: synthesis, grades 8 and 7 on seeds 1 to 4 (`RELEASE_SEEDS`, fixed before the runs; the committed seed `RELEASE_SEED_8`, `RELEASE_SEED_7` is one of them) side by side without `--timing-allow-fail`, a run still routing after `RELEASE_ROUTE_LIMIT` (12,600 s) stopped by `scripts/route_limit.py` and reported as not met, a run that neither finished nor reached the limit run again, the pin, clock-line, RAM driver and routed crossing checks on the committed seed and a record per grade in `BUILD/release`; it fails unless each grade reports four seeds, the committed seed meets every clock and check and one other seed meets every clock (`GRADES`, `RELEASE_SEEDS=committed` to restrict); at 6648d8f the finished runs took 6,606 to 12,751 s each, twelve side by side (`runs/release.md`) |
 | `make release-pins` | compares the grade-8 and grade-7 routed runs of the first seed (constraints, pin sites and I/O attributes, PLL and clock cell settings, clock constraints) and fails on any difference (full group) |
 | `make full` | every full-size result: models, whole-node place and route on grades 8 and 7, and then the checks of the `full` group (planted faults per unit, out-of-context runs, the long top-level, two-link and station runs, the four-state beamformer run, the routed delay of every clock crossing) |
 
