@@ -155,10 +155,10 @@ Figures name the commit and run that made them.
 | Host register client | 30 unit tests pass; bring-up replayed at the pins passes, planted IPv4 checksum caught; both in CI | 58 requests, 107 testbench and 66 client checks, 2.56 ms simulated in 74 s; 4 or 5 packets a port over 12 blocks | e6a167f |
 | I/O timing budgets (`doc/io_timing.rst`) | every budget positive on six release 1.3 runs (grade 8 seeds 2, 4 and 5, grade 7 seeds 1, 2 and 4; the same margins on six release 1.2 runs), RGMII receive judged with PHY 0's delay on at the image setting and with the delay off, through the receive trim's DELAYF; CI cases pass, planted receive and transmit skews caught | RGMII receive setup / hold 0.25 / 0.25 ns grade 8, 0.16 / 0.20 ns grade 7 at the image setting and the assumed network delay; transmit 0.47 / 0.37 and 0.50 / 0.40 ns; the same as on the release runs of 67053e6; `runs/io_budget.md` | 04ea4b3 and 0dc60d3 (release runs), ad0a4df |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing, the reorder slot handshake, the weight and table RAM ports and the table handshakes (32 checks; 25 planted faults caught by `make -C tests/top plant-resets` at 7c96f1d; the seven checks that no node test reaches are reached by a directed bench, `make -C tests/top reach`, and their seven plants caught at 28daf89), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle; CI at 570ae27 passed 32 of 32 | 05aff05, 7c96f1d, 570ae27, 28daf89 |
-| Line coverage (`make coverage`, full group) | combined figure met at dcc9884 (RTL of 0dc60d3) and at 09d4cb3, node testbench alone missed (listed); at a50ac8c the top and station testbenches timed out at 5,400 s, since run with more jobs | 94.6 % of 5,508 `rtl/` lines with every testbench's CI set, node testbench alone 83.3 % (mesh 62.0 %), 3,501 s on nine job slots; three planted inputs caught | dcc9884, 09d4cb3 (RTL of 67053e6), bfbec10 |
-| Testbench on the synthesized netlist | pass, full group, on the netlist of 4700766 (RTL of 01ec055 with the reset synchronizers as before) and before on that of 67053e6 (RAM comparison clean, planted RAM case caught); seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 5,533 s on a loaded machine at 4700766, 1,226 s at 09d4cb3) (`runs/netlist.md`) | 4a88c10, 20ab3bb, 09d4cb3 (netlist of 67053e6), 4700766 |
-| Four-state node run (`make -C tests/netlist test`, full group) | pass from an unknown start on a generic netlist in Icarus, with a timing load, beamlets on all three ports, training messages on the three links and six register requests; fails on the RTL of 388e9f6; planted `mdio_oe` caught on exactly its pins | 40 pin bits (every RGMII transmit pin, MDC, MDIO and its enable, PHY resets, LEDs, mesh clocks and lanes) never X or Z from 1 us after the resets to 150 us after the PPS, 0 failures; 40 failures at 388e9f6 (mesh lanes from the first check, TX_CTL at each first beamlet frame, 3 of 6 replies lost); 1,990 s (`runs/netlist.md`) | 8131f5f |
-| Top-level testbench, long run (`make -C tests/top long`) | pass, 19 of 19, with all 32 bound reset checks, at 09d4cb3 (RTL of 67053e6) and before at f3b3f23 (RTL of d3d3670) | every CI scenario, the reset scenarios with the link and node resets, `top_full`, `top_reset_in_write` | 09d4cb3, f3b3f23 |
+| Line coverage (`make coverage`, full group) | combined figure met at 58bcf32 (RTL of 6648d8f, release 1.3), at dcc9884 (RTL of 0dc60d3) and at 09d4cb3, node testbench alone missed (listed) | 95.1 % of 6,020 `rtl/` lines with every testbench's CI set, node testbench alone 84.7 % (mesh 65.6 %), 6,296 s on nine job slots; three planted inputs caught (`runs/coverage.md`) | 58bcf32, dcc9884, 09d4cb3 (RTL of 67053e6), bfbec10 |
+| Testbench on the synthesized netlist | pass, full group, on the release 1.3 netlist `12318f88...395b920c` at 58bcf32, and before on the netlists of 4700766 and 67053e6 (RAM comparison clean, planted RAM case caught); seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 3,639 s at 58bcf32 beside layout and long runs) (`runs/netlist.md`) | 58bcf32, 4700766, 09d4cb3 (netlist of 67053e6), 20ab3bb, 4a88c10 |
+| Four-state node run (`make -C tests/netlist test`, full group) | pass at 58bcf32 (RTL of 6648d8f) and at 8131f5f, from an unknown start on a generic netlist in Icarus, with a timing load, beamlets on all three ports, training messages on the three links and six register requests; fails on the RTL of 388e9f6; planted `mdio_oe` caught on exactly its pins | 40 pin bits (every RGMII transmit pin, MDC, MDIO and its enable, PHY resets, LEDs, mesh clocks and lanes) never X or Z from 1 us after the resets to 150 us after the PPS, 0 failures; 40 failures at 388e9f6 (mesh lanes from the first check, TX_CTL at each first beamlet frame, 3 of 6 replies lost); 1,314 s at 58bcf32 (release 1.3 RTL), 1,990 s at 8131f5f (`runs/netlist.md`) | 58bcf32, 8131f5f |
+| Top-level testbench, long run (`make -C tests/top long`) | pass, 23 of 23 at 58bcf32 (RTL of 6648d8f, 6,449 s, three side by side) and at 3c8870e; 19 of 19, with all 32 bound reset checks, at 09d4cb3 (RTL of 67053e6) and before at f3b3f23 (RTL of d3d3670) | every CI scenario, the reset scenarios with the link and node resets, `top_full`, `top_reset_in_write` | 58bcf32, 3c8870e, 09d4cb3, f3b3f23 |
 | Defects closed for the release (R29 to R32) | fixed, each with a test that fails on the RTL before the fix | `eth_rx[0]` reset clears itself (control testbench, `top_resets_quiet`); copy grant withdrawn after 512 `link_clk` cycles (scatter `grant_timeout`, two-link `takeover_copy_cut`); sync flag of every block from the loaded numbering (reorder testbench, station `station_reset_link`, `station_reference_loss`, `station_out_of_step` at b3f0bca); training timeout provoked in the two-link testbench, release to running 45.0 blocks against the stated 71 | 57c25a4, 122f9d5, bd3ec54, 019df71 |
 | Flow checks | pass, in CI, each seen to fail on planted input | ABC crash or script error fails every synthesis flow (`scripts/check_abc.py`); pin and clock plan of the two grades compared (`make release-pins`); unit resource table counted by instance, with a growth limit of a tenth (`make unit-resources`, R43); release record cases and the quoted hashes of the documents (`tests/release`, `release-hashes`, R45) | 139f051, 205e7aa, 94839aa, e5e7bdd |
 | Mesh front end, unit testbench | 12 of 12 pass, in CI | 8 planted faults caught | 05aff05, cdc984b (planted) |
@@ -187,10 +187,8 @@ way.
    routed crossing check passes with 0.90 of a bound used on grade 7 (the
    link reset into link 0's receive FIFO). The bitstreams have been built
    once each: no second clean clone has repeated the committed seeds, as
-   was done for releases 1.0 to 1.2. Of twelve runs, five stalled or were
-   stopped (known issue 41). The checks last run at the release 1.2 RTL
-   only (station long group, station rates, line coverage) are in known
-   issue 42.
+   was done for releases 1.0 to 1.2. The station long group was last run
+   at the release 1.2 RTL (known issue 42).
 2. The mesh links are above their LUT share: 5,814 LUTs a link out of
    context against 3,800 (`runs/mesh.md`, commit 07ca6d0; 7,153 before the
    size reduction). The release netlist (67053e6) has 48,013 LUTs by the
@@ -609,12 +607,15 @@ way.
     models and their planted faults pass (`link` 23,538,159 states,
     `link-states` 27,541,824, `reorder` 23,694, `replies` 423,307 and
     4,386,882; 16 planted faults caught).
-    The node long group at 6648d8f (three side by side, beside the
-    release runs and a CI run) had not ended when this was written, after
-    110 minutes: 21 of its 23 scenarios had ended, each log with 0 check
-    failures, and the runner had given no verdict yet.
-    Not rerun at this RTL: the station long group, the station rate run
-    and line coverage.
+    A node long group at 6648d8f was stopped without a verdict. At
+    58bcf32 (RTL of 6648d8f, release 1.3), in fresh clones beside two
+    layout runs: the node long group passes 23 of 23 (6,449 s, three side
+    by side), `top_ci` on the synthesized release netlist
+    `12318f88...395b920c` passes with its planted beamlet caught (3,639 s),
+    the four-state node run passes with its planted `mdio_oe` caught
+    (1,314 s), and line coverage passes (95.1 % of 6,020 lines by every
+    testbench, node testbench alone 84.7 %, listed; `runs/coverage.md`).
+    Not rerun at this RTL: the station long group.
 43. Out-of-context timing at the RTL of 4700766 (run at 3c8870e, seed 1),
     against the RTL of 0dc60d3: on grade 7 the Ethernet ports now miss
     `bf_clk` (150.38 MHz against 160, met before at 163.83) and

@@ -1,5 +1,32 @@
 # Line coverage of the RTL
 
+## At the release 1.3 RTL (58bcf32, RTL of 6648d8f)
+
+`python3 scripts/run_checks.py --group full --only netlist-top-smoke
+node-four-state line-coverage line-coverage-node-testbench
+line-coverage-planted` in a fresh clone of 58bcf32, on nine job slots, beside
+two layout runs, the station rate run and the node long group (load 3 to 16
+on 15 cores): `line-coverage` passed in 6,296 s (the top CI set took
+6,295 s of it, the station set 3,392 s), `line-coverage-planted` caught its
+three planted inputs and `line-coverage-node-testbench` is the listed miss.
+
+```
+node testbench alone:    84.7 %  (5096 of 6020 lines)
+all testbenches:         95.1 %  (5725 of 6020 lines)
+  beamformer   node  97.3 %   all  99.8 %   414 lines
+  control      node  93.9 %   all  97.5 %   973 lines
+  digitizer    node  86.3 %   all  87.8 %   699 lines
+  ethernet     node  92.1 %   all  92.2 %   1306 lines
+  mesh         node  65.6 %   all  95.7 %   1667 lines
+  reorder      node  92.6 %   all  98.9 %   270 lines
+  scatter      node  88.3 %   all  99.0 %   505 lines
+coverage pass (combined figure, minimum 90 %)
+```
+
+Verilator counts 6,020 line points where it counted 5,508 at dcc9884; which
+lines are new was not traced. The missed lines of this run were not read
+one by one.
+
 ## At the release 1.2 RTL (dcc9884, RTL of 0dc60d3)
 
 `python3 scripts/run_checks.py --group full --only line-coverage

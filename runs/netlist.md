@@ -175,6 +175,19 @@ synchronizers as before): `top_ci` on the netlist passed with its planted
 beamlet caught, 5,533 s in all on a machine shared with layout, CI and long
 test runs.
 
+## Smoke test and four-state run at release 1.3
+
+`scripts/run_checks.py --group full --only netlist-top-smoke
+node-four-state ...` in a fresh clone of 58bcf32 (RTL of 6648d8f), beside
+two layout runs, line coverage, the station rate run and the node long
+group. The clone synthesized the release netlist, SHA-256
+`12318f88...395b920c`.
+
+| Check | Result | Wall time |
+|---|---|---|
+| `netlist-top-smoke` | `top_ci` on the netlist passed, its planted beamlet caught | 3,639 s |
+| `node-four-state` | 40 pin bits checked from 44.6 to 227.0 us, 0 failures; planted `mdio_oe_without_reset` gave 2 failures on `mdio_oe` and `phy_mdio` only; RAM comparison 82,350 reads, 0 differ, planted RAM case 7 differ | 1,314 s |
+
 ## Other checks after the model change
 
 The new `DP16KD` model is also the one of every RTL simulation, and the new
