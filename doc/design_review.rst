@@ -783,8 +783,9 @@ The state is updated as tests and runs land.
        775a3ba, read at the arrival times in a request of their own, they
        are clean and the rate table passes, but the testbench fails the run
        on that request, sent two blocks after its window behind the first
-       read; its blocks are moved, not yet run at full length (listed miss
-       ``station-rates``, ``runs/rates.md``)
+       read; with its blocks moved, the run passes at 58bcf32 (RTL of
+       6648d8f) with every request in its window, every rate and every
+       counter clean (``runs/rates.md``)
    * - R49
      - State without a configuration value. Flops with neither a reset nor
        an initial value, or cleared only at a clock edge, were sampled at
@@ -803,7 +804,7 @@ The state is updated as tests and runs land.
        ``top-random-init`` and ``beamformer-random-init`` in CI, each
        failing on the RTL of 388e9f6; the four-state run
        (``node-four-state``, full group) from an unknown start with traffic
-     - fixed (commits 01ec055, 4700766); in release 1.3 (04ea4b3), both
+     - fixed (commits 01ec055, 4700766); in release 1.3 (58bcf32), both
        records pass (``runs/release.md``)
    * - R50
      - One digitizer lane 11 to 20 character times late counted two deskew
@@ -814,7 +815,7 @@ The state is updated as tests and runs land.
        and its K27.7 of that frame is dropped as it comes.
      - digitizer cases ``late_lane_8`` to ``late_lane_20`` (CI), four of
        them failing before the change
-     - fixed (commit 0cdbaf3); in release 1.3 (04ea4b3)
+     - fixed (commit 0cdbaf3); in release 1.3 (58bcf32)
    * - R51
      - A listed miss waived every failure of its check: a time-out, a
        crash or a second failure of a listed check printed the listed
@@ -839,4 +840,4 @@ The state is updated as tests and runs land.
      - digitizer cases ``lead_lane_missing_start_1`` to ``_4`` and
        ``trail_lane_missing_start_1`` to ``_4`` (CI); the leading cases
        fail before the change (no later frame taken, 77 deskew errors)
-     - fixed (commit 6648d8f); in release 1.3 (04ea4b3)
+     - fixed (commit 6648d8f); in release 1.3 (58bcf32)

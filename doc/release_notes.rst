@@ -24,19 +24,28 @@ characters late and with one lane's K27.7 missing while it leads, and the
 four-state run, which now starts from an unknown state on a generic netlist
 and carries timing, beamlets, training messages and register replies.
 
-Release 1.3 is built by ``make release`` from commit 04ea4b3, the RTL of
-6648d8f with the committed seeds moved to grade 8 seed 4 and grade 7
-seed 2, one netlist (``12318f88...395b920c``) for both grades, and both
-release records pass without ``--timing-allow-fail``. Grade 8 seed 4 meets
-every clock (``link_clk`` 90.09, ``bf_clk`` 148.65, ``bus_clk`` 63.11
-MHz) with every check, bitstream ``19078a1f...cce1cbae``, and seeds 2 and 5
-meet every clock too. Grade 7 seed 2 meets every clock (``link_clk`` 77.42,
-``bf_clk`` 136.86, ``bus_clk`` 54.79 MHz) with every check, bitstream
-``f0b7ff04...c3038f80``; seeds 1 and 4 meet every clock, and seed 3 misses
-``bus_clk`` (43.13 MHz). Each grade's default seed list in the Makefile is
-now the seeds that finished routing on this netlist. The bitstreams have
-been built once each; no second clone has repeated them
-(``runs/release.md``, section Release runs at 6648d8f and 04ea4b3).
+Release 1.3 is built by ``make release`` from commit 58bcf32, the RTL of
+6648d8f, one netlist (``12318f88...395b920c``) for both grades, with the
+committed seeds grade 8 seed 4 and grade 7 seed 2. Each grade reports seeds
+1 to 4, a run still routing after 12,600 s being stopped and not met, and
+both release records pass without ``--timing-allow-fail``. Grade 8 seed 4
+meets every clock (``link_clk`` 90.09, ``bf_clk`` 148.65, ``bus_clk`` 63.11
+MHz) with every check, bitstream ``19078a1f...cce1cbae``; seeds 1 and 2
+meet every clock too, and seed 3 was stopped at the limit. Grade 7 seed 2
+meets every clock (``link_clk`` 77.42, ``bf_clk`` 136.86, ``bus_clk`` 54.79
+MHz) with every check, bitstream ``f0b7ff04...c3038f80``; seeds 1 and 4
+meet every clock, and seed 3 misses ``bus_clk`` (43.13 MHz). The
+bitstreams have been built once each; no second clone has repeated them
+(``runs/release.md``, sections Seeds 1 to 4 under the routing time limit
+at 58bcf32 and Release runs at 6648d8f and 04ea4b3).
+
+Checks on release 1.3, at 58bcf32: the node testbench's smoke test
+``top_ci`` passes on the release netlist, the four-state node run passes
+with its planted case caught, line coverage is 95.1 % of the RTL's lines
+by every testbench (84.7 % by the node testbench alone, a listed miss),
+the node long group passes 23 of 23, and the station run at line rate
+passes with every rate and counter clean. The station long group was not
+run on release 1.3; its last run is at the release 1.2 RTL.
 
 Release 1.2
 -----------

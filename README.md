@@ -99,22 +99,26 @@ names seed 3, then rebuilt the same netlist and both bitstreams, and both
 of its records pass (`runs/release.md`, sections Repeat of both committed
 seeds at 3311f22 and Release runs at 0dc60d3).
 
-Release 1.3 is built from commit 04ea4b3 by `make release`: the RTL of
+Release 1.3 is built from commit 58bcf32 by `make release`: the RTL of
 6648d8f, which gives every flop without an asynchronous reset its
 configuration value (R49), counts one deskew error for one late digitizer
 lane (R50) and ends a lane's late mark one frame length after a skew
-time-out (R52), with the committed seeds moved to grade 8 seed 4 and grade 7
-seed 2. One netlist (`12318f88...395b920c`) serves both grades, and both
-records pass without `--timing-allow-fail`. Grade 8 seed 4 meets every
-clock (`link_clk` 90.09, `bf_clk` 148.65, `bus_clk` 63.11 MHz) with every
-check, bitstream `19078a1f...cce1cbae`, and seeds 2 and 5 meet every clock
-too. Grade 7 seed 2 meets every clock (`link_clk` 77.42, `bf_clk` 136.86,
-`bus_clk` 54.79 MHz) with every check, bitstream `f0b7ff04...c3038f80`;
-seeds 1 and 4 meet every clock, and seed 3 misses `bus_clk` (43.13 MHz).
-Each grade's default seed list is now the seeds that finished routing on
-this netlist (`runs/release.md`, section Release runs at 6648d8f and
-04ea4b3). The bitstreams have been built once; no second clone has
-repeated them (known issue 1).
+time-out (R52), with the committed seeds grade 8 seed 4 and grade 7 seed 2.
+One netlist (`12318f88...395b920c`) serves both grades. Each grade reports
+seeds 1 to 4 under a routing time limit of 12,600 s, and both records pass
+without `--timing-allow-fail`. Grade 8 seed 4 meets every clock
+(`link_clk` 90.09, `bf_clk` 148.65, `bus_clk` 63.11 MHz) with every check,
+bitstream `19078a1f...cce1cbae`; seeds 1 and 2 meet every clock too, and
+seed 3 was stopped at the limit. Grade 7 seed 2 meets every clock
+(`link_clk` 77.42, `bf_clk` 136.86, `bus_clk` 54.79 MHz) with every check,
+bitstream `f0b7ff04...c3038f80`; seeds 1 and 4 meet every clock, and seed 3
+misses `bus_clk` (43.13 MHz). Grade 8 seeds 1 and 3 were run at 58bcf32;
+the other six were made by the release runs of 6648d8f, with the same
+netlist and flow files, and kept by content (`runs/release.md`, sections Seeds 1 to 4 under
+the routing time limit at 58bcf32 and Release runs at 6648d8f and
+04ea4b3). At 58bcf32 the netlist smoke test, the four-state run, line
+coverage and the node long group pass (known issue 42). The bitstreams
+have been built once; no second clone has repeated them (known issue 1).
 
 Figures name the commit and run that made them.
 
@@ -123,13 +127,13 @@ Figures name the commit and run that made them.
 | Release 1.2 RTL | merged: receive delay trim, reply store, test source, closure fixes, withdrawal and skip counters, scatter's table read registered, the confirmed receive delay setting loaded through one enable; specification, interface, board and I/O timing documents describe them; review rows R36 to R48 | whole-node synthesis 37,196 LUT4, 5,236 CCU2C, 280 distributed RAM, 42,452 flip-flops, 138 EBRs, 96 multipliers, 49,348 LUTs by the unit table's rule against the 48,500 of the requirements (48,013 at 67053e6) | 0dc60d3 |
 | Release 1.2 place and route (`make release`, no `--timing-allow-fail`) | both records pass; grade 8 committed seed 1 gave the same bitstream in three clones, grade 7 committed seed 3 (moved from 1 during the runs) in two, the repeat of both by one `make release RELEASE_SEEDS=committed` at 3311f22 with both records passing; all eight seeds reported: grade 8 1 to 4 met; grade 7 2 and 3 met, 1 and 4 missed | grade 8 `link_clk` 87.84 / 87.61 / 88.75 / 89.13, `bf_clk` 135.70 / 157.78 / 147.58 / 147.49 MHz; grade 7 `link_clk` 76.89 / 78.80 / 76.66 / 74.69 (miss), `bf_clk` 128.11 / 122.94 / 132.61 / 127.75 MHz, seed 1 `bus_clk` 49.94 (miss), seed 4 `eth_rx_clk[1]` 119.23 (miss); `bus_clk` otherwise 52.44 to 66.12 MHz; bitstreams `75d16385...0c1f601a` (grade 8) and `490f9bea...2d0d98d6` (grade 7) | 0dc60d3, 3311f22 (repeat) |
 | Configuration values, deskew count and late marks (release 1.3) | every flop without an asynchronous reset has its configuration value in the RTL (its synchronous reset value, else its idle value), the reset synchronizers excepted; one late digitizer lane counts one deskew error; a lane's late mark ends one frame length after a skew time-out; CI checks `flop-initial-values` (its planted strobe and tied-off synchronizer caught), `top-random-init`, `beamformer-random-init`, the digitizer late-lane cases and the missing-K27.7 cases, each failing on the RTL before its change | flattened node 0 of 28,279 flop bits without reset or initial value (25,358 before); node scenario from random initial values: seeds 1 to 8 failed at 388e9f6, seeds 1 to 4 pass; beamformer power-up 83 of 256 seeds failed at 388e9f6, 256 pass; lane 11, 13, 16 and 20 characters late counted 2 deskew errors, now 1; a leading lane without K27.7 in one frame lost every later frame (77 deskew errors), now one frame and 1; synthesis 37,109 LUT4, 5,246 CCU2C, 280 distributed RAM, 42,331 flip-flops, 138 EBRs, 96 multipliers | 01ec055, 4700766, 7ba9332, 6648d8f |
-| Release 1.3 place and route (`make release`, no `--timing-allow-fail`) | both records pass; committed grade 8 seed 4 and grade 7 seed 2 with their pin, clock-line, RAM driver and routed crossing checks; grade 8 seeds 2, 4, 5 met; grade 7 seeds 1, 2, 4 met, 3 missed; five further runs stopped (`runs/release.md`) | grade 8 `link_clk` 87.18 / 90.09 / 85.52, `bf_clk` 145.62 / 148.65 / 154.23, `bus_clk` 59.74 / 63.11 / 58.53 MHz (seeds 2 / 4 / 5); grade 7 `link_clk` 76.75 / 77.42 / 78.30 / 75.97, `bf_clk` 133.98 / 136.86 / 133.94 / 135.04, `bus_clk` 57.34 / 54.79 / 43.13 (miss) / 54.34 MHz (seeds 1 / 2 / 3 / 4); bitstreams `19078a1f...cce1cbae` (grade 8) and `f0b7ff04...c3038f80` (grade 7) | 04ea4b3 (RTL of 6648d8f) |
+| Release 1.3 place and route (`make release`, no `--timing-allow-fail`) | both records pass, seeds 1 to 4 a grade under a routing time limit of 12,600 s; committed grade 8 seed 4 and grade 7 seed 2 with their pin, clock-line, RAM driver and routed crossing checks; grade 8 seeds 1, 2, 4 met, 3 stopped at the limit; grade 7 seeds 1, 2, 4 met, 3 missed (`runs/release.md`) | grade 8 `link_clk` 85.22 / 87.18 / 90.09, `bf_clk` 160.03 / 145.62 / 148.65, `bus_clk` 71.85 / 59.74 / 63.11 MHz (seeds 1 / 2 / 4); grade 7 `link_clk` 76.75 / 77.42 / 78.30 / 75.97, `bf_clk` 133.98 / 136.86 / 133.94 / 135.04, `bus_clk` 57.34 / 54.79 / 43.13 (miss) / 54.34 MHz (seeds 1 / 2 / 3 / 4); bitstreams `19078a1f...cce1cbae` (grade 8) and `f0b7ff04...c3038f80` (grade 7) | 58bcf32 (grade 8 seeds 1 and 3, records), 6648d8f and 04ea4b3 (other runs) |
 | RGMII receive delay trim (R36, R37) | built; control testbench, node testbench cases `top_trim_short` (CI) and `top_trim` (long, one listed miss), each failing with the trim held off; budget for both PHY modes | image default tap 36, pairing 0, for PHY 0 with its receive delay on; on the 1.0/1.1 routed delays setup / hold 0.25 / 0.25 ns grade 8 and 0.16 / 0.20 ns grade 7 at the assumed 1.0 to 1.5 ns network delay; some setting keeps both margins from 0 to 3 ns in either mode; DELAYF insertion delay 0.40 ns assumed | fcccd52, 3d9534f, 61fb8e0 |
 | Repeated register requests (R38) | built; Murphi model `replies` (two scopes, three planted faults), control testbench store cases, `top_repeated` (CI) fails with the store held off; host client resends with the same sequence number and reports stored replies | model 423,307 and 4,386,882 states; store 2 EBRs, +875 LUTs and +885 flip-flops in control out of context | 8b44fb7, 6c37814, 88f0ae0 |
 | Station test source (R39) | built; digitizer testbench 40 of 40 with 14 planted faults caught; station `station_test_source`, `station_test_source_switch` (long) and `station_test_source_lone` (CI); node `top_test_source` (CI), which fails with the source held off | +376 LUTs and +439 flip-flops per digitizer port out of context; `saturations` 11,860 as the model in `top_test_source` | 6ad8cd4, 14c43d1, 61fb8e0 |
 | Closure fixes of releases 1.0 and 1.1 (R40, R41) | `bf` bridge `finish` from a flop, reorder counter enables and node number, timing region stages, link alignment compare, scatter's table read registered; each checked by an assertion or planted fault (scatter planted faults 46 caught, 1 equivalent, with `table_register_bypassed`); whole-node release runs at 0dc60d3 | control grade 7 `bf_clk` 210.9 to 253.7 MHz, reorder grade 7 `link_clk` 110.7 to 122.6 MHz out of context; on the release runs no worst path is in the bridge or scatter's frame buffer read, `bf_clk` 127.75 to 157.78 MHz | 3f6315a, a28a1ea, b2718de, 0dc60d3 |
 | Counters and flow findings (R42 to R46) | copy grant withdrawals and exact skips counted; unit figures counted by instance; drive and slew set on every output; quoted hashes checked; the seven unreached reset checks reached by a directed bench | control +12.6 % LUTs from 231bedb to 67053e6 by instance, over the tenth (known issue 30) | eca8df6, 4e75766, 77219d1, 45f2d4b, 28daf89 |
-| Rates at full length (R48) | unit runs at 156,250 blocks per sync pass; the station run at line rate over 1,024 blocks after alignment passes every beamlet and every rate at 0dc60d3, a50ac8c and 775a3ba; at 775a3ba its rate table passes with every counter clean (digitizer, link, reorder, beamformer `missing_blocks`, `packets_dropped`), but the run fails the testbench's request window check, as the reorder counter request went out two blocks late behind the first read (listed miss `station-rates`; its blocks are moved, not yet run at full length) | digitizer 3.840, each of twelve mesh directions 0.960, beamlets 0.533 a port and 1.600 Gb/s in all, 1,024 frames a stream, no void, gap or dropped packet (`runs/rates.md`) | 0dc60d3, a50ac8c, 775a3ba (RTL of 0dc60d3), bb345fe, a13ca67 |
+| Rates at full length (R48) | unit runs at 156,250 blocks per sync pass; the station run at line rate over 1,024 blocks after alignment (`station-rates`, full group) passes at 58bcf32 (RTL of 6648d8f, release 1.3) with every beamlet, every rate and every counter clean (digitizer, link, reorder, beamformer `missing_blocks`, `packets_dropped`) and every request in its window, 13,579 s; at 775a3ba it had failed only the request window check of the reorder counter request, whose blocks were then moved | digitizer 3.840, each of twelve mesh directions 0.960, beamlets 0.533 a port and 1.600 Gb/s in all, 1,024 frames a stream, no void, gap or dropped packet (`runs/rates.md`) | 58bcf32, 0dc60d3, a50ac8c, 775a3ba (RTL of 0dc60d3), bb345fe, a13ca67 |
 | Long groups at the release 1.2 RTL | node long group 23 of 23 (with `top_trim` and its corrected revert count); the four-state run of that time passed (elaborated RTL with every flop from its reset value), while the run from an unknown start fails on this RTL (known issue 36); at 5094660 two-link long 76 of 76 and `top_ci` on the synthesized netlist passed; station long group 38 of 38 at c3e2af3 (its late node's own source now in a window derived from the digitizer lock time; it failed 37 of 38 at a50ac8c); Murphi models and their planted faults pass, Ethernet planted faults pass; the planted reset run (`make -C tests/top plant-resets`) caught 30 of 32 at d66fb83, both misses traced to the test (a plant text and the parity of a bridge's accesses), and 32 of 32 at 12978f9 (83 minutes, four side by side); line coverage passes at dcc9884, 94.6 % of 5,508 lines by all testbenches, node testbench alone 83.3 % (listed miss) | | 795a3b6, a50ac8c, c3e2af3, d66fb83, 12978f9, dcc9884 (RTL of 0dc60d3), 5094660 |
 | Lone `TX_CTL` half after a relock (R47) | traced to the station capture, fixed there; both reference-loss scenarios pass with the pin checks on | | 754efab |
 | Specification, interface, review table R1 to R35 | written for the design as built, review states current; floorplan section; training time and copy grant limit derived from the RTL; scatter's scheduler rests | | 06f6070, 8f87d80, 2421dcd, 67053e6 |
@@ -153,7 +157,7 @@ Figures name the commit and run that made them.
 | Whole-node place and route without the mesh links | routed, every clock met | grade 8: four seeds met every clock at 103c9d3; after the Ethernet reset fix seed 3 `eth_tx_clk` 176.4 MHz (was 130.8); grade 7: seeds 2 to 4 met, seed 1 missed `eth_rx_clk[1]` (122.7 MHz) | 103c9d3, 30b2b76 |
 | Board interface and host bring-up documents | written, pin table generated from `constraints/pins.csv` and compared in CI (the bad pin table seen to fail) | | 3ca2386 |
 | Host register client | 30 unit tests pass; bring-up replayed at the pins passes, planted IPv4 checksum caught; both in CI | 58 requests, 107 testbench and 66 client checks, 2.56 ms simulated in 74 s; 4 or 5 packets a port over 12 blocks | e6a167f |
-| I/O timing budgets (`doc/io_timing.rst`) | every budget positive on six release 1.3 runs (grade 8 seeds 2, 4 and 5, grade 7 seeds 1, 2 and 4; the same margins on six release 1.2 runs), RGMII receive judged with PHY 0's delay on at the image setting and with the delay off, through the receive trim's DELAYF; CI cases pass, planted receive and transmit skews caught | RGMII receive setup / hold 0.25 / 0.25 ns grade 8, 0.16 / 0.20 ns grade 7 at the image setting and the assumed network delay; transmit 0.47 / 0.37 and 0.50 / 0.40 ns; the same as on the release runs of 67053e6; `runs/io_budget.md` | 04ea4b3 and 0dc60d3 (release runs), ad0a4df |
+| I/O timing budgets (`doc/io_timing.rst`) | every budget positive on seven release 1.3 runs (grade 8 seeds 1, 2, 4 and 5, grade 7 seeds 1, 2 and 4; the same margins on six release 1.2 runs), RGMII receive judged with PHY 0's delay on at the image setting and with the delay off, through the receive trim's DELAYF; CI cases pass, planted receive and transmit skews caught | RGMII receive setup / hold 0.25 / 0.25 ns grade 8, 0.16 / 0.20 ns grade 7 at the image setting and the assumed network delay; transmit 0.47 / 0.37 and 0.50 / 0.40 ns; the same as on the release runs of 67053e6; `runs/io_budget.md` | 04ea4b3, 58bcf32 (grade 8 seed 1) and 0dc60d3 (release runs), ad0a4df |
 | Top-level testbench, CI scenarios | pass, in CI | every beamlet frame byte for byte against the reference model; every domain reset alone in mid-traffic with reset checks bound into every crossing, the reorder slot handshake, the weight and table RAM ports and the table handshakes (32 checks; 25 planted faults caught by `make -C tests/top plant-resets` at 7c96f1d; the seven checks that no node test reaches are reached by a directed bench, `make -C tests/top reach`, and their seven plants caught at 28daf89), RGMII frames to drop, MDIO with a PHY model, digitizer lanes skewed 0.52 to 1.58 UI with clock jitter, `packet_enable` in the block-start cycle; CI at 570ae27 passed 32 of 32 | 05aff05, 7c96f1d, 570ae27, 28daf89 |
 | Line coverage (`make coverage`, full group) | combined figure met at 58bcf32 (RTL of 6648d8f, release 1.3), at dcc9884 (RTL of 0dc60d3) and at 09d4cb3, node testbench alone missed (listed) | 95.1 % of 6,020 `rtl/` lines with every testbench's CI set, node testbench alone 84.7 % (mesh 65.6 %), 6,296 s on nine job slots; three planted inputs caught (`runs/coverage.md`) | 58bcf32, dcc9884, 09d4cb3 (RTL of 67053e6), bfbec10 |
 | Testbench on the synthesized netlist | pass, full group, on the release 1.3 netlist `12318f88...395b920c` at 58bcf32, and before on the netlists of 4700766 and 67053e6 (RAM comparison clean, planted RAM case caught); seen to fail on a planted input | `top_ci` on the netlist, every beamlet and reply against the model, without the bound reset checks (`make netlist-sim`, 3,639 s at 58bcf32 beside layout and long runs) (`runs/netlist.md`) | 58bcf32, 4700766, 09d4cb3 (netlist of 67053e6), 20ab3bb, 4a88c10 |
@@ -176,7 +180,8 @@ as it stands, each with the failure lines it is expected to print. Each
 still runs, and the run fails if one of them passes or fails in any other
 way.
 
-1. Release 1.3 (04ea4b3, RTL of 6648d8f): both records pass, but grade 7
+1. Release 1.3 (58bcf32, RTL of 6648d8f): both records pass, but grade 8
+   seed 3 was stopped at the routing time limit (known issue 41), grade 7
    seed 3 misses `bus_clk` (43.13 MHz), and the committed grade-7 seed keeps
    only 3.2 % over `link_clk`'s target (77.42 MHz) and 9.6 % over
    `bus_clk`'s. The worst `bus_clk` path of both committed seeds is still
@@ -538,10 +543,8 @@ way.
 38. Listed misses: a listed check passes as its miss only with exactly its
     named failure lines, but a new failure printed in a form that no
     `failures` pattern of its entry picks up, while the expected lines
-    still appear, would still pass as the miss. The `station-rates` entry
-    accepts a request window failure of any request on any node, not only
-    the reorder request, and the coverage entry cannot tell a stale
-    coverage build that is consistent from a current one.
+    still appear, would still pass as the miss. The coverage entry cannot
+    tell a stale coverage build that is consistent from a current one.
 39. Planted faults: the Ethernet plant "arbiter grants in mid-frame" had
     named a line that never existed and was never applied, because
     equivalent rows were not located; it now follows the real line, and
@@ -559,13 +562,17 @@ way.
 41. Routing time of the release runs. On the configuration-value netlists
     `make release` at 01ec055 and at 3c8870e did not finish in its session:
     the committed seeds of that time were the slowest, with about 70,000 of
-    241,782 arcs left after 2.6 hours. At 6648d8f twelve runs (six seeds a
-    grade) went side by side; seven finished in 6,606 to 12,751 s, three
-    stalled (grade 8 seed 3, grade 7 seeds 5 and 6, their arcs left flat or
-    rising) and two were stopped once grade 8 had three finished runs. A
-    run's course is fixed by its netlist and seed, so the seed lists in the
-    Makefile hold for the netlist `12318f88...395b920c` only; a changed
-    netlist needs several seeds side by side again.
+    241,782 arcs left after 2.6 hours. At 6648d8f, of twelve runs (six
+    seeds a grade) side by side, seven finished and three stalled. `make
+    release` now stops a run still routing after 12,600 s and reports it
+    as not met. The limit was set after those runs, above the slowest that
+    finished (11,956 s), and it counts wall-clock time, so a run on a
+    busier machine gets fewer router iterations within it: grade 8 seed 1
+    finished 553 s inside the limit at 58bcf32, after four hours at 4 to 8
+    arcs a second, and would not have on a machine about 5 % slower.
+    Grade 8 seed 3 was stopped at the limit with about 59,000 arcs left,
+    flat since 4,500 s. A routing time is that of one netlist and seed; a
+    changed netlist can finish on other seeds or none.
 42. Checks at the configuration-value RTL (4700766, the RTL of 01ec055
     with the reset synchronizers as before, and 6648d8f, which changes
     only the digitizer deskew after it), full group, each run once.
@@ -615,7 +622,9 @@ way.
     the four-state node run passes with its planted `mdio_oe` caught
     (1,314 s), and line coverage passes (95.1 % of 6,020 lines by every
     testbench, node testbench alone 84.7 %, listed; `runs/coverage.md`).
-    Not rerun at this RTL: the station long group.
+    The station rate run passes there too (13,579 s), so its listed miss
+    is removed (`runs/rates.md`). Not rerun at this RTL: the station long
+    group.
 43. Out-of-context timing at the RTL of 4700766 (run at 3c8870e, seed 1),
     against the RTL of 0dc60d3: on grade 7 the Ethernet ports now miss
     `bf_clk` (150.38 MHz against 160, met before at 163.83) and

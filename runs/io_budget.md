@@ -10,6 +10,10 @@ of the I/O timing document is the same as on the release 1.2 runs below,
 since nextpnr gives the I/O and clock cell connections fixed delays; only
 the PPS pad's routed delay to its synchronizer moved, to 2.04 to 3.17 ns.
 
+Grade 8 seed 1, which finished at 58bcf32 (`runs/release.md`), was run
+alone afterwards: "io_budget: pass, no negative margin" in 110 s. Its
+generated tables were not compared with the document's.
+
 ## Release 1.2 runs (0dc60d3)
 
 `scripts/io_budget.py build/release --update doc/io_timing.rst` was run on

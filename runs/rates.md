@@ -187,6 +187,24 @@ the window had gone out in their blocks. That run had not finished when
 this record was written, and the layout has no full-length result, so the
 run stays a listed miss (`station-rates`).
 
+### Full run at 58bcf32 (release 1.3)
+
+`scripts/run_checks.py --group full --only station-rates` in a fresh clone
+of 58bcf32 (RTL of 6648d8f), beside two layout runs, line coverage, the
+netlist smoke test, the four-state run and the node long group (load 3 to
+16 on 15 cores): `station_rates` passed in 13,579 s (Verilator 13,543 s of
+one core to 7 ms simulated) and `station_planted_rejoin_station_rates`
+passed, so the check, then a listed miss, failed as "listed as a known miss
+but passed"; the entry is removed. Every beamlet matched the model (1,088 a
+node), every rejoin came at block 64 within its bound, and the rate table
+passed (`rates pass`) with the rates of the runs above: digitizer 1.920 Gb/s
+a lane, mesh 0.960 Gb/s a direction, beamlets 0.53333 Gb/s a port, 1,024
+frames a digitizer and mesh stream, no void, gap or missing source, and
+every counter clean on every node (`blocks_accepted` 1,009 to 1,010,
+beamformer blocks 1,016, error counters 0, `packets_dropped` 0). No request
+window check failed, so the reorder request of blocks 70 to 72 and 1,080 to
+1,082 went out in its window.
+
 ## Full sync intervals in the units
 
 Each unit runs alone in its own testbench, fed at the level where the count

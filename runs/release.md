@@ -87,6 +87,53 @@ of flattening inside the instance that we have not traced. The three add
 about 1,500 LUTs and one or two EBRs. The branches are still in progress,
 so these figures were not judged against the growth limit.
 
+## Seeds 1 to 4 under the routing time limit at 58bcf32 (release 1.3)
+
+58bcf32 makes each grade run seeds 1 to 4, fixed before the runs, and stops
+a run still routing after 12,600 s (`RELEASE_ROUTE_LIMIT`,
+`scripts/route_limit.py`). The netlist and the RTL are those of 6648d8f.
+`make release` was started at 05:16 in the clone of the section below,
+moved to 58bcf32. Synthesis, the four finished grade-7 runs and grade 8
+seeds 2 and 4 were kept by content; grade 8 seeds 1 and 3, whose earlier
+runs had been stopped by hand, were run again, the two of them side by
+side beside line coverage, the netlist smoke test, the four-state run, the
+node long group and the station rate run (load 3 to 16 on 15 cores).
+
+| Grade, seed | Routing s | Run s | Arcs left | State |
+|---|---:|---:|---:|---|
+| 8, 1 | 12,047 | 12,974 | 0 | every clock met |
+| 8, 3 | 12,601 at the stop | 13,623 | 59,116 | stopped at the limit; 58,806 to 59,865 arcs left from 4,562 s on |
+
+Grade 8 seed 1 had 146,094 arcs left at 1,457 s, 44,324 at 5,030 s,
+30,713 at 6,848 s and 14,025 at 10,415 s (about 4 a second by then), and
+routed the last 14,025 in 1,632 s. Seed 3 took 100 to 1,320 s for a
+thousand iterations from 2,917 s on. The routing time of seed 3 is the
+watcher's count from the router's start line; its last progress line was
+at 12,224 s. Both records pass in the `make release` that ran them
+(exit 0):
+
+```
+| Routing time limit | 12600 s; a run still routing then is stopped and not met (scripts/route_limit.py) |
+| 1 | yes | none listed | 0 | 12974 |
+| 2 | yes | none listed | 0 | 9611 |
+| 3 | no: stopped at the routing time limit of 12600 s, after 12601 s of routing | none listed | 143 | 13623 |
+| 4 (committed) | yes | none listed | 0 | 9198 |
+| SHA-256 node.bit, quoted as | `19078a1f...cce1cbae` |
+Release grade 8: pass
+| 1 | yes | none listed | 0 | 12751 |
+| 2 (committed) | yes | none listed | 0 | 11505 |
+| 3 | no: clock bus_clk missed, 43.13 MHz against 50.00 | none listed | 1 | 10657 |
+| 4 | yes | none listed | 0 | 11538 |
+| SHA-256 node.bit, quoted as | `f0b7ff04...c3038f80` |
+Release grade 7: pass
+```
+
+Grade 8 seed 1 meets `link_clk` at 85.22, `bf_clk` at 160.03 and `bus_clk`
+at 71.85 MHz (`eth_tx_clk` 167.84, `eth_rx_clk[0]` 169.18, `link_io_clk`
+254.32 MHz). The committed seeds, their checks and their bitstreams are
+those of the section below. Grade 8 seed 1 met its clocks 553 s inside the
+limit; `scripts/io_budget.py` passes on it (`runs/io_budget.md`).
+
 ## Release runs at 6648d8f and 04ea4b3 (release 1.3)
 
 `make release RELEASE_SEEDS="1 2 3 4 5 6"` was started at 22:11 in a fresh
