@@ -32,8 +32,9 @@ with release place-and-route runs and long test groups beside it, 33 of 33 at 67
 parser proof was added (d3d3670, f3b3f23). The set now has 42 checks; `.ci/run` passed at 3c8870e
 in 2,489 s, and in a fresh clone at 757c485 it passed 42 of 42 in about
 45 minutes beside one layout run; in fresh clones it passed 42 of 42 at
-e9e993d in 1,960 s beside twelve layout runs, and at 9c9338d in 2,379 s
-beside the planted reset run and the node long group. At
+e9e993d in 1,960 s beside twelve layout runs, at 9c9338d in 2,379 s
+beside the planted reset run and the node long group, and at 53f7b29 in
+2,935 s with no other run on the machine. At
 a84879e, on a machine shared with layout runs and the long test groups, it
 passed 39 of 42: `planted-faults`, `top-testbench` and `top-random-init`
 ran past their time limits, with the node testbench's host process then
